@@ -1,0 +1,539 @@
+Rosinweed-SAD specification
+===========================
+
+Rosinweed-SAD is the displacement tracker of an ultrasound elastography SoC in
+IHP SG13G2. It takes pairs of RF lines from the beamformer, one recorded before
+and one after compression, and estimates the axial displacement at every
+16-sample depth step by block matching. It sends one result word per depth to
+the strain stage. The core runs at 133 MHz (7.5 ns).
+
+We build it as four identical lane partitions (``sad_lane``, instances
+``u_lane0`` to ``u_lane3``) and a top (``sad_top``). The lanes do the matching.
+The top steers lines to the lanes, fits each minimum to a parabola with one
+shared divider, puts the results back in line order, carries the beamformer's
+IQ bus across the die, and holds the AHB-Lite register slave. Ports and
+registers are specified in the interface document, and the Python reference
+model (``model/sad_model.py``) follows this specification bit for bit.
+
+Data flow
+---------
+
+* ``rf_ingress`` registers the RF stream, counts beats and forwards each line
+  pair to the lane whose turn it is.
+* The lane writes the pair into the free one of its two banks. Each bank is a
+  reference SRAM and a tracking SRAM (256x48, four samples a word), so the next
+  pair loads while the other bank is processed.
+* For every depth the lane reads the reference window and the tracking kernel,
+  forms ``LANE_LAGS`` sums of absolute differences (SADs), picks the minimum
+  and centers the next depth's search on it. It sends the minimum, its two
+  neighbours and the integer displacement as one lane result word.
+* ``fit_arbiter`` takes the four lane result streams round robin.
+  ``fit_unit`` refines each integer displacement to 1/256 sample with the
+  shared ``fit_divider``.
+* ``merger`` writes each fitted word into one of two 256x32 line buffers and
+  drains whole lines in order to the east port.
+* ``ahb_slave`` and ``ahb_regs`` run on ``clk_ahb``. ``cdc_handshake`` carries
+  the configuration into the core domain, and a second handshake mirrors
+  status and counters back.
+* ``iq_stage`` is instantiated twice (``u_iq_west``, ``u_iq_east``) and
+  delays the IQ bus by two ``clk_core`` cycles.
+
+Every handshake that crosses the spine is registered on both sides with a skid
+buffer. No combinational path crosses a lane boundary.
+
+Formats
+-------
+
+Samples are 12-bit two's complement. A beat carries four reference and four
+tracking samples, earliest sample in the low bits.
+
+.. list-table:: RF beat (``rf_data``, and ``ld_data`` at a lane)
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - [11:0], [23:12], [35:24], [47:36]
+     - reference (pre-compression) samples 4b to 4b+3
+   * - [59:48], [71:60], [83:72], [95:84]
+     - tracking (post-compression) samples 4b to 4b+3
+
+.. list-table:: Lane result word (``res_data``)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [63:46]
+     - ``sad_next``
+     - SAD of the lag after the minimum, 3FFFF (hex) when the minimum is the last lag
+   * - [45:28]
+     - ``sad_min``
+     - minimum SAD
+   * - [27:10]
+     - ``sad_prev``
+     - SAD of the lag before the minimum, 3FFFF (hex) when the minimum is lag 0
+   * - [9:1]
+     - ``lag``
+     - integer displacement of the minimum, signed
+   * - [0]
+     - ``edge``
+     - the minimum is the first or the last lag of the window
+
+``res_last`` marks the last depth of a line.
+
+.. list-table:: Result word (``disp_data``)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [31:16]
+     - displacement
+     - samples, signed, 8 integer and 8 fraction bits
+   * - [15:0]
+     - SAD
+     - ``sad_min`` saturated at 65,535
+
+``disp_last`` marks the last result of a line.
+
+Lines and steering
+------------------
+
+A line pair of B beats has N = 4B samples. Lines of 32 to 256 beats are
+processed as they are. We number the processed lines n = 0, 1, 2 and so on,
+and line n goes to lane n mod 4 in strict order.
+
+``rf_ingress`` forwards every beat of a line to the lane whose turn it is, with
+``ld_last`` on the last forwarded beat. It cannot tell a short line before its
+``rf_last``, so the lane does the discarding.
+
+* A line of fewer than 32 beats is forwarded in full. The lane rewinds its
+  write address, keeps the bank free and returns no result. ``rf_ingress``
+  does not advance the lane turn and flags a line error.
+* A line of more than 256 beats has beats 0 to 255 forwarded. The rest, up to
+  and including the ``rf_last`` beat, are accepted and dropped, and a line
+  error is flagged. None of the forwarded beats carries ``ld_last``. The lane
+  ends a line at ``ld_last`` or at its 256th beat, whichever comes first, so
+  such a line is processed at N = 1,024.
+
+Line errors set INT_STATUS.line_error and count in ERRORS. A processed line
+counts in LINES_IN when its 32nd beat is accepted.
+
+Depth search
+------------
+
+A line has D = floor((N-64)/16)+1 depths, from 5 at N = 128 to 61 at
+N = 1,024. With L = ``LANE_LAGS``:
+
+* Depth d has its kernel at p = 16d, the tracking samples p to p+63.
+* The reference window has W = 64+L-1 samples and starts at
+  ws = clamp(p+c-floor(L/2), 0, N-W), where c is the current center.
+  c is 0 at the first depth of a line.
+* Lag j (0 to L-1) has SAD\ :sub:`j` = sum over k = 0..63 of
+  \|track[p+k] - ref[ws+j+k]\|. It fits 18 bits (64 x 4,095 = 262,080) and is
+  not saturated.
+* Lag j stands for the displacement ws+j-p. At 16 lags and an unclamped
+  window the lags cover c-8 to c+7.
+
+The winning lag has the smallest SAD. Of equal SADs, the one whose displacement
+is nearest the current center c wins, and of two equally near, the lower
+(more negative) displacement. Flat data therefore holds the center where it is,
+at any c. An equivalent form for the compare tree: with j\ :sub:`c` = p+c-ws,
+rank lag j as 2(j-j\ :sub:`c`) when j >= j\ :sub:`c` and as
+2(j\ :sub:`c`-j)-1 otherwise, and compare (SAD, rank) with the lower pair
+winning.
+
+The winner gives ``lag`` = ws+j-p, ``edge`` = (j = 0 or j = L-1), and the
+neighbour SADs. The next center is ``lag`` clamped to -limit..+limit, where
+limit is the center limit that the lane sampled for this line.
+
+Examples at 16 lags:
+
+* All SADs equal, c = 20, p = 160: ws = 172, and lag 20 (j = 8) wins.
+* All SADs equal at the first depth (p = 0, c = 0): ws = 0, and lag 0
+  (j = 0, an edge) wins.
+* Equal minima at lags -1 and +1 with c = 0: lag -1 wins.
+* A winning lag of 40 with a limit of 32 gives a next center of 32.
+
+The limit is stored saturated at 119, so the displacement stays within
+-127.5 to +127.5 at every accepted ``LANE_LAGS``. At 17 lags and c = -119 the
+lags reach -127, an edge minimum there gets no fraction, and a lag one step
+inside gets at most half a sample. A limit of 127 would let c = -127 and an
+edge minimum at lag -135 wrap to +121.0 in the 8.8 field.
+
+Depth pipeline
+--------------
+
+Each cycle of a depth the lane reads one reference word and, a few cycles
+behind, one tracking word. The window rarely starts on a word boundary, so a
+depth reads enough words to cover W+3 samples (21 words at 15 to 17 lags, 20 at
+12 to 14) and every depth reads the same count. An aligned window register
+feeds every lag unit four samples at its own offset. A lag unit forms four
+absolute differences, adds them in a small tree and accumulates over 16
+cycles. A pipelined compare tree then finds the minimum.
+
+The search-center loop is counted from the edge R that samples a depth's last
+reference address to the edge that samples the next depth's first. The SRAM
+returns data one edge after the address, into the wrapper's output register.
+
+.. list-table:: Loop at 12 to 16 lags
+   :header-rows: 1
+
+   * - edge
+     - registered
+   * - R
+     - last reference address of depth d, sampled by the SRAM
+   * - R+1
+     - read data in the wrapper's output register
+   * - R+2
+     - aligned window
+   * - R+3
+     - absolute differences
+   * - R+4
+     - adder tree and accumulator, final SADs
+   * - R+5
+     - compare tree, levels 1 and 2
+   * - R+6
+     - compare tree, levels 3 and 4
+   * - R+7
+     - winner, next center and window start
+   * - R+8
+     - first reference address of depth d+1, sampled by the SRAM
+
+At 17 lags the compare tree needs a fifth level and a third stage, so every
+later edge moves by one. The period of a depth is (reads - 1) + loop.
+
+.. list-table:: Loop and period by ``LANE_LAGS``
+   :header-rows: 1
+
+   * - ``LANE_LAGS``
+     - W
+     - reads
+     - compare levels
+     - loop
+     - period
+   * - 12 to 14
+     - 75 to 77
+     - 20
+     - 4
+     - 8
+     - 27
+   * - 15, 16
+     - 78, 79
+     - 21
+     - 4
+     - 8
+     - 28
+   * - 17
+     - 80
+     - 21
+     - 5
+     - 9
+     - 29
+
+The target is a loop of 10 cycles or less. A lane holds its next depth only
+when its result registers are full. An assertion in the lane holds the loop to
+10 cycles in every simulation, counting only cycles in which the lane's result
+path is not full. The first depth of a line starts at c = 0 and does not wait
+for the previous line's loop, but we keep the same period there to keep the
+control simple.
+
+Throughput
+----------
+
+A lane gives one depth every 28 cycles at 16 lags (29 at 17), whatever the
+line length. Four lanes together give one result every 7 cycles, against the
+required one result a lane every 32 cycles. Loading does not limit it: a
+1,024-sample line loads in 256 cycles and takes 61 x 28 = 1,708 cycles to
+process, so the RF stream is held off by ``rf_ready`` for most of the time.
+
+The testbench measures it in the workload run, with the RF stream always valid
+and the output always ready. It prints ``FIGURE cycles_per_result N``, where N
+is four times the number of cycles per delivered displacement, counted from the
+cycle in which the last lane starts its second line. N must be 32 or less and
+is 28 at 16 lags when the lanes are never stalled.
+
+The fit unit needs one divide every 7 cycles at 16 lags (6.75 at 12) and the
+divider takes a new divide every 6 cycles.
+
+Subsample fit
+-------------
+
+``fit_unit`` takes a lane result word with S\ :sub:`-` = ``sad_prev``,
+S\ :sub:`0` = ``sad_min`` and S\ :sub:`+` = ``sad_next`` and computes, in
+integers:
+
+* num = S\ :sub:`-` - S\ :sub:`+` (19 bits signed)
+* den = S\ :sub:`-` + S\ :sub:`+` - 2 S\ :sub:`0` (19 bits, never negative,
+  and \|num\| <= den because S\ :sub:`0` is the minimum)
+* q = 0 when ``edge`` is set or den = 0, otherwise
+  q = sign(num) x floor((256 \|num\| + den) / (2 den))
+
+q is 128 num / den rounded to the nearest integer with halves away from zero,
+and \|q\| <= 128. The divider works on magnitudes, producing two quotient bits a
+cycle, and the sign is applied afterwards. The word sent out is:
+
+* displacement = ``lag`` x 256 + q, as 16-bit two's complement
+* SAD = min(S\ :sub:`0`, 65,535)
+
+.. list-table:: Fit examples
+   :header-rows: 1
+
+   * - S\ :sub:`-`
+     - S\ :sub:`0`
+     - S\ :sub:`+`
+     - q
+     - note
+   * - 300
+     - 100
+     - 200
+     - 43
+     - 42.67
+   * - 1,257
+     - 1,000
+     - 1,255
+     - 1
+     - 0.5 rounds up
+   * - 1,255
+     - 1,000
+     - 1,257
+     - -1
+     - -0.5 rounds down
+   * - 1,259
+     - 1,000
+     - 1,253
+     - 2
+     - 1.5
+   * - 500
+     - 100
+     - 100
+     - 128
+     - \|num\| = den
+   * - 100
+     - 100
+     - 100
+     - 0
+     - den = 0
+
+With ``lag`` = -3 and (200, 100, 300) the word is FCD5_0064 (hex), that is
+-811/256 samples and a SAD of 100. With ``sad_min`` = 70,000 the SAD field is
+FFFF.
+
+Merger and order
+----------------
+
+Results leave in line order, and within a line in depth order. The merger keeps
+eight slots of 64 words, four in each buffer. Result d of line n goes to buffer
+(n/4) mod 2 at word (n mod 4) x 64 + d. The merger drains line n, word by word
+as they are written, after line n-1 has left, and frees the slot after the
+line's last word. ``fit_arbiter`` grants a lane only when the slot of that
+lane's current line is free, so a lane can run at most one line ahead into the
+other buffer and then waits. The oldest line's slot is always free, so the
+scheme cannot deadlock under back-pressure or out-of-order finishes.
+
+Each buffer is a single-port SRAM. A write and a read on one buffer in the
+same cycle give the write priority, and the read waits a cycle.
+
+Configuration
+-------------
+
+CTRL holds ``enable`` and ``center_limit``. The AHB domain keeps the register,
+and the core domain keeps a copy that drives ``cfg_center_limit`` of every
+lane and the enable of ``rf_ingress``. The copy is refreshed through
+``cdc_handshake`` (a four-phase request and acknowledge through ``sync_2ff``,
+with the data held stable) after every CTRL write and after either reset
+releases.
+
+* A write of ``center_limit`` above 119 stores 119.
+* A lane samples ``cfg_center_limit`` with the first load beat of each line
+  and keeps it with that bank. The line uses it for all its depths. A CTRL
+  write therefore applies from each lane's next line whose first beat reaches
+  the lane after the value has crossed.
+* ``rf_ingress`` samples ``enable`` at the first beat of a line. With enable
+  at 0 no new line starts and ``rf_ready`` is low between lines. A line already
+  started is completed.
+* STATUS.config_pending is set from a CTRL write until the core has
+  acknowledged the value. A line whose first beat is sent after it reads 0
+  uses the new value.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional
+     - scan shift
+   * - ``clk_core``
+     - 7.5 ns (133 MHz)
+     - 40 ns
+   * - ``clk_ahb``
+     - 10 ns (100 MHz), asynchronous to ``clk_core``
+     - 40 ns
+
+There are two modes, ``func`` and ``shift``. In ``func`` the constraints hold
+``test_mode`` and ``scan_en`` at 0. In ``shift`` both clocks run at 25 MHz,
+``test_mode`` is held at 1 and ``scan_en`` is a timed input, so its buffer tree
+is built and checked. The SDC clock names equal the port names in both modes.
+The two domains meet only in ``cdc_handshake`` and the status mirror.
+
+Resets
+------
+
+* ``rst_core_n`` is asserted asynchronously and released through a two-flop
+  synchronizer in the top (bypassed when ``test_mode`` is 1). The lanes get the
+  synchronized reset. It clears the lanes, ``rf_ingress``, the fit unit, the
+  merger, the counters and the core copy of CTRL. Results in flight are lost.
+  ``rf_ready`` stays low until the configuration has been resent and the core
+  copy is valid, so the core never uses a value different from CTRL.
+* ``rst_ahb_n`` is the bus's HRESETn, released synchronously to ``clk_ahb`` by
+  the system. It goes to the AHB domain's flops with no synchronizer, so the
+  slave takes an access in the first cycle after it rises. It sets the
+  registers to their reset values and sends the CTRL reset value to the
+  core, where it applies like a CTRL write. The core keeps running on its
+  valid copy meanwhile, so ``rf_ready`` is not affected.
+* Either reset alone abandons a transfer between the domains that it meets.
+  The configuration is resent after the release, and events that were in
+  flight in the status mirror may be lost.
+* The IQ bus has no reset and keeps running through both.
+
+Each reset must be held for at least 4 cycles of its own clock, with that
+clock running. Every control flop takes the reset asynchronously, and 4 cycles
+cover the two-flop release synchronizer twice over. No port accepts a transfer
+while the logic behind it is in reset: ``rf_ready`` and ``disp_valid`` are low
+during a core reset, and the AHB protocol allows no transfer during HRESETn.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop. Each lane has four chains, the top's core domain
+three and its AHB domain one. ``scan_in[4i+3:4i]`` serve ``u_lane<i>``,
+``scan_in[18:16]`` the top core and ``scan_in[19]`` the AHB domain, and
+``scan_out`` is numbered alike. No chain mixes the two domains, and no chain
+ends on a synchronizer's first stage. The RTL ties ``scan_out`` to 0 and the
+flow stitches the chains after placement.
+
+Every register bank of 4 bits or more with a load enable is clocked through a
+``clock_gate`` instance (``sg13g2_slgcp_1``) whose test enable is ``scan_en``.
+Narrower control state keeps a plain enable, and free-running pipeline
+registers have no gate.
+
+Floorplan
+---------
+
+The top is 3,250 um by 2,050 um (1.6:1), wide west to east. The four lanes sit
+in two rows with a spine of top logic, 300 um tall, between the rows.
+
+* ``u_lane0`` (northwest) and ``u_lane1`` (northeast) are placed R0.
+  ``u_lane2`` and ``u_lane3`` below the spine are placed MX, so that every
+  lane's pin edge faces the spine.
+* The channels between the two lanes of a row are 40 um wide and hold only
+  repeaters. The north channel carries the AHB nets and the south channel the
+  clock, reset and scan nets to the spine.
+* Two rows of 840 um and the spine take 1,980 um of the height, and two lanes
+  and a channel take 3,160 um of the width. The remaining 35 um and 45 um at
+  the die edges hold the top's power ring and pins.
+
+Pins by edge:
+
+* West: the RF stream and ``iq_in``, at the spine's west end.
+* East: the displacement stream and ``iq_out``, at the spine's east end.
+* North: the AHB-Lite slave, at the north channel's mouth.
+* South: clocks, resets, scan and ``irq``, at the south channel's mouth.
+
+The IQ bus runs straight along the lower half of the spine on Metal3 and
+Metal5, because the lanes block Metal1 to Metal5 and the top's horizontal
+TopMetal2 carries power. Its pins are on Metal3 with bit 0 southmost on both
+edges and bits ascending northwards, every east pin at the height of its west
+pin. At two tracks (0.84 um) a pin, the 129 pins take 108 um of the spine's
+lower 150 um. The RF and displacement pins use the upper half.
+
+The merger's two SRAMs (416.64 um by 118.78 um) lie in the upper half of the
+spine, R0 with pins facing down, one on each side of the north channel's mouth
+and clear of the lanes' pin corridors. The fit unit, the merger and the AHB
+logic sit between and below them. The output runs east along the spine in
+registered stages, and the top registers of each lane's ports sit in the spine
+beside that lane's pins.
+
+The lane is 1,560 um by 840 um as a first estimate, and its outline is fixed
+at RTL freeze from 54% utilization. Its four SRAMs (596.48 um by 118.78 um
+each) are placed two along the far edge (R0, pins facing in) and two in the
+corners of the spine-facing edge (MX, pins facing in), with the lag array
+between them. The gap between the two lower SRAMs leaves a corridor of about
+300 um in the middle of the spine-facing edge for the signal pins, on Metal2
+and Metal4, with the clock pin in its middle.
+
+Clocking
+--------
+
+The core tree starts at the south pin, runs up the south channel to the
+spine's center and branches west and east along the spine to the lane pins
+and to the top's sinks at both die edges. The AHB tree is separate and small.
+
+* One lane latency, 1.6 ns at the slow corner from the lane's clock pin to the
+  mean of its sinks (SRAMs included), holds in all four placements.
+* The top delivers the clock to each lane pin 1.6 ns ahead of the mean of its
+  own sinks, so both levels have the same mean arrival.
+* Every sink must lie within 0.175 ns of its own level's mean, and each lane's
+  mean within 0.1 ns of the top's mean.
+* Two sinks in different lanes are then at most 0.175 + 0.1 + 0.1 + 0.175 =
+  0.55 ns apart, against the 0.6 ns target. A lane sink and a top sink are at
+  most 0.45 ns apart.
+* The insertion delay target is 5.1 ns from the clock pin to any flop or SRAM
+  clock pin. We expect the top's mean near 3.0 ns, set by the path to the lane
+  pins plus the 1.6 ns lane latency, which leaves about 1.9 ns.
+
+An SRAM and its wrapper's output register sit on one clock branch, because the
+1.5 ns read margin is the tightest path in the lane.
+
+Power
+-----
+
+The lanes have Metal1 rails, horizontal Metal5 straps (also across the SRAMs'
+Metal4 supply pins) and vertical TopMetal1 straps, which are their supply pins.
+The top has horizontal TopMetal2 straps over the whole die, joined to the
+lanes' TopMetal1 by vias, and its own straps over the spine and channels. Any
+TopMetal2 strap wider than 5 um keeps 5 um to its neighbours.
+
+The 3% static IR-drop limit is shared out because the drops of the two levels
+add: 2.0% in the lane, from its TopMetal1 pins to the cells, and 1.0% in the
+top, from the die's supply to the lane pins.
+
+Sizes and margins
+-----------------
+
+* SRAM read: the macros' slow-corner clock-to-output is 5.3 to 5.5 ns.
+  7.5 - 5.5 - 0.225 (uncertainty) - 0.28 (5% OCV on the access) leaves about
+  1.5 ns for the output register's setup and the wire, so nothing but the
+  wrapper's register follows a macro output.
+* Lane ports: each side of a lane boundary gets 2.75 ns, so the lane's
+  constraints put 4.75 ns of external delay on its signal ports. The
+  remaining 7.5 - 2 x 2.75 = 2.0 ns covers the 0.225 ns uncertainty, 5% OCV on
+  the unshared clock branches (about 0.16 ns), up to 0.45 ns of skew between a
+  lane sink and a top sink, and the wire across the channel.
+* Cells: 19,000 a lane and 9,000 in the top, 85,000 placed in all. The
+  signoff limits are twice these.
+* Lane area: four SRAMs take 283,400 um\ :sup:`2`. At 54% of a core of about
+  1,540 um by 820 um, 398,000 um\ :sup:`2` remain for cells, or 21 um\ :sup:`2`
+  a cell, which suits a flop-heavy datapath (a scan flop is 69 um\ :sup:`2`
+  and a NAND2 7.3 um\ :sup:`2`).
+* Hold buffers must stay under 10% of the standard-cell area at each level.
+  SRAM input hold is met with delay cells, about 1% of a lane.
+
+Size and LANE_LAGS
+------------------
+
+``LANE_LAGS`` is a parameter of ``sad_lane`` (accepted 12 to 17), with its
+default set in the RTL. It moves the size most: the lag units and the compare
+tree scale with it, and so does the search range, while the throughput does
+not. It is 16 until the first synthesis gives a cell count, and it will then be
+set from that count against the budget of 19,000 cells a lane. The reference
+model and the test cases are generated for 16 and must be regenerated with the
+chosen value.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. At freeze the lane outline is fixed from 54%
+utilization and the limits files take the outline.
