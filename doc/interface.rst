@@ -1,0 +1,564 @@
+Rosinweed-SAD interface
+=======================
+
+This document gives what is seen at the ports of ``sad_top`` and
+``sad_lane`` and in the registers. The function behind them (steering, depth
+search, fit, order) is given in the specification, sections Lines and
+steering, Depth search, Subsample fit and Merger and order.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - width
+     - dir
+     - clock
+     - meaning
+   * - ``rf_valid``
+     - 1
+     - in
+     - ``clk_core``
+     - RF beat valid
+   * - ``rf_ready``
+     - 1
+     - out
+     - ``clk_core``
+     - tracker accepts a beat
+   * - ``rf_data``
+     - 96
+     - in
+     - ``clk_core``
+     - four reference samples in [47:0], four tracking samples in [95:48]
+   * - ``rf_last``
+     - 1
+     - in
+     - ``clk_core``
+     - last beat of a line pair
+   * - ``disp_valid``
+     - 1
+     - out
+     - ``clk_core``
+     - result word valid
+   * - ``disp_ready``
+     - 1
+     - in
+     - ``clk_core``
+     - strain stage accepts a word
+   * - ``disp_data``
+     - 32
+     - out
+     - ``clk_core``
+     - displacement (8.8, signed) in [31:16], SAD in [15:0]
+   * - ``disp_last``
+     - 1
+     - out
+     - ``clk_core``
+     - last result of a line
+   * - ``iq_in``
+     - 129
+     - in
+     - ``clk_core``
+     - beamformer IQ bus, west edge
+   * - ``iq_out``
+     - 129
+     - out
+     - ``clk_core``
+     - ``iq_in`` two cycles later, east edge
+   * - ``ahb_hsel``
+     - 1
+     - in
+     - ``clk_ahb``
+     - slave select
+   * - ``ahb_haddr``
+     - 12
+     - in
+     - ``clk_ahb``
+     - byte address
+   * - ``ahb_htrans``
+     - 2
+     - in
+     - ``clk_ahb``
+     - transfer type
+   * - ``ahb_hwrite``
+     - 1
+     - in
+     - ``clk_ahb``
+     - write when 1
+   * - ``ahb_hsize``
+     - 3
+     - in
+     - ``clk_ahb``
+     - transfer size
+   * - ``ahb_hburst``
+     - 3
+     - in
+     - ``clk_ahb``
+     - burst type, ignored
+   * - ``ahb_hprot``
+     - 4
+     - in
+     - ``clk_ahb``
+     - protection, ignored
+   * - ``ahb_hwdata``
+     - 32
+     - in
+     - ``clk_ahb``
+     - write data
+   * - ``ahb_hready``
+     - 1
+     - in
+     - ``clk_ahb``
+     - previous transfer complete on the bus
+   * - ``ahb_hreadyout``
+     - 1
+     - out
+     - ``clk_ahb``
+     - always 1 (no wait states)
+   * - ``ahb_hrdata``
+     - 32
+     - out
+     - ``clk_ahb``
+     - read data
+   * - ``ahb_hresp``
+     - 1
+     - out
+     - ``clk_ahb``
+     - always 0 (OKAY)
+   * - ``clk_core``
+     - 1
+     - in
+     -
+     - core clock, 133 MHz
+   * - ``clk_ahb``
+     - 1
+     - in
+     -
+     - AHB clock, 100 MHz, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - 1
+     - in
+     - asynchronous
+     - core reset, active low
+   * - ``rst_ahb_n``
+     - 1
+     - in
+     - ``clk_ahb``
+     - HRESETn, active low, released synchronously
+   * - ``scan_en``
+     - 1
+     - in
+     - both
+     - scan shift enable
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - 1 in scan modes
+   * - ``scan_in``
+     - 20
+     - in
+     - both
+     - chain inputs
+   * - ``scan_out``
+     - 20
+     - out
+     - both
+     - chain outputs
+   * - ``irq``
+     - 1
+     - out
+     - ``clk_ahb``
+     - interrupt, active high level
+
+The west edge takes the RF stream and ``iq_in``, the east edge the
+displacement stream and ``iq_out``, the north edge the AHB-Lite slave, and the
+south edge the clocks, resets, scan ports and ``irq``.
+
+.. list-table:: Port timing (from the mean clock arrival, functional mode)
+   :header-rows: 1
+
+   * - ports
+     - input delay
+     - output delay
+   * - RF stream, ``rf_ready`` included
+     - 3.0 ns
+     - 3.0 ns
+   * - IQ bus
+     - 4.1 ns
+     - 3.75 ns
+   * - displacement stream, ``disp_ready`` included
+     - 3.4 ns
+     - 3.4 ns
+   * - AHB-Lite and ``rst_ahb_n``
+     - 4.5 ns
+     - 4.5 ns
+   * - ``irq``
+     -
+     - 40% of the period
+   * - scan ports (shift mode)
+     - 40% of the period
+     - 40% of the period
+
+Minimum delays are 0 ns on every port. Inputs are driven by ``sg13g2_buf_4``
+and outputs load 20 fF.
+
+Lane ports
+----------
+
+Every lane port is registered inside the lane next to its pin, and every top
+net to a lane is driven by or captured in a top register in the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - width
+     - dir
+     - clock
+     - meaning
+   * - ``clk_core``
+     - 1
+     - in
+     -
+     - core clock
+   * - ``rst_core_n``
+     - 1
+     - in
+     - ``clk_core``
+     - synchronized core reset, active low
+   * - ``ld_valid``
+     - 1
+     - in
+     - ``clk_core``
+     - load beat valid
+   * - ``ld_ready``
+     - 1
+     - out
+     - ``clk_core``
+     - lane accepts a load beat
+   * - ``ld_data``
+     - 96
+     - in
+     - ``clk_core``
+     - beat, as ``rf_data``
+   * - ``ld_last``
+     - 1
+     - in
+     - ``clk_core``
+     - last forwarded beat of a line
+   * - ``res_valid``
+     - 1
+     - out
+     - ``clk_core``
+     - lane result valid
+   * - ``res_ready``
+     - 1
+     - in
+     - ``clk_core``
+     - top accepts a lane result
+   * - ``res_data``
+     - 64
+     - out
+     - ``clk_core``
+     - ``{sad_next[17:0], sad_min[17:0], sad_prev[17:0], lag[8:0], edge}``
+   * - ``res_last``
+     - 1
+     - out
+     - ``clk_core``
+     - last depth of a line
+   * - ``cfg_center_limit``
+     - 7
+     - in
+     - ``clk_core``
+     - center limit, 0 to 119, sampled with the first load beat of a line
+   * - ``sts_busy``
+     - 1
+     - out
+     - ``clk_core``
+     - lane holds a line (loading, loaded or in process) or an unsent result
+   * - ``sts_error``
+     - 1
+     - out
+     - ``clk_core``
+     - the last line that the lane ended was short or long
+   * - ``scan_en``
+     - 1
+     - in
+     - both
+     - scan shift enable
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - 1 in scan modes
+   * - ``scan_in``
+     - 4
+     - in
+     - ``clk_core``
+     - chain inputs
+   * - ``scan_out``
+     - 4
+     - out
+     - ``clk_core``
+     - chain outputs
+
+The lane's constraints put 4.75 ns of external delay on every signal port
+(the specification, section Sizes and margins). A long line reaches the lane
+as 256 beats without ``ld_last``, and the lane ends it at its 256th beat and
+sets ``sts_error``. A line that ends with ``ld_last`` before its 32nd beat is
+discarded, with ``sts_error`` set and no result. ``sts_error`` updates at each
+line end and resets to 0.
+
+Streams
+-------
+
+The RF, displacement, load and lane result streams follow one valid/ready
+rule.
+
+* A beat or word is transferred at a rising edge of ``clk_core`` at which both
+  valid and ready are high.
+* Once valid is high, the source holds valid, data and last unchanged until
+  the transfer. Valid never depends combinationally on ready.
+* Ready may rise and fall without valid. The tracker drives each ready from a
+  register.
+* A source may leave gaps (valid low) anywhere in a line, and a sink may hold
+  ready low for any time.
+
+``rf_ready`` is low during a core reset, until the core copy of CTRL is valid
+after it, while CTRL.enable is 0 between lines, and while the lane whose turn
+it is has no free bank. ``disp_valid`` is low during a core reset.
+
+A line pair ends at its ``rf_last`` beat. The first beat accepted after a core
+reset is the first beat of a new line, whatever the source was sending before.
+
+IQ bus
+------
+
+``iq_out[k]`` equals ``iq_in[k]`` two ``clk_core`` cycles later, through two
+register stages (one beside the west pins, one beside the east pins) with no
+logic between them. The stages have no reset and run through both resets, so
+``iq_out`` is unknown for the first two cycles after the clock starts.
+
+The pins are on Metal3 in the lower half of the spine. Bit 0 is the southmost
+pin on both edges, bits ascend northwards, and every east pin is at the height
+of its west pin (the specification, section Floorplan).
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in``, ``scan_out``
+     - chains
+   * - [4i+3:4i], i = 0 to 3
+     - the four chains of ``u_lane<i>``
+   * - [18:16]
+     - the top's core domain
+   * - [19]
+     - the top's AHB domain
+
+In shift mode ``test_mode`` is 1, both clocks run at 25 MHz and ``scan_en``
+is 1 while shifting. ``test_mode`` bypasses the core reset synchronizer. Every
+clock gate is enabled while ``scan_en`` is 1.
+
+AHB-Lite slave
+--------------
+
+* A transfer starts in an address phase with ``ahb_hsel``, ``ahb_hready`` and
+  ``ahb_htrans[1]`` high (NONSEQ or SEQ). IDLE and BUSY are ignored.
+* ``ahb_hreadyout`` is always 1 and ``ahb_hresp`` always OKAY, so every data
+  phase takes one cycle.
+* Writes with ``ahb_hsize`` other than word (010) are ignored. Reads of any
+  size return the whole word.
+* ``ahb_haddr[1:0]`` is ignored. Unmapped addresses read 0 and ignore writes.
+* A register takes a write at the end of its data phase. A read in the cycle
+  after a write to the same register returns the new value.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - content
+   * - 000
+     - ID
+     - RO
+     - 5AD0_0100
+     - design identifier
+   * - 004
+     - CTRL
+     - RW
+     - 0000_2001
+     - configuration
+   * - 008
+     - STATUS
+     - RO
+     - 0000_0100
+     - lane status and configuration state
+   * - 00C
+     - INT_STATUS
+     - W1C
+     - 0000_0000
+     - interrupt events
+   * - 010
+     - INT_ENABLE
+     - RW
+     - 0000_0000
+     - interrupt enables
+   * - 014
+     - LINES_IN
+     - RO
+     - 0
+     - lines given a lane
+   * - 018
+     - LINES_OUT
+     - RO
+     - 0
+     - lines completed at the east port
+   * - 01C
+     - RESULTS
+     - RO
+     - 0
+     - result words delivered
+   * - 020
+     - ERRORS
+     - RO
+     - 0
+     - short and long lines
+
+Offsets and reset values are in hex. Bits not listed read 0 and ignore
+writes.
+
+.. list-table:: Fields
+   :header-rows: 1
+
+   * - register
+     - bits
+     - field
+     - reset
+     - meaning
+   * - CTRL
+     - [0]
+     - ``enable``
+     - 1
+     - start new lines
+   * - CTRL
+     - [14:8]
+     - ``center_limit``
+     - 32
+     - limit of the search center in samples; a write above 119 stores 119
+   * - STATUS
+     - [3:0]
+     - ``lane_busy``
+     - 0
+     - ``sts_busy`` of lanes 3 to 0
+   * - STATUS
+     - [7:4]
+     - ``lane_error``
+     - 0
+     - ``sts_error`` of lanes 3 to 0
+   * - STATUS
+     - [8]
+     - ``config_pending``
+     - 1
+     - a CTRL value has not yet been acknowledged by the core domain
+   * - INT_STATUS
+     - [0]
+     - ``line_error``
+     - 0
+     - a short or long line was seen
+   * - INT_STATUS
+     - [1]
+     - ``line_done``
+     - 0
+     - a word with ``disp_last`` left the east port
+   * - INT_ENABLE
+     - [1:0]
+     - ``enable``
+     - 0
+     - enables of the INT_STATUS bits
+
+* The counters are 32 bits and wrap. They live in the core domain, are reset
+  by ``rst_core_n`` and are read through the status mirror. LINES_IN counts a
+  line when its 32nd beat is accepted. LINES_OUT counts every accepted word
+  with ``disp_last``, and RESULTS every accepted word. ERRORS counts a short
+  line at its ``rf_last`` beat and a long line at its 257th beat.
+* STATUS[7:0] and the counters read the latest mirror snapshot, which is at
+  most 32 ``clk_ahb`` cycles old while ``clk_core`` runs and ``rst_core_n``
+  is high. They read 0 after ``rst_ahb_n`` until the first snapshot arrives.
+  One snapshot holds all values of one ``clk_core`` cycle, but two reads may
+  see different snapshots.
+* A core event sets its INT_STATUS bit within 32 ``clk_ahb`` cycles. Writing
+  1 to a bit clears it, and writing 0 leaves it.
+* ``irq`` is ``|(INT_STATUS & INT_ENABLE)`` registered on ``clk_ahb``, so it
+  follows a change one cycle later.
+* After a CTRL write, or after either reset releases, STATUS.config_pending
+  falls within 32 ``clk_ahb`` cycles while ``clk_core`` runs and
+  ``rst_core_n`` is high. A line whose first beat is sent after it reads 0
+  uses the new value.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - AHB write of 1 to an INT_STATUS bit and a new event on that bit in the same cycle
+     - the bit stays set
+   * - AHB write to ID, STATUS or a counter
+     - ignored; counters change only from the core
+   * - AHB write to CTRL while a transfer to the core is in flight
+     - the register takes the value at once; the transfer in flight completes,
+       and another follows with the latest value. Values in between may never
+       reach the core, and config_pending stays 1 until the latest one is
+       acknowledged
+   * - AHB read of STATUS or a counter in the cycle a snapshot arrives
+     - the read returns either the old or the new snapshot; the order is free
+   * - two or more lanes with a result at the fit arbiter in one cycle
+     - round robin, starting after the lane granted last. Order within a line
+       is fixed by the lane, and the merger restores order across lines, so
+       the output never depends on the grant order
+   * - merger write and read on one buffer in one cycle
+     - the write goes first and the read waits a cycle
+   * - CTRL write during a line
+     - applies from each lane's next line whose first beat reaches the lane
+       after the value has crossed; the line in progress and a line already
+       loaded keep their limit
+   * - CTRL.enable cleared during a line
+     - the line is completed; no new line starts
+   * - a reset of one domain during a transfer between the domains
+     - the transfer is abandoned and the configuration is resent after the
+       release. Events in flight in the status mirror may be lost. Counters
+       restart at 0 after a core reset
+   * - ``rst_ahb_n`` alone
+     - registers take their reset values and ``irq`` falls. The CTRL reset
+       value is sent to the core and applies like a CTRL write. The core,
+       its counters and ``rf_ready`` are not affected
+   * - ``rst_core_n`` alone
+     - lanes, ``rf_ingress``, the fit unit, the merger and the counters are
+       cleared and results in flight are lost. ``rf_ready`` and
+       ``disp_valid`` are low, and ``rf_ready`` stays low after the release
+       until the current CTRL value has arrived. The AHB registers keep their
+       values, and STATUS.config_pending reads 1 until that value is
+       acknowledged
+   * - both resets together
+     - as both of the above; the core runs on the CTRL reset value
+   * - AHB access in the first cycle after ``rst_ahb_n`` rises
+     - accepted like any other
+   * - RF beat in the first cycles after ``rst_core_n`` rises
+     - not accepted until ``rf_ready`` rises
+
+Each reset must be held for at least 4 cycles of its own clock with that
+clock running. No port accepts a transfer while the logic behind it is in
+reset.
