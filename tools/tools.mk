@@ -1,0 +1,28 @@
+# SYNTHESIS
+SYNTH         := gatesyn
+SYNTH_THREADS ?= 4
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT)
+
+# PLACE AND ROUTE
+PNR         := laypnr
+PNR_THREADS ?= 4
+PNR_RUN      = $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
+PNR_LOG      = -log
+
+# SIMULATION
+SIM     := poppy
+SIM_RUN  = $(SIM) sim
+
+# EQUIVALENCE
+EQUIV     := eqcheck
+EQUIV_RUN  = $(EQUIV) --config
+
+# VERSIONS
+tool-versions:
+	@$(SYNTH) --version
+	@$(PNR) -version
+	@$(SIM) --version
+	@$(EQUIV) --version
+.PHONY: tool-versions
