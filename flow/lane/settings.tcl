@@ -1,0 +1,60 @@
+# FLOORPLAN
+set lane_outline       {}         ;# {width height} of the die in um, fixed at RTL freeze; empty derives it
+set lane_utilization   0.54       ;# cells and SRAMs over the core
+set core_margin        4.8        ;# die edge to core, um
+set sram_halo          20.0       ;# rows kept clear around an SRAM, um
+set pin_corridor       300.0      ;# south edge between the two south SRAMs' halos, um
+
+# SRAM SLOTS
+# Each slot takes the SRAM instances whose names match its pattern, in name
+# order. North slots are R0 with pins down, south slots MX with pins up.
+set sram_slots {
+  north_west *
+  north_east *
+  south_west *
+  south_east *
+}
+
+# TRACKS
+set track_x_pitch      0.48
+set track_y_pitch      0.42
+set track_layers       {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# PINS
+set pin_layers         {Metal2 Metal4}
+set pin_tracks         3          ;# tracks between neighbouring pins
+set pin_clock          clk_core
+set pin_groups {
+  load    ld_*
+  result  res_*
+  control cfg_*,sts_*,rst_core_n
+  scan    scan_*,test_mode
+}
+set pin_west_groups    {load}     ;# west of the clock pin; the rest go east
+
+# POWER GRID
+# Every strap is 5 um wide or less, so the wide-metal spacing rule never
+# applies between straps.
+set rail_width         0.44
+set m5_strap_width     2.0
+set m5_strap_pitch     37.8       ;# ten rows
+set tm1_strap_width    4.0
+set tm1_strap_pitch    50.0
+set sram_m5_width      2.0
+set sram_m5_pitch      15.12      ;# four rows, so every SRAM supply pin range is crossed
+
+# SCAN
+set scan_chains        4
+set scan_band          15.12      ;# height of a band in the chain order, um
+set scan_no_end        {*sync*stage1*}   ;# first synchronizer stages, never a chain's last flop
+set scan_flop_map {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+# PLACEMENT
+set signal_layers      Metal2-Metal5
+set place_density      0.60
+set place_seed         1
