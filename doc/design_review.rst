@@ -15,7 +15,7 @@ runs are named as the testbench names them, and the model tests are in
    :header-rows: 1
    :widths: 5 35 8 30 22
 
-   * - #
+   * - item
      - failing case
      - severity
      - fix, or reason for none
@@ -59,8 +59,8 @@ runs are named as the testbench names them, and the model tests are in
        ``rst_ahb_n`` rises, with and without the core in reset (planned)
    * - R5
      - Ties went to the lowest lag, so the center walked on flat data. An
-       all-zero line gave centers of 0, -8, -16, -32 and then -40 at a limit
-       of 32.
+       all-zero line gave lags of 0, -8, -16, -24, -32 and then -40 at every
+       depth with a limit of 32.
      - medium
      - Ties went to the lag nearest zero displacement. S1 replaced this rule.
      - model tie tests; bench runs flat and shift (planned)
@@ -102,8 +102,8 @@ runs are named as the testbench names them, and the model tests are in
    * - S1
      - The nearest-zero tie rule pulled the center to zero on flat data. A
        line at a displacement of 20 with a flat stretch returned lags of 12,
-       4 and 0 over the flat depths, and the search could no longer reach 20
-       when the texture resumed.
+       4 and then 0 over the flat depths, and five more wrong results while
+       the search climbed back to 20 after the texture resumed.
      - high
      - Of equal SADs the displacement nearest the current center wins, then
        the lower one. Flat data holds the center at any value.

@@ -86,7 +86,8 @@ def case_flat(rng):
     zero = [0] * samples
     lines.append(((zero, zero), LIMIT_WRITTEN))
 
-    lines.append((([700] * samples, [690] * samples), LIMIT_WRITTEN))
+    # Every SAD is 236,800, so the SAD field saturates.
+    lines.append((([1800] * samples, [-1900] * samples), LIMIT_WRITTEN))
 
     # Flat texture from 380 to 700, so at a center of 20 depths 23 to 38 see
     # only flat data in both the kernel and the window.
@@ -94,6 +95,11 @@ def case_flat(rng):
     for i in range(MARGIN + 380, MARGIN + 700):
         base[i] = 300
     lines.append((make_pair(base, samples, constant_shift(20)), LIMIT_WRITTEN))
+
+    # Alternating samples at a shift of one, with the center held at 0 by a
+    # limit of 0: lags -1 and +1 tie at every depth.
+    alternating = [500 if z % 2 == 0 else -500 for z in range(samples + 1)]
+    lines.append(((alternating[:samples], alternating[1:]), 0x00))
     return lines
 
 

@@ -148,14 +148,16 @@ def test_res_data_fields():
 @pytest.mark.parametrize("lags", [12, 13, 14, 15, 16, 17])
 def test_displacement_range_at_limit(lags):
     half = lags // 2
-    extremes = [-model.LIMIT_MAX - half, model.LIMIT_MAX + lags - 1 - half]
-    for lag in extremes:
-        word = model.disp_data(result(model.SAD_NONE, 0, 0, lag=lag, edge=True))
-        assert -127.5 <= model.displacement(word) <= 127.5
-    for lag in (extremes[0] + 1, extremes[1] - 1):
-        for prev, nxt in ((0, 300), (300, 0)):
-            word = model.disp_data(result(prev, 0, nxt, lag=lag))
-            assert -127.5 <= model.displacement(word) <= 127.5
+    low = -model.LIMIT_MAX - half
+    high = model.LIMIT_MAX + lags - 1 - half
+    cases = [(low, model.SAD_NONE, 0, True), (high, 0, model.SAD_NONE, True)]
+    for lag in (low + 1, high - 1):
+        cases += [(lag, 0, 300, False), (lag, 300, 0, False)]
+    for lag, prev, nxt, edge in cases:
+        r = result(prev, 0, nxt, lag=lag, edge=edge)
+        value = model.displacement(model.disp_data(r))
+        assert value == lag + model.fit_fraction(r) / 256
+        assert -127.5 <= value <= 127.5
 
 
 def test_limit_127_would_wrap():
@@ -206,10 +208,16 @@ def test_flat_holds_center():
     lanes = [read_hex(CASES_DIR / "flat" / f"lane{k}.hex") for k in range(4)]
     for word in lanes[0] + lanes[1]:
         assert (word >> 1) & 0x1FF == 0
+    for word in read_hex(CASES_DIR / "flat" / "results.hex")[61:122]:
+        assert word & 0xFFFF == 0xFFFF
     textured = lanes[2]
     for d in range(23, 39):
         assert (textured[d] >> 1) & 0x1FF == 20
         assert (textured[d] >> 28) & 0x3FFFF == 0
+    alternating = lanes[3]
+    assert (alternating[0] >> 1) & 0x1FF == 1
+    for word in alternating[1:-1]:
+        assert model.to_signed(word >> 1, 9) == -1
 
 
 def test_limit_case_reaches_limit():
