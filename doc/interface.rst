@@ -1,10 +1,13 @@
 Rosinweed-SAD interface
 =======================
 
-This document gives what is seen at the ports of ``sad_top`` and
-``sad_lane`` and in the registers. The function behind them (steering, depth
-search, fit, order) is given in the specification, sections Lines and
-steering, Depth search, Subsample fit and Merger and order.
+The tracker is seen from outside through an RF input stream on its west
+edge, a displacement output stream on its east edge, the IQ bus that crosses
+between them, and an AHB-Lite register slave on its north edge. Inside, each
+of the four lanes meets the top through a load stream, a result stream and
+its configuration and status pins. The function behind these ports is given
+in the Rosinweed-SAD specification, sections Lines and steering, Depth
+search, Subsample fit and Merger and order.
 
 Top ports
 ---------
@@ -455,17 +458,17 @@ writes.
      - [14:8]
      - ``center_limit``
      - 32
-     - limit of the search center in samples; a write above 119 stores 119
+     - limit of the search center in samples, a write above 119 stores 119
    * - STATUS
      - [3:0]
      - ``lane_busy``
      - 0
-     - ``sts_busy`` of lanes 3 to 0
+     - bit i is ``sts_busy`` of ``u_lane<i>``
    * - STATUS
      - [7:4]
      - ``lane_error``
      - 0
-     - ``sts_error`` of lanes 3 to 0
+     - bit 4+i is ``sts_error`` of ``u_lane<i>``
    * - STATUS
      - [8]
      - ``config_pending``
@@ -503,8 +506,7 @@ writes.
   follows a change one cycle later.
 * After a CTRL write, or after either reset releases, STATUS.config_pending
   falls within 32 ``clk_ahb`` cycles while ``clk_core`` runs and
-  ``rst_core_n`` is high. A line whose first beat is sent after it reads 0
-  uses the new value.
+  ``rst_core_n`` is high.
 
 Where requests meet
 -------------------
@@ -515,50 +517,50 @@ Where requests meet
    * - requests
      - outcome
    * - AHB write of 1 to an INT_STATUS bit and a new event on that bit in the same cycle
-     - the bit stays set
+     - The bit stays set.
    * - AHB write to ID, STATUS or a counter
-     - ignored; counters change only from the core
+     - Ignored. Counters change only from the core.
    * - AHB write to CTRL while a transfer to the core is in flight
-     - the register takes the value at once; the transfer in flight completes,
-       and another follows with the latest value. Values in between may never
-       reach the core, and config_pending stays 1 until the latest one is
-       acknowledged
+     - The register takes the value at once. The transfer in flight
+       completes, and another follows with the latest value. Values in
+       between may never reach the core, and config_pending stays 1 until the
+       latest one is acknowledged.
    * - AHB read of STATUS or a counter in the cycle a snapshot arrives
-     - the read returns either the old or the new snapshot; the order is free
+     - The read returns either the old or the new snapshot, and the order is
+       free.
    * - two or more lanes with a result at the fit arbiter in one cycle
-     - round robin, starting after the lane granted last. Order within a line
-       is fixed by the lane, and the merger restores order across lines, so
-       the output never depends on the grant order
+     - Round robin, starting after the lane granted last. Order within a
+       line is fixed by the lane, and the merger restores order across lines,
+       so the output does not depend on the grant order.
    * - merger write and read on one buffer in one cycle
-     - the write goes first and the read waits a cycle
+     - The write goes first and the read waits a cycle.
    * - CTRL write during a line
-     - applies from each lane's next line whose first beat reaches the lane
-       after the value has crossed; the line in progress and a line already
-       loaded keep their limit
+     - The value applies from each lane's next line whose first beat reaches
+       the lane after the value has crossed. The line in progress and a line
+       already loaded keep their limit.
    * - CTRL.enable cleared during a line
-     - the line is completed; no new line starts
+     - The line is completed and no new line starts.
    * - a reset of one domain during a transfer between the domains
-     - the transfer is abandoned and the configuration is resent after the
+     - The transfer is abandoned and the configuration is resent after the
        release. Events in flight in the status mirror may be lost. Counters
-       restart at 0 after a core reset
+       restart at 0 after a core reset.
    * - ``rst_ahb_n`` alone
-     - registers take their reset values and ``irq`` falls. The CTRL reset
+     - Registers take their reset values and ``irq`` falls. The CTRL reset
        value is sent to the core and applies like a CTRL write. The core,
-       its counters and ``rf_ready`` are not affected
+       its counters and ``rf_ready`` are not affected.
    * - ``rst_core_n`` alone
-     - lanes, ``rf_ingress``, the fit unit, the merger and the counters are
-       cleared and results in flight are lost. ``rf_ready`` and
+     - The lanes, ``rf_ingress``, the fit unit, the merger and the counters
+       are cleared and results in flight are lost. ``rf_ready`` and
        ``disp_valid`` are low, and ``rf_ready`` stays low after the release
        until the current CTRL value has arrived. The AHB registers keep their
        values, and STATUS.config_pending reads 1 until that value is
-       acknowledged
+       acknowledged.
    * - both resets together
-     - as both of the above; the core runs on the CTRL reset value
+     - As for each alone, and the core runs on the CTRL reset value.
    * - AHB access in the first cycle after ``rst_ahb_n`` rises
-     - accepted like any other
+     - Accepted like any other.
    * - RF beat in the first cycles after ``rst_core_n`` rises
-     - not accepted until ``rf_ready`` rises
+     - Not accepted until ``rf_ready`` rises.
 
-Each reset must be held for at least 4 cycles of its own clock with that
-clock running. No port accepts a transfer while the logic behind it is in
-reset.
+The minimum length of each reset is given in the specification, section
+Resets. No port accepts a transfer while the logic behind it is in reset.

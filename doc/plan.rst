@@ -12,7 +12,7 @@ We build it as four identical lane partitions (``sad_lane``, instances
 The top steers lines to the lanes, fits each minimum to a parabola with one
 shared divider, puts the results back in line order, carries the beamformer's
 IQ bus across the die, and holds the AHB-Lite register slave. Ports and
-registers are specified in the interface document, and the Python reference
+registers are specified in Rosinweed-SAD interface, and the Python reference
 model (``model/sad_model.py``) follows this specification bit for bit.
 
 Data flow
@@ -116,8 +116,7 @@ and line n goes to lane n mod 4 in strict order.
   ends a line at ``ld_last`` or at its 256th beat, whichever comes first, so
   such a line is processed at N = 1,024.
 
-Line errors set INT_STATUS.line_error and count in ERRORS. A processed line
-counts in LINES_IN when its 32nd beat is accepted.
+Line errors set INT_STATUS.line_error and count in ERRORS.
 
 Depth search
 ------------
@@ -165,7 +164,7 @@ Depth pipeline
 --------------
 
 Each cycle of a depth the lane reads one reference word and, a few cycles
-behind, one tracking word. The window rarely starts on a word boundary, so a
+behind, one tracking word. The window need not start on a word boundary, so a
 depth reads enough words to cover W+3 samples (21 words at 15 to 17 lags, 20 at
 12 to 14) and every depth reads the same count. An aligned window register
 feeds every lag unit four samples at its own offset. A lag unit forms four
@@ -233,7 +232,7 @@ later edge moves by one. The period of a depth is (reads - 1) + loop.
 
 The target is a loop of 10 cycles or less. A lane holds its next depth only
 when its result registers are full. An assertion in the lane holds the loop to
-10 cycles in every simulation, counting only cycles in which the lane's result
+10 cycles in every bench run, counting only cycles in which the lane's result
 path is not full. The first depth of a line starts at c = 0 and does not wait
 for the previous line's loop, but we keep the same period there to keep the
 control simple.
@@ -250,8 +249,8 @@ process, so the RF stream is held off by ``rf_ready`` for most of the time.
 The testbench measures it in the workload run, with the RF stream always valid
 and the output always ready. It prints ``FIGURE cycles_per_result N``, where N
 is four times the number of cycles per delivered displacement, counted from the
-cycle in which the last lane starts its second line. N must be 32 or less and
-is 28 at 16 lags when the lanes are never stalled.
+cycle in which the last lane starts its second line. N must be 32 or less,
+and we expect 28 at 16 lags, since the lanes are never stalled in that run.
 
 The fit unit needs one divide every 7 cycles at 16 lags (6.75 at 12) and the
 divider takes a new divide every 6 cycles.
@@ -324,7 +323,7 @@ Merger and order
 
 Results leave in line order, and within a line in depth order. The merger keeps
 eight slots of 64 words, four in each buffer. Result d of line n goes to buffer
-(n/4) mod 2 at word (n mod 4) x 64 + d. The merger drains line n, word by word
+floor(n/4) mod 2 at word (n mod 4) x 64 + d. The merger drains line n, word by word
 as they are written, after line n-1 has left, and frees the slot after the
 line's last word. ``fit_arbiter`` grants a lane only when the slot of that
 lane's current line is free, so a lane can run at most one line ahead into the
@@ -342,7 +341,9 @@ and the core domain keeps a copy that drives ``cfg_center_limit`` of every
 lane and the enable of ``rf_ingress``. The copy is refreshed through
 ``cdc_handshake`` (a four-phase request and acknowledge through ``sync_2ff``,
 with the data held stable) after every CTRL write and after either reset
-releases.
+releases. To know when a core reset has emptied its copy, the AHB side reads
+a "copy valid" level from the core through ``sync_2ff`` and starts a transfer
+whenever it is low and no transfer is in flight.
 
 * A write of ``center_limit`` above 119 stores 119.
 * A lane samples ``cfg_center_limit`` with the first load beat of each line
@@ -376,7 +377,8 @@ There are two modes, ``func`` and ``shift``. In ``func`` the constraints hold
 ``test_mode`` and ``scan_en`` at 0. In ``shift`` both clocks run at 25 MHz,
 ``test_mode`` is held at 1 and ``scan_en`` is a timed input, so its buffer tree
 is built and checked. The SDC clock names equal the port names in both modes.
-The two domains meet only in ``cdc_handshake`` and the status mirror.
+The two domains meet only in ``cdc_handshake``, the status mirror and the
+"copy valid" level, all through ``sync_2ff``.
 
 Resets
 ------
@@ -481,8 +483,9 @@ and to the top's sinks at both die edges. The AHB tree is separate and small.
   0.55 ns apart, against the 0.6 ns target. A lane sink and a top sink are at
   most 0.45 ns apart.
 * The insertion delay target is 5.1 ns from the clock pin to any flop or SRAM
-  clock pin. We expect the top's mean near 3.0 ns, set by the path to the lane
-  pins plus the 1.6 ns lane latency, which leaves about 1.9 ns.
+  clock pin. We estimate the top's mean near 3.0 ns, set by the path to the
+  lane pins plus the 1.6 ns lane latency, which leaves about 1.9 ns. No clock
+  tree has been built yet, so this is not a measured figure.
 
 An SRAM and its wrapper's output register sit on one clock branch, because the
 1.5 ns read margin is the tightest path in the lane.
@@ -514,12 +517,14 @@ Sizes and margins
   lane sink and a top sink, and the wire across the channel.
 * Cells: 19,000 a lane and 9,000 in the top, 85,000 placed in all. The
   signoff limits are twice these.
-* Lane area: four SRAMs take 283,400 um\ :sup:`2`. At 54% of a core of about
-  1,540 um by 820 um, 398,000 um\ :sup:`2` remain for cells, or 21 um\ :sup:`2`
+* Lane area: four SRAMs take 283,400 um\ :sup:`2`. We assume a 10 um ring
+  inside the outline, so the core is about 1,540 um by 820 um. At 54% of it,
+  398,000 um\ :sup:`2` remain for cells, or 21 um\ :sup:`2`
   a cell, which suits a flop-heavy datapath (a scan flop is 69 um\ :sup:`2`
   and a NAND2 7.3 um\ :sup:`2`).
 * Hold buffers must stay under 10% of the standard-cell area at each level.
-  SRAM input hold is met with delay cells, about 1% of a lane.
+  SRAM input hold is met with delay cells, which we estimate at about 1% of a
+  lane's cell area.
 
 Size and LANE_LAGS
 ------------------
@@ -536,4 +541,4 @@ RTL freeze
 ----------
 
 The RTL is not frozen yet. At freeze the lane outline is fixed from 54%
-utilization and the limits files take the outline.
+utilization and the signoff limits take the outline.
