@@ -5,15 +5,17 @@ PYTHON ?= python3
 include tools/tools.mk
 
 # KIT
-KIT_REF   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-KIT_TECH_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
-KIT_CELL_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-KIT_SLOW_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-KIT_FAST_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-KIT_RC       := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# The views are the flow platform's, which sign-off reads too. Its technology
+# LEF names the top via rules differently from the PDK's copy.
+KIT_DIR      := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_TECH_LEF := $(KIT_DIR)/lef/sg13g2_tech.lef
+KIT_CELL_LEF := $(KIT_DIR)/lef/sg13g2_stdcell.lef
+KIT_SLOW_LIB := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+KIT_FAST_LIB := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+KIT_RC       := $(KIT_DIR)/setRC.tcl
 LANE_SRAM    := RM_IHPSG13_1P_256x48_c2_bm_bist
-LANE_SRAM_LEF      := $(KIT_REF)/sg13g2_sram/lef/$(LANE_SRAM).lef
-LANE_SRAM_SLOW_LIB := $(KIT_REF)/sg13g2_sram/lib/$(LANE_SRAM)_slow_1p08V_125C.lib
+LANE_SRAM_LEF      := $(KIT_DIR)/lef/$(LANE_SRAM).lef
+LANE_SRAM_SLOW_LIB := $(KIT_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib
 
 # LANE
 LANE_BUILD ?= build/sad_lane
@@ -25,7 +27,8 @@ LANE_SDC_FUNC  := constraints/sad_lane_func.sdc
 LANE_SDC_SHIFT := constraints/sad_lane_shift.sdc
 LANE_SDC_ALL   := $(LANE_SDC_FUNC) $(LANE_SDC_SHIFT) constraints/sad_lane_boundary.sdc
 LANE_SETTINGS  := $(LANE_FLOW)/settings.tcl
-LANE_EARLY     ?= build/signoff/sad_lane.early
+LANE_VIEWS     := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(LANE_SRAM_LEF) $(KIT_SLOW_LIB) $(LANE_SRAM_SLOW_LIB)
+LANE_EARLY     ?= $(LANE_BUILD)/signoff_early
 
 export LANE_BUILD LANE_FLOW LANE_SETTINGS LANE_SDC_FUNC LANE_SRAM PYTHON
 export KIT_TECH_LEF KIT_CELL_LEF KIT_SLOW_LIB KIT_RC LANE_SRAM_LEF LANE_SRAM_SLOW_LIB
@@ -55,7 +58,7 @@ lane-place: $(LANE_BUILD)/5_place.odb
 .PHONY: all lane lane-synth lane-floorplan lane-pins lane-pdn lane-scan lane-place
 
 # SYNTHESIS
-$(LANE_BUILD)/synth.stamp: $(LANE_RTL) $(LANE_SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+$(LANE_BUILD)/synth.stamp: $(LANE_RTL) $(LANE_SDC_ALL) $(LANE_VIEWS) $(SYNTH_SCRIPT) tools/tools.mk FORCE
 	$(call stamp,$(SYNTH_DONT_USE))
 
 $(LANE_BUILD)/synth.v: $(LANE_BUILD)/synth.stamp
@@ -69,7 +72,7 @@ $(LANE_BUILD)/synth.v: $(LANE_BUILD)/synth.stamp
 # LAYOUT STAGES
 # Each stage reads the database of the one before and saves its own.
 $(LANE_BUILD)/1_floorplan.stamp: $(LANE_BUILD)/synth.v $(LANE_FLOW)/floorplan.tcl $(LANE_FLOW)/floorplan.py \
-                                 $(LANE_SETTINGS) $(LANE_SDC_ALL) FORCE
+                                 $(LANE_SETTINGS) $(LANE_SDC_ALL) $(LANE_VIEWS) FORCE
 	$(call stamp,)
 $(LANE_BUILD)/2_pins.stamp: $(LANE_BUILD)/1_floorplan.odb $(LANE_FLOW)/pins.tcl $(LANE_FLOW)/pins.py $(LANE_SETTINGS) FORCE
 	$(call stamp,)
@@ -78,7 +81,7 @@ $(LANE_BUILD)/3_pdn.stamp: $(LANE_BUILD)/2_pins.odb $(LANE_FLOW)/pdn.tcl $(LANE_
 $(LANE_BUILD)/4_scan.stamp: $(LANE_BUILD)/3_pdn.odb $(LANE_FLOW)/scan_swap.tcl $(LANE_SETTINGS) FORCE
 	$(call stamp,)
 $(LANE_BUILD)/5_place.stamp: $(LANE_BUILD)/4_scan.odb $(LANE_FLOW)/place.tcl $(LANE_FLOW)/scan_stitch.tcl \
-                             $(LANE_FLOW)/report.tcl $(LANE_SETTINGS) $(LANE_SDC_ALL) FORCE
+                             $(LANE_FLOW)/report.tcl $(LANE_SETTINGS) $(LANE_SDC_ALL) $(LANE_VIEWS) $(KIT_RC) FORCE
 	$(call stamp,$(PNR_THREADS))
 $(LANE_BUILD)/5_place.def.stamp: $(LANE_BUILD)/5_place.odb $(LANE_FLOW)/write_def.tcl FORCE
 	$(call stamp,)

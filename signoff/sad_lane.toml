@@ -14,6 +14,25 @@ sdc = ["constraints/sad_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/sad_lane_shift.sdc"]
 
+# The lane's own port budget: each side of the lane boundary gets 2.75 ns of
+# the 7.5 ns cycle, so the lane sees 4.75 ns outside. In shift every port gets
+# 40% of the period, as at the top.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.75]
+output_ns = [0.0, 4.75]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
