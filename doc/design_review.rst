@@ -27,17 +27,19 @@ runs are named as the testbench names them, and the model tests are in
      - high
      - The limit register stores at most 119, so the displacement stays
        within -127.5 to +127.5 at every accepted ``LANE_LAGS``.
-     - model tests of the stored limit and the range at 12 to 17 lags;
-       bench run limit (written 127, center driven to the limit) and regs
-       (read-back of 119) (planned)
+     - Model tests of the stored limit and the range at 12 to 17 lags.
+       Bench runs limit (written 127, center driven to the limit) and regs
+       (read-back of 119) (planned).
    * - R2
      - The skew allowances added up to more than 0.6 ns. SRAM clocks 0.3 ns
        early and 0.5 ns between the levels put a lane SRAM and a top flop
        0.8 ns apart.
      - high
-     - One skew budget for both levels (see S3 for its final form).
-     - clock report per sink group from both routed levels, and flat timing
-       (planned)
+     - One budget for both levels: 0.35 ns of spread a level, 0.1 ns
+       between the levels' means and an SRAM lead of at most 0.1 ns, 0.45 ns
+       in all. S3 replaced the shares.
+     - Clock report per sink group from both routed levels, and flat timing
+       (planned).
    * - R3
      - A lane port budget of 3.5 ns a side left nothing for the 225 ps
        uncertainty and the 5% OCV on unshared clock branches. A result bit
@@ -46,8 +48,8 @@ runs are named as the testbench names them, and the model tests are in
      - high
      - 2.75 ns a side, so the lane's constraints put 4.75 ns on its signal
        ports and 2.0 ns remain for uncertainty, OCV and skew.
-     - flat timing over both levels, slow and fast, both modes, listing the
-       worst lane-to-top and top-to-lane paths (planned)
+     - Flat timing over both levels, slow and fast, both modes, listing the
+       worst lane-to-top and top-to-lane paths (planned).
    * - R4
      - ``rst_ahb_n`` released through a two-flop synchronizer. An AHB write
        in the first cycle after the pin rises was taken while the slave was
@@ -55,32 +57,33 @@ runs are named as the testbench names them, and the model tests are in
      - medium
      - ``rst_ahb_n`` is HRESETn, released synchronously by the system, with
        no synchronizer, timed as a ``clk_ahb`` input.
-     - bench run resets, an AHB write and read in the first cycle after
-       ``rst_ahb_n`` rises, with and without the core in reset (planned)
+     - Bench run resets, an AHB write and read in the first cycle after
+       ``rst_ahb_n`` rises, with and without the core in reset (planned).
    * - R5
      - Ties went to the lowest lag, so the center walked on flat data. An
        all-zero line gave lags of 0, -8, -16, -24, -32 and then -40 at every
        depth with a limit of 32.
      - medium
      - Ties went to the lag nearest zero displacement. S1 replaced this rule.
-     - model tie tests; bench runs flat and shift (planned)
+     - Model tie tests. Bench runs flat and shift (planned).
    * - R6
      - A CTRL write during sustained traffic reached the lanes mid-line,
        because lanes start lines 256 cycles apart and the top cannot see each
        lane's line boundary in time. The outcome depended on timing.
      - medium
      - Each lane samples the limit per line. S5 fixed the sampling point.
-     - bench run ctrl_midline, checked line by line against the model
-       (planned)
+     - Bench run ctrl_midline, checked line by line against the model
+       (planned).
    * - R7
      - 17 lags need five compare levels, but the plan gave the compare tree
        four.
      - medium
      - The pipeline is set per ``LANE_LAGS``. At 17 lags a third compare
        stage makes the loop 9 cycles and the period 29.
-     - loop assertion in the lane in every bench run, the throughput figure
-       of run workload, and a short run at 17 lags with cases generated for
-       17 (planned)
+     - Loop assertion in the lane in every bench run, the throughput figure
+       of run workload, and a short bench run of the lags17 case with the
+       lanes built at 17 lags (planned). The model test of the lags17 case
+       checks that the lags reach -127 and +127 without a wrap.
    * - R8
      - The loop assertion fired on legal back-pressure. With ``disp_ready``
        low for 4,000 cycles the merger withholds grants and the lane must
@@ -88,8 +91,8 @@ runs are named as the testbench names them, and the model tests are in
      - low
      - The bound counts only cycles in which the lane's result path is not
        full.
-     - bench run backpressure, long enough to fill the result path, with the
-       assertion on (planned)
+     - Bench run backpressure, long enough to fill the result path, with the
+       assertion on (planned).
    * - R9
      - ``scan_en`` held by case analysis in both modes is never timed, so its
        tree to every scan enable and clock-gate test pin is never built or
@@ -97,8 +100,8 @@ runs are named as the testbench names them, and the model tests are in
      - low
      - Shift mode holds only ``test_mode`` at 1, and ``scan_en`` is a timed
        input at 40% of the shift period.
-     - shift-mode timing at both levels showing the ``scan_en`` paths, and the
-       scan shift simulation through every chain (planned)
+     - Shift-mode timing at both levels showing the ``scan_en`` paths, and the
+       scan shift simulation through every chain (planned).
    * - S1
      - The nearest-zero tie rule pulled the center to zero on flat data. A
        line at a displacement of 20 with a flat stretch returned lags of 12,
@@ -107,8 +110,8 @@ runs are named as the testbench names them, and the model tests are in
      - high
      - Of equal SADs the displacement nearest the current center wins, then
        the lower one. Flat data holds the center at any value.
-     - model tie tests and the model test that the committed flat case holds
-       20 over depths 23 to 38; bench run flat (planned)
+     - Model tie tests and the model test that the committed flat case holds
+       20 over depths 23 to 38. Bench run flat (planned).
    * - S2
      - ``rf_ingress`` knows that a line is short only at its ``rf_last``. By
        then its beats are already in a lane's bank, and the lane would process
@@ -117,7 +120,7 @@ runs are named as the testbench names them, and the model tests are in
      - The lane discards a line of fewer than 32 beats, rewinds its write
        address and keeps the bank free. ``rf_ingress`` takes no lane turn for
        it and flags a line error.
-     - model test of short and long lines; bench run lengths (planned)
+     - Model test of short and long lines. Bench run lengths (planned).
    * - S3
      - The skew shares of R2 still allowed 0.8 ns. A spread of 0.35 ns lets a
        single sink sit almost 0.35 ns from its level's mean, so a lane sink at
@@ -126,7 +129,7 @@ runs are named as the testbench names them, and the model tests are in
      - Every sink within 0.175 ns of its own level's mean, and each lane's
        mean within 0.1 ns of the top's. The worst pair, in two different
        lanes, is 0.55 ns apart.
-     - clock report per sink group, and flat timing (planned)
+     - Clock report per sink group, and flat timing (planned).
    * - S4
      - After a core reset alone the core copy of CTRL held its reset value
        while the AHB register kept the written one, so the lanes used a
@@ -134,12 +137,12 @@ runs are named as the testbench names them, and the model tests are in
      - medium
      - CTRL is resent after either reset, and ``rf_ready`` stays low after a
        core reset until the value has arrived.
-     - bench runs resets and reset_min (planned)
+     - Bench runs resets and reset_min (planned).
    * - S5
      - It was not defined which line first uses a new limit, since the core
        copy can change while a line is loading into a lane.
      - medium
      - A lane samples ``cfg_center_limit`` with the first load beat of a
        line and stores it with that bank.
-     - bench run ctrl_midline (planned); per-line limits in the model's
-       limit and random cases
+     - Bench run ctrl_midline (planned). The limit and random cases carry
+       per-line limits.

@@ -533,9 +533,9 @@ Size and LANE_LAGS
 default set in the RTL. It moves the size most: the lag units and the compare
 tree scale with it, and so does the search range, while the throughput does
 not. It is 16 until the first synthesis gives a cell count, and it will then be
-set from that count against the budget of 19,000 cells a lane. The reference
-model and the test cases are generated for 16 and must be regenerated with the
-chosen value.
+set from that count against the budget of 19,000 cells a lane. The test
+cases are generated for 16, apart from one short case for 17, and are
+regenerated when the value changes.
 
 RTL freeze
 ----------

@@ -148,13 +148,27 @@ def case_random(rng):
     return lines
 
 
+def case_lags17(rng):
+    lines = []
+    for value in (3.5, -5):
+        base = texture(rng, 1024)
+        lines.append((make_pair(base, 1024, constant_shift(value)), LIMIT_WRITTEN))
+    for start, slope in ((14, 44), (0, -44)):
+        base = texture(rng, 1024, frequency=0.0, taps=21)
+        shift = lambda z, start=start, slope=slope: 256 * start + slope * z
+        lines.append((make_pair(base, 1024, shift), 0x7F))
+    return lines
+
+
+# name: (generator, seed, LANE_LAGS)
 CASES = {
-    "workload": (case_workload, 1),
-    "flat": (case_flat, 2),
-    "shift": (case_shift, 3),
-    "limit": (case_limit, 4),
-    "lengths": (case_lengths, 5),
-    "random": (case_random, 6),
+    "workload": (case_workload, 1, model.LANE_LAGS),
+    "flat": (case_flat, 2, model.LANE_LAGS),
+    "shift": (case_shift, 3, model.LANE_LAGS),
+    "limit": (case_limit, 4, model.LANE_LAGS),
+    "lengths": (case_lengths, 5, model.LANE_LAGS),
+    "random": (case_random, 6, model.LANE_LAGS),
+    "lags17": (case_lags17, 8, 17),
 }
 
 
@@ -167,8 +181,8 @@ def write_hex(path, words, digits):
             handle.write(f"{word:0{digits}X}\n")
 
 
-def build_case(name, lags=model.LANE_LAGS):
-    function, seed = CASES[name]
+def build_case(name):
+    function, seed, lags = CASES[name]
     lines = function(random.Random(seed))
     stream = []
     written = []
@@ -196,12 +210,11 @@ def write_case(folder, stream, written, output):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=Path, default=CASES_DIR)
-    parser.add_argument("--lags", type=int, default=model.LANE_LAGS)
     parser.add_argument("cases", nargs="*", default=list(CASES))
     args = parser.parse_args()
 
     for name in args.cases:
-        stream, written, output = build_case(name, args.lags)
+        stream, written, output = build_case(name)
         write_case(args.out / name, stream, written, output)
         print(f"{name}: {len(stream)} beats, {len(written)} lines, {len(output.results)} results")
 

@@ -231,6 +231,14 @@ def test_limit_case_reaches_limit():
     assert read_hex(CASES_DIR / "limit" / "limits.hex") == [0x7F, 0x7F, 0x7F, 0x50]
 
 
+def test_lags17_case_reaches_both_ends():
+    lanes = [read_hex(CASES_DIR / "lags17" / f"lane{k}.hex") for k in range(4)]
+    lags = [model.to_signed(w >> 1, 9) for lane in lanes for w in lane]
+    assert max(lags) == 127 and min(lags) == -127
+    for word in read_hex(CASES_DIR / "lags17" / "results.hex"):
+        assert -127.5 <= model.displacement(word) <= 127.5
+
+
 def test_results_match_lane_words():
     for case in gen_cases.CASES:
         results = read_hex(CASES_DIR / case / "results.hex")
