@@ -17,6 +17,7 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+set_reset_inputs $::env(SYNTH_RESET)
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)
 link_design $::env(SYNTH_TOP)
 

@@ -10,6 +10,7 @@ PNR         := laypnr
 PNR_THREADS ?= 4
 PNR_RUN      = $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
 PNR_LOG      = -log
+PNR_LOG_CHECK = tools/pnr_log_check.sh
 
 # SIMULATION
 SIM     := poppy
