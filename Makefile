@@ -62,7 +62,7 @@ $(LANE_BUILD)/synth.stamp: $(LANE_RTL) $(LANE_SDC_ALL) $(LANE_VIEWS) $(SYNTH_SCR
 	$(call stamp,$(SYNTH_DONT_USE))
 
 $(LANE_BUILD)/synth.v: $(LANE_BUILD)/synth.stamp
-	SYNTH_TOP=sad_lane SYNTH_RTL="$(LANE_RTL)" SYNTH_SDC="$(LANE_SDC_FUNC)" \
+	SYNTH_TOP=sad_lane SYNTH_RESET=rst_core_n SYNTH_RTL="$(LANE_RTL)" SYNTH_SDC="$(LANE_SDC_FUNC)" \
 	SYNTH_LIBS="$(KIT_SLOW_LIB) $(LANE_SRAM_SLOW_LIB)" \
 	SYNTH_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(LANE_SRAM_LEF)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_NETLIST=$@ \
@@ -111,6 +111,7 @@ define pnr_stage
 	@date -u +"%H:%M:%S start $(1)"
 	$(PNR_RUN) $(PNR_LOG) $(LANE_BUILD)/logs/$(1).log $(LANE_FLOW)/$(1).tcl > /dev/null 2>&1 \
 	  || { tail -30 $(LANE_BUILD)/logs/$(1).log; exit 1; }
+	$(PNR_LOG_CHECK) $(LANE_BUILD)/logs/$(1).log
 	@date -u +"%H:%M:%S end $(1)"
 	@test -s $@
 endef

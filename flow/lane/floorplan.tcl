@@ -53,6 +53,34 @@ if {[llength $srams]} {
   error "SRAMs without a slot: $srams"
 }
 
+# MACRO CHECKS
+# Every SRAM lies inside the core, on the manufacturing grid, and clear of the
+# others.
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set core [$block getCoreArea]
+set boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    if {$edge % $grid} {
+      error "[$inst getName] is off the manufacturing grid"
+    }
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "[$inst getName] lies outside the core"
+  }
+  foreach other $boxes {
+    lassign $other name x0 y0 x1 y1
+    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+      error "[$inst getName] overlaps $name"
+    }
+  }
+  lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 # HALOS
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 

@@ -33,5 +33,7 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
 
 write_db $::env(LANE_BUILD)/3_pdn.odb

@@ -4,13 +4,10 @@ read_lef $::env(LANE_SRAM_LEF)
 read_def $::env(LANE_BUILD)/5_place.def
 
 # LAYOUT PICTURE
-# Cells, SRAMs, pins and the TopMetal1 and Metal5 straps; signal routing is not
-# built yet.
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/Metal5" visible true
-gui::set_display_controls "Layers/TopMetal1" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Instances/*" visible true
-save_image -resolution 2.0 $::env(LANE_BUILD)/5_place.png
+# Cells, SRAMs and pins, without the power grid, which would hide them.
+set hidden {}
+foreach option {{Nets/Power false} {Nets/Ground false} {Layers/Metal5 false} {Layers/TopMetal1 false}
+                {Layers/Metal1 false} {Misc/Instances/Names false}} {
+  lappend hidden -display_option $option
+}
+save_image -width 1200 {*}$hidden $::env(LANE_BUILD)/5_place.png

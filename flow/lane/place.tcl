@@ -24,6 +24,17 @@ repair_design -case_ports
 detailed_placement
 check_placement
 
+# SUPPLY CHECKS
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 write_db $::env(LANE_BUILD)/5_place.odb
 
 # TIMING

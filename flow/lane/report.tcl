@@ -1,6 +1,17 @@
 set reports $::env(LANE_BUILD)/reports
 file mkdir $reports
 
+# CONSTRAINT GAPS
+# Unconstrained endpoints, ports without delays and unclocked registers stop
+# the stage.
+check_setup -verbose > $reports/place_check_setup.rpt
+set gaps [string trim [read [set file [open $reports/place_check_setup.rpt]]]]
+close $file
+if {$gaps ne ""} {
+  puts $gaps
+  error "the constraints leave gaps, see $reports/place_check_setup.rpt"
+}
+
 # SUMMARY
 puts "timing at the slow corner, ideal clocks, func constraints"
 report_worst_slack -max -digits 3

@@ -6,13 +6,15 @@ set sram_halo          20.0       ;# rows kept clear around an SRAM, um
 set pin_corridor       300.0      ;# south edge between the two south SRAMs' halos, um
 
 # SRAM SLOTS
-# Each slot takes the SRAM instances whose names match its pattern, in name
-# order. North slots are R0 with pins down, south slots MX with pins up.
+# Each slot takes the first SRAM, in name order, whose name matches its
+# pattern. North slots are R0 with pins down, south slots MX with pins up. A
+# bank's reference and tracking SRAMs share a row, so a line is read from one
+# row while the other row loads.
 set sram_slots {
-  north_west *
-  north_east *
-  south_west *
-  south_east *
+  north_west *bank*0*reference*
+  north_east *bank*0*tracking*
+  south_west *bank*1*reference*
+  south_east *bank*1*tracking*
 }
 
 # TRACKS
