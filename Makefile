@@ -116,6 +116,16 @@ define pnr_stage
 	@test -s $@
 endef
 
+# TIMING BY MODE
+# Placement reports the functional mode. These time the placed lane in either
+# mode on its own, hold included.
+lane-timing-func lane-timing-shift: lane-timing-%: $(LANE_BUILD)/5_place.odb
+	LANE_MODE=$* LANE_MODE_SDC=constraints/sad_lane_$*.sdc \
+	$(PNR_RUN) $(PNR_LOG) $(LANE_BUILD)/logs/timing_$*.log $(LANE_FLOW)/timing.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(LANE_BUILD)/logs/timing_$*.log; exit 1; }
+	$(PNR_LOG_CHECK) $(LANE_BUILD)/logs/timing_$*.log
+	@sed -n '/^timing at/,/^instances/p' $(LANE_BUILD)/logs/timing_$*.log
+
 # PICTURE AND EARLY SIGN-OFF
 lane-picture: $(LANE_BUILD)/5_place.def
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(LANE_FLOW)/picture.tcl > $(LANE_BUILD)/logs/picture.log 2>&1
@@ -123,6 +133,6 @@ lane-picture: $(LANE_BUILD)/5_place.def
 lane-early: $(LANE_BUILD)/5_place.def
 	signoff run signoff/sad_lane.toml -j 4 --early $(LANE_BUILD)/5_place.def --out $(LANE_EARLY)
 
-.PHONY: lane-picture lane-early
+.PHONY: lane-picture lane-early lane-timing-func lane-timing-shift
 
 -include flow/top/top.mk
