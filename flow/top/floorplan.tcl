@@ -1,0 +1,155 @@
+source $::env(TOP_SETTINGS)
+source $::env(TOP_BUILD)/floorplan_geometry.tcl
+set_thread_count $::env(PNR_THREADS)
+
+# DESIGN
+read_lef $::env(KIT_TECH_LEF)
+read_lef $::env(KIT_CELL_LEF)
+read_lef $::env(TOP_SRAM_LEF)
+read_lef $::env(TOP_LANE_LEF)
+source $::env(TOP_FLOW)/libraries.tcl
+read_verilog $::env(TOP_BUILD)/synth.v
+link_design sad_top
+read_sdc $::env(TOP_SDC_FUNC)
+set block [ord::get_db_block]
+
+# DIE AND ROWS
+initialize_floorplan -die_area $die_area -core_area $core_area -site CoreSite
+
+# TRACKS
+foreach layer $track_layers {
+  make_tracks $layer -x_offset 0 -x_pitch $track_x_pitch -y_offset 0 -y_pitch $track_y_pitch
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# LANES
+set lanes [lsort [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_master} continue
+  $inst getName
+}]]
+if {[llength $lanes] != [llength [dict keys $lane_slots]]} {
+  error "found lanes {$lanes}, expected [dict keys $lane_slots]"
+}
+foreach {name slot} $lane_slots {
+  lassign [dict get $lane_places $slot] x y orient
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# MERGER SRAMS
+set srams [lsort [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  $inst getName
+}]]
+if {[llength $srams] != [llength $sram_places]} {
+  error "found SRAMs {$srams}, expected [llength $sram_places]"
+}
+foreach name $srams place $sram_places {
+  lassign $place x y orient
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# ROWS AROUND MACROS
+lassign $lane_halo lane_halo_x lane_halo_y
+cut_rows -halo_width_x $lane_halo_x -halo_width_y $lane_halo_y
+lassign $sram_size sram_w sram_h
+foreach place $sram_places {
+  lassign $place x y
+  create_blockage -region [list [expr {$x - $sram_halo}] [expr {$y - $sram_halo}] \
+                                [expr {$x + $sram_w + $sram_halo}] [expr {$y + $sram_h + $sram_halo}]]
+}
+
+# REPEATER-ONLY AREAS
+# Channels and the strips between the lanes and the die edge take only
+# repeaters, which soft blockages allow while they keep logic in the spine.
+lassign $die_area - - die_w die_h
+lassign $lane_size lane_w lane_h
+lassign $spine spine_y0 spine_y1
+lassign $channel channel_x0 channel_x1
+set west_x [lindex [dict get $lane_places north_west] 0]
+set east_x1 [expr {[lindex [dict get $lane_places north_east] 0] + $lane_w}]
+set south_y [lindex [dict get $lane_places south_west] 1]
+set north_y1 [expr {[lindex [dict get $lane_places north_west] 1] + $lane_h}]
+foreach box [list \
+    [list $channel_x0 $spine_y1 $channel_x1 $die_h] \
+    [list $channel_x0 0 $channel_x1 $spine_y0] \
+    [list 0 $north_y1 $die_w $die_h] \
+    [list 0 0 $die_w $south_y] \
+    [list 0 $spine_y1 $west_x $north_y1] \
+    [list 0 $south_y $west_x $spine_y0] \
+    [list $east_x1 $spine_y1 $die_w $north_y1] \
+    [list $east_x1 $south_y $die_w $spine_y0]] {
+  create_blockage -region $box -soft
+}
+
+# PLACEMENT GUIDES
+# A region holds each group's cells. IQ stages sit at the die edges on the
+# lower half of the spine, the AHB logic under the north channel, and the fit
+# unit and merger below the SRAMs.
+source $::env(TOP_FLOW)/domains.tcl
+
+proc group_area {selector} {
+  set area 0
+  set members {}
+  set patterns [expr {[dict exists $selector names] ? [dict get $selector names] : {}}]
+  set clock [expr {[dict exists $selector clock] ? [dict get $selector clock] : ""}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set member [expr {$clock ne "" && [is_register $inst] && [register_clock $inst] eq $clock}]
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} { set member 1 }
+    }
+    if {$member} {
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+      lappend members $inst
+    }
+  }
+  if {![llength $members]} { error "no cells for the guide $selector" }
+  return [list $area $members]
+}
+
+proc make_guide {name boxes members} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign [lmap value $box { expr {round($value * 1000)} }] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+  }
+  foreach inst $members {
+    $region addInst $inst
+  }
+  puts [format "guide %-8s %5d cells in %s" $name [llength [$region getRegionInsts]] $boxes]
+}
+
+lassign $core_area core_x0 core_y0 core_x1 core_y1
+set spine_mid [expr {($spine_y0 + $spine_y1) / 2}]
+set sram_y [lindex $sram_places 0 1]
+set sram_x0 [lindex $sram_places 0 0]
+set sram_x1 [expr {[lindex $sram_places 1 0] + $sram_w}]
+set iq_y0 [expr {$spine_y0 + $lane_halo_y}]
+set iq_y1 [expr {$spine_mid}]
+
+lassign [group_area [dict get $guide_groups iq_west]] area members
+set depth [expr {max($iq_stage_depth, $area / $guide_density / ($iq_y1 - $iq_y0))}]
+make_guide iq_west [list [list $core_x0 $iq_y0 [expr {$core_x0 + $depth}] $iq_y1]] $members
+
+lassign [group_area [dict get $guide_groups iq_east]] area members
+set depth [expr {max($iq_stage_depth, $area / $guide_density / ($iq_y1 - $iq_y0))}]
+make_guide iq_east [list [list [expr {$core_x1 - $depth}] $iq_y0 $core_x1 $iq_y1]] $members
+
+lassign [group_area [dict get $guide_groups ahb]] area members
+set ahb_x0 [expr {$sram_x0 + $sram_w + $sram_halo}]
+set ahb_x1 [expr {[lindex $sram_places 1 0] - $sram_halo}]
+set height [expr {min($spine_y1 - $spine_y0 - 2 * $lane_halo_y, $area / $guide_density / ($ahb_x1 - $ahb_x0))}]
+set ahb_y1 [expr {$spine_y1 - $lane_halo_y}]
+make_guide ahb [list [list $ahb_x0 [expr {$ahb_y1 - $height}] $ahb_x1 $ahb_y1]] $members
+
+lassign [group_area [dict get $guide_groups merger]] area members
+set merger_y1 [expr {$sram_y - $sram_halo}]
+make_guide merger [list [list $sram_x0 $iq_y0 [expr {$ahb_x0 - $sram_halo}] $merger_y1] \
+                        [list [expr {$ahb_x1 + $sram_halo}] $iq_y0 $sram_x1 $merger_y1]] $members
+
+write_db $::env(TOP_BUILD)/1_floorplan.odb

@@ -1,0 +1,53 @@
+source $::env(TOP_SETTINGS)
+source $::env(TOP_BUILD)/floorplan_geometry.tcl
+set_thread_count $::env(PNR_THREADS)
+
+read_db $::env(TOP_BUILD)/2_pins.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Metal1 rails, TopMetal1 straps over the spine, channels and edge strips,
+# and TopMetal2 straps over the whole die, lanes included. One TopMetal1 pair
+# is centred on the channels, which the lanes' own straps do not reach.
+lassign $core_area core_x0 core_y0
+lassign $channel channel_x0 channel_x1
+set pair_gap [expr {$tm1_pair_spacing - $tm1_strap_width}]
+set channel_pair_x0 [expr {($channel_x0 + $channel_x1 - $tm1_pair_spacing - $tm1_strap_width) / 2}]
+set tm1_offset [expr {fmod($channel_pair_x0 - $core_x0, $tm1_strap_pitch)}]
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_strap_pitch \
+  -spacing $pair_gap -offset $tm1_offset
+add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width -pitch $tm2_strap_pitch \
+  -offset [expr {$tm2_strap_pitch / 4}] -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# LANES
+# The lanes bring their grid up to TopMetal1 straps, which the top's
+# TopMetal2 straps cross.
+define_pdn_grid -name lanes -macro -cells $lane_master
+add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
+
+# MERGER SRAMS
+# Metal5 stripes cross the SRAMs' upright Metal4 supply pins and reach the
+# TopMetal1 straps above.
+define_pdn_grid -name srams -macro -cells $sram_master
+add_pdn_stripe -grid srams -layer Metal5 -width $sram_m5_width -pitch $sram_m5_pitch \
+  -offset [expr {$sram_m5_pitch / 4}]
+add_pdn_connect -grid srams -layers {Metal4 Metal5}
+add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(TOP_BUILD)/3_pdn.odb

@@ -1,0 +1,31 @@
+source $::env(TOP_SETTINGS)
+set_thread_count $::env(PNR_THREADS)
+source $::env(TOP_FLOW)/libraries.tcl
+read_db $::env(TOP_BUILD)/4_scan.odb
+read_sdc $::env(TOP_SDC_FUNC)
+source $::env(KIT_RC)
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# SCAN CHAINS
+source $::env(TOP_FLOW)/scan_stitch.tcl
+global_connect
+
+# PORTS AND DESIGN RULES
+# The scan enable is held by case analysis in functional mode, yet it feeds
+# every scan flop and clock gate, so its net is repaired too.
+estimate_parasitics -placement
+buffer_ports
+repair_design -case_ports
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement
+
+write_db $::env(TOP_BUILD)/5_place.odb
+
+# TIMING
+estimate_parasitics -placement
+source $::env(TOP_FLOW)/report.tcl

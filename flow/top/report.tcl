@@ -1,0 +1,53 @@
+set reports $::env(TOP_BUILD)/reports
+file mkdir $reports
+
+# SUMMARY
+puts "timing at the slow corner, ideal clocks, func constraints, lanes by their placed view"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+set block [ord::get_db_block]
+set cells 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { incr cells }
+}
+puts "standard cells: $cells"
+
+# WORST PATHS
+# One line a path, worst endpoint first: slack, stages, start and end.
+proc path_lines {paths} {
+  set lines {}
+  foreach path $paths {
+    set stages 0
+    foreach point [get_property $path points] {
+      if {[get_property [get_property $point pin] direction] eq "output"} { incr stages }
+    }
+    lappend lines [format "%8.3f %4d  %-60s %s" [get_property $path slack] $stages \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  return $lines
+}
+
+set lines [path_lines [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack]]
+set out [open $reports/place_worst_paths.txt w]
+puts $out [format "%8s %4s  %-60s %s" slack cells startpoint endpoint]
+puts $out [join $lines \n]
+close $out
+puts [join [lrange $lines 0 9] \n]
+
+# LANE BOUNDARY
+# The worst paths that leave a lane and that enter one.
+set lanes [get_cells {u_lane0 u_lane1 u_lane2 u_lane3}]
+puts "worst lane-to-top paths"
+puts [join [path_lines [find_timing_paths -from $lanes -path_delay max -group_path_count 4 -endpoint_path_count 1 -sort_by_slack]] \n]
+puts "worst top-to-lane paths"
+puts [join [path_lines [find_timing_paths -to $lanes -path_delay max -group_path_count 4 -endpoint_path_count 1 -sort_by_slack]] \n]
+report_checks -from $lanes -path_delay max -fields {fanout capacitance slew} -digits 3 > $reports/place_lane_to_top.rpt
+report_checks -to $lanes -path_delay max -fields {fanout capacitance slew} -digits 3 > $reports/place_top_to_lane.rpt
+
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 3 \
+  > $reports/place_setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} -digits 3 \
+  > $reports/place_hold_paths.rpt
+report_checks -unconstrained -path_delay max -group_path_count 1 -format end > $reports/place_unconstrained.rpt

@@ -1,0 +1,79 @@
+# FLOORPLAN
+set channel_width      40.0       ;# between the two lanes of a row, um
+set spine_height       300.0      ;# between the lane rows, um
+set edge_margin_x      45.0       ;# die edge to the lanes at west and east, um
+set edge_margin_y      35.0       ;# die edge to the lanes at north and south, um
+set core_margin        4.8        ;# die edge to core, um
+
+# LANE SLOTS
+# North lanes are R0 with their pin edge down, south lanes MX with it up, so
+# every lane's pins face the spine.
+set lane_master        sad_lane
+set lane_slots {
+  u_lane0 north_west
+  u_lane1 north_east
+  u_lane2 south_west
+  u_lane3 south_east
+}
+
+# MERGER SRAMS
+# R0 with pins down, one on each side of the north channel's mouth, in name order.
+set sram_master        RM_IHPSG13_1P_256x32_c2_bm_bist
+set sram_channel_gap   40.0       ;# north channel edge to the SRAM, um
+set sram_top_gap       20.0       ;# SRAM top to the north lanes, um
+set sram_halo          10.0       ;# rows kept clear around an SRAM, um
+set lane_halo          {2.4 10.0} ;# rows kept clear around a lane, x and y, um
+
+# PLACEMENT GUIDES
+# Each group's cells are held in a region sized from their area. A group is
+# named by instance patterns, or by the clock port of its registers.
+set guide_density      0.55
+set guide_groups {
+  iq_west  {names {u_iq_west.*}}
+  iq_east  {names {u_iq_east.*}}
+  ahb      {clock clk_ahb names {u_ahb_slave.* u_ahb_regs.*}}
+  merger   {names {u_fit_arbiter.* u_fit_unit.* u_merger.*}}
+}
+set iq_stage_depth     30.0       ;# IQ stage region, die edge inwards, um
+
+# TRACKS
+set track_x_pitch      0.48
+set track_y_pitch      0.42
+set track_layers       {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# PINS
+# Neighbouring pins alternate between the two layers of their edge.
+set pin_layers_ew      {Metal3 Metal5}
+set pin_layers_ns      {Metal2 Metal4}
+set pin_step_ew        0.84       ;# west and east edges, four tracks a layer, um
+set pin_step_ahb       0.48       ;# north edge, two tracks a layer, um
+set pin_step_south     0.96       ;# south edge, um
+
+# POWER GRID
+# TopMetal2 straps are 10 um wide, so they keep 5 um or more to each other
+# everywhere (the kit's wide-metal rule).
+set rail_width         0.44
+set tm1_strap_width    4.0
+set tm1_strap_pitch    75.0
+set tm1_pair_spacing   16.0       ;# power to ground in one pair, centre to centre
+set tm2_strap_width    10.0
+set tm2_strap_pitch    50.0
+set sram_m5_width      2.0
+set sram_m5_pitch      15.12
+
+# SCAN
+set scan_core_chains   {16 17 18} ;# scan_in and scan_out bits of the core domain
+set scan_ahb_chains    {19}
+set scan_band          15.12
+set scan_no_end        {*stage1*}
+set scan_flop_map {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+# PLACEMENT
+set signal_layers      Metal2-TopMetal1
+set place_density      0.55
+set place_seed         1

@@ -1,0 +1,117 @@
+# TOP
+TOP_BUILD ?= build/sad_top
+TOP_FLOW  := flow/top
+TOP_RTL   ?= $(sort $(wildcard rtl/top/*.sv)) rtl/common/clock_gate.sv rtl/common/sram_256x32.sv \
+             rtl/common/skid_buffer.sv rtl/common/sync_2ff.sv
+TOP_SDC_FUNC  := constraints/sad_top_func.sdc
+TOP_SDC_SHIFT := constraints/sad_top_shift.sdc
+TOP_SDC_ALL   := $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) constraints/sad_top_common.sdc
+TOP_SETTINGS  := $(TOP_FLOW)/settings.tcl
+TOP_EARLY     ?= build/signoff/sad_top.early
+TOP_SRAM      := RM_IHPSG13_1P_256x32_c2_bm_bist
+TOP_SRAM_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_SRAM_LEF      := $(TOP_SRAM_DIR)/lef/$(TOP_SRAM).lef
+TOP_SRAM_SLOW_LIB := $(TOP_SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib
+
+# LANE VIEWS
+# The top takes each lane as a block, from an abstract and a slow timing view
+# of the placed lane. The view is written without the lane's port drivers.
+TOP_LANE_VIEWS    ?= $(TOP_BUILD)/lane
+TOP_LANE_LEF      := $(TOP_LANE_VIEWS)/sad_lane.lef
+TOP_LANE_SLOW_LIB := $(TOP_LANE_VIEWS)/sad_lane_slow.lib
+
+export TOP_BUILD TOP_FLOW TOP_SETTINGS TOP_SDC_FUNC TOP_SDC_SHIFT TOP_SRAM_LEF TOP_SRAM_SLOW_LIB
+export TOP_LANE_VIEWS TOP_LANE_LEF TOP_LANE_SLOW_LIB PNR_THREADS
+
+top: $(TOP_BUILD)/5_place.def
+top-lane-views: $(TOP_LANE_LEF)
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/1_floorplan.odb
+top-pins: $(TOP_BUILD)/2_pins.odb
+top-pdn: $(TOP_BUILD)/3_pdn.odb
+top-scan: $(TOP_BUILD)/4_scan.odb
+top-place: $(TOP_BUILD)/5_place.odb
+.PHONY: top top-lane-views top-synth top-floorplan top-pins top-pdn top-scan top-place
+
+# LANE VIEWS
+$(TOP_BUILD)/lane.stamp: $(LANE_BUILD)/5_place.odb $(TOP_FLOW)/lane_views.tcl $(LANE_SDC_ALL) FORCE
+	$(call stamp,)
+
+$(TOP_LANE_LEF): $(TOP_BUILD)/lane.stamp
+	@mkdir -p $(TOP_LANE_VIEWS)
+	sed -e '/set_driving_cell/d' constraints/sad_lane_boundary.sdc > $(TOP_LANE_VIEWS)/sad_lane_boundary.sdc
+	sed -e '/set_driving_cell/d' -e 's|constraints/sad_lane_boundary.sdc|$(TOP_LANE_VIEWS)/sad_lane_boundary.sdc|' \
+	  $(LANE_SDC_FUNC) > $(TOP_LANE_VIEWS)/sad_lane_views.sdc
+	$(call top_stage,lane_views)
+
+$(TOP_LANE_SLOW_LIB): $(TOP_LANE_LEF)
+
+# SYNTHESIS
+# The lanes are library cells here, from their timing view, so their RTL is
+# left out.
+$(TOP_BUILD)/synth.stamp: $(TOP_RTL) $(TOP_SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk $(TOP_LANE_SLOW_LIB) FORCE
+	$(call stamp,$(SYNTH_DONT_USE))
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
+	SYNTH_TOP=sad_top SYNTH_RESET="rst_core_n rst_ahb_n" SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC="$(TOP_SDC_FUNC)" \
+	SYNTH_LIBS="$(KIT_SLOW_LIB) $(TOP_SRAM_SLOW_LIB) $(TOP_LANE_SLOW_LIB)" \
+	SYNTH_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_SRAM_LEF) $(TOP_LANE_LEF)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_NETLIST=$@ \
+	$(SYNTH_RUN) > $(TOP_BUILD)/synth.log 2>&1 || { tail -20 $(TOP_BUILD)/synth.log; exit 1; }
+	@grep -E "FLOW-040|Chip area" $(TOP_BUILD)/synth.log
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before and saves its own.
+$(TOP_BUILD)/1_floorplan.stamp: $(TOP_BUILD)/synth.v $(TOP_LANE_LEF) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/floorplan.py \
+                                $(TOP_FLOW)/libraries.tcl $(TOP_SETTINGS) $(TOP_SDC_ALL) FORCE
+	$(call stamp,)
+$(TOP_BUILD)/2_pins.stamp: $(TOP_BUILD)/1_floorplan.odb $(TOP_FLOW)/pins.tcl $(TOP_SETTINGS) FORCE
+	$(call stamp,)
+$(TOP_BUILD)/3_pdn.stamp: $(TOP_BUILD)/2_pins.odb $(TOP_FLOW)/pdn.tcl $(TOP_SETTINGS) FORCE
+	$(call stamp,)
+$(TOP_BUILD)/4_scan.stamp: $(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/scan_swap.tcl $(TOP_SETTINGS) FORCE
+	$(call stamp,)
+$(TOP_BUILD)/5_place.stamp: $(TOP_BUILD)/4_scan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl \
+                            $(TOP_FLOW)/report.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SETTINGS) $(TOP_SDC_ALL) FORCE
+	$(call stamp,$(PNR_THREADS))
+$(TOP_BUILD)/5_place.def.stamp: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/write_def.tcl FORCE
+	$(call stamp,)
+
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/1_floorplan.stamp
+	$(PYTHON) $(TOP_FLOW)/floorplan.py $(TOP_SETTINGS) $(TOP_LANE_LEF) $(TOP_SRAM_LEF) $(TOP_BUILD)/floorplan_geometry.tcl
+	$(call top_stage,floorplan)
+
+$(TOP_BUILD)/2_pins.odb: $(TOP_BUILD)/2_pins.stamp
+	$(call top_stage,pins)
+
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.stamp
+	$(call top_stage,pdn)
+
+$(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/4_scan.stamp
+	$(call top_stage,scan_swap)
+
+$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_place.stamp
+	$(call top_stage,place)
+
+$(TOP_BUILD)/5_place.def: $(TOP_BUILD)/5_place.def.stamp
+	$(call top_stage,write_def)
+	$(PYTHON) $(TOP_FLOW)/check_pins.py $@
+
+define top_stage
+	@mkdir -p $(TOP_BUILD)/logs
+	@date -u +"%H:%M:%S start top $(1)"
+	$(PNR_RUN) $(PNR_LOG) $(TOP_BUILD)/logs/$(1).log $(TOP_FLOW)/$(1).tcl > /dev/null 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
+	@date -u +"%H:%M:%S end top $(1)"
+	@test -s $@
+endef
+
+# PICTURE AND EARLY SIGN-OFF
+top-picture: $(TOP_BUILD)/5_place.def
+	TOP_PICTURE_DEF=$< TOP_PICTURE_PNG=$(TOP_BUILD)/place.png \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
+
+top-early: $(TOP_BUILD)/5_place.def
+	signoff run signoff/sad_top.toml --early $(TOP_BUILD)/5_place.def --out $(TOP_EARLY) -D lane_views=$(TOP_LANE_VIEWS)
+
+.PHONY: top-picture top-early
