@@ -1,6 +1,7 @@
 SHELL  := /bin/bash
 PYTHON ?= python3
 .DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
 
 include tools/tools.mk
 
