@@ -68,6 +68,21 @@ def test_tie_center_outside_window():
     assert model.pick_minimum([0] * 16, start=945, position=960, center=20) == 15
 
 
+def test_rank_form_matches_tie_rule():
+    rng = gen_cases.random.Random(5)
+    for _ in range(2000):
+        position = 16 * rng.randint(0, 60)
+        center = rng.randint(-119, 119)
+        start = model.window_start(position, center, 1024)
+        sads = [rng.randint(0, 3) for _ in range(16)]
+        middle = position + center - start
+
+        def rank(j):
+            return 2 * (j - middle) if j >= middle else 2 * (middle - j) - 1
+        expected = min(range(16), key=lambda j: (sads[j], rank(j)))
+        assert model.pick_minimum(sads, start, position, center) == expected
+
+
 # CENTER AND CLAMP
 
 @pytest.mark.parametrize("lag, limit, center", [
