@@ -11,6 +11,7 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # SCAN CHAINS
 source $::env(LANE_FLOW)/scan_stitch.tcl
+source $::env(LANE_FLOW)/scan_trace.tcl
 global_connect
 
 # PORTS AND DESIGN RULES
