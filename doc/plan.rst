@@ -233,9 +233,10 @@ later edge moves by one. The period of a depth is (reads - 1) + loop.
 The target is a loop of 10 cycles or less. A lane holds its next depth only
 when its result registers are full. An assertion in the lane holds the loop to
 10 cycles in every bench run, counting only cycles in which the lane's result
-path is not full. The first depth of a line starts at c = 0 and does not wait
-for the previous line's loop, but we keep the same period there to keep the
-control simple.
+path is not full. The bound applies between two depths of one line. The first
+depth of a line starts at c = 0 and does not depend on the previous line, but
+we keep the same period there when the next bank is already loaded, to keep
+the control simple.
 
 Throughput
 ----------
