@@ -286,7 +286,7 @@ net to a lane is driven by or captured in a top register in the spine.
      - 1
      - out
      - ``clk_core``
-     - the last line that the lane ended was short or long
+     - the last line that the lane ended was discarded as short, or had 256 beats without ``ld_last``
    * - ``scan_en``
      - 1
      - in
@@ -310,10 +310,11 @@ net to a lane is driven by or captured in a top register in the spine.
 
 The lane's constraints put 4.75 ns of external delay on every signal port
 (the specification, section Sizes and margins). A long line reaches the lane
-as 256 beats without ``ld_last``, and the lane ends it at its 256th beat and
-sets ``sts_error``. A line that ends with ``ld_last`` before its 32nd beat is
-discarded, with ``sts_error`` set and no result. ``sts_error`` updates at each
-line end and resets to 0.
+as 256 beats with ``ld_last`` on the last. The lane also ends a line at its
+256th beat when ``ld_last`` is missing, and then sets ``sts_error``. A line
+that ends with ``ld_last`` before its 32nd beat is discarded, with
+``sts_error`` set and no result. ``sts_error`` updates at each line end and
+resets to 0.
 
 Streams
 -------
@@ -494,7 +495,8 @@ writes.
   by ``rst_core_n`` and are read through the status mirror. LINES_IN counts a
   line when its 32nd beat is accepted. LINES_OUT counts every accepted word
   with ``disp_last``, and RESULTS every accepted word. ERRORS counts a short
-  line at its ``rf_last`` beat and a long line at its 257th beat.
+  line at its ``rf_last`` beat and a long line when its 256th beat is
+  accepted without ``rf_last``.
 * STATUS[7:0] and the counters read the latest mirror snapshot, which is at
   most 32 ``clk_ahb`` cycles old while ``clk_core`` runs and ``rst_core_n``
   is high. They read 0 after ``rst_ahb_n`` until the first snapshot arrives.

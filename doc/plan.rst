@@ -112,9 +112,9 @@ and line n goes to lane n mod 4 in strict order.
   does not advance the lane turn and flags a line error.
 * A line of more than 256 beats has beats 0 to 255 forwarded. The rest, up to
   and including the ``rf_last`` beat, are accepted and dropped, and a line
-  error is flagged. None of the forwarded beats carries ``ld_last``. The lane
-  ends a line at ``ld_last`` or at its 256th beat, whichever comes first, so
-  such a line is processed at N = 1,024.
+  error is flagged. The 256th beat is forwarded with ``ld_last``, since it is
+  the last one forwarded. The lane also ends a line by itself at its 256th
+  beat, so such a line is processed at N = 1,024 either way.
 
 Line errors set INT_STATUS.line_error and count in ERRORS.
 

@@ -110,6 +110,8 @@ def ingress(stream, written_limits):
         line = InputLine(index, beats, stored_limit(written))
         line.lane = turn
         line.forwarded = beats[:MAX_BEATS]
+        if len(beats) > MAX_BEATS:
+            line.forwarded[-1] = (line.forwarded[-1][0], True)
         if len(beats) < MIN_BEATS:
             line.error = "short"
         else:

@@ -198,9 +198,9 @@ def test_short_and_long_lines():
     assert [line.error for line in lines] == ["", "short", "", "short", "", "long", ""]
     assert [len(line.forwarded) for line in lines] == [100, 10, 32, 31, 33, 256, 256]
     assert [line.limit for line in lines] == [119] * 7
-    long_line = lines[5]
-    assert not any(last for _, last in long_line.forwarded)
-    assert lines[6].forwarded[-1][1]
+    for line in lines:
+        assert [last for _, last in line.forwarded].count(True) == 1
+        assert line.forwarded[-1][1]
 
 
 def test_tracker_counters_and_lengths():
