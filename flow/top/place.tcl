@@ -20,6 +20,11 @@ estimate_parasitics -placement
 buffer_ports
 repair_design -case_ports
 
+# LONG WIRES
+# Lane scan ports and the lane port registers sit up to 2 mm from their top
+# pins and partners; the repair sizes and spaces the repeaters on those runs.
+repair_timing -setup
+
 # DETAILED PLACEMENT
 detailed_placement
 check_placement

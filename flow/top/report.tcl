@@ -37,14 +37,24 @@ close $out
 puts [join [lrange $lines 0 9] \n]
 
 # LANE BOUNDARY
-# The worst paths that leave a lane and that enter one.
+# The worst paths that leave a lane and that enter one, over all pins and
+# over the functional pins alone, which leave out the scan chains.
 set lanes [get_cells {u_lane0 u_lane1 u_lane2 u_lane3}]
-puts "worst lane-to-top paths"
-puts [join [path_lines [find_timing_paths -from $lanes -path_delay max -group_path_count 4 -endpoint_path_count 1 -sort_by_slack]] \n]
-puts "worst top-to-lane paths"
-puts [join [path_lines [find_timing_paths -to $lanes -path_delay max -group_path_count 4 -endpoint_path_count 1 -sort_by_slack]] \n]
-report_checks -from $lanes -path_delay max -fields {fanout capacitance slew} -digits 3 > $reports/place_lane_to_top.rpt
-report_checks -to $lanes -path_delay max -fields {fanout capacitance slew} -digits 3 > $reports/place_top_to_lane.rpt
+set lane_outputs [get_pins {u_lane*/res_* u_lane*/ld_ready u_lane*/sts_*}]
+set lane_inputs [get_pins {u_lane*/ld_* u_lane*/res_ready u_lane*/cfg_* u_lane*/rst_core_n}]
+foreach {title selection} [list \
+    "lane-to-top paths" [list -from $lanes] \
+    "functional lane-to-top paths" [list -through $lane_outputs] \
+    "top-to-lane paths" [list -to $lanes] \
+    "functional top-to-lane paths" [list -to $lane_inputs]] {
+  puts "worst $title"
+  puts [join [path_lines [find_timing_paths {*}$selection -path_delay max -group_path_count 4 \
+    -endpoint_path_count 1 -sort_by_slack]] \n]
+}
+report_checks -through $lane_outputs -path_delay max -fields {fanout capacitance slew} -digits 3 \
+  > $reports/place_lane_to_top.rpt
+report_checks -to $lane_inputs -path_delay max -fields {fanout capacitance slew} -digits 3 \
+  > $reports/place_top_to_lane.rpt
 
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 3 \
   > $reports/place_setup_paths.rpt

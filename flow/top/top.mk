@@ -19,6 +19,9 @@ TOP_SRAM_SLOW_LIB := $(TOP_SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib
 TOP_LANE_VIEWS    ?= $(TOP_BUILD)/lane
 TOP_LANE_LEF      := $(TOP_LANE_VIEWS)/sad_lane.lef
 TOP_LANE_SLOW_LIB := $(TOP_LANE_VIEWS)/sad_lane_slow.lib
+KIT_TYP_LIB        := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+LANE_SRAM_TYP_LIB  := $(KIT_DIR)/lib/$(LANE_SRAM)_typ_1p20V_25C.lib
+LANE_SRAM_FAST_LIB := $(KIT_DIR)/lib/$(LANE_SRAM)_fast_1p32V_m55C.lib
 
 export TOP_BUILD TOP_FLOW TOP_SETTINGS TOP_SDC_FUNC TOP_SDC_SHIFT TOP_SRAM_LEF TOP_SRAM_SLOW_LIB
 export TOP_LANE_VIEWS TOP_LANE_LEF TOP_LANE_SLOW_LIB PNR_THREADS
@@ -42,7 +45,9 @@ $(TOP_LANE_LEF): $(TOP_BUILD)/lane.stamp
 	sed -e '/set_driving_cell/d' constraints/sad_lane_boundary.sdc > $(TOP_LANE_VIEWS)/sad_lane_boundary.sdc
 	sed -e '/set_driving_cell/d' -e 's|constraints/sad_lane_boundary.sdc|$(TOP_LANE_VIEWS)/sad_lane_boundary.sdc|' \
 	  $(LANE_SDC_FUNC) > $(TOP_LANE_VIEWS)/sad_lane_views.sdc
-	$(call top_stage,lane_views)
+	$(call lane_view,slow,$(KIT_SLOW_LIB) $(LANE_SRAM_SLOW_LIB))
+	$(call lane_view,typ,$(KIT_TYP_LIB) $(LANE_SRAM_TYP_LIB))
+	$(call lane_view,fast,$(KIT_FAST_LIB) $(LANE_SRAM_FAST_LIB))
 
 $(TOP_LANE_SLOW_LIB): $(TOP_LANE_LEF)
 
@@ -104,6 +109,13 @@ define top_stage
 	  || { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
 	@date -u +"%H:%M:%S end top $(1)"
 	@test -s $@
+endef
+
+define lane_view
+	@mkdir -p $(TOP_BUILD)/logs
+	TOP_VIEW_CORNER=$(1) TOP_VIEW_LIBS="$(2)" $(PNR_RUN) $(PNR_LOG) $(TOP_BUILD)/logs/lane_view_$(1).log \
+	  $(TOP_FLOW)/lane_views.tcl > /dev/null 2>&1 || { tail -30 $(TOP_BUILD)/logs/lane_view_$(1).log; exit 1; }
+	@test -s $(TOP_LANE_VIEWS)/sad_lane_$(1).lib
 endef
 
 # PICTURE AND EARLY SIGN-OFF
