@@ -73,9 +73,11 @@ module ahb_regs (
   // REGISTERS
   logic ctrl_clk;
 
+  // Gates that feed reset flops also open in reset, so that a simulator
+  // that sees no reset edge at time zero still clears the bank.
   clock_gate u_cg_ctrl (
     .clk         (clk),
-    .enable      (ctrl_write),
+    .enable      (ctrl_write || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (ctrl_clk)
   );
@@ -98,7 +100,7 @@ module ahb_regs (
       int_status <= int_status_next;
       int_enable <= int_enable_next;
       pending    <= pending_next;
-      irq        <= |(int_status_next & int_enable_next);
+      irq        <= |(int_status & int_enable);
     end
 
   // A core reset clears the core copy, and the invalid flag asks for a resend.

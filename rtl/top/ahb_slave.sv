@@ -48,9 +48,11 @@ module ahb_slave (
     else
       write_enable <= write_access;
 
+  // Gates that feed reset flops also open in reset, so that a simulator
+  // that sees no reset edge at time zero still clears the bank.
   clock_gate u_cg_address (
     .clk         (clk),
-    .enable      (write_access),
+    .enable      (write_access || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (address_clk)
   );
@@ -68,7 +70,7 @@ module ahb_slave (
 
   clock_gate u_cg_read (
     .clk         (clk),
-    .enable      (read_access),
+    .enable      (read_access || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (read_clk)
   );

@@ -95,9 +95,11 @@ module cdc_handshake #(
       end
     end
 
+  // Gates that feed reset flops also open in reset, so that a simulator
+  // that sees no reset edge at time zero still clears the bank.
   clock_gate u_cg_capture (
     .clk         (dst_clk),
-    .enable      (capture),
+    .enable      (capture || !dst_rst_n),
     .test_enable (dst_test_enable),
     .gated_clk   (capture_clk)
   );

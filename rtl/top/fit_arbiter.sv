@@ -67,12 +67,14 @@ module fit_arbiter (
         parity[chosen] <= !parity[chosen];
     end
 
+  // Gates that feed reset flops also open in reset, so that a simulator
+  // that sees no reset edge at time zero still clears the bank.
   for (genvar i = 0; i < 4; i++) begin : gen_depth
     logic depth_clk;
 
     clock_gate u_cg_depth (
       .clk         (clk),
-      .enable      (res_ready[i]),
+      .enable      (res_ready[i] || !rst_n),
       .test_enable (test_enable),
       .gated_clk   (depth_clk)
     );

@@ -171,7 +171,7 @@ module fit_unit (
   // CHECKS
   always_ff @(posedge clk)
     if (rst_n && op_valid && !op_zero)
-      assert (op_numerator <= 18'(op_denominator))
+      assert (19'(op_numerator) <= op_denominator)
       else $error("fit numerator above denominator");
 
 endmodule

@@ -25,24 +25,27 @@ module merger (
   localparam int FIFO_DEPTH = 4;
 
   // SLOT STATE
-  // A slot is line 4k+i of lane i in buffer k mod 2. Its depth count and
-  // completion flag live in flops so that the drain never reads the SRAM for them.
+  // A slot is line 4k+i of lane i in buffer k mod 2. Its word count and
+  // completion flag live in flops, and the drain follows the count, so a
+  // line streams out while it is still being written.
   logic [1:0][3:0]      slot_used;
   logic [1:0][3:0]      slot_done;
-  logic [1:0][3:0][5:0] slot_last_depth;
+  logic [1:0][3:0][6:0] slot_count;
 
   // DRAIN POINTER
   logic       drain_buffer;
   logic [1:0] drain_lane;
   logic [5:0] drain_depth;
+  logic [6:0] drain_count;
   logic       drain_ready;
   logic       drain_final;
   logic       write_blocks;
   logic       credit;
   logic       issue;
 
-  assign drain_ready  = slot_done[drain_buffer][drain_lane];
-  assign drain_final  = drain_depth == slot_last_depth[drain_buffer][drain_lane];
+  assign drain_count  = slot_count[drain_buffer][drain_lane];
+  assign drain_ready  = 7'(drain_depth) < drain_count;
+  assign drain_final  = slot_done[drain_buffer][drain_lane] && 7'(drain_depth) + 7'd1 == drain_count;
   assign write_blocks = write_valid && write_buffer == drain_buffer;
   assign issue        = drain_ready && credit && !write_blocks;
 
@@ -63,22 +66,31 @@ module merger (
       end
     end
 
+  // Gates that feed reset flops also open in reset, so that a simulator
+  // that sees no reset edge at time zero still clears the bank.
   for (genvar b = 0; b < 2; b++) begin : gen_slot_buffer
     for (genvar i = 0; i < 4; i++) begin : gen_slot_lane
-      logic depth_clk;
+      logic slot_write;
+      logic slot_release;
+      logic count_clk;
 
-      clock_gate u_cg_last_depth (
+      assign slot_write   = write_valid && write_buffer == 1'(b) && write_lane == 2'(i);
+      assign slot_release = issue && drain_final && drain_buffer == 1'(b) && drain_lane == 2'(i);
+
+      clock_gate u_cg_count (
         .clk         (clk),
-        .enable      (write_valid && write_last && write_buffer == 1'(b) && write_lane == 2'(i)),
+        .enable      (slot_write || slot_release || !rst_n),
         .test_enable (test_enable),
-        .gated_clk   (depth_clk)
+        .gated_clk   (count_clk)
       );
 
-      always_ff @(posedge depth_clk or negedge rst_n)
+      always_ff @(posedge count_clk or negedge rst_n)
         if (!rst_n)
-          slot_last_depth[b][i] <= '0;
+          slot_count[b][i] <= '0;
+        else if (slot_write)
+          slot_count[b][i] <= 7'(write_depth) + 7'd1;
         else
-          slot_last_depth[b][i] <= write_depth;
+          slot_count[b][i] <= '0;
     end
   end
 
@@ -94,7 +106,7 @@ module merger (
 
   clock_gate u_cg_drain (
     .clk         (clk),
-    .enable      (issue),
+    .enable      (issue || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (drain_clk)
   );

@@ -16,7 +16,7 @@ module rf_ingress (
   input  logic [3:0]       lane_ready,
   output logic [96:0]      lane_beat,     // {last, data}, shared by all lanes
 
-  output logic             line_given,    // a line of 32 beats or more took a lane turn
+  output logic             line_given,    // 32nd beat of a line forwarded
   output logic             line_error     // a short or long line was seen
 );
 
@@ -58,31 +58,35 @@ module rf_ingress (
   );
 
   // STEERING
+  // A long line reaches its lane as 256 beats without a last flag, and the
+  // lane ends it there itself.
   logic [1:0] turn;
   logic [8:0] beat_count;
   logic       dropping;
   logic       forward;
   logic       head_fire;
-  logic       final_beat;
   logic       beat_limit;
+  logic       line_end;
   logic       short_line;
-  logic       long_line;
+  logic       counted;
+  logic       long_seen;
 
   assign forward    = head_valid && !dropping;
   assign head_ready = dropping || lane_ready[turn];
   assign head_fire  = head_valid && head_ready;
 
   assign beat_limit = beat_count == 9'(MAX_BEATS - 1);
-  assign final_beat = head_last || beat_limit;
+  assign line_end   = head_last || beat_limit;
   assign short_line = head_last && beat_count < 9'(MIN_BEATS - 1);
-  assign long_line  = beat_limit && !head_last;
+  assign counted    = beat_count == 9'(MIN_BEATS - 1);
+  assign long_seen  = dropping && beat_count[8];
 
   always_comb begin
     lane_valid       = '0;
     lane_valid[turn] = forward;
   end
 
-  assign lane_beat = {final_beat, head_data};
+  assign lane_beat = {head_last, head_data};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -91,27 +95,28 @@ module rf_ingress (
       line_given <= 1'b0;
       line_error <= 1'b0;
     end else begin
-      line_given <= 1'b0;
-      line_error <= 1'b0;
+      line_given <= head_fire && !dropping && counted;
+      line_error <= head_fire && (short_line && !dropping || long_seen);
       if (head_fire && dropping) begin
         if (head_last)
           dropping <= 1'b0;
-      end else if (head_fire && final_beat) begin
-        if (!short_line) begin
-          turn       <= turn + 2'd1;
-          line_given <= 1'b1;
-        end
-        line_error <= short_line || long_line;
-        dropping   <= long_line;
+      end else if (head_fire && line_end) begin
+        if (!short_line)
+          turn <= turn + 2'd1;
+        dropping <= !head_last;
       end
     end
 
   // BEAT COUNTER
+  // The count stops at 256 while the rest of a long line is dropped, and the
+  // first dropped beat (the 257th) reports the error.
   logic count_clk;
 
+  // Gates that feed reset flops also open in reset, so that a simulator
+  // that sees no reset edge at time zero still clears the bank.
   clock_gate u_cg_count (
     .clk         (clk),
-    .enable      (head_fire && !dropping),
+    .enable      (head_fire && (!dropping || beat_count[8]) || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (count_clk)
   );
@@ -119,7 +124,7 @@ module rf_ingress (
   always_ff @(posedge count_clk or negedge rst_n)
     if (!rst_n)
       beat_count <= '0;
-    else if (final_beat)
+    else if (head_last || long_seen)
       beat_count <= '0;
     else
       beat_count <= beat_count + 9'd1;

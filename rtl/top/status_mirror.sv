@@ -30,12 +30,14 @@ module status_mirror (
 
   assign count_event = {line_error, result_out, line_out, line_given};
 
+  // Gates that feed reset flops also open in reset, so that a simulator
+  // that sees no reset edge at time zero still clears the bank.
   for (genvar c = 0; c < 4; c++) begin : gen_counter
     logic counter_clk;
 
     clock_gate u_cg_counter (
       .clk         (core_clk),
-      .enable      (count_event[c]),
+      .enable      (count_event[c] || !core_rst_n),
       .test_enable (test_enable),
       .gated_clk   (counter_clk)
     );
