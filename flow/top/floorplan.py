@@ -40,7 +40,7 @@ def up(value, step):
 
 
 def main():
-    settings_path, lane_lef, sram_lef, out = sys.argv[1:5]
+    settings_path, netlist, lane_lef, sram_lef, out = sys.argv[1:6]
     s = read_settings(settings_path)
     lane_w, lane_h, corridor = read_macro(lane_lef, "sad_lane")
     sram_w, sram_h, _ = read_macro(sram_lef, "RM_IHPSG13_1P_256x32_c2_bm_bist")
@@ -50,9 +50,12 @@ def main():
     # and row grid. The channel is rounded down, the rest up.
     west_x = up(s["edge_margin_x"], SITE_X)
     east_x = math.floor((west_x + lane_w + s["channel_width"]) / SITE_X + 1e-9) * SITE_X
-    south_y = up(s["edge_margin_y"], ROW_Y)
-    north_y = up(south_y + lane_h + s["spine_height"], ROW_Y)
+    # The spine is the least of its setting, and grows until the die is no
+    # wider than the aspect ratio allows.
     die_w = up(east_x + lane_w + s["edge_margin_x"], SITE_X)
+    south_y = up(s["edge_margin_y"], ROW_Y)
+    spine = max(s["spine_height"], die_w / s["die_aspect"] - 2 * lane_h - south_y - s["edge_margin_y"])
+    north_y = up(south_y + lane_h + spine, ROW_Y)
     die_h = up(north_y + lane_h + s["edge_margin_y"], ROW_Y)
     margin_x = up(s["core_margin"], SITE_X)
     margin_y = up(s["core_margin"], ROW_Y)
@@ -74,6 +77,18 @@ def main():
             if x < hi and x + sram_w > lo:
                 sys.exit("floorplan.py: an SRAM overlaps a lane's pin corridor")
 
+    # IQ BAND
+    # The IQ pins are centred on the lower half of the spine, one pin step a
+    # bit, on the pin grid.
+    width = re.search(r"input\s+\[(\d+):0\]\s*iq_in\b", open(netlist).read())
+    if not width:
+        sys.exit("floorplan.py: no iq_in bus in " + netlist)
+    bits = int(width.group(1)) + 1
+    step = s["pin_step_ew"]
+    lower_middle = (3 * spine[0] + spine[1]) / 4
+    iq_y0 = math.ceil((lower_middle - (bits - 1) * step / 2) / step) * step
+    iq_band = (iq_y0 - s["iq_band_margin"], iq_y0 + (bits - 1) * step + s["iq_band_margin"])
+
     f = "%.3f"
     lines = [
         "set die_area {0 0 %s %s}" % (f % die_w, f % die_h),
@@ -88,6 +103,8 @@ def main():
         "}",
         "set spine {%s %s}" % (f % spine[0], f % spine[1]),
         "set channel {%s %s}" % (f % channel[0], f % channel[1]),
+        "set iq_pin_y0 %s" % (f % iq_y0),
+        "set iq_band {%s %s}" % (f % iq_band[0], f % iq_band[1]),
         "set sram_size {%s %s}" % (f % sram_w, f % sram_h),
         "set sram_places {",
         "  {%s %s R0}" % (f % sram_west_x, f % sram_y),

@@ -125,12 +125,10 @@ proc make_guide {name boxes members} {
 }
 
 lassign $core_area core_x0 core_y0 core_x1 core_y1
-set spine_mid [expr {($spine_y0 + $spine_y1) / 2}]
+lassign $iq_band iq_y0 iq_y1
 set sram_y [lindex $sram_places 0 1]
 set sram_x0 [lindex $sram_places 0 0]
 set sram_x1 [expr {[lindex $sram_places 1 0] + $sram_w}]
-set iq_y0 [expr {$spine_y0 + $lane_halo_y}]
-set iq_y1 [expr {$spine_mid}]
 
 lassign [group_area [dict get $guide_groups iq_west]] area members
 set depth [expr {max($iq_stage_depth, $area / $guide_density / ($iq_y1 - $iq_y0))}]
@@ -143,13 +141,17 @@ make_guide iq_east [list [list [expr {$core_x1 - $depth}] $iq_y0 $core_x1 $iq_y1
 lassign [group_area [dict get $guide_groups ahb]] area members
 set ahb_x0 [expr {$sram_x0 + $sram_w + $sram_halo}]
 set ahb_x1 [expr {[lindex $sram_places 1 0] - $sram_halo}]
-set height [expr {min($spine_y1 - $spine_y0 - 2 * $lane_halo_y, $area / $guide_density / ($ahb_x1 - $ahb_x0))}]
 set ahb_y1 [expr {$spine_y1 - $lane_halo_y}]
+set height [expr {min($ahb_y1 - $spine_y0, $area / $guide_density / ($ahb_x1 - $ahb_x0))}]
 make_guide ahb [list [list $ahb_x0 [expr {$ahb_y1 - $height}] $ahb_x1 $ahb_y1]] $members
 
+# The fit unit and the merger fill a band under both SRAMs, beside the AHB
+# region, as deep as their area needs.
 lassign [group_area [dict get $guide_groups merger]] area members
 set merger_y1 [expr {$sram_y - $sram_halo}]
-make_guide merger [list [list $sram_x0 $iq_y0 [expr {$ahb_x0 - $sram_halo}] $merger_y1] \
-                        [list [expr {$ahb_x1 + $sram_halo}] $iq_y0 $sram_x1 $merger_y1]] $members
+set width [expr {$sram_x1 - $sram_x0 - ($ahb_x1 - $ahb_x0) - 2 * $sram_halo}]
+set merger_y0 [expr {max($spine_y0 + $lane_halo_y, $merger_y1 - $area / $guide_density / $width)}]
+make_guide merger [list [list $sram_x0 $merger_y0 [expr {$ahb_x0 - $sram_halo}] $merger_y1] \
+                        [list [expr {$ahb_x1 + $sram_halo}] $merger_y0 $sram_x1 $merger_y1]] $members
 
 write_db $::env(TOP_BUILD)/1_floorplan.odb

@@ -44,14 +44,12 @@ set spine_mid [expr {($spine_y0 + $spine_y1) / 2}]
 set channel_mid [expr {($channel_x0 + $channel_x1) / 2}]
 
 # IQ BUS
-# iq_in[k] and iq_out[k] share one height and layer, bit 0 southmost, centred
-# on the lower half of the spine.
+# iq_in[k] and iq_out[k] share one height and layer, bit 0 southmost, in the
+# band that the floorplan sets on the lower half of the spine.
 set iq_in [ports iq_in]
 set iq_out [ports iq_out]
-set span [expr {([llength $iq_in] - 1) * $pin_step_ew}]
-set iq_y0 [grid_up [expr {($spine_y0 + $spine_mid - $span) / 2}] $pin_step_ew]
-place_row $iq_in west $iq_y0 $pin_step_ew $pin_layers_ew
-place_row $iq_out east $iq_y0 $pin_step_ew $pin_layers_ew
+place_row $iq_in west $iq_pin_y0 $pin_step_ew $pin_layers_ew
+place_row $iq_out east $iq_pin_y0 $pin_step_ew $pin_layers_ew
 
 # RF STREAM AND DISPLACEMENT STREAM
 # Centred on the upper half of the spine.

@@ -1,6 +1,7 @@
 # FLOORPLAN
 set channel_width      40.0       ;# between the two lanes of a row, um
-set spine_height       300.0      ;# between the lane rows, um
+set spine_height       300.0      ;# least spine between the lane rows, um
+set die_aspect         1.6        ;# width over height; the spine grows to reach it
 set edge_margin_x      45.0       ;# die edge to the lanes at west and east, um
 set edge_margin_y      35.0       ;# die edge to the lanes at north and south, um
 set core_margin        4.8        ;# die edge to core, um
@@ -34,7 +35,8 @@ set guide_groups {
   ahb      {clock clk_ahb names {u_ahb_slave.* u_ahb_regs.*}}
   merger   {names {u_fit_arbiter.* u_fit_unit.* u_merger.*}}
 }
-set iq_stage_depth     30.0       ;# IQ stage region, die edge inwards, um
+set iq_stage_depth     30.0       ;# least IQ stage region, die edge inwards, um
+set iq_band_margin     20.0       ;# IQ stage region beyond the IQ pins, north and south, um
 
 # TRACKS
 set track_x_pitch      0.48

@@ -83,7 +83,7 @@ $(TOP_BUILD)/5_place.def.stamp: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/write_def.t
 	$(call stamp,)
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/1_floorplan.stamp
-	$(PYTHON) $(TOP_FLOW)/floorplan.py $(TOP_SETTINGS) $(TOP_LANE_LEF) $(TOP_SRAM_LEF) $(TOP_BUILD)/floorplan_geometry.tcl
+	$(PYTHON) $(TOP_FLOW)/floorplan.py $(TOP_SETTINGS) $(TOP_BUILD)/synth.v $(TOP_LANE_LEF) $(TOP_SRAM_LEF) $(TOP_BUILD)/floorplan_geometry.tcl
 	$(call top_stage,floorplan)
 
 $(TOP_BUILD)/2_pins.odb: $(TOP_BUILD)/2_pins.stamp
