@@ -57,9 +57,11 @@ def main():
     spine = max(s["spine_height"], die_w / s["die_aspect"] - 2 * lane_h - south_y - s["edge_margin_y"])
     north_y = up(south_y + lane_h + spine, ROW_Y)
     die_h = up(north_y + lane_h + s["edge_margin_y"], ROW_Y)
+    # The rows end at the lanes' outer edges, so the strips between the lanes
+    # and the north and south die edges hold only wires and pins.
     margin_x = up(s["core_margin"], SITE_X)
-    margin_y = up(s["core_margin"], ROW_Y)
-    core = (margin_x, margin_y, die_w - margin_x, die_h - margin_y)
+    core = (margin_x, south_y, die_w - margin_x,
+            math.floor((north_y + lane_h) / ROW_Y + 1e-9) * ROW_Y)
 
     # SPINE AND CHANNELS
     spine = (south_y + lane_h, north_y)

@@ -62,8 +62,8 @@ foreach place $sram_places {
 }
 
 # REPEATER-ONLY AREAS
-# Channels and the strips between the lanes and the die edge take only
-# repeaters, which soft blockages allow while they keep logic in the spine.
+# Channels and the strips west and east of the lanes take only repeaters,
+# which soft blockages allow while they keep logic in the spine.
 lassign $die_area - - die_w die_h
 lassign $lane_size lane_w lane_h
 lassign $spine spine_y0 spine_y1
@@ -73,10 +73,8 @@ set east_x1 [expr {[lindex [dict get $lane_places north_east] 0] + $lane_w}]
 set south_y [lindex [dict get $lane_places south_west] 1]
 set north_y1 [expr {[lindex [dict get $lane_places north_west] 1] + $lane_h}]
 foreach box [list \
-    [list $channel_x0 $spine_y1 $channel_x1 $die_h] \
-    [list $channel_x0 0 $channel_x1 $spine_y0] \
-    [list 0 $north_y1 $die_w $die_h] \
-    [list 0 0 $die_w $south_y] \
+    [list $channel_x0 $spine_y1 $channel_x1 $north_y1] \
+    [list $channel_x0 $south_y $channel_x1 $spine_y0] \
     [list 0 $spine_y1 $west_x $north_y1] \
     [list 0 $south_y $west_x $spine_y0] \
     [list $east_x1 $spine_y1 $die_w $north_y1] \

@@ -4,7 +4,7 @@ set spine_height       300.0      ;# least spine between the lane rows, um
 set die_aspect         1.6        ;# width over height; the spine grows to reach it
 set edge_margin_x      45.0       ;# die edge to the lanes at west and east, um
 set edge_margin_y      35.0       ;# die edge to the lanes at north and south, um
-set core_margin        4.8        ;# die edge to core, um
+set core_margin        4.8        ;# west and east die edges to core, um
 
 # LANE SLOTS
 # North lanes are R0 with their pin edge down, south lanes MX with it up, so
@@ -23,7 +23,7 @@ set sram_master        RM_IHPSG13_1P_256x32_c2_bm_bist
 set sram_channel_gap   40.0       ;# north channel edge to the SRAM, um
 set sram_top_gap       20.0       ;# SRAM top to the north lanes, um
 set sram_halo          10.0       ;# rows kept clear around an SRAM, um
-set lane_halo          {2.4 10.0} ;# rows kept clear around a lane, x and y, um
+set lane_halo          {2.4 7.56} ;# rows kept clear around a lane, x and y, um
 
 # PLACEMENT GUIDES
 # Each group's cells are held in a region sized from their area. A group is

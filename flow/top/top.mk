@@ -79,7 +79,7 @@ $(TOP_BUILD)/4_scan.stamp: $(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/scan_swap.tcl $(TO
 $(TOP_BUILD)/5_place.stamp: $(TOP_BUILD)/4_scan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl \
                             $(TOP_FLOW)/report.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SETTINGS) $(TOP_SDC_ALL) FORCE
 	$(call stamp,$(PNR_THREADS))
-$(TOP_BUILD)/5_place.def.stamp: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/write_def.tcl FORCE
+$(TOP_BUILD)/5_place.def.stamp: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/write_def.tcl $(TOP_FLOW)/check_floorplan.py FORCE
 	$(call stamp,)
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/1_floorplan.stamp
@@ -100,7 +100,7 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_place.stamp
 
 $(TOP_BUILD)/5_place.def: $(TOP_BUILD)/5_place.def.stamp
 	$(call top_stage,write_def)
-	$(PYTHON) $(TOP_FLOW)/check_pins.py $@
+	$(PYTHON) $(TOP_FLOW)/check_floorplan.py $(TOP_SETTINGS) $(TOP_LANE_LEF) $(TOP_SRAM_LEF) $@
 
 define top_stage
 	@mkdir -p $(TOP_BUILD)/logs
