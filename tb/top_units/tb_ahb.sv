@@ -344,7 +344,7 @@ module tb_ahb;
         ops.push_back(random_op());
       drain();
       reset_bus(4 + $urandom_range(6));
-      ops.push_back(random_op());
+      ops.push_back(access($urandom_range(1), 12'(4 * $urandom_range(9)), $urandom));
     end
     drain();
 

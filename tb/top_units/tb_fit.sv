@@ -160,10 +160,10 @@ module tb_fit;
   // CASES
   initial begin
     int s0;
-    int table_values[6][3] = '{
+    automatic int table_values[6][3] = '{
       '{300, 100, 200}, '{1257, 1000, 1255}, '{1255, 1000, 1257},
       '{1259, 1000, 1253}, '{500, 100, 100}, '{100, 100, 100}};
-    int tops[4] = '{0, 1000, 65535, 262143 - 64};
+    automatic int tops[4] = '{0, 1000, 65535, 262143 - 64};
 
     if ($test$plusargs("corrupt"))
       corrupt = 1'b1;
