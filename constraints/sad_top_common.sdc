@@ -13,16 +13,6 @@ set_load 0.020 [all_outputs]
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
-# CLOCK DOMAIN CROSSINGS
-# clk_core and clk_ahb are asynchronous. Every path between them ends in a
-# two-flop synchronizer or in a register that a synchronized handshake enables
-# (configuration and status mirror), so each direction keeps a bound of one
-# core period on its skew and drops the hold check.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_ahb] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_ahb] -to [get_clocks clk_core]
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ahb]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ahb]
-
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -9,6 +9,16 @@ set_case_analysis 0 [get_ports test_mode]
 
 source constraints/sad_top_common.sdc
 
+# CLOCK DOMAIN CROSSINGS
+# clk_core and clk_ahb are asynchronous. Every path between them ends in a
+# two-flop synchronizer or in a register that a synchronized handshake enables
+# (configuration and status mirror), so each direction keeps a bound of one
+# core period on its skew and drops the hold check.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_ahb] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_ahb] -to [get_clocks clk_core]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ahb]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ahb]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set ahb [at_mean_arrival clk_ahb]

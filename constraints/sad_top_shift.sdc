@@ -1,5 +1,7 @@
 # CLOCKS
-# The tester drives both clock pins at 25 MHz during scan shift.
+# The tester drives both clock pins at 25 MHz from one source and in step, so
+# paths between the two domains are timed as single-cycle paths here. No chain
+# mixes the domains.
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 create_clock -name clk_ahb -period 40.0 [get_ports clk_ahb]
 
@@ -40,9 +42,8 @@ set_output_delay {*}$ahb -max 16.0 $ahb_out
 set_output_delay {*}$ahb -min 0.0 $ahb_out
 
 # SCAN ENABLE
-# scan_en reaches the scan flops and clock gates of both domains, so it is
-# timed against both clocks.
+# scan_en also reaches the scan flops and clock gates of the AHB domain, which
+# the tester clocks in step with the core.
 set_input_delay {*}$core -max 16.0 [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
-set_input_delay {*}$ahb -max 16.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$ahb -min 0.0 -add_delay [get_ports scan_en]
+
