@@ -20,12 +20,16 @@ estimate_parasitics -placement
 buffer_ports
 repair_design -case_ports
 
+# DETAILED PLACEMENT
+detailed_placement
+
 # LONG WIRES
 # Lane scan ports and the lane port registers sit up to 2 mm from their top
-# pins and partners; the repair sizes and spaces the repeaters on those runs.
+# pins and partners, and the AHB inputs come 700 um down the north channel.
+# Setup repair on the legal placement sizes and spaces the repeaters of those
+# runs, which legalization alone moves towards the ports.
+estimate_parasitics -placement
 repair_timing -setup
-
-# DETAILED PLACEMENT
 detailed_placement
 check_placement
 
@@ -33,4 +37,5 @@ write_db $::env(TOP_BUILD)/5_place.odb
 
 # TIMING
 estimate_parasitics -placement
+set report_mode func
 source $::env(TOP_FLOW)/report.tcl

@@ -2,17 +2,29 @@ set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
 
 # SUMMARY
-puts "timing at the slow corner, ideal clocks, func constraints, lanes by their placed view"
+puts "timing at the slow corner, ideal clocks, $report_mode constraints, lanes by their placed view"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_design_area
 set block [ord::get_db_block]
 set cells 0
+set cell_area 0.0
+set macro_area 0.0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} { incr cells }
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
 }
-puts "standard cells: $cells"
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+puts [format "standard cells: %d, %.0f um2, %.1f%% of the core outside the macros" \
+  $cells $cell_area [expr {100 * $cell_area / ($core_area - $macro_area)}]]
 
 # WORST PATHS
 # One line a path, worst endpoint first: slack, stages, start and end.
@@ -30,7 +42,7 @@ proc path_lines {paths} {
 }
 
 set lines [path_lines [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack]]
-set out [open $reports/place_worst_paths.txt w]
+set out [open $reports/${report_mode}_worst_paths.txt w]
 puts $out [format "%8s %4s  %-60s %s" slack cells startpoint endpoint]
 puts $out [join $lines \n]
 close $out
@@ -52,12 +64,12 @@ foreach {title selection} [list \
     -endpoint_path_count 1 -sort_by_slack]] \n]
 }
 report_checks -through $lane_outputs -path_delay max -fields {fanout capacitance slew} -digits 3 \
-  > $reports/place_lane_to_top.rpt
+  > $reports/${report_mode}_lane_to_top.rpt
 report_checks -to $lane_inputs -path_delay max -fields {fanout capacitance slew} -digits 3 \
-  > $reports/place_top_to_lane.rpt
+  > $reports/${report_mode}_top_to_lane.rpt
 
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 3 \
-  > $reports/place_setup_paths.rpt
+  > $reports/${report_mode}_setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} -digits 3 \
-  > $reports/place_hold_paths.rpt
-report_checks -unconstrained -path_delay max -group_path_count 1 -format end > $reports/place_unconstrained.rpt
+  > $reports/${report_mode}_hold_paths.rpt
+report_checks -unconstrained -path_delay max -group_path_count 1 -format end > $reports/${report_mode}_unconstrained.rpt

@@ -26,7 +26,7 @@ LANE_SRAM_FAST_LIB := $(KIT_DIR)/lib/$(LANE_SRAM)_fast_1p32V_m55C.lib
 export TOP_BUILD TOP_FLOW TOP_SETTINGS TOP_SDC_FUNC TOP_SDC_SHIFT TOP_SRAM_LEF TOP_SRAM_SLOW_LIB
 export TOP_LANE_VIEWS TOP_LANE_LEF TOP_LANE_SLOW_LIB PNR_THREADS
 
-top: $(TOP_BUILD)/5_place.def
+top: $(TOP_BUILD)/5_place.def $(TOP_BUILD)/reports/shift_worst_paths.txt
 top-lane-views: $(TOP_LANE_LEF)
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
@@ -97,6 +97,12 @@ $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/4_scan.stamp
 
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_place.stamp
 	$(call top_stage,place)
+
+# The shift mode is timed on the placed design in a session of its own.
+$(TOP_BUILD)/reports/shift_worst_paths.txt: export TOP_TIMING_MODE := shift
+$(TOP_BUILD)/reports/shift_worst_paths.txt: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/report.tcl \
+                                            $(TOP_SDC_ALL)
+	$(call top_stage,timing)
 
 $(TOP_BUILD)/5_place.def: $(TOP_BUILD)/5_place.def.stamp
 	$(call top_stage,write_def)
