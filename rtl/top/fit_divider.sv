@@ -53,18 +53,21 @@ module fit_divider (
   end
 
   // ITERATION
+  // Each step compares the shifted remainder with one, two and three times
+  // the divisor in parallel, so two quotient bits cost one subtractor delay.
   logic        iterate_clk;
   logic        iterating;
-  logic [20:0] remainder;
+  logic [19:0] remainder;
   logic [7:0]  dividend_low;
   logic [19:0] divisor;
-  logic [20:0] setup_remainder;
-  logic [20:0] trial_high;
-  logic [20:0] remainder_high;
-  logic [20:0] trial_low;
-  logic [20:0] remainder_low;
-  logic        bit_high;
-  logic        bit_low;
+  logic [21:0] divisor_triple;
+  logic [19:0] setup_remainder;
+  logic [21:0] shifted;
+  logic [22:0] minus_one;
+  logic [22:0] minus_two;
+  logic [22:0] minus_three;
+  logic [1:0]  digit;
+  logic [19:0] remainder_next;
 
   assign iterating = step >= STEP_SETUP && step < STEP_DONE;
 
@@ -77,25 +80,39 @@ module fit_divider (
 
   // The dividend 256*num + den splits into den[7:0] below and num + den[18:8]
   // above, and the upper part is already below the divisor.
-  assign setup_remainder = 21'(held_numerator) + 21'(held_denominator[18:8]);
+  assign setup_remainder = 20'(held_numerator) + 20'(held_denominator[18:8]);
 
-  assign trial_high     = {remainder[19:0], dividend_low[7]};
-  assign bit_high       = trial_high >= 21'(divisor);
-  assign remainder_high = bit_high ? trial_high - 21'(divisor) : trial_high;
-  assign trial_low      = {remainder_high[19:0], dividend_low[6]};
-  assign bit_low        = trial_low >= 21'(divisor);
-  assign remainder_low  = bit_low ? trial_low - 21'(divisor) : trial_low;
+  assign shifted     = {remainder, dividend_low[7:6]};
+  assign minus_one   = {1'b0, shifted} - {3'b000, divisor};
+  assign minus_two   = {1'b0, shifted} - {2'b00, divisor, 1'b0};
+  assign minus_three = {1'b0, shifted} - {1'b0, divisor_triple};
+
+  always_comb
+    if (!minus_three[22]) begin
+      digit          = 2'd3;
+      remainder_next = minus_three[19:0];
+    end else if (!minus_two[22]) begin
+      digit          = 2'd2;
+      remainder_next = minus_two[19:0];
+    end else if (!minus_one[22]) begin
+      digit          = 2'd1;
+      remainder_next = minus_one[19:0];
+    end else begin
+      digit          = 2'd0;
+      remainder_next = shifted[19:0];
+    end
 
   always_ff @(posedge iterate_clk)
     if (step == STEP_CAPTURE) begin
-      remainder    <= setup_remainder;
-      dividend_low <= held_denominator[7:0];
-      divisor      <= {held_denominator, 1'b0};
-      quotient     <= '0;
+      remainder      <= setup_remainder;
+      dividend_low   <= held_denominator[7:0];
+      divisor        <= {held_denominator, 1'b0};
+      divisor_triple <= 22'({held_denominator, 1'b0}) + 22'({held_denominator, 2'b00});
+      quotient       <= '0;
     end else begin
-      remainder    <= remainder_low;
+      remainder    <= remainder_next;
       dividend_low <= {dividend_low[5:0], 2'b00};
-      quotient     <= {quotient[5:0], bit_high, bit_low};
+      quotient     <= {quotient[5:0], digit};
     end
 
 endmodule
