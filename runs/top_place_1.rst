@@ -1,0 +1,91 @@
+Top placement 1
+===============
+
+The first placements of ``sad_top`` with the four lanes as blocks, from the
+synthesis through global and detailed placement. The lanes came from the
+placed lane (1542.72 x 672.84 um, ideal clock, estimated wires) as an
+abstract and a slow timing view written by the top's flow. Timing is the slow
+corner with ideal clocks, so every slack here is an estimate. The final run
+is the flow at ``fcf9784`` on the RTL at ``715a080``.
+
+Findings
+--------
+
+**Lost placement regions.** The regions of the IQ stages, the AHB logic and
+the fit and merger held no cells after placement. The scan swap recreates
+every flop, and the new flops left their region. ``u_iq_west`` was spread
+from x = 199 um to x = 2898 um. The swap now puts each scan flop into the
+region of the flop that it replaces, and the regions are filled through the
+region itself rather than a group.
+
+**Lane scan ports.** The worst path at the first placement was a lane's scan
+output to its top pin, about 2 mm apart, on repeaters that ``repair_design``
+had sized for slew::
+
+   -0.466   14  u_lane0/scan_out[1]      scan_out[1]
+   -0.085    7  scan_in[4]               u_lane1/scan_in[0]
+
+Setup repair at placement sized those runs and brought the worst slack to
++0.356 ns.
+
+**Aspect ratio.** With a 300 um spine the lane outline gave a 3215.52 x
+1723.68 um die (1.87:1) against the 1.6:1 of the requirements. The spine now
+grows until the die is 1.6:1, which gives 593 um at this lane outline. A lane
+that is taller at the same width would give back the spine's extra height.
+
+**TopMetal2 spacing.** Rows in the strips north and south of the lanes had
+rails that no TopMetal1 strap of their net could reach, and the grid
+generator repaired them with a 2 um TopMetal2 strap 4.06 um from a 10 um
+strap, which breaks the kit's TM2.bR. The rows now end at the lanes' outer
+edges, and the floorplan check measures the rule on the placed DEF.
+
+**Repair order.** On the new RTL, repair ahead of legalization ended at
++0.545 ns, and legalization then moved the AHB input repeaters back towards
+the north pins::
+
+   -0.662    8  ahb_hwdata[12]           u_ahb_slave.ahb_hrdata[10]$_DFF_PN0_/D
+
+Setup repair now runs on the legal placement and is legalized once more.
+
+Figures
+-------
+
+====  ========================================  ===================  ========  =======  ======  ==============
+Run   Flow                                      Die (um)             WNS (ns)  TNS      Hold    Cells
+====  ========================================  ===================  ========  =======  ======  ==============
+A     regions kept, ``repair_design`` only      3215.52 x 1723.68    -0.466    -0.551   -0.344  13,169
+B     A with setup repair before legalization   3215.52 x 1723.68    +0.356    0        -0.344  13,175
+C     1.6:1 die, new RTL, repair as in B        3215.52 x 2014.74    -0.662    -2.049   -0.374  12,081
+D     C with setup repair after legalization    3215.52 x 2014.74    +1.092    0        -0.338  12,061
+====  ========================================  ===================  ========  =======  ======  ==============
+
+Runs A and B had the RTL before ``be95384`` (3,102 registers), C and D the
+RTL at ``715a080`` (3,124). Hold is the worst hold slack with ideal clocks and
+no hold repair. Cells count standard cells, buffers included.
+
+Run D in detail, functional mode:
+
+* standard cells 12,061, 284,841 um2, 14.5% of the core outside the macros
+* worst path ``u_fit_arbiter.grant_result[10]`` to ``u_fit_unit.op_numerator[17]``, +1.092 ns
+* worst lane-to-top path ``u_lane0/scan_out[0]`` to ``scan_out[0]``, +1.211 ns
+* worst functional lane-to-top path ``u_lane1/ld_ready`` to ``gen_port[1].u_load_skid.in_ready``, +3.959 ns
+* worst top-to-lane path ``scan_in[12]`` to ``u_lane3/scan_in[0]``, +1.351 ns
+* worst functional top-to-lane path ``u_reset_sync.u_release.q`` to ``u_lane1/rst_core_n``, +3.109 ns
+* shift mode: worst setup slack +3.117 ns (the core reset's 7.5 ns bound)
+* scan chains 16, 17, 18 on ``clk_core`` with 970, 971 and 971 flops, chain 19 on ``clk_ahb`` with 212
+
+The placed DEF passed the floorplan check (die 1.60:1, channels 39.84 um,
+IQ pins at matching heights, chains by domain, 78 TopMetal2 lines), and
+sign-off's early run (constraints in both modes), ``placement``, ``macros``,
+``grid``, ``structure`` and ``crossings`` on the placed DEF with the placed
+lane's views.
+
+Not checked
+-----------
+
+* Hold is not repaired before the clock tree. The worst hold slack, -0.338 ns,
+  is an SRAM data input (``A_DIN[13]``).
+* No clock tree, routing, extraction, IR drop or fast corner was run.
+* The lane views are those of the placed lane without its clock tree, so
+  the boundary slacks above leave out the 1.6 ns lane latency and its
+  balance against the top's tree.
