@@ -22,12 +22,37 @@ lassign $channel channel_x0 channel_x1
 set pair_gap [expr {$tm1_pair_spacing - $tm1_strap_width}]
 set channel_pair_x0 [expr {($channel_x0 + $channel_x1 - $tm1_pair_spacing - $tm1_strap_width) / 2}]
 set tm1_offset [expr {fmod($channel_pair_x0 - $core_x0, $tm1_strap_pitch)}]
+
+# The TopMetal2 straps take the offset that keeps them furthest from the
+# lanes' north and south edges, where a strap that overlaps a lane by a
+# sliver can hold no via to the lane's straps.
+set step [expr {$tm2_strap_pitch / 2}]
+set lane_edges {}
+foreach {slot place} $lane_places {
+  lassign $place - y
+  lappend lane_edges $y [expr {$y + [lindex $lane_size 1]}]
+}
+set tm2_offset 0
+set best -1
+for {set offset 0.0} {$offset < $step} {set offset [expr {$offset + 0.1}]} {
+  set clearance $step
+  foreach edge $lane_edges {
+    set distance [expr {fmod($edge - $core_y0 - $offset + 100 * $step, $step)}]
+    set clearance [expr {min($clearance, $distance, $step - $distance)}]
+  }
+  if {$clearance > $best} {
+    set best $clearance
+    set tm2_offset [format %.1f $offset]
+  }
+}
+puts [format "TopMetal2 offset %.1f um, strap centres %.2f um from the nearest lane edge" $tm2_offset $best]
+
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_strap_pitch \
   -spacing $pair_gap -offset $tm1_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width -pitch $tm2_strap_pitch \
-  -offset [expr {$tm2_strap_pitch / 4}] -extend_to_boundary
+  -offset $tm2_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
