@@ -88,25 +88,54 @@ foreach box [list \
 # unit and merger below the SRAMs.
 source $::env(TOP_FLOW)/domains.tcl
 
+# A group's cells are named by instance patterns or by the clock port of
+# their registers. Synthesis names the gates of a module anonymously, so the
+# group then takes every gate whose loads all lie in the group already.
 proc group_area {selector} {
-  set area 0
-  set members {}
+  set block [ord::get_db_block]
   set patterns [expr {[dict exists $selector names] ? [dict get $selector names] : {}}]
   set clock [expr {[dict exists $selector clock] ? [dict get $selector clock] : ""}]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
+  set inside [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
     set member [expr {$clock ne "" && [is_register $inst] && [register_clock $inst] eq $clock}]
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} { set member 1 }
     }
-    if {$member} {
-      set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
-      lappend members $inst
+    if {$member} { dict set inside $inst 1 }
+  }
+  if {![dict size $inside]} { error "no cells for the guide $selector" }
+
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $inside $inst] || [[$inst getMaster] isBlock] || [is_register $inst]} continue
+      set loads 0
+      set outside 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]]} { set outside 1 }
+        foreach load [$net getITerms] {
+          if {[$load isOutputSignal]} continue
+          incr loads
+          if {![dict exists $inside [$load getInst]]} { set outside 1 }
+        }
+      }
+      if {$loads && !$outside} {
+        dict set inside $inst 1
+        set grown 1
+      }
     }
   }
-  if {![llength $members]} { error "no cells for the guide $selector" }
-  return [list $area $members]
+
+  set area 0
+  foreach inst [dict keys $inside] {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+  return [list $area [dict keys $inside]]
 }
 
 proc make_guide {name boxes members} {
