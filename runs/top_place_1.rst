@@ -6,7 +6,8 @@ synthesis through global and detailed placement. The lanes came from the
 placed lane (1542.72 x 672.84 um, ideal clock, estimated wires) as an
 abstract and a slow timing view written by the top's flow. Timing is the slow
 corner with ideal clocks, so every slack here is an estimate. The final run
-is the flow at ``fcf9784`` on the RTL at ``715a080``.
+(E) is the flow at ``2dbb901`` with the guide change that follows it, on the
+RTL at ``715a080``.
 
 Findings
 --------
@@ -47,6 +48,14 @@ the north pins::
 
 Setup repair now runs on the legal placement and is legalized once more.
 
+**Anonymous gates.** Synthesis names a module's gates anonymously, so the
+guides held the AHB and fit registers and left their logic free. The AHB read
+path then ran through a gate east of the east SRAM, 450 um from the AHB
+region. Each guide now also takes every gate whose loads all lie in it (AHB
+215 to 439 cells, fit and merger 763 to 2,613). The worst slack fell from
++1.092 to +0.528 ns, on a lane scan input, and the spine logic now sits where
+the floorplan puts it.
+
 Figures
 -------
 
@@ -57,21 +66,22 @@ A     regions kept, ``repair_design`` only      3215.52 x 1723.68    -0.466    -
 B     A with setup repair before legalization   3215.52 x 1723.68    +0.356    0        -0.344  13,175
 C     1.6:1 die, new RTL, repair as in B        3215.52 x 2014.74    -0.662    -2.049   -0.374  12,081
 D     C with setup repair after legalization    3215.52 x 2014.74    +1.092    0        -0.338  12,061
+E     D with guides grown over their gates      3215.52 x 2014.74    +0.528    0        -0.351  12,174
 ====  ========================================  ===================  ========  =======  ======  ==============
 
-Runs A and B had the RTL before ``be95384`` (3,102 registers), C and D the
+Runs A and B had the RTL before ``be95384`` (3,102 registers), C to E the
 RTL at ``715a080`` (3,124). Hold is the worst hold slack with ideal clocks and
 no hold repair. Cells count standard cells, buffers included.
 
-Run D in detail, functional mode:
+Run E in detail, functional mode:
 
-* standard cells 12,061, 284,841 um2, 14.5% of the core outside the macros
-* worst path ``u_fit_arbiter.grant_result[10]`` to ``u_fit_unit.op_numerator[17]``, +1.092 ns
-* worst lane-to-top path ``u_lane0/scan_out[0]`` to ``scan_out[0]``, +1.211 ns
-* worst functional lane-to-top path ``u_lane1/ld_ready`` to ``gen_port[1].u_load_skid.in_ready``, +3.959 ns
-* worst top-to-lane path ``scan_in[12]`` to ``u_lane3/scan_in[0]``, +1.351 ns
-* worst functional top-to-lane path ``u_reset_sync.u_release.q`` to ``u_lane1/rst_core_n``, +3.109 ns
-* shift mode: worst setup slack +3.117 ns (the core reset's 7.5 ns bound)
+* standard cells 12,174, 283,691 um2, 14.4% of the core outside the macros
+* worst path ``scan_in[0]`` to ``u_lane0/scan_in[0]``, +0.528 ns
+* worst register path ``gen_port[1].u_result_skid.out_valid`` to ``u_fit_arbiter.grant_result[46]``, +0.650 ns
+* worst lane-to-top path ``u_lane1/scan_out[0]`` to ``scan_out[4]``, +1.146 ns
+* worst functional lane-to-top path ``u_lane1/ld_ready`` to ``gen_port[1].u_load_skid.in_ready``, +3.536 ns
+* worst functional top-to-lane path ``u_reset_sync.u_release.q`` to ``u_lane1/rst_core_n``, +1.816 ns
+* shift mode: worst setup slack +1.291 ns
 * scan chains 16, 17, 18 on ``clk_core`` with 970, 971 and 971 flops, chain 19 on ``clk_ahb`` with 212
 
 The placed DEF passed the floorplan check (die 1.60:1, channels 39.84 um,
@@ -83,8 +93,10 @@ lane's views.
 Not checked
 -----------
 
-* Hold is not repaired before the clock tree. The worst hold slack, -0.338 ns,
-  is an SRAM data input (``A_DIN[13]``).
+* Hold is not repaired before the clock tree. The worst hold slacks are the
+  merger SRAMs' data inputs from the fit unit's write register, -0.351 ns at
+  ``u_merger.gen_buffer[0].u_sram.u_macro/A_DIN[23]``, which want the delay
+  cells that the plan gives the SRAM inputs.
 * No clock tree, routing, extraction, IR drop or fast corner was run.
 * The lane views are those of the placed lane without its clock tree, so
   the boundary slacks above leave out the 1.6 ns lane latency and its

@@ -47,6 +47,9 @@ puts $out [format "%8s %4s  %-60s %s" slack cells startpoint endpoint]
 puts $out [join $lines \n]
 close $out
 puts [join [lrange $lines 0 9] \n]
+puts "worst hold paths"
+puts [join [path_lines [find_timing_paths -path_delay min -group_path_count 3 -endpoint_path_count 1 \
+  -sort_by_slack]] \n]
 
 # LANE BOUNDARY
 # The worst paths that leave a lane and that enter one, over all pins and
