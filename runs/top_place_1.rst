@@ -6,8 +6,7 @@ synthesis through global and detailed placement. The lanes came from the
 placed lane (1542.72 x 672.84 um, ideal clock, estimated wires) as an
 abstract and a slow timing view written by the top's flow. Timing is the slow
 corner with ideal clocks, so every slack here is an estimate. The final run
-(E) is the flow at ``2dbb901`` with the guide change that follows it, on the
-RTL at ``715a080``.
+(F) is the flow at the commit of this record, on the RTL at ``715a080``.
 
 Findings
 --------
@@ -56,6 +55,17 @@ region. Each guide now also takes every gate whose loads all lie in it (AHB
 +1.092 to +0.528 ns, on a lane scan input, and the spine logic now sits where
 the floorplan puts it.
 
+**Sign-off's reading.** Run E read +0.528 ns by the placer's own estimate.
+The same placement read -0.948 ns with the timing aimed at sign-off
+(``set_signoff_aim``), which counts crosstalk on long wires: a result skid's
+``out_valid`` flop drove 600 um towards the arbiter with 1.81 ns of
+clock-to-output, into a string of single-drive repeaters::
+
+   -0.948   gen_port[1].u_result_skid.out_valid   u_fit_arbiter.grant_result[46]
+
+Placement, repairs and reports now aim at sign-off. The repairs then reached
++0.538 ns by that reading, for 795 more cells.
+
 Figures
 -------
 
@@ -67,21 +77,24 @@ B     A with setup repair before legalization   3215.52 x 1723.68    +0.356    0
 C     1.6:1 die, new RTL, repair as in B        3215.52 x 2014.74    -0.662    -2.049   -0.374  12,081
 D     C with setup repair after legalization    3215.52 x 2014.74    +1.092    0        -0.338  12,061
 E     D with guides grown over their gates      3215.52 x 2014.74    +0.528    0        -0.351  12,174
+E'    E read as sign-off will                   3215.52 x 2014.74    -0.948    -20.429  -0.451  12,174
+F     E with placement aimed at sign-off        3215.52 x 2014.74    +0.538    0        -0.444  12,969
 ====  ========================================  ===================  ========  =======  ======  ==============
 
-Runs A and B had the RTL before ``be95384`` (3,102 registers), C to E the
-RTL at ``715a080`` (3,124). Hold is the worst hold slack with ideal clocks and
+Runs A and B had the RTL before ``be95384`` (3,102 registers), C to F the
+RTL at ``715a080`` (3,124). A to E are the placer's own estimate, E' and F
+the sign-off reading. Hold is the worst hold slack with ideal clocks and
 no hold repair. Cells count standard cells, buffers included.
 
-Run E in detail, functional mode:
+Run F in detail, functional mode:
 
-* standard cells 12,174, 283,691 um2, 14.4% of the core outside the macros
-* worst path ``scan_in[0]`` to ``u_lane0/scan_in[0]``, +0.528 ns
-* worst register path ``gen_port[1].u_result_skid.out_valid`` to ``u_fit_arbiter.grant_result[46]``, +0.650 ns
-* worst lane-to-top path ``u_lane1/scan_out[0]`` to ``scan_out[4]``, +1.146 ns
-* worst functional lane-to-top path ``u_lane1/ld_ready`` to ``gen_port[1].u_load_skid.in_ready``, +3.536 ns
-* worst functional top-to-lane path ``u_reset_sync.u_release.q`` to ``u_lane1/rst_core_n``, +1.816 ns
-* shift mode: worst setup slack +1.291 ns
+* standard cells 12,969, 291,536 um2, 14.8% of the core outside the macros
+* worst path ``u_fit_unit.u_divider.dividend_low[7]`` to ``u_fit_unit.u_divider.remainder[14]``, +0.538 ns
+* worst lane-to-top path ``u_lane3/scan_out[0]`` to ``scan_out[12]``, +0.720 ns
+* worst functional lane-to-top path ``u_lane1/ld_ready`` to ``gen_port[1].u_load_skid.in_ready``, +3.615 ns
+* worst top-to-lane path ``scan_in[4]`` to ``u_lane1/scan_in[0]``, +0.741 ns
+* worst functional top-to-lane path ``u_reset_sync.u_release.q`` to ``u_lane0/rst_core_n``, +2.144 ns
+* shift mode: worst setup slack +0.991 ns
 * scan chains 16, 17, 18 on ``clk_core`` with 970, 971 and 971 flops, chain 19 on ``clk_ahb`` with 212
 
 The placed DEF passed the floorplan check (die 1.60:1, channels 39.84 um,
@@ -94,8 +107,8 @@ Not checked
 -----------
 
 * Hold is not repaired before the clock tree. The worst hold slacks are the
-  merger SRAMs' data inputs from the fit unit's write register, -0.351 ns at
-  ``u_merger.gen_buffer[0].u_sram.u_macro/A_DIN[23]``, which want the delay
+  merger SRAMs' data inputs from the fit unit's write register, -0.444 ns at
+  ``u_merger.gen_buffer[1].u_sram.u_macro/A_DIN[4]``, which want the delay
   cells that the plan gives the SRAM inputs.
 * No clock tree, routing, extraction, IR drop or fast corner was run.
 * The lane views are those of the placed lane without its clock tree, so

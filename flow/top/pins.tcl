@@ -33,7 +33,6 @@ proc place_row {names edge start step layers} {
       -location $location -force_to_die_boundary
     incr i
   }
-  return [expr {$start + $i * $step}]
 }
 
 proc grid_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }

@@ -4,6 +4,10 @@ source $::env(TOP_FLOW)/libraries.tcl
 read_db $::env(TOP_BUILD)/4_scan.odb
 read_sdc $::env(TOP_SDC_FUNC)
 source $::env(KIT_RC)
+
+# Placement, repairs and reports read timing as sign-off will, with its
+# derates and the crosstalk that it finds on long wires.
+set_signoff_aim
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # GLOBAL PLACEMENT

@@ -52,8 +52,8 @@ set pin_step_ahb       0.48       ;# north edge, two tracks a layer, um
 set pin_step_south     0.96       ;# south edge, um
 
 # POWER GRID
-# TopMetal2 straps are 10 um wide, so they keep 5 um or more to each other
-# everywhere (the kit's wide-metal rule).
+# TopMetal2 straps over 5 um wide must keep 5 um apart (the kit's TM2.bR).
+# At 10 um wide and 25 um apart, centre to centre, they keep 15 um.
 set rail_width         0.44
 set tm1_strap_width    4.0
 set tm1_strap_pitch    75.0
@@ -66,7 +66,7 @@ set sram_m5_pitch      15.12
 # SCAN
 set scan_core_chains   {16 17 18} ;# scan_in and scan_out bits of the core domain
 set scan_ahb_chains    {19}
-set scan_band          15.12
+set scan_band          15.12      ;# column width of the chain order, um
 set scan_no_end        {*stage1*}
 set scan_flop_map {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1

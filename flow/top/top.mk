@@ -14,8 +14,8 @@ TOP_SRAM_LEF      := $(TOP_SRAM_DIR)/lef/$(TOP_SRAM).lef
 TOP_SRAM_SLOW_LIB := $(TOP_SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib
 
 # LANE VIEWS
-# The top takes each lane as a block, from an abstract and a slow timing view
-# of the placed lane. The view is written without the lane's port drivers.
+# The top takes each lane as a block, from an abstract and timing views of
+# the placed lane at three corners, written without the lane's port drivers.
 TOP_LANE_VIEWS    ?= $(TOP_BUILD)/lane
 TOP_LANE_LEF      := $(TOP_LANE_VIEWS)/sad_lane.lef
 TOP_LANE_SLOW_LIB := $(TOP_LANE_VIEWS)/sad_lane_slow.lib
