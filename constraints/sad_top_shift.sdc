@@ -42,8 +42,18 @@ set_output_delay {*}$ahb -max 16.0 $ahb_out
 set_output_delay {*}$ahb -min 0.0 $ahb_out
 
 # SCAN ENABLE
-# scan_en also reaches the scan flops and clock gates of the AHB domain, which
-# the tester clocks in step with the core.
+# scan_en reaches the scan flops and clock gates of both domains, so it is
+# timed against both clocks.
 set_input_delay {*}$core -max 16.0 [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+set_input_delay {*}$ahb -max 16.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$ahb -min 0.0 -add_delay [get_ports scan_en]
+
+# FUNCTIONAL CROSSINGS
+# No chain crosses between the domains, and while shifting no flop takes its
+# functional input, so the crossing paths keep their setup check and drop the
+# hold check, which the two trees' unequal latency would otherwise fill with
+# delay cells.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ahb]
+set_false_path -hold -from [get_clocks clk_ahb] -to [get_clocks clk_core]
 
