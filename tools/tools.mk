@@ -11,6 +11,8 @@ PNR_THREADS ?= 4
 PNR_RUN      = $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
 PNR_LOG      = -log
 PNR_LOG_CHECK = tools/pnr_log_check.sh
+PNR_AFTER_SDC = tools/pnr_after_sdc.tcl
+export PNR_AFTER_SDC
 
 # SIMULATION
 SIM     := poppy
