@@ -82,7 +82,7 @@ $(LANE_BUILD)/3_pdn.stamp: $(LANE_BUILD)/2_pins.odb $(LANE_FLOW)/pdn.tcl $(LANE_
 $(LANE_BUILD)/4_scan.stamp: $(LANE_BUILD)/3_pdn.odb $(LANE_FLOW)/scan_swap.tcl $(LANE_SETTINGS) FORCE
 	$(call stamp,)
 $(LANE_BUILD)/5_place.stamp: $(LANE_BUILD)/4_scan.odb $(LANE_FLOW)/place.tcl $(LANE_FLOW)/scan_stitch.tcl $(LANE_FLOW)/scan_trace.tcl \
-                             $(LANE_FLOW)/report.tcl $(LANE_SETTINGS) $(LANE_SDC_ALL) $(LANE_VIEWS) $(KIT_RC) FORCE
+                             $(LANE_FLOW)/report.tcl $(LANE_SETTINGS) $(LANE_SDC_ALL) $(LANE_VIEWS) $(KIT_RC) $(PNR_AFTER_SDC) FORCE
 	$(call stamp,$(PNR_THREADS))
 $(LANE_BUILD)/5_place.def.stamp: $(LANE_BUILD)/5_place.odb $(LANE_FLOW)/write_def.tcl FORCE
 	$(call stamp,)

@@ -43,3 +43,10 @@ set_input_delay {*}$outside -max $boundary [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $boundary [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# SRAM OUTPUTS
+# The SRAM's Liberty gives its data outputs a limit of 6.4e-14 pF, the 64 fF
+# of its own load table written in farads. The outputs are held to 64 fF here.
+set sram_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x48_c2_bm_bist"] \
+  -filter "direction == output"]
+set_max_capacitance 0.064 $sram_outputs

@@ -33,6 +33,10 @@ output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+[[timing.macro_pin]]
+name = ["*u_macro/A_DOUT*"]
+reason = "the SRAM's Liberty limits its data outputs to 6.4e-14 pF, its 64 fF load table written in farads; the SDC holds them to 64 fF"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 

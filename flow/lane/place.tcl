@@ -4,6 +4,7 @@ read_liberty $::env(LANE_SRAM_SLOW_LIB)
 read_db $::env(LANE_BUILD)/4_scan.odb
 read_sdc $::env(LANE_SDC_FUNC)
 source $::env(KIT_RC)
+source $::env(PNR_AFTER_SDC)
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # GLOBAL PLACEMENT

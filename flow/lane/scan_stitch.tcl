@@ -102,21 +102,33 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [output_net $block $inst]
   }
 
-  # The RTL ties each scan output low. The tie cell and its net go, and the
-  # port joins the last flop's output.
+  # The RTL ties each scan output low. The port leaves the tie net, which
+  # may serve other scan outputs too, and the tie cell goes with its last
+  # load.
   set scan_out [port_net $block "scan_out\[$chain\]"]
   set tied [$scan_out getNet]
   if {$tied ne "NULL"} {
     $scan_out disconnect
+    set loads [llength [$tied getBTerms]]
+    set drivers {}
     foreach iterm [$tied getITerms] {
-      set driver [$iterm getInst]
-      if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
-        odb::dbInst_destroy $driver
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
       } else {
+        incr loads
+      }
+    }
+    foreach driver $drivers {
+      if {![string match sg13g2_tie* [[$driver getMaster] getName]]} {
         error "scan_out\[$chain\] is driven by [$driver getName]"
       }
     }
-    odb::dbNet_destroy $tied
+    if {$loads == 0} {
+      foreach driver $drivers {
+        odb::dbInst_destroy $driver
+      }
+      odb::dbNet_destroy $tied
+    }
   }
   $scan_out connect $net
 

@@ -3,6 +3,7 @@ read_liberty $::env(LANE_SRAM_SLOW_LIB)
 read_db $::env(LANE_BUILD)/5_place.odb
 read_sdc $::env(LANE_MODE_SDC)
 source $::env(KIT_RC)
+source $::env(PNR_AFTER_SDC)
 estimate_parasitics -placement
 
 set report_prefix $::env(LANE_MODE)
