@@ -68,7 +68,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
 # LAYOUT STAGES
 # Each stage reads the database of the one before and saves its own.
 $(TOP_BUILD)/1_floorplan.stamp: $(TOP_BUILD)/synth.v $(TOP_LANE_LEF) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/floorplan.py \
-                                $(TOP_FLOW)/libraries.tcl $(TOP_SETTINGS) $(TOP_SDC_ALL) FORCE
+                                $(TOP_FLOW)/domains.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SETTINGS) $(TOP_SDC_ALL) FORCE
 	$(call stamp,)
 $(TOP_BUILD)/2_pins.stamp: $(TOP_BUILD)/1_floorplan.odb $(TOP_FLOW)/pins.tcl $(TOP_SETTINGS) FORCE
 	$(call stamp,)
@@ -77,7 +77,8 @@ $(TOP_BUILD)/3_pdn.stamp: $(TOP_BUILD)/2_pins.odb $(TOP_FLOW)/pdn.tcl $(TOP_SETT
 $(TOP_BUILD)/4_scan.stamp: $(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/scan_swap.tcl $(TOP_SETTINGS) FORCE
 	$(call stamp,)
 $(TOP_BUILD)/5_place.stamp: $(TOP_BUILD)/4_scan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl \
-                            $(TOP_FLOW)/report.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SETTINGS) $(TOP_SDC_ALL) FORCE
+                            $(TOP_FLOW)/domains.tcl $(TOP_FLOW)/report.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SETTINGS) \
+                            $(TOP_SDC_ALL) FORCE
 	$(call stamp,$(PNR_THREADS))
 $(TOP_BUILD)/5_place.def.stamp: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/write_def.tcl $(TOP_FLOW)/check_floorplan.py FORCE
 	$(call stamp,)
@@ -101,7 +102,7 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_place.stamp
 # The shift mode is timed on the placed design in a session of its own.
 $(TOP_BUILD)/reports/shift_worst_paths.txt: export TOP_TIMING_MODE := shift
 $(TOP_BUILD)/reports/shift_worst_paths.txt: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/report.tcl \
-                                            $(TOP_SDC_ALL)
+                                            $(TOP_FLOW)/libraries.tcl $(TOP_SDC_ALL)
 	$(call top_stage,timing)
 
 $(TOP_BUILD)/5_place.def: $(TOP_BUILD)/5_place.def.stamp
