@@ -22,6 +22,21 @@ def read_size(path, name):
     return tuple(map(float, re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body).groups()))
 
 
+def read_corridor(path, name):
+    """The x range of the signal pins on the macro's south edge, in its own frame."""
+    text = open(path).read()
+    body = re.search(r"MACRO\s+%s\b(.*?)END\s+%s\b" % (name, name), text, re.S).group(1)
+    xs = []
+    for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1", body, re.S):
+        if re.search(r"USE\s+(POWER|GROUND)", pin.group(2)):
+            continue
+        for rect in re.finditer(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2)):
+            x0, y0, x1, _ = map(float, rect.groups())
+            if y0 <= 0.001:
+                xs += [x0, x1]
+    return min(xs), max(xs)
+
+
 def unescape(name):
     return name.replace("\\", "")
 
@@ -86,6 +101,7 @@ def main():
     die_w, die_h = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
     lane_w, lane_h = read_size(lane_lef, "sad_lane")
     sram_w, sram_h = read_size(sram_lef, "RM_IHPSG13_1P_256x32_c2_bm_bist")
+    corridor = read_corridor(lane_lef, "sad_lane")
 
     # DIE
     if abs(die_w / die_h - s["die_aspect"]) > 0.05 * s["die_aspect"]:
@@ -123,6 +139,10 @@ def main():
             faults.append(f"merger SRAM {index} is not R0 on its side of the north channel")
         if sram[2] < (spine[0] + spine[1]) / 2 or sram[2] + sram_h > spine[1]:
             faults.append(f"merger SRAM {index} is not in the upper half of the spine")
+        for name, lane in lanes.items():
+            low, high = lane[1] + corridor[0], lane[1] + corridor[1]
+            if sram[1] < high and sram[1] + sram_w > low:
+                faults.append(f"merger SRAM {index} lies across the pin corridor of {name}")
 
     # PIN SIDES
     def edge(pin):
