@@ -10,9 +10,12 @@ ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
 def read_settings(path):
     values = {}
     for line in open(path):
-        match = re.match(r"set\s+(\w+)\s+([-\d.]+)\s*(;#.*)?$", line.strip())
+        match = re.match(r"set\s+(\w+)\s+(\S+)\s*(;#.*)?$", line.strip())
         if match:
-            values[match.group(1)] = float(match.group(2))
+            try:
+                values[match.group(1)] = float(match.group(2))
+            except ValueError:
+                values[match.group(1)] = match.group(2)
     return values
 
 
@@ -94,10 +97,15 @@ class Layout:
 
 
 def main():
-    settings_path, lane_lef, sram_lef, def_path = sys.argv[1:5]
+    settings_path, limits_path, lane_lef, sram_lef, def_path = sys.argv[1:6]
     s = read_settings(settings_path)
     layout = Layout(def_path)
     faults = []
+
+    # ROUTING LAYERS
+    top_layer = re.search(r'^top_layer\s*=\s*"(\w+)"', open(limits_path).read(), re.M).group(1)
+    if s["signal_layers"].split("-")[-1] != top_layer:
+        faults.append(f"signal layers {s['signal_layers']} do not end at {top_layer}")
     die_w, die_h = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
     lane_w, lane_h = read_size(lane_lef, "sad_lane")
     sram_w, sram_h = read_size(sram_lef, "RM_IHPSG13_1P_256x32_c2_bm_bist")

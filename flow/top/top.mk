@@ -107,7 +107,7 @@ $(TOP_BUILD)/reports/shift_worst_paths.txt: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)
 
 $(TOP_BUILD)/5_place.def: $(TOP_BUILD)/5_place.def.stamp
 	$(call top_stage,write_def)
-	$(PYTHON) $(TOP_FLOW)/check_floorplan.py $(TOP_SETTINGS) $(TOP_LANE_LEF) $(TOP_SRAM_LEF) $@
+	$(PYTHON) $(TOP_FLOW)/check_floorplan.py $(TOP_SETTINGS) signoff/sad_top.limits.toml $(TOP_LANE_LEF) $(TOP_SRAM_LEF) $@
 
 define top_stage
 	@mkdir -p $(TOP_BUILD)/logs
