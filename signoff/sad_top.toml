@@ -35,7 +35,8 @@ lib = { slow = "$lane_views/sad_lane_slow.lib", typical = "$lane_views/sad_lane_
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]",
+         "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]"]
 stage = "layout"
 reason = "the top's own chains (scan_in[19:16] to scan_out[19:16]) are stitched after placement; the RTL ties those scan outputs low"
 
