@@ -109,7 +109,7 @@ module ahb_regs (
   // READ MUX
   logic [8:0] status_value;
 
-  assign status_value = {pending_next || config_waiting || !config_core_valid, mirror_error, mirror_busy};
+  assign status_value = {ctrl_write || pending || config_waiting || !config_core_valid, mirror_error, mirror_busy};
 
   always_comb
     case (read_address)

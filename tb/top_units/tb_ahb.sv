@@ -101,9 +101,13 @@ module tb_ahb;
     model_pending    = 1'b1;
   endtask
 
+  // The pending view holds from the write until the acknowledge, so it
+  // still reads 1 in the cycle that starts the transfer.
+  logic pending_before;
+
   function automatic logic [31:0] model_read(logic [11:0] address);
     logic pending_view;
-    pending_view = model_pending || config_waiting || !config_core_valid;
+    pending_view = pending_before || config_waiting || !config_core_valid;
     case (address[11:2])
       10'h000: return 32'h5AD0_0100;
       10'h001: return {17'd0, model_limit, 7'd0, model_enable};
@@ -189,6 +193,7 @@ module tb_ahb;
       irq_expected = |(model_int_status & model_int_enable);
       events_now = mirror_events;
       clear = 2'b00;
+      pending_before = model_pending || (data_active && data_op.write && data_op.size == 3'b010 && data_op.addr[11:2] == 10'h001);
       if (data_active && data_op.write && data_op.size == 3'b010) begin
         case (data_op.addr[11:2])
           10'h001: begin
