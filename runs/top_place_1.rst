@@ -97,11 +97,12 @@ Run F in detail, functional mode:
 * shift mode: worst setup slack +0.991 ns
 * scan chains 16, 17, 18 on ``clk_core`` with 970, 971 and 971 flops, chain 19 on ``clk_ahb`` with 212
 
-The placed DEF passed the floorplan check (die 1.60:1, channels 39.84 um,
-IQ pins at matching heights, chains by domain, 78 TopMetal2 lines), and
-sign-off's early run (constraints in both modes), ``placement``, ``macros``,
-``grid``, ``structure`` and ``crossings`` on the placed DEF with the placed
-lane's views.
+The placed DEF of run F passed the floorplan check (die 1.60:1, channels
+39.84 um, IQ pins at matching heights, chains by domain, 78 TopMetal2
+lines), and sign-off's early run (constraints in both modes), ``placement``,
+``macros``, ``grid``, ``structure``, ``crossings``, ``size``, ``equiv`` and
+``rtl`` on the placed DEF with the placed lane's views. The chains order
+970 flops in 16 to 18 mm of wire each.
 
 Not checked
 -----------
