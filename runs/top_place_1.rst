@@ -100,9 +100,10 @@ Run F in detail, functional mode:
 The placed DEF of run F passed the floorplan check (die 1.60:1, channels
 39.84 um, IQ pins at matching heights, chains by domain, 78 TopMetal2
 lines), and sign-off's early run (constraints in both modes), ``placement``,
-``macros``, ``grid``, ``structure``, ``crossings``, ``size``, ``equiv`` and
-``rtl`` on the placed DEF with the placed lane's views. The chains order
-970 flops in 16 to 18 mm of wire each.
+``macros``, ``grid``, ``structure`` and ``crossings`` on the placed DEF with
+the placed lane's views. ``size``, ``equiv`` and ``rtl`` passed on a rerun of
+F after the lane was placed anew (worst setup slack +0.708 ns there). The
+chains order 970 flops in 16 to 18 mm of wire each.
 
 Not checked
 -----------
