@@ -19,8 +19,10 @@ SIM     := poppy
 SIM_RUN  = $(SIM) sim
 
 # EQUIVALENCE
-EQUIV     := eqcheck
-EQUIV_RUN  = $(EQUIV) --config
+EQUIV         := eqcheck
+EQUIV_THREADS ?= 4
+EQUIV_WALL    ?= 1800
+EQUIV_RUN      = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(EQUIV_WALL) tools/equiv.sh
 
 # VERSIONS
 tool-versions:
