@@ -127,6 +127,19 @@ lane-timing-func lane-timing-shift: lane-timing-%: $(LANE_BUILD)/5_place.odb
 	$(PNR_LOG_CHECK) $(LANE_BUILD)/logs/timing_$*.log
 	@sed -n '/^timing at/,/^instances/p' $(LANE_BUILD)/logs/timing_$*.log
 
+# EQUIVALENCE
+# The placed netlist, scan chains and repairs included, against the RTL, with
+# the scan enable held low.
+lane-equiv: $(LANE_BUILD)/5_place.odb
+	LANE_EQUIV_NETLIST=$(LANE_BUILD)/5_place_equiv.v \
+	$(PNR_RUN) $(PNR_LOG) $(LANE_BUILD)/logs/write_netlist.log $(LANE_FLOW)/write_netlist.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(LANE_BUILD)/logs/write_netlist.log; exit 1; }
+	EQUIV_WORK=$(LANE_BUILD)/equiv EQUIV_NETLIST=$(LANE_BUILD)/5_place_equiv.v EQUIV_TOP=sad_lane \
+	EQUIV_RTL="$(LANE_RTL)" EQUIV_LIBS="$(KIT_SLOW_LIB) $(LANE_SRAM_SLOW_LIB)" \
+	EQUIV_REMOVED_PORTS=scan_out EQUIV_LOW_INPUTS=scan_en EQUIV_CLOCKS=clk_core EQUIV_RESET='rst_core_n: 0' \
+	$(EQUIV_RUN) > $(LANE_BUILD)/logs/equiv.log 2>&1 || { tail -30 $(LANE_BUILD)/logs/equiv.log; exit 1; }
+	@tail -3 $(LANE_BUILD)/logs/equiv.log
+
 # PICTURE AND EARLY SIGN-OFF
 lane-picture: $(LANE_BUILD)/5_place.def
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(LANE_FLOW)/picture.tcl > $(LANE_BUILD)/logs/picture.log 2>&1
@@ -134,6 +147,6 @@ lane-picture: $(LANE_BUILD)/5_place.def
 lane-early: $(LANE_BUILD)/5_place.def
 	signoff run signoff/sad_lane.toml -j 4 --early $(LANE_BUILD)/5_place.def --out $(LANE_EARLY)
 
-.PHONY: lane-picture lane-early lane-timing-func lane-timing-shift
+.PHONY: lane-picture lane-early lane-timing-func lane-timing-shift lane-equiv
 
 -include flow/top/top.mk
