@@ -144,6 +144,10 @@ lane-equiv: $(LANE_BUILD)/5_place.odb
 lane-picture: $(LANE_BUILD)/5_place.def
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(LANE_FLOW)/picture.tcl > $(LANE_BUILD)/logs/picture.log 2>&1
 
+# The documents' picture of the placed lane, cut to eight colours to stay small.
+doc/sad_lane_place.png: lane-picture
+	convert $(LANE_BUILD)/5_place.png -colors 8 $@
+
 lane-early: $(LANE_BUILD)/5_place.def
 	signoff run signoff/sad_lane.toml -j 4 --early $(LANE_BUILD)/5_place.def --out $(LANE_EARLY)
 

@@ -10,4 +10,4 @@ foreach option {{Nets/Power false} {Nets/Ground false} {Layers/Metal5 false} {La
                 {Layers/Metal1 false} {Misc/Instances/Names false}} {
   lappend hidden -display_option $option
 }
-save_image -width 1200 {*}$hidden $::env(LANE_BUILD)/5_place.png
+save_image -width 800 {*}$hidden $::env(LANE_BUILD)/5_place.png
