@@ -59,8 +59,8 @@ lane-place: $(LANE_BUILD)/5_place.odb
 .PHONY: all lane lane-synth lane-floorplan lane-pins lane-pdn lane-scan lane-place
 
 # SYNTHESIS
-$(LANE_BUILD)/synth.stamp: $(LANE_RTL) $(LANE_SDC_ALL) $(LANE_VIEWS) $(SYNTH_SCRIPT) tools/tools.mk FORCE
-	$(call stamp,$(SYNTH_DONT_USE))
+$(LANE_BUILD)/synth.stamp: $(LANE_RTL) $(LANE_SDC_ALL) $(LANE_VIEWS) $(SYNTH_SCRIPT) FORCE
+	$(call stamp,$(SYNTH_RUN) $(SYNTH_DONT_USE) $(SYNTH_THREADS))
 
 $(LANE_BUILD)/synth.v: $(LANE_BUILD)/synth.stamp
 	SYNTH_TOP=sad_lane SYNTH_RESET=rst_core_n SYNTH_RTL="$(LANE_RTL)" SYNTH_SDC="$(LANE_SDC_FUNC)" \
@@ -83,7 +83,7 @@ $(LANE_BUILD)/4_scan.stamp: $(LANE_BUILD)/3_pdn.odb $(LANE_FLOW)/scan_swap.tcl $
 	$(call stamp,)
 $(LANE_BUILD)/5_place.stamp: $(LANE_BUILD)/4_scan.odb $(LANE_FLOW)/place.tcl $(LANE_FLOW)/scan_stitch.tcl $(LANE_FLOW)/scan_trace.tcl \
                              $(LANE_FLOW)/report.tcl $(LANE_SETTINGS) $(LANE_SDC_ALL) $(LANE_VIEWS) $(KIT_RC) $(PNR_AFTER_SDC) FORCE
-	$(call stamp,$(PNR_THREADS))
+	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
 $(LANE_BUILD)/5_place.def.stamp: $(LANE_BUILD)/5_place.odb $(LANE_FLOW)/write_def.tcl FORCE
 	$(call stamp,)
 

@@ -8,7 +8,7 @@ source $::env(PNR_AFTER_SDC)
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
 source $::env(LANE_FLOW)/scan_stitch.tcl
@@ -17,10 +17,11 @@ global_connect
 
 # PORTS AND DESIGN RULES
 # The scan enable is held by case analysis in functional mode, yet it feeds
-# every scan flop and clock gate, so its net is repaired too.
+# every scan flop and clock gate, so the repair must take it too (the
+# router's option for that is in the tools' settings).
 estimate_parasitics -placement
 buffer_ports
-repair_design -case_ports
+repair_design {*}$::env(PNR_REPAIR_DESIGN_ARGS)
 
 # DETAILED PLACEMENT
 detailed_placement

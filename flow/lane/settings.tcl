@@ -59,4 +59,3 @@ set scan_flop_map {
 # PLACEMENT
 set signal_layers      Metal2-Metal5
 set place_density      0.60
-set place_seed         1
