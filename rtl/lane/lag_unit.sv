@@ -5,7 +5,7 @@ module lag_unit (
   input  logic [47:0] reference,     // four window samples at this lag
   input  logic [47:0] tracking,      // four kernel samples
   input  logic        accumulate,
-  input  logic        first,
+  input  logic        first_next,    // the next sum starts a depth
   output logic [17:0] sad
 );
 
@@ -21,12 +21,16 @@ module lag_unit (
   end
 
   // ADDER TREE AND ACCUMULATOR
+  // The start flag is registered in every lag unit and selects after the
+  // adder, to keep its fan-out off the accumulator path.
+  logic        first;
   logic [13:0] word_sum;
-  logic [17:0] base;
   logic        accumulator_clk;
 
+  always_ff @(posedge clk)
+    first <= first_next;
+
   assign word_sum = 14'(difference[0]) + 14'(difference[1]) + 14'(difference[2]) + 14'(difference[3]);
-  assign base     = first ? 18'd0 : sad;
 
   clock_gate u_cg_accumulator (
     .clk         (clk),
@@ -36,6 +40,6 @@ module lag_unit (
   );
 
   always_ff @(posedge accumulator_clk)
-    sad <= base + 18'(word_sum);
+    sad <= first ? 18'(word_sum) : sad + 18'(word_sum);
 
 endmodule

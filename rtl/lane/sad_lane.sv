@@ -234,7 +234,7 @@ module sad_lane #(
 
   // Read pipeline markers
   logic [3:0] kernel_pipe;
-  logic [3:0] first_pipe;
+  logic [2:0] first_pipe;
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
@@ -243,7 +243,7 @@ module sad_lane #(
       last_pipe   <= '0;
     end else begin
       kernel_pipe <= {kernel_pipe[2:0], track_fire};
-      first_pipe  <= {first_pipe[2:0], read_fire && read_count == 5'(HISTORY - 1)};
+      first_pipe  <= {first_pipe[1:0], read_fire && read_count == 5'(HISTORY - 1)};
       last_pipe   <= {last_pipe[UPDATE_STAGE-1:0], last_read};
     end
 
@@ -331,46 +331,102 @@ module sad_lane #(
     else
       tracking_address <= tracking_address + 8'd1;
 
-  // Per-depth terms, one cycle after the depth registers
-  logic                     derive;
-  logic signed [10:0]       depth_base;      // ws - p
-  logic [10:0]              next_offset;     // p + 16 - floor(LANE_LAGS/2)
-  logic [LANE_LAGS*5-1:0]   lag_rank;
-  logic                     derive_clk;
+  // PER-DEPTH TERMS
+  // The next center and window start are clamps of base + j, where j is the
+  // winning lag. Their bounds are turned into thresholds on j here, over
+  // three cycles after the depth registers load, so that the update cycle
+  // holds only small compares and adds.
+  logic [2:0] derive;
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n)
-      derive <= 1'b0;
+      derive <= 3'b000;
     else
-      derive <= depth_load;
+      derive <= {derive[1:0], depth_load};
 
-  clock_gate u_cg_derive (
-    .clk         (clk_core),
-    .enable      (derive),
-    .test_enable (scan_en),
-    .gated_clk   (derive_clk)
-  );
+  logic [2:0] derive_clk;
 
-  logic signed [11:0] center_lag;
-  logic [4:0]         center_lag_clamped;
+  for (genvar k = 0; k < 3; k++) begin : g_derive
+    clock_gate u_cg_derive (
+      .clk         (clk_core),
+      .enable      (derive[k]),
+      .test_enable (scan_en),
+      .gated_clk   (derive_clk[k])
+    );
+  end
 
-  assign center_lag = $signed({2'b00, kernel_word, 2'b00}) + 12'(center) - $signed({2'b00, window_start});
+  // First step
+  logic signed [10:0] depth_base;        // ws - p
+  logic signed [11:0] start_base;        // ws + 16 - floor(LANE_LAGS/2)
+  logic signed [11:0] start_low;         // next p - floor(LANE_LAGS/2) - limit
+  logic signed [11:0] start_high;        // next p - floor(LANE_LAGS/2) + limit
+  logic signed [11:0] center_low;        // lag below which the center is -limit
+  logic signed [11:0] center_high;       // lag from which the center is +limit
+  logic [4:0]         center_lag;        // lag of the current center, clamped to the array
 
-  always_comb
-    if (center_lag < 0)
-      center_lag_clamped = 5'd0;
-    else if (center_lag > 12'(LANE_LAGS - 1))
-      center_lag_clamped = 5'(LANE_LAGS - 1);
-    else
-      center_lag_clamped = center_lag[4:0];
+  logic signed [11:0] position;
+  logic signed [11:0] limit_wide;
+  logic signed [11:0] base_wide;
+  logic signed [11:0] center_offset;
 
-  always_ff @(posedge derive_clk) begin
-    depth_base  <= $signed({1'b0, window_start}) - $signed({1'b0, kernel_word, 2'b00});
-    next_offset <= {1'b0, kernel_word, 2'b00} + 11'(16 - HALF);
+  assign position      = $signed({2'b00, kernel_word, 2'b00});
+  assign limit_wide    = $signed({5'b00000, line_limit});
+  assign base_wide     = $signed({2'b00, window_start}) - position;
+  assign center_offset = 12'(center) - base_wide;
+
+  always_ff @(posedge derive_clk[0]) begin
+    depth_base  <= base_wide[10:0];
+    start_base  <= $signed({2'b00, window_start}) + 12'sd16 - 12'(HALF);
+    start_low   <= position + 12'sd16 - 12'(HALF) - limit_wide;
+    start_high  <= position + 12'sd16 - 12'(HALF) + limit_wide;
+    center_low  <= -limit_wide - base_wide;
+    center_high <= limit_wide - base_wide + 12'sd1;
     depth_last  <= {1'b0, kernel_word} + 9'd20 > line_beats;
+    if (center_offset < 0)
+      center_lag <= 5'd0;
+    else if (center_offset > 12'(LANE_LAGS - 1))
+      center_lag <= 5'(LANE_LAGS - 1);
+    else
+      center_lag <= center_offset[4:0];
+  end
+
+  // Second step
+  logic [9:0]             start_min;     // window start bounds after both clamps
+  logic [9:0]             start_max;
+  logic [4:0]             center_low_lag;
+  logic [4:0]             center_high_lag;
+  logic [LANE_LAGS*5-1:0] lag_rank;      // distance of each lag from the center lag
+
+  function automatic logic [4:0] lag_threshold(input logic signed [11:0] value);
+    if (value < 0)
+      return 5'd0;
+    else if (value > 12'sd31)
+      return 5'd31;
+    else
+      return value[4:0];
+  endfunction
+
+  always_ff @(posedge derive_clk[1]) begin
+    if (start_low < 0)
+      start_min <= 10'd0;
+    else if (start_low > $signed({2'b00, line_span}))
+      start_min <= line_span;
+    else
+      start_min <= start_low[9:0];
+    start_max       <= (start_high > $signed({2'b00, line_span})) ? line_span : start_high[9:0];
+    center_low_lag  <= lag_threshold(center_low);
+    center_high_lag <= lag_threshold(center_high);
     for (int j = 0; j < LANE_LAGS; j++)
-      lag_rank[5*j +: 5] <= (5'(j) >= center_lag_clamped) ? 5'(j) - center_lag_clamped
-                                                          : center_lag_clamped - 5'(j);
+      lag_rank[5*j +: 5] <= (5'(j) >= center_lag) ? 5'(j) - center_lag : center_lag - 5'(j);
+  end
+
+  // Third step
+  logic [4:0] start_low_lag;
+  logic [4:0] start_high_lag;
+
+  always_ff @(posedge derive_clk[2]) begin
+    start_low_lag  <= lag_threshold($signed({2'b00, start_min}) - start_base);
+    start_high_lag <= lag_threshold($signed({2'b00, start_max}) - start_base + 12'sd1);
   end
 
   // MEMORIES
@@ -440,7 +496,7 @@ module sad_lane #(
       .reference   (window[12*j +: 48]),
       .tracking    (kernel),
       .accumulate  (kernel_pipe[3]),
-      .first       (first_pipe[3]),
+      .first_next  (first_pipe[2]),
       .sad         (lag_sad[18*j +: 18])
     );
   end
@@ -461,31 +517,26 @@ module sad_lane #(
 
   // NEXT CENTER
   logic signed [10:0] displacement;
-  logic signed [10:0] limit;
-  logic signed [10:0] center_wide;
-  logic signed [11:0] start_wide;
+  logic signed [11:0] start_sum;
 
   assign displacement = depth_base + $signed({6'b000000, min_index});
-  assign limit        = $signed({4'b0000, line_limit});
+  assign start_sum    = start_base + $signed({7'b0000000, min_index});
 
   always_comb begin
-    if (displacement > limit)
-      center_wide = limit;
-    else if (displacement < -limit)
-      center_wide = -limit;
+    if (min_index < center_low_lag)
+      center_next = -$signed({1'b0, line_limit});
+    else if (min_index >= center_high_lag)
+      center_next = $signed({1'b0, line_limit});
     else
-      center_wide = displacement;
+      center_next = displacement[7:0];
 
-    start_wide = $signed({1'b0, next_offset}) + 12'(center_wide);
-    if (start_wide < 0)
-      window_start_next = 10'd0;
-    else if (start_wide > $signed({2'b00, line_span}))
-      window_start_next = line_span;
+    if (min_index < start_low_lag)
+      window_start_next = start_min;
+    else if (min_index >= start_high_lag)
+      window_start_next = start_max;
     else
-      window_start_next = start_wide[9:0];
+      window_start_next = start_sum[9:0];
   end
-
-  assign center_next = center_wide[7:0];
 
   // RESULT PATH
   logic [17:0] sad_padded [0:LANE_LAGS+1];
