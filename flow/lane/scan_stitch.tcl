@@ -54,16 +54,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # CHAIN ENDS
 # A chain never ends on the first stage of a synchronizer, whose output may
-# be metastable when the chain is unloaded. Such a flop moves one place up.
+# be metastable when the chain is unloaded. The last flop that is no such
+# stage moves to the end of its chain.
 set checked {}
 foreach chain $chains {
-  set last [expr {[llength $chain] - 1}]
-  while {$last > 0 && [string match $scan_no_end [[lindex $chain $last] getName]]} {
-    set chain [lreplace $chain $last-1 $last [lindex $chain $last] [lindex $chain $last-1]]
-    incr last -1
+  set index [llength $chain]
+  while {$index > 0 && [string match $scan_no_end [[lindex $chain $index-1] getName]]} {
+    incr index -1
   }
-  if {[string match $scan_no_end [[lindex $chain end] getName]]} {
+  if {$index == 0} {
     error "every flop of a chain is a first synchronizer stage"
+  }
+  if {$index < [llength $chain]} {
+    set flop [lindex $chain $index-1]
+    set chain [linsert [lreplace $chain $index-1 $index-1] end $flop]
   }
   lappend checked $chain
 }

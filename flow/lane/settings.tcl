@@ -48,7 +48,7 @@ set sram_m5_pitch      15.12      ;# four rows, so every SRAM supply pin range i
 # SCAN
 set scan_chains        4
 set scan_band          15.12      ;# height of a band in the chain order, um
-set scan_no_end        {*sync*stage1*}   ;# first synchronizer stages, never a chain's last flop
+set scan_no_end        {*stage1*}        ;# first stages of sync_2ff, never a chain's last flop
 set scan_flop_map {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
