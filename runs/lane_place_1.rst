@@ -117,7 +117,9 @@ compare level to the next depth's first reference address::
       0.828   36  u_compare.node_index[4][0][1]$_DFF_P_/Q    window_start[5]$_DFF_P_/D
 
 The reset tree from ``rst_core_n`` has +0.896 ns of recovery slack, and the
-SRAM read data reach their output registers with +1.16 ns.
+SRAM read data reach their output registers with +1.16 ns. Inside the 4.75 ns
+port budget, the worst input path (``res_ready`` to ``u_result.in_ready``)
+has +1.25 ns and the worst output path (``ld_ready``) +1.18 ns.
 
 Checks run on run C:
 
