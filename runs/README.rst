@@ -15,4 +15,5 @@ Record              Level     Stage reached    WNS (ns)  TNS (ns)  Hold      Ove
 lane_place_1 A      sad_lane  placement        +0.587    0         -0.661                   312,621     19,900
 lane_place_1 B      sad_lane  placement        +0.841    0         -0.674                   318,402     20,145
 lane_place_1 C      sad_lane  placement        +0.749    0         -0.670                   318,815     20,384
+lane_place_1 D      sad_lane  placement        +0.665    0         -0.682                   317,513     20,204
 ==================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======

@@ -5,8 +5,8 @@ The first placements of ``sad_lane``, on the RTL at ``21ec7d4``, from
 synthesis through the floorplan, pins, power grid, scan flop swap, timing-driven
 global placement, scan stitching by location and detailed placement. Timing is
 the slow corner with ideal clocks and estimated wires, in the functional mode
-unless named otherwise. Run C is the flow at the commit of this record. Runs A
-and B differ from it only in the file that the flow sources after the
+unless named otherwise. Run D is the flow at the commit of this record. Runs A
+and B differ from C only in the file that the flow sources after the
 constraints (``tools/``).
 
 Outline
@@ -70,6 +70,17 @@ now holds these pins to 64 fF and ``signoff/sad_lane.toml`` lists them under
 ``[[timing.macro_pin]]``. The flow's timer keeps the Liberty limit, so the 192
 warnings remain in the placement log.
 
+In runs A to C the repairs answered that limit with a buffer on every SRAM
+read bit, between the macro pin and its output register, where the plan
+allows nothing::
+
+   - _00001_ ( g_bank\[1\].u_tracking.u_macro A_DOUT[0] ) ( rebuffer3578 A ) + USE SIGNAL ;
+
+The placement stage now marks the SRAM output nets as not to be touched. Run
+D has no buffer there, 180 fewer cells, and +1.23 ns on the SRAM read path
+against +1.16 ns in run C. The worst path stays in the search-center loop,
+at +0.665 ns on another placement.
+
 **Lost scan ports.** One run stopped in scan stitching::
 
    scan chain 0: 613 flops, ...
@@ -91,47 +102,48 @@ Run  Flow                                        WNS (ns)  TNS  Hold    Instance
 A    placer's own estimate                       +0.587    0    -0.661  19,904     19,900  312,621
 B    A aimed at sign-off                         +0.841    0    -0.674  20,149     20,145  318,402
 C    B with the port buffers kept                +0.749    0    -0.670  20,388     20,384  318,815
+D    C without buffers on the SRAM outputs       +0.665    0    -0.682  20,208     20,204  317,513
 ===  ==========================================  ========  ===  ======  =========  ======  ==========
 
 Instances include the four SRAMs. Cells and area count standard cells, tie
 cells and port buffers included.
 
-Run C in detail:
+Run D in detail:
 
 * synthesis: 17,301 cells with the SRAMs, 2,453 registers, 542,487 um2
-* placed: 20,384 standard cells, 318,815 um2, 60.2% of the core with the SRAMs
-* worst functional setup slack +0.749 ns, TNS 0, the target being -0.375 ns
-* worst shift setup slack +17.400 ns, on the scan enable tree
-* worst hold slack -0.670 ns, the SRAM data inputs from ``beat_data``, before
+* placed: 20,204 standard cells, 317,513 um2, 60.1% of the core with the SRAMs
+* worst functional setup slack +0.665 ns, TNS 0, the target being -0.375 ns
+* worst shift setup slack +17.328 ns, on the scan enable tree
+* worst hold slack -0.682 ns, the SRAM data inputs from ``beat_data``, before
   any hold repair
 * scan chains of 613, 613, 613 and 614 flops, every flop on a chain
-* run times: the whole ``make lane`` 6.3 s at 4 threads, of which global
+* run times: the whole ``make lane`` about 6 s at 4 threads, of which global
   placement 2.3 s
 
 The worst setup paths all run through the search-center loop, from the last
 compare level to the next depth's first reference address::
 
       slack cells  startpoint                                 endpoint
-      0.749   36  u_compare.node_index[4][0][1]$_DFF_P_/Q    reference_address[0]$_DFF_P_/D
-      0.795   36  u_compare.node_index[4][0][1]$_DFF_P_/Q    reference_address[1]$_DFF_P_/D
-      0.828   36  u_compare.node_index[4][0][1]$_DFF_P_/Q    window_start[5]$_DFF_P_/D
+      0.665   41  u_compare.node_index[4][0][1]$_DFF_P_/Q    reference_address[0]$_DFF_P_/D
+      0.728   41  u_compare.node_index[4][0][1]$_DFF_P_/Q    reference_address[3]$_DFF_P_/D
+      0.742   41  u_compare.node_index[4][0][1]$_DFF_P_/Q    reference_address[1]$_DFF_P_/D
 
-The reset tree from ``rst_core_n`` has +0.896 ns of recovery slack, and the
-SRAM read data reach their output registers with +1.16 ns. Inside the 4.75 ns
+The reset tree from ``rst_core_n`` has +1.34 ns of recovery slack, and the
+SRAM read data reach their output registers with +1.23 ns. Inside the 4.75 ns
 port budget, the worst input path (``res_ready`` to ``u_result.in_ready``)
-has +1.25 ns and the worst output path (``ld_ready``) +1.18 ns.
+has +1.25 ns and the worst output path (``sts_error``) +1.39 ns.
 
-Checks run on run C:
+Checks run on run D:
 
 * sign-off's early run on the placed DEF: ``lock``, ``sdc`` (20 items),
   ``constrained`` (19) and ``exceptions`` (3) passed, ``placement`` N/A
 * the placed netlist, scan chains included, proved equal to the RTL with
-  ``scan_en`` held low (17 s)
+  ``scan_en`` held low
 * macros inside the core, on the manufacturing grid and clear of each other,
   every supply pin connected, both supply nets whole, no constraint gap and no
   constraint that names a missing object
 
-The picture ``doc/sad_lane_place.png`` is from run C, made by
+The picture ``doc/sad_lane_place.png`` is from run D, made by
 ``make doc/sad_lane_place.png``.
 
 Not checked

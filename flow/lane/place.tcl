@@ -7,6 +7,21 @@ source $::env(KIT_RC)
 source $::env(PNR_AFTER_SDC)
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
+# SRAM OUTPUTS
+# The SRAM's Liberty limits its data outputs to 64 fF written in farads, and
+# repairs would answer that with a buffer on every read bit. These nets stay
+# as synthesis wired them, from the macro pin straight to its output register.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
