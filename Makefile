@@ -127,6 +127,18 @@ lane-timing-func lane-timing-shift: lane-timing-%: $(LANE_BUILD)/5_place.odb
 	$(PNR_LOG_CHECK) $(LANE_BUILD)/logs/timing_$*.log
 	@sed -n '/^timing at/,/^instances/p' $(LANE_BUILD)/logs/timing_$*.log
 
+# FLOORPLAN AND SCAN CHECK
+# The placed DEF against the floorplan and scan targets: utilization,
+# keep-outs, pin sides, macro orientation, chains and routing layers.
+lane-check: $(LANE_BUILD)/5_place.def
+	LANE_LIMITS=signoff/sad_lane.limits.toml \
+	$(PYTHON) $(LANE_FLOW)/check_floorplan.py $< $(LANE_BUILD)/synth.v $(LANE_BUILD)/floorplan_geometry.tcl
+
+# CONTINUOUS INTEGRATION
+# The lane's share: the flow through placement with its own checks, the
+# floorplan check, the proof against the RTL and sign-off's early run.
+lane-ci: lane lane-check lane-equiv lane-early
+
 # EQUIVALENCE
 # The placed netlist, scan chains and repairs included, against the RTL, with
 # the scan enable held low.
@@ -151,6 +163,6 @@ doc/sad_lane_place.png: lane-picture
 lane-early: $(LANE_BUILD)/5_place.def
 	signoff run signoff/sad_lane.toml -j 4 --early $(LANE_BUILD)/5_place.def --out $(LANE_EARLY)
 
-.PHONY: lane-picture lane-early lane-timing-func lane-timing-shift lane-equiv
+.PHONY: lane-picture lane-early lane-timing-func lane-timing-shift lane-equiv lane-check lane-ci
 
 -include flow/top/top.mk

@@ -142,6 +142,12 @@ Checks run on run D:
 * macros inside the core, on the manufacturing grid and clear of each other,
   every supply pin connected, both supply nets whole, no constraint gap and no
   constraint that names a missing object
+* the floorplan check on the placed DEF (``make lane-check``): utilization
+  53.8% at synthesis, no cell in an SRAM halo, 187 signal pins in the south
+  corridor on Metal2 and Metal4, SRAM orientations, signal layers up to
+  Metal5, four chains traced through their buffers with every flop on one.
+  It was seen to fail on a DEF with a pin moved to the north edge, one with a
+  south SRAM turned R0 and one with a scan input opened.
 
 The picture ``doc/sad_lane_place.png`` is from run D, made by
 ``make doc/sad_lane_place.png``.

@@ -35,6 +35,23 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_outputs(paths):
+    """Output pins of every macro in the LEF files."""
+    outputs = {}
+    for path in paths:
+        name = pin = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+                outputs[name] = set()
+            elif name and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                outputs[name].add(pin)
+    return outputs
+
+
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 
 
