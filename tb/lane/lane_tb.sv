@@ -8,7 +8,7 @@ module lane_tb #(
   localparam int MAX_WORDS = 65536;
 
   logic        clk_core = 1'b0;
-  logic        rst_core_n = 1'b0;
+  logic        rst_core_n;
   logic        ld_valid = 1'b0;
   logic [95:0] ld_data = '0;
   logic        ld_last = 1'b0;
@@ -78,6 +78,8 @@ module lane_tb #(
   int    stall_percent;    // chance that res_ready goes low
   int    stall_cycles;     // longest res_ready low stretch
   int    timeout;
+  int    line_limit;       // load only so many lines, 0 for all
+  bit    strip_last;       // clear ld_last on every 256th beat
   string load_path;
   string expect_path;
 
@@ -98,19 +100,70 @@ module lane_tb #(
       stall_cycles = 1;
     if (!$value$plusargs("timeout=%d", timeout))
       timeout = 2000000;
+    if (!$value$plusargs("lines=%d", line_limit))
+      line_limit = 0;
+    strip_last = $test$plusargs("strip_last");
     void'($urandom(seed));
 
     load_count = read_hex(load_path, load_words);
     expect_count = read_hex(expect_path, scratch);
     for (int i = 0; i < expect_count; i++)
       expect_words[i] = scratch[i][67:0];
+
+    // A long line without ld_last must end at its 256th beat all the same.
+    if (strip_last) begin
+      int beats;
+      beats = 0;
+      for (int i = 0; i < load_count; i++) begin
+        beats++;
+        if (beats == 256)
+          load_words[i][96] = 1'b0;
+        if (load_words[i][96] || beats == 256)
+          beats = 0;
+      end
+    end
+
+    // Cut the loads after the given number of lines, and the expected words
+    // after the lines of them that are long enough to give results.
+    if (line_limit > 0) begin
+      int beats;
+      int lines;
+      int kept;
+      int ends;
+      beats = 0;
+      lines = 0;
+      kept = 0;
+      for (int i = 0; i < load_count && lines < line_limit; i++) begin
+        beats++;
+        if (load_words[i][96] || beats == 256) begin
+          lines++;
+          kept += (beats >= 32) ? 1 : 0;
+          if (lines == line_limit)
+            load_count = i + 1;
+          beats = 0;
+        end
+      end
+      ends = 0;
+      for (int i = 0; i < expect_count; i++)
+        if (ends == kept) begin
+          expect_count = i;
+          break;
+        end else if (expect_words[i][64]) begin
+          ends++;
+        end
+    end
     $display("lane_tb: LANE_LAGS %0d, %0d beats, %0d results expected, seed %0d",
              LANE_LAGS, load_count, expect_count, seed);
   end
 
   // RESET
+  logic reset_seen = 1'b0;
+
   initial begin
+    rst_core_n = 1'b1;
+    #1;
     rst_core_n = 1'b0;
+    reset_seen = 1'b1;
     repeat (5) @(posedge clk_core);
     rst_core_n <= 1'b1;
   end
@@ -118,6 +171,12 @@ module lane_tb #(
   always @(posedge clk_core)
     if (!rst_core_n && (ld_ready || res_valid))
       $error("lane offers a transfer during reset");
+
+  // Control outputs must be known from the start of reset on.
+  always @(posedge clk_core)
+    if (reset_seen && $isunknown({ld_ready, res_valid, sts_busy, sts_error}))
+      $error("unknown control output: ld_ready %b res_valid %b sts_busy %b sts_error %b",
+             ld_ready, res_valid, sts_busy, sts_error);
 
   // LOAD STREAM
   int beat_index = 0;

@@ -92,6 +92,21 @@ for lags in $LAGS_LIST; do
     done
   done
 
+  # LINE ENDS
+  # A lane whose last line is short, and lines that reach their 256th beat
+  # without ld_last, so that sts_error is seen set at the end.
+  for run in "lengths 1 lines1 +lines=1" "lengths 2 lines1 +lines=1" \
+             "lengths 3 strip +strip_last" "workload 0 strip +strip_last"; do
+    set -- $run
+    load=$CASES/$1/load$2.hex
+    if [ "$lags" = "$(made_at "$1")" ]; then
+      expect=$CASES/$1/lane$2.hex
+    else
+      expect=$BUILD/expect_$1_lane$2_lags$lags.hex
+    fi
+    simulate "lags${lags}_$1_lane$2_$3" "$binary" "$load" "$expect" "$4"
+  done
+
   # BACK-PRESSURE
   # res_ready low for up to 4,000 cycles at a time, with gaps in the load
   # stream, so that the lane holds depths while the loop assertion runs.
