@@ -4,11 +4,21 @@ source $::env(TOP_FLOW)/libraries.tcl
 read_db $::env(TOP_BUILD)/4_scan.odb
 read_sdc $::env(TOP_SDC_FUNC)
 source $::env(KIT_RC)
-
-# Placement, repairs and reports read timing as sign-off will, with its
-# derates and the crosstalk that it finds on long wires.
-set_signoff_aim
+source $::env(PNR_AFTER_SDC)
 set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# SRAM OUTPUTS
+# The SRAM's Liberty misstates the load limit of its data outputs, and repairs
+# would answer it with a buffer on read bits. These nets stay as synthesis
+# wired them, from the macro pin straight to the output register beside it.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -random_seed $place_seed
@@ -19,10 +29,11 @@ global_connect
 
 # PORTS AND DESIGN RULES
 # The scan enable is held by case analysis in functional mode, yet it feeds
-# every scan flop and clock gate, so its net is repaired too.
+# every scan flop and clock gate, so the repair must take it too (the
+# router's option for that is in the tools' settings).
 estimate_parasitics -placement
 buffer_ports
-repair_design -case_ports
+repair_design {*}$::env(PNR_REPAIR_DESIGN_ARGS)
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -54,8 +54,8 @@ $(TOP_LANE_SLOW_LIB): $(TOP_LANE_LEF)
 # SYNTHESIS
 # The lanes are library cells here, from their timing view, so their RTL is
 # left out.
-$(TOP_BUILD)/synth.stamp: $(TOP_RTL) $(TOP_SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk $(TOP_LANE_SLOW_LIB) FORCE
-	$(call stamp,$(SYNTH_DONT_USE))
+$(TOP_BUILD)/synth.stamp: $(TOP_RTL) $(TOP_SDC_ALL) $(SYNTH_SCRIPT) $(TOP_LANE_SLOW_LIB) FORCE
+	$(call stamp,$(SYNTH_RUN) $(SYNTH_DONT_USE) $(SYNTH_THREADS))
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
 	SYNTH_TOP=sad_top SYNTH_RESET="rst_core_n rst_ahb_n" SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC="$(TOP_SDC_FUNC)" \
@@ -78,8 +78,8 @@ $(TOP_BUILD)/4_scan.stamp: $(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/scan_swap.tcl $(TO
 	$(call stamp,)
 $(TOP_BUILD)/5_place.stamp: $(TOP_BUILD)/4_scan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl \
                             $(TOP_FLOW)/domains.tcl $(TOP_FLOW)/report.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SETTINGS) \
-                            $(TOP_SDC_ALL) FORCE
-	$(call stamp,$(PNR_THREADS))
+                            $(TOP_SDC_ALL) $(PNR_AFTER_SDC) FORCE
+	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
 $(TOP_BUILD)/5_place.def.stamp: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/write_def.tcl $(TOP_FLOW)/check_floorplan.py FORCE
 	$(call stamp,)
 
@@ -102,7 +102,7 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_place.stamp
 # The shift mode is timed on the placed design in a session of its own.
 $(TOP_BUILD)/reports/shift_worst_paths.txt: export TOP_TIMING_MODE := shift
 $(TOP_BUILD)/reports/shift_worst_paths.txt: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/report.tcl \
-                                            $(TOP_FLOW)/libraries.tcl $(TOP_SDC_ALL)
+                                            $(TOP_FLOW)/libraries.tcl $(TOP_SDC_ALL) $(PNR_AFTER_SDC)
 	$(call top_stage,timing)
 
 $(TOP_BUILD)/5_place.def: $(TOP_BUILD)/5_place.def.stamp
@@ -114,6 +114,7 @@ define top_stage
 	@date -u +"%H:%M:%S start top $(1)"
 	$(PNR_RUN) $(PNR_LOG) $(TOP_BUILD)/logs/$(1).log $(TOP_FLOW)/$(1).tcl > /dev/null 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
+	$(PNR_LOG_CHECK) $(TOP_BUILD)/logs/$(1).log
 	@date -u +"%H:%M:%S end top $(1)"
 	@test -s $@
 endef
