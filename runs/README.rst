@@ -16,4 +16,5 @@ lane_place_1 A      sad_lane  placement        +0.587    0         -0.661       
 lane_place_1 B      sad_lane  placement        +0.841    0         -0.674                   318,402     20,145
 lane_place_1 C      sad_lane  placement        +0.749    0         -0.670                   318,815     20,384
 lane_place_1 D      sad_lane  placement        +0.665    0         -0.682                   317,513     20,204
+lane_place_1 E      sad_lane  placement        +0.991    0         -0.668                   330,019     20,685
 ==================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======

@@ -103,7 +103,14 @@ A    placer's own estimate                       +0.587    0    -0.661  19,904  
 B    A aimed at sign-off                         +0.841    0    -0.674  20,149     20,145  318,402
 C    B with the port buffers kept                +0.749    0    -0.670  20,388     20,384  318,815
 D    C without buffers on the SRAM outputs       +0.665    0    -0.682  20,208     20,204  317,513
+E    D on the RTL at ``a2f25d1``                 +0.991    0    -0.668  20,689     20,685  330,019
 ===  ==========================================  ========  ===  ======  =========  ======  ==========
+
+Run E took the RTL that shortened the loop and compare paths (17,647 cells
+and 2,562 registers at synthesis). Its outline grew to 1542.72 x 684.18 um,
+and its worst path moved into the lag units, from a difference register to
+the accumulator (``g_lag[6].u_lag.difference[0][1]`` to
+``g_lag[6].u_lag.sad[17]``, 34 cells). It passed the same checks as run D.
 
 Instances include the four SRAMs. Cells and area count standard cells, tie
 cells and port buffers included.
