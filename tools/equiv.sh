@@ -20,6 +20,14 @@ gatesyn ref --top "$EQUIV_TOP" "${libs[@]}" "${removed[@]}" --threads "$EQUIV_TH
 
 liberty=$(printf "'%s', " $EQUIV_LIBS)
 constants=$(printf "%s: 0, " $EQUIV_LOW_INPUTS)
+
+# With several clocks eqcheck refuses to decide unless its rule on clock and
+# control pins is off. Glitches and crossings then go unchecked here; the
+# crossings are sign-off's.
+control=""
+if [[ "$EQUIV_CLOCKS" == *,* ]]; then
+  control="control_rule: off"
+fi
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -34,6 +42,7 @@ clock: [$EQUIV_CLOCKS]
 constants: {${constants%, }}
 reset: {$EQUIV_RESET}
 reset_cycles: 2
+$control
 threads: $EQUIV_THREADS
 budget_wall_s: $EQUIV_WALL
 report_json: report.json
