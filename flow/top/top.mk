@@ -126,6 +126,20 @@ define lane_view
 	@test -s $(TOP_LANE_VIEWS)/sad_lane_$(1).lib
 endef
 
+# EQUIVALENCE
+# The placed netlist, scan chains and repairs included, against the RTL, with
+# the scan enable held low. The lanes are library cells on both sides.
+top-equiv: $(TOP_BUILD)/5_place.odb
+	TOP_EQUIV_NETLIST=$(TOP_BUILD)/5_place_equiv.v \
+	$(PNR_RUN) $(PNR_LOG) $(TOP_BUILD)/logs/write_netlist.log $(TOP_FLOW)/write_netlist.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/logs/write_netlist.log; exit 1; }
+	EQUIV_WORK=$(TOP_BUILD)/equiv EQUIV_NETLIST=$(TOP_BUILD)/5_place_equiv.v EQUIV_TOP=sad_top \
+	EQUIV_RTL="$(TOP_RTL)" EQUIV_LIBS="$(KIT_SLOW_LIB) $(TOP_SRAM_SLOW_LIB) $(realpath $(TOP_LANE_SLOW_LIB))" \
+	EQUIV_REMOVED_PORTS=scan_out EQUIV_LOW_INPUTS=scan_en \
+	EQUIV_CLOCKS="clk_core, clk_ahb" EQUIV_RESET="rst_core_n: 0, rst_ahb_n: 0" \
+	$(EQUIV_RUN) > $(TOP_BUILD)/logs/equiv.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/equiv.log; exit 1; }
+	@tail -3 $(TOP_BUILD)/logs/equiv.log
+
 # PICTURE AND EARLY SIGN-OFF
 top-picture: $(TOP_BUILD)/5_place.def
 	TOP_PICTURE_DEF=$< TOP_PICTURE_PNG=$(TOP_BUILD)/place.png \
@@ -134,4 +148,4 @@ top-picture: $(TOP_BUILD)/5_place.def
 top-early: $(TOP_BUILD)/5_place.def
 	signoff run signoff/sad_top.toml --early $(TOP_BUILD)/5_place.def --out $(TOP_EARLY) -D lane_views=$(TOP_LANE_VIEWS)
 
-.PHONY: top-picture top-early
+.PHONY: top-picture top-early top-equiv
