@@ -157,15 +157,31 @@ module lane_tb #(
   end
 
   // RESET
+  // A second reset of the minimum length, 4 cycles, can be asserted in
+  // mid-traffic at a given cycle after the first one ends. The load stream
+  // then starts over, as the top's would, and every result is expected again.
   logic reset_seen = 1'b0;
+  logic reset_done = 1'b0;
+  int   reset_at;
 
   initial begin
+    if (!$value$plusargs("reset_at=%d", reset_at))
+      reset_at = 0;
     rst_core_n = 1'b1;
     #1;
     rst_core_n = 1'b0;
     reset_seen = 1'b1;
     repeat (5) @(posedge clk_core);
     rst_core_n <= 1'b1;
+    if (reset_at > 0) begin
+      repeat (reset_at) @(posedge clk_core);
+      #1;
+      rst_core_n = 1'b0;
+      repeat (4) @(posedge clk_core);
+      rst_core_n <= 1'b1;
+      $display("lane_tb: reset again from cycle %0d for 4 cycles", cycle - 4);
+    end
+    reset_done = 1'b1;
   end
 
   always @(posedge clk_core)
@@ -182,7 +198,10 @@ module lane_tb #(
   int beat_index = 0;
 
   always @(posedge clk_core)
-    if (rst_core_n) begin
+    if (!rst_core_n) begin
+      beat_index <= 0;
+      ld_valid   <= 1'b0;
+    end else begin
       if (ld_valid && ld_ready)
         beat_index <= beat_index + 1;
       if (!ld_valid || ld_ready) begin
@@ -206,10 +225,13 @@ module lane_tb #(
   int mismatches = 0;
   int stall_left = 0;
   longint first_result_cycle = 0;
+  longint last_result_cycle = 0;
   longint cycle = 0;
 
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
+    if (!rst_core_n)
+      result_index <= 0;
     if (rst_core_n && res_valid && res_ready) begin
       if (result_index >= expect_count) begin
         $error("result %0d is one more than expected: %017h", result_index, {res_last, res_data});
@@ -221,6 +243,9 @@ module lane_tb #(
       end
       if (result_index == 0)
         first_result_cycle <= cycle;
+      last_result_cycle <= cycle;
+      if ($test$plusargs("trace_results"))
+        $display("lane_tb: result %0d at cycle %0d", result_index, cycle);
       result_index <= result_index + 1;
     end
 
@@ -256,7 +281,7 @@ module lane_tb #(
 
     fork
       begin
-        wait (result_index == expect_count && beat_index == load_count);
+        wait (reset_done && result_index == expect_count && beat_index == load_count);
         repeat (200) @(posedge clk_core);
       end
       begin
@@ -274,7 +299,7 @@ module lane_tb #(
     if (result_index != expect_count)
       $error("%0d results of %0d expected", result_index, expect_count);
     if (result_index > 1)
-      $display("lane_tb: %0d cycles a result after the first", (cycle - first_result_cycle) / (result_index - 1));
+      $display("lane_tb: %0d cycles a result after the first", (last_result_cycle - first_result_cycle) / (result_index - 1));
     if (mismatches == 0 && result_index == expect_count && !sts_busy && sts_error === last_line_bad)
       $display("lane_tb: PASS, %0d results checked", result_index);
     else

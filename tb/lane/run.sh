@@ -107,6 +107,21 @@ for lags in $LAGS_LIST; do
     simulate "lags${lags}_$1_lane$2_$3" "$binary" "$load" "$expect" "$4"
   done
 
+  # RESET IN MID-TRAFFIC
+  # While a line processes and the next one loads, and while results wait
+  # on a held res_ready.
+  for run in "workload 1 900 +stall=0" "random 2 3000 +stall=5" "shift 0 2100 +stall=3"; do
+    set -- $run
+    load=$CASES/$1/load$2.hex
+    if [ "$lags" = "$(made_at "$1")" ]; then
+      expect=$CASES/$1/lane$2.hex
+    else
+      expect=$BUILD/expect_$1_lane$2_lags$lags.hex
+    fi
+    simulate "lags${lags}_$1_lane$2_reset$3" "$binary" "$load" "$expect" \
+      +reset_at="$3" "$4" +stall_cycles=300 +gap=10
+  done
+
   # BACK-PRESSURE
   # res_ready low for up to 4,000 cycles at a time, with gaps in the load
   # stream, so that the lane holds depths while the loop assertion runs.
