@@ -17,4 +17,12 @@ lane_place_1 B      sad_lane  placement        +0.841    0         -0.674       
 lane_place_1 C      sad_lane  placement        +0.749    0         -0.670                   318,815     20,384
 lane_place_1 D      sad_lane  placement        +0.665    0         -0.682                   317,513     20,204
 lane_place_1 E      sad_lane  placement        +0.991    0         -0.668                   330,019     20,685
+top_place_1 A       sad_top   placement        -0.466    -0.551    -0.344                              13,169
+top_place_1 B       sad_top   placement        +0.356    0         -0.344                              13,175
+top_place_1 C       sad_top   placement        -0.662    -2.049    -0.374                   283,629     12,081
+top_place_1 D       sad_top   placement        +1.092    0         -0.338                   284,841     12,061
+top_place_1 E       sad_top   placement        +0.528    0         -0.351                   283,691     12,174
+top_place_1 E'      sad_top   placement        -0.948    -20.429   -0.451                   283,691     12,174
+top_place_1 F       sad_top   placement        +0.538    0         -0.444                   291,536     12,969
+top_place_1 G       sad_top   placement        +0.829    0         -0.455                   291,102     13,034
 ==================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======

@@ -5,8 +5,10 @@ The first placements of ``sad_top`` with the four lanes as blocks, from the
 synthesis through global and detailed placement. The lanes came from the
 placed lane (1542.72 x 672.84 um, ideal clock, estimated wires) as an
 abstract and a slow timing view written by the top's flow. Timing is the slow
-corner with ideal clocks, so every slack here is an estimate. The final run
-(F) is the flow at the commit of this record, on the RTL at ``715a080``.
+corner with ideal clocks, so every slack here is an estimate. Runs A to F
+had the lane at 1542.72 x 672.84 um. The final run (G) is the flow at the
+commit of this record, on the RTL at ``a2f25d1`` and a lane placed anew at
+1542.72 x 684.18 um.
 
 Findings
 --------
@@ -66,6 +68,11 @@ clock-to-output, into a string of single-drive repeaters::
 Placement, repairs and reports now aim at sign-off. The repairs then reached
 +0.538 ns by that reading, for 795 more cells.
 
+**Port buffers.** Under the aim the port buffering leaves out ports whose
+outside the constraints give, while sign-off asks for a buffer at every
+port that switches. The aim now comes from the tools' settings, which keep
+those buffers (245 on inputs, 217 on outputs in run G).
+
 Figures
 -------
 
@@ -79,22 +86,24 @@ D     C with setup repair after legalization    3215.52 x 2014.74    +1.092    0
 E     D with guides grown over their gates      3215.52 x 2014.74    +0.528    0        -0.351  12,174
 E'    E read as sign-off will                   3215.52 x 2014.74    -0.948    -20.429  -0.451  12,174
 F     E with placement aimed at sign-off        3215.52 x 2014.74    +0.538    0        -0.444  12,969
+G     F, new lane, port buffers kept            3215.52 x 2014.74    +0.829    0        -0.455  13,034
 ====  ========================================  ===================  ========  =======  ======  ==============
 
 Runs A and B had the RTL before ``be95384`` (3,102 registers), C to F the
-RTL at ``715a080`` (3,124). A to E are the placer's own estimate, E' and F
-the sign-off reading. Hold is the worst hold slack with ideal clocks and
+RTL at ``715a080`` (3,124). A to E are the placer's own estimate, E', F and
+G the sign-off reading. Hold is the worst hold slack with ideal clocks and
 no hold repair. Cells count standard cells, buffers included.
 
-Run F in detail, functional mode:
+Run G in detail, functional mode:
 
-* standard cells 12,969, 291,536 um2, 14.8% of the core outside the macros
-* worst path ``u_fit_unit.u_divider.dividend_low[7]`` to ``u_fit_unit.u_divider.remainder[14]``, +0.538 ns
-* worst lane-to-top path ``u_lane3/scan_out[0]`` to ``scan_out[12]``, +0.720 ns
-* worst functional lane-to-top path ``u_lane1/ld_ready`` to ``gen_port[1].u_load_skid.in_ready``, +3.615 ns
-* worst top-to-lane path ``scan_in[4]`` to ``u_lane1/scan_in[0]``, +0.741 ns
-* worst functional top-to-lane path ``u_reset_sync.u_release.q`` to ``u_lane0/rst_core_n``, +2.144 ns
-* shift mode: worst setup slack +0.991 ns
+* standard cells 13,034, 291,102 um2, 15.4% of the core outside the macros
+* spine 570.78 um at this lane outline
+* worst path ``u_fit_arbiter.grant_result[29]`` to ``u_fit_unit.op_zero``, +0.829 ns
+* worst lane-to-top path ``u_lane3/scan_out[1]`` to ``scan_out[13]``, +1.056 ns
+* worst functional lane-to-top path ``u_lane1/ld_ready`` to ``gen_port[1].u_load_skid.in_ready``, +3.280 ns
+* worst top-to-lane path ``scan_in[4]`` to ``u_lane1/scan_in[0]``, +0.978 ns
+* worst functional top-to-lane path ``u_reset_sync.u_release.q`` to ``u_lane2/rst_core_n``, +2.315 ns
+* shift mode: worst setup slack +0.721 ns
 * scan chains 16, 17, 18 on ``clk_core`` with 970, 971 and 971 flops, chain 19 on ``clk_ahb`` with 212
 
 The placed DEF of run F passed the floorplan check (die 1.60:1, channels
@@ -103,15 +112,19 @@ lines), and sign-off's early run (constraints in both modes), ``placement``,
 ``macros``, ``grid``, ``structure`` and ``crossings`` on the placed DEF with
 the placed lane's views. ``size``, ``equiv`` and ``rtl`` passed on a rerun of
 F after the lane was placed anew (worst setup slack +0.708 ns there). The
-chains order 970 flops in 16 to 18 mm of wire each.
+chains order 970 flops in 16 to 18 mm of wire each. Run G passed the
+floorplan check and the flow's own proof against the RTL (``make
+top-equiv``, EQUIVALENT with the scan enable held low); the same proof on a
+copy of the netlist with one NAND turned into an AND answered NOT-EQUIVALENT.
 
 Not checked
 -----------
 
 * Hold is not repaired before the clock tree. The worst hold slacks are the
-  merger SRAMs' data inputs from the fit unit's write register, -0.444 ns at
-  ``u_merger.gen_buffer[1].u_sram.u_macro/A_DIN[4]``, which want the delay
-  cells that the plan gives the SRAM inputs.
+  merger SRAMs' data inputs from the fit unit's write register, -0.455 ns at
+  ``u_merger.gen_buffer[0].u_sram.u_macro/A_DIN[19]`` in run G, which want
+  the delay cells that the plan gives the SRAM inputs.
+* Cell area was not printed for runs A and B.
 * No clock tree, routing, extraction, IR drop or fast corner was run.
 * The lane views are those of the placed lane without its clock tree, so
   the boundary slacks above leave out the 1.6 ns lane latency and its
