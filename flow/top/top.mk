@@ -7,7 +7,7 @@ TOP_SDC_FUNC  := constraints/sad_top_func.sdc
 TOP_SDC_SHIFT := constraints/sad_top_shift.sdc
 TOP_SDC_ALL   := $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) constraints/sad_top_common.sdc
 TOP_SETTINGS  := $(TOP_FLOW)/settings.tcl
-TOP_EARLY     ?= build/signoff/sad_top.early
+TOP_EARLY     ?= $(TOP_BUILD)/signoff_early
 TOP_SRAM      := RM_IHPSG13_1P_256x32_c2_bm_bist
 TOP_SRAM_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_SRAM_LEF      := $(TOP_SRAM_DIR)/lef/$(TOP_SRAM).lef
@@ -146,6 +146,12 @@ top-picture: $(TOP_BUILD)/5_place.def
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 
 top-early: $(TOP_BUILD)/5_place.def
-	signoff run signoff/sad_top.toml --early $(TOP_BUILD)/5_place.def --out $(TOP_EARLY) -D lane_views=$(TOP_LANE_VIEWS)
+	signoff run signoff/sad_top.toml -j 4 --early $(TOP_BUILD)/5_place.def --out $(TOP_EARLY) \
+	  -D lane_views=$(TOP_LANE_VIEWS)
 
-.PHONY: top-picture top-early top-equiv
+# CONTINUOUS INTEGRATION
+# The top's share: the flow through placement with its floorplan check, the
+# proof against the RTL and sign-off's early run.
+top-ci: top top-equiv top-early
+
+.PHONY: top-picture top-early top-equiv top-ci
