@@ -5,33 +5,18 @@ cd "$(dirname "$0")/.."
 BUILD=build/bench
 PERIOD_NS=7.5
 
-# The list of runs, also the bench's plusargs in the design file
-RUNS="
-+test=workload
-+test=random +seed=1
-+test=lengths
-+test=flat
-+test=shift
-+test=limit
-+test=ctrl_midline
-+test=backpressure
-+test=regs
-+test=resets
-+test=reset_min +seed=3
-"
-
 mkdir -p "$BUILD"
-verilator --binary --timing -Wno-fatal -j 4 --top-module sad_tb \
-  --Mdir "$BUILD/obj" -o sad_tb -f tb/sad_tb.f > "$BUILD/build.log" 2>&1
-if [ $? -ne 0 ]; then
+if ! verilator --binary --timing -Wno-fatal -j 4 --top-module sad_tb \
+     --Mdir "$BUILD/obj" -o sad_tb -f tb/sad_tb.f > "$BUILD/build.log" 2>&1; then
   tail -20 "$BUILD/build.log"
   echo "bench build failed, see $BUILD/build.log"
   exit 1
 fi
 
+# One run a line of tb/runs.txt, with the clock period added last as sign-off does
 failed=0
 total_start=$(date +%s.%N)
-echo "$RUNS" | while read -r plusargs; do
+while read -r plusargs; do
   [ -z "$plusargs" ] && continue
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
   log="$BUILD/$name.log"
@@ -44,14 +29,10 @@ echo "$RUNS" | while read -r plusargs; do
     verdict=PASS
   else
     verdict=FAIL
-    echo 1 > "$BUILD/failed"
+    failed=1
   fi
   figure=$(grep '^FIGURE' "$log" | tr '\n' ' ')
-  printf '%-24s %s %6.2f s %s\n' "$name" "$verdict" "$seconds" "$figure"
-done
-seconds=$(echo "$(date +%s.%N) - $total_start" | bc)
-printf 'all runs %.1f s\n' "$seconds"
-if [ -f "$BUILD/failed" ]; then
-  rm -f "$BUILD/failed"
-  exit 1
-fi
+  printf '%-24s %s %6.2f s  %s\n' "$name" "$verdict" "$seconds" "$figure"
+done < tb/runs.txt
+printf 'all runs %.1f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
+exit $failed
