@@ -6,8 +6,9 @@ create_clock -name clk_core -period 40.0 [get_ports clk_core]
 create_clock -name clk_ahb -period 40.0 [get_ports clk_ahb]
 
 # MODE
-# Scan shift: test_mode bypasses the core reset synchronizer and holds the
-# clock gates open. scan_en stays a timed input so that its tree is built.
+# Scan shift: test_mode bypasses the core reset synchronizer. scan_en, which
+# also holds the clock gates open, stays a timed input so that its tree is
+# built.
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/sad_top_common.sdc
