@@ -204,15 +204,26 @@ module sad_lane #(
   assign start_bank   = (seq_state == SEQ_IDLE) ? proc_bank : !proc_bank;
   assign line_start   = ((seq_state == SEQ_IDLE) || (update && depth_last)) && bank_full[start_bank];
 
+  logic read_clk;
+
+  clock_gate u_cg_read (
+    .clk         (clk_core),
+    .enable      (read_fire),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_core_n)
+    if (!rst_core_n)
+      read_count <= 5'd0;
+    else
+      read_count <= last_read ? 5'd0 : read_count + 5'd1;
+
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
       seq_state  <= SEQ_IDLE;
       proc_bank  <= 1'b0;
-      read_count <= 5'd0;
     end else begin
-      if (read_fire)
-        read_count <= last_read ? 5'd0 : read_count + 5'd1;
-
       case (seq_state)
         SEQ_IDLE:
           if (line_start)
@@ -539,7 +550,7 @@ module sad_lane #(
   end
 
   // RESULT PATH
-  logic [17:0] sad_padded [0:LANE_LAGS+1];
+  logic [17:0] sad_padded [0:63];        // lag j at j + 1, all ones around the array
   logic [64:0] result_word;
   logic        result_valid;
   logic        result_ready;
@@ -547,8 +558,8 @@ module sad_lane #(
   logic        on_edge;
 
   always_comb begin
-    sad_padded[0]           = '1;
-    sad_padded[LANE_LAGS+1] = '1;
+    for (int k = 0; k < 64; k++)
+      sad_padded[k] = '1;
     for (int j = 0; j < LANE_LAGS; j++)
       sad_padded[j+1] = lag_sad[18*j +: 18];
   end
@@ -564,7 +575,7 @@ module sad_lane #(
   );
 
   always_ff @(posedge result_clk)
-    result_word <= {depth_last, sad_padded[min_index+2], min_sad, sad_padded[min_index], displacement[8:0], on_edge};
+    result_word <= {depth_last, sad_padded[{1'b0, min_index} + 6'd2], min_sad, sad_padded[{1'b0, min_index}], displacement[8:0], on_edge};
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n)
