@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Expected lane words for a lane's load file at any LANE_LAGS, from the reference model."""
 import argparse
 import sys
 from pathlib import Path

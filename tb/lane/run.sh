@@ -1,5 +1,4 @@
 #!/bin/sh
-# Runs the lane unit testbench on every case at the given LANE_LAGS values (default 16 12 17).
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
@@ -141,4 +140,4 @@ for lags in $LAGS_LIST; do
 done
 
 echo "lane testbench: $runs runs, $failures failed"
-[ "$failures" -eq 0 ]
+[ "$runs" -gt 0 ] && [ "$failures" -eq 0 ]
