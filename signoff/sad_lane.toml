@@ -40,6 +40,10 @@ reason = "the SRAM's Liberty limits its data outputs to 6.4e-14 pF, its 64 fF lo
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# The top's merger SRAM, for the top's bench that tests the lane in place.
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
