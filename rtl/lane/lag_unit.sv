@@ -5,7 +5,7 @@ module lag_unit (
   input  logic [47:0] reference,     // four window samples at this lag
   input  logic [47:0] tracking,      // four kernel samples
   input  logic        accumulate,
-  input  logic        first_next,    // the next sum starts a depth
+  input  logic        clear_next,    // clear ahead of a depth's first sum
   output logic [17:0] sad
 );
 
@@ -21,25 +21,26 @@ module lag_unit (
   end
 
   // ADDER TREE AND ACCUMULATOR
-  // The start flag is registered in every lag unit and selects after the
-  // adder, to keep its fan-out off the accumulator path.
-  logic        first;
-  logic [13:0] word_sum;
-  logic        accumulator_clk;
+  // The accumulator is cleared in the cycle before a depth's first sum, so
+  // that the clear flag, whose copies synthesis may merge into one net of
+  // high fan-out, meets the sum only at the register input.
+  logic clear;
+  logic accumulator_clk;
 
   always_ff @(posedge clk)
-    first <= first_next;
-
-  assign word_sum = 14'(difference[0]) + 14'(difference[1]) + 14'(difference[2]) + 14'(difference[3]);
+    clear <= clear_next;
 
   clock_gate u_cg_accumulator (
     .clk         (clk),
-    .enable      (accumulate),
+    .enable      (accumulate || clear),
     .test_enable (test_enable),
     .gated_clk   (accumulator_clk)
   );
 
   always_ff @(posedge accumulator_clk)
-    sad <= first ? 18'(word_sum) : sad + 18'(word_sum);
+    if (clear)
+      sad <= 18'd0;
+    else
+      sad <= sad + 18'(difference[0]) + 18'(difference[1]) + 18'(difference[2]) + 18'(difference[3]);
 
 endmodule

@@ -245,7 +245,7 @@ module sad_lane #(
 
   // Read pipeline markers
   logic [3:0] kernel_pipe;
-  logic [2:0] first_pipe;
+  logic [1:0] first_pipe;
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
@@ -254,7 +254,7 @@ module sad_lane #(
       last_pipe   <= '0;
     end else begin
       kernel_pipe <= {kernel_pipe[2:0], track_fire};
-      first_pipe  <= {first_pipe[1:0], read_fire && read_count == 5'(HISTORY - 1)};
+      first_pipe  <= {first_pipe[0], read_fire && read_count == 5'(HISTORY - 1)};
       last_pipe   <= {last_pipe[UPDATE_STAGE-1:0], last_read};
     end
 
@@ -507,7 +507,7 @@ module sad_lane #(
       .reference   (window[12*j +: 48]),
       .tracking    (kernel),
       .accumulate  (kernel_pipe[3]),
-      .first_next  (first_pipe[2]),
+      .clear_next  (first_pipe[1]),
       .sad         (lag_sad[18*j +: 18])
     );
   end
