@@ -248,6 +248,7 @@ module sad_tb;
   int  send_line = -1;
   int  send_beat = 0;
   int  gap_left = 0;
+  int  pause_at_beat = -1;  // holds the line before this beat
   bit  hold_valid_in_reset = 1'b1;
   longint beats_accepted = 0;
   int  lines_started = 0;
@@ -325,6 +326,8 @@ module sad_tb;
       drive_idle();
     else if (rf_valid && !(rf_ready === 1'b1) && !(rst_core_n !== 1'b1 && !hold_valid_in_reset))
       drive_beat();
+    else if (pause_at_beat >= 0 && send_beat >= pause_at_beat)
+      drive_idle();
     else if (gap_left > 0) begin
       gap_left--;
       drive_idle();
@@ -336,12 +339,15 @@ module sad_tb;
 
   // rf_ready stays low through the release synchronizer at least
   int cycles_since_core_release = 0;
+  bit valid_at_release = 1'b0;
 
   always @(posedge clk_core)
     if (rst_core_n !== 1'b1)
       cycles_since_core_release = 0;
     else begin
       cycles_since_core_release++;
+      if (cycles_since_core_release == 1)
+        valid_at_release = rf_valid;
       if (rf_ready === 1'b1 && cycles_since_core_release <= 2)
         fail($sformatf("rf_ready high at the edge %0d after rst_core_n rose", cycles_since_core_release));
       if ($isunknown(rf_ready) && core_cycle > 2)
@@ -508,7 +514,7 @@ module sad_tb;
 
   function automatic void bus_idle();
     ahb_hsel   <= random32() & 1;
-    ahb_htrans <= 2'b00;
+    ahb_htrans <= {1'b0, 1'(random32() & 1)};
     ahb_haddr  <= random32();
     ahb_hwrite <= random32() & 1;
     ahb_hsize  <= 3'b010;
@@ -943,10 +949,10 @@ module sad_tb;
   // START
   // Both resets are asserted from time 0; rst_ahb_n rises on a clk_ahb edge,
   // rst_core_n between edges, and the configuration then crosses.
-  task automatic start_up();
+  task automatic start_up(input int cycles);
     real done_time;
     int entry;
-    core_cycles(6);
+    core_cycles(cycles);
     #(1.3);
     rst_core_n = 1'b1;
     iq_armed = 1'b1;
@@ -1254,6 +1260,13 @@ module sad_tb;
         fail($sformatf("ID read with HSIZE %0d gave %08h", size, value));
     end
 
+    // haddr[1:0] is ignored
+    check_read(12'h001, ID_VALUE, "ID at 001");
+    check_read(12'h007, ctrl_word(1'b1, 32), "CTRL at 007");
+    ahb_write(12'h006, ctrl_word(1'b1, 33));
+    check_read(ADDR_CTRL, ctrl_word(1'b1, 33), "CTRL written at 006");
+    ahb_write(ADDR_CTRL, ctrl_word(1'b1, 32));
+
     // Unmapped addresses read 0 and ignore writes
     foreach (unmapped[i]) begin
       ahb_write(unmapped[i], 32'hFFFF_FFFF);
@@ -1330,8 +1343,16 @@ module sad_tb;
       fail($sformatf("STATUS %08h after the traffic", status));
     check_counters("regs");
 
-    // First cycle after rst_ahb_n, with the core running
+    test_counting();
+
+    // First cycle after rst_ahb_n, with the core running and irq high
     ahb_write(ADDR_INT_ENABLE, 32'h3);
+    queue_shift_line(32, 2);
+    wait_drained("regs");
+    for (int i = 0; i < 40 && irq !== 1'b1; i++)
+      @(posedge clk_ahb);
+    if (irq !== 1'b1)
+      fail("irq not set by line_done before the AHB reset");
     first_access_after_ahb_reset("core running");
 
     // The same with the core in reset
@@ -1346,6 +1367,59 @@ module sad_tb;
     check_counters("regs after resets");
 
     test_w1c_race();
+  endtask
+
+  // COUNTING POINTS
+  // LINES_IN counts at the 32nd beat, ERRORS at a long line's 256th beat and
+  // at a short line's rf_last, and a loading lane shows busy
+  task automatic expect_counter(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    ahb_cycles(40);
+    ahb_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: read %03h gave %0d, expected %0d", what, address, value, expected));
+  endtask
+
+  task automatic test_counting();
+    logic [31:0] lines_in;
+    logic [31:0] errors;
+    logic [31:0] status;
+    beat_t beats[];
+    int lane;
+    ahb_read(ADDR_LINES_IN, lines_in);
+    ahb_read(ADDR_ERRORS, errors);
+    lane = kept_sent % 4;
+
+    pause_at_beat = 31;
+    queue_shift_line(100, 4);
+    expect_counter(ADDR_LINES_IN, lines_in, "31 beats of a line");
+    ahb_read(ADDR_STATUS, status);
+    if (status[3:0] !== 4'(1 << lane))
+      fail($sformatf("STATUS %08h while lane %0d loads", status, lane));
+    pause_at_beat = 32;
+    expect_counter(ADDR_LINES_IN, lines_in + 1, "32 beats of a line");
+    pause_at_beat = -1;
+    wait_drained("counting");
+
+    pause_at_beat = 255;
+    random_line(300, 1, 8, 0, beats);
+    queue_line(beats);
+    expect_counter(ADDR_ERRORS, errors, "255 beats of a long line");
+    pause_at_beat = 256;
+    expect_counter(ADDR_ERRORS, errors + 1, "256 beats of a long line");
+    pause_at_beat = 257;
+    expect_counter(ADDR_ERRORS, errors + 1, "257 beats of a long line");
+    pause_at_beat = -1;
+    wait_drained("counting");
+
+    pause_at_beat = 20;
+    random_line(21, 1, 8, 0, beats);
+    queue_line(beats);
+    expect_counter(ADDR_ERRORS, errors + 1, "20 beats of a short line");
+    pause_at_beat = -1;
+    expect_counter(ADDR_ERRORS, errors + 2, "short line");
+    wait_drained("counting");
+    check_counters("counting");
   endtask
 
   // A CTRL write and a read of it and of INT_ENABLE issued in the first
@@ -1501,8 +1575,13 @@ module sad_tb;
       queue_shift_line(random_range(64, 200), random_range(-30, 30), random_kind());
     while (words_received < 30)
       @(posedge clk_core);
+    gap_percent = 0;
     pulse_core_reset(8);
+    core_cycles(2);
+    if (!valid_at_release)
+      fail("core reset: no beat offered in the first cycle after it");
     wait_rf_ready_after_reset("core reset");
+    gap_percent = 10;
     send_queue.delete();
     queue_shift_line(96, 70);
     check_separates(100, LIMIT_RESET, "core reset");
@@ -1674,7 +1753,8 @@ module sad_tb;
     cfg_margin_ns = 16 * core_period;
     $display("run test=%s seed=%0d clk_core %0.3f ns, LANE_LAGS %0d in the bench model", test_name, seed, core_period, LAGS);
 
-    start_up();
+    // reset_min starts from the shortest reset, 4 cycles of each clock
+    start_up((test_name == "reset_min") ? 4 : 8);
     run_test();
 
     if (error_count == 0)
