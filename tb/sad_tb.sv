@@ -1108,6 +1108,7 @@ module sad_tb;
   // one's transfer: config_pending must read 1 right after it, and the
   // core must end up with the second value.
   task automatic test_ctrl_overlap();
+    int write_tag;
     int first_tag;
     int second_tag;
     int status_tag;
@@ -1137,6 +1138,31 @@ module sad_tb;
       wait_drained(what);
       write_ctrl(1'b1, 32);
     end
+
+    // CTRL writes at random spacing, each followed at once by a STATUS read
+    for (int n = 0; n < 150; n++) begin
+      int limit;
+      int status_tag;
+      limit = random_range(0, 127);
+      for (int i = random_range(0, 30); i > 0; i--)
+        void'(bus_push_idle());
+      write_tag = bus_push(1'b1, ADDR_CTRL, ctrl_word(1'b1, limit), 3'b010);
+      status_tag = bus_push(1'b0, ADDR_STATUS, 32'h0, 3'b010);
+      bus_wait(status_tag);
+      ctrl_limit = stored_limit(limit);
+      void'(log_config($realtime, ctrl_limit));
+      if (bus_read_data[status_tag][8] !== 1'b1) begin
+        fail($sformatf("config_pending %b in the cycle after CTRL write %0d", bus_read_data[status_tag][8], n));
+        break;
+      end
+    end
+    wait_config(done_time, "CTRL writes at random spacing");
+    for (int e = 0; e < cfg_value.size(); e++)
+      if (cfg_end[e] > 1.0e29)
+        close_config(e, done_time);
+    check_read(ADDR_CTRL, ctrl_word(1'b1, ctrl_limit), "CTRL after writes at random spacing");
+    queue_shift_line(48, 60);
+    wait_drained("CTRL writes at random spacing");
   endtask
 
   // BACK-PRESSURE
