@@ -1170,8 +1170,13 @@ module sad_tb;
     longint accepted;
     gap_percent = 0;
     ready_hold_low = 1'b1;
-    for (int n = 0; n < 20; n++)
+    for (int n = 0; n < 20; n++) begin
+      if (n == 5 || n == 13)
+        queue_shift_line(random_range(1, 31), 3, random_kind());
+      if (n == 9 || n == 16)
+        queue_shift_line(random_range(257, 400), random_range(-12, 12), random_kind());
       queue_shift_line(random_range(128, 256), random_range(-12, 12), random_kind());
+    end
     core_cycles(6000);
     if (words_received != 0)
       fail("backpressure: words delivered with disp_ready low");
@@ -1699,24 +1704,30 @@ module sad_tb;
     wait_rf_ready_after_reset("random start");
     probe_config("both resets from traffic");
 
-    // Length of a CTRL transfer, polled every cycle
-    write_tag = bus_push(1'b1, ADDR_CTRL, ctrl_word(1'b1, limits[0]), 3'b010);
-    transfer_cycles = 0;
-    bus_wait(write_tag);
-    ctrl_limit = limits[0];
-    for (int i = 0; i < 200; i++) begin
-      ahb_read(ADDR_STATUS, value);
-      transfer_cycles++;
-      if (value[8] === 1'b0)
-        break;
+    // Length of a CTRL transfer, with STATUS read in every cycle after the write
+    begin
+      int reads[$];
+      write_tag = bus_push(1'b1, ADDR_CTRL, ctrl_word(1'b1, limits[0]), 3'b010);
+      for (int i = 0; i < 40; i++)
+        reads.push_back(bus_push(1'b0, ADDR_STATUS, 32'h0, 3'b010));
+      bus_wait(reads[39]);
+      ctrl_limit = limits[0];
+      transfer_cycles = -1;
+      foreach (reads[i])
+        if (transfer_cycles < 0 && bus_read_data[reads[i]][8] === 1'b0)
+          transfer_cycles = int'(bus_issue_cycle[reads[i]] - bus_issue_cycle[write_tag]);
+      if (transfer_cycles < 0) begin
+        fail("reset_min: CTRL transfer not acknowledged within 40 cycles");
+        transfer_cycles = 40;
+      end
     end
-    $display("reset_min: CTRL transfer takes %0d clk_ahb cycles to acknowledge", transfer_cycles);
+    $display("reset_min: config_pending falls %0d clk_ahb cycles after a CTRL write", transfer_cycles);
     probe_config("transfer length");
 
     // Each reset alone and both, starting in every cycle of a transfer
     for (int kind = 0; kind < 3; kind++) begin
       int steps;
-      steps = (kind == 0) ? (transfer_cycles + 2) * 4 / 3 + 1 : transfer_cycles + 2;
+      steps = (kind == 0) ? (transfer_cycles + 1) * 4 / 3 + 1 : transfer_cycles + 1;
       for (int step = 0; step <= steps; step++) begin
         int entry;
         string what;
