@@ -1,9 +1,14 @@
 include = "signoff/sad_lane.limits.toml"
 design = "designs/sad_lane.json"
 
+# The layout to judge; -D layout=5_place runs the checks that need no routing
+# on the placed lane.
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/sad_lane/synth.v"
-def = "build/sad_lane/6_final.def"
+def = "build/sad_lane/$layout.def"
 gds = "build/sad_lane/6_final.gds"
 
 [[mode]]
@@ -43,6 +48,11 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 # The top's merger SRAM, for the top's bench that tests the lane in place.
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane has no synchronizer to bypass; test_mode is a lane port so that all four lanes and the top share one scan interface"
 
 [[inserted]]
 hold = { scan_en = 0 }
