@@ -17,6 +17,7 @@ lane_place_1 B      sad_lane  placement        +0.841    0         -0.674       
 lane_place_1 C      sad_lane  placement        +0.749    0         -0.670                   318,815     20,384
 lane_place_1 D      sad_lane  placement        +0.665    0         -0.682                   317,513     20,204
 lane_place_1 E      sad_lane  placement        +0.991    0         -0.668                   330,019     20,685
+lane_place_1 F      sad_lane  placement        +0.657    0         -0.668                   324,571     20,241
 top_place_1 A       sad_top   placement        -0.466    -0.551    -0.344                              13,169
 top_place_1 B       sad_top   placement        +0.356    0         -0.344                              13,175
 top_place_1 C       sad_top   placement        -0.662    -2.049    -0.374                   283,629     12,081

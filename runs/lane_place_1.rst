@@ -104,6 +104,7 @@ B    A aimed at sign-off                         +0.841    0    -0.674  20,149  
 C    B with the port buffers kept                +0.749    0    -0.670  20,388     20,384  318,815
 D    C without buffers on the SRAM outputs       +0.665    0    -0.682  20,208     20,204  317,513
 E    D on the RTL at ``a2f25d1``                 +0.991    0    -0.668  20,689     20,685  330,019
+F    D on the RTL at ``4ece5d3``                 +0.657    0    -0.668  20,245     20,241  324,571
 ===  ==========================================  ========  ===  ======  =========  ======  ==========
 
 Run E took the RTL that shortened the loop and compare paths (17,647 cells
@@ -111,6 +112,18 @@ and 2,562 registers at synthesis). Its outline grew to 1542.72 x 684.18 um,
 and its worst path moved into the lag units, from a difference register to
 the accumulator (``g_lag[6].u_lag.difference[0][1]`` to
 ``g_lag[6].u_lag.sad[17]``, 34 cells). It passed the same checks as run D.
+
+Run F took the RTL that clears each accumulator a cycle ahead of a depth's
+first sum (17,412 cells and 2,561 registers). Its outline is 1542.72 x
+680.40 um. The worst path stays in the lag units, now 30 cells from
+``g_lag[6].u_lag.difference[0][0]`` to ``g_lag[6].u_lag.sad[17]`` at
++0.657 ns, and shift mode reads +17.152 ns. Besides the checks of run D,
+sign-off's ``structure``, ``equiv``, ``rtl``, ``placement``, ``grid``,
+``macros`` and ``crossings`` passed on its synthesized netlist and placed DEF
+(``-D layout=5_place``). A first ``rtl`` run had failed on 289 registers
+because the placed lane was older than the RTL, and ``structure`` on
+``test_mode``, which the lane reads nowhere and which is now listed under
+``[[allow]]`` with its reason.
 
 Instances include the four SRAMs. Cells and area count standard cells, tie
 cells and port buffers included.
