@@ -10,7 +10,7 @@ FAILED=0
 cd "$ROOT" || exit 1
 mkdir -p "$BUILD"
 
-for TEST in fit ahb cdc; do
+for TEST in fit ahb cdc ingress; do
   OBJ=$BUILD/$TEST
   if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
       -DFUNCTIONAL --timescale 1ns/1ps --top-module tb_$TEST -Mdir "$OBJ" \
