@@ -131,8 +131,8 @@ N = 1,024. With L = ``LANE_LAGS``:
 * Lag j (0 to L-1) has SAD\ :sub:`j` = sum over k = 0..63 of
   \|track[p+k] - ref[ws+j+k]\|. It fits 18 bits (64 x 4,095 = 262,080) and is
   not saturated.
-* Lag j stands for the displacement ws+j-p. At 16 lags and an unclamped
-  window the lags cover c-8 to c+7.
+* Lag j stands for the displacement ws+j-p. At 17 lags and an unclamped
+  window the lags cover c-8 to c+8 (c-8 to c+7 at 16).
 
 The winning lag has the smallest SAD. Of equal SADs, the one whose displacement
 is nearest the current center c wins, and of two equally near, the lower
@@ -146,7 +146,7 @@ The winner gives ``lag`` = ws+j-p, ``edge`` = (j = 0 or j = L-1), and the
 neighbour SADs. The next center is ``lag`` clamped to -limit..+limit, where
 limit is the center limit that the lane sampled for this line.
 
-Examples at 16 lags:
+Examples at 17 lags (the same at 16):
 
 * All SADs equal, c = 20, p = 160: ws = 172, and lag 20 (j = 8) wins.
 * All SADs equal at the first depth (p = 0, c = 0): ws = 0, and lag 0
@@ -241,20 +241,20 @@ the control simple.
 Throughput
 ----------
 
-A lane gives one depth every 28 cycles at 16 lags (29 at 17), whatever the
-line length. Four lanes together give one result every 7 cycles, against the
+A lane gives one depth every 29 cycles at 17 lags (28 at 12 to 16), whatever
+the line length. Four lanes together give one result every 7 cycles, against the
 required one result a lane every 32 cycles. Loading does not limit it: a
-1,024-sample line loads in 256 cycles and takes 61 x 28 = 1,708 cycles to
+1,024-sample line loads in 256 cycles and takes 61 x 29 = 1,769 cycles to
 process, so the RF stream is held off by ``rf_ready`` for most of the time.
 
 The testbench measures it in the workload run, with the RF stream always valid
 and the output always ready. It prints ``FIGURE cycles_per_result N``, where N
 is four times the number of cycles per delivered displacement, counted from the
 cycle in which the last lane starts its second line. N must be 32 or less,
-and we expect 28 at 16 lags, since the lanes are never stalled in that run.
+and we expect 29 at 17 lags, since the lanes are never stalled in that run.
 
-The fit unit needs one divide every 7 cycles at 16 lags (6.75 at 12) and the
-divider takes a new divide every 6 cycles.
+The fit unit needs one divide every 7.25 cycles at 17 lags (6.75 at 12) and
+the divider takes a new divide every 6 cycles.
 
 Subsample fit
 -------------
@@ -533,10 +533,38 @@ Size and LANE_LAGS
 ``LANE_LAGS`` is a parameter of ``sad_lane`` (accepted 12 to 17), with its
 default set in the RTL. It moves the size most: the lag units and the compare
 tree scale with it, and so does the search range, while the throughput does
-not. It is 16 until the first synthesis gives a cell count, and it will then be
-set from that count against the budget of 19,000 cells a lane. The test
-cases are generated for 16, apart from one short case for 17, and are
-regenerated when the value changes.
+not. We set it from the first synthesis of the lane against the budget of
+19,000 cells a lane.
+
+.. list-table:: Lane synthesis count, logic cells without buffers and SRAMs
+   :header-rows: 1
+
+   * - ``LANE_LAGS``
+     - logic cells
+     - registers
+     - source
+   * - 12
+     - 12,819
+     - 2,093
+     - unit synthesis of the lane alone at commit 4ece5d3
+   * - 16
+     - 16,333
+     - 2,485
+     - unit synthesis of the lane alone at commit 4ece5d3
+   * - 16
+     - 16,850
+     - 2,562
+     - flow synthesis (registers kept) at commit 4ece5d3, 17,647 cells of
+       which 793 buffers and 4 SRAMs
+   * - 17
+     - 17,414
+     - 2,662
+     - unit synthesis of the lane alone at commit 4ece5d3
+
+The count grows by about 1,070 cells a lag, so 17 lags come nearest the
+19,000 budget, and we set ``LANE_LAGS`` to 17. No logic was added or cut to
+reach a size. At 17 lags the compare tree takes a third stage, the loop is 9
+cycles and a depth takes 29 cycles. The test cases are generated at 17 lags.
 
 RTL freeze
 ----------

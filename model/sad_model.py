@@ -2,7 +2,7 @@ from dataclasses import dataclass, field
 
 # CONSTANTS
 LANES = 4
-LANE_LAGS = 16
+LANE_LAGS = 17
 SAMPLE_BITS = 12
 SAMPLES_PER_BEAT = 4
 MIN_BEATS = 32

@@ -34,7 +34,8 @@ def test_window_start():
     assert model.window_start(0, 0, 1024) == 0
     assert model.window_start(16, 0, 1024) == 8
     assert model.window_start(160, -20, 1024) == 132
-    assert model.window_start(960, 0, 1024) == 945        # N - W with W = 79
+    assert model.window_start(960, 0, 1024) == 944        # N - W with W = 80
+    assert model.window_start(960, 0, 1024, lags=16) == 945
     assert model.window_start(16, -119, 1024) == 0
     assert model.window_start(16, 0, 1024, lags=17) == 8
     assert model.window_start(16, 0, 1024, lags=12) == 10
@@ -238,9 +239,10 @@ def test_flat_holds_center():
 def test_limit_case_reaches_limit():
     lanes = [read_hex(CASES_DIR / "limit" / f"lane{k}.hex") for k in range(4)]
     lags = [[model.to_signed(w >> 1, 9) for w in lane] for lane in lanes]
-    assert max(lags[0]) == 126 and max(lags[1]) == 126
+    top = 119 + model.LANE_LAGS - 1 - model.LANE_LAGS // 2
+    assert max(lags[0]) == top and max(lags[1]) == top
     assert min(lags[2]) == -127
-    assert max(lags[3]) == 80 + 7
+    assert max(lags[3]) == 80 + model.LANE_LAGS - 1 - model.LANE_LAGS // 2
     for word in read_hex(CASES_DIR / "limit" / "results.hex"):
         assert -127.5 <= model.displacement(word) <= 127.5
     assert read_hex(CASES_DIR / "limit" / "limits.hex") == [0x7F, 0x7F, 0x7F, 0x50]

@@ -1,7 +1,7 @@
 package sad_ref_pkg;
 
   // Must equal the default of LANE_LAGS in sad_lane, which the bench cannot read.
-  localparam int LAGS = 16;
+  localparam int LAGS = 17;
   localparam int KERNEL = 64;
   localparam int STEP = 16;
   localparam int WINDOW = KERNEL + LAGS - 1;

@@ -1,6 +1,6 @@
 // Lane partition: ping-pong line banks, depth sequencer, lag array and result path.
 module sad_lane #(
-  parameter int LANE_LAGS = 16
+  parameter int LANE_LAGS = 17
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 
 module lane_tb #(
-  parameter int LANE_LAGS = 16
+  parameter int LANE_LAGS = 17
 );
 
   localparam int MAX_WORDS = 65536;

@@ -4,7 +4,7 @@ set -u
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${LANE_TB_BUILD:-$ROOT/build/lane_rtl}
 CASES=$ROOT/tests/cases
-LAGS_LIST=${*:-"16 12 17"}
+LAGS_LIST=${*:-"17 12 16"}
 
 if [ -z "${PDK_ROOT:-}" ] || [ ! -d "$PDK_ROOT/ihp-sg13g2" ]; then
   echo "run.sh: PDK_ROOT does not hold ihp-sg13g2" >&2
@@ -31,11 +31,9 @@ LIST
 runs=0
 failures=0
 
+# Every case is generated at the RTL's LANE_LAGS, and lags17 at 17
 made_at() {
-  case $1 in
-    lags17) echo 17 ;;
-    *) echo 16 ;;
-  esac
+  echo 17
 }
 
 # One simulation; the name, the expected file and the plusargs follow.
