@@ -166,3 +166,4 @@ lane-early: $(LANE_BUILD)/5_place.def
 .PHONY: lane-picture lane-early lane-timing-func lane-timing-shift lane-equiv lane-check lane-ci
 
 -include flow/top/top.mk
+-include flow/checks/checks.mk

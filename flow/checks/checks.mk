@@ -1,0 +1,76 @@
+# PROJECT CHECKS
+# Targets of the specification that sign-off does not judge, on the final
+# layouts of both levels. CHECK_STAGE=5_place runs them on the placed
+# layouts, where flat timing and the clock report are estimates and fail.
+CHECK_BUILD    ?= build/checks
+CHECK_FLOW     := flow/checks
+CHECK_STAGE    ?= 6_final
+CHECK_LANE_DEF ?= $(LANE_BUILD)/$(CHECK_STAGE).def
+CHECK_TOP_DEF  ?= $(TOP_BUILD)/$(CHECK_STAGE).def
+CHECK_LANE_GDS ?= $(LANE_BUILD)/6_final.gds
+CHECK_TOP_GDS  ?= $(TOP_BUILD)/6_final.gds
+CHECK_WIRES    := $(if $(filter 5_place,$(CHECK_STAGE)),placed,extracted)
+CHECK_CLOCKS   := $(if $(filter 5_place,$(CHECK_STAGE)),ideal,propagated)
+CHECK_RULES    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+CHECK_LANE_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(LANE_SRAM_LEF)
+CHECK_TOP_LEFS  := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_SRAM_LEF) $(TOP_LANE_LEF)
+CHECK_SLOW_LIBS := $(KIT_SLOW_LIB) $(LANE_SRAM_SLOW_LIB) $(TOP_SRAM_SLOW_LIB)
+CHECK_FAST_LIBS := $(KIT_FAST_LIB) $(LANE_SRAM_FAST_LIB) $(TOP_SRAM_FAST_LIB)
+CHECK_SDC_func  := $(TOP_SDC_FUNC)
+CHECK_SDC_shift := $(TOP_SDC_SHIFT)
+CHECK_CORNERS  := slow fast
+
+CHECKS := flat_timing clock_report hold_buffers tm2_spacing lane_utilization top_aspect_channels iq_bus
+
+checks:
+	@failed=0; for check in $(CHECKS); do \
+	  $(MAKE) --no-print-directory check-$$check || failed=$$((failed + 1)); \
+	done; echo "checks: $$failed of $(words $(CHECKS)) failed"; test $$failed -eq 0
+
+.PHONY: checks $(addprefix check-,$(CHECKS)) check-views
+
+# NETLISTS AND PARASITICS
+# Each level's netlist and parasitics from its DEF, in the open timer's
+# session. The layout tool's own SPEF of placement estimates was seen to
+# carry wrong units, and its extraction is untried here.
+define check_level
+	@mkdir -p $(CHECK_BUILD)/$(1)
+	CHECK_LEFS="$(2)" CHECK_LIBS="$(CHECK_SLOW_LIBS)" CHECK_DEF=$(3) CHECK_EXTRACT=$(CHECK_WIRES) \
+	CHECK_RULES=$(CHECK_RULES) CHECK_NETLIST=$(CHECK_BUILD)/$(1)/$(4).v CHECK_SPEF=$(CHECK_BUILD)/$(1)/$(4).spef \
+	openroad -no_init -exit -threads $(PNR_THREADS) $(CHECK_FLOW)/level_views.tcl > $(CHECK_BUILD)/$(1)/views.log 2>&1 \
+	  || { tail -20 $(CHECK_BUILD)/$(1)/views.log; echo "CHECK $(5) FAIL no netlist or parasitics of $(3)"; exit 1; }
+	@grep -q "^\*D_NET" $(CHECK_BUILD)/$(1)/$(4).spef \
+	  || { echo "CHECK $(5) FAIL no parasitics in $(CHECK_BUILD)/$(1)/$(4).spef"; exit 1; }
+endef
+
+# FLAT TIMING
+# One session for each mode and corner, with the lanes' own netlist in all
+# four places.
+define check_flat
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(3)" FLAT_SDC=$(CHECK_SDC_$(1)) \
+	FLAT_LANE_NETLIST=$(CHECK_BUILD)/lane/sad_lane.v FLAT_LANE_SPEF=$(CHECK_BUILD)/lane/sad_lane.spef \
+	FLAT_TOP_NETLIST=$(CHECK_BUILD)/top/sad_top.v FLAT_TOP_SPEF=$(CHECK_BUILD)/top/sad_top.spef \
+	FLAT_CLOCKS=$(CHECK_CLOCKS) FLAT_REPORT=$(CHECK_BUILD)/flat_$(1)_$(2).txt \
+	$(if $(filter func,$(1)),FLAT_SINKS=$(CHECK_BUILD)/sinks_$(2).txt) \
+	$(PNR_RUN) $(PNR_LOG) $(CHECK_BUILD)/flat_$(1)_$(2).log $(CHECK_FLOW)/flat_timing.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(CHECK_BUILD)/flat_$(1)_$(2).log; rm -f $(CHECK_BUILD)/flat_$(1)_$(2).txt; }
+endef
+
+check-views:
+	$(call check_level,lane,$(CHECK_LANE_LEFS),$(CHECK_LANE_DEF),sad_lane,flat_timing)
+	$(call check_level,top,$(CHECK_TOP_LEFS),$(CHECK_TOP_DEF),sad_top,flat_timing)
+
+check-flat_timing: check-views
+	@rm -f $(CHECK_BUILD)/flat_*.txt $(CHECK_BUILD)/sinks_*.txt
+	$(call check_flat,func,slow,$(CHECK_SLOW_LIBS))
+	$(call check_flat,func,fast,$(CHECK_FAST_LIBS))
+	$(call check_flat,shift,slow,$(CHECK_SLOW_LIBS))
+	$(call check_flat,shift,fast,$(CHECK_FAST_LIBS))
+	@$(PYTHON) $(CHECK_FLOW)/flat_timing.py $(CHECK_BUILD)/flat_timing.txt \
+	  $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(CHECK_BUILD)/flat_$(mode)_$(corner).txt))
+
+# CLOCK REPORT
+# From the sink arrivals that the functional flat sessions write.
+check-clock_report:
+	@$(PYTHON) $(CHECK_FLOW)/clock_report.py $(CHECK_TOP_DEF) $(CHECK_BUILD)/clock_report.rst \
+	  $(CHECK_BUILD)/sinks_slow.txt $(CHECK_BUILD)/sinks_fast.txt
