@@ -11,6 +11,8 @@ CHECK_LANE_GDS ?= $(LANE_BUILD)/6_final.gds
 CHECK_TOP_GDS  ?= $(TOP_BUILD)/6_final.gds
 CHECK_WIRES    := $(if $(filter 5_place,$(CHECK_STAGE)),placed,extracted)
 CHECK_CLOCKS   := $(if $(filter 5_place,$(CHECK_STAGE)),ideal,propagated)
+CHECK_TOP_METAL  := $(if $(filter 5_place,$(CHECK_STAGE)),$(CHECK_TOP_DEF),$(CHECK_TOP_GDS))
+CHECK_LANE_METAL := $(if $(filter 5_place,$(CHECK_STAGE)),$(CHECK_LANE_DEF),$(CHECK_LANE_GDS))
 CHECK_RULES    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 CHECK_LANE_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(LANE_SRAM_LEF)
 CHECK_TOP_LEFS  := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_SRAM_LEF) $(TOP_LANE_LEF)
@@ -74,3 +76,35 @@ check-flat_timing: check-views
 check-clock_report:
 	@$(PYTHON) $(CHECK_FLOW)/clock_report.py $(CHECK_TOP_DEF) $(CHECK_BUILD)/clock_report.rst \
 	  $(CHECK_BUILD)/sinks_slow.txt $(CHECK_BUILD)/sinks_fast.txt
+
+# HOLD BUFFERS
+check-hold_buffers:
+	@$(PYTHON) $(CHECK_FLOW)/hold_buffers.py $(KIT_CELL_LEF) sad_lane $(CHECK_LANE_DEF) sad_top $(CHECK_TOP_DEF)
+
+# TOPMETAL2 SPACING
+# The final GDS of each level, or the DEF of a placed layout.
+check-tm2_spacing:
+	@mkdir -p $(CHECK_BUILD)
+	@cd $(CHECK_FLOW) && CHECK_LAYER_MAP=$(KIT_DIR)/sg13g2.map CHECK_LEFS="$(abspath $(CHECK_TOP_LEFS) $(LANE_SRAM_LEF))" \
+	  $(PYTHON_EXE) tm2_spacing.py $(abspath $(CHECK_TOP_METAL)) $(abspath $(CHECK_LANE_METAL)) 2> $(abspath $(CHECK_BUILD))/tm2_spacing.log
+
+# LANE OUTLINE AND UTILIZATION
+check-lane_utilization:
+	@$(PYTHON) $(CHECK_FLOW)/lane_utilization.py $(CHECK_LANE_DEF) $(LANE_BUILD)/floorplan_geometry.tcl \
+	  $(LANE_BUILD)/synth.v $(LANE_SETTINGS) $(TOP_LANE_LEF) $(CHECK_TOP_DEF) $(KIT_CELL_LEF) $(LANE_SRAM_LEF)
+
+# IQ BUS
+check-iq_bus:
+	@$(PYTHON) $(CHECK_FLOW)/iq_bus.py $(CHECK_TOP_DEF)
+
+# TOP ASPECT AND CHANNELS
+# The top's floorplan check on the final DEF. It holds aspect and channel
+# widths and the rest of the floorplan, pin and scan rules too, and any of
+# them fails this target.
+check-top_aspect_channels:
+	@mkdir -p $(CHECK_BUILD)
+	@$(PYTHON) $(TOP_FLOW)/check_floorplan.py $(TOP_SETTINGS) signoff/sad_top.limits.toml $(TOP_LANE_LEF) $(TOP_SRAM_LEF) \
+	  $(CHECK_TOP_DEF) > $(CHECK_BUILD)/top_floorplan.txt 2>&1; status=$$?; cat $(CHECK_BUILD)/top_floorplan.txt; \
+	  figure=$$(grep -m1 "^die " $(CHECK_BUILD)/top_floorplan.txt | cut -d, -f1,3-); \
+	  if [ $$status -eq 0 ] && [ -n "$$figure" ]; then echo "CHECK top_aspect_channels PASS $$figure"; \
+	  else echo "CHECK top_aspect_channels FAIL $${figure:-floorplan check failed}"; exit 1; fi

@@ -17,5 +17,5 @@ def run(name, main, *args):
     except SystemExit:
         raise
     except Exception as error:
-        traceback.print_exc()
+        traceback.print_exc(file=sys.stdout)
         verdict(name, [f"crashed: {error}"], "not measured")
