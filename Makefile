@@ -13,10 +13,17 @@ KIT_TECH_LEF := $(KIT_DIR)/lef/sg13g2_tech.lef
 KIT_CELL_LEF := $(KIT_DIR)/lef/sg13g2_stdcell.lef
 KIT_SLOW_LIB := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 KIT_FAST_LIB := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+KIT_TYP_LIB  := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 KIT_RC       := $(KIT_DIR)/setRC.tcl
+KIT_RCX      := $(KIT_DIR)/IHP_rcx_patterns.rules
+KIT_LYT      := $(KIT_DIR)/sg13g2.lyt
+KIT_CELL_GDS := $(KIT_DIR)/gds/sg13g2_stdcell.gds
 LANE_SRAM    := RM_IHPSG13_1P_256x48_c2_bm_bist
 LANE_SRAM_LEF      := $(KIT_DIR)/lef/$(LANE_SRAM).lef
+LANE_SRAM_GDS      := $(KIT_DIR)/gds/$(LANE_SRAM).gds
 LANE_SRAM_SLOW_LIB := $(KIT_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib
+LANE_SRAM_TYP_LIB  := $(KIT_DIR)/lib/$(LANE_SRAM)_typ_1p20V_25C.lib
+LANE_SRAM_FAST_LIB := $(KIT_DIR)/lib/$(LANE_SRAM)_fast_1p32V_m55C.lib
 
 # LANE
 LANE_BUILD ?= build/sad_lane
@@ -30,9 +37,11 @@ LANE_SDC_ALL   := $(LANE_SDC_FUNC) $(LANE_SDC_SHIFT) constraints/sad_lane_bounda
 LANE_SETTINGS  := $(LANE_FLOW)/settings.tcl
 LANE_VIEWS     := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(LANE_SRAM_LEF) $(KIT_SLOW_LIB) $(LANE_SRAM_SLOW_LIB)
 LANE_EARLY     ?= $(LANE_BUILD)/signoff_early
+LANE_HANDOFF   := $(addprefix $(LANE_BUILD)/sad_lane,.def .v .sdc .spef .lef .gds _slow.lib _typ.lib _fast.lib)
 
 export LANE_BUILD LANE_FLOW LANE_SETTINGS LANE_SDC_FUNC LANE_SRAM PYTHON
 export KIT_TECH_LEF KIT_CELL_LEF KIT_SLOW_LIB KIT_RC LANE_SRAM_LEF LANE_SRAM_SLOW_LIB
+export KIT_FAST_LIB KIT_RCX LANE_SRAM_FAST_LIB
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates. The
@@ -56,7 +65,13 @@ lane-pins: $(LANE_BUILD)/2_pins.odb
 lane-pdn: $(LANE_BUILD)/3_pdn.odb
 lane-scan: $(LANE_BUILD)/4_scan.odb
 lane-place: $(LANE_BUILD)/5_place.odb
+lane-cts: $(LANE_BUILD)/6_cts.odb
+lane-route: $(LANE_BUILD)/7_route.odb
+lane-fill: $(LANE_BUILD)/8_fill.odb
+lane-eco: $(LANE_BUILD)/9_eco.odb
+lane-views: $(LANE_HANDOFF)
 .PHONY: all lane lane-synth lane-floorplan lane-pins lane-pdn lane-scan lane-place
+.PHONY: lane-cts lane-route lane-fill lane-eco lane-views
 
 # SYNTHESIS
 $(LANE_BUILD)/synth.stamp: $(LANE_RTL) $(LANE_SDC_ALL) $(LANE_VIEWS) $(SYNTH_SCRIPT) FORCE
@@ -87,6 +102,23 @@ $(LANE_BUILD)/5_place.stamp: $(LANE_BUILD)/4_scan.odb $(LANE_FLOW)/place.tcl $(L
 $(LANE_BUILD)/5_place.def.stamp: $(LANE_BUILD)/5_place.odb $(LANE_FLOW)/write_def.tcl FORCE
 	$(call stamp,)
 
+# From the clock tree on, every stage times both corners.
+LANE_CORNER_FILES := $(LANE_FLOW)/corners.tcl $(LANE_SETTINGS) $(LANE_SDC_ALL) $(LANE_VIEWS) \
+                     $(KIT_FAST_LIB) $(LANE_SRAM_FAST_LIB) $(KIT_RC) $(PNR_AFTER_SDC)
+$(LANE_BUILD)/6_cts.stamp: $(LANE_BUILD)/5_place.odb $(LANE_FLOW)/cts.tcl $(LANE_FLOW)/clock_report.tcl \
+                           $(LANE_FLOW)/report.tcl $(LANE_CORNER_FILES) FORCE
+	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
+$(LANE_BUILD)/7_route.stamp: $(LANE_BUILD)/6_cts.odb $(LANE_FLOW)/route.tcl $(LANE_CORNER_FILES) FORCE
+	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
+$(LANE_BUILD)/8_fill.stamp: $(LANE_BUILD)/7_route.odb $(LANE_FLOW)/finish.tcl $(LANE_FLOW)/clock_report.tcl \
+                            $(LANE_FLOW)/corner_report.tcl $(LANE_FLOW)/report.tcl $(KIT_RCX) $(LANE_CORNER_FILES) FORCE
+	$(call stamp,$(PNR_RUN))
+$(LANE_BUILD)/9_eco.stamp: $(LANE_BUILD)/8_fill.odb $(LANE_FLOW)/eco.tcl $(LANE_FLOW)/clock_report.tcl \
+                           $(LANE_FLOW)/corner_report.tcl $(LANE_FLOW)/report.tcl $(KIT_RCX) $(LANE_CORNER_FILES) FORCE
+	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
+$(LANE_BUILD)/final.stamp: $(LANE_BUILD)/9_eco.odb $(LANE_FLOW)/final.tcl $(LANE_CORNER_FILES) FORCE
+	$(call stamp,$(PNR_RUN))
+
 $(LANE_BUILD)/1_floorplan.odb: $(LANE_BUILD)/1_floorplan.stamp
 	$(PYTHON) $(LANE_FLOW)/floorplan.py $(LANE_BUILD)/synth.v $(LANE_BUILD)/floorplan_geometry.tcl
 	$(call pnr_stage,floorplan)
@@ -106,6 +138,46 @@ $(LANE_BUILD)/5_place.odb: $(LANE_BUILD)/5_place.stamp
 
 $(LANE_BUILD)/5_place.def: $(LANE_BUILD)/5_place.def.stamp
 	$(call pnr_stage,write_def)
+
+$(LANE_BUILD)/6_cts.odb: $(LANE_BUILD)/6_cts.stamp
+	$(call pnr_stage,cts)
+
+$(LANE_BUILD)/7_route.odb: $(LANE_BUILD)/7_route.stamp
+	$(call pnr_stage,route)
+
+$(LANE_BUILD)/8_fill.odb: $(LANE_BUILD)/8_fill.stamp
+	$(call pnr_stage,finish)
+
+$(LANE_BUILD)/9_eco.odb: $(LANE_BUILD)/9_eco.stamp
+	$(call pnr_stage,eco)
+
+# HAND-OFF
+# The final DEF, netlist, constraints, parasitics and abstract come from the
+# database after the ECO. The GDS is merged from the DEF and the kit's cell
+# and SRAM layouts. Each corner's timing view is written in a session of its
+# own.
+$(LANE_BUILD)/sad_lane.def: $(LANE_BUILD)/final.stamp
+	$(call pnr_stage,final)
+$(addprefix $(LANE_BUILD)/sad_lane,.v .sdc .spef .lef): $(LANE_BUILD)/sad_lane.def
+	@test -s $@
+
+$(LANE_BUILD)/sad_lane.gds: $(LANE_BUILD)/sad_lane.def $(LANE_FLOW)/gds.py $(KIT_LYT) $(KIT_CELL_GDS) $(LANE_SRAM_GDS)
+	LANE_GDS_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(LANE_SRAM_LEF)" LANE_GDS_CELLS="$(KIT_CELL_GDS) $(LANE_SRAM_GDS)" \
+	$(PYTHON) $(LANE_FLOW)/gds.py $< $@.part $(KIT_LYT) > $(LANE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(LANE_BUILD)/logs/gds.log; exit 1; }
+	@mv $@.part $@
+	@tail -1 $(LANE_BUILD)/logs/gds.log
+
+$(LANE_BUILD)/sad_lane_slow.lib: LANE_VIEW_LIBS := $(KIT_SLOW_LIB) $(LANE_SRAM_SLOW_LIB)
+$(LANE_BUILD)/sad_lane_typ.lib:  LANE_VIEW_LIBS := $(KIT_TYP_LIB) $(LANE_SRAM_TYP_LIB)
+$(LANE_BUILD)/sad_lane_fast.lib: LANE_VIEW_LIBS := $(KIT_FAST_LIB) $(LANE_SRAM_FAST_LIB)
+$(LANE_BUILD)/sad_lane_%.lib: $(LANE_BUILD)/9_eco.odb $(LANE_FLOW)/view.tcl constraints/sad_lane_view.sdc $(KIT_RCX) \
+                              $(KIT_SLOW_LIB) $(KIT_TYP_LIB) $(KIT_FAST_LIB)
+	LANE_VIEW_CORNER=$* LANE_VIEW_CELL_LIB=$(word 1,$(LANE_VIEW_LIBS)) LANE_VIEW_SRAM_LIB=$(word 2,$(LANE_VIEW_LIBS)) \
+	LANE_VIEW_SDC=constraints/sad_lane_view.sdc \
+	$(PNR_RUN) $(PNR_LOG) $(LANE_BUILD)/logs/view_$*.log $(LANE_FLOW)/view.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(LANE_BUILD)/logs/view_$*.log; exit 1; }
+	$(PNR_LOG_CHECK) $(LANE_BUILD)/logs/view_$*.log
+	@test -s $@
 
 define pnr_stage
 	@mkdir -p $(LANE_BUILD)/logs
@@ -154,7 +226,14 @@ lane-equiv: $(LANE_BUILD)/5_place.odb
 
 # PICTURE AND EARLY SIGN-OFF
 lane-picture: $(LANE_BUILD)/5_place.def
-	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(LANE_FLOW)/picture.tcl > $(LANE_BUILD)/logs/picture.log 2>&1
+	LANE_PICTURE=5_place QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(LANE_FLOW)/picture.tcl \
+	  > $(LANE_BUILD)/logs/picture.log 2>&1
+
+# The routed lane, from the hand-off DEF.
+doc/sad_lane.png: $(LANE_BUILD)/sad_lane.def $(LANE_FLOW)/picture.tcl
+	LANE_PICTURE=sad_lane QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(LANE_FLOW)/picture.tcl \
+	  > $(LANE_BUILD)/logs/picture_routed.log 2>&1
+	convert $(LANE_BUILD)/sad_lane.png -colors 8 $@
 
 # The documents' picture of the placed lane, cut to eight colours to stay small.
 doc/sad_lane_place.png: lane-picture
@@ -163,7 +242,14 @@ doc/sad_lane_place.png: lane-picture
 lane-early: $(LANE_BUILD)/5_place.def
 	signoff run signoff/sad_lane.toml -j 4 --early $(LANE_BUILD)/5_place.def --out $(LANE_EARLY)
 
-.PHONY: lane-picture lane-early lane-timing-func lane-timing-shift lane-equiv lane-check lane-ci
+# FULL SIGN-OFF
+# The routed lane with its hand-off views, judged by every check.
+LANE_SIGNOFF ?= build/signoff_lane_full
+LANE_SIGNOFF_JOBS ?= 6
+lane-signoff: $(LANE_HANDOFF)
+	signoff run signoff/sad_lane.toml --out $(LANE_SIGNOFF) -j $(LANE_SIGNOFF_JOBS)
+
+.PHONY: lane-picture lane-early lane-signoff lane-timing-func lane-timing-shift lane-equiv lane-check lane-ci
 
 -include flow/top/top.mk
 -include flow/checks/checks.mk

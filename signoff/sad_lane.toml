@@ -1,15 +1,15 @@
 include = "signoff/sad_lane.limits.toml"
 design = "designs/sad_lane.json"
 
-# The layout to judge; -D layout=5_place runs the checks that need no routing
-# on the placed lane.
+# The layout to judge is the hand-off DEF after the ECO; -D layout=5_place
+# runs the checks that need no routing on the placed lane.
 [vars]
-layout = "6_final"
+layout = "sad_lane"
 
 [files]
 synth = "build/sad_lane/synth.v"
 def = "build/sad_lane/$layout.def"
-gds = "build/sad_lane/6_final.gds"
+gds = "build/sad_lane/sad_lane.gds"
 
 [[mode]]
 name = "func"

@@ -59,3 +59,28 @@ set scan_flop_map {
 # PLACEMENT
 set signal_layers      Metal2-Metal5
 set place_density      0.60
+
+# CLOCK TREE
+set cts_cluster_size   8
+set cts_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_max_skew       0.1
+set lane_latency       1.6        ;# clock pin to the mean of the sinks, slow corner, ns
+set trunk_buffer       sg13g2_buf_4
+set trunk_cells        {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1}
+
+# TIMING REPAIR
+set setup_margin       0.05
+set hold_margin        0.1        ;# the SRAM inputs need it at the fast corner
+set hold_buffer_percent 8
+
+# ROUTING
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode      sg13g2_antennanp
+set antenna_margin     10
+
+# FILL
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+set eco_setup_margin   0.02
+set eco_hold_margin    0.05

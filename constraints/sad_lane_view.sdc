@@ -1,0 +1,8 @@
+# CLK_CORE
+create_clock -name clk_core -period 7.5 [get_ports clk_core]
+
+# LOADS
+# The timing views of the lane take no driving cell and no derate. The top
+# adds its own to every arc of the lane, and a driving cell on the clock port
+# would count into every arc of the view.
+set_load 0.020 [all_outputs]

@@ -1,0 +1,39 @@
+source $::env(LANE_SETTINGS)
+source $::env(LANE_FLOW)/corners.tcl
+read_db $::env(LANE_BUILD)/6_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(LANE_SDC_FUNC)
+set_propagated_clock [all_clocks]
+source $::env(KIT_RC)
+source $::env(PNR_AFTER_SDC)
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# GLOBAL ROUTE
+# Metal2 carries most pin access, so it keeps the most room.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set reports $::env(LANE_BUILD)/reports
+file mkdir $reports
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+repair_design {*}$::env(PNR_REPAIR_DESIGN_ARGS)
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+
+# ANTENNAS
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_placement
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64
+set markers [finish_route]
+puts "router markers left: $markers"
+check_antennas -report_file $reports/route_antennas.rpt
+
+write_db $::env(LANE_BUILD)/7_route.odb
