@@ -37,7 +37,7 @@ checks:
 # carry wrong units, and its extraction is untried here.
 define check_level
 	@mkdir -p $(CHECK_BUILD)/$(1)
-	CHECK_LEFS="$(2)" CHECK_LIBS="$(CHECK_SLOW_LIBS)" CHECK_DEF=$(3) CHECK_EXTRACT=$(CHECK_WIRES) \
+	@CHECK_LEFS="$(2)" CHECK_LIBS="$(CHECK_SLOW_LIBS)" CHECK_DEF=$(3) CHECK_EXTRACT=$(CHECK_WIRES) \
 	CHECK_RULES=$(CHECK_RULES) CHECK_NETLIST=$(CHECK_BUILD)/$(1)/$(4).v CHECK_SPEF=$(CHECK_BUILD)/$(1)/$(4).spef \
 	openroad -no_init -exit -threads $(PNR_THREADS) $(CHECK_FLOW)/level_views.tcl > $(CHECK_BUILD)/$(1)/views.log 2>&1 \
 	  || { tail -20 $(CHECK_BUILD)/$(1)/views.log; echo "CHECK $(5) FAIL no netlist or parasitics of $(3)"; exit 1; }
@@ -49,7 +49,7 @@ endef
 # One session for each mode and corner, with the lanes' own netlist in all
 # four places.
 define check_flat
-	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(3)" FLAT_SDC=$(CHECK_SDC_$(1)) \
+	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(3)" FLAT_SDC=$(CHECK_SDC_$(1)) \
 	FLAT_LANE_NETLIST=$(CHECK_BUILD)/lane/sad_lane.v FLAT_LANE_SPEF=$(CHECK_BUILD)/lane/sad_lane.spef \
 	FLAT_TOP_NETLIST=$(CHECK_BUILD)/top/sad_top.v FLAT_TOP_SPEF=$(CHECK_BUILD)/top/sad_top.spef \
 	FLAT_CLOCKS=$(CHECK_CLOCKS) FLAT_REPORT=$(CHECK_BUILD)/flat_$(1)_$(2).txt \

@@ -10,7 +10,8 @@ from verdict import run, verdict  # noqa: E402
 LIMIT = 0.10
 # Hold repair names every cell that it inserts hold<N>, and keeps the name when
 # it resizes one. Delay cells serve nothing but hold, so one that another step
-# placed (the SRAM input delays) counts too.
+# placed or sized (port buffers that hold repair turned into delay cells)
+# counts too, unless it drives a clock net, as the lane's latency trunk may.
 HOLD_NAME = re.compile(r"hold\d+$")
 DELAY_CELL = re.compile(r"sg13g2_dlygate")
 # Fill, decap and tie-off fill are no standard-cell area of the logic.
@@ -25,7 +26,14 @@ def components(def_path):
     found = re.findall(r"^\s*- (\S+) (\S+)", section.group(1), re.M)
     if not found:
         raise ValueError(f"{def_path} has no components")
-    return [(name.replace("\\", ""), master) for name, master in found]
+    nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.S | re.M)
+    if not nets:
+        raise ValueError(f"{def_path} has no NETS section")
+    clock_cells = set()
+    for entry in nets.group(1).split(";"):
+        if "+ USE CLOCK" in entry:
+            clock_cells.update(name.replace("\\", "") for name in re.findall(r"\( (\S+) (?:X|Y|GCLK) \)", entry))
+    return [(name.replace("\\", ""), master) for name, master in found], clock_cells
 
 
 def main(cell_lef, *levels):
@@ -35,14 +43,16 @@ def main(cell_lef, *levels):
     for level, def_path in zip(levels[0::2], levels[1::2]):
         cell_area = hold_area = 0.0
         by_name = by_cell = 0
-        for name, master in components(def_path):
+        cells, clock_cells = components(def_path)
+        for name, master in cells:
             if not master.startswith("sg13g2_") or NOT_LOGIC.match(master):
                 continue
             if master not in sizes:
                 raise ValueError(f"{master} of {name} is not in {cell_lef}")
             area = sizes[master][0] * sizes[master][1]
             cell_area += area
-            named, delay = bool(HOLD_NAME.match(name)), bool(DELAY_CELL.match(master))
+            named = bool(HOLD_NAME.match(name))
+            delay = bool(DELAY_CELL.match(master)) and name not in clock_cells
             if named or delay:
                 hold_area += area
                 by_name += named

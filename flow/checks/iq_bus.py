@@ -33,6 +33,8 @@ def trace_back(layout, key, inverted=0):
 def main(def_path):
     layout = Layout(def_path)
     faults = []
+    counts = []
+    off_height = 0
 
     # REGISTER STAGES
     # From each east pin back to its west pin: exactly two flops on clk_core,
@@ -60,6 +62,7 @@ def main(def_path):
             key = (driver[0], "D")
         if driver != ("PIN", f"iq_in[{bit}]"):
             faults.append(f"iq_out[{bit}] traces back to {driver}, not iq_in[{bit}]")
+        counts.append(len(stages))
         if len(stages) != STAGES:
             faults.append(f"iq_out[{bit}] has {len(stages)} register stages, not {STAGES}")
 
@@ -72,6 +75,7 @@ def main(def_path):
         if west is None or east is None:
             continue
         if abs(west[2] - east[2]) > 1e-6 or west[0] != east[0]:
+            off_height += 1
             faults.append(f"iq_out[{bit}] at {east[2]:.3f} um on {east[0]}, iq_in[{bit}] at {west[2]:.3f} um on {west[0]}")
         if previous is not None and west[2] <= previous:
             faults.append(f"iq_in[{bit}] is not north of iq_in[{bit - 1}]")
@@ -82,7 +86,8 @@ def main(def_path):
     if extra:
         faults.append(f"pins beyond bit {BITS - 1}: {extra[:4]}")
     verdict("iq_bus", faults[:40] + ([f"{len(faults) - 40} more"] if len(faults) > 40 else []),
-            f"{BITS} bits, {STAGES} register stages each, east pins at their west pins' heights")
+            f"{len(counts)} bits traced, {min(counts, default=0)} to {max(counts, default=0)} register stages a bit, "
+            f"{off_height} east pins off their west pins' heights")
 
 
 if __name__ == "__main__":
