@@ -1,0 +1,104 @@
+Project checks
+==============
+
+Sign-off judges each level on its own. These checks cover the targets of the
+specification that it leaves out: flat timing over both levels, the clock
+tree over both levels, the hold-buffer share, TopMetal2 spacing, the lane's
+utilization, the top's aspect and channels, and the IQ bus. ``make checks``
+runs them all, and ``make check-NAME`` one of them. Each prints one line,
+``CHECK NAME PASS`` or ``FAIL`` with its figure, and fails make on a miss or
+on anything it could not read. ``CHECK_STAGE=5_place`` runs them on the
+placed layouts, where flat timing and the clock report are estimates and
+fail by design.
+
+Checks
+------
+
+==========================  ====================================================  ===================================
+Check                       Measures                                              Limit
+==========================  ====================================================  ===================================
+``flat_timing``             setup and hold WNS and TNS over both levels, func     every slack 0 or more
+                            and shift, slow and fast, worst lane boundary paths
+``clock_report``            clk_core arrival at every flop and SRAM clock pin     insertion 5.1 ns, skew 0.6 ns,
+                            of both levels, by sink group, slow and fast          0.175 ns off the level's mean,
+                                                                                  lane mean 0.1 ns off the top's
+``hold_buffers``            hold cells over standard-cell area at each level      under 10%
+``tm2_spacing``             space beside TopMetal2 lines wider than 5 um, where   5 um
+                            they run side by side over 50 um, top and lane GDS
+``lane_utilization``        cells, taps and SRAMs over the lane's core            outline set from 54% (2 points)
+``top_aspect_channels``     the top's floorplan check on the final DEF            1.6:1 within 5%, channels 40 um
+``iq_bus``                  register stages from ``iq_in[k]`` to ``iq_out[k]``    exactly 2, same pin heights
+                            and the pin heights
+==========================  ====================================================  ===================================
+
+How they measure
+----------------
+
+* **Flat timing.** The open timer writes each level's netlist and parasitics
+  from its DEF. A routed layout is extracted with the kit's rules at the
+  nominal corner, and a placed one is estimated from the placement. The
+  layout tool then links the top's netlist with the lane's netlist in all
+  four places, reads the lane's parasitics once for each lane instance
+  (``read_spef -path``) and the top's for the rest, and times the top's
+  constraints of each mode with clocks propagated, one corner a session. The
+  constraints carry the 5% derates and the uncertainties. The lane boundary
+  paths are those through the lane pins, over all pins and over the
+  functional pins alone.
+* **Clock report.** The functional sessions write the early and late arrival
+  of the rising clk_core edge at every flop and SRAM clock pin. Latency is
+  the midpoint, as the port budgets count it, and insertion delay is the late
+  arrival. Top flops within 200 um of the west or east die edge form their
+  own groups. The IQ stages lie within 70 um of their edge and every other
+  top flop 300 um in or more. The limits are judged at the slow corner, and
+  the fast corner is reported.
+* **Hold buffers.** A cell counts as a hold buffer if hold repair named it
+  (``hold<N>``, a name that it keeps when it resizes the cell) or if it is a
+  delay cell (``sg13g2_dlygate*``) that drives no clock net. Delay cells serve
+  nothing but hold here, and the rule also catches port buffers that hold
+  repair sized into delay cells. The lane's latency trunk may use a delay
+  cell, and that is on a clock net. Fill and decap are not standard-cell area.
+* **TopMetal2.** Wide lines are what an opening by just over 2.5 um leaves,
+  so a line of exactly 5 um is not wide. Every space of TopMetal2 under
+  50 um with a common run over 50 um is measured, and it counts where one of
+  its two edges lies on a wide line. A check of the metal against the wide
+  lines alone found nothing between two wide straps, so it was not used. The
+  lane's GDS is checked where it exists. A placed layout has no GDS, and its
+  DEF is read through the platform's layer map instead.
+* **Lane utilization.** The layout's figure is reported. The check holds the
+  synthesized netlist within 2 points of the 54% that the outline was set
+  from, the layout's die to the floorplan and to the abstract that the top
+  places, and the top to four placements of that one abstract.
+* **Top aspect and channels.** This is the top's own floorplan check, run on
+  the final DEF. It also holds the pins, scan chains and TopMetal2 on the
+  DEF, and any of its faults fails the target.
+* **IQ bus.** Each ``iq_out`` pin is traced back through the DEF's nets past
+  buffers, delay cells and pairs of inverters. Exactly two flops must be
+  met, each with its ``D`` and ``Q`` on the bus and its clock from the
+  ``clk_core`` pin without inversion, before ``iq_in`` of the same bit. The
+  pin heights are compared as in the top's floorplan check.
+
+There is no ``clock_slew`` check, because no constraint file sets
+``set_max_transition -clock_path``.
+
+Seen to fail
+------------
+
+Each check was run once on a doctored copy in ``build/checks/bad``:
+
+* ``flat_timing``: the placed reports with the clocks marked propagated and a
+  hold slack of -0.012 ns in shift at fast (FAIL on that slack), and a copy
+  without its summary lines (FAIL, not read).
+* ``clock_report``: sink arrivals with one ``u_lane2`` flop 0.3 ns late
+  (FAIL, 0.288 ns off its level's mean). The placed layouts fail as well,
+  because their arrivals are on ideal clocks.
+* ``hold_buffers``: the routed lane with every buffer and inverter made a
+  delay cell (FAIL, 21.34%).
+* ``tm2_spacing``: the placed top's TopMetal2 with a 4 um line 100 um long
+  added 3 um from a 10 um strap, and a 40 um stub 3 um from another (FAIL on
+  the first alone, 3.00 um).
+* ``lane_utilization``: a lane DEF from an earlier floorplan than the
+  geometry and abstract beside it (FAIL, 680.40 against 699.30 um).
+* ``top_aspect_channels``: the placed top with ``u_lane1`` moved 10 um east
+  (FAIL, channel 49.84 um).
+* ``iq_bus``: the placed top with ``iq_out[7]`` joined to the west stage's
+  output and ``iq_out[3]`` moved up one track (FAIL on both).
