@@ -18,6 +18,8 @@ CHECK_LANE_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(LANE_SRAM_LEF)
 CHECK_TOP_LEFS  := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_SRAM_LEF) $(TOP_LANE_LEF)
 CHECK_SLOW_LIBS := $(KIT_SLOW_LIB) $(LANE_SRAM_SLOW_LIB) $(TOP_SRAM_SLOW_LIB)
 CHECK_FAST_LIBS := $(KIT_FAST_LIB) $(LANE_SRAM_FAST_LIB) $(TOP_SRAM_FAST_LIB)
+CHECK_CORNER_slow := slow_1p08V_125C
+CHECK_CORNER_fast := fast_1p32V_m40C
 CHECK_SDC_func  := $(TOP_SDC_FUNC)
 CHECK_SDC_shift := $(TOP_SDC_SHIFT)
 CHECK_CORNERS  := slow fast
@@ -34,7 +36,15 @@ checks:
 # NETLISTS AND PARASITICS
 # Each level's netlist and parasitics from its DEF, in the open timer's
 # session. The layout tool's own SPEF of placement estimates was seen to
-# carry wrong units, and its extraction is untried here.
+# carry wrong units, and its extraction is untried here. The extraction is at
+# the nominal corner for both corners. CHECK_LANE_SIGNOFF and
+# CHECK_TOP_SIGNOFF can name the output folders of sign-off runs on the same
+# layouts instead, whose parasitics are extracted for each corner.
+CHECK_LANE_SIGNOFF ?=
+CHECK_TOP_SIGNOFF  ?=
+check_netlist = $(if $(CHECK_$(1)_SIGNOFF),$(CHECK_$(1)_SIGNOFF)/layout/final.v,$(CHECK_BUILD)/$(2).v)
+check_spef = $(if $(CHECK_$(1)_SIGNOFF),$(CHECK_$(1)_SIGNOFF)/parasitics/$(CHECK_CORNER_$(3)).spef,$(CHECK_BUILD)/$(2).spef)
+
 define check_level
 	@mkdir -p $(CHECK_BUILD)/$(1)
 	@CHECK_LEFS="$(2)" CHECK_LIBS="$(CHECK_SLOW_LIBS)" CHECK_DEF=$(3) CHECK_EXTRACT=$(CHECK_WIRES) \
@@ -50,8 +60,8 @@ endef
 # four places.
 define check_flat
 	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(3)" FLAT_SDC=$(CHECK_SDC_$(1)) \
-	FLAT_LANE_NETLIST=$(CHECK_BUILD)/lane/sad_lane.v FLAT_LANE_SPEF=$(CHECK_BUILD)/lane/sad_lane.spef \
-	FLAT_TOP_NETLIST=$(CHECK_BUILD)/top/sad_top.v FLAT_TOP_SPEF=$(CHECK_BUILD)/top/sad_top.spef \
+	FLAT_LANE_NETLIST=$(call check_netlist,LANE,lane/sad_lane) FLAT_LANE_SPEF=$(call check_spef,LANE,lane/sad_lane,$(2)) \
+	FLAT_TOP_NETLIST=$(call check_netlist,TOP,top/sad_top) FLAT_TOP_SPEF=$(call check_spef,TOP,top/sad_top,$(2)) \
 	FLAT_CLOCKS=$(CHECK_CLOCKS) FLAT_REPORT=$(CHECK_BUILD)/flat_$(1)_$(2).txt \
 	$(if $(filter func,$(1)),FLAT_SINKS=$(CHECK_BUILD)/sinks_$(2).txt) \
 	$(PNR_RUN) $(PNR_LOG) $(CHECK_BUILD)/flat_$(1)_$(2).log $(CHECK_FLOW)/flat_timing.tcl > /dev/null 2>&1 \
@@ -59,8 +69,8 @@ define check_flat
 endef
 
 check-views:
-	$(call check_level,lane,$(CHECK_LANE_LEFS),$(CHECK_LANE_DEF),sad_lane,flat_timing)
-	$(call check_level,top,$(CHECK_TOP_LEFS),$(CHECK_TOP_DEF),sad_top,flat_timing)
+	$(if $(CHECK_LANE_SIGNOFF),,$(call check_level,lane,$(CHECK_LANE_LEFS),$(CHECK_LANE_DEF),sad_lane,flat_timing))
+	$(if $(CHECK_TOP_SIGNOFF),,$(call check_level,top,$(CHECK_TOP_LEFS),$(CHECK_TOP_DEF),sad_top,flat_timing))
 
 check-flat_timing: check-views
 	@rm -f $(CHECK_BUILD)/flat_*.txt $(CHECK_BUILD)/sinks_*.txt

@@ -13,11 +13,13 @@ def read_report(path):
     head = re.match(r"flat (\w+) (\w+) clocks (\w+)$", lines[0])
     if not head:
         raise ValueError(f"{path} has no heading")
-    report = {"mode": head.group(1), "corner": head.group(2), "clocks": head.group(3), "summary": {}, "boundary": [], "worst": []}
+    report = {"mode": head.group(1), "corner": head.group(2), "clocks": head.group(3), "summary": {}, "boundary": [], "worst": [], "sources": []}
     for line in lines[1:-1]:
         words = line.split()
         if words[0] == "summary" and len(words) == 6 and words[2] == "wns" and words[4] == "tns":
             report["summary"][words[1]] = (float(words[3]), float(words[5]))
+        elif words[0] == "source" and len(words) == 4:
+            report["sources"].append(" ".join(words[1:]))
         elif words[0] == "path" and words[1] == "worst" and len(words) == 6:
             report["worst"].append((words[2], float(words[3]), words[4], words[5]))
         elif words[0] == "path" and len(words) == 5 and words[4] == "none":
@@ -28,6 +30,8 @@ def read_report(path):
             raise ValueError(f"{path}: unread line '{line}'")
     if set(report["summary"]) != {"setup", "hold"}:
         raise ValueError(f"{path} lacks a setup or hold summary")
+    if len(report["sources"]) != 2:
+        raise ValueError(f"{path} does not name the netlists and parasitics it read")
     if len(report["boundary"]) != 32:
         raise ValueError(f"{path} has {len(report['boundary'])} lane boundary paths, not 32")
     return report
@@ -83,7 +87,8 @@ def main(table_path, report_paths):
         out.write(f"{'mode':6} {'corner':5} {'setup WNS':>8} {'setup TNS':>10} {'hold WNS':>8} {'hold TNS':>10}\n")
         out.write("\n".join(rows) + "\n\nworst lane boundary paths\n")
         out.write("\n".join(boundary) + "\n\nworst paths\n")
-        out.write("\n".join(worst_paths) + "\n")
+        out.write("\n".join(worst_paths) + "\n\nnetlists and parasitics\n")
+        out.write("\n".join(sorted({f"{r['corner']:5} {source}" for r in reports for source in r["sources"]})) + "\n")
     print(open(table_path).read(), end="")
 
     figure = ", ".join(f"{check} {wns:+.3f} ns ({where})" for check, (wns, where) in sorted(worst.items(), reverse=True))

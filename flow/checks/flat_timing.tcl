@@ -49,6 +49,8 @@ if {$propagated} {
 
 set out [open $::env(FLAT_REPORT) w]
 puts $out "flat $mode $corner clocks $::env(FLAT_CLOCKS)"
+puts $out "source lane $::env(FLAT_LANE_NETLIST) $::env(FLAT_LANE_SPEF)"
+puts $out "source top $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF)"
 
 # SUMMARY
 foreach {check delay} {setup max hold min} {
