@@ -4,15 +4,16 @@
 # layouts, where flat timing and the clock report are estimates and fail.
 CHECK_BUILD    ?= build/checks
 CHECK_FLOW     := flow/checks
-CHECK_STAGE    ?= 6_final
-CHECK_LANE_DEF ?= $(LANE_BUILD)/$(CHECK_STAGE).def
-CHECK_TOP_DEF  ?= $(TOP_BUILD)/$(CHECK_STAGE).def
-CHECK_LANE_GDS ?= $(LANE_BUILD)/6_final.gds
-CHECK_TOP_GDS  ?= $(TOP_BUILD)/6_final.gds
-CHECK_WIRES    := $(if $(filter 5_place,$(CHECK_STAGE)),placed,extracted)
-CHECK_CLOCKS   := $(if $(filter 5_place,$(CHECK_STAGE)),ideal,propagated)
-CHECK_TOP_METAL  := $(if $(filter 5_place,$(CHECK_STAGE)),$(CHECK_TOP_DEF),$(CHECK_TOP_GDS))
-CHECK_LANE_METAL := $(if $(filter 5_place,$(CHECK_STAGE)),$(CHECK_LANE_DEF),$(CHECK_LANE_GDS))
+CHECK_STAGE    ?= final
+CHECK_PLACED   := $(filter 5_place,$(CHECK_STAGE))
+CHECK_LANE_DEF ?= $(if $(CHECK_PLACED),$(LANE_BUILD)/5_place.def,$(LANE_BUILD)/sad_lane.def)
+CHECK_TOP_DEF  ?= $(if $(CHECK_PLACED),$(TOP_BUILD)/5_place.def,$(TOP_BUILD)/sad_top.def)
+CHECK_LANE_GDS ?= $(LANE_BUILD)/sad_lane.gds
+CHECK_TOP_GDS  ?= $(TOP_BUILD)/sad_top.gds
+CHECK_WIRES    := $(if $(CHECK_PLACED),placed,extracted)
+CHECK_CLOCKS   := $(if $(CHECK_PLACED),ideal,propagated)
+CHECK_TOP_METAL  := $(if $(CHECK_PLACED),$(CHECK_TOP_DEF),$(CHECK_TOP_GDS))
+CHECK_LANE_METAL := $(if $(CHECK_PLACED),$(CHECK_LANE_DEF),$(CHECK_LANE_GDS))
 CHECK_RULES    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 CHECK_LANE_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(LANE_SRAM_LEF)
 CHECK_TOP_LEFS  := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_SRAM_LEF) $(TOP_LANE_LEF)
