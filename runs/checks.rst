@@ -102,3 +102,34 @@ Each check was run once on a doctored copy in ``build/checks/bad``:
   (FAIL, channel 49.84 um).
 * ``iq_bus``: the placed top with ``iq_out[7]`` joined to the west stage's
   output and ``iq_out[3]`` moved up one track (FAIL on both).
+
+Placed run
+----------
+
+Run P ran ``make checks CHECK_STAGE=5_place`` at ``0f2933b`` on the placed
+DEFs then in the build (lane ``5_place.def`` sha256 6c168b23e31a, top
+``5_place.def`` cf7908a3cbd6). The lane's DEF was older than its floorplan,
+which had already moved to the 17-lag netlist, so ``lane_utilization``
+failed on the mismatch. Flat timing and the clock report fail by design on
+ideal clocks, and hold is before any hold repair.
+
+=======================  ======  ==========================================================
+Check                    Result  Figure
+=======================  ======  ==========================================================
+``flat_timing``          FAIL    setup +0.955 ns (func, slow), hold -0.639 ns (func, slow)
+``clock_report``         FAIL    ideal clocks, nothing to measure
+``hold_buffers``         PASS    lane 0.00%, top 0.02%
+``tm2_spacing``          PASS    no space under 5 um, closest 15.00 um (top DEF)
+``lane_utilization``     FAIL    58.0% in the layout, 53.9% at synthesis, stale DEF
+``top_aspect_channels``  PASS    3215.52 x 2014.74 um (1.60:1), channels 39.84 um
+``iq_bus``               PASS    129 bits, 2 stages each, all east pins at their heights
+=======================  ======  ==========================================================
+
+The worst hold paths were the lanes' SRAM data inputs (``beat_data[71]`` to
+``A_DIN[23]``, -0.639 ns at slow), which the lane's flow repairs after the
+clock tree. The worst functional lane boundary paths, before any tree:
+
+::
+
+   func slow setup functional-lane-to-top  4.050  u_lane1/ld_ready -> gen_port[1].u_load_skid.in_ready
+   func slow hold  functional-top-to-lane  0.738  gen_port[0].u_load_skid.out_data[24] -> u_lane0/beat_data[24]
