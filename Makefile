@@ -103,7 +103,7 @@ $(LANE_BUILD)/5_place.def.stamp: $(LANE_BUILD)/5_place.odb $(LANE_FLOW)/write_de
 	$(call stamp,)
 
 # From the clock tree on, every stage times both corners.
-LANE_CORNER_FILES := $(LANE_FLOW)/corners.tcl $(LANE_SETTINGS) $(LANE_SDC_ALL) $(LANE_VIEWS) \
+LANE_CORNER_FILES := $(LANE_FLOW)/corners.tcl $(LANE_FLOW)/hold.tcl $(LANE_SETTINGS) $(LANE_SDC_ALL) $(LANE_VIEWS) \
                      $(KIT_FAST_LIB) $(LANE_SRAM_FAST_LIB) $(KIT_RC) $(PNR_AFTER_SDC)
 $(LANE_BUILD)/6_cts.stamp: $(LANE_BUILD)/5_place.odb $(LANE_FLOW)/cts.tcl $(LANE_FLOW)/clock_report.tcl \
                            $(LANE_FLOW)/report.tcl $(LANE_CORNER_FILES) FORCE
@@ -198,6 +198,15 @@ lane-timing-func lane-timing-shift: lane-timing-%: $(LANE_BUILD)/5_place.odb
 	  || { tail -30 $(LANE_BUILD)/logs/timing_$*.log; exit 1; }
 	$(PNR_LOG_CHECK) $(LANE_BUILD)/logs/timing_$*.log
 	@sed -n '/^timing at/,/^instances/p' $(LANE_BUILD)/logs/timing_$*.log
+
+# The routed lane after the ECO, on extracted wires, at both corners.
+lane-routed-func lane-routed-shift: lane-routed-%: $(LANE_BUILD)/9_eco.odb
+	LANE_MODE=$* LANE_MODE_SDC=constraints/sad_lane_$*.sdc \
+	$(PNR_RUN) $(PNR_LOG) $(LANE_BUILD)/logs/routed_$*.log $(LANE_FLOW)/routed_timing.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(LANE_BUILD)/logs/routed_$*.log; exit 1; }
+	$(PNR_LOG_CHECK) $(LANE_BUILD)/logs/routed_$*.log
+	@grep -E "^(slow|fast) |^hold cells" $(LANE_BUILD)/logs/routed_$*.log
+.PHONY: lane-routed-func lane-routed-shift
 
 # FLOORPLAN AND SCAN CHECK
 # The placed DEF against the floorplan and scan targets: utilization,

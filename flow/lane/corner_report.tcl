@@ -12,8 +12,9 @@ proc report_corners {file corners} {
         set total [expr {$total + [get_property $path slack]}]
       }
       set worst [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] 0]
-      set line [format "%-5s %-5s worst %8.3f ns  total %9.3f ns  failing ends %d" $corner \
-        [dict get {max setup min hold} $side] [get_property $worst slack] $total [llength $paths]]
+      set line [format "%-5s %-5s worst %8.3f ns  total %9.3f ns  failing ends %-5d at %s" $corner \
+        [dict get {max setup min hold} $side] [get_property $worst slack] $total [llength $paths] \
+        [get_full_name [get_property $worst endpoint]]]
       puts $out $line
       puts $line
     }

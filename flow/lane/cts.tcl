@@ -1,5 +1,6 @@
 source $::env(LANE_SETTINGS)
 source $::env(LANE_FLOW)/corners.tcl
+source $::env(LANE_FLOW)/hold.tcl
 source $::env(LANE_FLOW)/clock_report.tcl
 read_db $::env(LANE_BUILD)/5_place.odb
 read_sdc $::env(LANE_SDC_FUNC)
@@ -65,7 +66,7 @@ estimate_parasitics -placement
 # SETUP AND HOLD
 repair_design {*}$::env(PNR_REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

@@ -1,5 +1,6 @@
 source $::env(LANE_SETTINGS)
 source $::env(LANE_FLOW)/corners.tcl
+source $::env(LANE_FLOW)/hold.tcl
 source $::env(LANE_FLOW)/clock_report.tcl
 source $::env(LANE_FLOW)/corner_report.tcl
 read_db $::env(LANE_BUILD)/8_fill.odb
@@ -47,7 +48,7 @@ set_dont_touch $trunk
 # Only new and resized cells may move while they are legalized.
 repair_design {*}$::env(PNR_REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $eco_hold_margin
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

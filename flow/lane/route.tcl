@@ -1,5 +1,6 @@
 source $::env(LANE_SETTINGS)
 source $::env(LANE_FLOW)/corners.tcl
+source $::env(LANE_FLOW)/hold.tcl
 read_db $::env(LANE_BUILD)/6_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC_FUNC)
@@ -21,7 +22,7 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design {*}$::env(PNR_REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin
 detailed_placement
 check_placement
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
