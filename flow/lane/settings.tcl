@@ -1,5 +1,5 @@
 # FLOORPLAN
-set lane_outline       {}         ;# {width height} of the die in um, fixed at RTL freeze; empty derives it
+set lane_outline       {1542.72 699.30} ;# die in um, fixed from the 17-lag netlist at 54%; empty derives it
 set lane_utilization   0.54       ;# cells and SRAMs over the core
 set core_margin        4.8        ;# die edge to core, um
 set sram_halo          20.0       ;# rows kept clear around an SRAM, um
