@@ -31,8 +31,8 @@ module sad_tb;
   end
 
   // PORTS
-  logic         rst_core_n = 1'b0;
-  logic         rst_ahb_n  = 1'b0;
+  logic         rst_core_n = 1'b1;
+  logic         rst_ahb_n  = 1'b1;
   logic         rf_valid = 1'b0;
   logic         rf_ready;
   logic [95:0]  rf_data = '0;
@@ -947,11 +947,15 @@ module sad_tb;
   endtask
 
   // START
-  // Both resets are asserted from time 0; rst_ahb_n rises on a clk_ahb edge,
-  // rst_core_n between edges, and the configuration then crosses.
+  // Both resets fall before the first clock edge, so that every flop sees a
+  // falling reset whatever its start value. rst_ahb_n rises on a clk_ahb
+  // edge, rst_core_n between edges, and the configuration then crosses.
   task automatic start_up(input int cycles);
     real done_time;
     int entry;
+    #0.5;
+    rst_core_n = 1'b0;
+    rst_ahb_n = 1'b0;
     core_cycles(cycles);
     #(1.3);
     rst_core_n = 1'b1;
