@@ -492,6 +492,7 @@ module sad_tb;
   // the release.
   typedef struct {
     bit          idle;
+    bit          sequential;  // SEQ beat of an INCR burst
     bit          write;
     logic [11:0] address;
     logic [31:0] data;
@@ -531,12 +532,12 @@ module sad_tb;
     end
     address_valid = 1'b1;
     ahb_hsel   <= 1'b1;
-    ahb_htrans <= 2'b10;
+    ahb_htrans <= address_phase.sequential ? 2'b11 : 2'b10;
     ahb_haddr  <= address_phase.address;
     ahb_hwrite <= address_phase.write;
     ahb_hsize  <= address_phase.size;
-    ahb_hburst <= 3'b000;
-    ahb_hprot  <= 4'b0011;
+    ahb_hburst <= (address_phase.sequential || bus_queue.size() > 0 && bus_queue[0].sequential) ? 3'b001 : 3'b000;
+    ahb_hprot  <= random32();
   endfunction
 
   always @(posedge clk_ahb) begin
@@ -599,6 +600,7 @@ module sad_tb;
                                   input logic [2:0] size);
     transfer_t transfer;
     transfer.idle = 1'b0;
+    transfer.sequential = 1'b0;
     transfer.write = write;
     transfer.address = address;
     transfer.data = data;
@@ -1247,6 +1249,20 @@ module sad_tb;
     check_read(ADDR_ERRORS, 32'h0, "ERRORS reset");
     if (irq !== 1'b0)
       fail("irq set after reset");
+
+    // The same registers as one INCR burst of reads
+    begin
+      int burst[$];
+      logic [31:0] expected[9] = '{ID_VALUE, ctrl_word(1'b1, LIMIT_RESET), 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+      for (int i = 0; i < 9; i++) begin
+        burst.push_back(bus_push(1'b0, 12'(4 * i), 32'h0, 3'b010));
+        bus_queue[bus_queue.size() - 1].sequential = (i > 0);
+      end
+      bus_wait(burst[8]);
+      foreach (burst[i])
+        if (bus_read_data[burst[i]] !== expected[i])
+          fail($sformatf("burst read of %03h gave %08h, expected %08h", 4 * i, bus_read_data[burst[i]], expected[i]));
+    end
 
     // CTRL: saturation of the limit, unused bits
     write_ctrl(1'b1, 127);
