@@ -2,7 +2,7 @@ set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
 
 # SUMMARY
-puts "timing at the slow corner, ideal clocks, $report_mode constraints, lanes by their placed view"
+puts "timing at the slow corner, $report_mode, lanes by their views in $::env(TOP_LANE_VIEWS)"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3

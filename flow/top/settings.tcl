@@ -79,3 +79,29 @@ set scan_flop_map {
 set signal_layers      Metal2-TopMetal1
 set place_density      0.55
 set place_seed         1
+
+# LANE CLOCK
+# The lane's latency from its clock pin to the mean of its sinks. The slow
+# value is the budget, and the fast one is what the routed lane measures. The
+# placed lane has no tree, so the top's views of it take these values, with
+# the typical one scaled from the slow by the kit's buffer delays.
+set lane_latency       {slow 1.6 typ 1.1 fast 0.7}
+
+# CLOCK TREE
+# The core trunk runs from the south pin up the channel to a hub at the
+# spine's center. There it splits into two lane branches, each ending in a tap
+# between the clock pins of a north and a south lane, and the top's own
+# branch, which passes a delay line before the tree of the top's sinks.
+set trunk_buffer       sg13g2_buf_16
+set trunk_step         250.0      ;# between trunk buffers, um
+set delay_cells        {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set delay_step         10.0       ;# between delay line cells, um
+set level_offset_limit 0.02       ;# aim for the lane pins against the top's mean, ns
+set cts_cluster_size   8
+set cts_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_max_skew       0.25
+
+# TIMING REPAIR
+set setup_margin       0.05
+set hold_margin        0.1        ;# the SRAM inputs need it at the fast corner
+set hold_buffer_percent 8

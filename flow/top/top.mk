@@ -12,19 +12,31 @@ TOP_SRAM      := RM_IHPSG13_1P_256x32_c2_bm_bist
 TOP_SRAM_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_SRAM_LEF      := $(TOP_SRAM_DIR)/lef/$(TOP_SRAM).lef
 TOP_SRAM_SLOW_LIB := $(TOP_SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib
+TOP_SRAM_FAST_LIB := $(TOP_SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib
 
 # LANE VIEWS
-# The top takes each lane as a block, from an abstract and timing views of
-# the placed lane at three corners, written without the lane's port drivers.
-TOP_LANE_VIEWS    ?= $(TOP_BUILD)/lane
+# The top takes each lane as a block. Once the lane is routed, its own flow
+# writes the abstract, the GDS and timing views at three corners beside its
+# database, and the top reads those. Until then the top's flow writes the
+# abstract and the timing views from the placed lane, without the lane's port
+# drivers, and the layout stops short of the GDS.
+TOP_LANE_PLACED   := $(TOP_BUILD)/lane
+ifneq ($(wildcard $(LANE_BUILD)/sad_lane.gds),)
+TOP_LANE_VIEWS    ?= $(LANE_BUILD)
+else
+TOP_LANE_VIEWS    ?= $(TOP_LANE_PLACED)
+endif
 TOP_LANE_LEF      := $(TOP_LANE_VIEWS)/sad_lane.lef
+TOP_LANE_GDS      := $(TOP_LANE_VIEWS)/sad_lane.gds
 TOP_LANE_SLOW_LIB := $(TOP_LANE_VIEWS)/sad_lane_slow.lib
+TOP_LANE_FAST_LIB := $(TOP_LANE_VIEWS)/sad_lane_fast.lib
 KIT_TYP_LIB        := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 LANE_SRAM_TYP_LIB  := $(KIT_DIR)/lib/$(LANE_SRAM)_typ_1p20V_25C.lib
 LANE_SRAM_FAST_LIB := $(KIT_DIR)/lib/$(LANE_SRAM)_fast_1p32V_m55C.lib
 
 export TOP_BUILD TOP_FLOW TOP_SETTINGS TOP_SDC_FUNC TOP_SDC_SHIFT TOP_SRAM_LEF TOP_SRAM_SLOW_LIB
-export TOP_LANE_VIEWS TOP_LANE_LEF TOP_LANE_SLOW_LIB PNR_THREADS
+export TOP_LANE_VIEWS TOP_LANE_LEF TOP_LANE_GDS TOP_LANE_SLOW_LIB TOP_LANE_FAST_LIB PNR_THREADS
+export KIT_FAST_LIB TOP_SRAM_FAST_LIB
 
 top: $(TOP_BUILD)/5_place.def $(TOP_BUILD)/reports/shift_worst_paths.txt
 top-lane-views: $(TOP_LANE_LEF)
@@ -34,10 +46,12 @@ top-pins: $(TOP_BUILD)/2_pins.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-scan: $(TOP_BUILD)/4_scan.odb
 top-place: $(TOP_BUILD)/5_place.odb
-.PHONY: top top-lane-views top-synth top-floorplan top-pins top-pdn top-scan top-place
+top-cts: $(TOP_BUILD)/6_cts.odb
+.PHONY: top top-lane-views top-synth top-floorplan top-pins top-pdn top-scan top-place top-cts
 
-# LANE VIEWS
-$(TOP_BUILD)/lane.stamp: $(LANE_BUILD)/5_place.odb $(TOP_FLOW)/lane_views.tcl $(LANE_SDC_ALL) FORCE
+# LANE VIEWS OF THE PLACED LANE
+ifeq ($(TOP_LANE_VIEWS),$(TOP_LANE_PLACED))
+$(TOP_BUILD)/lane.stamp: $(LANE_BUILD)/5_place.odb $(TOP_FLOW)/lane_views.tcl $(TOP_SETTINGS) $(LANE_SDC_ALL) FORCE
 	$(call stamp,)
 
 $(TOP_LANE_LEF): $(TOP_BUILD)/lane.stamp
@@ -49,7 +63,8 @@ $(TOP_LANE_LEF): $(TOP_BUILD)/lane.stamp
 	$(call lane_view,typ,$(KIT_TYP_LIB) $(LANE_SRAM_TYP_LIB))
 	$(call lane_view,fast,$(KIT_FAST_LIB) $(LANE_SRAM_FAST_LIB))
 
-$(TOP_LANE_SLOW_LIB): $(TOP_LANE_LEF)
+$(TOP_LANE_SLOW_LIB) $(TOP_LANE_FAST_LIB): $(TOP_LANE_LEF)
+endif
 
 # SYNTHESIS
 # The lanes are library cells here, from their timing view, so their RTL is
@@ -98,6 +113,15 @@ $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/4_scan.stamp
 
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_place.stamp
 	$(call top_stage,place)
+
+# CLOCK TREE AND TIMING REPAIR
+$(TOP_BUILD)/6_cts.stamp: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl \
+                          $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/domains.tcl $(TOP_FLOW)/report.tcl \
+                          $(TOP_SETTINGS) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(TOP_LANE_FAST_LIB) $(TOP_SRAM_FAST_LIB) FORCE
+	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
+
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.stamp
+	$(call top_stage,cts)
 
 # The shift mode is timed on the placed design in a session of its own.
 $(TOP_BUILD)/reports/shift_worst_paths.txt: export TOP_TIMING_MODE := shift

@@ -1,0 +1,244 @@
+source $::env(TOP_SETTINGS)
+source $::env(TOP_BUILD)/floorplan_geometry.tcl
+set_thread_count $::env(PNR_THREADS)
+source $::env(TOP_FLOW)/corners.tcl
+source $::env(TOP_FLOW)/domains.tcl
+source $::env(TOP_FLOW)/clock_groups.tcl
+read_db $::env(TOP_BUILD)/5_place.odb
+read_sdc $::env(TOP_SDC_FUNC)
+source $::env(KIT_RC)
+source $::env(PNR_AFTER_SDC)
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set block [ord::get_db_block]
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  error "[$inst getName] has no output"
+}
+
+# CORE TRUNK
+# Buffers at even steps up the south channel, from the clock pin to a hub at
+# the spine's center. Each takes over every load of the net before it.
+lassign $spine spine_y0 spine_y1
+lassign $channel channel_x0 channel_x1
+set hub_x [expr {($channel_x0 + $channel_x1) / 2}]
+set hub_y [expr {($spine_y0 + $spine_y1) / 2}]
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set trunk_y [expr {[ord::dbu_to_microns [$pin_box yMax]] + 20.0}]
+
+set trunk {}
+set net [[$block findBTerm clk_core] getNet]
+while {1} {
+  set y [expr {min($trunk_y, $hub_y)}]
+  set buffer [insert_buffer -net [$net getName] -buffer_cell $trunk_buffer -location [list $hub_x $y] \
+    -buffer_name clock_trunk -net_name clock_trunk]
+  lappend trunk $buffer
+  set net [output_net $buffer]
+  if {$y >= $hub_y} break
+  set trunk_y [expr {$trunk_y + $trunk_step}]
+}
+set hub $buffer
+puts [format "core trunk: %d buffers from the clock pin to the hub at (%.1f, %.1f)" [llength $trunk] $hub_x $hub_y]
+
+# LANE BRANCHES
+# West and east of the hub a row of buffers runs along the spine's middle to
+# a tap between the clock pins of the north and south lane on that side. The
+# buffers are inserted from the hub outwards, each in front of the lane pins.
+set lane_pins {west {} east {}}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_master} continue
+  set iterm [$inst findITerm clk_core]
+  lassign [iterm_center $iterm] x y
+  dict lappend lane_pins [expr {$x < $hub_x ? "west" : "east"}] [list [$inst getName]/clk_core $x $y]
+}
+set lane_taps {}
+foreach side {west east} {
+  set pins [dict get $lane_pins $side]
+  if {[llength $pins] != 2} { error "expected two lane clock pins $side of the hub, found [llength $pins]" }
+  set tap_x [mean [lmap pin $pins { lindex $pin 1 }]]
+  set tap_y [mean [lmap pin $pins { lindex $pin 2 }]]
+  set names [lmap pin $pins { lindex $pin 0 }]
+  set distance [expr {abs($tap_x - $hub_x)}]
+  set count [expr {max(1, int(ceil($distance / $trunk_step)))}]
+  for {set i 1} {$i <= $count} {incr i} {
+    set x [expr {$hub_x + ($tap_x - $hub_x) * $i / $count}]
+    set y [expr {$hub_y + ($tap_y - $hub_y) * $i / $count}]
+    set buffer [insert_buffer -load_pins [get_pins $names] -buffer_cell $trunk_buffer -location [list $x $y] \
+      -buffer_name clock_lane_$side -net_name clock_lane_$side]
+    lappend trunk $buffer
+  }
+  dict set lane_taps $side $buffer
+  puts [format "lane branch %s: %d buffers to the tap at (%.1f, %.1f) for %s" $side $count $tap_x $tap_y $names]
+}
+
+# TOP BRANCH
+# Every other load of the hub (registers, clock gates and the merger SRAMs)
+# moves behind one tap at the hub, the root of the tree of the top's sinks.
+set top_loads {}
+foreach iterm [[output_net $hub] getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  if {[string match clock_lane_* [$inst getName]]} continue
+  lappend top_loads [$inst getName]/[[$iterm getMTerm] getName]
+}
+set top_tap [insert_buffer -load_pins [get_pins $top_loads] -buffer_cell $trunk_buffer \
+  -location [list [expr {$hub_x + $delay_step}] $hub_y] -buffer_name clock_top -net_name clock_top]
+lappend trunk $top_tap
+puts "top branch: [llength $top_loads] loads behind [$top_tap getName]"
+
+# TREES
+# The trunk, its nets and the lane branches are dont_touch, so the tree
+# builder keeps them as drawn and builds the core tree below the top's tap
+# alone, where it balances the branches behind the clock gates against the
+# rest. The AHB clock gets its own small tree from its pin.
+set trunk_nets [list [[$block findBTerm clk_core] getNet]]
+foreach buffer $trunk {
+  if {$buffer ne $top_tap} { lappend trunk_nets [output_net $buffer] }
+}
+proc hold_trunk {cells nets} {
+  set_dont_touch $cells
+  foreach net $nets { set_dont_touch [get_nets [$net getName]] }
+}
+hold_trunk $trunk $trunk_nets
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers -max_skew $cts_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# DELAY LINES
+# A line of delay cells grows in front of the given pins while the measure (a
+# lateness in ns) stays above the limit. Each new cell takes the slowest size
+# that does not overshoot, and the line ends when even the fastest would.
+proc delay_line {pins measure name} {
+  global delay_cells delay_step level_offset_limit
+  set line {}
+  set lateness [eval $measure]
+  while {$lateness > $level_offset_limit && [llength $line] < 12} {
+    set first [sta::sta_to_db_pin [lindex [get_pins $pins] 0]]
+    lassign [iterm_center $first] x y
+    unset_dont_touch [get_nets [[$first getNet] getName]]
+    foreach pin [get_pins $pins] {
+      unset_dont_touch [get_cells [[[sta::sta_to_db_pin $pin] getInst] getName]]
+    }
+    set inst [insert_buffer -load_pins [get_pins $pins] -buffer_cell [lindex $delay_cells 0] \
+      -location [list [expr {$x - $delay_step}] $y] -buffer_name $name -net_name $name]
+    set best {}
+    foreach cell $delay_cells {
+      replace_cell $inst $cell
+      estimate_parasitics -placement
+      set left [eval $measure]
+      if {$left >= -$level_offset_limit && ($best eq "" || $left < [lindex $best 1])} {
+        set best [list $cell $left]
+      }
+    }
+    if {$best eq ""} {
+      remove_buffers [get_cells [$inst getName]]
+      break
+    }
+    replace_cell $inst [lindex $best 0]
+    lappend line $inst
+    set lateness [lindex $best 1]
+  }
+  estimate_parasitics -placement
+  puts [format "%s: %d cells in front of %s, %.3f ns left" $name [llength $line] $pins [eval $measure]]
+  return $line
+}
+
+# LEVEL OFFSET
+# Each lane's mean (pin arrival plus lane latency) must meet the top's mean.
+# Where the lanes come late, a line delays the top's tap until the earlier
+# side meets it; where a side then comes early, a line delays its tap.
+proc level_offset {side} {
+  set top_mean [mean [dict values [clock_sinks slow]]]
+  set pins [lmap {lane time} [lane_pins slow] { expr {$lane in [dict get $::lane_sides $side] ? $time : [continue]} }]
+  expr {[mean $pins] + [dict get $::lane_latency slow] - $top_mean}
+}
+set lane_sides [dict map {side pins} $lane_pins { lmap pin $pins { lindex [split [lindex $pin 0] /] 0 } }]
+puts [format "lanes %+.3f and %+.3f ns off the top's mean ahead of the delay lines" \
+  [level_offset west] [level_offset east]]
+set delay [delay_line [$top_tap getName]/A {expr {min([level_offset west], [level_offset east])}} clock_delay_top]
+foreach side {west east} {
+  lappend delay {*}[delay_line [[dict get $lane_taps $side] getName]/A [list expr "-\[level_offset $side\]"] \
+    clock_delay_$side]
+}
+
+# SRAM CLOCKS
+# An SRAM's read data is captured by its wrapper's registers, with 1.5 ns of
+# margin, so the SRAM clock may lead them by 0.1 ns at most. The tree builder
+# clocks the two macros early, and a line in front of each clock pin closes
+# the lead.
+proc sram_lead {sram} {
+  set captures {}
+  foreach iterm [[[ord::get_db_block] findInst $sram] getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set clock_pin [[$load getInst] findITerm CLK]
+      if {$clock_pin ne "NULL"} { lappend captures [get_pins [[$load getInst] getName]/CLK] }
+    }
+  }
+  set lead [expr {[mean [lmap pin $captures { clock_arrival $pin slow clk_core }]] \
+                  - [clock_arrival [get_pins $sram/A_CLK] slow clk_core]}]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  lappend delay {*}[delay_line [$inst getName]/A_CLK [list sram_lead [$inst getName]] clock_delay_sram]
+}
+
+hold_trunk [concat $trunk $delay] [concat $trunk_nets [lmap cell $delay { output_net $cell }]]
+detailed_placement
+estimate_parasitics -placement
+puts [format "lanes %+.3f and %+.3f ns off the top's mean after legalization" \
+  [level_offset west] [level_offset east]]
+
+# PORT BUDGETS
+# The port delays count from the mean register arrival once the tree stands,
+# so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FUNC)
+source $::env(PNR_AFTER_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SETUP AND HOLD
+# Cells that hold repair adds are listed, so that their area can be judged.
+repair_design {*}$::env(PNR_REPAIR_DESIGN_ARGS)
+repair_timing -setup -setup_margin $setup_margin
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement
+
+set reports $::env(TOP_BUILD)/reports
+file mkdir $reports
+set out [open $reports/hold_cells.txt w]
+set hold_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  set cell_area [expr {$cell_area + $area}]
+  if {![dict exists $before [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    puts $out "[$inst getName] [$master getName]"
+  }
+}
+close $out
+puts [format "hold cells: %.0f um2, %.2f%% of %.0f um2 of standard cells" $hold_area \
+  [expr {100 * $hold_area / $cell_area}] $cell_area]
+
+write_db $::env(TOP_BUILD)/6_cts.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_groups $reports/cts_clock.rpt {slow fast}
+set report_mode cts
+source $::env(TOP_FLOW)/report.tcl
