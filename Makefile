@@ -262,3 +262,4 @@ lane-signoff: $(LANE_HANDOFF)
 
 -include flow/top/top.mk
 -include flow/checks/checks.mk
+-include flow/ci/ci.mk

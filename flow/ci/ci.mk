@@ -1,0 +1,36 @@
+# CONTINUOUS INTEGRATION
+# `make test` runs the model and the testbenches; `make ci` adds the sign-off
+# groups that need only the sources, the early constraint runs, and the flow
+# of both levels through global placement with its equivalence proof.
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 8
+CI_OUT       := build/ci
+
+test-model:
+	$(PYTHON) -m pytest -q model
+
+test-lane-bench:
+	sh tb/lane/run.sh 17
+
+test-top-units:
+	sh tb/top_units/run.sh
+
+test-bench:
+	sh tb/run.sh
+
+signoff-top-function:
+	$(SIGNOFF) run signoff/sad_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_top_function
+
+signoff-lane-function:
+	$(SIGNOFF) run signoff/sad_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_lane_function
+
+TEST_STEPS := test-model test-lane-bench test-top-units test-bench
+CI_STEPS   := $(TEST_STEPS) signoff-top-function signoff-lane-function lane-ci top-ci
+
+test:
+	sh flow/ci/run_steps.sh $(TEST_STEPS)
+
+ci:
+	sh flow/ci/run_steps.sh $(CI_STEPS)
+
+.PHONY: test ci test-model test-lane-bench test-top-units test-bench signoff-top-function signoff-lane-function
