@@ -61,8 +61,10 @@ module sad_tb;
   logic [19:0]  scan_out;
   logic         irq;
 
-  // The only slave on the bus, so HREADY is its own HREADYOUT
-  assign ahb_hready = ahb_hreadyout;
+  // HREADY is the slave's own HREADYOUT, except in a wait state that the
+  // bench puts in as if another slave were stretching its data phase
+  logic foreign_wait = 1'b0;
+  assign ahb_hready = ahb_hreadyout & ~foreign_wait;
 
   sad_top dut (
     .clk_core      (clk_core),
@@ -110,6 +112,13 @@ module sad_tb;
   localparam logic [11:0] ADDR_ERRORS     = 12'h020;
   localparam logic [31:0] ID_VALUE        = 32'h5AD0_0100;
   localparam int          LIMIT_RESET     = 32;
+
+  // STIMULUS TABLES
+  localparam int          LINE_KINDS[12]     = '{1, 1, 1, 1, 1, 1, 0, 0, 2, 3, 4, 5};
+  localparam int          RANDOM_LIMITS[7]   = '{0, 5, 17, 32, 64, 119, 127};
+  localparam int          MIDLINE_LIMITS[6]  = '{3, 10, 24, 48, 90, 119};
+  localparam int          SWEEP_LIMITS[2]    = '{6, 14};
+  localparam logic [11:0] UNMAPPED[8]        = '{12'h024, 12'h028, 12'h03C, 12'h040, 12'h104, 12'h200, 12'h804, 12'hFFC};
 
   // RUN CONTROL
   string test_name = "workload";
@@ -230,7 +239,8 @@ module sad_tb;
         values.delete();
         values.push_back(cfg_value[e]);
       end else if (start_time >= cfg_begin[e] - cfg_margin_ns) begin
-        bit known = 1'b0;
+        bit known;
+        known = 1'b0;
         foreach (values[v])
           if (values[v] == cfg_value[e])
             known = 1'b1;
@@ -493,6 +503,7 @@ module sad_tb;
   typedef struct {
     bit          idle;
     bit          sequential;  // SEQ beat of an INCR burst
+    bit          held;        // address phase held for one cycle with HREADY low
     bit          write;
     logic [11:0] address;
     logic [31:0] data;
@@ -538,6 +549,10 @@ module sad_tb;
     ahb_hsize  <= address_phase.size;
     ahb_hburst <= (address_phase.sequential || bus_queue.size() > 0 && bus_queue[0].sequential) ? 3'b001 : 3'b000;
     ahb_hprot  <= random32();
+    if (address_phase.held) begin
+      foreign_wait <= 1'b1;
+      ahb_hwdata <= 32'hFFFF_FFFF;
+    end
   endfunction
 
   always @(posedge clk_ahb) begin
@@ -560,6 +575,9 @@ module sad_tb;
         ahb_hsel <= 1'b0;
         ahb_htrans <= 2'b00;
       end
+    end else if (foreign_wait) begin
+      // HREADY was low at this edge, so nothing moves
+      foreign_wait <= 1'b0;
     end else begin
       if (ahb_hreadyout !== 1'b1)
         fail("ahb_hreadyout not 1");
@@ -601,6 +619,7 @@ module sad_tb;
     transfer_t transfer;
     transfer.idle = 1'b0;
     transfer.sequential = 1'b0;
+    transfer.held = 1'b0;
     transfer.write = write;
     transfer.address = address;
     transfer.data = data;
@@ -806,8 +825,7 @@ module sad_tb;
   endtask
 
   function automatic int random_kind();
-    int kinds[12] = '{1, 1, 1, 1, 1, 1, 0, 0, 2, 3, 4, 5};
-    return kinds[random_range(0, 11)];
+    return LINE_KINDS[random_range(0, 11)];
   endfunction
 
   task automatic queue_random_lines(input int count, input int min_beats, input int max_beats);
@@ -1017,14 +1035,13 @@ module sad_tb;
 
   // RANDOM
   task automatic test_random();
-    int limits[7] = '{0, 5, 17, 32, 64, 119, 127};
     gap_percent = 35;
     gap_max = 6;
     ready_percent = 55;
     play_case("random");
     for (int group = 0; group < 3; group++) begin
       wait_drained("random");
-      write_ctrl(1'b1, limits[random_range(0, 6)]);
+      write_ctrl(1'b1, RANDOM_LIMITS[random_range(0, 6)]);
       queue_random_lines(6, MIN_BEATS, MAX_BEATS);
     end
     wait_drained("random");
@@ -1067,7 +1084,6 @@ module sad_tb;
   // from 16 cycles before a CTRL write until STATUS.config_pending reads 0
   // may take either value; every other line must take the value in force.
   task automatic test_ctrl_midline();
-    int limits[6] = '{3, 10, 24, 48, 90, 119};
     longint held_beats;
     max_outstanding = 4;
     gap_percent = 10;
@@ -1083,7 +1099,7 @@ module sad_tb;
         @(posedge clk_core);
       if (send_queue.size() == 0)
         break;
-      write_ctrl(1'b1, limits[random_range(0, 5)]);
+      write_ctrl(1'b1, MIDLINE_LIMITS[random_range(0, 5)]);
       core_cycles(random_range(30, 200));
     end
     wait_drained("ctrl_midline");
@@ -1230,10 +1246,21 @@ module sad_tb;
     fail($sformatf("%s: STATUS %08h, lane_error expected %b", what, value, expected));
   endtask
 
+  // A transfer whose address phase first meets HREADY low, with all ones on
+  // HWDATA as another slave's write data in that cycle
+  task automatic held_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                               output logic [31:0] read_data);
+    int tag;
+    void'(bus_push_idle());
+    tag = bus_push(write, address, data, 3'b010);
+    bus_queue[bus_queue.size() - 1].held = 1'b1;
+    bus_wait(tag);
+    read_data = bus_read_data[tag];
+  endtask
+
   task automatic test_regs();
     logic [31:0] value;
     logic [31:0] status;
-    logic [11:0] unmapped[8] = '{12'h024, 12'h028, 12'h03C, 12'h040, 12'h104, 12'h200, 12'h804, 12'hFFC};
     int tags[$];
     beat_t beats[];
 
@@ -1253,7 +1280,11 @@ module sad_tb;
     // The same registers as one INCR burst of reads
     begin
       int burst[$];
-      logic [31:0] expected[9] = '{ID_VALUE, ctrl_word(1'b1, LIMIT_RESET), 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+      logic [31:0] expected[9];
+      for (int i = 0; i < 9; i++)
+        expected[i] = 32'h0;
+      expected[0] = ID_VALUE;
+      expected[1] = ctrl_word(1'b1, LIMIT_RESET);
       for (int i = 0; i < 9; i++) begin
         burst.push_back(bus_push(1'b0, 12'(4 * i), 32'h0, 3'b010));
         bus_queue[bus_queue.size() - 1].sequential = (i > 0);
@@ -1319,9 +1350,9 @@ module sad_tb;
     ahb_write(ADDR_CTRL, ctrl_word(1'b1, 32));
 
     // Unmapped addresses read 0 and ignore writes
-    foreach (unmapped[i]) begin
-      ahb_write(unmapped[i], 32'hFFFF_FFFF);
-      check_read(unmapped[i], 32'h0, $sformatf("unmapped %03h", unmapped[i]));
+    foreach (UNMAPPED[i]) begin
+      ahb_write(UNMAPPED[i], 32'hFFFF_FFFF);
+      check_read(UNMAPPED[i], 32'h0, $sformatf("unmapped %03h", UNMAPPED[i]));
     end
     check_read(ADDR_CTRL, ctrl_word(1'b1, 32), "CTRL after unmapped writes");
     check_read(ADDR_INT_ENABLE, 32'h0, "INT_ENABLE after unmapped writes");
@@ -1366,6 +1397,11 @@ module sad_tb;
     check_read(ADDR_INT_STATUS, 32'h1, "W1C of the other bit");
     ahb_write(ADDR_INT_STATUS, 32'h1, 3'b000);
     check_read(ADDR_INT_STATUS, 32'h1, "W1C as a byte write");
+    held_transfer(1'b1, ADDR_INT_STATUS, 32'h0, value);
+    check_read(ADDR_INT_STATUS, 32'h1, "write of 0 held with HREADY low");
+    held_transfer(1'b0, ADDR_INT_ENABLE, 32'h0, value);
+    if (value !== 32'h1)
+      fail($sformatf("INT_ENABLE read held with HREADY low gave %08h", value));
     ahb_write(ADDR_INT_STATUS, 32'h1);
     check_read(ADDR_INT_STATUS, 32'h0, "W1C");
     check_irq(1'b0, "after W1C");
@@ -1701,7 +1737,6 @@ module sad_tb;
   endtask
 
   task automatic test_reset_min();
-    int limits[2] = '{6, 14};
     int write_tag;
     int transfer_cycles;
     int pick = 0;
@@ -1727,11 +1762,11 @@ module sad_tb;
     // Length of a CTRL transfer, with STATUS read in every cycle after the write
     begin
       int reads[$];
-      write_tag = bus_push(1'b1, ADDR_CTRL, ctrl_word(1'b1, limits[0]), 3'b010);
+      write_tag = bus_push(1'b1, ADDR_CTRL, ctrl_word(1'b1, SWEEP_LIMITS[0]), 3'b010);
       for (int i = 0; i < 40; i++)
         reads.push_back(bus_push(1'b0, ADDR_STATUS, 32'h0, 3'b010));
       bus_wait(reads[39]);
-      ctrl_limit = limits[0];
+      ctrl_limit = SWEEP_LIMITS[0];
       transfer_cycles = -1;
       foreach (reads[i])
         if (transfer_cycles < 0 && bus_read_data[reads[i]][8] === 1'b0)
@@ -1753,10 +1788,10 @@ module sad_tb;
         string what;
         pick = (pick + 1) % 2;
         what = $sformatf("reset kind %0d at step %0d of a CTRL transfer", kind, step);
-        entry = log_config($realtime, limits[pick]);
-        write_tag = bus_push(1'b1, ADDR_CTRL, ctrl_word(1'b1, limits[pick]), 3'b010);
+        entry = log_config($realtime, SWEEP_LIMITS[pick]);
+        write_tag = bus_push(1'b1, ADDR_CTRL, ctrl_word(1'b1, SWEEP_LIMITS[pick]), 3'b010);
         bus_wait(write_tag);
-        ctrl_limit = limits[pick];
+        ctrl_limit = SWEEP_LIMITS[pick];
         if (kind == 0) begin
           core_cycles(step);
           pulse_core_reset(4);
@@ -1778,7 +1813,7 @@ module sad_tb;
         end
         close_config(entry, $realtime);
         probe_config(what);
-        check_separates(ctrl_limit, (ctrl_limit == limits[0]) ? limits[1] : limits[0], what);
+        check_separates(ctrl_limit, (ctrl_limit == SWEEP_LIMITS[0]) ? SWEEP_LIMITS[1] : SWEEP_LIMITS[0], what);
       end
     end
   endtask
