@@ -133,3 +133,102 @@ clock tree. The worst functional lane boundary paths, before any tree:
 
    func slow setup functional-lane-to-top  4.050  u_lane1/ld_ready -> gen_port[1].u_load_skid.in_ready
    func slow hold  functional-top-to-lane  0.738  gen_port[0].u_load_skid.out_data[24] -> u_lane0/beat_data[24]
+
+Routed run R1
+-------------
+
+Run R1 ran ``make checks`` at ``d77cddf`` on the routed lane (``sad_lane.def``
+of 14:30, sha256 b39f354b8da9) and the routed top (``8_final.def`` of 14:37,
+sha256 ca71eb522645), with the top's tree built as its own trunk with lane
+taps (``4282658``). The top had no GDS yet, so ``tm2_spacing`` failed, and
+it was run again on the top's final DEF, which holds the same TopMetal2.
+
+=======================  ======  ==========================================================
+Check                    Result  Figure
+=======================  ======  ==========================================================
+``flat_timing``          PASS    setup +1.287 ns (func, slow), hold +0.068 ns (func, fast)
+``clock_report``         PASS    insertion 3.028 ns, skew 0.306 ns, 0.161 ns off the
+                                 level's mean, lane mean 0.017 ns off the top's (slow)
+``hold_buffers``         PASS    lane 2.10%, top 3.31%
+``tm2_spacing``          FAIL    no top GDS. The top's final DEF has no space under 5 um
+                                 (closest 15.00 um), the lane GDS no TopMetal2
+``lane_utilization``     PASS    61.5% in the layout, 53.9% at synthesis
+``top_aspect_channels``  PASS    3215.52 x 2014.74 um (1.60:1), channels 39.84 um
+``iq_bus``               PASS    129 bits, 2 stages each, all east pins at their heights
+=======================  ======  ==========================================================
+
+Flat timing, WNS and TNS in ns:
+
+::
+
+   mode   corner setup WNS  setup TNS hold WNS   hold TNS
+   func   slow     1.287      0.000    0.235      0.000
+   func   fast     2.547      0.000    0.068      0.000
+   shift  slow     1.890      0.000    0.235      0.000
+   shift  fast     5.159      0.000    0.068      0.000
+
+The worst functional paths across the lane boundary, over the four lanes:
+
+::
+
+   func slow setup lane-to-top  3.535  u_lane3/ld_ready -> gen_port[3].u_load_skid.in_ready
+   func slow setup top-to-lane  2.263  u_reset_sync.u_release.q -> u_lane0/derive[1] (RESET_B)
+   func fast hold  lane-to-top  0.380  u_lane0/u_result.out_data[43] -> gen_port[0].u_result_skid.out_data[43]
+   func fast hold  top-to-lane  0.245  gen_port[0].u_load_skid.out_data[46] -> u_lane0/beat_data[46]
+
+Over all lane pins the scan ports come first (setup +1.870 ns from
+``scan_in[1]`` into ``u_lane0`` at slow). The worst setup path is the merger
+SRAM's read into its output register (+1.287 ns), and the worst hold path is
+inside the fit unit (+0.068 ns at fast).
+
+Clock report
+~~~~~~~~~~~~
+
+Written by ``flow/checks/clock_report.py`` in run R1. Latency is the
+midpoint of the early and late arrival of the rising clk_core edge, and
+insertion delay the late arrival.
+
+======  ==========================  =====  ========  =========  ========
+Corner  Group                       Sinks  Min (ns)  Mean (ns)  Max (ns)
+======  ==========================  =====  ========  =========  ========
+slow    u_lane0 flops                2730     2.706      2.752     2.809
+slow    u_lane0 SRAMs                   4     2.688      2.714     2.732
+slow    u_lane1 flops                2730     2.710      2.756     2.813
+slow    u_lane1 SRAMs                   4     2.692      2.719     2.737
+slow    u_lane2 flops                2730     2.706      2.752     2.809
+slow    u_lane2 SRAMs                   4     2.688      2.714     2.732
+slow    u_lane3 flops                2730     2.711      2.757     2.814
+slow    u_lane3 SRAMs                   4     2.693      2.719     2.737
+slow    top flops, west edge          129     2.687      2.696     2.707
+slow    top flops, east edge (IQ)     129     2.739      2.754     2.765
+slow    merger SRAMs                    2     2.578      2.651     2.724
+slow    other top flops              2657     2.588      2.741     2.884
+fast    u_lane0 flops                2730     1.210      1.240     1.273
+fast    u_lane0 SRAMs                   4     1.215      1.230     1.241
+fast    u_lane1 flops                2730     1.213      1.244     1.276
+fast    u_lane1 SRAMs                   4     1.218      1.233     1.244
+fast    u_lane2 flops                2730     1.210      1.240     1.273
+fast    u_lane2 SRAMs                   4     1.215      1.230     1.241
+fast    u_lane3 flops                2730     1.213      1.244     1.277
+fast    u_lane3 SRAMs                   4     1.219      1.233     1.244
+fast    top flops, west edge          129     1.190      1.194     1.199
+fast    top flops, east edge (IQ)     129     1.249      1.256     1.262
+fast    merger SRAMs                    2     1.185      1.213     1.241
+fast    other top flops              2657     1.165      1.228     1.279
+======  ==========================  =====  ========  =========  ========
+
+======  ==============  =========  ==================  =================  =============
+Corner  Insertion (ns)  Skew (ns)  Sink off mean (ns)  Lane off top (ns)  Top mean (ns)
+======  ==============  =========  ==================  =================  =============
+slow             3.028      0.306               0.161              0.017          2.739
+fast             1.343      0.114               0.062              0.017          1.227
+======  ==============  =========  ==================  =================  =============
+
+Not measured
+~~~~~~~~~~~~
+
+* The top's GDS, which did not exist yet.
+* Corner parasitics. Both corners were timed on a nominal extraction by the
+  open timer, which read 7% less capacitance than the layout tool's own
+  extraction of the same lane. Sign-off's corner extractions can be read with
+  ``CHECK_LANE_SIGNOFF`` and ``CHECK_TOP_SIGNOFF``, and were not available.

@@ -128,11 +128,12 @@ def main(def_path, table_path, *sink_paths):
         for corner, group, count, low, average, high in rows:
             out.write(f"{corner:6}  {group:26}  {count:5}  {low:8.3f}  {average:9.3f}  {high:8.3f}\n")
         out.write(f"{rule}\n\n")
-        rule = "======  =========  ========  ==========  ===========  ================"
-        out.write(f"{rule}\nCorner  Insertion  Skew      Sink off    Lane mean    Top mean (ns)\n")
-        out.write(f"        (ns)       (ns)      mean (ns)   off top (ns)\n{rule}\n")
+        heads = ["Corner", "Insertion (ns)", "Skew (ns)", "Sink off mean (ns)", "Lane off top (ns)", "Top mean (ns)"]
+        rule = "  ".join("=" * len(head) for head in heads)
+        out.write(f"{rule}\n{'  '.join(heads)}\n{rule}\n")
         for corner, (insertion_c, skew_c, spread_c, _sink, offset_c, means) in figures.items():
-            out.write(f"{corner:6}  {insertion_c:9.3f}  {skew_c:8.3f}  {spread_c:10.3f}  {offset_c:11.3f}  {means['top']:16.3f}\n")
+            values = [insertion_c, skew_c, spread_c, offset_c, means["top"]]
+            out.write(f"{corner:6}  " + "  ".join(f"{value:{len(head)}.3f}" for value, head in zip(values, heads[1:])) + "\n")
         out.write(f"{rule}\n")
     print(open(table_path).read(), end="")
 
