@@ -1033,6 +1033,18 @@ module sad_tb;
       fail($sformatf("%s: INT_STATUS %08h after the case", name, value));
   endtask
 
+  // The lags17 case holds the lags at +-127 and is made for 17 lags only
+  task automatic test_limit();
+    test_directed("limit");
+    if (LAGS != 17) begin
+      $display("limit: case lags17 left out, the bench model runs at %0d lags", LAGS);
+      return;
+    end
+    pulse_core_reset(4);
+    wait_rf_ready_after_reset("lags17");
+    test_directed("lags17");
+  endtask
+
   // RANDOM
   task automatic test_random();
     gap_percent = 35;
@@ -1825,7 +1837,7 @@ module sad_tb;
       "lengths":      test_directed("lengths");
       "flat":         test_directed("flat");
       "shift":        test_directed("shift");
-      "limit":        test_directed("limit");
+      "limit":        test_limit();
       "ctrl_midline": test_ctrl_midline();
       "backpressure": test_backpressure();
       "regs":         test_regs();
