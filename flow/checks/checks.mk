@@ -85,7 +85,7 @@ check-flat_timing: check-views
 # CLOCK REPORT
 # From the sink arrivals that the functional flat sessions write.
 check-clock_report:
-	@$(PYTHON) $(CHECK_FLOW)/clock_report.py $(CHECK_TOP_DEF) $(CHECK_BUILD)/clock_report.rst \
+	@$(PYTHON) $(CHECK_FLOW)/clock_report.py $(CHECK_TOP_DEF) $(CHECK_LANE_DEF) $(CHECK_BUILD)/clock_report.rst \
 	  $(CHECK_BUILD)/sinks_slow.txt $(CHECK_BUILD)/sinks_fast.txt
 
 # HOLD BUFFERS

@@ -62,11 +62,15 @@ def mean(values):
     return sum(values) / len(values)
 
 
-def main(def_path, table_path, *sink_paths):
+def main(def_path, lane_def_path, table_path, *sink_paths):
     faults = []
     die, positions = read_positions(def_path)
     corners = {}
     for path in sink_paths:
+        # The arrivals come from the flat timing sessions, so they must be newer
+        # than both layouts.
+        if os.path.getmtime(path) < max(os.path.getmtime(def_path), os.path.getmtime(lane_def_path)):
+            faults.append(f"{path} is older than the layouts (run flat timing first)")
         corner, clocks, sinks = read_sinks(path)
         if clocks != "propagated":
             faults.append(f"{corner} arrivals are on ideal clocks, with no tree to measure")
