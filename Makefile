@@ -103,7 +103,7 @@ $(LANE_BUILD)/5_place.def.stamp: $(LANE_BUILD)/5_place.odb $(LANE_FLOW)/write_de
 	$(call stamp,)
 
 # From the clock tree on, every stage times both corners.
-LANE_CORNER_FILES := $(LANE_FLOW)/corners.tcl $(LANE_FLOW)/hold.tcl $(LANE_SETTINGS) $(LANE_SDC_ALL) $(LANE_VIEWS) \
+LANE_CORNER_FILES := $(LANE_FLOW)/corners.tcl $(LANE_FLOW)/hold.tcl $(LANE_FLOW)/rc.tcl $(LANE_SETTINGS) $(LANE_SDC_ALL) $(LANE_VIEWS) \
                      $(KIT_FAST_LIB) $(LANE_SRAM_FAST_LIB) $(KIT_RC) $(PNR_AFTER_SDC)
 $(LANE_BUILD)/6_cts.stamp: $(LANE_BUILD)/5_place.odb $(LANE_FLOW)/cts.tcl $(LANE_FLOW)/clock_report.tcl \
                            $(LANE_FLOW)/report.tcl $(LANE_CORNER_FILES) FORCE
@@ -170,7 +170,7 @@ $(LANE_BUILD)/sad_lane.gds: $(LANE_BUILD)/sad_lane.def $(LANE_FLOW)/gds.py $(KIT
 $(LANE_BUILD)/sad_lane_slow.lib: LANE_VIEW_LIBS := $(KIT_SLOW_LIB) $(LANE_SRAM_SLOW_LIB)
 $(LANE_BUILD)/sad_lane_typ.lib:  LANE_VIEW_LIBS := $(KIT_TYP_LIB) $(LANE_SRAM_TYP_LIB)
 $(LANE_BUILD)/sad_lane_fast.lib: LANE_VIEW_LIBS := $(KIT_FAST_LIB) $(LANE_SRAM_FAST_LIB)
-$(LANE_BUILD)/sad_lane_%.lib: $(LANE_BUILD)/9_eco.odb $(LANE_FLOW)/view.tcl constraints/sad_lane_view.sdc $(KIT_RCX) \
+$(LANE_BUILD)/sad_lane_%.lib: $(LANE_BUILD)/9_eco.odb $(LANE_FLOW)/view.tcl $(LANE_FLOW)/rc.tcl constraints/sad_lane_view.sdc $(KIT_RCX) \
                               $(KIT_SLOW_LIB) $(KIT_TYP_LIB) $(KIT_FAST_LIB)
 	LANE_VIEW_CORNER=$* LANE_VIEW_CELL_LIB=$(word 1,$(LANE_VIEW_LIBS)) LANE_VIEW_SRAM_LIB=$(word 2,$(LANE_VIEW_LIBS)) \
 	LANE_VIEW_SDC=constraints/sad_lane_view.sdc \
@@ -255,8 +255,9 @@ lane-early: $(LANE_BUILD)/5_place.def
 # The routed lane with its hand-off views, judged by every check.
 LANE_SIGNOFF ?= build/signoff_lane_full
 LANE_SIGNOFF_JOBS ?= 6
+LANE_SIGNOFF_ARGS ?=
 lane-signoff: $(LANE_HANDOFF)
-	signoff run signoff/sad_lane.toml --out $(LANE_SIGNOFF) -j $(LANE_SIGNOFF_JOBS)
+	signoff run signoff/sad_lane.toml --out $(LANE_SIGNOFF) -j $(LANE_SIGNOFF_JOBS) $(LANE_SIGNOFF_ARGS)
 
 .PHONY: lane-picture lane-early lane-signoff lane-timing-func lane-timing-shift lane-equiv lane-check lane-ci
 

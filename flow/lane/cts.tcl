@@ -4,7 +4,7 @@ source $::env(LANE_FLOW)/hold.tcl
 source $::env(LANE_FLOW)/clock_report.tcl
 read_db $::env(LANE_BUILD)/5_place.odb
 read_sdc $::env(LANE_SDC_FUNC)
-source $::env(KIT_RC)
+source $::env(LANE_FLOW)/rc.tcl
 source $::env(PNR_AFTER_SDC)
 set_routing_layers -signal $signal_layers -clock $signal_layers
 

@@ -5,7 +5,7 @@ read_db $::env(LANE_BUILD)/6_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC_FUNC)
 set_propagated_clock [all_clocks]
-source $::env(KIT_RC)
+source $::env(LANE_FLOW)/rc.tcl
 source $::env(PNR_AFTER_SDC)
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
@@ -16,7 +16,7 @@ foreach {layer adjustment} $route_adjustments {
 }
 set reports $::env(LANE_BUILD)/reports
 file mkdir $reports
-global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 100 -verbose
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
@@ -25,7 +25,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement
 check_placement
-global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 100 -verbose
 
 # ANTENNAS
 repair_antennas $antenna_diode -ratio_margin $antenna_margin

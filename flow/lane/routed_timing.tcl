@@ -5,7 +5,7 @@ read_db $::env(LANE_BUILD)/9_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(LANE_MODE_SDC)
 set_propagated_clock [all_clocks]
-source $::env(KIT_RC)
+source $::env(LANE_FLOW)/rc.tcl
 extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX)
 
 set mode $::env(LANE_MODE)

@@ -74,7 +74,7 @@ set hold_margin        0.1        ;# the SRAM inputs need it at the fast corner
 set hold_buffer_percent 8
 
 # ROUTING
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set antenna_diode      sg13g2_antennanp
 set antenna_margin     10
 
