@@ -13,11 +13,13 @@ def read_report(path):
     head = re.match(r"flat (\w+) (\w+) clocks (\w+)$", lines[0])
     if not head:
         raise ValueError(f"{path} has no heading")
-    report = {"mode": head.group(1), "corner": head.group(2), "clocks": head.group(3), "summary": {}, "boundary": [], "worst": [], "sources": []}
+    report = {"mode": head.group(1), "corner": head.group(2), "clocks": head.group(3), "summary": {}, "boundary": [], "worst": [], "sources": [], "unannotated": None}
     for line in lines[1:-1]:
         words = line.split()
         if words[0] == "summary" and len(words) == 6 and words[2] == "wns" and words[4] == "tns":
             report["summary"][words[1]] = (float(words[3]), float(words[5]))
+        elif words[0] == "unannotated" and len(words) >= 2:
+            report["unannotated"] = (int(words[1]), words[2:])
         elif words[0] == "source" and len(words) == 4:
             report["sources"].append(" ".join(words[1:]))
         elif words[0] == "path" and words[1] == "worst" and len(words) == 6:
@@ -30,6 +32,8 @@ def read_report(path):
             raise ValueError(f"{path}: unread line '{line}'")
     if set(report["summary"]) != {"setup", "hold"}:
         raise ValueError(f"{path} lacks a setup or hold summary")
+    if report["unannotated"] is None:
+        raise ValueError(f"{path} does not say whether every net is annotated")
     if len(report["sources"]) != 2:
         raise ValueError(f"{path} does not name the netlists and parasitics it read")
     if len(report["boundary"]) != 32:
@@ -59,6 +63,9 @@ def main(table_path, report_paths):
                 worst[check] = (wns, f"{report['mode']} {report['corner']}")
             if wns < 0:
                 faults.append(f"{check} {wns:+.3f} ns in {report['mode']} at {report['corner']}")
+        count, names = report["unannotated"]
+        if count:
+            faults.append(f"{report['mode']} at {report['corner']}: {count} drivers without parasitics, such as {' '.join(names)}")
         if report["clocks"] != "propagated":
             faults.append(f"{report['mode']} at {report['corner']} is timed on ideal clocks, an estimate")
 

@@ -52,6 +52,23 @@ puts $out "flat $mode $corner clocks $::env(FLAT_CLOCKS)"
 puts $out "source lane $::env(FLAT_LANE_NETLIST) $::env(FLAT_LANE_SPEF)"
 puts $out "source top $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF)"
 
+# ANNOTATION
+# Every driver with a load must carry parasitics, or names did not match.
+# Inputs that nothing reads have no net to annotate.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+foreach line [split $text \n] {
+  if {![regexp {^ (\S+)} $line -> name]} {
+    continue
+  }
+  set port [get_ports -quiet $name]
+  if {$port ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+    continue
+  }
+  lappend unannotated $name
+}
+puts $out "unannotated [llength $unannotated] [lrange $unannotated 0 4]"
+
 # SUMMARY
 foreach {check delay} {setup max hold min} {
   puts $out [format "summary %s wns %.3f tns %.3f" $check [worst_slack -$delay] [total_negative_slack -$delay]]
