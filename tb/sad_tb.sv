@@ -124,7 +124,6 @@ module sad_tb;
   string test_name = "workload";
   int unsigned seed = 1;
   int error_count = 0;
-  bit bench_done = 1'b0;
 
   task automatic fail(input string message);
     error_count++;
@@ -259,19 +258,16 @@ module sad_tb;
   int  send_beat = 0;
   int  gap_left = 0;
   int  pause_at_beat = -1;  // holds the line before this beat
-  bit  hold_valid_in_reset = 1'b1;
   longint beats_accepted = 0;
   int  lines_started = 0;
   int  lines_sent = 0;
   int  kept_sent = 0;
   int  errors_sent = 0;
-  int  words_expected_total = 0;
   int  expect_lines[$];
   int  lines_delivered = 0;
   longint figure_start_cycle = -1;
   longint round_end_cycle[$];
   longint round_end_words[$];
-  int  figure_start_words = 0;
 
   function automatic void drive_beat();
     beat_t beat;
@@ -306,10 +302,8 @@ module sad_tb;
         lines_started++;
         if (lines_started == 8)
           figure_start_cycle = core_cycle;
-        if (kept_beats(line_beats[send_line]) != 0) begin
+        if (kept_beats(line_beats[send_line]) != 0)
           expect_lines.push_back(send_line);
-          words_expected_total += depth_count(line_beats[send_line]);
-        end
       end
       send_beat++;
       if (send_beat == line_beats[send_line]) begin
@@ -334,7 +328,7 @@ module sad_tb;
     end
     if (send_line < 0)
       drive_idle();
-    else if (rf_valid && !(rf_ready === 1'b1) && !(rst_core_n !== 1'b1 && !hold_valid_in_reset))
+    else if (rf_valid && !(rf_ready === 1'b1))
       drive_beat();
     else if (pause_at_beat >= 0 && send_beat >= pause_at_beat)
       drive_idle();
@@ -376,7 +370,6 @@ module sad_tb;
   int  candidate_limit[MAX_CANDIDATES];
   int  candidate_count = 0;
   longint words_received = 0;
-  longint last_word_cycle = 0;
   int  ambiguous_lines = 0;
   bit  last_stalled = 1'b0;
   word_t stalled_word;
@@ -409,7 +402,6 @@ module sad_tb;
     bit any_ok;
     string expected;
     words_received++;
-    last_word_cycle = core_cycle;
     if (current_line < 0) begin
       if (expect_lines.size() == 0) begin
         fail($sformatf("unexpected disp word %s", hex33(word)));
