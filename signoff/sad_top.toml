@@ -1,17 +1,20 @@
-include = "signoff/sad_top.limits.toml"
+# The power grid stage writes the supply sources, at both ends of every
+# TopMetal2 strap, for the IR-drop check.
+include = ["signoff/sad_top.limits.toml", "build/sad_top/power_sources.toml"]
 design = "design.json"
 
 # The lanes' views come from the lane's own flow. Before the lane is routed,
 # -D lane_views=build/sad_top/lane points at the views of the placed lane that
-# the top's flow writes, and -D layout= at the top's placed DEF.
+# the top's flow writes. The layout is the ECO's, and -D layout= names an
+# earlier stage's DEF and GDS without their extension.
 [vars]
 lane_views = "build/sad_lane"
-layout = "build/sad_top/6_final.def"
+layout = "build/sad_top/9_eco"
 
 [files]
 synth = "build/sad_top/synth.v"
-def = "$layout"
-gds = "build/sad_top/6_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"

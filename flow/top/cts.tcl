@@ -4,6 +4,7 @@ set_thread_count $::env(PNR_THREADS)
 source $::env(TOP_FLOW)/corners.tcl
 source $::env(TOP_FLOW)/domains.tcl
 source $::env(TOP_FLOW)/clock_groups.tcl
+source $::env(TOP_FLOW)/hold.tcl
 read_db $::env(TOP_BUILD)/5_place.odb
 read_sdc $::env(TOP_SDC_FUNC)
 source $::env(KIT_RC)
@@ -207,37 +208,18 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SETUP AND HOLD
-# Cells that hold repair adds are listed, so that their area can be judged.
 repair_design {*}$::env(PNR_REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin $setup_margin
-set before [dict create]
-foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold cts $hold_margin $hold_buffer_percent
 detailed_placement
 check_placement
-
-set reports $::env(TOP_BUILD)/reports
-file mkdir $reports
-set out [open $reports/hold_cells.txt w]
-set hold_area 0.0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} continue
-  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-  set cell_area [expr {$cell_area + $area}]
-  if {![dict exists $before [$inst getName]]} {
-    set hold_area [expr {$hold_area + $area}]
-    puts $out "[$inst getName] [$master getName]"
-  }
-}
-close $out
-puts [format "hold cells: %.0f um2, %.2f%% of %.0f um2 of standard cells" $hold_area \
-  [expr {100 * $hold_area / $cell_area}] $cell_area]
+report_hold_area
 
 write_db $::env(TOP_BUILD)/6_cts.odb
 
 # REPORTS
+set reports $::env(TOP_BUILD)/reports
+file mkdir $reports
 estimate_parasitics -placement
 report_clock_groups $reports/cts_clock.rpt {slow fast}
 set report_mode cts

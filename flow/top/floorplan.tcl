@@ -82,6 +82,15 @@ foreach box [list \
   create_blockage -region $box -soft
 }
 
+# The AHB nets leave the north channel, and the clock, reset and scan nets
+# the south one, into the spine. Its rows at each mouth take only repeaters,
+# so that these wires can fan out before they meet the logic.
+foreach box [list \
+    [list $channel_x0 [expr {$spine_y1 - $channel_mouth}] $channel_x1 $spine_y1] \
+    [list $channel_x0 $spine_y0 $channel_x1 [expr {$spine_y0 + $channel_mouth}]]] {
+  create_blockage -region $box -soft
+}
+
 # PLACEMENT GUIDES
 # A region holds each group's cells. IQ stages sit at the die edges on the
 # lower half of the spine, the AHB logic under the north channel, and the fit
@@ -168,7 +177,7 @@ make_guide iq_east [list [list [expr {$core_x1 - $depth}] $iq_y0 $core_x1 $iq_y1
 lassign [group_area [dict get $guide_groups ahb]] area members
 set ahb_x0 [expr {$sram_x0 + $sram_w + $sram_halo}]
 set ahb_x1 [expr {[lindex $sram_places 1 0] - $sram_halo}]
-set ahb_y1 [expr {$spine_y1 - $lane_halo_y}]
+set ahb_y1 [expr {$spine_y1 - $channel_mouth}]
 set height [expr {min($ahb_y1 - $spine_y0, $area / $guide_density / ($ahb_x1 - $ahb_x0))}]
 make_guide ahb [list [list $ahb_x0 [expr {$ahb_y1 - $height}] $ahb_x1 $ahb_y1]] $members
 

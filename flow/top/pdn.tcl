@@ -75,4 +75,30 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# SUPPLY SOURCES
+# The package feeds the grid at both ends of every TopMetal2 strap, along the
+# west and east die edges. Sign-off's IR-drop check takes these points from
+# a file that the configuration includes.
+lassign $die_area - - die_w
+set feeds {}
+foreach net_name {VDD VSS} {
+  set points {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2" || [$box getDX] <= [$box getDY]} continue
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      foreach x [list $tm2_feed_inset [expr {$die_w - $tm2_feed_inset}]] {
+        lappend points [format {["TopMetal2", %.3f, %.3f]} $x $y]
+      }
+    }
+  }
+  if {![llength $points]} { error "no TopMetal2 strap on $net_name" }
+  lappend feeds "sources.$net_name = \[[join $points {, }]\]"
+}
+set out [open $::env(TOP_BUILD)/power_sources.toml w]
+puts $out "\[power\]"
+puts $out [join $feeds \n]
+close $out
+puts "supply sources: [llength [regexp -all -inline TopMetal2 [join $feeds]]] points on TopMetal2"
+
 write_db $::env(TOP_BUILD)/3_pdn.odb

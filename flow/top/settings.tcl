@@ -36,6 +36,7 @@ set guide_groups {
   merger   {names {u_fit_arbiter.* u_fit_unit.* u_merger.*}}
 }
 set iq_stage_depth     30.0       ;# least IQ stage region, die edge inwards, um
+set channel_mouth      25.0       ;# repeater-only spine at each channel's mouth, um
 set iq_band_margin     20.0       ;# IQ stage region beyond the IQ pins, north and south, um
 
 # TRACKS
@@ -62,6 +63,7 @@ set tm2_strap_width    10.0
 set tm2_strap_pitch    50.0
 set sram_m5_width      2.0
 set sram_m5_pitch      15.12
+set tm2_feed_inset     5.0        ;# supply sources from the west and east die edges, um
 
 # SCAN
 set scan_core_chains   {16 17 18} ;# scan_in and scan_out bits of the core domain
@@ -105,3 +107,20 @@ set cts_max_skew       0.25
 set setup_margin       0.05
 set hold_margin        0.1        ;# the SRAM inputs need it at the fast corner
 set hold_buffer_percent 8
+
+# ROUTING
+# The AHB nets come down the 40 um north channel and the IQ stages take 129
+# bits each at the die edges, so vertical room is short there. Metal2 and
+# Metal3 keep most of their tracks for global routing.
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set antenna_diode      sg13g2_antennanp
+set antenna_margin     10
+
+# FILL
+# Plain fillers only, because the decap cells break the Metal1 spacing rule
+# M1.b beside the rails.
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+set eco_setup_margin   0.02
+set eco_hold_margin    0.03

@@ -11,6 +11,7 @@ TOP_EARLY     ?= $(TOP_BUILD)/signoff_early
 TOP_SRAM      := RM_IHPSG13_1P_256x32_c2_bm_bist
 TOP_SRAM_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_SRAM_LEF      := $(TOP_SRAM_DIR)/lef/$(TOP_SRAM).lef
+TOP_SRAM_GDS      := $(TOP_SRAM_DIR)/gds/$(TOP_SRAM).gds
 TOP_SRAM_SLOW_LIB := $(TOP_SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib
 TOP_SRAM_FAST_LIB := $(TOP_SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib
 
@@ -47,7 +48,12 @@ top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-scan: $(TOP_BUILD)/4_scan.odb
 top-place: $(TOP_BUILD)/5_place.odb
 top-cts: $(TOP_BUILD)/6_cts.odb
-.PHONY: top top-lane-views top-synth top-floorplan top-pins top-pdn top-scan top-place top-cts
+top-route: $(TOP_BUILD)/7_route.odb
+top-final: $(TOP_BUILD)/8_final.def
+top-eco: $(TOP_BUILD)/9_eco.def
+top-gds: $(TOP_BUILD)/9_eco.gds
+.PHONY: top top-lane-views top-synth top-floorplan top-pins top-pdn top-scan top-place top-cts top-route top-final
+.PHONY: top-eco top-gds
 
 # LANE VIEWS OF THE PLACED LANE
 ifeq ($(TOP_LANE_VIEWS),$(TOP_LANE_PLACED))
@@ -115,13 +121,58 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_place.stamp
 	$(call top_stage,place)
 
 # CLOCK TREE AND TIMING REPAIR
-$(TOP_BUILD)/6_cts.stamp: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl \
+$(TOP_BUILD)/6_cts.stamp: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/hold.tcl \
                           $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/domains.tcl $(TOP_FLOW)/report.tcl \
                           $(TOP_SETTINGS) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(TOP_LANE_FAST_LIB) $(TOP_SRAM_FAST_LIB) FORCE
 	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.stamp
 	$(call top_stage,cts)
+
+# ROUTING
+$(TOP_BUILD)/7_route.stamp: $(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/hold.tcl \
+                            $(TOP_SETTINGS) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) FORCE
+	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
+
+$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.stamp
+	$(call top_stage,route)
+
+# FILL, LAYOUT CHECKS AND EXTRACTED TIMING
+$(TOP_BUILD)/8_final.stamp: $(TOP_BUILD)/7_route.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/hold.tcl \
+                            $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/corner_slack.tcl $(TOP_FLOW)/report.tcl \
+                            $(TOP_SETTINGS) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(KIT_RCX) FORCE
+	$(call stamp,$(PNR_RUN))
+
+$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/8_final.stamp
+	$(call top_stage,final)
+
+$(TOP_BUILD)/8_final.def: $(TOP_BUILD)/8_final.odb
+
+# ECO
+# The last repairs on the routed database, with only their cells moved and
+# only their nets routed again.
+$(TOP_BUILD)/9_eco.stamp: $(TOP_BUILD)/8_final.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/hold.tcl \
+                          $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/corner_slack.tcl $(TOP_FLOW)/report.tcl \
+                          $(TOP_SETTINGS) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(KIT_RCX) FORCE
+	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
+
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/9_eco.stamp
+	$(call top_stage,eco)
+
+$(TOP_BUILD)/9_eco.def: $(TOP_BUILD)/9_eco.odb
+
+# GDS
+# The DEF with the kit's cells, both SRAMs and the lane from their own GDS.
+# The lane's own cells are the kit's, so they are read once.
+$(TOP_BUILD)/%.gds: $(TOP_BUILD)/%.def $(TOP_FLOW)/gds.py $(KIT_LYT) $(KIT_CELL_GDS) $(TOP_SRAM_GDS) $(LANE_SRAM_GDS) \
+                    $(TOP_LANE_GDS) $(TOP_LANE_LEF)
+	@mkdir -p $(TOP_BUILD)/logs
+	TOP_GDS_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_SRAM_LEF) $(TOP_LANE_LEF)" \
+	TOP_GDS_CELLS="$(KIT_CELL_GDS) $(TOP_SRAM_GDS) $(LANE_SRAM_GDS) $(TOP_LANE_GDS)" \
+	$(PYTHON) $(TOP_FLOW)/gds.py $< $@.part $(KIT_LYT) > $(TOP_BUILD)/logs/gds_$*.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/gds_$*.log; exit 1; }
+	@mv $@.part $@
+	@tail -1 $(TOP_BUILD)/logs/gds_$*.log
 
 # The shift mode is timed on the placed design in a session of its own.
 $(TOP_BUILD)/reports/shift_worst_paths.txt: export TOP_TIMING_MODE := shift

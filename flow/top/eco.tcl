@@ -1,0 +1,137 @@
+source $::env(TOP_SETTINGS)
+set_thread_count $::env(PNR_THREADS)
+source $::env(TOP_FLOW)/corners.tcl
+source $::env(TOP_FLOW)/domains.tcl
+source $::env(TOP_FLOW)/clock_groups.tcl
+source $::env(TOP_FLOW)/corner_slack.tcl
+source $::env(TOP_FLOW)/hold.tcl
+read_db $::env(TOP_BUILD)/8_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FUNC)
+set_propagated_clock [all_clocks]
+source $::env(KIT_RC)
+source $::env(PNR_AFTER_SDC)
+set_routing_layers -signal $signal_layers -clock $signal_layers
+extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX)
+set block [ord::get_db_block]
+set reports $::env(TOP_BUILD)/reports
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+
+# CLOCK DELAY CELLS
+# The routed wires move the arrivals that the delay cells were sized for at
+# placement. Each cell takes again the size that brings its measure (the
+# lanes against the top's mean, or an SRAM against its read registers)
+# nearest zero.
+proc level_offset {} {
+  set top_mean [mean [dict values [clock_sinks slow]]]
+  expr {[mean [dict values [lane_pins slow]]] + [dict get $::lane_latency slow] - $top_mean}
+}
+
+proc sram_lead {sram} {
+  set captures {}
+  foreach iterm [[[ord::get_db_block] findInst $sram] getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getInst] findITerm CLK] ne "NULL"} { lappend captures [get_pins [[$load getInst] getName]/CLK] }
+    }
+  }
+  expr {[mean [lmap pin $captures { clock_arrival $pin slow clk_core }]] \
+        - [clock_arrival [get_pins $sram/A_CLK] slow clk_core]}
+}
+
+proc resize_for {cells measure} {
+  foreach inst $cells {
+    unset_dont_touch [get_cells [$inst getName]]
+    set best {}
+    foreach cell $::delay_cells {
+      replace_cell $inst $cell
+      set left [eval $measure]
+      if {$best eq "" || abs($left) < abs([lindex $best 1])} { set best [list $cell $left] }
+    }
+    replace_cell $inst [lindex $best 0]
+    set_dont_touch [get_cells [$inst getName]]
+    puts [format "%s: %s, %+.3f ns left" [$inst getName] {*}$best]
+  }
+}
+
+set delay_top [lmap inst [$block getInsts] { expr {[string match clock_delay_top* [$inst getName]] ? $inst : [continue]} }]
+resize_for $delay_top {level_offset}
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getName] ne $sram_master} continue
+  set driver [[[$sram findITerm A_CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match clock_delay_sram* [[$driver getInst] getName]]} {
+    resize_for [list [$driver getInst]] [list sram_lead [$sram getName]]
+  }
+}
+
+# REPAIRS
+# Only new and resized cells may move while they are legalized.
+repair_design {*}$::env(PNR_REPAIR_DESIGN_ARGS)
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+repair_hold eco $eco_hold_margin $hold_buffer_percent
+
+# Hold repair may size a repeater down on a long port run, which the setup
+# check then misses, so setup is repaired once more.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend moved $inst
+  } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    lappend moved $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# CHANGED NETS
+# Nets of new, resized and moved cells lose their wires and are routed again.
+set nets {}
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { dict set nets [$net getName] $net }
+  }
+}
+foreach net [dict values $nets] {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "eco: [llength $moved] cells changed, [dict size $nets] nets routed again"
+global_route -end_incremental
+
+# ROUTE AND FILL
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64
+filler_placement $fill_cells
+global_connect
+check_placement
+detailed_route -check_only -output_drc $reports/eco_drc.rpt
+set file [open $reports/eco_drc.rpt]
+set markers [regexp -all {violation type} [read $file]]
+close $file
+set faults [check_wiring]
+set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+puts "router markers $markers, wiring faults $faults, antenna violations $antennas"
+
+write_db $::env(TOP_BUILD)/9_eco.odb
+write_def $::env(TOP_BUILD)/9_eco.def
+
+# REPORTS
+extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX)
+report_hold_area
+report_corner_slack $reports/eco_corners.rpt {slow fast}
+report_clock_groups $reports/eco_clock.rpt {slow fast}
+set report_mode eco
+source $::env(TOP_FLOW)/report.tcl
