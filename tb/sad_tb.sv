@@ -489,7 +489,7 @@ module sad_tb;
   end
 
   // AHB-LITE MASTER
-  // Transfers are queued and issued back to back; a transfer queued while
+  // Transfers are queued and issued back to back. A transfer queued while
   // rst_ahb_n is low and release_ahb is set goes out in the first cycle after
   // the release.
   typedef struct {
@@ -1086,7 +1086,7 @@ module sad_tb;
   // At most four lines are outstanding, so a line's first beat reaches its
   // lane a few cycles after the port. A line whose first beat is accepted
   // from 16 cycles before a CTRL write until STATUS.config_pending reads 0
-  // may take either value; every other line must take the value in force.
+  // may take either value. Every other line must take the value in force.
   task automatic test_ctrl_midline();
     longint held_beats;
     max_outstanding = 4;
