@@ -7,9 +7,9 @@ CHECK_FLOW     := flow/checks
 CHECK_STAGE    ?= final
 CHECK_PLACED   := $(filter 5_place,$(CHECK_STAGE))
 CHECK_LANE_DEF ?= $(if $(CHECK_PLACED),$(LANE_BUILD)/5_place.def,$(LANE_BUILD)/sad_lane.def)
-CHECK_TOP_DEF  ?= $(if $(CHECK_PLACED),$(TOP_BUILD)/5_place.def,$(TOP_BUILD)/8_final.def)
+CHECK_TOP_DEF  ?= $(if $(CHECK_PLACED),$(TOP_BUILD)/5_place.def,$(TOP_BUILD)/9_eco.def)
 CHECK_LANE_GDS ?= $(LANE_BUILD)/sad_lane.gds
-CHECK_TOP_GDS  ?= $(TOP_BUILD)/sad_top.gds
+CHECK_TOP_GDS  ?= $(TOP_BUILD)/9_eco.gds
 CHECK_WIRES    := $(if $(CHECK_PLACED),placed,extracted)
 CHECK_CLOCKS   := $(if $(CHECK_PLACED),ideal,propagated)
 CHECK_TOP_METAL  := $(if $(CHECK_PLACED),$(CHECK_TOP_DEF),$(CHECK_TOP_GDS))
@@ -36,11 +36,12 @@ checks:
 
 # NETLISTS AND PARASITICS
 # Each level's netlist and parasitics from its DEF, in the open timer's
-# session. The layout tool's own SPEF of placement estimates was seen to
-# carry wrong units, and its extraction is untried here. The extraction is at
-# the nominal corner for both corners. CHECK_LANE_SIGNOFF and
+# session, with the kit's extraction rules at their nominal corner for both
+# corners. The kit's minimum and maximum rule files gave 2.3 to 2.8 times the
+# nominal capacitance, so they are not used. The layout tool's own SPEF of
+# placement estimates was seen to carry wrong units. CHECK_LANE_SIGNOFF and
 # CHECK_TOP_SIGNOFF can name the output folders of sign-off runs on the same
-# layouts instead, whose parasitics are extracted for each corner.
+# layouts instead, whose parasitics are scaled to each corner's RC.
 CHECK_LANE_SIGNOFF ?=
 CHECK_TOP_SIGNOFF  ?=
 check_netlist = $(if $(CHECK_$(1)_SIGNOFF),$(CHECK_$(1)_SIGNOFF)/layout/final.v,$(CHECK_BUILD)/$(2).v)
@@ -54,6 +55,12 @@ define check_level
 	  || { tail -20 $(CHECK_BUILD)/$(1)/views.log; echo "CHECK $(5) FAIL no netlist or parasitics of $(3)"; exit 1; }
 	@grep -q "^\*D_NET" $(CHECK_BUILD)/$(1)/$(4).spef \
 	  || { echo "CHECK $(5) FAIL no parasitics in $(CHECK_BUILD)/$(1)/$(4).spef"; exit 1; }
+endef
+
+# A sign-off run's files must be newer than the layout that they stand for.
+define check_signoff_age
+	@for file in $(CHECK_$(1)_SIGNOFF)/layout/final.v $(foreach corner,$(CHECK_CORNERS),$(call check_spef,$(1),,$(corner))); do \
+	  test $$file -nt $(2) || { echo "CHECK flat_timing FAIL $$file is missing or older than $(2)"; exit 1; }; done
 endef
 
 # FLAT TIMING
@@ -70,8 +77,8 @@ define check_flat
 endef
 
 check-views:
-	$(if $(CHECK_LANE_SIGNOFF),,$(call check_level,lane,$(CHECK_LANE_LEFS),$(CHECK_LANE_DEF),sad_lane,flat_timing))
-	$(if $(CHECK_TOP_SIGNOFF),,$(call check_level,top,$(CHECK_TOP_LEFS),$(CHECK_TOP_DEF),sad_top,flat_timing))
+	$(if $(CHECK_LANE_SIGNOFF),$(call check_signoff_age,LANE,$(CHECK_LANE_DEF)),$(call check_level,lane,$(CHECK_LANE_LEFS),$(CHECK_LANE_DEF),sad_lane,flat_timing))
+	$(if $(CHECK_TOP_SIGNOFF),$(call check_signoff_age,TOP,$(CHECK_TOP_DEF)),$(call check_level,top,$(CHECK_TOP_LEFS),$(CHECK_TOP_DEF),sad_top,flat_timing))
 
 check-flat_timing: check-views
 	@rm -f $(CHECK_BUILD)/flat_*.txt $(CHECK_BUILD)/sinks_*.txt

@@ -1,0 +1,232 @@
+// Shifts a random pattern through every scan chain of the tracker's netlist.
+`timescale 1ns/10ps
+module scan_shift_tb;
+
+  localparam int CHAINS = 20;
+  localparam int AHB_CHAIN = 19;
+  localparam int EXTRA = 64;
+  localparam int MAX_BITS = 4096;
+  localparam time PERIOD = 40ns;
+  localparam time AHB_OFFSET = 10ns;
+
+  // STALLS
+  // Each clock is held low for a few cycles while the other runs, so that a
+  // chain with a flop of the other domain loses or repeats a bit.
+  localparam int CORE_STALL_AT = 300;
+  localparam int CORE_STALL_CYCLES = 5;
+  localparam int AHB_STALL_AT = 500;
+  localparam int AHB_STALL_CYCLES = 7;
+
+  logic         clk_core = 0;
+  logic         clk_ahb = 0;
+  logic         rst_core_n = 0;
+  logic         rst_ahb_n = 0;
+  logic         scan_en = 1;
+  logic         test_mode = 1;
+  logic [19:0]  scan_in = '0;
+  wire  [19:0]  scan_out;
+  wire          rf_ready;
+  wire  [128:0] iq_out;
+  wire          disp_valid;
+  wire  [31:0]  disp_data;
+  wire          disp_last;
+  wire          ahb_hreadyout;
+  wire  [31:0]  ahb_hrdata;
+  wire          ahb_hresp;
+  wire          irq;
+
+  sad_top dut (
+    .clk_core      (clk_core),
+    .clk_ahb       (clk_ahb),
+    .rst_core_n    (rst_core_n),
+    .rst_ahb_n     (rst_ahb_n),
+    .rf_valid      (1'b0),
+    .rf_ready      (rf_ready),
+    .rf_data       (96'd0),
+    .rf_last       (1'b0),
+    .iq_in         (129'd0),
+    .iq_out        (iq_out),
+    .disp_valid    (disp_valid),
+    .disp_ready    (1'b0),
+    .disp_data     (disp_data),
+    .disp_last     (disp_last),
+    .ahb_hsel      (1'b0),
+    .ahb_haddr     (12'd0),
+    .ahb_htrans    (2'd0),
+    .ahb_hwrite    (1'b0),
+    .ahb_hsize     (3'd0),
+    .ahb_hburst    (3'd0),
+    .ahb_hprot     (4'd0),
+    .ahb_hwdata    (32'd0),
+    .ahb_hready    (1'b1),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .irq           (irq)
+  );
+
+  // CHAIN LENGTHS FROM THE TRACE
+  int length [CHAINS];
+  int bits;
+
+  initial begin
+    int longest = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (!$value$plusargs($sformatf("chain_length_%0d=%%d", chain), length[chain])) begin
+        $fatal(1, "no +chain_length_%0d", chain);
+      end
+      if (length[chain] > longest) longest = length[chain];
+    end
+    bits = longest + EXTRA;
+    if (bits > MAX_BITS) $fatal(1, "chains too long for the bench");
+  end
+
+  // CLOCKS
+  int core_cycle = 0;
+  int ahb_cycle = 0;
+  bit shifting = 0;
+  bit done = 0;
+
+  initial begin
+    #(PERIOD);
+    while (!done) begin
+      if (!(core_cycle >= CORE_STALL_AT && core_cycle < CORE_STALL_AT + CORE_STALL_CYCLES)) begin
+        clk_core = 1;
+      end
+      core_cycle++;
+      #(PERIOD / 2) clk_core = 0;
+      #(PERIOD / 2);
+    end
+  end
+
+  initial begin
+    #(PERIOD + AHB_OFFSET);
+    while (!done) begin
+      if (!(ahb_cycle >= AHB_STALL_AT && ahb_cycle < AHB_STALL_AT + AHB_STALL_CYCLES)) begin
+        clk_ahb = 1;
+      end
+      ahb_cycle++;
+      #(PERIOD / 2) clk_ahb = 0;
+      #(PERIOD / 2);
+    end
+  end
+
+  // STREAMS
+  // Bit n goes in at the nth falling edge of the chain's own clock, and the
+  // scan output is sampled at the same edge before the new bit lands.
+  logic sent     [CHAINS][MAX_BITS];
+  logic received [CHAINS][MAX_BITS];
+  int   count    [CHAINS];
+
+  task automatic step(input int chain);
+    if (count[chain] < bits) begin
+      received[chain][count[chain]] = scan_out[chain];
+      sent[chain][count[chain]] = $urandom_range(0, 1);
+      scan_in[chain] = sent[chain][count[chain]];
+      count[chain]++;
+    end
+  endtask
+
+  always @(negedge clk_core) begin
+    if (shifting) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (chain != AHB_CHAIN) step(chain);
+      end
+    end
+  end
+
+  always @(negedge clk_ahb) begin
+    if (shifting) step(AHB_CHAIN);
+  end
+
+  // CLOCK GATES
+  int gates = 0;
+  int gate_edges = 0;
+  int gate_faults = 0;
+
+  // RESET AND SHIFT
+  initial begin
+    foreach (count[chain]) count[chain] = 0;
+    repeat (4) @(posedge clk_core);
+    repeat (4) @(posedge clk_ahb);
+    @(negedge clk_core);
+    rst_core_n = 1;
+    @(negedge clk_ahb);
+    rst_ahb_n = 1;
+    @(negedge clk_core);
+    @(negedge clk_ahb);
+    shifting = 1;
+    forever begin
+      int waiting = 0;
+      @(negedge clk_core);
+      foreach (count[chain]) if (count[chain] < bits) waiting++;
+      if (waiting == 0) break;
+    end
+    shifting = 0;
+    done = 1;
+    report();
+    $finish;
+  end
+
+  // VERDICT
+  // The delay that fits is searched for too, as the measured length, also
+  // with the output inverted.
+  function automatic bit fits(int chain, int delay, bit inverted);
+    for (int n = delay; n < bits; n++) begin
+      if (received[chain][n] !== (sent[chain][n - delay] ^ inverted)) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic report();
+    int failed = 0;
+    string lengths = "";
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int errors = 0;
+      string measured = "none";
+      for (int n = length[chain]; n < bits; n++) begin
+        if (received[chain][n] !== sent[chain][n - length[chain]]) errors++;
+      end
+      for (int delay = 0; delay < bits - 16; delay++) begin
+        if (fits(chain, delay, 0)) begin
+          measured = $sformatf("%0d", delay);
+          break;
+        end
+        if (fits(chain, delay, 1)) begin
+          measured = $sformatf("%0d inverted", delay);
+          break;
+        end
+      end
+      $display("chain %2d traced %4d measured %s mismatches %0d of %0d", chain, length[chain], measured,
+               errors, bits - length[chain]);
+      if (errors != 0) failed++;
+      lengths = {lengths, (chain == 0) ? "" : ",", $sformatf("%0d", length[chain])};
+    end
+    $display("clock gates %0d, gated edges checked %0d, blocked %0d", gates, gate_edges, gate_faults);
+    if (gates == 0 || gate_edges == 0 || gate_faults != 0) failed++;
+    $display("SCAN SHIFT %s chains=%0d lengths=%s", failed ? "FAIL" : "PASS", CHAINS, lengths);
+    if (failed) $error("scan shift failed");
+  endtask
+
+endmodule
+
+// Every clock gate must pass its clock while the scan enable is high.
+module scan_shift_gate_probe (input wire CLK, input wire GCLK);
+
+  initial scan_shift_tb.gates++;
+
+  always @(CLK) begin
+    #1ns;
+    if (scan_shift_tb.shifting) begin
+      scan_shift_tb.gate_edges++;
+      if (GCLK !== CLK) scan_shift_tb.gate_faults++;
+    end
+  end
+
+endmodule
+
+bind sg13g2_slgcp_1 scan_shift_gate_probe gate_probe (.CLK(CLK), .GCLK(GCLK));

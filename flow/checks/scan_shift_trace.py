@@ -1,0 +1,192 @@
+#!/usr/bin/env python3
+"""Trace every scan chain of the top's netlist, through the lanes' netlist."""
+
+import re
+import sys
+
+TOKEN = re.compile(r"\\(\S+)\s|([A-Za-z_][\w$]*)|(\[\d+(?::\d+)?\])|('[^\s,;()]*|\d+'[bhd]\w+)|([().,;=\{\}])")
+BUFFERS = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$")
+INVERTERS = re.compile(r"sg13g2_inv_\d+$")
+FLOPS = re.compile(r"sg13g2_sdf\w+$")
+TOP_CHAINS = 20
+LANE_CHAINS = 4
+LANES = 4
+
+
+def tokens(text):
+    text = re.sub(r"//[^\n]*", "", text)
+    position = 0
+    while position < len(text):
+        if text[position].isspace():
+            position += 1
+            continue
+        match = TOKEN.match(text, position)
+        if not match:
+            raise SystemExit(f"unparsed netlist text: {text[position:position + 40]!r}")
+        position = match.end()
+        if match.group(1) is not None:
+            yield match.group(1)
+        else:
+            yield match.group(0)
+
+
+def net_name(items, index):
+    """Join a name and a following bit select into one net name."""
+    name = items[index]
+    if index + 1 < len(items) and items[index + 1].startswith("["):
+        return name + items[index + 1], index + 2
+    return name, index + 1
+
+
+def read_modules(path):
+    with open(path) as file:
+        items = list(tokens(file.read()))
+    modules = {}
+    index = 0
+    while index < len(items):
+        if items[index] != "module":
+            raise SystemExit(f"{path}: expected a module, found {items[index]!r}")
+        name = items[index + 1]
+        index = items.index(";", index) + 1
+        instances = {}
+        assigns = {}
+        while items[index] != "endmodule":
+            statement_end = items.index(";", index)
+            statement = items[index:statement_end]
+            index = statement_end + 1
+            keyword = statement[0]
+            if keyword in ("input", "output", "inout", "wire"):
+                continue
+            if keyword == "assign":
+                target, position = net_name(statement, 1)
+                if statement[position] != "=":
+                    raise SystemExit(f"{path}: unparsed assign to {target}")
+                source, _ = net_name(statement, position + 1)
+                assigns[target] = source
+                continue
+            cell, instance = statement[0], statement[1]
+            pins = {}
+            position = 3
+            while position < len(statement):
+                if statement[position] == ".":
+                    pin = statement[position + 1]
+                    if statement[position + 3] == ")":
+                        position += 4
+                        continue
+                    if statement[position + 3] == "{":
+                        bits = []
+                        position += 4
+                        while statement[position] != "}":
+                            if statement[position] == ",":
+                                position += 1
+                                continue
+                            net, position = net_name(statement, position)
+                            bits.append(net)
+                        for bit, net in enumerate(reversed(bits)):
+                            pins[f"{pin}[{bit}]"] = net
+                        position += 2
+                        continue
+                    net, position = net_name(statement, position + 3)
+                    if statement[position] != ")":
+                        raise SystemExit(f"{path}: unparsed connection {instance}.{pin}")
+                    pins[pin] = net
+                position += 1
+            instances[instance] = (cell, pins)
+        modules[name] = (instances, assigns)
+        index += 1
+    return modules
+
+
+class Module:
+    def __init__(self, instances, assigns):
+        self.instances = instances
+        self.assigns = assigns
+        self.drivers = {}
+        for instance, (cell, pins) in instances.items():
+            for pin, net in pins.items():
+                if self.is_output(cell, pin):
+                    self.drivers[net] = (instance, cell, pin)
+
+    @staticmethod
+    def is_output(cell, pin):
+        if cell == "sad_lane":
+            return pin.startswith(("scan_out", "res_valid", "res_last", "res_data", "ld_ready", "sts_"))
+        return pin in ("Q", "X", "Y", "GCLK", "L_HI", "L_LO")
+
+
+def walk(module, net, lanes, path):
+    """Follow a net back to a port of the module. Returns (port, flops, inversions)."""
+    flops = 0
+    inversions = 0
+    for _ in range(1_000_000):
+        while net in module.assigns:
+            net = module.assigns[net]
+        driver = module.drivers.get(net)
+        if driver is None:
+            return net, flops, inversions
+        instance, cell, pin = driver
+        pins = module.instances[instance][1]
+        if FLOPS.match(cell):
+            if pin != "Q":
+                raise SystemExit(f"{path}: chain leaves {instance} through {pin}")
+            flops += 1
+            net = pins.get("SCD")
+        elif BUFFERS.match(cell):
+            net = pins.get("A")
+        elif INVERTERS.match(cell):
+            inversions += 1
+            net = pins.get("A")
+        elif cell == "sad_lane" and lanes is not None:
+            port, lane_flops, lane_inversions = walk(lanes, pin, None, f"{path}/{instance}")
+            if not port.startswith("scan_in["):
+                raise SystemExit(f"{path}: chain in {instance} starts at {port}")
+            flops += lane_flops
+            inversions += lane_inversions
+            net = module.instances[instance][1].get(port)
+        else:
+            raise SystemExit(f"{path}: chain passes through {instance} ({cell})")
+        if net is None:
+            raise SystemExit(f"{path}: open scan input at {instance}")
+    raise SystemExit(f"{path}: chain does not end")
+
+
+def main():
+    top_path, lane_path, out_path = sys.argv[1:4]
+    top_modules = read_modules(top_path)
+    lane_modules = read_modules(lane_path)
+    top = Module(*top_modules["sad_top"])
+    lane = Module(*lane_modules["sad_lane"])
+    lanes = sorted(instance for instance, (cell, _) in top.instances.items() if cell == "sad_lane")
+    if lanes != [f"u_lane{index}" for index in range(LANES)]:
+        raise SystemExit(f"lane instances {lanes}")
+
+    lengths = []
+    failed = False
+    for chain in range(TOP_CHAINS):
+        port, flops, inversions = walk(top, f"scan_out[{chain}]", lane, f"scan_out[{chain}]")
+        note = ""
+        if port != f"scan_in[{chain}]":
+            note += f" starts at {port}"
+            failed = True
+        if inversions % 2:
+            note += f" inverted {inversions} times"
+        lengths.append(flops)
+        print(f"chain {chain:2d} length {flops:5d}{note}")
+
+    for chain in range(LANE_CHAINS):
+        port, flops, inversions = walk(lane, f"scan_out[{chain}]", None, f"sad_lane/scan_out[{chain}]")
+        print(f"lane chain {chain} length {flops:5d} from {port}, {inversions} inversions")
+
+    flop_count = sum(1 for cell, _ in top.instances.values() if FLOPS.match(cell))
+    flop_count += LANES * sum(1 for cell, _ in lane.instances.values() if FLOPS.match(cell))
+    if sum(lengths) != flop_count:
+        print(f"{sum(lengths)} of {flop_count} scan flops are on a chain")
+        failed = True
+
+    with open(out_path, "w") as file:
+        file.write(" ".join(f"+chain_length_{chain}={length}" for chain, length in enumerate(lengths)) + "\n")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
