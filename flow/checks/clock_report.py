@@ -9,7 +9,7 @@ INSERTION_LIMIT = 5.1   # ns, clk_core pin to any flop or SRAM clock pin
 SKEW_LIMIT = 0.6        # ns, over every core sink of both levels
 SPREAD_LIMIT = 0.175    # ns, a sink off its own level's mean
 OFFSET_LIMIT = 0.1      # ns, a lane's mean off the top's mean
-EDGE_BAND = 200.0       # um; the IQ stages lie within 70 um of their edge, other top flops 300 um in or more
+EDGE_BAND = 200.0       # um from the die edge, past the IQ stages (70 um) and short of other top flops (300 um)
 LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
 
 
@@ -81,7 +81,6 @@ def main(def_path, lane_def_path, table_path, *sink_paths):
         faults.append("the two corners have different sinks")
 
     # GROUPS
-    order = []
     levels = {}
     groups = {}
     for name, (master, _early, _late) in corners["slow"].items():
@@ -96,7 +95,7 @@ def main(def_path, lane_def_path, table_path, *sink_paths):
 
     # TABLE
     # Latency is midway between the early and late arrival, as the port
-    # budgets count it; insertion delay is the late arrival.
+    # budgets count it, and insertion delay is the late arrival.
     rows = []
     figures = {}
     for corner in ("slow", "fast"):

@@ -14,7 +14,7 @@ LIMIT = 0.10
 # counts too, unless it drives a clock net, as the lane's latency trunk may.
 HOLD_NAME = re.compile(r"hold\d+$")
 DELAY_CELL = re.compile(r"sg13g2_dlygate")
-# Fill, decap and tie-off fill are no standard-cell area of the logic.
+# Fill and decap are no standard-cell area of the logic.
 NOT_LOGIC = re.compile(r"sg13g2_(fill|decap)")
 
 

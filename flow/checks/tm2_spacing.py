@@ -7,9 +7,9 @@ import klayout.db as db
 from verdict import run, verdict
 
 TOPMETAL2 = (134, 0)
-WIDE = 5.0          # um; a line wider than this
+WIDE = 5.0          # um, width above which a line is wide
 SPACE = 5.0         # um, least space beside a wide line
-RUN = 50.0          # um; applies where the two run side by side over this
+RUN = 50.0          # um, common run above which the space applies
 SEARCH = 50.0       # um, reach of the search for the closest neighbour
 
 
