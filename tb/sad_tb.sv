@@ -182,6 +182,7 @@ module sad_tb;
   int        line_segment[$];  // results.hex segment of a directed line, or -1
   int        line_file_limit[$];
   real       line_start_time[$];
+  real       line_reach_time[$];  // acceptance of the 17th beat
   word_t     file_words[$];
   int        segment_first[$];
   int        segment_words[$];
@@ -194,6 +195,7 @@ module sad_tb;
     line_segment.push_back(segment);
     line_file_limit.push_back(file_limit);
     line_start_time.push_back(0.0);
+    line_reach_time.push_back(1.0e30);
     foreach (beats[i]) begin
       store_data.push_back(beats[i]);
       store_last.push_back(i == beats.size() - 1);
@@ -211,13 +213,19 @@ module sad_tb;
 
   // CONFIGURATION LOG
   // Each entry says that the core's limit changed to value at some time in
-  // [begin, end]. A line takes every value whose window it could have met.
+  // [begin, end]. A line takes the limit in force when its first beat reaches
+  // its lane, which is after the port accepts that beat and, because the path
+  // from the port to a lane holds fewer than 16 beats, no later than the
+  // acceptance of its 17th beat. A line whose two times straddle an entry's
+  // begin may take either value, and a line that starts after its end takes
+  // the new one.
+  localparam int REACH_BEAT = 16;
+
   real cfg_begin[$];
   real cfg_end[$];
   int  cfg_value[$];
   int  ctrl_limit = LIMIT_RESET;  // the AHB domain's CTRL.center_limit
   bit  ctrl_enable = 1'b1;
-  real cfg_margin_ns;
 
   function automatic int log_config(input real begin_time, input int value);
     cfg_begin.push_back(begin_time);
@@ -230,14 +238,14 @@ module sad_tb;
     cfg_end[entry] = end_time;
   endfunction
 
-  function automatic void limit_candidates(input real start_time, output int values[$]);
+  function automatic void limit_candidates(input real start_time, input real reach_time, output int values[$]);
     values.delete();
     values.push_back(LIMIT_RESET);
     foreach (cfg_value[e]) begin
       if (start_time > cfg_end[e]) begin
         values.delete();
         values.push_back(cfg_value[e]);
-      end else if (start_time >= cfg_begin[e] - cfg_margin_ns) begin
+      end else if (reach_time >= cfg_begin[e]) begin
         bit known;
         known = 1'b0;
         foreach (values[v])
@@ -305,6 +313,8 @@ module sad_tb;
         if (kept_beats(line_beats[send_line]) != 0)
           expect_lines.push_back(send_line);
       end
+      if (send_beat == REACH_BEAT)
+        line_reach_time[send_line] = $realtime;
       send_beat++;
       if (send_beat == line_beats[send_line]) begin
         lines_sent++;
@@ -441,7 +451,7 @@ module sad_tb;
   // model at each limit the line could have sampled
   task automatic prepare_line(input int id);
     int limits[$];
-    limit_candidates(line_start_time[id], limits);
+    limit_candidates(line_start_time[id], line_reach_time[id], limits);
     if (line_segment[id] >= 0) begin
       candidate_count = 1;
       candidate_ok[0] = 1'b1;
@@ -1083,10 +1093,9 @@ module sad_tb;
   endtask
 
   // CTRL IN MID-TRAFFIC
-  // At most four lines are outstanding, so a line's first beat reaches its
-  // lane a few cycles after the port. A line whose first beat is accepted
-  // from 16 cycles before a CTRL write until STATUS.config_pending reads 0
-  // may take either value. Every other line must take the value in force.
+  // First with at most four lines outstanding, so that a line's first beat
+  // reaches its lane a few cycles after the port, then with full lines that
+  // wait for a free bank.
   task automatic test_ctrl_midline();
     longint held_beats;
     max_outstanding = 4;
@@ -1098,7 +1107,7 @@ module sad_tb;
     // CTRL writes in mid-line
     for (int w = 0; w < 14; w++) begin
       int target;
-      target = random_range(4, 40);
+      target = random_range(20, 39);
       while (!(send_line >= 0 && send_beat == target) && send_queue.size() > 0)
         @(posedge clk_core);
       if (send_queue.size() == 0)
@@ -1127,6 +1136,23 @@ module sad_tb;
     write_ctrl(1'b1, ctrl_limit);
     wait_drained("ctrl_midline enable");
     check_counters("ctrl_midline");
+
+    // Full lines with the stream always valid, so that CTRL also changes
+    // while a line waits loaded in a bank
+    max_outstanding = 0;
+    gap_percent = 0;
+    ready_percent = 100;
+    ambiguous_lines = 0;
+    for (int n = 0; n < 12; n++)
+      queue_shift_line(256, random_range(-60, 60), 4 + n % 2);
+    while (send_queue.size() > 0) begin
+      core_cycles(random_range(250, 600));
+      write_ctrl(1'b1, MIDLINE_LIMITS[random_range(0, 5)]);
+    end
+    wait_drained("ctrl_midline full lines");
+    $display("ctrl_midline: 12 full lines, %0d of them near a CTRL write and allowed either limit", ambiguous_lines);
+    check_counters("ctrl_midline full lines");
+
     test_ctrl_overlap();
   endtask
 
@@ -1846,7 +1872,6 @@ module sad_tb;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
     if (random_state == 0)
       random_state = 1;
-    cfg_margin_ns = 16 * core_period;
     $display("run test=%s seed=%0d clk_core %0.3f ns, LANE_LAGS %0d in the bench model", test_name, seed, core_period, LAGS);
 
     // reset_min starts from the shortest reset, 4 cycles of each clock
