@@ -22,7 +22,9 @@ global_route -start_incremental
 
 # LATENCY TRUNK
 # Routed wires move the mean sink latency away from the estimate. Each trunk
-# buffer in turn takes the size that brings it back nearest the target.
+# buffer in turn takes the size that brings it back nearest the target, as
+# sign-off will read it.
+set target [expr {$lane_latency - $latency_rc_allowance}]
 set trunk {}
 foreach inst [$block getInsts] {
   if {[string match clock_trunk* [$inst getName]]} {
@@ -35,8 +37,8 @@ foreach buffer $trunk {
   foreach cell $trunk_cells {
     replace_cell $buffer $cell
     set latency [mean [dict values [clock_sinks slow]]]
-    if {$best eq "" || abs($latency - $lane_latency) < [lindex $best 1]} {
-      set best [list $cell [expr {abs($latency - $lane_latency)}] $latency]
+    if {$best eq "" || abs($latency - $target) < [lindex $best 1]} {
+      set best [list $cell [expr {abs($latency - $target)}] $latency]
     }
   }
   replace_cell $buffer [lindex $best 0]
