@@ -34,16 +34,23 @@ Check                       Measures                                            
 How they measure
 ----------------
 
-* **Flat timing.** The open timer writes each level's netlist and parasitics
-  from its DEF. A routed layout is extracted with the kit's rules at the
-  nominal corner, and a placed one is estimated from the placement. The
-  layout tool then links the top's netlist with the lane's netlist in all
-  four places, reads the lane's parasitics once for each lane instance
-  (``read_spef -path``) and the top's for the rest, and times the top's
-  constraints of each mode with clocks propagated, one corner a session. The
-  constraints carry the 5% derates and the uncertainties. The lane boundary
-  paths are those through the lane pins, over all pins and over the
-  functional pins alone.
+* **Flat timing.** Each level's netlist and parasitics come from its DEF.
+  The open timer extracts a routed layout with the kit's rules at their
+  nominal corner, and estimates a placed one from the placement. With
+  ``CHECK_LANE_SIGNOFF`` and ``CHECK_TOP_SIGNOFF`` the netlists and
+  parasitics of sign-off runs on the same layouts are read instead. Their
+  raw extraction equals ours, and they scale it to maximum RC at the slow
+  corner and minimum RC at the fast one, so the recorded runs use them. The
+  kit's separate minimum and maximum rule files gave 2.3 to 2.8 times the
+  nominal capacitance and are not used. The layout tool then links the top's
+  netlist with the lane's netlist in all four places, reads the lane's
+  parasitics once for each lane instance (``read_spef -path``) and the top's
+  for the rest, and times the top's constraints of each mode with clocks
+  propagated, one corner a session. The constraints carry the 5% derates and
+  the uncertainties. A driver with loads but no parasitics fails the check,
+  and so do sign-off files older than the layout. The lane boundary paths
+  are those through the lane pins, over all pins and over the functional
+  pins alone.
 * **Clock report.** The functional sessions write the early and late arrival
   of the rising clk_core edge at every flop and SRAM clock pin. Latency is
   the midpoint, as the port budgets count it, and insertion delay is the late
@@ -86,11 +93,14 @@ Seen to fail
 Each check was run once on a doctored copy in ``build/checks/bad``:
 
 * ``flat_timing``: the placed reports with the clocks marked propagated and a
-  hold slack of -0.012 ns in shift at fast (FAIL on that slack), and a copy
-  without its summary lines (FAIL, not read).
+  hold slack of -0.012 ns in shift at fast (FAIL on that slack), a copy
+  without its summary lines (FAIL, not read), the routed lane's netlist with
+  the parasitics of an earlier placement (FAIL, 17,182 drivers without
+  parasitics), and a sign-off run older than the lane's DEF (FAIL).
 * ``clock_report``: sink arrivals with one ``u_lane2`` flop 0.3 ns late
-  (FAIL, 0.288 ns off its level's mean). The placed layouts fail as well,
-  because their arrivals are on ideal clocks.
+  (FAIL, 0.288 ns off its level's mean), and arrivals older than the DEFs
+  (FAIL). The placed layouts fail as well, because their arrivals are on
+  ideal clocks.
 * ``hold_buffers``: the routed lane with every buffer and inverter made a
   delay cell (FAIL, 21.34%).
 * ``tm2_spacing``: the placed top's TopMetal2 with a 4 um line 100 um long
