@@ -9,6 +9,7 @@ read_db $::env(TOP_BUILD)/5_place.odb
 read_sdc $::env(TOP_SDC_FUNC)
 source $::env(KIT_RC)
 source $::env(PNR_AFTER_SDC)
+source $::env(PNR_PROCS)
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set block [ord::get_db_block]
 
@@ -109,8 +110,35 @@ proc hold_trunk {cells nets} {
   foreach net $nets { set_dont_touch [get_nets [$net getName]] }
 }
 hold_trunk $trunk $trunk_nets
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers -max_skew $cts_max_skew
+
+# The tree builder counts the lane clock pins as sinks of clk_core, 0.9 ns
+# ahead of the top's registers by design, and then judges the rest of the
+# tree by that skew. The pins leave their taps while the trees are built and
+# evened out, and join them again after.
+set lane_clock_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_master} continue
+  set iterm [$inst findITerm clk_core]
+  set net [$iterm getNet]
+  dict set lane_clock_nets [$inst getName] $net
+  $net setDoNotTouch 0
+  $iterm disconnect
+  $net setDoNotTouch 1
+}
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers \
+  {*}[clock_tree_limits $cts_max_skew]
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The builder balances the branches behind clock gates coarsely, and a run
+# left one gate's registers 0.3 ns late, so the trees are evened out to a
+# tighter limit, by skew alone.
+even_clock_trees $cts_even_skew
+dict for {name net} $lane_clock_nets {
+  $net setDoNotTouch 0
+  [[$block findInst $name] findITerm clk_core] connect $net
+  $net setDoNotTouch 1
+}
 estimate_parasitics -placement
 
 # DELAY LINES
@@ -194,6 +222,30 @@ foreach inst [$block getInsts] {
 
 hold_trunk [concat $trunk $delay] [concat $trunk_nets [lmap cell $delay { output_net $cell }]]
 detailed_placement
+
+# TREE KEPT
+# Setup repair would otherwise shift sinks by up to 0.3 ns for useful skew,
+# past the 0.175 ns that each sink may stray from its level's mean. Every cell
+# of both clock networks, and every net between them, is dont_touch from here.
+proc clock_network {port} {
+  set cells {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach load [[lindex $nets $i] getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || [[$inst getMaster] isBlock] || [is_register $inst]} continue
+      if {[[$load getMTerm] getName] ni {A CLK}} continue
+      lappend cells $inst
+      lappend nets [output_net $inst]
+    }
+  }
+  list $cells [lrange $nets 1 end]
+}
+foreach port {clk_core clk_ahb} {
+  lassign [clock_network $port] cells nets
+  hold_trunk $cells $nets
+  puts "$port: [llength $cells] cells of the clock network kept"
+}
 estimate_parasitics -placement
 puts [format "lanes %+.3f and %+.3f ns off the top's mean after legalization" \
   [level_offset west] [level_offset east]]

@@ -11,8 +11,9 @@ read_sdc $::env(TOP_SDC_FUNC)
 set_propagated_clock [all_clocks]
 source $::env(KIT_RC)
 source $::env(PNR_AFTER_SDC)
+source $::env(PNR_PROCS)
 set_routing_layers -signal $signal_layers -clock $signal_layers
-extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX)
+extract_for_timing $::env(KIT_RCX)
 set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/reports
 
@@ -28,9 +29,20 @@ global_route -start_incremental
 # placement. Each cell takes again the size that brings its measure (the
 # lanes against the top's mean, or an SRAM against its read registers)
 # nearest zero.
-proc level_offset {} {
+set lane_sides {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_master} continue
+  set tap [[[[$inst findITerm clk_core] getNet] getFirstOutput] getInst]
+  dict set lane_sides [$inst getName] [expr {[string match clock_lane_west* [$tap getName]] ? "west" : "east"}]
+}
+
+proc level_offset {{side both}} {
   set top_mean [mean [dict values [clock_sinks slow]]]
-  expr {[mean [dict values [lane_pins slow]]] + [dict get $::lane_latency slow] - $top_mean}
+  set pins {}
+  dict for {lane time} [lane_pins slow] {
+    if {$side in [list both [dict get $::lane_sides $lane]]} { lappend pins $time }
+  }
+  expr {[mean $pins] + [dict get $::lane_latency slow] - $top_mean}
 }
 
 proc sram_lead {sram} {
@@ -45,11 +57,12 @@ proc sram_lead {sram} {
         - [clock_arrival [get_pins $sram/A_CLK] slow clk_core]}
 }
 
-proc resize_for {cells measure} {
+proc resize_for {cells measure {choices {}}} {
+  if {![llength $choices]} { set choices $::delay_cells }
   foreach inst $cells {
     unset_dont_touch [get_cells [$inst getName]]
     set best {}
-    foreach cell $::delay_cells {
+    foreach cell $choices {
       replace_cell $inst $cell
       set left [eval $measure]
       if {$best eq "" || abs($left) < abs([lindex $best 1])} { set best [list $cell $left] }
@@ -62,6 +75,13 @@ proc resize_for {cells measure} {
 
 set delay_top [lmap inst [$block getInsts] { expr {[string match clock_delay_top* [$inst getName]] ? $inst : [continue]} }]
 resize_for $delay_top {level_offset}
+
+# The delay cells step by 20 ps and more, so the buffers of the lane branches
+# take up the rest: a smaller one delays its lanes by a few tens of ps.
+foreach side {west east} {
+  set branch [lmap inst [$block getInsts] { expr {[string match clock_lane_$side* [$inst getName]] ? $inst : [continue]} }]
+  resize_for $branch [list level_offset $side] $lane_branch_cells
+}
 foreach sram [$block getInsts] {
   if {[[$sram getMaster] getName] ne $sram_master} continue
   set driver [[[$sram findITerm A_CLK] getNet] getFirstOutput]
@@ -117,11 +137,8 @@ detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64
 filler_placement $fill_cells
 global_connect
 check_placement
-detailed_route -check_only -output_drc $reports/eco_drc.rpt
-set file [open $reports/eco_drc.rpt]
-set markers [regexp -all {violation type} [read $file]]
-close $file
-set faults [check_wiring]
+set markers [count_route_markers $reports/eco_drc.rpt]
+set faults [count_wiring_faults]
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 puts "router markers $markers, wiring faults $faults, antenna violations $antennas"
 
@@ -129,7 +146,7 @@ write_db $::env(TOP_BUILD)/9_eco.odb
 write_def $::env(TOP_BUILD)/9_eco.def
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX)
+extract_for_timing $::env(KIT_RCX)
 report_hold_area
 report_corner_slack $reports/eco_corners.rpt {slow fast}
 report_clock_groups $reports/eco_clock.rpt {slow fast}

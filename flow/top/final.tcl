@@ -11,6 +11,7 @@ read_sdc $::env(TOP_SDC_FUNC)
 set_propagated_clock [all_clocks]
 source $::env(KIT_RC)
 source $::env(PNR_AFTER_SDC)
+source $::env(PNR_PROCS)
 set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
 
@@ -20,11 +21,8 @@ global_connect
 check_placement
 
 # LAYOUT CHECKS
-detailed_route -check_only -output_drc $reports/final_drc.rpt
-set file [open $reports/final_drc.rpt]
-set markers [regexp -all {violation type} [read $file]]
-close $file
-set faults [check_wiring]
+set markers [count_route_markers $reports/final_drc.rpt]
+set faults [count_wiring_faults]
 set antennas [check_antennas -report_file $reports/final_antennas.rpt]
 puts "router markers $markers, wiring faults $faults, antenna violations $antennas"
 
@@ -32,7 +30,7 @@ write_db $::env(TOP_BUILD)/8_final.odb
 write_def $::env(TOP_BUILD)/8_final.def
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX)
+extract_for_timing $::env(KIT_RCX)
 report_hold_area
 report_corner_slack $reports/final_corners.rpt {slow fast}
 report_clock_groups $reports/final_clock.rpt {slow fast}

@@ -39,27 +39,30 @@ def main():
     for path in sources:
         library.read(path, read_options)
 
-    # Every cell that came from LEF is emptied and filled from the library,
-    # its instances pointing at the cells of the same name, bottom up.
+    # Every cell that came from LEF is emptied and filled from the library, its
+    # instances pointing at the cells of the same name. A cell that the lane's
+    # GDS repeats is read as an empty ghost, so each name is filled once, from
+    # the library cell that has a layout.
     abstract = lef_macros(lefs)
     missing = sorted(name for name in abstract
                      if layout.cell(name) is not None and library.cell(name) is None)
     if missing:
         sys.exit("no layout for cells: " + " ".join(missing))
-    wanted = set()
-    for name in abstract:
-        if layout.cell(name) is not None:
-            source = library.cell(name)
-            wanted.add(source.cell_index())
-            wanted.update(source.called_cells())
+    drawn = {}
+    for cell in library.each_cell():
+        if not cell.is_ghost_cell() and cell.name not in drawn:
+            drawn[cell.name] = cell.cell_index()
     filled = {}
-    for index in library.each_cell_bottom_up():
-        if index not in wanted:
-            continue
-        source = library.cell(index)
-        target = layout.cell(source.name)
+
+    def fill(name):
+        if name in filled:
+            return filled[name]
+        if name not in drawn:
+            sys.exit("no layout for cell " + name)
+        source = library.cell(drawn[name])
+        target = layout.cell(name)
         if target is None:
-            target = layout.create_cell(source.name)
+            target = layout.create_cell(name)
         else:
             target.clear()
         for layer in library.layer_indexes():
@@ -68,9 +71,14 @@ def main():
                 target.shapes(layout.layer(library.get_info(layer))).insert(shapes)
         for instance in source.each_inst():
             array = instance.cell_inst.dup()
-            array.cell_index = filled[instance.cell_index]
+            array.cell_index = fill(library.cell(instance.cell_index).name)
             target.insert(array)
-        filled[index] = target.cell_index()
+        filled[name] = target.cell_index()
+        return filled[name]
+
+    for name in sorted(abstract):
+        if layout.cell(name) is not None:
+            fill(name)
 
     save = db.SaveLayoutOptions()
     save.format = "GDS2"

@@ -23,6 +23,29 @@ foreach inst [[ord::get_db_block] getInsts] {
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# SRAM READ REGISTERS
+# The timing-driven placer pulls each read register towards the logic that it
+# feeds, up to 450 um from its SRAM pin, and the SRAM's output then drives
+# over 64 fF. Every read register goes right under its pin, below the halo.
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set sram_y0 [[$inst getBBox] yMin]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set register [$load getInst]
+      set width [[$register getMaster] getWidth]
+      $register setLocation [expr {$pin_x - $width / 2}] \
+        [expr {$sram_y0 - [ord::microns_to_dbu [expr {$sram_halo + 3.78}]]}]
+      incr moved
+    }
+  }
+}
+puts "SRAM read registers placed under their pins: $moved"
+
 # SCAN CHAINS
 source $::env(TOP_FLOW)/scan_stitch.tcl
 global_connect

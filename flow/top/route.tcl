@@ -8,6 +8,7 @@ read_sdc $::env(TOP_SDC_FUNC)
 set_propagated_clock [all_clocks]
 source $::env(KIT_RC)
 source $::env(PNR_AFTER_SDC)
+source $::env(PNR_PROCS)
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/reports
@@ -27,7 +28,10 @@ proc add_diode {net x y} {
   incr diodes
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $kept
 }
 foreach lane [$block getInsts] {
   if {[[$lane getMaster] getName] ne $lane_master} continue
@@ -62,7 +66,9 @@ check_placement
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+# The router ends its rounds early once two gain next to nothing, which left
+# a track or two over on the spine; a set count of rounds runs them out.
+global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 100 -verbose
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
@@ -71,7 +77,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_hold route $hold_margin $hold_buffer_percent
 detailed_placement
 check_placement
-global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 100 -verbose
 report_hold_area
 
 # ANTENNAS
@@ -80,8 +86,7 @@ check_placement
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64
-set markers [finish_route]
-puts "router markers left: $markers"
+puts "router markers left: [count_route_markers $reports/route_drc.rpt]"
 check_antennas -report_file $reports/route_antennas.rpt
 
 write_db $::env(TOP_BUILD)/7_route.odb

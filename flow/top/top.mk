@@ -123,7 +123,7 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_place.stamp
 # CLOCK TREE AND TIMING REPAIR
 $(TOP_BUILD)/6_cts.stamp: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/hold.tcl \
                           $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/domains.tcl $(TOP_FLOW)/report.tcl \
-                          $(TOP_SETTINGS) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(TOP_LANE_FAST_LIB) $(TOP_SRAM_FAST_LIB) FORCE
+                          $(TOP_SETTINGS) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(PNR_PROCS) $(TOP_LANE_FAST_LIB) $(TOP_SRAM_FAST_LIB) FORCE
 	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.stamp
@@ -131,7 +131,7 @@ $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.stamp
 
 # ROUTING
 $(TOP_BUILD)/7_route.stamp: $(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/hold.tcl \
-                            $(TOP_SETTINGS) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) FORCE
+                            $(TOP_SETTINGS) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(PNR_PROCS) FORCE
 	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
 
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.stamp
@@ -140,7 +140,7 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.stamp
 # FILL, LAYOUT CHECKS AND EXTRACTED TIMING
 $(TOP_BUILD)/8_final.stamp: $(TOP_BUILD)/7_route.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/hold.tcl \
                             $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/corner_slack.tcl $(TOP_FLOW)/report.tcl \
-                            $(TOP_SETTINGS) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(KIT_RCX) FORCE
+                            $(TOP_SETTINGS) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(PNR_PROCS) $(KIT_RCX) FORCE
 	$(call stamp,$(PNR_RUN))
 
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/8_final.stamp
@@ -153,7 +153,7 @@ $(TOP_BUILD)/8_final.def: $(TOP_BUILD)/8_final.odb
 # only their nets routed again.
 $(TOP_BUILD)/9_eco.stamp: $(TOP_BUILD)/8_final.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/hold.tcl \
                           $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/corner_slack.tcl $(TOP_FLOW)/report.tcl \
-                          $(TOP_SETTINGS) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(KIT_RCX) FORCE
+                          $(TOP_SETTINGS) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(PNR_PROCS) $(KIT_RCX) FORCE
 	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
 
 $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/9_eco.stamp
@@ -219,6 +219,13 @@ top-equiv: $(TOP_BUILD)/5_place.odb
 top-picture: $(TOP_BUILD)/5_place.def
 	TOP_PICTURE_DEF=$< TOP_PICTURE_PNG=$(TOP_BUILD)/place.png \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
+
+# The README's picture of the routed top, cut to eight colours to stay small.
+doc/sad_top.png: $(TOP_BUILD)/9_eco.def $(TOP_FLOW)/picture.tcl
+	@mkdir -p $(TOP_BUILD)/logs
+	TOP_PICTURE_DEF=$< TOP_PICTURE_PNG=$(TOP_BUILD)/route.png \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture_route.log 2>&1
+	convert $(TOP_BUILD)/route.png -resize 1000x -colors 8 $@
 
 top-early: $(TOP_BUILD)/5_place.def
 	signoff run signoff/sad_top.toml -j 4 --early $(TOP_BUILD)/5_place.def --out $(TOP_EARLY) \
