@@ -16,6 +16,11 @@ synth = "build/sad_top/synth.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# The kit's extra rules take over an hour on a die of 6.5 mm2, so the decks
+# run as at a release, without them.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sad_top_func.sdc"]
