@@ -119,12 +119,14 @@ module sad_lane #(
         sts_error <= line_drop || !beat_last;
     end
 
-  // Beat counter, rewound at every line end
+  // Beat counter, rewound at every line end. Gates that feed reset flops
+  // also open in reset, so that a simulator that sees no reset edge at time
+  // zero still clears the counter.
   logic count_clk;
 
   clock_gate u_cg_count (
     .clk         (clk_core),
-    .enable      (load_write),
+    .enable      (load_write || !rst_core_n),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );
@@ -208,7 +210,7 @@ module sad_lane #(
 
   clock_gate u_cg_read (
     .clk         (clk_core),
-    .enable      (read_fire),
+    .enable      (read_fire || !rst_core_n),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );

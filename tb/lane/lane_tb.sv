@@ -171,14 +171,15 @@ module lane_tb #(
     #1;
     rst_core_n = 1'b0;
     reset_seen = 1'b1;
+    // Released a little after the edge, as the top's reset synchronizer does
     repeat (5) @(posedge clk_core);
-    rst_core_n <= 1'b1;
+    #1 rst_core_n = 1'b1;
     if (reset_at > 0) begin
       repeat (reset_at) @(posedge clk_core);
       #1;
       rst_core_n = 1'b0;
       repeat (4) @(posedge clk_core);
-      rst_core_n <= 1'b1;
+      #1 rst_core_n = 1'b1;
       $display("lane_tb: reset again from cycle %0d for 4 cycles", cycle - 4);
     end
     reset_done = 1'b1;
