@@ -1489,8 +1489,19 @@ module sad_tb;
   // COUNTING POINTS
   // LINES_IN counts at the 32nd beat, ERRORS at a long line's 256th beat and
   // at a short line's rf_last, and a loading lane shows busy
+  // The counters are read only once the driver has reached its pause, since
+  // a line can wait for its lane far longer than the read does
+  task automatic wait_paused();
+    if (pause_at_beat < 0)
+      return;
+    do
+      @(posedge clk_core);
+    while (!(send_line >= 0 && send_beat >= pause_at_beat && rf_valid !== 1'b1));
+  endtask
+
   task automatic expect_counter(input logic [11:0] address, input logic [31:0] expected, input string what);
     logic [31:0] value;
+    wait_paused();
     ahb_cycles(40);
     ahb_read(address, value);
     if (value !== expected)
