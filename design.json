@@ -60,7 +60,18 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=lengths",
+      "+test=flat",
+      "+test=shift",
+      "+test=limit",
+      "+test=ctrl_midline",
+      "+test=backpressure",
+      "+test=regs",
+      "+test=resets",
+      "+test=reset_min +seed=3",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -34,7 +34,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=lengths", "+test=flat", "+test=shift", "+test=limit", "+test=ctrl_midline", "+test=backpressure", "+test=regs", "+test=resets", "+test=reset_min +seed=3", "+test=random +seed=2"]
   },
   "spec": "doc/plan.rst",
   "model": "model/sad_model.py",
