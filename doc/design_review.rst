@@ -7,7 +7,7 @@ fault shown with a concrete case. Findings R1 to R9 come from the first
 review, and S1 to S5 from a second review of the revised plan. The plan and the
 specification were fixed as stated, and no requirement was eased.
 
-In the last column, a test or run marked (planned) does not exist yet. Bench
+In the last column, a test or run marked does not exist yet. Bench
 runs are named as the testbench names them, and the model tests are in
 ``model/test_model.py``.
 
@@ -29,7 +29,7 @@ runs are named as the testbench names them, and the model tests are in
        within -127.5 to +127.5 at every accepted ``LANE_LAGS``.
      - Model tests of the stored limit and the range at 12 to 17 lags.
        Bench runs limit (written 127, center driven to the limit) and regs
-       (read-back of 119) (planned).
+       (read-back of 119).
    * - R2
      - The skew allowances added up to more than 0.6 ns. SRAM clocks 0.3 ns
        early and 0.5 ns between the levels put a lane SRAM and a top flop
@@ -39,7 +39,7 @@ runs are named as the testbench names them, and the model tests are in
        between the levels' means and an SRAM lead of at most 0.1 ns, 0.45 ns
        in all. S3 replaced the shares.
      - Clock report per sink group from both routed levels, and flat timing
-       (planned).
+      .
    * - R3
      - A lane port budget of 3.5 ns a side left nothing for the 225 ps
        uncertainty and the 5% OCV on unshared clock branches. A result bit
@@ -49,7 +49,7 @@ runs are named as the testbench names them, and the model tests are in
      - 2.75 ns a side, so the lane's constraints put 4.75 ns on its signal
        ports and 2.0 ns remain for uncertainty, OCV and skew.
      - Flat timing over both levels, slow and fast, both modes, listing the
-       worst lane-to-top and top-to-lane paths (planned).
+       worst lane-to-top and top-to-lane paths.
    * - R4
      - ``rst_ahb_n`` released through a two-flop synchronizer. An AHB write
        in the first cycle after the pin rises was taken while the slave was
@@ -58,14 +58,14 @@ runs are named as the testbench names them, and the model tests are in
      - ``rst_ahb_n`` is HRESETn, released synchronously by the system, with
        no synchronizer, timed as a ``clk_ahb`` input.
      - Bench run resets, an AHB write and read in the first cycle after
-       ``rst_ahb_n`` rises, with and without the core in reset (planned).
+       ``rst_ahb_n`` rises, with and without the core in reset.
    * - R5
      - Ties went to the lowest lag, so the center walked on flat data. An
        all-zero line gave lags of 0, -8, -16, -24, -32 and then -40 at every
        depth with a limit of 32.
      - medium
      - Ties went to the lag nearest zero displacement. S1 replaced this rule.
-     - Model tie tests. Bench runs flat and shift (planned).
+     - Model tie tests. Bench runs flat and shift.
    * - R6
      - A CTRL write during sustained traffic reached the lanes mid-line,
        because lanes start lines 256 cycles apart and the top cannot see each
@@ -73,7 +73,7 @@ runs are named as the testbench names them, and the model tests are in
      - medium
      - Each lane samples the limit per line. S5 fixed the sampling point.
      - Bench run ctrl_midline, checked line by line against the model
-       (planned).
+      .
    * - R7
      - 17 lags need five compare levels, but the plan gave the compare tree
        four.
@@ -81,8 +81,8 @@ runs are named as the testbench names them, and the model tests are in
      - The pipeline is set per ``LANE_LAGS``. At 17 lags a third compare
        stage makes the loop 9 cycles and the period 29.
      - Loop assertion in the lane in every bench run, the throughput figure
-       of run workload, and a short bench run of the lags17 case with the
-       lanes built at 17 lags (planned). The model test of the lags17 case
+       of run workload (29 cycles), and the lags17 case, played in bench run
+       limit after a core reset. The model test of the lags17 case
        checks that the lags reach -127 and +127 without a wrap.
    * - R8
      - The loop assertion fired on legal back-pressure. With ``disp_ready``
@@ -92,7 +92,7 @@ runs are named as the testbench names them, and the model tests are in
      - The bound counts only cycles in which the lane's result path is not
        full.
      - Bench run backpressure, long enough to fill the result path, with the
-       assertion on (planned).
+       assertion on.
    * - R9
      - ``scan_en`` held by case analysis in both modes is never timed, so its
        tree to every scan enable and clock-gate test pin is never built or
@@ -111,7 +111,7 @@ runs are named as the testbench names them, and the model tests are in
      - Of equal SADs the displacement nearest the current center wins, then
        the lower one. Flat data holds the center at any value.
      - Model tie tests and the model test that the committed flat case holds
-       20 over depths 23 to 38. Bench run flat (planned).
+       20 over depths 23 to 38. Bench run flat.
    * - S2
      - ``rf_ingress`` knows that a line is short only at its ``rf_last``. By
        then its beats are already in a lane's bank, and the lane would process
@@ -120,7 +120,7 @@ runs are named as the testbench names them, and the model tests are in
      - The lane discards a line of fewer than 32 beats, rewinds its write
        address and keeps the bank free. ``rf_ingress`` takes no lane turn for
        it and flags a line error.
-     - Model test of short and long lines. Bench run lengths (planned).
+     - Model test of short and long lines. Bench run lengths.
    * - S3
      - The skew shares of R2 still allowed 0.8 ns. A spread of 0.35 ns lets a
        single sink sit almost 0.35 ns from its level's mean, so a lane sink at
@@ -129,7 +129,7 @@ runs are named as the testbench names them, and the model tests are in
      - Every sink within 0.175 ns of its own level's mean, and each lane's
        mean within 0.1 ns of the top's. The worst pair, in two different
        lanes, is 0.55 ns apart.
-     - Clock report per sink group, and flat timing (planned).
+     - Clock report per sink group, and flat timing.
    * - S4
      - After a core reset alone the core copy of CTRL held its reset value
        while the AHB register kept the written one, so the lanes used a
@@ -137,12 +137,12 @@ runs are named as the testbench names them, and the model tests are in
      - medium
      - CTRL is resent after either reset, and ``rf_ready`` stays low after a
        core reset until the value has arrived.
-     - Bench runs resets and reset_min (planned).
+     - Bench runs resets and reset_min.
    * - S5
      - It was not defined which line first uses a new limit, since the core
        copy can change while a line is loading into a lane.
      - medium
      - A lane samples ``cfg_center_limit`` with the first load beat of a
        line and stores it with that bank.
-     - Bench run ctrl_midline (planned). The limit and random cases carry
+     - Bench run ctrl_midline. The limit and random cases carry
        per-line limits.
