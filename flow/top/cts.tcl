@@ -113,7 +113,8 @@ hold_trunk $trunk $trunk_nets
 
 # The tree builder counts the lane clock pins as sinks of clk_core, 0.9 ns
 # ahead of the top's registers by design, and then judges the rest of the
-# tree by that skew. The pins leave their taps while the trees are built and
+# tree by that skew; it left the registers behind one merger clock gate
+# 0.27 ns late. The pins leave their taps while the trees are built and
 # evened out, and join them again after.
 set lane_clock_nets {}
 foreach inst [$block getInsts] {
@@ -130,9 +131,8 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_buff
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The builder balances the branches behind clock gates coarsely, and a run
-# left one gate's registers 0.3 ns late, so the trees are evened out to a
-# tighter limit, by skew alone.
+# The builder balances the branches behind clock gates coarsely, so the
+# trees are evened out to a tighter limit, by skew alone.
 even_clock_trees $cts_even_skew
 dict for {name net} $lane_clock_nets {
   $net setDoNotTouch 0
@@ -224,9 +224,9 @@ hold_trunk [concat $trunk $delay] [concat $trunk_nets [lmap cell $delay { output
 detailed_placement
 
 # TREE KEPT
-# Setup repair would otherwise shift sinks by up to 0.3 ns for useful skew,
-# past the 0.175 ns that each sink may stray from its level's mean. Every cell
-# of both clock networks, and every net between them, is dont_touch from here.
+# Every cell of both clock networks, and every net between them, is
+# dont_touch from here, so that the repairs that follow leave the balance of
+# the trees and the level offset as measured.
 proc clock_network {port} {
   set cells {}
   set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]

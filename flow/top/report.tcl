@@ -13,6 +13,7 @@ set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isFiller]} continue
   set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

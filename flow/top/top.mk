@@ -146,7 +146,10 @@ $(TOP_BUILD)/8_final.stamp: $(TOP_BUILD)/7_route.odb $(TOP_FLOW)/final.tcl $(TOP
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/8_final.stamp
 	$(call top_stage,final)
 
+# The stage writes its DEF beside its database. The check makes make look at
+# the DEF's new date, so that the GDS follows it.
 $(TOP_BUILD)/8_final.def: $(TOP_BUILD)/8_final.odb
+	@test -s $@
 
 # ECO
 # The last repairs on the routed database, with only their cells moved and
@@ -160,6 +163,7 @@ $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/9_eco.stamp
 	$(call top_stage,eco)
 
 $(TOP_BUILD)/9_eco.def: $(TOP_BUILD)/9_eco.odb
+	@test -s $@
 
 # GDS
 # The DEF with the kit's cells, both SRAMs and the lane from their own GDS.
