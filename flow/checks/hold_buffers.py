@@ -9,10 +9,10 @@ from verdict import run, verdict  # noqa: E402
 
 LIMIT = 0.10
 # Hold repair names every cell that it inserts hold<N>, and keeps the name when
-# it resizes one. Delay cells serve nothing but hold, so one that another step
+# it resizes one. The top's flow renames them hold_<stage>_<N>. Delay cells serve nothing but hold, so one that another step
 # placed or sized (port buffers that hold repair turned into delay cells)
 # counts too, unless it drives a clock net, as the lane's latency trunk may.
-HOLD_NAME = re.compile(r"hold\d+$")
+HOLD_NAME = re.compile(r"hold(_[a-z]+_)?\d+$")
 DELAY_CELL = re.compile(r"sg13g2_dlygate")
 # Fill and decap are no standard-cell area of the logic.
 NOT_LOGIC = re.compile(r"sg13g2_(fill|decap)")
