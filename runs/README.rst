@@ -5,7 +5,8 @@ Each row is a run that decided something. Its record, named in the first
 column, gives the reports behind the figures. Slacks are at the slow corner
 (1.08 V, 125 C) with 5% OCV and the uncertainty of the constraints. Before
 the clock tree they rest on ideal clocks and estimated wires, so they are
-estimates. Hold is the worst hold slack before any hold repair. Overflow and
+estimates. Hold is the worst hold slack before any hold repair, and for a
+routed run sign-off's worst hold slack after repair. Overflow and
 DRC count are those of the router, and stay empty until a run routes. Area
 counts standard cells only, and cells count standard-cell instances.
 
@@ -18,6 +19,9 @@ lane_place_1 C      sad_lane  placement        +0.749    0         -0.670       
 lane_place_1 D      sad_lane  placement        +0.665    0         -0.682                   317,513     20,204
 lane_place_1 E      sad_lane  placement        +0.991    0         -0.668                   330,019     20,685
 lane_place_1 F      sad_lane  placement        +0.657    0         -0.668                   324,571     20,241
+lane_route_1 A      sad_lane  sign-off         +0.726    0         +0.039    5         0      361,347     22,461
+lane_route_1 B      sad_lane  sign-off         +0.784    0         +0.120    0         0      361,744     22,567
+lane_route_1 C      sad_lane  sign-off         +0.788    0         +0.121    0         0      361,692     22,562
 top_place_1 A       sad_top   placement        -0.466    -0.551    -0.344                              13,169
 top_place_1 B       sad_top   placement        +0.356    0         -0.344                              13,175
 top_place_1 C       sad_top   placement        -0.662    -2.049    -0.374                   283,629     12,081
