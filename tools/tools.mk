@@ -21,6 +21,13 @@ export PNR_AFTER_SDC PNR_PROCS PNR_REPAIR_DESIGN_ARGS
 # SIMULATION
 SIM     := poppy
 SIM_RUN  = $(SIM) sim
+SIM_THREADS ?= 4
+
+# Project checks: sim_check takes a file list, a top and a seed, and the
+# caller adds plusargs. Netlists run on the kit's cell models with their
+# specify blocks off, from X.
+sim_check = $(SIM_RUN) -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS)
+SIM_NETLIST_ARGS = -nospecify
 
 # EQUIVALENCE
 EQUIV         := eqcheck
