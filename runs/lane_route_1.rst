@@ -124,6 +124,9 @@ are recorded in ``runs/signoff.csv``::
    SIGNOFF FAIL sad_lane (not signed off): 26 passed; failed: coverage, mutants; not applicable: frozen, rebuilt, levels, goals, faults, record
    figures: ... setup_slack_ns=0.78835 hold_slack_ns=0.12052 timed_endpoints=14427
 
+The picture ``doc/sad_lane.png`` is of run C, made by
+``make doc/sad_lane.png`` from the hand-off DEF.
+
 Run times at 4 threads, from synthesis to the views: under a minute for the
 layout stages, of which the clock tree about 15 s and routing about 8 s. A
 full sign-off run took 13 minutes, most of it in ``drc`` and ``mutants``.
