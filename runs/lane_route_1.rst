@@ -119,8 +119,23 @@ Sign-off of runs B and C: 26 checks passed, among them ``slack``,
 ``power`` (33.7 mW). Both failed ``coverage`` (branches 87.85% against 90)
 and ``mutants`` (80% against 85, control 65% against 70), which the
 testbench and RTL own. Both stand in ``signoff/pending``. Run C's figures
-are recorded in ``runs/signoff.csv``::
+are recorded in ``runs/signoff.csv``. From its report::
 
+   PASS  grid         7 of 7 items passed, 74 s
+   PASS  antenna      1 of 1 items passed, 108 s
+   PASS  electrical   19 of 19 items passed, 132 s
+   PASS  slack        42 of 42 items passed, 132 s
+   FAIL  coverage     2 of 3 items passed, 195 s
+   PASS  clocks       10 of 10 items passed, 197 s
+   PASS  lvs          10 of 10 items passed, 288 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist (the kit's)
+   PASS  routing      6 of 6 items passed, 299 s
+   PASS  power        3 of 3 items passed, 421 s
+   PASS  ir           2 of 2 items passed, 502 s
+           note: static, with ideal supplies: VDD over its 93 pin shapes on TopMetal1; VSS over its 90 pin shapes on TopMetal1
+   FAIL  mutants      0 of 2 items passed, 724 s
+   PASS  drc          3 of 3 items passed, 839 s
+           note: density was not checked
    SIGNOFF FAIL sad_lane (not signed off): 26 passed; failed: coverage, mutants; not applicable: frozen, rebuilt, levels, goals, faults, record
    figures: ... setup_slack_ns=0.78835 hold_slack_ns=0.12052 timed_endpoints=14427
 
@@ -140,6 +155,8 @@ Not checked
 * The timing views and the clock report use the nominal extraction. The
   slow view's clock-to-output and clock tree path are therefore about 0.03 ns
   shorter than sign-off's reading of the same paths.
+* DRC ran without the density rules, and the SRAMs are black boxes to DRC
+  and LVS.
 * The strict antenna deck for the top's view of the lane was not run, and
   the abstract carries no antenna values.
 * Flat timing across both levels is left to the project's own check.
