@@ -264,3 +264,4 @@ lane-signoff: $(LANE_HANDOFF)
 -include flow/top/top.mk
 -include flow/checks/checks.mk
 -include flow/ci/ci.mk
+-include flow/checks/sim.mk

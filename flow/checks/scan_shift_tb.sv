@@ -72,9 +72,11 @@ module scan_shift_tb;
   // CHAIN LENGTHS FROM THE TRACE
   int length [CHAINS];
   int bits;
+  int limit;
 
   initial begin
-    int longest = 0;
+    int longest;
+    longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("chain_length_%0d=%%d", chain), length[chain])) begin
         $fatal(1, "no +chain_length_%0d", chain);
@@ -161,8 +163,9 @@ module scan_shift_tb;
     @(negedge clk_ahb);
     shifting = 1;
     forever begin
-      int waiting = 0;
+      int waiting;
       @(negedge clk_core);
+      waiting = 0;
       foreach (count[chain]) if (count[chain] < bits) waiting++;
       if (waiting == 0) break;
     end

@@ -150,8 +150,27 @@ def walk(module, net, lanes, path):
     raise SystemExit(f"{path}: chain does not end")
 
 
+def stitched(path):
+    """Chain lengths that the flow's stitching printed."""
+    lengths = {}
+    with open(path) as file:
+        for line in file:
+            match = re.match(r"scan chain (\d+): (\d+) flops", line)
+            if match:
+                lengths[int(match.group(1))] = int(match.group(2))
+    if not lengths:
+        raise SystemExit(f"no stitched chains in {path}")
+    return lengths
+
+
 def main():
-    top_path, lane_path, out_path = sys.argv[1:4]
+    top_path, lane_path, out_path, top_log, lane_log = sys.argv[1:6]
+    expected = {}
+    lane_stitched = stitched(lane_log)
+    for lane_index in range(LANES):
+        for chain in range(LANE_CHAINS):
+            expected[LANE_CHAINS * lane_index + chain] = lane_stitched[chain]
+    expected.update(stitched(top_log))
     top_modules = read_modules(top_path)
     lane_modules = read_modules(lane_path)
     top = Module(*top_modules["sad_top"])
@@ -170,6 +189,9 @@ def main():
             failed = True
         if inversions % 2:
             note += f" inverted {inversions} times"
+        if flops != expected.get(chain):
+            note += f" stitched {expected.get(chain)}"
+            failed = True
         lengths.append(flops)
         print(f"chain {chain:2d} length {flops:5d}{note}")
 

@@ -1,0 +1,38 @@
+# SIMULATIONS
+# A gate-level scan shift through the final netlists of both levels, and a
+# four-state run of the top from X through both resets.
+SIM_BUILD   ?= build/sims
+SIM_SEED    ?= 1
+SIM_TIMEOUT ?= 1200
+SIM_KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
+  sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+  sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v)
+
+# NETLISTS
+# The lane's hand-off netlist is linked under the top's, which is written
+# from the top's final DEF.
+SIM_LANE_NETLIST    ?= $(LANE_BUILD)/sad_lane.v
+SIM_TOP_DEF         ?= $(TOP_BUILD)/9_eco.def
+SIM_TOP_NETLIST     ?= $(SIM_BUILD)/sad_top.v
+SIM_LANE_STITCH_LOG ?= $(LANE_BUILD)/logs/place.log
+SIM_TOP_STITCH_LOG  ?= $(TOP_BUILD)/logs/place.log
+SIM_TOP_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_SRAM_LEF) $(TOP_LANE_LEF)
+
+# The check names no flow output as a prerequisite, so that it never starts
+# the flow. The top's netlist is written again on every run.
+check-scan_shift:
+	@mkdir -p $(SIM_BUILD)
+	@test -s $(SIM_TOP_DEF) && test -s $(SIM_LANE_NETLIST) \
+	  || { echo "CHECK scan_shift FAIL chains=20 no $(SIM_TOP_DEF) or $(SIM_LANE_NETLIST)"; exit 1; }
+	@SIM_LEFS="$(SIM_TOP_LEFS)" SIM_DEF=$(SIM_TOP_DEF) SIM_NETLIST=$(SIM_BUILD)/sad_top.v \
+	openroad -no_init -exit -threads $(SIM_THREADS) flow/checks/scan_shift_netlist.tcl > $(SIM_BUILD)/netlist_top.log 2>&1 \
+	  || { tail -20 $(SIM_BUILD)/netlist_top.log; echo "CHECK scan_shift FAIL chains=20 no netlist from $(SIM_TOP_DEF)"; exit 1; }
+	@SIM_BUILD=$(SIM_BUILD) SIM_TIMEOUT=$(SIM_TIMEOUT) SIM_KIT_MODELS="$(SIM_KIT_MODELS)" \
+	SIM_TOP_NETLIST=$(SIM_TOP_NETLIST) SIM_LANE_NETLIST=$(SIM_LANE_NETLIST) \
+	SIM_TOP_STITCH_LOG=$(SIM_TOP_STITCH_LOG) SIM_LANE_STITCH_LOG=$(SIM_LANE_STITCH_LOG) \
+	SIM_COMMAND="$(call sim_check,$(SIM_BUILD)/scan_shift.f,scan_shift_tb,$(SIM_SEED)) $(SIM_NETLIST_ARGS)" \
+	flow/checks/scan_shift.sh
+
+.PHONY: check-scan_shift check-xreset
