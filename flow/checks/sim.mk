@@ -20,19 +20,38 @@ SIM_LANE_STITCH_LOG ?= $(LANE_BUILD)/logs/place.log
 SIM_TOP_STITCH_LOG  ?= $(TOP_BUILD)/logs/place.log
 SIM_TOP_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_SRAM_LEF) $(TOP_LANE_LEF)
 
-# The check names no flow output as a prerequisite, so that it never starts
+# The checks name no flow output as a prerequisite, so that they never start
 # the flow. The top's netlist is written again on every run.
-check-scan_shift:
+define sim_top_netlist
 	@mkdir -p $(SIM_BUILD)
 	@test -s $(SIM_TOP_DEF) && test -s $(SIM_LANE_NETLIST) \
-	  || { echo "CHECK scan_shift FAIL chains=20 no $(SIM_TOP_DEF) or $(SIM_LANE_NETLIST)"; exit 1; }
+	  || { echo "CHECK $(1) FAIL no $(SIM_TOP_DEF) or $(SIM_LANE_NETLIST)"; exit 1; }
 	@SIM_LEFS="$(SIM_TOP_LEFS)" SIM_DEF=$(SIM_TOP_DEF) SIM_NETLIST=$(SIM_BUILD)/sad_top.v \
 	openroad -no_init -exit -threads $(SIM_THREADS) flow/checks/scan_shift_netlist.tcl > $(SIM_BUILD)/netlist_top.log 2>&1 \
-	  || { tail -20 $(SIM_BUILD)/netlist_top.log; echo "CHECK scan_shift FAIL chains=20 no netlist from $(SIM_TOP_DEF)"; exit 1; }
+	  || { tail -20 $(SIM_BUILD)/netlist_top.log; echo "CHECK $(1) FAIL no netlist from $(SIM_TOP_DEF)"; exit 1; }
+endef
+
+# SCAN SHIFT
+check-scan_shift:
+	$(call sim_top_netlist,scan_shift)
 	@SIM_BUILD=$(SIM_BUILD) SIM_TIMEOUT=$(SIM_TIMEOUT) SIM_KIT_MODELS="$(SIM_KIT_MODELS)" \
 	SIM_TOP_NETLIST=$(SIM_TOP_NETLIST) SIM_LANE_NETLIST=$(SIM_LANE_NETLIST) \
 	SIM_TOP_STITCH_LOG=$(SIM_TOP_STITCH_LOG) SIM_LANE_STITCH_LOG=$(SIM_LANE_STITCH_LOG) \
 	SIM_COMMAND="$(call sim_check,$(SIM_BUILD)/scan_shift.f,scan_shift_tb,$(SIM_SEED)) $(SIM_NETLIST_ARGS)" \
 	flow/checks/scan_shift.sh
+
+# RESET FROM X
+# The RTL of both levels, then the final netlists. SIM_XRESET_NETLIST= leaves
+# the netlists out.
+SIM_XRESET_RTL     ?= $(sort $(LANE_RTL) $(TOP_RTL))
+SIM_XRESET_NETLIST ?= $(SIM_TOP_NETLIST)
+
+check-xreset:
+	$(if $(SIM_XRESET_NETLIST),$(call sim_top_netlist,xreset))
+	@SIM_BUILD=$(SIM_BUILD) SIM_TIMEOUT=$(SIM_TIMEOUT) SIM_KIT_MODELS="$(SIM_KIT_MODELS)" \
+	SIM_XRESET_RTL="$(SIM_XRESET_RTL)" SIM_TOP_NETLIST=$(SIM_XRESET_NETLIST) SIM_LANE_NETLIST=$(SIM_LANE_NETLIST) \
+	SIM_RTL_COMMAND="$(call sim_check,$(SIM_BUILD)/xreset_rtl.f,xreset_tb,$(SIM_SEED))" \
+	SIM_NETLIST_COMMAND="$(call sim_check,$(SIM_BUILD)/xreset_netlist.f,xreset_tb,$(SIM_SEED)) $(SIM_NETLIST_ARGS)" \
+	flow/checks/xreset.sh
 
 .PHONY: check-scan_shift check-xreset
