@@ -105,7 +105,7 @@ $(LANE_BUILD)/5_place.def.stamp: $(LANE_BUILD)/5_place.odb $(LANE_FLOW)/write_de
 # From the clock tree on, every stage times both corners.
 LANE_CORNER_FILES := $(LANE_FLOW)/corners.tcl $(LANE_FLOW)/hold.tcl $(LANE_FLOW)/rc.tcl $(LANE_SETTINGS) $(LANE_SDC_ALL) $(LANE_VIEWS) \
                      $(KIT_FAST_LIB) $(LANE_SRAM_FAST_LIB) $(KIT_RC) $(PNR_AFTER_SDC)
-$(LANE_BUILD)/6_cts.stamp: $(LANE_BUILD)/5_place.odb $(LANE_FLOW)/cts.tcl $(LANE_FLOW)/clock_report.tcl \
+$(LANE_BUILD)/6_cts.stamp: $(LANE_BUILD)/5_place.odb $(LANE_FLOW)/cts.tcl $(LANE_FLOW)/clock_report.tcl $(LANE_FLOW)/sram_clock.tcl \
                            $(LANE_FLOW)/report.tcl $(LANE_CORNER_FILES) FORCE
 	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
 $(LANE_BUILD)/7_route.stamp: $(LANE_BUILD)/6_cts.odb $(LANE_FLOW)/route.tcl $(LANE_CORNER_FILES) FORCE
@@ -113,7 +113,7 @@ $(LANE_BUILD)/7_route.stamp: $(LANE_BUILD)/6_cts.odb $(LANE_FLOW)/route.tcl $(LA
 $(LANE_BUILD)/8_fill.stamp: $(LANE_BUILD)/7_route.odb $(LANE_FLOW)/finish.tcl $(LANE_FLOW)/clock_report.tcl \
                             $(LANE_FLOW)/corner_report.tcl $(LANE_FLOW)/report.tcl $(KIT_RCX) $(LANE_CORNER_FILES) FORCE
 	$(call stamp,$(PNR_RUN))
-$(LANE_BUILD)/9_eco.stamp: $(LANE_BUILD)/8_fill.odb $(LANE_FLOW)/eco.tcl $(LANE_FLOW)/clock_report.tcl \
+$(LANE_BUILD)/9_eco.stamp: $(LANE_BUILD)/8_fill.odb $(LANE_FLOW)/eco.tcl $(LANE_FLOW)/clock_report.tcl $(LANE_FLOW)/sram_clock.tcl \
                            $(LANE_FLOW)/corner_report.tcl $(LANE_FLOW)/report.tcl $(KIT_RCX) $(LANE_CORNER_FILES) FORCE
 	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
 $(LANE_BUILD)/final.stamp: $(LANE_BUILD)/9_eco.odb $(LANE_FLOW)/final.tcl $(LANE_CORNER_FILES) FORCE

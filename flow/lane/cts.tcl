@@ -2,6 +2,7 @@ source $::env(LANE_SETTINGS)
 source $::env(LANE_FLOW)/corners.tcl
 source $::env(LANE_FLOW)/hold.tcl
 source $::env(LANE_FLOW)/clock_report.tcl
+source $::env(LANE_FLOW)/sram_clock.tcl
 read_db $::env(LANE_BUILD)/5_place.odb
 read_sdc $::env(LANE_SDC_FUNC)
 source $::env(LANE_FLOW)/rc.tcl
@@ -53,6 +54,9 @@ foreach buffer $trunk {
   puts [format "trunk buffer %s: %s, latency %.3f ns" [$buffer getName] {*}[lrange $best 0 0] [lindex $best 2]]
 }
 set_dont_touch $trunk
+
+# SRAM CLOCKS
+align_sram_clocks 1 {estimate_parasitics -placement}
 detailed_placement
 
 # PORT BUDGETS

@@ -2,6 +2,7 @@ source $::env(LANE_SETTINGS)
 source $::env(LANE_FLOW)/corners.tcl
 source $::env(LANE_FLOW)/hold.tcl
 source $::env(LANE_FLOW)/clock_report.tcl
+source $::env(LANE_FLOW)/sram_clock.tcl
 source $::env(LANE_FLOW)/corner_report.tcl
 read_db $::env(LANE_BUILD)/8_fill.odb
 set ::clock_tree_built 1
@@ -45,6 +46,11 @@ foreach buffer $trunk {
   puts [format "trunk buffer %s: %s, latency %.3f ns" [$buffer getName] [lindex $best 0] [lindex $best 2]]
 }
 set_dont_touch $trunk
+
+# SRAM CLOCKS
+# The buffers in front of the SRAM clock pins take their sizes again on the
+# extracted wires.
+align_sram_clocks 0 {}
 
 # REPAIRS
 # Only new and resized cells may move while they are legalized.
