@@ -242,3 +242,108 @@ Not measured
   open timer, which read 7% less capacitance than the layout tool's own
   extraction of the same lane. Sign-off's corner extractions can be read with
   ``CHECK_LANE_SIGNOFF`` and ``CHECK_TOP_SIGNOFF``, and were not available.
+
+Scan shift and reset simulations
+--------------------------------
+
+Two short simulations of our own run beside the checks above, in the
+simulator, four-state. ``make check-scan_shift`` and ``make check-xreset``
+each print one ``CHECK`` line and fail make on a miss, a simulator error, a
+time-out or a missing input. Neither names a flow output as a prerequisite,
+so neither starts the flow.
+
+* **Scan shift.** The top's netlist is written from its final DEF, and the
+  lane's hand-off netlist is linked under it for ``u_lane0`` to ``u_lane3``,
+  on the kit's cell models without specify blocks. A trace walks each of the
+  20 chains back from ``scan_out`` through buffers, inverters and scan data
+  pins, into the lanes, to its ``scan_in``, and compares its length with the
+  stitching's report of each level. The bench holds ``test_mode`` and
+  ``scan_en`` at 1, releases both resets, and shifts a random bit into every
+  chain at each falling edge of the chain's own clock for the longest chain
+  plus 64 cycles. Every ``scan_out`` must repeat its input exactly, delayed
+  by the traced length. The AHB clock runs 10 ns behind the core clock, and
+  each clock stops for a few cycles while the other runs, so a chain that
+  holds a flop of the other domain loses or repeats bits. A probe on every
+  ``sg13g2_slgcp_1`` checks that the gated clock follows its clock at each
+  edge while shifting.
+* **Reset from X.** The top, lanes included, starts with every register
+  unknown, in the RTL and then in the final netlists. Both resets are
+  asserted from X and held for 4 cycles of their clock with the clocks
+  running (7.5 ns and 10 ns). Data inputs are X whenever they are not
+  qualified. After 400 idle cycles we read ID, send one line pair of 32
+  beats and one short line of 8, and let the results drain for 1,500 cycles.
+  From the first rising edge inside reset, every control output is sampled
+  at each falling edge of its clock. These are ``rf_ready``, ``disp_valid``,
+  ``disp_last``, ``ahb_hreadyout``, ``ahb_hresp`` and ``irq`` at the ports,
+  and ``ld_ready``, ``res_valid``, ``res_last``, ``sts_busy`` and
+  ``sts_error`` at each lane's pins. ``disp_data`` must be known with every
+  word that leaves, and at least one word must leave.
+
+Run S1
+~~~~~~
+
+At commit f09ff53, with the checks of commit 0291b35, on the top's
+``9_eco.def`` of 15:17 UTC (sha256 169955c2077c) and the lane's hand-off
+netlist of 15:21 UTC (sha256 b1e9f2e528b5).
+
+===============  ======  =============================================================  ==========
+Check            Result  Figure                                                         Wall time
+===============  ======  =============================================================  ==========
+``scan_shift``   PASS    20 chains at their traced length, 189 clock gates pass         8 s
+``xreset``       FAIL    ``disp_last`` and ``res_last`` unknown, RTL and netlist        5 s
+===============  ======  =============================================================  ==========
+
+::
+
+   CHECK scan_shift PASS chains=20 lengths=682,683,682,683,682,683,682,683,682,683,682,683,682,683,682,683,971,972,972,212
+   clock gates 189, gated edges checked 392160, blocked 0
+   rtl: disp_last unknown in 520 samples, from 16.0 ns to 4168.0 ns, last 000x
+   rtl: res_last unknown in 1988 samples, from 16.0 ns to 15912.0 ns, last xxx1
+   CHECK xreset FAIL rtl=FAIL(disp_last,res_last) netlist=FAIL(disp_last,res_last)
+
+Every lane chain is 682 or 683 flops long, the top's core chains 971 to 972
+and the AHB chain 212, which is what the stitching reported. 14,047 scan
+flops are on chains, every one of them. Of the simulation's 8 s, about 4 s
+is the shift itself and the rest the netlist and the trace.
+
+The reset run fails on the two last flags. ``disp_last`` is unknown until
+the first result word leaves (4.17 us into the run), and each lane's
+``res_last`` until that lane's first result, so lanes 1 to 3, which got no
+full line, hold it unknown to the end. Both flags travel in the data
+register of a skid buffer (``u_result`` in the lane, the output buffer of
+the top), and that register has no reset. Every other control output is
+known from the first clock edge inside reset on, in both the RTL and the
+netlist, and the netlist gave the same five result words as the RTL. The
+miss is listed in ``signoff/pending``.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Each doctored input is a copy in ``build/sims/bad``, and none was committed.
+
+=========================================================  ==================================================================
+Input                                                      Result
+=========================================================  ==================================================================
+top netlist, SCD of the last flops of chains 18 and 19      FAIL, trace 24 and 1160 against 972 and 212 stitched, both chains
+swapped                                                     match at no delay in the simulation
+top netlist, ``scan_in[16]``'s input buffer made an          FAIL, chain 16 matches at 971 inverted, 65 of 65 bits wrong
+inverter
+top netlist, one clock gate's SCE tied low                  FAIL, 1038 gated edges blocked, chain 16 matches at no delay
+``rf_ingress`` with the reset of ``rf_ready`` removed       FAIL, ``rf_ready`` unknown in 6 samples from 16 ns, besides the
+                                                           two last flags
+=========================================================  ==================================================================
+
+The swapped run mixes the two domains, and it is the stalled clocks that
+make both chains fail in the simulation. The trace fails it as well, on the
+lengths.
+
+Not covered
+~~~~~~~~~~~
+
+* The cells run without delays, so hold across clock-tree skew in shift is
+  not simulated. A chain that needs a lockup latch between two branches of
+  one clock passes here, and only the shift-mode timing checks can find it.
+  A lockup between the two domains is caught by the stalled clocks.
+* Capture cycles (``scan_en`` low with ``test_mode`` high) were not run.
+* The reset run samples once a cycle, so a glitch to X between samples is not
+  seen, and it runs one seed with one line pair.
