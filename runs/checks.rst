@@ -310,11 +310,11 @@ The reset run fails on the two last flags. ``disp_last`` is unknown until
 the first result word leaves (4.17 us into the run), and each lane's
 ``res_last`` until that lane's first result, so lanes 1 to 3, which got no
 full line, hold it unknown to the end. Both flags travel in the data
-register of a skid buffer (``u_result`` in the lane, the output buffer of
-the top), and that register has no reset. Every other control output is
-known from the first clock edge inside reset on, in both the RTL and the
-netlist, and the netlist gave the same five result words as the RTL. The
-miss is listed in ``signoff/pending``.
+register of a skid buffer (``u_result`` in the lane, ``u_disp_skid`` in the
+top), and that register has no reset. Every other control output is known
+from the first clock edge inside reset on, in both the RTL and the netlist.
+Both delivered five result words, as a 32-beat line has five depths, and
+their values were not compared. The miss is listed in ``signoff/pending``.
 
 Seen to fail
 ~~~~~~~~~~~~
