@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Trace every scan chain of the top's netlist, through the lanes' netlist."""
-
 import re
 import sys
 
