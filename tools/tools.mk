@@ -29,6 +29,10 @@ SIM_THREADS ?= 4
 sim_check = $(SIM_RUN) -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS)
 SIM_NETLIST_ARGS = -nospecify
 
+# A timed netlist run takes an SDF for one scope instead, and a timing check
+# that fails drives the flop's output to X.
+sim_timed_args = -sdf max:$(1)=$(2) -tchk_xgen -tchk_report $(3)
+
 # EQUIVALENCE
 EQUIV         := eqcheck
 EQUIV_THREADS ?= 4
