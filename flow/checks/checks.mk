@@ -104,7 +104,8 @@ check-hold_buffers:
 check-tm2_spacing:
 	@mkdir -p $(CHECK_BUILD)
 	@cd $(CHECK_FLOW) && CHECK_LAYER_MAP=$(KIT_DIR)/sg13g2.map CHECK_LEFS="$(abspath $(CHECK_TOP_LEFS) $(LANE_SRAM_LEF))" \
-	  $(PYTHON_EXE) tm2_spacing.py $(abspath $(CHECK_TOP_METAL)) $(abspath $(CHECK_LANE_METAL)) 2> $(abspath $(CHECK_BUILD))/tm2_spacing.log
+	  $(PYTHON_EXE) tm2_spacing.py $(abspath $(CHECK_TOP_METAL)) $(abspath $(CHECK_LANE_METAL)) \
+	  $(abspath $(CHECK_TOP_DEF)) $(abspath $(CHECK_LANE_DEF)) 2> $(abspath $(CHECK_BUILD))/tm2_spacing.log
 
 # LANE OUTLINE AND UTILIZATION
 check-lane_utilization:

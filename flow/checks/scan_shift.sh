@@ -1,7 +1,8 @@
 #!/bin/bash
 set -u
 
-# SIM_COMMAND is the simulator's run line up to the plusargs, from make.
+# SIM_COMMAND runs the cells without delays and SIM_TIMED_COMMAND with the
+# fast corner's SDF, both from make and up to the plusargs.
 cd "$(dirname "$0")/../.."
 mkdir -p "$SIM_BUILD"
 verdict() {
@@ -18,33 +19,54 @@ traced=$?
 cat "$SIM_BUILD/scan_shift_trace.log"
 [ -s "$lengths" ] || verdict "no chain trace, see $SIM_BUILD/scan_shift_trace.log"
 
-# SIMULATION
-files=$SIM_BUILD/scan_shift.f
+# SIMULATIONS
 {
   echo "-DFUNCTIONAL"
   for model in $SIM_KIT_MODELS; do echo "$model"; done
   echo "$SIM_LANE_NETLIST"
   echo "$SIM_TOP_NETLIST"
   echo "flow/checks/scan_shift_tb.sv"
-} > "$files"
-log=$SIM_BUILD/scan_shift.log
-start=$(date +%s)
-timeout "$SIM_TIMEOUT" $SIM_COMMAND $(cat "$lengths") > "$log" 2>&1
-status=$?
-seconds=$(( $(date +%s) - start ))
-grep -E '^chain|^clock gates' "$log"
-result=$(grep '^SCAN SHIFT' "$log" | tail -1)
-echo "simulation exit $status after $seconds s, log $log"
+} > "$SIM_BUILD/scan_shift.f"
 
-if [ $status -eq 124 ]; then
-  verdict "simulation timed out after $SIM_TIMEOUT s"
-elif [ -z "$result" ]; then
-  tail -20 "$log"
-  verdict "no verdict in $log"
+failed=$traced
+runs=""
+run() {
+  local name=$1 command=$2
+  local log=$SIM_BUILD/scan_shift_$name.log
+  local start status result
+  start=$(date +%s)
+  timeout "$SIM_TIMEOUT" $command $(cat "$lengths") > "$log" 2>&1
+  status=$?
+  grep -E '^chain|^clock gates' "$log" | sed "s/^/$name: /"
+  result=$(grep '^SCAN SHIFT' "$log" | tail -1)
+  echo "$name: simulation exit $status after $(( $(date +%s) - start )) s, log $log"
+  if [ $status -eq 124 ]; then
+    runs="$runs $name=FAIL(timeout)"
+    failed=1
+  elif [ -z "$result" ]; then
+    tail -20 "$log"
+    runs="$runs $name=FAIL(no verdict)"
+    failed=1
+  elif [ $status -ne 0 ] || [[ $result != "SCAN SHIFT PASS"* ]]; then
+    runs="$runs $name=FAIL"
+    failed=1
+  else
+    runs="$runs $name=PASS"
+    lengths_text=${result##* lengths=}
+  fi
+}
+
+lengths_text=$(sed 's/+chain_length_[0-9]*=//g; s/ /,/g' "$lengths")
+run zero_delay "$SIM_COMMAND"
+if [ -s "$SIM_TIMED_SDF" ]; then
+  run fast "$SIM_TIMED_COMMAND"
+else
+  runs="$runs fast=FAIL(no SDF)"
+  failed=1
 fi
-lengths_text=${result##* lengths=}
-if [ $status -ne 0 ] || [ $traced -ne 0 ] || [[ $result != "SCAN SHIFT PASS"* ]]; then
-  echo "CHECK scan_shift FAIL chains=20 lengths=$lengths_text (trace exit $traced, simulation exit $status)"
+
+if [ $failed -ne 0 ]; then
+  echo "CHECK scan_shift FAIL chains=20 lengths=$lengths_text$runs (trace exit $traced)"
   exit 1
 fi
-echo "CHECK scan_shift PASS chains=20 lengths=$lengths_text"
+echo "CHECK scan_shift PASS chains=20 lengths=$lengths_text$runs"

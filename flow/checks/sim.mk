@@ -20,13 +20,22 @@ SIM_LANE_STITCH_LOG ?= $(LANE_BUILD)/logs/place.log
 SIM_TOP_STITCH_LOG  ?= $(TOP_BUILD)/logs/place.log
 SIM_TOP_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_SRAM_LEF) $(TOP_LANE_LEF)
 
+# TIMED SHIFT
+# Hold decides a shift at 25 MHz, so the timed run takes the fast corner. The
+# lane's parasitics are its hand-off extraction, and the top's are extracted
+# with the same nominal rules when its netlist is written.
+SIM_FAST_LIBS  := $(KIT_FAST_LIB) $(LANE_SRAM_FAST_LIB) $(TOP_SRAM_FAST_LIB)
+SIM_LANE_SPEF  ?= $(LANE_BUILD)/sad_lane.spef
+SIM_TIMED_SDF  ?= $(SIM_BUILD)/sad_top_fast.sdf
+
 # The checks name no flow output as a prerequisite, so that they never start
 # the flow. The top's netlist is written again on every run.
 define sim_top_netlist
 	@mkdir -p $(SIM_BUILD)
 	@test -s $(SIM_TOP_DEF) && test -s $(SIM_LANE_NETLIST) \
 	  || { echo "CHECK $(1) FAIL no $(SIM_TOP_DEF) or $(SIM_LANE_NETLIST)"; exit 1; }
-	@SIM_LEFS="$(SIM_TOP_LEFS)" SIM_DEF=$(SIM_TOP_DEF) SIM_NETLIST=$(SIM_BUILD)/sad_top.v \
+	@SIM_LEFS="$(SIM_TOP_LEFS)" SIM_LIBS="$(KIT_FAST_LIB) $(TOP_SRAM_FAST_LIB) $(TOP_LANE_FAST_LIB)" \
+	SIM_DEF=$(SIM_TOP_DEF) SIM_NETLIST=$(SIM_BUILD)/sad_top.v SIM_SPEF=$(SIM_BUILD)/sad_top.spef \
 	openroad -no_init -exit -threads $(SIM_THREADS) flow/checks/scan_shift_netlist.tcl > $(SIM_BUILD)/netlist_top.log 2>&1 \
 	  || { tail -20 $(SIM_BUILD)/netlist_top.log; echo "CHECK $(1) FAIL no netlist from $(SIM_TOP_DEF)"; exit 1; }
 endef
@@ -34,10 +43,17 @@ endef
 # SCAN SHIFT
 check-scan_shift:
 	$(call sim_top_netlist,scan_shift)
+	@rm -f $(SIM_BUILD)/sad_top_fast.sdf
+	@SIM_LIBS="$(SIM_FAST_LIBS)" SIM_LANE_NETLIST=$(SIM_LANE_NETLIST) SIM_TOP_NETLIST=$(SIM_TOP_NETLIST) \
+	SIM_LANE_SPEF=$(SIM_LANE_SPEF) SIM_TOP_SPEF=$(SIM_BUILD)/sad_top.spef SIM_SDF=$(SIM_BUILD)/sad_top_fast.sdf \
+	sta -no_init -exit -threads $(SIM_THREADS) flow/checks/scan_shift_sdf.tcl > $(SIM_BUILD)/sdf.log 2>&1 \
+	  || { tail -20 $(SIM_BUILD)/sdf.log; echo "CHECK scan_shift FAIL chains=20 no SDF, see $(SIM_BUILD)/sdf.log"; exit 1; }
 	@SIM_BUILD=$(SIM_BUILD) SIM_TIMEOUT=$(SIM_TIMEOUT) SIM_KIT_MODELS="$(SIM_KIT_MODELS)" \
 	SIM_TOP_NETLIST=$(SIM_TOP_NETLIST) SIM_LANE_NETLIST=$(SIM_LANE_NETLIST) \
 	SIM_TOP_STITCH_LOG=$(SIM_TOP_STITCH_LOG) SIM_LANE_STITCH_LOG=$(SIM_LANE_STITCH_LOG) \
 	SIM_COMMAND="$(call sim_check,$(SIM_BUILD)/scan_shift.f,scan_shift_tb,$(SIM_SEED)) $(SIM_NETLIST_ARGS)" \
+	SIM_TIMED_SDF=$(SIM_TIMED_SDF) SIM_TIMED_COMMAND="$(call sim_check,$(SIM_BUILD)/scan_shift.f,scan_shift_tb,$(SIM_SEED)) \
+	  $(call sim_timed_args,scan_shift_tb.dut,$(SIM_TIMED_SDF),$(SIM_BUILD)/timing_checks.txt)" \
 	flow/checks/scan_shift.sh
 
 # RESET FROM X

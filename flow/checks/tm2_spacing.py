@@ -58,10 +58,10 @@ def measure(gds_path):
     return dbu, metal.count(), wide.count(), closest, faults
 
 
-def main(top_gds, lane_gds):
+def main(top_gds, lane_gds, top_def, lane_def):
     faults = []
     figures = []
-    for level, path, required in (("sad_top", top_gds, True), ("sad_lane", lane_gds, False)):
+    for level, path, required, def_path in (("sad_top", top_gds, True, top_def), ("sad_lane", lane_gds, False, lane_def)):
         if not os.path.exists(path):
             if required:
                 faults.append(f"{path} does not exist")
@@ -69,6 +69,8 @@ def main(top_gds, lane_gds):
                 print(f"{level}: no GDS at {path}, so only the top is checked")
                 figures.append(f"{level} no GDS")
             continue
+        if path != def_path and os.path.exists(def_path) and os.path.getmtime(path) < os.path.getmtime(def_path):
+            faults.append(f"{path} is older than {def_path}, so it is not the final layout")
         dbu, shapes, wide, closest, found = measure(path)
         if shapes == 0 and required:
             faults.append(f"{path} has no TopMetal2, where the top's straps should be")
