@@ -37,7 +37,7 @@ run() {
   start=$(date +%s)
   timeout "$SIM_TIMEOUT" $command $(cat "$lengths") > "$log" 2>&1
   status=$?
-  grep -E '^chain|^clock gates' "$log" | sed "s/^/$name: /"
+  grep -E '^chain|^clock gates|^scan_out|^no delay' "$log" | sed "s/^/$name: /"
   result=$(grep '^SCAN SHIFT' "$log" | tail -1)
   echo "$name: simulation exit $status after $(( $(date +%s) - start )) s, log $log"
   if [ $status -eq 124 ]; then

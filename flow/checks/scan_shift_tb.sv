@@ -145,6 +145,18 @@ module scan_shift_tb;
     if (shifting) step(AHB_CHAIN);
   end
 
+  // OUTPUT DELAY
+  // A timed run must see scan_out[0] change well after the clock edge, or the
+  // delays were never annotated.
+  realtime core_edge = 0;
+  realtime output_delay = 0;
+
+  always @(posedge clk_core) core_edge = $realtime;
+
+  always @(scan_out[0]) begin
+    if (shifting && $realtime - core_edge > output_delay) output_delay = $realtime - core_edge;
+  end
+
   // CLOCK GATES
   int gates = 0;
   int gate_edges = 0;
@@ -211,6 +223,11 @@ module scan_shift_tb;
     end
     $display("clock gates %0d, gated edges checked %0d, blocked %0d", gates, gate_edges, gate_faults);
     if (gates == 0 || gate_edges == 0 || gate_faults != 0) failed++;
+    $display("scan_out[0] changes up to %.3f ns after clk_core rises", output_delay);
+    if ($test$plusargs("timed") && output_delay < 0.5ns) begin
+      $display("no delay on scan_out[0] in a timed run");
+      failed++;
+    end
     $display("SCAN SHIFT %s chains=%0d lengths=%s", failed ? "FAIL" : "PASS", CHAINS, lengths);
     if (failed) $error("scan shift failed");
   endtask

@@ -53,7 +53,7 @@ check-scan_shift:
 	SIM_TOP_STITCH_LOG=$(SIM_TOP_STITCH_LOG) SIM_LANE_STITCH_LOG=$(SIM_LANE_STITCH_LOG) \
 	SIM_COMMAND="$(call sim_check,$(SIM_BUILD)/scan_shift.f,scan_shift_tb,$(SIM_SEED)) $(SIM_NETLIST_ARGS)" \
 	SIM_TIMED_SDF=$(SIM_TIMED_SDF) SIM_TIMED_COMMAND="$(call sim_check,$(SIM_BUILD)/scan_shift.f,scan_shift_tb,$(SIM_SEED)) \
-	  $(call sim_timed_args,scan_shift_tb.dut,$(SIM_TIMED_SDF),$(SIM_BUILD)/timing_checks.txt)" \
+	  $(call sim_timed_args,scan_shift_tb.dut,$(SIM_TIMED_SDF),$(SIM_BUILD)/timing_checks.txt) +timed" \
 	flow/checks/scan_shift.sh
 
 # RESET FROM X
