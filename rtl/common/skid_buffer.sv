@@ -1,6 +1,7 @@
 // Two-entry valid/ready register slice with registered ready and data.
 module skid_buffer #(
-  parameter int WIDTH = 8
+  parameter int WIDTH      = 8,
+  parameter int FLAG_WIDTH = 1    // top bits that are control flags, such as a last flag
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -42,6 +43,11 @@ module skid_buffer #(
     end
 
   // DATA
+  // The flags are control outputs, so they are reset. Gates that feed reset
+  // flops also open in reset, so that a simulator that sees no reset edge at
+  // time zero still clears them.
+  localparam int PAYLOAD_WIDTH = WIDTH - FLAG_WIDTH;
+
   logic spare_load;
   logic out_load;
   logic spare_clk;
@@ -49,13 +55,33 @@ module skid_buffer #(
   assign spare_load = in_fire && out_valid && !out_ready;
   assign out_load   = (out_ready || !out_valid) && (spare_valid || in_fire);
 
-  clock_gate u_cg_spare (.clk, .enable(spare_load), .test_enable, .gated_clk(spare_clk));
-  clock_gate u_cg_out   (.clk, .enable(out_load),   .test_enable, .gated_clk(out_clk));
+  clock_gate u_cg_spare (.clk, .enable(spare_load || !rst_n), .test_enable, .gated_clk(spare_clk));
+  clock_gate u_cg_out   (.clk, .enable(out_load || !rst_n),   .test_enable, .gated_clk(out_clk));
+
+  logic [FLAG_WIDTH-1:0]    spare_flags;
+  logic [PAYLOAD_WIDTH-1:0] spare_payload;
+  logic [FLAG_WIDTH-1:0]    out_flags;
+  logic [PAYLOAD_WIDTH-1:0] out_payload;
+
+  always_ff @(posedge spare_clk or negedge rst_n)
+    if (!rst_n)
+      spare_flags <= '0;
+    else
+      spare_flags <= in_data[WIDTH-1:PAYLOAD_WIDTH];
 
   always_ff @(posedge spare_clk)
-    spare_data <= in_data;
+    spare_payload <= in_data[PAYLOAD_WIDTH-1:0];
+
+  always_ff @(posedge out_clk or negedge rst_n)
+    if (!rst_n)
+      out_flags <= '0;
+    else
+      out_flags <= spare_valid ? spare_flags : in_data[WIDTH-1:PAYLOAD_WIDTH];
 
   always_ff @(posedge out_clk)
-    out_data <= spare_valid ? spare_data : in_data;
+    out_payload <= spare_valid ? spare_payload : in_data[PAYLOAD_WIDTH-1:0];
+
+  assign spare_data = {spare_flags, spare_payload};
+  assign out_data   = {out_flags, out_payload};
 
 endmodule
