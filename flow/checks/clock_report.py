@@ -75,6 +75,8 @@ def main(def_path, lane_def_path, table_path, *sink_paths):
         if clocks != "propagated":
             faults.append(f"{corner} arrivals are on ideal clocks, with no tree to measure")
         corners[corner] = sinks
+    if faults and any("older than the layouts" in fault for fault in faults):
+        verdict("clock_report", faults, "not measured")
     if set(corners) != {"slow", "fast"}:
         verdict("clock_report", faults + [f"corners {sorted(corners)}, not slow and fast"], "not measured")
     if set(corners["slow"]) != set(corners["fast"]):
