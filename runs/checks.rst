@@ -265,7 +265,14 @@ so neither starts the flow.
   each clock stops for a few cycles while the other runs, so a chain that
   holds a flop of the other domain loses or repeats bits. A probe on every
   ``sg13g2_slgcp_1`` checks that the gated clock follows its clock at each
-  edge while shifting.
+  edge while shifting. The bench runs twice, first with the cells' delays at
+  zero and then with the delays of the fast corner, where shift hold is
+  tightest. That SDF comes from the open timer, which links both netlists
+  and reads the lane's hand-off parasitics for each lane and the top's
+  extraction with the kit's nominal rules. Every cell is annotated, and a
+  failed setup or hold check drives its flop to X. The timed run must see
+  ``scan_out[0]`` change at least 0.5 ns after its clock edge, or the
+  annotation is taken to have failed.
 * **Reset from X.** The top, lanes included, starts with every register
   unknown, in the RTL and then in the final netlists. Both resets are
   asserted from X and held for 4 cycles of their clock with the clocks
@@ -284,66 +291,91 @@ Run S1
 
 At commit f09ff53, with the checks of commit 0291b35, on the top's
 ``9_eco.def`` of 15:17 UTC (sha256 169955c2077c) and the lane's hand-off
-netlist of 15:21 UTC (sha256 b1e9f2e528b5).
-
-===============  ======  =============================================================  ==========
-Check            Result  Figure                                                         Wall time
-===============  ======  =============================================================  ==========
-``scan_shift``   PASS    20 chains at their traced length, 189 clock gates pass         8 s
-``xreset``       FAIL    ``disp_last`` and ``res_last`` unknown, RTL and netlist        5 s
-===============  ======  =============================================================  ==========
+netlist of 15:21 UTC (sha256 b1e9f2e528b5). The shift ran with zero delays
+only.
 
 ::
 
    CHECK scan_shift PASS chains=20 lengths=682,683,682,683,682,683,682,683,682,683,682,683,682,683,682,683,971,972,972,212
-   clock gates 189, gated edges checked 392160, blocked 0
    rtl: disp_last unknown in 520 samples, from 16.0 ns to 4168.0 ns, last 000x
    rtl: res_last unknown in 1988 samples, from 16.0 ns to 15912.0 ns, last xxx1
    CHECK xreset FAIL rtl=FAIL(disp_last,res_last) netlist=FAIL(disp_last,res_last)
 
-Every lane chain is 682 or 683 flops long, the top's core chains 971 to 972
-and the AHB chain 212, which is what the stitching reported. 14,047 scan
-flops are on chains, every one of them. Of the simulation's 8 s, about 4 s
-is the shift itself and the rest the netlist and the trace.
-
-The reset run fails on the two last flags. ``disp_last`` is unknown until
-the first result word leaves (4.17 us into the run), and each lane's
+The reset run failed on the two last flags. ``disp_last`` was unknown until
+the first result word left (4.17 us into the run), and each lane's
 ``res_last`` until that lane's first result, so lanes 1 to 3, which got no
-full line, hold it unknown to the end. Both flags travel in the data
+full line, held it unknown to the end. Both flags travelled in the data
 register of a skid buffer (``u_result`` in the lane, ``u_disp_skid`` in the
-top), and that register has no reset. Every other control output is known
-from the first clock edge inside reset on, in both the RTL and the netlist.
-Both delivered five result words, as a 32-beat line has five depths, and
-their values were not compared. The miss is listed in ``signoff/pending``.
+top), and that register had no reset. Every other control output was known
+from the first clock edge inside reset on. The skid buffer has since reset
+its last flag (commit 9c418f9).
+
+Run S2
+~~~~~~
+
+At commit ddbb2cc, on layouts rebuilt from the RTL with that fix. The inputs
+were the top's ``9_eco.def`` (sha256 eaa19b15ea4a) and the lane's hand-off
+netlist and parasitics (212ba51b5da1 and 7c88abebf166).
+
+=====================================  ============================  ====================
+Run                                    S1                            S2
+=====================================  ============================  ====================
+``scan_shift``, zero delay             PASS                          PASS
+``scan_shift``, fast corner            not run                       PASS
+``xreset``, RTL                        FAIL (both last flags)        PASS
+``xreset``, netlists                   FAIL (both last flags)        PASS
+wall time, ``scan_shift``              8 s                           91 s
+wall time, ``xreset``                  5 s                           10 s
+=====================================  ============================  ====================
+
+::
+
+   zero_delay: clock gates 189, gated edges checked 392160, blocked 0
+   fast: scan_out[0] changes up to 1.860 ns after clk_core rises
+   fast: simulation exit 0 after 38 s, log build/sims/scan_shift_fast.log
+   CHECK scan_shift PASS chains=20 lengths=682,683,682,683,682,683,682,683,682,683,682,683,682,683,682,683,971,972,972,212 zero_delay=PASS fast=PASS
+   CHECK xreset PASS rtl=PASS netlist=PASS
+
+Every lane chain is 682 or 683 flops long, the top's core chains 971 to 972
+and the AHB chain 212, as the stitching reported, and all 14,047 scan flops
+are on a chain. The simulator annotated all 102,621 cells of the timed run
+and reported no failed timing check. Of the 91 s, the timed shift took 38 s
+and the SDF about 30 s. In the reset run every control output was known at
+every sample, from the first clock edge inside reset on, in the RTL and in
+the netlists. Both delivered five result words, as a 32-beat line has five
+depths, and their values were not compared.
 
 Seen to fail
 ~~~~~~~~~~~~
 
-Each doctored input is a copy in ``build/sims/bad``, and none was committed.
+Each doctored input is a copy in ``build/sims/bad``, and none was
+committed. The netlist and SDF faults were run with the checks of commit
+1ec8089, the RTL fault with those of ddbb2cc.
 
-=========================================================  ==================================================================
-Input                                                      Result
-=========================================================  ==================================================================
-top netlist, SCD of the last flops of chains 18 and 19      FAIL, trace 24 and 1160 against 972 and 212 stitched, both chains
-swapped                                                     match at no delay in the simulation
-top netlist, ``scan_in[16]``'s input buffer made an          FAIL, chain 16 matches at 971 inverted, 65 of 65 bits wrong
-inverter
-top netlist, one clock gate's SCE tied low                  FAIL, 1038 gated edges blocked, chain 16 matches at no delay
-``rf_ingress`` with the reset of ``rf_ready`` removed       FAIL, ``rf_ready`` unknown in 6 samples from 16 ns, besides the
-                                                           two last flags
-=========================================================  ==================================================================
+=======================================  ===============================================
+Input                                    Result
+=======================================  ===============================================
+top netlist, SCD of the last flops of    FAIL in the trace (lengths 24 and 1160 against
+chains 18 and 19 swapped                 972 and 212) and in both runs (no delay fits)
+top netlist, the input buffer of         FAIL in both runs, chain 16 fits at 971
+``scan_in[16]`` made an inverter         inverted
+top netlist, one clock gate's SCE tied   FAIL in both runs, 1038 gated edges blocked
+low
+SDF, 3 ns of wire to the clock pin of    FAIL in the timed run, chain 19 fits at 211
+the last flop of chain 19                against 212 traced
+``rf_ingress`` with the reset of         FAIL, ``rf_ready`` unknown in 6 samples, from
+``rf_ready`` removed                     16 ns to 56 ns
+=======================================  ===============================================
 
-The swapped run mixes the two domains, and it is the stalled clocks that
-make both chains fail in the simulation. The trace fails it as well, on the
-lengths.
+The swapped chains mix the two domains, and it is the stalled clocks that
+make both fail in the simulation. The late clock pin is a hold race of the
+kind a lockup latch would cure, and the zero-delay run passes it.
 
 Not covered
 ~~~~~~~~~~~
 
-* The cells run without delays, so hold across clock-tree skew in shift is
-  not simulated. A chain that needs a lockup latch between two branches of
-  one clock passes here, and only the shift-mode timing checks can find it.
-  A lockup between the two domains is caught by the stalled clocks.
 * Capture cycles (``scan_en`` low with ``test_mode`` high) were not run.
+* The timed shift runs the fast corner alone, on nominal parasitics, where
+  sign-off scales the extraction to minimum RC for that corner.
 * The reset run samples once a cycle, so a glitch to X between samples is not
-  seen, and it runs one seed with one line pair.
+  seen, and it runs one seed with one line pair and one short line.
