@@ -72,7 +72,6 @@ module scan_shift_tb;
   // CHAIN LENGTHS FROM THE TRACE
   int length [CHAINS];
   int bits;
-  int limit;
 
   initial begin
     int longest;

@@ -208,7 +208,6 @@ module xreset_tb;
     value = ahb_hrdata;
   endtask
 
-  int lines_out;
   logic [31:0] id;
   logic [31:0] status;
 
