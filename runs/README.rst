@@ -30,4 +30,8 @@ top_place_1 E       sad_top   placement        +0.528    0         -0.351       
 top_place_1 E'      sad_top   placement        -0.948    -20.429   -0.451                   283,691     12,174
 top_place_1 F       sad_top   placement        +0.538    0         -0.444                   291,536     12,969
 top_place_1 G       sad_top   placement        +0.829    0         -0.455                   291,102     13,034
+top_route_1 B       sad_top   routing                                         432       0
+top_route_1 C       sad_top   GDS              +0.329    0         +0.047    0         0      323,489
+top_route_1 D       sad_top   GDS              +0.312    0         +0.052    0         0      326,024
+top_route_1 E       sad_top   GDS              +0.261    0         +0.063    0         0      322,134     15,619
 ==================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======

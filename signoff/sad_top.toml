@@ -9,6 +9,7 @@ design = "design.json"
 # earlier stage's DEF and GDS without their extension.
 [vars]
 lane_views = "build/sad_lane"
+lane_run = "build/signoff_lane_full"
 layout = "build/sad_top/9_eco"
 
 [files]
@@ -35,8 +36,10 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# The lane's own full run, for the check of both levels and the lanes' power.
 [[macro]]
 name = "sad_lane"
+report = "$lane_run/report.json"
 lef = "$lane_views/sad_lane.lef"
 gds = "$lane_views/sad_lane.gds"
 lib = { slow = "$lane_views/sad_lane_slow.lib", typical = "$lane_views/sad_lane_typ.lib", fast = "$lane_views/sad_lane_fast.lib" }

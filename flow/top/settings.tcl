@@ -102,7 +102,7 @@ set level_offset_limit 0.02       ;# aim for the lane pins against the top's mea
 set cts_cluster_size   8
 set cts_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_max_skew       0.25
-set cts_even_skew      0.15
+set cts_even_skew      0.10
 
 # TIMING REPAIR
 set setup_margin       0.05

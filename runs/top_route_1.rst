@@ -1,0 +1,114 @@
+Top route 1
+===========
+
+The first runs of ``sad_top`` from the placed design through the clock
+tree, routing, fill, the ECO and the GDS, with the four lanes as blocks.
+Runs A and B read the views of the placed lane (1542.72 x 684.18 um, the
+lane latency set as an ideal 1.6 ns), later runs the routed lane's own views
+at 17 lags (1542.72 x 699.30 um). Timing in the figures is the flow's own
+reading on extracted wires (slow 1.08 V, 125 C for setup, fast 1.32 V,
+-40 C for hold), and the clock figures come from the flow's clock report
+(``reports/eco_clock.rpt``) with the lane latency taken as its budget of
+1.6 ns. The final run (E) is the flow at the commit of this record.
+
+Clock structure
+---------------
+
+The core clock enters at the south pin and runs up the south channel in
+five ``sg13g2_buf_16`` to a hub at the spine's center. From the hub a row
+of four buffers runs west and one east along the spine's middle to a tap
+between the clock pins of a north and a south lane. The top's own sinks hang
+from a third tap at the hub, behind a line of delay cells that holds them
+back by the lane latency less the time to the lane pins. The tree builder
+works only below that tap. The trunk, the lane branches and the delay line
+are drawn by the script and kept dont_touch.
+
+Findings
+--------
+
+**Placed lane's clock pin.** In run A the lane pins arrived 4.6 ns after
+the clock pin, against 1.3 ns at the lane taps. The placed lane has no tree,
+so its view gave the clock pin the whole clock net's load (4.8 pF). The
+views of the placed lane now put a buffer at the pin, which brings the pin
+to 0.016 pF.
+
+**Gated branches with their own trees.** Run A built the trees on the top's
+tap and on every clock gate's output as separate nets. Each gated tree then
+came after the gate's own latency, so the registers at the lane ports lay
+0.8 ns later than the IQ stages, and hold repair stopped at its buffer limit
+(RSZ-0060). The tree is now built from the clock sources with the trunk
+dont_touch, which balances the gated branches against the rest.
+
+**Overflow.** Run B routed with the layer adjustments that suit a lane
+(Metal2 0.65, Metal3 0.5)::
+
+   [INFO GRT-9010] 311 gcell edges exceed the adjusted capacity by 432 tracks; all have free tracks.
+   [INFO GRT-9011] Tightest area (1598.4, 1252.8) (1627.2, 1281.6) um: 101% of what detailed routing can fill
+
+The overflow lay at the north channel's mouth, where the AHB nets meet the
+AHB logic, at the spine's center and at the IQ stages. Metal2 and Metal3
+now keep 70% of their tracks, and the spine takes only repeaters for 25 um
+at each channel's mouth. In run E the second global route still ended 1 track over on the spine,
+where the router stopped its rounds early with the physical tracks free;
+with Metal4 and Metal5 at 0.1 both global routes end without overflow.
+The detailed router left no markers in any run.
+
+**SRAM read loads.** The first sign-off of run C failed ``electrical`` on
+the merger SRAMs' data outputs::
+
+   fail capacitance/func/slow_1p08V_125C: 24 pins over; worst u_merger.gen_buffer[0].u_sram.u_macro/A_DOUT[4] 92.77 fF (at most 64)
+
+The timing-driven placer had pulled the read registers of the west SRAM
+450 um east towards the drain logic. Each read register is now placed under
+its SRAM pin after global placement, and ``electrical`` passed.
+
+**Lane pins and the tree builder.** In run D the registers behind one
+merger clock gate (``u_merger.slot_count``) came 0.27 ns after the top's
+mean. The tree builder counted the lane clock pins, which the trunk holds
+0.9 ns ahead by design, as sinks of ``clk_core`` and judged its skew
+(898 ps) by them, so it never evened out that branch. The lane pins now
+leave their taps while the trees are built and evened out, which brought the
+top's sinks within 0.122 ns of their mean at the clock tree stage.
+
+**Level offset on routed wires.** The delay line is sized on placement
+estimates, and after extraction the lanes' mean came 0.113 ns ahead of the
+top's. The ECO resizes the delay cells and then the lane branch buffers, one
+side at a time, on extracted wires::
+
+   clock_delay_top7065: sg13g2_dlygate4sd3_1, -0.112 ns left
+   clock_lane_west7056: sg13g2_buf_4, +0.010 ns left
+   clock_lane_east7060: sg13g2_buf_4, +0.011 ns left
+
+**ECO margins.** With a hold margin of 0.03 ns the ECO padded ends that met
+hold narrowly (239 of them in run E's first try) and sized repeaters down
+on the long lane scan runs to the ports. Once those nets were routed again,
+setup failed at the ports, by up to 0.499 ns at ``scan_out[3]``, where one
+repeater went from ``sg13g2_buf_8`` to ``sg13g2_buf_1``. The ECO now
+repairs only what fails (setup margin 0, hold margin -0.001 ns).
+
+**GDS merge.** The first merge emptied every kit cell that the lane's GDS
+holds too, because a repeated cell is read as an empty ghost and filled the
+target a second time. LVS found 178,717 cells that differ. The merge now
+fills each cell name once from the cell that has a layout.
+
+Figures
+-------
+
+====  ===============================================  ========  =======  ========  ========  =======  ==========
+Run   Flow                                             WNS (ns)  Hold     Overflow  Top skew  Lanes    Hold cells
+====  ===============================================  ========  =======  ========  ========  =======  ==========
+A     trees on the tap and every gate output                                        1.715     0.115    RSZ-0060
+B     trunk dont_touch, tree from the sources                               432     0.082     0.015    3.1%
+C     B, adjustments 0.3, channel mouths               +0.329    +0.047     0       0.167     0.031    3.4%
+D     C, read registers at pins, tree evened           +0.312    +0.052     0       0.362     0.044    3.2%
+E     D, lane pins off for the tree, ECO trims         +0.261    +0.063     0       0.137     0.026    2.8%
+====  ===============================================  ========  =======  ========  ========  =======  ==========
+
+WNS is the worst setup slack at the slow corner and Hold the worst hold
+slack at the fast corner, both in the functional mode after repair. Top
+skew is the worst top sink's distance from the top's mean and Lanes the
+worst lane mean's distance from it, at the slow corner (limits 0.175 and
+0.1 ns). Runs A and B are read at the clock tree stage on placement
+estimates, since A ended there and B was not extracted. Overflow is that of
+the global route ahead of detailed routing, in tracks. Hold cells are the cells that hold repair added, as a
+share of the standard-cell area, fillers left out.
