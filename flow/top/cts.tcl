@@ -54,16 +54,16 @@ puts [format "core trunk: %d buffers from the clock pin to the hub at (%.1f, %.1
 # West and east of the hub a row of buffers runs along the spine's middle to
 # a tap between the clock pins of the north and south lane on that side. The
 # buffers are inserted from the hub outwards, each in front of the lane pins.
-set lane_pins {west {} east {}}
+set lane_clock_pins {west {} east {}}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $lane_master} continue
   set iterm [$inst findITerm clk_core]
   lassign [iterm_center $iterm] x y
-  dict lappend lane_pins [expr {$x < $hub_x ? "west" : "east"}] [list [$inst getName]/clk_core $x $y]
+  dict lappend lane_clock_pins [expr {$x < $hub_x ? "west" : "east"}] [list [$inst getName]/clk_core $x $y]
 }
 set lane_taps {}
 foreach side {west east} {
-  set pins [dict get $lane_pins $side]
+  set pins [dict get $lane_clock_pins $side]
   if {[llength $pins] != 2} { error "expected two lane clock pins $side of the hub, found [llength $pins]" }
   set tap_x [mean [lmap pin $pins { lindex $pin 1 }]]
   set tap_y [mean [lmap pin $pins { lindex $pin 2 }]]
@@ -189,7 +189,7 @@ proc level_offset {side} {
   set pins [lmap {lane time} [lane_pins slow] { expr {$lane in [dict get $::lane_sides $side] ? $time : [continue]} }]
   expr {[mean $pins] + [dict get $::lane_latency slow] - $top_mean}
 }
-set lane_sides [dict map {side pins} $lane_pins { lmap pin $pins { lindex [split [lindex $pin 0] /] 0 } }]
+set lane_sides [dict map {side pins} $lane_clock_pins { lmap pin $pins { lindex [split [lindex $pin 0] /] 0 } }]
 puts [format "lanes %+.3f and %+.3f ns off the top's mean ahead of the delay lines" \
   [level_offset west] [level_offset east]]
 set delay [delay_line [$top_tap getName]/A {expr {min([level_offset west], [level_offset east])}} clock_delay_top]

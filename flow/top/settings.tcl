@@ -110,12 +110,12 @@ set hold_margin        0.1        ;# the SRAM inputs need it at the fast corner
 set hold_buffer_percent 8
 
 # ROUTING
-# The AHB nets come down the 40 um north channel and the IQ stages take 129
-# bits each at the die edges, so vertical room is short there. Metal2 and
-# Metal3 keep most of their tracks for global routing, and Metal4 and Metal5,
-# which the router found free where the rest was over by a track, keep nine
-# in ten.
-set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+# The AHB nets come down the 40 um north channel, the IQ stages take 129 bits
+# each at the die edges, and the clock hub, its three branches and the fit
+# and merger logic meet at the spine's center. The router ended a track over
+# at each of these with the physical tracks free, so every layer keeps most
+# of its tracks for global routing.
+set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.05}
 set antenna_diode      sg13g2_antennanp
 set antenna_margin     10
 
