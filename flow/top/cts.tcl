@@ -96,6 +96,29 @@ set top_tap [insert_buffer -load_pins [get_pins $top_loads] -buffer_cell $trunk_
 lappend trunk $top_tap
 puts "top branch: [llength $top_loads] loads behind [$top_tap getName]"
 
+# CLOCK GATES
+# The placer leaves a clock gate beside the logic of its enable, up to 150 um
+# from its registers, and the gate's weak output then drives that wire. Each
+# gate moves to the middle of its registers, and its enable takes the long
+# wire instead.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match *slgcp* [[$inst getMaster] getName]]} continue
+  set xs {}
+  set ys {}
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    lassign [[$load getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  $inst setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+  incr gates
+}
+detailed_placement
+puts "clock gates moved to their registers: $gates"
+
 # TREES
 # The trunk, its nets and the lane branches are dont_touch, so the tree
 # builder keeps them as drawn and builds the core tree below the top's tap

@@ -57,16 +57,22 @@ proc sram_lead {sram} {
         - [clock_arrival [get_pins $sram/A_CLK] slow clk_core]}
 }
 
-proc resize_for {cells measure {choices {}}} {
+# A cell takes the size that brings the measure nearest zero, among those
+# that leave it at most the ceiling given.
+proc resize_for {cells measure {choices {}} {ceiling 1e9}} {
   if {![llength $choices]} { set choices $::delay_cells }
   foreach inst $cells {
     unset_dont_touch [get_cells [$inst getName]]
     set best {}
+    set fallback {}
     foreach cell $choices {
       replace_cell $inst $cell
       set left [eval $measure]
+      if {$fallback eq "" || abs($left) < abs([lindex $fallback 1])} { set fallback [list $cell $left] }
+      if {$left > $ceiling} continue
       if {$best eq "" || abs($left) < abs([lindex $best 1])} { set best [list $cell $left] }
     }
+    if {$best eq ""} { set best $fallback }
     replace_cell $inst [lindex $best 0]
     set_dont_touch [get_cells [$inst getName]]
     puts [format "%s: %s, %+.3f ns left" [$inst getName] {*}$best]
@@ -74,10 +80,10 @@ proc resize_for {cells measure {choices {}}} {
 }
 
 set delay_top [lmap inst [$block getInsts] { expr {[string match clock_delay_top* [$inst getName]] ? $inst : [continue]} }]
-resize_for $delay_top {level_offset}
-
-# The delay cells step by 20 ps and more, so the buffers of the lane branches
-# take up the rest: a smaller one delays its lanes by a few tens of ps.
+# The delay cells step by up to 0.3 ns, so they leave the lanes early or on
+# time, and the buffers of the lane branches take up the rest: a smaller one
+# delays its lanes by a few tens of ps.
+resize_for $delay_top {level_offset} {} $level_offset_limit
 foreach side {west east} {
   set branch [lmap inst [$block getInsts] { expr {[string match clock_lane_$side* [$inst getName]] ? $inst : [continue]} }]
   resize_for $branch [list level_offset $side] $lane_branch_cells
