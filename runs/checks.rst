@@ -191,191 +191,117 @@ Over all lane pins the scan ports come first (setup +1.870 ns from
 SRAM's read into its output register (+1.287 ns), and the worst hold path is
 inside the fit unit (+0.068 ns at fast).
 
+Routed run R2
+-------------
+
+Run R2 ran ``make checks`` at ``bec904c`` on copies of the layouts taken at
+15:52, with sign-off's parasitics of those copies (``signoff run --only
+parasitics``), so that the layout flows, which were still writing new
+databases, could not change them during the run:
+
+==================  =====  ============
+File                Time   sha256
+==================  =====  ============
+``sad_lane.def``    15:39  d1824a32b103
+``sad_lane.gds``    15:39  03dfc9078517
+``sad_lane.lef``    15:39  aa01581d445a
+top ``9_eco.def``   15:51  0aba9c33ea64
+top ``9_eco.gds``   15:51  120558aae241
+==================  =====  ============
+
+=======================  ======  ==========================================================
+Check                    Result  Figure
+=======================  ======  ==========================================================
+``flat_timing``          PASS    setup +1.197 ns (func, slow), hold +0.085 ns (func, fast)
+``clock_report``         FAIL    insertion 3.100 ns, skew 0.290 ns, lane mean 0.056 ns off
+                                 the top's, but 0.184 ns off the level's mean (slow)
+``hold_buffers``         PASS    lane 3.04%, top 5.33%
+``tm2_spacing``          PASS    no space under 5 um, closest 15.00 um (78 wide lines in
+                                 the top GDS), no TopMetal2 in the lane GDS
+``lane_utilization``     PASS    61.8% in the layout, 53.8% at synthesis
+``top_aspect_channels``  PASS    3215.52 x 2014.74 um (1.60:1), channels 39.84 um
+``iq_bus``               PASS    129 bits, 2 stages each, all east pins at their heights
+=======================  ======  ==========================================================
+
+Flat timing, WNS and TNS in ns, at maximum RC (slow) and minimum RC (fast):
+
+::
+
+   mode   corner setup WNS  setup TNS hold WNS   hold TNS
+   func   slow     1.197      0.000    0.321      0.000
+   func   fast     2.563      0.000    0.085      0.000
+   shift  slow     2.195      0.000    0.321      0.000
+   shift  fast     5.459      0.000    0.085      0.000
+
+The worst functional paths across the lane boundary, over the four lanes:
+
+::
+
+   func slow setup lane-to-top  3.787  u_lane2/u_result.out_valid -> gen_port[2].u_result_skid.u_cg_out (GATE)
+   func slow setup top-to-lane  1.884  u_reset_sync.u_release.q -> u_lane2/u_result.u_cg_spare (GATE)
+   func fast hold  lane-to-top  0.286  u_lane2/u_result.out_payload[41] -> gen_port[2].u_result_skid.spare_payload[41]
+   func fast hold  top-to-lane  0.266  gen_port[2].u_load_skid.out_payload[46] -> u_lane2/beat_data[46]
+
+The worst setup path is a lane SRAM's read into its output register
+(+1.197 ns), and the worst hold path is inside the fit unit (+0.085 ns at
+fast). The hold cells are 885 named by the lane's hold repair and 102 port
+buffers sized into delay cells in the lane, and 1,204 and 299 in the top.
+
+**Clock miss.** Seven flops of ``u_merger.slot_count`` hang on one clock gate
+(``u_cg_count`` of slot buffer 1, lane 0) with its own buffer, and arrive
+0.184 ns after the top's mean of 2.768 ns at slow, against the 0.175 ns that
+a sink may lie off its level's mean. Every other sink is within it, and the
+skew over both levels is 0.290 ns against 0.6 ns. This stands in the
+pending list for the top's tree.
+
 Clock report
 ~~~~~~~~~~~~
 
-Written by ``flow/checks/clock_report.py`` in run R1. Latency is the
+Written by ``flow/checks/clock_report.py`` in run R2. Latency is the
 midpoint of the early and late arrival of the rising clk_core edge, and
 insertion delay the late arrival.
 
 ======  ==========================  =====  ========  =========  ========
 Corner  Group                       Sinks  Min (ns)  Mean (ns)  Max (ns)
 ======  ==========================  =====  ========  =========  ========
-slow    u_lane0 flops                2730     2.706      2.752     2.809
-slow    u_lane0 SRAMs                   4     2.688      2.714     2.732
-slow    u_lane1 flops                2730     2.710      2.756     2.813
-slow    u_lane1 SRAMs                   4     2.692      2.719     2.737
-slow    u_lane2 flops                2730     2.706      2.752     2.809
-slow    u_lane2 SRAMs                   4     2.688      2.714     2.732
-slow    u_lane3 flops                2730     2.711      2.757     2.814
-slow    u_lane3 SRAMs                   4     2.693      2.719     2.737
-slow    top flops, west edge          129     2.687      2.696     2.707
-slow    top flops, east edge (IQ)     129     2.739      2.754     2.765
-slow    merger SRAMs                    2     2.578      2.651     2.724
-slow    other top flops              2657     2.588      2.741     2.884
-fast    u_lane0 flops                2730     1.210      1.240     1.273
-fast    u_lane0 SRAMs                   4     1.215      1.230     1.241
-fast    u_lane1 flops                2730     1.213      1.244     1.276
-fast    u_lane1 SRAMs                   4     1.218      1.233     1.244
-fast    u_lane2 flops                2730     1.210      1.240     1.273
-fast    u_lane2 SRAMs                   4     1.215      1.230     1.241
-fast    u_lane3 flops                2730     1.213      1.244     1.277
-fast    u_lane3 SRAMs                   4     1.219      1.233     1.244
-fast    top flops, west edge          129     1.190      1.194     1.199
-fast    top flops, east edge (IQ)     129     1.249      1.256     1.262
-fast    merger SRAMs                    2     1.185      1.213     1.241
-fast    other top flops              2657     1.165      1.228     1.279
+slow    u_lane0 flops                2730     2.666      2.716     2.789
+slow    u_lane0 SRAMs                   4     2.690      2.736     2.771
+slow    u_lane1 flops                2730     2.663      2.712     2.786
+slow    u_lane1 SRAMs                   4     2.686      2.732     2.768
+slow    u_lane2 flops                2730     2.667      2.716     2.790
+slow    u_lane2 SRAMs                   4     2.690      2.736     2.772
+slow    u_lane3 flops                2730     2.663      2.712     2.786
+slow    u_lane3 SRAMs                   4     2.687      2.732     2.768
+slow    top flops, west edge          129     2.718      2.736     2.760
+slow    top flops, east edge (IQ)     129     2.695      2.714     2.750
+slow    merger SRAMs                    2     2.710      2.712     2.715
+slow    other top flops              2657     2.700      2.772     2.952
+fast    u_lane0 flops                2730     1.160      1.181     1.203
+fast    u_lane0 SRAMs                   4     1.177      1.193     1.206
+fast    u_lane1 flops                2730     1.159      1.180     1.202
+fast    u_lane1 SRAMs                   4     1.176      1.193     1.206
+fast    u_lane2 flops                2730     1.160      1.181     1.203
+fast    u_lane2 SRAMs                   4     1.177      1.194     1.206
+fast    u_lane3 flops                2730     1.160      1.181     1.203
+fast    u_lane3 SRAMs                   4     1.177      1.193     1.206
+fast    top flops, west edge          129     1.176      1.183     1.193
+fast    top flops, east edge (IQ)     129     1.165      1.173     1.181
+fast    merger SRAMs                    2     1.149      1.150     1.152
+fast    other top flops              2657     1.162      1.188     1.257
 ======  ==========================  =====  ========  =========  ========
 
 ======  ==============  =========  ==================  =================  =============
 Corner  Insertion (ns)  Skew (ns)  Sink off mean (ns)  Lane off top (ns)  Top mean (ns)
 ======  ==============  =========  ==================  =================  =============
-slow             3.028      0.306               0.161              0.017          2.739
-fast             1.343      0.114               0.062              0.017          1.227
+slow             3.100      0.290               0.184              0.056          2.768
+fast             1.320      0.109               0.071              0.006          1.187
 ======  ==============  =========  ==================  =================  =============
 
 Not measured
 ~~~~~~~~~~~~
 
-* The top's GDS, which did not exist yet.
-* Corner parasitics. Both corners were timed on a nominal extraction by the
-  open timer, which read 7% less capacitance than the layout tool's own
-  extraction of the same lane. Sign-off's corner extractions can be read with
-  ``CHECK_LANE_SIGNOFF`` and ``CHECK_TOP_SIGNOFF``, and were not available.
-
-Scan shift and reset simulations
---------------------------------
-
-Two short simulations of our own run beside the checks above, in the
-simulator, four-state. ``make check-scan_shift`` and ``make check-xreset``
-each print one ``CHECK`` line and fail make on a miss, a simulator error, a
-time-out or a missing input. Neither names a flow output as a prerequisite,
-so neither starts the flow.
-
-* **Scan shift.** The top's netlist is written from its final DEF, and the
-  lane's hand-off netlist is linked under it for ``u_lane0`` to ``u_lane3``,
-  on the kit's cell models without specify blocks. A trace walks each of the
-  20 chains back from ``scan_out`` through buffers, inverters and scan data
-  pins, into the lanes, to its ``scan_in``, and compares its length with the
-  stitching's report of each level. The bench holds ``test_mode`` and
-  ``scan_en`` at 1, releases both resets, and shifts a random bit into every
-  chain at each falling edge of the chain's own clock for the longest chain
-  plus 64 cycles. Every ``scan_out`` must repeat its input exactly, delayed
-  by the traced length. The AHB clock runs 10 ns behind the core clock, and
-  each clock stops for a few cycles while the other runs, so a chain that
-  holds a flop of the other domain loses or repeats bits. A probe on every
-  ``sg13g2_slgcp_1`` checks that the gated clock follows its clock at each
-  edge while shifting. The bench runs twice, first with the cells' delays at
-  zero and then with the delays of the fast corner, where shift hold is
-  tightest. That SDF comes from the open timer, which links both netlists
-  and reads the lane's hand-off parasitics for each lane and the top's
-  extraction with the kit's nominal rules. Every cell is annotated, and a
-  failed setup or hold check drives its flop to X. The timed run must see
-  ``scan_out[0]`` change at least 0.5 ns after its clock edge, or the
-  annotation is taken to have failed.
-* **Reset from X.** The top, lanes included, starts with every register
-  unknown, in the RTL and then in the final netlists. Both resets are
-  asserted from X and held for 4 cycles of their clock with the clocks
-  running (7.5 ns and 10 ns). Data inputs are X whenever they are not
-  qualified. After 400 idle cycles we read ID, send one line pair of 32
-  beats and one short line of 8, and let the results drain for 1,500 cycles.
-  From the first rising edge inside reset, every control output is sampled
-  at each falling edge of its clock. These are ``rf_ready``, ``disp_valid``,
-  ``disp_last``, ``ahb_hreadyout``, ``ahb_hresp`` and ``irq`` at the ports,
-  and ``ld_ready``, ``res_valid``, ``res_last``, ``sts_busy`` and
-  ``sts_error`` at each lane's pins. ``disp_data`` must be known with every
-  word that leaves, and at least one word must leave.
-
-Run S1
-~~~~~~
-
-At commit f09ff53, with the checks of commit 0291b35, on the top's
-``9_eco.def`` of 15:17 UTC (sha256 169955c2077c) and the lane's hand-off
-netlist of 15:21 UTC (sha256 b1e9f2e528b5). The shift ran with zero delays
-only.
-
-::
-
-   CHECK scan_shift PASS chains=20 lengths=682,683,682,683,682,683,682,683,682,683,682,683,682,683,682,683,971,972,972,212
-   rtl: disp_last unknown in 520 samples, from 16.0 ns to 4168.0 ns, last 000x
-   rtl: res_last unknown in 1988 samples, from 16.0 ns to 15912.0 ns, last xxx1
-   CHECK xreset FAIL rtl=FAIL(disp_last,res_last) netlist=FAIL(disp_last,res_last)
-
-The reset run failed on the two last flags. ``disp_last`` was unknown until
-the first result word left (4.17 us into the run), and each lane's
-``res_last`` until that lane's first result, so lanes 1 to 3, which got no
-full line, held it unknown to the end. Both flags travelled in the data
-register of a skid buffer (``u_result`` in the lane, ``u_disp_skid`` in the
-top), and that register had no reset. Every other control output was known
-from the first clock edge inside reset on. The skid buffer has since reset
-its last flag (commit 9c418f9).
-
-Run S2
-~~~~~~
-
-At commit ddbb2cc, on layouts rebuilt from the RTL with that fix. The inputs
-were the top's ``9_eco.def`` (sha256 eaa19b15ea4a) and the lane's hand-off
-netlist and parasitics (212ba51b5da1 and 7c88abebf166).
-
-=====================================  ============================  ====================
-Run                                    S1                            S2
-=====================================  ============================  ====================
-``scan_shift``, zero delay             PASS                          PASS
-``scan_shift``, fast corner            not run                       PASS
-``xreset``, RTL                        FAIL (both last flags)        PASS
-``xreset``, netlists                   FAIL (both last flags)        PASS
-wall time, ``scan_shift``              8 s                           91 s
-wall time, ``xreset``                  5 s                           10 s
-=====================================  ============================  ====================
-
-::
-
-   zero_delay: clock gates 189, gated edges checked 392160, blocked 0
-   fast: scan_out[0] changes up to 1.860 ns after clk_core rises
-   fast: simulation exit 0 after 38 s, log build/sims/scan_shift_fast.log
-   CHECK scan_shift PASS chains=20 lengths=682,683,682,683,682,683,682,683,682,683,682,683,682,683,682,683,971,972,972,212 zero_delay=PASS fast=PASS
-   CHECK xreset PASS rtl=PASS netlist=PASS
-
-Every lane chain is 682 or 683 flops long, the top's core chains 971 to 972
-and the AHB chain 212, as the stitching reported, and all 14,047 scan flops
-are on a chain. The simulator annotated all 102,621 cells of the timed run
-and reported no failed timing check. Of the 91 s, the timed shift took 38 s
-and the SDF about 30 s. In the reset run every control output was known at
-every sample, from the first clock edge inside reset on, in the RTL and in
-the netlists. Both delivered five result words, as a 32-beat line has five
-depths, and their values were not compared.
-
-Seen to fail
-~~~~~~~~~~~~
-
-Each doctored input is a copy in ``build/sims/bad``, and none was
-committed. The netlist and SDF faults were run with the checks of commit
-1ec8089, the RTL fault with those of ddbb2cc.
-
-=======================================  ===============================================
-Input                                    Result
-=======================================  ===============================================
-top netlist, SCD of the last flops of    FAIL in the trace (lengths 24 and 1160 against
-chains 18 and 19 swapped                 972 and 212) and in both runs (no delay fits)
-top netlist, the input buffer of         FAIL in both runs, chain 16 fits at 971
-``scan_in[16]`` made an inverter         inverted
-top netlist, one clock gate's SCE tied   FAIL in both runs, 1038 gated edges blocked
-low
-SDF, 3 ns of wire to the clock pin of    FAIL in the timed run, chain 19 fits at 211
-the last flop of chain 19                against 212 traced
-``rf_ingress`` with the reset of         FAIL, ``rf_ready`` unknown in 6 samples, from
-``rf_ready`` removed                     16 ns to 56 ns
-=======================================  ===============================================
-
-The swapped chains mix the two domains, and it is the stalled clocks that
-make both fail in the simulation. The late clock pin is a hold race of the
-kind a lockup latch would cure, and the zero-delay run passes it.
-
-Not covered
-~~~~~~~~~~~
-
-* Capture cycles (``scan_en`` low with ``test_mode`` high) were not run.
-* The timed shift runs the fast corner alone, on nominal parasitics, where
-  sign-off scales the extraction to minimum RC for that corner.
-* The reset run samples once a cycle, so a glitch to X between samples is not
-  seen, and it runs one seed with one line pair and one short line.
+* Flat timing without sign-off's parasitics reads the nominal extraction at
+  both corners. In run R1 it did, and the open timer's extraction read 7%
+  less capacitance than the layout tool's own extraction of the same lane.
+* The typical corner, which the specification sets no flat target at.
+* Clock slew on the tree, since no constraint file limits it.
