@@ -105,7 +105,7 @@ Each check was run once on a doctored copy in ``build/checks/bad``:
   delay cell (FAIL, 21.34%).
 * ``tm2_spacing``: the placed top's TopMetal2 with a 4 um line 100 um long
   added 3 um from a 10 um strap, and a 40 um stub 3 um from another (FAIL on
-  the first alone, 3.00 um).
+  the first alone, 3.00 um), and a top GDS older than the top's DEF (FAIL).
 * ``lane_utilization``: a lane DEF from an earlier floorplan than the
   geometry and abstract beside it (FAIL, 680.40 against 699.30 um).
 * ``top_aspect_channels``: the placed top with ``u_lane1`` moved 10 um east
@@ -197,7 +197,10 @@ Routed run R2
 Run R2 ran ``make checks`` at ``bec904c`` on copies of the layouts taken at
 15:52, with sign-off's parasitics of those copies (``signoff run --only
 parasitics``), so that the layout flows, which were still writing new
-databases, could not change them during the run:
+databases, could not change them during the run. The checks ran as ``make checks
+CHECK_LANE_SIGNOFF=build/checks/signoff_lane
+CHECK_TOP_SIGNOFF=build/checks/signoff_top`` with the layout variables
+pointing at the copies:
 
 ==================  =====  ============
 File                Time   sha256
