@@ -16,7 +16,7 @@ foreach {layer adjustment} $route_adjustments {
 }
 set reports $::env(LANE_BUILD)/reports
 file mkdir $reports
-global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 100 -verbose
+global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 100 -critical_nets_percentage 0 -verbose
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
@@ -25,7 +25,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement
 check_placement
-global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 100 -verbose
+global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 100 -critical_nets_percentage 0 -verbose
 
 # ANTENNAS
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
