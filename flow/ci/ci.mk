@@ -25,7 +25,9 @@ signoff-lane-function:
 	$(SIGNOFF) run signoff/sad_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_lane_function
 
 TEST_STEPS := test-model test-lane-bench test-top-units test-bench
-CI_STEPS   := $(TEST_STEPS) signoff-top-function signoff-lane-function lane-ci top-ci
+# The top's sign-off configuration reads the supply sources that its power
+# grid stage writes, so the flows run ahead of the sign-off steps.
+CI_STEPS   := $(TEST_STEPS) lane-ci top-ci signoff-top-function signoff-lane-function
 
 test:
 	sh flow/ci/run_steps.sh $(TEST_STEPS)
