@@ -47,6 +47,21 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+# SRAM LEAD
+# How far an SRAM's clock comes ahead of the mean of the registers that
+# capture its read data, at the slow corner.
+proc sram_lead {sram {corner slow}} {
+  set captures {}
+  foreach iterm [[[ord::get_db_block] findInst $sram] getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getInst] findITerm CLK] ne "NULL"} { lappend captures [get_pins [[$load getInst] getName]/CLK] }
+    }
+  }
+  expr {[mean [lmap pin $captures { clock_arrival $pin $corner clk_core }]] \
+        - [clock_arrival [get_pins $sram/A_CLK] $corner clk_core]}
+}
+
 # SINK GROUPS
 # A sink's group follows the unit that holds it: the IQ stages at the two die
 # edges, the merger SRAMs, the registers at the lane ports, and the rest of
@@ -96,6 +111,10 @@ proc report_clock_groups {file corners} {
         [expr {$lane_mean - $top_mean}]]
     }
     puts $out [format "  worst lane mean off the top's mean %.3f ns" $lane_offset]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne $::sram_master} continue
+      puts $out [format "  %-44s lead over its read registers %+.3f ns" [$inst getName] [sram_lead [$inst getName] $corner]]
+    }
     puts $out [format "  top sinks %.3f to %.3f ns; insertion delay over both levels adds each lane's own spread" \
       $top_low $top_high]
   }

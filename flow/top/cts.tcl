@@ -226,18 +226,6 @@ foreach side {west east} {
 # margin, so the SRAM clock may lead them by 0.1 ns at most. The tree builder
 # clocks the two macros early, and a line in front of each clock pin closes
 # the lead.
-proc sram_lead {sram} {
-  set captures {}
-  foreach iterm [[[ord::get_db_block] findInst $sram] getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach load [[$iterm getNet] getITerms] {
-      set clock_pin [[$load getInst] findITerm CLK]
-      if {$clock_pin ne "NULL"} { lappend captures [get_pins [[$load getInst] getName]/CLK] }
-    }
-  }
-  set lead [expr {[mean [lmap pin $captures { clock_arrival $pin slow clk_core }]] \
-                  - [clock_arrival [get_pins $sram/A_CLK] slow clk_core]}]
-}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
   lappend delay {*}[delay_line [$inst getName]/A_CLK [list sram_lead [$inst getName]] clock_delay_sram]

@@ -45,18 +45,6 @@ proc level_offset {{side both}} {
   expr {[mean $pins] + [dict get $::lane_latency slow] - $top_mean}
 }
 
-proc sram_lead {sram} {
-  set captures {}
-  foreach iterm [[[ord::get_db_block] findInst $sram] getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach load [[$iterm getNet] getITerms] {
-      if {[[$load getInst] findITerm CLK] ne "NULL"} { lappend captures [get_pins [[$load getInst] getName]/CLK] }
-    }
-  }
-  expr {[mean [lmap pin $captures { clock_arrival $pin slow clk_core }]] \
-        - [clock_arrival [get_pins $sram/A_CLK] slow clk_core]}
-}
-
 # A cell takes the size that brings the measure nearest zero, among those
 # that leave it at most the ceiling given.
 proc resize_for {cells measure {choices {}} {ceiling 1e9}} {
