@@ -9,7 +9,7 @@ at 17 lags (1542.72 x 699.30 um). Timing in the figures is the flow's own
 reading on extracted wires (slow 1.08 V, 125 C for setup, fast 1.32 V,
 -40 C for hold), and the clock figures come from the flow's clock report
 (``reports/eco_clock.rpt``) with the lane latency taken as its budget of
-1.6 ns. The final run (E) is the flow at the commit of this record.
+1.6 ns. The final run (G) is the flow at the commit of this record.
 
 Clock structure
 ---------------
@@ -79,6 +79,31 @@ side at a time, on extracted wires::
    clock_lane_west7056: sg13g2_buf_4, +0.010 ns left
    clock_lane_east7060: sg13g2_buf_4, +0.011 ns left
 
+**A new lane, a track over again.** The lane was routed anew at 15:39 and
+its abstract changed. On it both global routes of run E ended 1 track over,
+at the spine's center east of the clock hub, where the hub, its three
+branches and the fit and merger logic meet. Metal3 at 0.2 and Metal5 at
+0.05 (run F) left no overflow ahead of detailed routing.
+
+**Clock gates far from their registers.** In run F the registers behind
+the merger's slot counter gates came 0.167 ns after the top's mean, 8 ps
+inside the limit::
+
+   u_merger.gen_slot_buffer\[1\].gen_slot_lane\[0\].u_cg_count.u_cell  (1334, 1100)  out 2.610
+   clkbuf_0__00403_  sg13g2_buf_8  (1224, 1002)  out 2.841
+
+The placer had left each gate beside the logic of its enable, 150 um from
+its registers, and the gate's weak output drove that wire. Every clock gate
+now moves to the middle of its registers before the tree is built, and the
+worst top sink came to 0.150 ns (run G).
+
+**Delay cell steps.** In run G the lanes came 0.153 ns early on extracted
+wires, and the ECO's delay cells could only choose between -0.154 and
++0.141 ns, since their sizes step by up to 0.3 ns; the lane branch buffers
+can only delay the lanes further. The ECO now takes the delay cell sizes
+that leave the lanes early by the least, and the lane branch buffers close
+the rest (+0.035 and +0.025 ns left, west and east).
+
 **ECO margins.** With a hold margin of 0.03 ns the ECO padded ends that met
 hold narrowly (239 of them in run E's first try) and sized repeaters down
 on the long lane scan runs to the ports. Once those nets were routed again,
@@ -102,6 +127,8 @@ B     trunk dont_touch, tree from the sources                               432 
 C     B, adjustments 0.3, channel mouths               +0.329    +0.047     0       0.167     0.031    3.4%
 D     C, read registers at pins, tree evened           +0.312    +0.052     0       0.362     0.044    3.2%
 E     D, lane pins off for the tree, ECO trims         +0.261    +0.063     0       0.137     0.026    2.8%
+F     E on the lane of 15:39, Metal3 0.2, Metal5 0.05  +0.459    +0.043     0       0.167     0.006    3.7%
+G     F, gates at their registers, ECO cells early     +0.059    +0.060     0       0.150     0.050    2.8%
 ====  ===============================================  ========  =======  ========  ========  =======  ==========
 
 WNS is the worst setup slack at the slow corner and Hold the worst hold
@@ -112,3 +139,65 @@ worst lane mean's distance from it, at the slow corner (limits 0.175 and
 estimates, since A ended there and B was not extracted. Overflow is that of
 the global route ahead of detailed routing, in tracks. Hold cells are the cells that hold repair added, as a
 share of the standard-cell area, fillers left out.
+
+Sign-off
+--------
+
+The full run (``signoff run signoff/sad_top.toml --out
+build/signoff_top_full -j 6 --record``) on layout G, with the lane's views
+and GDS of 15:39 and the lane's own full run of that GDS, took 24 minutes::
+
+   PASS  lvs          11 of 11 items passed, 438 s
+   PASS  drc          3 of 3 items passed, 509 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail sad_lane: build/signoff_lane_full/report.json says FAIL
+   SIGNOFF FAIL sad_top (not signed off): 25 passed; failed: mutants, gatesim, power, ir, levels
+
+=====================  =========  =========  =========  =========
+Mode, corner           Setup      Hold       TNS        Source
+=====================  =========  =========  =========  =========
+func, slow             +1.382     +0.345     0          sign-off
+func, fast             +2.592     +0.111     0          sign-off
+shift, slow            +2.104     +0.345     0          sign-off
+shift, fast            +5.438     +0.111     0          sign-off
+=====================  =========  =========  =========  =========
+
+Sign-off reads setup 1.3 ns better than the flow, whose repairs and reports
+aim at sign-off's reading with crosstalk added (+0.059 ns at slow). The
+worst setup path at sign-off runs from ``scan_in[12]`` to
+``u_lane3/scan_in[0]``, and the worst functional paths across the lane
+boundary in the flow's report are these (slow, lanes by their views)::
+
+   0.059    8  u_lane3/scan_out[3]             scan_out[15]
+   1.986    5  u_lane3/res_data[0]             gen_port[3].u_result_skid.out_payload[0]$_DFF_P_/D
+   0.778    4  scan_in[13]                     u_lane3/scan_in[1]
+   0.958   16  u_reset_sync.u_release.q$_DFF_PN0_/Q  u_lane3/rst_core_n
+
+Slew, capacitance and fanout, routing (0 violations, 1.92 m of wire),
+antennas, the grid, placement, DRC and LVS passed. Port skew was 0.112 ns on
+``clk_core`` and 0.121 ns on ``clk_ahb`` against 0.5 ns.
+
+The testbench did not build on the routed netlist in this run, because a
+line of it being written reaches ``dut.u_ingress``, which the flat netlist
+lacks. Power, IR drop, the gate-level simulation and the mutants therefore
+ended in errors. The first full run, on layout C, had read 0.28% of IR drop
+on VDD and 0.16% on VSS against the 1.0% of the top, but with no power in
+the lanes (``u_lane*`` at 0 W in ``power/instances.tsv``), so that figure
+is no pass. The levels check fails because the lane's own run fails.
+
+Not checked
+-----------
+
+* Flat timing over both levels and the clock report of both levels from
+  the project's own scripts were not run here. The clock figures above rest
+  on the lane latency of 1.6 ns; the lane's own report gives a mean of
+  1.567 ns (slow) and 0.699 ns (fast), sinks from 1.516 to 1.631 ns.
+* Power and IR drop with the lanes' power, gate-level simulation and
+  mutants, for the reason above.
+* The stricter copy of the antenna deck that the closing notes give for the
+  lanes' edges was not run; the top has a diode at every lane input and at
+  every gate that a lane drives, and ``antenna`` passed.
+* The lane was routed anew at 16:10. Run H, the same flow on that lane,
+  reached +0.023 ns of setup and +0.069 ns of hold in the flow's reading,
+  top sinks within 0.160 ns and lanes within 0.040 ns of the top's mean, and
+  SRAM leads of +0.024 and -0.017 ns, but was not signed off.
