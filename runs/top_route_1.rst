@@ -145,7 +145,7 @@ Sign-off
 
 The full run (``signoff run signoff/sad_top.toml --out
 build/signoff_top_full -j 6 --record``) on layout G, with the lane's views
-and GDS of 15:39 and the lane's own full run of that GDS, took 24 minutes::
+and GDS of 15:39 and the lane's own full run of that GDS, took 14 minutes::
 
    PASS  lvs          11 of 11 items passed, 438 s
    PASS  drc          3 of 3 items passed, 509 s
