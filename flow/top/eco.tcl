@@ -26,9 +26,7 @@ global_route -start_incremental
 
 # CLOCK DELAY CELLS
 # The routed wires move the arrivals that the delay cells were sized for at
-# placement. Each cell takes again the size that brings its measure (the
-# lanes against the top's mean, or an SRAM against its read registers)
-# nearest zero.
+# placement, so the cells are sized again on extracted wires.
 set lane_sides {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $lane_master} continue
@@ -67,10 +65,11 @@ proc resize_for {cells measure {choices {}} {ceiling 1e9}} {
   }
 }
 
-set delay_top [lmap inst [$block getInsts] { expr {[string match clock_delay_top* [$inst getName]] ? $inst : [continue]} }]
 # The delay cells step by up to 0.3 ns, so they leave the lanes early or on
 # time, and the buffers of the lane branches take up the rest: a smaller one
-# delays its lanes by a few tens of ps.
+# delays its lanes by a few tens of ps. An SRAM's delay cell takes the size
+# that brings its lead nearest zero.
+set delay_top [lmap inst [$block getInsts] { expr {[string match clock_delay_top* [$inst getName]] ? $inst : [continue]} }]
 resize_for $delay_top {level_offset} {} $level_offset_limit
 foreach side {west east} {
   set branch [lmap inst [$block getInsts] { expr {[string match clock_lane_$side* [$inst getName]] ? $inst : [continue]} }]
