@@ -261,6 +261,7 @@ module sad_tb;
   int  send_queue[$];
   int  gap_percent = 0;
   int  gap_max = 4;
+  int  gap_beat = -1;  // two idle cycles before this beat of every line
   int  max_outstanding = 0;  // lines not yet fully delivered, 0 for no limit
   int  send_line = -1;
   int  send_beat = 0;
@@ -348,6 +349,8 @@ module sad_tb;
     end else begin
       drive_beat();
       gap_left = chance(gap_percent) ? random_range(1, gap_max) : 0;
+      if (send_beat + 1 == gap_beat)
+        gap_left += 2;
     end
   end
 
@@ -383,6 +386,8 @@ module sad_tb;
   int  ambiguous_lines = 0;
   bit  last_stalled = 1'b0;
   word_t stalled_word;
+  longint last_word_cycle = 0;
+  int  word_gaps[int][$];  // cycles between a line's accepted words
 
   always @(posedge clk_core) begin
     if (rst_core_n !== 1'b1) begin
@@ -421,6 +426,9 @@ module sad_tb;
       current_word = 0;
       prepare_line(current_line);
     end
+    if (current_word > 0)
+      word_gaps[current_line].push_back(int'(core_cycle - last_word_cycle));
+    last_word_cycle = core_cycle;
 
     any_ok = 1'b0;
     for (int c = 0; c < candidate_count; c++) begin
@@ -1036,8 +1044,47 @@ module sad_tb;
   endtask
 
   // The lags17 case holds the lags at +-127 and is made for 17 lags only
+  // A ramp that turns flat at sample knee, with the tracking line shifted
+  // by shift samples. Depth 0 sees the ramp and finds the shift. Once the
+  // window is all flat every lag ties, and the winner is the lag nearest
+  // the center, so the displacement shows the center that depth 0 left.
+  function automatic void knee_line(input int beats_count, input int knee, input int shift, output beat_t beats[]);
+    int reference[];
+    int tracking;
+    reference = new[4 * beats_count + 64];
+    foreach (reference[k])
+      reference[k] = 2 * ((k < knee) ? k : knee) - 512 + (k < knee ? random_range(0, 1) : 0);
+    beats = new[beats_count];
+    foreach (beats[b])
+      for (int i = 0; i < 4; i++) begin
+        tracking = reference[clamp(4 * b + i + shift, 0, 4 * beats_count + 63)];
+        beats[b][12*i +: 12]      = 12'(reference[4*b+i]);
+        beats[b][48 + 12*i +: 12] = 12'(tracking);
+      end
+  endfunction
+
+  // Shifts just inside and just past each limit from 0 to 15, four lines
+  // each so that every lane sees every case
+  task automatic test_limit_edges();
+    beat_t beats[];
+    gap_percent = 0;
+    ready_percent = 100;
+    for (int limit = 0; limit <= 15; limit++) begin
+      wait_drained("limit edges");
+      write_ctrl(1'b1, limit);
+      for (int shift = limit - 1; shift <= limit + 2; shift++)
+        for (int n = 0; n < 4; n++) begin
+          knee_line(40, limit + 7, shift, beats);
+          queue_line(beats);
+        end
+    end
+    wait_drained("limit edges");
+    check_counters("limit edges");
+  endtask
+
   task automatic test_limit();
     test_directed("limit");
+    test_limit_edges();
     if (LAGS != 17) begin
       $display("limit: case lags17 left out, the bench model runs at %0d lags", LAGS);
       return;
@@ -1090,6 +1137,61 @@ module sad_tb;
     model_words(id, other, other_words);
     if (same_words(words, other_words))
       fail($sformatf("%s: the probe line gives the same words at limits %0d and %0d", what, limit, other));
+  endtask
+
+  // DEPTH PERIOD AND DIVIDER
+  // A lone line gives its words one depth period apart. A second line whose
+  // lane runs in step with the first meets it at the fit arbiter every
+  // depth, and the arbiter serves the other lane first, so the first line's
+  // words slip by one divide, once, and come back when the second line ends.
+  localparam int DEPTH_PERIOD = (LAGS == 17) ? 29 : (LAGS >= 15) ? 28 : 27;
+  localparam int DIVIDE_CYCLES = 6;
+
+  task automatic check_gaps(input int id, input int slip, input string what);
+    int slipped;
+    int returned;
+    slipped = 0;
+    returned = 0;
+    foreach (word_gaps[id][i]) begin
+      if (slip != 0 && word_gaps[id][i] == DEPTH_PERIOD + slip && slipped == 0)
+        slipped++;
+      else if (slip != 0 && word_gaps[id][i] == DEPTH_PERIOD - slip && slipped == 1 && returned == 0)
+        returned++;
+      else if (word_gaps[id][i] != DEPTH_PERIOD) begin
+        fail($sformatf("%s: words %0d and %0d of line %0d are %0d cycles apart, expected %0d%s", what, i, i + 1,
+                       id, word_gaps[id][i], DEPTH_PERIOD, (slip != 0) ? $sformatf(" or one slip of %0d", slip) : ""));
+        return;
+      end
+    end
+    if (slip != 0 && slipped == 0)
+      fail($sformatf("%s: line %0d never slipped by %0d cycles", what, id, slip));
+  endtask
+
+  task automatic test_depth_timing();
+    int first;
+    gap_percent = 0;
+    ready_percent = 100;
+    max_outstanding = 1;
+    first = line_first.size();
+    for (int n = 0; n < 4; n++)
+      queue_shift_line(80, random_range(-20, 20));
+    wait_drained("depth period");
+    for (int n = 0; n < 4; n++)
+      check_gaps(first + n, 0, "lone line");
+
+    // Lines of 58 beats sent back to back start their lanes two periods apart
+    max_outstanding = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      first = line_first.size();
+      queue_shift_line(160, random_range(-20, 20));
+      queue_shift_line(2 * DEPTH_PERIOD, random_range(-20, 20));
+      wait_drained("lines in step");
+      check_gaps(first, DIVIDE_CYCLES, "line with a neighbour in step");
+      queue_shift_line(40, 0);
+      queue_shift_line(40, 0);
+      queue_shift_line(40, 0);
+      wait_drained("lines in step");
+    end
   endtask
 
   // CTRL IN MID-TRAFFIC
@@ -1159,6 +1261,22 @@ module sad_tb;
   // A second CTRL write at every spacing from the first, across the first
   // one's transfer: config_pending must read 1 right after it, and the
   // core must end up with the second value.
+  // STATUS read in every cycle after a write; returns the first that shows
+  // config_pending at 0, in clk_ahb cycles from the issue of start_tag
+  task automatic pending_fall(input int start_tag, output int fall, output real done_time);
+    int reads[$];
+    for (int i = 0; i < 60; i++)
+      reads.push_back(bus_push(1'b0, ADDR_STATUS, 32'h0, 3'b010));
+    bus_wait(reads[59]);
+    fall = -1;
+    done_time = $realtime;
+    foreach (reads[i])
+      if (fall < 0 && bus_read_data[reads[i]][8] === 1'b0) begin
+        fall = int'(bus_issue_cycle[reads[i]] - bus_issue_cycle[start_tag]);
+        done_time = bus_done_time[reads[i]];
+      end
+  endtask
+
   task automatic test_ctrl_overlap();
     int write_tag;
     int first_tag;
@@ -1166,7 +1284,25 @@ module sad_tb;
     int status_tag;
     int first_entry;
     int second_entry;
+    int lone_fall;
+    int fall;
     real done_time;
+
+    // A lone transfer first, for its length in this run
+    first_entry = log_config($realtime, 32);
+    write_tag = bus_push(1'b1, ADDR_CTRL, ctrl_word(1'b1, 32), 3'b010);
+    pending_fall(write_tag, lone_fall, done_time);
+    ctrl_limit = 32;
+    close_config(first_entry, done_time);
+    if (lone_fall < 0)
+      fail("lone CTRL write: config_pending did not fall within 60 cycles");
+
+    // A second write that lands while the first transfer waits for its
+    // acknowledge must wait for the rest of that four-phase handshake: the
+    // request's fall and the acknowledge's fall cross the two-flop
+    // synchronizers (2 x 7.5 ns and 2 x 10 ns at least), and the second
+    // request and acknowledge cross them again. That is 70 ns, or 7 clk_ahb
+    // cycles, beyond the lone transfer, less one for the phase.
     for (int spacing = 1; spacing <= 16; spacing++) begin
       string what;
       what = $sformatf("second CTRL write %0d cycles after the first", spacing);
@@ -1177,11 +1313,16 @@ module sad_tb;
         void'(bus_push_idle());
       second_tag = bus_push(1'b1, ADDR_CTRL, ctrl_word(1'b1, 14), 3'b010);
       status_tag = bus_push(1'b0, ADDR_STATUS, 32'h0, 3'b010);
-      bus_wait(status_tag);
+      pending_fall(first_tag, fall, done_time);
+      if (fall < 0 || fall - spacing > 34)
+        fail($sformatf("%s: config_pending still 1 %0d clk_ahb cycles after it", what,
+                       (fall < 0) ? 60 - spacing : fall - spacing));
+      else if (spacing + 2 < lone_fall && fall < lone_fall + 6)
+        fail($sformatf("%s: config_pending fell %0d clk_ahb cycles after the first write, a lone transfer takes %0d",
+                       what, fall, lone_fall));
       ctrl_limit = 14;
       if (bus_read_data[status_tag][8] !== 1'b1)
         fail($sformatf("%s: config_pending %b in the cycle after it", what, bus_read_data[status_tag][8]));
-      wait_config(done_time, what, bus_issue_cycle[second_tag]);
       close_config(first_entry, done_time);
       close_config(second_entry, done_time);
       check_read(ADDR_CTRL, ctrl_word(1'b1, 14), what);
@@ -1220,7 +1361,8 @@ module sad_tb;
   // BACK-PRESSURE
   task automatic test_backpressure();
     longint accepted;
-    gap_percent = 0;
+    gap_percent = 30;
+    gap_max = 3;
     ready_hold_low = 1'b1;
     for (int n = 0; n < 20; n++) begin
       if (n == 5 || n == 13)
@@ -1247,6 +1389,18 @@ module sad_tb;
     ready_percent = 100;
     wait_drained("backpressure");
     check_counters("backpressure");
+
+    // Lines that take longer to process than to load, with a gap after
+    // their second beat. A line that waits for its lane fills that lane's
+    // load skid buffer with two beats, the input register then empties in
+    // the gap, and the third beat arrives while the lane takes nothing.
+    gap_percent = 0;
+    gap_beat = 2;
+    for (int n = 0; n < 16; n++)
+      queue_shift_line(64, random_range(-12, 12), random_kind());
+    wait_drained("backpressure from the lanes");
+    check_counters("backpressure from the lanes");
+    gap_beat = -1;
   endtask
 
   // REGISTERS
@@ -1865,7 +2019,10 @@ module sad_tb;
       "random":       test_random();
       "lengths":      test_directed("lengths");
       "flat":         test_directed("flat");
-      "shift":        test_directed("shift");
+      "shift":        begin
+                        test_directed("shift");
+                        test_depth_timing();
+                      end
       "limit":        test_limit();
       "ctrl_midline": test_ctrl_midline();
       "backpressure": test_backpressure();
