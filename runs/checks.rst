@@ -254,50 +254,110 @@ buffers sized into delay cells in the lane, and 1,204 and 299 in the top.
 (``u_cg_count`` of slot buffer 1, lane 0) with its own buffer, and arrive
 0.184 ns after the top's mean of 2.768 ns at slow, against the 0.175 ns that
 a sink may lie off its level's mean. Every other sink is within it, and the
-skew over both levels is 0.290 ns against 0.6 ns. This stands in the
-pending list for the top's tree.
+skew over both levels is 0.290 ns against 0.6 ns. It stood in the
+pending list until run R3.
+
+Routed run R3
+-------------
+
+Run R3 ran as R2, at ``848b5fc``, on copies taken at 16:13 of the lane of
+16:04 and the top of 16:12 (layout G of the top's record):
+
+==================  =====  ============
+File                Time   sha256
+==================  =====  ============
+``sad_lane.def``    16:04  5db2b3db58cc
+``sad_lane.gds``    16:04  ea510f9dfb8f
+``sad_lane.lef``    16:04  86808a026281
+top ``9_eco.def``   16:12  c7c2927fe398
+top ``9_eco.gds``   16:12  9b03adc79167
+==================  =====  ============
+
+=======================  ======  ==========================================================
+Check                    Result  Figure
+=======================  ======  ==========================================================
+``flat_timing``          PASS    setup +1.057 ns (func, slow), hold +0.102 ns (func, fast)
+``clock_report``         FAIL    insertion 3.205 ns, skew 0.289 ns, 0.152 ns off the
+                                 level's mean, but lane mean 0.101 ns off the top's (slow)
+``hold_buffers``         PASS    lane 2.76%, top 4.19%
+``tm2_spacing``          PASS    no space under 5 um, closest 15.00 um (78 wide lines in
+                                 the top GDS), no TopMetal2 in the lane GDS
+``lane_utilization``     PASS    61.7% in the layout, 53.8% at synthesis
+``top_aspect_channels``  PASS    3215.52 x 2014.74 um (1.60:1), channels 39.84 um
+``iq_bus``               PASS    129 bits, 2 stages each, all east pins at their heights
+=======================  ======  ==========================================================
+
+Flat timing, WNS and TNS in ns, at maximum RC (slow) and minimum RC (fast):
+
+::
+
+   mode   corner setup WNS  setup TNS hold WNS   hold TNS
+   func   slow     1.057      0.000    0.352      0.000
+   func   fast     2.574      0.000    0.102      0.000
+   shift  slow     1.613      0.000    0.352      0.000
+   shift  fast     5.172      0.000    0.102      0.000
+
+The worst functional paths across the lane boundary, over the four lanes:
+
+::
+
+   func slow setup lane-to-top  3.812  u_lane1/ld_ready -> gen_port[1].u_load_skid.in_ready
+   func slow setup top-to-lane  1.618  u_reset_sync.u_release.q -> u_lane1/u_result.u_cg_out (GATE)
+   func fast hold  lane-to-top  0.344  u_lane3/u_result.out_payload[45] -> gen_port[3].u_result_skid.spare_payload[45]
+   func fast hold  top-to-lane  0.291  gen_port[3].u_load_skid.out_payload[59] -> u_lane3/beat_data[59]
+
+The worst setup path is ``disp_ready`` into the displacement skid buffer's
+clock gate (+1.057 ns), and the worst hold path is an east IQ stage to its
+pin (+0.102 ns at fast). The merger's late gated branch of run R2 is gone.
+
+**Clock miss.** ``u_lane1`` and ``u_lane3`` have a mean arrival of 2.814 ns
+at slow, 0.101 ns ahead of the top's 2.915 ns, against the 0.1 ns allowed.
+``u_lane0`` and ``u_lane2`` are at 2.842 ns. Every sink lies within
+0.152 ns of its level's mean, and the skew over both levels is 0.289 ns
+against 0.6 ns, so this is a miss of the budget that the plan shares out,
+not of the skew target itself.
 
 Clock report
 ~~~~~~~~~~~~
 
-Written by ``flow/checks/clock_report.py`` in run R2. Latency is the
+Written by ``flow/checks/clock_report.py`` in run R3. Latency is the
 midpoint of the early and late arrival of the rising clk_core edge, and
 insertion delay the late arrival.
 
 ======  ==========================  =====  ========  =========  ========
 Corner  Group                       Sinks  Min (ns)  Mean (ns)  Max (ns)
 ======  ==========================  =====  ========  =========  ========
-slow    u_lane0 flops                2730     2.666      2.716     2.789
-slow    u_lane0 SRAMs                   4     2.690      2.736     2.771
-slow    u_lane1 flops                2730     2.663      2.712     2.786
-slow    u_lane1 SRAMs                   4     2.686      2.732     2.768
-slow    u_lane2 flops                2730     2.667      2.716     2.790
-slow    u_lane2 SRAMs                   4     2.690      2.736     2.772
-slow    u_lane3 flops                2730     2.663      2.712     2.786
-slow    u_lane3 SRAMs                   4     2.687      2.732     2.768
-slow    top flops, west edge          129     2.718      2.736     2.760
-slow    top flops, east edge (IQ)     129     2.695      2.714     2.750
-slow    merger SRAMs                    2     2.710      2.712     2.715
-slow    other top flops              2657     2.700      2.772     2.952
-fast    u_lane0 flops                2730     1.160      1.181     1.203
-fast    u_lane0 SRAMs                   4     1.177      1.193     1.206
-fast    u_lane1 flops                2730     1.159      1.180     1.202
-fast    u_lane1 SRAMs                   4     1.176      1.193     1.206
-fast    u_lane2 flops                2730     1.160      1.181     1.203
-fast    u_lane2 SRAMs                   4     1.177      1.194     1.206
-fast    u_lane3 flops                2730     1.160      1.181     1.203
-fast    u_lane3 SRAMs                   4     1.177      1.193     1.206
-fast    top flops, west edge          129     1.176      1.183     1.193
-fast    top flops, east edge (IQ)     129     1.165      1.173     1.181
-fast    merger SRAMs                    2     1.149      1.150     1.152
-fast    other top flops              2657     1.162      1.188     1.257
+slow    u_lane0 flops                2730     2.791      2.842     2.908
+slow    u_lane0 SRAMs                   4     2.812      2.861     2.900
+slow    u_lane1 flops                2730     2.763      2.814     2.879
+slow    u_lane1 SRAMs                   4     2.784      2.833     2.872
+slow    u_lane2 flops                2730     2.792      2.842     2.908
+slow    u_lane2 SRAMs                   4     2.812      2.861     2.900
+slow    u_lane3 flops                2730     2.764      2.814     2.880
+slow    u_lane3 SRAMs                   4     2.784      2.833     2.872
+slow    top flops, west edge          129     2.837      2.896     2.935
+slow    top flops, east edge (IQ)     129     2.841      2.860     2.874
+slow    merger SRAMs                    2     2.971      2.977     2.982
+slow    other top flops              2657     2.763      2.919     3.052
+fast    u_lane0 flops                2730     1.195      1.218     1.242
+fast    u_lane0 SRAMs                   4     1.211      1.230     1.245
+fast    u_lane1 flops                2730     1.192      1.215     1.239
+fast    u_lane1 SRAMs                   4     1.208      1.227     1.242
+fast    u_lane2 flops                2730     1.195      1.218     1.242
+fast    u_lane2 SRAMs                   4     1.211      1.230     1.245
+fast    u_lane3 flops                2730     1.193      1.215     1.239
+fast    u_lane3 SRAMs                   4     1.208      1.227     1.242
+fast    top flops, west edge          129     1.188      1.216     1.234
+fast    top flops, east edge (IQ)     129     1.192      1.201     1.207
+fast    merger SRAMs                    2     1.251      1.251     1.251
+fast    other top flops              2657     1.161      1.231     1.281
 ======  ==========================  =====  ========  =========  ========
 
 ======  ==============  =========  ==================  =================  =============
 Corner  Insertion (ns)  Skew (ns)  Sink off mean (ns)  Lane off top (ns)  Top mean (ns)
 ======  ==============  =========  ==================  =================  =============
-slow             3.100      0.290               0.184              0.056          2.768
-fast             1.320      0.109               0.071              0.006          1.187
+slow             3.205      0.289               0.152              0.101          2.915
+fast             1.345      0.120               0.068              0.014          1.229
 ======  ==============  =========  ==================  =================  =============
 
 Not measured
