@@ -36,3 +36,24 @@ ci:
 	sh flow/ci/run_steps.sh $(CI_STEPS)
 
 .PHONY: test ci test-model test-lane-bench test-top-units test-bench signoff-top-function signoff-lane-function
+
+# SIGN-OFF OF BOTH LEVELS
+# Rebuilds the lane and the top to GDS, ECOs included, runs the full
+# sign-off of each level (the lane first, since the top's levels check reads
+# its run), then the project's own checks on the same layouts with sign-off's
+# corner parasitics. It runs outside CI.
+TOP_SIGNOFF      ?= build/signoff_top_full
+TOP_SIGNOFF_JOBS ?= 6
+
+top-signoff: $(TOP_BUILD)/9_eco.gds
+	$(SIGNOFF) run signoff/sad_top.toml --out $(TOP_SIGNOFF) -j $(TOP_SIGNOFF_JOBS)
+
+project-checks:
+	$(MAKE) --no-print-directory checks CHECK_LANE_SIGNOFF=$(LANE_SIGNOFF) CHECK_TOP_SIGNOFF=$(TOP_SIGNOFF)
+
+SIGNOFF_STEPS := lane-signoff top-signoff project-checks check-scan_shift check-xreset
+
+signoff:
+	STEPS_LABEL=signoff sh flow/ci/run_steps.sh $(SIGNOFF_STEPS)
+
+.PHONY: top-signoff project-checks signoff

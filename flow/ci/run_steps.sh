@@ -4,7 +4,8 @@
 set -u
 
 cd "$(dirname "$0")/../.."
-LOGS=build/ci
+LABEL=${STEPS_LABEL:-ci}
+LOGS=build/$LABEL
 mkdir -p "$LOGS"
 
 passed=0
@@ -30,5 +31,5 @@ done
 if [ $failed -gt 0 ]; then
   echo "failed steps:$failed_steps"
 fi
-echo "ci: $passed passed, $failed failed"
+echo "$LABEL: $passed passed, $failed failed"
 [ $failed -eq 0 ]
