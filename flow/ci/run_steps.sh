@@ -5,7 +5,7 @@ set -u
 
 cd "$(dirname "$0")/../.."
 LABEL=${STEPS_LABEL:-ci}
-LOGS=build/$LABEL
+LOGS=build/steps_$LABEL
 mkdir -p "$LOGS"
 
 passed=0
