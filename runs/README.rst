@@ -22,6 +22,9 @@ lane_place_1 F      sad_lane  placement        +0.657    0         -0.668       
 lane_route_1 A      sad_lane  sign-off         +0.726    0         +0.039    5         0      361,347     22,461
 lane_route_1 B      sad_lane  sign-off         +0.784    0         +0.120    0         0      361,744     22,567
 lane_route_1 C      sad_lane  sign-off         +0.788    0         +0.121    0         0      361,692     22,562
+lane_route_1 D      sad_lane  sign-off         +0.807    0         +0.119    0         0      364,085     22,841
+lane_route_1 E      sad_lane  sign-off         +0.576    0         +0.124    1         0      364,379     22,930
+lane_route_1 F      sad_lane  sign-off         +0.573    0         +0.125    0         0      363,539     22,738
 top_place_1 A       sad_top   placement        -0.466    -0.551    -0.344                              13,169
 top_place_1 B       sad_top   placement        +0.356    0         -0.344                              13,175
 top_place_1 C       sad_top   placement        -0.662    -2.049    -0.374                   283,629     12,081
