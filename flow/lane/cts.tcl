@@ -27,7 +27,7 @@ set trunk_y [ord::dbu_to_microns [$pin_box yMax]]
 set latency [mean [dict values [clock_sinks slow]]]
 puts [format "tree latency %.3f ns at the slow corner" $latency]
 set trunk {}
-while {$latency < $lane_latency} {
+while {$latency < $lane_latency && [llength $trunk] < $trunk_limit} {
   set clock_net [[$block findBTerm clk_core] getNet]
   set y [expr {$trunk_y + 20.0 + 10.0 * [llength $trunk]}]
   set buffer [insert_buffer -net [$clock_net getName] -buffer_cell $trunk_buffer -location [list $trunk_x $y] \
@@ -51,7 +51,10 @@ foreach buffer $trunk {
     }
   }
   replace_cell $buffer [lindex $best 0]
-  puts [format "trunk buffer %s: %s, latency %.3f ns" [$buffer getName] {*}[lrange $best 0 0] [lindex $best 2]]
+  puts [format "trunk buffer %s: %s, latency %.3f ns" [$buffer getName] [lindex $best 0] [lindex $best 2]]
+}
+if {$latency < $lane_latency - 0.05 || ![llength $trunk]} {
+  error [format "the trunk cannot bring the lane latency to %.2f ns (%.3f ns)" $lane_latency $latency]
 }
 set_dont_touch $trunk
 

@@ -16,6 +16,10 @@ foreach {layer adjustment} $route_adjustments {
 }
 set reports $::env(LANE_BUILD)/reports
 file mkdir $reports
+
+# Global routing leaves timing out. With it, the critical nets kept their
+# direct paths across the compare tree and left one gcell edge over its
+# capacity there. The repairs that follow still see the timing.
 global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 100 -critical_nets_percentage 0 -verbose
 
 # REPAIR ON GLOBAL ROUTES

@@ -66,6 +66,7 @@ set cts_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_max_skew       0.1
 set lane_latency       1.6        ;# clock pin to the mean of the sinks, slow corner, ns
 set trunk_buffer       sg13g2_buf_4
+set trunk_limit        12         ;# buffers at most
 set trunk_cells        {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1}
 set sram_lead_aim      0.03       ;# lead of an SRAM over its read registers that gets a clock buffer, ns
 set sram_clock_cells   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
