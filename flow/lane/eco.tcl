@@ -13,6 +13,7 @@ source $::env(PNR_AFTER_SDC)
 set_routing_layers -signal $signal_layers -clock $signal_layers
 extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX)
 
+# CELLS BEFORE THE ECO
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {

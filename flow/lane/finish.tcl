@@ -18,10 +18,10 @@ check_placement
 
 # LAYOUT CHECKS
 set reports $::env(LANE_BUILD)/reports
-set markers [detailed_route -check_only -output_drc $reports/finish_drc.rpt]
+detailed_route -check_only -output_drc $reports/finish_drc.rpt
 set faults [check_wiring]
 set antennas [check_antennas -report_file $reports/finish_antennas.rpt]
-puts "router markers $markers, wiring faults $faults, antenna violations $antennas"
+puts "wiring faults $faults, antenna violations $antennas"
 
 write_db $::env(LANE_BUILD)/8_fill.odb
 
