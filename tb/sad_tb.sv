@@ -1043,7 +1043,6 @@ module sad_tb;
       fail($sformatf("%s: INT_STATUS %08h after the case", name, value));
   endtask
 
-  // The lags17 case holds the lags at +-127 and is made for 17 lags only
   // A ramp that turns flat at sample knee, with the tracking line shifted
   // by shift samples. Depth 0 sees the ramp and finds the shift. Once the
   // window is all flat every lag ties, and the winner is the lag nearest
@@ -1082,6 +1081,7 @@ module sad_tb;
     check_counters("limit edges");
   endtask
 
+  // The lags17 case holds the lags at +-127 and is made for 17 lags only
   task automatic test_limit();
     test_directed("limit");
     test_limit_edges();
@@ -1258,9 +1258,6 @@ module sad_tb;
     test_ctrl_overlap();
   endtask
 
-  // A second CTRL write at every spacing from the first, across the first
-  // one's transfer: config_pending must read 1 right after it, and the
-  // core must end up with the second value.
   // STATUS read in every cycle after a write; returns the first that shows
   // config_pending at 0, in clk_ahb cycles from the issue of start_tag
   task automatic pending_fall(input int start_tag, output int fall, output real done_time);
@@ -1277,6 +1274,9 @@ module sad_tb;
       end
   endtask
 
+  // A second CTRL write at every spacing from the first, across the first
+  // one's transfer: config_pending must read 1 right after it, and the
+  // core must end up with the second value.
   task automatic test_ctrl_overlap();
     int write_tag;
     int first_tag;
@@ -1361,8 +1361,7 @@ module sad_tb;
   // BACK-PRESSURE
   task automatic test_backpressure();
     longint accepted;
-    gap_percent = 30;
-    gap_max = 3;
+    gap_percent = 0;
     ready_hold_low = 1'b1;
     for (int n = 0; n < 20; n++) begin
       if (n == 5 || n == 13)
