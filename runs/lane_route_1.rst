@@ -38,6 +38,9 @@ the mean latency of all sinks, SRAMs included, passes the target, and each
 then takes the size that brings the mean nearest it. A buffer in front of
 an SRAM clock pin holds the SRAM level with its read registers (see below).
 The ECO sizes the trunk and these buffers again on the extracted wires.
+The clock tree stage fails when twelve trunk buffers cannot bring the mean
+within 0.05 ns of the target. It was seen to fail with the target set to
+5.0 ns, where the trunk reached 3.683 ns.
 
 Clock report of run F after the ECO, on the flow's nominal extraction (the
 ``off mean`` column is the largest distance of a group's sink from the mean
