@@ -171,7 +171,8 @@ $(LANE_BUILD)/sad_lane_slow.lib: LANE_VIEW_LIBS := $(KIT_SLOW_LIB) $(LANE_SRAM_S
 $(LANE_BUILD)/sad_lane_typ.lib:  LANE_VIEW_LIBS := $(KIT_TYP_LIB) $(LANE_SRAM_TYP_LIB)
 $(LANE_BUILD)/sad_lane_fast.lib: LANE_VIEW_LIBS := $(KIT_FAST_LIB) $(LANE_SRAM_FAST_LIB)
 $(LANE_BUILD)/sad_lane_%.lib: $(LANE_BUILD)/9_eco.odb $(LANE_FLOW)/view.tcl $(LANE_FLOW)/rc.tcl constraints/sad_lane_view.sdc $(KIT_RCX) \
-                              $(KIT_SLOW_LIB) $(KIT_TYP_LIB) $(KIT_FAST_LIB)
+                              $(KIT_SLOW_LIB) $(KIT_TYP_LIB) $(KIT_FAST_LIB) \
+                              $(LANE_SRAM_SLOW_LIB) $(LANE_SRAM_TYP_LIB) $(LANE_SRAM_FAST_LIB)
 	LANE_VIEW_CORNER=$* LANE_VIEW_CELL_LIB=$(word 1,$(LANE_VIEW_LIBS)) LANE_VIEW_SRAM_LIB=$(word 2,$(LANE_VIEW_LIBS)) \
 	LANE_VIEW_SDC=constraints/sad_lane_view.sdc \
 	$(PNR_RUN) $(PNR_LOG) $(LANE_BUILD)/logs/view_$*.log $(LANE_FLOW)/view.tcl > /dev/null 2>&1 \
