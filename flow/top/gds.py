@@ -80,8 +80,10 @@ def main():
         if layout.cell(name) is not None:
             fill(name)
 
+    # No time stamps, so that the same layout gives the same file.
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    save.gds2_write_timestamps = False
     layout.write(out, save)
     print(f"wrote {out}: top cell {top.name}, {layout.cells()} cells, {len(filled)} from the cell layouts")
 
