@@ -193,9 +193,13 @@ took 14 to 15 minutes at 6 jobs, most of it in ``drc`` and ``mutants``.
 Not checked
 -----------
 
-* The IR drop feeds each supply over the whole length of the TopMetal1
-  straps. The top feeds them through TopMetal2 straps 50 um apart, so the
-  drop from those crossings to the straps' ends is not counted.
+* Sign-off's IR drop feeds each supply over the whole length of the
+  TopMetal1 straps, while the top feeds them where its TopMetal2 straps cross,
+  50 um apart. A separate ``ir`` run on run F's layout, with sources only at
+  such points (434 on VDD, 420 on VSS, at assumed heights, since the lane's
+  offset under the top's straps differs between placements), read 0.04%
+  (0.46 mV) on VDD and 0.03% on VSS. Its configuration was written by hand
+  in the build folder and is not kept.
 * The timing views and the clock report use the nominal extraction. The
   slow view's clock-to-output and clock tree path are therefore about 0.03 ns
   shorter than sign-off's reading of the same paths.
