@@ -198,8 +198,8 @@ Not checked
   50 um apart. A separate ``ir`` run on run F's layout, with sources only at
   such points (434 on VDD, 420 on VSS, at assumed heights, since the lane's
   offset under the top's straps differs between placements), read 0.04%
-  (0.46 mV) on VDD and 0.03% on VSS. Its configuration was written by hand
-  in the build folder and is not kept.
+  (0.46 mV) on VDD and 0.03% on VSS. Its configuration was made from the
+  strap positions of the abstract, in the build folder, and is not kept.
 * The timing views and the clock report use the nominal extraction. The
   slow view's clock-to-output and clock tree path are therefore about 0.03 ns
   shorter than sign-off's reading of the same paths.
