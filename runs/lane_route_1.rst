@@ -1,8 +1,8 @@
 Lane route 1
 ============
 
-The first routed lanes, on the 17-lag RTL from ``7932f4f`` on. The flow continues
-the placement of ``lane_place_1`` with the clock tree (``6_cts``), global and
+The first routed lanes, on the 17-lag RTL from ``7932f4f`` on. The flow
+continues the placement of ``lane_place_1`` with the clock tree (``6_cts``), global and
 detailed routing (``7_route``), fillers and checks (``8_fill``), the metal ECO
 (``9_eco``), the hand-off views and the GDS merge. Every stage times the slow
 and fast corners together. Each run was judged by a full sign-off run
@@ -117,9 +117,9 @@ Lower adjustments on Metal2 or Metal3 and padding on the compare tree's
 cells only moved that edge. The global router gives the critical nets their
 direct paths first, and these all cross the compare tree. With timing left
 out of global routing (``-critical_nets_percentage 0``), both global routes
-of run F end without overflow. Setup after the ECO read +0.224 ns in the
-flow against +0.123 ns in run E, since repairs after global routing still
-see the timing.
+of run F end without overflow. Sign-off's setup slack stayed at +0.573 ns,
+against +0.576 ns in run E, since the repairs after global routing still see
+the timing.
 
 **Mixed inputs in run A.** Another make call rebuilt the lane's database
 from the clock tree on while run A's sign-off was running, after the hold
