@@ -1,0 +1,155 @@
+Mutant runs
+===========
+
+The sign-off mutants check draws 30 mutants over all modules and 20 more in
+control logic, and runs every testbench run on each. A run that fails or
+hangs catches the mutant. The lane level draws its mutants from the lane's
+RTL and runs the same top-level testbench, with the lane in place in all
+four lane instances. Every new check below is in the top-level testbench,
+since the unit benches do not count for sign-off.
+
+The runs were made with these commands, each with its own output folder::
+
+   signoff run signoff/sad_top.toml --only lock,design,bench,mutants -j 4 --out OUT
+   signoff run signoff/sad_lane.toml --only lock,design,bench,mutants -j 4 --out OUT
+
+Results
+-------
+
+=========  =====================  ===========  ===============  =======================
+Level      Commit (testbench)     Caught, all  Caught, control  Survivors
+=========  =====================  ===========  ===============  =======================
+sad_top    f660b3c                28 of 30     16 of 20         16, 32, 90, 97, 103, 105
+sad_top    c78b4e3                30 of 30     19 of 20         90
+sad_lane   f660b3c                26 of 30     18 of 20         3, 4, 6, 13, 92, 110
+sad_lane   c78b4e3                29 of 30     19 of 20         3, 92
+=========  =====================  ===========  ===============  =======================
+
+Mutants that the check set aside by rule, or proved equivalent, were redrawn
+and are not counted. The skid buffer, which both levels contain, changed
+between the two runs of each level (its last flags are now reset), so the
+second draw is not the same as the first. At the top, mutant 32 of the
+first draw is no longer drawn. At the lane, mutants 4 and 110 are no longer
+drawn, and the numbers of the others moved. From the second runs::
+
+   PASS  mutants      2 of 2 items passed, 140 s
+           note: survivor 3 (all): rtl/common/sram_256x48.sv:17: '~write' stuck at 1, in the logic of g_bank[0].u_reference.macro_dout
+           note: survivor 92 (control): rtl/lane/sad_lane.sv:87: 'bank_full[load_bank]' stuck at 0, in the logic of can_write
+
+   FAIL  mutants      2 of 3 items passed, 351 s
+           fail pending/*: nothing fails under the pending row sad_top:mutants: remove the row
+           note: survivor 90 (control): rtl/top/sad_top.sv:361: result_out is never reset
+
+The top's failure is the stale row in the pending list, not a miss of the
+check. The first draw's mutants that left the draw were checked by
+rebuilding the testbench against the first run's mutated RTL and running it
+with each mutant selected.
+
+New checks
+----------
+
+* **Top 16**, ``cdc_handshake`` line 94. The acknowledge's hold value is
+  inverted, so the acknowledge toggles while the request is still seen, and
+  the AHB side can start a second transfer before the first one's
+  acknowledge has fallen. The core copy still ends equal to CTRL, so only
+  the timing of STATUS.config_pending shows it. The ``ctrl_midline`` run now
+  reads STATUS in every cycle after a lone CTRL write and after each pair of
+  overlapping writes. A four-phase handshake must complete the first
+  transfer before the second starts, which adds four synchronizer crossings
+  (at least 2 x 7.5 ns and 2 x 10 ns twice over, 70 ns or 7 ``clk_ahb``
+  cycles) to the lone transfer. We allow one cycle for the phase. The lone
+  transfer took 7 cycles, and with the second write 1 to 9 cycles after the
+  first, config_pending fell 16 cycles after the first write. The mutant
+  cleared it after 9 or 10::
+
+     BENCH FAIL at 108953.1 ns: second CTRL write 1 cycles after the first: config_pending fell 10 clk_ahb cycles after the first write, a lone transfer takes 7
+
+* **Top 32, lane 6 and lane 13**, ``sad_lane`` lines 396 and 417. Each moves
+  the threshold at which the next center is clamped to the limit by one or
+  two lags, at some window bases only, and the earlier lines never put the
+  minimum exactly there. The ``limit`` run now plays lines that are a ramp up
+  to sample limit + 7 and flat after it, shifted by limit - 1 to limit + 2,
+  at every limit from 0 to 15, four lines each so that every lane gets each
+  case. Depth 0 finds the shift. From depth 1 the window is flat, every lag
+  ties, and the tie goes to the lag nearest the center, so the displacement
+  shows the center that depth 0 left::
+
+     BENCH FAIL at 52046.2 ns: line 28 word 1: expected 0_01000000 (limit 1), seen 0_02000000
+
+* **Top 97**, ``rf_ingress`` line 92. The input register's head no longer
+  loads while it is empty and the lane whose turn it is takes nothing, so
+  it passes on a stale beat. The ``backpressure`` run now ends with 16 lines
+  of 64 beats, which take longer to process than to load, each with two
+  idle cycles before its third beat. A line that waits for its lane fills
+  that lane's load skid buffer with two beats, the head empties in the gap,
+  and the third beat arrives while the lane takes nothing. The mutant sends
+  the lines to the wrong lanes::
+
+     BENCH FAIL at 117116.2 ns: line 38 word 0: expected 0_0c01010b (limit 32), seen 0_0bf90680
+
+* **Top 103**, ``sad_lane`` line 570 in ``u_lane2``. The lane waits a cycle
+  after every result even when the result path can take it, so a depth
+  takes 30 cycles instead of 29. The ``shift`` run now sends one line alone
+  to each lane with the output always ready, and checks that its words come
+  exactly one depth period apart (29 cycles at 17 lags)::
+
+     BENCH FAIL at 51071.2 ns: lone line: words 0 and 1 of line 6 are 30 cycles apart, expected 29
+
+* **Top 105**, ``fit_divider`` line 25. The divider no longer takes a new
+  divide in its last cycle, so it starts one every 7 cycles instead of 6,
+  which still keeps up with four lanes. The ``shift`` run now also sends a
+  line of 160 beats and then one of 58 beats, so that the second lane starts
+  exactly two depth periods after the first and both lanes' results reach
+  the fit arbiter in the same cycle. Round robin serves the second lane
+  first, and the first line's words slip by exactly one divide (6 cycles)
+  once and come back when the second line ends. This is repeated with the
+  first line on each lane::
+
+     BENCH FAIL at 60828.8 ns: line with a neighbour in step: words 1 and 2 of line 10 are 36 cycles apart, expected 29 or one slip of 6
+
+Survivors left
+--------------
+
+* **Top 90**, ``sad_top`` line 361, ``result_out`` without its reset. The
+  flag is registered from ``disp_valid && disp_ready`` at every edge, and
+  ``disp_valid`` is low from the start of a core reset. A core reset is held
+  for at least 4 cycles with ``clk_core`` running (the specification,
+  section Resets), and the release synchronizer keeps the internal reset low
+  for two more edges, so the flag is 0 before the RESULTS counter leaves its
+  reset. The mutant shows only after a reset that spans no clock edge, which
+  is not a legal input. We take it as equivalent.
+* **Lane 3**, ``sram_256x48`` line 17, read enable held high in
+  ``g_bank[0].u_reference``. The macro then writes through, and its output
+  register holds the written word after a write. The lane never reads and
+  writes one bank in the same cycle, and uses the output register only in
+  the cycle after a read, so no port changes. We take it as equivalent.
+* **Lane 92**, ``sad_lane`` line 87, ``can_write`` without its bank check.
+  The lane then writes a beat into a full bank instead of holding it. That
+  needs a beat in the cycle after a kept line ends in the same lane, because
+  ``ld_ready`` is registered from the next state. The top sends consecutive
+  kept lines to different lanes, and beats past the 256th of a long line
+  never leave ``rf_ingress``, so the top never drives a lane into that state
+  and no test of this testbench can catch it. A lane unit test can.
+
+The first lane draw had two more that left the draw. Both still pass every
+run of the new testbench.
+
+* **Lane 4**, ``skid_buffer`` line 58, bit 9 of the lane result held at 1.
+  That bit is ``lag[8]``, the sign extension of a lag that stays within
+  -127 to 127, and the top uses only ``lag[7:0]``. It changes a lane port
+  but no top port.
+* **Lane 110**, ``sad_lane`` line 165. Bank 1's line length and limit are
+  also loaded when a line ends in bank 0. A line waiting in bank 1 starts 7
+  edges after bank 0 is released (the update delay at 17 lags), and bank 0
+  needs at least 32 beats to fill again, so bank 1's fields have always
+  been copied to the line registers before they are overwritten. We take it
+  as equivalent.
+
+Not checked
+-----------
+
+The timing checks use the depth period, the divide interval and the
+synchronizer crossings at 17 lags and the sign-off clock periods. At
+another ``LANE_LAGS`` the bench takes the period from the specification's
+table, but the runs were made at 17 lags only. Coverage and gate-level
+simulation were not run with the new testbench.
