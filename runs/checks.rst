@@ -315,7 +315,11 @@ at slow, 0.101 ns ahead of the top's 2.915 ns, against the 0.1 ns allowed.
 ``u_lane0`` and ``u_lane2`` are at 2.842 ns. Every sink lies within
 0.152 ns of its level's mean, and the skew over both levels is 0.289 ns
 against 0.6 ns, so this is a miss of the budget that the plan shares out,
-not of the skew target itself.
+not of the skew target itself. The default ``make checks`` on the same
+layouts, with the nominal extraction at both corners, passes all seven
+checks (lane mean 0.089 ns off the top's, setup +1.140 ns, hold
++0.104 ns), so the miss comes with sign-off's maximum RC, which slows the
+top's longer branches to the lane pins and its own sinks unequally.
 
 Clock report
 ~~~~~~~~~~~~
