@@ -318,8 +318,9 @@ against 0.6 ns, so this is a miss of the budget that the plan shares out,
 not of the skew target itself. The default ``make checks`` on the same
 layouts, with the nominal extraction at both corners, passes all seven
 checks (lane mean 0.089 ns off the top's, setup +1.140 ns, hold
-+0.104 ns), so the miss comes with sign-off's maximum RC, which slows the
-top's longer branches to the lane pins and its own sinks unequally.
++0.104 ns). Sign-off's maximum RC raises the top's mean by 0.075 ns and
+that of ``u_lane1`` by 0.062 ns, and the offset grows from 0.088 to
+0.101 ns.
 
 Clock report
 ~~~~~~~~~~~~
