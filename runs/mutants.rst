@@ -42,8 +42,11 @@ drawn, and the numbers of the others moved. From the second runs::
 
 The top's failure is the stale row in the pending list, not a miss of the
 check. The first draw's mutants that left the draw were checked by
-rebuilding the testbench against the first run's mutated RTL and running it
-with each mutant selected.
+rebuilding the testbench of c78b4e3 against each first run's mutated RTL and
+running all twelve runs with the mutant selected. Every quoted failure below
+comes from those runs. Top 16, 32, 97, 103 and 105 each fail exactly the run
+named with them, and top 90 and lane 3, 4, 92 and 110 fail none. Lane 6 and
+13 fail the ``limit`` run.
 
 New checks
 ----------
@@ -85,7 +88,7 @@ New checks
   and the third beat arrives while the lane takes nothing. The mutant sends
   the lines to the wrong lanes::
 
-     BENCH FAIL at 117116.2 ns: line 38 word 0: expected 0_0c01010b (limit 32), seen 0_0bf90680
+     BENCH FAIL at 115271.2 ns: line 36 word 0: expected 0_0335ffff (limit 32), seen 0_0bdcffff
 
 * **Top 103**, ``sad_lane`` line 570 in ``u_lane2``. The lane waits a cycle
   after every result even when the result path can take it, so a depth
