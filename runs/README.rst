@@ -39,4 +39,5 @@ top_route_1 D       sad_top   GDS              +0.312    0         +0.052    0  
 top_route_1 E       sad_top   GDS              +0.261    0         +0.063    0         0      322,134     15,619
 top_route_1 F       sad_top   GDS              +0.459    0         +0.043    0         0      327,523
 top_route_1 G       sad_top   sign-off         +0.059    0         +0.060    0         0      323,801     15,475
+top_route_1 H       sad_top   sign-off         +0.023    0         +0.069    0         0      322,767     15,412
 ==================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======

@@ -9,7 +9,8 @@ at 17 lags (1542.72 x 699.30 um). Timing in the figures is the flow's own
 reading on extracted wires (slow 1.08 V, 125 C for setup, fast 1.32 V,
 -40 C for hold), and the clock figures come from the flow's clock report
 (``reports/eco_clock.rpt``) with the lane latency taken as its budget of
-1.6 ns. The final run (G) is the flow at the commit of this record.
+1.6 ns. The final run (H) is the flow at the commit of this record, on the lane
+routed at 16:10.
 
 Clock structure
 ---------------
@@ -129,6 +130,7 @@ D     C, read registers at pins, tree evened           +0.312    +0.052     0   
 E     D, lane pins off for the tree, ECO trims         +0.261    +0.063     0       0.137     0.026    2.8%
 F     E on the lane of 15:39, Metal3 0.2, Metal5 0.05  +0.459    +0.043     0       0.167     0.006    3.7%
 G     F, gates at their registers, ECO cells early     +0.059    +0.060     0       0.150     0.050    2.8%
+H     G on the lane of 16:10                           +0.023    +0.069     0       0.160     0.040    2.9%
 ====  ===============================================  ========  =======  ========  ========  =======  ==========
 
 WNS is the worst setup slack at the slow corner and Hold the worst hold
@@ -197,7 +199,41 @@ Not checked
 * The stricter copy of the antenna deck that the closing notes give for the
   lanes' edges was not run; the top has a diode at every lane input and at
   every gate that a lane drives, and ``antenna`` passed.
-* The lane was routed anew at 16:10. Run H, the same flow on that lane,
-  reached +0.023 ns of setup and +0.069 ns of hold in the flow's reading,
-  top sinks within 0.160 ns and lanes within 0.040 ns of the top's mean, and
-  SRAM leads of +0.024 and -0.017 ns, but was not signed off.
+* The first full run, on layout C, found 12,288 ``metal1_pin_Offgrid``
+  markers, every one inside the kit's 256x48 SRAMs of the lanes, whose GDS
+  holds 513 off-grid Metal1 pin shapes each. The run on layout G, where the
+  lane's own run had judged the same lane GDS, checked the lanes as blocks
+  and passed.
+
+Project checks on layout H
+--------------------------
+
+The project's own checks ran on layout H into the top's build folder
+(``make check-flat_timing check-clock_report check-hold_buffers check-iq_bus
+check-top_aspect_channels check-tm2_spacing CHECK_BUILD=build/sad_top/checks``),
+with both levels extracted by the open timer at the kit's nominal rules::
+
+   CHECK flat_timing PASS setup +1.140 ns (func slow), hold +0.104 ns (func fast)
+   CHECK clock_report PASS slow: insertion 3.115 ns, skew 0.281 ns, sink off its level's mean 0.155 ns, lane mean off the top's 0.089 ns
+   CHECK hold_buffers PASS sad_lane 2.76%, sad_top 4.19%
+   CHECK iq_bus PASS 129 bits traced, 2 to 2 register stages a bit, 0 east pins off their west pins' heights
+   CHECK top_aspect_channels PASS die 3215.52 x 2014.74 um (1.60:1), channels 39.84 and 39.84 um
+   CHECK tm2_spacing PASS sad_top 0 under 5.0 um, closest 15.00 um, sad_lane 0 under 5.0 um, closest none
+
+=====  ==============  =========  ==================  =================  =============
+Corner Insertion (ns)  Skew (ns)  Sink off mean (ns)  Lane off top (ns)  Top mean (ns)
+=====  ==============  =========  ==================  =================  =============
+slow   3.115           0.281      0.155               0.089              2.840
+fast   1.385           0.123      0.066               0.019              1.262
+=====  ==============  =========  ==================  =================  =============
+
+The clock report reads the top's mean 0.11 ns later than the flow's own
+report does on the same layout, so the lanes that the ECO leaves 0.04 ns
+late by the flow's extraction are 0.065 to 0.089 ns early by the project's.
+The margin to the 0.1 ns limit is that small by either reading.
+
+On layout H the sign-off run's power and IR drop passed with the lanes'
+power from their own run (153.15 mW in all, 33.68 mW a lane)::
+
+   Percentage drop  : 0.16 %     (VDD)
+   Percentage drop  : 0.20 %     (VSS)
