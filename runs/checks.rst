@@ -59,7 +59,8 @@ How they measure
   top flop 300 um in or more. The limits are judged at the slow corner, and
   the fast corner is reported.
 * **Hold buffers.** A cell counts as a hold buffer if hold repair named it
-  (``hold<N>``, a name that it keeps when it resizes the cell) or if it is a
+  (``hold<N>``, a name that it keeps when it resizes the cell, or
+  ``hold_<stage>_<N>`` as the top's flow renames them) or if it is a
   delay cell (``sg13g2_dlygate*``) that drives no clock net. Delay cells serve
   nothing but hold here, and the rule also catches port buffers that hold
   repair sized into delay cells. The lane's latency trunk may use a delay
@@ -90,7 +91,8 @@ There is no ``clock_slew`` check, because no constraint file sets
 Seen to fail
 ------------
 
-Each check was run once on a doctored copy in ``build/checks/bad``:
+Each check was run on doctored copies in ``build/checks/bad`` and on stale
+inputs, and failed each time:
 
 * ``flat_timing``: the placed reports with the clocks marked propagated and a
   hold slack of -0.012 ns in shift at fast (FAIL on that slack), a copy
