@@ -425,18 +425,22 @@ registers have no gate.
 Floorplan
 ---------
 
-The top is 3,250 um by 2,050 um (1.6:1), wide west to east. The four lanes sit
-in two rows with a spine of top logic, 300 um tall, between the rows.
+The top is 3,215.52 um by 2,014.74 um (1.60:1), wide west to east. The four
+lanes sit in two rows with a spine of top logic between the rows. The plan
+gave the spine about 300 um, but the lanes came out lower than first
+estimated (see RTL freeze), so the spine takes the height that keeps the die
+at 1.6:1 and is 540.5 um tall.
 
 * ``u_lane0`` (northwest) and ``u_lane1`` (northeast) are placed R0.
   ``u_lane2`` and ``u_lane3`` below the spine are placed MX, so that every
   lane's pin edge faces the spine.
-* The channels between the two lanes of a row are 40 um wide and hold only
+* The channels between the two lanes of a row are 39.84 um wide and hold only
   repeaters. The north channel carries the AHB nets and the south channel the
   clock, reset and scan nets to the spine.
-* Two rows of 840 um and the spine take 1,980 um of the height, and two lanes
-  and a channel take 3,160 um of the width. The remaining 35 um and 45 um at
-  the die edges hold the top's power ring and pins.
+* Two lanes of 1,542.72 um and a channel take 3,125.28 um of the width, and
+  the die width leaves about 45 um at each end for the pins and the IQ
+  stages. The height is then set by the 1.6:1 aspect, and the spine takes
+  what the two rows of 699.30 um leave.
 
 Pins by edge:
 
@@ -459,8 +463,8 @@ logic sit between and below them. The output runs east along the spine in
 registered stages, and the top registers of each lane's ports sit in the spine
 beside that lane's pins.
 
-The lane is 1,560 um by 840 um as a first estimate, and its outline is fixed
-at RTL freeze from 54% utilization. Its four SRAMs (596.48 um by 118.78 um
+The lane is 1,542.72 um by 699.30 um, fixed at RTL freeze from 54%
+utilization (the first estimate was 1,560 um by 840 um). Its four SRAMs (596.48 um by 118.78 um
 each) are placed two along the far edge (R0, pins facing in) and two in the
 corners of the spine-facing edge (MX, pins facing in), with the lag array
 between them. The gap between the two lower SRAMs leaves a corridor of about
@@ -569,5 +573,26 @@ cycles and a depth takes 29 cycles. The test cases are generated at 17 lags.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. At freeze the lane outline is fixed from 54%
-utilization and the signoff limits take the outline.
+The RTL is frozen at commit 9c418f9. The first full sign-off runs asked for
+two changes, both made before the freeze: the lane's counters behind clock
+gates now clear in reset from any start state (found by the testbench from
+random starts), and the skid buffers reset their last flags (found by the
+four-state reset simulation). Line and branch coverage reach 90% at both
+levels and run in CI from here on. A later RTL change needs a reason from a
+report, a review or a failing test.
+
+The lane outline is fixed at 1,542.72 x 699.30 um from the 17-lag netlist:
+
+* cells 281,753 um\ :sup:`2` (18,366 instances) and SRAMs 4 x 596.48 x
+  118.78 um = 283,400 um\ :sup:`2`
+* core area (281,753 + 283,400) / 0.54 = 1,046,578 um\ :sup:`2`
+* core width 2 x 596.48 + 2 x 20 um (SRAM halos) + 300 um (pin corridor) =
+  1,533.12 um, so the core height is 684.18 um (181 rows)
+* die 1,542.72 x 699.30 um with the core 4.8 um in at the sides and 7.56 um
+  at the top and bottom, 53.9% utilization
+
+The figures come from lane run C of the first routed runs. The lane is lower
+than the first estimate of 840 um because synthesis gave about 18,400 cells,
+so the top keeps its 1.6:1 outline with a spine of about 570 um. A narrower,
+taller lane would give the die back its height only by cutting the pin
+corridor below 300 um.

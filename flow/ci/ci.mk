@@ -1,7 +1,8 @@
 # CONTINUOUS INTEGRATION
-# `make test` runs the model and the testbenches; `make ci` adds the sign-off
-# groups that need only the sources, the early constraint runs, and the flow
-# of both levels through global placement with its equivalence proof.
+# `make test` runs the model and the testbenches. `make ci` adds the sign-off
+# groups that need only the sources (coverage since the RTL freeze), the early
+# constraint runs, and the flow of both levels through placement with its
+# equivalence proof.
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 CI_OUT       := build/ci
@@ -19,10 +20,10 @@ test-bench:
 	sh tb/run.sh
 
 signoff-top-function:
-	$(SIGNOFF) run signoff/sad_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_top_function
+	$(SIGNOFF) run signoff/sad_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_top_function
 
 signoff-lane-function:
-	$(SIGNOFF) run signoff/sad_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_lane_function
+	$(SIGNOFF) run signoff/sad_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_lane_function
 
 TEST_STEPS := test-model test-lane-bench test-top-units test-bench
 # The top's sign-off configuration reads the supply sources that its power
