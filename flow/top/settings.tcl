@@ -131,3 +131,10 @@ set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_setup_margin   0.0
 set eco_hold_margin    -0.001
 set lane_branch_cells  {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+
+# The project's clock report extracts both levels with the open timer, which
+# reads the top's tree about 0.11 ns slower than this flow's extraction on
+# the same layout, and the lanes' pins and sinks alike. The ECO therefore
+# leaves the lanes this much late by its own reading, so that both readings
+# fall inside the 0.1 ns between the levels' means.
+set level_offset_aim   0.055      ;# ns
