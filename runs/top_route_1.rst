@@ -9,7 +9,7 @@ at 17 lags (1542.72 x 699.30 um). Timing in the figures is the flow's own
 reading on extracted wires (slow 1.08 V, 125 C for setup, fast 1.32 V,
 -40 C for hold), and the clock figures come from the flow's clock report
 (``reports/eco_clock.rpt``) with the lane latency taken as its budget of
-1.6 ns. The final run (H) is the flow at the commit of this record, on the lane
+1.6 ns. The final run (I) is the flow at the commit of this record, on the lane
 routed at 16:10.
 
 Clock structure
@@ -131,6 +131,7 @@ E     D, lane pins off for the tree, ECO trims         +0.261    +0.063     0   
 F     E on the lane of 15:39, Metal3 0.2, Metal5 0.05  +0.459    +0.043     0       0.167     0.006    3.7%
 G     F, gates at their registers, ECO cells early     +0.059    +0.060     0       0.150     0.050    2.8%
 H     G on the lane of 16:10                           +0.023    +0.069     0       0.160     0.040    2.9%
+I     H, ECO leaves the lanes 0.055 ns late            -0.026    +0.069     0       0.160     0.041    2.9%
 ====  ===============================================  ========  =======  ========  ========  =======  ==========
 
 WNS is the worst setup slack at the slow corner and Hold the worst hold
@@ -205,8 +206,8 @@ Not checked
   lane's own run had judged the same lane GDS, checked the lanes as blocks
   and passed.
 
-Project checks on layout H
---------------------------
+Project checks on layouts H and I
+---------------------------------
 
 The project's own checks ran on layout H into the top's build folder
 (``make check-flat_timing check-clock_report check-hold_buffers check-iq_bus
@@ -228,9 +229,19 @@ fast   1.385           0.123      0.066               0.019              1.262
 =====  ==============  =========  ==================  =================  =============
 
 The clock report reads the top's mean 0.11 ns later than the flow's own
-report does on the same layout, so the lanes that the ECO leaves 0.04 ns
-late by the flow's extraction are 0.065 to 0.089 ns early by the project's.
-The margin to the 0.1 ns limit is that small by either reading.
+report does on the same layout, so the lanes that the ECO had left 0.04 ns
+late by the flow's extraction were 0.065 to 0.089 ns early by the project's.
+In run I the ECO leaves the lanes 0.055 ns late by its own reading, and the
+project's checks then read::
+
+   CHECK flat_timing PASS setup +1.093 ns (func slow), hold +0.097 ns (func fast)
+   CHECK clock_report PASS slow: insertion 3.115 ns, skew 0.281 ns, sink off its level's mean 0.155 ns, lane mean off the top's 0.030 ns
+
+The lanes' later clock costs the flow's own reading of the lane scan
+outputs to the top's ports 0.05 ns: it reads -0.026 ns at ``scan_out[10]``,
+where flat timing and sign-off read over +1 ns, because the flow prices
+the ports' wires for the period that a missed clock would need. The other
+checks read as on layout H.
 
 On layout H the sign-off run's power and IR drop passed with the lanes'
 power from their own run (153.15 mW in all, 33.68 mW a lane)::
