@@ -239,9 +239,10 @@ project's checks then read::
 
 The lanes' later clock costs the flow's own reading of the lane scan
 outputs to the top's ports 0.05 ns: it reads -0.026 ns at ``scan_out[10]``,
-where flat timing and sign-off read over +1 ns, because the flow prices
-the ports' wires for the period that a missed clock would need. The other
-checks read as on layout H.
+where flat timing reads +1.093 ns at worst. The flow's reading of these
+port paths already lay 1.27 ns under sign-off's in run G (+0.289 against
++1.555 ns from ``u_lane2/scan_out[1]`` to ``scan_out[9]``); the cause of
+that gap was not found. The other checks read as on layout H.
 
 On layout H the sign-off run's power and IR drop passed with the lanes'
 power from their own run (153.15 mW in all, 33.68 mW a lane)::
