@@ -324,36 +324,104 @@ checks (lane mean 0.089 ns off the top's, setup +1.140 ns, hold
 that of ``u_lane1`` by 0.062 ns, and the offset grows from 0.088 to
 0.101 ns.
 
+Routed run R4
+-------------
+
+Run R4 ran as R2, at ``bd3a79c``, on copies taken at 17:09 of the lane of
+16:23 and the top of 17:02 (layout I of the top's record, whose ECO leaves
+the lanes later to centre them on the top's mean):
+
+==================  =====  ============
+File                Time   sha256
+==================  =====  ============
+``sad_lane.def``    16:23  5db2b3db58cc
+``sad_lane.gds``    16:23  1b3b9f1520be
+``sad_lane.lef``    16:23  86808a026281
+top ``9_eco.def``   17:02  11593540a1c0
+top ``9_eco.gds``   17:02  50a917232a67
+==================  =====  ============
+
+Every check passes.
+
+=======================  ======  ==========================================================
+Check                    Result  Figure
+=======================  ======  ==========================================================
+``flat_timing``          PASS    setup +1.006 ns (func, slow), hold +0.089 ns (func, fast)
+``clock_report``         PASS    insertion 3.205 ns, skew 0.289 ns, 0.152 ns off the
+                                 level's mean, lane mean 0.037 ns off the top's (slow)
+``hold_buffers``         PASS    lane 2.76%, top 4.19%
+``tm2_spacing``          PASS    no space under 5 um, closest 15.00 um (78 wide lines in
+                                 the top GDS), no TopMetal2 in the lane GDS
+``lane_utilization``     PASS    61.7% in the layout, 53.8% at synthesis
+``top_aspect_channels``  PASS    3215.52 x 2014.74 um (1.60:1), channels 39.84 um
+``iq_bus``               PASS    129 bits, 2 stages each, all east pins at their heights
+=======================  ======  ==========================================================
+
+Flat timing, WNS and TNS in ns, at maximum RC (slow) and minimum RC (fast):
+
+::
+
+   mode   corner setup WNS  setup TNS hold WNS   hold TNS
+   func   slow     1.006      0.000    0.352      0.000
+   func   fast     2.560      0.000    0.089      0.000
+   shift  slow     1.614      0.000    0.352      0.000
+   shift  fast     5.173      0.000    0.089      0.000
+
+The worst functional paths across the lane boundary, over the four lanes:
+
+::
+
+   func slow setup lane-to-top  3.744  u_lane1/ld_ready -> gen_port[1].u_load_skid.in_ready
+   func slow setup top-to-lane  1.681  u_reset_sync.u_release.q -> u_lane1/u_result.u_cg_out (GATE)
+   func fast hold  lane-to-top  0.358  u_lane3/u_result.out_payload[45] -> gen_port[3].u_result_skid.spare_payload[45]
+   func fast hold  top-to-lane  0.276  gen_port[3].u_load_skid.out_payload[59] -> u_lane3/beat_data[59]
+
+The worst setup path is ``disp_ready`` into the displacement skid buffer's
+clock gate (+1.006 ns), and the worst hold path an east IQ stage to its pin
+(+0.089 ns at fast). The lanes' mean offset fell from 0.101 to 0.037 ns,
+and the clock report's row left the pending list.
+
+=====================  ==========  ==========  ==========
+Figure                 Run R3      Run R4      Limit
+=====================  ==========  ==========  ==========
+Lane mean off top      0.101 ns    0.037 ns    0.1 ns
+Sink off level mean    0.152 ns    0.152 ns    0.175 ns
+Skew, both levels      0.289 ns    0.289 ns    0.6 ns
+Insertion delay        3.205 ns    3.205 ns    5.1 ns
+Setup WNS (slow)       +1.057 ns   +1.006 ns   0
+Hold WNS (fast)        +0.102 ns   +0.089 ns   0
+=====================  ==========  ==========  ==========
+
 Clock report
 ~~~~~~~~~~~~
 
-Written by ``flow/checks/clock_report.py`` in run R3. Latency is the
+Written by ``flow/checks/clock_report.py`` in run R4. Latency is the
 midpoint of the early and late arrival of the rising clk_core edge, and
 insertion delay the late arrival.
 
 ======  ==========================  =====  ========  =========  ========
 Corner  Group                       Sinks  Min (ns)  Mean (ns)  Max (ns)
 ======  ==========================  =====  ========  =========  ========
-slow    u_lane0 flops                2730     2.791      2.842     2.908
-slow    u_lane0 SRAMs                   4     2.812      2.861     2.900
-slow    u_lane1 flops                2730     2.763      2.814     2.879
-slow    u_lane1 SRAMs                   4     2.784      2.833     2.872
-slow    u_lane2 flops                2730     2.792      2.842     2.908
-slow    u_lane2 SRAMs                   4     2.812      2.861     2.900
-slow    u_lane3 flops                2730     2.764      2.814     2.880
-slow    u_lane3 SRAMs                   4     2.784      2.833     2.872
+slow    u_lane0 flops                2730     2.851      2.901     2.967
+slow    u_lane0 SRAMs                   4     2.871      2.920     2.959
+slow    u_lane1 flops                2730     2.828      2.878     2.944
+slow    u_lane1 SRAMs                   4     2.849      2.897     2.937
+slow    u_lane2 flops                2730     2.851      2.901     2.967
+slow    u_lane2 SRAMs                   4     2.872      2.920     2.960
+slow    u_lane3 flops                2730     2.828      2.879     2.944
+slow    u_lane3 SRAMs                   4     2.849      2.898     2.937
 slow    top flops, west edge          129     2.837      2.896     2.935
 slow    top flops, east edge (IQ)     129     2.841      2.860     2.874
 slow    merger SRAMs                    2     2.971      2.977     2.982
 slow    other top flops              2657     2.763      2.919     3.052
-fast    u_lane0 flops                2730     1.195      1.218     1.242
-fast    u_lane0 SRAMs                   4     1.211      1.230     1.245
-fast    u_lane1 flops                2730     1.192      1.215     1.239
-fast    u_lane1 SRAMs                   4     1.208      1.227     1.242
-fast    u_lane2 flops                2730     1.195      1.218     1.242
-fast    u_lane2 SRAMs                   4     1.211      1.230     1.245
-fast    u_lane3 flops                2730     1.193      1.215     1.239
-fast    u_lane3 SRAMs                   4     1.208      1.227     1.242
+fast    u_lane0 flops                2730     1.214      1.237     1.261
+fast    u_lane0 SRAMs                   4     1.230      1.249     1.264
+fast    u_lane1 flops                2730     1.206      1.229     1.253
+fast    u_lane1 SRAMs                   4     1.222      1.241     1.256
+fast    u_lane2 flops                2730     1.214      1.237     1.261
+fast    u_lane2 SRAMs                   4     1.230      1.249     1.264
+fast    u_lane3 flops                2730     1.207      1.229     1.253
+fast    u_lane3 SRAMs                   4     1.222      1.241     1.256
 fast    top flops, west edge          129     1.188      1.216     1.234
 fast    top flops, east edge (IQ)     129     1.192      1.201     1.207
 fast    merger SRAMs                    2     1.251      1.251     1.251
@@ -363,8 +431,8 @@ fast    other top flops              2657     1.161      1.231     1.281
 ======  ==============  =========  ==================  =================  =============
 Corner  Insertion (ns)  Skew (ns)  Sink off mean (ns)  Lane off top (ns)  Top mean (ns)
 ======  ==============  =========  ==================  =================  =============
-slow             3.205      0.289               0.152              0.101          2.915
-fast             1.345      0.120               0.068              0.014          1.229
+slow             3.205      0.289               0.152              0.037          2.915
+fast             1.345      0.120               0.068              0.008          1.229
 ======  ==============  =========  ==================  =================  =============
 
 Not measured
