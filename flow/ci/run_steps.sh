@@ -8,6 +8,11 @@ LABEL=${STEPS_LABEL:-ci}
 LOGS=build/steps_$LABEL
 mkdir -p "$LOGS"
 
+# The top's flow picks the lane views from what is on disk when make starts.
+# A value exported by the make that called this script was chosen before the
+# lane was built, so each step chooses again.
+unset TOP_LANE_VIEWS
+
 passed=0
 failed=0
 failed_steps=""
