@@ -188,6 +188,28 @@ on VDD and 0.16% on VSS against the 1.0% of the top, but with no power in
 the lanes (``u_lane*`` at 0 W in ``power/instances.tsv``), so that figure
 is no pass. The levels check fails because the lane's own run fails.
 
+The full run on layout I (17:03, 36 minutes, the lane's own run of 16:18
+given by ``-D lane_run``) ended open, on the rows that the lane's rewritten
+GDS explains (see the pending list)::
+
+   OPEN  lvs          11 of 12 items passed, 474 s
+   OPEN  drc          3 of 4 items passed, 2090 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF OPEN sad_top (not signed off): 27 passed; open: drc, lvs, levels
+
+=====================  =========  =========  =========
+Layout I               Setup      Hold       TNS
+=====================  =========  =========  =========
+func, slow             +0.985     +0.360     0
+func, fast             +2.564     +0.106     0
+shift, slow            +2.444     +0.360     0
+shift, fast            +5.471     +0.106     0
+=====================  =========  =========  =========
+
+The worst setup path at the slow corner runs from ``disp_ready`` to the
+gate of the displacement skid's clock gate. IR drop was 0.132% on VDD and
+0.193% on VSS against 1.0%, port skew 0.152 ns and clock slew 64 ps.
+
 Not checked
 -----------
 
