@@ -41,4 +41,5 @@ top_route_1 F       sad_top   GDS              +0.459    0         +0.043    0  
 top_route_1 G       sad_top   sign-off         +0.059    0         +0.060    0         0      323,801     15,475
 top_route_1 H       sad_top   sign-off         +0.023    0         +0.069    0         0      322,767     15,412
 top_route_1 I       sad_top   sign-off         -0.026    -0.026    +0.069    0         0      322,706
+top_route_1 J       sad_top   sign-off         +0.129    0         +0.069    0         0      322,707     15,412
 ==================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======

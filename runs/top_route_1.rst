@@ -9,7 +9,7 @@ at 17 lags (1542.72 x 699.30 um). Timing in the figures is the flow's own
 reading on extracted wires (slow 1.08 V, 125 C for setup, fast 1.32 V,
 -40 C for hold), and the clock figures come from the flow's clock report
 (``reports/eco_clock.rpt``) with the lane latency taken as its budget of
-1.6 ns. The final run (I) is the flow at the commit of this record, on the lane
+1.6 ns. The final run (J) is the flow at the commit of this record, on the lane
 routed at 16:10.
 
 Clock structure
@@ -132,6 +132,7 @@ F     E on the lane of 15:39, Metal3 0.2, Metal5 0.05  +0.459    +0.043     0   
 G     F, gates at their registers, ECO cells early     +0.059    +0.060     0       0.150     0.050    2.8%
 H     G on the lane of 16:10                           +0.023    +0.069     0       0.160     0.040    2.9%
 I     H, ECO leaves the lanes 0.055 ns late            -0.026    +0.069     0       0.160     0.041    2.9%
+J     I, ECO setup margin 0.05 ns                      +0.129    +0.069     0       0.160     0.041    2.9%
 ====  ===============================================  ========  =======  ========  ========  =======  ==========
 
 WNS is the worst setup slack at the slow corner and Hold the worst hold
@@ -264,7 +265,9 @@ outputs to the top's ports 0.05 ns: it reads -0.026 ns at ``scan_out[10]``,
 where flat timing reads +1.093 ns at worst. The flow's reading of these
 port paths already lay 1.27 ns under sign-off's in run G (+0.289 against
 +1.555 ns from ``u_lane2/scan_out[1]`` to ``scan_out[9]``); the cause of
-that gap was not found. The other checks read as on layout H.
+that gap was not found. The other checks read as on layout H. In run J
+the ECO keeps 0.05 ns of setup in hand, which took the flow's reading to
++0.129 ns with the project's checks unchanged.
 
 On layout H the sign-off run's power and IR drop passed with the lanes'
 power from their own run (153.15 mW in all, 33.68 mW a lane)::

@@ -125,10 +125,12 @@ set antenna_margin     10
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
-# The ECO repairs only what fails. A hold margin just under zero keeps the
-# repair from padding ends that meet hold narrowly, which cost setup on the
-# long port runs once their nets were routed again.
-set eco_setup_margin   0.0
+# A hold margin just under zero keeps the repair from padding ends that meet
+# hold narrowly, which cost setup on the long port runs once their nets were
+# routed again. Setup keeps 0.05 ns in hand for the same reason: the lane
+# scan outputs to the ports lost that much when the nets beside them were
+# routed again.
+set eco_setup_margin   0.05
 set eco_hold_margin    -0.001
 set lane_branch_cells  {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 
