@@ -269,6 +269,16 @@ that gap was not found. The other checks read as on layout H. In run J
 the ECO keeps 0.05 ns of setup in hand, which took the flow's reading to
 +0.129 ns with the project's checks unchanged.
 
+Flat timing over both levels on layout J, worst paths across the lane
+boundary (slack in ns)::
+
+   func   slow  setup functional-lane-to-top     3.874  u_lane1/ld_ready$_DFF_PN0_/Q -> gen_port[1].u_load_skid.in_ready$_DFF_PP0_/D
+   func   slow  setup functional-top-to-lane     1.855  u_reset_sync.u_release.q$_DFF_PN0_/Q -> u_lane1/u_result.u_cg_spare.u_cell/GATE
+   func   slow  setup lane-to-top                2.007  u_lane2/u_result.out_payload[4]$_DFF_P_/Q -> scan_out[9]
+   func   slow  setup top-to-lane                1.832  scan_in[13] -> u_lane3/beat_data[36]$_DFF_P_/SCD
+   func   fast  hold  lane-to-top                0.360  u_lane3/u_result.out_payload[45]$_DFF_P_/Q -> gen_port[3].u_result_skid.spare_payload[45]$_DFF_P_/D
+   func   fast  hold  top-to-lane                0.283  gen_port[3].u_load_skid.out_payload[59]$_DFF_P_/Q -> u_lane3/beat_data[59]$_DFF_P_/D
+
 On layout H the sign-off run's power and IR drop passed with the lanes'
 power from their own run (153.15 mW in all, 33.68 mW a lane)::
 
