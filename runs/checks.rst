@@ -435,6 +435,15 @@ slow             3.205      0.289               0.152              0.037        
 fast             1.345      0.120               0.068              0.008          1.229
 ======  ==============  =========  ==================  =================  =============
 
+Routed run R5
+~~~~~~~~~~~~~
+
+Run R5 ran as R4, at ``22db6e1``, on the top of 17:42 (``9_eco.def``
+sha256 0b36e7115443, GDS 756b38a61ef9), whose ECO keeps 0.05 ns of setup in
+hand on the lane scan outputs, and the same lane. Every check passed with
+the figures of run R4, apart from the shift mode's setup WNS, which fell by
+1 ps to +1.613 ns at slow and +5.172 ns at fast.
+
 Not measured
 ~~~~~~~~~~~~
 
