@@ -42,4 +42,6 @@ top_route_1 G       sad_top   sign-off         +0.059    0         +0.060    0  
 top_route_1 H       sad_top   sign-off         +0.023    0         +0.069    0         0      322,767     15,412
 top_route_1 I       sad_top   sign-off         -0.026    -0.026    +0.069    0         0      322,706
 top_route_1 J       sad_top   sign-off         +0.129    0         +0.069    0         0      322,707     15,412
+signoff_1 A         sad_lane  sign-off         +0.573    0         +0.125    0         0      363,539     22,738
+signoff_1 B         sad_top   sign-off         +0.985    0         +0.106    0         0      322,707     15,412
 ==================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======
