@@ -208,8 +208,12 @@ shift, fast            +5.471     +0.106     0
 =====================  =========  =========  =========
 
 The worst setup path at the slow corner runs from ``disp_ready`` to the
-gate of the displacement skid's clock gate. IR drop was 0.132% on VDD and
-0.193% on VSS against 1.0%, port skew 0.152 ns and clock slew 64 ps.
+gate of the displacement skid's clock gate. Port skew was 0.152 ns and
+clock slew 64 ps. IR drop read 0.132% on VDD and 0.193% on VSS against
+1.0%, but with the lanes at 0 W (18.39 mW in all), since no run of the lane
+covers its GDS; the run on layout H, with the lanes' own 33.68 mW each
+(153.15 mW in all), read 0.16% and 0.20%. The full run on layout J (17:40,
+30 minutes) ended the same way, with the same slacks and drop.
 
 Not checked
 -----------
