@@ -9,16 +9,16 @@ at 17 lags (1542.72 x 699.30 um). Timing in the figures is the flow's own
 reading on extracted wires (slow 1.08 V, 125 C for setup, fast 1.32 V,
 -40 C for hold), and the clock figures come from the flow's clock report
 (``reports/eco_clock.rpt``) with the lane latency taken as its budget of
-1.6 ns. The final run (J) is the flow at the commit of this record, on the lane
-routed at 16:10.
+1.6 ns. The final run (J) is the flow at the commit of this record, on the
+lane routed at 16:10.
 
 Clock structure
 ---------------
 
 The core clock enters at the south pin and runs up the south channel in
 five ``sg13g2_buf_16`` to a hub at the spine's center. From the hub a row
-of four buffers runs west and one east along the spine's middle to a tap
-between the clock pins of a north and a south lane. The top's own sinks hang
+of four buffers runs west and another east along the spine's middle, each
+to a tap between the clock pins of a north and a south lane. The top's own sinks hang
 from a third tap at the hub, behind a line of delay cells that holds them
 back by the lane latency less the time to the lane pins. The tree builder
 works only below that tap. The trunk, the lane branches and the delay line
@@ -141,8 +141,9 @@ skew is the worst top sink's distance from the top's mean and Lanes the
 worst lane mean's distance from it, at the slow corner (limits 0.175 and
 0.1 ns). Runs A and B are read at the clock tree stage on placement
 estimates, since A ended there and B was not extracted. Overflow is that of
-the global route ahead of detailed routing, in tracks. Hold cells are the cells that hold repair added, as a
-share of the standard-cell area, fillers left out.
+the global route ahead of detailed routing, in tracks. Hold cells are the
+cells that hold repair added, as a share of the standard-cell area, fillers
+left out.
 
 Sign-off
 --------
