@@ -7,9 +7,9 @@ fault shown with a concrete case. Findings R1 to R9 come from the first
 review, and S1 to S5 from a second review of the revised plan. The plan and the
 specification were fixed as stated, and no requirement was eased.
 
-In the last column, a test or run marked does not exist yet. Bench
-runs are named as the testbench names them, and the model tests are in
-``model/test_model.py``.
+In the last column, bench runs are named as the testbench names them, the
+model tests are in ``model/test_model.py``, and the project checks and
+sign-off runs are recorded under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +101,7 @@ runs are named as the testbench names them, and the model tests are in
      - Shift mode holds only ``test_mode`` at 1, and ``scan_en`` is a timed
        input at 40% of the shift period.
      - Shift-mode timing at both levels showing the ``scan_en`` paths, and the
-       scan shift simulation through every chain (planned).
+       scan shift simulation through every chain (run signoff_1).
    * - S1
      - The nearest-zero tie rule pulled the center to zero on flat data. A
        line at a displacement of 20 with a flat stretch returned lags of 12,
