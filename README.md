@@ -69,6 +69,11 @@ final run) and in the run records. The main ones:
   to DRC and LVS. The stricter antenna deck of the lane edges was not run.
 - The scan shift simulation covers shifting only, not capture cycles, at
   zero delay and at the fast corner with nominal parasitics.
+- The flow's own timing reads the top's lane scan-port paths about 1.3 ns
+  below sign-off's reading, and the cause was not found.
+- The lane's GDS is written with time stamps, so writing it again leaves the
+  top's levels check uncovered until the lane's sign-off runs again.
+  `make signoff` runs them in that order.
 
 The runs are listed in `runs/README.rst`.
 
