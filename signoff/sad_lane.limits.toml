@@ -20,3 +20,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
+
+# Lane outline fixed at RTL freeze from 54% utilization: 1,542.72 x 699.30 um.
+[[goal]]
+figure = "die_area_um2"
+min = 1078800
+max = 1078850
