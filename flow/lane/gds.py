@@ -44,8 +44,10 @@ def main():
     if missing:
         sys.exit("no layout for cells: " + " ".join(sorted(missing)))
 
+    # No time stamps, so that the same layout gives the same file.
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    save.gds2_write_timestamps = False
     layout.write(out, save)
     print(f"wrote {out}: top cell {top.name}, {layout.cells()} cells")
 
