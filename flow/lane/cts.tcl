@@ -12,7 +12,8 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # CLOCK TREE
 # The fanout limit of 8 holds on clock nets too, so leaves drive 8 sinks at
 # most.
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers -max_skew $cts_max_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers \
+  {*}[clock_tree_limits $cts_max_skew]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -11,7 +11,7 @@ set_propagated_clock [all_clocks]
 source $::env(LANE_FLOW)/rc.tcl
 source $::env(PNR_AFTER_SDC)
 set_routing_layers -signal $signal_layers -clock $signal_layers
-extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX)
+read_extracted_parasitics $::env(LANE_BUILD)/8_fill {slow fast} $::env(LANE_SDC_FUNC)
 
 # CELLS BEFORE THE ECO
 set block [ord::get_db_block]
@@ -26,7 +26,7 @@ global_route -start_incremental
 # Routed wires move the mean sink latency away from the estimate. Each trunk
 # buffer in turn takes the size that brings it back nearest the target, as
 # sign-off will read it.
-set target [expr {$lane_latency - $latency_rc_allowance}]
+set target $lane_latency
 set trunk {}
 foreach inst [$block getInsts] {
   if {[string match clock_trunk* [$inst getName]]} {
@@ -101,14 +101,14 @@ detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64
 filler_placement $fill_cells
 global_connect
 check_placement
-set faults [check_wiring]
+set faults [count_wiring_faults]
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 puts "wiring faults $faults, antenna violations $antennas"
 
 write_db $::env(LANE_BUILD)/9_eco.odb
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX)
+read_extracted_parasitics $::env(LANE_BUILD)/9_eco {slow fast} $::env(LANE_SDC_FUNC)
 set report_prefix eco
 source $::env(LANE_FLOW)/report.tcl
 report_corners $reports/eco_corners.rpt {slow fast}

@@ -19,14 +19,14 @@ check_placement
 # LAYOUT CHECKS
 set reports $::env(LANE_BUILD)/reports
 detailed_route -check_only -output_drc $reports/finish_drc.rpt
-set faults [check_wiring]
+set faults [count_wiring_faults]
 set antennas [check_antennas -report_file $reports/finish_antennas.rpt]
 puts "wiring faults $faults, antenna violations $antennas"
 
 write_db $::env(LANE_BUILD)/8_fill.odb
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX)
+read_extracted_parasitics $::env(LANE_BUILD)/8_fill {slow fast} $::env(LANE_SDC_FUNC)
 set report_prefix finish
 source $::env(LANE_FLOW)/report.tcl
 report_corners $reports/finish_corners.rpt {slow fast}

@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(LANE_MODE_SDC)
 set_propagated_clock [all_clocks]
 source $::env(LANE_FLOW)/rc.tcl
-extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX)
+read_extracted_parasitics $::env(LANE_BUILD)/routed_$::env(LANE_MODE) {slow fast} $::env(LANE_MODE_SDC)
 
 set mode $::env(LANE_MODE)
 set reports $::env(LANE_BUILD)/reports

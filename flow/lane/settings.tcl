@@ -87,7 +87,3 @@ set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # ECO
 set eco_setup_margin   0.02
 set eco_hold_margin    0.05
-# Sign-off reads the slow corner with its maximum RC, which put the mean
-# latency 0.032 ns above the nominal extraction in run lane_route_1 B. The
-# ECO aims the trunk that much lower.
-set latency_rc_allowance 0.03

@@ -3,6 +3,8 @@ read_liberty $::env(LANE_VIEW_CELL_LIB)
 read_liberty $::env(LANE_VIEW_SRAM_LIB)
 read_db $::env(LANE_BUILD)/9_eco.odb
 source $::env(LANE_FLOW)/rc.tcl
+source $::env(PNR_PROCS)
+source flow/common/parasitics.tcl
 
 # TIMING VIEW
 # One corner a session, because with several loaded every view would take the
@@ -11,5 +13,5 @@ source $::env(LANE_FLOW)/rc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(LANE_VIEW_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX)
+read_extracted_parasitics $::env(LANE_BUILD)/view_$corner $corner $::env(LANE_VIEW_SDC)
 write_timing_model -library_name sad_lane_$corner -cell_name sad_lane $::env(LANE_BUILD)/sad_lane_$corner.lib

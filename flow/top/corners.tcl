@@ -8,3 +8,5 @@ foreach lib [list $::env(KIT_SLOW_LIB) $::env(TOP_SRAM_SLOW_LIB) $::env(TOP_LANE
 foreach lib [list $::env(KIT_FAST_LIB) $::env(TOP_SRAM_FAST_LIB) $::env(TOP_LANE_FAST_LIB)] {
   read_liberty -corner fast $lib
 }
+
+source flow/common/parasitics.tcl

@@ -13,7 +13,7 @@ source $::env(KIT_RC)
 source $::env(PNR_AFTER_SDC)
 source $::env(PNR_PROCS)
 set_routing_layers -signal $signal_layers -clock $signal_layers
-extract_for_timing $::env(KIT_RCX)
+read_extracted_parasitics $::env(TOP_BUILD)/8_final {slow fast} $::env(TOP_SDC_FUNC)
 set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/reports
 
@@ -140,7 +140,7 @@ write_db $::env(TOP_BUILD)/9_eco.odb
 write_def $::env(TOP_BUILD)/9_eco.def
 
 # REPORTS
-extract_for_timing $::env(KIT_RCX)
+read_extracted_parasitics $::env(TOP_BUILD)/9_eco {slow fast} $::env(TOP_SDC_FUNC)
 report_hold_area
 report_corner_slack $reports/eco_corners.rpt {slow fast}
 report_clock_groups $reports/eco_clock.rpt {slow fast}

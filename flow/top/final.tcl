@@ -30,7 +30,7 @@ write_db $::env(TOP_BUILD)/8_final.odb
 write_def $::env(TOP_BUILD)/8_final.def
 
 # TIMING ON EXTRACTED WIRES
-extract_for_timing $::env(KIT_RCX)
+read_extracted_parasitics $::env(TOP_BUILD)/8_final {slow fast} $::env(TOP_SDC_FUNC)
 report_hold_area
 report_corner_slack $reports/final_corners.rpt {slow fast}
 report_clock_groups $reports/final_clock.rpt {slow fast}
