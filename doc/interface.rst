@@ -346,9 +346,10 @@ register stages (one beside the west pins, one beside the east pins) with no
 logic between them. The stages have no reset and run through both resets, so
 ``iq_out`` is unknown for the first two cycles after the clock starts.
 
-The pins are on Metal3 in the lower half of the spine. Bit 0 is the southmost
-pin on both edges, bits ascend northwards, and every east pin is at the height
-of its west pin (the specification, section Floorplan).
+The pins are in the lower half of the spine, on Metal3 for even bits and
+Metal5 for odd bits. Bit 0 is the southmost pin on both edges, bits ascend
+northwards, and every east pin is at the height and on the layer of its west
+pin (the specification, section Floorplan).
 
 Scan
 ----

@@ -451,10 +451,12 @@ Pins by edge:
 
 The IQ bus runs straight along the lower half of the spine on Metal3 and
 Metal5, because the lanes block Metal1 to Metal5 and the top's horizontal
-TopMetal2 carries power. Its pins are on Metal3 with bit 0 southmost on both
-edges and bits ascending northwards, every east pin at the height of its west
-pin. At two tracks (0.84 um) a pin, the 129 pins take 108 um of the spine's
-lower 150 um. The RF and displacement pins use the upper half.
+TopMetal2 carries power. Its pins alternate between Metal3 (even bits) and
+Metal5 (odd bits), with bit 0 southmost on both edges and bits ascending
+northwards, every east pin at the height and on the layer of its west pin. At
+two tracks (0.84 um) a pin, the 129 pins take 108 um of the spine's lower
+half, from 82 um to 189 um above its south edge. The RF and displacement pins
+use the upper half.
 
 The merger's two SRAMs (416.64 um by 118.78 um) lie in the upper half of the
 spine, R0 with pins facing down, one on each side of the north channel's mouth
