@@ -38,8 +38,8 @@ sign-off runs are recorded under ``runs/``.
      - One budget for both levels: 0.35 ns of spread a level, 0.1 ns
        between the levels' means and an SRAM lead of at most 0.1 ns, 0.45 ns
        in all. S3 replaced the shares.
-     - Clock report per sink group from both routed levels, and flat timing
-      .
+     - Clock report per sink group from both routed levels, and flat
+       timing.
    * - R3
      - A lane port budget of 3.5 ns a side left nothing for the 225 ps
        uncertainty and the 5% OCV on unshared clock branches. A result bit
@@ -72,8 +72,7 @@ sign-off runs are recorded under ``runs/``.
        lane's line boundary in time. The outcome depended on timing.
      - medium
      - Each lane samples the limit per line. S5 fixed the sampling point.
-     - Bench run ctrl_midline, checked line by line against the model
-      .
+     - Bench run ctrl_midline, checked line by line against the model.
    * - R7
      - 17 lags need five compare levels, but the plan gave the compare tree
        four.

@@ -40,24 +40,24 @@ Results
    CHECK scan_shift PASS chains=20 lengths=682,683,...,971,972,972,212 zero_delay=PASS fast=PASS
    CHECK xreset PASS rtl=PASS netlist=PASS
 
-==========================  ==========  ==========
-Figure                      sad_lane    sad_top
-==========================  ==========  ==========
-setup, func slow (ns)       +0.573      +0.985
-setup, shift slow (ns)      +17.607     +2.443
-hold, fast (ns)             +0.125      +0.106
-clock latency, slow (ns)    1.592       2.915
-clock skew (ns)             0.116       0.288
-clock-pin slew, typ (ps)    52.9        64.1
-IR drop (%)                 0.038       0.196
-power (mW)                  33.7        153.1
-placed cells                22,738      15,412
-cell area (um2)             363,539     322,707
-utilization (%)             61.7        76.2
-DRC, router, antenna        0, 0, 0     0, 0, 0
-mutants all / control (%)   97 / 95     100 / 95
-lines / branches (%)        99.2 / 98.2 99.7 / 98.8
-==========================  ==========  ==========
+==========================  ============  ============
+Figure                      sad_lane      sad_top
+==========================  ============  ============
+setup, func slow (ns)       +0.573        +0.985
+setup, shift slow (ns)      +17.607       +2.443
+hold, fast (ns)             +0.125        +0.106
+clock latency, slow (ns)    1.592         2.915
+clock skew (ns)             0.116         0.288
+clock-pin slew, typ (ps)    52.9          64.1
+IR drop (%)                 0.038         0.196
+power (mW)                  33.7          153.1
+placed cells                22,738        15,412
+cell area (um2)             363,539       322,707
+utilization (%)             61.7          76.2
+DRC, router, antenna        0, 0, 0       0, 0, 0
+mutants all / control (%)   97 / 95       100 / 95
+lines / branches (%)        99.2 / 98.2   99.7 / 98.8
+==========================  ============  ============
 
 The top's power counts each lane with the 33.7 mW of the lane's own run.
 The top's slack is that of its own paths with the lanes by their timing

@@ -249,12 +249,12 @@ with both levels extracted by the open timer at the kit's nominal rules::
    CHECK top_aspect_channels PASS die 3215.52 x 2014.74 um (1.60:1), channels 39.84 and 39.84 um
    CHECK tm2_spacing PASS sad_top 0 under 5.0 um, closest 15.00 um, sad_lane 0 under 5.0 um, closest none
 
-=====  ==============  =========  ==================  =================  =============
-Corner Insertion (ns)  Skew (ns)  Sink off mean (ns)  Lane off top (ns)  Top mean (ns)
-=====  ==============  =========  ==================  =================  =============
-slow   3.115           0.281      0.155               0.089              2.840
-fast   1.385           0.123      0.066               0.019              1.262
-=====  ==============  =========  ==================  =================  =============
+======  ==============  =========  ==================  =================  =============
+Corner  Insertion (ns)  Skew (ns)  Sink off mean (ns)  Lane off top (ns)  Top mean (ns)
+======  ==============  =========  ==================  =================  =============
+slow    3.115           0.281      0.155               0.089              2.840
+fast    1.385           0.123      0.066               0.019              1.262
+======  ==============  =========  ==================  =================  =============
 
 The clock report reads the top's mean 0.11 ns later than the flow's own
 report does on the same layout, so the lanes that the ECO had left 0.04 ns
