@@ -45,9 +45,10 @@ ci:
 # corner parasitics. It runs outside CI.
 TOP_SIGNOFF      ?= build/signoff_top_full
 TOP_SIGNOFF_JOBS ?= 6
+TOP_SIGNOFF_ARGS ?=
 
 top-signoff: $(TOP_BUILD)/9_eco.gds
-	$(SIGNOFF) run signoff/sad_top.toml --out $(TOP_SIGNOFF) -j $(TOP_SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/sad_top.toml --out $(TOP_SIGNOFF) -j $(TOP_SIGNOFF_JOBS) $(TOP_SIGNOFF_ARGS)
 
 project-checks:
 	$(MAKE) --no-print-directory checks CHECK_LANE_SIGNOFF=$(LANE_SIGNOFF) CHECK_TOP_SIGNOFF=$(TOP_SIGNOFF)
@@ -57,4 +58,11 @@ SIGNOFF_STEPS := lane-signoff top-signoff project-checks check-scan_shift check-
 signoff:
 	STEPS_LABEL=signoff sh flow/ci/run_steps.sh $(SIGNOFF_STEPS)
 
-.PHONY: top-signoff project-checks signoff
+# RELEASE
+# The same run with sign-off's release bars at both levels, where nothing may
+# stand open, followed by the hand-off views.
+release:
+	LANE_SIGNOFF_ARGS=--release TOP_SIGNOFF_ARGS=--release STEPS_LABEL=release \
+	  sh flow/ci/run_steps.sh $(SIGNOFF_STEPS) handoff
+
+.PHONY: top-signoff project-checks signoff release
