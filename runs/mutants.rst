@@ -5,25 +5,36 @@ The sign-off mutants check draws 30 mutants over all modules and 20 more in
 control logic, and runs every testbench run on each. A run that fails or
 hangs catches the mutant. The lane level draws its mutants from the lane's
 RTL and runs the same top-level testbench, with the lane in place in all
-four lane instances. Every new check below is in the top-level testbench,
-since the unit benches do not count for sign-off.
+four lane instances. From the third lane run on, the lane's configuration
+also lists the lane bank testbench as an extra bench, which drives the lane
+alone. An extra bench counts for the coverage and mutants checks but not at
+a release, where the lane is judged by the top-level testbench alone. Every
+other new check below is in the top-level testbench.
 
-The runs were made with these commands, each with its own output folder::
+The first two runs of each level were made with these commands, each with
+its own output folder::
 
    signoff run signoff/sad_top.toml --only lock,design,bench,mutants -j 4 --out OUT
    signoff run signoff/sad_lane.toml --only lock,design,bench,mutants -j 4 --out OUT
 
+The third runs added coverage and left out the lock and design checks::
+
+   signoff run signoff/sad_lane.toml --only bench,coverage,mutants -j 3 --out OUT
+   signoff run signoff/sad_top.toml --only bench,coverage,mutants -j 3 --out OUT
+
 Results
 -------
 
-=========  =====================  ===========  ===============  =======================
-Level      Commit (testbench)     Caught, all  Caught, control  Survivors
-=========  =====================  ===========  ===============  =======================
-sad_top    f660b3c                28 of 30     16 of 20         16, 32, 90, 97, 103, 105
-sad_top    c78b4e3                30 of 30     19 of 20         90
-sad_lane   f660b3c                26 of 30     18 of 20         3, 4, 6, 13, 92, 110
-sad_lane   c78b4e3                29 of 30     19 of 20         3, 92
-=========  =====================  ===========  ===============  =======================
+=========  =========================  ===========  ===============  =======================
+Level      Commit (testbench)         Caught, all  Caught, control  Survivors
+=========  =========================  ===========  ===============  =======================
+sad_top    f660b3c                    28 of 30     16 of 20         16, 32, 90, 97, 103, 105
+sad_top    c78b4e3                    30 of 30     19 of 20         90
+sad_top    working tree at fcf094f    30 of 30     19 of 20         90
+sad_lane   f660b3c                    26 of 30     18 of 20         3, 4, 6, 13, 92, 110
+sad_lane   c78b4e3                    29 of 30     19 of 20         3, 92
+sad_lane   working tree at a18461f    29 of 30     20 of 20         3
+=========  =========================  ===========  ===============  =======================
 
 Mutants that the check set aside by rule, or proved equivalent, were redrawn
 and are not counted. The skid buffer, which both levels contain, changed
@@ -43,10 +54,26 @@ drawn, and the numbers of the others moved. From the second runs::
 The top's failure is the stale row in the pending list, not a miss of the
 check. The first draw's mutants that left the draw were checked by
 rebuilding the testbench of c78b4e3 against each first run's mutated RTL and
-running all twelve runs with the mutant selected. Every quoted failure below
-comes from those runs. Top 16, 32, 97, 103 and 105 each fail exactly the run
-named with them, and top 90 and lane 3, 4, 92 and 110 fail none. Lane 6 and
-13 fail the ``limit`` run.
+running all twelve runs with the mutant selected. The quoted failures below
+come from those runs, except for lane 92. Top 16, 32, 97, 103 and 105 each
+fail exactly the run named with them, and top 90 and lane 3, 4, 92 and 110
+fail none. Lane 6 and 13 fail the ``limit`` run.
+
+The third runs drew the same mutants as the second at both levels, since
+the RTL has not changed. Their working trees differ from the commits named
+in the table by the lane's extra bench and by files that no sign-off run
+reads. Every verdict is the same as in the second runs, except that lane 92
+is now caught and top 19 and 110 now fail the ``lengths`` run where they
+hung before (both count as caught). Lane 92 is caught by the lane bank
+testbench alone, so at a release the lane's control count is 19 of 20 again,
+which still meets the bar. From the third runs::
+
+   PASS  mutants      2 of 2 items passed, 197 s
+           note: survivor 3 (all): rtl/common/sram_256x48.sv:17: '~write' stuck at 1, in the logic of g_bank[0].u_reference.macro_dout
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+
+   PASS  mutants      2 of 2 items passed, 374 s
+           note: survivor 90 (control): rtl/top/sad_top.sv:361: result_out is never reset
 
 New checks
 ----------
@@ -110,6 +137,54 @@ New checks
 
      BENCH FAIL at 60828.8 ns: line with a neighbour in step: words 1 and 2 of line 10 are 36 cycles apart, expected 29 or one slip of 6
 
+* **Lane 92**, ``sad_lane`` line 87, ``can_write`` without its bank check.
+  The lane then writes a beat into a full bank instead of holding it. Since
+  ``ld_ready`` is registered from the next state, one beat can arrive in the
+  cycle after a kept line's last beat, and it must wait while both banks
+  hold lines. The top sends consecutive kept lines to different lanes, and
+  beats past the 256th of a long line never leave ``rf_ingress``, so no run
+  of the top-level testbench reaches that state. The lane bank testbench
+  (``lane_bank_tb``) drives the lane alone and sends lines from the
+  committed cases back to back. It compares every word with the model's
+  lane words and checks at the ports that ``ld_ready`` is low while both
+  banks surely hold lines and high while at most one may, that ``sts_busy``
+  is high while a line is held, and that ``sts_error`` follows each line
+  end. Seen from the ports, a bank is surely held from the second edge
+  after its line's last beat until the line's fifth-last word has left,
+  because up to three finished words can wait in the result path, and
+  surely free once the last word has left. A run fails when no beat arrived
+  in the cycle after a kept line ended with the other bank held. Its six
+  runs are:
+
+  ================  =====================================================
+  Run               Lines
+  ================  =====================================================
+  ``back_to_back``  six lines of 256 beats, no gaps
+  ``mixed``         16 lines of 33 to 235 beats at limits 0 to 100
+  ``short``         100, 256, 10, 32, 31, 33 and 256 beats, so that the
+                    first beat of each short line waits for a bank
+  ``no_last``       five lines of 256 beats without ``ld_last``
+  ``hold``          six lines, ``res_ready`` low for up to 1,500 cycles,
+                    20% load gaps
+  ``jitter``        eight lines, ``res_ready`` low for up to 12 cycles,
+                    30% load gaps
+  ================  =====================================================
+
+  All six fail on a copy of the RTL with the mutant applied by hand. The
+  third lane run catches it in the ``short`` run::
+
+     BENCH FAIL at 2756.2 ns: ld_ready high while both banks hold lines (line 0 has given 8 of 22 words)
+
+  The written beats also overwrite the line in process, so its words
+  differ as well. With the lane's own assertions left out, the hand-made
+  copy shows it in the ``jitter`` run::
+
+     BENCH FAIL at 5793.8 ns: line 0 word 12: expected 00cb1c00000cd980e, seen 00d02c07e80e9a80e
+
+  The lane unit testbench's ``workload`` runs send lines back to back too
+  and fail on the same copy, but that testbench reads its vectors by
+  plusarg and is not a sign-off bench.
+
 Survivors left
 --------------
 
@@ -125,28 +200,30 @@ Survivors left
   ``g_bank[0].u_reference``. The macro then writes through, and its output
   register holds the written word after a write. The lane never reads and
   writes one bank in the same cycle, and uses the output register only in
-  the cycle after a read, so no port changes. We take it as equivalent.
-* **Lane 92**, ``sad_lane`` line 87, ``can_write`` without its bank check.
-  The lane then writes a beat into a full bank instead of holding it. That
-  needs a beat in the cycle after a kept line ends in the same lane, because
-  ``ld_ready`` is registered from the next state. The top sends consecutive
-  kept lines to different lanes, and beats past the 256th of a long line
-  never leave ``rf_ingress``, so the top never drives a lane into that state
-  and no test of this testbench can catch it. A lane unit test can.
+  the cycle after a read, so no port changes. The six runs of the lane bank
+  testbench, which load one bank while the other is read and hold beats
+  while both are full, also pass with it, and the lane's assertion that no
+  bank is written and read in one cycle holds in every run of both
+  testbenches. We take it as equivalent.
 
 The first lane draw had two more that left the draw. Both still pass every
-run of the new testbench.
+run of the top-level testbench.
+
 
 * **Lane 4**, ``skid_buffer`` line 58, bit 9 of the lane result held at 1.
   That bit is ``lag[8]``, the sign extension of a lag that stays within
   -127 to 127, and the top uses only ``lag[7:0]``. It changes a lane port
-  but no top port.
+  but no top port. The lane bank testbench compares whole lane words, and a
+  copy of the RTL with ``lag[8]`` held at 1 fails all six of its runs::
+
+     BENCH FAIL at 2231.2 ns: line 0 word 0: expected 00a7580db804a2402, seen 00a7580db804a2602
 * **Lane 110**, ``sad_lane`` line 165. Bank 1's line length and limit are
   also loaded when a line ends in bank 0. A line waiting in bank 1 starts 7
   edges after bank 0 is released (the update delay at 17 lags), and bank 0
   needs at least 32 beats to fill again, so bank 1's fields have always
-  been copied to the line registers before they are overwritten. We take it
-  as equivalent.
+  been copied to the line registers before they are overwritten. A copy of
+  the RTL with this change passes all six runs of the lane bank testbench,
+  where lines wait in bank 1 behind a held beat. We take it as equivalent.
 
 Not checked
 -----------
@@ -154,5 +231,11 @@ Not checked
 The timing checks use the depth period, the divide interval and the
 synchronizer crossings at 17 lags and the sign-off clock periods. At
 another ``LANE_LAGS`` the bench takes the period from the specification's
-table, but the runs were made at 17 lags only. Coverage and gate-level
-simulation were not run with the new testbench.
+table, but the runs were made at 17 lags only. The lane bank testbench runs
+at the RTL's ``LANE_LAGS`` alone, because the committed lane words are made
+at 17 lags and sign-off overrides no parameter.
+
+Coverage was run in the third runs only, and passed at both levels. Gate-level
+simulation was not run with either new testbench. Every check of the lane
+bank testbench was seen to fail on a hand-made fault in a copy of the RTL or
+on altered vectors, except the one for a word beyond the expected ones.

@@ -59,3 +59,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement; the RTL ties the scan outputs low"
+
+# The lane alone, with lines back to back so that a beat waits while both
+# load banks hold lines, which the top never does to a lane.
+[[extra_bench]]
+top = "lane_bank_tb"
+files = ["tb/lane/lane_bank_tb.sv"]
+plusargs = ["+test=back_to_back", "+test=mixed +seed=1", "+test=short", "+test=no_last", "+test=hold +seed=2", "+test=jitter +seed=3"]

@@ -137,5 +137,34 @@ for lags in $LAGS_LIST; do
   done
 done
 
+# LOAD BANKS
+# The bank testbench runs at the RTL's LANE_LAGS, from the project's root,
+# with the runs that sign-off makes of it and the clock period last.
+bank_model=$BUILD/obj_bank
+sed 's#/tb/lane/lane_tb.sv$#/tb/lane/lane_bank_tb.sv#' "$BUILD/lane_tb.f" > "$BUILD/lane_bank_tb.f"
+if verilator --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+     --top-module lane_bank_tb -Mdir "$bank_model" -f "$BUILD/lane_bank_tb.f" \
+     > "$BUILD/build_bank.log" 2>&1; then
+  for plusargs in "+test=back_to_back" "+test=mixed +seed=1" "+test=short" "+test=no_last" \
+                  "+test=hold +seed=2" "+test=jitter +seed=3"; do
+    name=bank_$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+    log=$BUILD/$name.log
+    runs=$((runs + 1))
+    (cd "$ROOT" && "$bank_model/Vlane_bank_tb" $plusargs +period_ns=7.5) > "$log" 2>&1
+    status=$?
+    last=$(grep -v '^- ' "$log" | tail -1)
+    if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+      echo "pass  $name  $(grep 'words checked' "$log")"
+    else
+      failures=$((failures + 1))
+      echo "FAIL  $name  (see $log)"
+      grep -m 5 -E "BENCH FAIL|Error" "$log" | sed 's/^/      /'
+    fi
+  done
+else
+  echo "FAIL  build of the bank testbench (see $BUILD/build_bank.log)"
+  failures=$((failures + 1))
+fi
+
 echo "lane testbench: $runs runs, $failures failed"
 [ "$runs" -gt 0 ] && [ "$failures" -eq 0 ]
