@@ -81,6 +81,7 @@ check-views:
 	$(if $(CHECK_TOP_SIGNOFF),$(call check_signoff_age,TOP,$(CHECK_TOP_DEF)),$(call check_level,top,$(CHECK_TOP_LEFS),$(CHECK_TOP_DEF),sad_top,flat_timing))
 
 check-flat_timing: check-views
+	@mkdir -p $(CHECK_BUILD)
 	@rm -f $(CHECK_BUILD)/flat_*.txt $(CHECK_BUILD)/sinks_*.txt
 	$(call check_flat,func,slow,$(CHECK_SLOW_LIBS))
 	$(call check_flat,func,fast,$(CHECK_FAST_LIBS))
