@@ -34,14 +34,13 @@ foreach inst [$block getInsts] {
   dict set lane_sides [$inst getName] [expr {[string match clock_lane_west* [$tap getName]] ? "west" : "east"}]
 }
 
-# The offset is measured against the aim, not zero (see the settings).
 proc level_offset {{side both}} {
   set top_mean [mean [dict values [clock_sinks slow]]]
   set pins {}
   dict for {lane time} [lane_pins slow] {
     if {$side in [list both [dict get $::lane_sides $lane]]} { lappend pins $time }
   }
-  expr {[mean $pins] + [dict get $::lane_latency slow] - $top_mean - $::level_offset_aim}
+  expr {[mean $pins] + [dict get $::lane_latency slow] - $top_mean}
 }
 
 # A cell takes the size that brings the measure nearest zero, among those

@@ -101,7 +101,12 @@ set delay_step         10.0       ;# between delay line cells, um
 set level_offset_limit 0.02       ;# aim for the lane pins against the top's mean, ns
 set cts_cluster_size   8
 set cts_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_max_skew       0.25
+# Routing moves the top's sinks up to 0.1 ns further apart than the tree
+# builder left them, so its bound keeps that much room inside the 0.35 ns
+# that each level's sinks may spread. At 0.25 and 0.20 a routed sink fell
+# 0.21 and 0.17 ns from the mean, and a merger SRAM led its read registers
+# by up to 0.15 ns.
+set cts_max_skew       0.10
 set cts_even_skew      0.10
 
 # TIMING REPAIR
@@ -134,9 +139,3 @@ set eco_setup_margin   0.05
 set eco_hold_margin    -0.001
 set lane_branch_cells  {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 
-# The project's clock report extracts both levels with the open timer, which
-# reads the top's tree about 0.11 ns slower than this flow's extraction on
-# the same layout, and the lanes' pins and sinks alike. The ECO therefore
-# leaves the lanes this much late by its own reading, so that both readings
-# fall inside the 0.1 ns between the levels' means.
-set level_offset_aim   0.055      ;# ns
