@@ -33,6 +33,14 @@ SIM_NETLIST_ARGS = -nospecify
 # that fails drives the flop's output to X.
 sim_timed_args = -sdf max:$(1)=$(2) -tchk_xgen -tchk_report $(3)
 
+# A timed run's log sums up the SDF annotation and the timing checks in one
+# line each. The sed scripts print the count of SDF cells that matched no
+# instance, and the count of timing check violations.
+SIM_SDF_LINE   = ^\[sdf\]
+SIM_SDF_MISSED = s/.* matched (\([0-9][0-9]*\) not found.*/\1/p
+SIM_TCHK_LINE  = ^\[tchk\] timing checks
+SIM_TCHK_COUNT = s/.*: \([0-9][0-9]*\) violation(s) on .*/\1/p
+
 # EQUIVALENCE
 EQUIV         := eqcheck
 EQUIV_THREADS ?= 4
