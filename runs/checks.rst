@@ -452,3 +452,139 @@ Not measured
   less capacitance than the layout tool's own extraction of the same lane.
 * The typical corner, which the specification sets no flat target at.
 * Clock slew on the tree, since no constraint file limits it.
+
+Slow-corner scan shift
+----------------------
+
+``make check-scan_shift`` shifts a random pattern through all 20 chains in
+three runs: without delays, at the fast corner and at the slow corner. At
+25 MHz the fast run decides hold, and the slow run decides setup along the
+chains and on the scan enable. The slow run reads both levels as the full
+sign-off runs exported them (``layout/final.v`` of ``build/signoff_lane_full``
+and ``build/signoff_top_full``) with sign-off's slow-corner parasitics
+(``parasitics/slow_1p08V_125C.spef``). The router's timer writes its SDF
+with the slow Liberty of the cells and both SRAMs, and the simulator applies
+it together with the timing checks of the kit's cell models.
+
+In the slow run the bench also drops ``scan_en`` 12 ns after every core edge
+(2 ns after the AHB edge) and raises it again 16 ns after the core edge, the
+latest input time of the shift constraints. Every scan flop and clock gate
+must see each rise and must see the enable high at each of its own clock
+edges. The slow run fails on a mismatch in any chain, on any timing check
+violation in the simulator's count or in its report, on an SDF cell that
+matched no instance, and on a pulse that a sink missed. Sign-off's files must
+exist, its copy of each level's DEF must equal the layout's DEF, and its
+netlist and SPEF must not be older than that copy. Every instance pin that a
+SPEF names must be in its netlist, every net of two or more instance pins
+must be in its SPEF, and no driver may lack parasitics in the router's timer.
+The chains traced on sign-off's netlists must equal those traced on the
+netlists of the other two runs.
+
+Run S1
+~~~~~~
+
+Run S1 ran ``make check-scan_shift SIM_THREADS=3`` on the layouts of run R5
+and the full sign-off runs of both levels, in 6 min 37 s:
+
+============================  =====  ============
+File                          Time   sha256
+============================  =====  ============
+top ``9_eco.def``             17:42  0b36e7115443
+lane ``sad_lane.v``           16:23  8e9a394cccde
+lane ``sad_lane.spef``        16:23  17d0ae33b30b
+lane sign-off ``final.v``     16:04  f212f3c83761
+lane sign-off slow SPEF       16:04  1fcb2372cf52
+top sign-off ``final.v``      17:42  4b5010085caf
+top sign-off slow SPEF        17:42  35dd47467fa5
+============================  =====  ============
+
+The lane's sign-off run is older than ``sad_lane.def``, which the lane's flow
+wrote again at 16:23 with the content that sign-off had judged, so the check
+notes the dates and goes on.
+
+::
+
+   CHECK scan_shift PASS chains=20 lengths=682,683,...,971,972,972,212 zero_delay=PASS fast=PASS slow=PASS
+
+==============================  ==============  ==============  ==========================
+Figure                          Zero delay      Fast            Slow
+==============================  ==============  ==============  ==========================
+Parasitics                      none            nominal RC      nominal R, C times 1.12
+SDF written by                  none            open timer      router's timer
+Chains without a mismatch       20 of 20        20 of 20        20 of 20
+Timing checks applied           none            240,869         255,621
+Timing check violations         none            0               0
+``scan_out[0]`` after the edge  0 ns            2.040 ns        4.760 ns
+``scan_en`` pulses              none            none            1,038 at 14,236 sinks,
+                                                                every rise seen
+Latest ``scan_en`` rise         none            none            15.590 ns after the port
+Simulation                      3 s             36 s            315 s
+==============================  ==============  ==============  ==========================
+
+The latest enable rise lands 31.6 ns into the 40 ns cycle, 8.4 ns before the
+next core edge at the port. Flat timing in run R5 gives the scan enable
++6.491 ns of setup slack into the lanes' clock gates in shift at slow, where
+the constraints count from the clock's mean arrival and add the derates and
+the uncertainty.
+
+Seen to fail
+~~~~~~~~~~~~
+
+The bad inputs are kept in ``build/sims_slow/bad``.
+
+* The slow SDF with the clock-to-output delay of ``cfg_center_limit[10]``
+  (chain 18) raised from 0.35 to 42 ns, past the 40 ns period, failed with
+  ``slow=FAIL(chains=1,unmatched_cells=0,violations=0,report_rows=0)`` and 20
+  mismatches of 64 on chain 18. No timing check fired, because the late bit
+  lands 2 ns after the next edge, so the mismatch alone failed the run.
+* The slow SDF with the rise of the enable's first cell (``hold_cts_124``)
+  raised from 0.53 to 12 ns failed with
+  ``slow=FAIL(chains=5,unmatched_cells=0,violations=11396!,report_rows=11396!)``.
+  The latest rise reached a sink 27.06 ns after the port, 20 sinks saw the
+  enable low at their clock edge, and the clock gates blocked 6,216 edges.
+* The same cell at 30 ns in both directions swallowed the 4 ns pulse. No sink
+  saw a rise, and the run failed on the lost pulses alone.
+* The verdict on the saved logs of run S1, with the simulations stubbed,
+  failed on a slow log without the timing check summary
+  (``violations=none!``), on one whose SDF line gave 3 unmatched cells
+  (``unmatched_cells=3!``) and on a slow run that left no report
+  (``report_rows=none!``). The unchanged logs passed.
+* A sign-off folder without the slow SPEF failed (no file), and so did one
+  whose ``final.def`` had one filler moved by 10 um and was dated after the
+  layout (another layout), and one whose SPEF was dated before its
+  ``final.def`` (older).
+* A sign-off folder whose SPEF named one top flop ``..._ghost`` failed on 6
+  pins that the netlist lacks, with ``slow=PASS (trace exit 1)``. The
+  router's timer read that SPEF with warnings and still found no driver
+  without parasitics, so the name check of the trace is the one that catches
+  it.
+* A top SPEF without the net ``_00001_``, which stays in the top, stopped the
+  SDF step with one driver without parasitics (run through that step alone).
+  The same SPEF without ``cfg_center_limit[11]``, which crosses into
+  ``u_lane1``, passed the router's timer, which counts the lane's part as
+  parasitics for the whole net. The trace's name check failed it (1 net).
+
+Not checked
+~~~~~~~~~~~
+
+* Capture cycles are not simulated at any corner. ``scan_en`` is low only
+  between clock edges, and the chains are only shifted.
+* Sign-off's slow SPEF is not a maximum-RC extraction. Sign-off extracts once
+  with the kit's nominal rules and scales the capacitance by 1.12 at slow,
+  with the resistance left nominal. The kit's maximum rules gave 2.3 to 2.8
+  times the nominal capacitance and are not used, as in flat timing.
+* The slow run's netlist of the top is sign-off's export of the same
+  ``9_eco.def``, not the netlist that the check writes from the DEF for the
+  other two runs. The chains traced on both are equal.
+* The enable's rise is timed from the clock ports, while the constraints
+  count from the clocks' mean arrival (about 2.9 ns at slow). The bench runs
+  ``clk_ahb`` 10 ns behind ``clk_core``, so the AHB domain gets 10 ns more
+  than the constraints leave it.
+* The fast run is unchanged. Its SDF, which the open timer writes, has no
+  parasitics on the lane side of 738 nets that cross the lane boundary, and
+  the simulator applies 240,869 of the 255,621 timing checks that it counts
+  there. The fast run fails on mismatches, not on its violation count (0 in
+  run S1).
+* In both timed runs 14,047 set and reset arcs carry no delay, which a shift
+  never uses, and 219 of 258,962 interconnect entries are not applied. The
+  SRAMs' timing checks only report, and drive no X.

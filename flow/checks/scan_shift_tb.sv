@@ -161,6 +161,33 @@ module scan_shift_tb;
   int gate_edges = 0;
   int gate_faults = 0;
 
+`ifdef SCAN_EN_PULSE
+  // SCAN ENABLE PULSES
+  // scan_en drops 2 ns after each AHB edge and rises again 16 ns after the core
+  // edge, the latest input time of the shift constraints, so that its rise
+  // must cross the whole enable tree before the next edges. No clock edge
+  // comes while it is low, so nothing is captured.
+  localparam time PULSE_FALL = AHB_OFFSET + 2ns;
+  localparam time PULSE_RISE = 16ns;
+
+  int      pulses = 0;
+  realtime pulse_rise = 0;
+  int      enable_sinks = 0;
+  int      enable_whole = 0;
+  int      enable_late = 0;
+  realtime enable_latest = 0;
+  event    tally;
+
+  always @(posedge clk_core) begin
+    if (shifting) begin
+      #(PULSE_FALL) scan_en = 0;
+      #(PULSE_RISE - PULSE_FALL) scan_en = 1;
+      pulse_rise = $realtime;
+      pulses++;
+    end
+  end
+`endif
+
   // RESET AND SHIFT
   initial begin
     foreach (count[chain]) count[chain] = 0;
@@ -182,6 +209,12 @@ module scan_shift_tb;
     end
     shifting = 0;
     done = 1;
+`ifdef SCAN_EN_PULSE
+    // The last rise of scan_en is still on its way to the far sinks.
+    #(PERIOD);
+    -> tally;
+    #1ns;
+`endif
     report();
     $finish;
   end
@@ -222,6 +255,11 @@ module scan_shift_tb;
     end
     $display("clock gates %0d, gated edges checked %0d, blocked %0d", gates, gate_edges, gate_faults);
     if (gates == 0 || gate_edges == 0 || gate_faults != 0) failed++;
+`ifdef SCAN_EN_PULSE
+    $display("scan_en pulses %0d, sinks %0d, with every rise %0d, low at their clock edge %0d, latest rise %.3f ns after the port",
+             pulses, enable_sinks, enable_whole, enable_late, enable_latest);
+    if (pulses == 0 || enable_sinks == 0 || enable_whole != enable_sinks || enable_late != 0) failed++;
+`endif
     $display("scan_out[0] changes up to %.3f ns after clk_core rises", output_delay);
     if ($test$plusargs("timed") && output_delay < 0.5ns) begin
       $display("no delay on scan_out[0] in a timed run");
@@ -249,3 +287,38 @@ module scan_shift_gate_probe (input wire CLK, input wire GCLK);
 endmodule
 
 bind sg13g2_slgcp_1 scan_shift_gate_probe gate_probe (.CLK(CLK), .GCLK(GCLK));
+
+`ifdef SCAN_EN_PULSE
+// Every scan flop and clock gate must see each rise of scan_en, and see it high
+// at each of its own clock edges.
+module scan_shift_enable_probe (input wire CLK, input wire SCE);
+
+  int rises = 0;
+  int low_edges = 0;
+
+  initial scan_shift_tb.enable_sinks++;
+
+  always @(posedge SCE) begin
+    if (scan_shift_tb.pulses > 0) begin
+      rises++;
+      if ($realtime - scan_shift_tb.pulse_rise > scan_shift_tb.enable_latest) begin
+        scan_shift_tb.enable_latest = $realtime - scan_shift_tb.pulse_rise;
+      end
+    end
+  end
+
+  always @(posedge CLK) begin
+    if (scan_shift_tb.pulses > 0 && scan_shift_tb.shifting && SCE !== 1'b1) low_edges++;
+  end
+
+  always @(scan_shift_tb.tally) begin
+    if (rises == scan_shift_tb.pulses) scan_shift_tb.enable_whole++;
+    if (low_edges != 0) scan_shift_tb.enable_late++;
+  end
+
+endmodule
+
+bind sg13g2_sdfrbpq_1 scan_shift_enable_probe enable_probe (.CLK(CLK), .SCE(SCE));
+bind sg13g2_sdfrbpq_2 scan_shift_enable_probe enable_probe (.CLK(CLK), .SCE(SCE));
+bind sg13g2_slgcp_1 scan_shift_enable_probe enable_probe (.CLK(CLK), .SCE(SCE));
+`endif

@@ -161,8 +161,47 @@ def stitched(path):
     return lengths
 
 
+def spef_faults(path, module):
+    """Instance pins that a SPEF names and the netlist lacks, and nets of two
+    or more instance pins that the SPEF lacks."""
+    names = {}
+    nets = set()
+    faults = []
+    with open(path) as file:
+        for line in file:
+            match = re.match(r"(\*\d+) (\S+)$", line)
+            if match:
+                names[match.group(1)] = match.group(2)
+                continue
+            if line.startswith("*D_NET "):
+                net = line.split()[1]
+                nets.add(re.sub(r"\\(.)", r"\1", names.get(net, net)))
+                continue
+            if not line.startswith("*I "):
+                continue
+            instance, pin = line.split()[1].rsplit(":", 1)
+            instance = re.sub(r"\\(.)", r"\1", names.get(instance, instance))
+            pins = module.instances.get(instance, (None, {}))[1]
+            if pin not in pins and pin.split("[")[0] not in pins:
+                faults.append(f"{instance}/{pin}")
+    if not names:
+        faults.append("no name map")
+
+    # Constants and nets joined by an assign are left out.
+    loads = {}
+    for _, pins in module.instances.values():
+        for pin, net in pins.items():
+            loads[net] = loads.get(net, 0) + 1
+    aliased = set(module.assigns) | set(module.assigns.values())
+    for net, count in loads.items():
+        if count > 1 and net not in nets and net not in aliased and not re.match(r"\d*'", net):
+            faults.append(f"net {net}")
+    return faults
+
+
 def main():
     top_path, lane_path, out_path, top_log, lane_log = sys.argv[1:6]
+    spefs = sys.argv[6:8]
     expected = {}
     lane_stitched = stitched(lane_log)
     for lane_index in range(LANES):
@@ -179,6 +218,10 @@ def main():
 
     lengths = []
     failed = False
+    for level, module, spef in zip(("top", "lane"), (top, lane), spefs):
+        faults = spef_faults(spef, module)
+        print(f"{level} parasitics and netlist differ in {len(faults)} names {' '.join(faults[:5])}")
+        failed = failed or bool(faults)
     for chain in range(TOP_CHAINS):
         port, flops, inversions = walk(top, f"scan_out[{chain}]", lane, f"scan_out[{chain}]")
         note = ""

@@ -35,6 +35,50 @@ SIM_TOP_NETLIST ?= $(SIM_BUILD)/sad_top.v
 SIM_FAST_LIBS  := $(KIT_FAST_LIB) $(LANE_SRAM_FAST_LIB) $(TOP_SRAM_FAST_LIB)
 SIM_TIMED_SDF  ?= $(SIM_BUILD)/sad_top_fast.sdf
 
+# SLOW SHIFT
+# Setup decides the shift at the slow corner, along the chains and on the
+# scan enable, which the slow run pulses low between the clock edges. Both
+# levels are read as sign-off exported them, with its slow-corner parasitics.
+# Those are the kit's nominal extraction with every capacitance scaled by
+# 1.12 and the resistance left nominal, the highest RC that sign-off and flat
+# timing use. The router's timer writes this SDF, because it joins the two
+# parts of each net across the lane boundary, where the open timer leaves the
+# lane's part out.
+SIM_SLOW_LANE_SIGNOFF ?= $(LANE_SIGNOFF)
+SIM_SLOW_TOP_SIGNOFF  ?= $(TOP_SIGNOFF)
+SIM_SLOW_LANE_DEF     ?= $(LANE_BUILD)/sad_lane.def
+SIM_SLOW_CORNER       := slow_1p08V_125C
+SIM_SLOW_LIBS  := $(KIT_SLOW_LIB) $(LANE_SRAM_SLOW_LIB) $(TOP_SRAM_SLOW_LIB)
+SIM_SLOW_SDF   ?= $(SIM_BUILD)/sad_top_slow.sdf
+SIM_SLOW_CHECKS = $(SIM_BUILD)/timing_checks_slow.txt
+
+# A sign-off run stands for a layout when its own copy of the DEF equals the
+# layout's and its netlist and SPEF are not older than that copy. The dates
+# of the layout itself are only reported, because the flow rewrites a DEF
+# with the same content when it reruns a stage.
+define sim_slow_inputs
+	@set -- lane $(SIM_SLOW_LANE_DEF) $(SIM_SLOW_LANE_DEF) $(SIM_SLOW_LANE_SIGNOFF) \
+	  top $(SIM_TOP_DEF) $(SIM_COPY)/sad_top.def $(SIM_SLOW_TOP_SIGNOFF); \
+	while [ $$# -gt 0 ]; do \
+	  level=$$1 layout=$$2 def=$$3 run=$$4; shift 4; \
+	  netlist=$$run/layout/final.v spef=$$run/parasitics/$(SIM_SLOW_CORNER).spef; \
+	  for file in $$def $$run/layout/final.def $$netlist $$spef; do \
+	    test -s $$file || { echo "CHECK scan_shift FAIL chains=20 no $$file"; exit 1; }; \
+	  done; \
+	  cmp -s $$def $$run/layout/final.def \
+	    || { echo "CHECK scan_shift FAIL chains=20 $$run judged another layout than $$layout"; exit 1; }; \
+	  for file in $$netlist $$spef; do \
+	    test $$file -ot $$run/layout/final.def \
+	      && { echo "CHECK scan_shift FAIL chains=20 $$file is older than $$run/layout/final.def"; exit 1; }; \
+	    cp $$file $(SIM_COPY)/slow_$$level.$${file##*.} || { echo "CHECK scan_shift FAIL chains=20 no copy of $$file"; exit 1; }; \
+	  done; \
+	  if [ $$run/layout/final.def -ot $$layout ]; then echo "note: $$run is older than $$layout, and judged the same content"; fi; \
+	done
+	@tail -1 $(SIM_COPY)/slow_lane.v | grep -q '^endmodule' && tail -1 $(SIM_COPY)/slow_top.v | grep -q '^endmodule' \
+	  || { echo "CHECK scan_shift FAIL chains=20 a sign-off netlist was cut short"; exit 1; }
+	@cd $(SIM_COPY) && sha256sum slow_lane.v slow_lane.spef slow_top.v slow_top.spef | awk '{print "input", substr($$1, 1, 12), $$2}'
+endef
+
 # The checks name no flow output as a prerequisite, so that they never start
 # the flow. The top's netlist is written again on every run.
 define sim_inputs
@@ -53,6 +97,7 @@ define sim_inputs
 endef
 
 # SCAN SHIFT
+check-scan_shift: PNR_THREADS = $(SIM_THREADS)
 check-scan_shift:
 	$(call sim_inputs,scan_shift)
 	@rm -f $(SIM_BUILD)/sad_top_fast.sdf
@@ -60,12 +105,26 @@ check-scan_shift:
 	SIM_LANE_SPEF=$(SIM_COPY)/sad_lane.spef SIM_TOP_SPEF=$(SIM_BUILD)/sad_top.spef SIM_SDF=$(SIM_BUILD)/sad_top_fast.sdf \
 	sta -no_init -exit -threads $(SIM_THREADS) flow/checks/scan_shift_sdf.tcl > $(SIM_BUILD)/sdf.log 2>&1 \
 	  || { tail -20 $(SIM_BUILD)/sdf.log; echo "CHECK scan_shift FAIL chains=20 no SDF, see $(SIM_BUILD)/sdf.log"; exit 1; }
+	$(sim_slow_inputs)
+	@rm -f $(SIM_SLOW_SDF)
+	@SIM_LIBS="$(SIM_SLOW_LIBS)" SIM_LANE_NETLIST=$(SIM_COPY)/slow_lane.v SIM_TOP_NETLIST=$(SIM_COPY)/slow_top.v \
+	SIM_LANE_SPEF=$(SIM_COPY)/slow_lane.spef SIM_TOP_SPEF=$(SIM_COPY)/slow_top.spef SIM_SDF=$(SIM_SLOW_SDF) \
+	$(PNR_RUN) flow/checks/scan_shift_sdf.tcl > $(SIM_BUILD)/sdf_slow.log 2>&1 \
+	  || { tail -20 $(SIM_BUILD)/sdf_slow.log; echo "CHECK scan_shift FAIL chains=20 no slow SDF, see $(SIM_BUILD)/sdf_slow.log"; exit 1; }
+	@grep "^unannotated" $(SIM_BUILD)/sdf_slow.log || { echo "CHECK scan_shift FAIL chains=20 no annotation count in $(SIM_BUILD)/sdf_slow.log"; exit 1; }
 	@SIM_BUILD=$(SIM_BUILD) SIM_TIMEOUT=$(SIM_TIMEOUT) SIM_KIT_MODELS="$(SIM_KIT_MODELS)" \
 	SIM_TOP_NETLIST=$(SIM_TOP_NETLIST) SIM_LANE_NETLIST=$(SIM_COPY)/sad_lane.v \
 	SIM_TOP_STITCH_LOG=$(SIM_COPY)/top_place.log SIM_LANE_STITCH_LOG=$(SIM_COPY)/lane_place.log \
 	SIM_COMMAND="$(call sim_check,$(SIM_BUILD)/scan_shift.f,scan_shift_tb,$(SIM_SEED)) $(SIM_NETLIST_ARGS)" \
 	SIM_TIMED_SDF=$(SIM_TIMED_SDF) SIM_TIMED_COMMAND="$(call sim_check,$(SIM_BUILD)/scan_shift.f,scan_shift_tb,$(SIM_SEED)) \
 	  $(call sim_timed_args,scan_shift_tb.dut,$(SIM_TIMED_SDF),$(SIM_BUILD)/timing_checks.txt) +timed" \
+	SIM_SLOW_TOP_NETLIST=$(SIM_COPY)/slow_top.v SIM_SLOW_LANE_NETLIST=$(SIM_COPY)/slow_lane.v \
+	SIM_SLOW_TOP_SPEF=$(SIM_COPY)/slow_top.spef SIM_SLOW_LANE_SPEF=$(SIM_COPY)/slow_lane.spef \
+	SIM_SLOW_SDF=$(SIM_SLOW_SDF) SIM_SLOW_CHECKS=$(SIM_SLOW_CHECKS) \
+	SIM_SLOW_COMMAND="$(call sim_check,$(SIM_BUILD)/scan_shift_slow.f,scan_shift_tb,$(SIM_SEED)) \
+	  $(call sim_timed_args,scan_shift_tb.dut,$(SIM_SLOW_SDF),$(SIM_SLOW_CHECKS)) +timed" \
+	SIM_SDF_LINE='$(SIM_SDF_LINE)' SIM_SDF_MISSED='$(SIM_SDF_MISSED)' \
+	SIM_TCHK_LINE='$(SIM_TCHK_LINE)' SIM_TCHK_COUNT='$(SIM_TCHK_COUNT)' \
 	flow/checks/scan_shift.sh
 
 # RESET FROM X
