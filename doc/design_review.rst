@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below is a
 fault shown with a concrete case. Findings R1 to R9 come from the first
 review, and S1 to S5 from a second review of the revised plan. The plan and the
-specification were fixed as stated, and no requirement was eased.
+specification were fixed as stated, and no requirement was eased. Findings
+F1 onwards are faults that the runs of the implementation showed later, with
+the same columns.
 
 In the last column, bench runs are named as the testbench names them, the
 model tests are in ``model/test_model.py``, and the project checks and
@@ -145,3 +147,23 @@ sign-off runs are recorded under ``runs/``.
        line and stores it with that bank.
      - Bench run ctrl_midline. The limit and random cases carry
        per-line limits.
+   * - F1
+     - The top's flow read the lane scan-port paths after routing 1.0 to
+       1.5 ns below sign-off (``u_lane2/scan_out[1]`` to ``scan_out[9]`` at
+       +0.442 ns against +1.788 ns), and its worst register path by as much.
+       The layout tool's timing aim multiplied late data delays by 1.15 and
+       added a coupling term, which neither the specification nor sign-off
+       counts. The final and ECO stages also read nominal parasitics at both
+       corners and chose each port's reference register before extraction.
+       The ECO and the repairs therefore worked on figures that sign-off does
+       not see.
+     - medium
+     - The aim is off in every stage of both levels. The final and ECO
+       stages and the lane's timing views read their extraction with the
+       capacitance scaled to each corner as sign-off scales it, and read the
+       constraints again on those wires. Inputs and register paths now agree
+       within 50 ps. Outputs timed from a reference register read 0.2 ns
+       lower in the flow, because sign-off's timer takes that register's late
+       arrival for the capture edge, and the flow keeps the safer reading.
+     - Run record correlation_1, and the flow's final figures against
+       sign-off in runs signoff_2 and release_1_0.

@@ -1,0 +1,441 @@
+Rosinweed-SAD integration notes
+===============================
+
+Rosinweed-SAD (``sad_top``) is the displacement tracker of the elastography
+SoC, delivered as one hard block of 3,215.52 um by 2,014.74 um in IHP SG13G2.
+Four hardened lane partitions (``sad_lane``, ``u_lane0`` to ``u_lane3``) sit
+in two rows, the north pair R0 and the south pair MX, with a spine of top
+logic between the rows. The core runs on ``clk_core`` at 133 MHz (7.5 ns) and
+the AHB-Lite slave on ``clk_ahb`` at 100 MHz, asynchronous to it. Function,
+ports and registers are given in the Rosinweed-SAD specification and the
+Rosinweed-SAD interface. These notes cover what the SoC needs to place,
+connect, time and check the block.
+
+Unless another run is named, every figure comes from run signoff_1, in which
+both levels passed sign-off on the layouts that the hand-off is built from.
+Setup is read at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), with
+extracted parasitics, 5% OCV and the uncertainties of the constraints
+(0.225 ns setup, 0.05 ns hold).
+
+Hand-off
+--------
+
+``make handoff`` builds the views below into ``build/handoff/``. It writes a
+MANIFEST with the sha256 of every file and the commit they were built from,
+and then reads the views back and checks them against each other.
+
+=======  ============================================================================
+View     Contents
+=======  ============================================================================
+GDS      the merged layout, lanes and the kit's SRAM layouts included
+LEF      the abstract, Metal1 to TopMetal1 blocked over the whole outline, TopMetal2
+         open apart from the supply straps
+Liberty  timing models of the block at slow, typical and fast
+Netlist  the top's final netlist with the lane's module
+SPEF     maximum RC with slow and minimum RC with fast, the top's and the lane's
+         (read once for each lane instance)
+SDC      ``func`` and ``shift`` of both levels, each port delay written as a number
+         against the clock pin of its reference register
+=======  ============================================================================
+
+Pins
+----
+
+The block has 532 signal pins and the two supply pins ``VDD`` and ``VSS``.
+Every signal pin is a 0.2 um by 0.72 um rectangle on the die edge, and
+neighbouring pins alternate between the two layers of their edge. Positions
+are pin centres from the final DEF of run signoff_1, in um from the block's
+lower-left corner. The west and east edges are listed from south to north,
+and the north and south edges from west to east.
+
+West edge (x = 0) and east edge (x = 3,215.52), pitch 0.84 um:
+
+=====================================================  ===============================  =========  =========
+Pins                                                   Layers                           From       To
+=====================================================  ===============================  =========  =========
+``iq_in[0:128]`` west, ``iq_out[0:128]`` east          Metal3 even bits, Metal5 odd     819.000    926.520
+``rf_data[0:95]``, ``rf_valid``, ``rf_last``,          alternating from Metal3 at       1,102.080  1,184.400
+``rf_ready`` (west)                                    ``rf_data[0]``
+``disp_data[0:31]``, ``disp_valid``, ``disp_last``,    alternating from Metal3 at       1,128.960  1,157.520
+``disp_ready`` (east)                                  ``disp_data[0]``
+=====================================================  ===============================  =========  =========
+
+The AHB-Lite pins are centred on the mouth of the north channel
+(x = 1,587.84 to 1,627.68), one track apart. A pin at 1,585.92 + 0.96k is on
+Metal2 and every pin between two of them on Metal4.
+
+North edge (y = 2,014.74), pitch 0.48 um:
+
+==============================================================================  =========  =========
+Pins, in this order                                                             From       To
+==============================================================================  =========  =========
+``ahb_hsel``, ``ahb_haddr[0:11]``, ``ahb_htrans[0:1]``, ``ahb_hwrite``          1,585.920  1,593.120
+``ahb_hsize[0:2]``, ``ahb_hburst[0:2]``, ``ahb_hprot[0:3]``, ``ahb_hready``     1,593.600  1,598.400
+``ahb_hwdata[0:31]``                                                            1,598.880  1,613.760
+``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[0:31]``                          1,614.240  1,630.080
+==============================================================================  =========  =========
+
+The south pins are centred on the south channel's mouth with ``clk_core`` in
+the middle.
+
+South edge (y = 0), pitch 0.96 um:
+
+======================================  ======================================  =======================
+Pins                                    Layers                                  Position
+======================================  ======================================  =======================
+``scan_in[0:19]``                       Metal2 even bits, Metal4 odd            1,585.920 to 1,604.160
+``test_mode``, ``scan_en``,             Metal2, Metal4, Metal2                  1,605.120 to 1,607.040
+``rst_core_n``
+``clk_core``                            Metal4                                  1,608.000
+``clk_ahb``, ``rst_ahb_n``, ``irq``     Metal2, Metal4, Metal2                  1,608.960 to 1,610.880
+``scan_out[0:19]``                      Metal4 even bits, Metal2 odd            1,611.840 to 1,630.080
+======================================  ======================================  =======================
+
+IQ bus
+~~~~~~
+
+``iq_out[k]`` repeats ``iq_in[k]`` two ``clk_core`` cycles later. Every bit
+passes exactly two registers, one stage beside the west pins and one beside
+the east pins, with no logic between them (run signoff_1, 129 bits traced by
+the ``iq_bus`` check). Bit 0 is the southmost pin on both edges, and every
+``iq_out[k]`` is at the height and on the layer of ``iq_in[k]``, so the SoC
+can carry each bit past the block at one height. The 129 pins take 107.52 um
+of each edge. The stages have no reset and run through both resets, so
+``iq_out`` is unknown for the first two cycles after ``clk_core`` starts.
+
+Clocks and resets
+-----------------
+
+The core clock tree runs from the south pin up the south channel to the
+spine's center and out to the four lane pins and the top's sinks. The AHB
+tree is separate and small.
+
+=================================================================  ======  ======  ======
+Figure of run signoff_1 (ns)                                       Slow    Fast    Limit
+=================================================================  ======  ======  ======
+``clk_core`` insertion delay, pin to the latest flop or SRAM       3.205   1.345   5.1
+``clk_core`` mean arrival at the top's sinks (reference edge)      2.915   1.229
+``clk_core`` skew over both levels, SRAMs included                 0.289   0.120   0.6
+Farthest sink from its level's mean                                0.152   0.068   0.175
+Farthest lane mean from the top's mean                             0.037   0.008   0.1
+``clk_ahb`` mean arrival (reference edge)                          1.192   0.486
+=================================================================  ======  ======  ======
+
+Sign-off reports a clock slew of 64.1 ps for the top at the typical corner.
+
+Reference edge
+~~~~~~~~~~~~~~
+
+Every port delay of the block counts from one reference edge per clock, the
+clock pin of the register nearest the mean arrival of the block's own sinks.
+The block's share of each port path covers the offset of its own registers
+from that edge. The SoC's share does not, because the block's constraints
+take the SoC's registers to be clocked at the reference edge. The SoC
+must therefore:
+
+* Deliver ``clk_core`` to this block's pin ahead of its own interface
+  registers by the block's mean latency, 2.915 ns at slow and 1.229 ns at
+  fast, so that both see the same edge at every corner.
+* Hold the mean of those registers within 0.1 ns of the reference edge, and
+  each of them within 0.175 ns of that mean.
+* Count any offset that remains into its own side of each budget. A late SoC
+  register costs input setup and output hold, and an early one costs output
+  setup and input hold.
+* Do the same for ``clk_ahb`` with its reference edge at 1.192 ns (slow) and
+  0.486 ns (fast), for the AHB ports, ``irq`` and chain 19.
+
+The bounds are those that the specification sets between the lanes and the
+top (section Clocking), with the SoC taken as one more level. An SoC register
+is then at most 0.175 + 0.1 + 0.175 = 0.45 ns from any top register, as a lane
+sink is from a top sink. Only the lanes' scan chains run between the pins
+and lane registers, and there the worst case is 0.55 ns, within the
+specification's 0.6 ns.
+
+Resets
+~~~~~~
+
+``rst_core_n`` may be asserted asynchronously. Its release passes a two-flop
+synchronizer in the block, which ``test_mode`` bypasses. It is timed by a
+7.5 ns maximum delay from the pin, with no hold check. ``rst_ahb_n`` is the
+bus's HRESETn, and the SoC must release it synchronously to ``clk_ahb``,
+because it reaches the AHB flops with no synchronizer. It is timed as an AHB
+input. Each reset must be held for at least 4 cycles of its own clock with
+that clock running.
+
+Port budgets
+------------
+
+The budgets below are the external delays in the block's constraints. An
+input delay is the time the SoC may take from the reference edge to the
+block's pin. An output delay is the time the SoC needs from the pin to its own
+register, setup included. The last column is what that leaves to the block
+in a 7.5 ns or 10 ns cycle.
+
+============================================  ==========  ========  =========  ====================
+Interface, functional mode                    Clock       Input     Output     Block's share
+============================================  ==========  ========  =========  ====================
+RF stream, ``rf_ready`` included              clk_core    3.0 ns    3.0 ns     4.5 ns
+IQ bus                                        clk_core    4.1 ns    3.75 ns    3.4 ns in, 3.75 out
+Displacement stream, ``disp_ready`` included  clk_core    3.4 ns    3.4 ns     4.1 ns
+AHB-Lite and ``rst_ahb_n``                    clk_ahb     4.5 ns    4.5 ns     5.5 ns
+``irq``                                       clk_ahb               4.0 ns     6.0 ns
+``scan_in[18:0]``, ``scan_out[18:0]``         clk_core    3.0 ns    3.0 ns     4.5 ns
+``scan_in[19]``, ``scan_out[19]``             clk_ahb     4.0 ns    4.0 ns     6.0 ns
+============================================  ==========  ========  =========  ====================
+
+In shift mode every port carries 16 ns (40% of the 40 ns period) on the clock
+of its domain, and ``scan_en`` is timed against both clocks. ``rst_core_n``
+keeps its 7.5 ns maximum delay in both modes.
+
+Minimum delays are 0 on every port. An SoC input therefore may not change
+before the reference edge, and an SoC register must meet hold on a block
+output that can change just after it. The block was timed with every input
+driven by ``sg13g2_buf_4`` and every output loaded with 20 fF, so the SoC's
+drivers must be as strong and its loads no larger.
+
+The block meets these budgets with setup +0.985 ns and hold +0.106 ns in
+``func`` and setup +2.443 ns in ``shift`` (top sign-off, lanes by their
+views). Flat over both levels it reads setup +1.006 ns and hold +0.089 ns. The
+least margins are at the ports: ``disp_ready`` into the displacement skid's
+clock gate (+1.006 ns at slow) and the east IQ stage to ``iq_out[102]``
+(+0.089 ns at fast).
+
+Power
+-----
+
+The supply pins are horizontal TopMetal2 straps that run over the whole die,
+lanes included, from the west edge to the east edge.
+
+=======  ======  ======  ==========================  ======
+Net      Straps  Width   Centres                     Pitch
+=======  ======  ======  ==========================  ======
+VDD      39      10 um   y = 69.9 to 1,969.9 um      50 um
+VSS      39      10 um   y = 44.9 to 1,944.9 um      50 um
+=======  ======  ======  ==========================  ======
+
+``VDD`` and ``VSS`` alternate every 25 um and leave 15 um between neighbouring
+straps. The TopMetal2 straps join by vias the lanes' vertical TopMetal1 straps
+and the top's own TopMetal1 pairs (4 um, 75 um pitch) over the spine, the
+channels and the edge strips. The block holds filler cells and no decap
+cells, because the kit's decap cells break the Metal1 spacing rule M1.b
+beside the rails.
+
+The SoC must:
+
+* Connect all 78 straps at both ends, on the west and east edges. The drop
+  analysis puts ideal supplies 5 um inside each edge on every strap.
+* Join each strap at its own height, or keep its own TopMetal2 at least
+  5 um away, since every strap is wider than 5 um (the kit's rule TM2.bR).
+* Leave the block's TopMetal2 to the straps. The abstract leaves the gaps
+  open so that the straps can be joined at the edges, but no SoC wire over
+  the block has been checked.
+
+The specification allows 3% static IR drop on each rail. The drops of the two
+levels add, so the 3% is shared out as below.
+
+=============================================================  ======  ==================
+Static IR drop, worst rail                                     Share   Run signoff_1
+=============================================================  ======  ==================
+Lane, from its TopMetal1 straps to its cells                   2.0%    0.038%
+Top, from the strap ends to the lane pins and its own cells    1.0%    0.196% (estimate)
+Block                                                          3.0%    0.234%
+=============================================================  ======  ==================
+
+The top's figure counts each lane with the 33.7 mW of the lane's own run, not
+with a flat analysis, so it is an estimate. Both rest on the power of the
+workload at the typical corner from a simulation without cell delays, which
+leaves glitch power out. The two shares take the whole 3% from the strap ends
+to the cells, so the budget leaves nothing for the SoC's grid ahead of the
+straps, and that drop comes on top in the SoC's own budget. On the measured
+figures the block uses 0.234%, so an SoC that counts its grid against the
+same 3% has about 2.7% left, as long as later runs stay near these figures.
+
+Scan
+----
+
+Every flop is a scan flop, stitched into 20 chains after placement. No chain
+mixes the two domains, and no chain ends on a synchronizer's first stage.
+
+===========================  ===========================  ====================
+``scan_in``, ``scan_out``    Domain                       Flops a chain
+===========================  ===========================  ====================
+[4i+3:4i], i = 0 to 3        ``u_lane<i>``, clk_core      682, 683, 682, 683
+[18:16]                      top core, clk_core           971, 972, 972
+[19]                         top AHB domain, clk_ahb      212
+===========================  ===========================  ====================
+
+The chains hold 14,047 flops. The longest takes 972 shift cycles, 38.9 us at
+25 MHz.
+
+In shift mode both clocks run at 25 MHz (40 ns) from one source and in step,
+``test_mode`` is held at 1 and ``scan_en`` is 1 while shifting. ``test_mode``
+bypasses the core reset synchronizer, so the tester controls every core reset
+through ``rst_core_n``. ``scan_en`` opens every clock gate. In functional
+operation the SoC must hold both ``test_mode`` and ``scan_en`` at 0, as the
+functional constraints assume. The scan shift simulation of run signoff_1
+shifted through all 20 chains at zero delay and at the fast corner and
+measured the lengths above.
+
+Placement, fill and antennas
+----------------------------
+
+The abstract blocks Metal1 to TopMetal1 over the whole outline, so the SoC
+routes around the block and reaches each pin straight on its layer. The
+block's cells and rails stop 4.8 um inside its west and east edges and
+37.8 um inside its north and south edges. The halo the SoC keeps is therefore
+set by its own rules and by the room its wires need to reach the pins. The
+north pins sit on every routing track (0.48 um), each layer on every second
+track.
+
+Inside the block, each lane keeps rows clear 2.4 um beside it and 7.56 um
+above and below it, the two merger SRAMs have a 10 um halo, and the 39.84 um
+channels between the lanes and the strips beside the lanes at the west and
+east edges take only repeaters. The SoC sees these only in the GDS.
+
+The block has filler cells but no metal fill, and DRC ran without the kit's
+density rules. The SoC must fill the block's area and check density on the
+merged GDS with the block's layout in place, not on the abstract, which would
+leave the block unfilled.
+
+The block puts no antenna diode at its own pins. The SoC must check the
+antennas of the nets it routes to them and add diodes on its side where
+needed. Inside, the top has a diode at every lane input and at every gate
+that a lane drives, and the antenna check passed at both levels in run
+signoff_1. The stricter antenna deck for the lanes' edges was not run.
+
+SRAMs
+~~~~~
+
+The block holds 18 of the kit's SRAMs: 16 ``RM_IHPSG13_1P_256x48_c2_bm_bist``,
+four in each lane, and two ``RM_IHPSG13_1P_256x32_c2_bm_bist`` in the merger.
+Their timing and power come from the kit's Liberty at slow (1.08 V, 125 C),
+typical (1.2 V, 25 C) and fast (1.32 V, -55 C, where the cells are at
+-40 C), and their layouts from the kit's GDS. Sign-off treats them as black
+boxes in DRC and LVS. These figures rest on the SRAM models:
+
+* every SRAM read path, which is the tightest path in a lane (flat setup
+  +1.208 ns into a lane's read register),
+* hold at the SRAM inputs, which the flows meet with delay cells,
+* the SRAMs' share of the power, and with it both IR-drop figures,
+* the 64 fF load on each 256x48 data output, which the constraints set
+  because the Liberty writes that limit in farads as 6.4e-14 pF.
+
+When the top's DRC checks inside the lanes instead of taking them as
+signed-off blocks, it reports 12,288 ``metal1_pin_Offgrid`` markers, all of
+them inside the 256x48 SRAMs as the kit's GDS draws them (Top route 1,
+section Not checked). A chip-level DRC of the merged GDS will see them too.
+
+Not checked
+-----------
+
+* DRC without the kit's density rules and, as sign-off does above 10,000
+  cells, without its extra rules. The SRAMs are black boxes to DRC and LVS.
+* The stricter antenna deck for the lanes' edges.
+* Capture cycles in scan mode. The shift simulation runs at zero delay and
+  at the fast corner with nominal parasitics only.
+* Flat timing at the typical corner, and clock slew, which no constraint
+  limits.
+* Dynamic IR drop, and static drop from a flat analysis of both levels.
+* Any SoC wiring over the block.
+* The layout flow's timer reads the paths from the top's scan ports into the
+  lanes about 1.3 ns worse than sign-off. Sign-off's reading is the one
+  recorded, and the cause of the gap was not found.
+
+The lane as a block
+-------------------
+
+``sad_lane`` is hardened once and placed four times. A team that places it
+alone takes the lane's views of the hand-off (GDS, abstract, Liberty at the
+three corners, netlist, SPEF and SDC) and the rules below, which the top keeps
+for all four placements.
+
+=============  ===========================================================================
+Item           Value
+=============  ===========================================================================
+Outline        1,542.72 um by 699.30 um
+Signal pins    187 on the edge that faces the spine (south in R0), 0.2 um by 0.72 um,
+               every 1.44 um from x = 627.36 to 899.52 um, alternating Metal2 and
+               Metal4, with a free slot between groups
+Clock pin      ``clk_core`` on Metal4 at x = 771.36 um, in the corridor's middle
+Supply pins    vertical TopMetal1 straps over the full height, 4 um wide, 50 um pitch
+               a net, 31 VDD centred at x = 17.3 to 1,517.3 um and 30 VSS at
+               x = 42.3 to 1,492.3 um
+Routing        Metal1 to Metal5, blocked over the whole outline. TopMetal1 beside the
+               straps and all of TopMetal2 are left to the parent.
+=============  ===========================================================================
+
+From west to east the pins run ``ld_valid``, ``ld_data[0]`` to ``[95]``,
+``ld_last``, ``ld_ready``, ``clk_core``, ``res_valid``, ``res_data[0]`` to
+``[63]``, ``res_last``, ``res_ready``, ``rst_core_n``,
+``cfg_center_limit[0]`` to ``[6]``, ``sts_busy``, ``sts_error``, ``scan_en``,
+``test_mode``, ``scan_in[0]`` to ``[3]`` and ``scan_out[0]`` to ``[3]``. A
+placement MX keeps the x positions and puts the pin edge on the north side.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+Each side of the lane boundary gets 2.75 ns of the 7.5 ns cycle, so the lane's
+constraints put 4.75 ns of external delay on every signal port. The other
+2.0 ns covers the 0.225 ns uncertainty, about 0.16 ns of OCV on the unshared
+clock branches, up to 0.45 ns between a lane sink and a parent sink, and the
+wire across the channel (the specification, section Sizes and margins).
+Every functional lane port is registered next to its pin, and the parent
+must drive or capture each in a register of its own, with no logic across
+the boundary.
+
+===============================================================  ==============  ==============
+Lane ports, external delay (minimum 0)                           func (7.5 ns)   shift (40 ns)
+===============================================================  ==============  ==============
+``ld_valid``, ``ld_data``, ``ld_last``, ``res_ready``,           4.75 ns input   16.0 ns input
+``cfg_center_limit``, ``rst_core_n``, ``scan_in``
+``ld_ready``, ``res_valid``, ``res_data``, ``res_last``,         4.75 ns output  16.0 ns output
+``sts_busy``, ``sts_error``, ``scan_out``
+``scan_en``                                                      held at 0       16.0 ns input
+``test_mode``                                                    held at 0       held at 1
+===============================================================  ==============  ==============
+
+Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF. ``rst_core_n``
+arrives synchronized and is timed by recovery and removal. ``test_mode`` is
+not read inside the lane. In run signoff_1 the lane met its budgets with
+setup +0.573 ns and hold +0.125 ns in ``func`` and setup +17.607 ns in
+``shift``. Flat over both levels, the worst functional paths across the
+boundary had setup +3.744 ns out of a lane and +1.679 ns into one, and hold
++0.358 ns and +0.276 ns.
+
+Clock latency, skew and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane latency is 1.6 ns at the slow corner. It runs from the lane's
+``clk_core`` pin to the mean arrival of the rising edge over the lane's sinks,
+SRAMs included, each sink taken midway between its early and late arrival.
+The parent delivers the clock to each lane pin 1.6 ns ahead of the mean of its
+own sinks, so that both levels share one mean. The figure holds in all four
+placements, because every placement is the same layout and the tree starts at
+the lane pin.
+
+=========================================  ============  ============  ============  ============
+Lane latency, run signoff_1 (ns)           Pin, slow     Mean, slow    Latency slow  Latency fast
+=========================================  ============  ============  ============  ============
+lane's own sign-off, over its registers                                1.592         0.682
+``u_lane0``                                1.301         2.901         1.600         0.687
+``u_lane1``                                1.279         2.878         1.600         0.687
+``u_lane2``                                1.301         2.901         1.600         0.687
+``u_lane3``                                1.279         2.879         1.600         0.687
+=========================================  ============  ============  ============  ============
+
+Arrivals count from the block's ``clk_core`` pin, and the lane means include
+the SRAMs. The means come from the sink arrivals of the flat sessions of run
+signoff_1, and the lane pin arrivals were read afterwards on the same
+netlists and parasitics. The lane's Liberty carries its latency as the clock tree path of
+``clk_core``, so a parent that times the lane by its views sees it.
+
+A lane's sinks, SRAMs included, may spread over 0.35 ns. Each must lie within
+0.175 ns of the lane's mean, and the lane's mean within 0.1 ns of the
+parent's. In run signoff_1 each lane spread over 0.116 ns at slow, its
+farthest sink lay 0.066 ns from its mean, and the lane means lay 0.014 ns
+(lanes 0 and 2) and 0.036 to 0.037 ns (lanes 1 and 3) ahead of the top's.
+
+The lane's IR-drop share is 2.0% of the 3%, from its TopMetal1 straps to its
+cells. Run signoff_1 read 0.038% on ``VDD`` and 0.032% on ``VSS``, with ideal
+supplies on all of the straps and the lane's 33.7 mW of the workload at the
+typical corner.
