@@ -103,7 +103,7 @@ $(LANE_BUILD)/5_place.def.stamp: $(LANE_BUILD)/5_place.odb $(LANE_FLOW)/write_de
 	$(call stamp,)
 
 # From the clock tree on, every stage times both corners.
-LANE_CORNER_FILES := $(LANE_FLOW)/corners.tcl $(LANE_FLOW)/hold.tcl $(LANE_FLOW)/rc.tcl $(LANE_SETTINGS) $(LANE_SDC_ALL) $(LANE_VIEWS) \
+LANE_CORNER_FILES := $(LANE_FLOW)/corners.tcl $(LANE_FLOW)/hold.tcl flow/common/rc.tcl $(LANE_SETTINGS) $(LANE_SDC_ALL) $(LANE_VIEWS) \
                      $(KIT_FAST_LIB) $(LANE_SRAM_FAST_LIB) $(KIT_RC) $(PNR_AFTER_SDC) $(PNR_PROCS) flow/common/parasitics.tcl
 $(LANE_BUILD)/6_cts.stamp: $(LANE_BUILD)/5_place.odb $(LANE_FLOW)/cts.tcl $(LANE_FLOW)/clock_report.tcl $(LANE_FLOW)/sram_clock.tcl \
                            $(LANE_FLOW)/report.tcl $(LANE_CORNER_FILES) FORCE
@@ -170,7 +170,7 @@ $(LANE_BUILD)/sad_lane.gds: $(LANE_BUILD)/sad_lane.def $(LANE_FLOW)/gds.py $(KIT
 $(LANE_BUILD)/sad_lane_slow.lib: LANE_VIEW_LIBS := $(KIT_SLOW_LIB) $(LANE_SRAM_SLOW_LIB)
 $(LANE_BUILD)/sad_lane_typ.lib:  LANE_VIEW_LIBS := $(KIT_TYP_LIB) $(LANE_SRAM_TYP_LIB)
 $(LANE_BUILD)/sad_lane_fast.lib: LANE_VIEW_LIBS := $(KIT_FAST_LIB) $(LANE_SRAM_FAST_LIB)
-$(LANE_BUILD)/sad_lane_%.lib: $(LANE_BUILD)/9_eco.odb $(LANE_FLOW)/view.tcl $(LANE_FLOW)/rc.tcl constraints/sad_lane_view.sdc $(KIT_RCX) \
+$(LANE_BUILD)/sad_lane_%.lib: $(LANE_BUILD)/9_eco.odb $(LANE_FLOW)/view.tcl flow/common/rc.tcl constraints/sad_lane_view.sdc $(KIT_RCX) \
                               $(PNR_PROCS) $(PNR_AFTER_SDC) flow/common/parasitics.tcl \
                               $(KIT_SLOW_LIB) $(KIT_TYP_LIB) $(KIT_FAST_LIB) \
                               $(LANE_SRAM_SLOW_LIB) $(LANE_SRAM_TYP_LIB) $(LANE_SRAM_FAST_LIB)

@@ -5,7 +5,7 @@ source $::env(LANE_FLOW)/clock_report.tcl
 source $::env(LANE_FLOW)/sram_clock.tcl
 read_db $::env(LANE_BUILD)/5_place.odb
 read_sdc $::env(LANE_SDC_FUNC)
-source $::env(LANE_FLOW)/rc.tcl
+source flow/common/rc.tcl
 source $::env(PNR_AFTER_SDC)
 set_routing_layers -signal $signal_layers -clock $signal_layers
 

@@ -8,7 +8,7 @@ read_db $::env(LANE_BUILD)/8_fill.odb
 set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC_FUNC)
 set_propagated_clock [all_clocks]
-source $::env(LANE_FLOW)/rc.tcl
+source flow/common/rc.tcl
 source $::env(PNR_AFTER_SDC)
 set_routing_layers -signal $signal_layers -clock $signal_layers
 read_extracted_parasitics $::env(LANE_BUILD)/8_fill {slow fast} $::env(LANE_SDC_FUNC)

@@ -4,7 +4,7 @@ read_db $::env(LANE_BUILD)/9_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC_FUNC)
 set_propagated_clock [all_clocks]
-source $::env(LANE_FLOW)/rc.tcl
+source flow/common/rc.tcl
 
 # HAND-OFF VIEWS
 set stem $::env(LANE_BUILD)/sad_lane

@@ -6,7 +6,7 @@ read_db $::env(LANE_BUILD)/7_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC_FUNC)
 set_propagated_clock [all_clocks]
-source $::env(LANE_FLOW)/rc.tcl
+source flow/common/rc.tcl
 source $::env(PNR_AFTER_SDC)
 
 # FILLER CELLS

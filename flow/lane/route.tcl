@@ -5,7 +5,7 @@ read_db $::env(LANE_BUILD)/6_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC_FUNC)
 set_propagated_clock [all_clocks]
-source $::env(LANE_FLOW)/rc.tcl
+source flow/common/rc.tcl
 source $::env(PNR_AFTER_SDC)
 set_routing_layers -signal $signal_layers -clock $signal_layers
 

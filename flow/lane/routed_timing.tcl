@@ -5,7 +5,7 @@ read_db $::env(LANE_BUILD)/9_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(LANE_MODE_SDC)
 set_propagated_clock [all_clocks]
-source $::env(LANE_FLOW)/rc.tcl
+source flow/common/rc.tcl
 read_extracted_parasitics $::env(LANE_BUILD)/routed_$::env(LANE_MODE) {slow fast} $::env(LANE_MODE_SDC)
 
 set mode $::env(LANE_MODE)

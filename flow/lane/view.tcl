@@ -2,7 +2,7 @@ set corner $::env(LANE_VIEW_CORNER)
 read_liberty $::env(LANE_VIEW_CELL_LIB)
 read_liberty $::env(LANE_VIEW_SRAM_LIB)
 read_db $::env(LANE_BUILD)/9_eco.odb
-source $::env(LANE_FLOW)/rc.tcl
+source flow/common/rc.tcl
 source $::env(PNR_PROCS)
 source flow/common/parasitics.tcl
 

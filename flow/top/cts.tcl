@@ -7,7 +7,7 @@ source $::env(TOP_FLOW)/clock_groups.tcl
 source $::env(TOP_FLOW)/hold.tcl
 read_db $::env(TOP_BUILD)/5_place.odb
 read_sdc $::env(TOP_SDC_FUNC)
-source $::env(KIT_RC)
+source flow/common/rc.tcl
 source $::env(PNR_AFTER_SDC)
 source $::env(PNR_PROCS)
 set_routing_layers -signal $signal_layers -clock $signal_layers

@@ -9,7 +9,7 @@ read_db $::env(TOP_BUILD)/7_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FUNC)
 set_propagated_clock [all_clocks]
-source $::env(KIT_RC)
+source flow/common/rc.tcl
 source $::env(PNR_AFTER_SDC)
 source $::env(PNR_PROCS)
 set reports $::env(TOP_BUILD)/reports

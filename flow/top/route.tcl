@@ -6,7 +6,7 @@ read_db $::env(TOP_BUILD)/6_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FUNC)
 set_propagated_clock [all_clocks]
-source $::env(KIT_RC)
+source flow/common/rc.tcl
 source $::env(PNR_AFTER_SDC)
 source $::env(PNR_PROCS)
 set_routing_layers -signal $signal_layers -clock $signal_layers

@@ -121,7 +121,7 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_place.stamp
 	$(call top_stage,place)
 
 # CLOCK TREE AND TIMING REPAIR
-$(TOP_BUILD)/6_cts.stamp: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl flow/common/parasitics.tcl $(TOP_FLOW)/hold.tcl \
+$(TOP_BUILD)/6_cts.stamp: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl flow/common/parasitics.tcl flow/common/rc.tcl $(TOP_FLOW)/hold.tcl \
                           $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/domains.tcl $(TOP_FLOW)/report.tcl \
                           $(TOP_SETTINGS) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(PNR_PROCS) $(TOP_LANE_FAST_LIB) $(TOP_SRAM_FAST_LIB) FORCE
 	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
@@ -130,7 +130,7 @@ $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.stamp
 	$(call top_stage,cts)
 
 # ROUTING
-$(TOP_BUILD)/7_route.stamp: $(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/corners.tcl flow/common/parasitics.tcl $(TOP_FLOW)/hold.tcl \
+$(TOP_BUILD)/7_route.stamp: $(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/corners.tcl flow/common/parasitics.tcl flow/common/rc.tcl $(TOP_FLOW)/hold.tcl \
                             $(TOP_SETTINGS) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(PNR_PROCS) FORCE
 	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
 
@@ -138,7 +138,7 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.stamp
 	$(call top_stage,route)
 
 # FILL, LAYOUT CHECKS AND EXTRACTED TIMING
-$(TOP_BUILD)/8_final.stamp: $(TOP_BUILD)/7_route.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/corners.tcl flow/common/parasitics.tcl $(TOP_FLOW)/hold.tcl \
+$(TOP_BUILD)/8_final.stamp: $(TOP_BUILD)/7_route.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/corners.tcl flow/common/parasitics.tcl flow/common/rc.tcl $(TOP_FLOW)/hold.tcl \
                             $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/corner_slack.tcl $(TOP_FLOW)/report.tcl \
                             $(TOP_SETTINGS) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(PNR_PROCS) $(KIT_RCX) FORCE
 	$(call stamp,$(PNR_RUN))
@@ -154,7 +154,7 @@ $(TOP_BUILD)/8_final.def: $(TOP_BUILD)/8_final.odb
 # ECO
 # The last repairs on the routed database, with only their cells moved and
 # only their nets routed again.
-$(TOP_BUILD)/9_eco.stamp: $(TOP_BUILD)/8_final.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/corners.tcl flow/common/parasitics.tcl $(TOP_FLOW)/hold.tcl \
+$(TOP_BUILD)/9_eco.stamp: $(TOP_BUILD)/8_final.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/corners.tcl flow/common/parasitics.tcl flow/common/rc.tcl $(TOP_FLOW)/hold.tcl \
                           $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/corner_slack.tcl $(TOP_FLOW)/report.tcl \
                           $(TOP_SETTINGS) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(PNR_PROCS) $(KIT_RCX) FORCE
 	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
