@@ -47,4 +47,5 @@ signoff_1 B         sad_top   sign-off         +0.985    0         +0.106    0  
 correlation_1       sad_top   GDS              +1.300    0         +0.050    1         0      287,642     13,082
 signoff_2 A         sad_lane  sign-off         +0.721    0         +0.099    0         0      354,037     22,011
 signoff_2 C         sad_top   sign-off         +1.272    0         +0.072    0         0      288,825     13,253
+signoff_2 D         sad_top   sign-off         +1.399    0         +0.054    0         0      289,807     13,385
 ==================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======

@@ -13,16 +13,16 @@ sad_lane,synth_cells,18368
 sad_lane,timed_endpoints,14431
 sad_lane,wire_length_um,1.18043e+06
 sad_top,bench_cycles_per_result,29
-sad_top,cell_area_um2,288825
+sad_top,cell_area_um2,289807
 sad_top,core_area_um2,6.21673e+06
 sad_top,die_area_um2,6.47844e+06
 sad_top,excepted_endpoints,4499
 sad_top,exceptions,11
-sad_top,hold_slack_ns,0.072266
+sad_top,hold_slack_ns,0.054459
 sad_top,max_delays_ns,7.5
 sad_top,period_ns,7.5
-sad_top,power_mw,150.917
-sad_top,setup_slack_ns,1.27166
+sad_top,power_mw,150.927
+sad_top,setup_slack_ns,1.39938
 sad_top,synth_cells,7740
 sad_top,timed_endpoints,18473
-sad_top,wire_length_um,1.84061e+06
+sad_top,wire_length_um,1.8457e+06
