@@ -185,18 +185,25 @@ Both levels in run signoff_2
 ----------------------------
 
 Run signoff_2 rebuilt both levels with the fix (the lane at ``ce2bac1``, the
-top at ``3ffd25f`` with its tree bound changed as that record explains). The
-flow's last report (the ECO stage) against sign-off on the same layouts, func
-mode:
+top last at ``a03fd37``, with its tree bound changed and the cut resistances
+of the technology LEF, as that record explains). The flow's last report (the
+ECO stage) against sign-off on the same layouts, func mode:
 
 ==========================  ========  =========  ==========
 Figure (ns)                 Flow      Sign-off   Difference
 ==========================  ========  =========  ==========
 sad_lane setup, slow        +0.709    +0.721     0.012
 sad_lane hold, fast         +0.100    +0.099     0.001
-sad_top setup, slow         +1.248    +1.272     0.024
-sad_top hold, fast          +0.057    +0.072     0.015
+sad_top setup, slow         +1.301    +1.399     0.098
+sad_top hold, fast          +0.055    +0.054     0.001
 ==========================  ========  =========  ==========
 
-Every figure agrees within 50 ps, and the flow's reading is the lower one
-in three of the four.
+Hold agrees within 1 ps at both levels once the top's flow takes the cut
+resistances of the technology LEF (run D), where the kit's RC script had
+given it a tenth of them and the flow had read the merger SRAM's fast hold
+44 ps above sign-off. The top's setup figures come from different endpoints.
+The flow's worst is the clock gating check of
+``u_merger.gen_slot_buffer[1].gen_slot_lane[3].u_cg_count`` at +1.301 ns,
+and sign-off's worst is a merger SRAM read at +1.399 ns, so sign-off reads
+that gating check above +1.399 ns. We did not trace that gap further. The
+flow's reading is the lower one, so its repairs err on the safe side there.
