@@ -11,18 +11,20 @@ ports and registers are given in the Rosinweed-SAD specification and the
 Rosinweed-SAD interface. These notes cover what the SoC needs to place,
 connect, time and check the block.
 
-Unless another run is named, every figure comes from run signoff_1, in which
-both levels passed sign-off on the layouts that the hand-off is built from.
-Setup is read at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), with
-extracted parasitics, 5% OCV and the uncertainties of the constraints
-(0.225 ns setup, 0.05 ns hold).
+Unless another run is named, every figure comes from run release_1_0, the
+release run of both levels, whose layouts the hand-off is built from. Setup
+is read at the slow corner (1.08 V, 125 C) and hold at the fast corner
+(1.32 V, -40 C), with 5% OCV and the uncertainties of the constraints
+(0.225 ns setup, 0.05 ns hold). Parasitics are sign-off's extraction with the
+kit's nominal rules, its capacitance scaled by 1.12 at slow and 0.88 at fast.
 
 Hand-off
 --------
 
-``make handoff`` builds the views below into ``build/handoff/``. It writes a
-MANIFEST with the sha256 of every file and the commit they were built from,
-and then reads the views back and checks them against each other.
+``make handoff`` builds the views below into ``build/handoff/`` from the
+signed-off layouts, which it does not change. It writes a MANIFEST with the
+sha256 of every file and the commit they were built from, and then reads the
+views back and checks them against each other.
 
 =======  ============================================================================
 View     Contents
@@ -30,13 +32,30 @@ View     Contents
 GDS      the merged layout, lanes and the kit's SRAM layouts included
 LEF      the abstract, Metal1 to TopMetal1 blocked over the whole outline, TopMetal2
          open apart from the supply straps
-Liberty  timing models of the block at slow, typical and fast
-Netlist  the top's final netlist with the lane's module
-SPEF     maximum RC with slow and minimum RC with fast, the top's and the lane's
-         (read once for each lane instance)
+Liberty  timing models of the block at slow, typical and fast, written from the
+         flat design with the lanes as netlists
+Netlist  the top's final netlist followed by the lane's module
+SPEF     slow and fast, the top's and the lane's (read once for each lane
+         instance), capacitance scaled as sign-off scales it, unit 1 pF
 SDC      ``func`` and ``shift`` of both levels, each port delay written as a number
          against the clock pin of its reference register
 =======  ============================================================================
+
+The read-back check compares each level's models with its abstract (pins,
+directions, supply layer, voltage, and a clock tree delay that falls from slow
+to fast), reads every SPEF onto its netlist with each loaded driver
+annotated, reads every SDC at both corners with no object missing, and opens
+the GDS to check its top cell, outline and block instances. In run
+release_1_0 all 17 checks passed, and in the hand-off record (Hand-off 1)
+the damaged copies that it was tried on failed.
+
+The top's Liberty model carries no derate in its setup and hold checks. Run
+release_1_0 compared it with flat timing in ``func`` and found the model up
+to 0.22 ns optimistic at the inputs (scan inputs at slow) and up to 0.16 ns
+pessimistic at the outputs, where flat timing credits the clock path shared
+with the reference register. An SoC that times the block by its model with
+its own derates must add a margin of 0.22 ns to the model's input setup and
+hold checks, because derates do not reach check arcs.
 
 Pins
 ----
@@ -44,8 +63,8 @@ Pins
 The block has 532 signal pins and the two supply pins ``VDD`` and ``VSS``.
 Every signal pin is a 0.2 um by 0.72 um rectangle on the die edge, and
 neighbouring pins alternate between the two layers of their edge. Positions
-are pin centres from the final DEF of run signoff_1, in um from the block's
-lower-left corner. The west and east edges are listed from south to north,
+are pin centres from the final DEF of run release_1_0, in um from the block's
+lower-left corner. They are those of the earlier layouts, unchanged. The west and east edges are listed from south to north,
 and the north and south edges from west to east.
 
 West edge (x = 0) and east edge (x = 3,215.52), pitch 0.84 um:
@@ -96,8 +115,8 @@ IQ bus
 
 ``iq_out[k]`` repeats ``iq_in[k]`` two ``clk_core`` cycles later. Every bit
 passes exactly two registers, one stage beside the west pins and one beside
-the east pins, with no logic between them (run signoff_1, 129 bits traced by
-the ``iq_bus`` check). Bit 0 is the southmost pin on both edges, and every
+the east pins, with no logic between them (run release_1_0, 129 bits traced
+by the ``iq_bus`` check). Bit 0 is the southmost pin on both edges, and every
 ``iq_out[k]`` is at the height and on the layer of ``iq_in[k]``, so the SoC
 can carry each bit past the block at one height. The 129 pins take 107.52 um
 of each edge. The stages have no reset and run through both resets, so
@@ -111,17 +130,19 @@ spine's center and out to the four lane pins and the top's sinks. The AHB
 tree is separate and small.
 
 =================================================================  ======  ======  ======
-Figure of run signoff_1 (ns)                                       Slow    Fast    Limit
+Figure of run release_1_0 (ns)                                     Slow    Fast    Limit
 =================================================================  ======  ======  ======
-``clk_core`` insertion delay, pin to the latest flop or SRAM       3.205   1.345   5.1
-``clk_core`` mean arrival at the top's sinks (reference edge)      2.915   1.229
-``clk_core`` skew over both levels, SRAMs included                 0.289   0.120   0.6
-Farthest sink from its level's mean                                0.152   0.068   0.175
-Farthest lane mean from the top's mean                             0.037   0.008   0.1
-``clk_ahb`` mean arrival (reference edge)                          1.192   0.486
+``clk_core`` insertion delay, pin to the latest flop or SRAM       3.005   1.289   5.1
+``clk_core`` mean arrival at the top's sinks (reference edge)      2.721   1.169
+``clk_core`` skew over both levels, SRAMs included                 0.285   0.131   0.6
+Farthest sink from its level's mean                                0.144   0.073   0.175
+Farthest lane mean from the top's mean                             0.027   0.007   0.1
+``clk_ahb`` mean arrival (reference edge)                          1.279   0.499
 =================================================================  ======  ======  ======
 
-Sign-off reports a clock slew of 64.1 ps for the top at the typical corner.
+The ``clk_core`` rows come from the project's clock report over the flat
+sessions of both levels, and the ``clk_ahb`` row from the top's sign-off.
+Sign-off reports a clock slew of 65.9 ps for the top at the typical corner.
 
 Reference edge
 ~~~~~~~~~~~~~~
@@ -134,15 +155,15 @@ take the SoC's registers to be clocked at the reference edge. The SoC
 must therefore:
 
 * Deliver ``clk_core`` to this block's pin ahead of its own interface
-  registers by the block's mean latency, 2.915 ns at slow and 1.229 ns at
+  registers by the block's mean latency, 2.721 ns at slow and 1.169 ns at
   fast, so that both see the same edge at every corner.
 * Hold the mean of those registers within 0.1 ns of the reference edge, and
   each of them within 0.175 ns of that mean.
 * Count any offset that remains into its own side of each budget. A late SoC
   register costs input setup and output hold, and an early one costs output
   setup and input hold.
-* Do the same for ``clk_ahb`` with its reference edge at 1.192 ns (slow) and
-  0.486 ns (fast), for the AHB ports, ``irq`` and chain 19.
+* Do the same for ``clk_ahb`` with its reference edge at 1.279 ns (slow) and
+  0.499 ns (fast), for the AHB ports, ``irq`` and chain 19.
 
 The bounds are those that the specification sets between the lanes and the
 top (section Clocking), with the SoC taken as one more level. An SoC register
@@ -193,12 +214,13 @@ output that can change just after it. The block was timed with every input
 driven by ``sg13g2_buf_4`` and every output loaded with 20 fF, so the SoC's
 drivers must be as strong and its loads no larger.
 
-The block meets these budgets with setup +0.985 ns and hold +0.106 ns in
-``func`` and setup +2.443 ns in ``shift`` (top sign-off, lanes by their
-views). Flat over both levels it reads setup +1.006 ns and hold +0.089 ns. The
-least margins are at the ports: ``disp_ready`` into the displacement skid's
-clock gate (+1.006 ns at slow) and the east IQ stage to ``iq_out[102]``
-(+0.089 ns at fast).
+The block meets these budgets with setup +1.399 ns and hold +0.054 ns in
+``func`` and setup +2.548 ns in ``shift`` (top sign-off, lanes by their
+views). Flat over both levels it reads setup +0.877 ns, on a register path
+inside each lane, and hold +0.053 ns. At the ports the least margins are
+``disp_ready`` into the displacement skid's clock gate (+1.597 ns at slow)
+and the east IQ stage to ``iq_out[111]`` (+0.053 ns at fast), read in a
+flat session on sign-off's netlists and parasitics.
 
 Power
 -----
@@ -234,21 +256,24 @@ The specification allows 3% static IR drop on each rail. The drops of the two
 levels add, so the 3% is shared out as below.
 
 =============================================================  ======  ==================
-Static IR drop, worst rail                                     Share   Run signoff_1
+Static IR drop, worst rail                                     Share   Run release_1_0
 =============================================================  ======  ==================
-Lane, from its TopMetal1 straps to its cells                   2.0%    0.038%
-Top, from the strap ends to the lane pins and its own cells    1.0%    0.196% (estimate)
-Block                                                          3.0%    0.234%
+Lane, from its TopMetal1 straps to its cells                   2.0%    0.029%
+Top, from the strap ends to the lane pins and its own cells    1.0%    0.163% (estimate)
+Block                                                          3.0%    0.192%
 =============================================================  ======  ==================
 
-The top's figure counts each lane with the 33.7 mW of the lane's own run, not
-with a flat analysis, so it is an estimate. Both rest on the power of the
-workload at the typical corner from a simulation without cell delays, which
-leaves glitch power out. The two shares take the whole 3% from the strap ends
-to the cells, so the budget leaves nothing for the SoC's grid ahead of the
-straps, and that drop comes on top in the SoC's own budget. On the measured
-figures the block uses 0.234%, so an SoC that counts its grid against the
-same 3% has about 2.7% left, as long as later runs stay near these figures.
+The lane's worst rail is ``VDD`` (0.029%, against 0.026% on ``VSS``) and the
+top's is ``VSS`` (0.163% or 1.96 mV, against 0.132% on ``VDD``). The top's
+figure counts each lane with the 33.5 mW of the lane's own run, not with a
+flat analysis, so it is an estimate. The block draws 150.9 mW on the
+workload at the typical corner. Both drops rest on that power, from a
+simulation without cell delays, which leaves glitch power out. The two
+shares take the whole 3% from the strap ends to the cells, so the budget
+leaves nothing for the SoC's grid ahead of the straps, and that drop comes on
+top in the SoC's own budget. On the measured figures the block uses 0.192%,
+so an SoC that counts its grid against the same 3% has about 2.8% left, as
+long as later runs stay near these figures.
 
 Scan
 ----
@@ -272,9 +297,15 @@ In shift mode both clocks run at 25 MHz (40 ns) from one source and in step,
 bypasses the core reset synchronizer, so the tester controls every core reset
 through ``rst_core_n``. ``scan_en`` opens every clock gate. In functional
 operation the SoC must hold both ``test_mode`` and ``scan_en`` at 0, as the
-functional constraints assume. The scan shift simulation of run signoff_1
-shifted through all 20 chains at zero delay and at the fast corner and
-measured the lengths above.
+functional constraints assume.
+
+The scan shift check shifts a random pattern through all 20 chains three
+times: without delays, at the fast corner and at the slow corner. The slow
+run reads sign-off's netlists and slow parasitics of both levels and drops
+``scan_en`` between shifts, so it decides setup along the chains and on the
+enable. In run release_1_0 the chains were traced at the lengths above,
+and the shift passed at all three, the slow run with no timing check
+violation. Capture cycles are not simulated at any corner.
 
 Placement, fill and antennas
 ----------------------------
@@ -301,7 +332,16 @@ The block puts no antenna diode at its own pins. The SoC must check the
 antennas of the nets it routes to them and add diodes on its side where
 needed. Inside, the top has a diode at every lane input and at every gate
 that a lane drives, and the antenna check passed at both levels in run
-signoff_1. The stricter antenna deck for the lanes' edges was not run.
+release_1_0.
+
+The kit's deck lets any diode on a net waive the whole net, so the nets
+that cross a lane's edge are also checked with a stricter form of it on the
+top's merged GDS, lanes included. There a diode protects a gate only at the
+metal levels that already join them. On the layout of run release_1_0 it
+found no marker, as on the earlier layout of run signoff_1. With every diode
+emptied from that earlier GDS it flagged two lane edge nets (ratio 306
+against the limit of 200), so the top's edge diodes are what protects them
+(Antenna 1).
 
 SRAMs
 ~~~~~
@@ -313,8 +353,9 @@ typical (1.2 V, 25 C) and fast (1.32 V, -55 C, where the cells are at
 -40 C), and their layouts from the kit's GDS. Sign-off treats them as black
 boxes in DRC and LVS. These figures rest on the SRAM models:
 
-* every SRAM read path, which is the tightest path in a lane (flat setup
-  +1.208 ns into a lane's read register),
+* every SRAM read path, the top's worst path at sign-off (+1.399 ns into a
+  merger read register) and 0.334 ns above a lane's worst (flat setup
+  +1.211 ns into a lane's read register, against +0.877 ns),
 * hold at the SRAM inputs, which the flows meet with delay cells,
 * the SRAMs' share of the power, and with it both IR-drop figures,
 * the 64 fF load on each 256x48 data output, which the constraints set
@@ -330,16 +371,17 @@ Not checked
 
 * DRC without the kit's density rules and, as sign-off does above 10,000
   cells, without its extra rules. The SRAMs are black boxes to DRC and LVS.
-* The stricter antenna deck for the lanes' edges.
-* Capture cycles in scan mode. The shift simulation runs at zero delay and
-  at the fast corner with nominal parasitics only.
+* Capture cycles in scan mode at any corner.
 * Flat timing at the typical corner, and clock slew, which no constraint
   limits.
 * Dynamic IR drop, and static drop from a flat analysis of both levels.
 * Any SoC wiring over the block.
-* The layout flow's timer reads the paths from the top's scan ports into the
-  lanes about 1.3 ns worse than sign-off. Sign-off's reading is the one
-  recorded, and the cause of the gap was not found.
+* The top's Liberty model, which was compared with flat timing in ``func``
+  only.
+* Outputs counted from a reference register. Sign-off takes that register's
+  late arrival with no credit for the shared clock path, and the layout
+  flow reads such outputs about 0.2 ns lower. The figures here are
+  sign-off's.
 
 The lane as a block
 -------------------
@@ -396,11 +438,11 @@ Lane ports, external delay (minimum 0)                           func (7.5 ns)  
 
 Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF. ``rst_core_n``
 arrives synchronized and is timed by recovery and removal. ``test_mode`` is
-not read inside the lane. In run signoff_1 the lane met its budgets with
-setup +0.573 ns and hold +0.125 ns in ``func`` and setup +17.607 ns in
+not read inside the lane. In run release_1_0 the lane met its budgets with
+setup +0.721 ns and hold +0.099 ns in ``func`` and setup +17.394 ns in
 ``shift``. Flat over both levels, the worst functional paths across the
-boundary had setup +3.744 ns out of a lane and +1.679 ns into one, and hold
-+0.358 ns and +0.276 ns.
+boundary had setup +3.214 ns out of a lane and +1.517 ns into one at slow,
+and hold +0.317 ns and +0.192 ns at fast.
 
 Clock latency, skew and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -414,28 +456,29 @@ placements, because every placement is the same layout and the tree starts at
 the lane pin.
 
 =========================================  ============  ============  ============  ============
-Lane latency, run signoff_1 (ns)           Pin, slow     Mean, slow    Latency slow  Latency fast
+Lane latency, run release_1_0 (ns)         Pin, slow     Mean, slow    Latency slow  Latency fast
 =========================================  ============  ============  ============  ============
-lane's own sign-off, over its registers                                1.592         0.682
-``u_lane0``                                1.301         2.901         1.600         0.687
-``u_lane1``                                1.279         2.878         1.600         0.687
-``u_lane2``                                1.301         2.901         1.600         0.687
-``u_lane3``                                1.279         2.879         1.600         0.687
+lane's own sign-off, over its registers                                1.599         0.672
+``u_lane0``                                1.153         2.747         1.594         0.670
+``u_lane1``                                1.145         2.737         1.593         0.669
+``u_lane2``                                1.153         2.748         1.594         0.670
+``u_lane3``                                1.145         2.738         1.593         0.669
 =========================================  ============  ============  ============  ============
 
 Arrivals count from the block's ``clk_core`` pin, and the lane means include
 the SRAMs. The means come from the sink arrivals of the flat sessions of run
-signoff_1, and the lane pin arrivals were read afterwards on the same
-netlists and parasitics. The lane's Liberty carries its latency as the clock tree path of
+release_1_0, and the lane pin arrivals were read afterwards on the same
+netlists and parasitics, each midway between its early and late arrival.
+The lane's Liberty carries its latency as the clock tree path of
 ``clk_core``, so a parent that times the lane by its views sees it.
 
 A lane's sinks, SRAMs included, may spread over 0.35 ns. Each must lie within
 0.175 ns of the lane's mean, and the lane's mean within 0.1 ns of the
-parent's. In run signoff_1 each lane spread over 0.116 ns at slow, its
-farthest sink lay 0.066 ns from its mean, and the lane means lay 0.014 ns
-(lanes 0 and 2) and 0.036 to 0.037 ns (lanes 1 and 3) ahead of the top's.
+parent's. In run release_1_0 each lane spread over 0.127 ns at slow, its
+farthest sink lay 0.068 ns from its mean, and the lane means lay 0.017 ns
+(lanes 1 and 3) and 0.026 to 0.027 ns (lanes 0 and 2) behind the top's.
 
 The lane's IR-drop share is 2.0% of the 3%, from its TopMetal1 straps to its
-cells. Run signoff_1 read 0.038% on ``VDD`` and 0.032% on ``VSS``, with ideal
-supplies on all of the straps and the lane's 33.7 mW of the workload at the
-typical corner.
+cells. Run release_1_0 read 0.029% on ``VDD`` and 0.026% on ``VSS``, with
+ideal supplies on all of the straps and the lane's 33.5 mW of the workload at
+the typical corner.

@@ -48,4 +48,6 @@ correlation_1       sad_top   GDS              +1.300    0         +0.050    1  
 signoff_2 A         sad_lane  sign-off         +0.721    0         +0.099    0         0      354,037     22,011
 signoff_2 C         sad_top   sign-off         +1.272    0         +0.072    0         0      288,825     13,253
 signoff_2 D         sad_top   sign-off         +1.399    0         +0.054    0         0      289,807     13,385
+release_1_0 A       sad_lane  sign-off         +0.721    0         +0.099    0         0      354,037     22,011
+release_1_0 B       sad_top   sign-off         +1.399    0         +0.054    0         0      289,807     13,385
 ==================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======

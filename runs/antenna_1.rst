@@ -2,10 +2,10 @@ Antenna 1
 =========
 
 Sign-off's antenna check and the kit's antenna deck do not see every
-antenna on a net that crosses a lane's edge. The lane's abstract carries no
-antenna area, so the router's own check cannot count the gates inside the
-lane, and the kit's deck takes any diode on a net as protection, even one
-that only a higher metal joins. We ran a stricter form of the kit's deck on
+antenna on a net that crosses a lane's edge. Sign-off judges the top from
+its own database, in which each lane is an abstract, and the kit's deck
+takes any diode on a net as protection, even one that only a higher metal
+joins. We ran a stricter form of the kit's deck on
 the top's merged GDS, lanes included. It was derived at run time from the
 kit's ``antenna.drc`` in the build folder (nothing of the kit is committed)
 and differs from it in two ways:
@@ -30,7 +30,8 @@ threads and took 12 to 14 minutes.
 * Run B, the same GDS with the layout of ``sg13g2_antennanp`` emptied, so
   that no diode remains anywhere in the top or the lanes. This is the bad
   input that shows the deck finds what the diodes cover.
-* Run C, the top's GDS of the release run (see ``release_1_0``).
+* Run C, the top's GDS of the release run (``release_1_0``, GDS sha256
+  beginning ``a24bbd53``), after that run.
 
 Results
 -------
@@ -40,6 +41,7 @@ Run    Layout                               Markers  Nets             Worst rati
 =====  ===================================  =======  ===============  =====================
 A      layout J, as built                   0        0                none over 200
 B      layout J, diodes emptied             20       2 (4 gates)      306
+C      release_1_0, as built                0        0                none over 200
 =====  ===================================  =======  ===============  =====================
 
 In run B both nets are lane edge nets. Their gates lie at (942.3, 1286.0) and
@@ -47,8 +49,9 @@ In run B both nets are lane edge nets. Their gates lie at (942.3, 1286.0) and
 pin corridors, and each is flagged from Metal3 up to TopMetal2 (``Ant.b``,
 the cumulative metal area over the gate area), with ratios of 306 and 230 at
 their worst. With the diodes in place
-(run A) neither is flagged, so the edge diodes that the route stage places
-are what protects them, and no fix was needed.
+(runs A and C) nothing is flagged, so the edge diodes that the route stage
+places are what protects those nets, and no fix was needed. The count is 0
+before and after the flow's changes of this release.
 
 Not checked
 -----------
