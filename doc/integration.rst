@@ -17,6 +17,9 @@ is read at the slow corner (1.08 V, 125 C) and hold at the fast corner
 (1.32 V, -40 C), with 5% OCV and the uncertainties of the constraints
 (0.225 ns setup, 0.05 ns hold). Parasitics are sign-off's extraction with the
 kit's nominal rules, its capacitance scaled by 1.12 at slow and 0.88 at fast.
+The clock report per sink group at both corners and the flat timing results
+of both modes and corners, with the worst paths across the lane boundary,
+are kept as excerpts beside the run record Release 1.0 in the runs folder.
 
 Hand-off
 --------

@@ -93,7 +93,10 @@ no credit, for the capture edge of a setup check. On the same parasitics this
 leaves the flow 0.23 ns under sign-off on every referenced output at the slow
 corner (+1.558 against +1.788 ns on ``scan_out[9]``). The specification counts
 port budgets from the mean arrival, which lies between the two readings.
-Sign-off's reading is the optimistic one, so the flow keeps its own.
+Sign-off's reading is the optimistic one, so the flow keeps its own. This
+gap lies in sign-off's timer, but no pending row stands for it, because
+nothing fails under it and sign-off refuses a row under which nothing
+fails. The README lists it among the open items.
 
 Fix
 ---
