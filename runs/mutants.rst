@@ -31,9 +31,11 @@ Level      Commit (testbench)         Caught, all  Caught, control  Survivors
 sad_top    f660b3c                    28 of 30     16 of 20         16, 32, 90, 97, 103, 105
 sad_top    c78b4e3                    30 of 30     19 of 20         90
 sad_top    working tree at fcf094f    30 of 30     19 of 20         90
+sad_top    1f5ef03 (release 1.0)      30 of 30     19 of 20         90
 sad_lane   f660b3c                    26 of 30     18 of 20         3, 4, 6, 13, 92, 110
 sad_lane   c78b4e3                    29 of 30     19 of 20         3, 92
 sad_lane   working tree at a18461f    29 of 30     20 of 20         3
+sad_lane   1f5ef03 (release 1.0)      29 of 30     19 of 20         3, 92
 =========  =========================  ===========  ===============  =======================
 
 Mutants that the check set aside by rule, or proved equivalent, were redrawn
@@ -239,3 +241,12 @@ Coverage was run in the third runs only, and passed at both levels. Gate-level
 simulation was not run with either new testbench. Every check of the lane
 bank testbench was seen to fail on a hand-made fault in a copy of the RTL or
 on altered vectors, except the one for a word beyond the expected ones.
+
+Release run
+-----------
+
+The release run (``release_1_0``, commit ``1f5ef03``, where the lane bank
+testbench is committed as of ``8cb4f63``) drew the same mutants again. At a
+release sign-off leaves the extra testbench out, so lane 92 survives there
+as the row above shows, and is caught whenever that testbench counts. The
+survivors are otherwise the same: lane 3 and top 90, both explained above.
