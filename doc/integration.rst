@@ -326,10 +326,28 @@ above and below it, the two merger SRAMs have a 10 um halo, and the 39.84 um
 channels between the lanes and the strips beside the lanes at the west and
 east edges take only repeaters. The SoC sees these only in the GDS.
 
-The block has filler cells but no metal fill, and DRC ran without the kit's
-density rules. The SoC must fill the block's area and check density on the
-merged GDS with the block's layout in place, not on the abstract, which would
-leave the block unfilled.
+The block has filler cells but no metal or active fill, and sign-off's DRC
+ran without the kit's density rules. The kit's density deck, run on the
+top's GDS of run release_1_0 after that run, reads the block's own shapes
+as below, and fails on every layer with a minimum but GatPoly and TopMetal2.
+
+==========  ========  ===========
+Layer       Density   Kit's range
+==========  ========  ===========
+Activ       30.5%     35 to 55%
+GatPoly     23.0%     15% or more
+Metal1      23.4%     35 to 60%
+Metal2      11.7%     35 to 60%
+Metal3      14.8%     35 to 60%
+Metal4      14.1%     35 to 60%
+Metal5      15.4%     35 to 60%
+TopMetal1   15.9%     25 to 70%
+TopMetal2   38.7%     25 to 70%
+==========  ========  ===========
+
+The SoC must therefore fill the block's area (Activ, GatPoly, Metal1 to
+TopMetal1) and check density on the merged GDS with the block's layout in
+place, not on the abstract, which would leave the block unfilled.
 
 The block puts no antenna diode at its own pins. The SoC must check the
 antennas of the nets it routes to them and add diodes on its side where
@@ -372,7 +390,8 @@ section Not checked). A chip-level DRC of the merged GDS will see them too.
 Not checked
 -----------
 
-* DRC without the kit's density rules and, as sign-off does above 10,000
+* Sign-off's DRC without the kit's density rules (the block is not filled,
+  see Placement, fill and antennas) and, as sign-off does above 10,000
   cells, without its extra rules. The SRAMs are black boxes to DRC and LVS.
 * Capture cycles in scan mode at any corner.
 * Flat timing at the typical corner, and clock slew, which no constraint

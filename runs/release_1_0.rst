@@ -149,9 +149,15 @@ add the input margin itself (``doc/integration.rst``).
 Not checked
 -----------
 
-* DRC without the kit's density rules and, as sign-off does over 10,000
-  cells, without its extra rules. The SRAMs are black boxes to DRC and LVS,
-  and their figures rest on the kit's Liberty.
+* Sign-off's DRC without the kit's density rules and, as sign-off does over
+  10,000 cells, without its extra rules. The SRAMs are black boxes to DRC
+  and LVS, and their figures rest on the kit's Liberty.
+* The kit's density deck, run on this run's top GDS afterwards (18
+  minutes), fails, because the block carries no metal or active fill:
+  Activ 30.5% against a minimum of 35%, Metal1 to Metal5 11.7 to 23.4%
+  against 35%, TopMetal1 15.9% against 25%. GatPoly (23.0%) and TopMetal2
+  (38.7%) pass. Fill is left to the SoC, which must check density on the
+  merged GDS (integration notes, section Placement, fill and antennas).
 * Capture cycles in scan mode. The scan shift covered zero delay, the fast
   corner and the slow corner, the last on sign-off's slow parasitics, which
   are the nominal extraction with capacitance scaled by 1.12.

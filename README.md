@@ -92,10 +92,12 @@ hold cells come on top of the logic.
 - Mutant survivors: top 90 (equivalent under the reset minimum) and lane 3
   (equivalent). At a release sign-off leaves the lane's extra testbench out,
   so lane 92 counts as a survivor there.
-- DRC ran without the kit's density rules and, as sign-off does for designs
-  of over 10,000 cells, without its extra rules. The SRAMs are black boxes
-  to DRC and LVS, and every figure that rests on their Liberty is as good as
-  that model.
+- Sign-off's DRC ran without the kit's density rules and, as sign-off does
+  for designs of over 10,000 cells, without its extra rules. The block
+  carries no metal or active fill, and the kit's density deck fails on it
+  (Metal1 to Metal5 at 12 to 23% against 35%), so fill is left to the SoC
+  (`doc/integration.rst`). The SRAMs are black boxes to DRC and LVS, and
+  every figure that rests on their Liberty is as good as that model.
 - The scan shift simulation covers shifting only, not capture cycles. Its
   slow corner takes sign-off's slow parasitics, the nominal extraction with
   capacitance scaled by 1.12, not a separate maximum-RC extraction.
