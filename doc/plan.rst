@@ -595,6 +595,6 @@ The lane outline is fixed at 1,542.72 x 699.30 um from the 17-lag netlist:
 
 The figures come from lane run C of the first routed runs. The lane is lower
 than the first estimate of 840 um because synthesis gave about 18,400 cells,
-so the top keeps its 1.6:1 outline with a spine of about 570 um. A narrower,
+so the top keeps its 1.6:1 outline with a spine of 540.5 um. A narrower,
 taller lane would give the die back its height only by cutting the pin
 corridor below 300 um.
