@@ -805,7 +805,7 @@ module sad_tb;
                    expected[0], expected[1], expected[2], expected[3]));
   endtask
 
-  // TRAFFIC HELPERS
+  // TRAFFIC TASKS
   task automatic wait_drained(input string what, input int timeout_cycles = 200000);
     int idle = 0;
     longint last_words;
