@@ -382,10 +382,12 @@ boxes in DRC and LVS. These figures rest on the SRAM models:
 * the 64 fF load on each 256x48 data output, which the constraints set
   because the Liberty writes that limit in farads as 6.4e-14 pF.
 
-When the top's DRC checks inside the lanes instead of taking them as
-signed-off blocks, it reports 12,288 ``metal1_pin_Offgrid`` markers, all of
-them inside the 256x48 SRAMs as the kit's GDS draws them (Top route 1,
-section Not checked). A chip-level DRC of the merged GDS will see them too.
+The kit's full deck with its extra rules, run on the merged top GDS of run
+release_1_0 with the lanes' layouts inside, found 0 errors in its maximal
+rule set and broke only ``metal1_pin_Offgrid``, with 12,800 markers. All of
+them lie on the Metal1 pin shapes of the SRAMs as the kit's GDS draws them
+(768 on each of the 16 lane SRAMs, 512 in the merger SRAM's cell). A
+chip-level DRC of the merged GDS will see them too.
 
 Not checked
 -----------

@@ -158,6 +158,13 @@ Not checked
   against 35%, TopMetal1 15.9% against 25%. GatPoly (23.0%) and TopMetal2
   (38.7%) pass. Fill is left to the SoC, which must check density on the
   merged GDS (integration notes, section Placement, fill and antennas).
+* The kit's full deck without density, extra rules included, run on this
+  run's top GDS afterwards (86 minutes, ``run_drc.py --no_density
+  --mp=4``): the maximal rule set found 0 errors, and the only rule broken
+  is ``metal1_pin_Offgrid``, with 12,800 markers. All of them lie on the
+  Metal1 pin shapes of the kit's SRAM layouts: 768 on each of the 16 lane
+  SRAMs and 512 inside the merger SRAM's own cell. Those layouts are the
+  kit's and were not changed.
 * Capture cycles in scan mode. The scan shift covered zero delay, the fast
   corner and the slow corner, the last on sign-off's slow parasitics, which
   are the nominal extraction with capacitance scaled by 1.12.

@@ -96,8 +96,11 @@ hold cells come on top of the logic.
   for designs of over 10,000 cells, without its extra rules. The block
   carries no metal or active fill, and the kit's density deck fails on it
   (Metal1 to Metal5 at 12 to 23% against 35%), so fill is left to the SoC
-  (`doc/integration.rst`). The SRAMs are black boxes to DRC and LVS, and
-  every figure that rests on their Liberty is as good as that model.
+  (`doc/integration.rst`). The kit's full deck with its extra rules, run on
+  the release GDS, breaks only `metal1_pin_Offgrid`, with all 12,800
+  markers on the pin shapes of the kit's SRAM layouts. The SRAMs are black
+  boxes to sign-off's DRC and LVS, and every figure that rests on their
+  Liberty is as good as that model.
 - The scan shift simulation covers shifting only, not capture cycles. Its
   slow corner takes sign-off's slow parasitics, the nominal extraction with
   capacitance scaled by 1.12, not a separate maximum-RC extraction.
