@@ -25,8 +25,17 @@ LANE_SRAM_SLOW_LIB := $(KIT_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib
 LANE_SRAM_TYP_LIB  := $(KIT_DIR)/lib/$(LANE_SRAM)_typ_1p20V_25C.lib
 LANE_SRAM_FAST_LIB := $(KIT_DIR)/lib/$(LANE_SRAM)_fast_1p32V_m55C.lib
 
+# VARIANT
+# The first outline, release 1.0, builds in build/. VARIANT=compact builds
+# the compact outline in build/compact/, with settings that change some of
+# the first outline's and sign-off configurations of their own. The modules
+# are the same in both.
+VARIANT ?=
+BUILD_ROOT := build$(if $(VARIANT),/$(VARIANT))
+VARIANT_SUFFIX := $(if $(VARIANT),_$(VARIANT))
+
 # LANE
-LANE_BUILD ?= build/sad_lane
+LANE_BUILD ?= $(BUILD_ROOT)/sad_lane
 LANE_FLOW  := flow/lane
 LANE_SOURCES ?= $(sort $(wildcard rtl/lane/*.sv))
 LANE_RTL   := $(LANE_SOURCES) rtl/common/clock_gate.sv rtl/common/sram_256x48.sv \
@@ -34,7 +43,10 @@ LANE_RTL   := $(LANE_SOURCES) rtl/common/clock_gate.sv rtl/common/sram_256x48.sv
 LANE_SDC_FUNC  := constraints/sad_lane_func.sdc
 LANE_SDC_SHIFT := constraints/sad_lane_shift.sdc
 LANE_SDC_ALL   := $(LANE_SDC_FUNC) $(LANE_SDC_SHIFT) constraints/sad_lane_boundary.sdc
-LANE_SETTINGS  := $(LANE_FLOW)/settings.tcl
+LANE_SETTINGS  := $(LANE_FLOW)/settings$(VARIANT_SUFFIX).tcl
+LANE_SETTINGS_FILES := $(sort $(LANE_FLOW)/settings.tcl $(LANE_SETTINGS))
+LANE_LIMITS    := signoff/sad_lane$(VARIANT_SUFFIX).limits.toml
+LANE_CONFIG    := signoff/sad_lane$(VARIANT_SUFFIX).toml
 LANE_VIEWS     := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(LANE_SRAM_LEF) $(KIT_SLOW_LIB) $(LANE_SRAM_SLOW_LIB)
 LANE_EARLY     ?= $(LANE_BUILD)/signoff_early
 LANE_HANDOFF   := $(addprefix $(LANE_BUILD)/sad_lane,.def .v .sdc .spef .lef .gds _slow.lib _typ.lib _fast.lib)
@@ -88,22 +100,22 @@ $(LANE_BUILD)/synth.v: $(LANE_BUILD)/synth.stamp
 # LAYOUT STAGES
 # Each stage reads the database of the one before and saves its own.
 $(LANE_BUILD)/1_floorplan.stamp: $(LANE_BUILD)/synth.v $(LANE_FLOW)/floorplan.tcl $(LANE_FLOW)/floorplan.py \
-                                 $(LANE_SETTINGS) $(LANE_SDC_ALL) $(LANE_VIEWS) FORCE
+                                 $(LANE_SETTINGS_FILES) $(LANE_SDC_ALL) $(LANE_VIEWS) FORCE
 	$(call stamp,)
-$(LANE_BUILD)/2_pins.stamp: $(LANE_BUILD)/1_floorplan.odb $(LANE_FLOW)/pins.tcl $(LANE_FLOW)/pins.py $(LANE_SETTINGS) FORCE
+$(LANE_BUILD)/2_pins.stamp: $(LANE_BUILD)/1_floorplan.odb $(LANE_FLOW)/pins.tcl $(LANE_FLOW)/pins.py $(LANE_SETTINGS_FILES) FORCE
 	$(call stamp,)
-$(LANE_BUILD)/3_pdn.stamp: $(LANE_BUILD)/2_pins.odb $(LANE_FLOW)/pdn.tcl $(LANE_SETTINGS) FORCE
+$(LANE_BUILD)/3_pdn.stamp: $(LANE_BUILD)/2_pins.odb $(LANE_FLOW)/pdn.tcl $(LANE_SETTINGS_FILES) FORCE
 	$(call stamp,)
-$(LANE_BUILD)/4_scan.stamp: $(LANE_BUILD)/3_pdn.odb $(LANE_FLOW)/scan_swap.tcl $(LANE_SETTINGS) FORCE
+$(LANE_BUILD)/4_scan.stamp: $(LANE_BUILD)/3_pdn.odb $(LANE_FLOW)/scan_swap.tcl $(LANE_SETTINGS_FILES) FORCE
 	$(call stamp,)
 $(LANE_BUILD)/5_place.stamp: $(LANE_BUILD)/4_scan.odb $(LANE_FLOW)/place.tcl $(LANE_FLOW)/scan_stitch.tcl $(LANE_FLOW)/scan_trace.tcl \
-                             $(LANE_FLOW)/report.tcl $(LANE_SETTINGS) $(LANE_SDC_ALL) $(LANE_VIEWS) $(KIT_RC) $(PNR_AFTER_SDC) FORCE
+                             $(LANE_FLOW)/report.tcl $(LANE_SETTINGS_FILES) $(LANE_SDC_ALL) $(LANE_VIEWS) $(KIT_RC) $(PNR_AFTER_SDC) FORCE
 	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
 $(LANE_BUILD)/5_place.def.stamp: $(LANE_BUILD)/5_place.odb $(LANE_FLOW)/write_def.tcl FORCE
 	$(call stamp,)
 
 # From the clock tree on, every stage times both corners.
-LANE_CORNER_FILES := $(LANE_FLOW)/corners.tcl $(LANE_FLOW)/hold.tcl flow/common/rc.tcl $(LANE_SETTINGS) $(LANE_SDC_ALL) $(LANE_VIEWS) \
+LANE_CORNER_FILES := $(LANE_FLOW)/corners.tcl $(LANE_FLOW)/hold.tcl flow/common/rc.tcl $(LANE_SETTINGS_FILES) $(LANE_SDC_ALL) $(LANE_VIEWS) \
                      $(KIT_FAST_LIB) $(LANE_SRAM_FAST_LIB) $(KIT_RC) $(PNR_AFTER_SDC) $(PNR_PROCS) flow/common/parasitics.tcl
 $(LANE_BUILD)/6_cts.stamp: $(LANE_BUILD)/5_place.odb $(LANE_FLOW)/cts.tcl $(LANE_FLOW)/clock_report.tcl $(LANE_FLOW)/sram_clock.tcl \
                            $(LANE_FLOW)/report.tcl $(LANE_CORNER_FILES) FORCE
@@ -214,7 +226,7 @@ lane-routed-func lane-routed-shift: lane-routed-%: $(LANE_BUILD)/9_eco.odb
 # The placed DEF against the floorplan and scan targets: utilization,
 # keep-outs, pin sides, macro orientation, chains and routing layers.
 lane-check: $(LANE_BUILD)/5_place.def
-	LANE_LIMITS=signoff/sad_lane.limits.toml \
+	LANE_LIMITS=$(LANE_LIMITS) \
 	$(PYTHON) $(LANE_FLOW)/check_floorplan.py $< $(LANE_BUILD)/synth.v $(LANE_BUILD)/floorplan_geometry.tcl
 
 # CONTINUOUS INTEGRATION
@@ -241,25 +253,25 @@ lane-picture: $(LANE_BUILD)/5_place.def
 	  > $(LANE_BUILD)/logs/picture.log 2>&1
 
 # The routed lane, from the hand-off DEF.
-doc/sad_lane.png: $(LANE_BUILD)/sad_lane.def $(LANE_FLOW)/picture.tcl
+doc/sad_lane$(VARIANT_SUFFIX).png: $(LANE_BUILD)/sad_lane.def $(LANE_FLOW)/picture.tcl
 	LANE_PICTURE=sad_lane QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(LANE_FLOW)/picture.tcl \
 	  > $(LANE_BUILD)/logs/picture_routed.log 2>&1
 	convert $(LANE_BUILD)/sad_lane.png -colors 8 $@
 
 # The documents' picture of the placed lane, cut to eight colours to stay small.
-doc/sad_lane_place.png: lane-picture
+doc/sad_lane$(VARIANT_SUFFIX)_place.png: lane-picture
 	convert $(LANE_BUILD)/5_place.png -colors 8 $@
 
 lane-early: $(LANE_BUILD)/5_place.def
-	signoff run signoff/sad_lane.toml -j 4 --early $(LANE_BUILD)/5_place.def --out $(LANE_EARLY)
+	signoff run $(LANE_CONFIG) -j 4 --early $(LANE_BUILD)/5_place.def --out $(LANE_EARLY)
 
 # FULL SIGN-OFF
 # The routed lane with its hand-off views, judged by every check.
-LANE_SIGNOFF ?= build/signoff_lane_full
+LANE_SIGNOFF ?= $(BUILD_ROOT)/signoff_lane_full
 LANE_SIGNOFF_JOBS ?= 6
 LANE_SIGNOFF_ARGS ?=
 lane-signoff: $(LANE_HANDOFF)
-	signoff run signoff/sad_lane.toml --out $(LANE_SIGNOFF) -j $(LANE_SIGNOFF_JOBS) $(LANE_SIGNOFF_ARGS)
+	signoff run $(LANE_CONFIG) --out $(LANE_SIGNOFF) -j $(LANE_SIGNOFF_JOBS) $(LANE_SIGNOFF_ARGS)
 
 .PHONY: lane-picture lane-early lane-signoff lane-timing-func lane-timing-shift lane-equiv lane-check lane-ci
 

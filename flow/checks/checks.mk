@@ -2,7 +2,7 @@
 # Targets of the specification that sign-off does not judge, on the final
 # layouts of both levels. CHECK_STAGE=5_place runs them on the placed
 # layouts, where flat timing and the clock report are estimates and fail.
-CHECK_BUILD    ?= build/checks
+CHECK_BUILD    ?= $(BUILD_ROOT)/checks
 CHECK_FLOW     := flow/checks
 CHECK_STAGE    ?= final
 CHECK_PLACED   := $(filter 5_place,$(CHECK_STAGE))
@@ -123,7 +123,7 @@ check-iq_bus:
 # them fails this target.
 check-top_aspect_channels:
 	@mkdir -p $(CHECK_BUILD)
-	@$(PYTHON) $(TOP_FLOW)/check_floorplan.py $(TOP_SETTINGS) signoff/sad_top.limits.toml $(TOP_LANE_LEF) $(TOP_SRAM_LEF) \
+	@$(PYTHON) $(TOP_FLOW)/check_floorplan.py $(TOP_SETTINGS) $(TOP_LIMITS) $(TOP_LANE_LEF) $(TOP_SRAM_LEF) \
 	  $(CHECK_TOP_DEF) > $(CHECK_BUILD)/top_floorplan.txt 2>&1; status=$$?; cat $(CHECK_BUILD)/top_floorplan.txt; \
 	  figure=$$(grep -m1 "^die " $(CHECK_BUILD)/top_floorplan.txt | cut -d, -f1,3-); \
 	  if [ $$status -eq 0 ] && [ -n "$$figure" ]; then echo "CHECK top_aspect_channels PASS $$figure"; \

@@ -1,7 +1,7 @@
 # SIMULATIONS
 # A gate-level scan shift through the final netlists of both levels, and a
 # four-state run of the top from X through both resets.
-SIM_BUILD   ?= build/sims
+SIM_BUILD   ?= $(BUILD_ROOT)/sims
 SIM_SEED    ?= 1
 SIM_TIMEOUT ?= 1200
 SIM_KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \

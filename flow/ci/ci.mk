@@ -5,7 +5,7 @@
 # equivalence proof.
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
-CI_OUT       := build/ci
+CI_OUT       := $(BUILD_ROOT)/ci
 
 test-model:
 	$(PYTHON) -m pytest -q model
@@ -43,12 +43,12 @@ ci:
 # sign-off of each level (the lane first, since the top's levels check reads
 # its run), then the project's own checks on the same layouts with sign-off's
 # corner parasitics. It runs outside CI.
-TOP_SIGNOFF      ?= build/signoff_top_full
+TOP_SIGNOFF      ?= $(BUILD_ROOT)/signoff_top_full
 TOP_SIGNOFF_JOBS ?= 6
 TOP_SIGNOFF_ARGS ?=
 
 top-signoff: $(TOP_BUILD)/9_eco.gds
-	$(SIGNOFF) run signoff/sad_top.toml --out $(TOP_SIGNOFF) -j $(TOP_SIGNOFF_JOBS) $(TOP_SIGNOFF_ARGS)
+	$(SIGNOFF) run $(TOP_CONFIG) --out $(TOP_SIGNOFF) -j $(TOP_SIGNOFF_JOBS) $(TOP_SIGNOFF_ARGS)
 
 project-checks:
 	$(MAKE) --no-print-directory checks CHECK_LANE_SIGNOFF=$(LANE_SIGNOFF) CHECK_TOP_SIGNOFF=$(TOP_SIGNOFF)
@@ -56,13 +56,13 @@ project-checks:
 SIGNOFF_STEPS := lane-signoff top-signoff project-checks check-scan_shift check-xreset
 
 signoff:
-	STEPS_LABEL=signoff sh flow/ci/run_steps.sh $(SIGNOFF_STEPS)
+	STEPS_LABEL=signoff$(VARIANT_SUFFIX) sh flow/ci/run_steps.sh $(SIGNOFF_STEPS)
 
 # RELEASE
 # The same run with sign-off's release bars at both levels, where nothing may
 # stand open, followed by the hand-off views.
 release:
-	LANE_SIGNOFF_ARGS=--release TOP_SIGNOFF_ARGS=--release STEPS_LABEL=release \
+	LANE_SIGNOFF_ARGS=--release TOP_SIGNOFF_ARGS=--release STEPS_LABEL=release$(VARIANT_SUFFIX) \
 	  sh flow/ci/run_steps.sh $(SIGNOFF_STEPS) handoff
 
 .PHONY: top-signoff project-checks signoff release

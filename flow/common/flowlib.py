@@ -1,14 +1,24 @@
 import math
+import os
 import re
 
 SETTING = re.compile(r"^\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)")
+
+
+SOURCE = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\]\s+([\w.]+)\]\s*$", re.M)
+
+
+def settings_text(path):
+    """A settings file's text, with the settings files that it sources in their place."""
+    folder = os.path.dirname(path)
+    return SOURCE.sub(lambda m: settings_text(os.path.join(folder, m.group(1))), open(path).read())
 
 
 def read_settings(path):
     """Plain `set NAME VALUE` lines of a settings file; braces hold a list."""
     settings = {}
     text = re.sub(r"\{\s*\n(.*?)\n\s*\}", lambda m: "{" + " ".join(m.group(1).split()) + "}",
-                  open(path).read(), flags=re.S)
+                  settings_text(path), flags=re.S)
     for line in text.splitlines():
         match = SETTING.match(line)
         if not match:

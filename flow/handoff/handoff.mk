@@ -1,8 +1,8 @@
 # HAND-OFF
 # The views that the SoC takes of each level, from the signed-off layouts,
 # in build/handoff. Nothing here changes a layout.
-HANDOFF_OUT     ?= build/handoff
-HANDOFF_SCRATCH ?= build/handoff_scratch
+HANDOFF_OUT     ?= $(BUILD_ROOT)/handoff
+HANDOFF_SCRATCH ?= $(BUILD_ROOT)/handoff_scratch
 HANDOFF_FLOW    := flow/handoff
 HANDOFF_THREADS ?= 3
 HANDOFF_LANE    := $(HANDOFF_OUT)/sad_lane

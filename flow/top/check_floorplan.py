@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
 """Hold a placed top DEF to the floorplan, pin and scan rules of the plan."""
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "common"))
+from flowlib import settings_text  # noqa: E402
 
 OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
@@ -9,7 +13,7 @@ ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
 
 def read_settings(path):
     values = {}
-    for line in open(path):
+    for line in settings_text(path).splitlines():
         match = re.match(r"set\s+(\w+)\s+(\S+)\s*(;#.*)?$", line.strip())
         if match:
             try:

@@ -1,8 +1,12 @@
 #!/usr/bin/env python3
 """Derive the top's die, lane slots and SRAM slots from the lane and SRAM abstracts."""
 import math
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "common"))
+from flowlib import settings_text  # noqa: E402
 
 SITE_X = 0.48
 ROW_Y = 3.78
@@ -10,7 +14,7 @@ ROW_Y = 3.78
 
 def read_settings(path):
     values = {}
-    for line in open(path):
+    for line in settings_text(path).splitlines():
         match = re.match(r"set\s+(\w+)\s+([-\d.]+)\s*(;#.*)?$", line.strip())
         if match:
             values[match.group(1)] = float(match.group(2))

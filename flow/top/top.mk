@@ -1,12 +1,15 @@
 # TOP
-TOP_BUILD ?= build/sad_top
+TOP_BUILD ?= $(BUILD_ROOT)/sad_top
 TOP_FLOW  := flow/top
 TOP_RTL   ?= $(sort $(wildcard rtl/top/*.sv)) rtl/common/clock_gate.sv rtl/common/sram_256x32.sv \
              rtl/common/skid_buffer.sv rtl/common/sync_2ff.sv
 TOP_SDC_FUNC  := constraints/sad_top_func.sdc
 TOP_SDC_SHIFT := constraints/sad_top_shift.sdc
 TOP_SDC_ALL   := $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) constraints/sad_top_common.sdc
-TOP_SETTINGS  := $(TOP_FLOW)/settings.tcl
+TOP_SETTINGS  := $(TOP_FLOW)/settings$(VARIANT_SUFFIX).tcl
+TOP_SETTINGS_FILES := $(sort $(TOP_FLOW)/settings.tcl $(TOP_SETTINGS))
+TOP_LIMITS    := signoff/sad_top$(VARIANT_SUFFIX).limits.toml
+TOP_CONFIG    := signoff/sad_top$(VARIANT_SUFFIX).toml
 TOP_EARLY     ?= $(TOP_BUILD)/signoff_early
 TOP_SRAM      := RM_IHPSG13_1P_256x32_c2_bm_bist
 TOP_SRAM_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -57,7 +60,7 @@ top-gds: $(TOP_BUILD)/9_eco.gds
 
 # LANE VIEWS OF THE PLACED LANE
 ifeq ($(TOP_LANE_VIEWS),$(TOP_LANE_PLACED))
-$(TOP_BUILD)/lane.stamp: $(LANE_BUILD)/5_place.odb $(TOP_FLOW)/lane_views.tcl $(TOP_SETTINGS) $(LANE_SDC_ALL) FORCE
+$(TOP_BUILD)/lane.stamp: $(LANE_BUILD)/5_place.odb $(TOP_FLOW)/lane_views.tcl $(TOP_SETTINGS_FILES) $(LANE_SDC_ALL) FORCE
 	$(call stamp,)
 
 $(TOP_LANE_LEF): $(TOP_BUILD)/lane.stamp
@@ -89,16 +92,16 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
 # LAYOUT STAGES
 # Each stage reads the database of the one before and saves its own.
 $(TOP_BUILD)/1_floorplan.stamp: $(TOP_BUILD)/synth.v $(TOP_LANE_LEF) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/floorplan.py \
-                                $(TOP_FLOW)/domains.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SETTINGS) $(TOP_SDC_ALL) FORCE
+                                $(TOP_FLOW)/domains.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SETTINGS_FILES) $(TOP_SDC_ALL) FORCE
 	$(call stamp,)
-$(TOP_BUILD)/2_pins.stamp: $(TOP_BUILD)/1_floorplan.odb $(TOP_FLOW)/pins.tcl $(TOP_SETTINGS) FORCE
+$(TOP_BUILD)/2_pins.stamp: $(TOP_BUILD)/1_floorplan.odb $(TOP_FLOW)/pins.tcl $(TOP_SETTINGS_FILES) FORCE
 	$(call stamp,)
-$(TOP_BUILD)/3_pdn.stamp: $(TOP_BUILD)/2_pins.odb $(TOP_FLOW)/pdn.tcl $(TOP_SETTINGS) FORCE
+$(TOP_BUILD)/3_pdn.stamp: $(TOP_BUILD)/2_pins.odb $(TOP_FLOW)/pdn.tcl $(TOP_SETTINGS_FILES) FORCE
 	$(call stamp,)
-$(TOP_BUILD)/4_scan.stamp: $(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/scan_swap.tcl $(TOP_SETTINGS) FORCE
+$(TOP_BUILD)/4_scan.stamp: $(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/scan_swap.tcl $(TOP_SETTINGS_FILES) FORCE
 	$(call stamp,)
 $(TOP_BUILD)/5_place.stamp: $(TOP_BUILD)/4_scan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl \
-                            $(TOP_FLOW)/domains.tcl $(TOP_FLOW)/report.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SETTINGS) \
+                            $(TOP_FLOW)/domains.tcl $(TOP_FLOW)/report.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SETTINGS_FILES) \
                             $(TOP_SDC_ALL) $(PNR_AFTER_SDC) FORCE
 	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
 $(TOP_BUILD)/5_place.def.stamp: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/write_def.tcl $(TOP_FLOW)/check_floorplan.py FORCE
@@ -123,7 +126,7 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_place.stamp
 # CLOCK TREE AND TIMING REPAIR
 $(TOP_BUILD)/6_cts.stamp: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl flow/common/parasitics.tcl flow/common/rc.tcl $(TOP_FLOW)/hold.tcl \
                           $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/domains.tcl $(TOP_FLOW)/report.tcl \
-                          $(TOP_SETTINGS) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(PNR_PROCS) $(TOP_LANE_FAST_LIB) $(TOP_SRAM_FAST_LIB) FORCE
+                          $(TOP_SETTINGS_FILES) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(PNR_PROCS) $(TOP_LANE_FAST_LIB) $(TOP_SRAM_FAST_LIB) FORCE
 	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.stamp
@@ -131,7 +134,7 @@ $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.stamp
 
 # ROUTING
 $(TOP_BUILD)/7_route.stamp: $(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/corners.tcl flow/common/parasitics.tcl flow/common/rc.tcl $(TOP_FLOW)/hold.tcl \
-                            $(TOP_SETTINGS) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(PNR_PROCS) FORCE
+                            $(TOP_SETTINGS_FILES) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(PNR_PROCS) FORCE
 	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
 
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.stamp
@@ -140,7 +143,7 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.stamp
 # FILL, LAYOUT CHECKS AND EXTRACTED TIMING
 $(TOP_BUILD)/8_final.stamp: $(TOP_BUILD)/7_route.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/corners.tcl flow/common/parasitics.tcl flow/common/rc.tcl $(TOP_FLOW)/hold.tcl \
                             $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/corner_slack.tcl $(TOP_FLOW)/report.tcl \
-                            $(TOP_SETTINGS) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(PNR_PROCS) $(KIT_RCX) FORCE
+                            $(TOP_SETTINGS_FILES) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(PNR_PROCS) $(KIT_RCX) FORCE
 	$(call stamp,$(PNR_RUN))
 
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/8_final.stamp
@@ -156,7 +159,7 @@ $(TOP_BUILD)/8_final.def: $(TOP_BUILD)/8_final.odb
 # only their nets routed again.
 $(TOP_BUILD)/9_eco.stamp: $(TOP_BUILD)/8_final.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/corners.tcl flow/common/parasitics.tcl flow/common/rc.tcl $(TOP_FLOW)/hold.tcl \
                           $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/corner_slack.tcl $(TOP_FLOW)/report.tcl \
-                          $(TOP_SETTINGS) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(PNR_PROCS) $(KIT_RCX) FORCE
+                          $(TOP_SETTINGS_FILES) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(PNR_PROCS) $(KIT_RCX) FORCE
 	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
 
 $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/9_eco.stamp
@@ -186,7 +189,7 @@ $(TOP_BUILD)/reports/shift_worst_paths.txt: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)
 
 $(TOP_BUILD)/5_place.def: $(TOP_BUILD)/5_place.def.stamp
 	$(call top_stage,write_def)
-	$(PYTHON) $(TOP_FLOW)/check_floorplan.py $(TOP_SETTINGS) signoff/sad_top.limits.toml $(TOP_LANE_LEF) $(TOP_SRAM_LEF) $@
+	$(PYTHON) $(TOP_FLOW)/check_floorplan.py $(TOP_SETTINGS) $(TOP_LIMITS) $(TOP_LANE_LEF) $(TOP_SRAM_LEF) $@
 
 define top_stage
 	@mkdir -p $(TOP_BUILD)/logs
@@ -225,14 +228,14 @@ top-picture: $(TOP_BUILD)/5_place.def
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 
 # The README's picture of the routed top, cut to eight colours to stay small.
-doc/sad_top.png: $(TOP_BUILD)/9_eco.def $(TOP_FLOW)/picture.tcl
+doc/sad_top$(VARIANT_SUFFIX).png: $(TOP_BUILD)/9_eco.def $(TOP_FLOW)/picture.tcl
 	@mkdir -p $(TOP_BUILD)/logs
 	TOP_PICTURE_DEF=$< TOP_PICTURE_PNG=$(TOP_BUILD)/route.png \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture_route.log 2>&1
 	convert $(TOP_BUILD)/route.png -resize 1000x -colors 8 $@
 
 top-early: $(TOP_BUILD)/5_place.def
-	signoff run signoff/sad_top.toml -j 4 --early $(TOP_BUILD)/5_place.def --out $(TOP_EARLY) \
+	signoff run $(TOP_CONFIG) -j 4 --early $(TOP_BUILD)/5_place.def --out $(TOP_EARLY) \
 	  -D lane_views=$(TOP_LANE_VIEWS)
 
 # CONTINUOUS INTEGRATION
