@@ -190,4 +190,28 @@ set merger_y0 [expr {max($spine_y0 + $lane_halo_y, $merger_y1 - $area / $guide_d
 make_guide merger [list [list $sram_x0 $merger_y0 [expr {$ahb_x0 - $sram_halo}] $merger_y1] \
                         [list [expr {$ahb_x1 + $sram_halo}] $merger_y0 $sram_x1 $merger_y1]] $members
 
+# A reset group sits between the lanes, just above the south channel's mouth
+# where the reset pin's net enters the spine. With lane_pin it also takes the
+# cell that drives that pin of every lane (the synchronizer's bypass, which
+# synthesis leaves unnamed), so that its wires to the four lanes are of one
+# length.
+if {[dict exists $guide_groups reset]} {
+  set selector [dict get $guide_groups reset]
+  lassign [group_area $selector] area members
+  if {[dict exists $selector lane_pin]} {
+    foreach lane [dict keys $lane_slots] {
+      set net [[[$block findInst $lane] findITerm [dict get $selector lane_pin]] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [lsearch -exact $members [$iterm getInst]] < 0} {
+          lappend members [$iterm getInst]
+        }
+      }
+    }
+  }
+  set side [expr {max($reset_guide_size, sqrt($area / $guide_density))}]
+  set reset_x0 [expr {($channel_x0 + $channel_x1 - $side) / 2}]
+  set reset_y0 [expr {$spine_y0 + $channel_mouth}]
+  make_guide reset [list [list $reset_x0 $reset_y0 [expr {$reset_x0 + $side}] [expr {$reset_y0 + $side}]]] $members
+}
+
 write_db $::env(TOP_BUILD)/1_floorplan.odb
