@@ -56,6 +56,40 @@ global_connect
 # router's option for that is in the tools' settings).
 estimate_parasitics -placement
 buffer_ports
+
+# A port buffer joins the region of the cells that it serves, where its
+# region is listed. Left out, it stays clear of the region and, beside a
+# region that fills the spine's height, lands outside the spine. A port
+# buffer is the one cell on its port's net.
+set block [ord::get_db_block]
+foreach region_name $port_buffer_regions {
+  set region [$block findRegion $region_name]
+  set members [dict create]
+  foreach inst [$region getRegionInsts] {
+    dict set members $inst 1
+  }
+  set buffers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    foreach other [$buffer getITerms] {
+      set inner [$other getNet]
+      if {$inner eq "NULL" || $inner eq $net || [$inner getSigType] ne "SIGNAL"} continue
+      foreach iterm [$inner getITerms] {
+        if {[dict exists $members [$iterm getInst]]} {
+          lappend buffers $buffer
+          break
+        }
+      }
+    }
+  }
+  foreach buffer [lsort -unique $buffers] {
+    $region addInst $buffer
+  }
+  puts "port buffers in region $region_name: [llength [lsort -unique $buffers]]"
+}
+
 repair_design {*}$::env(PNR_REPAIR_DESIGN_ARGS)
 
 # DETAILED PLACEMENT

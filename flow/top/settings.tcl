@@ -38,6 +38,7 @@ set guide_groups {
 set iq_stage_depth     30.0       ;# least IQ stage region, die edge inwards, um
 set channel_mouth      25.0       ;# repeater-only spine at each channel's mouth, um
 set iq_band_margin     20.0       ;# IQ stage region beyond the IQ pins, north and south, um
+set port_buffer_regions {}        ;# regions that take the port buffers of their cells
 
 # TRACKS
 set track_x_pitch      0.48
