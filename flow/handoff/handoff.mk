@@ -47,7 +47,9 @@ $(HANDOFF_LANE_COPIES): $(HANDOFF_LANE)/%: $(LANE_BUILD)/%
 # PARASITICS
 # The open timer extracts each level from its DEF with sign-off's rules and
 # cut resistances, and scales the capacitance to each corner as sign-off
-# does. The typical corner serves only the typical timing model.
+# does. The typical corner serves only the typical timing model. The writer
+# puts the time of writing in the header's date field, which is left empty
+# so that a rebuild gives the same file.
 HANDOFF_SPEF_LEFS_LANE := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(LANE_SRAM_LEF)
 HANDOFF_SPEF_LEFS_TOP  := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_SRAM_LEF) $(LANE_SRAM_LEF) $(LANE_BUILD)/sad_lane.lef
 
@@ -62,7 +64,8 @@ $(HANDOFF_$(3))/$(1)_slow.spef $(HANDOFF_$(3))/$(1)_fast.spef $(HANDOFF_SCRATCH)
 	openroad -no_init -no_splash -exit -threads 1 $(HANDOFF_FLOW)/spef.tcl > $(HANDOFF_SCRATCH)/logs/spef_$(1).log 2>&1 \
 	  || { tail -20 $(HANDOFF_SCRATCH)/logs/spef_$(1).log; exit 1; }
 	@for file in $(HANDOFF_$(3))/$(1)_slow.spef $(HANDOFF_$(3))/$(1)_fast.spef $(HANDOFF_SCRATCH)/$(1)_typ.spef; do \
-	  grep -q '^\*D_NET' $$$$file || { echo "$$$$file holds no net"; exit 1; }; done
+	  grep -q '^\*D_NET' $$$$file || { echo "$$$$file holds no net"; exit 1; }; \
+	  sed -i '1,10s/^\*DATE .*/*DATE ""/' $$$$file; grep -q '^\*DATE ""$$$$' $$$$file || { echo "$$$$file keeps its date"; exit 1; }; done
 endef
 $(eval $(call handoff_spef,sad_lane,$(LANE_BUILD)/sad_lane.def,LANE))
 $(eval $(call handoff_spef,sad_top,$(TOP_BUILD)/9_eco.def,TOP))
