@@ -598,3 +598,82 @@ than the first estimate of 840 um because synthesis gave about 18,400 cells,
 so the top keeps its 1.6:1 outline with a spine of 540.5 um. A narrower,
 taller lane would give the die back its height only by cutting the pin
 corridor below 300 um.
+
+Compact outline
+---------------
+
+Release 1.0 uses the outline above. Its die is 6.48 mm\ :sup:`2`, and about
+1 mm\ :sup:`2` of it is spine that holds nothing. The compact outline builds
+the same netlists at the same 54% lane utilization in another shape, with
+the die at most 5.75 mm\ :sup:`2`. RTL, testbench, constraints and every
+target stay as they are. It is built with ``VARIANT=compact`` from settings
+that change those of the first outline.
+
+The spine needs less height than the first outline gave it. Stacked from
+its south edge, it holds:
+
+* the IQ band in the lower half: 129 pins at 0.84 um take 107.52 um, and
+  the IQ stage regions reach 20 um past the end pins, so 147.52 um
+* the merger SRAMs in the upper half: 20 um below the north lanes, 118.78 um
+  of SRAM and a 10 um halo, so 148.78 um
+
+Each half needs just under 150 um, so the spine needs 300 um, as first
+planned. Area does not bind it. The top's cells took 170,000 to 175,000
+um\ :sup:`2` after placement in both outlines, against some 836,000
+um\ :sup:`2` of a 317.52 um spine outside the SRAMs and their halos.
+
+The lane's width is set by its south row, two SRAMs flush with the side
+edges and the pin corridor between their inner halos. Its 187 signal pins
+need the corridor, and the narrower the corridor the closer the pins:
+
+* 99 load pins west of the clock pin and 87 result, control and scan pins
+  east of it, with one free slot between groups, give 100 slots on the west
+  side.
+* At two tracks (0.96 um) a slot, alternating Metal2 and Metal4, each side
+  needs 96 um, so a corridor of 200 um holds the pins, with pins on one
+  layer 1.92 um apart. The first outline's three tracks needed 300 um.
+* Core width 2 x 596.48 + 2 x 20 (halos) + 200 = 1,432.96 um, or 1,433.28 um
+  on the site grid.
+* Core height (281,435 + 283,400) / 0.54 / 1,433.28 = 729.8 um, or 733.32 um
+  (194 rows).
+* Die 1,442.88 x 748.44 um = 1,079,909 um\ :sup:`2`, 53.7% utilization, and
+  0.1% above the first outline's 1,078,824 um\ :sup:`2`.
+
+The lane is 100 um narrower and 49 um taller, and its lag array between the
+SRAM rows is 455 um tall instead of 406 um. The SRAM slots, the orientation
+and the clock pin in the corridor's middle stay as they were.
+
+The die follows from the lane:
+
+* width 45.12 + 1,442.88 + 39.84 (channel) + 1,442.88 + 45.12 = 3,015.84 um
+* height at 1.6:1 at least 1,884.9 um, with the lane rows on the 3.78 um row
+  grid 1,890.00 um (1.596:1)
+* spine 1,890.00 - 2 x 748.44 - 37.80 - 37.80 (edge strips, rounded to
+  rows) = 317.52 um
+* area 5,699,938 um\ :sup:`2` (5.70 mm\ :sup:`2`), 0.78 mm\ :sup:`2` or
+  12.0% less than the first outline, and 0.9% under the 5.75 mm\ :sup:`2`
+  bound
+
+A corridor of 210 um would give a 340 um spine and a die of 5.75
+mm\ :sup:`2`, on the bound. At 190 um the spine would fall under 300 um.
+
+In the lower spine the lane streams, the IQ bus and the output all run west
+to east through 317.52 um instead of 540.5 um. Across the spine east of the
+merger SRAMs (where the north lanes' results turn west) about 450 wires
+cross on Metal3 and Metal5, against 756 tracks a layer. Global routing of
+the first compact layouts showed where this is tight, and the floorplan
+took three changes from those runs (see the compact floorplan record):
+
+* The reset synchronizer and its bypass, which drives all four lane reset
+  pins, sit in a small region just above the south channel's mouth, between
+  the lanes.
+* The IQ stages' port buffers join their stage regions, so that they stay
+  between the flops and the pins.
+* Global routing keeps 90% of Metal3's tracks in the top instead of 80%.
+
+Clock, power and channels are as in the first outline. The top's trunk
+runs up the south channel to the spine's middle and out to taps between the
+lane pins, which lie at the same offsets in the narrower lanes. The lane
+latency is its own (1.6 ns at the slow corner) in all four placements. The
+top's TopMetal2 straps (10 um wide, 50 um apart) keep 15 um between them in
+any die height, and the channels stay at 39.84 um.
