@@ -25,10 +25,21 @@ signoff-top-function:
 signoff-lane-function:
 	$(SIGNOFF) run signoff/sad_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_lane_function
 
+# The compact outline's lane through placement with its floorplan and scan
+# check and sign-off's early run, and its top through placement with the
+# top's floorplan check. The netlists and their proofs are those of the
+# first outline. The first outline's build folders are exported by this
+# make, so the inner one is told the compact ones.
+compact-ci:
+	$(MAKE) --no-print-directory VARIANT=compact LANE_BUILD=$(BUILD_ROOT)/compact/sad_lane \
+	  TOP_BUILD=$(BUILD_ROOT)/compact/sad_top lane lane-check lane-early
+	$(MAKE) --no-print-directory VARIANT=compact LANE_BUILD=$(BUILD_ROOT)/compact/sad_lane \
+	  TOP_BUILD=$(BUILD_ROOT)/compact/sad_top top
+
 TEST_STEPS := test-model test-lane-bench test-top-units test-bench
 # The top's sign-off configuration reads the supply sources that its power
 # grid stage writes, so the flows run ahead of the sign-off steps.
-CI_STEPS   := $(TEST_STEPS) lane-ci top-ci signoff-top-function signoff-lane-function
+CI_STEPS   := $(TEST_STEPS) lane-ci top-ci compact-ci signoff-top-function signoff-lane-function
 
 test:
 	sh flow/ci/run_steps.sh $(TEST_STEPS)
@@ -36,7 +47,7 @@ test:
 ci:
 	sh flow/ci/run_steps.sh $(CI_STEPS)
 
-.PHONY: test ci test-model test-lane-bench test-top-units test-bench signoff-top-function signoff-lane-function
+.PHONY: compact-ci test ci test-model test-lane-bench test-top-units test-bench signoff-top-function signoff-lane-function
 
 # SIGN-OFF OF BOTH LEVELS
 # Rebuilds the lane and the top to GDS, ECOs included, runs the full
