@@ -7,7 +7,9 @@ fault shown with a concrete case. Findings R1 to R9 come from the first
 review, and S1 to S5 from a second review of the revised plan. The plan and the
 specification were fixed as stated, and no requirement was eased. Findings
 F1 onwards are faults that the runs of the implementation showed later, with
-the same columns.
+the same columns. Findings C1 to C5 come from a review of the compact
+outline (the plan, section Compact outline), given only the requirements
+and the plan.
 
 In the last column, bench runs are named as the testbench names them, the
 model tests are in ``model/test_model.py``, and the project checks and
@@ -167,3 +169,67 @@ sign-off runs are recorded under ``runs/``.
        arrival for the capture edge, and the flow keeps the safer reading.
      - Run record correlation_1, and the flow's final figures against
        sign-off in runs signoff_2 and release_1_0.
+   * - C1
+     - ``iq_out`` has 3.75 ns of output delay. With the top's sinks at the
+       planned mean of 3.0 ns and a 5% late derate, an IQ flop launches at
+       (3.0 + 0.435) x 1.05 = 3.607 ns against the 3.525 ns that an ideal
+       capture clock leaves, so the port misses by 0.08 ns before any wire.
+     - high
+     - None needed in the block. The port budgets count from the mean
+       arrival of the core clock at the top's sinks, so that mean cancels
+       and only its derate and the clock-to-output remain. The plan's
+       compact section now says so.
+     - Sign-off timing of the top with its port budgets, and flat timing,
+       in releases 1.0 and 1.1 (``runs/release_1_1.rst``).
+   * - C2
+     - The skew budget (0.35 ns spread a level, 0.1 ns between levels)
+       adds up without the 5% derate. Two unshared 1.6 ns lane trees at 5%
+       add at least 0.16 ns, so two lane sinks can be 0.71 ns apart with
+       the derates.
+     - medium
+     - The clock report now measures skew also with the derates, from the
+       earliest early arrival of any sink to the latest late one, without
+       credit for shared branches, and fails above 0.6 ns. The compact
+       layouts read 0.488 ns on the flow's extraction, and the release 1.0
+       layouts 0.557 ns from that run's arrivals.
+     - Clock report of both releases, seen to fail on a sink file with one
+       sink's early arrival 0.1 ns earlier and its late one 0.1 ns later
+       (``runs/checks.rst``).
+   * - C3
+     - The kit's platform script makes Metal2 and Metal4 tracks every
+       0.42 um and Metal3 and Metal5 every 0.48 um, against the technology
+       LEF's pitches. On that grid only one lane pin in seven is on a track,
+       every second IQ pin is off track, and the spine has 661 tracks a
+       layer, not 756.
+     - medium
+     - None needed in the flow, which makes its own tracks at both levels
+       from the LEF pitches (0.48 um on Metal2 and Metal4, 0.42 um on Metal3
+       and Metal5), so every pin is on a track. The plan now names the grid.
+     - The router's markers (none) at both compact levels, and sign-off's
+       routing and DRC checks (``runs/compact_floorplan_1.rst``).
+   * - C4
+     - The plan said a 210 um corridor put the die on the 5.75 mm2 bound. On
+       the site and row grids it gives 3,036.00 x 1,897.56 um, or 5.761 mm2,
+       over the bound. The plan also gave two cell areas for one netlist and
+       did not say why the die is 1,890.00 um tall when 1,886.22 um is on
+       the row grid too.
+     - low
+     - The plan now gives 5.761 mm2, takes the cell area of the netlist that
+       synthesis gives for both releases, and says that the north lane row's
+       origin is rounded up to the row grid.
+     - Sign-off's die area goals of both compact levels, and the top's
+       aspect and channel check.
+   * - C5
+     - The plan named no layer or width for the top's own straps over the
+       spine and no strap to the merger SRAMs' Metal4 supply pins. A third
+       TopMetal2 line in a 15 um gap could be at most 5 um wide. The kit's
+       platform LEF holds only a 2 um TopMetal2 spacing, so a tool reading
+       it would pass a 10 um strap 2 um from its neighbour.
+     - low
+     - The plan now states the TopMetal1 pairs over the spine (4 um, 75 um
+       apart) and the Metal5 straps across the merger SRAMs (2 um every
+       15.12 um). No TopMetal2 line lies in the gaps. The wide-metal
+       spacing is measured by the project's own TopMetal2 check on the GDS
+       of both levels.
+     - TopMetal2 spacing check, sign-off's power grid and IR checks of both
+       compact levels (``runs/release_1_1.rst``).

@@ -654,8 +654,21 @@ The die follows from the lane:
   12.0% less than the first outline, and 0.9% under the 5.75 mm\ :sup:`2`
   bound
 
-A corridor of 210 um would give a 340 um spine and a die of 5.75
-mm\ :sup:`2`, on the bound. At 190 um the spine would fall under 300 um.
+The lane rows start on the 3.78 um row grid, and the north row's origin is
+rounded up, so the die is one row taller than the 1,886.22 um that the
+aspect alone would allow. A corridor of 210 um would give a 340 um spine
+and a die of 3,036.00 x 1,897.56 um (5.761 mm\ :sup:`2`), over the bound.
+At 190 um the spine would fall under 300 um.
+
+The cell area is that of the lane netlist of release 1.0, which synthesis
+gives again byte for byte. The 281,753 um\ :sup:`2` of the RTL freeze
+section belongs to the earlier netlist of lane run C.
+
+Pins and wires use the routing grid that both levels make from the kit's
+technology LEF, with tracks every 0.48 um on the vertical layers (Metal2,
+Metal4) and every 0.42 um on the horizontal ones (Metal3, Metal5). The lane
+pins at 0.96 um and the IQ pins at 0.84 um therefore sit on tracks, and
+317.52 um of spine holds 756 tracks on each horizontal layer.
 
 In the lower spine the lane streams, the IQ bus and the output all run west
 to east through 317.52 um instead of 540.5 um. Across the spine east of the
@@ -671,9 +684,19 @@ took three changes from those runs (see the compact floorplan record):
   between the flops and the pins.
 * Global routing keeps 90% of Metal3's tracks in the top instead of 80%.
 
-Clock, power and channels are as in the first outline. The top's trunk
-runs up the south channel to the spine's middle and out to taps between the
-lane pins, which lie at the same offsets in the narrower lanes. The lane
-latency is its own (1.6 ns at the slow corner) in all four placements. The
-top's TopMetal2 straps (10 um wide, 50 um apart) keep 15 um between them in
-any die height, and the channels stay at 39.84 um.
+Clock, power and channels are as in the first outline. Port budgets count
+from the mean arrival of the core clock at the top's sinks (the interface
+specification, section Top ports), so a later mean moves the port paths'
+launch and capture alike. Skew is measured both between latencies and with
+the 5% derates, from the earliest early arrival to the latest late one, and
+both must stay within 0.6 ns. The top's trunk runs up the south channel to
+the spine's middle and out to taps between the lane pins, which lie at the
+same offsets in the narrower lanes. The lane latency is its own (1.6 ns at
+the slow corner) in all four placements. The top's TopMetal2 straps (10 um
+wide, 50 um apart) keep 15 um between them in any die height, and the
+channels stay at 39.84 um. Under them the spine, channels and edge strips
+carry vertical TopMetal1 strap pairs (4 um wide, 75 um apart), and the
+merger SRAMs take horizontal Metal5 straps (2 um every 15.12 um) across
+their Metal4 supply pins, joined to the TopMetal1 straps above. The
+wide-metal spacing is measured on the layouts of both levels by the
+project's TopMetal2 check.

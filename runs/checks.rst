@@ -19,8 +19,9 @@ Check                       Measures                                            
 ==========================  ====================================================  ===================================
 ``flat_timing``             setup and hold WNS and TNS over both levels, func     every slack 0 or more
                             and shift, slow and fast, worst lane boundary paths
-``clock_report``            clk_core arrival at every flop and SRAM clock pin     insertion 5.1 ns, skew 0.6 ns,
-                            of both levels, by sink group, slow and fast          0.175 ns off the level's mean,
+``clock_report``            clk_core arrival at every flop and SRAM clock pin     insertion 5.1 ns, skew 0.6 ns
+                            of both levels, by sink group, slow and fast          with and without derates,
+                                                                                  0.175 ns off the level's mean,
                                                                                   lane mean 0.1 ns off the top's
 ``hold_buffers``            hold cells over standard-cell area at each level      under 10%
 ``tm2_spacing``             space beside TopMetal2 lines wider than 5 um, where   5 um
@@ -588,3 +589,28 @@ Not checked
 * In both timed runs 14,047 set and reset arcs carry no delay, which a shift
   never uses, and 219 of 258,962 interconnect entries are not applied. The
   SRAMs' timing checks only report, and drive no X.
+
+Skew with derates
+-----------------
+
+The clock report measured skew only between latencies, midway between each
+sink's early and late arrival, while the specification's targets hold with
+5% OCV. It now also takes the skew with the derates, from the earliest early
+arrival of any sink to the latest late one, with no credit for the branches
+that two sinks share, and fails when either figure is over 0.6 ns.
+
+=========================================  =================  ==================
+Layouts                                    Skew (ns)          With derates (ns)
+=========================================  =================  ==================
+release 1.0 (arrivals of run release_1_0)  0.285              0.557
+compact, run 8 (flow's extraction)         0.218              0.488
+=========================================  =================  ==================
+
+It was seen to fail on a copy of run 8's slow arrivals in which the latest
+sink (``u_lane3/beat_data[62]``) arrives 0.1 ns earlier early and 0.1 ns
+later late, so that its latency and the skew between latencies stay as they
+were (0.218 ns)::
+
+   clock_report: skew with derates 0.688 ns over both levels at slow, over 0.6 ns
+   CHECK clock_report FAIL slow: insertion 3.153 ns, skew 0.218 ns (0.688 ns with derates), ...
+

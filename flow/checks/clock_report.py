@@ -97,7 +97,10 @@ def main(def_path, lane_def_path, table_path, *sink_paths):
 
     # TABLE
     # Latency is midway between the early and late arrival, as the port
-    # budgets count it, and insertion delay is the late arrival.
+    # budgets count it, and insertion delay is the late arrival. Skew is
+    # taken both ways: between latencies, and with the derates, from the
+    # earliest early arrival to the latest late one, with no credit for the
+    # branches that two sinks share.
     rows = []
     figures = {}
     for corner in ("slow", "fast"):
@@ -110,16 +113,19 @@ def main(def_path, lane_def_path, table_path, *sink_paths):
                 rows.append((corner, group, len(values), min(values), mean(values), max(values)))
         insertion = max(late for _master, _early, late in sinks.values())
         skew = max(latency.values()) - min(latency.values())
+        derated = max(late for _master, _early, late in sinks.values()) - min(early for _master, early, _late in sinks.values())
         spread = max(abs(latency[n] - level_mean[levels[n]]) for n in sinks)
         worst_sink = max(sinks, key=lambda n: abs(latency[n] - level_mean[levels[n]]))
         offset = max(abs(level_mean[lane] - level_mean["top"]) for lane in LANES)
-        figures[corner] = (insertion, skew, spread, worst_sink, offset, level_mean)
+        figures[corner] = (insertion, skew, derated, spread, worst_sink, offset, level_mean)
 
-    insertion, skew, spread, worst_sink, offset, level_mean = figures["slow"]
+    insertion, skew, derated, spread, worst_sink, offset, level_mean = figures["slow"]
     if insertion > INSERTION_LIMIT:
         faults.append(f"insertion delay {insertion:.3f} ns at slow, over {INSERTION_LIMIT} ns")
     if skew > SKEW_LIMIT:
         faults.append(f"skew {skew:.3f} ns over both levels at slow, over {SKEW_LIMIT} ns")
+    if derated > SKEW_LIMIT:
+        faults.append(f"skew with derates {derated:.3f} ns over both levels at slow, over {SKEW_LIMIT} ns")
     if spread > SPREAD_LIMIT:
         faults.append(f"{worst_sink} is {spread:.3f} ns off its level's mean at slow, over {SPREAD_LIMIT} ns")
     for lane in LANES:
@@ -133,16 +139,17 @@ def main(def_path, lane_def_path, table_path, *sink_paths):
         for corner, group, count, low, average, high in rows:
             out.write(f"{corner:6}  {group:26}  {count:5}  {low:8.3f}  {average:9.3f}  {high:8.3f}\n")
         out.write(f"{rule}\n\n")
-        heads = ["Corner", "Insertion (ns)", "Skew (ns)", "Sink off mean (ns)", "Lane off top (ns)", "Top mean (ns)"]
+        heads = ["Corner", "Insertion (ns)", "Skew (ns)", "Skew with derates (ns)", "Sink off mean (ns)", "Lane off top (ns)",
+                 "Top mean (ns)"]
         rule = "  ".join("=" * len(head) for head in heads)
         out.write(f"{rule}\n{'  '.join(heads)}\n{rule}\n")
-        for corner, (insertion_c, skew_c, spread_c, _sink, offset_c, means) in figures.items():
-            values = [insertion_c, skew_c, spread_c, offset_c, means["top"]]
+        for corner, (insertion_c, skew_c, derated_c, spread_c, _sink, offset_c, means) in figures.items():
+            values = [insertion_c, skew_c, derated_c, spread_c, offset_c, means["top"]]
             out.write(f"{corner:6}  " + "  ".join(f"{value:{len(head)}.3f}" for value, head in zip(values, heads[1:])) + "\n")
         out.write(f"{rule}\n")
     print(open(table_path).read(), end="")
 
-    verdict("clock_report", faults, f"slow: insertion {insertion:.3f} ns, skew {skew:.3f} ns, "
+    verdict("clock_report", faults, f"slow: insertion {insertion:.3f} ns, skew {skew:.3f} ns ({derated:.3f} ns with derates), "
             f"sink off its level's mean {spread:.3f} ns, lane mean off the top's {offset:.3f} ns")
 
 
