@@ -12,6 +12,19 @@ sad_lane,setup_slack_ns,0.721314
 sad_lane,synth_cells,18368
 sad_lane,timed_endpoints,14431
 sad_lane,wire_length_um,1.18043e+06
+sad_lane_compact,bench_cycles_per_result,29
+sad_lane_compact,cell_area_um2,353997
+sad_lane_compact,core_area_um2,1.05105e+06
+sad_lane_compact,die_area_um2,1.07991e+06
+sad_lane_compact,excepted_endpoints,0
+sad_lane_compact,exceptions,3
+sad_lane_compact,hold_slack_ns,0.102543
+sad_lane_compact,period_ns,7.5
+sad_lane_compact,power_mw,33.173
+sad_lane_compact,setup_slack_ns,0.820077
+sad_lane_compact,synth_cells,18368
+sad_lane_compact,timed_endpoints,14431
+sad_lane_compact,wire_length_um,1.16711e+06
 sad_top,bench_cycles_per_result,29
 sad_top,cell_area_um2,289807
 sad_top,core_area_um2,6.21673e+06
@@ -26,3 +39,17 @@ sad_top,setup_slack_ns,1.39938
 sad_top,synth_cells,7740
 sad_top,timed_endpoints,18473
 sad_top,wire_length_um,1.8457e+06
+sad_top_compact,bench_cycles_per_result,29
+sad_top_compact,cell_area_um2,293062
+sad_top_compact,core_area_um2,5.45452e+06
+sad_top_compact,die_area_um2,5.69994e+06
+sad_top_compact,excepted_endpoints,4499
+sad_top_compact,exceptions,11
+sad_top_compact,hold_slack_ns,0.039916
+sad_top_compact,max_delays_ns,7.5
+sad_top_compact,period_ns,7.5
+sad_top_compact,power_mw,150.098
+sad_top_compact,setup_slack_ns,1.13746
+sad_top_compact,synth_cells,7709
+sad_top_compact,timed_endpoints,18473
+sad_top_compact,wire_length_um,1.84459e+06
