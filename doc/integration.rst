@@ -506,3 +506,78 @@ The lane's IR-drop share is 2.0% of the 3%, from its TopMetal1 straps to its
 cells. Run release_1_0 read 0.029% on ``VDD`` and 0.026% on ``VSS``, with
 ideal supplies on all of the straps and the lane's 33.5 mW of the workload at
 the typical corner.
+
+Compact outline (release 1.1)
+-----------------------------
+
+Release 1.1 is the same block in the compact outline, 3,015.84 um by
+1,890.00 um (5.70 mm\ :sup:`2`), built with ``VARIANT=compact``. Its
+function, ports, clocks, resets, port budgets, scan chains, lane latency
+budget and the SoC's duties in the sections above are those of release 1.0.
+Only the geometry and the figures below differ, all from run release_1_1.
+``make handoff VARIANT=compact`` builds its views into
+``build/compact/handoff/``.
+
+Pins, as pin centres from the final DEF in um from the block's lower-left
+corner. The layers, the order and the pitch of each edge are those of
+release 1.0.
+
+============================================  ===================================  =========================
+Pins                                          Edge                                 Position
+============================================  ===================================  =========================
+``iq_in[0:128]``, ``iq_out[0:128]``           west (x = 0), east (x = 3,015.84)    y = 812.280 to 919.800
+``rf_data[0:95]``, ``rf_valid``,              west                                 y = 983.640 to 1,065.960
+``rf_last``, ``rf_ready``
+``disp_data[0:31]``, ``disp_valid``,          east                                 y = 1,010.520 to 1,039.080
+``disp_last``, ``disp_ready``
+``ahb_hsel`` to ``ahb_hrdata[31]``            north (y = 1,890.00)                 x = 1,486.080 to 1,530.240
+``scan_in[0:19]`` to ``scan_out[19]``         south (y = 0)                        x = 1,486.080 to 1,530.240
+``clk_core``                                  south                                x = 1,508.160
+============================================  ===================================  =========================
+
+The north and south pins are centred on the channels' mouths
+(x = 1,487.84 to 1,527.68).
+
+The supply pins are the TopMetal2 straps, 10 um wide, 50 um apart for a
+net and 25 um apart between the nets: 36 ``VDD`` straps at y = 70 to
+1,820 um and 37 ``VSS`` straps at y = 45 to 1,845 um. The SoC connects all
+73 straps at both ends, as for release 1.0.
+
+============================================  ======  =============
+Static IR drop, worst rail                    Share   Run release_1_1
+============================================  ======  =============
+Lane, from its TopMetal1 straps to its cells  2.0%    0.028%
+Top, from the strap ends to the lane pins     1.0%    0.188% (estimate)
+Block                                         3.0%    0.216%
+============================================  ======  =============
+
+The top's figure counts each lane with the 33.2 mW of the lane's own run,
+as in release 1.0, so it is an estimate. The block draws 150.1 mW on the
+workload at the typical corner.
+
+The compact lane is 1,442.88 um by 748.44 um. Its 187 signal pins sit every
+0.96 um from x = 625.44 to 806.88 um on the edge that faces the spine, in
+release 1.0's order and alternating Metal2 and Metal4, with ``clk_core`` on
+Metal4 at x = 721.44 um. Its supply pins are vertical TopMetal1 straps,
+4 um wide, 50 um apart a net: 29 ``VDD`` at x = 17.3 to 1,417.3 um and 28
+``VSS`` at x = 42.3 to 1,392.3 um. Its timing views, budgets and latency
+are those of the lane above, with these figures of run release_1_1:
+
+=========================================  ============  ============  ============  ============
+Lane latency, run release_1_1 (ns)         Pin, slow     Mean, slow    Latency slow  Latency fast
+=========================================  ============  ============  ============  ============
+lane's own sign-off, over its registers                                1.595         0.676
+``u_lane0``, ``u_lane2``                   1.170         2.785         1.615         0.684
+``u_lane1``, ``u_lane3``                   1.213         2.811         1.598         0.680
+=========================================  ============  ============  ============  ============
+
+Pin arrivals are read at the input of the lane's first clock buffer, a few
+um inside the pin. The lane means lie 0.047 ns at most from the top's, and
+every sink of both levels within 0.123 ns of its level's mean. The top's
+timing model reads up to 0.243 ns optimistic at its inputs with the 5%
+derates (scan inputs, setup at slow), so an SoC that times the block by its
+model adds that margin, as for release 1.0.
+
+Density, fill and the kit's extra rules were checked on release 1.0 only.
+The compact GDS carries the same cells and SRAMs and no fill, so the SoC
+must fill it as it fills release 1.0.

@@ -10,44 +10,57 @@ routed run sign-off's worst hold slack after repair. Overflow and
 DRC count are those of the router, and stay empty until a run routes. Area
 counts standard cells only, and cells count standard-cell instances.
 
-==================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======
-Record              Level     Stage reached    WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area (um2)  Cells
-==================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======
-lane_place_1 A      sad_lane  placement        +0.587    0         -0.661                     312,621     19,900
-lane_place_1 B      sad_lane  placement        +0.841    0         -0.674                     318,402     20,145
-lane_place_1 C      sad_lane  placement        +0.749    0         -0.670                     318,815     20,384
-lane_place_1 D      sad_lane  placement        +0.665    0         -0.682                     317,513     20,204
-lane_place_1 E      sad_lane  placement        +0.991    0         -0.668                     330,019     20,685
-lane_place_1 F      sad_lane  placement        +0.657    0         -0.668                     324,571     20,241
-lane_route_1 A      sad_lane  sign-off         +0.726    0         +0.039    5         0      361,347     22,461
-lane_route_1 B      sad_lane  sign-off         +0.784    0         +0.120    0         0      361,744     22,567
-lane_route_1 C      sad_lane  sign-off         +0.788    0         +0.121    0         0      361,692     22,562
-lane_route_1 D      sad_lane  sign-off         +0.807    0         +0.119    0         0      364,085     22,841
-lane_route_1 E      sad_lane  sign-off         +0.576    0         +0.124    1         0      364,379     22,930
-lane_route_1 F      sad_lane  sign-off         +0.573    0         +0.125    0         0      363,539     22,738
-top_place_1 A       sad_top   placement        -0.466    -0.551    -0.344                                 13,169
-top_place_1 B       sad_top   placement        +0.356    0         -0.344                                 13,175
-top_place_1 C       sad_top   placement        -0.662    -2.049    -0.374                     283,629     12,081
-top_place_1 D       sad_top   placement        +1.092    0         -0.338                     284,841     12,061
-top_place_1 E       sad_top   placement        +0.528    0         -0.351                     283,691     12,174
-top_place_1 E'      sad_top   placement        -0.948    -20.429   -0.451                     283,691     12,174
-top_place_1 F       sad_top   placement        +0.538    0         -0.444                     291,536     12,969
-top_place_1 G       sad_top   placement        +0.829    0         -0.455                     291,102     13,034
-top_route_1 B       sad_top   routing                                         432       0
-top_route_1 C       sad_top   GDS              +0.329    0         +0.047    0         0      323,489
-top_route_1 D       sad_top   GDS              +0.312    0         +0.052    0         0      326,024
-top_route_1 E       sad_top   GDS              +0.261    0         +0.063    0         0      322,134     15,619
-top_route_1 F       sad_top   GDS              +0.459    0         +0.043    0         0      327,523
-top_route_1 G       sad_top   sign-off         +0.059    0         +0.060    0         0      323,801     15,475
-top_route_1 H       sad_top   sign-off         +0.023    0         +0.069    0         0      322,767     15,412
-top_route_1 I       sad_top   sign-off         -0.026    -0.026    +0.069    0         0      322,706
-top_route_1 J       sad_top   sign-off         +0.129    0         +0.069    0         0      322,707     15,412
-signoff_1 A         sad_lane  sign-off         +0.573    0         +0.125    0         0      363,539     22,738
-signoff_1 B         sad_top   sign-off         +0.985    0         +0.106    0         0      322,707     15,412
-correlation_1       sad_top   GDS              +1.300    0         +0.050    1         0      287,642     13,082
-signoff_2 A         sad_lane  sign-off         +0.721    0         +0.099    0         0      354,037     22,011
-signoff_2 C         sad_top   sign-off         +1.272    0         +0.072    0         0      288,825     13,253
-signoff_2 D         sad_top   sign-off         +1.399    0         +0.054    0         0      289,807     13,385
-release_1_0 A       sad_lane  sign-off         +0.721    0         +0.099    0         0      354,037     22,011
-release_1_0 B       sad_top   sign-off         +1.399    0         +0.054    0         0      289,807     13,385
-==================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======
+=====================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======
+Record                 Level     Stage reached    WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area (um2)  Cells
+=====================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======
+lane_place_1 A         sad_lane  placement        +0.587    0         -0.661                     312,621     19,900
+lane_place_1 B         sad_lane  placement        +0.841    0         -0.674                     318,402     20,145
+lane_place_1 C         sad_lane  placement        +0.749    0         -0.670                     318,815     20,384
+lane_place_1 D         sad_lane  placement        +0.665    0         -0.682                     317,513     20,204
+lane_place_1 E         sad_lane  placement        +0.991    0         -0.668                     330,019     20,685
+lane_place_1 F         sad_lane  placement        +0.657    0         -0.668                     324,571     20,241
+lane_route_1 A         sad_lane  sign-off         +0.726    0         +0.039    5         0      361,347     22,461
+lane_route_1 B         sad_lane  sign-off         +0.784    0         +0.120    0         0      361,744     22,567
+lane_route_1 C         sad_lane  sign-off         +0.788    0         +0.121    0         0      361,692     22,562
+lane_route_1 D         sad_lane  sign-off         +0.807    0         +0.119    0         0      364,085     22,841
+lane_route_1 E         sad_lane  sign-off         +0.576    0         +0.124    1         0      364,379     22,930
+lane_route_1 F         sad_lane  sign-off         +0.573    0         +0.125    0         0      363,539     22,738
+top_place_1 A          sad_top   placement        -0.466    -0.551    -0.344                                 13,169
+top_place_1 B          sad_top   placement        +0.356    0         -0.344                                 13,175
+top_place_1 C          sad_top   placement        -0.662    -2.049    -0.374                     283,629     12,081
+top_place_1 D          sad_top   placement        +1.092    0         -0.338                     284,841     12,061
+top_place_1 E          sad_top   placement        +0.528    0         -0.351                     283,691     12,174
+top_place_1 E'         sad_top   placement        -0.948    -20.429   -0.451                     283,691     12,174
+top_place_1 F          sad_top   placement        +0.538    0         -0.444                     291,536     12,969
+top_place_1 G          sad_top   placement        +0.829    0         -0.455                     291,102     13,034
+top_route_1 B          sad_top   routing                                        432       0
+top_route_1 C          sad_top   GDS              +0.329    0         +0.047    0         0      323,489
+top_route_1 D          sad_top   GDS              +0.312    0         +0.052    0         0      326,024
+top_route_1 E          sad_top   GDS              +0.261    0         +0.063    0         0      322,134     15,619
+top_route_1 F          sad_top   GDS              +0.459    0         +0.043    0         0      327,523
+top_route_1 G          sad_top   sign-off         +0.059    0         +0.060    0         0      323,801     15,475
+top_route_1 H          sad_top   sign-off         +0.023    0         +0.069    0         0      322,767     15,412
+top_route_1 I          sad_top   sign-off         -0.026    -0.026    +0.069    0         0      322,706
+top_route_1 J          sad_top   sign-off         +0.129    0         +0.069    0         0      322,707     15,412
+signoff_1 A            sad_lane  sign-off         +0.573    0         +0.125    0         0      363,539     22,738
+signoff_1 B            sad_top   sign-off         +0.985    0         +0.106    0         0      322,707     15,412
+correlation_1          sad_top   GDS              +1.300    0         +0.050    1         0      287,642     13,082
+signoff_2 A            sad_lane  sign-off         +0.721    0         +0.099    3         0      354,037     22,011
+signoff_2 C            sad_top   sign-off         +1.272    0         +0.072    0         0      288,825     13,253
+signoff_2 D            sad_top   sign-off         +1.399    0         +0.054    2         0      289,807     13,385
+release_1_0 A          sad_lane  sign-off         +0.721    0         +0.099    3         0      354,037     22,011
+release_1_0 B          sad_top   sign-off         +1.399    0         +0.054    2         0      289,807     13,385
+compact_floorplan_1 L  sad_lane  sign-off         +0.820    0         +0.103    7         0      353,997     22,103
+compact_floorplan_1 1  sad_top   GDS              +0.599    0         +0.034              0
+compact_floorplan_1 2  sad_top   GDS              +0.782    0         +0.062    82        0
+compact_floorplan_1 3  sad_top   routing                                        8,676
+compact_floorplan_1 4  sad_top   GDS              +0.896    0         +0.051    89        0
+compact_floorplan_1 5  sad_top   GDS              +1.128    0         +0.038    26        0
+compact_floorplan_1 6  sad_top   GDS              +0.877    0         +0.032    16        0
+compact_floorplan_1 7  sad_top   GDS              +0.891    0         +0.043    3         0
+compact_floorplan_1 8  sad_top   sign-off         +1.137    0         +0.040    2         0      293,062     13,690
+release_1_0_rebuild A  sad_lane  sign-off         +0.721    0         +0.099    3         0      354,037     22,011
+release_1_0_rebuild B  sad_top   sign-off         +1.399    0         +0.054    2         0      289,807     13,385
+release_1_1 A          sad_lane  sign-off         +0.820    0         +0.103    7         0      353,997     22,103
+release_1_1 B          sad_top   sign-off         +1.137    0         +0.040    2         0      293,062     13,690
+=====================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======
