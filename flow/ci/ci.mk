@@ -28,13 +28,13 @@ signoff-lane-function:
 # The compact outline's lane through placement with its floorplan and scan
 # check and sign-off's early run, and its top through placement with the
 # top's floorplan check. The netlists and their proofs are those of the
-# first outline. The first outline's build folders are exported by this
-# make, so the inner one is told the compact ones.
+# first outline. This make exports the first outline's build folders and
+# lane views, which the inner one would take for its own.
 compact-ci:
-	$(MAKE) --no-print-directory VARIANT=compact LANE_BUILD=$(BUILD_ROOT)/compact/sad_lane \
-	  TOP_BUILD=$(BUILD_ROOT)/compact/sad_top lane lane-check lane-early
-	$(MAKE) --no-print-directory VARIANT=compact LANE_BUILD=$(BUILD_ROOT)/compact/sad_lane \
-	  TOP_BUILD=$(BUILD_ROOT)/compact/sad_top top
+	unset LANE_BUILD TOP_BUILD TOP_LANE_VIEWS; \
+	$(MAKE) --no-print-directory VARIANT=compact lane lane-check lane-early
+	unset LANE_BUILD TOP_BUILD TOP_LANE_VIEWS; \
+	$(MAKE) --no-print-directory VARIANT=compact top
 
 TEST_STEPS := test-model test-lane-bench test-top-units test-bench
 # The top's sign-off configuration reads the supply sources that its power
