@@ -109,3 +109,15 @@ global routing use 90% of Metal3's tracks instead of 80%. Both global
 routes then end 3 and 2 tracks over, as the first outline's did, and the
 detailed router left no marker in any run from 1 to 8. Run 8 is the top of
 release 1.1.
+
+CI
+--
+
+CI builds the compact lane and top through placement (``compact-ci``).
+Its first run, in a fresh clone with an empty home folder, passed all 9
+steps in 10 min 28 s, but its log showed the compact top at 3,215.52 x
+2,014.74 um: the CI make exports the first outline's lane views, and the
+inner make took them for its own, so the compact top was placed on
+release 1.0's lane abstract. The step now clears the exported build
+folders and lane views before it calls make, and its top came out at
+3,015.84 x 1,890.00 um with the compact lane's views.
