@@ -27,12 +27,12 @@ and the IQ bus between them. Release 1.0's picture of the first outline is
 | 1.1 | a7488f2 | compact: die 3,015.84 x 1,890.00 um (5.70 mm2), lane 1,442.88 x 748.44 um | `make release VARIANT=compact` | `runs/release_1_1.rst` |
 | 1.0 | 1f5ef03 | first: die 3,215.52 x 2,014.74 um (6.48 mm2), lane 1,542.72 x 699.30 um | `make release` | `runs/release_1_0.rst` |
 
-Both releases hold the same RTL, testbench, constraints and netlists, and
-differ only in the floorplan. Release 1.1 recovers 0.78 mm2 (12.0%) of empty
-spine: the lane's pin corridor shrinks from 300 to 200 um, the lane grows
-taller at the same 54% utilization, and the spine comes out at 317.52 um
-instead of 540.5 um (the plan, section Compact outline). Its settings change
-those of 1.0 in `flow/lane/settings_compact.tcl` and
+Both releases hold the same RTL, testbench, constraints and synthesized
+netlists, and differ only in the floorplan. Release 1.1 recovers 0.78 mm2
+(12.0%) of empty spine: the lane's pin corridor shrinks from 300 to 200 um,
+the lane grows taller at the same 54% utilization, and the spine comes out at
+317.52 um instead of 540.5 um (the plan, section Compact outline). Its
+settings change those of 1.0 in `flow/lane/settings_compact.tcl` and
 `flow/top/settings_compact.tcl`, it builds in `build/compact/`, and it is
 judged by `signoff/sad_lane_compact.toml` and `signoff/sad_top_compact.toml`.
 
