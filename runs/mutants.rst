@@ -32,10 +32,12 @@ sad_top    f660b3c                    28 of 30     16 of 20         16, 32, 90, 
 sad_top    c78b4e3                    30 of 30     19 of 20         90
 sad_top    working tree at fcf094f    30 of 30     19 of 20         90
 sad_top    1f5ef03 (release 1.0)      30 of 30     19 of 20         90
+sad_top    a7488f2 (release 1.1)      30 of 30     19 of 20         90
 sad_lane   f660b3c                    26 of 30     18 of 20         3, 4, 6, 13, 92, 110
 sad_lane   c78b4e3                    29 of 30     19 of 20         3, 92
 sad_lane   working tree at a18461f    29 of 30     20 of 20         3
 sad_lane   1f5ef03 (release 1.0)      29 of 30     19 of 20         3, 92
+sad_lane   a7488f2 (release 1.1)      29 of 30     19 of 20         3, 92
 =========  =========================  ===========  ===============  =======================
 
 Mutants that the check set aside by rule, or proved equivalent, were redrawn
@@ -250,3 +252,10 @@ testbench is committed as of ``8cb4f63``) drew the same mutants again. At a
 release sign-off leaves the extra testbench out, so lane 92 survives there
 as the row above shows, and is caught whenever that testbench counts. The
 survivors are otherwise the same: lane 3 and top 90, both explained above.
+
+The release run of the compact outline (``release_1_1``, commit
+``a7488f2``) judged the same RTL and testbenches under the compact
+configurations and drew the same mutants, with the same survivors. Its
+lane run before the release, with the lane bank testbench counted, caught
+29 of 30 and 20 of 20.
+
