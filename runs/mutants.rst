@@ -255,7 +255,7 @@ survivors are otherwise the same: lane 3 and top 90, both explained above.
 
 The release run of the compact outline (``release_1_1``, commit
 ``a7488f2``) judged the same RTL and testbenches under the compact
-configurations and drew the same mutants, with the same survivors. Its
+configurations and left the same survivors. Its
 lane run before the release, with the lane bank testbench counted, caught
 29 of 30 and 20 of 20.
 
