@@ -578,6 +578,7 @@ timing model reads up to 0.243 ns optimistic at its inputs with the 5%
 derates (scan inputs, setup at slow), so an SoC that times the block by its
 model adds that margin, as for release 1.0.
 
-Density, fill and the kit's extra rules were checked on release 1.0 only.
-The compact GDS carries the same cells and SRAMs and no fill, so the SoC
-must fill it as it fills release 1.0.
+The compact GDS carries no fill either. The kit's density deck fails on it
+as on release 1.0 (Activ 30.8%, Metal1 to Metal5 13.1 to 25.1%, TopMetal1
+16.7%), so the SoC must fill it as it fills release 1.0. The stricter
+antenna deck found no marker on it.

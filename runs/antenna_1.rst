@@ -32,6 +32,9 @@ threads and took 12 to 14 minutes.
   input that shows the deck finds what the diodes cover.
 * Run C, the top's GDS of the release run (``release_1_0``, GDS sha256
   beginning ``a24bbd53``), after that run.
+* Run D, the compact top's GDS of release 1.1 (``release_1_1``, GDS sha256
+  beginning ``ee32fa84``), after that run, at two threads (11 minutes 48
+  seconds).
 
 Results
 -------
@@ -42,6 +45,7 @@ Run    Layout                               Markers  Nets             Worst rati
 A      layout J, as built                   0        0                none over 200
 B      layout J, diodes emptied             20       2 (4 gates)      306
 C      release_1_0, as built                0        0                none over 200
+D      release_1_1, as built                0        0                none over 200
 =====  ===================================  =======  ===============  =====================
 
 In run B both nets are lane edge nets. Their gates lie at (942.3, 1286.0) and

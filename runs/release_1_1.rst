@@ -132,17 +132,26 @@ reference register. Without derates the two agree within 3 ps. The IQ
 outputs read +2.515 ns of setup in flat timing at slow, which settles
 review item C1 on the layout.
 
+Run after the release
+---------------------
+
+Two of the kit's decks ran on this run's top GDS (sha256 beginning
+``ee32fa84``) afterwards:
+
+* The stricter antenna deck for the nets across the lane edges found no
+  marker (run D of ``antenna_1``).
+* The kit's density deck (15 minutes) fails, as on release 1.0, because
+  the block carries no metal or active fill: Activ 30.8% against a minimum
+  of 35%, Metal1 to Metal5 13.1 to 25.1% against 35%, TopMetal1 16.7%
+  against 25%. GatPoly (21.4%) and TopMetal2 (38.6%) pass. Fill is left to
+  the SoC, as for release 1.0.
+
 Not checked
 -----------
 
-* The kit's density deck and its full deck with extra rules were not run on
-  this release's GDS. Release 1.0's results (no fill, density under the
-  kit's minimums; only off-grid Metal1 pins of the kit's SRAM layouts under
-  the extra rules) hold for the same cells and SRAMs, but were not
-  repeated.
-* The stricter antenna deck for the nets across the lane edges was not run
-  on this release. The edge diodes are placed by the same script as in
-  release 1.0, where the deck found no marker.
+* Sign-off's DRC without the kit's density rules and, as sign-off does over
+  10,000 cells, without its extra rules. The SRAMs are black boxes to DRC
+  and LVS, and their figures rest on the kit's Liberty.
 * Capture cycles in scan mode. The scan shift covered zero delay, the fast
   corner and the slow corner, the last on sign-off's slow parasitics.
 * The compact top's abstract was not tried in an SoC floorplan.
