@@ -105,13 +105,14 @@ trees, port buffers and hold cells come on top of the logic.
   so lane 92 counts as a survivor there (`runs/mutants.rst`).
 - Sign-off's DRC ran without the kit's density rules and, as sign-off does
   for designs of over 10,000 cells, without its extra rules. The block
-  carries no metal or active fill, and the kit's density deck fails on
-  release 1.0 (Metal1 to Metal5 at 12 to 23% against 35%), so fill is left
-  to the SoC (`doc/integration.rst`). The kit's full deck with its extra
+  carries no metal or active fill, and the kit's density deck fails on both
+  releases (Metal1 to Metal5 at 12 to 25% against 35%), so fill is left to
+  the SoC (`doc/integration.rst`). The kit's full deck with its extra
   rules, run on the release 1.0 GDS, breaks only `metal1_pin_Offgrid`, on
-  the pin shapes of the kit's SRAM layouts. Neither deck was run on release
-  1.1. The SRAMs are black boxes to sign-off's DRC and LVS, and every figure
-  that rests on their Liberty is as good as that model.
+  the pin shapes of the kit's SRAM layouts. The stricter antenna deck for
+  the nets across the lane edges finds no marker on either release. The
+  SRAMs are black boxes to sign-off's DRC and LVS, and every figure that
+  rests on their Liberty is as good as that model.
 - The top's hold margin is 40 ps at the fast corner in release 1.1, against
   54 ps in 1.0.
 - The compact lane's global routing ended 7 tracks over (3 in 1.0), and the
