@@ -110,8 +110,11 @@ u_lane3      1.213       2.811        1.599         0.522       1.202        0.6
 One latency holds in all four placements within 20 ps of the lane's own
 1.595 ns, against 7 ps in release 1.0. The west lanes' pins are reached
 43 ps before the east ones', and their means only 26 ps before, so the west
-placements read 17 ps more. The cause was not traced. The lane means lie
-within 0.047 ns of the top's, against 0.1 ns.
+placements read 17 ps more. The clock reaches the west lanes' pins with a
+slew of 52 ps against 42 ps at the east ones, which accounts for 6 ps of it
+in the lane's first clock buffer (150 against 144 ps, slow). The rest was
+not traced. The lane means lie within 0.047 ns of the top's, against
+0.1 ns.
 
 Hand-off
 --------
