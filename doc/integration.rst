@@ -581,4 +581,6 @@ model adds that margin, as for release 1.0.
 The compact GDS carries no fill either. The kit's density deck fails on it
 as on release 1.0 (Activ 30.8%, Metal1 to Metal5 13.1 to 25.1%, TopMetal1
 16.7%), so the SoC must fill it as it fills release 1.0. The stricter
-antenna deck found no marker on it.
+antenna deck found no marker on it, and the kit's full deck with its extra
+rules broke only ``metal1_pin_Offgrid``, on the Metal1 pins of the kit's
+SRAM layouts, as on release 1.0.

@@ -138,7 +138,7 @@ review item C1 on the layout.
 Run after the release
 ---------------------
 
-Two of the kit's decks ran on this run's top GDS (sha256 beginning
+Three of the kit's decks ran on this run's top GDS (sha256 beginning
 ``ee32fa84``) afterwards:
 
 * The stricter antenna deck for the nets across the lane edges found no
@@ -148,13 +148,21 @@ Two of the kit's decks ran on this run's top GDS (sha256 beginning
   of 35%, Metal1 to Metal5 13.1 to 25.1% against 35%, TopMetal1 16.7%
   against 25%. GatPoly (21.4%) and TopMetal2 (38.6%) pass. Fill is left to
   the SoC, as for release 1.0.
+* The kit's full deck without density, extra rules included
+  (``run_drc.py --no_density --mp=4``, 71 minutes): the maximal rule set
+  found 0 errors, and the only rule broken is ``metal1_pin_Offgrid``, with
+  12,800 markers, as on release 1.0. All lie on the Metal1 pin shapes of
+  the kit's SRAM layouts: 768 inside each of the 16 lane SRAMs (found by
+  their placement in the compact lanes) and 512 inside the merger SRAM's
+  own cell.
 
 Not checked
 -----------
 
-* Sign-off's DRC without the kit's density rules and, as sign-off does over
-  10,000 cells, without its extra rules. The SRAMs are black boxes to DRC
-  and LVS, and their figures rest on the kit's Liberty.
+* Sign-off's DRC runs without the kit's density rules and, as sign-off does
+  over 10,000 cells, without its extra rules (both run afterwards, above).
+  The SRAMs are black boxes to sign-off's DRC and LVS, and their figures
+  rest on the kit's Liberty.
 * Capture cycles in scan mode. The scan shift covered zero delay, the fast
   corner and the slow corner, the last on sign-off's slow parasitics.
 * The compact top's abstract was not tried in an SoC floorplan.

@@ -108,8 +108,8 @@ trees, port buffers and hold cells come on top of the logic.
   carries no metal or active fill, and the kit's density deck fails on both
   releases (Metal1 to Metal5 at 12 to 25% against 35%), so fill is left to
   the SoC (`doc/integration.rst`). The kit's full deck with its extra
-  rules, run on the release 1.0 GDS, breaks only `metal1_pin_Offgrid`, on
-  the pin shapes of the kit's SRAM layouts. The stricter antenna deck for
+  rules, run on the GDS of both releases, breaks only `metal1_pin_Offgrid`,
+  on the pin shapes of the kit's SRAM layouts. The stricter antenna deck for
   the nets across the lane edges finds no marker on either release. The
   SRAMs are black boxes to sign-off's DRC and LVS, and every figure that
   rests on their Liberty is as good as that model.
