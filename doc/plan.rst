@@ -700,3 +700,170 @@ merger SRAMs take horizontal Metal5 straps (2 um every 15.12 um) across
 their Metal4 supply pins, joined to the TopMetal1 straps above. The
 wide-metal spacing is measured on the layouts of both levels by the
 project's TopMetal2 check.
+
+SAD limit interrupt (ECO 1, release 1.2)
+----------------------------------------
+
+Firmware must learn when the tracker delivers a displacement whose minimum
+SAD is high, which marks a decorrelated match, without reading every word.
+Release 1.2 adds one register and one event for that. It is made as an ECO
+on release 1.1's routed top, so the lanes and every placed cell of the top
+stay as released.
+
+* ``SAD_LIMIT`` at offset 024 (word address 9), RW, reset 0000_FFFF, field
+  [15:0] ``sad_limit``.
+* ``INT_STATUS[2]`` (``sad_high``, W1C) is set when a word is accepted at
+  the east port (``disp_valid`` and ``disp_ready``) whose SAD field
+  ``disp_data[15:0]`` is above the limit. ``INT_ENABLE[2]`` enables it into
+  ``irq``.
+* No SAD exceeds FFFF, so at the reset value no word is flagged and the
+  tracker behaves as release 1.1.
+
+The released RTL, testbench and scripts are not edited. The change to the
+RTL, the model and the testbench is a patch that make applies to a copy, and
+the layout change is a scripted stage on the routed top.
+
+Crossing and event path
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The limit reaches the core domain through the configuration crossing, which
+already carries CTRL. Its word grows from 8 to 24 bits, {``sad_limit``,
+CTRL}, with the reset value {FFFF, CTRL's}. A write of SAD_LIMIT starts a
+transfer exactly as a CTRL write does, and STATUS.config_pending covers it.
+This costs no new synchronizer, request or acknowledge, and it inherits the
+crossing's proven rules:
+
+* All 16 bits of the core copy change on one edge, so a word is compared
+  with the old limit or the new one, never a mix.
+* A word accepted after STATUS.config_pending reads 0 again is compared with
+  the new limit. A word accepted between the write and that read may be
+  compared with either. The worst case, a write just after another transfer
+  has started, finishes that transfer and then a second one, within about 9
+  ``clk_core`` and 8 ``clk_ahb`` cycles. The interface specification gives
+  the bound, and the testbench checks it.
+* A core reset sets the core copy to FFFF, so no word is flagged until the
+  resend. ``rf_ready`` stays low until the copy is valid again, and the merger
+  is empty after the reset, so no word reaches the east port in between.
+* An AHB reset sets SAD_LIMIT to FFFF and sends it with CTRL's reset value.
+  Until that arrives the core keeps comparing with the old limit.
+
+The comparator sits in the core domain beside the east output stage. A new
+register ``sad_high`` is set one cycle after a word is accepted above the
+limit, in the same way as the existing ``result_out``. It joins the status
+mirror as a third event bit beside ``line_done`` and ``line_error``, so the
+snapshot grows from 138 to 139 bits and the event reaches INT_STATUS[2] in
+the next snapshot, like bits 1:0. Set wins over a W1C clear in the same
+cycle, as for the other bits, so an event that arrives in the cycle of its
+clear stays visible. Each reset alone loses events in flight in the mirror
+exactly as it does for bits 1:0.
+
+Registers and cells
+~~~~~~~~~~~~~~~~~~~
+
+======  ==================================================  =====  =======================
+Domain  Registers                                           Flops  Clock
+======  ==================================================  =====  =======================
+AHB     ``u_ahb_regs.sad_limit[15:0]``                      16     own clock gate
+AHB     ``u_ahb_regs.int_status[2]`` and ``int_enable[2]``  2      AHB leaves
+AHB     ``u_config.held_data[23:8]``                        16     held data gate
+AHB     mirror ``dst_data[138]``                            1      mirror capture gate
+core    ``u_config.dst_data[23:8]`` (core copy)             16     copy capture gate
+core    ``sad_high``                                        1      core leaves
+core    mirror ``event_held[2]`` and ``held_data[138]``     2      core leaf and held gate
+======  ==================================================  =====  =======================
+
+That is 54 scan flops (35 AHB, 19 core) and one clock gate, with about 100
+logic cells: the 16-bit comparator and its AND with the handshake, the
+address decode and write logic of the new register and bits, and the read
+data. Existing registers whose next state changes get an OR in front of their
+data pin instead of a new cone, because every term that the change adds is 0
+wherever the old function was not:
+
+* the read data bits [15:0] (SAD_LIMIT at word 9, bit 2 of INT_STATUS and
+  INT_ENABLE, and the limit write in STATUS.config_pending)
+* ``pending`` (a limit write) and ``irq`` (the third enabled bit)
+
+No cell of the start is moved or removed and no old gate becomes dead. With
+clock buffers for the new gated banks and the hold buffers that repair may
+add, we plan about 160 cells and 5,000 um\ :sup:`2`, and set the ECO's goals
+at 250 cells added, 20 resized, none removed or moved, and 400 nets routed
+again (the new nets and the existing nets whose pins change).
+
+Placement
+~~~~~~~~~
+
+Every new cell goes to free sites (where release 1.1 has filler cells) near
+the logic that it joins. The top's filler cells cover 658,000 um\ :sup:`2`
+of the core. Near each group:
+
+===================================  ====================  ===================
+Group                                Box (um)              Free (um\ :sup:`2`)
+===================================  ====================  ===================
+AHB registers and read data          1440-1580 x 860-1100  8,265
+core copy, beside the existing copy  1470-2030 x 790-1030  41,713
+comparator and ``sad_high``          2400-2600 x 880-1020  19,967
+mirror bit 138                       1400-1680 x 790-830   7,871
+===================================  ====================  ===================
+
+The AHB group needs about 2,700 um\ :sup:`2` and is the tightest, at a third
+of its box. The core copy is placed beside the existing copy, whose bits go to
+the lane port registers, and its 16 outputs run about 600 um east to the
+comparator in a full core cycle.
+
+Clock tree and scan
+~~~~~~~~~~~~~~~~~~~
+
+New registers join the existing tree of their domain, never a new root. A
+register of an existing gated bank hangs on that gate's tree. Where a leaf
+would pass the Liberty fanout of 8, a new leaf buffer of the same size as the
+gate's own (``sg13g2_buf_8`` after the gate) takes 8 registers from the
+gate's output, so the new registers see the same depth as the old. The
+limit's clock gate takes its clock from an AHB leaf near the AHB registers and
+drives two such buffers. The core registers (the copy, ``sad_high`` and the
+mirror bit) sit on existing leaves of their own gates or of the core tree. The
+top's core sinks today lie between 2.648 and 2.887 ns at the slow corner, mean
+2.766 ns, against a budget of 0.175 ns around the mean. A leaf that takes a
+few more registers moves by a few picoseconds, and the clock report measures
+all sinks again after the ECO with the same bounds (insertion 5.1 ns, skew
+0.6 ns over both levels with and without derates).
+
+Each new register is stitched into the chain of its own domain that passes
+nearest to it, in order of position, between two existing registers of that
+chain. The AHB chain (``scan_in[19]``) grows from 212 to 247 registers, and
+the three core chains (971, 972 and 972) take 19 between them. The scan shift
+simulation runs all 20 chains at their new lengths.
+
+Timing
+~~~~~~
+
+The new paths, at the slow corner:
+
+* The comparator takes the output stage's registers and the core copy, both
+  registered, through 16 bits of compare and one AND into ``sad_high``, a full
+  7.5 ns cycle less uncertainty and setup.
+* ``disp_ready`` enters that AND last. Its budget of 3.4 ns leaves about
+  3.9 ns less setup to the register, as for ``result_out`` today, which
+  meets it with margin.
+* ``held_data`` to the core copy is a crossing, timed like the existing ones
+  under the 7.5 ns maximum delay between the clocks, with no hold check.
+* AHB paths into the new registers start at the address and data phase
+  registers and the bus inputs (4.5 ns budget) and are as short as those
+  into CTRL.
+
+Hold is the risk. Release 1.1's top meets hold by 40 ps, and the new
+same-clock paths (the limit into ``held_data``, the core copy into the
+comparator, the event flags) are short. The ECO repairs hold with the flow's
+own margin and the new cells only, then routes, extracts and repairs again
+if it must.
+
+Equivalence and the frozen check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change's cells come from synthesizing the changed logic alone (the new
+registers, the comparator, the decode and the OR terms), with its inputs
+and outputs bound to nets of the routed top. Each new register takes the
+name that synthesis of the patched RTL gives it. Sign-off's equivalence then
+proves the ECO's netlist against that synthesis, register by register, and
+its RTL check proves it against the patched RTL. The ECO's own sign-off
+configuration keeps ports, pins, pin order, outline and placement frozen
+against release 1.1's routed top.
