@@ -30,9 +30,18 @@ LANE_SRAM_FAST_LIB := $(KIT_DIR)/lib/$(LANE_SRAM)_fast_1p32V_m55C.lib
 # the compact outline in build/compact/, with settings that change some of
 # the first outline's and sign-off configurations of their own. The modules
 # are the same in both.
+#
+# VARIANT=eco1 is release 1.2, an ECO on the compact top. It builds release
+# 1.1 in build/compact/ first, with that release's settings, lane and
+# configurations, and keeps the ECO's layouts under the top's folder and its
+# checks, simulations and hand-off in build/compact/eco1/.
 VARIANT ?=
-BUILD_ROOT := build$(if $(VARIANT),/$(VARIANT))
+ECO_BASE_eco1  := compact
+BASE_VARIANT   := $(if $(ECO_BASE_$(VARIANT)),$(ECO_BASE_$(VARIANT)),$(VARIANT))
+BUILD_ROOT     := build$(if $(BASE_VARIANT),/$(BASE_VARIANT))
+RESULT_ROOT    := $(BUILD_ROOT)$(if $(ECO_BASE_$(VARIANT)),/$(VARIANT))
 VARIANT_SUFFIX := $(if $(VARIANT),_$(VARIANT))
+BASE_SUFFIX    := $(if $(BASE_VARIANT),_$(BASE_VARIANT))
 
 # LANE
 LANE_BUILD ?= $(BUILD_ROOT)/sad_lane
@@ -43,10 +52,10 @@ LANE_RTL   := $(LANE_SOURCES) rtl/common/clock_gate.sv rtl/common/sram_256x48.sv
 LANE_SDC_FUNC  := constraints/sad_lane_func.sdc
 LANE_SDC_SHIFT := constraints/sad_lane_shift.sdc
 LANE_SDC_ALL   := $(LANE_SDC_FUNC) $(LANE_SDC_SHIFT) constraints/sad_lane_boundary.sdc
-LANE_SETTINGS  := $(LANE_FLOW)/settings$(VARIANT_SUFFIX).tcl
+LANE_SETTINGS  := $(LANE_FLOW)/settings$(BASE_SUFFIX).tcl
 LANE_SETTINGS_FILES := $(sort $(LANE_FLOW)/settings.tcl $(LANE_SETTINGS))
-LANE_LIMITS    := signoff/sad_lane$(VARIANT_SUFFIX).limits.toml
-LANE_CONFIG    := signoff/sad_lane$(VARIANT_SUFFIX).toml
+LANE_LIMITS    := signoff/sad_lane$(BASE_SUFFIX).limits.toml
+LANE_CONFIG    := signoff/sad_lane$(BASE_SUFFIX).toml
 LANE_VIEWS     := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(LANE_SRAM_LEF) $(KIT_SLOW_LIB) $(LANE_SRAM_SLOW_LIB)
 LANE_EARLY     ?= $(LANE_BUILD)/signoff_early
 LANE_HANDOFF   := $(addprefix $(LANE_BUILD)/sad_lane,.def .v .sdc .spef .lef .gds _slow.lib _typ.lib _fast.lib)
@@ -253,13 +262,13 @@ lane-picture: $(LANE_BUILD)/5_place.def
 	  > $(LANE_BUILD)/logs/picture.log 2>&1
 
 # The routed lane, from the hand-off DEF.
-doc/sad_lane$(VARIANT_SUFFIX).png: $(LANE_BUILD)/sad_lane.def $(LANE_FLOW)/picture.tcl
+doc/sad_lane$(BASE_SUFFIX).png: $(LANE_BUILD)/sad_lane.def $(LANE_FLOW)/picture.tcl
 	LANE_PICTURE=sad_lane QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(LANE_FLOW)/picture.tcl \
 	  > $(LANE_BUILD)/logs/picture_routed.log 2>&1
 	convert $(LANE_BUILD)/sad_lane.png -colors 8 $@
 
 # The documents' picture of the placed lane, cut to eight colours to stay small.
-doc/sad_lane$(VARIANT_SUFFIX)_place.png: lane-picture
+doc/sad_lane$(BASE_SUFFIX)_place.png: lane-picture
 	convert $(LANE_BUILD)/5_place.png -colors 8 $@
 
 lane-early: $(LANE_BUILD)/5_place.def
@@ -276,6 +285,7 @@ lane-signoff: $(LANE_HANDOFF)
 .PHONY: lane-picture lane-early lane-signoff lane-timing-func lane-timing-shift lane-equiv lane-check lane-ci
 
 -include flow/top/top.mk
+-include flow/eco1/layout.mk
 -include flow/checks/checks.mk
 -include flow/ci/ci.mk
 -include flow/checks/sim.mk

@@ -2,14 +2,14 @@
 # Targets of the specification that sign-off does not judge, on the final
 # layouts of both levels. CHECK_STAGE=5_place runs them on the placed
 # layouts, where flat timing and the clock report are estimates and fail.
-CHECK_BUILD    ?= $(BUILD_ROOT)/checks
+CHECK_BUILD    ?= $(RESULT_ROOT)/checks
 CHECK_FLOW     := flow/checks
 CHECK_STAGE    ?= final
 CHECK_PLACED   := $(filter 5_place,$(CHECK_STAGE))
 CHECK_LANE_DEF ?= $(if $(CHECK_PLACED),$(LANE_BUILD)/5_place.def,$(LANE_BUILD)/sad_lane.def)
-CHECK_TOP_DEF  ?= $(if $(CHECK_PLACED),$(TOP_BUILD)/5_place.def,$(TOP_BUILD)/9_eco.def)
+CHECK_TOP_DEF  ?= $(if $(CHECK_PLACED),$(TOP_BUILD)/5_place.def,$(TOP_FINAL).def)
 CHECK_LANE_GDS ?= $(LANE_BUILD)/sad_lane.gds
-CHECK_TOP_GDS  ?= $(TOP_BUILD)/9_eco.gds
+CHECK_TOP_GDS  ?= $(TOP_FINAL).gds
 CHECK_WIRES    := $(if $(CHECK_PLACED),placed,extracted)
 CHECK_CLOCKS   := $(if $(CHECK_PLACED),ideal,propagated)
 CHECK_TOP_METAL  := $(if $(CHECK_PLACED),$(CHECK_TOP_DEF),$(CHECK_TOP_GDS))

@@ -1,7 +1,7 @@
 # SIMULATIONS
 # A gate-level scan shift through the final netlists of both levels, and a
 # four-state run of the top from X through both resets.
-SIM_BUILD   ?= $(BUILD_ROOT)/sims
+SIM_BUILD   ?= $(RESULT_ROOT)/sims
 SIM_SEED    ?= 1
 SIM_TIMEOUT ?= 1200
 SIM_KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
@@ -13,7 +13,7 @@ SIM_KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
 # NETLISTS
 # The lane's hand-off netlist is linked under the top's, which is written
 # from the top's final DEF.
-SIM_TOP_DEF         ?= $(TOP_BUILD)/9_eco.def
+SIM_TOP_DEF         ?= $(TOP_FINAL).def
 SIM_LANE_NETLIST    ?= $(LANE_BUILD)/sad_lane.v
 SIM_LANE_SPEF       ?= $(LANE_BUILD)/sad_lane.spef
 SIM_TOP_STITCH_LOG  ?= $(TOP_BUILD)/logs/place.log

@@ -5,7 +5,7 @@
 # equivalence proof.
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
-CI_OUT       := $(BUILD_ROOT)/ci
+CI_OUT       := $(RESULT_ROOT)/ci
 
 test-model:
 	$(PYTHON) -m pytest -q model
@@ -54,11 +54,11 @@ ci:
 # sign-off of each level (the lane first, since the top's levels check reads
 # its run), then the project's own checks on the same layouts with sign-off's
 # corner parasitics. It runs outside CI.
-TOP_SIGNOFF      ?= $(BUILD_ROOT)/signoff_top_full
+TOP_SIGNOFF      ?= $(RESULT_ROOT)/signoff_top_full
 TOP_SIGNOFF_JOBS ?= 6
 TOP_SIGNOFF_ARGS ?=
 
-top-signoff: $(TOP_BUILD)/9_eco.gds
+top-signoff: $(TOP_FINAL).gds
 	$(SIGNOFF) run $(TOP_CONFIG) --out $(TOP_SIGNOFF) -j $(TOP_SIGNOFF_JOBS) $(TOP_SIGNOFF_ARGS)
 
 project-checks:

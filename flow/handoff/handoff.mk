@@ -1,8 +1,8 @@
 # HAND-OFF
 # The views that the SoC takes of each level, from the signed-off layouts,
 # in build/handoff. Nothing here changes a layout.
-HANDOFF_OUT     ?= $(BUILD_ROOT)/handoff
-HANDOFF_SCRATCH ?= $(BUILD_ROOT)/handoff_scratch
+HANDOFF_OUT     ?= $(RESULT_ROOT)/handoff
+HANDOFF_SCRATCH ?= $(RESULT_ROOT)/handoff_scratch
 HANDOFF_FLOW    := flow/handoff
 HANDOFF_THREADS ?= 3
 HANDOFF_LANE    := $(HANDOFF_OUT)/sad_lane
@@ -68,7 +68,7 @@ $(HANDOFF_$(3))/$(1)_slow.spef $(HANDOFF_$(3))/$(1)_fast.spef $(HANDOFF_SCRATCH)
 	  sed -i '1,10s/^\*DATE .*/*DATE ""/' $$$$file; grep -q '^\*DATE ""$$$$' $$$$file || { echo "$$$$file keeps its date"; exit 1; }; done
 endef
 $(eval $(call handoff_spef,sad_lane,$(LANE_BUILD)/sad_lane.def,LANE))
-$(eval $(call handoff_spef,sad_top,$(TOP_BUILD)/9_eco.def,TOP))
+$(eval $(call handoff_spef,sad_top,$(TOP_FINAL).def,TOP))
 
 $(HANDOFF_TOP)/sad_lane_%.spef: $(HANDOFF_LANE)/sad_lane_%.spef
 	cp $< $@
@@ -76,16 +76,16 @@ $(HANDOFF_TOP)/sad_lane_%.spef: $(HANDOFF_LANE)/sad_lane_%.spef
 # TOP NETLIST, ABSTRACT AND GDS
 # The top's own module is kept apart for the sessions that take the lanes
 # from their timing views. The GDS is the top's, with the lanes merged.
-$(HANDOFF_SCRATCH)/sad_top_module.v $(HANDOFF_TOP)/sad_top.lef &: $(TOP_BUILD)/9_eco.odb $(TOP_BUILD)/9_eco.def \
+$(HANDOFF_SCRATCH)/sad_top_module.v $(HANDOFF_TOP)/sad_top.lef &: $(TOP_FINAL).odb $(TOP_FINAL).def \
     $(HANDOFF_FLOW)/top_views.tcl
 	@mkdir -p $(HANDOFF_TOP)
-	$(call run_handoff,top_views,top_views.tcl,HANDOFF_TOP_ODB=$(TOP_BUILD)/9_eco.odb HANDOFF_TOP_DEF=$(TOP_BUILD)/9_eco.def \
+	$(call run_handoff,top_views,top_views.tcl,HANDOFF_TOP_ODB=$(TOP_FINAL).odb HANDOFF_TOP_DEF=$(TOP_FINAL).def \
 	  HANDOFF_TOP_NETLIST=$(HANDOFF_SCRATCH)/sad_top_module.v HANDOFF_TOP_LEF=$(HANDOFF_TOP)/sad_top.lef)
 
 $(HANDOFF_TOP)/sad_top.v: $(HANDOFF_SCRATCH)/sad_top_module.v $(LANE_BUILD)/sad_lane.v
 	cat $^ > $@
 
-$(HANDOFF_TOP)/sad_top.gds: $(TOP_BUILD)/9_eco.gds
+$(HANDOFF_TOP)/sad_top.gds: $(TOP_FINAL).gds
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -6,11 +6,14 @@ TOP_RTL   ?= $(sort $(wildcard rtl/top/*.sv)) rtl/common/clock_gate.sv rtl/commo
 TOP_SDC_FUNC  := constraints/sad_top_func.sdc
 TOP_SDC_SHIFT := constraints/sad_top_shift.sdc
 TOP_SDC_ALL   := $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) constraints/sad_top_common.sdc
-TOP_SETTINGS  := $(TOP_FLOW)/settings$(VARIANT_SUFFIX).tcl
+TOP_SETTINGS  := $(TOP_FLOW)/settings$(BASE_SUFFIX).tcl
 TOP_SETTINGS_FILES := $(sort $(TOP_FLOW)/settings.tcl $(TOP_SETTINGS))
 TOP_LIMITS    := signoff/sad_top$(VARIANT_SUFFIX).limits.toml
 TOP_CONFIG    := signoff/sad_top$(VARIANT_SUFFIX).toml
 TOP_EARLY     ?= $(TOP_BUILD)/signoff_early
+# The layout that sign-off, the checks and the hand-off take, without its
+# extension: the routed top after its last ECO.
+TOP_FINAL     ?= $(TOP_BUILD)/9_eco
 TOP_SRAM      := RM_IHPSG13_1P_256x32_c2_bm_bist
 TOP_SRAM_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_SRAM_LEF      := $(TOP_SRAM_DIR)/lef/$(TOP_SRAM).lef
@@ -176,10 +179,10 @@ $(TOP_BUILD)/%.gds: $(TOP_BUILD)/%.def $(TOP_FLOW)/gds.py $(KIT_LYT) $(KIT_CELL_
 	@mkdir -p $(TOP_BUILD)/logs
 	TOP_GDS_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_SRAM_LEF) $(TOP_LANE_LEF)" \
 	TOP_GDS_CELLS="$(KIT_CELL_GDS) $(TOP_SRAM_GDS) $(LANE_SRAM_GDS) $(TOP_LANE_GDS)" \
-	$(PYTHON) $(TOP_FLOW)/gds.py $< $@.part $(KIT_LYT) > $(TOP_BUILD)/logs/gds_$*.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/logs/gds_$*.log; exit 1; }
+	$(PYTHON) $(TOP_FLOW)/gds.py $< $@.part $(KIT_LYT) > $(TOP_BUILD)/logs/gds_$(subst /,_,$*).log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/gds_$(subst /,_,$*).log; exit 1; }
 	@mv $@.part $@
-	@tail -1 $(TOP_BUILD)/logs/gds_$*.log
+	@tail -1 $(TOP_BUILD)/logs/gds_$(subst /,_,$*).log
 
 # The shift mode is timed on the placed design in a session of its own.
 $(TOP_BUILD)/reports/shift_worst_paths.txt: export TOP_TIMING_MODE := shift
@@ -228,7 +231,7 @@ top-picture: $(TOP_BUILD)/5_place.def
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 
 # The README's picture of the routed top, cut to eight colours to stay small.
-doc/sad_top$(VARIANT_SUFFIX).png: $(TOP_BUILD)/9_eco.def $(TOP_FLOW)/picture.tcl
+doc/sad_top$(VARIANT_SUFFIX).png: $(TOP_FINAL).def $(TOP_FLOW)/picture.tcl
 	@mkdir -p $(TOP_BUILD)/logs
 	TOP_PICTURE_DEF=$< TOP_PICTURE_PNG=$(TOP_BUILD)/route.png \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture_route.log 2>&1
