@@ -9,7 +9,9 @@ specification were fixed as stated, and no requirement was eased. Findings
 F1 onwards are faults that the runs of the implementation showed later, with
 the same columns. Findings C1 to C5 come from a review of the compact
 outline (the plan, section Compact outline), given only the requirements
-and the plan.
+and the plan. Findings E1 to E9 come from a review of the SAD limit change
+(the plan, section SAD limit interrupt), given only the requirements and
+that section, before the ECO's scripts were written.
 
 In the last column, bench runs are named as the testbench names them, the
 model tests are in ``model/test_model.py``, and the project checks and
@@ -233,3 +235,105 @@ sign-off runs are recorded under ``runs/``.
        of both levels.
      - TopMetal2 spacing check, sign-off's power grid and IR checks of both
        compact levels (``runs/release_1_1.rst``).
+   * - E1
+     - An event is flagged against the limit in force when its word is
+       accepted and reaches INT_STATUS[2] a mirror snapshot later. With the
+       limit at 0400 and SADs of 0800, an AHB reset (limit back to FFFF) or
+       a raise to 2000 still lets words accepted under 0400 set the bit
+       after STATUS.config_pending reads 0, and after firmware has cleared
+       it.
+     - medium
+     - No hardware change. The interface specification gives the bound in
+       cycles after STATUS.config_pending reads 0 within which such an event
+       can still arrive, and firmware clears the bit after it. The plan
+       states the window for a limit write and for an AHB reset.
+     - Bench runs of the patched testbench for a limit change during
+       traffic and for each reset alone in mid-traffic, which check every
+       flag against the limit in force when its word was accepted.
+   * - E2
+     - If the held data of the configuration crossing reset with the AHB
+       domain, an AHB reset just before the core's capture edge could load a
+       mix of the old limit and FFFF into the core copy.
+     - medium
+     - Not a fault of the design. The held data has no reset, so a source
+       reset never changes the word under a request, and the core copy
+       takes the old or the new word on one edge. The plan now says so.
+     - Sign-off's crossings check (held data as a qualified crossing) and
+       the bench's reset runs on the patched RTL.
+   * - E3
+     - Two more ``sg13g2_buf_8`` loads on the output of the held data's and
+       the core copy's clock gates would delay the released registers
+       behind them by an estimated 100 ps. There is 54 ps of room late and
+       57 ps early in the core's sink budget, and the held data's released
+       path from CTRL meets hold by 40 ps.
+     - medium
+     - A bank that grows by 16 registers gets a copy of its clock gate on
+       the same clock, enable and scan enable nets, with its own leaves at
+       the released depth, so the released gates keep their loads. One or
+       two new registers join an existing leaf with room.
+     - The clock report per sink group on the ECO's layout, and sign-off's
+       hold slack at both corners (``runs/release_1_2.rst``).
+   * - E4
+     - The comparator's 16 inputs and the AND with ``disp_valid`` load the
+       output stage's registers, whose outputs also drive ``disp_data`` to
+       its 3.4 ns budget with about 1 ns to spare.
+     - medium
+     - None in the structure. The ECO's repairs run on the extracted wires
+       with the added load, and sign-off's port budget and slack checks
+       time ``disp_data`` again.
+     - Sign-off's slack and clocks checks of the ECO's top and flat timing
+       over both levels (``runs/release_1_2.rst``).
+   * - E5
+     - The 48 registers that reset to 1 (the limit, the held bits and the
+       core copy) have no set-reset scan flop of the same size. Stored
+       inverted they need inverters, which the count of about 160 cells
+       left out, and equivalence must pair inverted registers.
+     - medium
+     - The change is synthesized alone with the patched top's script, and
+       both store the same registers inverted, as the released top does.
+       The plan now counts the 207 cells of that synthesis and sets the
+       goals from it.
+     - Sign-off's equivalence of the ECO's netlist with the patched top's
+       synthesis, and the goals check of the cells added.
+   * - E6
+     - A SAD_LIMIT read in the cycle after a write would return the old
+       value if the read data were taken from the register.
+     - medium
+     - Not a fault of the design. Reads of SAD_LIMIT, INT_STATUS and
+       INT_ENABLE return the value after a write in the same cycle, as CTRL
+       does. The plan now says so.
+     - Bench run regs of the patched testbench, with back-to-back write and
+       read of each new field.
+   * - E7
+     - The plan judged placement room by the free area in boxes that
+       overlap, while a scan flop needs 35 free sites in one row and the
+       spine near the AHB logic is 86% used.
+     - low
+     - The ECO legalizes every new cell into free rows with every released
+       cell held and reports how far each landed from its aim. The plan
+       now describes that instead of the boxes.
+     - Sign-off's placement and frozen checks, and the ECO's placement log
+       (``runs/release_1_2.rst``).
+   * - E8
+     - The plan said that no SAD exceeds FFFF. A true SAD reaches 262,080,
+       and a field that wrapped would hide a decorrelated match.
+     - low
+     - Not a fault of the design. The field saturates at 65,535, so a
+       saturated SAD reads FFFF and is flagged by any limit below FFFF. The
+       plan now says so.
+     - Bench runs of the patched testbench with the limit below FFFF on
+       traffic whose SADs saturate.
+   * - E9
+     - Points left open: the scan enable of the new clock gate, the new
+       chain lengths, an exact latency bound, the answer at offset 024 in
+       release 1.1, the effect of CTRL resent unchanged, and a goal that
+       let released cells change size although every placed cell stays.
+     - low
+     - Every new gate takes the scan enable. The plan gives the chain
+       lengths (971, 990, 973 and 247) and the interface specification the
+       bound. Offset 024 read 0 with OKAY. CTRL resent unchanged has no
+       effect, since lanes sample it at the start of a line. Released cells
+       are held and dont-touch in the ECO's repairs, and the goal allows no
+       resized cell.
+     - Scan shift simulation through all 20 chains, bench run regs, and
+       sign-off's frozen and goals checks.

@@ -716,8 +716,13 @@ stay as released.
   the east port (``disp_valid`` and ``disp_ready``) whose SAD field
   ``disp_data[15:0]`` is above the limit. ``INT_ENABLE[2]`` enables it into
   ``irq``.
-* No SAD exceeds FFFF, so at the reset value no word is flagged and the
-  tracker behaves as release 1.1.
+* The SAD field saturates at 65,535, so at the reset value FFFF no word is
+  flagged and the tracker behaves as release 1.1. Below FFFF a saturated
+  SAD is flagged like any other above the limit.
+* Reads of SAD_LIMIT, INT_STATUS and INT_ENABLE return the value after a
+  write in the same cycle, as CTRL does, so a read right after a write
+  returns what was written. Offset 024 read 0 with an OKAY response in
+  release 1.1.
 
 The released RTL, testbench and scripts are not edited. The change to the
 RTL, the model and the testbench is a patch that make applies to a copy, and
@@ -745,7 +750,11 @@ crossing's proven rules:
   resend. ``rf_ready`` stays low until the copy is valid again, and the merger
   is empty after the reset, so no word reaches the east port in between.
 * An AHB reset sets SAD_LIMIT to FFFF and sends it with CTRL's reset value.
-  Until that arrives the core keeps comparing with the old limit.
+  Until that arrives the core keeps comparing with the old limit. The held
+  data of the crossing has no reset, so an AHB reset never changes the word
+  under a request, and the core copy takes the old word or the new one.
+* A CTRL word resent unchanged with a new limit changes nothing in the
+  core, since each lane samples the center limit at the start of a line.
 
 The comparator sits in the core domain beside the east output stage. A new
 register ``sad_high`` is set one cycle after a word is accepted above the
@@ -756,6 +765,14 @@ the next snapshot, like bits 1:0. Set wins over a W1C clear in the same
 cycle, as for the other bits, so an event that arrives in the cycle of its
 clear stays visible. Each reset alone loses events in flight in the mirror
 exactly as it does for bits 1:0.
+
+An event is flagged against the limit in force when its word was accepted,
+and reaches INT_STATUS[2] through the mirror some cycles later. After a new
+limit, or after an AHB reset, INT_STATUS[2] can therefore still be set by
+words accepted under the old limit. Firmware that wants only the new
+limit's events waits until STATUS.config_pending reads 0, then for one more
+snapshot of the mirror (the interface specification gives the bound), and
+then clears the bit.
 
 Registers and cells
 ~~~~~~~~~~~~~~~~~~~
@@ -772,10 +789,15 @@ core    ``sad_high``                                        1      core leaves
 core    mirror ``event_held[2]`` and ``held_data[138]``     2      core leaf and held gate
 ======  ==================================================  =====  =======================
 
-That is 54 scan flops (35 AHB, 19 core) and one clock gate, with about 100
-logic cells: the 16-bit comparator and its AND with the handshake, the
-address decode and write logic of the new register and bits, and the read
-data. Existing registers whose next state changes get an OR in front of their
+That is 54 scan flops (35 AHB, 19 core) and one clock gate. Synthesis of the
+change alone gives 207 cells: the flops, the gate, a tie cell for the held
+bits' reset pins (which take the released tie nets instead) and 151 logic
+cells for the comparator and its AND with the handshake, the address decode
+and write logic, and the read data. 32 of the 56 inverters come from the 32
+registers that reset to 1, which synthesis stores inverted, as it does in
+the released top and in the patched top. The seven data bits of
+``ahb_hwdata`` that only SAD_LIMIT reads were unread in release 1.1 and get
+port buffers. Existing registers whose next state changes get an OR in front of their
 data pin instead of a new cone, because every term that the change adds is 0
 wherever the old function was not:
 
@@ -783,54 +805,69 @@ wherever the old function was not:
   INT_ENABLE, and the limit write in STATUS.config_pending)
 * ``pending`` (a limit write) and ``irq`` (the third enabled bit)
 
-No cell of the start is moved or removed and no old gate becomes dead. With
-clock buffers for the new gated banks and the hold buffers that repair may
-add, we plan about 160 cells and 5,000 um\ :sup:`2`, and set the ECO's goals
-at 250 cells added, 20 resized, none removed or moved, and 400 nets routed
-again (the new nets and the existing nets whose pins change).
+No cell of the start is moved, resized or removed, and no old gate becomes
+dead: released cells are held and marked dont-touch while the ECO repairs
+timing, so repairs can only add cells and size new ones. With the port
+buffers, the gate copies and leaf buffers of the clock plan below and the
+repair cells, we plan about 250 cells and 5,000 um\ :sup:`2`.
+
+About 365 nets touch a new cell: some 230 new nets and 136 released nets
+that gain or lose a pin. The router also rips up and reroutes released
+neighbours to clear its own conflicts in the dense spine, which the first
+ECO run put at about 410 nets. The ECO's goals are 300 cells added, none
+resized, removed or moved, and 850 nets routed again.
 
 Placement
 ~~~~~~~~~
 
-Every new cell goes to free sites (where release 1.1 has filler cells) near
-the logic that it joins. The top's filler cells cover 658,000 um\ :sup:`2`
-of the core. Near each group:
-
-===================================  ====================  ===================
-Group                                Box (um)              Free (um\ :sup:`2`)
-===================================  ====================  ===================
-AHB registers and read data          1440-1580 x 860-1100  8,265
-core copy, beside the existing copy  1470-2030 x 790-1030  41,713
-comparator and ``sad_high``          2400-2600 x 880-1020  19,967
-mirror bit 138                       1400-1680 x 790-830   7,871
-===================================  ====================  ===================
-
-The AHB group needs about 2,700 um\ :sup:`2` and is the tightest, at a third
-of its box. The core copy is placed beside the existing copy, whose bits go to
-the lane port registers, and its 16 outputs run about 600 um east to the
-comparator in a full core cycle.
+Every new cell goes to free sites, where release 1.1 has filler cells, near
+the logic that it joins. A new register of a released bank (the core copy,
+the held data, the mirror bits, INT_STATUS and INT_ENABLE) aims for the
+middle of that bank. Every other new cell aims for the mean of the cells
+that its data nets reach, and the new port buffers for their pins. The
+filler cells cover 658,000 um\ :sup:`2` of the top's core, but the spine
+near the AHB logic and the configuration crossing is 86% used, and free
+sites there come in short pieces: a scan flop needs 35 sites in a row. The
+legalizer therefore places the new cells at the nearest free pieces with
+every released cell held, and the ECO reports how far each one landed
+from its aim. The placement regions of the released groups are inclusive
+and full, so the new cells join none.
 
 Clock tree and scan
 ~~~~~~~~~~~~~~~~~~~
 
 New registers join the existing tree of their domain, never a new root. A
-register of an existing gated bank hangs on that gate's tree. Where a leaf
-would pass the Liberty fanout of 8, a new leaf buffer of the same size as the
-gate's own (``sg13g2_buf_8`` after the gate) takes 8 registers from the
-gate's output, so the new registers see the same depth as the old. The
-limit's clock gate takes its clock from an AHB leaf near the AHB registers and
-drives two such buffers. The core registers (the copy, ``sad_high`` and the
-mirror bit) sit on existing leaves of their own gates or of the core tree. The
+leaf is a net of a clock buffer that drives registers or gates and no
+further buffer, and no leaf takes more than the Liberty fanout of 8.
+
+* A register on an ungated clock (``sad_high``, the mirror's event flag,
+  INT_STATUS[2] and INT_ENABLE[2]) and the limit's new clock gate join the
+  nearest leaf of their clock port that has room.
+* One or two new registers of a gated bank (the mirror bits) join the
+  nearest leaf of that gate's tree with room.
+* A bank that grows by 16 registers (the held data and the core copy)
+  would load its gate's output with more leaf buffers and delay the
+  released registers behind it. It gets a copy of its gate, on the same
+  clock, enable and scan enable nets, and the copy drives its own leaves
+  through the same buffers that lie above the released gate's first leaf,
+  so the new registers sit as deep as the old ones.
+* The limit's gate drives its 16 registers through two ``sg13g2_buf_8``.
+
+A new core leaf buffer is then sized on the routed wires to bring the mean
+arrival of its registers nearest the top's mean, as the released tree's
+delay cells were. The
 top's core sinks today lie between 2.648 and 2.887 ns at the slow corner, mean
 2.766 ns, against a budget of 0.175 ns around the mean. A leaf that takes a
 few more registers moves by a few picoseconds, and the clock report measures
 all sinks again after the ECO with the same bounds (insertion 5.1 ns, skew
 0.6 ns over both levels with and without derates).
 
-Each new register is stitched into the chain of its own domain that passes
-nearest to it, in order of position, between two existing registers of that
-chain. The AHB chain (``scan_in[19]``) grows from 212 to 247 registers, and
-the three core chains (971, 972 and 972) take 19 between them. The scan shift
+Each new register goes into a chain of its own domain just ahead of the
+nearest released register of that domain, the nearer ones last. Every new
+clock gate takes the scan enable. The AHB chain (``scan_in[19]``) grows
+from 212 to 247 registers, and the core chains from 971, 972 and 972 to
+971, 990 and 973, because the core copy lies beside chain 17. No chain
+ends on a synchronizer's first stage. The scan shift
 simulation runs all 20 chains at their new lengths.
 
 Timing
@@ -850,11 +887,15 @@ The new paths, at the slow corner:
   registers and the bus inputs (4.5 ns budget) and are as short as those
   into CTRL.
 
+* The comparator's 16 inputs load the output stage's registers, whose
+  outputs also drive ``disp_data`` to its 3.4 ns budget. The repairs and
+  sign-off's port check see that load.
+
 Hold is the risk. Release 1.1's top meets hold by 40 ps, and the new
 same-clock paths (the limit into ``held_data``, the core copy into the
-comparator, the event flags) are short. The ECO repairs hold with the flow's
-own margin and the new cells only, then routes, extracts and repairs again
-if it must.
+comparator, the event flags and the scan links) are short. Released cells
+keep their size, so the ECO repairs hold with new cells only, with the
+flow's own margin, on the routed and extracted wires.
 
 Equivalence and the frozen check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -29,9 +29,10 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "a late functional change made on the released layout, which the SoC has already placed"
 
 # ECO GOALS
-# From the plan's count of the change: its cells, clock gate copies, leaf
-# buffers and the hold and repair cells that it may need; released cells
-# may only change size, and no released cell moves or goes.
+# From the plan's count of the change: its cells, port buffers, clock gate
+# copies, leaf buffers and repair cells. No released cell changes size,
+# moves or goes. The nets are those that touch a new cell and the released
+# neighbours that the router reroutes around them.
 [[goal]]
 figure = "cells_added"
 max = 300
@@ -46,11 +47,11 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 20
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 450
+max = 850
 
 # The kit's extra rules take over an hour on a die of 6.5 mm2, so the decks
 # run as at a release, without them.

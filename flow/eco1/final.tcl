@@ -54,12 +54,19 @@ foreach inst [$block getInsts] {
 
 # REPAIRS
 # Released cells keep their size and place. Repairs may add cells and size
-# the new ones, and only those move while they are legalized.
+# the new ones, and only new and resized cells move while they are
+# legalized.
 set released {}
+set held {}
 foreach inst [$block getInsts] {
-  if {[odb::dbBoolProperty_find $inst eco1] eq "NULL" && ![$inst isDoNotTouch]} {
+  if {[odb::dbBoolProperty_find $inst eco1] ne "NULL"} continue
+  if {![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend released $inst
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
   }
 }
 repair_design {*}$::env(PNR_REPAIR_DESIGN_ARGS)
@@ -69,6 +76,8 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 foreach inst $released {
   $inst setDoNotTouch 0
 }
+# Released cells stay held to the end of the stage, since antenna repair
+# legalizes its diodes too.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -77,14 +86,12 @@ foreach inst [$block getInsts] {
     if {[odb::dbBoolProperty_find $inst eco1] eq "NULL"} { odb::dbBoolProperty_create $inst eco1 1 }
   } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  } elseif {[odb::dbBoolProperty_find $inst eco1] ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend held $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
 
 # CHANGED NETS
 set nets {}
@@ -112,6 +119,7 @@ set faults [count_wiring_faults]
 set antennas [check_antennas -report_file $reports/eco1_final_antennas.rpt]
 puts "router markers $markers, wiring faults $faults, antenna violations $antennas"
 
+foreach inst $held { $inst setPlacementStatus PLACED }
 write_db $out/5_final.odb
 write_def $out/5_final.def
 

@@ -17,6 +17,16 @@ set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/reports
 set out $::env(ECO1_BUILD)
 
+# Released cells are held where they are for the whole stage, since antenna
+# repair legalizes its diodes too.
+set held {}
+foreach inst [$block getInsts] {
+  if {[odb::dbBoolProperty_find $inst eco1] eq "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+
 # CHANGED NETS
 # Every net that a new cell touches lost or gained a pin. Those nets lose
 # their wires and are routed again, and every other wire stays.
@@ -50,6 +60,7 @@ set markers [count_route_markers $reports/eco1_drc.rpt]
 set faults [count_wiring_faults]
 set antennas [check_antennas -report_file $reports/eco1_antennas.rpt]
 puts "router markers $markers, wiring faults $faults, antenna violations $antennas"
+foreach inst $held { $inst setPlacementStatus PLACED }
 write_db $out/4_route.odb
 
 # REPORTS
