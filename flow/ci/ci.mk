@@ -36,10 +36,19 @@ compact-ci:
 	unset LANE_BUILD TOP_BUILD TOP_LANE_VIEWS; \
 	$(MAKE) --no-print-directory VARIANT=compact top
 
+# The first ECO's sources: the patched copy, judged by sign-off's lock,
+# design and bench groups of the ECO's configuration, which reads the
+# supply sources of the compact top's power grid stage.
+eco1-ci:
+	unset LANE_BUILD TOP_BUILD TOP_LANE_VIEWS; \
+	$(MAKE) --no-print-directory VARIANT=eco1 eco1-source
+	$(SIGNOFF) run signoff/sad_top_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  --out build/compact/eco1/ci/signoff_function
+
 TEST_STEPS := test-model test-lane-bench test-top-units test-bench
 # The top's sign-off configuration reads the supply sources that its power
 # grid stage writes, so the flows run ahead of the sign-off steps.
-CI_STEPS   := $(TEST_STEPS) lane-ci top-ci compact-ci signoff-top-function signoff-lane-function
+CI_STEPS   := $(TEST_STEPS) lane-ci top-ci compact-ci eco1-ci signoff-top-function signoff-lane-function
 
 test:
 	sh flow/ci/run_steps.sh $(TEST_STEPS)
@@ -47,7 +56,7 @@ test:
 ci:
 	sh flow/ci/run_steps.sh $(CI_STEPS)
 
-.PHONY: compact-ci test ci test-model test-lane-bench test-top-units test-bench signoff-top-function signoff-lane-function
+.PHONY: compact-ci eco1-ci test ci test-model test-lane-bench test-top-units test-bench signoff-top-function signoff-lane-function
 
 # SIGN-OFF OF BOTH LEVELS
 # Rebuilds the lane and the top to GDS, ECOs included, runs the full
