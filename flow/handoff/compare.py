@@ -1,76 +1,104 @@
 import sys
 
-USAGE = "usage: compare.py REPORT CORNER DERATES FLAT MODEL [CORNER DERATES FLAT MODEL ...]"
+USAGE = "usage: compare.py REPORT MODE CORNER DERATES FLAT MODEL [MODE CORNER DERATES FLAT MODEL ...]"
 
-# TOLERANCES
-# Without derates every row must lie within EXACT of flat timing. With them a
-# row within TOLERANCE passes, and a larger gap passes only under LIMIT and
-# with the sign of its side's cause. An input's setup and hold checks in the
-# model carry none of the derates that flat timing puts on the data path and
-# the clock tree, so the model reads optimistic there. At an output, flat
-# timing credits the clock path that the launching register shares with the
-# reference pin, which no arc of the model can carry, so the model reads
-# pessimistic.
-EXACT = 0.02
-TOLERANCE = 0.05
-LIMIT = 0.4
+# A row fails where the model's slack is more than OPTIMISM above flat
+# timing's, for the group's worst path or for any one port of the group.
+# Pessimism passes and is reported.
+OPTIMISM = 0.010
 GROUPS = {"rf": "RF stream", "iq": "IQ bus", "disp": "displacement stream", "ahb": "AHB",
           "scan": "scan", "reset": "reset and interrupt"}
-CAUSES = {"in": (1, "no derate in the model's checks"), "out": (-1, "reconvergence credit in flat timing")}
 
 
 def read(path):
     rows = {}
+    ports = {}
     ended = False
     with open(path) as file:
         for line in file:
             words = line.split()
             if words[:1] == ["slack"] and len(words) >= 5:
                 key = tuple(words[1:4])
+                if key[0] not in GROUPS:
+                    raise ValueError(f"{path}: unknown port group {key[0]}")
                 rows[key] = None if words[4] == "none" else float(words[4])
+            elif words[:1] == ["port"] and len(words) == 6:
+                ports[tuple(words[1:5])] = None if words[5] == "none" else float(words[5])
             elif words[:1] == ["end"]:
                 ended = True
             elif words[:1] != ["reference"]:
                 raise ValueError(f"{path}: unreadable line: {line.strip()}")
     if not ended:
         raise ValueError(f"{path}: the session did not finish")
-    return rows
+    if not rows or not ports:
+        raise ValueError(f"{path}: no port group or no port")
+    return rows, ports
+
+
+def worst_port(flat, model, key):
+    """The port of a group that reads most optimistic, and any port with a path in one session only."""
+    worst, alone = None, []
+    for port_key in flat:
+        if port_key[:3] != key:
+            continue
+        if (flat[port_key] is None) != (model[port_key] is None):
+            alone.append(port_key[3])
+        elif flat[port_key] is not None:
+            gap = model[port_key] - flat[port_key]
+            if worst is None or gap > worst[0]:
+                worst = (gap, port_key[3])
+    return worst, alone
 
 
 def main(report, *runs):
-    if not runs or len(runs) % 4:
+    if not runs or len(runs) % 5:
         sys.exit(USAGE)
-    lines = [f"{'group':<22}{'ports':<7}{'corner':<8}{'derates':<9}{'check':<7}{'flat':>9}{'model':>9}{'gap':>9}  verdict"]
+    lines = [f"{'group':<22}{'ports':<7}{'mode':<7}{'corner':<8}{'derates':<9}{'check':<7}"
+             f"{'flat':>9}{'model':>9}{'gap':>9}{'port gap':>10}  verdict"]
     failed = 0
-    for corner, derates, flat_path, model_path in zip(runs[0::4], runs[1::4], runs[2::4], runs[3::4]):
+    gaps = []
+    ports = []
+    for mode, corner, derates, flat_path, model_path in zip(*(runs[index::5] for index in range(5))):
         if derates not in ("on", "off"):
             raise ValueError(f"derates {derates}, not on or off")
-        flat, model = read(flat_path), read(model_path)
-        if set(flat) != set(model):
-            raise ValueError(f"{corner}: the sessions judged different groups")
+        (flat, flat_ports), (model, model_ports) = read(flat_path), read(model_path)
+        if set(flat) != set(model) or set(flat_ports) != set(model_ports):
+            raise ValueError(f"{mode} {corner} {derates}: the sessions judged different groups or ports")
         for key in sorted(flat, key=lambda key: (list(GROUPS).index(key[0]), key[1], key[2] == "hold")):
             group, way, check = key
+            head = f"{GROUPS[group]:<22}{way:<7}{mode:<7}{corner:<8}{derates:<9}{check:<7}"
+            port, alone = worst_port(flat_ports, model_ports, key)
+            if alone:
+                failed += 1
+                lines.append(f"{head}{'-':>9}{'-':>9}{'-':>9}{'-':>10}  FAIL path in one only at {alone[0]}")
+                continue
             if flat[key] is None or model[key] is None:
                 verdict = "no path in either" if flat[key] == model[key] else "FAIL path in one only"
                 failed += verdict.startswith("FAIL")
-                lines.append(f"{GROUPS[group]:<22}{way:<7}{corner:<8}{derates:<9}{check:<7}"
-                             f"{'-':>9}{'-':>9}{'-':>9}  {verdict}")
+                lines.append(f"{head}{'-':>9}{'-':>9}{'-':>9}{'-':>10}  {verdict}")
                 continue
             gap = model[key] - flat[key]
-            sign, cause = CAUSES[way]
-            if derates == "off":
-                verdict = "exact" if abs(gap) <= EXACT else "FAIL model differs"
-            elif abs(gap) <= TOLERANCE:
-                verdict = "within tolerance"
-            elif gap * sign > 0 and abs(gap) <= LIMIT:
-                verdict = f"gap: {cause}"
+            where = f"{GROUPS[group]} {way} {check}, {mode} {corner} derates {derates}"
+            gaps.append((gap, where))
+            ports.append((port[0], f"{port[1]} {check}, {mode} {corner} derates {derates}"))
+            if gap > OPTIMISM:
+                verdict = "FAIL optimistic"
+            elif port[0] > OPTIMISM:
+                verdict = f"FAIL optimistic at {port[1]}"
+            elif gap < -OPTIMISM:
+                verdict = "pessimistic"
             else:
-                verdict = "FAIL unexplained gap"
+                verdict = "within"
             failed += verdict.startswith("FAIL")
-            lines.append(f"{GROUPS[group]:<22}{way:<7}{corner:<8}{derates:<9}{check:<7}"
-                         f"{flat[key]:>+9.3f}{model[key]:>+9.3f}{gap:>+9.3f}  {verdict}")
-    lines.append(f"without derates within {EXACT:.3f} ns; with them tolerance {TOLERANCE:.3f} ns and explained gaps "
-                 f"up to {LIMIT:.3f} ns; {failed} rows failed")
+            lines.append(f"{head}{flat[key]:>+9.3f}{model[key]:>+9.3f}{gap:>+9.3f}{port[0]:>+10.3f}  {verdict}")
+    if not gaps:
+        raise ValueError("no row with a path in both sessions")
+    most, most_row = max(gaps)
+    least, least_row = min(gaps)
+    port_most, port_row = max(ports)
+    lines.append(f"{len(lines) - 1} rows; model minus flat slack from {least:+.4f} ns ({least_row}) "
+                 f"to {most:+.4f} ns ({most_row}); at one port at most {port_most:+.4f} ns ({port_row}); "
+                 f"optimism over {OPTIMISM:.3f} ns fails; {failed} rows failed")
     with open(report, "w") as file:
         file.write("\n".join(lines) + "\n")
     print("\n".join(lines))

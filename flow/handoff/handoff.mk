@@ -127,27 +127,30 @@ endef
 $(foreach corner,slow typ fast,$(eval $(call handoff_model,$(corner))))
 
 # MODEL AGAINST FLAT TIMING
-# The worst slack of each port group in the functional mode, once over both
-# levels' netlists and once through the model in a wrapper with the same
-# port constraints, with the constraints' derates and without them.
-HANDOFF_COMPARISONS := $(foreach corner,slow fast,$(foreach derates,on off,$(corner)_$(derates)))
+# The worst slack of each port group and of each port in both modes, once
+# over both levels' netlists and once through the model in a wrapper with
+# the same port constraints, with the constraints' derates and without them.
+HANDOFF_COMPARISONS := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach derates,on off,$(mode)_$(corner)_$(derates))))
 
-# handoff_ports,CORNER,DERATES
+# handoff_ports,MODE,CORNER,DERATES
 define handoff_ports
-$(HANDOFF_SCRATCH)/ports_flat_$(1)_$(2).txt: $(HANDOFF_FLOW)/ports.tcl $(HANDOFF_FLOW)/flat.tcl $(HANDOFF_TOP)/sad_top_func.sdc \
-    $(LANE_BUILD)/sad_lane.v $(HANDOFF_SCRATCH)/sad_top_module.v $(HANDOFF_LANE)/sad_lane_$(1).spef $(HANDOFF_TOP)/sad_top_$(1).spef
-	$$(call run_handoff,ports_flat_$(1)_$(2),ports.tcl,$(HANDOFF_FLAT) HANDOFF_CONTEXT=flat HANDOFF_CORNER=$(1) \
-	  HANDOFF_DERATES=$(2) HANDOFF_LIBS="$(HANDOFF_LIBS_$(1))" HANDOFF_LANE_SPEF=$(HANDOFF_LANE)/sad_lane_$(1).spef \
-	  HANDOFF_TOP_SPEF=$(HANDOFF_TOP)/sad_top_$(1).spef HANDOFF_SDC=$(HANDOFF_TOP)/sad_top_func.sdc HANDOFF_PORTS_OUT=$$@)
+$(HANDOFF_SCRATCH)/ports_flat_$(1)_$(2)_$(3).txt: $(HANDOFF_FLOW)/ports.tcl $(HANDOFF_FLOW)/procs.tcl $(HANDOFF_FLOW)/flat.tcl \
+    $(HANDOFF_TOP)/sad_top_$(1).sdc $(LANE_BUILD)/sad_lane.v $(HANDOFF_SCRATCH)/sad_top_module.v \
+    $(HANDOFF_LANE)/sad_lane_$(2).spef $(HANDOFF_TOP)/sad_top_$(2).spef
+	$$(call run_handoff,ports_flat_$(1)_$(2)_$(3),ports.tcl,$(HANDOFF_FLAT) HANDOFF_CONTEXT=flat HANDOFF_CORNER=$(2) \
+	  HANDOFF_DERATES=$(3) HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" HANDOFF_LANE_SPEF=$(HANDOFF_LANE)/sad_lane_$(2).spef \
+	  HANDOFF_TOP_SPEF=$(HANDOFF_TOP)/sad_top_$(2).spef HANDOFF_SDC=$(HANDOFF_TOP)/sad_top_$(1).sdc HANDOFF_PORTS_OUT=$$@)
 
-$(HANDOFF_SCRATCH)/ports_model_$(1)_$(2).txt: $(HANDOFF_FLOW)/ports.tcl $(HANDOFF_TOP)/sad_top_func.sdc \
-    $(HANDOFF_TOP)/sad_top_$(1).lib $(HANDOFF_SCRATCH)/ports_flat_$(1)_$(2).txt $(HANDOFF_SCRATCH)/sad_top_module.v
-	$$(call run_handoff,ports_model_$(1)_$(2),ports.tcl,$(HANDOFF_FLAT) HANDOFF_CONTEXT=model HANDOFF_CORNER=$(1) \
-	  HANDOFF_DERATES=$(2) HANDOFF_LIBS="$(HANDOFF_LIBS_$(1))" HANDOFF_MODEL_LIB=$(HANDOFF_TOP)/sad_top_$(1).lib \
-	  HANDOFF_REFERENCES=$(HANDOFF_SCRATCH)/ports_flat_$(1)_$(2).txt HANDOFF_SDC=$(HANDOFF_TOP)/sad_top_func.sdc \
+$(HANDOFF_SCRATCH)/ports_model_$(1)_$(2)_$(3).txt: $(HANDOFF_FLOW)/ports.tcl $(HANDOFF_FLOW)/procs.tcl \
+    $(HANDOFF_TOP)/sad_top_$(1).sdc $(HANDOFF_TOP)/sad_top_$(2).lib $(HANDOFF_SCRATCH)/ports_flat_$(1)_$(2)_$(3).txt \
+    $(HANDOFF_SCRATCH)/sad_top_module.v
+	$$(call run_handoff,ports_model_$(1)_$(2)_$(3),ports.tcl,$(HANDOFF_FLAT) HANDOFF_CONTEXT=model HANDOFF_CORNER=$(2) \
+	  HANDOFF_DERATES=$(3) HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" HANDOFF_MODEL_LIB=$(HANDOFF_TOP)/sad_top_$(2).lib \
+	  HANDOFF_REFERENCES=$(HANDOFF_SCRATCH)/ports_flat_$(1)_$(2)_$(3).txt HANDOFF_SDC=$(HANDOFF_TOP)/sad_top_$(1).sdc \
 	  HANDOFF_PORTS_OUT=$$@)
 endef
-$(foreach corner,slow fast,$(foreach derates,on off,$(eval $(call handoff_ports,$(corner),$(derates)))))
+$(foreach mode,func shift,$(foreach corner,slow fast,$(foreach derates,on off,\
+  $(eval $(call handoff_ports,$(mode),$(corner),$(derates))))))
 
 $(HANDOFF_SCRATCH)/model_vs_flat.txt: $(HANDOFF_FLOW)/compare.py \
     $(foreach run,$(HANDOFF_COMPARISONS),$(HANDOFF_SCRATCH)/ports_flat_$(run).txt $(HANDOFF_SCRATCH)/ports_model_$(run).txt)

@@ -1,3 +1,4 @@
+source $::env(HANDOFF_FLOW)/procs.tcl
 set context $::env(HANDOFF_CONTEXT)
 set corner $::env(HANDOFF_CORNER)
 set out [open $::env(HANDOFF_PORTS_OUT) w]
@@ -13,22 +14,15 @@ set groups {
   reset  {rst_core_n rst_ahb_n irq}
 }
 
-# Without derates the model must equal flat timing, since the derates are
-# all that its arcs leave out.
+# Derates off stands for an SoC that times the block without them. The
+# model's checks keep sign-off's derates, so its inputs then read
+# pessimistic.
 proc read_constraints {sdc} {
   read_sdc $sdc
   if {$::env(HANDOFF_DERATES) eq "off"} {
     set_timing_derate -early 1.0
     set_timing_derate -late 1.0
   }
-}
-
-proc clock_arrival {pin} {
-  with_output_to_variable text {report_arrival -digits 4 $pin}
-  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clock arrival at [get_full_name $pin]"
-  }
-  list $early $late
 }
 
 if {$context eq "flat"} {
@@ -55,25 +49,8 @@ if {$context eq "flat"} {
     read_liberty $lib
   }
   read_liberty $::env(HANDOFF_MODEL_LIB)
-  set file [open $::env(HANDOFF_TOP_NETLIST)]
-  set text [read $file]
-  close $file
-  set ports {}
-  set declarations {}
-  foreach {line way range name} [regexp -all -inline -line {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\S+);} $text] {
-    lappend ports $name
-    lappend declarations "  $way $range$name;"
-  }
   set stem [file rootname $::env(HANDOFF_PORTS_OUT)]
-  set wrapper ${stem}_wrapper.v
-  set file [open $wrapper w]
-  puts $file "module sad_top_wrapper ([join $ports {, }]);"
-  puts $file [join $declarations \n]
-  puts $file "  sad_top u_top ([join [lmap port $ports {string cat . $port ( $port )}] {, }]);"
-  puts $file "endmodule"
-  close $file
-  read_verilog $wrapper
-  link_design sad_top_wrapper
+  link_wrapper $::env(HANDOFF_TOP_NETLIST) $stem
 
   # CONSTRAINTS
   # The hand-off constraints with every reference pin replaced by its clock
@@ -116,7 +93,7 @@ if {$context eq "flat"} {
   read_constraints $sdc
 }
 
-# WORST SLACK OF EACH GROUP
+# WORST SLACK OF EACH GROUP AND PORT
 proc worst {delay key ports} {
   set paths [find_timing_paths $key $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
   if {$paths eq ""} {
@@ -137,6 +114,9 @@ foreach {group patterns} $groups {
     }
     foreach {check delay} {setup max hold min} {
       puts $out "slack $group $way $check [worst $delay $key $list]"
+      foreach port $list {
+        puts $out "port $group $way $check [get_full_name $port] [lindex [worst $delay $key $port] 0]"
+      }
     }
   }
 }
