@@ -110,19 +110,49 @@ $(HANDOFF_TOP)/sad_top_%.sdc: constraints/sad_top_%.sdc constraints/sad_top_comm
 
 # TOP TIMING MODEL
 # The lanes enter as their own netlist with their parasitics, so that the
-# model covers the port paths inside them. One corner a session.
+# model covers the port paths inside them. One corner a session. The model
+# is written twice, with propagated and with ideal clocks, both with
+# sign-off's derates in their checks. Its clock pins are then timed in a
+# wrapper and against the flat design, and compensate.py moves each clock's
+# arcs by the offset between the two.
 handoff_spef_at = $(if $(filter typ,$(2)),$(HANDOFF_SCRATCH)/$(1)_typ.spef,$(HANDOFF_$(3))/$(1)_$(2).spef)
 HANDOFF_FLAT = HANDOFF_FLOW=$(HANDOFF_FLOW) HANDOFF_LANE_NETLIST=$(LANE_BUILD)/sad_lane.v \
                HANDOFF_TOP_NETLIST=$(HANDOFF_SCRATCH)/sad_top_module.v
+HANDOFF_MODEL_INPUTS = $(HANDOFF_FLOW)/procs.tcl $(HANDOFF_FLOW)/flat.tcl $(HANDOFF_FLOW)/sad_top_model.sdc \
+                       $(HANDOFF_TOP)/sad_top_func.sdc $(LANE_BUILD)/sad_lane.v $(HANDOFF_SCRATCH)/sad_top_module.v
 
 # handoff_model,CORNER
 define handoff_model
-$(HANDOFF_TOP)/sad_top_$(1).lib: $(HANDOFF_FLOW)/model.tcl $(HANDOFF_FLOW)/flat.tcl $(HANDOFF_FLOW)/sad_top_model.sdc \
-    $(LANE_BUILD)/sad_lane.v $(HANDOFF_SCRATCH)/sad_top_module.v \
-    $(call handoff_spef_at,sad_lane,$(1),LANE) $(call handoff_spef_at,sad_top,$(1),TOP)
+$(HANDOFF_SCRATCH)/sad_top_$(1)_written.lib $(HANDOFF_SCRATCH)/sad_top_$(1)_ideal.lib &: $(HANDOFF_FLOW)/model.tcl \
+    $(HANDOFF_MODEL_INPUTS) $(call handoff_spef_at,sad_lane,$(1),LANE) $(call handoff_spef_at,sad_top,$(1),TOP)
 	$$(call run_handoff,model_$(1),model.tcl,$(HANDOFF_FLAT) HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(HANDOFF_LIBS_$(1))" \
 	  HANDOFF_LANE_SPEF=$(call handoff_spef_at,sad_lane,$(1),LANE) HANDOFF_TOP_SPEF=$(call handoff_spef_at,sad_top,$(1),TOP) \
-	  HANDOFF_MODEL_SDC=$(HANDOFF_FLOW)/sad_top_model.sdc HANDOFF_LIB_OUT=$$@)
+	  HANDOFF_MODEL_SDC=$(HANDOFF_FLOW)/sad_top_model.sdc HANDOFF_SDC=$(HANDOFF_TOP)/sad_top_func.sdc \
+	  HANDOFF_LIB_OUT=$(HANDOFF_SCRATCH)/sad_top_$(1)_written.lib HANDOFF_IDEAL_OUT=$(HANDOFF_SCRATCH)/sad_top_$(1)_ideal.lib)
+	@test -s $(HANDOFF_SCRATCH)/sad_top_$(1)_written.lib
+
+$(HANDOFF_SCRATCH)/clock_pins_$(1).txt: $(HANDOFF_FLOW)/clock_pins.tcl $(HANDOFF_FLOW)/procs.tcl \
+    $(HANDOFF_SCRATCH)/sad_top_$(1)_written.lib $(HANDOFF_TOP)/sad_top_func.sdc $(HANDOFF_SCRATCH)/sad_top_module.v
+	$$(call run_handoff,clock_pins_$(1),clock_pins.tcl,HANDOFF_FLOW=$(HANDOFF_FLOW) \
+	  HANDOFF_TOP_NETLIST=$(HANDOFF_SCRATCH)/sad_top_module.v HANDOFF_LIBS="$(HANDOFF_LIBS_$(1))" \
+	  HANDOFF_MODEL_LIB=$(HANDOFF_SCRATCH)/sad_top_$(1)_written.lib HANDOFF_SDC=$(HANDOFF_TOP)/sad_top_func.sdc \
+	  HANDOFF_CLOCKS_OUT=$$@)
+
+$(HANDOFF_SCRATCH)/clock_offsets_$(1).txt: $(HANDOFF_FLOW)/clock_ports.tcl $(HANDOFF_MODEL_INPUTS) \
+    $(HANDOFF_SCRATCH)/clock_pins_$(1).txt \
+    $(call handoff_spef_at,sad_lane,$(1),LANE) $(call handoff_spef_at,sad_top,$(1),TOP)
+	$$(call run_handoff,clock_offsets_$(1),clock_ports.tcl,$(HANDOFF_FLAT) HANDOFF_CORNER=$(1) \
+	  HANDOFF_LIBS="$(HANDOFF_LIBS_$(1))" HANDOFF_LANE_SPEF=$(call handoff_spef_at,sad_lane,$(1),LANE) \
+	  HANDOFF_TOP_SPEF=$(call handoff_spef_at,sad_top,$(1),TOP) HANDOFF_MODEL_SDC=$(HANDOFF_FLOW)/sad_top_model.sdc \
+	  HANDOFF_SDC=$(HANDOFF_TOP)/sad_top_func.sdc HANDOFF_CLOCK_PINS=$(HANDOFF_SCRATCH)/clock_pins_$(1).txt \
+	  HANDOFF_CLOCKS_OUT=$$@)
+
+$(HANDOFF_TOP)/sad_top_$(1).lib: $(HANDOFF_FLOW)/compensate.py $(HANDOFF_SCRATCH)/sad_top_$(1)_written.lib \
+    $(HANDOFF_SCRATCH)/sad_top_$(1)_ideal.lib $(HANDOFF_SCRATCH)/clock_offsets_$(1).txt \
+    $(HANDOFF_TOP)/sad_top_func.sdc $(HANDOFF_TOP)/sad_top_shift.sdc
+	@mkdir -p $$(@D) $(HANDOFF_SCRATCH)/logs
+	$(PYTHON) $$< $$@ $$(wordlist 2,99,$$^) > $(HANDOFF_SCRATCH)/logs/compensate_$(1).log 2>&1 \
+	  || { cat $(HANDOFF_SCRATCH)/logs/compensate_$(1).log; exit 1; }
 endef
 $(foreach corner,slow typ fast,$(eval $(call handoff_model,$(corner))))
 
