@@ -52,13 +52,52 @@ the GDS to check its top cell, outline and block instances. In run
 release_1_0 all 17 checks passed, and in the hand-off record (Hand-off 1)
 the damaged copies that it was tried on failed.
 
-The top's Liberty model carries no derate in its setup and hold checks. Run
-release_1_0 compared it with flat timing in ``func`` and found the model up
-to 0.22 ns optimistic at the inputs (scan inputs at slow) and up to 0.16 ns
-pessimistic at the outputs, where flat timing credits the clock path shared
-with the reference register. An SoC that times the block by its model with
-its own derates must add a margin of 0.22 ns to the model's input setup and
-hold checks, because derates do not reach check arcs.
+Timing models
+~~~~~~~~~~~~~
+
+The top's Liberty models (``sad_top_slow.lib``, ``sad_top_typ.lib`` and
+``sad_top_fast.lib``) are extracted from the flat design, with the lanes as
+netlists, so one instance of ``sad_top`` stands for the whole block. Their
+setup, hold, pulse width and period checks already carry sign-off's 5% OCV
+on the data and clock paths inside the block, because an SoC's delay
+derates never reach a check arc. Their clock-to-output arcs carry no
+derate. The SoC therefore must:
+
+* Derate cell and net delays as usual (``set_timing_derate -early 0.95``
+  and ``-late 1.05``, with no kind or with ``-cell_delay`` and
+  ``-net_delay``). These reach the model's clock-to-output arcs.
+* Put no ``-cell_check`` derate on the block's instance or its library
+  cell, which would count the OCV of the checks twice.
+* Add the difference on the block's input checks if it times with more
+  than 5% OCV.
+* Drive ``clk_core`` and ``clk_ahb`` at least as strongly as
+  ``sg13g2_buf_4``. A timer sees each clock pin as one lumped capacitance
+  (67 fF on ``clk_ahb`` in release 1.0), where the block's own net shields
+  part of it, so the clock would reach the block's first buffers up to
+  11 ps late. The models' setup checks and early clock-to-output delays
+  are corrected for this with ``sg13g2_buf_4`` as the driver. A stronger
+  driver leaves the correction as pessimism, and a weaker one leaves part
+  of the error.
+* Time ``rst_core_n`` by its 7.5 ns maximum delay with
+  ``-ignore_clock_latency``. Its setup checks are written with ideal clocks
+  for this constraint, so timed as an ordinary clocked input it reads
+  pessimistic by the block's clock latency.
+
+We compare the models with flat timing over both levels' netlists on every
+``make handoff``: each port and each port group, in ``func`` and ``shift``,
+at slow and fast, with the 5% derates and without them. A port that reads
+more than 10 ps optimistic fails the hand-off. In run handoff_2 (record
+Hand-off 2) every port of both releases passed, the most optimistic at
++0.2 ps. The models read pessimistic in three places:
+
+* at outputs, where flat timing credits the clock path that the output's
+  register shares with its reference register (up to 0.19 ns),
+* at every input when the SoC times without derates (up to 0.24 ns in
+  ``func``, and 0.82 ns on ``scan_en`` in ``shift``),
+* on ``rst_core_n`` in ``func`` (4.7 ns), because the models keep the
+  path that ``test_mode`` opens around the reset synchronizer.
+
+The typical model is written the same way and was not compared.
 
 Pins
 ----
@@ -400,8 +439,9 @@ Not checked
   limits.
 * Dynamic IR drop, and static drop from a flat analysis of both levels.
 * Any SoC wiring over the block.
-* The top's Liberty model, which was compared with flat timing in ``func``
-  only.
+* The top's typical Liberty model, which no flat session checks. The slow
+  and fast models were compared with flat timing in a one-instance wrapper
+  with the block's port constraints, not in an SoC netlist.
 * Outputs counted from a reference register. Sign-off takes that register's
   late arrival with no credit for the shared clock path, and the layout
   flow reads such outputs about 0.2 ns lower. The figures here are
@@ -574,9 +614,9 @@ lane's own sign-off, over its registers                                1.595    
 Pin arrivals are read at the input of the lane's first clock buffer, a few
 um inside the pin. The lane means lie 0.047 ns at most from the top's, and
 every sink of both levels within 0.123 ns of its level's mean. The top's
-timing model reads up to 0.243 ns optimistic at its inputs with the 5%
-derates (scan inputs, setup at slow), so an SoC that times the block by its
-model adds that margin, as for release 1.0.
+timing models are used as for release 1.0 (section Timing models). In run
+handoff_2 no port of the compact models read more than 0.1 ps optimistic,
+and their clock pin correction on ``clk_ahb`` is 4 ps at slow.
 
 The compact GDS carries no fill either. The kit's density deck fails on it
 as on release 1.0 (Activ 30.8%, Metal1 to Metal5 13.1 to 25.1%, TopMetal1

@@ -124,9 +124,12 @@ trees, port buffers and hold cells come on top of the logic.
   optimistic at sign-off than in the flow, because sign-off's timer takes
   that register's late arrival for the capture edge. The flow keeps its own
   lower reading, and nothing fails under either.
-- The top's timing model hides up to 0.22 ns of the 5% derate at its inputs
-  (slow, release 1.0), since derates do not reach its check arcs
-  (`runs/release_1_0.rst`).
+- The top's timing models carry the 5% derate in their checks, so the SoC
+  puts no check derate on them, and they assume an SoC clock driver at least
+  as strong as `sg13g2_buf_4` (integration notes, section Timing models).
+  Against flat timing no port of either release reads more than 0.2 ps
+  optimistic in either mode. The typical model is not compared (run record
+  Hand-off 2).
 
 The runs are listed in `runs/README.rst`.
 
