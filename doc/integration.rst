@@ -94,8 +94,8 @@ Hand-off 2) every port of both releases passed, the most optimistic at
   register shares with its reference register (up to 0.19 ns),
 * at every input when the SoC times without derates (up to 0.24 ns in
   ``func``, and 0.82 ns on ``scan_en`` in ``shift``),
-* on ``rst_core_n`` in ``func`` (4.7 ns), because the models keep the
-  path that ``test_mode`` opens around the reset synchronizer.
+* on ``rst_core_n`` in ``func`` (4.5 to 4.8 ns), because the models keep
+  the path that ``test_mode`` opens around the reset synchronizer.
 
 The typical model is written the same way and was not compared.
 
