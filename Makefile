@@ -280,3 +280,4 @@ lane-signoff: $(LANE_HANDOFF)
 -include flow/ci/ci.mk
 -include flow/checks/sim.mk
 -include flow/handoff/handoff.mk
+-include flow/eco1/source.mk

@@ -1,0 +1,37 @@
+ECO patches
+===========
+
+Release 1.2 adds the SAD limit (register SAD_LIMIT and event
+INT_STATUS.sad_high) to release 1.1 as a functional ECO. The released RTL,
+testbench and test cases stay as they are, and the change is kept as one
+unified diff, ``eco1.patch``, against the project's root. It changes:
+
+* ``ahb_regs``, ``status_mirror`` and ``sad_top``
+* the testbench, its run list, the AHB register unit test and the reset
+  simulation from X
+* the reference model, which gains the flag of a result word
+* the bench's run list in ``design.json``
+
+The interface specification, section SAD limit, gives the function.
+
+Making the patch
+----------------
+
+We copy ``rtl``, ``tb``, ``tests/cases``, ``model`` and ``design.json``
+twice into a scratch folder in the build area, as ``a`` and ``b``, edit
+``b``, and write the patch from the scratch folder::
+
+   diff -ruN a b > eco/eco1.patch
+
+Applying and testing
+--------------------
+
+``make eco1-source`` copies the same sources into
+``build/compact/eco1/src`` (``ECO1_SRC``), applies the patch with
+``patch -p1`` and writes a ``design.json`` there whose source paths point
+into the copy, so that sign-off run from the project's root judges the
+patched design. The copy is remade only when one of its inputs changes.
+
+``make eco1-test`` runs on the copy the model's tests, every bench run with
+zero and with random initial values, the top-level unit tests and the
+four-state reset simulation of the RTL.
