@@ -439,6 +439,11 @@ Registers
      - RO
      - 0
      - short and long lines
+   * - 024
+     - SAD_LIMIT
+     - RW
+     - 0000_FFFF
+     - SAD limit of the ``sad_high`` event
 
 Offsets and reset values are in hex. Bits not listed read 0 and ignore
 writes.
@@ -475,7 +480,7 @@ writes.
      - [8]
      - ``config_pending``
      - 1
-     - a CTRL value has not yet been acknowledged by the core domain
+     - a CTRL or SAD_LIMIT value has not yet been acknowledged by the core domain
    * - INT_STATUS
      - [0]
      - ``line_error``
@@ -486,11 +491,21 @@ writes.
      - ``line_done``
      - 0
      - a word with ``disp_last`` left the east port
+   * - INT_STATUS
+     - [2]
+     - ``sad_high``
+     - 0
+     - a word whose SAD field is above ``sad_limit`` left the east port
    * - INT_ENABLE
-     - [1:0]
+     - [2:0]
      - ``enable``
      - 0
      - enables of the INT_STATUS bits
+   * - SAD_LIMIT
+     - [15:0]
+     - ``sad_limit``
+     - FFFF
+     - SAD limit, compared with ``disp_data[15:0]``
 
 * The counters are 32 bits and wrap. They live in the core domain, are reset
   by ``rst_core_n`` and are read through the status mirror. LINES_IN counts a
@@ -507,9 +522,85 @@ writes.
   1 to a bit clears it, and writing 0 leaves it.
 * ``irq`` is ``|(INT_STATUS & INT_ENABLE)`` registered on ``clk_ahb``, so it
   follows a change one cycle later.
-* After a CTRL write, or after either reset releases, STATUS.config_pending
-  falls within 32 ``clk_ahb`` cycles while ``clk_core`` runs and
-  ``rst_core_n`` is high.
+* After a CTRL or SAD_LIMIT write, or after either reset releases,
+  STATUS.config_pending falls within 32 ``clk_ahb`` cycles while
+  ``clk_core`` runs and ``rst_core_n`` is high.
+
+SAD limit
+---------
+
+SAD_LIMIT and INT_STATUS.sad_high were added in release 1.2, as an ECO on
+release 1.1. Ports, pins and every other register are unchanged.
+
+A word accepted at the east port (``disp_valid`` and ``disp_ready`` high)
+whose SAD field ``disp_data[15:0]`` is above ``sad_limit`` sets
+INT_STATUS.sad_high, which is cleared by writing 1 like the other bits and
+reaches ``irq`` through INT_ENABLE[2]. A SAD of exactly ``sad_limit`` does
+not set it. With the reset value FFFF no word can be above the limit, so
+the tracker behaves as in release 1.1 until firmware writes the register.
+
+The AHB domain keeps SAD_LIMIT, and the core compares against its own copy.
+The copy travels with CTRL's as one 24-bit word through the configuration
+crossing, so a SAD_LIMIT write starts a transfer exactly as a CTRL write
+does and sets STATUS.config_pending until the core has acknowledged it.
+Each word is compared with the copy as it stands at the ``clk_core`` edge
+that accepts the word, and the result is registered as the core's
+``sad_high`` event. It then sets the INT_STATUS bit through the status
+mirror, like ``line_done``.
+
+The time from a write to the copy follows from the handshake:
+
+* The write takes effect at the end of its data phase. With no transfer in
+  flight, the next ``clk_ahb`` edge takes the word and raises the request.
+* The request passes the two-flop synchronizer of the core domain, and the
+  third ``clk_core`` edge after it rises loads the copy.
+* The copy therefore holds the new limit at most 1 ``clk_ahb`` cycle and 3
+  ``clk_core`` cycles after the end of the write's data phase, 32.5 ns at
+  the nominal clocks.
+* When a transfer is in flight, it must finish its four phases first: the
+  capture (3 ``clk_core`` cycles), the acknowledge seen and the request
+  lowered (3 ``clk_ahb``), the acknowledge lowered (3 ``clk_core``), and
+  the acknowledge's fall seen and the next word taken (3 ``clk_ahb``). With
+  the new transfer's capture the bound is 6 ``clk_ahb`` and 9 ``clk_core``
+  cycles, 127.5 ns.
+
+A new limit therefore applies as follows:
+
+* Words accepted before the end of the write's data phase use the old
+  limit.
+* Words accepted after STATUS.config_pending reads 0 again, or more than
+  the bound above after the write, use the new limit.
+* Words accepted in between use the old or the new limit. The copy is one
+  register loaded from a word held stable, so a word never sees a limit
+  made of bits of both.
+
+Firmware that needs to know when a new limit is in force polls
+STATUS.config_pending. A line of words can reach the east port with
+different limits if the write falls while the line is being delivered.
+
+The testbench checks the first bound at every SAD_LIMIT write of the
+traffic run, the flag of every word against the bench model at limits 0,
+FFFF, FFFE, at a word's own SAD and one below it, and the cases of the
+next section that involve the limit. When a transfer is in flight it checks
+STATUS.config_pending and the limit in force after it, but not the copy's
+bound.
+
+Resets and the limit:
+
+* ``rst_ahb_n`` alone sets SAD_LIMIT to 0000_FFFF, which a read in the
+  first cycle after the release returns, and clears INT_STATUS and
+  INT_ENABLE. The reset value is sent to the core with CTRL's and applies
+  like a write. Until it arrives the core keeps comparing against the
+  firmware's limit.
+* ``rst_core_n`` alone sets the core copy to FFFF and clears the core's
+  ``sad_high`` event. SAD_LIMIT keeps its value and is sent again after the
+  release, and ``rf_ready`` stays low until the copy is valid, so every word
+  after the reset is compared with the firmware's limit.
+* Both resets together leave the core on the reset value FFFF.
+* An event in flight in the status mirror at either reset may be lost, as
+  for the other INT_STATUS bits. After ``rst_ahb_n`` alone, an event taken
+  into a snapshot before the reset may still set INT_STATUS.sad_high after
+  the release.
 
 Where requests meet
 -------------------
@@ -520,7 +611,7 @@ Where requests meet
    * - requests
      - outcome
    * - AHB write of 1 to an INT_STATUS bit and a new event on that bit in the same cycle
-     - The bit stays set.
+     - The bit stays set. This holds for ``sad_high`` as for the other bits.
    * - AHB write to ID, STATUS or a counter
      - Ignored. Counters change only from the core.
    * - AHB write to CTRL while a transfer to the core is in flight
@@ -543,23 +634,33 @@ Where requests meet
        already loaded keep their limit.
    * - CTRL.enable cleared during a line
      - The line is completed and no new line starts.
+   * - SAD_LIMIT write during traffic
+     - Words accepted before the write use the old limit, and words
+       accepted after config_pending reads 0 use the new one. Words in
+       between use either, whole. Lines in progress are not held.
+   * - SAD_LIMIT write while a transfer to the core is in flight, a CTRL
+       value for example
+     - As for a second CTRL write. The transfer in flight completes, and
+       another follows with both latest values. config_pending stays 1
+       until that one is acknowledged.
    * - a reset of one domain during a transfer between the domains
      - The transfer is abandoned and the configuration is resent after the
        release. Events in flight in the status mirror may be lost. Counters
        restart at 0 after a core reset.
    * - ``rst_ahb_n`` alone
-     - Registers take their reset values and ``irq`` falls. The CTRL reset
-       value is sent to the core and applies like a CTRL write. The core,
-       its counters and ``rf_ready`` are not affected.
+     - Registers take their reset values and ``irq`` falls. The reset values
+       of CTRL and SAD_LIMIT are sent to the core and apply like a write.
+       The core, its counters and ``rf_ready`` are not affected.
    * - ``rst_core_n`` alone
      - The lanes, ``rf_ingress``, the fit unit, the merger and the counters
        are cleared and results in flight are lost. ``rf_ready`` and
        ``disp_valid`` are low, and ``rf_ready`` stays low after the release
-       until the current CTRL value has arrived. The AHB registers keep their
-       values, and STATUS.config_pending reads 1 until that value is
-       acknowledged.
+       until the current CTRL and SAD_LIMIT values have arrived. The AHB
+       registers keep their values, and STATUS.config_pending reads 1 until
+       those values are acknowledged.
    * - both resets together
-     - As for each alone, and the core runs on the CTRL reset value.
+     - As for each alone, and the core runs on the reset values of CTRL and
+       SAD_LIMIT.
    * - AHB access in the first cycle after ``rst_ahb_n`` rises
      - Accepted like any other.
    * - RF beat in the first cycles after ``rst_core_n`` rises
