@@ -5,6 +5,7 @@ set -u
 # make, each with its file list in the build folder.
 cd "$(dirname "$0")/../.."
 mkdir -p "$SIM_BUILD"
+TESTBENCH=${SIM_XRESET_TB:-tb/xreset/xreset_tb.sv}
 failed=0
 summary=""
 
@@ -38,7 +39,7 @@ run() {
 # RTL
 {
   echo "-DFUNCTIONAL"
-  for model in $SIM_KIT_MODELS $SIM_XRESET_RTL tb/xreset/xreset_tb.sv; do echo "$model"; done
+  for model in $SIM_KIT_MODELS $SIM_XRESET_RTL "$TESTBENCH"; do echo "$model"; done
 } > "$SIM_BUILD/xreset_rtl.f"
 run rtl "$SIM_RTL_COMMAND"
 
@@ -46,7 +47,7 @@ run rtl "$SIM_RTL_COMMAND"
 if [ -n "$SIM_TOP_NETLIST" ]; then
   {
     echo "-DFUNCTIONAL"
-    for model in $SIM_KIT_MODELS "$SIM_LANE_NETLIST" "$SIM_TOP_NETLIST" tb/xreset/xreset_tb.sv; do echo "$model"; done
+    for model in $SIM_KIT_MODELS "$SIM_LANE_NETLIST" "$SIM_TOP_NETLIST" "$TESTBENCH"; do echo "$model"; done
   } > "$SIM_BUILD/xreset_netlist.f"
   run netlist "$SIM_NETLIST_COMMAND"
 fi

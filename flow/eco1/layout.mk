@@ -11,9 +11,13 @@ ECO1_TOP_RTL   = $(addprefix $(ECO1_SRC)/,$(TOP_RTL))
 ECO1_LOGIC    := eco/eco1_logic.sv rtl/common/clock_gate.sv
 ECO1_LOGIC_SDC := constraints/eco1_logic.sdc
 
+# The checks of release 1.2 take the ECO's layout and chains, and the reset
+# simulation the patched RTL and its testbench.
 ifeq ($(VARIANT),eco1)
 TOP_FINAL          := $(ECO1_BUILD)/5_final
 SIM_TOP_STITCH_LOG := $(ECO1_BUILD)/logs/insert.log
+SIM_XRESET_RTL     := $(sort $(LANE_RTL) $(ECO1_TOP_RTL))
+SIM_XRESET_TB      := $(ECO1_SRC)/tb/xreset/xreset_tb.sv
 endif
 
 export ECO1_BUILD ECO1_SETTINGS
