@@ -243,13 +243,14 @@ sign-off runs are recorded under ``runs/``.
        after STATUS.config_pending reads 0, and after firmware has cleared
        it.
      - medium
-     - No hardware change. The interface specification gives the bound in
-       cycles after STATUS.config_pending reads 0 within which such an event
-       can still arrive, and firmware clears the bit after it. The plan
-       states the window for a limit write and for an AHB reset.
+     - No hardware change. The interface specification gives the bound
+       (13 ``clk_ahb`` and 8 ``clk_core`` cycles after the word) within which
+       such an event can still arrive, and firmware clears the bit after it.
+       The plan states the window for a limit write and for an AHB reset.
      - Bench runs of the patched testbench for a limit change during
        traffic and for each reset alone in mid-traffic, which check every
-       flag against the limit in force when its word was accepted.
+       flag against the limit in force when its word was accepted. The
+       bound itself is derived from the handshake and not measured.
    * - E2
      - If the held data of the configuration crossing reset with the AHB
        domain, an AHB reset just before the core's capture edge could load a

@@ -575,7 +575,19 @@ A new limit therefore applies as follows:
   made of bits of both.
 
 Firmware that needs to know when a new limit is in force polls
-STATUS.config_pending. A line of words can reach the east port with
+STATUS.config_pending.
+
+An event reaches INT_STATUS.sad_high some cycles after its word, in the
+status mirror's next snapshot. A word accepted under the old limit can
+therefore still set the bit after STATUS.config_pending reads 0. If the
+event just missed a snapshot, that snapshot's handshake finishes and the
+next one crosses: at most 13 ``clk_ahb`` and 8 ``clk_core`` cycles after the
+word, 190 ns at the nominal clocks. Firmware that wants only the new
+limit's events clears the bit once that time has passed after
+STATUS.config_pending reads 0. The same holds after ``rst_ahb_n`` alone,
+for words compared with the firmware's limit before the reset value
+arrived. The bound is derived from the handshake and is not measured by
+the testbench. A line of words can reach the east port with
 different limits if the write falls while the line is being delivered.
 
 The testbench checks the first bound at every SAD_LIMIT write of the

@@ -743,9 +743,11 @@ crossing's proven rules:
 * A word accepted after STATUS.config_pending reads 0 again is compared with
   the new limit. A word accepted between the write and that read may be
   compared with either. The worst case, a write just after another transfer
-  has started, finishes that transfer and then a second one, within about 9
-  ``clk_core`` and 8 ``clk_ahb`` cycles. The interface specification gives
-  the bound, and the testbench checks it.
+  has started, finishes that transfer and then a second one, within 9
+  ``clk_core`` and 6 ``clk_ahb`` cycles. The interface specification
+  derives the bound. The testbench checks the bound of a lone write (1
+  ``clk_ahb`` and 3 ``clk_core`` cycles) and, behind a transfer in flight,
+  the limit in force once STATUS.config_pending reads 0.
 * A core reset sets the core copy to FFFF, so no word is flagged until the
   resend. ``rf_ready`` stays low until the copy is valid again, and the merger
   is empty after the reset, so no word reaches the east port in between.
@@ -780,7 +782,7 @@ Registers and cells
 ======  ==================================================  =====  =======================
 Domain  Registers                                           Flops  Clock
 ======  ==================================================  =====  =======================
-AHB     ``u_ahb_regs.sad_limit[15:0]``                      16     own clock gate
+AHB     ``u_ahb_regs.limit_value[15:0]``                    16     own clock gate
 AHB     ``u_ahb_regs.int_status[2]`` and ``int_enable[2]``  2      AHB leaves
 AHB     ``u_config.held_data[23:8]``                        16     held data gate
 AHB     mirror ``dst_data[138]``                            1      mirror capture gate

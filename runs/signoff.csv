@@ -53,3 +53,17 @@ sad_top_compact,setup_slack_ns,1.13746
 sad_top_compact,synth_cells,7709
 sad_top_compact,timed_endpoints,18473
 sad_top_compact,wire_length_um,1.84459e+06
+sad_top_eco1,bench_cycles_per_result,29
+sad_top_eco1,cell_area_um2,298222
+sad_top_eco1,core_area_um2,5.45452e+06
+sad_top_eco1,die_area_um2,5.69994e+06
+sad_top_eco1,excepted_endpoints,4645
+sad_top_eco1,exceptions,11
+sad_top_eco1,hold_slack_ns,0.040308
+sad_top_eco1,max_delays_ns,7.5
+sad_top_eco1,period_ns,7.5
+sad_top_eco1,power_mw,150.233
+sad_top_eco1,setup_slack_ns,0.643457
+sad_top_eco1,synth_cells,7912
+sad_top_eco1,timed_endpoints,18826
+sad_top_eco1,wire_length_um,1.90031e+06
