@@ -98,3 +98,18 @@ define eco1_stage
 	@date -u +"%H:%M:%S end eco1 $(1)"
 	@test -s $@
 endef
+
+# PICTURE
+# The README's view of the change: the middle of the spine with the cells
+# that the ECO added highlighted, cut to eight colours to stay small.
+ECO1_PICTURE_AREA := 1250 760 2150 1130
+
+$(ECO1_BUILD)/new_cells.txt: $(TOP_BUILD)/9_eco.def $(ECO1_BUILD)/5_final.def $(ECO1_FLOW)/new_cells.py
+	$(PYTHON) $(ECO1_FLOW)/new_cells.py $(TOP_BUILD)/9_eco.def $(ECO1_BUILD)/5_final.def $@
+
+doc/sad_top_eco1_cells.png: $(ECO1_BUILD)/new_cells.txt $(ECO1_BUILD)/5_final.def $(ECO1_FLOW)/picture.tcl
+	@mkdir -p $(ECO1_BUILD)/logs
+	ECO1_PICTURE_DEF=$(ECO1_BUILD)/5_final.def ECO1_PICTURE_CELLS=$< ECO1_PICTURE_AREA="$(ECO1_PICTURE_AREA)" \
+	ECO1_PICTURE_PNG=$(ECO1_BUILD)/cells.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init $(ECO1_FLOW)/picture.tcl \
+	  > $(ECO1_BUILD)/logs/picture.log 2>&1 || { tail -20 $(ECO1_BUILD)/logs/picture.log; exit 1; }
+	convert $(ECO1_BUILD)/cells.png -resize 1000x -colors 8 $@
