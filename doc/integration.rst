@@ -624,3 +624,44 @@ as on release 1.0 (Activ 30.8%, Metal1 to Metal5 13.1 to 25.1%, TopMetal1
 antenna deck found no marker on it, and the kit's full deck with its extra
 rules broke only ``metal1_pin_Offgrid``, on the Metal1 pins of the kit's
 SRAM layouts, as on release 1.0.
+
+SAD limit (release 1.2)
+-----------------------
+
+Release 1.2 is release 1.1 with one functional change made as an ECO on its
+routed top: the register SAD_LIMIT at offset 024 and the event
+INT_STATUS.sad_high, which firmware enables into ``irq`` with INT_ENABLE[2]
+(interface specification, section SAD limit). At the reset value 0000_FFFF
+no word is flagged, so the block behaves as release 1.1 until firmware
+writes the register. It is built with ``VARIANT=eco1``, and ``make handoff
+VARIANT=eco1`` writes its views into ``build/compact/eco1/handoff/``.
+
+What stays as in release 1.1:
+
+* ports, pin shapes, pin order, outline, the supply straps and every placed
+  cell of the top (sign-off's frozen check against release 1.1's routed
+  top)
+* the lane and its views, byte for byte: GDS, abstract, netlist, SPEF,
+  Liberty and SDC
+* port budgets, clocks, resets, the lane latency budget and the SoC's
+  duties in the sections above
+
+What changes:
+
+* The top's GDS, abstract, netlist, SPEF, SDC and timing models.
+* The top's scan chains. The tester's patterns must take the new lengths:
+
+  ==========  =================  ===========  ===========
+  Chain       Domain             Release 1.1  Release 1.2
+  ==========  =================  ===========  ===========
+  0 to 15     lanes              682 or 683   682 or 683
+  16          ``clk_core``       971          971
+  17          ``clk_core``       972          990
+  18          ``clk_core``       972          973
+  19          ``clk_ahb``        212          247
+  ==========  =================  ===========  ===========
+
+* Firmware that raises SAD_LIMIT can still see sad_high set by words
+  compared with the old limit, up to 13 ``clk_ahb`` and 8 ``clk_core``
+  cycles after STATUS.config_pending reads 0 (interface specification,
+  section SAD limit). The same holds after ``rst_ahb_n`` alone.
