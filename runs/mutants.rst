@@ -33,6 +33,7 @@ sad_top    c78b4e3                    30 of 30     19 of 20         90
 sad_top    working tree at fcf094f    30 of 30     19 of 20         90
 sad_top    1f5ef03 (release 1.0)      30 of 30     19 of 20         90
 sad_top    a7488f2 (release 1.1)      30 of 30     19 of 20         90
+sad_top    1c38f18 (first ECO)        30 of 30     19 of 20         90
 sad_lane   f660b3c                    26 of 30     18 of 20         3, 4, 6, 13, 92, 110
 sad_lane   c78b4e3                    29 of 30     19 of 20         3, 92
 sad_lane   working tree at a18461f    29 of 30     20 of 20         3
@@ -259,3 +260,7 @@ configurations and left the same survivors. Its
 lane run before the release, with the lane bank testbench counted, caught
 29 of 30 and 20 of 20.
 
+
+The first ECO's row judges the patched copy of the sources with the
+default draw, as recorded in First ECO, RTL and function, section
+Sign-off's function checks, which also gives a second draw (seed 2).
