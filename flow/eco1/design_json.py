@@ -1,14 +1,9 @@
-"""Point a copied design.json at the copy it lies in.
-
-Every path of the sources that the copy holds (RTL, bench, test data and
-model) takes the copy's folder as prefix, so that sign-off run from the
-project's root reads the patched sources. The specification, the flow
-configuration and the constraints stay the project's own.
-"""
 import json
 import sys
 from pathlib import Path
 
+# Only the copied sources move. The specification, the flow configuration
+# and the constraints stay the project's own.
 COPIED = ("rtl/", "tb/", "tests/", "model/")
 
 

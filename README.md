@@ -143,6 +143,7 @@ The runs are listed in `runs/README.rst`.
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review, layout pictures |
 | `runs/` | run table, run records, recorded sign-off figures |
+| `eco/` | functional ECOs as patches on the released sources: see `eco/README.rst` |
 
 ## Building and testing
 
@@ -153,6 +154,8 @@ and the `signoff` command, which is the project's sign-off.
 
 - `make test`: the reference model's tests, the lane and top unit tests and
   every run of the top-level testbench.
+- `make eco1-test`: the same tests, the reset simulation included, on a copy
+  of the sources with the first ECO's patch applied (`make eco1-source`).
 - `make ci`: the test command of continuous integration. It adds the flows of
   both levels through placement with their floorplan, scan and constraint
   checks, the equivalence proofs of the placed netlists, the early sign-off
