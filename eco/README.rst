@@ -23,6 +23,10 @@ twice into a scratch folder in the build area, as ``a`` and ``b``, edit
 
    diff -ruN a b > eco/eco1.patch
 
+``make eco1-scratch`` lays out ``a`` and ``b`` in ``build/eco1_work`` with
+the patch applied to ``b``, and ``make eco1-patch`` writes the patch again
+from them, without the file dates.
+
 Applying and testing
 --------------------
 
