@@ -63,4 +63,13 @@ release_1_0_rebuild A  sad_lane  sign-off         +0.721    0         +0.099    
 release_1_0_rebuild B  sad_top   sign-off         +1.399    0         +0.054    2         0      289,807     13,385
 release_1_1 A          sad_lane  sign-off         +0.820    0         +0.103    7         0      353,997     22,103
 release_1_1 B          sad_top   sign-off         +1.137    0         +0.040    2         0      293,062     13,690
+eco1_1 try 1           sad_top   sign-off         +0.430    0         +0.041              0      298,137     13,928
+eco1_1 try 2           sad_top   sign-off         +0.674    0         +0.040              0      298,224     13,936
+eco1_1 try 4           sad_top   sign-off         +0.643    0         +0.040              0      298,222     13,936
+release_1_2 A          sad_lane  sign-off         +0.820    0         +0.103    7         0      353,997     22,103
+release_1_2 B          sad_top   sign-off         +0.643    0         +0.040              0      298,222     13,936
+release_1_2 C          sad_lane  sign-off         +0.721    0         +0.099    3         0      354,037     22,011
+release_1_2 D          sad_top   sign-off         +1.399    0         +0.054    2         0      289,807     13,385
+release_1_2 E          sad_lane  sign-off         +0.820    0         +0.103    7         0      353,997     22,103
+release_1_2 F          sad_top   sign-off         +1.137    0         +0.040    2         0      293,062     13,690
 =====================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======

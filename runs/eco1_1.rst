@@ -86,6 +86,12 @@ hold, fast (ns)                 +0.041   +0.040   +0.040   +0.040
 Try 3 came out as try 2, since the cell moved before the new locks took
 hold.
 
+Incremental global routing of the 365 touched nets first left 57 tracks
+over, and rerouting them with their neighbours cleared it: the router's
+final check found no marker in any try. The run table leaves the ECO's
+overflow empty, since the router does not print the figure after that
+reroute.
+
 The worst setup path after the ECO is a new one: ``ahb_hwdata[2]`` (4.5 ns
 budget) through its new port buffer at the north pins and 740 um of wire
 to the read data register of bit 2, +0.643 ns, against +1.137 ns for the
