@@ -155,6 +155,10 @@ trees, port buffers and hold cells come on top of the logic.
 - The timing models assume an SoC clock driver at least as strong as
   `sg13g2_buf_4`, and the typical model is not compared against flat
   timing (run record Hand-off 2).
+- The route-and-fill steps of the first ECO's two routing stages repeat
+  those of the top's timing ECO (`flow/top/eco.tcl`), about 20 lines each.
+  They were not moved into one procedure, because that file builds release
+  1.1's layout.
 - The patched testbench builds in about 8 minutes in `tb/run.sh`, against
   2 minutes for the released one and for sign-off's own build. The cause
   was not traced.
