@@ -186,6 +186,14 @@ Hand-off 2 byte for byte, and both comparisons passed all 192 rows (at
 most 0.2 and 0.1 ps optimistic). In the run table, rows C and D are
 release 1.0's rebuild and E and F release 1.1's.
 
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone of ``a2536ee`` (this record's commit) with an
+empty home folder passed all 10 steps in 15 minutes 33 seconds. Its new
+step ``eco1-ci`` builds the patched copy and runs sign-off's lock, design
+and bench groups of ``sad_top_eco1`` on it, in 62 seconds.
+
 Not checked
 -----------
 
