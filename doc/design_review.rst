@@ -11,7 +11,9 @@ the same columns. Findings C1 to C5 come from a review of the compact
 outline (the plan, section Compact outline), given only the requirements
 and the plan. Findings E1 to E9 come from a review of the SAD limit change
 (the plan, section SAD limit interrupt), given only the requirements and
-that section, before the ECO's scripts were written.
+that section. The review ran while the ECO's first scripts were drafted
+and before any ECO run was judged, and its findings changed the scripts
+(E3, E9) as well as the plan.
 
 In the last column, bench runs are named as the testbench names them, the
 model tests are in ``model/test_model.py``, and the project checks and
