@@ -665,3 +665,9 @@ What changes:
   compared with the old limit, up to 13 ``clk_ahb`` and 8 ``clk_core``
   cycles after STATUS.config_pending reads 0 (interface specification,
   section SAD limit). The same holds after ``rst_ahb_n`` alone.
+
+The SoC fills release 1.2 as it fills release 1.1. Its GDS fails the kit's
+density deck in the same way (Activ 30.8%, Metal1 to Metal5 13.2 to 25.1%,
+TopMetal1 16.8%), the stricter antenna deck finds no marker on it, and the
+kit's full deck breaks only ``metal1_pin_Offgrid``, in the kit's SRAM
+layouts (run release_1_2).

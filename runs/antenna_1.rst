@@ -35,6 +35,9 @@ threads and took 12 to 14 minutes.
 * Run D, the compact top's GDS of release 1.1 (``release_1_1``, GDS sha256
   beginning ``ee32fa84``), after that run, at two threads (11 minutes 48
   seconds).
+* Run E, the ECO's top GDS of release 1.2 (``release_1_2``, GDS sha256
+  beginning ``ed6ce6f7``), after that run, at four threads (13 minutes 35
+  seconds).
 
 Results
 -------
@@ -46,6 +49,7 @@ A      layout J, as built                   0        0                none over 
 B      layout J, diodes emptied             20       2 (4 gates)      306
 C      release_1_0, as built                0        0                none over 200
 D      release_1_1, as built                0        0                none over 200
+E      release_1_2, as built                0        0                none over 200
 =====  ===================================  =======  ===============  =====================
 
 In run B both nets are lane edge nets. Their gates lie at (942.3, 1286.0) and

@@ -186,6 +186,24 @@ Hand-off 2 byte for byte, and both comparisons passed all 192 rows (at
 most 0.2 and 0.1 ps optimistic). In the run table, rows C and D are
 release 1.0's rebuild and E and F release 1.1's.
 
+Run after the release
+---------------------
+
+Three of the kit's decks ran on this run's top GDS (sha256 beginning
+``ed6ce6f7``) afterwards, as on releases 1.0 and 1.1:
+
+* The stricter antenna deck for the nets across the lane edges found no
+  marker (run E of ``antenna_1``, 13 minutes 35 seconds).
+* The kit's density deck (15 minutes) fails as on release 1.1, because the
+  block carries no fill: Activ 30.83% against a minimum of 35%, Metal1 to
+  Metal5 13.18 to 25.09% against 35%, TopMetal1 16.79% against 25%.
+  GatPoly (21.35%) and TopMetal2 (38.62%) pass. The ECO's 246 cells moved
+  no figure by more than 0.06 of a point.
+* The kit's full deck without density, extra rules included
+  (``run_drc.py --no_density --mp=4``, 78 minutes): the only rule broken is
+  ``metal1_pin_Offgrid``, with 12,800 markers, as on releases 1.0 and 1.1,
+  on the Metal1 pin shapes of the kit's SRAM layouts.
+
 Continuous integration
 ----------------------
 
@@ -197,10 +215,9 @@ and bench groups of ``sad_top_eco1`` on it, in 62 seconds.
 Not checked
 -----------
 
-* Sign-off's DRC ran without the kit's density rules and its extra rules,
-  and the stricter antenna deck and the kit's full deck were not run on
-  this GDS, as they were on releases 1.0 and 1.1. The block carries no
-  fill.
+* Sign-off's DRC runs without the kit's density rules and, over 10,000
+  cells, without its extra rules (both run afterwards, above). The block
+  carries no fill, so the density deck fails.
 * Capture cycles in scan mode.
 * The crossing's bound behind a transfer in flight, and the window in which
   an event of the old limit can still arrive, are derived and not measured

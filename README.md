@@ -133,14 +133,13 @@ trees, port buffers and hold cells come on top of the logic.
 - Sign-off's DRC ran without the kit's density rules and, as sign-off does
   for designs of over 10,000 cells, without its extra rules. The block
   carries no metal or active fill, and the kit's density deck fails on
-  releases 1.0 and 1.1 (Metal1 to Metal5 at 12 to 25% against 35%), so fill
-  is left to the SoC (`doc/integration.rst`). The kit's full deck with its
-  extra rules, run on the GDS of releases 1.0 and 1.1, breaks only
+  every release (Metal1 to Metal5 at 12 to 25% against 35%), so fill is
+  left to the SoC (`doc/integration.rst`). The kit's full deck with its
+  extra rules, run on the GDS of every release, breaks only
   `metal1_pin_Offgrid`, on the pin shapes of the kit's SRAM layouts. The
-  stricter antenna deck finds no marker on either. None of these decks was
-  run on release 1.2's GDS. The SRAMs are black boxes to sign-off's DRC and
-  LVS, and every figure that rests on their Liberty is as good as that
-  model.
+  stricter antenna deck finds no marker on any. The SRAMs are black boxes
+  to sign-off's DRC and LVS, and every figure that rests on their Liberty
+  is as good as that model.
 - The top's hold margin is 40 ps at the fast corner in releases 1.1 and
   1.2, against 54 ps in 1.0.
 - The compact lane's global routing ended 7 tracks over (3 in 1.0), and the
