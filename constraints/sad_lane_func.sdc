@@ -1,5 +1,9 @@
 # CLK_CORE
-create_clock -name clk_core -period 7.5 [get_ports clk_core]
+# A speed grade sets core_period before it reads this file.
+if {![info exists core_period]} {
+  set core_period 7.5
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.225 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
@@ -10,7 +14,8 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # BOUNDARY
-# Each side of the lane boundary gets 2.75 ns of the cycle, so every signal
-# port sees 4.75 ns outside the lane.
-set boundary 4.75
+# The cycle keeps 2.0 ns for uncertainty, OCV and skew, and each side of the
+# lane boundary gets half of the rest (2.75 ns at 7.5 ns), so every signal
+# port sees the other half and the 2.0 ns outside the lane.
+set boundary [expr {($core_period + 2.0) / 2}]
 source constraints/sad_lane_boundary.sdc

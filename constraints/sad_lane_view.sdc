@@ -1,5 +1,8 @@
 # CLK_CORE
-create_clock -name clk_core -period 7.5 [get_ports clk_core]
+if {![info exists core_period]} {
+  set core_period 7.5
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 # LOADS
 # The timing views of the lane take no driving cell and no derate. The top

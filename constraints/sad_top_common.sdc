@@ -10,7 +10,7 @@ set_load 0.020 [all_outputs]
 # rst_core_n is asynchronous and enters the core reset synchronizer (bypassed
 # when test_mode is 1). Its release is bounded to one core period and has no
 # hold check, because the synchronizer takes up the metastability.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # ON-CHIP VARIATION

@@ -1,5 +1,9 @@
 # CLOCKS
-create_clock -name clk_core -period 7.5 [get_ports clk_core]
+# A speed grade sets core_period before it reads this file.
+if {![info exists core_period]} {
+  set core_period 7.5
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_ahb -period 10.0 [get_ports clk_ahb]
 
 # MODE
@@ -14,9 +18,9 @@ source constraints/sad_top_common.sdc
 # two-flop synchronizer or in a register that a synchronized handshake enables
 # (configuration and status mirror), so each direction keeps a bound of one
 # core period on its skew and drops the hold check.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_ahb] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ahb] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_ahb] -to [get_clocks clk_core]
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ahb]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ahb]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ahb]
 
 source /opt/signoff/sdc.tcl
@@ -53,16 +57,17 @@ set_output_delay {*}$ahb -max 4.5 $ahb_out
 set_output_delay {*}$ahb -min 0.0 $ahb_out
 
 # SCAN AND INTERRUPT
-# These carry 40% of their clock's period: 3.0 ns on clk_core, 4.0 ns on clk_ahb.
+# These carry 40% of their clock's period: 3.0 ns on clk_core at 7.5 ns, 4.0 ns
+# on clk_ahb.
 set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
                              scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
                              scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
 set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
                               scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
                               scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
-set_input_delay {*}$core -max 3.0 $scan_core_in
+set_input_delay {*}$core -max [expr {0.4 * $core_period}] $scan_core_in
 set_input_delay {*}$core -min 0.0 $scan_core_in
-set_output_delay {*}$core -max 3.0 $scan_core_out
+set_output_delay {*}$core -max [expr {0.4 * $core_period}] $scan_core_out
 set_output_delay {*}$core -min 0.0 $scan_core_out
 set_input_delay {*}$ahb -max 4.0 [get_ports {scan_in[19]}]
 set_input_delay {*}$ahb -min 0.0 [get_ports {scan_in[19]}]

@@ -11,6 +11,11 @@ create_clock -name clk_ahb -period 40.0 [get_ports clk_ahb]
 # built.
 set_case_analysis 1 [get_ports test_mode]
 
+# The core reset keeps the functional core period as its bound, so a speed
+# grade sets core_period before it reads this file.
+if {![info exists core_period]} {
+  set core_period 7.5
+}
 source constraints/sad_top_common.sdc
 
 source /opt/signoff/sdc.tcl

@@ -1,5 +1,8 @@
 # CLOCKS
-create_clock -name clk_core -period 7.5 [get_ports clk_core]
+if {![info exists core_period]} {
+  set core_period 7.5
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_ahb -period 10.0 [get_ports clk_ahb]
 
 # No driving cell, load or case analysis. The timing model would count a

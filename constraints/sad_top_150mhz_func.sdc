@@ -1,0 +1,3 @@
+# 150 MHZ GRADE
+set core_period 6.666
+source constraints/sad_top_func.sdc
