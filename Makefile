@@ -35,8 +35,16 @@ LANE_SRAM_FAST_LIB := $(KIT_DIR)/lib/$(LANE_SRAM)_fast_1p32V_m55C.lib
 # 1.1 in build/compact/ first, with that release's settings, lane and
 # configurations, and keeps the ECO's layouts under the top's folder and its
 # checks, simulations and hand-off in build/compact/eco1/.
+#
+# VARIANT=150mhz is release 1.3, a speed grade of release 1.2: the patched
+# RTL synthesized in full and laid out afresh at both levels on the compact
+# outline, with clk_core at 6.666 ns, decap and spare cells. It builds in
+# build/150mhz/. Its constraints set the core period and then read the
+# project's own, and its settings source the compact outline's.
 VARIANT ?=
 ECO_BASE_eco1  := compact
+GRADE_150mhz   := _150mhz
+GRADE          := $(GRADE_$(VARIANT))
 BASE_VARIANT   := $(if $(ECO_BASE_$(VARIANT)),$(ECO_BASE_$(VARIANT)),$(VARIANT))
 BUILD_ROOT     := build$(if $(BASE_VARIANT),/$(BASE_VARIANT))
 RESULT_ROOT    := $(BUILD_ROOT)$(if $(ECO_BASE_$(VARIANT)),/$(VARIANT))
@@ -49,9 +57,11 @@ LANE_FLOW  := flow/lane
 LANE_SOURCES ?= $(sort $(wildcard rtl/lane/*.sv))
 LANE_RTL   := $(LANE_SOURCES) rtl/common/clock_gate.sv rtl/common/sram_256x48.sv \
               rtl/common/skid_buffer.sv rtl/common/sync_2ff.sv
-LANE_SDC_FUNC  := constraints/sad_lane_func.sdc
+LANE_SDC_FUNC  := constraints/sad_lane$(GRADE)_func.sdc
 LANE_SDC_SHIFT := constraints/sad_lane_shift.sdc
-LANE_SDC_ALL   := $(LANE_SDC_FUNC) $(LANE_SDC_SHIFT) constraints/sad_lane_boundary.sdc
+LANE_SDC_VIEW  := constraints/sad_lane$(GRADE)_view.sdc
+LANE_SDC_ALL   := $(LANE_SDC_FUNC) $(LANE_SDC_SHIFT) constraints/sad_lane_boundary.sdc \
+                  $(filter-out $(LANE_SDC_FUNC),constraints/sad_lane_func.sdc)
 LANE_SETTINGS  := $(LANE_FLOW)/settings$(BASE_SUFFIX).tcl
 LANE_SETTINGS_FILES := $(sort $(LANE_FLOW)/settings.tcl $(LANE_SETTINGS))
 LANE_LIMITS    := signoff/sad_lane$(BASE_SUFFIX).limits.toml
@@ -59,6 +69,13 @@ LANE_CONFIG    := signoff/sad_lane$(BASE_SUFFIX).toml
 LANE_VIEWS     := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(LANE_SRAM_LEF) $(KIT_SLOW_LIB) $(LANE_SRAM_SLOW_LIB)
 LANE_EARLY     ?= $(LANE_BUILD)/signoff_early
 LANE_HANDOFF   := $(addprefix $(LANE_BUILD)/sad_lane,.def .v .sdc .spef .lef .gds _slow.lib _typ.lib _fast.lib)
+
+# A speed grade takes both levels' RTL from the patched copy of release 1.2.
+ifneq ($(GRADE),)
+ECO1_SRC := $(BUILD_ROOT)/src
+LANE_RTL := $(addprefix $(ECO1_SRC)/,$(LANE_RTL))
+$(LANE_RTL): $(ECO1_SRC)/design.json
+endif
 
 export LANE_BUILD LANE_FLOW LANE_SETTINGS LANE_SDC_FUNC LANE_SRAM PYTHON
 export KIT_TECH_LEF KIT_CELL_LEF KIT_SLOW_LIB KIT_RC LANE_SRAM_LEF LANE_SRAM_SLOW_LIB
@@ -118,7 +135,8 @@ $(LANE_BUILD)/3_pdn.stamp: $(LANE_BUILD)/2_pins.odb $(LANE_FLOW)/pdn.tcl $(LANE_
 $(LANE_BUILD)/4_scan.stamp: $(LANE_BUILD)/3_pdn.odb $(LANE_FLOW)/scan_swap.tcl $(LANE_SETTINGS_FILES) FORCE
 	$(call stamp,)
 $(LANE_BUILD)/5_place.stamp: $(LANE_BUILD)/4_scan.odb $(LANE_FLOW)/place.tcl $(LANE_FLOW)/scan_stitch.tcl $(LANE_FLOW)/scan_trace.tcl \
-                             $(LANE_FLOW)/report.tcl $(LANE_SETTINGS_FILES) $(LANE_SDC_ALL) $(LANE_VIEWS) $(KIT_RC) $(PNR_AFTER_SDC) FORCE
+                             $(LANE_FLOW)/report.tcl flow/common/spares.tcl $(LANE_SETTINGS_FILES) $(LANE_SDC_ALL) $(LANE_VIEWS) \
+                             $(KIT_RC) $(PNR_AFTER_SDC) FORCE
 	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
 $(LANE_BUILD)/5_place.def.stamp: $(LANE_BUILD)/5_place.odb $(LANE_FLOW)/write_def.tcl FORCE
 	$(call stamp,)
@@ -129,12 +147,12 @@ LANE_CORNER_FILES := $(LANE_FLOW)/corners.tcl $(LANE_FLOW)/hold.tcl flow/common/
 $(LANE_BUILD)/6_cts.stamp: $(LANE_BUILD)/5_place.odb $(LANE_FLOW)/cts.tcl $(LANE_FLOW)/clock_report.tcl $(LANE_FLOW)/sram_clock.tcl \
                            $(LANE_FLOW)/report.tcl $(LANE_CORNER_FILES) FORCE
 	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
-$(LANE_BUILD)/7_route.stamp: $(LANE_BUILD)/6_cts.odb $(LANE_FLOW)/route.tcl $(LANE_CORNER_FILES) FORCE
+$(LANE_BUILD)/7_route.stamp: $(LANE_BUILD)/6_cts.odb $(LANE_FLOW)/route.tcl flow/common/decap.tcl $(LANE_CORNER_FILES) FORCE
 	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
 $(LANE_BUILD)/8_fill.stamp: $(LANE_BUILD)/7_route.odb $(LANE_FLOW)/finish.tcl $(LANE_FLOW)/clock_report.tcl \
                             $(LANE_FLOW)/corner_report.tcl $(LANE_FLOW)/report.tcl $(KIT_RCX) $(LANE_CORNER_FILES) FORCE
 	$(call stamp,$(PNR_RUN))
-$(LANE_BUILD)/9_eco.stamp: $(LANE_BUILD)/8_fill.odb $(LANE_FLOW)/eco.tcl $(LANE_FLOW)/clock_report.tcl $(LANE_FLOW)/sram_clock.tcl \
+$(LANE_BUILD)/9_eco.stamp: $(LANE_BUILD)/8_fill.odb $(LANE_FLOW)/eco.tcl flow/common/decap.tcl $(LANE_FLOW)/clock_report.tcl $(LANE_FLOW)/sram_clock.tcl \
                            $(LANE_FLOW)/corner_report.tcl $(LANE_FLOW)/report.tcl $(KIT_RCX) $(LANE_CORNER_FILES) FORCE
 	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
 $(LANE_BUILD)/final.stamp: $(LANE_BUILD)/9_eco.odb $(LANE_FLOW)/final.tcl $(LANE_CORNER_FILES) FORCE
@@ -191,12 +209,12 @@ $(LANE_BUILD)/sad_lane.gds: $(LANE_BUILD)/sad_lane.def $(LANE_FLOW)/gds.py $(KIT
 $(LANE_BUILD)/sad_lane_slow.lib: LANE_VIEW_LIBS := $(KIT_SLOW_LIB) $(LANE_SRAM_SLOW_LIB)
 $(LANE_BUILD)/sad_lane_typ.lib:  LANE_VIEW_LIBS := $(KIT_TYP_LIB) $(LANE_SRAM_TYP_LIB)
 $(LANE_BUILD)/sad_lane_fast.lib: LANE_VIEW_LIBS := $(KIT_FAST_LIB) $(LANE_SRAM_FAST_LIB)
-$(LANE_BUILD)/sad_lane_%.lib: $(LANE_BUILD)/9_eco.odb $(LANE_FLOW)/view.tcl flow/common/rc.tcl constraints/sad_lane_view.sdc $(KIT_RCX) \
+$(LANE_BUILD)/sad_lane_%.lib: $(LANE_BUILD)/9_eco.odb $(LANE_FLOW)/view.tcl flow/common/rc.tcl $(LANE_SDC_VIEW) $(KIT_RCX) \
                               $(PNR_PROCS) $(PNR_AFTER_SDC) flow/common/parasitics.tcl \
                               $(KIT_SLOW_LIB) $(KIT_TYP_LIB) $(KIT_FAST_LIB) \
                               $(LANE_SRAM_SLOW_LIB) $(LANE_SRAM_TYP_LIB) $(LANE_SRAM_FAST_LIB)
 	LANE_VIEW_CORNER=$* LANE_VIEW_CELL_LIB=$(word 1,$(LANE_VIEW_LIBS)) LANE_VIEW_SRAM_LIB=$(word 2,$(LANE_VIEW_LIBS)) \
-	LANE_VIEW_SDC=constraints/sad_lane_view.sdc \
+	LANE_VIEW_SDC=$(LANE_SDC_VIEW) \
 	$(PNR_RUN) $(PNR_LOG) $(LANE_BUILD)/logs/view_$*.log $(LANE_FLOW)/view.tcl > /dev/null 2>&1 \
 	  || { tail -30 $(LANE_BUILD)/logs/view_$*.log; exit 1; }
 	$(PNR_LOG_CHECK) $(LANE_BUILD)/logs/view_$*.log
@@ -291,3 +309,4 @@ lane-signoff: $(LANE_HANDOFF)
 -include flow/checks/sim.mk
 -include flow/handoff/handoff.mk
 -include flow/eco1/source.mk
+-include flow/grade/grade.mk

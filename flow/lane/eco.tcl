@@ -19,7 +19,8 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-remove_fillers
+source flow/common/decap.tcl
+remove_fill_cells
 global_route -start_incremental
 
 # LATENCY TRUNK

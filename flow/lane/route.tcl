@@ -35,6 +35,11 @@ global_route -congestion_report_file $reports/route_congestion.rpt -congestion_i
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_placement
 
+# DECAP
+source flow/common/decap.tcl
+insert_decap_cells
+check_placement
+
 # DETAILED ROUTE
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64
 set markers [finish_route]

@@ -50,6 +50,14 @@ puts "SRAM read registers placed under their pins: $moved"
 source $::env(TOP_FLOW)/scan_stitch.tcl
 global_connect
 
+# SPARE CELLS
+# After the chains, so that no spare flop joins one.
+if {[info exists spare_share]} {
+  source flow/common/spares.tcl
+  place_spare_groups
+  global_connect
+}
+
 # PORTS AND DESIGN RULES
 # The scan enable is held by case analysis in functional mode, yet it feeds
 # every scan flop and clock gate, so the repair must take it too (the

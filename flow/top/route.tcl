@@ -84,6 +84,11 @@ report_hold_area
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_placement
 
+# DECAP
+source flow/common/decap.tcl
+insert_decap_cells
+check_placement
+
 # DETAILED ROUTE
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64
 puts "router markers left: [count_route_markers $reports/route_drc.rpt]"

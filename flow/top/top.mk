@@ -3,9 +3,10 @@ TOP_BUILD ?= $(BUILD_ROOT)/sad_top
 TOP_FLOW  := flow/top
 TOP_RTL   ?= $(sort $(wildcard rtl/top/*.sv)) rtl/common/clock_gate.sv rtl/common/sram_256x32.sv \
              rtl/common/skid_buffer.sv rtl/common/sync_2ff.sv
-TOP_SDC_FUNC  := constraints/sad_top_func.sdc
-TOP_SDC_SHIFT := constraints/sad_top_shift.sdc
-TOP_SDC_ALL   := $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) constraints/sad_top_common.sdc
+TOP_SDC_FUNC  := constraints/sad_top$(GRADE)_func.sdc
+TOP_SDC_SHIFT := constraints/sad_top$(GRADE)_shift.sdc
+TOP_SDC_ALL   := $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) constraints/sad_top_common.sdc \
+                 $(if $(GRADE),constraints/sad_top_func.sdc constraints/sad_top_shift.sdc)
 TOP_SETTINGS  := $(TOP_FLOW)/settings$(BASE_SUFFIX).tcl
 TOP_SETTINGS_FILES := $(sort $(TOP_FLOW)/settings.tcl $(TOP_SETTINGS))
 TOP_LIMITS    := signoff/sad_top$(VARIANT_SUFFIX).limits.toml
@@ -14,6 +15,10 @@ TOP_EARLY     ?= $(TOP_BUILD)/signoff_early
 # The layout that sign-off, the checks and the hand-off take, without its
 # extension: the routed top after its last ECO.
 TOP_FINAL     ?= $(TOP_BUILD)/9_eco
+ifneq ($(GRADE),)
+TOP_RTL       := $(addprefix $(ECO1_SRC)/,$(TOP_RTL))
+$(TOP_RTL): $(ECO1_SRC)/design.json
+endif
 TOP_SRAM      := RM_IHPSG13_1P_256x32_c2_bm_bist
 TOP_SRAM_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_SRAM_LEF      := $(TOP_SRAM_DIR)/lef/$(TOP_SRAM).lef
@@ -69,8 +74,9 @@ $(TOP_BUILD)/lane.stamp: $(LANE_BUILD)/5_place.odb $(TOP_FLOW)/lane_views.tcl $(
 $(TOP_LANE_LEF): $(TOP_BUILD)/lane.stamp
 	@mkdir -p $(TOP_LANE_VIEWS)
 	sed -e '/set_driving_cell/d' constraints/sad_lane_boundary.sdc > $(TOP_LANE_VIEWS)/sad_lane_boundary.sdc
-	sed -e '/set_driving_cell/d' -e 's|constraints/sad_lane_boundary.sdc|$(TOP_LANE_VIEWS)/sad_lane_boundary.sdc|' \
-	  $(LANE_SDC_FUNC) > $(TOP_LANE_VIEWS)/sad_lane_views.sdc
+	{ grep -h '^set core_period' $(LANE_SDC_FUNC); \
+	  sed -e '/set_driving_cell/d' -e 's|constraints/sad_lane_boundary.sdc|$(TOP_LANE_VIEWS)/sad_lane_boundary.sdc|' \
+	    constraints/sad_lane_func.sdc; } > $(TOP_LANE_VIEWS)/sad_lane_views.sdc
 	$(call lane_view,slow,$(KIT_SLOW_LIB) $(LANE_SRAM_SLOW_LIB))
 	$(call lane_view,typ,$(KIT_TYP_LIB) $(LANE_SRAM_TYP_LIB))
 	$(call lane_view,fast,$(KIT_FAST_LIB) $(LANE_SRAM_FAST_LIB))
@@ -103,7 +109,7 @@ $(TOP_BUILD)/3_pdn.stamp: $(TOP_BUILD)/2_pins.odb $(TOP_FLOW)/pdn.tcl $(TOP_SETT
 	$(call stamp,)
 $(TOP_BUILD)/4_scan.stamp: $(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/scan_swap.tcl $(TOP_SETTINGS_FILES) FORCE
 	$(call stamp,)
-$(TOP_BUILD)/5_place.stamp: $(TOP_BUILD)/4_scan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl \
+$(TOP_BUILD)/5_place.stamp: $(TOP_BUILD)/4_scan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl flow/common/spares.tcl \
                             $(TOP_FLOW)/domains.tcl $(TOP_FLOW)/report.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SETTINGS_FILES) \
                             $(TOP_SDC_ALL) $(PNR_AFTER_SDC) FORCE
 	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
@@ -136,7 +142,7 @@ $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.stamp
 	$(call top_stage,cts)
 
 # ROUTING
-$(TOP_BUILD)/7_route.stamp: $(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/corners.tcl flow/common/parasitics.tcl flow/common/rc.tcl $(TOP_FLOW)/hold.tcl \
+$(TOP_BUILD)/7_route.stamp: $(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/route.tcl flow/common/decap.tcl $(TOP_FLOW)/corners.tcl flow/common/parasitics.tcl flow/common/rc.tcl $(TOP_FLOW)/hold.tcl \
                             $(TOP_SETTINGS_FILES) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(PNR_PROCS) FORCE
 	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
 
@@ -160,7 +166,7 @@ $(TOP_BUILD)/8_final.def: $(TOP_BUILD)/8_final.odb
 # ECO
 # The last repairs on the routed database, with only their cells moved and
 # only their nets routed again.
-$(TOP_BUILD)/9_eco.stamp: $(TOP_BUILD)/8_final.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/corners.tcl flow/common/parasitics.tcl flow/common/rc.tcl $(TOP_FLOW)/hold.tcl \
+$(TOP_BUILD)/9_eco.stamp: $(TOP_BUILD)/8_final.odb $(TOP_FLOW)/eco.tcl flow/common/decap.tcl $(TOP_FLOW)/corners.tcl flow/common/parasitics.tcl flow/common/rc.tcl $(TOP_FLOW)/hold.tcl \
                           $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/corner_slack.tcl $(TOP_FLOW)/report.tcl \
                           $(TOP_SETTINGS_FILES) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(PNR_PROCS) $(KIT_RCX) FORCE
 	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))

@@ -1,0 +1,34 @@
+# SPEED GRADE
+# Sign-off's descriptions of both levels, taken from the patched copy with
+# the grade's core period and constraints.
+GRADE_DESIGNS := $(BUILD_ROOT)/designs
+GRADE_PERIOD_150mhz := 6.666
+
+ifneq ($(GRADE),)
+$(GRADE_DESIGNS)/sad_top.json $(GRADE_DESIGNS)/sad_lane.json &: $(ECO1_SRC)/design.json designs/sad_lane.json \
+    flow/grade/design_json.py
+	$(PYTHON) flow/grade/design_json.py $(ECO1_SRC)/design.json designs/sad_lane.json $(GRADE_DESIGNS) \
+	  $(GRADE_PERIOD_$(VARIANT)) $(GRADE)
+
+grade-designs: $(GRADE_DESIGNS)/sad_top.json
+.PHONY: grade-designs
+endif
+
+# RELEASE 1.2 AS THE FROZEN START
+# The grade's top keeps release 1.2's die, ports and pins, and sign-off
+# compares it with release 1.2's routed top, which is built here in the same
+# run. The lane's views must exist before the top's make starts, as in the
+# release steps, so each level has a make call of its own.
+GRADE_FROZEN_START := build/compact/sad_top/eco1/5_final.def
+
+grade-frozen-start:
+	unset LANE_BUILD TOP_BUILD TOP_LANE_VIEWS; $(MAKE) --no-print-directory VARIANT=eco1 lane-views
+	unset LANE_BUILD TOP_BUILD TOP_LANE_VIEWS; $(MAKE) --no-print-directory VARIANT=eco1 eco1-final
+	@sha256sum $(GRADE_FROZEN_START)
+
+.PHONY: grade-frozen-start
+
+ifneq ($(GRADE),)
+lane-signoff lane-early: $(GRADE_DESIGNS)/sad_lane.json
+top-signoff: $(GRADE_DESIGNS)/sad_top.json grade-frozen-start
+endif
