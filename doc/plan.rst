@@ -910,3 +910,164 @@ proves the ECO's netlist against that synthesis, register by register, and
 its RTL check proves it against the patched RTL. The ECO's own sign-off
 configuration keeps ports, pins, pin order, outline and placement frozen
 against release 1.1's routed top.
+
+150 MHz grade (release 1.3)
+---------------------------
+
+Release 1.3 is a faster speed grade of release 1.2: the same function with
+``clk_core`` at 6.666 ns (150 MHz), laid out afresh as new base layers, so
+that the SoC can place it where release 1.2 stood. ``clk_ahb`` stays at
+10 ns and the shift clock at 40 ns. The RTL is the released one with the
+SAD limit patch applied by make to a copy, synthesized in full at both
+levels, with no change to RTL, model, testbench or test cases. Every port
+budget keeps its absolute value, so the block's share of each core cycle
+shrinks by the whole 0.834 ns. It builds with ``VARIANT=150mhz`` in its own
+build folder, from settings that source the compact outline's, and its
+constraints set the core period before they read the project's own.
+
+New base layers are also the time to give a production block what a later
+metal-only change needs, so both levels carry decap and spare cells. Fill
+stays with the SoC.
+
+Where the 0.834 ns comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's sign-off names the core paths with less than 0.834 ns to
+spare at the slow corner. Each gains its margin as follows.
+
+==========================================  ==========  ==============================================
+path                                        1.2 slack   at 6.666 ns
+==========================================  ==========  ==============================================
+lane ``res_ready`` into the result skid's   +0.820      The lane's own port budget is derived again
+clock gate                                              below. At 4.333 ns outside the lane the
+                                                        path gets 0.417 ns back and keeps about
+                                                        +0.4 ns before any repair.
+lane SRAM read into ``read_data``           +1.07       Nothing can go before the register, so the
+                                                        path keeps its 0.24 ns. The SRAM's clock
+                                                        may lead its read registers by up to 0.1 ns
+                                                        and the lane's flow aims at 0.03 ns.
+top fit arbiter into a result skid's clock  +0.911      Synthesized and repaired at the new period
+gate                                                    with fresh placement. The arbiter sits in
+                                                        the spine between the four result skids, so
+                                                        the path is logic, not wire.
+top AHB read data (``clk_ahb``)             +0.643      The period stays. The ECO's long path from
+                                                        the new ``ahb_hwdata`` bits goes away once
+                                                        the top is placed afresh.
+==========================================  ==========  ==============================================
+
+The SRAM read is the one path that no flow can improve. Its budget at the
+slow corner is 6.666 - 5.5 (clock to output) - 0.225 (uncertainty) - 0.28
+(5% OCV on the access) = 0.66 ns for the register's setup and the wire, and
+release 1.2 used about 0.4 ns of it.
+
+Budgets at 6.666 ns
+~~~~~~~~~~~~~~~~~~~
+
+* Top ports: the budgets stay in ns (RF 3.0, IQ 4.1 in and 3.75 out,
+  displacement 3.4, AHB 4.5). Every port is registered next to its pin, so
+  the tightest, the IQ output, leaves 6.666 - 3.75 - 0.225 = 2.69 ns from
+  the east IQ register's clock to the pin. The core scan ports carry 40% of
+  the period, 2.666 ns.
+* Lane ports: the cycle keeps 2.0 ns for the 0.225 ns uncertainty, 5% OCV
+  on the unshared clock branches (about 0.16 ns), up to 0.45 ns of skew
+  between a lane sink and a top sink and the wire across the channel, as at
+  7.5 ns. Each side gets half of the rest, (6.666 - 2.0) / 2 = 2.333 ns,
+  so the lane's constraints put 4.333 ns outside its signal ports. Release
+  1.2's flat timing had at least 1.5 ns to spare on every boundary path,
+  so the top side loses 0.834 ns and keeps margin.
+* Crossings: the bound between ``clk_ahb`` and ``clk_core``, and the core
+  reset's bound into its synchronizer, are one core period, 6.666 ns.
+* Loop and throughput are counted in cycles and do not change: a loop of 8
+  cycles, a depth of 28 and 32 cycles a result a lane or less.
+
+Clock tree
+~~~~~~~~~~
+
+The targets and the structure stay: 5.1 ns of insertion delay, 0.6 ns of
+core skew over both levels with and without the derates, 0.35 ns of spread
+a level and 0.1 ns between the levels' means. The lane latency stays
+1.6 ns at the slow corner, and the top delivers the clock to each lane pin
+1.6 ns ahead of its own sinks' mean. A shorter period changes none of
+these figures, but each skew now takes a larger share of the cycle, so we
+judge the one lane latency again in all four placements on the grade's
+flat timing. Spare flops add sinks to the ungated core tree at both levels.
+
+Decap cells
+~~~~~~~~~~~
+
+We size decap to one cycle's switched capacitance of each level's logic,
+a common first estimate. From release 1.2's sign-off power at the typical
+corner, without the SRAMs and leakage, C = P / (V\ :sup:`2` f):
+
+* lane: 26.5 mW / (1.2\ :sup:`2` x 133.3 MHz) = 138 pF
+* top: 16.6 mW / (1.2\ :sup:`2` x 133.3 MHz) = 87 pF
+
+``sg13g2_decap_8`` has 2.84 um\ :sup:`2` of gate (0.84 um and 2.0 um wide,
+1 um long). At the 2.24 nm oxide of the kit's low-voltage devices that is
+about 44 fF, and ``sg13g2_decap_4`` about 22 fF. The lane then needs about
+3,100 ``decap_8`` (40,000 um\ :sup:`2`, a tenth of its free core) and the top
+about 2,000 (25,000 um\ :sup:`2`). No dynamic drop analysis is run, so the
+benefit is not measured.
+
+The flow inserts them after antenna repair and before detailed routing,
+where the static drop of VDD is highest, and holds them in place (FIRM).
+The router then sees their Metal1 and rule M1.b stays clean beside them.
+The integration notes' earlier statement that decap breaks M1.b holds for
+decap placed as filler on a routed layout, which the router never saw. The
+ECO stages take out only the filler cells. Sign-off's DRC and the kit's
+full deck on the grade's top GDS check M1.b.
+
+The top's cell ceiling is 18,000. Release 1.2's top had 13,936 placed
+cells, so about 2,000 decap and 450 spare cells fit under it even if every
+one is counted.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare group holds the kit's common gates and two scan flops: two each of
+``inv_2``, ``buf_2``, ``nand2_1`` and ``nor2_1``, one each of ``and2_1``,
+``or2_1``, ``mux2_1`` and ``xor2_1``, and two ``sdfrbpq_1``, 240
+um\ :sup:`2` in all, with ``tielo`` and ``tiehi`` cells that tie every input
+(at most 8 pins each, the library's fanout limit). The count is 2% of the
+standard-cell area at global placement, about 29 groups in a lane and 23 in
+the top.
+
+* Placement: after global placement and the scan chains, by query. Each
+  level names regions by instance patterns (the lag units and the control,
+  compare tree and result path in the lane, the spine's logic at the top),
+  and the groups of a region go to the centers of a k-means split of its
+  cells' locations, in proportion to the cells. Detailed placement
+  legalizes them.
+* Ties and outputs: data, scan data and scan enable inputs are tied low and
+  ``RESET_B`` high, so every output is constant. Outputs are left open.
+  Gates and ties are dont_touch. Flops are left free, since a dont_touch
+  flop stops the tree builder.
+* Clocking: the spare flops hang on ``clk_core`` before the tree is built,
+  so the tree builder balances them as sinks of the ungated core tree. A
+  later change that uses one rewires only its data and output, and the tree
+  keeps its load. For an AHB register, a change moves the flop's clock pin
+  to the nearest AHB leaf, also in metal.
+* Scan: the chains are stitched before the groups exist, so no spare flop
+  joins a chain, and the chain lengths stay those of the logic.
+* Names: ``spare_<region>_<nn>_<cell>_<i>`` for the gates and flops and
+  ``spare_<region>_<nn>_tie_low_<k>`` and ``_tie_high_<k>`` for the ties,
+  so an ECO script finds the group nearest a change by name and location.
+* A metal-only change disconnects the inputs that it needs from their tie
+  net, wires the gates, and routes only the changed nets with the base
+  layers held, as in the first ECO's route stage.
+
+No check can judge the function of a spare cell, since nothing reads it.
+Equivalence and the testbenches do not see them, the scan shift does not
+pass through them, and their faults are untestable until a change uses
+them. The integration notes list the groups with their cells and places.
+
+Pins
+~~~~
+
+The top keeps release 1.2's die, core, ports, pin shapes and pin order.
+Its pins come from the compact outline's pin script and settings, as in
+release 1.2. Sign-off's frozen check compares the grade's routed top with
+release 1.2's, which make builds in the same run, and keeps ports, pins,
+pin order and outline. Placement and logic are new and are not kept. The
+lane keeps the compact lane's outline, pin corridor and pin order, so the
+top places the four lanes as release 1.2 did.
