@@ -190,8 +190,24 @@ def main(def_file, netlist, geometry_file):
         if last and fnmatch.fnmatch(last, no_end):
             faults.append(f"chain {chain} ends on {last}")
         print(f"chain {chain}        {length} flops")
-    if seen != flops:
-        faults.append(f"{len(flops - seen)} scan flops on no chain")
+
+    # SPARE FLOPS
+    # They stay off the chains, with data, scan data and scan enable tied low
+    # and the reset tied high.
+    spares = {n for n in flops if n.startswith("spare_")}
+    if "spare_share" in settings and not spares:
+        faults.append("the settings ask for spare cells and the layout has no spare flop")
+    for name in sorted(spares):
+        for pin, tie in (("D", "sg13g2_tielo"), ("SCD", "sg13g2_tielo"), ("SCE", "sg13g2_tielo"),
+                         ("RESET_B", "sg13g2_tiehi")):
+            sources = driver.get(loads.get((name, pin)), [])
+            if len(sources) != 1 or sources[0][2] != tie:
+                faults.append(f"spare flop {name} has {pin} from {sources}, not from {tie}")
+    if spares & seen:
+        faults.append(f"{len(spares & seen)} spare flops on a chain")
+    if seen != flops - spares:
+        faults.append(f"{len(flops - spares - seen)} scan flops on no chain")
+    print(f"spare flops    {len(spares)}, off the chains")
 
     for fault in faults:
         print(f"FAIL {fault}")

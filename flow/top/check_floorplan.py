@@ -220,8 +220,23 @@ def main():
             faults.append(f"chain {port} ends on the synchronizer stage {members[0]}")
     flops = {name for name, cell in layout.cells.items() if cell[0].startswith("sg13g2_sdf")}
     stitched = set().union(*chains.values())
-    if flops != stitched:
-        faults.append(f"{len(flops - stitched)} scan flops are on no chain")
+
+    # SPARE FLOPS
+    # They stay off the chains, with data, scan data and scan enable tied low
+    # and the reset tied high.
+    spares = {name for name in flops if name.startswith("spare_")}
+    if "spare_share" in s and not spares:
+        faults.append("the settings ask for spare cells and the layout has no spare flop")
+    for name in sorted(spares):
+        for pin, tie in (("D", "sg13g2_tielo"), ("SCD", "sg13g2_tielo"), ("SCE", "sg13g2_tielo"),
+                         ("RESET_B", "sg13g2_tiehi")):
+            source = layout.upstream((name, pin))
+            if not source or source[0] == "PIN" or layout.cells[source[0]][0] != tie:
+                faults.append(f"spare flop {name} has {pin} from {source}, not from {tie}")
+    if spares & stitched:
+        faults.append(f"{len(spares & stitched)} spare flops are on a chain")
+    if flops - spares != stitched:
+        faults.append(f"{len(flops - spares - stitched)} scan flops are on no chain")
 
     # TOPMETAL2 SPACING
     # Lines wider than 5 um keep 5 um apart where they run side by side over 50 um.
