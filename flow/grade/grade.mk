@@ -32,3 +32,8 @@ ifneq ($(GRADE),)
 lane-signoff lane-early: $(GRADE_DESIGNS)/sad_lane.json
 top-signoff: $(GRADE_DESIGNS)/sad_top.json grade-frozen-start
 endif
+
+# SPARE GROUPS
+# The integration notes' list of spare groups, from the final DEFs.
+doc/spare_groups$(GRADE).rst: $(LANE_BUILD)/sad_lane.def $(TOP_FINAL).def flow/grade/spare_groups.py
+	$(PYTHON) flow/grade/spare_groups.py $@ sad_lane $(LANE_BUILD)/sad_lane.def sad_top $(TOP_FINAL).def

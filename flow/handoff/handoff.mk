@@ -6,6 +6,7 @@ HANDOFF_SCRATCH ?= $(RESULT_ROOT)/handoff_scratch
 HANDOFF_FLOW    := flow/handoff
 HANDOFF_THREADS ?= 3
 HANDOFF_LANE    := $(HANDOFF_OUT)/sad_lane
+HANDOFF_MODEL_SDC_FILE := $(HANDOFF_FLOW)/sad_top$(GRADE)_model.sdc
 HANDOFF_TOP     := $(HANDOFF_OUT)/sad_top
 
 # The layout tool's command with the hand-off's own thread count. The layout
@@ -91,22 +92,32 @@ $(HANDOFF_TOP)/sad_top.gds: $(TOP_FINAL).gds
 
 # CONSTRAINTS
 # Each mode's constraints as the timer reads them after the clock tree, with
-# both corners' parasitics, written out whole.
-$(HANDOFF_LANE)/sad_lane_%.sdc: constraints/sad_lane_%.sdc constraints/sad_lane_boundary.sdc $(HANDOFF_FLOW)/sdc.tcl \
+# both corners' parasitics, written out whole. A speed grade's files set the
+# core period and read the project's own.
+HANDOFF_SDC_lane_func  := $(LANE_SDC_FUNC)
+HANDOFF_SDC_lane_shift := $(LANE_SDC_SHIFT)
+HANDOFF_SDC_top_func   := $(TOP_SDC_FUNC)
+HANDOFF_SDC_top_shift  := $(TOP_SDC_SHIFT)
+
+# handoff_sdc,MODE
+define handoff_sdc
+$(HANDOFF_LANE)/sad_lane_$(1).sdc: $(HANDOFF_SDC_lane_$(1)) $(LANE_SDC_ALL) $(HANDOFF_FLOW)/sdc.tcl \
     $(LANE_BUILD)/sad_lane.v $(HANDOFF_LANE)/sad_lane_slow.spef $(HANDOFF_LANE)/sad_lane_fast.spef
-	$(call run_handoff,sdc_lane_$*,sdc.tcl,HANDOFF_SLOW_LIBS="$(KIT_SLOW_LIB) $(LANE_SRAM_SLOW_LIB)" \
+	$$(call run_handoff,sdc_lane_$(1),sdc.tcl,HANDOFF_SLOW_LIBS="$(KIT_SLOW_LIB) $(LANE_SRAM_SLOW_LIB)" \
 	  HANDOFF_FAST_LIBS="$(KIT_FAST_LIB) $(LANE_SRAM_FAST_LIB)" HANDOFF_NETLISTS=$(LANE_BUILD)/sad_lane.v \
 	  HANDOFF_DESIGN=sad_lane HANDOFF_SPEF_SLOW=$(HANDOFF_LANE)/sad_lane_slow.spef \
-	  HANDOFF_SPEF_FAST=$(HANDOFF_LANE)/sad_lane_fast.spef HANDOFF_MODE_SDC=$< HANDOFF_SDC_OUT=$@)
+	  HANDOFF_SPEF_FAST=$(HANDOFF_LANE)/sad_lane_fast.spef HANDOFF_MODE_SDC=$(HANDOFF_SDC_lane_$(1)) HANDOFF_SDC_OUT=$$@)
 
-$(HANDOFF_TOP)/sad_top_%.sdc: constraints/sad_top_%.sdc constraints/sad_top_common.sdc $(HANDOFF_FLOW)/sdc.tcl \
+$(HANDOFF_TOP)/sad_top_$(1).sdc: $(HANDOFF_SDC_top_$(1)) $(TOP_SDC_ALL) $(HANDOFF_FLOW)/sdc.tcl \
     $(HANDOFF_SCRATCH)/sad_top_module.v $(HANDOFF_TOP)/sad_top_slow.spef $(HANDOFF_TOP)/sad_top_fast.spef \
     $(LANE_BUILD)/sad_lane_slow.lib $(LANE_BUILD)/sad_lane_fast.lib
-	$(call run_handoff,sdc_top_$*,sdc.tcl,HANDOFF_SLOW_LIBS="$(KIT_SLOW_LIB) $(TOP_SRAM_SLOW_LIB) $(LANE_BUILD)/sad_lane_slow.lib" \
+	$$(call run_handoff,sdc_top_$(1),sdc.tcl,HANDOFF_SLOW_LIBS="$(KIT_SLOW_LIB) $(TOP_SRAM_SLOW_LIB) $(LANE_BUILD)/sad_lane_slow.lib" \
 	  HANDOFF_FAST_LIBS="$(KIT_FAST_LIB) $(TOP_SRAM_FAST_LIB) $(LANE_BUILD)/sad_lane_fast.lib" \
 	  HANDOFF_NETLISTS=$(HANDOFF_SCRATCH)/sad_top_module.v HANDOFF_DESIGN=sad_top \
 	  HANDOFF_SPEF_SLOW=$(HANDOFF_TOP)/sad_top_slow.spef HANDOFF_SPEF_FAST=$(HANDOFF_TOP)/sad_top_fast.spef \
-	  HANDOFF_MODE_SDC=$< HANDOFF_SDC_OUT=$@)
+	  HANDOFF_MODE_SDC=$(HANDOFF_SDC_top_$(1)) HANDOFF_SDC_OUT=$$@)
+endef
+$(foreach mode,func shift,$(eval $(call handoff_sdc,$(mode))))
 
 # TOP TIMING MODEL
 # The lanes enter as their own netlist with their parasitics, so that the
@@ -118,7 +129,7 @@ $(HANDOFF_TOP)/sad_top_%.sdc: constraints/sad_top_%.sdc constraints/sad_top_comm
 handoff_spef_at = $(if $(filter typ,$(2)),$(HANDOFF_SCRATCH)/$(1)_typ.spef,$(HANDOFF_$(3))/$(1)_$(2).spef)
 HANDOFF_FLAT = HANDOFF_FLOW=$(HANDOFF_FLOW) HANDOFF_LANE_NETLIST=$(LANE_BUILD)/sad_lane.v \
                HANDOFF_TOP_NETLIST=$(HANDOFF_SCRATCH)/sad_top_module.v
-HANDOFF_MODEL_INPUTS = $(HANDOFF_FLOW)/procs.tcl $(HANDOFF_FLOW)/flat.tcl $(HANDOFF_FLOW)/sad_top_model.sdc \
+HANDOFF_MODEL_INPUTS = $(HANDOFF_FLOW)/procs.tcl $(HANDOFF_FLOW)/flat.tcl $(HANDOFF_MODEL_SDC_FILE) $(HANDOFF_FLOW)/sad_top_model.sdc \
                        $(HANDOFF_TOP)/sad_top_func.sdc $(LANE_BUILD)/sad_lane.v $(HANDOFF_SCRATCH)/sad_top_module.v
 
 # handoff_model,CORNER
@@ -127,7 +138,7 @@ $(HANDOFF_SCRATCH)/sad_top_$(1)_written.lib $(HANDOFF_SCRATCH)/sad_top_$(1)_idea
     $(HANDOFF_MODEL_INPUTS) $(call handoff_spef_at,sad_lane,$(1),LANE) $(call handoff_spef_at,sad_top,$(1),TOP)
 	$$(call run_handoff,model_$(1),model.tcl,$(HANDOFF_FLAT) HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(HANDOFF_LIBS_$(1))" \
 	  HANDOFF_LANE_SPEF=$(call handoff_spef_at,sad_lane,$(1),LANE) HANDOFF_TOP_SPEF=$(call handoff_spef_at,sad_top,$(1),TOP) \
-	  HANDOFF_MODEL_SDC=$(HANDOFF_FLOW)/sad_top_model.sdc HANDOFF_SDC=$(HANDOFF_TOP)/sad_top_func.sdc \
+	  HANDOFF_MODEL_SDC=$(HANDOFF_MODEL_SDC_FILE) HANDOFF_SDC=$(HANDOFF_TOP)/sad_top_func.sdc \
 	  HANDOFF_LIB_OUT=$(HANDOFF_SCRATCH)/sad_top_$(1)_written.lib HANDOFF_IDEAL_OUT=$(HANDOFF_SCRATCH)/sad_top_$(1)_ideal.lib)
 	@test -s $(HANDOFF_SCRATCH)/sad_top_$(1)_written.lib
 
@@ -143,7 +154,7 @@ $(HANDOFF_SCRATCH)/clock_offsets_$(1).txt: $(HANDOFF_FLOW)/clock_ports.tcl $(HAN
     $(call handoff_spef_at,sad_lane,$(1),LANE) $(call handoff_spef_at,sad_top,$(1),TOP)
 	$$(call run_handoff,clock_offsets_$(1),clock_ports.tcl,$(HANDOFF_FLAT) HANDOFF_CORNER=$(1) \
 	  HANDOFF_LIBS="$(HANDOFF_LIBS_$(1))" HANDOFF_LANE_SPEF=$(call handoff_spef_at,sad_lane,$(1),LANE) \
-	  HANDOFF_TOP_SPEF=$(call handoff_spef_at,sad_top,$(1),TOP) HANDOFF_MODEL_SDC=$(HANDOFF_FLOW)/sad_top_model.sdc \
+	  HANDOFF_TOP_SPEF=$(call handoff_spef_at,sad_top,$(1),TOP) HANDOFF_MODEL_SDC=$(HANDOFF_MODEL_SDC_FILE) \
 	  HANDOFF_SDC=$(HANDOFF_TOP)/sad_top_func.sdc HANDOFF_CLOCK_PINS=$(HANDOFF_SCRATCH)/clock_pins_$(1).txt \
 	  HANDOFF_CLOCKS_OUT=$$@)
 
