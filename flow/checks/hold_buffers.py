@@ -14,8 +14,10 @@ LIMIT = 0.10
 # counts too, unless it drives a clock net, as the lane's latency trunk may.
 HOLD_NAME = re.compile(r"hold(_[a-z]+_)?\d+$")
 DELAY_CELL = re.compile(r"sg13g2_dlygate")
-# Fill and decap are no standard-cell area of the logic.
+# Fill and decap are no standard-cell area of the logic, and spare cells are
+# left out too, so that they do not dilute the share.
 NOT_LOGIC = re.compile(r"sg13g2_(fill|decap)")
+SPARE = re.compile(r"spare_")
 
 
 def components(def_path):
@@ -45,7 +47,7 @@ def main(cell_lef, *levels):
         by_name = by_cell = 0
         cells, clock_cells = components(def_path)
         for name, master in cells:
-            if not master.startswith("sg13g2_") or NOT_LOGIC.match(master):
+            if not master.startswith("sg13g2_") or NOT_LOGIC.match(master) or SPARE.match(name):
                 continue
             if master not in sizes:
                 raise ValueError(f"{master} of {name} is not in {cell_lef}")

@@ -28,10 +28,24 @@ proc insert_decap_cells {} {
   puts [format "decap cells: %d, %.0f um2, %.1f pF" $count $area $capacitance]
 }
 
+proc decap_census {} {
+  global decap_cells
+  if {![info exists decap_cells]} { return {} }
+  set census {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $decap_cells} {
+      lappend census [list [$inst getName] {*}[$inst getLocation]]
+    }
+  }
+  return [lsort $census]
+}
+
 # FILLERS
 # Decap cells are spacers as well, and stay when the fillers go for an ECO.
+# The stage ends with check_decap_cells, which fails if one has moved or gone.
 proc remove_fill_cells {} {
   global decap_cells fill_cells
+  set ::decap_before [decap_census]
   if {![info exists decap_cells]} {
     remove_fillers
     return
@@ -44,4 +58,13 @@ proc remove_fill_cells {} {
     }
   }
   puts "fillers removed: $removed"
+}
+
+proc check_decap_cells {} {
+  if {[decap_census] ne $::decap_before} {
+    error "the ECO moved or removed decap cells"
+  }
+  if {[llength $::decap_before]} {
+    puts "decap cells kept: [llength $::decap_before]"
+  }
 }

@@ -45,9 +45,9 @@ proc spare_centers {points count} {
   return $centers
 }
 
-proc spare_tie {block master name} {
+proc spare_tie {block master name net_name} {
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block $net_name]
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { $iterm connect $net }
   }
@@ -135,7 +135,8 @@ proc place_spare_groups {} {
       # Ties, each to no more pins than the fanout limit allows.
       foreach {kind master pins} [list low $low_master $low_pins high $high_master $high_pins] {
         for {set first 0} {$first < [llength $pins]} {incr first $spare_tie_fanout} {
-          lassign [spare_tie $block $master ${prefix}_tie_${kind}_[expr {$first / $spare_tie_fanout}]] tie net
+          set index [expr {$first / $spare_tie_fanout}]
+          lassign [spare_tie $block $master ${prefix}_tie_${kind}_$index ${prefix}_${kind}_$index] tie net
           lappend members $tie
           foreach iterm [lrange $pins $first [expr {$first + $spare_tie_fanout - 1}]] {
             $iterm connect $net

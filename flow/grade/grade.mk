@@ -21,10 +21,15 @@ endif
 # release steps, so each level has a make call of its own.
 GRADE_FROZEN_START := build/compact/sad_top/eco1/5_final.def
 
+# The build must give release 1.2's routed top byte for byte, so that a change
+# to the compact scripts cannot move the reference along with the grade.
+RELEASE_1_2_TOP_DEF := 6fcd7cdee00a8cc8eae07e12275619ab41307dd82b994dec2d5ac847edf04a9c
+
 grade-frozen-start:
 	unset LANE_BUILD TOP_BUILD TOP_LANE_VIEWS; $(MAKE) --no-print-directory VARIANT=eco1 lane-views
 	unset LANE_BUILD TOP_BUILD TOP_LANE_VIEWS; $(MAKE) --no-print-directory VARIANT=eco1 eco1-final
-	@sha256sum $(GRADE_FROZEN_START)
+	@echo "$(RELEASE_1_2_TOP_DEF)  $(GRADE_FROZEN_START)" | sha256sum -c - \
+	  || { echo "$(GRADE_FROZEN_START) is not release 1.2's routed top"; exit 1; }
 
 .PHONY: grade-frozen-start
 

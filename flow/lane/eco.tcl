@@ -106,6 +106,7 @@ set faults [count_wiring_faults]
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 puts "wiring faults $faults, antenna violations $antennas"
 
+check_decap_cells
 write_db $::env(LANE_BUILD)/9_eco.odb
 
 # REPORTS

@@ -23,7 +23,7 @@ set spare_tie_fanout   8          ;# the library's fanout limit
 # DECAP
 # One cycle's switched capacitance of the lane's logic, placed where the
 # static drop is highest, before detailed routing. Each cell's value is its
-# gate oxide capacitance, from its gate area and the 2.24 nm oxide of the
-# kit's low-voltage devices.
-set decap_cells        {sg13g2_decap_8 0.044 sg13g2_decap_4 0.022}
+# capacitance in the kit's device model at the typical corner with the
+# supply across it.
+set decap_cells        {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0178}
 set decap_target       138.0      ;# pF

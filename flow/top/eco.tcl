@@ -136,6 +136,7 @@ set faults [count_wiring_faults]
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 puts "router markers $markers, wiring faults $faults, antenna violations $antennas"
 
+check_decap_cells
 write_db $::env(TOP_BUILD)/9_eco.odb
 write_def $::env(TOP_BUILD)/9_eco.def
 

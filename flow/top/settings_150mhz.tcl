@@ -21,5 +21,5 @@ set spare_tie_fanout   8          ;# the library's fanout limit
 # DECAP
 # One cycle's switched capacitance of the top's logic, placed where the
 # static drop is highest, before detailed routing.
-set decap_cells        {sg13g2_decap_8 0.044 sg13g2_decap_4 0.022}
+set decap_cells        {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0178}
 set decap_target       87.0       ;# pF
