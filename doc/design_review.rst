@@ -13,7 +13,12 @@ and the plan. Findings E1 to E9 come from a review of the SAD limit change
 (the plan, section SAD limit interrupt), given only the requirements and
 that section. The review ran while the ECO's first scripts were drafted
 and before any ECO run was judged, and its findings changed the scripts
-(E3, E9) as well as the plan.
+(E3, E9) as well as the plan. Findings G1 to G10 come from a review of the
+150 MHz grade (the plan, section 150 MHz grade), given only the
+requirements and that section. That section was written after the grade's
+first flow runs of both levels and before any sign-off run of the grade
+was judged, and the findings changed the scripts (G1, G4, G5, G6, G10) as
+well as the plan.
 
 In the last column, bench runs are named as the testbench names them, the
 model tests are in ``model/test_model.py``, and the project checks and
@@ -340,3 +345,105 @@ sign-off runs are recorded under ``runs/``.
        resized cell.
      - Scan shift simulation through all 20 chains, bench run regs, and
        sign-off's frozen and goals checks.
+   * - G1
+     - Decap cells are spacers in the library, like fillers, and the stock
+       command that removes fillers before an ECO deletes every one that is
+       not locked. A refill would put plain filler where about 4,300 decap
+       cells of a lane stood, without a message.
+     - high
+     - Already avoided in the ECO stages, which remove fillers by cell name
+       (the stock command was seen to take the decap cells in a trial). Each
+       ECO stage now also compares the decap cells' names and places before
+       and after and fails on any change. The plan says both.
+     - The lane's and top's ECO logs ("decap cells kept") in every run,
+       and sign-off's cell counts (``runs/release_1_3.rst``).
+   * - G2
+     - The skew split 0.35 + 0.1 + 0.35 ns with 5% OCV on about 3.2 ns of
+       unshared tree gives 0.61 ns with the derates, and sinks skewed to one
+       side of each mean can exceed 0.45 ns without them.
+     - medium
+     - The split is a plan, not the bound. The clock report measures the
+       skew over every core sink of both levels, nominal and from the
+       earliest early to the latest late arrival with the derates, and
+       fails above 0.6 ns. The plan now says so.
+     - Project check clock_report at the release (``runs/release_1_3.rst``).
+   * - G3
+     - The lane latency and the top's lead are given at the slow corner
+       only. Wire does not scale with the corner, so lane sinks can arrive
+       early at the fast corner and eat lane-to-top hold margin.
+     - medium
+     - Hold across the boundary is judged by flat timing at the fast corner
+       in both modes with each lane's own netlist and parasitics in all
+       four places, and the clock report gives both corners' arrivals. The
+       plan now says so.
+     - Project check flat_timing, fast corner, boundary paths, and the
+       hold-buffer check (``runs/release_1_3.rst``).
+   * - G4
+     - The spare flops are on no chain, so a check that every scan flop is
+       stitched fails, and a flop used by a later change keeps its tied
+       reset and scan pins and stays untestable.
+     - medium
+     - The floorplan and scan checks now exclude flops named ``spare_*``
+       only if each is off the chains with data, scan data and scan enable
+       tied low and reset tied high, and fail otherwise (seen to fail on a
+       doctored DEF at both levels). The plan's procedure for a change now
+       wires the reset and the scan pins into a chain and reruns the scan
+       shift.
+     - Lane and top floorplan checks in CI and at the release
+       (``runs/checks.rst``).
+   * - G5
+     - Both the grade's pins and the release 1.2 reference are built by the
+       same pin script in the same run, so a change to that script moves
+       both and the frozen check still passes while the SoC's abstract no
+       longer matches.
+     - medium
+     - Make now checks that the reference build is release 1.2's routed top
+       byte for byte (its DEF's recorded sha256) before sign-off compares
+       against it.
+     - The grade's frozen-start step and sign-off's frozen check at the
+       release (``runs/release_1_3.rst``).
+   * - G6
+     - The decap value of 44 fF is the bare oxide capacitance. The kit's
+       device model gives 35.5 fF for ``decap_8`` at the typical corner, so
+       the lane needs about 3,890 cells for 138 pF, not 3,100.
+     - low
+     - The settings now use 35.5 and 17.8 fF and the plan the model's
+       figures. The lane's count stays far under its ceiling and the top's
+       under 18,000.
+     - The layout stages' decap counts and sign-off's size check
+       (``runs/release_1_3.rst``).
+   * - G7
+     - The top's side of the lane boundary loses 0.417 ns, but only flat
+       margins were quoted. A path with a long top side could pass flat and
+       still exceed 2.333 ns on the top's side.
+     - low
+     - Not a fault of the design. The split constrains only the lane. The
+       top is timed against the lane's own views, which carry the lane's
+       real port paths, and flat timing judges the whole path, which is
+       what the target asks.
+     - Sign-off's slack check of the top with the lane's views, and flat
+       timing's boundary paths (``runs/release_1_3.rst``).
+   * - G8
+     - Core scan ports go from 3.0 to 2.666 ns, against the statement that
+       every port budget keeps its absolute value.
+     - low
+     - Not a fault of the design. The specification's limits give the scan
+       and interrupt ports 40% of their clock's period. The plan and the
+       integration notes now say that the SoC's side of the core scan ports
+       tightens by 0.334 ns.
+     - Sign-off's port budget check of the top.
+   * - G9
+     - The 2.69 ns of the IQ output was read as room from the register's
+       clock pin, while it must also hold the register's insertion delay.
+     - low
+     - Not a fault of the design. Port delays count from the mean clock
+       arrival at the registers, so insertion is already taken out. The
+       plan now says so.
+     - Sign-off's slack and port budget checks of the top.
+   * - G10
+     - The hold-buffer share does not say whether decap and spare cells
+       count. With them in the denominator a lane at 10.9% would read 9.6%.
+     - low
+     - The hold-buffer check now leaves decap, filler and spare cells out
+       of the standard-cell area.
+     - Project check hold_buffers (``runs/release_1_3.rst``).

@@ -966,8 +966,13 @@ Budgets at 6.666 ns
 * Top ports: the budgets stay in ns (RF 3.0, IQ 4.1 in and 3.75 out,
   displacement 3.4, AHB 4.5). Every port is registered next to its pin, so
   the tightest, the IQ output, leaves 6.666 - 3.75 - 0.225 = 2.69 ns from
-  the east IQ register's clock to the pin. The core scan ports carry 40% of
-  the period, 2.666 ns.
+  the east IQ register's clock to the pin. The constraints count port
+  delays from the mean clock arrival at the registers, so this is room for
+  the clock to output, the wire and the register's offset from the mean.
+* Scan and interrupt ports carry 40% of their clock's period, as the
+  specification's port limits state, so the core scan ports go from 3.0 to
+  2.666 ns and the SoC's side of them tightens by 0.334 ns. The interrupt
+  and the AHB chain stay at 4.0 ns.
 * Lane ports: the cycle keeps 2.0 ns for the 0.225 ns uncertainty, 5% OCV
   on the unshared clock branches (about 0.16 ns), up to 0.45 ns of skew
   between a lane sink and a top sink and the wire across the channel, as at
@@ -992,6 +997,16 @@ these figures, but each skew now takes a larger share of the cycle, so we
 judge the one lane latency again in all four placements on the grade's
 flat timing. Spare flops add sinks to the ungated core tree at both levels.
 
+The split of 0.35 + 0.1 + 0.35 ns is a plan, not the bound. With 5% OCV on
+some 3.2 ns of unshared tree between a lane sink and a top sink (0.16 ns),
+a level spread of 0.35 ns could not be spent in full. The clock report
+therefore measures the skew over every core sink of both levels directly,
+once nominal and once from the earliest early to the latest late arrival
+with the derates, and fails above 0.6 ns. Hold across the boundary is
+judged the same way, by flat timing at the fast corner in both modes with
+each lane's own netlist and parasitics in all four places, not from the
+slow-corner latency.
+
 Decap cells
 ~~~~~~~~~~~
 
@@ -1003,23 +1018,32 @@ corner, without the SRAMs and leakage, C = P / (V\ :sup:`2` f):
 * top: 16.6 mW / (1.2\ :sup:`2` x 133.3 MHz) = 87 pF
 
 ``sg13g2_decap_8`` has 2.84 um\ :sup:`2` of gate (0.84 um and 2.0 um wide,
-1 um long). At the 2.24 nm oxide of the kit's low-voltage devices that is
-about 44 fF, and ``sg13g2_decap_4`` about 22 fF. The lane then needs about
-3,100 ``decap_8`` (40,000 um\ :sup:`2`, a tenth of its free core) and the top
-about 2,000 (25,000 um\ :sup:`2`). No dynamic drop analysis is run, so the
-benefit is not measured.
+1 um long). Its bare oxide capacitance at the 2.24 nm oxide of the kit's
+low-voltage devices would be 44 fF, but the kit's device model gives 35.5 fF
+with the supply across it at the typical corner, and we use that figure
+(17.8 fF for ``sg13g2_decap_4``). The lane then needs about 3,900
+``decap_8`` (49,000 um\ :sup:`2`, an eighth of its free core) and the top about
+2,450 (31,000 um\ :sup:`2`). The insertion mixes in ``decap_4`` where a gap is
+small, so the counts come out somewhat higher. No dynamic drop analysis is
+run, so the benefit is not measured. The static drop map only tells where
+the rows far from the straps draw the most current, which is also where a
+droop is deepest.
 
 The flow inserts them after antenna repair and before detailed routing,
 where the static drop of VDD is highest, and holds them in place (FIRM).
 The router then sees their Metal1 and rule M1.b stays clean beside them.
 The integration notes' earlier statement that decap breaks M1.b holds for
-decap placed as filler on a routed layout, which the router never saw. The
-ECO stages take out only the filler cells. Sign-off's DRC and the kit's
-full deck on the grade's top GDS check M1.b.
+decap placed as filler on a routed layout, which the router never saw.
+Decap cells are spacers in the library, as fillers are, and the stock
+command that removes fillers takes them too. The ECO stages therefore
+remove fillers by cell name, and each ECO stage fails if a decap cell has
+moved or gone. Sign-off's DRC and the kit's full deck on the grade's top
+GDS check M1.b.
 
 The top's cell ceiling is 18,000. Release 1.2's top had 13,936 placed
-cells, so about 2,000 decap and 450 spare cells fit under it even if every
-one is counted.
+cells, so about 2,450 decap and 450 spare cells fit under it even if every
+one is counted, though with little room. The lane's ceiling of 38,000 is
+far off.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1027,10 +1051,11 @@ Spare cells
 A spare group holds the kit's common gates and two scan flops: two each of
 ``inv_2``, ``buf_2``, ``nand2_1`` and ``nor2_1``, one each of ``and2_1``,
 ``or2_1``, ``mux2_1`` and ``xor2_1``, and two ``sdfrbpq_1``, 240
-um\ :sup:`2` in all, with ``tielo`` and ``tiehi`` cells that tie every input
-(at most 8 pins each, the library's fanout limit). The count is 2% of the
-standard-cell area at global placement, about 29 groups in a lane and 23 in
-the top.
+um\ :sup:`2` in all, with four ``tielo`` and one ``tiehi`` that tie every
+input (at most 8 pins each, the library's fanout limit), 276 um\ :sup:`2`
+with the ties. The count is 2% of the standard-cell area at global
+placement divided by the 240 um\ :sup:`2`, about 29 groups in a lane and
+23 in the top.
 
 * Placement: after global placement and the scan chains, by query. Each
   level names regions by instance patterns (the lag units and the control,
@@ -1048,18 +1073,28 @@ the top.
   keeps its load. For an AHB register, a change moves the flop's clock pin
   to the nearest AHB leaf, also in metal.
 * Scan: the chains are stitched before the groups exist, so no spare flop
-  joins a chain, and the chain lengths stay those of the logic.
+  joins a chain, and the chain lengths stay those of the logic. The
+  floorplan and scan checks take every flop named ``spare_*`` off the list
+  of flops that must be on a chain, and fail unless each one is off the
+  chains with its data, scan data and scan enable tied low and its reset
+  tied high.
+* Hold buffers: the share is taken over the standard cells without decap,
+  filler and spare cells, so the spares do not dilute it.
 * Names: ``spare_<region>_<nn>_<cell>_<i>`` for the gates and flops and
   ``spare_<region>_<nn>_tie_low_<k>`` and ``_tie_high_<k>`` for the ties,
+  which drive the nets ``spare_<region>_<nn>_low_<k>`` and ``_high_<k>``,
   so an ECO script finds the group nearest a change by name and location.
 * A metal-only change disconnects the inputs that it needs from their tie
   net, wires the gates, and routes only the changed nets with the base
-  layers held, as in the first ECO's route stage.
+  layers held, as in the first ECO's route stage. A flop that becomes a
+  register also needs its reset from the domain's reset net, and its scan
+  data and scan enable joined into a chain, or it stays untestable. The
+  change then runs the scan shift again with the new chain length.
 
 No check can judge the function of a spare cell, since nothing reads it.
 Equivalence and the testbenches do not see them, the scan shift does not
-pass through them, and their faults are untestable until a change uses
-them. The integration notes list the groups with their cells and places.
+pass through them, and their faults are untestable. The integration notes
+list the groups with their cells and places.
 
 Pins
 ~~~~
@@ -1067,7 +1102,10 @@ Pins
 The top keeps release 1.2's die, core, ports, pin shapes and pin order.
 Its pins come from the compact outline's pin script and settings, as in
 release 1.2. Sign-off's frozen check compares the grade's routed top with
-release 1.2's, which make builds in the same run, and keeps ports, pins,
-pin order and outline. Placement and logic are new and are not kept. The
+release 1.2's, which make builds in the same run, and keeps ports, pins
+(their layers and shapes), pin order and outline. Make also checks that
+this build of release 1.2's routed top is byte for byte the released DEF,
+so that a change to the compact scripts cannot move the reference along
+with the grade. Placement and logic are new and are not kept. The
 lane keeps the compact lane's outline, pin corridor and pin order, so the
 top places the four lanes as release 1.2 did.
