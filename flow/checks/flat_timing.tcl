@@ -54,7 +54,8 @@ puts $out "source top $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF)"
 
 # ANNOTATION
 # Every driver with a load must carry parasitics, or names did not match.
-# Inputs that nothing reads have no net to annotate.
+# Inputs that nothing reads, and outputs left open (spare cells), have no net
+# to annotate.
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 set unannotated {}
 foreach line [split $text \n] {
@@ -63,6 +64,10 @@ foreach line [split $text \n] {
   }
   set port [get_ports -quiet $name]
   if {$port ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin ne "" && [llength [get_nets -quiet -of_objects $pin]] == 0} {
     continue
   }
   lappend unannotated $name

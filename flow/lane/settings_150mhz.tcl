@@ -27,3 +27,10 @@ set spare_tie_fanout   8          ;# the library's fanout limit
 # supply across it.
 set decap_cells        {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0178}
 set decap_target       138.0      ;# pF
+
+# CLOCK TREE
+# The ECO sizes the latency trunk on the extracted wires and then routes the
+# nets of the resized buffers again. With a buf_1 or buf_2 on the trunk the
+# new route of the tree's root net moved the lane latency by 44 ps, so the
+# trunk keeps to the stronger buffers.
+set trunk_cells        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

@@ -84,6 +84,100 @@ foreach sram [$block getInsts] {
   }
 }
 
+# LATE CLOCK BRANCHES
+# Routed wires slow a gated branch more than the tree builder's estimate, and
+# the branch below the fit divider's gate came 0.2 ns after the top's mean.
+# Where the settings give a limit, the buffers above every sink further than
+# that from the mean take, from the root of their branch down, the size that
+# brings the mean of the sinks below them nearest the top's mean.
+proc branch_sinks {inst sinks} {
+  branch_sinks_from [$inst findITerm X] $sinks
+}
+
+proc branch_sinks_from {output sinks} {
+  set found {}
+  foreach load [[$output getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    set name [string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]
+    if {[dict exists $sinks $name]} {
+      lappend found $name
+    } elseif {[string match clkbuf_* [[$load getInst] getName]]} {
+      lappend found {*}[branch_sinks [$load getInst] $sinks]
+    }
+  }
+  return $found
+}
+
+proc branch_offset {pins top_mean} {
+  expr {[mean [lmap pin $pins { clock_arrival [get_pins $pin] slow clk_core }]] - $top_mean}
+}
+
+if {[info exists clock_branch_limit]} {
+  set sinks [clock_sinks slow]
+  set top_mean [mean [dict values $sinks]]
+  set depth {}
+  dict for {pin time} $sinks {
+    if {abs($time - $top_mean) <= $clock_branch_limit} continue
+    set chain {}
+    set driver [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]} {
+      set chain [linsert $chain 0 [$driver getInst]]
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    set level 0
+    foreach buffer $chain {
+      if {![dict exists $depth $buffer] || [dict get $depth $buffer] > $level} { dict set depth $buffer $level }
+      incr level
+    }
+  }
+  set branch [lmap pair [lsort -integer -index 1 [lsort -index 0 [lmap {buffer level} $depth { list $buffer $level }]]] {
+    lindex $pair 0
+  }]
+  puts [format "late clock branches: %d buffers above sinks more than %.3f ns off the top's mean" \
+    [llength $branch] $clock_branch_limit]
+  foreach buffer $branch {
+    set pins [branch_sinks $buffer $sinks]
+    if {![llength $pins]} { error "no sink found below [$buffer getName]" }
+    resize_for [list $buffer] [list branch_offset $pins $top_mean] $clock_branch_cells
+  }
+}
+
+# A clock gate drives its own tree of two or three levels, so sizing alone
+# left a gated bank up to 0.18 ns late. Such a gate takes its clock from the
+# net one level higher in the top's tree, where that brings its bank nearer
+# the top's mean. The timer estimates the parasitics of a net whose extracted
+# ones lack the new pin, so the choice rests on an estimate, and the final
+# clock report judges the routed result.
+set rewired {}
+if {[info exists clock_branch_limit]} {
+  foreach gate [$block getInsts] {
+    if {![string match *slgcp* [[$gate getMaster] getName]]} continue
+    set clock [$gate findITerm CLK]
+    if {[clock_source [$clock getNet]] ne "clk_core"} continue
+    set pins [branch_sinks_from [$gate findITerm GCLK] $sinks]
+    if {![llength $pins]} continue
+    set offset [branch_offset $pins $top_mean]
+    if {$offset <= $clock_branch_limit} continue
+    set net [$clock getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set parent [[[$driver getInst] findITerm A] getNet]
+    foreach held [list $net $parent $gate] { $held setDoNotTouch 0 }
+    $clock disconnect
+    $clock connect $parent
+    set moved_offset [branch_offset $pins $top_mean]
+    if {abs($moved_offset) < abs($offset)} {
+      lappend rewired $gate
+      puts [format "%s: clock from %s, bank %+.3f ns off the top's mean, was %+.3f" \
+        [$gate getName] [$parent getName] $moved_offset $offset]
+    } else {
+      $clock disconnect
+      $clock connect $net
+    }
+    foreach held [list $net $parent $gate] { $held setDoNotTouch 1 }
+  }
+}
+
 # REPAIRS
 # Only new and resized cells may move while they are legalized.
 repair_design {*}$::env(PNR_REPAIR_DESIGN_ARGS)
@@ -103,6 +197,9 @@ foreach inst [$block getInsts] {
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
+}
+foreach gate $rewired {
+  if {$gate ni $moved} { lappend moved $gate }
 }
 detailed_placement
 foreach inst [$block getInsts] {

@@ -23,3 +23,9 @@ set spare_tie_fanout   8          ;# the library's fanout limit
 # static drop is highest, before detailed routing.
 set decap_cells        {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0178}
 set decap_target       87.0       ;# pF
+
+# CLOCK TREE
+# Gated branches whose sinks end further than this from the top's mean after
+# routing get their buffers sized again in the ECO.
+set clock_branch_limit 0.10       ;# ns
+set clock_branch_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
