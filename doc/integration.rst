@@ -280,9 +280,11 @@ VSS      39      10 um   y = 44.9 to 1,944.9 um      50 um
 ``VDD`` and ``VSS`` alternate every 25 um and leave 15 um between neighbouring
 straps. The TopMetal2 straps join by vias the lanes' vertical TopMetal1 straps
 and the top's own TopMetal1 pairs (4 um, 75 um pitch) over the spine, the
-channels and the edge strips. The block holds filler cells and no decap
-cells, because the kit's decap cells break the Metal1 spacing rule M1.b
-beside the rails.
+channels and the edge strips. Releases 1.0 to 1.2 hold filler cells and no
+decap cells. The kit's decap cells break the Metal1 spacing rule M1.b when
+they are placed as filler on a routed layout, which the router never saw.
+Release 1.3 places them before detailed routing, where the router sees
+their Metal1, and its layouts are clean (section 150 MHz grade).
 
 The SoC must:
 
@@ -671,3 +673,77 @@ density deck in the same way (Activ 30.8%, Metal1 to Metal5 13.2 to 25.1%,
 TopMetal1 16.8%), the stricter antenna deck finds no marker on it, and the
 kit's full deck breaks only ``metal1_pin_Offgrid``, in the kit's SRAM
 layouts (run release_1_2).
+
+150 MHz grade (release 1.3)
+---------------------------
+
+Release 1.3 is release 1.2's function at a ``clk_core`` of 6.666 ns
+(150 MHz), laid out afresh on new base layers at both levels. The SoC can
+place it where release 1.2 stood. It is built with ``VARIANT=150mhz``, and
+``make handoff VARIANT=150mhz`` writes its views into
+``build/150mhz/handoff/`` under the same names as before.
+
+What stays as in release 1.2:
+
+* the top's die, core, ports, pin shapes and pin order (sign-off's frozen
+  check against release 1.2's routed top), and the supply straps
+* the lane's outline, pins and pin corridor, so the lanes sit where they
+  did
+* ``clk_ahb`` at 10 ns, the shift clock at 40 ns, and every port budget in
+  ns: RF stream 3.0, IQ bus 4.1 in and 3.75 out, displacement 3.4 and AHB
+  4.5 ns
+* register map, resets and their lengths, the loop of 8 cycles and 32
+  cycles a result a lane or less, all counted in cycles
+
+What changes:
+
+* ``clk_core`` is 6.666 ns. With the same budgets in ns, the block keeps
+  0.834 ns less of each core cycle for itself, and the SoC's side of each
+  port is unchanged.
+* Scan ports on ``clk_core`` carry 40% of the period, 2.666 ns in place of
+  3.0 ns, so the tester's side of them tightens by 0.334 ns. The AHB chain
+  and ``irq`` stay at 4.0 ns.
+* The bound between ``clk_ahb`` and ``clk_core``, and the core reset's
+  bound into its synchronizer, are one core period, 6.666 ns.
+* Every view: GDS, abstracts, netlists, SPEF, SDC and timing models of both
+  levels.
+* Decap cells at both levels, 4,293 in each lane (50,094 um\ :sup:`2`,
+  138 pF) and 2,562 in the top (31,320 um\ :sup:`2`, 87 pF), at the
+  kit's device-model value of 35.5 fF a ``decap_8``. They are placed where
+  the static drop is highest and are held in place. Fill stays with the
+  SoC, which must keep them.
+* Spare cells at both levels for metal-only changes, listed below.
+* Scan chains of the new netlists. The tester's patterns must take the new
+  lengths:
+
+  ==========  =================  ===========  ===========
+  Chain       Domain             Release 1.2  Release 1.3
+  ==========  =================  ===========  ===========
+  0 to 15     lanes              682 or 683   682 or 683
+  16          ``clk_core``       971          978
+  17          ``clk_core``       990          978
+  18          ``clk_core``       973          978
+  19          ``clk_ahb``        247          247
+  ==========  =================  ===========  ===========
+
+Spare cells
+~~~~~~~~~~~
+
+Each group holds two ``inv_2``, two ``buf_2``, two ``nand2_1``, two
+``nor2_1``, one each of ``and2_1``, ``or2_1``, ``mux2_1`` and ``xor2_1`` and
+two ``sdfrbpq_1`` scan flops, with four ``tielo`` and one ``tiehi``. Every
+input is tied (data, scan data and scan enable low, reset high) and every
+output is open. The flops are sinks of the ungated ``clk_core`` tree and on
+no scan chain. Names are ``spare_<region>_<nn>_<cell>_<i>``, ties
+``spare_<region>_<nn>_tie_low_<k>`` and ``_tie_high_<k>`` on the nets
+``spare_<region>_<nn>_low_<k>`` and ``_high_<k>``.
+
+A metal-only change takes the group nearest its logic, frees the inputs it
+needs from their tie nets and wires them. A flop that becomes a register
+also takes its domain's reset and joins a chain through its scan data and
+scan enable, and the change then runs the scan shift with the new chain
+length. A register of the AHB domain moves the flop's clock pin to the
+nearest ``clk_ahb`` leaf. Nothing reads the spares today, so no test or
+check has judged their function, and their faults are untestable.
+
+.. include:: spare_groups_150mhz.rst

@@ -134,7 +134,7 @@ Top ports
      - 1
      - in
      -
-     - core clock, 133 MHz
+     - core clock, 133 MHz (150 MHz in release 1.3)
    * - ``clk_ahb``
      - 1
      - in
@@ -556,13 +556,13 @@ The time from a write to the copy follows from the handshake:
   third ``clk_core`` edge after it rises loads the copy.
 * The copy therefore holds the new limit at most 1 ``clk_ahb`` cycle and 3
   ``clk_core`` cycles after the end of the write's data phase, 32.5 ns at
-  the nominal clocks.
+  the nominal clocks (30 ns at 150 MHz).
 * When a transfer is in flight, it must finish its four phases first: the
   capture (3 ``clk_core`` cycles), the acknowledge seen and the request
   lowered (3 ``clk_ahb``), the acknowledge lowered (3 ``clk_core``), and
   the acknowledge's fall seen and the next word taken (3 ``clk_ahb``). With
   the new transfer's capture the bound is 6 ``clk_ahb`` and 9 ``clk_core``
-  cycles, 127.5 ns.
+  cycles, 127.5 ns (120 ns at 150 MHz).
 
 A new limit therefore applies as follows:
 
@@ -582,7 +582,7 @@ status mirror's next snapshot. A word accepted under the old limit can
 therefore still set the bit after STATUS.config_pending reads 0. If the
 event just missed a snapshot, that snapshot's handshake finishes and the
 next one crosses: at most 13 ``clk_ahb`` and 8 ``clk_core`` cycles after the
-word, 190 ns at the nominal clocks. Firmware that wants only the new
+word, 190 ns at the nominal clocks (183 ns at 150 MHz). Firmware that wants only the new
 limit's events clears the bit once that time has passed after
 STATUS.config_pending reads 0. The same holds after ``rst_ahb_n`` alone,
 for words compared with the firmware's limit before the reset value

@@ -614,3 +614,35 @@ were (0.218 ns)::
    clock_report: skew with derates 0.688 ns over both levels at slow, over 0.6 ns
    CHECK clock_report FAIL slow: insertion 3.153 ns, skew 0.218 ns (0.688 ns with derates), ...
 
+
+Spare flops in the scan checks
+------------------------------
+
+The 150 MHz grade adds spare flops that no chain may hold. The floorplan
+and scan checks of both levels now take every flop named ``spare_*`` off
+the list of flops that must be on a chain, but only if it is on no chain
+with data, scan data and scan enable tied low and reset tied high, and they
+fail if the settings ask for spares and the layout has none. On the grade's
+placed lane and routed top both pass, with 58 spare flops in the lane and
+46 in the top.
+
+Each was seen to fail on a doctored DEF. In the lane's, the scan enable of
+``spare_lag_00_sdfrbpq_1_0`` was moved onto the ``scan_en`` net; in the
+top's, the reset of ``spare_spine_05_sdfrbpq_1_1`` onto its group's low
+tie::
+
+   FAIL spare flop spare_lag_00_sdfrbpq_1_0 has SCE from [('PIN', 'scan_in[0]', '')], not from sg13g2_tielo
+   FAIL spare flop spare_spine_05_sdfrbpq_1_1 has RESET_B from ('spare_spine_05_tie_low_0', 'L_LO'), not from sg13g2_tiehi
+
+The lane's message names the first driver that its trace of the scan nets
+found, not the net's own port, but the check fails as it must.
+
+Open outputs in flat timing
+---------------------------
+
+Flat timing fails when a driver with a load has no parasitics, since names
+that did not match would leave it so. Spare cells' outputs are open, and on
+the grade's layouts with the flow's own extraction 1,946 of them were
+listed. A driver whose pin has no net is now left out, as an input that
+nothing reads already was. A driver on a net without parasitics still
+fails the check.

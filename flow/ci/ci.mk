@@ -45,10 +45,16 @@ eco1-ci:
 	$(SIGNOFF) run signoff/sad_top_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
 	  --out build/compact/eco1/ci/signoff_function
 
+# The 150 MHz grade's lane from the patched copy through placement, spare
+# cells included, with its floorplan and scan check and sign-off's early run.
+grade-ci:
+	unset LANE_BUILD TOP_BUILD TOP_LANE_VIEWS; \
+	$(MAKE) --no-print-directory VARIANT=150mhz lane lane-check lane-early
+
 TEST_STEPS := test-model test-lane-bench test-top-units test-bench
 # The top's sign-off configuration reads the supply sources that its power
 # grid stage writes, so the flows run ahead of the sign-off steps.
-CI_STEPS   := $(TEST_STEPS) lane-ci top-ci compact-ci eco1-ci signoff-top-function signoff-lane-function
+CI_STEPS   := $(TEST_STEPS) lane-ci top-ci compact-ci eco1-ci grade-ci signoff-top-function signoff-lane-function
 
 test:
 	sh flow/ci/run_steps.sh $(TEST_STEPS)
@@ -56,7 +62,7 @@ test:
 ci:
 	sh flow/ci/run_steps.sh $(CI_STEPS)
 
-.PHONY: compact-ci eco1-ci test ci test-model test-lane-bench test-top-units test-bench signoff-top-function signoff-lane-function
+.PHONY: compact-ci eco1-ci grade-ci test ci test-model test-lane-bench test-top-units test-bench signoff-top-function signoff-lane-function
 
 # SIGN-OFF OF BOTH LEVELS
 # Rebuilds the lane and the top to GDS, ECOs included, runs the full
