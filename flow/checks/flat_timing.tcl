@@ -54,8 +54,8 @@ puts $out "source top $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF)"
 
 # ANNOTATION
 # Every driver with a load must carry parasitics, or names did not match.
-# Inputs that nothing reads, and outputs left open (spare cells), have no net
-# to annotate.
+# Inputs that nothing reads, and outputs that drive nothing (spare cells),
+# have no wire to annotate.
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 set unannotated {}
 foreach line [split $text \n] {
@@ -67,7 +67,7 @@ foreach line [split $text \n] {
     continue
   }
   set pin [get_pins -quiet $name]
-  if {$pin ne "" && [llength [get_nets -quiet -of_objects $pin]] == 0} {
+  if {$pin ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] <= 1} {
     continue
   }
   lappend unannotated $name

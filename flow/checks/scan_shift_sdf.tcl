@@ -12,10 +12,11 @@ read_spef $::env(SIM_TOP_SPEF)
 
 # ANNOTATION
 # A driver without parasitics means that the netlist and its SPEF disagree on
-# names. Inputs that nothing reads have no net to annotate. The open timer
-# reads a net across the lane boundary as partly annotated, because each
-# level's SPEF holds its own part, so a partly annotated driver counts only
-# where it misses a load on its own level.
+# names. Inputs that nothing reads, and outputs that drive nothing (spare
+# cells), have no wire to annotate. The open timer reads a net across the
+# lane boundary as partly annotated, because each level's SPEF holds its own
+# part, so a partly annotated driver counts only where it misses a load on
+# its own level.
 proc level {name} {
   if {[regexp {^(u_lane[0-3])/} $name -> lane]} {
     return $lane
@@ -38,6 +39,10 @@ foreach line [split $text \n] {
     }
     set net [get_nets -quiet $name]
     if {[get_ports -quiet $name] ne "" && ($net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0)} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] <= 1} {
       continue
     }
     lappend unannotated $name

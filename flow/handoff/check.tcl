@@ -115,8 +115,8 @@ if {$step in {spef sdc}} {
   link_design $block
 }
 
-# Every driver with loads must carry parasitics. Inputs that nothing reads
-# have no net to annotate.
+# Every driver with loads must carry parasitics. Inputs that nothing reads,
+# and outputs that drive nothing (spare cells), have no wire to annotate.
 if {$step eq "spef"} {
   foreach {path spef} $::env(HANDOFF_CHECK_SPEFS) {
     if {$path eq "-"} {
@@ -137,6 +137,10 @@ if {$step eq "spef"} {
     }
     set port [get_ports -quiet $name]
     if {$port ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] <= 1} {
       continue
     }
     lappend missing $name
