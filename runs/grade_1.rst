@@ -107,6 +107,35 @@ Run 3's column comes from sign-off's parasitics, runs 4 and 5 from the
 checks' own extraction of the flow's layouts (``make checks
 CHECK_BUILD=build/150mhz/checks_own``), before sign-off ran on them.
 
+Global routing of the top
+-------------------------
+
+Run 5's top ended global routing 106 tracks over (compact top of release
+1.1: 2), on 92 gcell edges in a stripe from x = 1,550 to 1,600 um and
+y = 750 to 1,000 um, 60 um east of the die's middle across the lower half
+of the spine: 77 edges of horizontal congestion (Metal3, Metal5), where the
+IQ bus and the spine's east-west traffic cross, and 15 vertical. The
+detailed router left no marker, but a top that ends global routing that far
+over is a risk in any later change. Each try below ran the grade's top
+through global routing from the same lane:
+
+==============================================  ==================
+Try                                             Overflow (tracks)
+==============================================  ==================
+run 5 as built                                  106
+no spare cells                                  94
+placement density 0.50 (0.55)                   88
+Metal3 0.05 (0.1), Metal5 0 (0.05)              19
+and Metal4 0.05 (0.1)                           5
+==============================================  ==================
+
+The spares are not the cause, and spreading the cells barely helps. The
+grade's top now gives global routing more of Metal3, Metal4 and Metal5
+(run 6), and the detailed router still leaves no marker. Run 6's flow
+figures: setup +0.178 ns, hold +0.035 ns at the fast corner (``rf_data``
+into ``u_ingress.spare_beat``, as in release 1.2), worst top sink 0.112 ns
+off the mean and lanes 0.042 ns off it in the check's extraction.
+
 The bench run test=regs
 -----------------------
 

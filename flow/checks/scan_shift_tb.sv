@@ -176,6 +176,8 @@ module scan_shift_tb;
   int      enable_whole = 0;
   int      enable_late = 0;
   realtime enable_latest = 0;
+  int      spare_sinks = 0;
+  int      spare_faults = 0;
   event    tally;
 
   always @(posedge clk_core) begin
@@ -259,6 +261,8 @@ module scan_shift_tb;
     $display("scan_en pulses %0d, sinks %0d, with every rise %0d, low at their clock edge %0d, latest rise %.3f ns after the port",
              pulses, enable_sinks, enable_whole, enable_late, enable_latest);
     if (pulses == 0 || enable_sinks == 0 || enable_whole != enable_sinks || enable_late != 0) failed++;
+    $display("spare flops %0d, with their scan enable off its tie %0d", spare_sinks, spare_faults);
+    if (spare_faults != 0) failed++;
 `endif
     $display("scan_out[0] changes up to %.3f ns after clk_core rises", output_delay);
     if ($test$plusargs("timed") && output_delay < 0.5ns) begin
@@ -295,11 +299,31 @@ module scan_shift_enable_probe (input wire CLK, input wire SCE);
 
   int rises = 0;
   int low_edges = 0;
+  int high_edges = 0;
 
-  initial scan_shift_tb.enable_sinks++;
+  // Spare flops keep their scan enable tied low and sit on no chain, so they
+  // count apart and must see it low at every clock edge. Their names are
+  // spare_<region>_<nn>_..., which the skid buffers' spare registers are not.
+  function automatic bit is_spare(string path);
+    for (int i = 0; i + 7 <= path.len(); i++) begin
+      int j;
+      if (path.substr(i, i + 6) != ".spare_") continue;
+      j = i + 7;
+      while (j < path.len() && path[j] >= "a" && path[j] <= "z") j++;
+      if (j > i + 7 && j + 3 < path.len() && path[j] == "_" && path[j + 1] >= "0" && path[j + 1] <= "9" &&
+          path[j + 2] >= "0" && path[j + 2] <= "9" && path[j + 3] == "_") return 1;
+    end
+    return 0;
+  endfunction
+  bit spare = is_spare($sformatf("%m"));
+
+  initial begin
+    if (spare) scan_shift_tb.spare_sinks++;
+    else scan_shift_tb.enable_sinks++;
+  end
 
   always @(posedge SCE) begin
-    if (scan_shift_tb.pulses > 0) begin
+    if (!spare && scan_shift_tb.pulses > 0) begin
       rises++;
       if ($realtime - scan_shift_tb.pulse_rise > scan_shift_tb.enable_latest) begin
         scan_shift_tb.enable_latest = $realtime - scan_shift_tb.pulse_rise;
@@ -308,12 +332,17 @@ module scan_shift_enable_probe (input wire CLK, input wire SCE);
   end
 
   always @(posedge CLK) begin
-    if (scan_shift_tb.pulses > 0 && scan_shift_tb.shifting && SCE !== 1'b1) low_edges++;
+    if (!spare && scan_shift_tb.pulses > 0 && scan_shift_tb.shifting && SCE !== 1'b1) low_edges++;
+    if (spare && scan_shift_tb.shifting && SCE !== 1'b0) high_edges++;
   end
 
   always @(scan_shift_tb.tally) begin
-    if (rises == scan_shift_tb.pulses) scan_shift_tb.enable_whole++;
-    if (low_edges != 0) scan_shift_tb.enable_late++;
+    if (spare) begin
+      if (high_edges != 0) scan_shift_tb.spare_faults++;
+    end else begin
+      if (rises == scan_shift_tb.pulses) scan_shift_tb.enable_whole++;
+      if (low_edges != 0) scan_shift_tb.enable_late++;
+    end
   end
 
 endmodule

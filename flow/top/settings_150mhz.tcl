@@ -29,3 +29,11 @@ set decap_target       87.0       ;# pF
 # routing get their buffers sized again in the ECO.
 set clock_branch_limit 0.10       ;# ns
 set clock_branch_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# ROUTING
+# The grade's spine ended global routing about 100 tracks over, in a stripe
+# 60 um east of the die's middle, on Metal3 and Metal5 across it and Metal4
+# along it, where the IQ bus, the spine's east-west traffic and the AHB
+# wires meet. With more of those layers' tracks given to global routing it
+# ended 5 tracks over (a lower placement density had left 88).
+set route_adjustments {Metal2 0.3 Metal3 0.05 Metal4 0.05 Metal5 0.0}
