@@ -6,6 +6,7 @@ TOKEN = re.compile(r"\\(\S+)\s|([A-Za-z_][\w$]*)|(\[\d+(?::\d+)?\])|('[^\s,;()]*
 BUFFERS = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTERS = re.compile(r"sg13g2_inv_\d+$")
 FLOPS = re.compile(r"sg13g2_sdf\w+$")
+SPARE = re.compile(r"spare_[a-z]+_\d\d_")
 TOP_CHAINS = 20
 LANE_CHAINS = 4
 LANES = 4
@@ -240,8 +241,15 @@ def main():
         port, flops, inversions = walk(lane, f"scan_out[{chain}]", None, f"sad_lane/scan_out[{chain}]")
         print(f"lane chain {chain} length {flops:5d} from {port}, {inversions} inversions")
 
-    flop_count = sum(1 for cell, _ in top.instances.values() if FLOPS.match(cell))
-    flop_count += LANES * sum(1 for cell, _ in lane.instances.values() if FLOPS.match(cell))
+    # Spare flops stay off the chains by design; the floorplan checks hold
+    # their ties.
+    def flops_of(module, spare):
+        return sum(1 for name, (cell, _) in module.instances.items()
+                   if FLOPS.match(cell) and bool(SPARE.match(name)) == spare)
+
+    flop_count = flops_of(top, False) + LANES * flops_of(lane, False)
+    spares = flops_of(top, True) + LANES * flops_of(lane, True)
+    print(f"{spares} spare flops, on no chain")
     if sum(lengths) != flop_count:
         print(f"{sum(lengths)} of {flop_count} scan flops are on a chain")
         failed = True
