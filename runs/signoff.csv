@@ -53,19 +53,19 @@ sad_top,synth_cells,7740
 sad_top,timed_endpoints,18473
 sad_top,wire_length_um,1.8457e+06
 sad_top_150mhz,bench_cycles_per_result,29
-sad_top_150mhz,cell_area_um2,307835
+sad_top_150mhz,cell_area_um2,305953
 sad_top_150mhz,core_area_um2,5.45452e+06
 sad_top_150mhz,die_area_um2,5.69994e+06
 sad_top_150mhz,excepted_endpoints,4641
 sad_top_150mhz,exceptions,11
-sad_top_150mhz,hold_slack_ns,0.044459
+sad_top_150mhz,hold_slack_ns,0.030843
 sad_top_150mhz,max_delays_ns,6.666
 sad_top_150mhz,period_ns,6.666
-sad_top_150mhz,power_mw,173.086
-sad_top_150mhz,setup_slack_ns,0.160736
+sad_top_150mhz,power_mw,173.245
+sad_top_150mhz,setup_slack_ns,0.177002
 sad_top_150mhz,synth_cells,7936
 sad_top_150mhz,timed_endpoints,18820
-sad_top_150mhz,wire_length_um,1.98087e+06
+sad_top_150mhz,wire_length_um,1.9816e+06
 sad_top_compact,bench_cycles_per_result,29
 sad_top_compact,cell_area_um2,293062
 sad_top_compact,core_area_um2,5.45452e+06
