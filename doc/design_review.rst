@@ -178,6 +178,59 @@ sign-off runs are recorded under ``runs/``.
        arrival for the capture edge, and the flow keeps the safer reading.
      - Run record correlation_1, and the flow's final figures against
        sign-off in runs signoff_2 and release_1_0.
+   * - F2
+     - In the 150 MHz grade each spare group's tie cell drove a net of its
+       own name, which Verilog does not allow, so sign-off could not read
+       the lane's netlist (rtl, structure, equivalence and crossings
+       stopped).
+     - medium
+     - Tie nets are named ``spare_<region>_<nn>_low_<k>`` and
+       ``_high_<k>``, apart from their cells.
+     - Sign-off's structure and equivalence of both levels of the grade
+       (``runs/grade_1.rst``, ``runs/release_1_3.rst``).
+   * - F3
+     - The grade's lane ECO sized its latency trunk to 1.597 ns and then
+       routed the resized trunk's nets again. With a ``buf_2`` driving the
+       tree's root net, the new route put the latency at 1.641 ns, so the
+       lanes came 0.077 ns (slow) and 0.106 ns (fast) after the top's mean,
+       and flat hold failed by 23 ps at ``iq_out``, whose budget counts from
+       the mean over both levels.
+     - high
+     - The grade's trunk keeps to ``buf_4``, ``buf_8`` and ``buf_16``. The
+       latency is 1.574 ns in the flow before and after the route, and
+       1.567 ns in sign-off.
+     - Flat timing and the clock report at the release
+       (``runs/release_1_3.rst``).
+   * - F4
+     - After routing, the fit unit's write bank, below its clock gate and
+       two levels of buffers, came 0.18 to 0.20 ns after the top's mean, over
+       the 0.175 ns budget of a sink against its level's mean.
+     - medium
+     - The grade's top ECO sizes the buffers of branches more than 0.1 ns
+       off the mean on the extracted wires, and moves the clock pin of a
+       gate whose bank stays late one level up the top's tree.
+     - Clock report at the release (0.135 ns), ``runs/grade_1.rst``.
+   * - F5
+     - The grade's top ended global routing 106 tracks over, in a stripe
+       east of the die's middle where the IQ bus, the spine's east-west
+       wires and the AHB wires meet.
+     - low
+     - More of Metal3, Metal4 and Metal5 goes to global routing in the
+       grade's top (5 tracks over). Neither the spare cells nor a lower
+       placement density was the cause.
+     - ``runs/grade_1.rst``, section Global routing of the top.
+   * - F6
+     - The testbench's run ``test=regs`` fails at 6.666 ns: its W1C trials
+       assume that both clocks come back to one phase so that each trial
+       repeats the first, which 6.666 ns against 10 ns never does, and the
+       events move by one ``clk_ahb`` edge between trials.
+     - high
+     - None in the grade, which keeps release 1.2's testbench unchanged. The
+       run and the checks that need it (gate-level runs, coverage, mutants)
+       stand open in ``tb/pending``, so release 1.3 is not signed off. Every
+       clear in the failing trials gives the outcome that its own trial's
+       event edge calls for.
+     - Bench run regs at 7.5, 7.0, 6.666 and 6.0 ns (``runs/grade_1.rst``).
    * - C1
      - ``iq_out`` has 3.75 ns of output delay. With the top's sinks at the
        planned mean of 3.0 ns and a 5% late derate, an IQ flop launches at

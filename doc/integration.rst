@@ -707,8 +707,8 @@ What changes:
   bound into its synchronizer, are one core period, 6.666 ns.
 * Every view: GDS, abstracts, netlists, SPEF, SDC and timing models of both
   levels.
-* Decap cells at both levels, 4,293 in each lane (50,094 um\ :sup:`2`,
-  138 pF) and 2,562 in the top (31,320 um\ :sup:`2`, 87 pF), at the
+* Decap cells at both levels, 4,294 in each lane (50,096 um\ :sup:`2`,
+  138 pF) and 2,505 in the top (31,222 um\ :sup:`2`, 87 pF), at the
   kit's device-model value of 35.5 fF a ``decap_8``. They are placed where
   the static drop is highest and are held in place. Fill stays with the
   SoC, which must keep them.

@@ -13,6 +13,9 @@ unified diff, ``eco1.patch``, against the project's root. It changes:
 * the bench's run list in ``design.json``
 
 The interface specification, section SAD limit, gives the function.
+Release 1.3, the 150 MHz grade, takes the same patch, which make applies to
+a copy of its own in ``build/150mhz/src``, and synthesizes both levels from
+that copy.
 
 Making the patch
 ----------------

@@ -72,4 +72,11 @@ release_1_2 C          sad_lane  sign-off         +0.721    0         +0.099    
 release_1_2 D          sad_top   sign-off         +1.399    0         +0.054    2         0      289,807     13,385
 release_1_2 E          sad_lane  sign-off         +0.820    0         +0.103    7         0      353,997     22,103
 release_1_2 F          sad_top   sign-off         +1.137    0         +0.040    2         0      293,062     13,690
+grade_1 1              sad_lane  sign-off         +0.365    0         +0.089              0      355,978     22,328
+grade_1 3              sad_lane  sign-off         +0.326    0         +0.096              0      364,382     22,747
+grade_1 3              sad_top   sign-off         +0.253    0         +0.070    106       0      315,560
+grade_1 6              sad_lane  sign-off         +0.353    0         +0.095    3         0      364,765     22,808
+grade_1 6              sad_top   sign-off         +0.177    0         +0.031    5         0      305,953     14,287
+release_1_3 A          sad_lane  sign-off         +0.353    0         +0.095    3         0      364,765     22,808
+release_1_3 B          sad_top   sign-off         +0.177    0         +0.031    5         0      305,953     14,287
 =====================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======

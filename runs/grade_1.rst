@@ -61,6 +61,13 @@ Sign-off
   hold +0.096 ns, DRC clean with 4,293 decap cells (rule M1.b included),
   equivalence and structure clean with the spares in the netlist. The same
   four checks failed on run ``test=regs``.
+* Run 6's layouts, with ``tb/pending`` in place: ``SIGNOFF OPEN`` at both
+  levels, the lane with 25 checks passed (setup +0.353 ns, hold
+  +0.095 ns), the top with 26 (setup +0.177 ns, hold +0.031 ns, frozen
+  check passed against release 1.2's routed top), open only on the rows of
+  ``tb/pending``. Run 6 has 4,294 decap cells in each lane and 2,505 in the
+  top. The release run repeated these layouts byte for byte
+  (``runs/release_1_3.rst``).
 
 Clock closure
 -------------
