@@ -1007,6 +1007,14 @@ judged the same way, by flat timing at the fast corner in both modes with
 each lane's own netlist and parasitics in all four places, not from the
 slow-corner latency.
 
+The grade's runs added two steps (design review, items F3 and F4). The
+lane's latency trunk keeps to ``buf_4``, ``buf_8`` and ``buf_16``, since the
+ECO routes a resized trunk's nets again and a weak buffer on the tree's
+root net then moves the latency. The top's ECO sizes the buffers of every
+branch whose sinks routing left more than 0.1 ns off the top's mean, and a
+clock gate whose bank stays late takes its clock one level higher in the
+top's tree.
+
 Decap cells
 ~~~~~~~~~~~
 

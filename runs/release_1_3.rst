@@ -216,7 +216,11 @@ and both comparisons with flat timing passed all 192 rows (at most 0.2 and
 Continuous integration
 ----------------------
 
-See below.
+``.ci/run`` in a fresh clone of ``9d47e0d`` with an empty home folder passed
+all 11 steps in 11 minutes 59 seconds, beside the full deck below. Its new
+step ``grade-ci`` builds the patched copy, takes the grade's lane through
+placement with its spare cells, runs the lane's floorplan and scan check
+(58 spare flops off the chains) and sign-off's early run, in 26 seconds.
 
 Not checked
 -----------
