@@ -726,6 +726,12 @@ What changes:
   19          ``clk_ahb``        247          247
   ==========  =================  ===========  ===========
 
+The SoC fills release 1.3 as it fills the earlier releases. Its GDS fails
+the kit's density deck in the same way (Activ 31.5%, Metal1 to Metal5 13.3
+to 26.7%, TopMetal1 16.8%), the stricter antenna deck finds no marker on
+it, and the kit's full deck breaks only ``metal1_pin_Offgrid``, in the kit's
+SRAM layouts (run release_1_3).
+
 Spare cells
 ~~~~~~~~~~~
 

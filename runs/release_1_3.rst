@@ -153,14 +153,18 @@ The layouts hold 4,294 decap cells in each lane (50,096 um\ :sup:`2`,
 detailed routing and kept by every later stage, and 29 spare groups in each
 lane (551 cells) and 23 in the top (437 cells), listed in the integration
 notes. Sign-off's DRC passed at both levels with them, rule M1.b included.
-Three of the kit's decks ran on this run's top GDS (sha256 beginning
-``b118fa98``, the same file as the working copy's build of the same
-commit):
+Three of the kit's decks ran on this run's top GDS, which holds the lanes
+(sha256 beginning ``b118fa98``, the same file as the working copy's build
+of the same commit, on which they were started during the release run):
 
 * The stricter antenna deck for the nets across the lane edges found no
   marker (16 minutes 48 seconds).
 * The kit's full deck without density, extra rules included
-  (``run_drc.py --no_density --mp=2``): see below.
+  (``run_drc.py --no_density --mp=2``, 74 minutes): no error in the
+  maximal rule set, and the only rule broken is ``metal1_pin_Offgrid``,
+  with 12,800 markers, as on every release, on the Metal1 pin shapes of the
+  kit's SRAM layouts. Rule M1.b and every other Metal1 rule pass with the
+  decap and spare cells in place.
 * The kit's density deck (11 minutes) fails as on every release, because
   the block carries no fill: Activ 31.53% against a minimum of 35% (30.83%
   in release 1.2, the decap cells add active area), Metal1 to Metal5 13.25
@@ -217,7 +221,7 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` in a fresh clone of ``9d47e0d`` with an empty home folder passed
-all 11 steps in 11 minutes 59 seconds, beside the full deck below. Its new
+all 11 steps in 11 minutes 59 seconds, beside the full deck above. Its new
 step ``grade-ci`` builds the patched copy, takes the grade's lane through
 placement with its spare cells, runs the lane's floorplan and scan check
 (58 spare flops off the chains) and sign-off's early run, in 26 seconds.

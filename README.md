@@ -184,12 +184,12 @@ buffers, hold cells and spare cells come on top of the logic.
   registers (0.5 ns allowed, 0.066 ns in release 1.1), and the core copy's
   two new leaves, sized down to `sg13g2_buf_2` to meet the sink budget,
   give the block's worst clock-pin slew, 118 ps at the typical corner
-  (150 ps allowed, 66 ps in release 1.1). The worst setup path is now the
+  (150 ps allowed, 66 ps in release 1.1). Release 1.2's worst setup path is the
   new read of `ahb_hwdata[2]`, +0.643 ns (`runs/eco1_1.rst`).
 - Sign-off's DRC ran without the kit's density rules and, as sign-off does
   for designs of over 10,000 cells, without its extra rules. The block
   carries no metal or active fill, and the kit's density deck fails on
-  every release (Metal1 to Metal5 at 12 to 25% against 35%), so fill is
+  every release (Metal1 to Metal5 at 12 to 27% against 35%), so fill is
   left to the SoC (`doc/integration.rst`). The kit's full deck with its
   extra rules, run on the GDS of every release, breaks only
   `metal1_pin_Offgrid`, on the pin shapes of the kit's SRAM layouts. The
