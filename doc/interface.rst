@@ -526,6 +526,58 @@ writes.
   STATUS.config_pending falls within 32 ``clk_ahb`` cycles while
   ``clk_core`` runs and ``rst_core_n`` is high.
 
+Status mirror latency
+---------------------
+
+The status mirror sends a snapshot of the core's status, counters and
+events to the AHB domain through a four-phase handshake, and starts the
+next snapshot as soon as the last one has been acknowledged. Below, E is
+the ``clk_core`` edge that registers a core event, S is the ``clk_ahb``
+edge at which INT_STATUS takes it, and Tc and Ta are the ``clk_core`` and
+``clk_ahb`` periods. A wait for the other clock's first edge lasts more
+than 0 and at most one period. A synchronizer that resolves late counts as
+a sample on the next edge, so the bounds hold for any phase of the clocks.
+
+* A snapshot taken at edge T carries every event registered before T.
+  With the mirror idle, the event goes into the snapshot at E + Tc.
+* If the event just missed a snapshot taken at E, that handshake finishes
+  first. Its four crossings (the request, the acknowledge, the request's
+  fall and the acknowledge's fall) each take a wait for the first edge and
+  two more periods of the receiving clock, so the next snapshot is at most
+  6 Ta + 6 Tc after E.
+* The snapshot's request reaches the first ``clk_ahb`` edge after T, the
+  second synchronizer stage and the capture take the next two edges, and
+  INT_STATUS takes the event on the edge after the capture. S is thus more
+  than 3 Ta and at most 4 Ta after T.
+
+Together, 3 Ta + Tc < S - E <= 10 Ta + 6 Tc. In ``clk_ahb`` edges, S is
+at the earliest the 4th edge after E and at the latest the
+(10 + ceil(6 Tc / Ta))th.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core``
+     - S - E
+     - edges after E
+     - spread
+   * - 7.5 ns (133 MHz)
+     - 37.5 to 145.0 ns
+     - 4th to 15th
+     - 11
+   * - 6.666 ns (150 MHz)
+     - 36.7 to 140.0 ns
+     - 4th to 14th
+     - 10
+
+The spread is the largest difference between the edges S of two events
+whose edges E lie within one ``clk_core`` period of each other, measured
+from a ``clk_ahb`` edge. That is the case of one transfer at a port
+repeated from the same ``clk_ahb`` edge with another ``clk_core`` phase.
+S then falls in a window of 7 Ta + 6 Tc, which holds at most
+7 + ceil(6 Tc / Ta) ``clk_ahb`` edges, so the spread is
+6 + ceil(6 Tc / Ta) edges.
+
 SAD limit
 ---------
 
