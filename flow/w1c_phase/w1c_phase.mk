@@ -1,0 +1,19 @@
+# W1C TRIALS AT ANY CLOCK RATIO
+# tb/w1c_phase.patch changes the testbench's W1C race trials, in tb/ and in
+# the first ECO's patch, so that they hold at any ratio of the two clock
+# periods. It is not applied here. w1c-phase-bench lays a copy of the
+# committed files with the patch and one without, and runs the bench at
+# several core periods on both, and on the patched copy with seeded faults
+# in the INT_STATUS update. w1c-phase-signoff runs sign-off's function
+# groups on a patched copy for every configuration whose bench changes.
+W1C_PATCH    := tb/w1c_phase.patch
+W1C_BUILD    ?= build/w1c_phase
+W1C_JOBS     ?= 12
+
+w1c-phase-bench:
+	$(PYTHON) flow/w1c_phase/bench_matrix.py $(W1C_BUILD)/bench $(W1C_PATCH) --jobs $(W1C_JOBS)
+
+w1c-phase-signoff:
+	$(PYTHON) flow/w1c_phase/signoff_set.py $(W1C_BUILD)/signoff $(W1C_PATCH) --parallel 3 --threads 4
+
+.PHONY: w1c-phase-bench w1c-phase-signoff
