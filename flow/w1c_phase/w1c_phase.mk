@@ -17,3 +17,10 @@ w1c-phase-signoff:
 	$(PYTHON) flow/w1c_phase/signoff_set.py $(W1C_BUILD)/signoff $(W1C_PATCH) --parallel 3 --threads 4
 
 .PHONY: w1c-phase-bench w1c-phase-signoff
+
+# The status mirror's latency against the bounds that the interface
+# specification derives, in a bench of the mirror alone.
+w1c-phase-mirror:
+	sh flow/w1c_phase/mirror_latency.sh $(W1C_BUILD)/mirror
+
+.PHONY: w1c-phase-mirror
