@@ -44,6 +44,17 @@ GRADE_LAYOUTS = {
 }
 
 
+def layout_errors(copy):
+    errors = []
+    for name, expected in GRADE_LAYOUTS.items():
+        path = copy / name
+        digest = hashlib.sha256(path.read_bytes()).hexdigest() if path.exists() else "missing"
+        print(f"{name}: sha256 {digest[:8]}, {'as' if digest == expected else 'NOT as'} release 1.3")
+        if digest != expected:
+            errors.append(name)
+    return errors
+
+
 def clean_environment():
     drop = ("LANE_BUILD", "TOP_BUILD", "TOP_LANE_VIEWS", "MAKEFLAGS", "MAKELEVEL", "MFLAGS")
     return {key: value for key, value in os.environ.items() if key not in drop}
@@ -89,9 +100,13 @@ def main():
     parser.add_argument("patch")
     parser.add_argument("--parallel", type=int, default=3)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--layouts-only", action="store_true", help="compare the copy's grade layouts and stop")
     args = parser.parse_args()
     root = args.root.resolve()
     copy = root / "after"
+    if args.layouts_only:
+        return 1 if layout_errors(copy) else 0
+
     copy_project(copy, args.patch)
     (copy / "logs").mkdir()
 
@@ -108,12 +123,7 @@ def main():
         print("\n".join(errors))
         return 1
 
-    layout_errors = []
-    for name, expected in GRADE_LAYOUTS.items():
-        digest = hashlib.sha256((copy / name).read_bytes()).hexdigest()
-        print(f"{name}: sha256 {digest[:8]}, {'as' if digest == expected else 'NOT as'} release 1.3")
-        if digest != expected:
-            layout_errors.append(name)
+    layouts_moved = layout_errors(copy)
 
     out_root = root / "runs"
     with concurrent.futures.ThreadPoolExecutor(args.parallel) as pool:
@@ -133,7 +143,7 @@ def main():
     (root / "signoff.txt").write_text(table)
     print(table, end="")
     print(f"sign-off set: {len(results) - failed} of {len(results)} configurations pass every group")
-    return 1 if failed or layout_errors else 0
+    return 1 if failed or layouts_moved else 0
 
 
 if __name__ == "__main__":
