@@ -97,7 +97,7 @@ def run_signoff(copy, out_root, name, groups, threads):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("root", type=Path)
-    parser.add_argument("patch")
+    parser.add_argument("patch", help="the change to apply, or an empty string for the committed files alone")
     parser.add_argument("--parallel", type=int, default=3)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--layouts-only", action="store_true", help="compare the copy's grade layouts and stop")
@@ -111,11 +111,12 @@ def main():
     (copy / "logs").mkdir()
 
     # The open rows that the change closes name it, and go with it
-    pending = copy / "tb/pending"
-    rows = pending.read_text().splitlines(keepends=True)
-    kept = [row for row in rows if Path(args.patch).name not in row]
-    pending.write_text("".join(kept))
-    print(f"tb/pending: {len(rows) - len(kept)} rows that name {Path(args.patch).name} removed, {len(kept)} kept")
+    if args.patch:
+        pending = copy / "tb/pending"
+        rows = pending.read_text().splitlines(keepends=True)
+        kept = [row for row in rows if Path(args.patch).name not in row]
+        pending.write_text("".join(kept))
+        print(f"tb/pending: {len(rows) - len(kept)} rows that name {Path(args.patch).name} removed, {len(kept)} kept")
 
     with concurrent.futures.ThreadPoolExecutor(len(CHAINS)) as pool:
         errors = [e for e in pool.map(lambda item: run_chain(copy, *item), enumerate(CHAINS)) if e]

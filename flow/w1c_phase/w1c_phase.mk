@@ -16,7 +16,12 @@ w1c-phase-bench:
 w1c-phase-signoff:
 	$(PYTHON) flow/w1c_phase/signoff_set.py $(W1C_BUILD)/signoff $(W1C_PATCH) --parallel 3 --threads 4
 
-.PHONY: w1c-phase-bench w1c-phase-signoff
+# The same set on the committed files, for the scores before the change. The
+# grade's configurations fail there on run test=regs, as tb/pending says.
+w1c-phase-signoff-before:
+	$(PYTHON) flow/w1c_phase/signoff_set.py $(W1C_BUILD)/signoff_before "" --parallel 3 --threads 4
+
+.PHONY: w1c-phase-bench w1c-phase-signoff w1c-phase-signoff-before
 
 # The status mirror's latency against the bounds that the interface
 # specification derives, in a bench of the mirror alone.
