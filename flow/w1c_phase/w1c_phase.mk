@@ -25,7 +25,16 @@ w1c-phase-signoff-before:
 
 # The status mirror's latency against the bounds that the interface
 # specification derives, in a bench of the mirror alone.
+W1C_MIRROR     ?= $(W1C_BUILD)/mirror
+W1C_MIRROR_RTL ?= rtl
+W1C_MIRROR_FILES = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
+                   $(addprefix $(W1C_MIRROR_RTL)/,common/clock_gate.sv common/sync_2ff.sv top/cdc_handshake.sv \
+                   top/status_mirror.sv) flow/w1c_phase/mirror_latency_tb.sv
+
 w1c-phase-mirror:
-	sh flow/w1c_phase/mirror_latency.sh $(W1C_BUILD)/mirror
+	mkdir -p $(W1C_MIRROR)
+	printf '%s\n' -DFUNCTIONAL $(W1C_MIRROR_FILES) > $(W1C_MIRROR)/files.f
+	SIM_COMMAND="$(call sim_check,$(W1C_MIRROR)/files.f,mirror_latency_tb,1)" \
+	  sh flow/w1c_phase/mirror_latency.sh $(W1C_MIRROR)
 
 .PHONY: w1c-phase-mirror
