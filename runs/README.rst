@@ -80,3 +80,7 @@ grade_1 6              sad_top   sign-off         +0.177    0         +0.031    
 release_1_3 A          sad_lane  sign-off         +0.353    0         +0.095    3         0      364,765     22,808
 release_1_3 B          sad_top   sign-off         +0.177    0         +0.031    5         0      305,953     14,287
 =====================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======
+
+Records without a row judge the function, the project's checks or the
+hand-off rather than a layout: ``checks``, ``mutants``, ``eco1_rtl``,
+``antenna_1``, ``handoff_1``, ``handoff_2`` and ``w1c_phase_1``.

@@ -646,3 +646,41 @@ the grade's layouts with the flow's own extraction 1,946 of them were
 listed. A driver whose pin has no net is now left out, as an input that
 nothing reads already was. A driver on a net without parasitics still
 fails the check.
+
+Testbench change on scratch copies
+----------------------------------
+
+``tb/w1c_phase.patch`` is judged on copies of the committed files, since
+``tb/`` holds the locked testbench (``runs/w1c_phase_1.rst``). Each target
+fails make on a miss or on anything it could not read.
+
+==============================  =================================================  ====================================
+Target                          Checks                                             Fails when
+==============================  =================================================  ====================================
+``w1c-phase-bench``             the patch changes only ``tb/sad_tb.sv`` and        a file outside the two changes, RTL,
+                                ``eco/eco1.patch``, both copies and both patched   model or cases differ, a run's
+                                copies hold the same RTL, model and cases, the     verdict is not the expected one, or
+                                bench's runs before and after the change at four   a fault survives or is killed by
+                                core periods, and three seeded faults              anything but the W1C trials
+``w1c-phase-signoff``           sign-off's design, bench, coverage and mutant      a group does not pass, or a grade
+                                groups (gate-level for the grade) on the patched   layout differs from release 1.3's
+                                copy, and the grade's layouts against release 1.3
+``w1c-phase-mirror``            the status mirror's latency at four periods and    a latency outside the derived
+                                three phases                                       bounds, or an event never seen
+==============================  =================================================  ====================================
+
+Each was seen to fail. The bench matrix gave ``4 unexpected of 72`` with a
+patch that only rewords a failure message, and its scope check stopped a
+patch that also rewords a line of ``rtl/lane/lag_unit.sv``::
+
+   rtl/ differs between .../bench/before and .../bench/after
+   the patch changes ['eco/eco1.patch', 'rtl/lane/lag_unit.sv', 'tb/sad_tb.sv'], not ['eco/eco1.patch', 'tb/sad_tb.sv']
+
+The sign-off set failed the grade's configurations on stale open rows in
+a first run (``nothing fails under the pending row ...: remove the row``),
+which led to removing the rows that name the patch in the copy, and
+without the patch, where the grade's groups stand open on run
+``test=regs``. Its layout comparison failed on a top DEF
+with one added line (``NOT as release 1.3``). The mirror's bench failed on
+a mirror that presents events one ``clk_ahb`` edge early (S - E from
+31.45 ns against the bound of 37.5 ns at 7.5 ns).

@@ -54,6 +54,21 @@ own trial's event edge calls for (`runs/grade_1.rst`). The testbench is
 release 1.2's, kept unchanged as the grade requires, so the run stands open
 in `tb/pending`.
 
+Release 1.3 waits only for one testbench change, `tb/w1c_phase.patch`,
+which is not applied because `tb/` holds the locked testbench. It judges
+each W1C trial against its own event edge, which may lie within the status
+mirror's spread of the first trial's (interface specification, section
+Status mirror latency), fails a trial that does not see its event, and adds
+trials until clears two edges before the event, on it and two after have
+all been seen. It also fixes four places where the testbench's resets
+depended on the clock ratio or fell short of the minimum length. On a copy
+with the patch every bench run passes at 6.0 to 7.5 ns, sign-off's function
+and gate-level groups pass for every configuration whose bench changes, and
+three seeded faults in the INT_STATUS update are killed (run `w1c_phase_1`
+at commit 514e7d9). The patch touches no RTL, and the grade built in that
+copy gives release 1.3's DEF and GDS byte for byte, so its layouts are
+final.
+
 Release 1.2 adds one register and one interrupt event so that firmware
 learns when a displacement leaves with a high minimum SAD (a decorrelated
 match). It is an ECO on release 1.1's routed top database: the change's
@@ -122,9 +137,9 @@ figures are in `runs/release_1_0.rst` and `runs/release_1_1.rst`.
 | DRC, LVS, antennas, router | no violation | 0 at both levels | 0 at both levels |
 | Scan shift | every chain | 20 chains at zero delay, fast and slow corners; top chains 978, 978, 978, 247 | 20 chains; top chains 971, 990, 973, 247 |
 | Four-state reset simulation | no control output unknown | RTL and netlist pass | RTL and netlist pass |
-| Testbench on RTL and netlists | every run passes | 11 of 12 runs; `test=regs` open (above) | 12 of 12 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | not measured (needs `test=regs`) | lane 29 / 19, top 30 / 19 |
-| Coverage, lines / branches | 90% / 90% | not measured (needs `test=regs`) | lane 99.2% / 98.2%, top 99.7% / 98.9% |
+| Testbench on RTL and netlists | every run passes | 11 of 12 runs; `test=regs` open (above); 12 of 12 with `tb/w1c_phase.patch` on a copy | 12 of 12 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | with the patch on a copy: lane 29 / 20 (19 without the lane's own bench, as at a release), top 30 / 19 | lane 29 / 19, top 30 / 19 |
+| Coverage, lines / branches | 90% / 90% | with the patch on a copy: lane 99.2% / 99.1%, top 99.7% / 98.9% | lane 99.2% / 98.2%, top 99.7% / 98.9% |
 | Timing models against flat timing | no port over 10 ps optimistic | 4.8 ps at most | 0.2 ps at most |
 
 The logic is 78,210 cells over all levels in release 1.3. About 105,500
@@ -152,10 +167,15 @@ buffers, hold cells and spare cells come on top of the logic.
 
 - Release 1.3 is not signed off: the testbench's run `test=regs` fails at
   6.666 ns, with its gate-level runs, coverage and mutants, which need it
-  (above, `tb/pending`, `runs/grade_1.rst`). Coverage and mutants were
-  therefore not measured on release 1.3. A testbench whose W1C trials judge
-  each clear against their own event edge would close it, and is left to
-  the testbench's owner.
+  (above, `tb/pending`, `runs/grade_1.rst`). The change that closes it,
+  `tb/w1c_phase.patch`, waits for the testbench's lock. Its coverage and
+  mutant figures above come from a copy and from runs that leave out
+  sign-off's other checks (`runs/w1c_phase_1.rst`). A release run of both
+  levels with the patch applied remains to be made.
+- Testbench files that the patch may not change still assume the nominal
+  clock: `tb/run.sh` runs at 7.5 ns only, the crossing unit test covers
+  `clk_core` periods from 6.25 ns up against 10 ns, and the reset
+  simulation runs at 7.5 ns (`runs/w1c_phase_1.rst`).
 - Release 1.3's margins are thin at places: hold +0.031 ns at the top and
   +0.025 ns flat, on `rf_data` into the ingress registers as in earlier
   releases, and shift-mode setup at the top +0.188 ns, on the core reset's
@@ -247,6 +267,11 @@ and the `signoff` command, which is the project's sign-off.
   every run of the top-level testbench.
 - `make eco1-test`: the same tests, the reset simulation included, on a copy
   of the sources with the first ECO's patch applied (`make eco1-source`).
+- `make w1c-phase-bench`, `make w1c-phase-signoff`: the testbench change
+  `tb/w1c_phase.patch` on scratch copies, with the bench at four core
+  periods and seeded faults, and sign-off's function and gate-level groups
+  (`make w1c-phase-signoff-before` without the change). `make
+  w1c-phase-mirror` holds the status mirror to its derived latency.
 - `make ci`: the test command of continuous integration. It adds the flows of
   both levels through placement with their floorplan, scan and constraint
   checks, the equivalence proofs of the placed netlists, the early sign-off
