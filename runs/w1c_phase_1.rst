@@ -157,17 +157,18 @@ grade's layouts in that copy are release 1.3's byte for byte (lane DEF
 ``make w1c-phase-signoff-before`` runs the same set on a copy without the
 patch.
 
-=================  ==============  ==================  ==================  ===========
-Configuration      Groups          Lines / branches    Mutants all / ctl   Release
-=================  ==============  ==================  ==================  ===========
-sad_lane           all pass        99.2% / 99.1%       29 / 20             99.2 / 98.2, 29 / 19
-sad_top            all pass        99.7% / 98.8%       30 / 19             99.7 / 98.8, 30 / 19
-sad_lane_compact   all pass        99.2% / 99.1%       29 / 20             99.2 / 98.2, 29 / 19
-sad_top_compact    all pass        99.7% / 98.8%       30 / 19             99.7 / 98.8, 30 / 19
-sad_top_eco1       all pass        99.7% / 98.9%       30 / 19             99.7 / 98.9, 30 / 19
-sad_lane_150mhz    all pass, gate  99.2% / 99.1%       29 / 20             not measured
-sad_top_150mhz     all pass, gate  99.7% / 98.9%       30 / 19             not measured
-=================  ==============  ==================  ==================  ===========
+=================  ====================  ==============  ================  =============  ======================
+Configuration      Without the patch     With the patch  Lines / branches  Mutants all /  Release run
+                                                                           control
+=================  ====================  ==============  ================  =============  ======================
+sad_lane           all pass              all pass        99.2% / 99.1%     29 / 20        99.2 / 98.2, 29 / 19
+sad_top            all pass              all pass        99.7% / 98.8%     30 / 19        99.7 / 98.8, 30 / 19
+sad_lane_compact   all pass              all pass        99.2% / 99.1%     29 / 20        99.2 / 98.2, 29 / 19
+sad_top_compact    all pass              all pass        99.7% / 98.8%     30 / 19        99.7 / 98.8, 30 / 19
+sad_top_eco1       all pass              all pass        99.7% / 98.9%     30 / 19        99.7 / 98.9, 30 / 19
+sad_lane_150mhz    design only, 4 open   all 5 pass      99.2% / 99.1%     29 / 20        not measured
+sad_top_150mhz     design only, 4 open   all 5 pass      99.7% / 98.9%     30 / 19        not measured
+=================  ====================  ==============  ================  =============  ======================
 
 Without the patch (``make w1c-phase-signoff-before``, 14 min 17 s) the five
 configurations at 7.5 ns give the same figures, the same uncovered lines
