@@ -16,8 +16,10 @@ and ``eco/`` hold the locked testbench. The runs below apply it to scratch
 copies of the committed files (``make w1c-phase-bench``, ``make
 w1c-phase-signoff``, ``make w1c-phase-signoff-before``, ``make
 w1c-phase-mirror``). The bench matrix and the sign-off set ran at commit
-514e7d9 in a fresh clone, the sign-off set without the patch at 741bcbe,
-which changes only the set's script, and the mirror bench at ce6c26a.
+949f465 in a fresh clone, the sign-off set without the patch at 741bcbe
+and the mirror bench at ce6c26a. The first two had run at 514e7d9 too,
+before the reset phase guard was narrowed to leave a call before a clock's
+first edge alone, with the same verdicts, figures and messages.
 
 The change
 ----------
@@ -116,7 +118,8 @@ the patch, makes the first ECO's patched copy in each (the bench of
 sign-off builds them, and runs them. It also checks that ``rtl/``,
 ``model/`` and ``tests/cases/`` are the same byte for byte in both copies
 and in both patched copies, and that the patch changes only the two files.
-72 runs, 19 min 3 s, every one as expected::
+72 runs, 28 min 43 s with four jobs beside a CI run, every one as
+expected::
 
     scope: the patch changes eco/eco1.patch, tb/sad_tb.sv; rtl, model, tests/cases are the same in both copies and both patched copies
     before/own                               test=regs                             6.666  FAIL  FAIL  ok  7 failures, first: BENCH FAIL at 47745.2 ns: W1C race: trial not repeatable, event at edge 76 against 75
@@ -153,7 +156,7 @@ coverage and mutant groups of every configuration whose bench changes, with
 the gate-level group for the grade, on the grade's own netlists. The
 grade's layouts in that copy are release 1.3's byte for byte (lane DEF
 ``171cbd12``, GDS ``2580e8db``, top DEF ``52bd4798``, GDS ``b118fa98``).
-18 min 31 s, 7 of 7 configurations pass every group.
+17 min 53 s, 7 of 7 configurations pass every group.
 ``make w1c-phase-signoff-before`` runs the same set on a copy without the
 patch.
 

@@ -65,7 +65,7 @@ depended on the clock ratio or fell short of the minimum length. On a copy
 with the patch every bench run passes at 6.0 to 7.5 ns, sign-off's function
 and gate-level groups pass for every configuration whose bench changes, and
 three seeded faults in the INT_STATUS update are killed (run `w1c_phase_1`
-at commit 514e7d9). The patch touches no RTL, and the grade built in that
+at commit 949f465). The patch touches no RTL, and the grade built in that
 copy gives release 1.3's DEF and GDS byte for byte, so its layouts are
 final.
 
