@@ -539,7 +539,8 @@ than 0 and at most one period. A synchronizer that resolves late counts as
 a sample on the next edge, so the bounds hold for any phase of the clocks.
 
 * A snapshot taken at edge T carries every event registered before T.
-  With the mirror idle, the event goes into the snapshot at E + Tc.
+  If the source is free to take one in the cycle after E, the event goes
+  into the snapshot at E + Tc.
 * If the event just missed a snapshot taken at E, that handshake finishes
   first. Its four crossings (the request, the acknowledge, the request's
   fall and the acknowledge's fall) each take a wait for the first edge and
