@@ -739,8 +739,29 @@ module sad_tb;
     close_config(entry, $realtime);
   endtask
 
+  // RESET PHASES
+  // A reset that falls on an edge of its own clock is seen by that edge or
+  // not by the order of processes. A random phase drawn from the other
+  // clock's edge can land on one, and is then moved 0.1 ns later.
+  real core_rise_time = -1.0e3;
+  real ahb_rise_time  = -1.0e3;
+
+  always @(posedge clk_core)
+    core_rise_time = $realtime;
+
+  always @(posedge clk_ahb)
+    ahb_rise_time = $realtime;
+
+  function automatic bit on_rise(input real last_rise, input real period);
+    real since;
+    since = $realtime - last_rise;
+    return since < 0.0005 || (since > period - 0.0005 && since < period + 0.0005);
+  endfunction
+
   task automatic pulse_core_reset(input int cycles);
     #(core_period * (0.15 + 0.7 * (random32() % 100) / 100.0));
+    if (on_rise(core_rise_time, core_period))
+      #0.1;
     assert_core_reset();
     #(core_period * cycles);
     release_core_reset();
@@ -751,17 +772,23 @@ module sad_tb;
   int ahb_reset_entry;
 
   task automatic assert_ahb_reset(input bit random_delay = 1'b1);
-    if (random_delay)
+    if (random_delay) begin
       #(AHB_PERIOD * (0.1 + 0.8 * (random32() % 100) / 100.0));
+      if (on_rise(ahb_rise_time, AHB_PERIOD))
+        #0.1;
+    end
     rst_ahb_n = 1'b0;
     ctrl_limit = LIMIT_RESET;
     ctrl_enable = 1'b1;
     ahb_reset_entry = log_config($realtime, LIMIT_RESET);
   endtask
 
+  // release_ahb is set after the master has taken its edge, so that the
+  // reset holds for the given number of clk_ahb edges, the release included
   task automatic release_ahb_reset(input int cycles, input bit wait_done = 1'b1);
     real done_time;
     repeat (cycles - 1) @(posedge clk_ahb);
+    #0.1;
     release_ahb = 1'b1;
     @(posedge clk_ahb);
     #0.1;
@@ -990,6 +1017,13 @@ module sad_tb;
     #(1.3);
     rst_core_n = 1'b1;
     iq_armed = 1'b1;
+
+    // Four clk_core cycles end before the third clk_ahb edge when clk_core
+    // runs faster than 6.23 ns, and rst_ahb_n needs four edges of its own
+    while (ahb_cycle < 3) begin
+      @(posedge clk_ahb);
+      #0.1;
+    end
     release_ahb = 1'b1;
     @(posedge clk_ahb);
     @(posedge clk_ahb);
@@ -1298,11 +1332,12 @@ module sad_tb;
       fail("lone CTRL write: config_pending did not fall within 60 cycles");
 
     // A second write that lands while the first transfer waits for its
-    // acknowledge must wait for the rest of that four-phase handshake: the
-    // request's fall and the acknowledge's fall cross the two-flop
-    // synchronizers (2 x 7.5 ns and 2 x 10 ns at least), and the second
-    // request and acknowledge cross them again. That is 70 ns, or 7 clk_ahb
-    // cycles, beyond the lone transfer, less one for the phase.
+    // acknowledge must wait for the rest of that four-phase handshake. The
+    // request's fall, the acknowledge's fall, the second request and its
+    // acknowledge each wait for the first edge of the receiving clock and
+    // two more. With clk_core between 5 and 10 ns that is at least 7 clk_ahb
+    // cycles beyond the lone transfer, and the bound of 6 keeps one for the
+    // phase.
     for (int spacing = 1; spacing <= 16; spacing++) begin
       string what;
       what = $sformatf("second CTRL write %0d cycles after the first", spacing);
@@ -1739,34 +1774,53 @@ module sad_tb;
   endtask
 
   // W1C AND EVENT IN ONE CYCLE
-  // A short line sets line_error at some clk_ahb edge S. With the bit
-  // enabled, irq shows it one edge later, so an edge that samples irq high
-  // for the first time is S+2. The same traffic from the same reset repeats
-  // exactly, so a first pass finds S and later passes issue the W1C write
-  // in each cycle around it. A write issued at w takes effect at w+2, at the
-  // end of its data phase, and a clear that meets the event must leave the
-  // bit set.
+  // A short line sets line_error at some clk_ahb edge S. A W1C write issued
+  // at w takes effect at w+2, at the end of its data phase, and a clear that
+  // meets the event must leave the bit set. The bit therefore ends set when
+  // w+2 <= S and clear when w+2 > S.
+  //
+  // Trials start from both resets at a clk_ahb edge with any clk_core phase,
+  // so S can move between trials by the status mirror's spread (interface
+  // specification, Status mirror latency). Each trial is judged against its
+  // own S, and the sweep adds trials until clears two edges before S, on it
+  // and two after it have all been seen.
+  localparam int W1C_EXTRA_TRIALS = 24;
+
   longint irq_watch_from = -1;
   longint irq_first_high = -1;
+  real    irq_first_time = 0.0;
+  real    last_beat_time = 0.0;
 
+  // With the bit enabled, irq shows it one edge later, so the first edge that
+  // samples irq high is S+2. The clear under test cannot move that edge: a
+  // clear before S leaves the bit to the event, and the event wins a tie.
   always @(posedge clk_ahb)
-    if (irq_watch_from >= 0 && irq_first_high < 0 && irq === 1'b1)
+    if (irq_watch_from >= 0 && irq_first_high < 0 && irq === 1'b1) begin
       irq_first_high = ahb_cycle;
+      irq_first_time = $realtime;
+    end
+
+  always @(posedge clk_core)
+    if (rf_valid === 1'b1 && rf_ready === 1'b1 && rf_last === 1'b1)
+      last_beat_time = $realtime;
+
+  // Latest less earliest edge of one event in trials that queue the same
+  // line at the same clk_ahb edge
+  function automatic int mirror_spread();
+    return 6 + $rtoi($ceil(6.0 * core_period / AHB_PERIOD));
+  endfunction
 
   task automatic w1c_trial(input int clear_offset, output int event_offset, output logic [31:0] final_value);
     beat_t beats[];
     longint start_cycle;
     int tag;
     real done_time;
+    real set_time;
 
-    // Both resets at the same phase of the two clocks, with fixed timing
+    // Both resets with fixed timing from one clk_ahb edge
     irq_watch_from = -1;
     @(posedge clk_ahb);
     #1.0;
-    while (ahb_cycle % 3 != 0) begin
-      @(posedge clk_ahb);
-      #1.0;
-    end
     start_cycle = ahb_cycle;
     assert_core_reset();
     assert_ahb_reset(1'b0);
@@ -1801,33 +1855,75 @@ module sad_tb;
     ahb_cycles(80);
     ahb_read(ADDR_INT_STATUS, final_value);
     event_offset = (irq_first_high < 0) ? -1 : int'(irq_first_high - 2 - start_cycle);
+    set_time = irq_first_time - 2.0 * AHB_PERIOD;
+    if (irq_first_high >= 0 && set_time - last_beat_time > 32.0 * AHB_PERIOD)
+      fail($sformatf("W1C race: line_error set %0.1f ns after the short line's last beat", set_time - last_beat_time));
     irq_watch_from = -1;
     wait_drained("W1C trial");
   endtask
 
   task automatic test_w1c_race();
-    int event_edge;
+    int first_edge;
+    int edges[$];
     int seen;
+    int spread;
+    int offset;
+    int trials;
+    int ties;
+    int missing;
+    bit covered[int];
     logic [31:0] value;
     gap_percent = 0;
     ready_percent = 100;
-    w1c_trial(-1, event_edge, value);
-    if (event_edge < 0 || value !== 32'h1) begin
+    spread = mirror_spread();
+    w1c_trial(-1, first_edge, value);
+    if (first_edge < 0 || value !== 32'h1) begin
       fail($sformatf("W1C race: line_error not seen (INT_STATUS %08h)", value));
       return;
     end
-    for (int offset = event_edge - 4; offset <= event_edge + 1; offset++) begin
+
+    // Clears from two edges before the first trial's S to three after, then
+    // trials aimed at the offsets still missing. Those aim at an edge drawn
+    // from the ones seen, since S can alternate from trial to trial.
+    edges = '{first_edge};
+    trials = 0;
+    ties = 0;
+    forever begin
+      missing = 3;
+      for (int d = 2; d >= -2; d--)
+        if (!covered.exists(d))
+          missing = d;
+      if (trials >= 6 && missing == 3)
+        break;
+      if (trials >= 6 + W1C_EXTRA_TRIALS) begin
+        fail($sformatf("W1C race: no line_error trial with the clear %0d edges from the event after %0d trials",
+                       missing, trials));
+        break;
+      end
+      offset = (trials < 6) ? first_edge - 4 + trials : edges[random_range(0, edges.size() - 1)] + missing - 2;
       w1c_trial(offset, seen, value);
-      if (seen != event_edge)
-        fail($sformatf("W1C race: trial not repeatable, event at edge %0d against %0d", seen, event_edge));
+      trials++;
+      if (seen < 0) begin
+        fail($sformatf("W1C race: line_error not seen with the clear issued at %0d", offset));
+        continue;
+      end
+      if (seen - first_edge > spread || first_edge - seen > spread)
+        fail($sformatf("W1C race: line_error at edge %0d against %0d in the first trial, beyond the spread of %0d",
+                       seen, first_edge, spread));
+      if (!(seen inside {edges}))
+        edges.push_back(seen);
+      covered[offset + 2 - seen] = 1'b1;
+      if (offset + 2 == seen)
+        ties++;
       $display("W1C race: line_error set at edge %0d, clear issued at %0d takes effect at %0d, INT_STATUS %08h",
-               event_edge, offset, offset + 2, value);
-      if (offset + 2 <= event_edge && value[0] !== 1'b1)
-        fail($sformatf("W1C race: clear at edge %0d lost the line_error event of edge %0d", offset + 2, event_edge));
-      if (offset + 2 > event_edge && value[0] !== 1'b0)
+               seen, offset, offset + 2, value);
+      if (offset + 2 <= seen && value[0] !== 1'b1)
+        fail($sformatf("W1C race: clear at edge %0d lost the line_error event of edge %0d", offset + 2, seen));
+      if (offset + 2 > seen && value[0] !== 1'b0)
         fail($sformatf("W1C race: clear at edge %0d, after the event of edge %0d, left the bit set",
-                       offset + 2, event_edge));
+                       offset + 2, seen));
     end
+    $display("W1C race: line_error %0d trials, %0d on the tie, spread %0d", trials, ties, spread);
   endtask
 
   // RESETS IN MID-TRAFFIC
@@ -1976,7 +2072,7 @@ module sad_tb;
     // Each reset alone and both, starting in every cycle of a transfer
     for (int kind = 0; kind < 3; kind++) begin
       int steps;
-      steps = (kind == 0) ? (transfer_cycles + 1) * 4 / 3 + 1 : transfer_cycles + 1;
+      steps = (kind == 0) ? $rtoi((transfer_cycles + 1) * AHB_PERIOD / core_period) + 1 : transfer_cycles + 1;
       for (int step = 0; step <= steps; step++) begin
         int entry;
         string what;
