@@ -311,4 +311,4 @@ lane-signoff: $(LANE_HANDOFF)
 -include flow/handoff/handoff.mk
 -include flow/eco1/source.mk
 -include flow/grade/grade.mk
--include flow/w1c_phase/w1c_phase.mk
+-include flow/clock_ratio/clock_ratio.mk

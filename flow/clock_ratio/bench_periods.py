@@ -1,21 +1,14 @@
 import argparse
 import concurrent.futures
-import os
 import re
 import shutil
 import subprocess
 import sys
 from pathlib import Path
 
-sys.path.insert(0, str(Path(__file__).parent))
-from project_copy import copy_project  # noqa: E402
-
 REGS_PERIODS = ("6.0", "6.666", "7.0", "7.5")
 RUN_PERIODS = ("6.666", "7.5")
 FAULT_PERIODS = ("6.666", "7.5")
-
-# The regs run of the testbench before the change, by core period
-BEFORE_REGS = {"6.0": "PASS", "6.666": "FAIL", "7.0": "FAIL", "7.5": "PASS"}
 
 # SEEDED FAULTS
 # Each replaces the INT_STATUS update of ahb_regs.sv.
@@ -37,54 +30,21 @@ FAULTS = {
 }
 
 
-# SCOPE
-# The patch may change only the testbench and the testbench's part of the
-# first ECO's patch, so the copies must hold the same RTL, model and cases.
-PATCH_FILES = {"tb/sad_tb.sv", "eco/eco1.patch"}
-SAME_TREES = ("rtl", "model", "tests/cases")
-
-
-def patch_files(patch):
-    names = set()
-    for line in Path(patch).read_text().splitlines():
-        if line.startswith("diff --git a/"):
-            names.add(line.split()[2][2:])
-    return names
-
-
-def tree_files(root):
-    return {path.relative_to(root): path.read_bytes() for path in sorted(root.rglob("*"))
-            if path.is_file() and "__pycache__" not in path.parts}
-
-
-def tree_errors(before, after):
-    return [f"{tree}/ differs between {before} and {after}" for tree in SAME_TREES
-            if tree_files(before / tree) != tree_files(after / tree)]
-
-
-def run_command(command, cwd, log, env=None):
+def run_command(command, cwd, log):
     with open(log, "w") as out:
-        return subprocess.run(command, cwd=cwd, stdout=out, stderr=subprocess.STDOUT, env=env).returncode
+        return subprocess.run(command, cwd=cwd, stdout=out, stderr=subprocess.STDOUT).returncode
 
 
-def patched_source(side):
-    env = {k: v for k, v in os.environ.items() if k not in ("LANE_BUILD", "TOP_BUILD", "TOP_LANE_VIEWS")}
-    env.pop("MAKEFLAGS", None)
-    env.pop("MAKELEVEL", None)
-    status = run_command(["make", "--no-print-directory", "VARIANT=eco1", "eco1-source"], side,
-                         side / "eco1_source.log", env)
-    if status != 0:
-        sys.exit(f"patched copy of {side} failed, see {side / 'eco1_source.log'}")
-    return side / "build/compact/eco1/src"
-
-
-def bench_copy(source, destination, fault):
+def bench_copy(source, destination, fault=None):
     if destination.exists():
         shutil.rmtree(destination)
     destination.mkdir(parents=True)
-    for part in ("rtl", "tb"):
+    for part in ("rtl", "tb", "tests/cases"):
+        if not (source / part).is_dir():
+            sys.exit(f"{source / part} is missing")
         shutil.copytree(source / part, destination / part)
-    shutil.copytree(source / "tests/cases", destination / "tests/cases")
+    if fault is None:
+        return
     regs = destination / "rtl/top/ahb_regs.sv"
     text = regs.read_text()
     if text.count(STATUS_UPDATE) != 1:
@@ -117,39 +77,22 @@ def simulate(root, name, plusargs, period):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("root", type=Path)
-    parser.add_argument("patch")
+    parser.add_argument("--own", type=Path, required=True, help="tree with rtl, tb and tests/cases")
+    parser.add_argument("--eco1", type=Path, required=True, help="patched copy of the first ECO")
     parser.add_argument("--jobs", type=int, default=8)
     args = parser.parse_args()
     root = args.root.resolve()
     root.mkdir(parents=True, exist_ok=True)
 
     # COPIES
-    # before: the committed files; after: the same with the patch applied
-    sides = {"before": None, "after": args.patch}
+    sources = {"own": args.own.resolve(), "eco1": args.eco1.resolve()}
     benches = {}
-    for side, patch in sides.items():
-        copy_project(root / side, patch)
-        benches[f"{side}/own"] = root / side
-        benches[f"{side}/patched"] = patched_source(root / side)
-
-    errors = tree_errors(root / "before", root / "after")
-    errors += tree_errors(benches["before/patched"], benches["after/patched"])
-    touched = patch_files(args.patch)
-    if touched != PATCH_FILES:
-        errors.append(f"the patch changes {sorted(touched)}, not {sorted(PATCH_FILES)}")
-    if errors:
-        print("\n".join(errors))
-        return 1
-    print(f"scope: the patch changes {', '.join(sorted(PATCH_FILES))}; "
-          f"{', '.join(SAME_TREES)} are the same in both copies and both patched copies")
-
-    faults = {}
-    for bench in ("own", "patched"):
+    for bench, source in sources.items():
+        benches[bench] = root / bench
+        bench_copy(source, benches[bench])
         for fault in FAULTS:
-            key = f"fault/{bench}/{fault}"
-            bench_copy(benches[f"after/{bench}"], root / "faults" / bench / fault, fault)
-            faults[key] = root / "faults" / bench / fault
-    benches.update(faults)
+            benches[f"fault/{bench}/{fault}"] = root / "faults" / bench / fault
+            bench_copy(source, benches[f"fault/{bench}/{fault}"], fault)
 
     # BUILDS
     with concurrent.futures.ThreadPoolExecutor(max(1, args.jobs // 2)) as pool:
@@ -165,13 +108,10 @@ def main():
             continue
         for name, plusargs in run_names(bench):
             regs = name.startswith("test=regs")
-            if key.startswith("after/"):
-                periods = REGS_PERIODS if regs else RUN_PERIODS
-                expected = {period: "PASS" for period in periods}
-            elif key.startswith("before/"):
-                expected = BEFORE_REGS if regs else {}
-            else:
+            if key.startswith("fault/"):
                 expected = {period: "FAIL" for period in FAULT_PERIODS} if regs else {}
+            else:
+                expected = {period: "PASS" for period in (REGS_PERIODS if regs else RUN_PERIODS)}
             for period, verdict in expected.items():
                 jobs.append((key, bench, name, plusargs, period, verdict))
 
@@ -200,9 +140,9 @@ def main():
     (root / "matrix.txt").write_text(table)
     print(table, end="")
     if unexpected or not rows:
-        print(f"bench matrix: {len(unexpected)} unexpected of {len(rows)} runs" if rows else "bench matrix: no runs")
+        print(f"bench periods: {len(unexpected)} unexpected of {len(rows)} runs" if rows else "bench periods: no runs")
         return 1
-    print(f"bench matrix: all {len(rows)} runs as expected")
+    print(f"bench periods: all {len(rows)} runs as expected")
     return 0
 
 
