@@ -225,22 +225,20 @@ sign-off runs are recorded under ``runs/``.
        repeats the first, which 6.666 ns against 10 ns never does, and the
        events move by one ``clk_ahb`` edge between trials.
      - high
-     - The grade keeps release 1.2's testbench, so the run and the checks
-       that need it stand open in ``tb/pending`` and release 1.3 is not
-       signed off. Every clear in the failing trials gives the outcome that
-       its own trial's event edge calls for. ``tb/w1c_phase.patch`` changes
-       the trials: each is judged against its own event edge, which may lie
-       within the status mirror's spread of the first trial's (interface
-       specification, Status mirror latency), every trial must see its
-       event, and trials are added until clears two edges before the event,
-       on it and two after have all been seen. The patch is not applied,
-       since ``tb/`` holds the locked testbench.
-     - Bench run regs at 7.5, 7.0, 6.666 and 6.0 ns (``runs/grade_1.rst``).
-       With the patch on a copy: the bench at 6.0 to 7.5 ns, sign-off's
-       function and gate-level groups of every configuration whose bench
-       changes, and three seeded faults in the INT_STATUS update, each
-       killed (``make w1c-phase-bench``, ``make w1c-phase-signoff``,
-       ``runs/w1c_phase_1.rst``).
+     - The testbench judges each W1C trial against its own event edge,
+       which may lie within the status mirror's spread of the first
+       trial's (interface specification, Status mirror latency). Every
+       trial must see its event, and trials are added until clears two
+       edges before the event, on it and two after have all been seen. The
+       same change fixes the testbench's resets where they depended on the
+       clock ratio or fell one edge short of the AHB reset's minimum.
+     - Bench run regs at 7.5, 7.0, 6.666 and 6.0 ns before the change
+       (``runs/grade_1.rst``) and on scratch copies with it
+       (``runs/w1c_phase_1.rst``). ``make bench-periods``: the bench and
+       the first ECO's patched bench at 6.0 to 7.5 ns, and three seeded
+       faults in the INT_STATUS update, each killed by the W1C trials.
+       ``make mirror-latency`` holds the mirror to its derived bounds.
+       Release 1.3's sign-off (``runs/release_1_3.rst``).
    * - C1
      - ``iq_out`` has 3.75 ns of output delay. With the top's sinks at the
        planned mean of 3.0 ns and a 5% late derate, an IQ flop launches at

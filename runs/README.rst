@@ -79,8 +79,22 @@ grade_1 6              sad_lane  sign-off         +0.353    0         +0.095    
 grade_1 6              sad_top   sign-off         +0.177    0         +0.031    5         0      305,953     14,287
 release_1_3 A          sad_lane  sign-off         +0.353    0         +0.095    3         0      364,765     22,808
 release_1_3 B          sad_top   sign-off         +0.177    0         +0.031    5         0      305,953     14,287
+release_1_3 C          sad_lane  sign-off         +0.353    0         +0.095    3         0      364,765     22,808
+release_1_3 D          sad_top   sign-off         +0.177    0         +0.031    5         0      305,953     14,287
+release_1_3 E          sad_lane  sign-off         +0.721    0         +0.099    3         0      354,037     22,011
+release_1_3 F          sad_top   sign-off         +1.399    0         +0.054    2         0      289,807     13,385
+release_1_3 G          sad_lane  sign-off         +0.820    0         +0.103    7         0      353,997     22,103
+release_1_3 H          sad_top   sign-off         +1.137    0         +0.040    2         0      293,062     13,690
+release_1_3 I          sad_lane  sign-off         +0.820    0         +0.103    7         0      353,997     22,103
+release_1_3 J          sad_top   sign-off         +0.643    0         +0.040              0      298,222     13,936
 =====================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======
 
 Records without a row judge the function, the project's checks or the
 hand-off rather than a layout: ``checks``, ``mutants``, ``eco1_rtl``,
 ``antenna_1``, ``handoff_1``, ``handoff_2`` and ``w1c_phase_1``.
+
+In ``release_1_3``, rows A and B are the first release run of the 150 MHz
+grade at ``9d47e0d``, which failed sign-off on the testbench alone, and C
+and D the run at ``1667d64`` that signed it off on the same layouts. Rows E
+to J are releases 1.0, 1.1 and 1.2 signed off again at ``1667d64``, each
+layout byte for byte as released.

@@ -1,44 +1,55 @@
 Release 1.3
 ===========
 
-The release run of the 150 MHz grade: one ``make release VARIANT=150mhz``
-in a fresh clone of commit ``9d47e0d`` with an empty build folder, and no
-step by hand. It applied the SAD limit patch to a copy of the sources,
-synthesized both levels from it, built the lane and then the top to their
-routed databases at 6.666 ns with decap and spare cells, built release
-1.2's routed top for the frozen check, ran the full sign-off of the lane
-and then of the top with sign-off's release bars (``signoff run
---release``), then the project's checks and simulations on the same
-layouts, and then ``make handoff``. It took 36 minutes 56 seconds on 4
-layout threads and 4 sign-off jobs, beside the three rebuilds below::
+The release run that signed off the 150 MHz grade: one ``make release
+VARIANT=150mhz`` in a fresh clone of commit ``1667d64`` with an empty build
+folder, an empty home folder, and no step by hand. It applied the SAD
+limit patch to a copy of the sources, synthesized both levels from it,
+built the lane and then the top to their routed databases at 6.666 ns with
+decap and spare cells, built release 1.2's routed top for the frozen check,
+ran the full sign-off of the lane and then of the top with sign-off's
+release bars (``signoff run --release``), then the project's checks and
+simulations on the same layouts, and then ``make handoff``. It took
+42 minutes 42 seconds on 4 layout threads and 4 sign-off jobs, beside the
+three releases below::
 
-   lane-signoff               FAIL   871 s
-   top-signoff                FAIL   850 s
-   project-checks             PASS    20 s
-   check-scan_shift           PASS   374 s
-   check-xreset               PASS    12 s
-   handoff                    PASS    88 s
-   failed steps: lane-signoff top-signoff
-   release_150mhz: 4 passed, 2 failed
+   lane-signoff               PASS   849 s
+   top-signoff                PASS  1165 s
+   project-checks             PASS    23 s
+   check-scan_shift           PASS   424 s
+   check-xreset               PASS    10 s
+   handoff                    PASS    91 s
+   release_150mhz: 6 passed, 0 failed
 
-Release 1.3 is not signed off. Both levels fail sign-off only on the
-testbench's run ``test=regs`` and on the checks that need it, listed in
-``tb/pending`` (under the release bars no open item is taken).
+Commit ``1667d64`` differs from ``9d47e0d``, where the first release run
+failed (below), in the testbench, whose W1C race trials now hold at any
+ratio of the two clock periods, and in files that the release does not
+read (documents, records, and the scripts that judged the testbench change
+on copies). No RTL, constraint, setting or layout script changed, and both
+levels came out byte for byte as in the first run:
+
+=====  ===========  ===========
+Level  DEF          GDS
+=====  ===========  ===========
+lane   171cbd12...  2580e8db...
+top    52bd4798...  b118fa98...
+=====  ===========  ===========
 
 Verdicts and checks
 -------------------
 
 ::
 
-   SIGNOFF FAIL sad_lane_150mhz (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults
-   SIGNOFF FAIL sad_top_150mhz (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim, levels; not applicable: rebuilt, faults
+   SIGNOFF PASS sad_lane_150mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS sad_top_150mhz: 32 passed; not applicable: rebuilt, faults
 
-   FAIL  bench        15 of 16 items passed
-           fail run/test=regs,sad_high: BENCH FAIL at 47745.2 ns: W1C race: trial not repeatable, event at edge 76 against 75, ...
-   FAIL  gatesim      22 of 24 items passed
-           fail synth/test=regs,sad_high: ...   fail final/test=regs,sad_high: ...
-   FAIL  levels       0 of 1 items passed
-           fail sad_lane: build/150mhz/signoff_lane_full/report.json says FAIL [open: the lane's own run fails only on the bench rows above, all from run test=regs]
+   PASS  bench        15 of 15 items passed        (lane)
+   PASS  bench        16 of 16 items passed        (top)
+   PASS  gatesim      24 of 24 items passed        (each level)
+   PASS  coverage     3 of 3 items passed          (each level)
+   PASS  mutants      2 of 2 items passed          (each level)
+   PASS  frozen       4 of 4 items passed          (top)
+   PASS  levels       1 of 1 items passed          (top)
 
    CHECK flat_timing PASS setup +0.177 ns (func slow), hold +0.025 ns (func fast)
    CHECK clock_report PASS slow: insertion 3.070 ns, skew 0.237 ns (0.517 ns with derates), sink off its level's mean 0.135 ns, lane mean off the top's 0.037 ns
@@ -51,48 +62,71 @@ Verdicts and checks
    CHECK xreset PASS rtl=PASS netlist=PASS
    handoff-check: 17 passed, 0 failed
 
-Every other check of sign-off passed at both levels: lock, design, size,
+Every group of sign-off passed at both levels: lock, design, size,
 structure, equivalence, crossings, placement, routing, antennas, the power
 grid, static IR drop, DRC, LVS, parasitics, corners, slack in both modes,
 clocks, port budgets (the lane's own at 4.333 ns), SDC, electrical rules,
-power, goals, record and, at the top, the frozen check against release
-1.2's routed top, built in the same run byte for byte as released (DEF
-sha256 ``6fcd7cde...``), which kept ports, pins (layers and shapes), pin
-order and outline. The bench's other 11 runs passed on the RTL and on both
-netlists, the reset simulation ran on the patched RTL and the grade's
-netlist, and the scan shift ran through all 20 chains, with the 278 spare
-flops off the chains and their scan enable on its tie. Coverage and
-mutants were not measured, because both need run ``test=regs`` to pass.
+power, the testbench on the RTL and on the synthesized and final netlists
+(all 12 runs, ``test=regs`` at 6.666 ns included), coverage, mutants,
+goals, record and, at the top, the lane's verdict and the frozen check
+against release 1.2's routed top, built in the same run byte for byte as
+released (DEF sha256 ``6fcd7cde...``), which kept ports, pins (layers and
+shapes), pin order and outline. The reset simulation ran on the patched RTL
+and the grade's netlist, and the scan shift ran through all 20 chains, with
+the 278 spare flops off the chains and their scan enable on its tie.
+
+The clock report and the flat timing of this run are the first run's line
+for line, and the hand-off's manifest equals the first run's in every
+hash.
+
+Coverage and mutants
+--------------------
+
+These are sign-off's figures under the release bars, which leave the lane's
+own testbench out, so the lane is judged through the top's bench alone.
+
+=====  ==========  =============  =============  ================
+Level  Lines       Branches       Mutants, all   Mutants, control
+=====  ==========  =============  =============  ================
+lane   99.2%       98.2%          29 of 30       19 of 20
+top    99.7%       98.9%          30 of 30       19 of 20
+=====  ==========  =============  =============  ================
+
+The limits are 90% and 90%, and 26 of 30 and 14 of 20. The survivors are
+the known ones (``runs/mutants.rst``): at the lane, 3, a stuck write
+enable in the SRAM wrapper that the bench cannot tell apart, and 92, which
+the lane's own testbench kills when it runs; at the top, 90, equivalent
+under the reset minimum.
 
 Release 1.3 against release 1.2
 -------------------------------
 
-===============================  ============  ============  ==============
-Figure                           1.2           1.3           note
-===============================  ============  ============  ==============
-core period (ns)                 7.5           6.666
-lane setup, func slow (ns)       +0.820        +0.353
-lane hold, fast (ns)             +0.103        +0.095
-lane latency, slow (ns)          1.595         1.567
-top setup, func slow (ns)        +0.643        +0.177        east IQ stage
-top setup, shift slow (ns)       +2.433        +0.188        reset bound
-top hold, fast (ns)              +0.040        +0.031        ``rf_data`` in
-flat setup / hold (ns)           +0.643/0.053  +0.177/0.025
-insertion delay (ns)             3.052         3.070
-skew, with derates (ns)          0.254, 0.532  0.237, 0.517
-sink off mean / lane off (ns)    0.136, 0.042  0.135, 0.037
-hold buffers lane / top (%)      1.88, 3.79    1.89, 3.95
-IR drop lane / top (%)           0.028, 0.187  0.067, 0.290
-power lane / top (mW)            33.2, 150.2   38.2, 173.2
-placed cells lane / top          22,103/13,936 22,808/14,287 decap not counted
-cell area lane / top (um2)       353,997       364,765       with spares
-                                 298,222       305,953
-decap cells lane / top           0 / 0         4,294 / 2,505 50,096 / 31,222 um2
-spare groups lane / top          0 / 0         29 / 23       551 / 437 cells
-global route overflow lane/top   7 / 2         3 / 5         tracks, 1.2 as 1.1
-DRC, router, antenna             0, 0, 0       0, 0, 0
-models against flat (ps)         0.2           6.5           at most, optimistic
-===============================  ============  ============  ==============
+===============================  ===============  ===============  ======================
+Figure                           1.2              1.3              note
+===============================  ===============  ===============  ======================
+core period (ns)                 7.5              6.666
+lane setup, func slow (ns)       +0.820           +0.353
+lane hold, fast (ns)             +0.103           +0.095
+lane latency, slow (ns)          1.595            1.567
+top setup, func slow (ns)        +0.643           +0.177           east IQ stage
+top setup, shift slow (ns)       +2.433           +0.188           reset bound
+top hold, fast (ns)              +0.040           +0.031           ``rf_data`` in
+flat setup / hold (ns)           +0.643/0.053     +0.177/0.025
+insertion delay (ns)             3.052            3.070
+skew, with derates (ns)          0.254, 0.532     0.237, 0.517
+sink off mean / lane off (ns)    0.136, 0.042     0.135, 0.037
+hold buffers lane / top (%)      1.88, 3.79       1.89, 3.95
+IR drop lane / top (%)           0.028, 0.187     0.067, 0.290
+power lane / top (mW)            33.2, 150.2      38.2, 173.2
+placed cells lane / top          22,103/13,936    22,808/14,287    decap not counted
+cell area lane / top (um2)       353,997          364,765          with spares
+                                 298,222          305,953
+decap cells lane / top           0 / 0            4,294 / 2,505    50,096 / 31,222 um2
+spare groups lane / top          0 / 0            29 / 23          551 / 437 cells
+global route overflow lane/top   7 / 2            3 / 5            tracks, 1.2 as 1.1
+DRC, router, antenna             0, 0, 0          0, 0, 0
+models against flat (ps)         0.2              6.5              at most, optimistic
+===============================  ===============  ===============  ======================
 
 The worst setup path of the top is now the IQ bus's second stage, about
 2.9 mm of wire and repeaters from ``u_iq_west`` to ``u_iq_east`` with no
@@ -128,9 +162,9 @@ pin to the mean of its 2,792 sinks (SRAMs and spare flops included) in each
 placement, against the lane's own run (1.567 ns in sign-off, 1.574 ns slow
 and 0.669 ns fast in the flow's report). The pin arrival is the midpoint of
 the early and late rising arrival at the input of the lane's first clock
-buffer (``clock_trunk6190``), read after the run in a timer session with
-this run's sign-off netlists and corner parasitics of both levels and the
-functional constraints. The means are the flat check's.
+buffer (``clock_trunk6190``), read after the first run (below) in a timer
+session with its sign-off netlists and corner parasitics of both levels and
+the functional constraints. The means are the flat check's.
 
 ===========  ==========  ===========  ============  ==========  ===========  ============
 Lane         Pin, slow   Mean, slow   Latency slow  Pin, fast   Mean, fast   Latency fast
@@ -153,9 +187,8 @@ The layouts hold 4,294 decap cells in each lane (50,096 um\ :sup:`2`,
 detailed routing and kept by every later stage, and 29 spare groups in each
 lane (551 cells) and 23 in the top (437 cells), listed in the integration
 notes. Sign-off's DRC passed at both levels with them, rule M1.b included.
-Three of the kit's decks ran on this run's top GDS, which holds the lanes
-(sha256 beginning ``b118fa98``, the same file as the working copy's build
-of the same commit, on which they were started during the release run):
+Three of the kit's decks ran on the top GDS of the first run, which holds
+the lanes (sha256 beginning ``b118fa98``, the same file as this run's):
 
 * The stricter antenna deck for the nets across the lane edges found no
   marker (16 minutes 48 seconds).
@@ -178,22 +211,54 @@ Hand-off
 ``build/150mhz/handoff/`` and its check read every one back (17 checks
 passed). The read-back of the SPEF found 407 drivers without parasitics
 in the lane and 1,972 in the top, all of them spare outputs that drive
-nothing. The manifest names ``9d47e0d``. Against flat timing, in both modes
-at both corners, with the derates and without, no row of the 192 reads more
-than 6.5 ps optimistic (``ahb_hwdata[1]``, hold in the shift mode, slow,
-with derates).
+nothing. The manifest names ``1667d64`` and equals the first run's in every
+hash. Against flat timing, in both modes at both corners, with the derates
+and without, no row of the 192 reads more than 6.5 ps optimistic
+(``ahb_hwdata[1]``, hold in the shift mode, slow, with derates).
 
-Releases 1.0, 1.1 and 1.2 rebuilt
----------------------------------
+First release run at 9d47e0d
+----------------------------
+
+The first ``make release VARIANT=150mhz``, in a fresh clone of ``9d47e0d``
+(36 minutes 56 seconds), built these same layouts and passed every project
+check and the hand-off, but failed sign-off at both levels on the
+testbench's run ``test=regs`` alone and the groups that need it::
+
+   SIGNOFF FAIL sad_lane_150mhz (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL sad_top_150mhz (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim, levels; not applicable: rebuilt, faults
+
+   fail run/test=regs,sad_high: BENCH FAIL at 47745.2 ns: W1C race: trial not repeatable, event at edge 76 against 75, ...
+
+The W1C trials assumed that both clocks come back to one phase, so that a
+trial repeated the first cycle for cycle. At 6.666 ns against 10 ns they
+never do, the status mirror took an event one ``clk_ahb`` edge later in
+some trials, and every clear gave the outcome that its own trial's event
+edge called for (``runs/grade_1.rst``). The testbench now judges each
+trial against its own event edge, within the mirror's spread of the
+first trial's (interface specification, section Status mirror latency),
+and fixes three places where its resets depended on the clock ratio and
+one where the AHB reset was one edge short of its minimum. The change was
+judged on copies before it went into the testbench
+(``runs/w1c_phase_1.rst``), and ``make bench-periods`` runs the bench at
+6.0 to 7.5 ns on the committed sources.
+
+Releases 1.0, 1.1 and 1.2 at the same commit
+--------------------------------------------
 
 Beside the release run, ``make release``, ``make release VARIANT=compact``
 and ``make release VARIANT=eco1`` ran in three more fresh clones of
-``9d47e0d`` with empty build folders (4 layout threads and 4 sign-off jobs
-each), in 36 minutes 3 seconds, 35 minutes 43 seconds and 38 minutes
-2 seconds. All three gave every step PASS, with SIGNOFF PASS for
-``sad_lane`` and ``sad_top`` (30 and 31 passed), ``sad_lane_compact`` and
-``sad_top_compact`` (30 and 31) and ``sad_lane_compact`` and
-``sad_top_eco1`` (30 and 32, frozen included) under the release bars.
+``1667d64`` with empty build and home folders (4 layout threads and 4
+sign-off jobs each), in 37 minutes 17 seconds, 36 minutes 8 seconds and
+38 minutes 15 seconds. All three gave every step PASS, with SIGNOFF PASS
+under the release bars::
+
+   SIGNOFF PASS sad_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS sad_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS sad_lane_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS sad_top_compact: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS sad_lane_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS sad_top_eco1: 32 passed; not applicable: rebuilt, faults
+
 Every layout came out byte for byte as released:
 
 =======  ============  ============  ============  ============
@@ -204,38 +269,39 @@ Release  Lane DEF      Lane GDS      Top DEF       Top GDS
 1.2      0d6f2a7e...   18407cbf...   6fcd7cde...   ed6ce6f7...
 =======  ============  ============  ============  ============
 
-Release 1.2's hand-off manifest equals ``runs/release_1_2_manifest.txt`` in
-every file. Releases 1.0's and 1.1's differ from their recorded manifests
-only where they did at release 1.2's rebuild: the top's three timing models,
-which the corrected method of run Hand-off 2 writes, and for release 1.0 the
-six SPEF files, whose date field is empty since ``128c6c2``. This run's
-models are, in sha256::
-
-   1.0  329310ca... sad_top_fast.lib   a628e5ed... sad_top_slow.lib   c3606ae6... sad_top_typ.lib
-   1.1  372eac2b... sad_top_fast.lib   3b116a9d... sad_top_slow.lib   6f3bdf96... sad_top_typ.lib
-
-and both comparisons with flat timing passed all 192 rows (at most 0.2 and
-0.1 ps optimistic).
+Their sign-off figures are those of their records, coverage and mutants
+included (lane 99.2% and 98.2%, 29 of 30 and 19 of 20; top 99.7% and
+98.8% to 98.9%, 30 of 30 and 19 of 20), so the testbench change moved no
+score at 7.5 ns. Release 1.2's hand-off manifest equals
+``runs/release_1_2_manifest.txt`` in every hash. Releases 1.0's and 1.1's
+differ from their recorded manifests only where they did at the rebuilds
+of releases 1.2 and 1.3: the top's three timing models, which the
+corrected method of run Hand-off 2 writes, and for release 1.0 the six
+SPEF files, whose date field is empty since ``128c6c2``. The models are
+those of the rebuild at ``9d47e0d`` (1.0: ``329310ca...``,
+``a628e5ed...``, ``c3606ae6...``; 1.1: ``372eac2b...``, ``3b116a9d...``,
+``6f3bdf96...``, fast, slow and typical), and every comparison with flat
+timing passed all 192 rows, at most 0.2 ps optimistic.
 
 Continuous integration
 ----------------------
 
-``.ci/run`` in a fresh clone of ``9d47e0d`` with an empty home folder passed
-all 11 steps in 11 minutes 59 seconds, beside the full deck above. Its new
-step ``grade-ci`` builds the patched copy, takes the grade's lane through
-placement with its spare cells, runs the lane's floorplan and scan check
-(58 spare flops off the chains) and sign-off's early run, in 26 seconds.
+CI_PLACEHOLDER
 
 Not checked
 -----------
 
-* Coverage and mutants of release 1.3, which need run ``test=regs`` to
-  pass. The RTL and testbench are release 1.2's, whose coverage and mutants
-  were measured at 7.5 ns.
 * Any dynamic drop, so the decap cells' benefit is not measured.
-* The function of the spare cells, which nothing reads.
+* The function of the spare cells, which nothing reads, and their faults.
 * Capture cycles in scan mode.
+* The reset simulation runs at 7.5 ns only, on the grade's netlist too, and
+  ``tb/run.sh`` runs the bench at 7.5 ns only. ``make bench-periods`` and
+  sign-off run it at 6.666 ns.
+* The lane latency in each placement (above) was read in a timer session
+  after the first run. This run's layouts, hand-off netlists and
+  parasitics are the same files, and its flat timing and clock report the
+  same lines, so it was not read again.
 * Sign-off's DRC runs without the kit's density rules and, over 10,000
-  cells, without its extra rules (both run afterwards, above). The block
+  cells, without its extra rules (both ran on this GDS, above). The block
   carries no fill, so the density deck fails.
 * The typical timing model is not compared against flat timing.

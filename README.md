@@ -26,7 +26,7 @@ that its ECO added highlighted.
 
 | Release | Commit | What it is | Built by | Record |
 |---|---|---|---|---|
-| 1.3 | 9d47e0d | 150 MHz grade of release 1.2: the same function with `clk_core` at 6.666 ns, laid out afresh with decap and spare cells, a drop-in for 1.2 (same die, ports and pins); not signed off, see below | `make release VARIANT=150mhz` | `runs/release_1_3.rst` |
+| 1.3 | 1667d64 | 150 MHz grade of release 1.2: the same function with `clk_core` at 6.666 ns, laid out afresh with decap and spare cells, a drop-in for 1.2 (same die, ports and pins) | `make release VARIANT=150mhz` | `runs/release_1_3.rst` |
 | 1.2 | 57801b6 | release 1.1 with the SAD limit interrupt (register SAD_LIMIT, event INT_STATUS.sad_high), made as an ECO on 1.1's routed top | `make release VARIANT=eco1` | `runs/release_1_2.rst` |
 | 1.1 | a7488f2 | compact outline: die 3,015.84 x 1,890.00 um (5.70 mm2), lane 1,442.88 x 748.44 um | `make release VARIANT=compact` | `runs/release_1_1.rst` |
 | 1.0 | 1f5ef03 | first outline: die 3,215.52 x 2,014.74 um (6.48 mm2), lane 1,542.72 x 699.30 um | `make release` | `runs/release_1_0.rst` |
@@ -43,31 +43,21 @@ check holds against release 1.2's routed top as make builds it in the same
 run (the plan, section 150 MHz grade). Release 1.3 is judged by
 `signoff/sad_lane_150mhz.toml` and `signoff/sad_top_150mhz.toml`.
 
-Release 1.3 is not signed off. Every check of sign-off and of the project
-passes on its layouts except one run of the testbench, `test=regs`, and the
-checks that need it (gate-level runs of it, coverage, mutants, and the top's
-check of the lane's verdict). Its W1C trials assume that both clocks come
-back to one phase so that a trial repeats cycle for cycle, which 6.666 ns
-against 10 ns never does in the simulator. The events then move by one
-`clk_ahb` edge between trials, and every clear gives the outcome that its
-own trial's event edge calls for (`runs/grade_1.rst`). The testbench is
-release 1.2's, kept unchanged as the grade requires, so the run stands open
-in `tb/pending`.
-
-Release 1.3 waits only for one testbench change, `tb/w1c_phase.patch`,
-which is not applied because `tb/` holds the locked testbench. It judges
-each W1C trial against its own event edge, which may lie within the status
-mirror's spread of the first trial's (interface specification, section
-Status mirror latency), fails a trial that does not see its event, and adds
-trials until clears two edges before the event, on it and two after have
-all been seen. It also fixes four places where the testbench's resets
-depended on the clock ratio or fell short of the minimum length. On a copy
-with the patch every bench run passes at 6.0 to 7.5 ns, sign-off's function
-and gate-level groups pass for every configuration whose bench changes, and
-three seeded faults in the INT_STATUS update are killed (run `w1c_phase_1`
-at commit 949f465). The patch touches no RTL, and the grade built in that
-copy gives release 1.3's DEF and GDS byte for byte, so its layouts are
-final.
+Release 1.3 is signed off at commit 1667d64. Its first release run, at
+9d47e0d, built the same layouts and failed sign-off only on one run of the
+testbench, `test=regs`, whose W1C race trials assumed that both clocks come
+back to one phase so that a trial repeats the first cycle for cycle. At
+6.666 ns against 10 ns they never do, and the status mirror took an event
+one `clk_ahb` edge later in some trials (`runs/grade_1.rst`). The
+testbench now judges each trial against its own event edge, which may lie
+within the mirror's spread of the first trial's (interface specification,
+section Status mirror latency), fails a trial that does not see its event,
+and adds trials until clears two edges before the event, on it and two
+after have all been seen. The same change fixed four places where the
+testbench's resets depended on the clock ratio or fell one edge short of
+the AHB reset's minimum. No RTL, constraint or layout script changed, and
+the release run at 1667d64 gave every DEF and GDS of 1.3 byte for byte as
+the first run.
 
 Release 1.2 adds one register and one interrupt event so that firmware
 learns when a displacement leaves with a high minimum SAD (a decorrelated
@@ -85,17 +75,17 @@ change only as the patch `eco/eco1.patch`, which make applies to a copy in
 For each release, one `make release` in a fresh clone with an empty build
 folder at its commit rebuilt both levels from synthesis to GDS, ECOs
 included, ran the full sign-off of both levels with sign-off's release bars
-and every project check, and built and read back the hand-off views. Each of
-releases 1.0 to 1.2 got SIGNOFF PASS at both levels and passed every check;
-release 1.3 failed only as above. `make release VARIANT=eco1` rebuilds
-release 1.1 from synthesis on the way, and `make release VARIANT=150mhz`
-rebuilds release 1.2's routed top. At commit 9d47e0d, the releases of 1.0,
-1.1 and 1.2 in fresh clones gave SIGNOFF PASS again and every DEF and GDS
-byte for byte as released. Release 1.2's hand-off manifest is the recorded
-one, and releases 1.0's and 1.1's differ only in the top's timing models,
-whose method was corrected (run record Hand-off 2), as at release 1.2. The
-open items of release 1.3 are in `tb/pending`, the project's one list of
-open items.
+and every project check, and built and read back the hand-off views. Each
+release got SIGNOFF PASS at both levels and passed every check. `make
+release VARIANT=eco1` rebuilds release 1.1 from synthesis on the way, and
+`make release VARIANT=150mhz` rebuilds release 1.2's routed top. At commit
+1667d64, beside release 1.3's run, the releases of 1.0, 1.1 and 1.2 in
+fresh clones with an empty home folder gave SIGNOFF PASS again with the
+changed testbench, the same coverage and mutant scores, and every DEF and
+GDS byte for byte as released. Release 1.2's hand-off manifest is the
+recorded one, and releases 1.0's and 1.1's differ only in the top's timing
+models, whose method was corrected (run record Hand-off 2), as at release
+1.2. Nothing stands open in sign-off, so the project keeps no pending list.
 
 `make handoff` (with `VARIANT=compact` for 1.1, `VARIANT=eco1` for 1.2 and
 `VARIANT=150mhz` for 1.3) builds the hand-off into `build/handoff/`,
@@ -113,7 +103,7 @@ scan interface that the SoC needs, with the compact outline's and releases
 Sign-off figures are at the slow corner (1.08 V, 125 C) for setup and the
 fast corner (1.32 V, -40 C) for hold, with extracted parasitics, 5% OCV and
 the uncertainties of the constraints, in the functional mode unless named.
-The 1.3 column comes from run `release_1_3` at commit 9d47e0d, the 1.2
+The 1.3 column comes from run `release_1_3` at commit 1667d64, the 1.2
 column from run `release_1_2` at commit 57801b6. Releases 1.0's and 1.1's
 figures are in `runs/release_1_0.rst` and `runs/release_1_1.rst`.
 
@@ -137,10 +127,10 @@ figures are in `runs/release_1_0.rst` and `runs/release_1_1.rst`.
 | DRC, LVS, antennas, router | no violation | 0 at both levels | 0 at both levels |
 | Scan shift | every chain | 20 chains at zero delay, fast and slow corners; top chains 978, 978, 978, 247 | 20 chains; top chains 971, 990, 973, 247 |
 | Four-state reset simulation | no control output unknown | RTL and netlist pass | RTL and netlist pass |
-| Testbench on RTL and netlists | every run passes | 11 of 12 runs; `test=regs` open (above); 12 of 12 with `tb/w1c_phase.patch` on a copy | 12 of 12 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | with the patch on a copy: lane 29 / 20 (19 without the lane's own bench, as at a release), top 30 / 19 | lane 29 / 19, top 30 / 19 |
-| Coverage, lines / branches | 90% / 90% | with the patch on a copy: lane 99.2% / 99.1%, top 99.7% / 98.9% | lane 99.2% / 98.2%, top 99.7% / 98.9% |
-| Timing models against flat timing | no port over 10 ps optimistic | 4.8 ps at most | 0.2 ps at most |
+| Testbench on RTL and netlists | every run passes | 12 of 12 runs at 6.666 ns, on the RTL and both netlists | 12 of 12 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | lane 29 / 19, top 30 / 19 | lane 29 / 19, top 30 / 19 |
+| Coverage, lines / branches | 90% / 90% | lane 99.2% / 98.2%, top 99.7% / 98.9% | lane 99.2% / 98.2%, top 99.7% / 98.9% |
+| Timing models against flat timing | no port over 10 ps optimistic | 6.5 ps at most | 0.2 ps at most |
 
 The logic is 78,210 cells over all levels in release 1.3. About 105,500
 cells are placed against the planned 85,000, because the clock trees, port
@@ -153,6 +143,13 @@ buffers, hold cells and spare cells come on top of the logic.
   decap and spare cells, as a drop-in for release 1.2 (the plan, section
   150 MHz grade, reviewed as items G1 to G10 of the design review). Runs in
   `runs/grade_1.rst` and `runs/release_1_3.rst`.
+- The testbench's W1C race trials hold at any ratio of the two clock
+  periods (design review, item F6). `make bench-periods` runs the bench and
+  the first ECO's patched bench at core periods of 6.0 to 7.5 ns, where
+  three seeded faults in the INT_STATUS update must each fail the trials,
+  and `make mirror-latency` holds the status mirror to the latency bounds
+  that the interface specification derives (`runs/w1c_phase_1.rst`,
+  `runs/checks.rst`).
 - The SAD limit interrupt of release 1.2: SAD_LIMIT at offset 024 and
   INT_STATUS.sad_high, specified in the interface specification (section
   SAD limit), reviewed (design review, items E1 to E9), tested by new runs
@@ -165,17 +162,15 @@ buffers, hold cells and spare cells come on top of the logic.
 
 ## Open items and weaknesses
 
-- Release 1.3 is not signed off: the testbench's run `test=regs` fails at
-  6.666 ns, with its gate-level runs, coverage and mutants, which need it
-  (above, `tb/pending`, `runs/grade_1.rst`). The change that closes it,
-  `tb/w1c_phase.patch`, waits for the testbench's lock. Its coverage and
-  mutant figures above come from a copy and from runs that leave out
-  sign-off's other checks (`runs/w1c_phase_1.rst`). A release run of both
-  levels with the patch applied remains to be made.
-- Testbench files that the patch may not change still assume the nominal
-  clock: `tb/run.sh` runs at 7.5 ns only, the crossing unit test covers
-  `clk_core` periods from 6.25 ns up against 10 ns, and the reset
-  simulation runs at 7.5 ns (`runs/w1c_phase_1.rst`).
+- Parts of the testbench still run at the nominal clock only: `tb/run.sh`
+  runs the bench at 7.5 ns (sign-off and `make bench-periods` run it at
+  other periods), the crossing unit test covers `clk_core` periods from
+  6.25 ns up against 10 ns, and the reset simulation runs at 7.5 ns, on
+  release 1.3's netlist too.
+- The status mirror's derived upper bound is loose (at most 131 ns
+  simulated against 142 to 145 ns), so the W1C trials' check of a trial's
+  event edge against the first trial's allows 10 to 11 `clk_ahb` edges,
+  where at most one was seen.
 - Release 1.3's margins are thin at places: hold +0.031 ns at the top and
   +0.025 ns flat, on `rf_data` into the ingress registers as in earlier
   releases, and shift-mode setup at the top +0.188 ns, on the core reset's
@@ -251,7 +246,7 @@ The runs are listed in `runs/README.rst`.
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | the layout stages (OpenROAD Tcl and Python) of both levels, the project's checks, the hand-off, CI steps |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools: see `tools/README.rst` |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review, layout pictures |
 | `runs/` | run table, run records, recorded sign-off figures |
 | `eco/` | functional ECOs as patches on the released sources: see `eco/README.rst` |
@@ -267,11 +262,11 @@ and the `signoff` command, which is the project's sign-off.
   every run of the top-level testbench.
 - `make eco1-test`: the same tests, the reset simulation included, on a copy
   of the sources with the first ECO's patch applied (`make eco1-source`).
-- `make w1c-phase-bench`, `make w1c-phase-signoff`: the testbench change
-  `tb/w1c_phase.patch` on scratch copies, with the bench at four core
-  periods and seeded faults, and sign-off's function and gate-level groups
-  (`make w1c-phase-signoff-before` without the change). `make
-  w1c-phase-mirror` holds the status mirror to its derived latency.
+- `make bench-periods`: the testbench and the first ECO's patched
+  testbench at core periods of 6.0 to 7.5 ns against the 10 ns AHB clock,
+  with three seeded faults in the INT_STATUS update. `make mirror-latency`:
+  the status mirror alone against its derived latency bounds. Both run
+  outside CI.
 - `make ci`: the test command of continuous integration. It adds the flows of
   both levels through placement with their floorplan, scan and constraint
   checks, the equivalence proofs of the placed netlists, the early sign-off
