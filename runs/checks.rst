@@ -647,40 +647,46 @@ listed. A driver whose pin has no net is now left out, as an input that
 nothing reads already was. A driver on a net without parasitics still
 fails the check.
 
-Testbench change on scratch copies
-----------------------------------
+Other clock ratios
+------------------
 
-``tb/w1c_phase.patch`` is judged on copies of the committed files, since
-``tb/`` holds the locked testbench (``runs/w1c_phase_1.rst``). Each target
-fails make on a miss or on anything it could not read.
+``make bench-periods`` and ``make mirror-latency`` (``flow/clock_ratio/``)
+judge the committed sources at core periods other than 7.5 ns against the
+10 ns AHB clock. Each fails make on a miss or on anything it could not
+read.
 
-==============================  =================================================  ====================================
-Target                          Checks                                             Fails when
-==============================  =================================================  ====================================
-``w1c-phase-bench``             the patch changes only ``tb/sad_tb.sv`` and        a file outside the two changes, RTL,
-                                ``eco/eco1.patch``, both copies and both patched   model or cases differ, a run's
-                                copies hold the same RTL, model and cases, the     verdict is not the expected one, or
-                                bench's runs before and after the change at four   a fault survives or is killed by
-                                core periods, and three seeded faults              anything but the W1C trials
-``w1c-phase-signoff``           sign-off's design, bench, coverage and mutant      a group does not pass, or a grade
-                                groups (gate-level for the grade) on the patched   layout differs from release 1.3's
-                                copy, and the grade's layouts against release 1.3
-``w1c-phase-mirror``            the status mirror's latency at four periods and    a latency outside the derived
-                                three phases                                       bounds, or an event never seen
-==============================  =================================================  ====================================
+=====================  =================================================  ====================================
+Target                 Checks                                             Fails when
+=====================  =================================================  ====================================
+``bench-periods``      the testbench and the first ECO's patched          a bench does not build, a run
+                       testbench, run ``test=regs`` at 6.0, 6.666, 7.0    fails, or a seeded fault survives or
+                       and 7.5 ns and every other run at 6.666 and        is killed by anything but the W1C
+                       7.5 ns, and copies of both with each of three      trials
+                       seeded faults in the INT_STATUS update
+``mirror-latency``     the status mirror's latency at four periods and    a latency outside the derived
+                       three phases                                       bounds, or an event never seen
+=====================  =================================================  ====================================
 
-Each was seen to fail. The bench matrix gave ``4 unexpected of 72`` with a
-patch that only rewords a failure message, and its scope check stopped a
-patch that also rewords a line of ``rtl/lane/lag_unit.sv``::
+At ``d551222`` the bench gave all 64 runs as expected and the mirror stayed
+inside its bounds at every period and phase (at 6.666 ns, S - E from
+36.669 to 116.667 ns against above 36.666 and at most 139.996 ns).
 
-   rtl/ differs between .../bench/before and .../bench/after
-   the patch changes ['eco/eco1.patch', 'rtl/lane/lag_unit.sv', 'tb/sad_tb.sv'], not ['eco/eco1.patch', 'tb/sad_tb.sv']
+Each was seen to fail. ``bench-periods`` on the sources of ``46dac63``,
+whose testbench still expects each trial to repeat the first, ended
+``4 unexpected of 64 runs``::
 
-The sign-off set failed the grade's configurations on stale open rows in
-a first run (``nothing fails under the pending row ...: remove the row``),
-which led to removing the rows that name the patch in the copy, and
-without the patch, where the grade's groups stand open on run
-``test=regs``. Its layout comparison failed on a top DEF
-with one added line (``NOT as release 1.3``). The mirror's bench failed on
-a mirror that presents events one ``clk_ahb`` edge early (S - E from
-31.45 ns against the bound of 37.5 ns at 7.5 ns).
+   own   test=regs            6.666  FAIL  PASS  UNEXPECTED  7 failures, first: BENCH FAIL at 47745.2 ns: W1C race: trial not repeatable, event at edge 76 against 75
+   own   test=regs            7.0    FAIL  PASS  UNEXPECTED  1 failures, first: BENCH FAIL at 59671.5 ns: W1C race: trial not repeatable, event at edge 78 against 79
+   eco1  test=regs,sad_high   6.666  FAIL  PASS  UNEXPECTED  12 failures, first: ...
+   eco1  test=regs,sad_high   7.0    FAIL  PASS  UNEXPECTED  3 failures, first: ...
+
+``mirror-latency`` on a mirror that holds its events for eight more
+``clk_ahb`` cycles gave S - E up to 209.35 ns against at most 145 ns at
+7.5 ns, and ``MIRROR FAIL``. A first bad mirror, which drops events
+between snapshots, was stopped after its first run had ended at the 300 s
+time-out with no result, which the script counts as a failure, because the
+bench waits for every event.
+
+Before the change went into the testbench it was judged on scratch copies,
+with and without it, by targets that are gone (``runs/w1c_phase_1.rst``,
+at ``949f465``). They were seen to fail as that record says.

@@ -21,6 +21,12 @@ and the mirror bench at ce6c26a. The first two had run at 514e7d9 too,
 before the reset phase guard was narrowed to leave a call before a clock's
 first edge alone, with the same verdicts, figures and messages.
 
+The change went into the testbench at ``1667d64``, and release 1.3 was
+signed off there (``runs/release_1_3.rst``). The targets above that
+worked on copies are gone. The bench at other core periods and the mirror
+bench stay as ``make bench-periods`` and ``make mirror-latency``
+(``runs/checks.rst``, section Other clock ratios).
+
 The change
 ----------
 
