@@ -126,6 +126,11 @@ spare groups lane / top          0 / 0            29 / 23          551 / 437 cel
 global route overflow lane/top   7 / 2            3 / 5            tracks, 1.2 as 1.1
 DRC, router, antenna             0, 0, 0          0, 0, 0
 models against flat (ps)         0.2              6.5              at most, optimistic
+search-center loop (cycles)      9                9                by the pipeline; every run asserts 10 or less
+cycles a result                  29               29               bench workload
+coverage lane (%)                99.2, 98.2       99.2, 98.2       lines, branches
+coverage top (%)                 99.7, 98.9       99.7, 98.9       lines, branches
+mutants lane / top               29/19, 30/19     29/19, 30/19     of 30 / 20
 ===============================  ===============  ===============  ======================
 
 The worst setup path of the top is now the IQ bus's second stage, about
@@ -286,7 +291,11 @@ timing passed all 192 rows, at most 0.2 ps optimistic.
 Continuous integration
 ----------------------
 
-CI_PLACEHOLDER
+``.ci/run`` in a fresh clone of ``6a48d5b`` (the records of this run on
+top of ``1667d64`` and the standing tests of other clock ratios) with an
+empty home folder passed all 11 steps in 13 minutes 1 second. Its sign-off
+groups ran with the changed testbench, and ``grade-ci`` took the grade's
+lane through placement as before.
 
 Not checked
 -----------
