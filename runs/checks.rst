@@ -669,7 +669,9 @@ Target                 Checks                                             Fails 
 
 At ``d551222`` the bench gave all 64 runs as expected and the mirror stayed
 inside its bounds at every period and phase (at 6.666 ns, S - E from
-36.669 to 116.667 ns against above 36.666 and at most 139.996 ns).
+36.669 to 116.667 ns against above 36.666 and at most 139.996 ns). In a
+fresh clone of ``b9d87b5`` with an empty home folder both passed again
+with the same figures, in 12 minutes 17 seconds together on 8 jobs.
 
 Each was seen to fail. ``bench-periods`` on the sources of ``46dac63``,
 whose testbench still expects each trial to repeat the first, ended
