@@ -183,7 +183,6 @@ buffers, hold cells and spare cells come on top of the logic.
 - The grade's top ECO moves a late clock gate's clock pin one level up its
   tree, choosing on estimated parasitics of the changed net. The routed
   result is judged by the clock report.
-
 - Mutant survivors: top 90 (equivalent under the reset minimum) and lane 3
   (equivalent). At a release sign-off leaves the lane's extra testbench out,
   so lane 92 counts as a survivor there (`runs/mutants.rst`). A second draw
