@@ -667,7 +667,7 @@ Target                 Checks                                             Fails 
                        three phases                                       bounds, or an event never seen
 =====================  =================================================  ====================================
 
-At ``d551222`` the bench gave all 64 runs as expected and the mirror stayed
+At ``dd70e44`` the bench gave all 64 runs as expected and the mirror stayed
 inside its bounds at every period and phase (at 6.666 ns, S - E from
 36.669 to 116.667 ns against above 36.666 and at most 139.996 ns). In a
 fresh clone of ``b9d87b5`` with an empty home folder both passed again
