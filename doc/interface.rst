@@ -397,8 +397,8 @@ Registers
    * - 000
      - ID
      - RO
-     - 5AD0_0100
-     - design identifier
+     - 5AD0_0101
+     - design identifier, 5AD0_0100 in releases 1.0 to 1.3
    * - 004
      - CTRL
      - RW
@@ -495,7 +495,8 @@ writes.
      - [2]
      - ``sad_high``
      - 0
-     - a word whose SAD field is above ``sad_limit`` left the east port
+     - two words in a row of one line whose SAD fields are above
+       ``sad_limit`` left the east port (one word in releases 1.2 and 1.3)
    * - INT_ENABLE
      - [2:0]
      - ``enable``
@@ -667,6 +668,51 @@ Resets and the limit:
   into a snapshot before the reset may still set INT_STATUS.sad_high after
   the release.
 
+SAD runs
+--------
+
+Release 1.4 changes when INT_STATUS.sad_high is set, as an ECO on release
+1.3 made in metal alone. Firmware tells the two rules apart by ID, which
+reads 5AD0_0101 in release 1.4 and 5AD0_0100 in releases 1.2 and 1.3.
+Ports, pins, the lanes and every other register are unchanged.
+
+A word accepted at the east port is above the limit when its SAD field
+``disp_data[15:0]`` is above the core's copy of ``sad_limit`` at the
+``clk_core`` edge that accepts it. A word sets the core's ``sad_high``
+event when it is above the limit and the word accepted at the east port
+just before it, in the same line, was above the limit too. So that a
+single outlier of speckle raises no interrupt, a run of two words is
+needed, and every further word of the run sets the event again.
+
+* Each word is judged against the copy of the limit at its own accepting
+  edge. A limit that changes between two words judges the first word by
+  the old value and the second by the new one.
+* A word with ``disp_last`` ends the line. The first word of the next line
+  never sets the event, whatever the last word of the line before was.
+* Clock cycles without an accepted word (``disp_valid`` or ``disp_ready``
+  low) between the two words do not break a run.
+* With the reset value FFFF no word is above the limit, so no word sets
+  the event, as in releases 1.2 and 1.3.
+
+The core keeps one bit of memory, whether the last word accepted in the
+current line was above its limit. The event is registered at the edge
+that accepts the second word of the run, as the single word's event was,
+so it reaches INT_STATUS through the status mirror with the bounds of
+section Status mirror latency, unchanged.
+
+Resets and the run:
+
+* ``rst_core_n`` alone clears the memory and any event not yet taken by
+  the status mirror. The first word accepted after the release never sets
+  the event. The reset also clears the east output stage, so no word of
+  the line in progress reaches the port after it.
+* ``rst_ahb_n`` alone leaves the memory as it is, since it is held in the
+  core domain. The limit in force follows section SAD limit, so a run may
+  span the reset and set the event with the firmware's limit on one word
+  and the reset value on the other, which no word is above.
+* Both resets together clear the memory, and the core runs on the reset
+  value FFFF.
+
 Where requests meet
 -------------------
 
@@ -676,7 +722,8 @@ Where requests meet
    * - requests
      - outcome
    * - AHB write of 1 to an INT_STATUS bit and a new event on that bit in the same cycle
-     - The bit stays set. This holds for ``sad_high`` as for the other bits.
+     - The bit stays set. This holds for ``sad_high`` as for the other bits,
+       and in release 1.4 for an event of any word of a run.
    * - AHB write to ID, STATUS or a counter
      - Ignored. Counters change only from the core.
    * - AHB write to CTRL while a transfer to the core is in flight
@@ -703,6 +750,17 @@ Where requests meet
      - Words accepted before the write use the old limit, and words
        accepted after config_pending reads 0 use the new one. Words in
        between use either, whole. Lines in progress are not held.
+   * - SAD_LIMIT write that reaches the core between the two words of a run
+       (release 1.4)
+     - Each word is judged by the limit at its own accepting edge. The event
+       is set only if the first word was above the old limit and the second
+       is above the new one.
+   * - two words above the limit across a line's end, the first with
+       ``disp_last`` (release 1.4)
+     - No event. The first word of a line never sets it.
+   * - ``rst_core_n`` between two words above the limit (release 1.4)
+     - No event from the second word. The reset clears the memory of the
+       first.
    * - SAD_LIMIT write while a transfer to the core is in flight, a CTRL
        value for example
      - As for a second CTRL write. The transfer in flight completes, and
