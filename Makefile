@@ -41,9 +41,16 @@ LANE_SRAM_FAST_LIB := $(KIT_DIR)/lib/$(LANE_SRAM)_fast_1p32V_m55C.lib
 # outline, with clk_core at 6.666 ns, decap and spare cells. It builds in
 # build/150mhz/. Its constraints set the core period and then read the
 # project's own, and its settings source the compact outline's.
+#
+# VARIANT=eco2 is release 1.4, a metal-only ECO on release 1.3's routed top
+# that uses only its spare cells. It builds release 1.3 in build/150mhz/
+# first and keeps the ECO's layouts under the top's folder and its checks,
+# simulations and hand-off in build/150mhz/eco2/.
 VARIANT ?=
 ECO_BASE_eco1  := compact
+ECO_BASE_eco2  := 150mhz
 GRADE_150mhz   := _150mhz
+GRADE_eco2     := _150mhz
 GRADE          := $(GRADE_$(VARIANT))
 BASE_VARIANT   := $(if $(ECO_BASE_$(VARIANT)),$(ECO_BASE_$(VARIANT)),$(VARIANT))
 BUILD_ROOT     := build$(if $(BASE_VARIANT),/$(BASE_VARIANT))
@@ -305,6 +312,7 @@ lane-signoff: $(LANE_HANDOFF)
 
 -include flow/top/top.mk
 -include flow/eco1/layout.mk
+-include flow/eco2/layout.mk
 -include flow/checks/checks.mk
 -include flow/ci/ci.mk
 -include flow/checks/sim.mk
@@ -312,3 +320,4 @@ lane-signoff: $(LANE_HANDOFF)
 -include flow/eco1/source.mk
 -include flow/grade/grade.mk
 -include flow/clock_ratio/clock_ratio.mk
+-include flow/eco2/source.mk

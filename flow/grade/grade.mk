@@ -33,9 +33,13 @@ grade-frozen-start:
 
 .PHONY: grade-frozen-start
 
+# A later ECO on the grade names its own top description and frozen start.
+GRADE_TOP_DESIGN ?= $(GRADE_DESIGNS)/sad_top.json
+GRADE_TOP_START  ?= grade-frozen-start
+
 ifneq ($(GRADE),)
 lane-signoff lane-early: $(GRADE_DESIGNS)/sad_lane.json
-top-signoff: $(GRADE_DESIGNS)/sad_top.json grade-frozen-start
+top-signoff: $(GRADE_TOP_DESIGN) $(GRADE_TOP_START)
 endif
 
 # SPARE GROUPS
