@@ -29,3 +29,9 @@ proc clock_tree_limits {skew} {
 proc even_clock_trees {skew} {
   repair_clock_tree -max_skew $skew -no_timing -rounds 4
 }
+
+# Detailed route of a metal-only change: antenna violations are cured by
+# bridges on upper metal, never by a new diode or repeater.
+proc route_metal_only {report} {
+  detailed_route -output_drc $report -droute_end_iter 64 -bridge_antennas
+}
