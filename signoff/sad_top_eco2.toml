@@ -12,7 +12,7 @@ design = "build/150mhz/eco2/designs/sad_top.json"
 [vars]
 lane_views = "build/150mhz/sad_lane"
 lane_run = "build/150mhz/signoff_lane_full"
-layout = "build/150mhz/sad_top/eco2/4_final"
+layout = "build/150mhz/sad_top/eco2/3_final"
 
 [files]
 synth = "build/150mhz/sad_top/eco2/synth.v"

@@ -14,7 +14,7 @@ GRADE_PERIOD_eco2 := $(GRADE_PERIOD_150mhz)
 # The checks of release 1.4 take the ECO's layout and chains, and the reset
 # simulation the twice-patched RTL and its testbench.
 ifeq ($(VARIANT),eco2)
-TOP_FINAL          := $(ECO2_BUILD)/4_final
+TOP_FINAL          := $(ECO2_BUILD)/3_final
 SIM_TOP_STITCH_LOG := $(ECO2_BUILD)/logs/wire.log
 SIM_XRESET_RTL      = $(sort $(LANE_RTL) $(ECO2_TOP_RTL))
 SIM_XRESET_TB      := $(ECO2_SRC)/tb/xreset/xreset_tb.sv
@@ -32,3 +32,94 @@ $(ECO2_DESIGNS)/sad_top.json: $(ECO2_SRC)/design.json designs/sad_lane.json flow
 
 eco2-designs: $(ECO2_DESIGNS)/sad_top.json
 .PHONY: eco2-designs
+
+# TWICE-PATCHED TOP
+# Synthesis of the changed RTL with the released top's script and
+# constraints. Equivalence proves the ECO's netlist against it.
+$(ECO2_TOP_RTL): $(ECO2_SRC)/design.json
+
+$(ECO2_BUILD)/synth.stamp: $(ECO2_TOP_RTL) $(TOP_SDC_ALL) $(SYNTH_SCRIPT) $(TOP_LANE_SLOW_LIB) FORCE
+	$(call stamp,$(SYNTH_RUN) $(SYNTH_DONT_USE) $(SYNTH_THREADS))
+
+$(ECO2_BUILD)/synth.v: $(ECO2_BUILD)/synth.stamp
+	SYNTH_TOP=sad_top SYNTH_RESET="rst_core_n rst_ahb_n" SYNTH_RTL="$(ECO2_TOP_RTL)" SYNTH_SDC="$(TOP_SDC_FUNC)" \
+	SYNTH_LIBS="$(KIT_SLOW_LIB) $(TOP_SRAM_SLOW_LIB) $(TOP_LANE_SLOW_LIB)" \
+	SYNTH_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_SRAM_LEF) $(TOP_LANE_LEF)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_NETLIST=$@ \
+	$(SYNTH_RUN) > $(ECO2_BUILD)/synth.log 2>&1 || { tail -20 $(ECO2_BUILD)/synth.log; exit 1; }
+	@grep -E "FLOW-040|Chip area" $(ECO2_BUILD)/synth.log
+
+eco2-synth: $(ECO2_BUILD)/synth.v
+.PHONY: eco2-synth
+
+# RELEASE 1.3 AS THE START
+# The ECO starts from release 1.3's routed top as make builds it in the same
+# run, which must be the released top byte for byte.
+ECO2_START := $(TOP_BUILD)/9_eco
+RELEASE_1_3_TOP_DEF := 52bd47983da4e31664040ceeb9842a156d9ae94fd30c31fefc636042921bdb5d
+
+eco2-frozen-start: $(ECO2_START).def
+	@echo "$(RELEASE_1_3_TOP_DEF)  $(ECO2_START).def" | sha256sum -c - \
+	  || { echo "$(ECO2_START).def is not release 1.3's routed top"; exit 1; }
+.PHONY: eco2-frozen-start
+
+# TAPS
+# The routed netlist of release 1.3's top, and the nets of it that the
+# change reads where no register names them.
+ECO2_SETTINGS := $(ECO2_FLOW)/settings.tcl
+export ECO2_SETTINGS
+
+$(ECO2_BUILD)/start.v: eco2-frozen-start $(ECO2_FLOW)/netlist.tcl
+	@mkdir -p $(ECO2_BUILD)/logs
+	ECO2_START=$(ECO2_START).odb ECO2_NETLIST=$@.part \
+	$(PNR_RUN) $(PNR_LOG) $(ECO2_BUILD)/logs/netlist.log $(ECO2_FLOW)/netlist.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(ECO2_BUILD)/logs/netlist.log; exit 1; }
+	@mv $@.part $@
+
+$(ECO2_BUILD)/taps.tcl: $(ECO2_BUILD)/start.v $(ECO2_FLOW)/taps.py $(KIT_SLOW_LIB)
+	$(PYTHON) $(ECO2_FLOW)/taps.py $(KIT_SLOW_LIB) $< $@ '\u_ahb_slave.ahb_hrdata'
+
+# STAGES
+# The wiring of the spare cells, the incremental route, and the final
+# database with its reports on extracted wires.
+ECO2_STAGE_FILES := $(ECO2_SETTINGS) $(TOP_SETTINGS_FILES) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(PNR_PROCS) \
+                    $(TOP_FLOW)/domains.tcl $(TOP_FLOW)/chains.tcl $(TOP_FLOW)/corners.tcl flow/common/rc.tcl \
+                    flow/common/parasitics.tcl
+
+$(ECO2_BUILD)/wire.stamp: $(ECO2_START).odb $(ECO2_BUILD)/taps.tcl $(ECO2_FLOW)/wire.tcl $(ECO2_STAGE_FILES) FORCE
+	$(call stamp,$(PNR_RUN))
+$(ECO2_BUILD)/route.stamp: $(ECO2_BUILD)/1_wire.odb $(ECO2_FLOW)/route.tcl $(ECO2_STAGE_FILES) FORCE
+	$(call stamp,$(PNR_RUN))
+$(ECO2_BUILD)/final.stamp: $(ECO2_BUILD)/2_route.odb $(ECO2_FLOW)/final.tcl $(ECO2_STAGE_FILES) \
+                           $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/corner_slack.tcl \
+                           $(TOP_FLOW)/hold.tcl $(TOP_FLOW)/report.tcl flow/common/parasitics.tcl $(KIT_RCX) FORCE
+	$(call stamp,$(PNR_RUN))
+
+$(ECO2_BUILD)/1_wire.odb: $(ECO2_BUILD)/wire.stamp
+	$(call eco2_stage,wire,ECO2_START=$(ECO2_START).odb ECO2_TAPS=$(ECO2_BUILD)/taps.tcl)
+
+$(ECO2_BUILD)/2_route.odb: $(ECO2_BUILD)/route.stamp
+	$(call eco2_stage,route,)
+
+$(ECO2_BUILD)/3_final.odb: $(ECO2_BUILD)/final.stamp
+	$(call eco2_stage,final,)
+
+$(ECO2_BUILD)/3_final.def: $(ECO2_BUILD)/3_final.odb
+	@test -s $@
+
+eco2-wire: $(ECO2_BUILD)/1_wire.odb
+eco2-route: $(ECO2_BUILD)/2_route.odb
+eco2-final: $(ECO2_BUILD)/3_final.def
+eco2-gds: $(ECO2_BUILD)/3_final.gds
+.PHONY: eco2-wire eco2-route eco2-final eco2-gds
+
+define eco2_stage
+	@mkdir -p $(ECO2_BUILD)/logs
+	@date -u +"%H:%M:%S start eco2 $(1)"
+	$(2) $(PNR_RUN) $(PNR_LOG) $(ECO2_BUILD)/logs/$(1).log $(ECO2_FLOW)/$(1).tcl > /dev/null 2>&1 \
+	  || { tail -30 $(ECO2_BUILD)/logs/$(1).log; exit 1; }
+	$(PNR_LOG_CHECK) $(ECO2_BUILD)/logs/$(1).log
+	@grep -h "^eco2: \|^router markers" $(ECO2_BUILD)/logs/$(1).log || true
+	@date -u +"%H:%M:%S end eco2 $(1)"
+	@test -s $@
+endef
