@@ -178,6 +178,7 @@ module scan_shift_tb;
   realtime enable_latest = 0;
   int      spare_sinks = 0;
   int      spare_faults = 0;
+  int      used_spares = 0;
   event    tally;
 
   always @(posedge clk_core) begin
@@ -261,7 +262,8 @@ module scan_shift_tb;
     $display("scan_en pulses %0d, sinks %0d, with every rise %0d, low at their clock edge %0d, latest rise %.3f ns after the port",
              pulses, enable_sinks, enable_whole, enable_late, enable_latest);
     if (pulses == 0 || enable_sinks == 0 || enable_whole != enable_sinks || enable_late != 0) failed++;
-    $display("spare flops %0d, with their scan enable off its tie %0d", spare_sinks, spare_faults);
+    $display("spare flops %0d, with their scan enable off its tie %0d, used on a chain %0d",
+             spare_sinks, spare_faults, used_spares);
     if (spare_faults != 0) failed++;
 `endif
     $display("scan_out[0] changes up to %.3f ns after clk_core rises", output_delay);
@@ -315,11 +317,38 @@ module scan_shift_enable_probe (input wire CLK, input wire SCE);
     end
     return 0;
   endfunction
-  bit spare = is_spare($sformatf("%m"));
+  // A spare flop that a metal-only change put on a chain is named in
+  // +used_spares and is checked as a scan flop.
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit is_used(string path);
+    string names;
+    string name = "";
+    if (!$value$plusargs("used_spares=%s", names)) return 0;
+    names = {names, ","};
+    for (int i = 0; i < names.len(); i++) begin
+      if (names[i] != ",") begin
+        name = {name, names.substr(i, i)};
+      end else begin
+        if (name.len() > 0 && contains(path, {".", name, "."})) return 1;
+        name = "";
+      end
+    end
+    return 0;
+  endfunction
+
+  bit used = is_spare($sformatf("%m")) && is_used($sformatf("%m"));
+  bit spare = is_spare($sformatf("%m")) && !used;
 
   initial begin
     if (spare) scan_shift_tb.spare_sinks++;
     else scan_shift_tb.enable_sinks++;
+    if (used) scan_shift_tb.used_spares++;
   end
 
   always @(posedge SCE) begin

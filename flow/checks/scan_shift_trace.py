@@ -113,8 +113,9 @@ class Module:
         return pin in ("Q", "X", "Y", "GCLK", "L_HI", "L_LO")
 
 
-def walk(module, net, lanes, path):
-    """Follow a net back to a port of the module. Returns (port, flops, inversions)."""
+def walk(module, net, lanes, path, members=None):
+    """Follow a net back to a port of the module. Returns (port, flops, inversions),
+    and adds the module's own flops to members where given."""
     flops = 0
     inversions = 0
     for _ in range(1_000_000):
@@ -129,6 +130,8 @@ def walk(module, net, lanes, path):
             if pin != "Q":
                 raise SystemExit(f"{path}: chain leaves {instance} through {pin}")
             flops += 1
+            if members is not None:
+                members.append(instance)
             net = pins.get("SCD")
         elif BUFFERS.match(cell):
             net = pins.get("A")
@@ -223,8 +226,10 @@ def main():
         faults = spef_faults(spef, module)
         print(f"{level} parasitics and netlist differ in {len(faults)} names {' '.join(faults[:5])}")
         failed = failed or bool(faults)
+    top_members = []
+    lane_members = []
     for chain in range(TOP_CHAINS):
-        port, flops, inversions = walk(top, f"scan_out[{chain}]", lane, f"scan_out[{chain}]")
+        port, flops, inversions = walk(top, f"scan_out[{chain}]", lane, f"scan_out[{chain}]", top_members)
         note = ""
         if port != f"scan_in[{chain}]":
             note += f" starts at {port}"
@@ -238,24 +243,33 @@ def main():
         print(f"chain {chain:2d} length {flops:5d}{note}")
 
     for chain in range(LANE_CHAINS):
-        port, flops, inversions = walk(lane, f"scan_out[{chain}]", None, f"sad_lane/scan_out[{chain}]")
+        port, flops, inversions = walk(lane, f"scan_out[{chain}]", None, f"sad_lane/scan_out[{chain}]", lane_members)
         print(f"lane chain {chain} length {flops:5d} from {port}, {inversions} inversions")
 
-    # Spare flops stay off the chains by design; the floorplan checks hold
-    # their ties.
+    # Spare flops stay off the chains until a metal-only change uses one,
+    # which then joins a chain; the floorplan checks hold the ties of the
+    # others. The simulation takes the used ones as scan flops.
     def flops_of(module, spare):
         return sum(1 for name, (cell, _) in module.instances.items()
                    if FLOPS.match(cell) and bool(SPARE.match(name)) == spare)
 
-    flop_count = flops_of(top, False) + LANES * flops_of(lane, False)
+    used = sorted(name for name in top_members if SPARE.match(name))
+    lane_used = sorted(name for name in lane_members if SPARE.match(name))
+    flop_count = flops_of(top, False) + LANES * flops_of(lane, False) + len(used) + LANES * len(lane_used)
     spares = flops_of(top, True) + LANES * flops_of(lane, True)
-    print(f"{spares} spare flops, on no chain")
+    if used or lane_used:
+        print(f"{spares} spare flops, {len(used) + LANES * len(lane_used)} of them on a chain: {' '.join(used + lane_used)}")
+    else:
+        print(f"{spares} spare flops, on no chain")
     if sum(lengths) != flop_count:
         print(f"{sum(lengths)} of {flop_count} scan flops are on a chain")
         failed = True
 
+    plusargs = [f"+chain_length_{chain}={length}" for chain, length in enumerate(lengths)]
+    if used or lane_used:
+        plusargs.append("+used_spares=" + ",".join(used + lane_used))
     with open(out_path, "w") as file:
-        file.write(" ".join(f"+chain_length_{chain}={length}" for chain, length in enumerate(lengths)) + "\n")
+        file.write(" ".join(plusargs) + "\n")
     return 1 if failed else 0
 
 

@@ -222,20 +222,27 @@ def main():
     stitched = set().union(*chains.values())
 
     # SPARE FLOPS
-    # They stay off the chains, with data, scan data and scan enable tied low
-    # and the reset tied high.
+    # Unused ones stay off the chains, with data, scan data and scan enable
+    # tied low and the reset tied high. One that a metal-only change uses is
+    # on a chain and has no pin left on a tie.
     spares = {name for name in flops if name.startswith("spare_")}
     if "spare_share" in s and not spares:
         faults.append("the settings ask for spare cells and the layout has no spare flop")
-    for name in sorted(spares):
-        for pin, tie in (("D", "sg13g2_tielo"), ("SCD", "sg13g2_tielo"), ("SCE", "sg13g2_tielo"),
-                         ("RESET_B", "sg13g2_tiehi")):
+    ties = (("D", "sg13g2_tielo"), ("SCD", "sg13g2_tielo"), ("SCE", "sg13g2_tielo"), ("RESET_B", "sg13g2_tiehi"))
+    used = spares & stitched
+    for name in sorted(spares - used):
+        for pin, tie in ties:
             source = layout.upstream((name, pin))
             if not source or source[0] == "PIN" or layout.cells[source[0]][0] != tie:
                 faults.append(f"spare flop {name} has {pin} from {source}, not from {tie}")
-    if spares & stitched:
-        faults.append(f"{len(spares & stitched)} spare flops are on a chain")
-    if flops - spares != stitched:
+    for name in sorted(used):
+        for pin, tie in ties:
+            source = layout.upstream((name, pin))
+            if not source or source[0] != "PIN" and layout.cells[source[0]][0] in ("sg13g2_tielo", "sg13g2_tiehi"):
+                faults.append(f"spare flop {name} is on a chain with {pin} from {source}")
+    if used:
+        print(f"spare flops: {len(used)} of {len(spares)} on a chain, used by a change: {' '.join(sorted(used))}")
+    if flops - spares != stitched - used:
         faults.append(f"{len(flops - spares - stitched)} scan flops are on no chain")
 
     # TOPMETAL2 SPACING
