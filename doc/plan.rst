@@ -1117,3 +1117,172 @@ so that a change to the compact scripts cannot move the reference along
 with the grade. Placement and logic are new and are not kept. The
 lane keeps the compact lane's outline, pin corridor and pin order, so the
 top places the four lanes as release 1.2 did.
+
+SAD runs (ECO 2, release 1.4)
+-----------------------------
+
+Release 1.4 changes when INT_STATUS.sad_high is set: a word at the east
+port sets the core's event only when it is above the limit and the word
+accepted just before it in the same line was too (interface
+specification, section SAD runs). ID reads 5AD0_0101. The change is made
+in metal alone on release 1.3's routed top, from that release's spare
+cells, so that the base layers of both levels stay as released and only
+the metal masks are remade. The lanes are release 1.3's, byte for byte.
+
+Logic
+~~~~~
+
+The RTL adds one register, ``previous_high``, in ``sad_top`` beside the
+event register ``sad_high``::
+
+   previous_high <= accept ? above && !disp_last : previous_high
+   sad_high      <= accept && above && previous_high
+
+Here ``accept`` is ``disp_valid && disp_ready`` and ``above`` is the
+comparison of ``disp_data[15:0]`` with the core's copy of the limit.
+Release 1.3's netlist already has both as nets: ``accept`` is the D input
+of the register ``result_out``, and the old D input of ``sad_high``
+(``accept && above``) comes from a ``nor2b`` whose other input is
+``!above``. So the rule needs four cells of a spare group:
+
+========  ==================  ==========================================
+cell      inputs              output
+========  ==================  ==========================================
+nor2      ``!above``,         ``above && !disp_last``
+          ``disp_last``
+mux2      S ``accept``,       D of the flop
+          A0 the flop's Q,
+          A1 the nor2
+sdfrbpq   D the mux2,         ``previous_high``
+          reset, scan
+and2      old D of            new D of ``sad_high``
+          ``sad_high``,
+          ``previous_high``
+========  ==================  ==========================================
+
+``disp_last`` is taken at the Q of the output stage's flag register
+(``u_disp_skid.out_flags``), ahead of the port's output buffer. The
+event is still registered at the edge that accepts the second word, so
+it adds no ``clk_core`` cycle before the status mirror, and the mirror's
+bounds hold unchanged.
+
+ID bit 0 reads 0 in release 1.3, so the read data register of bit 0
+(``ahb_hrdata[0]``) takes an or2 of its old D and the read decode's
+select of address 0. The select is found by its function: among the nets
+of the read mux of all 32 bits, the ECO's tap script evaluates every gate
+over the 1,024 word addresses with the registers behind the mux drawn at
+random, and takes the net that is 1 for address 0 alone (``_01118_``,
+from a ``nor2b_2``; its buffered copy ``net3100`` is the only other).
+Equivalence with the resynthesized RTL proves the choice.
+
+Groups and distances
+~~~~~~~~~~~~~~~~~~~~
+
+Each part takes the nearest spare group that still has every cell that it
+needs unused, measured from the mean place of the registers it joins
+(``sad_high``, ``result_out`` and the flag register for the rule,
+``ahb_hrdata[0]`` for the ID). Distances are Manhattan, between cell
+centers, in release 1.3's layout:
+
+============  ===================  ==========================================
+part          group                distance
+============  ===================  ==========================================
+run rule      ``spare_spine_16``   flop 66 um from ``sad_high`` and 82 um from
+                                   ``accept``'s AND, the and2 53 um from
+                                   ``sad_high``'s D
+ID            ``spare_spine_12``   or2 118 um from ``ahb_hrdata[0]``, 81 um
+                                   from the select's gate
+============  ===================  ==========================================
+
+The group's flop hangs on ``clknet_leaf_65``, the same ``clk_core`` leaf
+as ``sad_high`` and ``result_out``, so the new register-to-register paths
+see no skew between leaves.
+
+Nets broken and made
+~~~~~~~~~~~~~~~~~~~~
+
+* Broken: the D pin of ``sad_high`` leaves ``_04969_`` (old D), the D pin
+  of ``ahb_hrdata[0]`` leaves ``net3176`` (old read mux), the scan data
+  pin of the chain register that the flop goes ahead of leaves its net,
+  and eleven inputs of the five spare cells leave their tie nets.
+* Made: ``previous_high`` (flop Q to mux2 A0, and2 B and the next chain
+  register's scan data), ``eco2_run_next`` (nor2 to mux2),
+  ``eco2_run_hold`` (mux2 to flop D), ``eco2_sad_high_d`` (and2 to
+  ``sad_high``) and ``eco2_read_data_0`` (or2 to ``ahb_hrdata[0]``).
+* Gaining loads: ``accept``, ``!above``, ``disp_last``, the old D nets,
+  the ID select, one core reset net and one scan enable net.
+
+That is 18 nets with a changed pin. Their wires are removed and routed
+again incrementally on the top's layers, and the router may move
+neighbours' wires to make way. Antenna violations are cured by bridges
+on upper metal alone, never by a diode or a repeater. The route stage
+fails if any cell was added, moved or changed.
+
+Reset and scan of the flop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Reset: the flop's RESET_B leaves its tiehi for the net of the nearest
+  core register whose reset comes from the same root as ``sad_high``'s
+  and has room under the Liberty fanout limit of 8. That is ``net3357``
+  (a buffer of the core reset tree beside ``u_config.dst_data[12]``),
+  which goes from 7 to 8 loads. So ``rst_core_n`` clears the memory of
+  the previous word, as the specification requires.
+* Clock: the flop stays on its release 1.3 leaf. The clock tree keeps its
+  cells, places and sinks.
+* Scan: the flop goes into the core chain just ahead of the nearest core
+  register on a chain (``u_config.dst_data[12]``, chain 18), takes the
+  scan data net that fed it and feeds its scan data pin from
+  ``previous_high``. Its scan enable comes from the nearest scan enable
+  net with room (``net1023``, 2 to 3 loads). Chain 18 grows from 978 to
+  979 flops. The scan shift simulation runs the new length with no delay
+  and at both corners, and its enable probe checks the flop like every
+  scan flop.
+
+Timing at 6.666 ns
+~~~~~~~~~~~~~~~~~~
+
+The new paths, from the ECO's final stage on extracted wires (the flow's
+own extraction, sign-off's corner scaling):
+
+===================================  ========  ========  ========
+path                                 slow      fast      budget
+                                     setup     hold
+===================================  ========  ========  ========
+``disp_ready`` port to the flop's D  +1.241    +0.254    3.4 ns in
+``!above`` to the flop's D           +2.233    +0.369
+``sad_high`` new D                   +0.899    +0.254
+``previous_high`` to ``sad_high``    +5.473    +0.258
+``previous_high`` to the chain       n/a       +0.136    (shift)
+ID select to ``ahb_hrdata[0]``       +1.545    +0.388    4.5 ns in
+===================================  ========  ========  ========
+
+The port budgets are the specification's (``disp_ready`` 3.4 ns, AHB
+4.5 ns). The worst new setup slack is that of ``sad_high``'s D, 0.9 ns,
+and the worst new hold slack is 0.136 ns, well above the top's thinnest,
++0.031 ns (flat +0.025 ns) on ``rf_data`` into ingress, which the change
+does not touch. The top's own worst setup stays +0.178 ns on the IQ bus.
+No path needs a new or resized cell, so no repair was needed; one would
+have had to use spare buffers and inverters or the routes.
+
+Unused after the change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Five of the top's 437 spare cells are used: four of ``spare_spine_16``
+and the or2 of ``spare_spine_12``. The other flop of ``spare_spine_16``,
+its inverters, buffers, nand2s, second nor2, or2 and xor2, every cell of
+``spare_spine_12`` but its or2, the 21 other top groups and all 29 groups
+of each lane stay tied as before. Tie cells whose last load was taken
+stay in place, driving nothing.
+
+Checks and the frozen comparison
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off configuration ``sad_top_eco2`` has release 1.3's limits and a
+frozen table against release 1.3's routed top, which make builds in the
+same run and checks byte for byte against the released DEF. It keeps the
+base layers, the clock tree, ports, pins, pin order and outline, and its
+goals allow no cell added, removed, moved or resized. Equivalence proves
+the ECO's netlist against the synthesis of the twice-patched RTL. The
+floorplan and scan checks take a spare flop on a chain as a used
+register, whose pins must all have left their ties, and hold the unused
+ones to their ties as before.
