@@ -92,7 +92,7 @@ $(ECO2_BUILD)/route.stamp: $(ECO2_BUILD)/1_wire.odb $(ECO2_FLOW)/route.tcl $(ECO
 	$(call stamp,$(PNR_RUN))
 $(ECO2_BUILD)/final.stamp: $(ECO2_BUILD)/2_route.odb $(ECO2_FLOW)/final.tcl $(ECO2_STAGE_FILES) \
                            $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/corner_slack.tcl \
-                           $(TOP_FLOW)/hold.tcl $(TOP_FLOW)/report.tcl flow/common/parasitics.tcl $(KIT_RCX) FORCE
+                           $(TOP_FLOW)/hold.tcl $(TOP_FLOW)/report.tcl $(KIT_RCX) FORCE
 	$(call stamp,$(PNR_RUN))
 
 $(ECO2_BUILD)/1_wire.odb: $(ECO2_BUILD)/wire.stamp
@@ -104,8 +104,22 @@ $(ECO2_BUILD)/2_route.odb: $(ECO2_BUILD)/route.stamp
 $(ECO2_BUILD)/3_final.odb: $(ECO2_BUILD)/final.stamp
 	$(call eco2_stage,final,)
 
-$(ECO2_BUILD)/3_final.def: $(ECO2_BUILD)/3_final.odb
+$(ECO2_BUILD)/3_final.def: $(ECO2_BUILD)/3_final.odb $(ECO2_BUILD)/timing_func.txt $(ECO2_BUILD)/timing_shift.txt
 	@test -s $@
+
+# Each mode's timing of the change's own paths, in a session of its own.
+ECO2_MODE_SDC_func  := $(TOP_SDC_FUNC)
+ECO2_MODE_SDC_shift := $(TOP_SDC_SHIFT)
+
+$(ECO2_BUILD)/timing_%.txt: $(ECO2_BUILD)/3_final.odb $(ECO2_FLOW)/timing.tcl $(ECO2_STAGE_FILES) \
+                            $(TOP_FLOW)/corner_slack.tcl $(KIT_RCX)
+	@mkdir -p $(ECO2_BUILD)/logs
+	ECO2_MODE=$* ECO2_MODE_SDC=$(ECO2_MODE_SDC_$*) $(PNR_RUN) $(PNR_LOG) $(ECO2_BUILD)/logs/timing_$*.log \
+	  $(ECO2_FLOW)/timing.tcl > /dev/null 2>&1 || { tail -30 $(ECO2_BUILD)/logs/timing_$*.log; exit 1; }
+	$(PNR_LOG_CHECK) $(ECO2_BUILD)/logs/timing_$*.log
+	@grep -h "^eco2: \|^slow\|^fast" $(ECO2_BUILD)/logs/timing_$*.log > $@.part
+	@mv $@.part $@
+	@grep -h "^slow\|^fast" $@
 
 eco2-wire: $(ECO2_BUILD)/1_wire.odb
 eco2-route: $(ECO2_BUILD)/2_route.odb
@@ -123,3 +137,21 @@ define eco2_stage
 	@date -u +"%H:%M:%S end eco2 $(1)"
 	@test -s $@
 endef
+
+# PICTURE
+# The README's view of the change: the spine between the two spare groups
+# that it took, with the cells that it wired and the nets that it made
+# highlighted, cut to eight colours.
+ECO2_PICTURE_AREA := 1440 930 2220 1130
+ECO2_PICTURE_NETS := previous_high eco2_run_next eco2_run_hold eco2_sad_high_d eco2_read_data_0
+
+$(ECO2_BUILD)/used_spares.txt: $(ECO2_BUILD)/3_final.def $(ECO2_FLOW)/used_spares.py
+	$(PYTHON) $(ECO2_FLOW)/used_spares.py $< $@
+
+doc/sad_top_eco2_cells.png: $(ECO2_BUILD)/used_spares.txt $(ECO2_BUILD)/3_final.def $(ECO2_FLOW)/picture.tcl
+	@mkdir -p $(ECO2_BUILD)/logs
+	ECO2_PICTURE_DEF=$(ECO2_BUILD)/3_final.def ECO2_PICTURE_CELLS=$< ECO2_PICTURE_AREA="$(ECO2_PICTURE_AREA)" \
+	ECO2_PICTURE_NETS="$(ECO2_PICTURE_NETS)" ECO2_PICTURE_PNG=$(ECO2_BUILD)/cells.png \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init $(ECO2_FLOW)/picture.tcl > $(ECO2_BUILD)/logs/picture.log 2>&1 \
+	  || { tail -20 $(ECO2_BUILD)/logs/picture.log; exit 1; }
+	convert $(ECO2_BUILD)/cells.png -resize 1000x -colors 8 $@
