@@ -18,7 +18,13 @@ and before any ECO run was judged, and its findings changed the scripts
 requirements and that section. That section was written after the grade's
 first flow runs of both levels and before any sign-off run of the grade
 was judged, and the findings changed the scripts (G1, G4, G5, G6, G10) as
-well as the plan.
+well as the plan. Findings H1 to H6 come from a review of the second ECO
+(the plan, section SAD runs), given only the requirements and that section,
+with read access to the layouts before and after the change. That section
+and the ECO's stage scripts were written and first run before the review,
+together with a sign-off run of the logic, layout and timing groups, so
+the review checked a working change. Its findings corrected the plan's
+figures and added the timing reports of H4.
 
 In the last column, bench runs are named as the testbench names them, the
 model tests are in ``model/test_model.py``, and the project checks and
@@ -508,3 +514,66 @@ sign-off runs are recorded under ``runs/``.
      - The hold-buffer check now leaves decap, filler and spare cells out
        of the standard-cell area.
      - Project check hold_buffers (``runs/release_1_3.rst``).
+   * - H1
+     - The plan's distances of the run rule's cells were wrong: measured
+       between cell centers, the flop is 101.8 um from ``sad_high`` (66 in
+       the plan) and 129.8 um from ``accept``'s AND (82), and the and2
+       118.0 um from ``sad_high`` (53).
+     - low
+     - The plan gives the measured figures and the next group's distance
+       (``spare_spine_18``, 135.6 um against 122.5). The choice of group
+       stands.
+     - The wire stage's log of the release run prints each part's group
+       and mean distance.
+   * - H2
+     - The plan counted eleven inputs leaving their ties, where the five
+       cells free thirteen (or2 A and B, flop RESET_B, and2 and nor2 A and
+       B, mux2 A0, A1 and S, flop D, SCD and SCE), and 437 spare cells,
+       where 115 of those are ties.
+     - low
+     - Counts corrected: 13 inputs, 322 spare gates and flops in the top.
+     - Plan, section SAD runs.
+   * - H3
+     - The timing table mixed figures of different nets: the hold given for
+       the new D of ``sad_high`` was that of the mux2's net, and the row
+       ``previous_high`` to ``sad_high`` carried the new D's figure.
+     - low
+     - The table gives one row for each net or pin, with the values as the
+       stage prints them.
+     - ECO timing sessions, ``timing_func.txt`` and ``timing_shift.txt`` of
+       the release run.
+   * - H4
+     - The figure marked "(shift)" came from the functional session, the
+       shift report overwrote the functional one, and the final stage
+       printed no line for the flop's scan data, scan enable and reset pins
+       or for the paths whose nets gained load (``disp_last`` with 416 um of
+       wire, ``accept`` into ``result_out``). The shift constraints were
+       also read on top of the functional ones in one session, so the
+       functional case analysis of ``scan_en`` stayed in force.
+     - medium
+     - Each mode is timed in a session of its own (``timing.tcl``), with a
+       report file per mode, and prints a line for every new net and for
+       the flop's SCD, SCE and RESET_B, ``result_out``'s D, ``sad_high``'s
+       scan data and the ``disp_last`` port. Every one meets: worst new
+       setup +0.899 ns, worst new hold +0.136 ns.
+     - ECO stage reports of the release run (``eco2_final_func_*`` and
+       ``eco2_final_shift_*``).
+   * - H5
+     - The plan said the new register-to-register paths see no skew between
+       leaves. Only ``previous_high`` to ``sad_high`` and the flop's own
+       loop stay on ``clknet_leaf_65``; the output stage's registers, the
+       limit copy and both scan neighbours are on other leaves, some behind
+       clock gates, and the thinnest new hold (0.136 ns) is on one of the
+       scan hops.
+     - low
+     - Sentence corrected. The paths are timed with propagated clocks.
+     - As H4.
+   * - H6
+     - No flat run over both levels backed the ECO: the final stage times
+       the top with the lanes by their views, and the plan's flat hold
+       figure was release 1.3's.
+     - medium
+     - Flat timing over both levels in both modes at both corners is a
+       project check of ``make release VARIANT=eco2``, on sign-off's
+       extraction of the ECO's layout.
+     - Release 1.4 record, check flat_timing.

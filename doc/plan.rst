@@ -1187,16 +1187,24 @@ centers, in release 1.3's layout:
 ============  ===================  ==========================================
 part          group                distance
 ============  ===================  ==========================================
-run rule      ``spare_spine_16``   flop 66 um from ``sad_high`` and 82 um from
-                                   ``accept``'s AND, the and2 53 um from
-                                   ``sad_high``'s D
+run rule      ``spare_spine_16``   122.5 um on average from the three
+                                   registers' mean place (the next group,
+                                   ``spare_spine_18``, 135.6 um). The flop is
+                                   102 um from ``sad_high`` and 130 um from
+                                   ``accept``'s AND, the and2 118 um from
+                                   ``sad_high``
 ID            ``spare_spine_12``   or2 118 um from ``ahb_hrdata[0]``, 81 um
                                    from the select's gate
 ============  ===================  ==========================================
 
-The group's flop hangs on ``clknet_leaf_65``, the same ``clk_core`` leaf
-as ``sad_high`` and ``result_out``, so the new register-to-register paths
-see no skew between leaves.
+So the new D of ``sad_high`` runs out to the and2 and back, about 110 um
+each way on the routed wires. The group's flop hangs on
+``clknet_leaf_65``, the same ``clk_core`` leaf as ``sad_high`` and
+``result_out``, so ``previous_high`` to ``sad_high`` and the flop's own
+hold loop see no skew between leaves. The other new paths start on other
+leaves, several of them behind clock gates (the output stage's registers,
+the core's copy of the limit, the chain neighbours), and are timed with
+propagated clocks like the rest.
 
 Nets broken and made
 ~~~~~~~~~~~~~~~~~~~~
@@ -1204,7 +1212,7 @@ Nets broken and made
 * Broken: the D pin of ``sad_high`` leaves ``_04969_`` (old D), the D pin
   of ``ahb_hrdata[0]`` leaves ``net3176`` (old read mux), the scan data
   pin of the chain register that the flop goes ahead of leaves its net,
-  and eleven inputs of the five spare cells leave their tie nets.
+  and thirteen inputs of the five spare cells leave their tie nets.
 * Made: ``previous_high`` (flop Q to mux2 A0, and2 B and the next chain
   register's scan data), ``eco2_run_next`` (nor2 to mux2),
   ``eco2_run_hold`` (mux2 to flop D), ``eco2_sad_high_d`` (and2 to
@@ -1241,34 +1249,46 @@ Reset and scan of the flop
 Timing at 6.666 ns
 ~~~~~~~~~~~~~~~~~~
 
-The new paths, from the ECO's final stage on extracted wires (the flow's
-own extraction, sign-off's corner scaling):
+The new paths, from the ECO's timing sessions on extracted wires (the
+flow's own extraction with sign-off's corner scaling), one session a mode.
+Each row is the worst path through the named net or to the named pin, as
+the stage prints it:
 
-===================================  ========  ========  ========
-path                                 slow      fast      budget
-                                     setup     hold
-===================================  ========  ========  ========
-``disp_ready`` port to the flop's D  +1.241    +0.254    3.4 ns in
-``!above`` to the flop's D           +2.233    +0.369
-``sad_high`` new D                   +0.899    +0.254
-``previous_high`` to ``sad_high``    +5.473    +0.258
-``previous_high`` to the chain       n/a       +0.136    (shift)
-ID select to ``ahb_hrdata[0]``       +1.545    +0.388    4.5 ns in
-===================================  ========  ========  ========
+====================================  =========  =========  ===============
+net or pin                            slow       fast       worst setup from
+                                      setup      hold
+====================================  =========  =========  ===============
+``eco2_run_next`` (nor2 to mux2)      +2.233     +0.369     ``out_payload``
+``eco2_run_hold`` (mux2 to flop D)    +1.241     +0.254     ``disp_ready``
+``previous_high``                     +5.473     +0.136     the flop
+``eco2_sad_high_d`` (new D)           +0.899     +0.258     ``disp_ready``
+``eco2_read_data_0`` (or2 to D)       +1.545     +0.388     ``ahb_haddr[9]``
+flop SCD (shift)                      +38.882    +0.188     chain neighbour
+flop SCE (shift)                      +14.818    +2.807     ``scan_en``
+flop RESET_B (recovery, removal)      +1.924     +1.438     reset release
+``result_out`` D (accept's load)      +1.534     +0.199     ``disp_ready``
+``disp_last`` port (longer wire)      +1.349     +0.362     flag register
+====================================  =========  =========  ===============
 
-The port budgets are the specification's (``disp_ready`` 3.4 ns, AHB
-4.5 ns). The worst new setup slack is that of ``sad_high``'s D, 0.9 ns,
-and the worst new hold slack is 0.136 ns, well above the top's thinnest,
-+0.031 ns (flat +0.025 ns) on ``rf_data`` into ingress, which the change
-does not touch. The top's own worst setup stays +0.178 ns on the IQ bus.
-No path needs a new or resized cell, so no repair was needed; one would
-have had to use spare buffers and inverters or the routes.
+The functional and shift sessions give the same hold figures where a path
+is timed in both. The worst new hold, 0.136 ns, is ``previous_high`` into
+the next chain register's scan data. The port budgets are the
+specification's (``disp_ready`` 3.4 ns, AHB 4.5 ns), so 3.04 ns remain
+inside the block for ``disp_ready`` after uncertainty, of which the new
+D of ``sad_high`` uses 2.14 ns. The top's thinnest hold stays +0.035 ns
+in this session (sign-off's +0.031 ns, flat +0.025 ns in release 1.3) on
+``rf_data`` into ingress, which the change does not touch, and its worst
+setup stays +0.178 ns on the IQ bus. Flat timing over both levels is the
+project check of the release run. No path needs a new or resized cell, so
+no repair was needed; one would have had to use spare buffers and
+inverters or the routes.
 
 Unused after the change
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Five of the top's 437 spare cells are used: four of ``spare_spine_16``
-and the or2 of ``spare_spine_12``. The other flop of ``spare_spine_16``,
+Five of the top's 322 spare gates and flops (437 cells with their 115
+ties) are used: four of ``spare_spine_16`` and the or2 of
+``spare_spine_12``. The other flop of ``spare_spine_16``,
 its inverters, buffers, nand2s, second nor2, or2 and xor2, every cell of
 ``spare_spine_12`` but its or2, the 21 other top groups and all 29 groups
 of each lane stay tied as before. Tie cells whose last load was taken
