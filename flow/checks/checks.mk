@@ -25,7 +25,7 @@ CHECK_SDC_func  := $(TOP_SDC_FUNC)
 CHECK_SDC_shift := $(TOP_SDC_SHIFT)
 CHECK_CORNERS  := slow fast
 
-CHECKS := flat_timing clock_report hold_buffers tm2_spacing lane_utilization top_aspect_channels iq_bus
+CHECKS := flat_timing clock_report hold_buffers tm2_spacing lane_utilization top_aspect_channels iq_bus $(CHECK_EXTRA)
 
 checks:
 	@failed=0; for check in $(CHECKS); do \

@@ -51,10 +51,22 @@ grade-ci:
 	unset LANE_BUILD TOP_BUILD TOP_LANE_VIEWS; \
 	$(MAKE) --no-print-directory VARIANT=150mhz lane lane-check lane-early
 
+# The second ECO's sources: the twice-patched copy, judged by sign-off's
+# lock, design and bench groups of the ECO's configuration, which reads the
+# supply sources of the 150 MHz top's power grid stage, built here through
+# that stage from the grade's placed lane.
+eco2-ci:
+	unset LANE_BUILD TOP_BUILD TOP_LANE_VIEWS; \
+	$(MAKE) --no-print-directory VARIANT=150mhz top-pdn
+	unset LANE_BUILD TOP_BUILD TOP_LANE_VIEWS; \
+	$(MAKE) --no-print-directory VARIANT=eco2 eco2-designs
+	$(SIGNOFF) run signoff/sad_top_eco2.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  --out build/150mhz/eco2/ci/signoff_function
+
 TEST_STEPS := test-model test-lane-bench test-top-units test-bench
 # The top's sign-off configuration reads the supply sources that its power
 # grid stage writes, so the flows run ahead of the sign-off steps.
-CI_STEPS   := $(TEST_STEPS) lane-ci top-ci compact-ci eco1-ci grade-ci signoff-top-function signoff-lane-function
+CI_STEPS   := $(TEST_STEPS) lane-ci top-ci compact-ci eco1-ci grade-ci eco2-ci signoff-top-function signoff-lane-function
 
 test:
 	sh flow/ci/run_steps.sh $(TEST_STEPS)
@@ -62,7 +74,7 @@ test:
 ci:
 	sh flow/ci/run_steps.sh $(CI_STEPS)
 
-.PHONY: compact-ci eco1-ci grade-ci test ci test-model test-lane-bench test-top-units test-bench signoff-top-function signoff-lane-function
+.PHONY: compact-ci eco1-ci grade-ci eco2-ci test ci test-model test-lane-bench test-top-units test-bench signoff-top-function signoff-lane-function
 
 # SIGN-OFF OF BOTH LEVELS
 # Rebuilds the lane and the top to GDS, ECOs included, runs the full

@@ -58,10 +58,25 @@ eco2-synth: $(ECO2_BUILD)/synth.v
 ECO2_START := $(TOP_BUILD)/9_eco
 RELEASE_1_3_TOP_DEF := 52bd47983da4e31664040ceeb9842a156d9ae94fd30c31fefc636042921bdb5d
 
-eco2-frozen-start: $(ECO2_START).def
+RELEASE_1_3_TOP_GDS := b118fa98f5ec1d2cb2071e92688980fdc0a2c04ae4ea28bffc96585136a08659
+
+eco2-frozen-start: $(ECO2_START).def $(ECO2_START).gds
 	@echo "$(RELEASE_1_3_TOP_DEF)  $(ECO2_START).def" | sha256sum -c - \
 	  || { echo "$(ECO2_START).def is not release 1.3's routed top"; exit 1; }
+	@echo "$(RELEASE_1_3_TOP_GDS)  $(ECO2_START).gds" | sha256sum -c - \
+	  || { echo "$(ECO2_START).gds is not release 1.3's top layout"; exit 1; }
 .PHONY: eco2-frozen-start
+
+# BASE LAYERS
+# Every GDS layer that the router does not write, by the kit's stream map,
+# must equal release 1.3's, so that only metal and via masks are remade.
+ifeq ($(VARIANT),eco2)
+CHECK_EXTRA := base_layers
+endif
+
+check-base_layers:
+	@$(PYTHON_EXE) flow/checks/base_layers.py $(KIT_DIR)/sg13g2.map $(ECO2_START).gds $(TOP_FINAL).gds
+.PHONY: check-base_layers
 
 # TAPS
 # The routed netlist of release 1.3's top, and the nets of it that the
