@@ -753,3 +753,50 @@ nearest ``clk_ahb`` leaf. Nothing reads the spares today, so no test or
 check has judged their function, and their faults are untestable.
 
 .. include:: spare_groups_150mhz.rst
+
+SAD runs (release 1.4)
+----------------------
+
+Release 1.4 is release 1.3 with one late functional change, made in metal
+alone on release 1.3's spare cells: INT_STATUS.sad_high is set by a run of
+two words above the limit in one line, not by one word, and ID reads
+5AD0_0101 (interface specification, section SAD runs). Firmware that
+reads ID can tell the two rules apart. It is built with
+``VARIANT=eco2``, and ``make handoff VARIANT=eco2`` writes its views into
+``build/150mhz/eco2/handoff/`` under the same names as before.
+
+What stays as in release 1.3:
+
+* every layer of the top below Metal1, and the lanes whole, so the base
+  masks are reused and only the metal and via masks of the top are made
+  again
+* ports, pins, pin order, outline, the clock tree, budgets, registers other
+  than ID and INT_STATUS.sad_high, resets and their lengths
+* the lane's views, byte for byte: GDS, abstract, netlist, SPEF, timing
+  models and constraints
+* the top's abstract and its functional and shift constraints, byte for
+  byte
+
+What changes:
+
+* the top's GDS on Metal1 to Metal5 and Via1 to Via4, where 18 nets were
+  routed again, and with it the top's netlist, SPEF and timing models
+* five spare cells of the top are now logic: ``spare_spine_16_sdfrbpq_1_0``
+  (the register ``previous_high``), ``spare_spine_16_mux2_1_0``,
+  ``spare_spine_16_nor2_1_0``, ``spare_spine_16_and2_1_0`` and
+  ``spare_spine_12_or2_1_0``. Every other spare cell of the list above
+  stays tied.
+* scan chain 18 takes the reused flop, just ahead of
+  ``u_config.dst_data[12]``:
+
+  ==========  =================  ===========  ===========
+  Chain       Domain             Release 1.3  Release 1.4
+  ==========  =================  ===========  ===========
+  0 to 15     lanes              682 or 683   682 or 683
+  16          ``clk_core``       978          978
+  17          ``clk_core``       978          978
+  18          ``clk_core``       978          979
+  19          ``clk_ahb``        247          247
+  ==========  =================  ===========  ===========
+
+The SoC fills release 1.4 as it fills release 1.3.

@@ -42,3 +42,27 @@ patched design. The copy is remade only when one of its inputs changes.
 ``make eco1-test`` runs on the copy the model's tests, every bench run with
 zero and with random initial values, the top-level unit tests and the
 four-state reset simulation of the RTL.
+
+Second ECO
+----------
+
+Release 1.4 changes release 1.3's INT_STATUS.sad_high to a rule of two
+words in a row and its ID to 5AD0_0101, in metal alone (interface
+specification, section SAD runs). ``eco2.patch`` is one unified diff
+against the sources with ``eco1.patch`` applied, and make applies it after
+that patch. It changes:
+
+* ``ahb_regs`` (ID) and ``sad_top`` (the register ``previous_high`` and the
+  event's rule)
+* the reference model and its tests
+* the testbench, its run list and ``design.json``'s bench runs, the AHB
+  register unit test and the reset simulation from X, and the core period
+  of ``tb/run.sh`` and of the reset simulation, which take release 1.4's
+  6.666 ns
+
+``make eco2-scratch`` lays out ``build/eco2_work/a`` with the first patch
+applied and ``b`` with both, and ``make eco2-patch`` writes the second
+patch from them. ``make eco2-source`` builds the copy in
+``build/150mhz/eco2/src``, and ``make eco2-test`` runs on it the model's
+tests, every bench run with zero and with random initial values, the
+top-level unit tests and the four-state reset simulation of the RTL.
