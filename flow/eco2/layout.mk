@@ -52,6 +52,10 @@ $(ECO2_BUILD)/synth.v: $(ECO2_BUILD)/synth.stamp
 eco2-synth: $(ECO2_BUILD)/synth.v
 .PHONY: eco2-synth
 
+ifeq ($(VARIANT),eco2)
+top-signoff: $(ECO2_BUILD)/synth.v
+endif
+
 # RELEASE 1.3 AS THE START
 # The ECO starts from release 1.3's routed top as make builds it in the same
 # run, which must be the released top byte for byte.
