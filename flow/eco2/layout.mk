@@ -9,7 +9,7 @@ ECO2_SRC      ?= build/150mhz/eco2/src
 ECO2_FLOW     := flow/eco2
 ECO2_TOP_RTL   = $(addprefix $(ECO2_SRC)/,$(patsubst $(ECO1_SRC)/%,%,$(TOP_RTL)))
 ECO2_DESIGNS  := build/150mhz/eco2/designs
-GRADE_PERIOD_eco2 := $(GRADE_PERIOD_150mhz)
+GRADE_PERIOD_eco2  = $(GRADE_PERIOD_150mhz)
 
 # The checks of release 1.4 take the ECO's layout and chains, and the reset
 # simulation the twice-patched RTL and its testbench.
