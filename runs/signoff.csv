@@ -94,3 +94,17 @@ sad_top_eco1,setup_slack_ns,0.643457
 sad_top_eco1,synth_cells,7912
 sad_top_eco1,timed_endpoints,18826
 sad_top_eco1,wire_length_um,1.90031e+06
+sad_top_eco2,bench_cycles_per_result,29
+sad_top_eco2,cell_area_um2,305953
+sad_top_eco2,core_area_um2,5.45452e+06
+sad_top_eco2,die_area_um2,5.69994e+06
+sad_top_eco2,excepted_endpoints,4644
+sad_top_eco2,exceptions,11
+sad_top_eco2,hold_slack_ns,0.03085
+sad_top_eco2,max_delays_ns,6.666
+sad_top_eco2,period_ns,6.666
+sad_top_eco2,power_mw,173.246
+sad_top_eco2,setup_slack_ns,0.177002
+sad_top_eco2,synth_cells,7943
+sad_top_eco2,timed_endpoints,18827
+sad_top_eco2,wire_length_um,1.98254e+06
