@@ -707,9 +707,10 @@ Resets and the run:
   the event. The reset also clears the east output stage, so no word of
   the line in progress reaches the port after it.
 * ``rst_ahb_n`` alone leaves the memory as it is, since it is held in the
-  core domain. The limit in force follows section SAD limit, so a run may
-  span the reset and set the event with the firmware's limit on one word
-  and the reset value on the other, which no word is above.
+  core domain. The limit in force follows section SAD limit: until the
+  reset value arrives in the core, words are still judged by the
+  firmware's limit, so a run can go on across the reset and set the event.
+  Once FFFF is in force no word is above it, and no word sets the event.
 * Both resets together clear the memory, and the core runs on the reset
   value FFFF.
 
