@@ -692,3 +692,59 @@ bench waits for every event.
 Before the change went into the testbench it was judged on scratch copies,
 with and without it, by targets that are gone (``runs/w1c_phase_1.rst``,
 at ``949f465``). They were seen to fail as that record says.
+
+Second ECO
+----------
+
+Release 1.4 adds one project check and changes three for a spare flop that
+a metal-only change has put on a chain. Each was run on the ECO's layout
+in the working copy, where it passed, and on a bad input, where it failed.
+
+================================  ===============================================  =================================================
+Check                             Holds                                            Seen to fail on
+================================  ===============================================  =================================================
+``base_layers`` (new)             every GDS layer of the top that the router does  the ECO's GDS with a 0.5 um square added to
+                                  not write equals release 1.3's                   Activ: ``1/0 (4610644 to 4610645 shapes,
+                                                                                   0.178 um2 differ)``
+floorplan and scan check          a spare flop on a chain has no pin left on a     the ECO's DEF with the reused flop's SCE moved
+                                  tie, and unused ones keep all four ties          back to its tie net: ``spare flop
+                                                                                   spare_spine_16_sdfrbpq_1_0 is on a chain with
+                                                                                   SCE from ('spare_spine_16_tie_low_2', 'L_LO')``
+chain trace of the scan shift     counts a spare flop on a chain as a scan flop    (see the next row: the trace names it to the
+                                  and names it to the simulation                   simulation, which fails without the name)
+scan shift enable probe           the named spare flop sees every ``scan_en``      the slow shift run without ``+used_spares``:
+                                  rise like any scan flop, the others never see    ``spare flops 278, with their scan enable off its
+                                  it high                                          tie 1`` and ``SCAN SHIFT FAIL``
+================================  ===============================================  =================================================
+
+With the ECO's layout the scan shift passed at zero delay and at both
+corners with chain 18 at 979 flops, the slow run counting 14,292 enable
+sinks (the reused flop among them) that each saw all 1,045 rises, and 277
+spare flops with their scan enable on its tie.
+
+The twice-patched testbench's new checks were each run on a broken copy of
+the RTL at 6.666 ns, all twelve runs, in a scratch copy outside the patch:
+
+============================================  =============  ==================================================================
+Broken RTL                                    Runs failing   First message
+============================================  =============  ==================================================================
+single-word rule (release 1.3's)              3, 9, 10       ``single words above the limit, word 0: ... gave INT_STATUS
+                                                             00000004, sad_high expected 0``
+memory not cleared at ``disp_last``           3, 9, 10       ``run across a line's end ... gave 00000004, sad_high expected 0``
+memory not cleared by ``rst_core_n``          10             ``after rst_core_n, word 0 ... gave INT_STATUS 00000004``
+memory cleared by ``rst_ahb_n``               10             ``rst_ahb_n in a run, first word after it: ... sad_high
+                                                             expected 1``
+memory cleared on idle cycles                 3, 7, 9, 10    ``... words 1572 and 1573 ... are above limit 00ff``
+previous word compared with the new limit     3              ``one of five with a new limit each word, word 1: ... expected 1``
+previous word judged by the new limit only    3, 10          ``word before a new limit judged by its own, word 2 ...``
+W1C clear wins over a ``sad_high`` event      3, 9           ``W1C race: sad_high of a run of 3 not seen with the clear
+                                                             issued at 226``
+ID left at 5AD0_0100                          9, 10          ``ID: read 000 gave 5ad00100, expected 5ad00101``
+============================================  =============  ==================================================================
+
+Runs are numbered as in the bench's run list: 3 is ``lengths,sad_runs``,
+7 ``ctrl_midline,limit_traffic``, 9 ``regs,sad_high`` and 10
+``resets,limit_resets,run_resets``. With ID left at 5AD0_0100 the AHB unit
+test and the reset simulation failed too, and the model's tests failed on
+the single-word rule (10 tests), on a memory kept across ``disp_last``
+(3) and on the previous word compared with the current limit (1).
