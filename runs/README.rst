@@ -87,6 +87,17 @@ release_1_3 G          sad_lane  sign-off         +0.820    0         +0.103    
 release_1_3 H          sad_top   sign-off         +1.137    0         +0.040    2         0      293,062     13,690
 release_1_3 I          sad_lane  sign-off         +0.820    0         +0.103    7         0      353,997     22,103
 release_1_3 J          sad_top   sign-off         +0.643    0         +0.040              0      298,222     13,936
+eco2_1                 sad_top   sign-off         +0.177    0         +0.031              0      305,953     14,287
+release_1_4 A          sad_lane  sign-off         +0.353    0         +0.095    3         0      364,765     22,808
+release_1_4 B          sad_top   sign-off         +0.177    0         +0.031              0      305,953     14,287
+release_1_4 C          sad_lane  sign-off         +0.353    0         +0.095    3         0      364,765     22,808
+release_1_4 D          sad_top   sign-off         +0.177    0         +0.031    5         0      305,953     14,287
+release_1_4 E          sad_lane  sign-off         +0.721    0         +0.099    3         0      354,037     22,011
+release_1_4 F          sad_top   sign-off         +1.399    0         +0.054    2         0      289,807     13,385
+release_1_4 G          sad_lane  sign-off         +0.820    0         +0.103    7         0      353,997     22,103
+release_1_4 H          sad_top   sign-off         +1.137    0         +0.040    2         0      293,062     13,690
+release_1_4 I          sad_lane  sign-off         +0.820    0         +0.103    7         0      353,997     22,103
+release_1_4 J          sad_top   sign-off         +0.643    0         +0.040              0      298,222     13,936
 =====================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======
 
 Records without a row judge the function, the project's checks or the
@@ -98,3 +109,10 @@ grade at ``9d47e0d``, which failed sign-off on the testbench alone, and C
 and D the run at ``1667d64`` that signed it off on the same layouts. Rows E
 to J are releases 1.0, 1.1 and 1.2 signed off again at ``1667d64``, each
 layout byte for byte as released.
+
+Row ``eco2_1`` is the second ECO's sign-off run in the working copy, whose
+figures ``runs/signoff.csv`` records. In ``release_1_4``, rows A and B are
+release 1.4's run at ``6d8ef32``; the ECO's top has no overflow figure,
+since its route is incremental. Rows C to J are releases 1.3, 1.0, 1.1
+and 1.2 signed off again at ``6d8ef32``, each layout byte for byte as
+released.
