@@ -22,7 +22,8 @@ with the spine of top logic, the merger SRAMs and the IQ bus between them.
 Release 1.4's top looks the same at this scale: `doc/sad_top_eco2_cells.png`
 shows the spine between the two spare groups that its ECO took, with the
 five spare cells that it wired and the five nets that it made highlighted
-(from `make doc/sad_top_eco2_cells.png VARIANT=eco2`). Release 1.2's top
+(from `make doc/sad_top_eco2_cells.png VARIANT=eco2` on the ECO's final
+DEF, `9724d91a...`, the same file as run `release_1_4`'s). Release 1.2's top
 (`doc/sad_top_eco1.png`) has the same outline and pins, and
 `doc/sad_top_eco1_cells.png` shows the middle of its spine with the 246
 cells that its ECO added highlighted.
@@ -37,8 +38,8 @@ cells that its ECO added highlighted.
 | 1.1 | a7488f2 | compact outline: die 3,015.84 x 1,890.00 um (5.70 mm2), lane 1,442.88 x 748.44 um | `make release VARIANT=compact` | `runs/release_1_1.rst` |
 | 1.0 | 1f5ef03 | first outline: die 3,215.52 x 2,014.74 um (6.48 mm2), lane 1,542.72 x 699.30 um | `make release` | `runs/release_1_0.rst` |
 
-Release 1.4 answers firmware that was interrupted by single outliers of
-speckle: INT_STATUS.sad_high is now set only when a word above the SAD
+Release 1.4 keeps single outliers of speckle from interrupting firmware:
+INT_STATUS.sad_high is now set only when a word above the SAD
 limit follows another above the limit in the same line, each compared with
 the limit at its own accepting edge, and ID reads 5AD0_0101 so that
 firmware can tell the rule from releases 1.2 and 1.3 (interface
