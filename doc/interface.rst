@@ -572,6 +572,10 @@ at the earliest the 4th edge after E and at the latest the
      - 4th to 14th
      - 10
 
+Release 1.4's rule of two words registers the ``sad_high`` event at the
+edge that accepts the second word, as the single word's event was, so E
+and these bounds are unchanged (section SAD runs).
+
 The spread is the largest difference between the edges S of two events
 whose edges E lie within one ``clk_core`` period of each other, measured
 from a ``clk_ahb`` edge. That is the case of one transfer at a port

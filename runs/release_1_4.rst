@@ -107,10 +107,11 @@ nor2 and and2 in every run that raises or holds back the event
 (``lengths,sad_runs``, ``regs,sad_high``, ``resets,limit_resets,run_resets``
 and the traffic runs, whose words are judged under the run rule), and the
 or2 in every read of ID (``regs,sad_high`` and the first-cycle reads after
-each reset in ``resets,limit_resets,run_resets``). A fault in any of them
-fails those runs, as the broken copies of the RTL showed
-(``runs/checks.rst``, section Second ECO). The reset simulation reads ID
-on the netlist too.
+each reset in ``resets,limit_resets,run_resets``). Those runs failed on
+copies of the RTL with the rule or the ID wrong (``runs/checks.rst``,
+section Second ECO), so a cell that computed either wrongly would fail
+them on the netlist too; no fault was planted in the netlist itself. The
+reset simulation reads ID on the netlist as well.
 
 Coverage and mutants
 --------------------
