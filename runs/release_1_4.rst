@@ -255,7 +255,11 @@ On the top GDS of this run (``e25179df...``), which holds the lanes:
 * The stricter antenna deck for the nets across the lane edges: no
   marker (13 minutes 35 seconds).
 * The kit's full deck without density, extra rules included
-  (``run_drc.py --no_density --mp=4``): DRC_RESULT.
+  (``run_drc.py --no_density --mp=4``, 73 minutes): no error in the
+  maximal rule set, and the only rule broken is ``metal1_pin_Offgrid``,
+  with 12,800 markers on the Metal1 pin shapes of the kit's SRAM layouts,
+  as on every release. The density deck was not run again; the block
+  carries no fill, as release 1.3.
 
 Not checked
 -----------
