@@ -129,17 +129,20 @@ check-scan_shift:
 
 # RESET FROM X
 # The RTL of both levels, then the final netlists. SIM_XRESET_NETLIST= leaves
-# the netlists out.
+# the netlists out. Both runs get the release's core period as +period_ns,
+# which the bench reads once tb/xreset_period.patch is applied.
 SIM_XRESET_RTL     ?= $(sort $(LANE_RTL) $(TOP_RTL))
 SIM_XRESET_TB      ?= tb/xreset/xreset_tb.sv
 SIM_XRESET_NETLIST ?= $(SIM_TOP_NETLIST)
+SIM_XRESET_PERIOD  ?= $(or $(GRADE_PERIOD_$(VARIANT)),7.5)
 
 check-xreset:
 	$(if $(SIM_XRESET_NETLIST),$(call sim_inputs,xreset))
 	@SIM_BUILD=$(SIM_BUILD) SIM_TIMEOUT=$(SIM_TIMEOUT) SIM_KIT_MODELS="$(SIM_KIT_MODELS)" \
 	SIM_XRESET_RTL="$(SIM_XRESET_RTL)" SIM_XRESET_TB=$(SIM_XRESET_TB) SIM_TOP_NETLIST=$(SIM_XRESET_NETLIST) SIM_LANE_NETLIST=$(SIM_COPY)/sad_lane.v \
-	SIM_RTL_COMMAND="$(call sim_check,$(SIM_BUILD)/xreset_rtl.f,xreset_tb,$(SIM_SEED))" \
-	SIM_NETLIST_COMMAND="$(call sim_check,$(SIM_BUILD)/xreset_netlist.f,xreset_tb,$(SIM_SEED)) $(SIM_NETLIST_ARGS)" \
+	SIM_RTL_COMMAND="$(call sim_check,$(SIM_BUILD)/xreset_rtl.f,xreset_tb,$(SIM_SEED)) +period_ns=$(SIM_XRESET_PERIOD)" \
+	SIM_NETLIST_COMMAND="$(call sim_check,$(SIM_BUILD)/xreset_netlist.f,xreset_tb,$(SIM_SEED)) $(SIM_NETLIST_ARGS) \
+	  +period_ns=$(SIM_XRESET_PERIOD)" \
 	flow/checks/xreset.sh
 
 .PHONY: check-scan_shift check-xreset

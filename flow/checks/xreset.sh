@@ -16,7 +16,7 @@ run() {
   start=$(date +%s)
   timeout "$SIM_TIMEOUT" $command > "$log" 2>&1
   status=$?
-  grep -E 'idle for|^ID |unknown in|^no result|^register reads' "$log" | sed "s/^/$level: /"
+  grep -E '^clk_core period|idle for|^ID |unknown in|^no result|^register reads' "$log" | sed "s/^/$level: /"
   result=$(grep '^XRESET ' "$log" | tail -1)
   echo "$level: simulation exit $status after $(( $(date +%s) - start )) s, log $log"
   if [ $status -eq 124 ]; then
