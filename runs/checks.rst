@@ -748,3 +748,45 @@ Runs are numbered as in the bench's run list: 3 is ``lengths,sad_runs``,
 test and the reset simulation failed too, and the model's tests failed on
 the single-word rule (10 tests), on a memory kept across ``disp_last``
 (3) and on the previous word compared with the current limit (1).
+
+Reset simulation at each release's period
+-----------------------------------------
+
+``make xreset-periods`` (``flow/xreset_period/``) judges
+``tb/xreset_period.patch``, which is not applied, on copies of the
+committed files (``runs/xreset_period_1.rst``). It fails make on a miss or
+on anything it could not read.
+
+=====================  =================================================  ====================================
+Target                 Checks                                             Fails when
+=====================  =================================================  ====================================
+``xreset-periods``     the patch changes only the reset simulation's      the patch reaches another file or
+                       bench and its sections of the ECO patches, which   another section, a patch applies
+                       then apply without offset or fuzz; the reset       with an offset or fuzz, a netlist is
+                       simulation of releases 1.0 to 1.4 on their RTL     missing or cut short, a run fails,
+                       and final netlists, each at its own core period;   gives no verdict, prints no period,
+                       release 1.3's RTL at 6.667 ns, which the bench     or a period other than the one
+                       must refuse                                        asked, or the 6.667 ns run is not
+                                                                          refused
+=====================  =================================================  ====================================
+
+At ``8825972``, on the release builds made at ``6d8ef32``, all 11 runs
+went as expected, each of the ten at its release's period as measured by
+the bench (7.500 ns for 1.0 to 1.2, 6.666 ns for 1.3 and 1.4).
+
+It was seen to fail four times, each on one bad input and with every other
+run as expected:
+
+* Release 1.3's period given as 6.667 ns (``XRESET_PERIOD_1_3=6.667``):
+  both of its runs were refused with no verdict, ``2 unexpected of 11
+  runs``.
+* Release 1.3's netlists given for release 1.4: the netlist read ID
+  5ad00100, printed ``register reads unknown or wrong`` and ended
+  ``CHECK xreset FAIL rtl=PASS netlist=FAIL(exit 1)``, ``1 unexpected of
+  11 runs``.
+* The patch without its sections of the ECO patches: the first ECO's
+  patch then applied to release 1.2's copy at an offset, ``Hunk #1
+  succeeded at 239 (offset 29 lines)``, and the target stopped before any
+  run.
+* The patch with one comment line added to ``rtl/lane/lag_unit.sv``:
+  ``the patch changes rtl/lane/lag_unit.sv``, before any run.
