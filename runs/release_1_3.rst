@@ -306,6 +306,8 @@ Not checked
 * The reset simulation runs at 7.5 ns only, on the grade's netlist too, and
   ``tb/run.sh`` runs the bench at 7.5 ns only. ``make bench-periods`` and
   sign-off run it at 6.666 ns.
+  Correction: the reset simulation ran at 8 ns, as run
+  ``runs/xreset_period_1.rst`` (at ``8825972``) read.
 * The lane latency in each placement (above) was read in a timer session
   after the first run. This run's layouts, hand-off netlists and
   parasitics are the same files, and its flat timing and clock report the

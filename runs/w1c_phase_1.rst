@@ -83,6 +83,8 @@ These stay as they are, since the patch may change only ``tb/sad_tb.sv``:
   not covered there. The grade's 6.666 ns is.
 * ``tb/xreset/xreset_tb.sv`` runs at 7.5 ns, where no rising edges of the
   two clocks meet. At 6.0 ns they would, every 30 ns.
+  Correction: it ran at 8 ns, where no rising edges meet either, as run
+  ``runs/xreset_period_1.rst`` (at ``8825972``) read.
 * The comment of the CTRL overlap check derived its bound from 7.5 ns. The
   bound holds with at least one cycle to spare for any ``clk_core`` period
   from 5 to 10 ns, and the patch rewrites the comment in cycles.
