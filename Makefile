@@ -25,6 +25,18 @@ LANE_SRAM_SLOW_LIB := $(KIT_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib
 LANE_SRAM_TYP_LIB  := $(KIT_DIR)/lib/$(LANE_SRAM)_typ_1p20V_25C.lib
 LANE_SRAM_FAST_LIB := $(KIT_DIR)/lib/$(LANE_SRAM)_fast_1p32V_m55C.lib
 
+# KLAYOUT'S PYTHON
+# The GDS merges, the TopMetal2 and base layer checks and the hand-off's GDS
+# read-back import KLayout's module under PYTHON_EXE. Every target that
+# reaches them takes python-klayout first, so that a missing or wrong Python
+# stops it at once with a plain message, not with a shell error at the end
+# of a long run. The GDS rules take it as order-only, so that it never puts
+# a layout out of date.
+python-klayout:
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set: the GDS merges and checks need a Python 3 with the klayout module"; exit 1; }
+	@$(PYTHON_EXE) -c "import klayout.db" > /dev/null 2>&1 || { echo "PYTHON_EXE=$(PYTHON_EXE) cannot import klayout"; exit 1; }
+.PHONY: python-klayout
+
 # VARIANT
 # The first outline, release 1.0, builds in build/. VARIANT=compact builds
 # the compact outline in build/compact/, with settings that change some of
@@ -115,7 +127,7 @@ lane-cts: $(LANE_BUILD)/6_cts.odb
 lane-route: $(LANE_BUILD)/7_route.odb
 lane-fill: $(LANE_BUILD)/8_fill.odb
 lane-eco: $(LANE_BUILD)/9_eco.odb
-lane-views: $(LANE_HANDOFF)
+lane-views: python-klayout $(LANE_HANDOFF)
 .PHONY: all lane lane-synth lane-floorplan lane-pins lane-pdn lane-scan lane-place
 .PHONY: lane-cts lane-route lane-fill lane-eco lane-views
 
@@ -208,9 +220,9 @@ $(LANE_BUILD)/sad_lane.def: $(LANE_BUILD)/final.stamp
 $(addprefix $(LANE_BUILD)/sad_lane,.v .sdc .spef .lef): $(LANE_BUILD)/sad_lane.def
 	@test -s $@
 
-$(LANE_BUILD)/sad_lane.gds: $(LANE_BUILD)/sad_lane.def $(LANE_FLOW)/gds.py $(KIT_LYT) $(KIT_CELL_GDS) $(LANE_SRAM_GDS)
+$(LANE_BUILD)/sad_lane.gds: $(LANE_BUILD)/sad_lane.def $(LANE_FLOW)/gds.py $(KIT_LYT) $(KIT_CELL_GDS) $(LANE_SRAM_GDS) | python-klayout
 	LANE_GDS_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(LANE_SRAM_LEF)" LANE_GDS_CELLS="$(KIT_CELL_GDS) $(LANE_SRAM_GDS)" \
-	$(PYTHON) $(LANE_FLOW)/gds.py $< $@.part $(KIT_LYT) > $(LANE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(LANE_BUILD)/logs/gds.log; exit 1; }
+	$(PYTHON_EXE) $(LANE_FLOW)/gds.py $< $@.part $(KIT_LYT) > $(LANE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(LANE_BUILD)/logs/gds.log; exit 1; }
 	@mv $@.part $@
 	@tail -1 $(LANE_BUILD)/logs/gds.log
 
@@ -305,7 +317,7 @@ lane-early: $(LANE_BUILD)/5_place.def
 LANE_SIGNOFF ?= $(BUILD_ROOT)/signoff_lane_full
 LANE_SIGNOFF_JOBS ?= 6
 LANE_SIGNOFF_ARGS ?=
-lane-signoff: $(LANE_HANDOFF)
+lane-signoff: python-klayout $(LANE_HANDOFF)
 	signoff run $(LANE_CONFIG) --out $(LANE_SIGNOFF) -j $(LANE_SIGNOFF_JOBS) $(LANE_SIGNOFF_ARGS)
 
 .PHONY: lane-picture lane-early lane-signoff lane-timing-func lane-timing-shift lane-equiv lane-check lane-ci

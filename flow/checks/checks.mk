@@ -27,7 +27,7 @@ CHECK_CORNERS  := slow fast
 
 CHECKS := flat_timing clock_report hold_buffers tm2_spacing lane_utilization top_aspect_channels iq_bus $(CHECK_EXTRA)
 
-checks:
+checks: python-klayout
 	@failed=0; for check in $(CHECKS); do \
 	  $(MAKE) --no-print-directory check-$$check || failed=$$((failed + 1)); \
 	done; echo "checks: $$failed of $(words $(CHECKS)) failed"; test $$failed -eq 0
@@ -102,7 +102,7 @@ check-hold_buffers:
 
 # TOPMETAL2 SPACING
 # The final GDS of each level, or the DEF of a placed layout.
-check-tm2_spacing:
+check-tm2_spacing: python-klayout
 	@mkdir -p $(CHECK_BUILD)
 	@cd $(CHECK_FLOW) && CHECK_LAYER_MAP=$(KIT_DIR)/sg13g2.map CHECK_LEFS="$(abspath $(CHECK_TOP_LEFS) $(LANE_SRAM_LEF))" \
 	  $(PYTHON_EXE) tm2_spacing.py $(abspath $(CHECK_TOP_METAL)) $(abspath $(CHECK_LANE_METAL)) \

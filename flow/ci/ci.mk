@@ -85,21 +85,21 @@ TOP_SIGNOFF      ?= $(RESULT_ROOT)/signoff_top_full
 TOP_SIGNOFF_JOBS ?= 6
 TOP_SIGNOFF_ARGS ?=
 
-top-signoff: $(TOP_FINAL).gds
+top-signoff: python-klayout $(TOP_FINAL).gds
 	$(SIGNOFF) run $(TOP_CONFIG) --out $(TOP_SIGNOFF) -j $(TOP_SIGNOFF_JOBS) $(TOP_SIGNOFF_ARGS)
 
-project-checks:
+project-checks: python-klayout
 	$(MAKE) --no-print-directory checks CHECK_LANE_SIGNOFF=$(LANE_SIGNOFF) CHECK_TOP_SIGNOFF=$(TOP_SIGNOFF)
 
 SIGNOFF_STEPS := lane-signoff top-signoff project-checks check-scan_shift check-xreset
 
-signoff:
+signoff: python-klayout
 	STEPS_LABEL=signoff$(VARIANT_SUFFIX) sh flow/ci/run_steps.sh $(SIGNOFF_STEPS)
 
 # RELEASE
 # The same run with sign-off's release bars at both levels, where nothing may
 # stand open, followed by the hand-off views.
-release:
+release: python-klayout
 	LANE_SIGNOFF_ARGS=--release TOP_SIGNOFF_ARGS=--release STEPS_LABEL=release$(VARIANT_SUFFIX) \
 	  sh flow/ci/run_steps.sh $(SIGNOFF_STEPS) handoff
 

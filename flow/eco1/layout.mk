@@ -26,7 +26,7 @@ eco1-synth: $(ECO1_BUILD)/synth.v
 eco1-insert: $(ECO1_BUILD)/3_clock_scan.odb
 eco1-route: $(ECO1_BUILD)/4_route.odb
 eco1-final: $(ECO1_BUILD)/5_final.def
-eco1-gds: $(ECO1_BUILD)/5_final.gds
+eco1-gds: python-klayout $(ECO1_BUILD)/5_final.gds
 .PHONY: eco1-synth eco1-insert eco1-route eco1-final eco1-gds
 
 # PATCHED TOP

@@ -64,7 +64,7 @@ RELEASE_1_3_TOP_DEF := 52bd47983da4e31664040ceeb9842a156d9ae94fd30c31fefc6360429
 
 RELEASE_1_3_TOP_GDS := b118fa98f5ec1d2cb2071e92688980fdc0a2c04ae4ea28bffc96585136a08659
 
-eco2-frozen-start: $(ECO2_START).def $(ECO2_START).gds
+eco2-frozen-start: python-klayout $(ECO2_START).def $(ECO2_START).gds
 	@echo "$(RELEASE_1_3_TOP_DEF)  $(ECO2_START).def" | sha256sum -c - \
 	  || { echo "$(ECO2_START).def is not release 1.3's routed top"; exit 1; }
 	@echo "$(RELEASE_1_3_TOP_GDS)  $(ECO2_START).gds" | sha256sum -c - \
@@ -78,7 +78,7 @@ ifeq ($(VARIANT),eco2)
 CHECK_EXTRA := base_layers
 endif
 
-check-base_layers:
+check-base_layers: python-klayout
 	@$(PYTHON_EXE) flow/checks/base_layers.py $(KIT_DIR)/sg13g2.map $(ECO2_START).gds $(TOP_FINAL).gds
 .PHONY: check-base_layers
 
@@ -140,10 +140,10 @@ $(ECO2_BUILD)/timing_%.txt: $(ECO2_BUILD)/3_final.odb $(ECO2_FLOW)/timing.tcl $(
 	@mv $@.part $@
 	@grep -h "^slow\|^fast" $@
 
-eco2-wire: $(ECO2_BUILD)/1_wire.odb
-eco2-route: $(ECO2_BUILD)/2_route.odb
-eco2-final: $(ECO2_BUILD)/3_final.def
-eco2-gds: $(ECO2_BUILD)/3_final.gds
+eco2-wire: python-klayout $(ECO2_BUILD)/1_wire.odb
+eco2-route: python-klayout $(ECO2_BUILD)/2_route.odb
+eco2-final: python-klayout $(ECO2_BUILD)/3_final.def
+eco2-gds: python-klayout $(ECO2_BUILD)/3_final.gds
 .PHONY: eco2-wire eco2-route eco2-final eco2-gds
 
 define eco2_stage

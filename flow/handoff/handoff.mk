@@ -24,7 +24,7 @@ HANDOFF_VIEWS := $(HANDOFF_LANE_COPIES) $(addprefix $(HANDOFF_LANE)/sad_lane,_sl
                    _slow.spef _fast.spef _func.sdc _shift.sdc) \
                  $(addprefix $(HANDOFF_TOP)/sad_lane,_slow.spef _fast.spef)
 
-handoff: $(HANDOFF_OUT)/MANIFEST $(HANDOFF_SCRATCH)/model_vs_flat.txt
+handoff: python-klayout $(HANDOFF_OUT)/MANIFEST $(HANDOFF_SCRATCH)/model_vs_flat.txt
 	@$(MAKE) --no-print-directory handoff-check
 
 .PHONY: handoff handoff-check
@@ -211,7 +211,7 @@ $(HANDOFF_OUT)/MANIFEST: $(HANDOFF_VIEWS)
 # READ-BACK CHECK
 # HANDOFF_CHECK_DIR may name another copy of the views, such as a damaged one.
 HANDOFF_CHECK_DIR ?= $(HANDOFF_OUT)
-handoff-check:
+handoff-check: python-klayout
 	@HANDOFF_CHECK_RUN="$(HANDOFF_PNR)" HANDOFF_CHECK_LOG="$(PNR_LOG)" HANDOFF_CHECK_LOG_CHECK=$(PNR_LOG_CHECK) \
 	HANDOFF_CHECK_PYTHON=$(PYTHON_EXE) HANDOFF_KIT_LEFS="$(KIT_TECH_LEF)" \
 	HANDOFF_SLOW_LIBS="$(HANDOFF_LIBS_slow)" HANDOFF_FAST_LIBS="$(HANDOFF_LIBS_fast)" \

@@ -62,7 +62,7 @@ top-cts: $(TOP_BUILD)/6_cts.odb
 top-route: $(TOP_BUILD)/7_route.odb
 top-final: $(TOP_BUILD)/8_final.def
 top-eco: $(TOP_BUILD)/9_eco.def
-top-gds: $(TOP_BUILD)/9_eco.gds
+top-gds: python-klayout $(TOP_BUILD)/9_eco.gds
 .PHONY: top top-lane-views top-synth top-floorplan top-pins top-pdn top-scan top-place top-cts top-route top-final
 .PHONY: top-eco top-gds
 
@@ -181,11 +181,11 @@ $(TOP_BUILD)/9_eco.def: $(TOP_BUILD)/9_eco.odb
 # The DEF with the kit's cells, both SRAMs and the lane from their own GDS.
 # The lane's own cells are the kit's, so they are read once.
 $(TOP_BUILD)/%.gds: $(TOP_BUILD)/%.def $(TOP_FLOW)/gds.py $(KIT_LYT) $(KIT_CELL_GDS) $(TOP_SRAM_GDS) $(LANE_SRAM_GDS) \
-                    $(TOP_LANE_GDS) $(TOP_LANE_LEF)
+                    $(TOP_LANE_GDS) $(TOP_LANE_LEF) | python-klayout
 	@mkdir -p $(TOP_BUILD)/logs
 	TOP_GDS_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_SRAM_LEF) $(TOP_LANE_LEF)" \
 	TOP_GDS_CELLS="$(KIT_CELL_GDS) $(TOP_SRAM_GDS) $(LANE_SRAM_GDS) $(TOP_LANE_GDS)" \
-	$(PYTHON) $(TOP_FLOW)/gds.py $< $@.part $(KIT_LYT) > $(TOP_BUILD)/logs/gds_$(subst /,_,$*).log 2>&1 \
+	$(PYTHON_EXE) $(TOP_FLOW)/gds.py $< $@.part $(KIT_LYT) > $(TOP_BUILD)/logs/gds_$(subst /,_,$*).log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/gds_$(subst /,_,$*).log; exit 1; }
 	@mv $@.part $@
 	@tail -1 $(TOP_BUILD)/logs/gds_$(subst /,_,$*).log
