@@ -748,3 +748,82 @@ Runs are numbered as in the bench's run list: 3 is ``lengths,sad_runs``,
 test and the reset simulation failed too, and the model's tests failed on
 the single-word rule (10 tests), on a memory kept across ``disp_last``
 (3) and on the previous word compared with the current limit (1).
+
+KLayout's Python
+----------------
+
+The GDS merges of both levels, ``tm2_spacing``, ``base_layers`` and the
+hand-off's GDS read-back import KLayout's module under ``PYTHON_EXE``. The
+release runs had it in their environment, and their records do not say so.
+Without it the three checks failed with messages that do not name the
+cause. We ran them at ``f88d065`` on a copy of release 1.4's build (from
+the release run at ``6d8ef32``), with ``env -i`` and only ``PATH``, an empty
+``HOME``, ``PDK_ROOT`` and ``FLOW_HOME`` set::
+
+   $ make VARIANT=eco2 check-tm2_spacing
+   make: *** [flow/checks/checks.mk:107: check-tm2_spacing] Error 127
+   $ make VARIANT=eco2 check-base_layers
+   /bin/bash: line 1: flow/checks/base_layers.py: Permission denied
+   make: *** [flow/eco2/layout.mk:82: check-base_layers] Error 126
+   $ make VARIANT=eco2 handoff-check
+   HANDOFF-CHECK lane_gds FAIL no verdict; see build/150mhz/eco2/handoff_scratch/check/lane_gds.log
+   HANDOFF-CHECK top_gds FAIL no verdict; see build/150mhz/eco2/handoff_scratch/check/top_gds.log
+   handoff-check: 15 passed, 2 failed
+
+The first one's log held ``tm2_spacing.py: command not found``, and the
+read-back's logs ``check_gds.py: Permission denied``, because each recipe
+runs the script as a command when the variable is empty.
+
+Since ``585b654`` every target that needs the module takes the phony
+target ``python-klayout`` first. It fails when ``PYTHON_EXE`` is unset or
+cannot ``import klayout.db``. The GDS rules of both levels (lane, top and
+the ECOs' tops) take it as an order-only prerequisite, so it never puts a
+layout out of date, and the merges now run under ``PYTHON_EXE`` like the
+checks, where they ran under ``PYTHON`` before. The targets are
+``check-tm2_spacing``, ``check-base_layers``, ``checks``,
+``project-checks``, ``handoff-check``, ``handoff``, ``lane-views``,
+``lane-signoff``, ``top-gds``, ``top-signoff``, ``eco1-gds``,
+``eco2-frozen-start``, ``eco2-wire``, ``eco2-route``, ``eco2-final``,
+``eco2-gds``, ``signoff`` and ``release``.
+
+At ``585b654``, on the same copy and in the same environment::
+
+   $ make VARIANT=eco2 check-tm2_spacing
+   PYTHON_EXE is not set: the GDS merges and checks need a Python 3 with the klayout module
+   $ PYTHON_EXE=/root/.pyenv/versions/3.12.1/bin/python make VARIANT=eco2 check-tm2_spacing
+   PYTHON_EXE=/root/.pyenv/versions/3.12.1/bin/python cannot import klayout
+   $ PYTHON_EXE=/opt/eda/bin/python3 make VARIANT=eco2 check-tm2_spacing
+   CHECK tm2_spacing PASS sad_top 0 under 5.0 um, closest 15.00 um, sad_lane 0 under 5.0 um, closest none
+
+The second Python is Python 3.12 without the module. ``check-base_layers``
+and ``handoff-check`` gave the same two lines, and so did ``make release``,
+``make signoff``, ``make handoff`` and ``make checks`` in each of the five
+``VARIANT`` values, each before its first step (40 runs). With
+``PYTHON_EXE=/opt/eda/bin/python3`` (KLayout 0.30.12) ``check-base_layers``
+passed with release 1.4's line (nine layers equal, in 2 minutes) and
+``handoff-check`` with 17 of 17, ``lane_gds`` and ``top_gds`` among them.
+Here ``/usr/bin/python3`` holds KLayout 0.30.8, so it passes the guard,
+and ``check-tm2_spacing`` passed with it too.
+
+The merges were run again under ``PYTHON_EXE`` on release 1.4's DEFs in
+the copy (``make -o`` on the DEFs, ``-W`` on both ``gds.py``), and by hand
+under ``/usr/bin/python3``. Every file came out as released:
+
+===========================  ============  ============  ============
+GDS                          Released      0.30.12       0.30.8
+===========================  ============  ============  ============
+lane ``sad_lane.gds``        2580e8db...   2580e8db...   2580e8db...
+release 1.3's top            b118fa98...   b118fa98...   (not run)
+release 1.4's top            e25179df...   e25179df...   e25179df...
+===========================  ============  ============  ============
+
+No CI step reaches the guard or the module. ``make -n`` of each of the 12
+steps in a fresh clone with an empty build folder and ``HOME``, without
+``PYTHON_EXE``, printed no GDS merge, no ``python-klayout`` and no
+``PYTHON_EXE``, so ``.ci/run`` needs neither. The CI steps themselves were
+not run, since none changed.
+
+Not run: ``make release`` without ``PYTHON_EXE`` in a fresh clone, past
+the guard's line. The guard reads no version, so a Python with another
+KLayout passes it, and only 0.30.12 and 0.30.8 were seen to give the
+released GDS.
