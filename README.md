@@ -317,7 +317,11 @@ The runs are listed in `runs/README.rst`.
 Required: the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in
 `$FLOW_HOME` (for the kit's platform views), OpenROAD, KLayout, Verilator,
 Python 3 with pytest, the tools listed in `tools/README.rst`,
-and the `signoff` command, which is the project's sign-off.
+and the `signoff` command, which is the project's sign-off. `PYTHON_EXE`
+must name a Python 3 that can `import klayout`: the GDS merges, the
+TopMetal2 spacing and base layer checks and the hand-off's GDS read-back
+run under it, and every target that reaches them stops at its start when
+it is unset or lacks the module.
 
 - `make test`: the reference model's tests, the lane and top unit tests and
   every run of the top-level testbench.
