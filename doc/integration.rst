@@ -27,7 +27,11 @@ Hand-off
 ``make handoff`` builds the views below into ``build/handoff/`` from the
 signed-off layouts, which it does not change. It writes a MANIFEST with the
 sha256 of every file and the commit they were built from, and then reads the
-views back and checks them against each other.
+views back and checks them against each other. A rebuild gives every view
+again byte for byte. The release runs of releases 1.3 and 1.4 found every
+hash of their manifests equal to those of earlier builds of the same
+layouts, and release 1.2's views, rebuilt at both commits, equal to its own
+release run's (run records Release 1.3 and Release 1.4).
 
 =======  ============================================================================
 View     Contents

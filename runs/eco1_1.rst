@@ -105,3 +105,11 @@ Not checked here
 These runs left out sign-off's function groups, which ran on the patched
 sources separately, and the release bars. Both are in the release run
 (``runs/release_1_2.rst``).
+
+Repeated steps
+--------------
+
+The route-and-fill steps of the ECO's two routing stages repeat those of
+the top's timing ECO (``flow/top/eco.tcl``), about 20 lines each. They
+were not moved into one procedure, because that file builds release 1.1's
+layout.

@@ -98,6 +98,9 @@ built for.
   A gate whose bank stays late then takes its clock from the net one level
   higher in the top's tree, if that brings the bank nearer the mean. The
   write bank's gate moved up and its bank went from +0.102 to -0.062 ns.
+  The choice rests on estimated parasitics of the changed net, since its
+  extracted ones lack the new pin, so the final clock report judges the
+  routed result.
 
 =================================  =======  =======  =======
 Clock, slow corner (ns)            run 3    run 4    run 5

@@ -79,6 +79,13 @@ GDS ``18407cbf...`` (release 1.1's), release 1.1's top DEF ``948456bd...``,
 and the ECO's top DEF ``6fcd7cde...`` and GDS ``ed6ce6f7...``, the same as
 in the working runs of ``runs/eco1_1.rst``.
 
+The pictures ``doc/sad_top_eco1.png`` (the routed top, with release 1.1's
+outline and pins) and ``doc/sad_top_eco1_cells.png`` (the middle of the
+spine with the 246 added cells highlighted) were made before this run by
+``make doc/sad_top_eco1.png VARIANT=eco1`` and ``make
+doc/sad_top_eco1_cells.png VARIANT=eco1``, from the ECO's final DEF,
+which repeats byte for byte.
+
 Figures
 -------
 

@@ -139,6 +139,10 @@ logic between them (bit 111, +0.177 ns). The shift-mode figure at the top is the
 reset's bound into the lanes, now one core period of 6.666 ns. Hold is the
 ``rf_data`` inputs into the ingress registers, as in every release.
 
+The logic is 78,210 cells over all levels. About 105,500 cells are placed
+against the 85,000 that the specification planned, because the clock
+trees, port buffers, hold cells and spare cells come on top of the logic.
+
 The clock report of both levels, per sink group, and the flat timing of
 this run are in ``runs/release_1_3_clock.txt`` and
 ``runs/release_1_3_flat_timing.txt``, and the hand-off's manifest in

@@ -60,7 +60,8 @@ shift ran through all 20 chains with chain 18 at 979 flops, the reused
 spare flop checked as a scan flop and the other 277 spare flops of the top
 and lanes with their scan enable on its tie. The reset simulation ran at
 6.666 ns on the twice-patched RTL and on the ECO's netlist, and read ID
-5AD0_0101 after reset.
+5AD0_0101 after reset. Nothing stands open in sign-off, so the project
+keeps no pending list.
 
 The frozen check
 ----------------
@@ -112,6 +113,14 @@ copies of the RTL with the rule or the ID wrong (``runs/checks.rst``,
 section Second ECO), so a cell that computed either wrongly would fail
 them on the netlist too; no fault was planted in the netlist itself. The
 reset simulation reads ID on the netlist as well.
+
+The picture ``doc/sad_top_eco2_cells.png`` shows the spine between the
+two spare groups that the change took (``spare_spine_12`` and
+``spare_spine_16``), with these five cells and the five nets that it made
+highlighted. It was made by ``make doc/sad_top_eco2_cells.png
+VARIANT=eco2`` from the ECO's final DEF (``9724d91a...``), the same file
+as this run's. At the scale of the whole top, release 1.4 looks as
+release 1.3 does.
 
 Coverage and mutants
 --------------------
@@ -261,6 +270,35 @@ On the top GDS of this run (``e25179df...``), which holds the lanes:
   as on every release. The density deck was not run again; the block
   carries no fill, as release 1.3.
 
+Weaknesses found on the way
+---------------------------
+
+* The released reset simulation declares its core period of 7.5 ns as a
+  ``time``, which the simulator rounds to 8 ns at the bench's 1 ns unit.
+  Releases 1.0 to 1.3 therefore ran it at 8 ns, not at 7.5 ns as their
+  records say. Its comment that the two clocks never share an edge is
+  wrong as well: at 8 ns, and at 6.666 ns, rising edges meet within the
+  run. The check passes either way. Release 1.4's patched copy declares
+  both periods as ``realtime`` and runs at 6.666 ns.
+* The released testbench runs at the nominal clock only in ``tb/run.sh``
+  (7.5 ns). Sign-off and ``make bench-periods`` run it at other periods,
+  and the crossing unit test covers ``clk_core`` periods from 6.25 ns up
+  against 10 ns (run record W1C trials at any clock ratio). In release
+  1.4's patched copy ``tb/run.sh`` runs at 6.666 ns.
+* The twice-patched testbench tells the run rule from the single-word
+  rule only in its directed runs (``sad_runs``, ``regs,sad_high`` and
+  ``run_resets``). The random traffic run passes under either rule,
+  because lines of constant SAD look the same under both. Its check of the
+  event around a limit write judges the two words' possible limits
+  independently, so it is slightly permissive there. No word can reach the
+  east port in the first cycle after a core reset, so that case is checked
+  as ``disp_ready`` held high from the reset on, with the first two words
+  judged.
+* The procs that trace the top's scan chains for the second ECO
+  (``flow/top/chains.tcl``) repeat those of the first ECO's insertion stage
+  (``flow/eco1/insert.tcl``). The first ECO keeps its own copy, because it
+  builds release 1.2's layout.
+
 Not checked
 -----------
 
@@ -275,8 +313,8 @@ Not checked
   the flat timing cover the same paths and report only each level's worst,
   which did not move.
 * Any dynamic drop, capture cycles in scan mode, and the faults of the
-  317 spare gates and flops of the top and all of the lanes' that stay
-  unused.
+  317 of the top's 322 spare gates and flops and all of the lanes' that
+  stay unused.
 * The typical timing model is not compared against flat timing.
 * Sign-off's DRC runs without the kit's density rules and, over 10,000
   cells, without its extra rules (the full deck ran, above). The block
