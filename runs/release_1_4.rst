@@ -140,7 +140,7 @@ changed with its RTL. One mutant landed in the change (``previous_high``'s
 next value inverted) and was killed. The survivors are 90 (``result_out``
 never reset, equivalent under the reset minimum, as in every release) and
 94, new in this draw: ``drain_buffer == 1`` stuck at 1 in buffer 0's read
-enable of the merger. It only adds a read of buffer 0's SRAM while buffer
+enable of the merger (``merger.sv:132``). It only adds a read of buffer 0's SRAM while buffer
 1 drains, whose data is never taken, so it was judged equivalent by
 reading the RTL; sign-off did not prove it, and no short test reaches it.
 
