@@ -1306,3 +1306,197 @@ the ECO's netlist against the synthesis of the twice-patched RTL. The
 floorplan and scan checks take a spare flop on a chain as a used
 register, whose pins must all have left their ties, and hold the unused
 ones to their ties as before.
+
+Low power (release 1.5)
+-----------------------
+
+Release 1.5 is release 1.4 at lower power: the same function at every port
+of ``sad_top``, cycle for cycle, with ``clk_core`` at 6.666 ns, the same
+register map and ID (5AD0_0101), latencies, throughput (29 cycles a result)
+and search-center loop (9 cycles). Only clock gating inside the lane, the
+cells and the layout change. The goals are sign-off's power on the locked
+sustained workload at the typical corner: 33.0 mW or less a lane and
+151.0 mW or less for the block, against release 1.4's 38.2 mW and
+173.2 mW. It builds with ``VARIANT=low_power`` in ``build/low_power/``.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The breakdown of release 1.4's final databases on sign-off's own inputs
+(run ``power_1_4``, ``make power-breakdown VARIANT=eco2``) splits the lane
+as follows. Flop clock-pin power is measured with every flop's data pins
+at rest, so it is the power that a flop draws on a clock edge whatever its
+data does.
+
+=============================  ==========  =====
+lane class                     mW          share
+=============================  ==========  =====
+flop clock pins (2,730 flops)  10.8        28%
+flop data                      6.7         17%
+clock tree (542 buffers)       6.4         17%
+SRAMs (4)                      7.5         20%
+other logic                    6.4         17%
+spare cells, clock gates       0.5         1%
+=============================  ==========  =====
+
+The whole block is 4 x 38.2 mW of lanes and 20.4 mW of the top's own
+cells, so the lanes carry 88% of it. About 2,300 of the lane's flops are
+clocked on every edge. Of the ungated register groups, these take new data
+on only part of the workload (the lane is busy 86% of it, and a depth
+takes 29 cycles):
+
+=================================  =====  ==========  ==========  =====================
+group                              flops  clock pins  data (mW)   needs new data
+                                          (mW)                    (share of edges)
+=================================  =====  ==========  ==========  =====================
+lag units' ``difference``          816    4.23        2.44        16 of 29, 47%
+``window`` and ``word_history``    480    2.35        2.21        21 of 29, 62%
+compare tree                       219    1.21        0.33        1 of 29 each stage,
+                                                                  3%
+SRAM wrappers' ``read_data``       192    1.00        0.38        27% on average over
+                                                                  the four
+``kernel``                         48     0.24        0.16        16 of 29, 47%
+``beat_data``, ``beat_limit``      103    0.59        0.07        12% (``ld_valid``)
+=================================  =====  ==========  ==========  =====================
+
+The last column is the share of edges at which the group's value is ever
+used. The measured share of edges at which the flops' outputs change
+(``power_1_4``) is lower still, 24% to 33%, because much of the data
+repeats. ``beat_data`` already sits behind a gate, but that gate opens on
+every edge without a stall, which is nearly all of them.
+
+Measures
+~~~~~~~~
+
+Each group gets a clock gate (the ``clock_gate`` wrapper, test enable
+``scan_en``) whose enable is a pipeline marker that the lane already has,
+so that the group loads exactly on the edges whose value is used later.
+The values seen at every other register and port are then those of
+release 1.4 in every cycle in which they are read.
+
+* Difference registers: one gate a lag unit, opened by a register of the
+  unit's own (like its ``clear``) that copies ``kernel_pipe[1]``, so that
+  the registers load in the cycle before ``accumulate`` and the enable has
+  a fan-out of one gate. The accumulator only reads them while
+  ``accumulate`` is set.
+* Window and word history: one gate each, opened two edges after a
+  reference read (a new two-stage marker of ``read_fire``), when the word
+  is at the wrapper's output. A depth reads its 21 words back to back, so
+  the history holds the same words as before at every kernel cycle.
+* Kernel register: opened by ``kernel_pipe[1]``.
+* SRAM wrappers: the output register loads only on the edge after a read,
+  by a one-flop marker of the macro's enable without write inside the
+  wrapper. Nothing is put between the macro's output and the register.
+* Compare tree: one gate a stage, opened by ``last_pipe[4]``,
+  ``last_pipe[5]`` and ``last_pipe[6]`` in turn, the cycles in which each
+  stage takes the final SADs on their way to the update cycle. The tree's
+  outputs are read only in that cycle.
+* Load capture: the gate's enable adds ``ld_valid``, since ``beat_data``
+  is only written into a bank when ``beat_valid`` is set.
+
+The estimate takes each group's clock-pin power times the share of edges
+at which its gate will be closed, some of its data power and of the logic
+behind it, and the clock tree's leaves behind the new gates (about 225 of
+the 432 leaf buffers at 9.5 uW each, closed 60% of the time on average).
+Each new gate costs about 4 uW and each new marker register 6 uW.
+
+=================================  ==============  ============
+measure                            saving (mW)     risk
+=================================  ==============  ============
+difference registers               3.3             hold into the
+                                                   accumulators
+window and word history            1.4             hold into the
+                                                   differences
+compare tree                       1.4             none seen
+SRAM output registers              0.9             SRAM read path
+load capture                       0.55            lane input port
+kernel register                    0.15            as window
+gated clock tree leaves            1.3             skew, latency
+new gates and markers              -0.25
+total                              8.8
+=================================  ==============  ============
+
+That gives about 29.4 mW a lane against 33.0 mW, and 4 x 29.4 + 20.4 =
+138 mW for the block against 151.0 mW, if the top's own power stays as in
+release 1.4. The margins are 3.6 mW and 13 mW. The estimate of the data and
+logic savings is the least certain part (about 4 mW of the 8.8), so the
+goals should hold even if that part comes to nothing.
+
+Measures considered and not taken:
+
+* Spare flops: 58 a lane (0.37 mW) and 46 in the top (0.29 mW) draw
+  clock-pin power with no data. A gate held closed by a tie would stop
+  their clocks, but then the timer sees them unclocked and a later
+  metal-only change would have to open a gate and time a new clock branch.
+  They stay on the ungated tree as in release 1.3, so that a later change
+  clocks a spare flop as release 1.4 did.
+* SRAM enables: the macros are enabled only on an access already. The
+  macro's Liberty charges about 0.31 pJ a clock edge while idle with
+  ``A_REN`` high, as the wrapper ties it, about 0.15 mW a lane. Sign-off
+  evaluates the macro's conditional power from pin probabilities taken as
+  independent, so tying ``A_REN`` to the enable would move the reported
+  figure by far more than the physical saving. We leave the pin as it is,
+  so that the figure stays comparable with release 1.4. Gating the SRAM
+  clock itself would add delay on the read path, which keeps 0.66 ns at
+  the slow corner.
+* SRAM reads: 21 reference reads a depth are the architecture's. Reusing
+  words across depths would change the loop.
+* Clock tree structure: the latency trunk that brings the lane to 1.6 ns
+  is five buffers and 0.1 mW, so matching the top costs little. The 432
+  leaves are set by the fanout limit of 8 over 2,800 sinks. Smaller leaf
+  buffers (``buf_2`` in place of ``buf_4``, about 1 mW) are held in
+  reserve as a second attempt, because they cost slew and skew.
+* Cell sizing where slack allows (the router's power recovery in timing
+  repair) is held in reserve as a third attempt.
+* The top's own cells: the IQ bus registers (258 flops, 2.5 mW with their
+  wires) take new data on every edge by definition, and the lane load
+  ports behind their skid buffers are gated already (open 12%). The rest
+  that could be gated (the merger SRAMs' read registers and the lanes'
+  configuration copies) is about 0.5 mW. The top's RTL stays release
+  1.4's, since the block goal holds through the lanes with 13 mW to spare.
+
+Timing and clocks at 6.666 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Enables: every new enable comes from a register, and each gate sits
+  before its bank's subtree, so the enable has about a cycle less the
+  gate's clock lead (0.3 to 0.5 ns). The load capture's enable takes
+  ``ld_valid`` from the lane port, whose budget leaves 2.333 ns inside the
+  lane, less the lead.
+* Hold: the new gated branches meet on paths from the window and kernel
+  into the differences, from the differences into the accumulators and
+  from the wrappers' registers into the window. Each pair of branches now
+  has a gate on one or both sides, so hold repair may add cells. The hold
+  cells stay under 10% of the lane's cell area (1.9% in release 1.3).
+* Skew and insertion: about 1,860 more flops sit behind 27 new gates. The
+  tree builder balances gated against free branches coarsely, so the
+  spread of the lane's sinks is judged again by the clock report against
+  0.35 ns a level and 0.6 ns over both levels, with and without derates,
+  and insertion against 5.1 ns.
+* One lane latency: the lane's trunk brings the mean of its sinks to
+  1.6 ns at the slow corner as before, and the top is built for it.
+  Flat timing over both levels judges it in all four placements in both
+  modes at both corners.
+* Scan: every new gate is open in shift through its test enable, and the
+  new marker registers join the chains like any flop. The scan shift
+  simulation runs through every chain at zero delay and both corners.
+  Capture cycles are not simulated, as before.
+* Spare cells and decap: as release 1.3, listed in the integration notes.
+
+Both levels are laid out afresh at 6.666 ns from synthesis, as in release
+1.3: the lane on the grade's outline, and the top on release 1.3's die,
+ports, pin shapes and pin order, which sign-off's frozen check holds
+against release 1.3's routed top as make builds it in the same run
+(release 1.4 shares them).
+
+Function
+~~~~~~~~
+
+The change is a patch (``eco/low_power.patch``) applied by make after the
+two released patches to a copy in the build folder. It changes RTL files
+alone, and make refuses it when it reaches ``tb/``, ``model/`` or
+``tests/``. The locked testbench and model run unchanged on the new RTL at
+6.666 ns, on the RTL and both netlists. A lockstep simulation runs
+release 1.4's RTL and the new RTL side by side on every run of the
+testbench, the sustained workload included, and stops at the first
+output of ``sad_top`` that differs at any edge of either clock.
