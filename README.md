@@ -305,7 +305,7 @@ The runs are listed in `runs/README.rst`.
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tb/` | top-level testbench (`sad_tb`), lane and top unit tests, reset simulation bench |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | the layout stages (OpenROAD Tcl and Python) of both levels, the project's checks, the hand-off, CI steps |
+| `flow/` | the layout stages (OpenROAD Tcl and Python) of both levels, the project's checks, the hand-off, the power breakdown, CI steps |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools: see `tools/README.rst` |
 | `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review, layout pictures |
@@ -369,3 +369,10 @@ and the `signoff` command, which is the project's sign-off.
   eco2-frozen-start`), and judges release 1.4, with the project check
   `base_layers` added.
 - `make lane`, `make top`: the layout flows through placement.
+- `make power-breakdown`: sign-off's power of the lane and of the block by
+  class, unit and register group, with the clock-pin share of every flop,
+  from the variant's sign-off runs (`VARIANT=eco2` for release 1.4), into
+  `power/power_breakdown.rst` of the variant's build folder. It fails unless
+  the breakdown adds up to sign-off's power within 0.5%.
+  `POWER_LANE_SIGNOFF`, `POWER_TOP_SIGNOFF`, `POWER_LANE_DEF` and
+  `POWER_TOP_DEF` name other runs and layouts (`runs/power_1_4.rst`).
