@@ -619,7 +619,7 @@ class Level:
                      and (spares or not cell.spare)]
             if flops:
                 edges = sum(self.clock_pin(flop).density for flop in flops)
-                shares[root] = (len(flops), 1 - edges / (len(flops) * density))
+                shares[root] = (len(flops), 1 - edges / (len(flops) * density), len(flops) * density, edges)
         return shares
 
 
@@ -740,6 +740,7 @@ def estimate_section(level, threshold_mw):
     gates = {row["gate"]: row for row in level.gates()}
     gate_mw = 1e-3 * sum(row["uw"] for row in gates.values()) / len(gates) if gates else 0.0
     rows = []
+    totals = collections.Counter()
     for row in level.groups():
         if row["gated"] != "no" or row["clock_mw"] < threshold_mw:
             continue
@@ -752,8 +753,15 @@ def estimate_section(level, threshold_mw):
             if enable else ["", "", ""]
         rows.append([row["group"], row["flops"], f"{row['clock_mw']:.3f}", f"{row['leaf_mw']:.3f}", row["instances"],
                      f"{row['high']:.3f}", f"{bound:.3f}"] + likely)
+        totals["flops"] += row["flops"]
+        totals["clock"] += row["clock_mw"]
+        totals["leaf"] += row["leaf_mw"]
+        totals["bound"] += bound
+        totals["likely"] += float(likely[2]) if enable else 0.0
+    rows.append(["total", totals["flops"], f"{totals['clock']:.3f}", f"{totals['leaf']:.3f}", "", "",
+                 f"{totals['bound']:.3f}", "", "", f"{totals['likely']:.3f}" if level.enables else ""])
     headers = ["Ungated group", "Flops", "Clock pins (mW)", "Leaf buffers (mW)", "Gates", "Open on changes",
-               "Saving (mW)", "Enable as", "Open", "Saving (mW)"]
+               "Saving (mW)", "Enable as", "Open", "Saving as it (mW)"]
     return table(headers, rows, right={1, 2, 3, 4, 5, 6, 8, 9}), gate_mw
 
 
@@ -837,13 +845,23 @@ def write(lane, top, lane_count):
                   heading(f"Clock gates of the {level.name}", "-"), gate_section(level)]
 
     rows = []
-    for level in (lane, top):
+    block = collections.Counter()
+    for level, count in ((lane, lane_count), (top, 1)):
         with_spares = level.gated_off(True)
-        for root, (count, share) in sorted(level.gated_off(False).items()):
-            rows.append([level.name, root, count, f"{100 * share:.1f}", with_spares[root][0],
+        for root, (flops, share, possible, edges) in sorted(level.gated_off(False).items()):
+            rows.append([level.name, root, flops, f"{100 * share:.1f}", with_spares[root][0],
                          f"{100 * with_spares[root][1]:.1f}"])
+            block["flops"] += count * flops
+            block["possible"] += count * possible
+            block["edges"] += count * edges
+            block["spare flops"] += count * with_spares[root][0]
+            block["spare possible"] += count * with_spares[root][2]
+            block["spare edges"] += count * with_spares[root][3]
+    rows.append(["block", "both", block["flops"], f"{100 * (1 - block['edges'] / block['possible']):.1f}",
+                 block["spare flops"], f"{100 * (1 - block['spare edges'] / block['spare possible']):.1f}"])
     parts += [heading("Clock edges gated off", "-"),
-              table(["Level", "Clock", "Flops", "Gated off (%)", "With spare flops", "Gated off (%)"], rows)]
+              table(["Level", "Clock", "Flops", "Gated off (%)", "With spare flops", "Gated off (%)"], rows,
+                    right={2, 3, 4, 5})]
 
     parts.append(heading("Clock gating of the ungated groups", "-"))
     for level in (lane, top):
