@@ -822,7 +822,7 @@ def write(lane, top, lane_count):
 
     for level, lanes in ((lane, 0), (top, lane_count)):
         parts += [heading(f"Classes of the {level.name}", "-"), class_section(level, lane.power_mw, lanes),
-                  f"The classes differ from sign-off's power_mw by {1e3 * level.residual_mw + 0.0:.3f} uW.\n",
+                  f"The classes differ from sign-off's power_mw by {round(1e3 * level.residual_mw, 3) + 0.0:.3f} uW.\n",
                   heading(f"Clock tree of the {level.name}", "-"), tree_section(level)]
 
     block = collections.OrderedDict()
