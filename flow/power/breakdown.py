@@ -12,9 +12,9 @@ USAGE = "usage: breakdown.py LANE_SIGNOFF LANE_SESSION LANE_DEF TOP_SIGNOFF TOP_
 TOLERANCE = 0.005
 SPARE_NAME = re.compile(r"spare_[a-z]+_\d\d_")
 TIE_NET = re.compile(r"spare_[a-z]+_\d\d_(low|high)_\d+$")
-# Flop and clock gate pins of the kit that reset or switch to scan, as
-# against the data and enable pins.
-CONTROL_PINS = {"RESET_B", "SET_B", "SCE"}
+# Flop and clock gate pins of the kit that reset, switch to scan or take scan
+# data, as against the data and enable pins.
+CONTROL_PINS = {"RESET_B", "SET_B", "SCE", "SCD"}
 
 Pin = collections.namedtuple("Pin", "direction net clock register_clock density duty")
 
@@ -459,8 +459,9 @@ class Level:
     # A cell takes the unit with the most registers among the first ones of
     # its fan-out cone, ties going to the unit listed first. A cone that ends
     # only at ports or lane pins takes the registers that drive the cell. A
-    # cone that ends only at reset and scan enable pins is one of those
-    # trees, unless the cell is a tie cell, which goes with the cells it ties.
+    # cone that ends only at reset, scan enable and scan data pins is one of
+    # those trees, unless the cell is a tie cell, which goes with the cells
+    # it ties.
     # What no register drives and only ports take goes with the ports' unit.
     def cone_unit(self, cell, partial=False):
         if cell.kind == "flop":
@@ -893,9 +894,9 @@ Flops belong to the unit of their register group. Every other cell takes the
 unit with the most registers among the first registers of its fan-out cone,
 a tie going to the unit listed first. A cone that ends only at output ports
 or lane pins takes the registers that drive the cell, a cone that ends only
-at reset and scan enable pins is a reset or scan tree (a tie cell goes with
-the cells it ties), and what only ports drive and take goes with the ports'
-unit. Flops that an ECO made of spare cells take the unit of their cone.
+at reset, scan enable and scan data pins is a reset or scan tree (a tie cell
+goes with the cells it ties), and what only ports drive and take goes with
+the ports' unit. Flops that an ECO made of spare cells take the unit of their cone.
 Unused spare cells, with the clock pins of their flops, are a unit and a
 class of their own.
 
