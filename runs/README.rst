@@ -98,6 +98,8 @@ release_1_4 G          sad_lane  sign-off         +0.820    0         +0.103    
 release_1_4 H          sad_top   sign-off         +1.137    0         +0.040    2         0      293,062     13,690
 release_1_4 I          sad_lane  sign-off         +0.820    0         +0.103    7         0      353,997     22,103
 release_1_4 J          sad_top   sign-off         +0.643    0         +0.040              0      298,222     13,936
+power_1_4 A            sad_lane  sign-off         +0.353    0         +0.095    3         0      364,765     22,808
+power_1_4 B            sad_top   sign-off         +0.177    0         +0.031              0      305,953     14,287
 =====================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======
 
 Records without a row judge the function, the project's checks or the
@@ -116,3 +118,9 @@ release 1.4's run at ``6d8ef32``; the ECO's top has no overflow figure,
 since its route is incremental. Rows C to J are releases 1.3, 1.0, 1.1
 and 1.2 signed off again at ``6d8ef32``, each layout byte for byte as
 released.
+
+Rows ``power_1_4`` A and B are release 1.4's sign-off runs (rows
+``release_1_4`` A and B) read again by ``make power-breakdown
+VARIANT=eco2``, which splits their power of 38.202 mW a lane and
+173.246 mW for the block by class, unit and register group. The layouts and
+their figures are those runs'.
