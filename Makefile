@@ -334,3 +334,4 @@ lane-signoff: python-klayout $(LANE_HANDOFF)
 -include flow/clock_ratio/clock_ratio.mk
 -include flow/eco2/source.mk
 -include flow/xreset_period/xreset_period.mk
+-include flow/power/power.mk

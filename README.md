@@ -93,6 +93,7 @@ module.
 - `make lane`, `make top`: the layout flows through placement. `make checks`: the project's checks on the final layouts.
 - `make signoff`: both levels to GDS, ECOs included, the full sign-off of each level and the project's checks and simulations, outside CI (about 45 minutes for release 1.4 on 4 layout threads).
 - `make release`: `make signoff` under sign-off's release bars, then `make handoff`, the hand-off views of both levels with a manifest of hashes, read back by their own check.
+- `make power-breakdown`: sign-off's power of the lane and of the block by class, unit and register group from the variant's sign-off runs (`VARIANT=eco2` for release 1.4), failing unless it adds up to sign-off's power within 0.5% (`runs/power_1_4.rst`).
 - `make ci`: the test command of CI (`.ci/run`), described below.
 
 | `VARIANT` | Release | Builds in | Its own stages |
@@ -123,7 +124,7 @@ every step after placement, which the release runs cover.
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tb/` | top-level testbench (`sad_tb`), lane and top unit tests, reset simulation bench |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | the layout stages (OpenROAD Tcl and Python) of both levels, the project's checks, the hand-off, CI steps |
+| `flow/` | the layout stages (OpenROAD Tcl and Python) of both levels, the project's checks, the hand-off, the power breakdown, CI steps |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools |
 | `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review, layout pictures |
