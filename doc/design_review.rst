@@ -24,7 +24,14 @@ with read access to the layouts before and after the change. That section
 and the ECO's stage scripts were written and first run before the review,
 together with a sign-off run of the logic, layout and timing groups, so
 the review checked a working change. Its findings corrected the plan's
-figures and added the timing reports of H4.
+figures and added the timing reports of H4. Findings I1 to I9 come from a
+review of the low-power release (the plan, section Low power), given the
+requirements, that section, release 1.4's RTL and its measured power
+breakdown, before the change's RTL and scripts were written. The reviewer
+wrote a lane from the section and ran it in the simulator beside release
+1.4's lane on stimulus of its own, which is where the cases of I2, I3 and
+I9 come from. The findings changed the plan's estimate, the window's
+enable and the lockstep simulation.
 
 In the last column, bench runs are named as the testbench names them, the
 model tests are in ``model/test_model.py``, and the project checks and
@@ -577,3 +584,104 @@ sign-off runs are recorded under ``runs/``.
        project check of ``make release VARIANT=eco2``, on sign-off's
        extraction of the ECO's layout.
      - Release 1.4 record, check flat_timing.
+   * - I1
+     - The plan called about 4 mW of its 8.8 mW estimate uncertain and
+       said the goals held without it, but 38.2 - 4.8 = 33.4 mW a lane
+       and 154.0 mW for the block miss both goals. Clock pins alone at
+       the closed shares of the existing gates come to 5.6 to 5.8 mW, so
+       the uncertain part is about 2 mW. Several counts were off: 1,909
+       flops clocked on every edge (not 2,300), 1,755 newly gated (not
+       1,860), and the compare tree changes on 13 to 14% of edges.
+     - medium
+     - The estimate is split into a firm part (clock pins at the measured
+       closed shares, the leaves behind the gates, the cost of the gates
+       and markers, 7.06 mW) and an uncertain part (1.9 mW). On the firm
+       part the lane comes to 31.1 mW and the block to 145 mW. The counts
+       are corrected, and the reserve measures are ordered.
+     - Sign-off's power of ``sad_lane_low_power`` and
+       ``sad_top_low_power`` against their goals, and ``make power-
+       breakdown VARIANT=low_power`` group by group against the estimate
+       (release 1.5 record).
+   * - I2
+     - A port-level lockstep barely sees a fault in one lag unit: a
+       result carries only the SADs around the minimum, which sat at lag
+       8 in about 90% of the reviewer's results. With lag 14's difference
+       enable one stage late, 2 to 6 results a run differed at the lane
+       port, first after 5,414 to 12,249 cycles, later than the lane's
+       workload in four of five seeds.
+     - high
+     - The lockstep also compares inside each lane in the cycles in which
+       values are read: window and kernel when the differences load,
+       differences when accumulated, each lag's SAD, the minimum and its
+       index at the update, the capture registers when a bank is written.
+     - ``make lockstep VARIANT=low_power`` on every run of the testbench,
+       seen to fail on a copy with one unit's enable wrong
+       (``runs/lockstep_1.rst``).
+   * - I3
+     - A gate that opens more often than needed changes no value, so no
+       planned check sees it, yet a stuck-open difference gate alone
+       costs about 4 mW and puts the lane over its goal. A mutant that
+       widens a new enable survives sign-off's draw, and the locked
+       testbench cannot change.
+     - medium
+     - The lockstep checks that each gated group holds its value on every
+       edge at which release 1.4's own markers say it is not read. A
+       surviving mutant of the new RTL is run through it. The checks stay
+       in the bench, not in the lane's RTL, so that the patch carries the
+       change alone.
+     - As I2; sign-off's mutant run of ``sad_lane_low_power`` and the
+       lockstep runs of its survivors (release 1.5 record).
+   * - I4
+     - Two levels that each keep 0.35 ns of spread around means 0.1 ns
+       apart can span 0.66 ns together, with the lane's free control port
+       registers 0.31 ns off the top's port registers, once most lane
+       sinks sit behind gates.
+     - medium
+     - The plan states that the split is a plan only. The clock report
+       already measures skew over every core sink of both levels at once,
+       with and without derates, and fails above 0.6 ns, so no new check
+       is needed.
+     - Project check clock_report of the release run.
+   * - I5
+     - The hold list missed the shortest new pairs: the word history into
+       the window (a 4:1 mux), the wrappers' registers into the history
+       and kernel (a 2:1 mux), and the accumulators and ranks into the
+       compare stages and stage to stage (an AND-OR select, about two
+       cells).
+     - low
+     - The plan lists every gated pair with the logic between. The banks
+       keep their own gates, and hold repair takes what is needed. Hold
+       cells count against 10% and their power is in the measured figure.
+     - Project check hold_buffers and sign-off's hold at the fast corner,
+       release 1.5.
+   * - I6
+     - The compare-stage enables were written for 17 lags: at 12 to 16
+       lags there are two stages and ``last_pipe[6]`` is the update
+       itself. A depth reads 20 words at 12 to 14 lags, not 21.
+     - low
+     - Stage k is opened by ``last_pipe[3 + k]`` over ``COMPARE_STAGES``
+       stages, and the plan names ``READS``.
+     - The RTL's generate loop. Only 17 lags, the released size, is
+       simulated in the testbench.
+   * - I7
+     - Both RTL trees define the same modules, so one elaboration of both
+       fails, and the plan did not say where the lockstep bench lives
+       when the patch may not reach ``tb/``.
+     - low
+     - The bench lives with the variant's flow, outside the patch, and
+       renames each side's modules at build time.
+     - ``make lockstep`` from a clean checkout in the release run.
+   * - I8
+     - A zero-delay shift simulation has no corner, so the plan's 'zero
+       delay and both corners' did not describe one run.
+     - low
+     - The plan states the three runs: zero delay, and the slow and fast
+       corners' delays from the routed layouts.
+     - Project check scan_shift of the release run.
+   * - I9
+     - The window is read only when the differences load, so its loads at
+       the first five reads of a depth are never used.
+     - low
+     - The window is opened by ``kernel_pipe[1]`` like the kernel, about
+       0.2 mW less a lane. The word history keeps the read marker.
+     - As I2 and I3.

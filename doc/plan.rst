@@ -1340,7 +1340,7 @@ spare cells, clock gates       0.5         1%
 =============================  ==========  =====
 
 The whole block is 4 x 38.2 mW of lanes and 20.4 mW of the top's own
-cells, so the lanes carry 88% of it. About 2,300 of the lane's flops are
+cells, so the lanes carry 88% of it. Of the lane's 2,730 flops, 1,909 are
 clocked on every edge. Of the ungated register groups, these take new data
 on only part of the workload (the lane is busy 86% of it, and a depth
 takes 29 cycles):
@@ -1350,7 +1350,8 @@ group                              flops  clock pins  data (mW)   needs new data
                                           (mW)                    (share of edges)
 =================================  =====  ==========  ==========  =====================
 lag units' ``difference``          816    4.23        2.44        16 of 29, 47%
-``window`` and ``word_history``    480    2.35        2.21        21 of 29, 62%
+``window``                         240    1.18        1.04        16 of 29, 47%
+``word_history``                   240    1.17        1.17        21 of 29, 62%
 compare tree                       219    1.21        0.33        1 of 29 each stage,
                                                                   3%
 SRAM wrappers' ``read_data``       192    1.00        0.38        27% on average over
@@ -1360,9 +1361,11 @@ SRAM wrappers' ``read_data``       192    1.00        0.38        27% on average
 =================================  =====  ==========  ==========  =====================
 
 The last column is the share of edges at which the group's value is ever
-used. The measured share of edges at which the flops' outputs change
-(``power_1_4``) is lower still, 24% to 33%, because much of the data
-repeats. ``beat_data`` already sits behind a gate, but that gate opens on
+used, at 17 lags (``READS`` is 21 reference reads a depth at 15 to 17 lags
+and 20 at 12 to 14). The measured share of edges at which the flops'
+outputs change (``power_1_4``) is 24% to 33% for the differences, window,
+history and kernel, because much of the data repeats, and 13% to 14% for
+the compare tree, more than the share at which it is used. ``beat_data`` already sits behind a gate, but that gate opens on
 every edge without a stall, which is nearly all of them.
 
 Measures
@@ -1379,48 +1382,55 @@ release 1.4 in every cycle in which they are read.
   the registers load in the cycle before ``accumulate`` and the enable has
   a fan-out of one gate. The accumulator only reads them while
   ``accumulate`` is set.
-* Window and word history: one gate each, opened two edges after a
-  reference read (a new two-stage marker of ``read_fire``), when the word
-  is at the wrapper's output. A depth reads its 21 words back to back, so
-  the history holds the same words as before at every kernel cycle.
-* Kernel register: opened by ``kernel_pipe[1]``.
+* Word history: one gate, opened two edges after a reference read (a new
+  two-stage marker of ``read_fire``), when the word is at the wrapper's
+  output. A depth reads its words back to back, so the history holds the
+  same words as before at every kernel cycle.
+* Window and kernel registers: opened by ``kernel_pipe[1]``, one gate each,
+  since the differences read them only in the cycle after. The window's
+  loads at the first five reads of a depth are never read.
 * SRAM wrappers: the output register loads only on the edge after a read,
   by a one-flop marker of the macro's enable without write inside the
   wrapper. Nothing is put between the macro's output and the register.
-* Compare tree: one gate a stage, opened by ``last_pipe[4]``,
-  ``last_pipe[5]`` and ``last_pipe[6]`` in turn, the cycles in which each
-  stage takes the final SADs on their way to the update cycle. The tree's
-  outputs are read only in that cycle.
+* Compare tree: one gate a stage, stage k (1 to ``COMPARE_STAGES``)
+  opened by ``last_pipe[3 + k]``, the cycle in which it takes the final
+  SADs on their way to the update cycle (``last_pipe[4]`` to
+  ``last_pipe[6]`` at 17 lags, ``last_pipe[4]`` and ``last_pipe[5]`` at 12
+  to 16). The tree's outputs are read only in that cycle.
 * Load capture: the gate's enable adds ``ld_valid``, since ``beat_data``
   is only written into a bank when ``beat_valid`` is set.
 
-The estimate takes each group's clock-pin power times the share of edges
-at which its gate will be closed, some of its data power and of the logic
-behind it, and the clock tree's leaves behind the new gates (about 225 of
-the 432 leaf buffers at 9.5 uW each, closed 60% of the time on average).
-Each new gate costs about 4 uW and each new marker register 6 uW.
+The estimate has a firm part and an uncertain one. The firm part is each
+group's clock-pin power times the share of edges at which its gate will be
+closed, taken from the existing gates whose enables match (the lane
+processes 82.6% of the workload by ``u_cg_read``), the clock tree's leaves
+that will sit behind the new gates (3.2 mW of leaves feed these groups
+today) at the same shares, less about 4 uW for each of the 27 new gates and
+6 uW for each of the 23 new marker registers. The uncertain part is the
+groups' data power and the logic behind them, which toggle less when a
+register holds.
 
-=================================  ==============  ============
-measure                            saving (mW)     risk
-=================================  ==============  ============
-difference registers               3.3             hold into the
-                                                   accumulators
-window and word history            1.4             hold into the
-                                                   differences
-compare tree                       1.4             none seen
-SRAM output registers              0.9             SRAM read path
-load capture                       0.55            lane input port
-kernel register                    0.15            as window
-gated clock tree leaves            1.3             skew, latency
-new gates and markers              -0.25
-total                              8.8
-=================================  ==============  ============
+=========================  ======================  ===============================  ===========================
+measure                    clock pins, firm (mW)   data and logic, uncertain (mW)   risk
+=========================  ======================  ===============================  ===========================
+difference registers       2.22                    1.0                              hold into the accumulators
+compare tree               1.17                    0.2                              hold between stages
+SRAM output registers      0.72                    0.2                              SRAM read path
+window                     0.62                    0.2                              hold from the history
+load capture               0.52                    0.05                             lane input port
+word history               0.44                    0.2                              hold from the wrappers
+kernel register            0.12                    0.05                             as window
+gated clock tree leaves    1.5                                                      skew, latency
+new gates and markers      -0.25
+total                      7.06                    1.9
+=========================  ======================  ===============================  ===========================
 
-That gives about 29.4 mW a lane against 33.0 mW, and 4 x 29.4 + 20.4 =
-138 mW for the block against 151.0 mW, if the top's own power stays as in
-release 1.4. The margins are 3.6 mW and 13 mW. The estimate of the data and
-logic savings is the least certain part (about 4 mW of the 8.8), so the
-goals should hold even if that part comes to nothing.
+On the firm part alone that gives 38.2 - 7.1 = 31.1 mW a lane against
+33.0 mW, and 4 x 31.1 + 20.4 = 145 mW for the block against 151.0 mW, if the
+top's own power stays as in release 1.4. With the uncertain part, 29.2 mW
+and 137 mW. The margins on the firm part are 1.9 mW and 6 mW, and hold
+cells that the new branches need come out of them. Should the lane miss its
+goal, the reserve measures below come next in this order.
 
 Measures considered and not taken:
 
@@ -1442,10 +1452,10 @@ Measures considered and not taken:
 * SRAM reads: 21 reference reads a depth are the architecture's. Reusing
   words across depths would change the loop.
 * Clock tree structure: the latency trunk that brings the lane to 1.6 ns
-  is five buffers and 0.1 mW, so matching the top costs little. The 432
-  leaves are set by the fanout limit of 8 over 2,800 sinks. Smaller leaf
-  buffers (``buf_2`` in place of ``buf_4``, about 1 mW) are held in
-  reserve as a second attempt, because they cost slew and skew.
+  is five buffers and 0.1 mW, so matching the top costs little. The tree
+  has 432 leaves for 2,788 sinks, where the fanout limit of 8 needs 349.
+  Smaller leaf buffers (``buf_2`` in place of ``buf_4``, about 1 mW) are
+  held in reserve as a second attempt, because they cost slew and skew.
 * Cell sizing where slack allows (the router's power recovery in timing
   repair) is held in reserve as a third attempt.
 * The top's own cells: the IQ bus registers (258 flops, 2.5 mW with their
@@ -1463,23 +1473,32 @@ Timing and clocks at 6.666 ns
   gate's clock lead (0.3 to 0.5 ns). The load capture's enable takes
   ``ld_valid`` from the lane port, whose budget leaves 2.333 ns inside the
   lane, less the lead.
-* Hold: the new gated branches meet on paths from the window and kernel
-  into the differences, from the differences into the accumulators and
-  from the wrappers' registers into the window. Each pair of branches now
-  has a gate on one or both sides, so hold repair may add cells. The hold
-  cells stay under 10% of the lane's cell area (1.9% in release 1.3).
-* Skew and insertion: about 1,860 more flops sit behind 27 new gates. The
-  tree builder balances gated against free branches coarsely, so the
-  spread of the lane's sinks is judged again by the clock report against
-  0.35 ns a level and 0.6 ns over both levels, with and without derates,
-  and insertion against 5.1 ns.
+* Hold: the new gated branches meet on these paths, each between two
+  gated banks with little logic in between: the word history into the
+  window (a 4:1 shift mux, 240 bits), the wrappers' registers into the
+  history and the kernel (a 2:1 bank mux, 96 bits), the window and kernel
+  into the differences (a subtractor), the differences into the
+  accumulators (an adder), and the accumulators and ranks into the first
+  compare stage and each stage into the next (an AND-OR select, about two
+  cells). Hold repair may add cells there. The hold cells stay under 10%
+  of the lane's cell area (1.9% in release 1.3), and their power is part of
+  the measured figure.
+* Skew and insertion: 1,755 more flops sit behind 27 new gates, and the
+  lane's free sinks are then its control port registers, the markers, the
+  spare flops and the SRAM clocks. The tree builder balances gated against
+  free branches coarsely. Two levels that each keep 0.35 ns of spread
+  around means 0.1 ns apart can still span more than 0.6 ns together, so
+  the split is only a plan. The clock report measures the skew over every
+  core sink of both levels at once, with and without derates, and fails
+  above 0.6 ns, and insertion above 5.1 ns.
 * One lane latency: the lane's trunk brings the mean of its sinks to
   1.6 ns at the slow corner as before, and the top is built for it.
   Flat timing over both levels judges it in all four placements in both
   modes at both corners.
 * Scan: every new gate is open in shift through its test enable, and the
   new marker registers join the chains like any flop. The scan shift
-  simulation runs through every chain at zero delay and both corners.
+  simulation runs through every chain three times, at zero delay and with
+  the slow and the fast corner's delays from the routed layouts.
   Capture cycles are not simulated, as before.
 * Spare cells and decap: as release 1.3, listed in the integration notes.
 
@@ -1499,4 +1518,15 @@ alone, and make refuses it when it reaches ``tb/``, ``model/`` or
 6.666 ns, on the RTL and both netlists. A lockstep simulation runs
 release 1.4's RTL and the new RTL side by side on every run of the
 testbench, the sustained workload included, and stops at the first
-output of ``sad_top`` that differs at any edge of either clock.
+output of ``sad_top`` that differs at any edge of either clock. A fault in
+one lag unit rarely reaches a port, because a result carries only the SADs
+around the minimum, so the lockstep also compares inside each lane, in the
+cycles in which they are read: the window and kernel when the differences
+load, the differences when they are accumulated, every lag's SAD, the
+minimum and its index at the update, and the capture registers when a bank
+is written. It also checks that each gated group holds its value on every
+edge at which release 1.4's own markers say it is not read, because a gate
+that opens too often changes no value but costs its saving. The bench
+lives with the variant's flow and renames each side's modules at build
+time. A mutant of the new RTL that survives sign-off's draw is run through
+it.
