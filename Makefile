@@ -58,11 +58,18 @@ python-klayout:
 # that uses only its spare cells. It builds release 1.3 in build/150mhz/
 # first and keeps the ECO's layouts under the top's folder and its checks,
 # simulations and hand-off in build/150mhz/eco2/.
+#
+# VARIANT=low_power is release 1.5, release 1.4 at lower power: the sources
+# with both ECO patches and eco/low_power.patch, which gates more of the
+# lane's clocks, synthesized in full and laid out afresh at both levels at
+# the grade's core period, in build/low_power/. Its constraints are the
+# grade's, and its settings source the grade's.
 VARIANT ?=
 ECO_BASE_eco1  := compact
 ECO_BASE_eco2  := 150mhz
 GRADE_150mhz   := _150mhz
 GRADE_eco2     := _150mhz
+GRADE_low_power := _150mhz
 GRADE          := $(GRADE_$(VARIANT))
 BASE_VARIANT   := $(if $(ECO_BASE_$(VARIANT)),$(ECO_BASE_$(VARIANT)),$(VARIANT))
 BUILD_ROOT     := build$(if $(BASE_VARIANT),/$(BASE_VARIANT))
@@ -92,6 +99,10 @@ LANE_HANDOFF   := $(addprefix $(LANE_BUILD)/sad_lane,.def .v .sdc .spef .lef .gd
 # A speed grade takes both levels' RTL from the patched copy of release 1.2.
 ifneq ($(GRADE),)
 ECO1_SRC := $(BUILD_ROOT)/src
+ifeq ($(VARIANT),low_power)
+ECO1_SRC_PATCHES  := eco/eco1.patch eco/eco2.patch eco/low_power.patch
+ECO1_SRC_RTL_ONLY := eco/low_power.patch
+endif
 LANE_RTL := $(addprefix $(ECO1_SRC)/,$(LANE_RTL))
 $(LANE_RTL): $(ECO1_SRC)/design.json
 SIM_XRESET_TB := $(ECO1_SRC)/tb/xreset/xreset_tb.sv
@@ -325,6 +336,7 @@ lane-signoff: python-klayout $(LANE_HANDOFF)
 -include flow/top/top.mk
 -include flow/eco1/layout.mk
 -include flow/eco2/layout.mk
+-include flow/low_power/layout.mk
 -include flow/checks/checks.mk
 -include flow/ci/ci.mk
 -include flow/checks/sim.mk

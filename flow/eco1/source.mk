@@ -6,10 +6,15 @@
 # build folder. Sign-off reads that copy through its own design.json.
 ECO1_SRC    ?= build/compact/eco1/src
 ECO1_PATCH  := eco/eco1.patch
+
+# A later release can apply more patches after the first, in order, each of
+# them that ECO1_SRC_RTL_ONLY names held to the RTL and its file lists.
+ECO1_SRC_PATCHES  ?= $(ECO1_PATCH)
+ECO1_SRC_RTL_ONLY ?=
 ECO1_INPUTS := $(sort $(shell find rtl tb tests/cases model -type f -not -path '*/__pycache__/*')) design.json
 ECO1_LOGS    = $(ECO1_SRC)/build/logs
 
-$(ECO1_SRC).stamp: $(ECO1_INPUTS) $(ECO1_PATCH) flow/eco1/design_json.py flow/checks/xreset.sh FORCE
+$(ECO1_SRC).stamp: $(ECO1_INPUTS) $(ECO1_SRC_PATCHES) flow/eco1/design_json.py flow/checks/xreset.sh FORCE
 	$(call stamp,$(ECO1_SRC))
 
 # The xreset script runs from the root above its own folder, so a copy of it
@@ -21,7 +26,8 @@ $(ECO1_SRC)/design.json: $(ECO1_SRC).stamp
 	cp -r tests/cases $(ECO1_SRC)/tests/
 	rm -rf $(ECO1_SRC)/model/__pycache__
 	cp flow/checks/xreset.sh $(ECO1_SRC)/flow/checks/
-	patch -p1 -s --no-backup-if-mismatch -d $(ECO1_SRC) < $(ECO1_PATCH)
+	for patch in $(ECO1_SRC_RTL_ONLY); do sh flow/low_power/patch_scope.sh $$patch || exit 1; done
+	for patch in $(ECO1_SRC_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; done
 	$(PYTHON) flow/eco1/design_json.py $(ECO1_SRC)
 
 eco1-source: $(ECO1_SRC)/design.json

@@ -44,5 +44,5 @@ endif
 
 # SPARE GROUPS
 # The integration notes' list of spare groups, from the final DEFs.
-doc/spare_groups$(GRADE).rst: $(LANE_BUILD)/sad_lane.def $(TOP_FINAL).def flow/grade/spare_groups.py
+doc/spare_groups$(BASE_SUFFIX).rst: $(LANE_BUILD)/sad_lane.def $(TOP_FINAL).def flow/grade/spare_groups.py
 	$(PYTHON) flow/grade/spare_groups.py $@ sad_lane $(LANE_BUILD)/sad_lane.def sad_top $(TOP_FINAL).def
