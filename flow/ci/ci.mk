@@ -63,10 +63,17 @@ eco2-ci:
 	$(SIGNOFF) run signoff/sad_top_eco2.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
 	  --out build/150mhz/eco2/ci/signoff_function
 
+# Release 1.5's lane from the copy with the low-power patch through
+# placement, spare cells included, with its floorplan and scan check and
+# sign-off's early run.
+low-power-ci:
+	unset LANE_BUILD TOP_BUILD TOP_LANE_VIEWS; \
+	$(MAKE) --no-print-directory VARIANT=low_power lane lane-check lane-early
+
 TEST_STEPS := test-model test-lane-bench test-top-units test-bench
 # The top's sign-off configuration reads the supply sources that its power
 # grid stage writes, so the flows run ahead of the sign-off steps.
-CI_STEPS   := $(TEST_STEPS) lane-ci top-ci compact-ci eco1-ci grade-ci eco2-ci signoff-top-function signoff-lane-function
+CI_STEPS   := $(TEST_STEPS) lane-ci top-ci compact-ci eco1-ci grade-ci eco2-ci low-power-ci signoff-top-function signoff-lane-function
 
 test:
 	sh flow/ci/run_steps.sh $(TEST_STEPS)
@@ -74,7 +81,7 @@ test:
 ci:
 	sh flow/ci/run_steps.sh $(CI_STEPS)
 
-.PHONY: compact-ci eco1-ci grade-ci eco2-ci test ci test-model test-lane-bench test-top-units test-bench signoff-top-function signoff-lane-function
+.PHONY: compact-ci eco1-ci grade-ci eco2-ci low-power-ci test ci test-model test-lane-bench test-top-units test-bench signoff-top-function signoff-lane-function
 
 # SIGN-OFF OF BOTH LEVELS
 # Rebuilds the lane and the top to GDS, ECOs included, runs the full
