@@ -38,6 +38,19 @@ sad_lane_compact,setup_slack_ns,0.820077
 sad_lane_compact,synth_cells,18368
 sad_lane_compact,timed_endpoints,14431
 sad_lane_compact,wire_length_um,1.16711e+06
+sad_lane_low_power,bench_cycles_per_result,29
+sad_lane_low_power,cell_area_um2,366766
+sad_lane_low_power,core_area_um2,1.05105e+06
+sad_lane_low_power,die_area_um2,1.07991e+06
+sad_lane_low_power,excepted_endpoints,0
+sad_lane_low_power,exceptions,3
+sad_lane_low_power,hold_slack_ns,0.105607
+sad_lane_low_power,period_ns,6.666
+sad_lane_low_power,power_mw,28.3607
+sad_lane_low_power,setup_slack_ns,0.297332
+sad_lane_low_power,synth_cells,18420
+sad_lane_low_power,timed_endpoints,14631
+sad_lane_low_power,wire_length_um,1.18972e+06
 sad_top,bench_cycles_per_result,29
 sad_top,cell_area_um2,289807
 sad_top,core_area_um2,6.21673e+06
@@ -108,3 +121,17 @@ sad_top_eco2,setup_slack_ns,0.177002
 sad_top_eco2,synth_cells,7943
 sad_top_eco2,timed_endpoints,18827
 sad_top_eco2,wire_length_um,1.98254e+06
+sad_top_low_power,bench_cycles_per_result,29
+sad_top_low_power,cell_area_um2,307748
+sad_top_low_power,core_area_um2,5.45452e+06
+sad_top_low_power,die_area_um2,5.69994e+06
+sad_top_low_power,excepted_endpoints,4644
+sad_top_low_power,exceptions,11
+sad_top_low_power,hold_slack_ns,0.018243
+sad_top_low_power,max_delays_ns,6.666
+sad_top_low_power,period_ns,6.666
+sad_top_low_power,power_mw,133.959
+sad_top_low_power,setup_slack_ns,0.045702
+sad_top_low_power,synth_cells,7949
+sad_top_low_power,timed_endpoints,18827
+sad_top_low_power,wire_length_um,1.94714e+06
