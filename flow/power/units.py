@@ -10,12 +10,12 @@ LANE_UNITS = [
     ("depth sequencer and depth registers", [
         "seq_state", "read_count", "proc_bank", "kernel_pipe", "first_pipe", "last_pipe", "line_*",
         "kernel_word", "center*", "window_start", "reference_address", "tracking_address", "derive",
-        "depth_*", "start_*", "lag_rank"]),
-    ("SRAM output registers", ["g_bank[*].u_reference.read_data", "g_bank[*].u_tracking.read_data"]),
+        "depth_*", "start_*", "lag_rank", "reference_pipe"]),
+    ("SRAM output registers", ["g_bank[*].u_reference.read_*", "g_bank[*].u_tracking.read_*"]),
     ("SRAM macros", ["g_bank[*].u_reference.u_macro", "g_bank[*].u_tracking.u_macro"]),
     ("window and word history", ["window", "word_history"]),
     ("kernel register", ["kernel"]),
-    ("lag difference registers", ["g_lag[*].u_lag.difference"]),
+    ("lag difference registers", ["g_lag[*].u_lag.difference*"]),
     ("lag accumulators and adders", ["g_lag[*].u_lag.sad", "g_lag[*].u_lag.clear"]),
     ("compare tree", ["u_compare.*"]),
     ("result path and skid buffer", ["result_*", "u_result.*"]),
@@ -38,7 +38,7 @@ TOP_UNITS = [
     ("lane load ports", ["gen_port[*].u_load_skid.*"]),
     ("lane result ports", ["gen_port[*].u_result_skid.*"]),
     ("lane config and status ports", ["cfg_center_limit", "lane_busy", "lane_error"]),
-    ("display port and events", ["u_disp_skid.*", "result_out", "line_out", "sad_high"]),
+    ("display port and events", ["u_disp_skid.*", "result_out", "line_out", "sad_high", "previous_high"]),
     ("reset sync", ["u_reset_sync.*"]),
 ]
 
