@@ -47,6 +47,11 @@ EQUIV_THREADS ?= 4
 EQUIV_WALL    ?= 1800
 EQUIV_RUN      = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(EQUIV_WALL) tools/equiv.sh
 
+# Two RTL versions of one module from reset, the second synthesized. The
+# candidate may hold an array model, so the memory limit is raised.
+EQUIV_MEMORY_BITS ?= 20000
+EQUIV_RTL_RUN  = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(EQUIV_WALL) EQUIV_MEMORY_BITS=$(EQUIV_MEMORY_BITS) tools/equiv_rtl.sh
+
 # VERSIONS
 tool-versions:
 	@$(SYNTH) --version
