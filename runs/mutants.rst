@@ -34,6 +34,7 @@ sad_top    working tree at fcf094f    30 of 30     19 of 20         90
 sad_top    1f5ef03 (release 1.0)      30 of 30     19 of 20         90
 sad_top    a7488f2 (release 1.1)      30 of 30     19 of 20         90
 sad_top    1c38f18 (first ECO)        30 of 30     19 of 20         90
+sad_top    6d8ef32 (release 1.4)      30 of 30     18 of 20         90, 94 (94 proved, below)
 sad_lane   f660b3c                    26 of 30     18 of 20         3, 4, 6, 13, 92, 110
 sad_lane   c78b4e3                    29 of 30     19 of 20         3, 92
 sad_lane   working tree at a18461f    29 of 30     20 of 20         3
@@ -264,3 +265,25 @@ lane run before the release, with the lane bank testbench counted, caught
 The first ECO's row judges the patched copy of the sources with the
 default draw, as recorded in First ECO, RTL and function, section
 Sign-off's function checks, which also gives a second draw (seed 2).
+
+Release 1.4
+-----------
+
+Release 1.4's run (``release_1_4``, commit ``6d8ef32``) drew the top's
+mutants from the twice-patched copy, so the draw changed with the RTL. The
+top caught 30 of 30 and 18 of 20, against bars of 26 and 14. The one
+mutant in the change (``previous_high``'s next value inverted) was caught.
+The survivors are 90, as in every release, and 94, new in this draw.
+
+* **Top 94**, ``merger`` line 132, ``drain_buffer == 1'(b)`` held at 1 in
+  buffer 0's ``take_read``, so buffer 0 is also read while buffer 1
+  drains. It was first taken as equivalent by reading the RTL. It is now
+  proved equivalent at the merger's ports by the model checker, run
+  ``mutant_94`` (``make mutant-94-proof``, 17 minutes): every output in
+  every step from reset, for all inputs with ``test_enable`` low, with the
+  SRAM as the wrapper's single-port macro and its array abstracted. The
+  same harness finds a counterexample on a mutant that inverts the read
+  data select. With ``test_enable`` free the two copies part, because the
+  open clock gates copy buffer 0's wrapper register into the FIFO at every
+  edge. ``test_enable`` is the top's ``scan_en``, high only while a chain
+  shifts, so this is not a functional input.

@@ -134,6 +134,8 @@ never reset, equivalent under the reset minimum, as in every release) and
 enable of the merger. It only adds a read of buffer 0's SRAM while buffer
 1 drains, whose data is never taken, so it was judged equivalent by
 reading the RTL; sign-off did not prove it, and no short test reaches it.
+Run ``mutant_94`` has since proved it equivalent at the merger's ports in
+functional mode, with ``test_enable`` low (Mutant 94 of release 1.4).
 
 Release 1.4 against release 1.3
 -------------------------------
