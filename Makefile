@@ -347,3 +347,4 @@ lane-signoff: python-klayout $(LANE_HANDOFF)
 -include flow/eco2/source.mk
 -include flow/xreset_period/xreset_period.mk
 -include flow/power/power.mk
+-include flow/proofs/proofs.mk

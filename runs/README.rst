@@ -100,6 +100,7 @@ release_1_4 I          sad_lane  sign-off         +0.820    0         +0.103    
 release_1_4 J          sad_top   sign-off         +0.643    0         +0.040              0      298,222     13,936
 power_1_4 A            sad_lane  sign-off         +0.353    0         +0.095    3         0      364,765     22,808
 power_1_4 B            sad_top   sign-off         +0.177    0         +0.031              0      305,953     14,287
+mutant_94              sad_top   RTL (merger)
 =====================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======
 
 Records without a row judge the function, the project's checks or the
@@ -127,3 +128,6 @@ Rows ``power_1_4`` A and B are release 1.4's sign-off runs (rows
 VARIANT=eco2``, which splits their power of 38.202 mW a lane and
 173.246 mW for the block by class, unit and register group. The layouts and
 their figures are those runs'.
+
+Row ``mutant_94`` is a proof on the RTL of the merger in release 1.4's
+copy, with no layout behind it, so its figure columns stay empty.
