@@ -5,6 +5,7 @@ source $::env(TOP_FLOW)/domains.tcl
 source $::env(TOP_FLOW)/clock_groups.tcl
 source $::env(TOP_FLOW)/corner_slack.tcl
 source $::env(TOP_FLOW)/hold.tcl
+source $::env(TOP_FLOW)/clock_branches.tcl
 read_db $::env(TOP_BUILD)/8_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FUNC)
@@ -44,28 +45,6 @@ proc level_offset {{side both}} {
   expr {[mean $pins] + [dict get $::lane_latency slow] - $top_mean}
 }
 
-# A cell takes the size that brings the measure nearest zero, among those
-# that leave it at most the ceiling given.
-proc resize_for {cells measure {choices {}} {ceiling 1e9}} {
-  if {![llength $choices]} { set choices $::delay_cells }
-  foreach inst $cells {
-    unset_dont_touch [get_cells [$inst getName]]
-    set best {}
-    set fallback {}
-    foreach cell $choices {
-      replace_cell $inst $cell
-      set left [eval $measure]
-      if {$fallback eq "" || abs($left) < abs([lindex $fallback 1])} { set fallback [list $cell $left] }
-      if {$left > $ceiling} continue
-      if {$best eq "" || abs($left) < abs([lindex $best 1])} { set best [list $cell $left] }
-    }
-    if {$best eq ""} { set best $fallback }
-    replace_cell $inst [lindex $best 0]
-    set_dont_touch [get_cells [$inst getName]]
-    puts [format "%s: %s, %+.3f ns left" [$inst getName] {*}$best]
-  }
-}
-
 # The delay cells step by up to 0.3 ns, so they leave the lanes early or on
 # time, and the buffers of the lane branches take up the rest: a smaller one
 # delays its lanes by a few tens of ps. An SRAM's delay cell takes the size
@@ -90,28 +69,6 @@ foreach sram [$block getInsts] {
 # Where the settings give a limit, the buffers above every sink further than
 # that from the mean take, from the root of their branch down, the size that
 # brings the mean of the sinks below them nearest the top's mean.
-proc branch_sinks {inst sinks} {
-  branch_sinks_from [$inst findITerm X] $sinks
-}
-
-proc branch_sinks_from {output sinks} {
-  set found {}
-  foreach load [[$output getNet] getITerms] {
-    if {![$load isInputSignal]} continue
-    set name [string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]
-    if {[dict exists $sinks $name]} {
-      lappend found $name
-    } elseif {[string match clkbuf_* [[$load getInst] getName]]} {
-      lappend found {*}[branch_sinks [$load getInst] $sinks]
-    }
-  }
-  return $found
-}
-
-proc branch_offset {pins top_mean} {
-  expr {[mean [lmap pin $pins { clock_arrival [get_pins $pin] slow clk_core }]] - $top_mean}
-}
-
 if {[info exists clock_branch_limit]} {
   set sinks [clock_sinks slow]
   set top_mean [mean [dict values $sinks]]

@@ -166,7 +166,7 @@ $(TOP_BUILD)/8_final.def: $(TOP_BUILD)/8_final.odb
 # ECO
 # The last repairs on the routed database, with only their cells moved and
 # only their nets routed again.
-$(TOP_BUILD)/9_eco.stamp: $(TOP_BUILD)/8_final.odb $(TOP_FLOW)/eco.tcl flow/common/decap.tcl $(TOP_FLOW)/corners.tcl flow/common/parasitics.tcl flow/common/rc.tcl $(TOP_FLOW)/hold.tcl \
+$(TOP_BUILD)/9_eco.stamp: $(TOP_BUILD)/8_final.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_branches.tcl flow/common/decap.tcl $(TOP_FLOW)/corners.tcl flow/common/parasitics.tcl flow/common/rc.tcl $(TOP_FLOW)/hold.tcl \
                           $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/corner_slack.tcl $(TOP_FLOW)/report.tcl \
                           $(TOP_SETTINGS_FILES) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(PNR_PROCS) $(KIT_RCX) FORCE
 	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
