@@ -102,6 +102,7 @@ ECO1_SRC := $(BUILD_ROOT)/src
 ifeq ($(VARIANT),low_power)
 ECO1_SRC_PATCHES  := eco/eco1.patch eco/eco2.patch eco/low_power.patch
 ECO1_SRC_RTL_ONLY := eco/low_power.patch
+TOP_FINAL          = $(TOP_BUILD)/10_clock
 endif
 LANE_RTL := $(addprefix $(ECO1_SRC)/,$(LANE_RTL))
 $(LANE_RTL): $(ECO1_SRC)/design.json

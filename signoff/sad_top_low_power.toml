@@ -12,7 +12,7 @@ design = "build/low_power/designs/sad_top.json"
 [vars]
 lane_views = "build/low_power/sad_lane"
 lane_run = "build/low_power/signoff_lane_full"
-layout = "build/low_power/sad_top/9_eco"
+layout = "build/low_power/sad_top/10_clock"
 
 [files]
 synth = "build/low_power/sad_top/synth.v"

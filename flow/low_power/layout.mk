@@ -47,3 +47,23 @@ low-power-frozen-start:
 ifeq ($(VARIANT),low_power)
 GRADE_TOP_START := low-power-frozen-start
 endif
+
+# CLOCK ROUNDS
+# Rounds on the routed top after its ECO, on extracted wires, that bring
+# the leaves with a sink far from the top's mean back towards it. Release
+# 1.5's layout ends here.
+$(TOP_BUILD)/10_clock.stamp: $(TOP_BUILD)/9_eco.odb $(TOP_FLOW)/clock_rounds.tcl $(TOP_FLOW)/clock_branches.tcl \
+                             flow/common/decap.tcl $(TOP_FLOW)/corners.tcl flow/common/parasitics.tcl flow/common/rc.tcl \
+                             $(TOP_FLOW)/hold.tcl $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/corner_slack.tcl \
+                             $(TOP_FLOW)/report.tcl $(TOP_SETTINGS_FILES) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(PNR_PROCS) \
+                             $(KIT_RCX) FORCE
+	$(call stamp,$(PNR_RUN))
+
+$(TOP_BUILD)/10_clock.odb: $(TOP_BUILD)/10_clock.stamp
+	$(call top_stage,clock_rounds)
+
+$(TOP_BUILD)/10_clock.def: $(TOP_BUILD)/10_clock.odb
+	@test -s $@
+
+top-clock: $(TOP_BUILD)/10_clock.def
+.PHONY: top-clock

@@ -1,0 +1,224 @@
+source $::env(TOP_SETTINGS)
+set_thread_count $::env(PNR_THREADS)
+source $::env(TOP_FLOW)/corners.tcl
+source $::env(TOP_FLOW)/domains.tcl
+source $::env(TOP_FLOW)/clock_groups.tcl
+source $::env(TOP_FLOW)/corner_slack.tcl
+source $::env(TOP_FLOW)/hold.tcl
+source $::env(TOP_FLOW)/clock_branches.tcl
+read_db $::env(TOP_BUILD)/9_eco.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FUNC)
+set_propagated_clock [all_clocks]
+source flow/common/rc.tcl
+source $::env(PNR_AFTER_SDC)
+source $::env(PNR_PROCS)
+set_routing_layers -signal $signal_layers -clock $signal_layers
+source flow/common/decap.tcl
+set block [ord::get_db_block]
+set reports $::env(TOP_BUILD)/reports
+set ::decap_before [decap_census]
+
+# CLOCK ROUNDS
+# The ECO sizes the clock branches on estimated wires for the nets that it
+# routes again, and the routed result can leave a leaf's sinks later than the
+# estimate said. Each round reads the extracted wires, takes every leaf
+# buffer with a sink further than the limit from the top's mean and gives it
+# the size that brings its sinks nearest the mean. A gated bank that stays
+# late takes its gate's clock one level higher. Only the changed cells move,
+# and only their nets are routed again.
+proc late_leaves {sinks top_mean limit} {
+  set leaves {}
+  dict for {pin time} $sinks {
+    if {abs($time - $top_mean) <= $limit} continue
+    set driver [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set leaf [$driver getInst]
+    if {$leaf ni $leaves} { lappend leaves $leaf }
+  }
+  return $leaves
+}
+
+proc clock_children {buffer} {
+  set children {}
+  foreach load [[[$buffer findITerm X] getNet] getITerms] {
+    if {[$load isInputSignal] && [string match clkbuf_* [[$load getInst] getName]]} { lappend children [$load getInst] }
+  }
+  return $children
+}
+
+# The clock gate above a leaf, through the gate's own buffers, if any.
+proc bank_gate {leaf} {
+  set inst $leaf
+  while {1} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[string match *slgcp* [[$inst getMaster] getName]]} { return $inst }
+    if {![string match clkbuf_* [$inst getName]]} { return "" }
+  }
+}
+
+proc latest_child {children sinks top_mean} {
+  tcl::mathfunc::max {*}[lmap child $children {
+    set pins [branch_sinks $child $sinks]
+    expr {[llength $pins] ? [branch_offset $pins $top_mean] : [continue]}
+  }]
+}
+
+# Only the changed cells may move while they are legalized, and only their
+# nets are routed again.
+proc route_changed {changed} {
+  global reports antenna_diode antenna_margin fill_cells
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { dict set nets [$net getName] $net }
+    }
+  }
+  foreach net [dict values $nets] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "[llength $changed] cells changed, [dict size $nets] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $reports/clock_drc.rpt -droute_end_iter 64
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  detailed_route -output_drc $reports/clock_drc.rpt -droute_end_iter 64
+  filler_placement $fill_cells
+  global_connect
+}
+
+for {set round 1} {$round <= $clock_rounds} {incr round} {
+  read_extracted_parasitics $::env(TOP_BUILD)/10_clock_round {slow fast} $::env(TOP_SDC_FUNC)
+  set sinks [clock_sinks slow]
+  set top_mean [mean [dict values $sinks]]
+  set worst [tcl::mathfunc::max {*}[lmap time [dict values $sinks] { expr {abs($time - $top_mean)} }]]
+  set leaves [late_leaves $sinks $top_mean $clock_round_limit]
+  puts [format "clock round %d: worst sink %.3f ns off the top's mean, %d leaves over %.3f ns" \
+    $round $worst [llength $leaves] $clock_round_limit]
+  if {![llength $leaves]} break
+
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  remove_fill_cells
+  global_route -start_incremental
+
+  set changed {}
+  set parents {}
+  foreach leaf $leaves {
+    set pins [branch_sinks $leaf $sinks]
+    $leaf setDoNotTouch 0
+    resize_for [list $leaf] [list branch_offset $pins $top_mean] $clock_branch_cells
+    lappend changed $leaf
+    if {[branch_offset $pins $top_mean] <= $clock_round_limit} continue
+    set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    if {[string match clkbuf_* [[$driver getInst] getName]]} {
+      if {[$driver getInst] ni $parents} { lappend parents [$driver getInst] }
+    }
+  }
+
+  # A leaf that stays late at its strongest size sits behind a parent sized
+  # for the mean of all its children. That parent takes the size that brings
+  # its latest child nearest the mean, and each child then the size that
+  # centres its own sinks, so that the early children are slowed instead.
+  foreach parent $parents {
+    set children [clock_children $parent]
+    $parent setDoNotTouch 0
+    resize_for [list $parent] [list latest_child $children $sinks $top_mean] $clock_branch_cells
+    if {$parent ni $changed} { lappend changed $parent }
+    foreach child $children {
+      set pins [branch_sinks $child $sinks]
+      if {![llength $pins]} continue
+      $child setDoNotTouch 0
+      resize_for [list $child] [list branch_offset $pins $top_mean] $clock_branch_cells
+      if {$child ni $changed} { lappend changed $child }
+    }
+  }
+
+  # A gated bank that stays late at its strongest sizes takes the gate's
+  # clock from the net one level higher, as in the ECO.
+  foreach leaf $leaves {
+    set pins [branch_sinks $leaf $sinks]
+    if {[branch_offset $pins $top_mean] <= $clock_round_limit} continue
+    set gate [bank_gate $leaf]
+    if {$gate eq "" || $gate in $changed} continue
+    set clock [$gate findITerm CLK]
+    set net [$clock getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set parent [[[$driver getInst] findITerm A] getNet]
+    set bank [branch_sinks_from [$gate findITerm GCLK] $sinks]
+    set offset [branch_offset $bank $top_mean]
+    foreach held [list $net $parent $gate] { $held setDoNotTouch 0 }
+    $clock disconnect
+    $clock connect $parent
+    set moved_offset [branch_offset $bank $top_mean]
+    if {abs($moved_offset) < abs($offset)} {
+      lappend changed $gate
+      puts [format "%s: clock from %s, bank %+.3f ns off the top's mean, was %+.3f" \
+        [$gate getName] [$parent getName] $moved_offset $offset]
+    } else {
+      $clock disconnect
+      $clock connect $net
+    }
+    foreach held [list $net $parent $gate] { $held setDoNotTouch 1 }
+  }
+
+  puts "clock round $round: [llength $changed] cells changed"
+  route_changed $changed
+}
+
+# HOLD
+# The moved clocks shift hold on the paths between their banks, so hold is
+# repaired once more on the extracted wires, with the ECO's margin.
+read_extracted_parasitics $::env(TOP_BUILD)/10_clock_round {slow fast} $::env(TOP_SDC_FUNC)
+set sinks [clock_sinks slow]
+set top_mean [mean [dict values $sinks]]
+set worst [tcl::mathfunc::max {*}[lmap time [dict values $sinks] { expr {abs($time - $top_mean)} }]]
+puts [format "clock rounds: worst sink %.3f ns off the top's mean after %d rounds" $worst [expr {$round - 1}]]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+remove_fill_cells
+global_route -start_incremental
+repair_hold clock $eco_hold_margin $hold_buffer_percent
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    lappend changed $inst
+  }
+}
+route_changed $changed
+foreach stem [glob -nocomplain $::env(TOP_BUILD)/10_clock_round_*.spef] { file delete $stem }
+
+check_placement
+set markers [count_route_markers $reports/clock_drc.rpt]
+set faults [count_wiring_faults]
+set antennas [check_antennas -report_file $reports/clock_antennas.rpt]
+puts "router markers $markers, wiring faults $faults, antenna violations $antennas"
+
+check_decap_cells
+write_db $::env(TOP_BUILD)/10_clock.odb
+write_def $::env(TOP_BUILD)/10_clock.def
+
+# REPORTS
+read_extracted_parasitics $::env(TOP_BUILD)/10_clock {slow fast} $::env(TOP_SDC_FUNC)
+report_hold_area
+report_corner_slack $reports/clock_corners.rpt {slow fast}
+report_clock_groups $reports/clock_clock.rpt {slow fast}
+set report_mode clock
+source $::env(TOP_FLOW)/report.tcl
