@@ -25,7 +25,7 @@ set ::decap_before [decap_census]
 # estimate said. Each round reads the extracted wires, takes every leaf
 # buffer with a sink further than the limit from the top's mean and gives it
 # the size that brings its sinks nearest the mean. A gated bank that stays
-# late takes its gate's clock one level higher. Only the changed cells move,
+# late takes its gate's clock from higher up its tree. Only the changed cells move,
 # and only their nets are routed again.
 proc late_leaves {sinks top_mean limit} {
   set leaves {}
@@ -39,12 +39,37 @@ proc late_leaves {sinks top_mean limit} {
   return $leaves
 }
 
+# The buffers and clock gates that a clock buffer drives, and the sinks
+# below either kind.
 proc clock_children {buffer} {
   set children {}
   foreach load [[[$buffer findITerm X] getNet] getITerms] {
-    if {[$load isInputSignal] && [string match clkbuf_* [[$load getInst] getName]]} { lappend children [$load getInst] }
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    if {[string match clkbuf_* [$inst getName]] || [string match *slgcp* [[$inst getMaster] getName]]} {
+      lappend children $inst
+    }
   }
   return $children
+}
+
+proc child_sinks {child sinks} {
+  if {[string match *slgcp* [[$child getMaster] getName]]} {
+    return [branch_sinks_from [$child findITerm GCLK] $sinks]
+  }
+  branch_sinks $child $sinks
+}
+
+# The nets up a clock tree from a net, through its buffers, nearest first.
+proc clock_ancestors {net levels} {
+  set found {}
+  while {[llength $found] < $levels} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend found $net
+  }
+  return $found
 }
 
 # The clock gate above a leaf, through the gate's own buffers, if any.
@@ -61,7 +86,7 @@ proc bank_gate {leaf} {
 
 proc latest_child {children sinks top_mean} {
   tcl::mathfunc::max {*}[lmap child $children {
-    set pins [branch_sinks $child $sinks]
+    set pins [child_sinks $child $sinks]
     expr {[llength $pins] ? [branch_offset $pins $top_mean] : [continue]}
   }]
 }
@@ -127,18 +152,27 @@ for {set round 1} {$round <= $clock_rounds} {incr round} {
     if {[string match clkbuf_* [[$driver getInst] getName]]} {
       if {[$driver getInst] ni $parents} { lappend parents [$driver getInst] }
     }
+    set gate [bank_gate $leaf]
+    if {$gate ne ""} {
+      set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]] && [$driver getInst] ni $parents} {
+        lappend parents [$driver getInst]
+      }
+    }
   }
 
   # A leaf that stays late at its strongest size sits behind a parent sized
-  # for the mean of all its children. That parent takes the size that brings
-  # its latest child nearest the mean, and each child then the size that
-  # centres its own sinks, so that the early children are slowed instead.
+  # for the mean of all its children, or behind a gate whose clock comes from
+  # such a parent. That parent takes the size that brings its latest child
+  # nearest the mean, and each child buffer then the size that centres its
+  # own sinks, so that the early children are slowed instead.
   foreach parent $parents {
     set children [clock_children $parent]
     $parent setDoNotTouch 0
     resize_for [list $parent] [list latest_child $children $sinks $top_mean] $clock_branch_cells
     if {$parent ni $changed} { lappend changed $parent }
     foreach child $children {
+      if {![string match clkbuf_* [$child getName]]} continue
       set pins [branch_sinks $child $sinks]
       if {![llength $pins]} continue
       $child setDoNotTouch 0
@@ -148,7 +182,8 @@ for {set round 1} {$round <= $clock_rounds} {incr round} {
   }
 
   # A gated bank that stays late at its strongest sizes takes the gate's
-  # clock from the net one level higher, as in the ECO.
+  # clock from the net up to three levels higher that brings the bank
+  # nearest the mean, among those with room under the fanout limit.
   foreach leaf $leaves {
     set pins [branch_sinks $leaf $sinks]
     if {[branch_offset $pins $top_mean] <= $clock_round_limit} continue
@@ -156,24 +191,29 @@ for {set round 1} {$round <= $clock_rounds} {incr round} {
     if {$gate eq "" || $gate in $changed} continue
     set clock [$gate findITerm CLK]
     set net [$clock getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
-    set parent [[[$driver getInst] findITerm A] getNet]
     set bank [branch_sinks_from [$gate findITerm GCLK] $sinks]
     set offset [branch_offset $bank $top_mean]
-    foreach held [list $net $parent $gate] { $held setDoNotTouch 0 }
+    set best [list $net $offset]
+    set tried [list $net]
+    $gate setDoNotTouch 0
+    foreach parent [clock_ancestors $net 3] {
+      if {[llength [lmap load [$parent getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]] >= $cts_cluster_size} continue
+      foreach held [list [$clock getNet] $parent] { $held setDoNotTouch 0 }
+      lappend tried $parent
+      $clock disconnect
+      $clock connect $parent
+      set moved_offset [branch_offset $bank $top_mean]
+      if {abs($moved_offset) < abs([lindex $best 1])} { set best [list $parent $moved_offset] }
+    }
+    foreach held [list [$clock getNet] [lindex $best 0]] { $held setDoNotTouch 0 }
     $clock disconnect
-    $clock connect $parent
-    set moved_offset [branch_offset $bank $top_mean]
-    if {abs($moved_offset) < abs($offset)} {
+    $clock connect [lindex $best 0]
+    if {[lindex $best 0] ne $net} {
       lappend changed $gate
       puts [format "%s: clock from %s, bank %+.3f ns off the top's mean, was %+.3f" \
-        [$gate getName] [$parent getName] $moved_offset $offset]
-    } else {
-      $clock disconnect
-      $clock connect $net
+        [$gate getName] [[lindex $best 0] getName] [lindex $best 1] $offset]
     }
-    foreach held [list $net $parent $gate] { $held setDoNotTouch 1 }
+    foreach held [list {*}$tried $gate] { $held setDoNotTouch 1 }
   }
 
   puts "clock round $round: [llength $changed] cells changed"

@@ -7,5 +7,5 @@ source [file join [file dirname [info script]] settings_150mhz.tcl]
 # CLOCK ROUNDS
 # After the ECO, rounds on the extracted wires size every leaf buffer with a
 # sink further than this from the top's mean, and move a late one a level up.
-set clock_rounds       2
+set clock_rounds       3
 set clock_round_limit  0.15       ;# ns, against the clock report's 0.175
