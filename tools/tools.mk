@@ -41,6 +41,24 @@ SIM_SDF_MISSED = s/.* matched (\([0-9][0-9]*\) not found.*/\1/p
 SIM_TCHK_LINE  = ^\[tchk\] timing checks
 SIM_TCHK_COUNT = s/.*: \([0-9][0-9]*\) violation(s) on .*/\1/p
 
+# LOCKSTEP
+# Two states, as tb/run.sh builds and runs the bench, with zeros at the
+# start: Verilator builds once and each run line calls the binary. Four
+# states: Poppy compiles and runs each line, from X, with its compile kept
+# in the folder. Each takes the file list and the folder that the flow gives.
+# The model's C++ is compiled without optimization, because the testbench's
+# coroutines make one file that took 20 minutes alone at -Os.
+LOCKSTEP_STATES  ?= 2
+LOCKSTEP_THREADS ?= 3
+lockstep_build_2 = verilator --binary --timing -Wno-fatal -j $(LOCKSTEP_THREADS) --top-module sad_tb \
+                   -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 --Mdir $(2)/obj -o sad_tb -f $(1)
+lockstep_run_2   = $(2)/obj/sad_tb
+lockstep_build_4 =
+lockstep_run_4   = $(SIM_RUN) -f $(1) --top sad_tb --seed 1 --threads $(LOCKSTEP_THREADS) \
+                   --build-threads $(LOCKSTEP_THREADS) --cache $(2)/cache
+lockstep_build   = $(lockstep_build_$(LOCKSTEP_STATES))
+lockstep_run     = $(lockstep_run_$(LOCKSTEP_STATES))
+
 # EQUIVALENCE
 EQUIV         := eqcheck
 EQUIV_THREADS ?= 4
