@@ -321,3 +321,4 @@ lane-signoff: $(LANE_HANDOFF)
 -include flow/grade/grade.mk
 -include flow/clock_ratio/clock_ratio.mk
 -include flow/eco2/source.mk
+-include flow/lockstep/lockstep.mk

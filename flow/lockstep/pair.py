@@ -1,0 +1,286 @@
+import argparse
+import hashlib
+import os
+import re
+import sys
+from pathlib import Path
+
+TOP = "sad_top"
+SIDES = ("ref", "new")
+EDGES = ("clk_core rising", "clk_core falling", "clk_ahb rising", "clk_ahb falling")
+EDGE_EVENTS = ("posedge clk_core", "negedge clk_core", "posedge clk_ahb", "negedge clk_ahb")
+
+COMMENT_OR_STRING = re.compile(r'//[^\n]*|/\*.*?\*/|"(?:\\.|[^"\\])*"', re.S)
+DECLARATION = re.compile(r"\bmodule\s+(\w+)")
+DIRECTION = re.compile(r"^(input|output|inout)\b\s*(.*)$", re.S)
+
+
+def fail(message):
+    sys.exit(f"pair: {message}")
+
+
+def masked(text):
+    # Comments and strings become blanks of the same length, so that offsets
+    # found in the code still index the original text.
+    return COMMENT_OR_STRING.sub(lambda match: re.sub(r"[^\n]", " ", match.group(0)), text)
+
+
+def line_of(text, offset):
+    return text.count("\n", 0, offset) + 1
+
+
+# FILE LISTS
+def read_list(root):
+    path = root / "tb/sad_tb.f"
+    if not path.is_file():
+        fail(f"no file list {path}")
+    entries = {"options": [], "kit": [], "rtl": [], "tb": []}
+    for raw in path.read_text().splitlines():
+        line = raw.strip()
+        if not line:
+            continue
+        if line.startswith("-"):
+            entries["options"].append(line)
+        elif line.startswith("$PDK_ROOT/"):
+            entries["kit"].append(line)
+        elif line.startswith("rtl/"):
+            entries["rtl"].append(line)
+        elif line.startswith("tb/"):
+            entries["tb"].append(line)
+        else:
+            fail(f"{path}: entry {line} is neither an option, a kit model, RTL nor testbench")
+    for kind in ("kit", "rtl", "tb"):
+        for entry in entries[kind]:
+            if not Path(os.path.expandvars(entry) if kind == "kit" else root / entry).is_file():
+                fail(f"{path}: {entry} is missing")
+    if not entries["rtl"]:
+        fail(f"{path}: no RTL")
+    return entries
+
+
+# RENAMING
+def declared_modules(root, files):
+    owner = {}
+    for name in files:
+        code = masked((root / name).read_text())
+        for match in DECLARATION.finditer(code):
+            module = match.group(1)
+            if module in owner:
+                fail(f"{root}: module {module} declared in {owner[module]} and {name}")
+            owner[module] = name
+    if TOP not in owner:
+        fail(f"{root}: no module {TOP} in the RTL of tb/sad_tb.f")
+    return owner
+
+
+def renamed(text, modules, suffix, where):
+    code = masked(text)
+    names = "|".join(sorted(modules, key=len, reverse=True))
+    declaration = re.compile(rf"\b(?:module|endmodule\s*:)\s*({names})\b")
+    instance = re.compile(rf"\b({names})\b(?=\s*(?:#|[A-Za-z_]\w*\s*(?:\[[^\]]*\]\s*)?\())")
+    any_use = re.compile(rf"\b({names})\b")
+    spans = {match.start(1) for pattern in (declaration, instance) for match in pattern.finditer(code)}
+
+    # Every other use of a module's name would be left behind, so it stops the run.
+    for match in any_use.finditer(code):
+        if match.start(1) not in spans:
+            fail(f"{where}:{line_of(text, match.start(1))}: {match.group(1)} is used other than as a module")
+
+    pieces = []
+    last = 0
+    for start in sorted(spans):
+        end = start + len(any_use.match(code, start).group(1))
+        pieces.append(text[last:end])
+        pieces.append(suffix)
+        last = end
+    pieces.append(text[last:])
+    return "".join(pieces), len(spans)
+
+
+# PORTS OF THE TOP
+def top_ports(root, name):
+    text = (root / name).read_text()
+    code = masked(text)
+    start = re.search(rf"\bmodule\s+{TOP}\s*(#\s*\(.*?\)\s*)?\(", code, re.S)
+    if not start or start.group(1):
+        fail(f"{root / name}: {TOP} has no plain port list")
+    end = code.index(");", start.end())
+    ports = []
+    direction = kind = None
+    for piece in code[start.end():end].split(","):
+        words = " ".join(piece.split())
+        if not words:
+            fail(f"{root / name}: empty port in {TOP}")
+        found = DIRECTION.match(words)
+        if found:
+            direction, rest = found.groups()
+            parts = rest.rsplit(" ", 1)
+            kind, port = (parts[0], parts[1]) if len(parts) == 2 else ("", parts[0])
+        elif direction is None:
+            fail(f"{root / name}: {TOP} has a port without a direction ({words})")
+        else:
+            port = words
+        if not re.fullmatch(r"[A-Za-z_]\w*", port):
+            fail(f"{root / name}: cannot read the port {words} of {TOP}")
+        ports.append((direction, kind, port))
+    return ports
+
+
+# WRAPPER
+def wrapper(ports):
+    outputs = [(kind, port) for direction, kind, port in ports if direction == "output"]
+    if any(direction == "inout" for direction, _, _ in ports):
+        fail(f"{TOP} has an inout port, which the wrapper cannot compare")
+    width = max(len(port) for _, _, port in ports)
+    lines = [
+        "`timescale 1ns/1ps",
+        "// Generated by flow/lockstep/pair.py: both RTL copies on the same inputs, ports driven by the new one.",
+        f"module {TOP} (",
+    ]
+    lines += [f"  {direction:<6} {kind:<15} {port}{',' if index < len(ports) - 1 else ''}"
+              for index, (direction, kind, port) in enumerate(ports)]
+    lines += [");", "", "  // OUTPUTS OF BOTH SIDES"]
+    for kind, port in outputs:
+        lines.append(f"  {kind:<15} {port}_ref, {port}_new;")
+    for side in SIDES:
+        lines += ["", f"  {TOP}_{side} u_{side} ("]
+        for index, (direction, _, port) in enumerate(ports):
+            net = f"{port}_{side}" if direction == "output" else port
+            lines.append(f"    .{port:<{width}} ({net}){',' if index < len(ports) - 1 else ''}")
+        lines.append("  );")
+    lines += ["", "  // PORTS"]
+    lines += [f"  assign {port} = {port}_new;" for _, port in outputs]
+    lines += [
+        "",
+        "  // COMPARISON",
+        "  // Each edge compares the values that it samples, before its own updates.",
+        "  // +lockstep_continue reports the first difference and counts the rest",
+        "  // instead of stopping, so that the testbench still gives its verdict.",
+        f"  localparam int PORTS = {len(outputs)};",
+        f"  localparam string PORT_NAMES [PORTS] = '{{{', '.join(chr(34) + port + chr(34) for _, port in outputs)}}};",
+        f"  localparam string EDGE_NAMES [4] = '{{{', '.join(chr(34) + edge + chr(34) for edge in EDGES)}}};",
+        "  bit          go_on = 1'b0;",
+        "  int unsigned edge_count [4] = '{default: 0};",
+        "  int unsigned port_edges [PORTS] = '{default: 0};",
+        "  int unsigned differing_edges = 0;",
+        "  string       first_difference = \"\";",
+        "",
+        "  initial go_on = $test$plusargs(\"lockstep_continue\");",
+        "",
+        "  task automatic compare(input int edge_kind);",
+        "    string differences [$];",
+        "    edge_count[edge_kind]++;",
+    ]
+    for index, (_, port) in enumerate(outputs):
+        lines += [
+            f"    if ({port}_ref !== {port}_new) begin",
+            f"      port_edges[{index}]++;",
+            f"      differences.push_back($sformatf(\"{port} reference %0d'h%h, new %0d'h%h\",",
+            f"                                      $bits({port}_ref), {port}_ref, $bits({port}_new), {port}_new));",
+            "    end",
+        ]
+    lines += [
+        "    if (differences.size() == 0)",
+        "      return;",
+        "    differing_edges++;",
+        "    if (differing_edges == 1) begin",
+        "      first_difference = $sformatf(\"at %0.3f ns, %s edge %0d: %s\", $realtime, EDGE_NAMES[edge_kind],",
+        "                                   edge_count[edge_kind], differences[0]);",
+        "      foreach (differences[i])",
+        "        $display(\"LOCKSTEP FAIL at %0.3f ns, %s edge %0d: %s\", $realtime, EDGE_NAMES[edge_kind],",
+        "                 edge_count[edge_kind], differences[i]);",
+        "    end",
+        "    if (!go_on)",
+        "      $fatal(1, \"lockstep: outputs differ\");",
+        "  endtask",
+        "",
+    ]
+    lines += [f"  always @({event}) compare({index});" for index, event in enumerate(EDGE_EVENTS)]
+    lines += [
+        "",
+        "  final begin",
+        "    string counts;",
+        "    counts = \"\";",
+        "    foreach (port_edges[i])",
+        "      if (port_edges[i] != 0)",
+        "        counts = {counts, $sformatf(\" %s %0d\", PORT_NAMES[i], port_edges[i])};",
+        "    if (differing_edges == 0)",
+        "      $display(\"LOCKSTEP PASS %0d outputs equal at %0d clk_core and %0d clk_ahb edges\", PORTS,",
+        "               edge_count[0] + edge_count[1], edge_count[2] + edge_count[3]);",
+        "    else",
+        "      $display(\"LOCKSTEP FAIL %0d of %0d edges differ, first %s; edges by port:%s\", differing_edges,",
+        "               edge_count[0] + edge_count[1] + edge_count[2] + edge_count[3], first_difference, counts);",
+        "  end",
+        "",
+        "endmodule",
+        "",
+    ]
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("reference", type=Path, help="copy of release 1.4's sources")
+    parser.add_argument("new", type=Path, help="copy with the new RTL")
+    parser.add_argument("build", type=Path)
+    args = parser.parse_args()
+
+    lists = {"ref": read_list(args.reference), "new": read_list(args.new)}
+    roots = {"ref": args.reference.resolve(), "new": args.new.resolve()}
+    for kind in ("options", "kit"):
+        if lists["new"][kind] != lists["ref"][kind]:
+            fail(f"the new copy's tb/sad_tb.f has other {kind} than the reference's")
+
+    # RENAMED COPIES
+    build = args.build.resolve()
+    sources = []
+    ports = {}
+    for side in SIDES:
+        root = roots[side]
+        modules = declared_modules(root, lists[side]["rtl"])
+        count = 0
+        for name in lists[side]["rtl"]:
+            text, found = renamed((root / name).read_text(), modules, f"_{side}", root / name)
+            target = build / side / name
+            target.parent.mkdir(parents=True, exist_ok=True)
+            target.write_text(text)
+            sources.append(target)
+            count += found
+        ports[side] = top_ports(root, modules[TOP])
+        print(f"{side}: {root}, {len(lists[side]['rtl'])} files, {len(modules)} modules renamed "
+              f"with _{side} ({count} names)")
+    if ports["new"] != ports["ref"]:
+        changed = [f"{port} ({direction} {kind}".rstrip() + f") only in the {side} copy"
+                   for side, mine, theirs in (("reference", "ref", "new"), ("new", "new", "ref"))
+                   for direction, kind, port in ports[mine] if (direction, kind, port) not in ports[theirs]]
+        fail(f"the new {TOP}'s ports differ from the reference's: {', '.join(changed) or 'in order'}")
+
+    # TESTBENCH
+    # The reference's own testbench runs, unchanged and in place.
+    bench = [roots["ref"] / name for name in lists["ref"]["tb"]]
+    for name in lists["new"]["tb"]:
+        theirs, ours = roots["new"] / name, roots["ref"] / name
+        if not ours.is_file() or theirs.read_bytes() != ours.read_bytes():
+            print(f"note: the new copy's {name} differs from the reference's, whose testbench runs")
+
+    top = build / "sad_top_lockstep.sv"
+    top.write_text(wrapper(ports["ref"]))
+    sources.append(top)
+    outputs = sum(direction == "output" for direction, _, _ in ports["ref"])
+    print(f"wrapper: {top}, {len(ports['ref'])} ports, {outputs} outputs compared")
+
+    files = lists["ref"]["options"] + lists["ref"]["kit"] + [str(path) for path in sources + bench]
+    (build / "lockstep.f").write_text("\n".join(files) + "\n")
+
+    # A digest of every input decides whether the bench is built again.
+    digest = hashlib.sha256()
+    for entry in files:
+        path = Path(os.path.expandvars(entry))
+        digest.update(entry.encode())
+        if path.is_file():
+            digest.update(path.read_bytes())
+    (build / "lockstep.sha256").write_text(digest.hexdigest() + "\n")
+
+
+if __name__ == "__main__":
+    main()
