@@ -98,6 +98,7 @@ release_1_4 G          sad_lane  sign-off         +0.820    0         +0.103    
 release_1_4 H          sad_top   sign-off         +1.137    0         +0.040    2         0      293,062     13,690
 release_1_4 I          sad_lane  sign-off         +0.820    0         +0.103    7         0      353,997     22,103
 release_1_4 J          sad_top   sign-off         +0.643    0         +0.040              0      298,222     13,936
+lockstep_1             sad_top   RTL simulation
 =====================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======
 
 Records without a row judge the function, the project's checks or the
@@ -116,3 +117,7 @@ release 1.4's run at ``6d8ef32``; the ECO's top has no overflow figure,
 since its route is incremental. Rows C to J are releases 1.3, 1.0, 1.1
 and 1.2 signed off again at ``6d8ef32``, each layout byte for byte as
 released.
+
+Row ``lockstep_1`` judges the lockstep check of release 1.5 against
+release 1.4 on copies of release 1.4's RTL, one of them unchanged, so it
+reaches no layout and has no figures.
