@@ -43,20 +43,23 @@ because the testbench's own timing is not the same in both simulators.
 One clock gate changed
 ----------------------
 
-Each copy changes one line of release 1.4's RTL, or adds one register:
+Each copy changes one line of release 1.4's RTL, and the line_late copy
+adds the register that delays the enable:
 
-================  ==================================================================
-Copy              Change
-================  ==================================================================
-``accumulate``    ``lag_unit``: the accumulator's gate enabled by ``accumulate``
-                  alone, without ``clear``
-``line_late``     ``sad_lane``: the line registers' gate enabled by ``line_start``
-                  one cycle late, through a new register
-``hrdata_write``  ``ahb_slave``: the read data gate enabled by ``selected``, so it
-                  also opens on writes
-``disp_idle``     ``skid_buffer``: the output gate also open while ``out_valid`` is
-                  low
-================  ==================================================================
+================  ==============================  ==================================================
+Copy              File                            Change
+================  ==============================  ==================================================
+``accumulate``    ``rtl/lane/lag_unit.sv``        ``u_cg_accumulator``: ``.enable (accumulate ||
+                                                  clear)`` to ``.enable (accumulate)``
+``line_late``     ``rtl/lane/sad_lane.sv``        ``u_cg_line``: ``.enable (line_start)`` to
+                                                  ``.enable (line_start_late)``, with
+                                                  ``line_start_late <= line_start`` on clk_core
+``hrdata_write``  ``rtl/top/ahb_slave.sv``        ``u_cg_read``: ``.enable (read_access ||
+                                                  !rst_n)`` to ``.enable (selected || !rst_n)``,
+                                                  so that it also opens on writes
+``disp_idle``     ``rtl/common/skid_buffer.sv``   ``u_cg_out``: ``.enable(out_load || !rst_n)``
+                                                  to ``.enable(out_load || !rst_n || !out_valid)``
+================  ==============================  ==================================================
 
 In the accumulate copy every run stopped at its first difference, a few
 nanoseconds before the testbench took the same word::
