@@ -96,6 +96,11 @@ before the output on ``disp_data`` while ``disp_valid`` is low (17,164 of
 21,488 edges in the workload run). No write changed ``ahb_hrdata`` in
 workload, shift and backpressure, which pass with the read data gate.
 
+With ``LOCKSTEP_CONTINUE=1`` most line_late runs went on until the
+testbench's 4 ms watchdog or its no-progress limit, up to 252 s a run at
+``-O0``, which is inside the 300 s time-out but would not be on a machine
+half as fast. A time-out counts as a failure.
+
 In four states the accumulate copy failed every run with X on
 ``disp_data`` (``32'hxxxxxxxx``), and the disp_idle copy failed every run
 within 80 ns, where the gate left open after reset loads X into
