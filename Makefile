@@ -349,3 +349,4 @@ lane-signoff: python-klayout $(LANE_HANDOFF)
 -include flow/xreset_period/xreset_period.mk
 -include flow/power/power.mk
 -include flow/proofs/proofs.mk
+-include flow/lockstep/lockstep.mk

@@ -101,6 +101,8 @@ release_1_4 J          sad_top   sign-off         +0.643    0         +0.040    
 power_1_4 A            sad_lane  sign-off         +0.353    0         +0.095    3         0      364,765     22,808
 power_1_4 B            sad_top   sign-off         +0.177    0         +0.031              0      305,953     14,287
 mutant_94              sad_top   RTL (merger)
+
+lockstep_1             sad_top   RTL simulation
 =====================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======
 
 Records without a row judge the function, the project's checks or the
@@ -131,3 +133,7 @@ their figures are those runs'.
 
 Row ``mutant_94`` is a proof on the RTL of the merger in release 1.4's
 copy, with no layout behind it, so its figure columns stay empty.
+
+Row ``lockstep_1`` judges the lockstep check of release 1.5 against
+release 1.4 on copies of release 1.4's RTL, one of them unchanged, so it
+reaches no layout and has no figures.
