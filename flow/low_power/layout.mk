@@ -67,3 +67,13 @@ $(TOP_BUILD)/10_clock.def: $(TOP_BUILD)/10_clock.odb
 
 top-clock: $(TOP_BUILD)/10_clock.def
 .PHONY: top-clock
+
+# CHECKS
+# Release 1.5 must behave as release 1.4 at every port, so its project
+# checks add the lockstep of both RTLs.
+ifeq ($(VARIANT),low_power)
+CHECK_EXTRA := lockstep
+endif
+
+check-lockstep: lockstep
+.PHONY: check-lockstep
