@@ -122,16 +122,16 @@ sad_top_eco2,synth_cells,7943
 sad_top_eco2,timed_endpoints,18827
 sad_top_eco2,wire_length_um,1.98254e+06
 sad_top_low_power,bench_cycles_per_result,29
-sad_top_low_power,cell_area_um2,307748
+sad_top_low_power,cell_area_um2,307777
 sad_top_low_power,core_area_um2,5.45452e+06
 sad_top_low_power,die_area_um2,5.69994e+06
 sad_top_low_power,excepted_endpoints,4644
 sad_top_low_power,exceptions,11
-sad_top_low_power,hold_slack_ns,0.018243
+sad_top_low_power,hold_slack_ns,0.027848
 sad_top_low_power,max_delays_ns,6.666
 sad_top_low_power,period_ns,6.666
-sad_top_low_power,power_mw,133.959
-sad_top_low_power,setup_slack_ns,0.045702
+sad_top_low_power,power_mw,133.939
+sad_top_low_power,setup_slack_ns,0.077029
 sad_top_low_power,synth_cells,7949
 sad_top_low_power,timed_endpoints,18827
-sad_top_low_power,wire_length_um,1.94714e+06
+sad_top_low_power,wire_length_um,1.94806e+06
