@@ -804,3 +804,67 @@ What changes:
   ==========  =================  ===========  ===========
 
 The SoC fills release 1.4 as it fills release 1.3.
+
+Low power (release 1.5)
+-----------------------
+
+Release 1.5 is release 1.4 at lower power, a drop-in for it: the same
+function at every port, cycle for cycle, with the same register map and ID
+(5AD0_0101), latencies, 29 cycles a result and a search-center loop of 9
+cycles. More of the lane's registers sit behind clock gates, and both
+levels are laid out afresh at 6.666 ns. It is built with
+``VARIANT=low_power``, and ``make handoff VARIANT=low_power`` writes its
+views into ``build/low_power/handoff/`` under the same names as before.
+
+On the testbench's sustained workload at the typical corner, sign-off
+reads:
+
+=====================  ===========  ===========
+Power (mW)             Release 1.4  Release 1.5
+=====================  ===========  ===========
+one lane               38.20        28.36
+the top's own cells    20.44        20.50
+block                  173.25       133.94
+=====================  ===========  ===========
+
+An idle lane draws less again, since its gated groups then stay closed.
+The figures rest on the SRAMs' Liberty power and on the one workload, and
+glitches are not counted.
+
+What stays as in release 1.4:
+
+* ports, pin shapes, pin order, die and core (sign-off's frozen check
+  against release 1.3's routed top, which release 1.4 shares), the supply
+  straps and the lane's outline, pins and corridor
+* clocks, port budgets, resets and their lengths, the register map, the
+  scan interface and the power hookup
+* the spare group cells and how a later change uses them (section Spare
+  cells above): the spare flops stay on the ungated ``clk_core`` tree
+
+What changes:
+
+* every view of both levels: GDS, abstracts, netlists, SPEF, SDC and
+  timing models
+* the lane's clock tree. The lane's latency is 1.593 ns at the slow corner
+  (release 1.3: 1.567 ns), and over the four placements the lanes' means
+  lie 0.003 to 0.057 ns behind the top's (run release_1_5).
+* scan chain lengths. The lane has 23 more flops, the markers of the new
+  gates:
+
+  ==========  =================  ===========  ===========
+  Chain       Domain             Release 1.4  Release 1.5
+  ==========  =================  ===========  ===========
+  0 to 15     lanes              682 or 683   688 or 689
+  16          ``clk_core``       978          978
+  17          ``clk_core``       978          978
+  18          ``clk_core``       979          979
+  19          ``clk_ahb``        247          247
+  ==========  =================  ===========  ===========
+
+* the spare groups, new with the new base layers: 30 a lane and 23 in the
+  top, listed below. Release 1.4's five used spare cells are plain logic
+  in release 1.5's top, so every spare cell is free again.
+
+The SoC fills release 1.5 as it fills release 1.4.
+
+.. include:: spare_groups_low_power.rst
