@@ -10,20 +10,24 @@ The top (`sad_top`) steers lines to the lanes, fits each minimum to a
 parabola, restores line order, carries the beamformer's 129-bit IQ bus across
 the die and holds an AHB-Lite register slave. The core clock is 133 MHz
 (7.5 ns) and the AHB clock 100 MHz. Release 1.3 is a 150 MHz grade of the
-same function, and release 1.4 changes one interrupt event of 1.3 in metal
-alone.
+same function, release 1.4 changes one interrupt event of 1.3 in metal
+alone, and release 1.5 is release 1.4 with more of the lane's clocks gated,
+at 28.4 mW a lane and 133.9 mW for the block on the sustained workload
+(release 1.4: 38.2 mW and 173.2 mW).
 
-![Routed top of release 1.3 with the four lanes](doc/sad_top_150mhz.png)
+![Routed top of release 1.5 with the four lanes](doc/sad_top_low_power.png)
 
-The routed top of release 1.3, 3,015.84 um by 1,890.00 um, from `make
-doc/sad_top_150mhz.png VARIANT=150mhz` on the layout of run `release_1_3`.
-The lanes sit in two rows with the spine of top logic, the merger SRAMs and
-the IQ bus between them. Release 1.4's top looks the same at this scale.
+The routed top of release 1.5, 3,015.84 um by 1,890.00 um, from `make
+doc/sad_top_low_power.png VARIANT=low_power` on the layout of run
+`release_1_5`. The lanes sit in two rows with the spine of top logic, the
+merger SRAMs and the IQ bus between them. Releases 1.3 and 1.4 look the
+same at this scale (`doc/sad_top_150mhz.png`).
 
 ## Releases
 
 | Release | Commit | What it is | Built by | Record |
 |---|---|---|---|---|
+| 1.5 | 1ea808f | release 1.4 at lower power: more of the lane's registers behind clock gates, laid out afresh at both levels, a drop-in for 1.4 (same die, ports, pins and function at every port) | `make release VARIANT=low_power` | `runs/release_1_5.rst` |
 | 1.4 | 6d8ef32 | release 1.3 with INT_STATUS.sad_high set by a run of two words above the limit in one line, and ID 5AD0_0101, made in metal alone on 1.3's spare cells (base layers and lanes as 1.3) | `make release VARIANT=eco2` | `runs/release_1_4.rst` |
 | 1.3 | 1667d64 | 150 MHz grade of release 1.2: the same function with `clk_core` at 6.666 ns, laid out afresh with decap and spare cells, a drop-in for 1.2 (same die, ports and pins) | `make release VARIANT=150mhz` | `runs/release_1_3.rst` |
 | 1.2 | 57801b6 | release 1.1 with the SAD limit interrupt (register SAD_LIMIT, event INT_STATUS.sad_high), made as an ECO on 1.1's routed top | `make release VARIANT=eco1` | `runs/release_1_2.rst` |
@@ -49,32 +53,35 @@ Setup is read at the slow corner (1.08 V, 125 C) and hold at the fast corner
 (1.32 V, -40 C), with extracted parasitics, 5% OCV and the uncertainties of
 the constraints, in the functional mode unless named. Release 1.2 is the
 latest release at the specification's 7.5 ns, and its lane is release 1.1's
-in every figure. Releases 1.0, 1.1 and 1.3 are in their records.
+in every figure. Releases 1.0, 1.1 and 1.3 are in their records. Power is
+sign-off's, on the testbench's sustained workload at the typical corner
+(runs `power_1_4` and `low_power_1` split it by class and unit).
 
-| Target | Limit | Release 1.4, run `release_1_4` at 6d8ef32 | Release 1.2, run `release_1_2` at 57801b6 |
-|---|---|---|---|
-| Core clock, lane | 6.666 ns in 1.3 and 1.4, 7.5 ns before | setup +0.353 ns, hold +0.095 ns (1.3's lane, byte for byte) | setup +0.820 ns, hold +0.103 ns |
-| Core and AHB clocks, top (lanes by their views) | that core period and 10 ns | setup +0.177 ns, hold +0.031 ns, shift setup +0.188 ns, and the change's own paths at worst setup +0.899 ns, hold +0.136 ns | setup +0.643 ns (the new AHB read path), hold +0.040 ns, shift setup +2.433 ns |
-| Flat timing over both levels, both modes | slack 0 or more | setup +0.177 ns, hold +0.025 ns | setup +0.643 ns, hold +0.053 ns |
-| Core insertion delay, clock pin to any flop or SRAM | 5.1 ns or less | 3.070 ns | 3.052 ns |
-| Core skew over both levels, SRAMs included | 0.6 ns or less | 0.237 ns (0.517 ns with derates) | 0.254 ns (0.532 ns with derates) |
-| Sink off its level's mean / lane mean off the top's | 0.175 ns / 0.1 ns | 0.135 ns / 0.037 ns | 0.136 ns / 0.042 ns |
-| Hold buffers | under 10% of cell area a level | lane 1.89%, top 3.95% | lane 1.88%, top 3.79% |
-| Static IR drop | 3% per rail (lane 2.0%, top 1.0%) | lane 0.067%, top 0.290% | lane 0.028%, top 0.187% |
-| Search-center loop | 10 cycles or less | 9 cycles at 17 lags | 9 cycles at 17 lags |
-| Throughput | 32 cycles a result a lane or less | 29 | 29 |
-| Top outline | about 1.6:1, channels 40 um or less, at most 5.75 mm2 | 3,015.84 x 1,890.00 um (1.60:1), 5,699,938 um2, channels 39.84 um, frozen as 1.3 | the same die and channels, frozen as 1.1 |
-| Lane outline | 54% utilization | 1,442.88 x 748.44 um, 53.7% at synthesis, 61.7% placed | 1,442.88 x 748.44 um, 53.7% at synthesis, 60.6% placed |
-| IQ bus | two cycles, east pins at west heights | 2 stages on all 129 bits, 0 pins off height | the same |
-| Metal-only change | no cell added, removed, moved or resized, base layers as 1.3 | 0, 0, 0, 0, with 21 nets routed again, the 9 GDS layers below the metal equal to 1.3's, and Metal1 to Metal5 and Via1 to Via4 changed | (an ECO with cells: 246 added, none removed, moved or resized, 740 nets routed again) |
-| Cells | about 19,000 a lane, 9,000 top | 105,519 placed (lane 22,808, top 14,287), 5 spare cells now logic | 102,348 placed (lane 22,103, top 13,936) |
-| DRC, LVS, antennas, router | no violation | 0 at both levels | 0 at both levels |
-| Scan shift | every chain | 20 chains at zero delay and both corners, top chains 978, 978, 979, 247 | 20 chains at zero delay and both corners, top chains 971, 990, 973, 247 |
-| Four-state reset simulation | no control output unknown | RTL and netlist pass, at 6.666 ns | RTL and netlist pass, at 8 ns (see the open items) |
-| Testbench on RTL and netlists | every run passes | 12 of 12 at 6.666 ns, on the RTL and both netlists | 12 of 12 at 7.5 ns, with the gate-level runs |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | lane 29 / 19, top 30 / 18 | lane 29 / 19, top 30 / 19 |
-| Coverage, lines / branches | 90% / 90% | lane 99.2% / 98.2%, top 99.7% / 98.9% | lane 99.2% / 98.2%, top 99.7% / 98.9% |
-| Timing models against flat timing | no port over 10 ps optimistic | 6.4 ps at most | 0.2 ps at most |
+| Target | Limit | Release 1.5, run `release_1_5` at 1ea808f | Release 1.4, run `release_1_4` at 6d8ef32 | Release 1.2, run `release_1_2` at 57801b6 |
+|---|---|---|---|---|
+| Core clock, lane | 6.666 ns from 1.3 on, 7.5 ns before | setup +0.297 ns, hold +0.106 ns; shift setup +16.8 ns | setup +0.353 ns, hold +0.095 ns (1.3's lane, byte for byte) | setup +0.820 ns, hold +0.103 ns |
+| Core and AHB clocks, top (lanes by their views) | that core period and 10 ns | setup +0.077 ns, hold +0.028 ns, shift setup +1.258 ns | setup +0.177 ns, hold +0.031 ns, shift setup +0.188 ns, and the change's own paths at worst setup +0.899 ns, hold +0.136 ns | setup +0.643 ns (the new AHB read path), hold +0.040 ns, shift setup +2.433 ns |
+| Flat timing over both levels, both modes | slack 0 or more | setup +0.076 ns, hold +0.039 ns | setup +0.177 ns, hold +0.025 ns | setup +0.643 ns, hold +0.053 ns |
+| Core insertion delay, clock pin to any flop or SRAM | 5.1 ns or less | 3.097 ns | 3.070 ns | 3.052 ns |
+| Core skew over both levels, SRAMs included | 0.6 ns or less | 0.250 ns (0.532 ns with derates) | 0.237 ns (0.517 ns with derates) | 0.254 ns (0.532 ns with derates) |
+| Sink off its level's mean / lane mean off the top's | 0.175 ns / 0.1 ns | 0.158 ns / 0.057 ns | 0.135 ns / 0.037 ns | 0.136 ns / 0.042 ns |
+| Hold buffers | under 10% of cell area a level | lane 1.75%, top 3.34% | lane 1.89%, top 3.95% | lane 1.88%, top 3.79% |
+| Static IR drop | 3% per rail (lane 2.0%, top 1.0%) | lane 0.091%, top 0.272% | lane 0.067%, top 0.290% | lane 0.028%, top 0.187% |
+| Search-center loop | 10 cycles or less | 9 cycles at 17 lags | 9 cycles at 17 lags | 9 cycles at 17 lags |
+| Throughput | 32 cycles a result a lane or less | 29 | 29 | 29 |
+| Top outline | about 1.6:1, channels 40 um or less, at most 5.75 mm2 | 3,015.84 x 1,890.00 um (1.60:1), 5,699,938 um2, channels 39.84 um, frozen as 1.3 | 3,015.84 x 1,890.00 um (1.60:1), 5,699,938 um2, channels 39.84 um, frozen as 1.3 | the same die and channels, frozen as 1.1 |
+| Lane outline | 54% utilization | 1,442.88 x 748.44 um, 53.9% at synthesis, 61.9% placed | 1,442.88 x 748.44 um, 53.7% at synthesis, 61.7% placed | 1,442.88 x 748.44 um, 53.7% at synthesis, 60.6% placed |
+| IQ bus | two cycles, east pins at west heights | 2 stages on all 129 bits, 0 pins off height | 2 stages on all 129 bits, 0 pins off height | the same |
+| Metal-only change | no cell added, removed, moved or resized, base layers as 1.3 | (new base layers) | 0, 0, 0, 0, with 21 nets routed again, the 9 GDS layers below the metal equal to 1.3's, and Metal1 to Metal5 and Via1 to Via4 changed | (an ECO with cells: 246 added, none removed, moved or resized, 740 nets routed again) |
+| Cells | about 19,000 a lane, 9,000 top | 105,643 placed (lane 22,774, top 14,547) | 105,519 placed (lane 22,808, top 14,287), 5 spare cells now logic | 102,348 placed (lane 22,103, top 13,936) |
+| DRC, LVS, antennas, router | no violation | 0 at both levels | 0 at both levels | 0 at both levels |
+| Scan shift | every chain | 20 chains at zero delay and both corners, lane chains 688 or 689, top 978, 978, 979, 247 | 20 chains at zero delay and both corners, top chains 978, 978, 979, 247 | 20 chains at zero delay and both corners, top chains 971, 990, 973, 247 |
+| Four-state reset simulation | no control output unknown | RTL and netlist pass, at 6.666 ns | RTL and netlist pass, at 6.666 ns | RTL and netlist pass, at 8 ns (see the open items) |
+| Testbench on RTL and netlists | every run passes | 12 of 12 at 6.666 ns, on the RTL and both netlists | 12 of 12 at 6.666 ns, on the RTL and both netlists | 12 of 12 at 7.5 ns, with the gate-level runs |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | lane 30 / 20, top 30 / 18 | lane 29 / 19, top 30 / 18 | lane 29 / 19, top 30 / 19 |
+| Coverage, lines / branches | 90% / 90% | lane 99.2% / 99.1%, top 99.7% / 98.9% | lane 99.2% / 98.2%, top 99.7% / 98.9% | lane 99.2% / 98.2%, top 99.7% / 98.9% |
+| Timing models against flat timing | no port over 10 ps optimistic | 6.2 ps at most | 6.4 ps at most | 0.2 ps at most |
+| Power on the sustained workload, typical corner | release 1.5: lane 33.0 mW, block 151.0 mW or less | lane 28.36 mW, block 133.94 mW | lane 38.20 mW, block 173.25 mW | lane 33.17 mW, block 150.23 mW (at 7.5 ns) |
 
 ## Building and testing
 
@@ -103,18 +110,23 @@ module.
 | `eco1` | 1.2 | `build/compact/`, results in `build/compact/eco1/` | release 1.1, then `eco1-insert`, `eco1-route`, `eco1-final` (`eco1-gds`) |
 | `150mhz` | 1.3 | `build/150mhz/` | `grade-frozen-start` (release 1.2's routed top, for the frozen check) |
 | `eco2` | 1.4 | `build/150mhz/`, results in `build/150mhz/eco2/` | release 1.3, `eco2-frozen-start` (its routed top byte for byte), `eco2-wire`, `eco2-route`, `eco2-final` (`eco2-gds`), and the check `base_layers` |
+| `low_power` | 1.5 | `build/low_power/` | `low-power-frozen-start` (release 1.3's routed top byte for byte, for the frozen check), the top's clock rounds `top-clock`, and the check `lockstep`; `low-power-scratch` and `low-power-patch` edit `eco/low_power.patch` |
 
 CI runs `make test`, then the flows through placement with their floorplan,
 scan and constraint checks and sign-off's early runs for both levels of
-release 1.0, the compact lane and top and the grade's lane, and the
-equivalence proofs of release 1.0's placed netlists. It adds sign-off's
+release 1.0, the compact lane and top, the grade's lane and release 1.5's
+lane from its low-power copy, and the equivalence proofs of release 1.0's
+placed netlists. It adds sign-off's
 groups that need only the sources (lock, design, bench, coverage, mutants)
 at both levels, and the lock, design and bench groups of releases 1.2's and
 1.4's tops on their patched sources, after release 1.3's top is built
 through its power grid. CI leaves out the compact top's early run, the proofs
 of the compact and grade netlists, release 1.3's top and its sign-off
-groups, the coverage, mutants and ECO stages of releases 1.2 and 1.4, and
-every step after placement, which the release runs cover.
+groups, the coverage, mutants and ECO stages of releases 1.2 and 1.4,
+release 1.5's top and its sign-off groups, the lockstep, the reset
+simulation's period runs, the mutant proof and the power breakdown, and
+every step after placement, which the release runs and their own make
+targets cover.
 
 ## Layout of the repository
 
@@ -136,15 +148,18 @@ The tools that run each step, with their versions, are listed in
 
 ## Open items and weaknesses
 
-- Parts of the released testbench run at the nominal clock only (`tb/run.sh` at 7.5 ns, the crossing unit test from 6.25 ns up), and the released reset simulation rounds its 7.5 ns to 8 ns, so releases 1.0 to 1.3 ran it at 8 ns, not 7.5 ns as their records say (record `release_1_4`, section Weaknesses found on the way).
-- The released reset simulation's comment that the two clocks never share an edge is wrong, though the check passes either way (record `release_1_4`, section Weaknesses found on the way).
+- Parts of the released testbench run at the nominal clock only (`tb/run.sh` at 7.5 ns, the crossing unit test from 6.25 ns up). The released reset simulation rounds its 7.5 ns to 8 ns, so releases 1.0 to 1.3 ran it at 8 ns. The fix is the unapplied patch `tb/xreset_period.patch`, with which the reset simulation of releases 1.0 to 1.4 passes at each release's own period on its RTL and netlists (`make xreset-periods`, record `xreset_period_1`). The released bench stays locked until the patch is taken, and the records of 1.3 and of the W1C change carry a correction line.
+- The released reset simulation's comment that the two clocks never share an edge is wrong (at 6.666 ns they share one falling edge, at 7.5 ns every second falling core edge meets an AHB edge, and no rising edges meet), corrected only in the unapplied patch (record `xreset_period_1`).
 - Release 1.4's testbench tells the run rule from the single-word rule only in its directed runs, and its check around a limit write is slightly permissive (record `release_1_4`, section Weaknesses found on the way).
-- Mutant 94 of release 1.4's draw survives in the merger, judged equivalent by reading the RTL and not proved, so the top's control mutants are 18 of 20 (record `release_1_4`, section Coverage and mutants).
+- Mutant 94 of release 1.4's draw (buffer 0 of the merger read while buffer 1 drains) is proved equivalent at the merger's ports only with `test_enable`, the top's `scan_en`, held low. With it free the two copies differ, so the top's control mutants stay 18 of 20 in releases 1.4 and 1.5, whose top draws the same survivors 90 and 94 (`make mutant-94-proof`, record `mutant_94`).
 - The status mirror's derived upper bound is loose, so the W1C trials allow 10 to 11 `clk_ahb` edges of spread where at most one was seen (record `w1c_phase_1`, section The status mirror's spread).
 - Release 1.3's margins are thin at places: hold +0.031 ns at the top and +0.025 ns flat, shift setup +0.188 ns, and the lane's latency of 1.567 ns against the 1.6 ns that the top's tree is built for (record `release_1_3`).
+- Release 1.5's top keeps thinner margins than release 1.4's: setup +0.077 ns (IQ bus) and hold +0.028 ns (`rf_data` into the ingress), flat +0.076 ns and +0.039 ns, core skew 0.532 ns with derates against 0.6 ns, and its worst sink 0.158 ns off the top's mean against 0.175 ns, reached only by the clock rounds after the ECO, whose rounds do not converge and are fixed at three (records `low_power_1` and `release_1_5`).
+- Release 1.5's power is measured on one workload at the typical corner. The SRAMs' `A_REN` is still tied to the inverse of the write, which costs about 0.15 mW a lane while idle, and the spare flops stay clocked (the plan, section Low power).
 - The decap cells' benefit is not measured, and nothing reads the unused spare cells (317 of the top's 322 and all of the lanes'), so no check judges their function and their faults are untestable (record `release_1_4`, section Not checked).
 - The grade's top ECO moves a late clock gate's clock pin one level up its tree on estimated parasitics, and only the clock report judges the routed result (record `grade_1`, section Clock closure).
 - Mutant survivors: top 90 and lane 3 (equivalent), lane 92 at a release, where sign-off leaves the lane's own testbench out, and six of the patched top's seed 2 draw without a new test (records `mutants` and `eco1_rtl`).
+- In release 1.5's lane draw, sign-off set aside five mutants without a proof: three that open the new gates more often (`difference_load` of two lag units, a wrapper's read marker also on writes), one that holds an SRAM's `A_REN` high during writes, and one in the read sequencer as in release 1.4. The lockstep's hold checks, which should kill the first three, are not part of the release run (record `low_power_1`, section Not checked).
 - No bench run tells a SAD limit comparator on the AHB register from one on the core copy, and the crossing's bound behind a transfer in flight and the window for an event of the old limit are derived, not measured (records `eco1_rtl`, section Misses and weaknesses, and `release_1_2`, section Not checked).
 - Release 1.2's clocking costs margin without breaking a bound, with the held data bank's gate copy 0.224 ns off the AHB clock's mean (0.5 ns allowed) and a clock-pin slew of 118 ps (150 ps allowed), and its worst setup path is the new read of `ahb_hwdata[2]` (records `release_1_2`, section Figures, and `eco1_1`).
 - Sign-off's DRC runs without the kit's density and extra rules. The block carries no fill, so the density deck fails and fill is left to the SoC, the full deck breaks only `metal1_pin_Offgrid` on the kit's SRAM pins, and the SRAMs are black boxes to DRC and LVS (records `release_1_4`, section The kit's decks, and `release_1_1`, section Not checked).
