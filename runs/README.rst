@@ -101,8 +101,10 @@ release_1_4 J          sad_top   sign-off         +0.643    0         +0.040    
 power_1_4 A            sad_lane  sign-off         +0.353    0         +0.095    3         0      364,765     22,808
 power_1_4 B            sad_top   sign-off         +0.177    0         +0.031              0      305,953     14,287
 mutant_94              sad_top   RTL (merger)
-
 lockstep_1             sad_top   RTL simulation
+low_power_1 A          sad_lane  sign-off         +0.297    0         +0.106    3         0      366,766     22,774
+low_power_1 B          sad_top   sign-off         +0.046    0         +0.018    1         0      307,750     14,547
+low_power_1 C          sad_top   sign-off         +0.077    0         +0.028    1         0      307,777     14,547
 =====================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======
 
 Records without a row judge the function, the project's checks or the
@@ -130,6 +132,10 @@ Rows ``power_1_4`` A and B are release 1.4's sign-off runs (rows
 VARIANT=eco2``, which splits their power of 38.202 mW a lane and
 173.246 mW for the block by class, unit and register group. The layouts and
 their figures are those runs'.
+
+In ``low_power_1``, row A is release 1.5's lane, B its top after the ECO,
+which failed the project's clock report (0.188 ns off the top's mean), and
+C the top with the clock rounds that followed, which passed every check.
 
 Row ``mutant_94`` is a proof on the RTL of the merger in release 1.4's
 copy, with no layout behind it, so its figure columns stay empty.
