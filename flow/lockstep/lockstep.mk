@@ -5,11 +5,19 @@
 # compares every output at every edge of both clocks. A run passes only if
 # the testbench passes and no output ever differed. LOCKSTEP_STATES=4 runs
 # the same in four states, from X.
+#
+# Inside each lane the wrapper also compares the new values with release
+# 1.4's in the cycles in which they are read. LOCKSTEP_HOLD adds the checks
+# that each gated group of the new copy holds and its clock stays shut
+# where release 1.4 does not read it. They name release 1.5's gated clocks,
+# so they are on by default for VARIANT=low_power only, and must be off for
+# a new copy without that gating.
 LOCKSTEP_REF      ?= $(ECO2_SRC)
 LOCKSTEP_NEW      ?= build/low_power/src
 LOCKSTEP_BUILD    ?= $(RESULT_ROOT)/lockstep$(if $(filter 4,$(LOCKSTEP_STATES)),_4state)
 LOCKSTEP_TIMEOUT  ?= 300
 LOCKSTEP_CONTINUE ?=
+LOCKSTEP_HOLD     ?= $(if $(filter low_power,$(VARIANT)),1)
 LOCKSTEP_DIR       = $(abspath $(LOCKSTEP_BUILD))
 
 # The new copy's own target, where one exists, builds it first. Without one,
@@ -21,6 +29,23 @@ lockstep: $(LOCKSTEP_REF)/design.json $(LOCKSTEP_NEW)/design.json
 	LOCKSTEP_BUILD_COMMAND="$(call lockstep_build,$(LOCKSTEP_DIR)/lockstep.f,$(LOCKSTEP_DIR))" \
 	LOCKSTEP_RUN_COMMAND="$(call lockstep_run,$(LOCKSTEP_DIR)/lockstep.f,$(LOCKSTEP_DIR))" \
 	LOCKSTEP_PLUSARGS="$(if $(LOCKSTEP_CONTINUE),+lockstep_continue)" LOCKSTEP_TIMEOUT=$(LOCKSTEP_TIMEOUT) \
+	LOCKSTEP_HOLD=$(LOCKSTEP_HOLD) \
 	bash flow/lockstep/lockstep.sh
 
 .PHONY: lockstep
+
+# MUTANTS
+# Each mutant of the list is a scripted edit of the new copy, checked line
+# by line, run with every lockstep check. The target fails when a mutant's
+# outcome differs from the one listed. LOCKSTEP_MUTANTS picks some by name.
+LOCKSTEP_MUTANT_LIST  ?= flow/lockstep/mutants.csv
+LOCKSTEP_MUTANT_BASE  ?= $(LOCKSTEP_NEW)
+LOCKSTEP_MUTANT_BUILD ?= $(RESULT_ROOT)/lockstep_mutants
+LOCKSTEP_MUTANTS      ?=
+
+lockstep-mutants: $(LOCKSTEP_REF)/design.json $(LOCKSTEP_MUTANT_BASE)/design.json
+	@LOCKSTEP_MUTANT_LIST=$(LOCKSTEP_MUTANT_LIST) LOCKSTEP_MUTANT_BASE=$(LOCKSTEP_MUTANT_BASE) \
+	LOCKSTEP_MUTANT_BUILD=$(LOCKSTEP_MUTANT_BUILD) LOCKSTEP_MUTANTS="$(LOCKSTEP_MUTANTS)" MAKE="$(MAKE)" \
+	bash flow/lockstep/mutants.sh
+
+.PHONY: lockstep-mutants

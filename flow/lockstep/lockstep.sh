@@ -16,7 +16,11 @@ stop() {
 }
 
 # RENAMED COPIES AND WRAPPER
-if ! ${PYTHON:-python3} flow/lockstep/pair.py "$LOCKSTEP_REF" "$LOCKSTEP_NEW" "$BUILD" > "$BUILD/pair.log" 2>&1; then
+# LOCKSTEP_HOLD adds the hold and gated clock checks, which follow the new
+# copy's gated groups and so need its gating.
+hold=""
+[ -n "${LOCKSTEP_HOLD:-}" ] && hold="--hold"
+if ! ${PYTHON:-python3} flow/lockstep/pair.py $hold "$LOCKSTEP_REF" "$LOCKSTEP_NEW" "$BUILD" > "$BUILD/pair.log" 2>&1; then
   cat "$BUILD/pair.log"
   stop "$(tail -1 "$BUILD/pair.log")"
 fi
@@ -70,11 +74,18 @@ while read -r plusargs; do
     bench="bench no verdict"
   fi
   compared=$(grep -m1 '^LOCKSTEP PASS ' "$log" | sed 's/^LOCKSTEP PASS //')
+  lanes=$(grep -m1 '^LOCKSTEP LANES PASS ' "$log" | sed 's/^LOCKSTEP LANES PASS //')
   difference=$(grep -m1 '^LOCKSTEP FAIL at ' "$log" | sed 's/^LOCKSTEP FAIL //')
 
-  if [ $status -eq 0 ] && [ "$bench" = "bench PASS" ] && [ -n "$compared" ] && [ -z "$difference" ]; then
+  # The lane line must say that the holds ran when they were asked for.
+  if [ -n "$hold" ] && [ -n "$lanes" ] && ! echo "$lanes" | grep -q ' groups held at '; then
+    lanes=""
+  fi
+
+  if [ $status -eq 0 ] && [ "$bench" = "bench PASS" ] && [ -n "$compared" ] && [ -n "$lanes" ] \
+     && [ -z "$difference" ]; then
     verdict=PASS
-    detail="$bench, $compared"
+    detail="$bench, $compared, $lanes"
     passed=$((passed + 1))
   else
     verdict=FAIL
@@ -99,5 +110,10 @@ if [ $failed -gt 0 ]; then
     | tee -a "$BUILD/summary.txt"
   exit 1
 fi
-echo "CHECK lockstep PASS $passed of $total runs, every output of sad_top equal at every edge of both clocks" \
-  | tee -a "$BUILD/summary.txt"
+if [ -n "$hold" ]; then
+  holds="every gated group held and its clock shut where release 1.4 does not read it"
+else
+  holds="hold checks off"
+fi
+echo "CHECK lockstep PASS $passed of $total runs, every output of sad_top equal at every edge of both clocks," \
+  "lane values equal where read, $holds" | tee -a "$BUILD/summary.txt"

@@ -13,6 +13,8 @@ EDGE_EVENTS = ("posedge clk_core", "negedge clk_core", "posedge clk_ahb", "neged
 COMMENT_OR_STRING = re.compile(r'//[^\n]*|/\*.*?\*/|"(?:\\.|[^"\\])*"', re.S)
 DECLARATION = re.compile(r"\bmodule\s+(\w+)")
 DIRECTION = re.compile(r"^(input|output|inout)\b\s*(.*)$", re.S)
+LANE = "sad_lane"
+CHECKER = Path(__file__).with_name("lane_check.sv")
 
 
 def fail(message):
@@ -126,8 +128,124 @@ def top_ports(root, name):
     return ports
 
 
+# LANES
+def lanes(root, owner):
+    if LANE not in owner:
+        fail(f"{root}: no module {LANE} in the RTL of tb/sad_tb.f")
+    top = masked((root / owner[TOP]).read_text())
+    if re.search(rf"\b{LANE}\s*#", top):
+        fail(f"{root / owner[TOP]}: a {LANE} instance sets parameters, which the lane checks do not follow")
+    names = re.findall(rf"\b{LANE}\s+([A-Za-z_]\w*)\s*\(", top)
+    if not names:
+        fail(f"{root / owner[TOP]}: no {LANE} instance")
+    lane = masked((root / owner[LANE]).read_text())
+    found = re.search(r"\bparameter\s+int\s+LANE_LAGS\s*=\s*(\d+)\s*[,)]", lane)
+    if not found:
+        fail(f"{root / owner[LANE]}: no default LANE_LAGS")
+    return names, int(found.group(1))
+
+
+def nodes_at(lags, stage):
+    count = lags
+    for _ in range(stage):
+        count = (count + 3) // 4
+    return count
+
+
+def joined(parts):
+    return "{" + ", ".join(reversed(parts)) + "}"
+
+
+def lane_checks(names, lags, hold):
+    history = (lags + 5) // 4 + 1
+    stages = 0
+    while nodes_at(lags, stages) > 1:
+        stages += 1
+    nodes = [(stage, node) for stage in range(1, stages + 1) for node in range(nodes_at(lags, stage))]
+    lines = ["", "  // LANE CHECKS"]
+    for name in names:
+        ref, new = f"u_ref.{name}", f"u_new.{name}"
+        wrappers = [f"g_bank[{bank}].{memory}" for bank in (0, 1) for memory in ("u_reference", "u_tracking")]
+        both = {
+            "window": "{}.window",
+            "kernel": "{}.kernel",
+            "difference": joined([f"{{}}.g_lag[{lag}].u_lag.difference[{sample}]"
+                                  for lag in range(lags) for sample in range(4)]),
+            "sad": joined([f"{{}}.g_lag[{lag}].u_lag.sad" for lag in range(lags)]),
+            "min_sad": "{}.min_sad",
+            "min_index": "{}.min_index",
+            "beat_data": "{}.beat_data",
+            "beat_limit": "{}.beat_limit",
+            "read_data": joined([f"{{}}.{wrapper}.read_data" for wrapper in wrappers]),
+        }
+        connections = [("go_on", "go_on"), ("clk", "clk_core"), ("rst_n", f"{ref}.rst_core_n")]
+        connections += [(marker, f"{ref}.{marker}") for marker in
+                        ("kernel_pipe", "last_pipe", "read_fire", "proc_bank", "load_write", "stall", "ld_valid")]
+        connections += [("macro_enable", joined([f"{ref}.{wrapper}.enable" for wrapper in wrappers])),
+                        ("macro_write", joined([f"{ref}.{wrapper}.write" for wrapper in wrappers]))]
+        for signal, pattern in both.items():
+            connections += [(f"ref_{signal}", pattern.replace("{}", ref)), (f"new_{signal}", pattern.replace("{}", new))]
+        connections.append(("new_history", joined([f"{new}.word_history[{word}]" for word in range(history - 1)])))
+        connections.append(("new_nodes", joined([f"{{{new}.u_compare.node_key[{stage}][{node}], "
+                                                 f"{new}.u_compare.node_index[{stage}][{node}]}}"
+                                                 for stage, node in nodes])))
+        # The gated clocks are release 1.5's nets, in the checker's group order.
+        clocks = ([f"{new}.g_lag[{lag}].u_lag.difference_clk" for lag in range(lags)]
+                  + [f"{new}.window_clk", f"{new}.kernel_clk", f"{new}.history_clk"]
+                  + [f"{new}.u_compare.g_stage[{stage}].stage_clk" for stage in range(1, stages + 1)]
+                  + [f"{new}.{wrapper}.register_clk" for wrapper in wrappers]
+                  + [f"{new}.capture_clk"])
+        connections.append(("new_gated_clk", joined(clocks) if hold else "'0"))
+        lines += ["", f"  lane_check #(", f"    .LANE  (\"{name}\"),", f"    .LAGS  ({lags}),",
+                  f"    .HOLD  (1'b{int(hold)}),", f"    .NODES ({len(nodes)})", f"  ) u_check_{name} ("]
+        width = max(len(port) for port, _ in connections)
+        lines += [f"    .{port:<{width}} ({net}){',' if index < len(connections) - 1 else ''}"
+                  for index, (port, net) in enumerate(connections)]
+        lines.append("  );")
+
+    checks = [f"u_check_{name}" for name in names]
+    lines += [
+        "",
+        "  final begin",
+        "    int unsigned compared, held, clocked, excused, failures;",
+        "    realtime     first_time;",
+        "    string       first;",
+        "    compared = 0;",
+        "    held     = 0;",
+        "    clocked  = 0;",
+        "    excused  = 0;",
+        "    failures = 0;",
+        "    first    = \"\";",
+        "    first_time = 0.0;",
+    ]
+    for check in checks:
+        lines += [
+            f"    compared += {check}.compared;",
+            f"    held     += {check}.held;",
+            f"    clocked  += {check}.clocked;",
+            f"    excused  += {check}.excused;",
+            f"    if ({check}.failures != 0 && (failures == 0 || {check}.first_time < first_time)) begin",
+            f"      first      = {check}.first_failure;",
+            f"      first_time = {check}.first_time;",
+            "    end",
+            f"    failures += {check}.failures;",
+        ]
+    holds = ('$sformatf(", groups held at %0d group edges, gated clocks shut at %0d, %0d reset edges not judged",'
+             ' held, clocked, excused)'
+             if hold else '", hold checks off"')
+    lines += [
+        "    if (failures == 0)",
+        f"      $display(\"LOCKSTEP LANES PASS {len(names)} lanes, %0d values equal where read%s\", compared,",
+        f"               {holds});",
+        "    else",
+        "      $display(\"LOCKSTEP LANES FAIL %0d lane checks failed, first %s\", failures, first);",
+        "  end",
+    ]
+    return lines
+
+
 # WRAPPER
-def wrapper(ports):
+def wrapper(ports, checks):
     outputs = [(kind, port) for direction, kind, port in ports if direction == "output"]
     if any(direction == "inout" for direction, _, _ in ports):
         fail(f"{TOP} has an inout port, which the wrapper cannot compare")
@@ -211,10 +329,9 @@ def wrapper(ports):
         "      $display(\"LOCKSTEP FAIL %0d of %0d edges differ, first %s; edges by port:%s\", differing_edges,",
         "               edge_count[0] + edge_count[1] + edge_count[2] + edge_count[3], first_difference, counts);",
         "  end",
-        "",
-        "endmodule",
-        "",
     ]
+    lines += checks
+    lines += ["", "endmodule", ""]
     return "\n".join(lines)
 
 
@@ -223,6 +340,8 @@ def main():
     parser.add_argument("reference", type=Path, help="copy of release 1.4's sources")
     parser.add_argument("new", type=Path, help="copy with the new RTL")
     parser.add_argument("build", type=Path)
+    parser.add_argument("--hold", action="store_true",
+                        help="check that the new copy's gated groups hold and their clocks stay shut")
     args = parser.parse_args()
 
     lists = {"ref": read_list(args.reference), "new": read_list(args.new)}
@@ -235,6 +354,7 @@ def main():
     build = args.build.resolve()
     sources = []
     ports = {}
+    lane_sets = {}
     for side in SIDES:
         root = roots[side]
         modules = declared_modules(root, lists[side]["rtl"])
@@ -247,6 +367,7 @@ def main():
             sources.append(target)
             count += found
         ports[side] = top_ports(root, modules[TOP])
+        lane_sets[side] = lanes(root, modules)
         print(f"{side}: {root}, {len(lists[side]['rtl'])} files, {len(modules)} modules renamed "
               f"with _{side} ({count} names)")
     if ports["new"] != ports["ref"]:
@@ -263,11 +384,19 @@ def main():
         if not ours.is_file() or theirs.read_bytes() != ours.read_bytes():
             print(f"note: the new copy's {name} differs from the reference's, whose testbench runs")
 
+    if lane_sets["new"] != lane_sets["ref"]:
+        fail(f"the new copy's lanes {lane_sets['new']} differ from the reference's {lane_sets['ref']}")
+    names, lags = lane_sets["ref"]
+
+    checker = build / CHECKER.name
+    checker.write_text(CHECKER.read_text())
+    sources.append(checker)
     top = build / "sad_top_lockstep.sv"
-    top.write_text(wrapper(ports["ref"]))
+    top.write_text(wrapper(ports["ref"], lane_checks(names, lags, args.hold)))
     sources.append(top)
     outputs = sum(direction == "output" for direction, _, _ in ports["ref"])
     print(f"wrapper: {top}, {len(ports['ref'])} ports, {outputs} outputs compared")
+    print(f"lanes: {', '.join(names)} at {lags} lags, inner compares, hold checks {'on' if args.hold else 'off'}")
 
     files = lists["ref"]["options"] + lists["ref"]["kit"] + [str(path) for path in sources + bench]
     (build / "lockstep.f").write_text("\n".join(files) + "\n")
