@@ -103,6 +103,7 @@ power_1_4 B            sad_top   sign-off         +0.177    0         +0.031    
 mutant_94              sad_top   RTL (merger)
 
 lockstep_1             sad_top   RTL simulation
+lockstep_2             sad_top   RTL simulation
 =====================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======
 
 Records without a row judge the function, the project's checks or the
@@ -137,3 +138,8 @@ copy, with no layout behind it, so its figure columns stay empty.
 Row ``lockstep_1`` judges the lockstep check of release 1.5 against
 release 1.4 on copies of release 1.4's RTL, one of them unchanged, so it
 reaches no layout and has no figures.
+
+Row ``lockstep_2`` runs release 1.5's RTL through the lockstep with the
+compares inside the lanes and the checks of the gated groups, and the
+check on copies of release 1.5's RTL with one gate or marker changed. It
+reaches no layout either.
