@@ -105,6 +105,7 @@ lockstep_1             sad_top   RTL simulation
 low_power_1 A          sad_lane  sign-off         +0.297    0         +0.106    3         0      366,766     22,774
 low_power_1 B          sad_top   sign-off         +0.046    0         +0.018    1         0      307,750     14,547
 low_power_1 C          sad_top   sign-off         +0.077    0         +0.028    1         0      307,777     14,547
+lockstep_2             sad_top   RTL simulation
 =====================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======
 
 Records without a row judge the function, the project's checks or the
@@ -143,3 +144,8 @@ copy, with no layout behind it, so its figure columns stay empty.
 Row ``lockstep_1`` judges the lockstep check of release 1.5 against
 release 1.4 on copies of release 1.4's RTL, one of them unchanged, so it
 reaches no layout and has no figures.
+
+Row ``lockstep_2`` runs release 1.5's RTL through the lockstep with the
+compares inside the lanes and the checks of the gated groups, and the
+check on copies of release 1.5's RTL with one gate or marker changed. It
+reaches no layout either.
