@@ -35,11 +35,13 @@ sad_top    1f5ef03 (release 1.0)      30 of 30     19 of 20         90
 sad_top    a7488f2 (release 1.1)      30 of 30     19 of 20         90
 sad_top    1c38f18 (first ECO)        30 of 30     19 of 20         90
 sad_top    6d8ef32 (release 1.4)      30 of 30     18 of 20         90, 94 (94 proved, below)
+sad_top    1ea808f (release 1.5)      30 of 30     18 of 20         90, 94 (as release 1.4)
 sad_lane   f660b3c                    26 of 30     18 of 20         3, 4, 6, 13, 92, 110
 sad_lane   c78b4e3                    29 of 30     19 of 20         3, 92
 sad_lane   working tree at a18461f    29 of 30     20 of 20         3
 sad_lane   1f5ef03 (release 1.0)      29 of 30     19 of 20         3, 92
 sad_lane   a7488f2 (release 1.1)      29 of 30     19 of 20         3, 92
+sad_lane   working tree at 1ea808f    30 of 30     20 of 20         none (5 set aside, below)
 =========  =========================  ===========  ===============  =======================
 
 Mutants that the check set aside by rule, or proved equivalent, were redrawn
@@ -287,3 +289,37 @@ The survivors are 90, as in every release, and 94, new in this draw.
   open clock gates copy buffer 0's wrapper register into the FIFO at every
   edge. ``test_enable`` is the top's ``scan_en``, high only while a chain
   shifts, so this is not a functional input.
+
+Release 1.5
+-----------
+
+Release 1.5's lane (``sad_lane_low_power``, run ``low_power_1`` in the
+working copy at ``1ea808f``) drew its mutants from the copy with the
+low-power patch, so the lane's draw changed with the RTL. It caught 30 of
+30 and 20 of 20, with the lane bank testbench counted. The check proved
+mutant 104 equivalent (``beat_offered`` held at 1 under ``!stall``) and set
+five aside, not as proved, by its rule for changes that reach only a RAM's
+idle pins or reads that no output uses:
+
+=======  ===============================================  ======================================
+Mutant   Change                                           Lockstep (run ``lockstep_2``)
+=======  ===============================================  ======================================
+0        ``read_fire`` held at 1 in ``last_read``         lives: ``read_count`` reaches
+                                                          ``READS - 1`` only in ``SEQ_READ``,
+                                                          where ``read_fire`` is 1
+2        an SRAM's ``~write`` held at 1 (``A_REN`` high   lives: the word that the macro drives
+         during writes)                                   while written never reaches
+                                                          ``read_data``
+5, 101   a lag unit's ``difference_load`` held at 1       killed by the gate check, 12 of 12
+98       a wrapper's read marker also set on writes       killed by the gate check, 11 of 12
+=======  ===============================================  ======================================
+
+Mutants 5, 98 and 101 open a new gate more often than needed. They change
+no value that any register reads, and only the lockstep's check that a
+gated clock stays shut where release 1.4's markers say the group is not
+read stops them (``make lockstep-mutants VARIANT=low_power``). Mutants 0
+and 2 are judged equivalent by the reasons in the table, which no proof has
+backed. The top's run caught 30 of 30, two more proved equivalent, and 18
+of 20, with the survivors 90 and 94 of release 1.4's draw (section Release
+1.4), since the top's own RTL is release 1.4's.
+
