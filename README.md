@@ -159,7 +159,7 @@ The tools that run each step, with their versions, are listed in
 - The decap cells' benefit is not measured, and nothing reads the unused spare cells (317 of the top's 322 and all of the lanes'), so no check judges their function and their faults are untestable (record `release_1_4`, section Not checked).
 - The grade's top ECO moves a late clock gate's clock pin one level up its tree on estimated parasitics, and only the clock report judges the routed result (record `grade_1`, section Clock closure).
 - Mutant survivors: top 90 and lane 3 (equivalent), lane 92 at a release, where sign-off leaves the lane's own testbench out, and six of the patched top's seed 2 draw without a new test (records `mutants` and `eco1_rtl`).
-- In release 1.5's lane draw, sign-off set aside five mutants without a proof: three that open the new gates more often (`difference_load` of two lag units, a wrapper's read marker also on writes), one that holds an SRAM's `A_REN` high during writes, and one in the read sequencer as in release 1.4. The lockstep's hold checks, which should kill the first three, are not part of the release run (record `low_power_1`, section Not checked).
+- In release 1.5's lane draw, sign-off set aside five mutants without a proof. The lockstep's gate check kills the three that open the new gates more often (`difference_load` of two lag units, a wrapper's read marker also on writes, `make lockstep-mutants`), and the other two (an SRAM's `A_REN` high during writes, one in the read sequencer as in release 1.4) are judged equivalent by reasoning only (records `mutants` and `lockstep_2`).
 - No bench run tells a SAD limit comparator on the AHB register from one on the core copy, and the crossing's bound behind a transfer in flight and the window for an event of the old limit are derived, not measured (records `eco1_rtl`, section Misses and weaknesses, and `release_1_2`, section Not checked).
 - Release 1.2's clocking costs margin without breaking a bound, with the held data bank's gate copy 0.224 ns off the AHB clock's mean (0.5 ns allowed) and a clock-pin slew of 118 ps (150 ps allowed), and its worst setup path is the new read of `ahb_hwdata[2]` (records `release_1_2`, section Figures, and `eco1_1`).
 - Sign-off's DRC runs without the kit's density and extra rules. The block carries no fill, so the density deck fails and fill is left to the SoC, the full deck breaks only `metal1_pin_Offgrid` on the kit's SRAM pins, and the SRAMs are black boxes to DRC and LVS (records `release_1_4`, section The kit's decks, and `release_1_1`, section Not checked).
