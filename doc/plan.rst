@@ -1491,6 +1491,12 @@ Timing and clocks at 6.666 ns
   the split is only a plan. The clock report measures the skew over every
   core sink of both levels at once, with and without derates, and fails
   above 0.6 ns, and insertion above 5.1 ns.
+* The top's tree: the first layout of release 1.5's top left the read
+  registers of one merger SRAM 0.188 ns off the top's mean after its ECO,
+  over the 0.175 ns a sink may lie from its level's mean (run
+  ``low_power_1``). Three rounds on the extracted wires after the ECO size
+  the leaves of late sinks, size a parent for its latest child and move a
+  late gate's clock up its tree where the fanout limit allows.
 * One lane latency: the lane's trunk brings the mean of its sinks to
   1.6 ns at the slow corner as before, and the top is built for it.
   Flat timing over both levels judges it in all four placements in both
