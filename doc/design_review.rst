@@ -252,6 +252,21 @@ sign-off runs are recorded under ``runs/``.
        faults in the INT_STATUS update, each killed by the W1C trials.
        ``make mirror-latency`` holds the mirror to its derived bounds.
        Release 1.3's sign-off (``runs/release_1_3.rst``).
+   * - F7
+     - Release 1.5's first top left the read registers of one merger SRAM
+       0.188 ns off the top's mean at sign-off, over the 0.175 ns a sink
+       may lie from its level's mean. The ECO had sized their branch for
+       the mean of seven children on the wires that it then routes again,
+       so the late children stayed late at their strongest size.
+     - medium
+     - Three clock rounds on the extracted wires after the ECO (the plan,
+       section Low power) size the leaves of late sinks, size a parent
+       for its latest child, and move a late gate's clock up its tree
+       onto a net with room under the fanout limit. A first form that
+       moved a gate onto a full leaf broke sign-off's fanout check, and
+       more rounds do not converge, so the number is fixed.
+     - Project check clock_report (0.158 ns) and sign-off's fanout check,
+       runs low_power_1 and release_1_5.
    * - C1
      - ``iq_out`` has 3.75 ns of output delay. With the top's sinks at the
        planned mean of 3.0 ns and a 5% late derate, an IQ flop launches at
