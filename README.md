@@ -148,8 +148,7 @@ The tools that run each step, with their versions, are listed in
 
 ## Open items and weaknesses
 
-- Parts of the released testbench run at the nominal clock only (`tb/run.sh` at 7.5 ns, the crossing unit test from 6.25 ns up). The released reset simulation rounds its 7.5 ns to 8 ns, so releases 1.0 to 1.3 ran it at 8 ns. The fix is the unapplied patch `tb/xreset_period.patch`, with which the reset simulation of releases 1.0 to 1.4 passes at each release's own period on its RTL and netlists (`make xreset-periods`, record `xreset_period_1`). The released bench stays locked until the patch is taken, and the records of 1.3 and of the W1C change carry a correction line.
-- The released reset simulation's comment that the two clocks never share an edge is wrong (at 6.666 ns they share one falling edge, at 7.5 ns every second falling core edge meets an AHB edge, and no rising edges meet), corrected only in the unapplied patch (record `xreset_period_1`).
+- Parts of the released testbench run at the nominal clock only (`tb/run.sh` at 7.5 ns, the crossing unit test from 6.25 ns up). The released reset simulation rounds its 7.5 ns to 8 ns, so releases 1.0 to 1.3 ran it at 8 ns, and its comment that the clocks never share an edge is wrong. The fix is the unapplied patch `tb/xreset_period.patch`, with which the reset simulation of releases 1.0 to 1.4 passes at each release's own period on its RTL and netlists (`make xreset-periods`, record `xreset_period_1`), and the records of 1.3 and of the W1C change carry a correction line.
 - Release 1.4's testbench tells the run rule from the single-word rule only in its directed runs, and its check around a limit write is slightly permissive (record `release_1_4`, section Weaknesses found on the way).
 - Mutant 94 of release 1.4's draw (buffer 0 of the merger read while buffer 1 drains) is proved equivalent at the merger's ports only with `test_enable`, the top's `scan_en`, held low. With it free the two copies differ, so the top's control mutants stay 18 of 20 in releases 1.4 and 1.5, whose top draws the same survivors 90 and 94 (`make mutant-94-proof`, record `mutant_94`).
 - The status mirror's derived upper bound is loose, so the W1C trials allow 10 to 11 `clk_ahb` edges of spread where at most one was seen (record `w1c_phase_1`, section The status mirror's spread).
@@ -161,15 +160,13 @@ The tools that run each step, with their versions, are listed in
 - Mutant survivors: top 90 and lane 3 (equivalent), lane 92 at a release, where sign-off leaves the lane's own testbench out, and six of the patched top's seed 2 draw without a new test (records `mutants` and `eco1_rtl`).
 - In release 1.5's lane draw, sign-off set aside five mutants without a proof. The lockstep's gate check kills the three that open the new gates more often (`difference_load` of two lag units, a wrapper's read marker also on writes, `make lockstep-mutants`), and the other two (an SRAM's `A_REN` high during writes, one in the read sequencer as in release 1.4) are judged equivalent by reasoning only (records `mutants` and `lockstep_2`).
 - No bench run tells a SAD limit comparator on the AHB register from one on the core copy, and the crossing's bound behind a transfer in flight and the window for an event of the old limit are derived, not measured (records `eco1_rtl`, section Misses and weaknesses, and `release_1_2`, section Not checked).
-- Release 1.2's clocking costs margin without breaking a bound, with the held data bank's gate copy 0.224 ns off the AHB clock's mean (0.5 ns allowed) and a clock-pin slew of 118 ps (150 ps allowed), and its worst setup path is the new read of `ahb_hwdata[2]` (records `release_1_2`, section Figures, and `eco1_1`).
+- Release 1.2's clocking costs margin without breaking a bound, with the held data bank's gate copy 0.224 ns off the AHB clock's mean (0.5 ns allowed) and a clock-pin slew of 118 ps (150 ps allowed), and its worst setup path is the new read of `ahb_hwdata[2]` (records `release_1_2`, section Figures, and `eco1_1`). Its top's hold margin is 40 ps at the fast corner, as in release 1.1, against 54 ps in 1.0 (run table).
 - Sign-off's DRC runs without the kit's density and extra rules. The block carries no fill, so the density deck fails and fill is left to the SoC, the full deck breaks only `metal1_pin_Offgrid` on the kit's SRAM pins, and the SRAMs are black boxes to DRC and LVS (records `release_1_4`, section The kit's decks, and `release_1_1`, section Not checked).
-- The top's hold margin is 40 ps at the fast corner in releases 1.1 and 1.2, against 54 ps in 1.0 (run table).
 - Global routing ended tracks over at every level (lane 3 in 1.0, 7 in the compact outline and 3 in the grade, top 2, 2 and 5), with no marker after detailed routing (run table).
 - The scan shift simulation covers shifting only, not capture cycles, and its slow corner takes sign-off's scaled nominal extraction (record `release_1_0`, section Not checked).
 - Outputs timed against a reference register read about 0.2 ns more optimistic at sign-off than in the flow, which keeps its own reading, and nothing fails under either (record `correlation_1`, section Where they part).
 - The timing models assume an SoC clock driver at least as strong as `sg13g2_buf_4`, and the typical model is not compared against flat timing (record `handoff_2`).
-- The route-and-fill steps of the first ECO's routing stages repeat those of the top's timing ECO (record `eco1_1`, section Repeated steps).
-- The procs that trace the top's scan chains for the second ECO repeat those of the first ECO's insertion stage (record `release_1_4`, section Weaknesses found on the way).
+- Some flow steps are written twice: the route-and-fill steps of the first ECO's routing stages repeat those of the top's timing ECO (record `eco1_1`, section Repeated steps), the procs that trace the top's scan chains for the second ECO repeat those of the first ECO's insertion stage (record `release_1_4`), and the route of changed nets in release 1.5's clock rounds repeats the top ECO's, which builds releases 1.0 to 1.4 and was left as it is.
 - The patched testbench builds in about 8 minutes in `tb/run.sh`, against 2 minutes for the released one, for a cause not traced (record `eco1_rtl`, section Misses and weaknesses).
 - `PYTHON_EXE` must be set by hand, and its guard checks only that klayout imports, with KLayout 0.30.12 and 0.30.8 alone seen to give the released GDS (record `checks`, section KLayout's Python).
 
