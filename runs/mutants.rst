@@ -42,6 +42,7 @@ sad_lane   working tree at a18461f    29 of 30     20 of 20         3
 sad_lane   1f5ef03 (release 1.0)      29 of 30     19 of 20         3, 92
 sad_lane   a7488f2 (release 1.1)      29 of 30     19 of 20         3, 92
 sad_lane   working tree at 1ea808f    30 of 30     20 of 20         none (5 set aside, below)
+sad_lane   1ea808f (release 1.5)      30 of 30     19 of 20         92 (5 set aside, below)
 =========  =========================  ===========  ===============  =======================
 
 Mutants that the check set aside by rule, or proved equivalent, were redrawn
@@ -296,7 +297,9 @@ Release 1.5
 Release 1.5's lane (``sad_lane_low_power``, run ``low_power_1`` in the
 working copy at ``1ea808f``) drew its mutants from the copy with the
 low-power patch, so the lane's draw changed with the RTL. It caught 30 of
-30 and 20 of 20, with the lane bank testbench counted. The check proved
+30 and 20 of 20, with the lane bank testbench counted, and at the release
+(``release_1_5``), which leaves that testbench out, 30 of 30 and 19 of 20
+with survivor 92 as at every release. The check proved
 mutant 104 equivalent (``beat_offered`` held at 1 under ``!stall``) and set
 five aside, not as proved, by its rule for changes that reach only a RAM's
 idle pins or reads that no output uses:

@@ -78,8 +78,8 @@ sign-off's, on the testbench's sustained workload at the typical corner
 | Scan shift | every chain | 20 chains at zero delay and both corners, lane chains 688 or 689, top 978, 978, 979, 247 | 20 chains at zero delay and both corners, top chains 978, 978, 979, 247 | 20 chains at zero delay and both corners, top chains 971, 990, 973, 247 |
 | Four-state reset simulation | no control output unknown | RTL and netlist pass, at 6.666 ns | RTL and netlist pass, at 6.666 ns | RTL and netlist pass, at 8 ns (see the open items) |
 | Testbench on RTL and netlists | every run passes | 12 of 12 at 6.666 ns, on the RTL and both netlists | 12 of 12 at 6.666 ns, on the RTL and both netlists | 12 of 12 at 7.5 ns, with the gate-level runs |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | lane 30 / 20, top 30 / 18 | lane 29 / 19, top 30 / 18 | lane 29 / 19, top 30 / 19 |
-| Coverage, lines / branches | 90% / 90% | lane 99.2% / 99.1%, top 99.7% / 98.9% | lane 99.2% / 98.2%, top 99.7% / 98.9% | lane 99.2% / 98.2%, top 99.7% / 98.9% |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | lane 30 / 19, top 30 / 18 | lane 29 / 19, top 30 / 18 | lane 29 / 19, top 30 / 19 |
+| Coverage, lines / branches | 90% / 90% | lane 99.2% / 98.2%, top 99.7% / 98.9% | lane 99.2% / 98.2%, top 99.7% / 98.9% | lane 99.2% / 98.2%, top 99.7% / 98.9% |
 | Timing models against flat timing | no port over 10 ps optimistic | 6.2 ps at most | 6.4 ps at most | 0.2 ps at most |
 | Power on the sustained workload, typical corner | release 1.5: lane 33.0 mW, block 151.0 mW or less | lane 28.36 mW, block 133.94 mW | lane 38.20 mW, block 173.25 mW | lane 33.17 mW, block 150.23 mW (at 7.5 ns) |
 
