@@ -106,6 +106,8 @@ low_power_1 A          sad_lane  sign-off         +0.297    0         +0.106    
 low_power_1 B          sad_top   sign-off         +0.046    0         +0.018    1         0      307,750     14,547
 low_power_1 C          sad_top   sign-off         +0.077    0         +0.028    1         0      307,777     14,547
 lockstep_2             sad_top   RTL simulation
+release_1_5 A          sad_lane  sign-off         +0.297    0         +0.106    3         0      366,766     22,774
+release_1_5 B          sad_top   sign-off         +0.077    0         +0.028    1         0      307,777     14,547
 =====================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======
 
 Records without a row judge the function, the project's checks or the
@@ -137,6 +139,11 @@ their figures are those runs'.
 In ``low_power_1``, row A is release 1.5's lane, B its top after the ECO,
 which failed the project's clock report (0.188 ns off the top's mean), and
 C the top with the clock rounds that followed, which passed every check.
+
+In ``release_1_5``, rows A and B are release 1.5's run at ``1ea808f``,
+whose layouts are byte for byte those of ``low_power_1`` C. Releases 1.0
+to 1.4 were rebuilt at the same commit through their hand-off only, with
+no sign-off run, so they have no row.
 
 Row ``mutant_94`` is a proof on the RTL of the merger in release 1.4's
 copy, with no layout behind it, so its figure columns stay empty.
