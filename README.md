@@ -39,13 +39,15 @@ clone of its commit with an empty build folder. The run rebuilds both levels
 from synthesis to GDS, with the release that an ECO changes built on the way,
 runs the full sign-off of both levels under sign-off's release bars and every
 project check and simulation, and then builds and reads back the hand-off
-views. Every release got SIGNOFF PASS at both levels, and at 6d8ef32 releases
+views. Every release got SIGNOFF PASS at both levels. At 6d8ef32 releases
 1.0 to 1.3 were signed off again beside 1.4 with every DEF and GDS byte for
-byte as released. A release's record gives its run, its verdicts, its
+byte as released, and at 1ea808f releases 1.0 to 1.4 were rebuilt beside
+1.5 through their hand-off, every GDS, abstract and netlist as released
+(record `release_1_5`). A release's record gives its run, its verdicts, its
 figures against the release before and what it left unchecked. The
 integration notes give the pins, clocks, budgets, power, scan and hand-off
 views that the SoC needs, with a section for each release after 1.0 (Compact
-outline, SAD limit, 150 MHz grade and SAD runs).
+outline, SAD limit, 150 MHz grade, SAD runs and Low power).
 
 ## Targets and results
 
