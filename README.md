@@ -103,6 +103,7 @@ module.
 - `make signoff`: both levels to GDS, ECOs included, the full sign-off of each level and the project's checks and simulations, outside CI (about 45 minutes for release 1.4 on 4 layout threads).
 - `make release`: `make signoff` under sign-off's release bars, then `make handoff`, the hand-off views of both levels with a manifest of hashes, read back by their own check.
 - `make power-breakdown`: sign-off's power of the lane and of the block by class, unit and register group from the variant's sign-off runs (`VARIANT=eco2` for release 1.4), failing unless it adds up to sign-off's power within 0.5% (`runs/power_1_4.rst`).
+- `make lockstep VARIANT=low_power`, `make lockstep-mutants VARIANT=low_power`, `make xreset-periods`, `make mutant-94-proof`: release 1.5's RTL in lockstep with 1.4's (records `lockstep_1`, `lockstep_2`), its listed mutants through the lockstep, the reset simulation of every release at its own period, and the proof of mutant 94, outside CI.
 - `make ci`: the test command of CI (`.ci/run`), described below.
 
 | `VARIANT` | Release | Builds in | Its own stages |
@@ -118,11 +119,10 @@ CI runs `make test`, then the flows through placement with their floorplan,
 scan and constraint checks and sign-off's early runs for both levels of
 release 1.0, the compact lane and top, the grade's lane and release 1.5's
 lane from its low-power copy, and the equivalence proofs of release 1.0's
-placed netlists. It adds sign-off's
-groups that need only the sources (lock, design, bench, coverage, mutants)
-at both levels, and the lock, design and bench groups of releases 1.2's and
-1.4's tops on their patched sources, after release 1.3's top is built
-through its power grid. CI leaves out the compact top's early run, the proofs
+placed netlists. It adds sign-off's groups that need only the sources
+(lock, design, bench, coverage, mutants) at both levels, and the lock,
+design and bench groups of releases 1.2's and 1.4's tops on their patched
+sources, after release 1.3's top is built through its power grid. CI leaves out the compact top's early run, the proofs
 of the compact and grade netlists, release 1.3's top and its sign-off
 groups, the coverage, mutants and ECO stages of releases 1.2 and 1.4,
 release 1.5's top and its sign-off groups, the lockstep, the reset
