@@ -178,15 +178,22 @@ dates of its six SPEF files, as at every rebuild since ``9d47e0d`` and
 ``128c6c2`` (run ``release_1_4``, section Releases 1.0 to 1.3 at the same commit): every GDS,
 abstract and netlist is byte for byte as released.
 
+The kit's decks
+---------------
+
+On the top GDS of this run (``45ea81ed...``), which holds the lanes, the
+stricter antenna deck for the nets across the lane edges found no marker
+(19 minutes 19 seconds).
+
 CI
 --
 
 ``.ci/run`` in a fresh clone of ``aeb5ca1`` with an empty home folder
 passed 13 of 13 steps in 21 minutes 47 seconds, the new step
 ``low-power-ci`` (release 1.5's lane through placement with its floorplan
-and scan check and sign-off's early run) in 37 s. That is over the
-20 minutes that CI aims at. The commits after ``1ea808f`` add the
-lockstep's inner checks and records, which no layout reads.
+and scan check and sign-off's early run) in 37 s, and again at
+``962997d`` in 19 minutes 12 seconds. The commits after ``1ea808f`` add
+the lockstep's inner checks and records, which no layout reads.
 
 Not checked
 -----------
@@ -194,9 +201,9 @@ Not checked
 * The power is one workload's at the typical corner. An idle block, other
   line lengths and the slow and fast corners were not read, and glitches
   are not counted.
-* The kit's full deck with its extra rules and the strict antenna deck were
-  not run on release 1.5's GDS (sign-off's DRC ran without the extra rules,
-  as for every release of over 10,000 cells).
+* Sign-off's DRC ran without the kit's extra rules, as for every release of
+  over 10,000 cells, and without its density rules. The block carries no
+  fill, as release 1.3.
 * Capture cycles through the new gates are not simulated. The scan shift
   runs through every chain with the gates open by their test enable.
 * The typical timing model is not compared against flat timing, as before.
