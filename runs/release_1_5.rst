@@ -181,9 +181,15 @@ abstract and netlist is byte for byte as released.
 The kit's decks
 ---------------
 
-On the top GDS of this run (``45ea81ed...``), which holds the lanes, the
-stricter antenna deck for the nets across the lane edges found no marker
-(19 minutes 19 seconds).
+On the top GDS of this run (``45ea81ed...``), which holds the lanes:
+
+* The stricter antenna deck for the nets across the lane edges: no marker
+  (19 minutes 19 seconds).
+* The kit's full deck without density, extra rules included
+  (``run_drc.py --no_density --mp=4``, 87 minutes): no error in the maximal
+  rule set, and the only rule broken is ``metal1_pin_Offgrid``, with 12,800
+  markers on the Metal1 pin shapes of the kit's SRAM layouts, as on every
+  release. The density deck was not run; the block carries no fill.
 
 CI
 --
