@@ -891,20 +891,16 @@ diff -ruN -x build -x __pycache__ -x .pytest_cache a/tb/top_units/tb_ahb.sv b/tb
 diff -ruN -x build -x __pycache__ -x .pytest_cache a/tb/xreset/xreset_tb.sv b/tb/xreset/xreset_tb.sv
 --- a/tb/xreset/xreset_tb.sv
 +++ b/tb/xreset/xreset_tb.sv
-@@ -1,9 +1,9 @@
- // Four-state run of the tracker from X through both resets, idle and with one line pair.
--`timescale 1ns/10ps
-+`timescale 1ns/1ps
+@@ -2,7 +2,7 @@
+ `timescale 1ns/1ps
  module xreset_tb;
  
--  localparam time CORE_PERIOD = 7.5ns;
--  localparam time AHB_PERIOD = 10ns;
-+  localparam realtime CORE_PERIOD = 6.666ns;
-+  localparam realtime AHB_PERIOD = 10ns;
+-  localparam realtime NOMINAL_CORE_PERIOD = 7.5ns;  // without +period_ns
++  localparam realtime NOMINAL_CORE_PERIOD = 6.666ns;  // without +period_ns
+   localparam realtime AHB_PERIOD = 10ns;
    localparam int RESET_CYCLES = 4;
    localparam int IDLE_CYCLES = 400;
-   localparam int LINE_BEATS = 32;
-@@ -223,7 +223,7 @@
+@@ -252,7 +252,7 @@
      read_register(12'h008, status);
      read_register(12'h024, sad_limit);
      $display("ID %h, STATUS %h, SAD_LIMIT %h, %0d result words", id, status, sad_limit, results);

@@ -1,9 +1,9 @@
 // Four-state run of the tracker from X through both resets, idle and with one line pair.
-`timescale 1ns/10ps
+`timescale 1ns/1ps
 module xreset_tb;
 
-  localparam time CORE_PERIOD = 7.5ns;
-  localparam time AHB_PERIOD = 10ns;
+  localparam realtime NOMINAL_CORE_PERIOD = 7.5ns;  // without +period_ns
+  localparam realtime AHB_PERIOD = 10ns;
   localparam int RESET_CYCLES = 4;
   localparam int IDLE_CYCLES = 400;
   localparam int LINE_BEATS = 32;
@@ -74,16 +74,45 @@ module xreset_tb;
     .irq           (irq)
   );
 
-  // CLOCKS
-  // The AHB clock starts a third of a core period late, so that the two
-  // clocks never share an edge.
+  // CORE PERIOD
+  // The core period comes from +period_ns. A period whose half is not a whole
+  // number of time steps is refused, because the simulator would round it.
+  realtime core_period = period_argument();
+  realtime time_step = 10.0 ** ($timeprecision - $timeunit);
+  realtime core_rise;
+  realtime measured_period;
+
+  function automatic realtime period_argument();
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) return period_ns * 1ns;
+    return NOMINAL_CORE_PERIOD;
+  endfunction
+
   initial begin
-    #(CORE_PERIOD);
-    forever #(CORE_PERIOD / 2) clk_core = !clk_core;
+    real steps;
+    steps = core_period / 2 / time_step;
+    if (core_period <= 0 || steps - $rtoi(steps + 0.5) > 1e-6 || $rtoi(steps + 0.5) - steps > 1e-6)
+      $fatal(1, "clk_core period %0g ns refused: its half period of %0g ns is not a whole number of %0g ns time steps",
+             core_period, core_period / 2, time_step);
+    @(posedge clk_core) core_rise = $realtime;
+    @(posedge clk_core) measured_period = $realtime - core_rise;
+    $display("clk_core period %0.3f ns, measured between the rising edges at %0.3f and %0.3f ns",
+             measured_period, core_rise, $realtime);
+    if (measured_period - core_period > 1e-6 || core_period - measured_period > 1e-6)
+      $fatal(1, "clk_core ran at %0.3f ns, not at the %0g ns asked", measured_period, core_period);
+  end
+
+  // CLOCKS
+  // clk_ahb starts a third of a core period after clk_core. The two clocks
+  // still share edges: at 7.5 ns every second falling edge of clk_core meets
+  // an edge of clk_ahb, and at 6.666 ns both fall together once in the run.
+  initial begin
+    #(core_period);
+    forever #(core_period / 2) clk_core = !clk_core;
   end
 
   initial begin
-    #(CORE_PERIOD + CORE_PERIOD / 3);
+    #(core_period + core_period / 3);
     forever #(AHB_PERIOD / 2) clk_ahb = !clk_ahb;
   end
 
@@ -167,7 +196,7 @@ module xreset_tb;
     @(posedge clk_core);
     core_checked = 1;
     repeat (RESET_CYCLES - 1) @(posedge clk_core);
-    #(CORE_PERIOD / 3) rst_core_n = 1;
+    #(core_period / 3) rst_core_n = 1;
   end
 
   initial begin
