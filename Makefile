@@ -107,6 +107,7 @@ endif
 LANE_RTL := $(addprefix $(ECO1_SRC)/,$(LANE_RTL))
 $(LANE_RTL): $(ECO1_SRC)/design.json
 SIM_XRESET_TB := $(ECO1_SRC)/tb/xreset/xreset_tb.sv
+SIM_XRESET_SOURCE := $(ECO1_SRC)/design.json
 endif
 
 export LANE_BUILD LANE_FLOW LANE_SETTINGS LANE_SDC_FUNC LANE_SRAM PYTHON

@@ -129,14 +129,16 @@ check-scan_shift:
 
 # RESET FROM X
 # The RTL of both levels, then the final netlists. SIM_XRESET_NETLIST= leaves
-# the netlists out. Both runs get the release's core period as +period_ns,
-# which the bench reads once tb/xreset_period.patch is applied.
+# the netlists out. Both runs get the release's core period as +period_ns.
+# A release built from a patched copy names the copy's design.json in
+# SIM_XRESET_SOURCE, so that the bench is the patched one.
 SIM_XRESET_RTL     ?= $(sort $(LANE_RTL) $(TOP_RTL))
 SIM_XRESET_TB      ?= tb/xreset/xreset_tb.sv
 SIM_XRESET_NETLIST ?= $(SIM_TOP_NETLIST)
 SIM_XRESET_PERIOD  ?= $(or $(GRADE_PERIOD_$(VARIANT)),7.5)
+SIM_XRESET_SOURCE  ?=
 
-check-xreset:
+check-xreset: $(SIM_XRESET_SOURCE)
 	$(if $(SIM_XRESET_NETLIST),$(call sim_inputs,xreset))
 	@SIM_BUILD=$(SIM_BUILD) SIM_TIMEOUT=$(SIM_TIMEOUT) SIM_KIT_MODELS="$(SIM_KIT_MODELS)" \
 	SIM_XRESET_RTL="$(SIM_XRESET_RTL)" SIM_XRESET_TB=$(SIM_XRESET_TB) SIM_TOP_NETLIST=$(SIM_XRESET_NETLIST) SIM_LANE_NETLIST=$(SIM_COPY)/sad_lane.v \

@@ -18,6 +18,7 @@ TOP_FINAL          := $(ECO1_BUILD)/5_final
 SIM_TOP_STITCH_LOG := $(ECO1_BUILD)/logs/insert.log
 SIM_XRESET_RTL     := $(sort $(LANE_RTL) $(ECO1_TOP_RTL))
 SIM_XRESET_TB      := $(ECO1_SRC)/tb/xreset/xreset_tb.sv
+SIM_XRESET_SOURCE  := $(ECO1_SRC)/design.json
 endif
 
 export ECO1_BUILD ECO1_SETTINGS

@@ -73,7 +73,7 @@ eco1-test-units: eco1-source
 eco1-test-xreset: eco1-source
 	@SIM_BUILD=$(abspath $(ECO1_SRC))/build/sims SIM_TIMEOUT=$(SIM_TIMEOUT) SIM_KIT_MODELS="$(SIM_KIT_MODELS)" \
 	SIM_XRESET_RTL="$(patsubst $(ECO1_SRC)/%,%,$(ECO1_RTL))" SIM_TOP_NETLIST= \
-	SIM_RTL_COMMAND="$(call sim_check,$(abspath $(ECO1_SRC))/build/sims/xreset_rtl.f,xreset_tb,$(SIM_SEED))" \
+	SIM_RTL_COMMAND="$(call sim_check,$(abspath $(ECO1_SRC))/build/sims/xreset_rtl.f,xreset_tb,$(SIM_SEED)) +period_ns=$(SIM_XRESET_PERIOD)" \
 	bash $(ECO1_SRC)/flow/checks/xreset.sh
 
 ECO1_TEST_STEPS := eco1-test-model eco1-test-bench eco1-test-bench-random eco1-test-units eco1-test-xreset

@@ -18,6 +18,7 @@ TOP_FINAL          := $(ECO2_BUILD)/3_final
 SIM_TOP_STITCH_LOG := $(ECO2_BUILD)/logs/wire.log
 SIM_XRESET_RTL      = $(sort $(LANE_RTL) $(ECO2_TOP_RTL))
 SIM_XRESET_TB      := $(ECO2_SRC)/tb/xreset/xreset_tb.sv
+SIM_XRESET_SOURCE  := $(ECO2_SRC)/design.json
 GRADE_TOP_DESIGN   := $(ECO2_DESIGNS)/sad_top.json
 GRADE_TOP_START    := eco2-frozen-start
 endif

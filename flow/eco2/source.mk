@@ -64,7 +64,7 @@ eco2-test-units: eco2-source
 eco2-test-xreset: eco2-source
 	@SIM_BUILD=$(abspath $(ECO2_SRC))/build/sims SIM_TIMEOUT=$(SIM_TIMEOUT) SIM_KIT_MODELS="$(SIM_KIT_MODELS)" \
 	SIM_XRESET_RTL="$(patsubst $(ECO2_SRC)/%,%,$(ECO2_RTL))" SIM_TOP_NETLIST= \
-	SIM_RTL_COMMAND="$(call sim_check,$(abspath $(ECO2_SRC))/build/sims/xreset_rtl.f,xreset_tb,$(SIM_SEED))" \
+	SIM_RTL_COMMAND="$(call sim_check,$(abspath $(ECO2_SRC))/build/sims/xreset_rtl.f,xreset_tb,$(SIM_SEED)) +period_ns=$(SIM_XRESET_PERIOD)" \
 	bash $(ECO2_SRC)/flow/checks/xreset.sh
 
 ECO2_TEST_STEPS := eco2-test-model eco2-test-bench eco2-test-bench-random eco2-test-units eco2-test-xreset

@@ -8,8 +8,7 @@ import sys
 from pathlib import Path
 
 BENCH = "tb/xreset/xreset_tb.sv"
-ECO_PATCHES = {"eco1": "eco/eco1.patch", "eco2": "eco/eco2.patch"}
-SAME_TREES = ("rtl", "model", "tests/cases")
+ECO_PATCHES = {"eco1": "eco/eco1.patch", "eco2": "eco/eco2.patch", "low_power": "eco/low_power.patch"}
 RTL_COMMON = ("clock_gate.sv", "skid_buffer.sv", "sram_256x32.sv", "sram_256x48.sv", "sync_2ff.sv")
 PERIOD_LINE = re.compile(r"^clk_core period ([0-9.]+) ns, measured")
 
@@ -42,49 +41,6 @@ def apply_patch(patch, tree):
         misplaced = [line for line in report.splitlines() if re.search(r"offset|fuzz|FAILED|reject", line)]
         if result.returncode != 0 or misplaced:
             fail(f"{patch} does not apply cleanly to {tree}: " + "; ".join(misplaced or report.splitlines()[-3:]))
-
-
-def patch_files(patch):
-    names = [line.split()[2][2:] for line in Path(patch).read_text().splitlines() if line.startswith("diff --git a/")]
-    if not names:
-        fail(f"{patch} names no file")
-    return set(names)
-
-
-def sections(text):
-    return re.split(r"(?m)^(?=diff )", text)
-
-
-def outside_bench(text):
-    return [part for part in sections(text) if not part.split("\n", 1)[0].endswith(" b/" + BENCH)]
-
-
-def tree_files(root):
-    return {path.relative_to(root): path.read_bytes() for path in sorted(root.rglob("*")) if path.is_file()}
-
-
-# SCOPE
-# The patch may change the reset simulation's bench and, in each ECO patch,
-# only the section of that bench. Every release's sources other than the
-# bench must then be the same with and without it.
-def check_scope(patch, plain, patched, releases):
-    names = patch_files(patch)
-    others = sorted(name for name in names if not name.startswith("tb/xreset/") and name not in ECO_PATCHES.values())
-    if others:
-        fail(f"the patch changes {', '.join(others)}")
-    for name in ECO_PATCHES.values():
-        if outside_bench((plain / name).read_text()) != outside_bench((patched / name).read_text()):
-            fail(f"the patch changes {name} outside the section of {BENCH}")
-    for release, (before, after) in releases.items():
-        for tree in SAME_TREES + ("tb",):
-            left, right = tree_files(before / tree), tree_files(after / tree)
-            if tree == "tb":
-                left = {k: v for k, v in left.items() if not str(k).startswith("xreset/")}
-                right = {k: v for k, v in right.items() if not str(k).startswith("xreset/")}
-            if left != right:
-                fail(f"release {release}: {tree}/ differs with the patch")
-    print(f"scope: the patch changes {', '.join(sorted(names))}; each release's rtl, model, tests/cases and tb "
-          "outside tb/xreset are the same with and without it")
 
 
 def release_tree(source, destination, ecos):
@@ -160,38 +116,29 @@ def simulate(name, tree, sims, period, netlists, level_commands):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("root", type=Path)
-    parser.add_argument("--patch", type=Path, required=True)
     parser.add_argument("--revision", default="HEAD")
     parser.add_argument("--release", nargs=4, action="append", required=True,
                         metavar=("NAME", "PERIOD_NS", "ECOS", "NETLISTS"),
-                        help="ECOS is none, eco1 or eco1,eco2; NETLISTS the release's simulation folder")
+                        help="ECOS is none or the ECO patches in order (eco1,eco2,low_power); "
+                             "NETLISTS the release's simulation folder")
     parser.add_argument("--refuse", nargs=2, metavar=("NAME", "PERIOD_NS"),
                         help="a release's RTL at a period that the bench must refuse")
     args = parser.parse_args()
     root = args.root.resolve()
-    patch = args.patch.resolve()
     for variable in ("SIM_RTL_COMMAND", "SIM_NETLIST_COMMAND", "SIM_KIT_MODELS", "SIM_TIMEOUT"):
         if not os.environ.get(variable):
             fail(f"{variable} is not set")
-    if not patch.is_file():
-        fail(f"no {patch}")
 
     # COPIES
-    committed_copy(args.revision, root / "plain")
-    committed_copy(args.revision, root / "patched")
-    apply_patch(patch, root / "patched")
-    releases = {}
+    committed_copy(args.revision, root / "committed")
     trees = {}
     for name, period, ecos, folder in args.release:
         ecos = [] if ecos == "none" else ecos.split(",")
         if any(eco not in ECO_PATCHES for eco in ecos):
             fail(f"release {name}: unknown ECO in {ecos}")
         key = name.replace(".", "_")
-        release_tree(root / "plain", root / key / "plain", ecos)
-        release_tree(root / "patched", root / key / "src", ecos)
-        releases[name] = (root / key / "plain", root / key / "src")
+        release_tree(root / "committed", root / key / "src", ecos)
         trees[name] = root / key / "src"
-    check_scope(patch, root / "plain", root / "patched", releases)
 
     # RUNS
     commands = {"rtl": os.environ["SIM_RTL_COMMAND"], "netlist": os.environ["SIM_NETLIST_COMMAND"]}
