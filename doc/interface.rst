@@ -150,6 +150,22 @@ Top ports
      - in
      - ``clk_ahb``
      - HRESETn, active low, released synchronously
+   * - ``mbist_start``
+     - 1
+     - in
+     - ``clk_core``
+     - start the lane's memory test (release 1.6), one cycle
+   * - ``mbist_busy``
+     - 1
+     - out
+     - ``clk_core``
+     - the lane's memory test runs (release 1.6)
+   * - ``mbist_fail``
+     - 4
+     - out
+     - ``clk_core``
+     - fail flags of the lane's macros, in ``MBIST_STATUS.fail`` order
+       (release 1.6)
    * - ``scan_en``
      - 1
      - in
@@ -398,7 +414,8 @@ Registers
      - ID
      - RO
      - 5AD0_0101
-     - design identifier, 5AD0_0100 in releases 1.0 to 1.3
+     - design identifier, 5AD0_0100 in releases 1.0 to 1.3, 5AD0_0102 in
+       release 1.6
    * - 004
      - CTRL
      - RW
@@ -444,6 +461,16 @@ Registers
      - RW
      - 0000_FFFF
      - SAD limit of the ``sad_high`` event
+   * - 028
+     - MBIST_CTRL
+     - RW
+     - 0000_0000
+     - memory test start (release 1.6)
+   * - 02C
+     - MBIST_STATUS
+     - RO
+     - 0000_0000
+     - memory test state and fail flags (release 1.6)
 
 Offsets and reset values are in hex. Bits not listed read 0 and ignore
 writes.
@@ -497,16 +524,49 @@ writes.
      - 0
      - two words in a row of one line whose SAD fields are above
        ``sad_limit`` left the east port (one word in releases 1.2 and 1.3)
+   * - INT_STATUS
+     - [3]
+     - ``mbist_done``
+     - 0
+     - a memory test ended or a start was refused (release 1.6)
    * - INT_ENABLE
      - [2:0]
      - ``enable``
      - 0
-     - enables of the INT_STATUS bits
+     - enables of the INT_STATUS bits, [3:0] in release 1.6
    * - SAD_LIMIT
      - [15:0]
      - ``sad_limit``
      - FFFF
      - SAD limit, compared with ``disp_data[15:0]``
+   * - MBIST_CTRL
+     - [0]
+     - ``start``
+     - 0
+     - write 1 to request a memory test, reads 1 until the core domain has
+       taken the request, writing 0 has no effect
+   * - MBIST_STATUS
+     - [17:0]
+     - ``fail``
+     - 0
+     - bit 4i + k: macro k of ``u_lane<i>`` failed (k = 0 bank 0 reference,
+       1 bank 0 tracking, 2 bank 1 reference, 3 bank 1 tracking), bit 16 and
+       17: merger buffer 0 and 1 failed
+   * - MBIST_STATUS
+     - [24]
+     - ``running``
+     - 0
+     - a test is running
+   * - MBIST_STATUS
+     - [25]
+     - ``done``
+     - 0
+     - the last test taken ran to its end, and ``fail`` holds its result
+   * - MBIST_STATUS
+     - [26]
+     - ``refused``
+     - 0
+     - the last start request was refused
 
 * The counters are 32 bits and wrap. They live in the core domain, are reset
   by ``rst_core_n`` and are read through the status mirror. LINES_IN counts a
@@ -718,6 +778,77 @@ Resets and the run:
 * Both resets together clear the memory, and the core runs on the reset
   value FFFF.
 
+Memory test
+-----------
+
+Release 1.6 tests its 18 SRAMs with a built-in self-test at the core clock,
+all at once. Each macro has its own fail flag. With the test never started,
+the block behaves as release 1.5 at every port, cycle for cycle, and only
+the ID differs.
+
+Firmware runs the test as follows:
+
+1. Write CTRL with ``enable`` 0 and wait until STATUS reads
+   ``config_pending`` 0 and ``lane_busy`` 0 and the last result word has
+   left the east port.
+2. Write 1 to ``MBIST_CTRL.start``, with ``INT_ENABLE.mbist_done`` set if
+   ``irq`` is to signal the end.
+3. Wait for ``INT_STATUS.mbist_done``, or poll MBIST_STATUS until
+   ``running`` is 0 and ``done`` or ``refused`` is 1.
+4. Read MBIST_STATUS. With ``done`` 1, a macro passed when its ``fail`` bit
+   is 0. Clear ``mbist_done`` and write CTRL with ``enable`` 1 to resume.
+
+The core domain takes a start request within 3 ``clk_core`` cycles after it
+has crossed the request's synchronizer. It then starts the test only if the
+block is idle in that cycle:
+
+* the core's copy of ``CTRL.enable`` is 0
+* no line is in progress at the west port and no beat is held on its way to
+  a lane
+* every lane's ``sts_busy`` is 0
+* no result word is held between the lanes and the east port (the lanes'
+  result stages, the fit unit, the merger's buffers and the east output
+  stage)
+* no test is running
+
+Otherwise the start is refused: MBIST_STATUS reads ``refused`` 1,
+``done`` 0 and ``fail`` 0, the ``mbist_done`` event is set, and nothing
+else in the block changes. An accepted start clears ``fail``, ``done`` and
+``refused`` and sets ``running``.
+
+While the test runs:
+
+* ``rf_ready`` is low whatever CTRL holds, and ``disp_valid`` stays low,
+  since the block holds no word.
+* The IQ bus and the AHB slave work as always. CTRL and SAD_LIMIT writes are
+  taken and sent to the core, and apply to lines after the test.
+* ``irq``, INT_STATUS and the counters behave as always. No line or result
+  event can occur.
+
+The test ends 6,160 ``clk_core`` cycles or less after it was taken. Then
+``running`` falls, ``done`` rises with the 18 ``fail`` bits in the same
+snapshot, and the ``mbist_done`` event is set. Both reach the AHB domain
+through the status mirror with the bounds of section Status mirror latency.
+From the data phase of the ``MBIST_CTRL`` write to ``irq`` the test takes at
+most 8,192 ``clk_core`` cycles. After it the block works as release 1.5.
+The SRAMs hold values that the test left, and the block never reads a word
+that the current line has not written, so no such value reaches a result.
+
+Resets and test mode during the test:
+
+* ``rst_core_n`` abandons the test. MBIST_STATUS reads 0 once the next
+  snapshot arrives, no ``mbist_done`` event is set, and the block works as
+  after any core reset. A start request that was crossing when the reset
+  began is either lost or taken after the release and then judged by the
+  rules above, and either is allowed.
+* ``rst_ahb_n`` leaves the test running. MBIST_CTRL and INT_STATUS take their
+  reset values, and MBIST_STATUS reads 0 until the first snapshot after the
+  release. The ``mbist_done`` event of a test that ends while ``rst_ahb_n``
+  is low may be lost, as any event in flight.
+* With ``test_mode`` at 1 the macros' BIST enables are held low, so in scan
+  shift and capture every macro works on its functional port as in release
+  1.5.
+
 Where requests meet
 -------------------
 
@@ -793,6 +924,19 @@ Where requests meet
      - Accepted like any other.
    * - RF beat in the first cycles after ``rst_core_n`` rises
      - Not accepted until ``rf_ready`` rises.
+
+   * - ``MBIST_CTRL.start`` written while a test runs or a request is
+       crossing (release 1.6)
+     - A write while ``start`` reads 1 is merged with the request. A request
+       taken while a test runs is refused, and the running test goes on.
+   * - ``MBIST_CTRL.start`` and a CTRL write that sets ``enable`` in one
+       period of crossing (release 1.6)
+     - The core judges the start by the copy of ``enable`` that it holds
+       when it takes the start, and the order of the two crossings is free.
+       Either the test runs and lines start after it, or the start is
+       refused.
+   * - RF beat while a memory test runs (release 1.6)
+     - Not accepted, since ``rf_ready`` is low.
 
 The minimum length of each reset is given in the specification, section
 Resets. No port accepts a transfer while the logic behind it is in reset.

@@ -1536,3 +1536,251 @@ that opens too often changes no value but costs its saving. The bench
 lives with the variant's flow and renames each side's modules at build
 time. A mutant of the new RTL that survives sign-off's draw is run through
 it.
+
+Memory test (release 1.6)
+-------------------------
+
+Release 1.6 adds a built-in self-test of all 18 SRAMs to release 1.5. Each
+lane gets a controller for its four macros and the top one for the two
+merger macros. All of them run the same sequence at the same time on
+``clk_core``, through the macros' BIST ports, which every earlier release
+ties off. Each macro has its own comparator and fail flag. Firmware starts
+the test with an AHB write and reads one fail flag a macro. With the test
+never started, release 1.6 behaves as release 1.5 at every port of
+``sad_top``, cycle for cycle, and only the ID differs (5AD0_0102). Ports,
+pins, outline and clock period are those of release 1.5, and the lane gains
+six ports. It builds with ``VARIANT=mbist`` in ``build/mbist/``, from
+``eco/mbist.patch`` applied after the three released patches.
+
+Controllers
+~~~~~~~~~~~
+
+* ``mbist_controller`` (one a lane, one in the top, parameterized by data
+  width and macro count) steps an address counter and an element counter
+  through the algorithm below, one access a cycle. Its outputs are
+  registers: the BIST enable, access, write, the 8-bit address, a 2-bit
+  data code, a 2-bit mask code, and a compare flag with a 2-bit expected
+  code. It drives every macro of its level with the same values.
+* The SRAM wrappers expand the codes next to the macro pins. A data code
+  selects all zeros, all ones, ``A`` (0101 pattern, bit 0 set) or ``~A``,
+  and a mask code all ones, ``A`` or ``~A``. So about 20 nets run from the
+  controller to each wrapper, and the 109 BIST pins of a macro are driven by
+  a few wrapper cells beside it.
+* The wrapper's output register, which release 1.5 loads only on the edge
+  after a read, also loads on the edge after a BIST read. Its comparator
+  checks the register against the expanded expected word in the next cycle
+  and sets the wrapper's fail flag, which holds until the next start or a
+  core reset. The comparator's compare flag and expected code travel in a
+  two-stage pipeline inside the wrapper.
+* ``A_BIST_EN`` is the controller's enable ANDed with the inverse of
+  ``test_mode`` in the wrapper. ``A_BIST_CLK`` is the wrapper's ``clk``, the
+  same net as ``A_CLK``, so the macro's internal clock select never switches
+  between two clocks.
+* In the top, ``mbist_control`` in the core domain takes the start from the
+  AHB domain, checks that the block is idle, sends a one-cycle start to
+  the four lanes' ``mbist_start`` ports (through the spine registers) and to
+  the top's controller, and sets ``done`` when all five controllers have
+  reported not busy after a start. The lanes' ``mbist_busy`` and
+  ``mbist_fail[3:0]`` come back through spine registers.
+* Every controller and comparator register sits behind a clock gate opened
+  only by a start, a running test or a reset, so the idle test costs only
+  its leaves' clock-pin power.
+
+Algorithm
+~~~~~~~~~
+
+March C- runs twice, with a solid and with a checkerboard background, and a
+mask pass runs between the two. With N = 256 words:
+
+========================  =========================================================  ==========
+pass                      elements                                                   accesses
+========================  =========================================================  ==========
+solid                     up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)  10N
+mask                      up(w1 under mask A, rA) up(w0 under mask ~A, rA)           4N
+checkerboard              March C- with 0 read as the word D(a) and 1 as ~D(a)       10N
+========================  =========================================================  ==========
+
+In the checkerboard pass ``D(a)`` is ``A`` at an even address and ``~A`` at
+an odd one. The mask pass starts on the all-zero array that the solid pass
+leaves. Its first element writes ones with mask ``A``, so the bits of ``~A``
+must keep 0 against data 1. Its second writes zeros with mask ``~A``, so the
+bits of ``A`` must keep 1 against data 0. Each element reads the word just
+written at the next cycle, so every word is read twice.
+
+The test takes 24N = 6,144 accesses. Before the first the controller raises
+``A_BIST_EN`` for two cycles with no access, and after the last it waits
+three cycles for the last compare and then drops the enable for two more.
+From the start pulse at a lane port to ``mbist_busy`` falling that is
+6,153 cycles. The AHB write, the start's crossing (at most 3 ``clk_core``
+cycles after the write's data phase plus the synchronizer), the spine
+registers (2 cycles each way) and the return through the status mirror
+(the bounds of the interface specification, section Status mirror latency,
+at most 10 ``clk_ahb`` + 6 ``clk_core``) add under 70 core cycles, so the
+test completes within about 6,230 core cycles of the write against the goal
+of 8,192. The testbench counts core cycles from the write's data phase to
+the rise of ``irq`` with ``INT_ENABLE.mbist_done`` set and prints it as
+``FIGURE mbist_cycles``.
+
+Fault coverage
+~~~~~~~~~~~~~~
+
+March C- detects, for unlinked faults of the array (van de Goor's fault
+models):
+
+* stuck-at faults (every cell is read as 0 and as 1)
+* transition faults both ways (every cell is written 0 to 1 and 1 to 0 and
+  read after each)
+* address decoder faults of the four classic kinds (no cell for an address,
+  no address for a cell, two addresses on one cell, two cells on one
+  address), through the ascending and descending elements
+* inversion, idempotent and state coupling faults between any two cells in
+  different words, whatever their physical place
+
+Between two adjacent bits of one word, the solid pass gives the states 00
+and 11 and the checkerboard 01 and 10, and the checkerboard's elements turn
+every bit opposite to its neighbours. State coupling faults between
+adjacent bits are then detected in all four states. Inversion and
+idempotent coupling faults between adjacent bits, modelled as a victim that
+changes after a write in which its aggressor changes, are detected in both
+directions of the aggressor. The mask pass detects a mask bit that does not
+mask, and a bit that never writes is a stuck-at fault.
+
+Not detected: data retention faults (there is no pause), read disturb and
+deceptive read faults that need two reads of a cell in a row, stuck-open
+faults of the sense path, linked coupling faults in general, neighbourhood
+pattern sensitive faults, and faults of the macro's functional input port
+and of its internal port select, which the test does not pass through.
+Scan tests the logic up to the functional pins. The checkerboard is logical
+(alternate bits within a word, inverted on odd addresses), because the
+kit's datasheet does not give the column interleave, so its physical
+pattern is not known.
+
+Registers
+~~~~~~~~~
+
+The interface specification, section Memory test, gives the registers and
+their rules. In short:
+
+* ``MBIST_CTRL`` (028): writing 1 to ``start`` requests a test. The bit
+  reads 1 until the core domain has taken the request.
+* ``MBIST_STATUS`` (02C): ``fail[17:0]`` (bit 4i + k for macro k of
+  ``u_lane<i>`` in the order bank 0 reference, bank 0 tracking, bank 1
+  reference, bank 1 tracking, bits 16 and 17 for merger buffers 0 and 1),
+  ``running`` (24), ``done`` (25) and ``refused`` (26).
+* ``INT_STATUS.mbist_done`` (bit 3) and ``INT_ENABLE[3]``: set when a test
+  ends and when a start is refused.
+* ID reads 5AD0_0102.
+
+The request crosses to the core domain through a new ``cdc_handshake``
+(one bit of data, the start taken at ``dst_arrive``). The results return in
+the status mirror, whose snapshot grows from 139 to 161 bits: ``fail``,
+``running``, ``done``, ``refused`` and the ``mbist_done`` event. A start is
+taken only while the core's copy of ``CTRL.enable`` is 0, no line is in
+progress at the west port, ``STATUS.lane_busy`` is 0 and no word is held
+anywhere between the lanes and the east port (the lane load and result
+stages, the fit unit, the merger's buffers and the east output stage).
+Otherwise it is refused and nothing else changes. While the test runs,
+``rf_ready`` is held low whatever CTRL holds, and no result word can exist.
+
+The function never reads an SRAM word that the current line has not
+written: a lane reads only the words of the line that its bank holds, and
+the merger only the slots that the fit unit has written. So no value that
+the test leaves in an SRAM reaches a result, as after power-up. The
+testbench checks results against the model after every test.
+
+Resets and scan
+~~~~~~~~~~~~~~~
+
+* ``rst_core_n`` during a test clears every controller, comparator and
+  ``mbist_control`` asynchronously, so ``A_BIST_EN`` falls with the reset.
+  The test is abandoned with no ``mbist_done`` event. The SRAM contents are
+  then undefined, which the function never sees. After the release the
+  block works as after any core reset. A request still crossing when the
+  reset starts is either lost or taken after the release and judged by the
+  rules above (the core's copy of ``CTRL.enable`` is 1 until the
+  configuration has been resent), and the order is free.
+* ``rst_ahb_n`` during a test leaves the test running. ``MBIST_STATUS``
+  reads 0 until the first snapshot after the release, and the
+  ``mbist_done`` event of a test that ends while ``rst_ahb_n`` is low or
+  within a snapshot before it may be lost, as any event in flight.
+* ``test_mode`` at 1 forces every ``A_BIST_EN`` low in the wrapper, so in
+  scan shift and capture the macros sit on their functional port as in
+  release 1.5. Controller and comparator flops are scan flops on the
+  ordinary chains, and their gates open in shift through ``scan_en``.
+* The macro's Liberty has no timing check on ``A_BIST_EN``. The controller
+  changes it only with no access on either port in the cycle before and
+  after, which an assertion in the wrapper checks in every simulation.
+
+Timing, clock and layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* BIST input pins have setup and hold checks to ``A_BIST_CLK``, which is
+  the macro's own clock net, so they are timed like the functional pins at
+  6.666 ns at both corners. Every path starts at a controller register and
+  ends at a macro pin after a wire and the wrapper's code expansion (an
+  inverter and a buffer tree to 48 pins), about 1.5 ns at most for the far
+  bank of a lane, against 6.666 ns less the pin's setup. The comparator's
+  path is the wrapper register, 48 XORs and an OR tree into the fail flag,
+  about 1.5 ns.
+* Lane ports ``mbist_start`` (in), ``mbist_busy`` and ``mbist_fail[3:0]``
+  (out) are registered next to their pins like every lane port, with the
+  same 4.75 ns of external delay in the lane's constraints at the grade's
+  period. They sit on the spine-facing edge in the corridor's east group,
+  which grows from 87 to 93 pins of its 100 slots.
+* Clock: the 18 ``A_BIST_CLK`` pins are new clock sinks on the net of their
+  macro's ``A_CLK``, so the clock report counts two pins a macro at one
+  arrival. About 150 new flops a lane and 120 in the top join the trees.
+  The lane's trunk keeps its 1.6 ns latency.
+* Routing: each macro has 109 BIST pins (8 address, 48 data, 48 mask,
+  ``MEN``, ``WEN``, ``REN``, ``EN``, ``CLK``) on its pin edge beside the
+  functional pins, reached on Metal2 to Metal4 from the wrapper cells in
+  front of it. Global routing judges the corridor between the macros'
+  pin edges.
+* Area: about 700 cells a lane (controller about 200, four wrappers about
+  120 each) add some 9,000 um\ :sup:`2` to the lane's 566,000, which moves
+  its utilization from 53.7% to about 54.5% on the grade's outline, and
+  about 600 cells in the top.
+* Power: on the sustained workload the test is idle, so only the new clock
+  leaves and BIST clock pins add power, well under a milliwatt a lane.
+  During the test every macro is accessed every cycle. From the macros'
+  typical Liberty (48.4 pJ a write and 37.8 pJ a read for 256x48, 33.4 pJ
+  and 27.8 pJ for 256x32), half reads and half writes at 150 MHz give
+  6.5 mW a lane macro and 4.6 mW a merger macro, 113 mW for the 18, against
+  about 32 mW of SRAM power on the sustained workload. With the lanes'
+  datapath idle, we expect 140 to 170 mW for the block during the test. The
+  goals hold on the sustained workload, and the test's figure is reported.
+* Static IR drop: release 1.5 reached 0.07% in the lane (share 2.0%) and
+  0.29% in the top (share 1.0%). The test about triples the macros' current
+  around them. The project's own script reads the final database of each
+  level with every macro accessed on every cycle and fails above the
+  level's share.
+* Scan: the new flops are stitched with the others, and the scan shift
+  simulation runs through every chain at zero delay and with both corners'
+  delays.
+
+Both levels are laid out afresh at 6.666 ns from release 1.5's flow, with
+decap and spare groups. The lane keeps the grade's outline. The top keeps
+release 1.3's die, ports, pin shapes and pin order, which sign-off's frozen
+check holds against release 1.3's routed top built in the same run. Release
+1.5's top clock rounds did not converge. Each round now keeps only the
+changes that bring the worst sink nearer its level's mean and undoes the
+rest, and the rounds stop when a round keeps nothing.
+
+Verification
+~~~~~~~~~~~~
+
+* The model gains the registers' behaviour, and the testbench (twelve runs
+  as before) gains a fault-free test with every fail flag clear, the
+  interrupt and ``FIGURE mbist_cycles``, results equal to the model's after
+  it, starts refused while enabled, while a lane is busy and while the
+  merger holds a word, with traffic unaffected, and each reset alone during
+  the test with an access in the first cycle after it ends.
+* A fault test replaces the kit's macro by a model with the same ports
+  that can hold one fault: stuck-at 0 and 1, a transition fault each way,
+  two aliased addresses, an inversion and an idempotent coupling between
+  adjacent bits, and a mask bit that does not mask. Each fault on each of
+  the 18 macro positions must set that macro's flag and no other, and the
+  same test with no fault, and with the kit's model, must pass.
+* A lockstep of release 1.5's RTL and the new RTL on every run of release
+  1.5's testbench, with the test never started, compares every output of
+  ``sad_top`` at every edge of both clocks and allows only the ID to differ.
