@@ -146,3 +146,56 @@ Not done
   a core period after a ``clk_core`` edge. At a period such as 7.0 ns that
   third is rounded to 1 ps, which moves a phase, not a period. At 7.5 and
   6.666 ns it is whole (2.5 and 2.222 ns).
+
+The change applied
+------------------
+
+The change now stands in the sources: commit ``0f72250`` holds
+``tb/xreset/xreset_tb.sv``, ``eco/eco1.patch`` and ``eco/eco2.patch``
+as ``git apply tb/xreset_period.patch`` made them of the files before it
+(compared as diffs against a clean tree, equal), and deletes the patch,
+which stood from ``0c114d9`` to ``83800b0``. ``check-xreset`` of a
+patched release (``eco1``, ``150mhz``, ``eco2``, ``low_power``) now
+builds the release's source copy first, so that it runs the patched bench
+of the copy, and ``eco1-test-xreset`` and ``eco2-test-xreset`` pass the
+release's period as well (commit ``a7758d5``). ``make xreset-periods``
+no longer applies a patch and runs release 1.5 too.
+
+Each release's ``make check-xreset VARIANT=...`` ran at ``a7758d5``, in a
+clone whose build folder was that release's build from its rebuild at
+``1ea808f``, with an empty HOME. The top DEF that each read is the
+released one:
+
+=======  ==============  ==========  ===========  =============  ===============================  ========
+Release  VARIANT         Top DEF     clk_core     Idle line      Samples (clk_core, clk_ahb)      Verdict
+=======  ==============  ==========  ===========  =============  ===============================  ========
+1.0      (none)          00501998    7.500 ns     3041.0 ns      1989, 1491                       PASS
+1.1      ``compact``     948456bd    7.500 ns     3041.0 ns      1989, 1491                       PASS
+1.2      ``eco1``        6fcd7cde    7.500 ns     3041.0 ns      1992, 1493                       PASS
+1.3      ``150mhz``      52bd4798    6.666 ns     2710.0 ns      1994, 1328                       PASS
+1.4      ``eco2``        9724d91a    6.666 ns     2710.0 ns      1994, 1328                       PASS
+1.5      ``low_power``   1e43dc9a    6.666 ns     2710.0 ns      1994, 1328                       PASS
+=======  ==============  ==========  ===========  =============  ===============================  ========
+
+Each row holds for the RTL and the netlist alike, with
+``unknowns=0 data_unknowns=0 results=5``. Release 1.5's lines::
+
+    rtl: clk_core period 6.666 ns, measured between the rising edges at 9.999 and 16.665 ns
+    rtl: 2710.0 ns idle for 400 cycles, rf_ready 1
+    netlist: clk_core period 6.666 ns, measured between the rising edges at 9.999 and 16.665 ns
+    netlist: 2710.0 ns idle for 400 cycles, rf_ready 1
+    netlist: ID 5ad00101, STATUS 00000020, SAD_LIMIT 0000ffff, 5 result words
+    CHECK xreset PASS rtl=PASS netlist=PASS
+
+``make eco1-test-xreset VARIANT=eco1`` (release 1.2's copy, 7.500 ns,
+idle line at 3041.0 ns) and ``make eco2-test-xreset VARIANT=eco2``
+(release 1.4's copy, 6.666 ns, 2710.0 ns) passed on the RTL.
+``make xreset-periods`` at ``a7758d5``, given the six release builds'
+simulation folders, ran 13 runs, all as expected: the twelve above at
+each release's period, and release 1.3's RTL at 6.667 ns, refused.
+
+The released commits stay as they are, so their own release runs
+simulated at the periods stated above the change (8 ns for 1.0 to 1.3).
+``0f72250`` is the first commit whose bench runs every release's reset
+simulation at its own period, and every release run from it on repeats
+it so.

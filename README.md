@@ -78,7 +78,7 @@ sign-off's, on the testbench's sustained workload at the typical corner
 | Cells | about 19,000 a lane, 9,000 top | 105,643 placed (lane 22,774, top 14,547) | 105,519 placed (lane 22,808, top 14,287), 5 spare cells now logic | 102,348 placed (lane 22,103, top 13,936) |
 | DRC, LVS, antennas, router | no violation | 0 at both levels | 0 at both levels | 0 at both levels |
 | Scan shift | every chain | 20 chains at zero delay and both corners, lane chains 688 or 689, top 978, 978, 979, 247 | 20 chains at zero delay and both corners, top chains 978, 978, 979, 247 | 20 chains at zero delay and both corners, top chains 971, 990, 973, 247 |
-| Four-state reset simulation | no control output unknown | RTL and netlist pass, at 6.666 ns | RTL and netlist pass, at 6.666 ns | RTL and netlist pass, at 8 ns (see the open items) |
+| Four-state reset simulation | no control output unknown | RTL and netlist pass at 6.666 ns (run `xreset_period_1`, section The change applied, at a7758d5, on the release build) | RTL and netlist pass at 6.666 ns (the same run) | RTL and netlist pass at 7.5 ns (the same run; the release run itself simulated 8 ns) |
 | Testbench on RTL and netlists | every run passes | 12 of 12 at 6.666 ns, on the RTL and both netlists | 12 of 12 at 6.666 ns, on the RTL and both netlists | 12 of 12 at 7.5 ns, with the gate-level runs |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | lane 30 / 19, top 30 / 18 | lane 29 / 19, top 30 / 18 | lane 29 / 19, top 30 / 19 |
 | Coverage, lines / branches | 90% / 90% | lane 99.2% / 98.2%, top 99.7% / 98.9% | lane 99.2% / 98.2%, top 99.7% / 98.9% | lane 99.2% / 98.2%, top 99.7% / 98.9% |
@@ -150,7 +150,7 @@ The tools that run each step, with their versions, are listed in
 
 ## Open items and weaknesses
 
-- Parts of the released testbench run at the nominal clock only (`tb/run.sh` at 7.5 ns, the crossing unit test from 6.25 ns up). The released reset simulation rounds its 7.5 ns to 8 ns, so releases 1.0 to 1.3 ran it at 8 ns, and its comment that the clocks never share an edge is wrong. The fix is the unapplied patch `tb/xreset_period.patch`, with which the reset simulation of releases 1.0 to 1.4 passes at each release's own period on its RTL and netlists (`make xreset-periods`, record `xreset_period_1`), and the records of 1.3 and of the W1C change carry a correction line.
+- Parts of the released testbench run at the nominal clock only (`tb/run.sh` at 7.5 ns, the crossing unit test from 6.25 ns up). The reset simulation ran at 8 ns in the release runs of 1.0 to 1.3. From commit 0f72250 on, its bench takes each release's own period, and every release passes at it on its RTL and netlists (record `xreset_period_1`); the records of 1.3 and of the W1C change carry a correction line.
 - Release 1.4's testbench tells the run rule from the single-word rule only in its directed runs, and its check around a limit write is slightly permissive (record `release_1_4`, section Weaknesses found on the way).
 - Mutant 94 of release 1.4's draw (buffer 0 of the merger read while buffer 1 drains) is proved equivalent at the merger's ports only with `test_enable`, the top's `scan_en`, held low. With it free the two copies differ, so the top's control mutants stay 18 of 20 in releases 1.4 and 1.5, whose top draws the same survivors 90 and 94 (`make mutant-94-proof`, record `mutant_94`).
 - The status mirror's derived upper bound is loose, so the W1C trials allow 10 to 11 `clk_ahb` edges of spread where at most one was seen (record `w1c_phase_1`, section The status mirror's spread).
