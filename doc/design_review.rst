@@ -33,6 +33,24 @@ wrote a lane from the section and ran it in the simulator beside release
 I9 come from. The findings changed the plan's estimate, the window's
 enable and the lockstep simulation.
 
+Findings M1 onwards come from a review of the memory test (the plan,
+section Memory test, and the interface specification, section Memory
+test), given the requirements and those sections, before the change's RTL
+and scripts were written. The reviewer read release 1.5's RTL, the kit's
+SRAM model and the macros' Liberty and LEF views, and wrote and ran two
+small models: the test sequence with single faults on 16 words of 8 bits,
+and release 1.5's ``cdc_handshake`` used as the start crossing with a core
+reset after the start is taken. The second is where the case of M3 comes
+from. In the first, every claimed fault class was detected (stuck-at,
+transition, aliased addresses, both mask faults, and inversion,
+idempotent and state coupling between adjacent bits and between words),
+so the coverage claims stand. Coupling between bits two apart is missed
+for half the idempotent and state faults, which the plan does not claim.
+The test time was recomputed at about 6,190 core cycles from the write to
+``irq``, within 8,192. No synthesis, layout or timing run was made, so the
+area, hold and IR-drop cases rest on the Liberty and the plan's own
+figures.
+
 In the last column, bench runs are named as the testbench names them, the
 model tests are in ``model/test_model.py``, and the project checks and
 sign-off runs are recorded under ``runs/``.
@@ -700,3 +718,192 @@ sign-off runs are recorded under ``runs/``.
      - The window is opened by ``kernel_pipe[1]`` like the kernel, about
        0.2 mW less a lane. The word history keeps the read marker.
      - As I2 and I3.
+   * - M1
+     - A start can be taken while a beat is accepted at the west port.
+       ``rf_ready`` is a register computed from the core's copy of
+       ``enable`` at the edge before. Firmware writes CTRL with ``enable`` 0
+       and then ``MBIST_CTRL.start`` in the next AHB cycle, with
+       ``rf_valid`` high. The copy falls to 0 at edge k, and the start is
+       judged in cycle k to k+1. The copy reads 0, no line is in progress,
+       no beat is held and every lane is idle, so the start is taken at
+       edge k+1. ``rf_ready`` is still 1 from edge k, so the first beat of
+       a new line is accepted at the same edge k+1. It passes the ingress
+       head (k+1), the load skid (k+2) and the lane's capture (k+3), and
+       the lane's SRAM writes it at edge k+4, the edge after which the
+       start, through the spine register and the lane's port register,
+       raises ``A_BIST_EN``. The wrapper's assertion fails, the test then
+       overwrites word 0, and after the test the line resumes (``in_line``
+       keeps ``rf_ready`` up without ``enable``) and depth 0 of that line
+       is computed on the test's pattern. The new rows of Where requests
+       meet cover only a CTRL write that sets ``enable``.
+     - high
+     - Add to the idle condition that ``rf_ready`` is 0 in the judging
+       cycle (so no beat can be accepted at the take edge), and drive the
+       new term of ``rf_ready`` from the take itself as well as from
+       ``running``. Add a row to Where requests meet for a start and a CTRL
+       write that clears ``enable`` in one period of crossing: either the
+       start is refused or the test runs with no beat accepted from the
+       take edge until the test ends.
+     - Bench run of the new test: CTRL write of ``enable`` 0 followed by
+       the start in the next AHB cycle, ``rf_valid`` held high, swept over
+       the ``clk_core`` phase. An assertion in ``sad_top`` that no beat is
+       accepted from the take edge to the end of the test.
+   * - M2
+     - The idle condition is incomplete and differs between the two
+       documents. The plan's list leaves out the ingress head and spare
+       entries and the four load skids, which the interface names. A
+       one-beat short line accepted at edge a sits in the ingress head
+       while ``in_line`` stays 0, and no lane shows busy for it, so a start
+       judged in cycle a to a+1 is taken. The lane writes the beat at edge
+       a+3, one edge ahead of the edge after which ``A_BIST_EN`` rises, so
+       only the count of registers on the two paths keeps the write out of
+       the cycle that the plan's rule keeps free. The plan also judges ``STATUS.lane_busy``, the AHB
+       register of the status mirror, up to 32 ``clk_ahb`` cycles old, not
+       the core's ``lane_busy``. Both documents list the merger's buffers
+       but not its read return stages, its output FIFO and its output
+       skid. A line's last word issued from its slot at edge e clears
+       ``slot_used`` at e and reaches ``u_disp_skid`` at about e+5. A start
+       judged in between is taken, and the word leaves the east port during
+       the test, counts in RESULTS and sets ``line_done``, against
+       "``disp_valid`` stays low" and "no line or result event can occur".
+     - medium
+     - State the idle condition once, in the interface, by register: the
+       core's copy of ``enable`` is 0, ``rf_ready``, ``in_line``,
+       ``head_valid`` and ``spare_valid`` of ``rf_ingress`` are 0, no load
+       skid holds a beat, every core ``lane_busy`` and every result skid is
+       empty, the fit arbiter and fit unit hold no result, the merger's
+       ``slot_used``, ``return1_valid``, ``return2_valid`` and
+       ``fifo_count`` are 0, its output skid and ``u_disp_skid`` are empty,
+       and no test is running. The plan refers to that list.
+     - Bench runs of starts refused with a one-beat short line in flight
+       and with a line's last word between the merger's buffer and the
+       east port, each at every cycle offset of the start from the beat or
+       word.
+   * - M3
+     - A start taken just before a core reset can be taken a second time
+       after it. In release 1.5's ``cdc_handshake`` the acknowledge is a
+       core flop that the reset clears. When the request's synchronizer
+       resolves one edge late (allowed by the interface, section Status
+       mirror latency) and ``rst_core_n`` falls one core cycle after the
+       take, the acknowledge is high for one ``clk_core`` period (6.67 ns)
+       between two ``clk_ahb`` edges and the AHB side never sees it. Its
+       request stays high, and after the release the core captures it
+       again. In the reviewer's model this happened in 10 of 20 clock
+       phases. The first take starts a test that the reset abandons, and
+       the second is judged on the reset value of ``enable`` (1), so it is
+       refused, and sets ``refused`` and the ``mbist_done`` event, where the
+       interface says that a core reset during a test sets no event. If the
+       resent CTRL arrives first with ``enable`` 0, a second test runs.
+       Release 1.5's configuration crossing has the same resend, which is
+       harmless there because a value sent twice changes nothing.
+     - medium
+     - The start crossing's destination takes a request only if it has
+       seen the request low since its own reset ends. A request already
+       high at the release is acknowledged and dropped, so a request that
+       was crossing at the reset is lost, one of the outcomes that the
+       interface allows. The interface adds that a start written while
+       ``rst_core_n`` is low is lost as well.
+     - Bench run of ``rst_core_n`` one core cycle after the take, with the
+       request's synchronizer forced to resolve one edge late and over the
+       ``clk_core`` phase: no second take, no event, MBIST_STATUS 0.
+   * - M4
+     - The lockstep fails on release 1.5's own register run, which is
+       not a case of a test never started. That run writes FFFF_FFFF to
+       028 and 02C as unmapped addresses and reads 0 back. In release 1.6
+       the write requests a test, so the read of 028 in the next cycle
+       returns 1. The start is refused (``enable`` is 1), so INT_STATUS
+       reads 8 at "INT_STATUS after unmapped writes", and 02C later reads
+       ``refused``. The same run writes FFFF_FFFF to INT_ENABLE and
+       expects 7, and release 1.6 returns F. ``ahb_hrdata`` differs at
+       three reads, while the lockstep allows only the ID to differ.
+     - medium
+     - The plan states that release 1.6 equals release 1.5 at every port
+       as long as no write sets ``MBIST_CTRL.start`` or ``INT_ENABLE[3]``,
+       and that reads of 028, 02C and bit 3 of INT_STATUS and INT_ENABLE
+       differ after such writes. The lockstep compares every output at
+       every edge and masks only the read data of ID, and of those
+       addresses and bits after such a write. The 1.6 testbench takes 028
+       and 02C off its list of unmapped addresses and expects F from
+       INT_ENABLE.
+     - Lockstep on every run of release 1.5's testbench, the register run
+       included, with the mask stated in the plan.
+   * - M5
+     - The two documents disagree on a refused start. A test ends with
+       macro 5 failed, so MBIST_STATUS holds ``done`` 1 and ``fail[5]``
+       1. Firmware then writes the start with ``enable`` 1. The interface
+       says MBIST_STATUS then reads ``refused`` 1, ``done`` 0 and
+       ``fail`` 0. The plan says the fail flags hold until the next start
+       or a core reset and that a refusal changes nothing else, so
+       ``fail[5]`` and ``done`` still read 1. A start refused while a test
+       runs also sets ``mbist_done`` before the test ends, and the
+       interface's rule would then show ``fail`` 0 while the running
+       test's flags are set.
+     - low
+     - A refused start sets ``refused`` and the ``mbist_done`` event and
+       changes nothing else, so ``done`` and ``fail`` keep the last test's
+       result. The interface's sentence is corrected to that, and step 3
+       of the firmware procedure waits for ``running`` 0 before it reads
+       the result.
+     - Bench run of a refused start after a test with an injected fault,
+       and of a start refused while a test runs.
+   * - M6
+     - ``A_BIST_EN`` has no timing check in the Liberty, so no path to it
+       is timed and nothing bounds when it settles, while the plan's
+       rule needs it to change within the cycle that has no access. At
+       ``rst_core_n`` during a test the plan drops it asynchronously in
+       any cycle, together with ``A_BIST_MEN``, so in the plan's own bench
+       run of a core reset during the test the wrapper's assertion (no
+       access in the cycle before and after a change) fails.
+     - low
+     - The lane's and the top's constraints put a maximum delay of one
+       core period less the uncertainty from the controller's enable
+       register to every ``A_BIST_EN`` pin, with a written reason, and
+       the clock report lists those paths. The wrapper's assertion is
+       disabled while ``rst_core_n`` is low.
+     - Sign-off timing of both levels, and the bench run of a core reset
+       during the test.
+   * - M7
+     - The plan times only setup of the BIST pins and its area does not
+       add up. The macros' Liberty gives ``A_BIST_DIN`` and
+       ``A_BIST_BM`` the same hold as ``A_DIN``, 1.08 ns at the slow
+       corner and 0.42 ns at the fast one at small slews, and
+       ``A_BIST_ADDR`` 0.85 ns and 0.34 ns. That is 1,862 new hold checks
+       (107 a lane macro, 75 a merger macro). The near bank's path from a
+       controller register through an inverter and two buffer levels is
+       well under 1.08 ns at the slow corner, so hold repair is needed
+       there, and repair at each pin would cost about a hundred delay
+       cells a macro. The area of about 700 cells and 9,000
+       um\ :sup:`2` a lane includes about 150 new flops, which alone take
+       9,525 um\ :sup:`2` as ``sdfrbpq_1`` (63.5 um\ :sup:`2`). With the
+       192 XORs, the OR trees and the buffers the lane gains about
+       15,500 um\ :sup:`2`, 55.2% of the grade's core, not 54.5%.
+     - low
+     - The plan budgets hold of the BIST pins at both corners and places
+       the delay on the controller's code and address nets ahead of the
+       wrapper's expansion, so one delay chain serves 24 or 48 pins. It
+       gives the area from a synthesis of the change before layout,
+       counts hold cells in it, and names the utilization that the
+       floorplan check then holds.
+     - Synthesis of the lane with the change, sign-off's hold at both
+       corners, hold-buffer share, floorplan check.
+   * - M8
+     - Several of the section's facts are wrong. The interface lists
+       ``mbist_start``, ``mbist_busy`` and ``mbist_fail`` in the Top
+       ports table, so ``sad_top`` would gain ports that the frozen check
+       forbids. The plan gives the new lane ports 4.75 ns of external
+       delay at the grade's period, where the lane's constraints at
+       6.666 ns put 4.333 ns on every signal port. The IR-drop figures
+       quoted as release 1.5's (lane 0.07%, top 0.29%) are release 1.4's,
+       and release 1.5 reached 0.091% and 0.272%. The typical Liberty
+       gives a 256x32 read 26.0 pJ, not 27.8 pJ, so a merger macro takes
+       4.5 mW during the test.
+     - low
+     - Move the three rows to the Lane ports table, give the ports
+       4.333 ns like every lane signal port, and correct the figures.
+       The top's IR-drop margin during the test is then 0.272% times the
+       merger macros' rise, about 3.5 times (from about 2 accesses in 7
+       cycles to one a cycle), which the project's script must show
+       under 1.0%.
+     - Interface review, sign-off's frozen check of the top, the lane's
+       port budgets and the project's IR-drop script with every macro
+       accessed.

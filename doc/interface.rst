@@ -150,22 +150,6 @@ Top ports
      - in
      - ``clk_ahb``
      - HRESETn, active low, released synchronously
-   * - ``mbist_start``
-     - 1
-     - in
-     - ``clk_core``
-     - start the lane's memory test (release 1.6), one cycle
-   * - ``mbist_busy``
-     - 1
-     - out
-     - ``clk_core``
-     - the lane's memory test runs (release 1.6)
-   * - ``mbist_fail``
-     - 4
-     - out
-     - ``clk_core``
-     - fail flags of the lane's macros, in ``MBIST_STATUS.fail`` order
-       (release 1.6)
    * - ``scan_en``
      - 1
      - in
@@ -303,6 +287,22 @@ net to a lane is driven by or captured in a top register in the spine.
      - out
      - ``clk_core``
      - the last line that the lane ended was discarded as short, or had 256 beats without ``ld_last``
+   * - ``mbist_start``
+     - 1
+     - in
+     - ``clk_core``
+     - start the lane's memory test (release 1.6), one cycle
+   * - ``mbist_busy``
+     - 1
+     - out
+     - ``clk_core``
+     - the lane's memory test runs (release 1.6)
+   * - ``mbist_fail``
+     - 4
+     - out
+     - ``clk_core``
+     - fail flags of the lane's macros, in ``MBIST_STATUS.fail`` order
+       (release 1.6)
    * - ``scan_en``
      - 1
      - in
@@ -543,8 +543,9 @@ writes.
      - [0]
      - ``start``
      - 0
-     - write 1 to request a memory test, reads 1 until the core domain has
-       taken the request, writing 0 has no effect
+     - a write of 4D42_0001 (key 4D42 in [31:16], 1 in [0]) requests a
+       memory test, every other write is ignored, reads 1 until the core
+       domain has taken the request
    * - MBIST_STATUS
      - [17:0]
      - ``fail``
@@ -791,32 +792,36 @@ Firmware runs the test as follows:
 1. Write CTRL with ``enable`` 0 and wait until STATUS reads
    ``config_pending`` 0 and ``lane_busy`` 0 and the last result word has
    left the east port.
-2. Write 1 to ``MBIST_CTRL.start``, with ``INT_ENABLE.mbist_done`` set if
+2. Write 4D42_0001 to MBIST_CTRL, with ``INT_ENABLE.mbist_done`` set if
    ``irq`` is to signal the end.
 3. Wait for ``INT_STATUS.mbist_done``, or poll MBIST_STATUS until
    ``running`` is 0 and ``done`` or ``refused`` is 1.
-4. Read MBIST_STATUS. With ``done`` 1, a macro passed when its ``fail`` bit
-   is 0. Clear ``mbist_done`` and write CTRL with ``enable`` 1 to resume.
+4. Read MBIST_STATUS once ``running`` is 0. With ``done`` 1, a macro passed
+   when its ``fail`` bit is 0. Clear ``mbist_done`` and write CTRL with
+   ``enable`` 1 to resume.
 
 The core domain takes a start request within 3 ``clk_core`` cycles after it
 has crossed the request's synchronizer. It then starts the test only if the
-block is idle in that cycle:
+core is idle in the cycle that judges the start:
 
 * the core's copy of ``CTRL.enable`` is 0
-* no line is in progress at the west port and no beat is held on its way to
-  a lane
-* every lane's ``sts_busy`` is 0
-* no result word is held between the lanes and the east port (the lanes'
-  result stages, the fit unit, the merger's buffers and the east output
-  stage)
+* ``rf_ready`` is 0, so that no beat is accepted at the edge that takes the
+  start
+* no line is in progress at the west port, and no beat is held in the
+  ingress or in a lane's load stage
+* every lane's ``sts_busy``, as registered in the core, is 0
+* no result word is held in a lane's result stage, the fit arbiter, the fit
+  unit, the merger's slots, read stages or output queue, the merger's
+  output stage or the east output stage
 * no test is running
 
-Otherwise the start is refused: MBIST_STATUS reads ``refused`` 1,
-``done`` 0 and ``fail`` 0, the ``mbist_done`` event is set, and nothing
-else in the block changes. An accepted start clears ``fail``, ``done`` and
-``refused`` and sets ``running``.
+Otherwise the start is refused: MBIST_STATUS reads ``refused`` 1, the
+``mbist_done`` event is set, and nothing else changes, so ``done`` and
+``fail`` keep the last test's result and a running test goes on. An
+accepted start clears ``fail``, ``done`` and ``refused`` and sets
+``running``.
 
-While the test runs:
+From the edge that takes the start until the test ends:
 
 * ``rf_ready`` is low whatever CTRL holds, and ``disp_valid`` stays low,
   since the block holds no word.
@@ -838,9 +843,9 @@ Resets and test mode during the test:
 
 * ``rst_core_n`` abandons the test. MBIST_STATUS reads 0 once the next
   snapshot arrives, no ``mbist_done`` event is set, and the block works as
-  after any core reset. A start request that was crossing when the reset
-  began is either lost or taken after the release and then judged by the
-  rules above, and either is allowed.
+  after any core reset. A start request that is crossing when the reset
+  begins, or written while it lasts, is lost: the core takes a request
+  only after it has seen the request low since its reset ended.
 * ``rst_ahb_n`` leaves the test running. MBIST_CTRL and INT_STATUS take their
   reset values, and MBIST_STATUS reads 0 until the first snapshot after the
   release. The ``mbist_done`` event of a test that ends while ``rst_ahb_n``
@@ -925,11 +930,11 @@ Where requests meet
    * - RF beat in the first cycles after ``rst_core_n`` rises
      - Not accepted until ``rf_ready`` rises.
 
-   * - ``MBIST_CTRL.start`` written while a test runs or a request is
+   * - ``MBIST_CTRL`` start written while a test runs or a request is
        crossing (release 1.6)
      - A write while ``start`` reads 1 is merged with the request. A request
        taken while a test runs is refused, and the running test goes on.
-   * - ``MBIST_CTRL.start`` and a CTRL write that sets ``enable`` in one
+   * - ``MBIST_CTRL`` start and a CTRL write that sets ``enable`` in one
        period of crossing (release 1.6)
      - The core judges the start by the copy of ``enable`` that it holds
        when it takes the start, and the order of the two crossings is free.
@@ -937,6 +942,15 @@ Where requests meet
        refused.
    * - RF beat while a memory test runs (release 1.6)
      - Not accepted, since ``rf_ready`` is low.
+   * - ``MBIST_CTRL`` start and a CTRL write that clears ``enable`` in one
+       period of crossing, with ``rf_valid`` high (release 1.6)
+     - Either the start is refused, or the test runs and no beat is
+       accepted from the edge that takes the start until the test ends. A
+       beat accepted before that edge keeps the block busy, so the start
+       is refused.
+   * - write of FFFF_FFFF or any value other than 4D42_0001 to MBIST_CTRL
+       (release 1.6)
+     - Ignored. No test starts.
 
 The minimum length of each reset is given in the specification, section
 Resets. No port accepts a transfer while the logic behind it is in reset.

@@ -1577,7 +1577,10 @@ Controllers
   same net as ``A_CLK``, so the macro's internal clock select never switches
   between two clocks.
 * In the top, ``mbist_control`` in the core domain takes the start from the
-  AHB domain, checks that the block is idle, sends a one-cycle start to
+  AHB domain, checks that the block is idle (the interface specification,
+  section Memory test, lists the registers that must be empty), holds
+  ``rf_ready`` low from the edge that takes the start, sends a one-cycle
+  start to
   the four lanes' ``mbist_start`` ports (through the spine registers) and to
   the top's controller, and sets ``done`` when all five controllers have
   reported not busy after a start. The lanes' ``mbist_busy`` and
@@ -1661,26 +1664,46 @@ Registers
 The interface specification, section Memory test, gives the registers and
 their rules. In short:
 
-* ``MBIST_CTRL`` (028): writing 1 to ``start`` requests a test. The bit
+* ``MBIST_CTRL`` (028): a write of 4D42_0001 (the key 4D42 in bits
+  [31:16] and 1 in ``start``) requests a test, and every other write is
+  ignored. Releases up to 1.5 ignore every write to 028, and their own
+  testbench writes FFFF_FFFF there, which must start nothing. ``start``
   reads 1 until the core domain has taken the request.
 * ``MBIST_STATUS`` (02C): ``fail[17:0]`` (bit 4i + k for macro k of
   ``u_lane<i>`` in the order bank 0 reference, bank 0 tracking, bank 1
   reference, bank 1 tracking, bits 16 and 17 for merger buffers 0 and 1),
   ``running`` (24), ``done`` (25) and ``refused`` (26).
 * ``INT_STATUS.mbist_done`` (bit 3) and ``INT_ENABLE[3]``: set when a test
-  ends and when a start is refused.
+  ends and when a start is refused. A refused start sets ``refused`` and
+  the event and changes nothing else, so ``done`` and ``fail`` keep the
+  last test's result, and a running test goes on.
 * ID reads 5AD0_0102.
 
 The request crosses to the core domain through a new ``cdc_handshake``
-(one bit of data, the start taken at ``dst_arrive``). The results return in
+(one bit of data, the start taken at ``dst_arrive``). Its destination takes
+a request only after it has seen the synchronized request low since its
+own reset ended. A request that is already high when ``rst_core_n`` is
+released is acknowledged and dropped, so the same request is never taken
+twice across a core reset. The results return in
 the status mirror, whose snapshot grows from 139 to 161 bits: ``fail``,
 ``running``, ``done``, ``refused`` and the ``mbist_done`` event. A start is
-taken only while the core's copy of ``CTRL.enable`` is 0, no line is in
-progress at the west port, ``STATUS.lane_busy`` is 0 and no word is held
-anywhere between the lanes and the east port (the lane load and result
-stages, the fit unit, the merger's buffers and the east output stage).
-Otherwise it is refused and nothing else changes. While the test runs,
-``rf_ready`` is held low whatever CTRL holds, and no result word can exist.
+taken only when the core is idle by the interface's list of registers:
+the core's copy of ``CTRL.enable`` 0, ``rf_ready`` 0 in the cycle that
+judges the start, so that no beat is accepted at the edge that takes it,
+no line in progress and no beat held in ``rf_ingress`` or a load skid,
+every lane's ``sts_busy`` 0 as registered in the core, no word in a result
+skid, the fit arbiter, the fit unit, the merger's slots, read stages and
+output queue, its output skid or the east output stage, and no test
+running. Otherwise it is refused. From the edge that takes the start until
+the test ends, ``rf_ready`` is held low whatever CTRL holds, and no result
+word can exist.
+
+With no write of the key to 028 and no write that sets ``INT_ENABLE[3]``,
+release 1.6 equals release 1.5 at every port, cycle for cycle, except the
+ID's value. Release 1.5's testbench writes FFFF_FFFF to INT_ENABLE and
+reads it back, which gives F in release 1.6 and 7 in release 1.5, so the
+lockstep masks the read data of ID, and bit 3 of INT_ENABLE's read data
+after a write that sets it, and nothing else.
 
 The function never reads an SRAM word that the current line has not
 written: a lane reads only the words of the line that its bank holds, and
@@ -1692,13 +1715,13 @@ Resets and scan
 ~~~~~~~~~~~~~~~
 
 * ``rst_core_n`` during a test clears every controller, comparator and
-  ``mbist_control`` asynchronously, so ``A_BIST_EN`` falls with the reset.
-  The test is abandoned with no ``mbist_done`` event. The SRAM contents are
-  then undefined, which the function never sees. After the release the
-  block works as after any core reset. A request still crossing when the
-  reset starts is either lost or taken after the release and judged by the
-  rules above (the core's copy of ``CTRL.enable`` is 1 until the
-  configuration has been resent), and the order is free.
+  ``mbist_control`` asynchronously, so ``A_BIST_EN`` falls with the reset,
+  in any phase of the cycle, together with the BIST access pins. The test
+  is abandoned with no ``mbist_done`` event. The SRAM contents are then
+  undefined, which the function never sees, and since ``A_BIST_CLK`` and
+  ``A_CLK`` are one net the macro's clock does not glitch. After the
+  release the block works as after any core reset. A request that is
+  crossing when the reset starts, or written while it lasts, is lost.
 * ``rst_ahb_n`` during a test leaves the test running. ``MBIST_STATUS``
   reads 0 until the first snapshot after the release, and the
   ``mbist_done`` event of a test that ends while ``rst_ahb_n`` is low or
@@ -1709,7 +1732,11 @@ Resets and scan
   ordinary chains, and their gates open in shift through ``scan_en``.
 * The macro's Liberty has no timing check on ``A_BIST_EN``. The controller
   changes it only with no access on either port in the cycle before and
-  after, which an assertion in the wrapper checks in every simulation.
+  after, which an assertion in the wrapper checks in every simulation
+  while ``rst_core_n`` is high. So that it settles within that cycle, the
+  lane's and the top's constraints put a maximum delay of one core period
+  less the setup uncertainty from the controller's register to every
+  ``A_BIST_EN`` pin.
 
 Timing, clock and layout
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1722,9 +1749,17 @@ Timing, clock and layout
   bank of a lane, against 6.666 ns less the pin's setup. The comparator's
   path is the wrapper register, 48 XORs and an OR tree into the fail flag,
   about 1.5 ns.
+* Hold at the BIST pins is the same as at the functional ones: 1.08 ns at
+  the slow corner and 0.42 ns at the fast one for ``A_BIST_DIN`` and
+  ``A_BIST_BM``, 0.85 and 0.34 ns for ``A_BIST_ADDR``, 1,862 new checks in
+  all. The near bank's paths are shorter than that, so hold repair adds
+  delay. Because the controller sends codes, repair can put one delay
+  chain on each code net ahead of the wrapper's expansion, where it serves
+  24 or 48 pins, not one chain a pin. The hold cells stay under 10% of
+  each level's cell area (1.75% in the lane of release 1.5).
 * Lane ports ``mbist_start`` (in), ``mbist_busy`` and ``mbist_fail[3:0]``
   (out) are registered next to their pins like every lane port, with the
-  same 4.75 ns of external delay in the lane's constraints at the grade's
+  same 4.333 ns of external delay as every lane signal port at the grade's
   period. They sit on the spine-facing edge in the corridor's east group,
   which grows from 87 to 93 pins of its 100 slots.
 * Clock: the 18 ``A_BIST_CLK`` pins are new clock sinks on the net of their
@@ -1736,22 +1771,25 @@ Timing, clock and layout
   functional pins, reached on Metal2 to Metal4 from the wrapper cells in
   front of it. Global routing judges the corridor between the macros'
   pin edges.
-* Area: about 700 cells a lane (controller about 200, four wrappers about
-  120 each) add some 9,000 um\ :sup:`2` to the lane's 566,000, which moves
-  its utilization from 53.7% to about 54.5% on the grade's outline, and
-  about 600 cells in the top.
+* Area: about 150 flops (9,525 um\ :sup:`2` as scan flops), 192 XORs, the
+  OR trees and the code buffers add about 15,500 um\ :sup:`2` a lane to
+  its 566,000, which moves its utilization at synthesis from 53.9% to
+  about 55.2% on the grade's outline, and about 600 cells go into the top.
+  The lane's synthesis of the change gives the figure that the floorplan
+  check then holds.
 * Power: on the sustained workload the test is idle, so only the new clock
   leaves and BIST clock pins add power, well under a milliwatt a lane.
   During the test every macro is accessed every cycle. From the macros'
   typical Liberty (48.4 pJ a write and 37.8 pJ a read for 256x48, 33.4 pJ
-  and 27.8 pJ for 256x32), half reads and half writes at 150 MHz give
-  6.5 mW a lane macro and 4.6 mW a merger macro, 113 mW for the 18, against
+  and 26.0 pJ for 256x32), half reads and half writes at 150 MHz give
+  6.5 mW a lane macro and 4.5 mW a merger macro, 113 mW for the 18, against
   about 32 mW of SRAM power on the sustained workload. With the lanes'
   datapath idle, we expect 140 to 170 mW for the block during the test. The
   goals hold on the sustained workload, and the test's figure is reported.
-* Static IR drop: release 1.5 reached 0.07% in the lane (share 2.0%) and
-  0.29% in the top (share 1.0%). The test about triples the macros' current
-  around them. The project's own script reads the final database of each
+* Static IR drop: release 1.5 reached 0.091% in the lane (share 2.0%) and
+  0.272% in the top (share 1.0%). The test about triples the lane macros'
+  current and raises the merger macros' about 3.5 times (from about two
+  accesses in seven cycles to one a cycle). The project's own script reads the final database of each
   level with every macro accessed on every cycle and fails above the
   level's share.
 * Scan: the new flops are stitched with the others, and the scan shift
@@ -1773,8 +1811,12 @@ Verification
   as before) gains a fault-free test with every fail flag clear, the
   interrupt and ``FIGURE mbist_cycles``, results equal to the model's after
   it, starts refused while enabled, while a lane is busy and while the
-  merger holds a word, with traffic unaffected, and each reset alone during
-  the test with an access in the first cycle after it ends.
+  merger holds a word, with traffic unaffected, a start in the AHB cycle
+  after a CTRL write that clears ``enable`` with ``rf_valid`` high, a start
+  refused while a test runs, each reset alone during the test with an
+  access in the first cycle after it ends, and a core reset just after the
+  take, with no second take. An assertion in ``sad_top`` checks that no beat
+  is accepted from the take to the end of the test.
 * A fault test replaces the kit's macro by a model with the same ports
   that can hold one fault: stuck-at 0 and 1, a transition fault each way,
   two aliased addresses, an inversion and an idempotent coupling between
@@ -1783,4 +1825,5 @@ Verification
   same test with no fault, and with the kit's model, must pass.
 * A lockstep of release 1.5's RTL and the new RTL on every run of release
   1.5's testbench, with the test never started, compares every output of
-  ``sad_top`` at every edge of both clocks and allows only the ID to differ.
+  ``sad_top`` at every edge of both clocks, with the mask of section
+  Registers above.
