@@ -64,12 +64,19 @@ python-klayout:
 # lane's clocks, synthesized in full and laid out afresh at both levels at
 # the grade's core period, in build/low_power/. Its constraints are the
 # grade's, and its settings source the grade's.
+#
+# VARIANT=mbist is release 1.6, release 1.5 with a built-in self-test of its
+# 18 SRAMs: the sources with the three released patches and eco/mbist.patch,
+# synthesized in full and laid out afresh at both levels at the grade's core
+# period, in build/mbist/. The top's constraints are the grade's, the lane's
+# add its memory test ports, and the settings source release 1.5's.
 VARIANT ?=
 ECO_BASE_eco1  := compact
 ECO_BASE_eco2  := 150mhz
 GRADE_150mhz   := _150mhz
 GRADE_eco2     := _150mhz
 GRADE_low_power := _150mhz
+GRADE_mbist    := _150mhz
 GRADE          := $(GRADE_$(VARIANT))
 BASE_VARIANT   := $(if $(ECO_BASE_$(VARIANT)),$(ECO_BASE_$(VARIANT)),$(VARIANT))
 BUILD_ROOT     := build$(if $(BASE_VARIANT),/$(BASE_VARIANT))
@@ -83,11 +90,14 @@ LANE_FLOW  := flow/lane
 LANE_SOURCES ?= $(sort $(wildcard rtl/lane/*.sv))
 LANE_RTL   := $(LANE_SOURCES) rtl/common/clock_gate.sv rtl/common/sram_256x48.sv \
               rtl/common/skid_buffer.sv rtl/common/sync_2ff.sv
-LANE_SDC_FUNC  := constraints/sad_lane$(GRADE)_func.sdc
-LANE_SDC_SHIFT := constraints/sad_lane_shift.sdc
+LANE_SDC_GRADE := $(if $(filter mbist,$(VARIANT)),_mbist,$(GRADE))
+LANE_SDC_FUNC  := constraints/sad_lane$(LANE_SDC_GRADE)_func.sdc
+LANE_SDC_SHIFT := constraints/sad_lane$(if $(filter mbist,$(VARIANT)),_mbist)_shift.sdc
 LANE_SDC_VIEW  := constraints/sad_lane$(GRADE)_view.sdc
 LANE_SDC_ALL   := $(LANE_SDC_FUNC) $(LANE_SDC_SHIFT) constraints/sad_lane_boundary.sdc \
-                  $(filter-out $(LANE_SDC_FUNC),constraints/sad_lane_func.sdc)
+                  $(filter-out $(LANE_SDC_FUNC),constraints/sad_lane_func.sdc) \
+                  $(if $(filter mbist,$(VARIANT)),constraints/sad_lane_shift.sdc \
+                    constraints/sad_lane_mbist_ports.sdc)
 LANE_SETTINGS  := $(LANE_FLOW)/settings$(BASE_SUFFIX).tcl
 LANE_SETTINGS_FILES := $(sort $(LANE_FLOW)/settings.tcl $(LANE_SETTINGS))
 LANE_LIMITS    := signoff/sad_lane$(BASE_SUFFIX).limits.toml
@@ -103,6 +113,12 @@ ifeq ($(VARIANT),low_power)
 ECO1_SRC_PATCHES  := eco/eco1.patch eco/eco2.patch eco/low_power.patch
 ECO1_SRC_RTL_ONLY := eco/low_power.patch
 TOP_FINAL          = $(TOP_BUILD)/10_clock
+endif
+ifeq ($(VARIANT),mbist)
+ECO1_SRC_PATCHES  := eco/eco1.patch eco/eco2.patch eco/low_power.patch eco/mbist.patch
+ECO1_SRC_RTL_ONLY := eco/low_power.patch
+TOP_FINAL          = $(TOP_BUILD)/10_clock
+LANE_RTL          += rtl/common/mbist_controller.sv
 endif
 LANE_RTL := $(addprefix $(ECO1_SRC)/,$(LANE_RTL))
 $(LANE_RTL): $(ECO1_SRC)/design.json
@@ -339,6 +355,7 @@ lane-signoff: python-klayout $(LANE_HANDOFF)
 -include flow/eco1/layout.mk
 -include flow/eco2/layout.mk
 -include flow/low_power/layout.mk
+-include flow/mbist/mbist.mk
 -include flow/checks/checks.mk
 -include flow/ci/ci.mk
 -include flow/checks/sim.mk

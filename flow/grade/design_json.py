@@ -5,6 +5,8 @@ from pathlib import Path
 
 def main():
     source, lane_source, folder, period, suffix = sys.argv[1:6]
+    lane_suffix = sys.argv[6] if len(sys.argv) > 6 else suffix
+    lane_extra = sys.argv[7:]
     period = float(period)
     prefix = str(Path(source).parent)
     out = Path(folder)
@@ -23,13 +25,13 @@ def main():
     lane = json.loads(Path(lane_source).read_text())
     copied = ("rtl/", "tb/", "tests/", "model/")
     moved = lambda path: f"{prefix}/{path}" if path.startswith(copied) else path
-    lane["files"] = [moved(p) for p in lane["files"]]
+    lane["files"] = [moved(p) for p in lane["files"] + [e for e in lane_extra if e not in lane["files"]]]
     lane["inc"] = [moved(p) for p in lane["inc"]]
     for key in ("files", "inc", "data"):
         lane["bench"][key] = [moved(p) for p in lane["bench"][key]]
     lane["model"] = moved(lane["model"])
     lane["clocks"] = [dict(c, period_ns=period, target_ns=period) for c in lane["clocks"]]
-    lane["flow"]["sdc"] = [f"constraints/sad_lane{suffix}_func.sdc"]
+    lane["flow"]["sdc"] = [f"constraints/sad_lane{lane_suffix}_func.sdc"]
     (out / "sad_lane.json").write_text(json.dumps(lane, indent=2) + "\n")
     for name in ("sad_top", "sad_lane"):
         missing = [p for p in json.loads((out / f"{name}.json").read_text())["files"] if not Path(p).exists()]

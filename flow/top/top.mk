@@ -3,6 +3,10 @@ TOP_BUILD ?= $(BUILD_ROOT)/sad_top
 TOP_FLOW  := flow/top
 TOP_RTL   ?= $(sort $(wildcard rtl/top/*.sv)) rtl/common/clock_gate.sv rtl/common/sram_256x32.sv \
              rtl/common/skid_buffer.sv rtl/common/sync_2ff.sv
+# The memory test adds two modules that the released sources do not have.
+ifeq ($(VARIANT),mbist)
+TOP_RTL   += rtl/top/mbist_control.sv rtl/common/mbist_controller.sv
+endif
 TOP_SDC_FUNC  := constraints/sad_top$(GRADE)_func.sdc
 TOP_SDC_SHIFT := constraints/sad_top$(GRADE)_shift.sdc
 TOP_SDC_ALL   := $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) constraints/sad_top_common.sdc \
