@@ -90,8 +90,8 @@ LANE_FLOW  := flow/lane
 LANE_SOURCES ?= $(sort $(wildcard rtl/lane/*.sv))
 LANE_RTL   := $(LANE_SOURCES) rtl/common/clock_gate.sv rtl/common/sram_256x48.sv \
               rtl/common/skid_buffer.sv rtl/common/sync_2ff.sv
-LANE_SDC_GRADE := $(if $(filter mbist,$(VARIANT)),_mbist,$(GRADE))
-LANE_SDC_FUNC  := constraints/sad_lane$(LANE_SDC_GRADE)_func.sdc
+SDC_GRADE := $(if $(filter mbist,$(VARIANT)),_mbist,$(GRADE))
+LANE_SDC_FUNC  := constraints/sad_lane$(SDC_GRADE)_func.sdc
 LANE_SDC_SHIFT := constraints/sad_lane$(if $(filter mbist,$(VARIANT)),_mbist)_shift.sdc
 LANE_SDC_VIEW  := constraints/sad_lane$(GRADE)_view.sdc
 LANE_SDC_ALL   := $(LANE_SDC_FUNC) $(LANE_SDC_SHIFT) constraints/sad_lane_boundary.sdc \

@@ -36,7 +36,7 @@ extra_rules = false
 
 [[mode]]
 name = "func"
-sdc = ["constraints/sad_top_150mhz_func.sdc"]
+sdc = ["constraints/sad_top_mbist_func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -5,7 +5,7 @@ from pathlib import Path
 
 def main():
     source, lane_source, folder, period, suffix = sys.argv[1:6]
-    lane_suffix = sys.argv[6] if len(sys.argv) > 6 else suffix
+    sdc_suffix = sys.argv[6] if len(sys.argv) > 6 else suffix
     lane_extra = sys.argv[7:]
     period = float(period)
     prefix = str(Path(source).parent)
@@ -17,7 +17,7 @@ def main():
     top = json.loads(Path(source).read_text())
     top["clocks"] = [dict(c, period_ns=period, target_ns=period) if c["port"] == "clk_core" else c
                      for c in top["clocks"]]
-    top["flow"]["sdc"] = [f"constraints/sad_top{suffix}_func.sdc"]
+    top["flow"]["sdc"] = [f"constraints/sad_top{sdc_suffix}_func.sdc"]
     (out / "sad_top.json").write_text(json.dumps(top, indent=2) + "\n")
 
     # LANE
@@ -31,7 +31,7 @@ def main():
         lane["bench"][key] = [moved(p) for p in lane["bench"][key]]
     lane["model"] = moved(lane["model"])
     lane["clocks"] = [dict(c, period_ns=period, target_ns=period) for c in lane["clocks"]]
-    lane["flow"]["sdc"] = [f"constraints/sad_lane{lane_suffix}_func.sdc"]
+    lane["flow"]["sdc"] = [f"constraints/sad_lane{sdc_suffix}_func.sdc"]
     (out / "sad_lane.json").write_text(json.dumps(lane, indent=2) + "\n")
     for name in ("sad_top", "sad_lane"):
         missing = [p for p in json.loads((out / f"{name}.json").read_text())["files"] if not Path(p).exists()]

@@ -8,7 +8,7 @@ ifneq ($(GRADE),)
 $(GRADE_DESIGNS)/sad_top.json $(GRADE_DESIGNS)/sad_lane.json &: $(ECO1_SRC)/design.json designs/sad_lane.json \
     flow/grade/design_json.py
 	$(PYTHON) flow/grade/design_json.py $(ECO1_SRC)/design.json designs/sad_lane.json $(GRADE_DESIGNS) \
-	  $(GRADE_PERIOD_$(VARIANT)) $(GRADE) $(if $(filter mbist,$(VARIANT)),$(LANE_SDC_GRADE) $(MBIST_LANE_FILES))
+	  $(GRADE_PERIOD_$(VARIANT)) $(GRADE) $(if $(filter mbist,$(VARIANT)),$(SDC_GRADE) $(MBIST_LANE_FILES))
 
 grade-designs: $(GRADE_DESIGNS)/sad_top.json
 .PHONY: grade-designs

@@ -7,7 +7,7 @@ TOP_RTL   ?= $(sort $(wildcard rtl/top/*.sv)) rtl/common/clock_gate.sv rtl/commo
 ifeq ($(VARIANT),mbist)
 TOP_RTL   += rtl/top/mbist_control.sv rtl/common/mbist_controller.sv
 endif
-TOP_SDC_FUNC  := constraints/sad_top$(GRADE)_func.sdc
+TOP_SDC_FUNC  := constraints/sad_top$(SDC_GRADE)_func.sdc
 TOP_SDC_SHIFT := constraints/sad_top$(GRADE)_shift.sdc
 TOP_SDC_ALL   := $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) constraints/sad_top_common.sdc \
                  $(if $(GRADE),constraints/sad_top_func.sdc constraints/sad_top_shift.sdc)
