@@ -128,3 +128,31 @@ check-top_aspect_channels:
 	  figure=$$(grep -m1 "^die " $(CHECK_BUILD)/top_floorplan.txt | cut -d, -f1,3-); \
 	  if [ $$status -eq 0 ] && [ -n "$$figure" ]; then echo "CHECK top_aspect_channels PASS $$figure"; \
 	  else echo "CHECK top_aspect_channels FAIL $${figure:-floorplan check failed}"; exit 1; fi
+
+# IR DROP DURING THE MEMORY TEST
+# Each level's static drop with every SRAM accessed on every cycle, against
+# the level's share of the supply in its limits. The rest of the logic takes
+# the sustained workload's activity that sign-off annotated on the same
+# layout. The top takes the lane's power for each of its lanes, so the lane
+# goes first. The session reads the final DEF in the open tool, whose grid
+# analysis is the one that sign-off's figures come from.
+MBIST_IR_BUILD := $(CHECK_BUILD)/mbist_ir
+MBIST_IR_LANE_SIGNOFF = $(or $(CHECK_LANE_SIGNOFF),$(LANE_SIGNOFF))
+MBIST_IR_TOP_SIGNOFF  = $(or $(CHECK_TOP_SIGNOFF),$(TOP_SIGNOFF))
+CHECK_CORNER_typ := typ_1p20V_25C
+
+define mbist_ir_level
+	@rm -rf $(MBIST_IR_BUILD)/$(1)
+	@mkdir -p $(MBIST_IR_BUILD)
+	@IR_LEVEL=$(1) IR_OUT=$(MBIST_IR_BUILD)/$(1) IR_LEFS="$(2)" IR_LIBS="$(3)" IR_DEF=$(4) IR_SPEF=$(5) \
+	IR_SDC=$(6) IR_SRAMS=$(7) IR_ACTIVITY=$(8)/activity/activity.tcl IR_SOURCES=$(9) $(10) \
+	openroad -no_init -no_splash -exit -threads $(PNR_THREADS) $(CHECK_FLOW)/mbist_ir.tcl > $(MBIST_IR_BUILD)/$(1).log 2>&1 \
+	  || { tail -20 $(MBIST_IR_BUILD)/$(1).log; echo "CHECK mbist_ir FAIL the $(1)'s session ended with an error"; exit 1; }
+	@grep -q "^mbist_ir session: $(1) done" $(MBIST_IR_BUILD)/$(1).log \
+	  || { tail -20 $(MBIST_IR_BUILD)/$(1).log; echo "CHECK mbist_ir FAIL the $(1)'s session did not finish"; exit 1; }
+endef
+
+check-mbist_ir: check-views
+	$(call mbist_ir_level,lane,$(CHECK_LANE_LEFS),$(KIT_TYP_LIB) $(LANE_SRAM_TYP_LIB),$(CHECK_LANE_DEF),$(call check_spef,LANE,lane/sad_lane,typ),$(LANE_SDC_FUNC),$(LANE_SRAM),$(MBIST_IR_LANE_SIGNOFF),,)
+	$(call mbist_ir_level,top,$(CHECK_TOP_LEFS),$(KIT_TYP_LIB) $(TOP_SRAM_TYP_LIB) $(TOP_LANE_VIEWS)/sad_lane_typ.lib,$(CHECK_TOP_DEF),$(call check_spef,TOP,top/sad_top,typ),$(TOP_SDC_FUNC),$(TOP_SRAM),$(MBIST_IR_TOP_SIGNOFF),$(TOP_BUILD)/power_sources.toml,IR_LANE_SUMMARY=$(MBIST_IR_BUILD)/lane/summary.txt)
+	@$(PYTHON) $(CHECK_FLOW)/mbist_ir.py $(LANE_LIMITS) $(MBIST_IR_BUILD)/lane $(TOP_LIMITS) $(MBIST_IR_BUILD)/top

@@ -37,3 +37,10 @@ mbist-patch:
 ifeq ($(VARIANT),mbist)
 GRADE_TOP_START := low-power-frozen-start
 endif
+
+# PROJECT CHECKS
+# The memory test accesses every SRAM on every cycle, so each level's static
+# drop is checked once more with that activity.
+ifeq ($(VARIANT),mbist)
+CHECK_EXTRA += mbist_ir
+endif
