@@ -13,10 +13,11 @@ PNR_LOG      = -log
 PNR_LOG_CHECK = tools/pnr_log_check.sh
 PNR_AFTER_SDC = tools/pnr_after_sdc.tcl
 PNR_PROCS     = tools/pnr_procs.tcl
+PNR_TRIALS    = tools/pnr_trials.tcl
 # repair_design also buffers nets of ports under case analysis, such as the
 # scan enable in functional mode.
 PNR_REPAIR_DESIGN_ARGS = -case_ports
-export PNR_AFTER_SDC PNR_PROCS PNR_REPAIR_DESIGN_ARGS
+export PNR_AFTER_SDC PNR_PROCS PNR_TRIALS PNR_REPAIR_DESIGN_ARGS
 
 # SIMULATION
 SIM     := poppy
