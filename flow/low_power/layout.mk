@@ -56,7 +56,7 @@ $(TOP_BUILD)/10_clock.stamp: $(TOP_BUILD)/9_eco.odb $(TOP_FLOW)/clock_rounds.tcl
                              flow/common/decap.tcl $(TOP_FLOW)/corners.tcl flow/common/parasitics.tcl flow/common/rc.tcl \
                              $(TOP_FLOW)/hold.tcl $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/corner_slack.tcl \
                              $(TOP_FLOW)/report.tcl $(TOP_SETTINGS_FILES) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(PNR_PROCS) \
-                             $(KIT_RCX) FORCE
+                             $(PNR_TRIALS) $(KIT_RCX) FORCE
 	$(call stamp,$(PNR_RUN))
 
 $(TOP_BUILD)/10_clock.odb: $(TOP_BUILD)/10_clock.stamp

@@ -13,6 +13,7 @@ set_propagated_clock [all_clocks]
 source flow/common/rc.tcl
 source $::env(PNR_AFTER_SDC)
 source $::env(PNR_PROCS)
+source $::env(PNR_TRIALS)
 set_routing_layers -signal $signal_layers -clock $signal_layers
 source flow/common/decap.tcl
 set block [ord::get_db_block]
@@ -122,6 +123,110 @@ proc route_changed {changed} {
   global_connect
 }
 
+# KEPT CHANGES
+# In the keep mode each change is routed and extracted on its own, and stays
+# only if it brings the worst sink of its own branch nearer the top's mean
+# and leaves no top sink further from the mean than the worst before it.
+# Otherwise the change is taken back with its wires. A buffer that keeps its
+# size has its nets routed again all the same, because a new route alone
+# moved late branches by up to 5 ps. The rounds end when one keeps nothing or
+# leaves the worst top sink no nearer than before it.
+proc furthest {sinks pins} {
+  set top_mean [mean [dict values $sinks]]
+  tcl::mathfunc::max 0 {*}[lmap pin $pins { expr {abs([dict get $sinks $pin] - $top_mean)} }]
+}
+
+proc furthest_first {leaves sinks} {
+  set order [lmap leaf $leaves { list $leaf [furthest $sinks [branch_sinks $leaf $sinks]] }]
+  lmap pair [lsort -real -decreasing -index 1 $order] { lindex $pair 0 }
+}
+
+proc group_sinks {parent children sinks} {
+  set pins [branch_sinks $parent $sinks]
+  foreach child $children {
+    if {![string match clkbuf_* [$child getName]]} { lappend pins {*}[child_sinks $child $sinks] }
+  }
+  return $pins
+}
+
+# The buffers above a leaf: its driver, and the driver of its gate's clock.
+proc leaf_parents {leaf} {
+  set parents {}
+  set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL"} { return {} }
+  if {[string match clkbuf_* [[$driver getInst] getName]]} { lappend parents [$driver getInst] }
+  set gate [bank_gate $leaf]
+  if {$gate ne ""} {
+    set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]} { lappend parents [$driver getInst] }
+  }
+  return $parents
+}
+
+# The net up to three levels above a gate, with room under the fanout limit,
+# that brings its bank nearest the mean. The gate keeps its own clock.
+proc gate_clock {gate bank top_mean} {
+  set clock [$gate findITerm CLK]
+  set net [$clock getNet]
+  set best [list $net [branch_offset $bank $top_mean]]
+  set tried [list $net]
+  $gate setDoNotTouch 0
+  foreach parent [clock_ancestors $net 3] {
+    if {[llength [lmap load [$parent getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]] >= $::cts_cluster_size} continue
+    foreach held [list [$clock getNet] $parent] { $held setDoNotTouch 0 }
+    lappend tried $parent
+    $clock disconnect
+    $clock connect $parent
+    set offset [branch_offset $bank $top_mean]
+    if {abs($offset) < abs([lindex $best 1])} { set best [list $parent $offset] }
+  }
+  foreach held [list [$clock getNet] $net] { $held setDoNotTouch 0 }
+  $clock disconnect
+  $clock connect $net
+  foreach held [list {*}$tried $gate] { $held setDoNotTouch 1 }
+  return $best
+}
+
+proc move_gate_clock {gate net} {
+  set clock [$gate findITerm CLK]
+  foreach held [list [$clock getNet] $net $gate] { $held setDoNotTouch 0 }
+  $clock disconnect
+  $clock connect $net
+  foreach held [list [$clock getNet] $gate] { $held setDoNotTouch 1 }
+}
+
+# Runs the script, which makes one change and returns its cells, then routes
+# and judges the change.
+proc try_change {what pins script} {
+  global sinks_now top_mean kept undone
+  begin_layout_trial
+  remove_fill_cells
+  global_route -start_incremental
+  route_changed [uplevel 1 $script]
+  read_extracted_parasitics $::env(TOP_BUILD)/10_clock_round {slow fast} $::env(TOP_SDC_FUNC)
+  set sinks [clock_sinks slow]
+  set before [furthest $sinks_now $pins]
+  set after [furthest $sinks $pins]
+  set worst_before [furthest $sinks_now [dict keys $sinks_now]]
+  set worst [furthest $sinks [dict keys $sinks]]
+  set verdict [expr {$after < $before - $::clock_round_gain && $worst <= $worst_before ? "kept" : "undone"}]
+  puts [format "%s %s: its worst sink %.3f ns, was %.3f; worst top sink %.3f ns, was %.3f" \
+    $verdict $what $after $before $worst $worst_before]
+  if {$verdict eq "undone"} {
+    end_layout_trial 0
+    incr undone
+    return 0
+  }
+  end_layout_trial 1
+  set sinks_now $sinks
+  set top_mean [mean [dict values $sinks]]
+  incr kept
+  return 1
+}
+
+# A settings file without the keep mode runs the rounds as release 1.5 did.
+if {![info exists clock_round_keep]} { set clock_round_keep 0 }
+
 for {set round 1} {$round <= $clock_rounds} {incr round} {
   read_extracted_parasitics $::env(TOP_BUILD)/10_clock_round {slow fast} $::env(TOP_SDC_FUNC)
   set sinks [clock_sinks slow]
@@ -131,6 +236,65 @@ for {set round 1} {$round <= $clock_rounds} {incr round} {
   puts [format "clock round %d: worst sink %.3f ns off the top's mean, %d leaves over %.3f ns" \
     $round $worst [llength $leaves] $clock_round_limit]
   if {![llength $leaves]} break
+
+  if {$clock_round_keep} {
+    set sinks_now $sinks
+    set kept 0
+    set undone 0
+    set leaves [furthest_first $leaves $sinks]
+    set parents {}
+    foreach leaf $leaves {
+      set pins [branch_sinks $leaf $sinks]
+      try_change [$leaf getName] $pins {
+        $leaf setDoNotTouch 0
+        resize_for [list $leaf] [list branch_offset $pins $top_mean] $clock_branch_cells
+        list $leaf
+      }
+      if {[branch_offset $pins $top_mean] <= $clock_round_limit} continue
+      foreach parent [leaf_parents $leaf] {
+        if {$parent ni $parents} { lappend parents $parent }
+      }
+    }
+    foreach parent $parents {
+      set children [clock_children $parent]
+      set group [list $parent {*}[lmap child $children { expr {[string match clkbuf_* [$child getName]] ? $child : [continue]} }]]
+      try_change "[$parent getName] and its children" [group_sinks $parent $children $sinks] {
+        $parent setDoNotTouch 0
+        resize_for [list $parent] [list latest_child $children $sinks $top_mean] $clock_branch_cells
+        foreach child [lrange $group 1 end] {
+          set pins [branch_sinks $child $sinks]
+          if {![llength $pins]} continue
+          $child setDoNotTouch 0
+          resize_for [list $child] [list branch_offset $pins $top_mean] $clock_branch_cells
+        }
+        set group
+      }
+    }
+    set moved {}
+    foreach leaf $leaves {
+      set pins [branch_sinks $leaf $sinks]
+      if {[branch_offset $pins $top_mean] <= $clock_round_limit} continue
+      set gate [bank_gate $leaf]
+      if {$gate eq "" || $gate in $moved} continue
+      lappend moved $gate
+      set bank [branch_sinks_from [$gate findITerm GCLK] $sinks]
+      lassign [gate_clock $gate $bank $top_mean] net offset
+      if {$net eq [[$gate findITerm CLK] getNet]} continue
+      try_change "[$gate getName] clocked from [$net getName]" $bank {
+        move_gate_clock $gate $net
+        list $gate
+      }
+    }
+    set after [furthest $sinks_now [dict keys $sinks_now]]
+    puts [format "clock round %d: %d changes kept, %d undone, worst sink %.3f ns after routing, was %.3f" \
+      $round $kept $undone $after $worst]
+    if {!$kept} break
+    if {$after >= $worst - $clock_round_gain} {
+      incr round
+      break
+    }
+    continue
+  }
 
   set before {}
   foreach inst [$block getInsts] {

@@ -3,3 +3,12 @@ source [file join [file dirname [info script]] settings_low_power.tcl]
 # MEMORY TEST
 # Release 1.6's top is release 1.5's with the memory test's start, sequencer
 # and the merger macros' controller, on the same die, pins and decap.
+
+# CLOCK ROUNDS
+# Each round routes its changes one at a time and keeps only those that
+# bring the worst sink of their branch nearer the top's mean without moving
+# any top sink further out. The rounds end when one keeps nothing or leaves
+# the worst top sink no nearer.
+set clock_round_keep   1
+set clock_rounds       6          ;# at most
+set clock_round_gain   0.001      ;# ns that a change must bring its branch nearer
