@@ -108,6 +108,7 @@ low_power_1 C          sad_top   sign-off         +0.077    0         +0.028    
 lockstep_2             sad_top   RTL simulation
 release_1_5 A          sad_lane  sign-off         +0.297    0         +0.106    3         0      366,766     22,774
 release_1_5 B          sad_top   sign-off         +0.077    0         +0.028    1         0      307,777     14,547
+clock_rounds_1         sad_top   routing          +0.053    0         +0.018              0      307,699
 =====================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======
 
 Records without a row judge the function, the project's checks or the
@@ -153,6 +154,10 @@ copy, with no layout behind it, so its figure columns stay empty.
 Row ``lockstep_1`` judges the lockstep check of release 1.5 against
 release 1.4 on copies of release 1.4's RTL, one of them unchanged, so it
 reaches no layout and has no figures.
+
+Row ``clock_rounds_1`` is the top's clock rounds in their keep mode on
+release 1.5's top after its ECO. It reached no sign-off, so its slacks are
+the stage's own on extracted wires.
 
 Row ``lockstep_2`` runs release 1.5's RTL through the lockstep with the
 compares inside the lanes and the checks of the gated groups, and the
