@@ -127,8 +127,9 @@ proc test_power {} {
 }
 
 # LOGIC IDLE
-# No input moves, so only the clock trees and the macros draw power. The
-# timer clocks every gated branch as if its gate were open.
+# No input moves, so only the clock trees, the macros and the logic behind
+# their read data draw power. The timer clocks every gated branch as if its
+# gate were open.
 set_power_activity -input -activity 0 -duty 0.5
 puts $summary "idle_w [test_power]"
 
