@@ -108,14 +108,17 @@ low_power_1 C          sad_top   sign-off         +0.077    0         +0.028    
 lockstep_2             sad_top   RTL simulation
 release_1_5 A          sad_lane  sign-off         +0.297    0         +0.106    3         0      366,766     22,774
 release_1_5 B          sad_top   sign-off         +0.077    0         +0.028    1         0      307,777     14,547
+clock_rounds_1         sad_top   routing          +0.053    0         +0.018              0      307,699
 =====================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======
 
 Records without a row judge the function, the project's checks or the
 hand-off rather than a layout: ``checks``, ``mutants``, ``eco1_rtl``,
-``antenna_1``, ``handoff_1``, ``handoff_2``, ``w1c_phase_1`` and
-``xreset_period_1``. The last reran the reset simulation of releases 1.0 to
-1.5 at their own core periods, on their release builds' netlists, first with
-the testbench change as a patch and then with it applied.
+``antenna_1``, ``handoff_1``, ``handoff_2``, ``w1c_phase_1``,
+``xreset_period_1`` and ``mbist_ir_1``. ``xreset_period_1`` reran the reset
+simulation of releases 1.0 to 1.5 at their own core periods, on their
+release builds' netlists, first with the testbench change as a patch and
+then with it applied. ``mbist_ir_1`` ran the static IR-drop check of the
+memory test on release 1.5's final layouts, before release 1.6 has any.
 
 In ``release_1_3``, rows A and B are the first release run of the 150 MHz
 grade at ``9d47e0d``, which failed sign-off on the testbench alone, and C
@@ -151,6 +154,10 @@ copy, with no layout behind it, so its figure columns stay empty.
 Row ``lockstep_1`` judges the lockstep check of release 1.5 against
 release 1.4 on copies of release 1.4's RTL, one of them unchanged, so it
 reaches no layout and has no figures.
+
+Row ``clock_rounds_1`` is the top's clock rounds in their keep mode on
+release 1.5's top after its ECO. It reached no sign-off, so its slacks are
+the stage's own on extracted wires.
 
 Row ``lockstep_2`` runs release 1.5's RTL through the lockstep with the
 compares inside the lanes and the checks of the gated groups, and the
