@@ -5,17 +5,26 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "checks"))
 from verdict import run, verdict  # noqa: E402
 
-USAGE = "usage: proof_verdict.py NAME LOG MITER proved|counterexample"
-PORT_ASSERT = re.compile(r"assert \(released_(slot_free|out_valid|out_data|out_last) == mutant_\1\);")
+USAGE = "usage: proof_verdict.py NAME LOG HARNESS proved|counterexample"
+
+# Counterexample targets of each harness
+TARGETS = {
+    "merger_miter.sv": r"assert \(released_(slot_free|out_valid|out_data|out_last) == mutant_\1\);",
+    "lane_miter.sv": r"assert \(released_(ld_ready|res_valid|res_data|res_last|sts_busy|sts_error|scan_out) == mutant_\1\);",
+    "sram_miter.sv": r"assert \(released_read_data == mutant_read_data\);",
+    "lane_read_check.sv": r"assert \((u_lane\.last_read == \(u_lane\.read_count == 5'\(u_lane\.READS - 1\)\)|!u_lane\.last_read)\);",
+}
 
 
-def main(name, log_path, miter_path, expected):
-    if expected not in ("proved", "counterexample"):
+def main(name, log_path, harness_path, expected):
+    harness_name = os.path.basename(harness_path)
+    if expected not in ("proved", "counterexample") or harness_name not in TARGETS:
         raise SystemExit(USAGE)
+    target = re.compile(TARGETS[harness_name])
     with open(log_path) as file:
         log = file.read()
-    with open(miter_path) as file:
-        miter = file.read().split("\n")
+    with open(harness_path) as file:
+        harness = file.read().split("\n")
     faults = []
 
     # Completion
@@ -35,15 +44,15 @@ def main(name, log_path, miter_path, expected):
             faults.append(f"expected a proof, the model checker ended {status}")
         verdict(name, faults, "proved" if not faults else status.lower())
 
-    # Counterexample at the ports
-    failed = re.findall(r"failed assertion \S+ at merger_miter\.sv:(\d+)\.\d+-\S+ step (\d+)", log)
+    # Counterexample at a target
+    failed = re.findall(rf"failed assertion \S+ at {re.escape(harness_name)}:(\d+)\.\d+-\S+ step (\d+)", log)
     if status != "FAIL" or not failed:
         verdict(name, [f"expected a counterexample, the model checker ended {status}"], status.lower())
     for line, step in failed:
-        text = miter[int(line) - 1].strip()
+        text = harness[int(line) - 1].strip()
         print(f"{name}: step {step}: {text}")
-        if not PORT_ASSERT.search(text):
-            faults.append(f"merger_miter.sv:{line} is not a port check: {text}")
+        if not target.search(text):
+            faults.append(f"{harness_name}:{line} is not a target of this harness: {text}")
     verdict(name, faults, f"counterexample at step {min(int(step) for _, step in failed)}")
 
 

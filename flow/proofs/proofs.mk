@@ -69,3 +69,124 @@ mutant-94-equiv: $(ECO2_SRC)/design.json
 	grep -q ': exit 0$$' $(MUTANT_94_EQUIV)/exits.txt
 
 .PHONY: mutant-94-proof mutant-94-proof-bad mutant-94-scan-enable mutant-94-equiv
+
+# RELEASE 1.5 LANE MUTANTS
+# Mutants 0 and 2 of sign-off's lane draw, against the lane of the copy with
+# both ECO patches and the low-power patch, which only VARIANT=low_power
+# builds.
+LANE_PROOF_SRC  := build/low_power/src
+LANE_PROOF_ROOT := build/low_power/proofs
+LANE_PROOF_LANE := $(LANE_PROOF_SRC)/rtl/lane/sad_lane.sv
+LANE_PROOF_SRAM := $(LANE_PROOF_SRC)/rtl/common/sram_256x48.sv
+LANE_PROOF_RTL  := $(LANE_PROOF_LANE) $(LANE_PROOF_SRAM) $(addprefix $(LANE_PROOF_SRC)/rtl/,lane/lag_unit.sv \
+                   lane/lane_compare.sv common/clock_gate.sv common/skid_buffer.sv)
+LANE_PROOF_COPY := $(if $(filter low_power,$(VARIANT)),$(LANE_PROOF_SRC)/design.json,lane-proof-variant)
+
+lane-proof-variant:
+	@echo "the lane mutants read release 1.5's copy in $(LANE_PROOF_SRC): run them with VARIANT=low_power"; exit 1
+
+# Mutant 0: read_fire held at 1 in last_read.
+MUTANT_0_EDIT := --line 204 --expect "assign last_read  = read_fire && read_count == 5'(READS - 1);" \
+                 --old "read_fire && read_count" --new "1'b1 && read_count"
+
+# Mutant 2: A_REN held high in bank 0's reference wrapper. As in the
+# lockstep's list, the wrapper copy takes a parameter that sets the edit and
+# the lane copy sets it in that instance alone.
+MUTANT_2_HEADER := --line 2 --expect "module sram_256x48 (" \
+                   --old "module sram_256x48 (" --new "module sram_256x48_mutant \#(parameter bit MUTANT = 1'b0) ("
+MUTANT_2_EDIT   := --line 18 --expect ".A_REN       (~write)," --old "(~write)" --new "(MUTANT ? 1'b1 : ~write)"
+MUTANT_2_LANE   := --line 463 --expect "sram_256x48 u_reference (" \
+                   --old "sram_256x48 u_reference (" --new "sram_256x48_mutant \#(.MUTANT (b == 0)) u_reference ("
+
+# Failing inputs: the read counter's gate held open, so that read_count
+# also counts outside SEQ_READ, and mutant 2 with the wrapper's read marker
+# also set on writes (mutant 98's edit), so that its register takes the
+# written word.
+READ_GATE_OPEN_EDIT := --line 215 --expect ".enable      (read_fire || !rst_core_n)," \
+                       --old "(read_fire || !rst_core_n)" --new "(1'b1)"
+MARKER_ON_WRITES_EDIT := --line 41 --expect "read_done <= enable && !write;" \
+                         --old "!write" --new "(MUTANT ? 1'b1 : !write)"
+
+# $(1) work folder, $(2) SBY file, $(3) task, $(4) harness, $(5) proved or
+# counterexample. The verdict also fails a run that did not finish.
+define lane_proof
+	cd $(1) && { $(MODEL_CHECKER) -f $(2) $(3) > $(3).log 2>&1; true; }
+	$(PYTHON) $(PROOF_FLOW)/proof_verdict.py $(notdir $(1)) $(1)/$(3).log $(1)/$(4) $(5)
+endef
+
+# $(1) work folder, $(2) edits of the wrapper copy after the header
+define sram_mutant
+	$(PYTHON) $(PROOF_FLOW)/mutate.py $(LANE_PROOF_SRAM) $(1)/sram_256x48_mutant.sv $(MUTANT_2_HEADER)
+	$(PYTHON) $(PROOF_FLOW)/mutate.py $(1)/sram_256x48_mutant.sv $(1)/sram_256x48_mutant.sv $(MUTANT_2_EDIT)
+	$(foreach edit,$(2),$(PYTHON) $(PROOF_FLOW)/mutate.py $(1)/sram_256x48_mutant.sv $(1)/sram_256x48_mutant.sv $($(edit))
+	)
+endef
+
+LANE_READ_FILES := $(LANE_PROOF_RTL) $(addprefix $(PROOF_FLOW)/,lane_read.sby lane_read_check.sv lane_models.sv initial_step.v)
+SRAM_FILES      := $(LANE_PROOF_SRAM) $(LANE_PROOF_SRC)/rtl/common/clock_gate.sv \
+                   $(addprefix $(PROOF_FLOW)/,sram.sby sram_miter.sv lane_models.sv initial_step.v)
+LANE_MITER_FILES := $(LANE_PROOF_RTL) $(addprefix $(PROOF_FLOW)/,lane.sby lane_miter.sv lane_models.sv initial_step.v)
+
+# Mutant 0 is proved on the released lane alone: in functional mode the
+# mutant's form of last_read equals the lane's in every reachable state.
+# The mutant copy is written only so that a moved or changed line stops the
+# run. The second run must reach last_read under the same assumptions.
+mutant-0-proof: $(LANE_PROOF_COPY)
+	rm -rf $(LANE_PROOF_ROOT)/mutant_0 $(LANE_PROOF_ROOT)/mutant_0_reach
+	mkdir -p $(LANE_PROOF_ROOT)/mutant_0 $(LANE_PROOF_ROOT)/mutant_0_reach
+	cp $(LANE_READ_FILES) $(LANE_PROOF_ROOT)/mutant_0/
+	cp $(LANE_READ_FILES) $(LANE_PROOF_ROOT)/mutant_0_reach/
+	$(PYTHON) $(PROOF_FLOW)/mutate.py $(LANE_PROOF_LANE) $(LANE_PROOF_ROOT)/mutant_0/sad_lane_mutant.sv $(MUTANT_0_EDIT)
+	$(call lane_proof,$(LANE_PROOF_ROOT)/mutant_0,lane_read.sby,functional,lane_read_check.sv,proved)
+	$(call lane_proof,$(LANE_PROOF_ROOT)/mutant_0_reach,lane_read.sby,reach,lane_read_check.sv,counterexample)
+
+mutant-0-proof-bad: $(LANE_PROOF_COPY)
+	rm -rf $(LANE_PROOF_ROOT)/read_gate_open
+	mkdir -p $(LANE_PROOF_ROOT)/read_gate_open
+	cp $(LANE_READ_FILES) $(LANE_PROOF_ROOT)/read_gate_open/
+	$(PYTHON) $(PROOF_FLOW)/mutate.py $(LANE_PROOF_LANE) $(LANE_PROOF_ROOT)/read_gate_open/sad_lane.sv $(READ_GATE_OPEN_EDIT)
+	$(call lane_proof,$(LANE_PROOF_ROOT)/read_gate_open,lane_read.sby,functional,lane_read_check.sv,counterexample)
+
+# With scan_en free the check fails, and the lane and the mutant part at a
+# control port. Both runs must end in a counterexample.
+mutant-0-scan-enable: $(LANE_PROOF_COPY)
+	rm -rf $(LANE_PROOF_ROOT)/mutant_0_free $(LANE_PROOF_ROOT)/mutant_0_scan_enable
+	mkdir -p $(LANE_PROOF_ROOT)/mutant_0_free $(LANE_PROOF_ROOT)/mutant_0_scan_enable
+	cp $(LANE_READ_FILES) $(LANE_PROOF_ROOT)/mutant_0_free/
+	cp $(LANE_MITER_FILES) $(LANE_PROOF_ROOT)/mutant_0_scan_enable/
+	$(PYTHON) $(PROOF_FLOW)/mutate.py $(LANE_PROOF_LANE) $(LANE_PROOF_ROOT)/mutant_0_scan_enable/sad_lane_mutant.sv \
+	  $(MUTANT_0_EDIT) --module sad_lane sad_lane_mutant
+	$(call lane_proof,$(LANE_PROOF_ROOT)/mutant_0_free,lane_read.sby,scan_enable,lane_read_check.sv,counterexample)
+	$(call lane_proof,$(LANE_PROOF_ROOT)/mutant_0_scan_enable,lane.sby,mutant_0,lane_miter.sv,counterexample)
+
+# Mutant 2 is proved at the wrapper's port, for every input sequence, so it
+# holds in any instance.
+mutant-2-proof: $(LANE_PROOF_COPY)
+	rm -rf $(LANE_PROOF_ROOT)/mutant_2
+	mkdir -p $(LANE_PROOF_ROOT)/mutant_2
+	cp $(SRAM_FILES) $(LANE_PROOF_ROOT)/mutant_2/
+	$(call sram_mutant,$(LANE_PROOF_ROOT)/mutant_2)
+	$(call lane_proof,$(LANE_PROOF_ROOT)/mutant_2,sram.sby,functional,sram_miter.sv,proved)
+
+mutant-2-proof-bad: $(LANE_PROOF_COPY)
+	rm -rf $(LANE_PROOF_ROOT)/marker_on_writes
+	mkdir -p $(LANE_PROOF_ROOT)/marker_on_writes
+	cp $(SRAM_FILES) $(LANE_PROOF_ROOT)/marker_on_writes/
+	$(call sram_mutant,$(LANE_PROOF_ROOT)/marker_on_writes,MARKER_ON_WRITES_EDIT)
+	$(call lane_proof,$(LANE_PROOF_ROOT)/marker_on_writes,sram.sby,functional,sram_miter.sv,counterexample)
+
+# With test_enable free the wrappers part, and with scan_en free the lanes
+# part at res_data. The lane run takes about 12 minutes.
+mutant-2-scan-enable: $(LANE_PROOF_COPY)
+	rm -rf $(LANE_PROOF_ROOT)/mutant_2_free $(LANE_PROOF_ROOT)/mutant_2_scan_enable
+	mkdir -p $(LANE_PROOF_ROOT)/mutant_2_free $(LANE_PROOF_ROOT)/mutant_2_scan_enable
+	cp $(SRAM_FILES) $(LANE_PROOF_ROOT)/mutant_2_free/
+	$(call sram_mutant,$(LANE_PROOF_ROOT)/mutant_2_free)
+	cp $(LANE_MITER_FILES) $(LANE_PROOF_ROOT)/mutant_2_free/sram_256x48_mutant.sv $(LANE_PROOF_ROOT)/mutant_2_scan_enable/
+	$(PYTHON) $(PROOF_FLOW)/mutate.py $(LANE_PROOF_LANE) $(LANE_PROOF_ROOT)/mutant_2_scan_enable/sad_lane_mutant.sv \
+	  $(MUTANT_2_LANE) --module sad_lane sad_lane_mutant
+	$(call lane_proof,$(LANE_PROOF_ROOT)/mutant_2_free,sram.sby,scan_enable,sram_miter.sv,counterexample)
+	$(call lane_proof,$(LANE_PROOF_ROOT)/mutant_2_scan_enable,lane.sby,mutant_2,lane_miter.sv,counterexample)
+
+.PHONY: lane-proof-variant mutant-0-proof mutant-0-proof-bad mutant-0-scan-enable
+.PHONY: mutant-2-proof mutant-2-proof-bad mutant-2-scan-enable
