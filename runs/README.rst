@@ -108,6 +108,7 @@ low_power_1 C          sad_top   sign-off         +0.077    0         +0.028    
 lockstep_2             sad_top   RTL simulation
 release_1_5 A          sad_lane  sign-off         +0.297    0         +0.106    3         0      366,766     22,774
 release_1_5 B          sad_top   sign-off         +0.077    0         +0.028    1         0      307,777     14,547
+mutant_0_2             sad_lane  RTL (lane)
 =====================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======
 
 Records without a row judge the function, the project's checks or the
@@ -147,6 +148,10 @@ no sign-off run, so they have no row.
 
 Row ``mutant_94`` is a proof on the RTL of the merger in release 1.4's
 copy, with no layout behind it, so its figure columns stay empty.
+
+Row ``mutant_0_2`` proves two of release 1.5's lane mutants on the RTL of
+the lane and of its SRAM wrapper, with no layout behind it, so its figure
+columns stay empty too.
 
 Row ``lockstep_1`` judges the lockstep check of release 1.5 against
 release 1.4 on copies of release 1.4's RTL, one of them unchanged, so it

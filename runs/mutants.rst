@@ -304,25 +304,51 @@ mutant 104 equivalent (``beat_offered`` held at 1 under ``!stall``) and set
 five aside, not as proved, by its rule for changes that reach only a RAM's
 idle pins or reads that no output uses:
 
-=======  ===============================================  ======================================
-Mutant   Change                                           Lockstep (run ``lockstep_2``)
-=======  ===============================================  ======================================
-0        ``read_fire`` held at 1 in ``last_read``         lives: ``read_count`` reaches
-                                                          ``READS - 1`` only in ``SEQ_READ``,
-                                                          where ``read_fire`` is 1
-2        an SRAM's ``~write`` held at 1 (``A_REN`` high   lives: the word that the macro drives
-         during writes)                                   while written never reaches
-                                                          ``read_data``
-5, 101   a lag unit's ``difference_load`` held at 1       killed by the gate check, 12 of 12
-98       a wrapper's read marker also set on writes       killed by the gate check, 11 of 12
-=======  ===============================================  ======================================
+=======  ==================================  =============================  ===============================
+Mutant   Change                              Lockstep (run ``lockstep_2``)  Proof (run ``mutant_0_2``)
+=======  ==================================  =============================  ===============================
+0        ``read_fire`` held at 1 in          lives                          equivalent with ``scan_en``
+         ``last_read``                                                      low, parts at ``res_valid``
+                                                                            with it free
+2        an SRAM's ``~write`` held at 1      lives                          equivalent at the wrapper with
+         (``A_REN`` high during writes)                                     ``test_enable`` low, parts at
+                                                                            ``res_data`` with ``scan_en``
+                                                                            free
+5, 101   a lag unit's ``difference_load``    killed by the gate check,      not run
+         held at 1                           12 of 12
+98       a wrapper's read marker also set    killed by the gate check,      not run
+         on writes                           11 of 12
+=======  ==================================  =============================  ===============================
 
 Mutants 5, 98 and 101 open a new gate more often than needed. They change
 no value that any register reads, and only the lockstep's check that a
 gated clock stays shut where release 1.4's markers say the group is not
-read stops them (``make lockstep-mutants VARIANT=low_power``). Mutants 0
-and 2 are judged equivalent by the reasons in the table, which no proof has
-backed. The top's run caught 30 of 30, two more proved equivalent, and 18
+read stops them (``make lockstep-mutants VARIANT=low_power``).
+
+Mutants 0 and 2 change no value and no gate, and were first judged
+equivalent by reading the RTL. Run ``mutant_0_2`` now proves both with
+``scan_en`` low, the lane's functional mode, in which every lane input but
+``scan_en`` is free:
+
+* **Mutant 0** (``make mutant-0-proof VARIANT=low_power``, 1 s). In the
+  released lane ``last_read`` equals ``read_count == READS - 1`` in every
+  step from reset, since ``read_count`` reaches ``READS - 1`` only in
+  ``SEQ_READ``, where ``read_fire`` is always 1. The mutant therefore takes
+  the lane's steps.
+* **Mutant 2** (``make mutant-2-proof VARIANT=low_power``, 1 s). The
+  mutated ``sram_256x48`` drives the same ``read_data`` as the released one
+  in every step, for every input sequence, with the macro's array
+  abstracted soundly. The register loads only on the edge after a read,
+  and the read replaces the written word on the macro's output first.
+
+With ``scan_en`` free both mutants part from the lane at a port
+(``make mutant-0-scan-enable`` and ``make mutant-2-scan-enable``), because
+the open gates let ``read_count`` count in ``SEQ_IDLE`` and let the wrapper
+register take the written word. ``scan_en`` is high only while a chain
+shifts, so this is not a functional input. No test was added, since in
+functional mode no run can tell either mutant from the lane.
+
+The top's run caught 30 of 30, two more proved equivalent, and 18
 of 20, with the survivors 90 and 94 of release 1.4's draw (section Release
 1.4), since the top's own RTL is release 1.4's.
 

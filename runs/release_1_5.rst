@@ -164,7 +164,8 @@ leave the lane bank testbench out, and top 90 and 94, as in release 1.4
 (94 proved equivalent with ``scan_en`` low, run ``mutant_94``). The lane
 check set aside mutants 0, 2, 5, 98 and 101 without proof, of which the
 lockstep's gate check kills 5, 98 and 101 (runs ``lockstep_2`` and
-``mutants``).
+``mutants``). Run ``mutant_0_2`` has since proved 0 and 2 equivalent with
+``scan_en`` low (Mutants 0 and 2 of release 1.5).
 
 Other releases at the same commit
 ---------------------------------

@@ -176,7 +176,7 @@ mutant-2-proof-bad: $(LANE_PROOF_COPY)
 	$(call lane_proof,$(LANE_PROOF_ROOT)/marker_on_writes,sram.sby,functional,sram_miter.sv,counterexample)
 
 # With test_enable free the wrappers part, and with scan_en free the lanes
-# part at res_data. The lane run takes about 12 minutes.
+# part at res_data. The lane run takes about 10 minutes.
 mutant-2-scan-enable: $(LANE_PROOF_COPY)
 	rm -rf $(LANE_PROOF_ROOT)/mutant_2_free $(LANE_PROOF_ROOT)/mutant_2_scan_enable
 	mkdir -p $(LANE_PROOF_ROOT)/mutant_2_free $(LANE_PROOF_ROOT)/mutant_2_scan_enable
