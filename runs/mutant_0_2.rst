@@ -202,6 +202,10 @@ Run                                 Result                              Time
                                     step 20
 ==================================  ==================================  ==========
 
+A second run of every target but ``mutant-2-scan-enable``, from a fresh
+clone, gave the same verdicts, with ``mutant_0_free``'s counterexample at
+step 42, since pdr need not find the shortest one.
+
 The model checker is SymbiYosys 0.68 on Yosys 0.69 with the built-in
 SystemVerilog reader, with ``multiclock on``. The proofs use ABC's pdr and
 replay counterexamples with z3. The lane pair and the run that reaches
