@@ -119,6 +119,8 @@ if {[info exists clock_branch_limit]} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
     set parent [[[$driver getInst] findITerm A] getNet]
+    if {[info exists clock_rewire_fanout] && [llength [lmap load [$parent getITerms] {
+        expr {[$load isInputSignal] ? $load : [continue]} }]] >= $clock_rewire_fanout} continue
     foreach held [list $net $parent $gate] { $held setDoNotTouch 0 }
     $clock disconnect
     $clock connect $parent

@@ -12,3 +12,9 @@ source [file join [file dirname [info script]] settings_low_power.tcl]
 set clock_round_keep   1
 set clock_rounds       6          ;# at most
 set clock_round_gain   0.001      ;# ns that a change must bring its branch nearer
+
+# ECO GATE CLOCKS
+# Release 1.6's first top moved seven late gates onto one branch buffer,
+# which then drove 12 pins against the kit's limit of 8 and came late
+# itself. A gate moves up only to a net with room under the limit.
+set clock_rewire_fanout $cts_cluster_size
