@@ -1,0 +1,34 @@
+# MEMORY TEST FAULT RUNS
+# The patched copy's sad_top runs its memory test once per fault, with the
+# fault model in place of the kit's SRAM models: every class of the table on
+# each of the 18 macros, then no fault, the kit's model, and the kit's model
+# in four states from X. The benches are built once in two states and each
+# run calls the binary. The target fails on any run whose fail flags,
+# done or refused differ from the table, and on any log line it cannot read.
+MBIST_FAULT_SRC     ?= build/mbist/src
+MBIST_FAULT_BUILD   ?= build/mbist/mbist_faults
+MBIST_FAULT_TABLE   ?= flow/mbist/fault/faults.csv
+MBIST_FAULT_JOBS    ?= 4
+MBIST_FAULT_TIMEOUT ?= 120
+MBIST_FAULT_DIR      = $(abspath $(MBIST_FAULT_BUILD))
+
+# Verilator as tb/run.sh builds the bench, with the release's clock periods
+# in the bench itself.
+MBIST_FAULT_VERILATE = verilator --binary --timing -Wno-fatal -j $(MBIST_FAULT_JOBS) -DFUNCTIONAL \
+                       --timescale 1ns/1ps --top-module fault_tb
+MBIST_FAULT_4STATE   = $(call sim_check,FILE_LIST,fault_tb,$(SIM_SEED)) -DFUNCTIONAL --timescale 1ns/1ps
+
+# The copy's own target builds it. Without one, this empty rule lets the
+# script report the missing copy as a failed check.
+$(MBIST_FAULT_SRC)/design.json:
+
+mbist-faults: SIM_THREADS = 1
+mbist-faults: $(MBIST_FAULT_SRC)/design.json
+	@test "$(VARIANT)" = mbist || { echo "CHECK mbist_faults FAIL needs VARIANT=mbist"; exit 1; }
+	$(PYTHON) flow/mbist/fault/faults.py $(MBIST_FAULT_BUILD) --design $(MBIST_FAULT_SRC)/design.json \
+	  --cells $(filter-out %_bm_bist.v,$(SIM_KIT_MODELS)) --macros $(filter %_bm_bist.v,$(SIM_KIT_MODELS)) \
+	  --model flow/mbist/fault/sram_fault.sv --bench flow/mbist/fault/fault_tb.sv \
+	  --build-command "$(MBIST_FAULT_VERILATE)" --four-state-command "$(MBIST_FAULT_4STATE)" \
+	  --table $(MBIST_FAULT_TABLE) --jobs $(MBIST_FAULT_JOBS) --timeout $(MBIST_FAULT_TIMEOUT)
+
+.PHONY: mbist-faults
