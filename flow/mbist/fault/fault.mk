@@ -12,9 +12,10 @@ MBIST_FAULT_JOBS    ?= 4
 MBIST_FAULT_TIMEOUT ?= 120
 MBIST_FAULT_DIR      = $(abspath $(MBIST_FAULT_BUILD))
 
-# Verilator as tb/run.sh builds the bench, with the release's clock periods
-# in the bench itself.
-MBIST_FAULT_VERILATE = verilator --binary --timing -Wno-fatal -j $(MBIST_FAULT_JOBS) -DFUNCTIONAL \
+# Verilator as tb/run.sh builds the bench, with assertions on, so that the
+# wrappers' own checks run too. The clock periods are the release's, set
+# in the bench.
+MBIST_FAULT_VERILATE = verilator --binary --timing --assert -Wno-fatal -j $(MBIST_FAULT_JOBS) -DFUNCTIONAL \
                        --timescale 1ns/1ps --top-module fault_tb
 MBIST_FAULT_4STATE   = $(call sim_check,FILE_LIST,fault_tb,$(SIM_SEED)) -DFUNCTIONAL --timescale 1ns/1ps
 
