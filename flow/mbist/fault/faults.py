@@ -100,7 +100,11 @@ def judge(job, status, log_text):
             problems.append("the bench was given another expectation")
         if result.group(5) != "PASS":
             problems.append(result.group(5)[5:])
-    detail = "" if flags is None else f"fail {flags:05x}, {results[0].group(4)} cycles"
+    detail = ""
+    if flags is not None:
+        detail = f"{results[0].group(4)} cycles"
+        if results[0].group(5) == "PASS":
+            detail = f"fail {flags:05x}, {detail}"
     if problems:
         return "FAIL", "; ".join([detail] + problems if detail else problems), flags
     return "PASS", detail, flags
