@@ -112,10 +112,11 @@ release_1_5 B          sad_top   sign-off         +0.077    0         +0.028    
 
 Records without a row judge the function, the project's checks or the
 hand-off rather than a layout: ``checks``, ``mutants``, ``eco1_rtl``,
-``antenna_1``, ``handoff_1``, ``handoff_2``, ``w1c_phase_1`` and
-``xreset_period_1``. The last reran the reset simulation of releases 1.0 to
-1.5 at their own core periods, on their release builds' netlists, first with
-the testbench change as a patch and then with it applied.
+``antenna_1``, ``handoff_1``, ``handoff_2``, ``w1c_phase_1``,
+``mbist_faults_1`` and ``xreset_period_1``. The last reran the reset
+simulation of releases 1.0 to 1.5 at their own core periods, on their
+release builds' netlists, first with the testbench change as a patch and
+then with it applied.
 
 In ``release_1_3``, rows A and B are the first release run of the 150 MHz
 grade at ``9d47e0d``, which failed sign-off on the testbench alone, and C
