@@ -44,3 +44,6 @@ endif
 ifeq ($(VARIANT),mbist)
 CHECK_EXTRA += mbist_ir
 endif
+
+# FAULT TEST
+-include flow/mbist/fault/fault.mk
