@@ -128,12 +128,17 @@ foreach lane $lanes {
 
 # CLOCK SINKS
 # Early and late arrival of the rising clk_core edge at every flop and SRAM
-# clock pin, at this corner. Clock gates are no sinks.
+# clock pin, at this corner. Clock gates are no sinks. An SRAM's BIST clock
+# pin is a sink where it is wired to the clock (release 1.6), and must be
+# tied off where it is not.
 if {[info exists ::env(FLAT_SINKS)]} {
   set sinks [open $::env(FLAT_SINKS) w]
   puts $sinks "# $mode $corner clocks $::env(FLAT_CLOCKS)"
   set pins [all_registers -clock_pins -rise_clock clk_core]
   foreach pin [get_pins -hierarchical */A_CLK] {
+    lappend pins $pin
+  }
+  foreach pin [get_pins -hierarchical */A_BIST_CLK] {
     lappend pins $pin
   }
   set head "(clk_core ^) r "
@@ -147,6 +152,13 @@ if {[info exists ::env(FLAT_SINKS)]} {
     dict set seen $name 1
     with_output_to_variable text {report_arrival -digits 4 $pin}
     set at [string first $head $text]
+    if {$at < 0 && [string match */A_BIST_CLK $name]} {
+      set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $drivers] && [string match *tie* [get_property [get_property [lindex $drivers 0] instance] ref_name]]} {
+        continue
+      }
+      error "no clk_core arrival at $name, which no tie cell drives"
+    }
     if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
       error "no clk_core arrival at $name"
     }

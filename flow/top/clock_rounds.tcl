@@ -384,6 +384,62 @@ for {set round 1} {$round <= $clock_rounds} {incr round} {
   route_changed $changed
 }
 
+# LEVEL OFFSET
+# The rounds move the top's mean, and the lanes' means with it only as far
+# as their pins move. In keep mode the delay line in front of the top's
+# tree and the lane branches are sized again on the extracted wires, as the
+# ECO sized them, and the change stays only if it brings the lane means
+# nearer the top's and moves no top sink more than 5 ps further out. The
+# sizes shift the top's whole tree against the lanes, so the sinks' spread
+# around the top's mean moves by a few picoseconds of wire either way.
+proc lane_offsets {} {
+  set top_mean [mean [dict values [clock_sinks slow]]]
+  set offsets {}
+  dict for {lane time} [lane_pins slow] {
+    dict lappend offsets [dict get $::lane_sides $lane] [expr {$time + [dict get $::lane_latency slow] - $top_mean}]
+  }
+  dict map {side values} $offsets { mean $values }
+}
+
+proc level_offset {{side both}} {
+  set offsets [lane_offsets]
+  if {$side eq "both"} { return [mean [dict values $offsets]] }
+  dict get $offsets $side
+}
+
+if {$clock_round_keep} {
+  set lane_sides {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $lane_master} continue
+    set tap [[[[$inst findITerm clk_core] getNet] getFirstOutput] getInst]
+    dict set lane_sides [$inst getName] [expr {[string match clock_lane_west* [$tap getName]] ? "west" : "east"}]
+  }
+  read_extracted_parasitics $::env(TOP_BUILD)/10_clock_round {slow fast} $::env(TOP_SDC_FUNC)
+  set sinks [clock_sinks slow]
+  set worst_before [furthest $sinks [dict keys $sinks]]
+  set offset_before [tcl::mathfunc::max {*}[lmap value [dict values [lane_offsets]] { expr {abs($value)} }]]
+  begin_layout_trial
+  remove_fill_cells
+  global_route -start_incremental
+  set delay_top [lmap inst [$block getInsts] { expr {[string match clock_delay_top* [$inst getName]] ? $inst : [continue]} }]
+  resize_for $delay_top {level_offset} {} $level_offset_limit
+  set changed $delay_top
+  foreach side {west east} {
+    set branch [lmap inst [$block getInsts] { expr {[string match clock_lane_$side* [$inst getName]] ? $inst : [continue]} }]
+    resize_for $branch [list level_offset $side] $lane_branch_cells
+    lappend changed {*}$branch
+  }
+  route_changed $changed
+  read_extracted_parasitics $::env(TOP_BUILD)/10_clock_round {slow fast} $::env(TOP_SDC_FUNC)
+  set sinks [clock_sinks slow]
+  set worst_after [furthest $sinks [dict keys $sinks]]
+  set offset_after [tcl::mathfunc::max {*}[lmap value [dict values [lane_offsets]] { expr {abs($value)} }]]
+  set keep [expr {$offset_after < $offset_before && $worst_after <= $worst_before + 0.005}]
+  puts [format "level offset: lanes %.3f ns off the top's mean, was %.3f; worst top sink %.3f ns, was %.3f; %s" \
+    $offset_after $offset_before $worst_after $worst_before [expr {$keep ? "kept" : "undone"}]]
+  end_layout_trial $keep
+}
+
 # HOLD
 # The moved clocks shift hold on the paths between their banks, so hold is
 # repaired once more on the extracted wires, with the ECO's margin.
