@@ -819,7 +819,9 @@ Otherwise the start is refused: MBIST_STATUS reads ``refused`` 1, the
 ``mbist_done`` event is set, and nothing else changes, so ``done`` and
 ``fail`` keep the last test's result and a running test goes on. An
 accepted start clears ``fail``, ``done`` and ``refused`` and sets
-``running``.
+``running``. ``fail`` reads 0 while a test runs and takes the test's flags
+when it ends. A start refused in the cycle in which a test ends leaves
+both ``done`` and ``refused`` set, with one event.
 
 From the edge that takes the start until the test ends:
 

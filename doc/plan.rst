@@ -1705,6 +1705,16 @@ reads it back, which gives F in release 1.6 and 7 in release 1.5, so the
 lockstep masks the read data of ID, and bit 3 of INT_ENABLE's read data
 after a write that sets it, and nothing else.
 
+The lane's load capture register and the two registers behind the core's
+copy of ``sts_busy`` are not in the idle list, so the last beat of a short
+line can still be written into a lane SRAM at the edge that takes the
+start. The lane's ``A_BIST_EN`` rises three edges later, through the spine
+register, the lane's port register and the controller's setup cycle, so
+that write ends two cycles before the macro's port changes. The end of the
+test is declared once all five controllers have been seen busy and then
+idle. There is no time-out, so a controller that never reports busy would
+hold ``running`` until a core reset.
+
 The function never reads an SRAM word that the current line has not
 written: a lane reads only the words of the line that its bank holds, and
 the merger only the slots that the fit unit has written. So no value that
