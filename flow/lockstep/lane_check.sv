@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Lane values of the new RTL against release 1.4's where they are read, and holds of the gated groups.
+// Lane values of the new RTL against the reference's where they are read, and holds of the gated groups.
 module lane_check #(
   parameter string LANE         = "u_lane0",
   parameter int    LAGS         = 17,
@@ -9,13 +9,14 @@ module lane_check #(
   parameter int    STAGES       = ($clog2(LAGS) + 1) / 2,
   parameter int    UPDATE_STAGE = STAGES + 4,
   parameter int    NODES        = 1,
-  parameter int    GROUPS       = LAGS + STAGES + 8
+  parameter int    GROUPS       = LAGS + STAGES + 8,
+  parameter string REFERENCE    = "release 1.4"
 ) (
   input logic                          clk,
   input logic                          go_on,
-  input logic                          rst_n,             // release 1.4's lane reset
+  input logic                          rst_n,             // the reference's lane reset
 
-  // release 1.4's markers
+  // the reference's markers
   input logic [3:0]                    kernel_pipe,
   input logic [UPDATE_STAGE:0]         last_pipe,
   input logic                          read_fire,
@@ -185,8 +186,9 @@ module lane_check #(
   realtime                     last_edge_time = 0.0;
 
   task automatic moved(int group, string old_value, string new_value);
-    fail("hold", $sformatf("%s changed at clk_core rising edge %0d (%0.3f ns), where release 1.4's %s is clear, from %s to %s",
-                           group_name(group), edges - 1, last_edge_time, marker_name(group), old_value, new_value));
+    fail("hold", $sformatf("%s changed at clk_core rising edge %0d (%0.3f ns), where %s's %s is clear, from %s to %s",
+                           group_name(group), edges - 1, last_edge_time, REFERENCE, marker_name(group), old_value,
+                           new_value));
   endtask
 
   always @(posedge clk) begin
@@ -343,8 +345,8 @@ module lane_check #(
         if (edges > 1 && edge_allow[g] === 1'b0) begin
           clocked++;
           if (pulses[g] != judged[g])
-            fail("gate", $sformatf("%s clocked at clk_core rising edge %0d, where release 1.4's %s is clear",
-                                   group_name(g), edges, marker_name(g)));
+            fail("gate", $sformatf("%s clocked at clk_core rising edge %0d, where %s's %s is clear",
+                                   group_name(g), edges, REFERENCE, marker_name(g)));
         end
         judged[g] = pulses[g];
       end

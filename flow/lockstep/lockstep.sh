@@ -18,9 +18,17 @@ stop() {
 # RENAMED COPIES AND WRAPPER
 # LOCKSTEP_HOLD adds the hold and gated clock checks, which follow the new
 # copy's gated groups and so need its gating.
+# LOCKSTEP_MASK_ID and LOCKSTEP_MASK_ENABLE_BIT excuse the new release's ID
+# and interrupt enable in read data, and the reference then drives the ports.
 hold=""
 [ -n "${LOCKSTEP_HOLD:-}" ] && hold="--hold"
-if ! ${PYTHON:-python3} flow/lockstep/pair.py $hold "$LOCKSTEP_REF" "$LOCKSTEP_NEW" "$BUILD" > "$BUILD/pair.log" 2>&1; then
+reference=${LOCKSTEP_REF_NAME:-release 1.4}
+mask=""
+if [ -n "${LOCKSTEP_MASK_ID:-}${LOCKSTEP_MASK_ENABLE_BIT:-}" ]; then
+  mask="--mask-id ${LOCKSTEP_MASK_ID:-} --mask-enable-bit ${LOCKSTEP_MASK_ENABLE_BIT:-}"
+fi
+if ! ${PYTHON:-python3} flow/lockstep/pair.py $hold $mask --reference-name "$reference" \
+     "$LOCKSTEP_REF" "$LOCKSTEP_NEW" "$BUILD" > "$BUILD/pair.log" 2>&1; then
   cat "$BUILD/pair.log"
   stop "$(tail -1 "$BUILD/pair.log")"
 fi
@@ -77,9 +85,13 @@ while read -r plusargs; do
   lanes=$(grep -m1 '^LOCKSTEP LANES PASS ' "$log" | sed 's/^LOCKSTEP LANES PASS //')
   difference=$(grep -m1 '^LOCKSTEP FAIL at ' "$log" | sed 's/^LOCKSTEP FAIL //')
 
-  # The lane line must say that the holds ran when they were asked for.
+  # The lane line must say that the holds ran, and the port line that the
+  # mask was in place, when they were asked for.
   if [ -n "$hold" ] && [ -n "$lanes" ] && ! echo "$lanes" | grep -q ' groups held at '; then
     lanes=""
+  fi
+  if [ -n "$mask" ] && ! echo "$compared" | grep -q ' masked at '; then
+    compared=""
   fi
 
   if [ $status -eq 0 ] && [ "$bench" = "bench PASS" ] && [ -n "$compared" ] && [ -n "$lanes" ] \
@@ -111,9 +123,11 @@ if [ $failed -gt 0 ]; then
   exit 1
 fi
 if [ -n "$hold" ]; then
-  holds="every gated group held and its clock shut where release 1.4 does not read it"
+  holds="every gated group held and its clock shut where $reference does not read it"
 else
   holds="hold checks off"
 fi
-echo "CHECK lockstep PASS $passed of $total runs, every output of sad_top equal at every edge of both clocks," \
+outside=""
+[ -n "$mask" ] && outside=" but the masked reads of ID and INT_ENABLE[$LOCKSTEP_MASK_ENABLE_BIT]"
+echo "CHECK lockstep PASS $passed of $total runs, every output of sad_top equal at every edge of both clocks$outside," \
   "lane values equal where read, $holds" | tee -a "$BUILD/summary.txt"

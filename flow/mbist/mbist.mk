@@ -37,3 +37,10 @@ mbist-patch:
 ifeq ($(VARIANT),mbist)
 GRADE_TOP_START := low-power-frozen-start
 endif
+
+# LOCKSTEP
+# With its memory test never started, release 1.6 must behave as release 1.5
+# at every port, so its project checks add the lockstep of both RTLs.
+ifeq ($(VARIANT),mbist)
+CHECK_EXTRA := lockstep
+endif
