@@ -70,10 +70,19 @@ low-power-ci:
 	unset LANE_BUILD TOP_BUILD TOP_LANE_VIEWS; \
 	$(MAKE) --no-print-directory VARIANT=low_power lane lane-check lane-early
 
+# Release 1.6's lane from the copy with the memory test patch through
+# placement, spare cells included, with its floorplan and scan check and
+# sign-off's early run, then the memory test's fault runs.
+mbist-ci:
+	unset LANE_BUILD TOP_BUILD TOP_LANE_VIEWS; \
+	$(MAKE) --no-print-directory VARIANT=mbist lane lane-check lane-early
+	unset LANE_BUILD TOP_BUILD TOP_LANE_VIEWS; \
+	$(MAKE) --no-print-directory VARIANT=mbist mbist-faults
+
 TEST_STEPS := test-model test-lane-bench test-top-units test-bench
 # The top's sign-off configuration reads the supply sources that its power
 # grid stage writes, so the flows run ahead of the sign-off steps.
-CI_STEPS   := $(TEST_STEPS) lane-ci top-ci compact-ci eco1-ci grade-ci eco2-ci low-power-ci signoff-top-function signoff-lane-function
+CI_STEPS   := $(TEST_STEPS) lane-ci top-ci compact-ci eco1-ci grade-ci eco2-ci low-power-ci mbist-ci signoff-top-function signoff-lane-function
 
 test:
 	sh flow/ci/run_steps.sh $(TEST_STEPS)
@@ -81,7 +90,7 @@ test:
 ci:
 	sh flow/ci/run_steps.sh $(CI_STEPS)
 
-.PHONY: compact-ci eco1-ci grade-ci eco2-ci low-power-ci test ci test-model test-lane-bench test-top-units test-bench signoff-top-function signoff-lane-function
+.PHONY: compact-ci eco1-ci grade-ci eco2-ci low-power-ci mbist-ci test ci test-model test-lane-bench test-top-units test-bench signoff-top-function signoff-lane-function
 
 # SIGN-OFF OF BOTH LEVELS
 # Rebuilds the lane and the top to GDS, ECOs included, runs the full
