@@ -108,6 +108,7 @@ low_power_1 C          sad_top   sign-off         +0.077    0         +0.028    
 lockstep_2             sad_top   RTL simulation
 release_1_5 A          sad_lane  sign-off         +0.297    0         +0.106    3         0      366,766     22,774
 release_1_5 B          sad_top   sign-off         +0.077    0         +0.028    1         0      307,777     14,547
+lockstep_3             sad_top   RTL simulation
 =====================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======
 
 Records without a row judge the function, the project's checks or the
@@ -156,3 +157,7 @@ Row ``lockstep_2`` runs release 1.5's RTL through the lockstep with the
 compares inside the lanes and the checks of the gated groups, and the
 check on copies of release 1.5's RTL with one gate or marker changed. It
 reaches no layout either.
+
+Row ``lockstep_3`` judges the lockstep of release 1.6 against release 1.5,
+with its read mask, on stand-in copies of release 1.5's RTL, and reaches no
+layout.

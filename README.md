@@ -104,6 +104,7 @@ module.
 - `make release`: `make signoff` under sign-off's release bars, then `make handoff`, the hand-off views of both levels with a manifest of hashes, read back by their own check.
 - `make power-breakdown`: sign-off's power of the lane and of the block by class, unit and register group from the variant's sign-off runs (`VARIANT=eco2` for release 1.4), failing unless it adds up to sign-off's power within 0.5% (`runs/power_1_4.rst`).
 - `make lockstep VARIANT=low_power`, `make lockstep-mutants VARIANT=low_power`, `make xreset-periods`, `make mutant-94-proof`: release 1.5's RTL in lockstep with 1.4's (records `lockstep_1`, `lockstep_2`), its listed mutants through the lockstep, the reset simulation of every release at its own period, and the proof of mutant 94, outside CI.
+- `make lockstep VARIANT=mbist`: release 1.6's RTL in lockstep with 1.5's under release 1.5's testbench, with the read data of ID and INT_ENABLE[3] masked (record `lockstep_3`), outside CI and among release 1.6's project checks.
 - `make ci`: the test command of CI (`.ci/run`), described below.
 
 | `VARIANT` | Release | Builds in | Its own stages |
@@ -117,9 +118,10 @@ module.
 
 CI runs `make test`, then the flows through placement with their floorplan,
 scan and constraint checks and sign-off's early runs for both levels of
-release 1.0, the compact lane and top, the grade's lane and release 1.5's
-lane from its low-power copy, and the equivalence proofs of release 1.0's
-placed netlists. It adds sign-off's groups that need only the sources
+release 1.0, the compact lane and top, the grade's lane, release 1.5's
+lane from its low-power copy and release 1.6's lane from its memory test
+copy with the memory test's fault runs, and the equivalence proofs of
+release 1.0's placed netlists. It adds sign-off's groups that need only the sources
 (lock, design, bench, coverage, mutants) at both levels, and the lock,
 design and bench groups of releases 1.2's and 1.4's tops on their patched
 sources, after release 1.3's top is built through its power grid. CI leaves out the compact top's early run, the proofs
