@@ -10,13 +10,14 @@
 # 1.4's in the cycles in which they are read. LOCKSTEP_HOLD adds the checks
 # that each gated group of the new copy holds and its clock stays shut
 # where release 1.4 does not read it. They name release 1.5's gated clocks,
-# so they are on by default for VARIANT=low_power only, and must be off for
-# a new copy without that gating.
+# so they are on by default for VARIANT=low_power and VARIANT=mbist only,
+# and must be off for a new copy without that gating.
 #
 # VARIANT=mbist runs release 1.6 against release 1.5 under release 1.5's
 # testbench. Release 1.6 reads its own ID, and INT_ENABLE keeps a fourth bit,
 # so ahb_hrdata may differ in exactly those reads and the reference drives
-# the ports.
+# the ports. The lane checks follow release 1.5's markers, and release 1.6
+# keeps its gating while the memory test never starts.
 ifeq ($(VARIANT),mbist)
 LOCKSTEP_REF             ?= build/low_power/src
 LOCKSTEP_NEW             ?= build/mbist/src
@@ -31,7 +32,7 @@ LOCKSTEP_NEW      ?= build/low_power/src
 LOCKSTEP_BUILD    ?= $(RESULT_ROOT)/lockstep$(if $(filter 4,$(LOCKSTEP_STATES)),_4state)
 LOCKSTEP_TIMEOUT  ?= 300
 LOCKSTEP_CONTINUE ?=
-LOCKSTEP_HOLD     ?= $(if $(filter low_power,$(VARIANT)),1)
+LOCKSTEP_HOLD     ?= $(if $(filter low_power mbist,$(VARIANT)),1)
 LOCKSTEP_DIR       = $(abspath $(LOCKSTEP_BUILD))
 
 # The new copy's own target, where one exists, builds it first. Without one,
