@@ -158,6 +158,6 @@ compares inside the lanes and the checks of the gated groups, and the
 check on copies of release 1.5's RTL with one gate or marker changed. It
 reaches no layout either.
 
-Row ``lockstep_3`` judges the lockstep of release 1.6 against release 1.5,
-with its read mask, on stand-in copies of release 1.5's RTL, and reaches no
-layout.
+Row ``lockstep_3`` runs release 1.6's RTL through the lockstep against
+release 1.5 with its read mask, and judges the check on stand-in copies of
+release 1.5's RTL. It reaches no layout.

@@ -11,21 +11,55 @@ release 1.5's locked testbench at 6.666 ns. It compares all ten outputs at
 every edge of both clocks and masks only those two reads.
 
 Every run was made on 3 threads in two states, with ``flow/lockstep`` as
-committed at ``d00cb3c``. The reference is ``build/low_power/src``, which
+committed at ``d00cb3c``, whose hold checks were still off by default
+with ``VARIANT=mbist``. The reference is ``build/low_power/src``, which
 ``make lockstep VARIANT=mbist`` builds first through a make call of its
 own with ``VARIANT=low_power``, from the three released patches.
 
 Release 1.6
 -----------
 
-``eco/mbist.patch`` was not committed when these runs were made, so
-``make lockstep VARIANT=mbist`` stops before it compares anything, as a
-check that cannot run must::
+``eco/mbist.patch`` as committed at ``9dbbb57`` changes the RTL and
+``design.json`` but leaves ``tb/sad_tb.f`` with release 1.5's 20 RTL
+files. The lockstep takes each copy's RTL from that list, so ``make
+lockstep VARIANT=mbist`` fails at the bench build, 1.3 s after it starts::
 
-   make: *** No rule to make target 'eco/mbist.patch', needed by 'build/mbist/src.stamp'.  Stop.
+   %Error-MODMISSING: .../mbist/lockstep/new/rtl/lane/sad_lane.sv:480:3: Cannot find file containing module: 'mbist_controller'
+   %Error-MODMISSING: .../mbist/lockstep/new/rtl/top/sad_top.sv:490:3: Cannot find file containing module: 'mbist_control'
+   CHECK lockstep FAIL bench build failed, see /work/lock/build/mbist/lockstep/build.log
 
-Release 1.6's own run is still to be made. Until then the check was judged
-on the stand-in copies below.
+Release 1.6's own ``tb/run.sh`` builds from the same list, so the patch
+must add ``rtl/common/mbist_controller.sv`` and ``rtl/top/mbist_control.sv``
+to ``tb/sad_tb.f``. We added those two lines in a copy of
+``build/mbist/src`` (``build/scratch16/mbist``, not committed) and ran::
+
+   make lockstep VARIANT=mbist LOCKSTEP_NEW=build/scratch16/mbist LOCKSTEP_BUILD=build/scratch16/lockstep_mbist [LOCKSTEP_HOLD=1]
+
+Release 1.6 passed all twelve runs, with the compares inside the lanes,
+and again with the hold and gate checks::
+
+   test=regs,sad_high                     PASS  22.07 s  bench PASS, 10 outputs equal at 67135 clk_core and 44752 clk_ahb edges, ahb_hrdata masked at 95 edges in ID reads and 30 in INT_ENABLE[3] reads, 4 lanes, 489424 values equal where read, hold checks off
+   test=resets,limit_resets,run_resets    PASS  11.44 s  bench PASS, 10 outputs equal at 32974 clk_core and 21981 clk_ahb edges, ahb_hrdata masked at 520 edges in ID reads and 0 in INT_ENABLE[3] reads, 4 lanes, 1293038 values equal where read, hold checks off
+   CHECK lockstep PASS 12 of 12 runs, every output of sad_top equal at every edge of both clocks but the masked reads of ID and INT_ENABLE[3], lane values equal where read, every gated group held and its clock shut where release 1.5 does not read it
+
+Only the regs run and the resets run read ID or INT_ENABLE. Every run
+counted the same edges and lane values as release 1.5 against release 1.4
+in the same build folder, and the hold run the same group edges.
+
+===========================  ==============  ==============  ============
+Run (``build/scratch16``)    Bench build     Twelve runs     Total
+===========================  ==============  ==============  ============
+``lockstep_mbist``           76 s            171 s           247 s
+``lockstep_mbist_hold``      75 s            187 s           263 s
+===========================  ==============  ==============  ============
+
+Since that run the hold and gate checks are on by default with
+``VARIANT=mbist`` (``LOCKSTEP_HOLD=1``), as with ``VARIANT=low_power``.
+
+A copy of release 1.6 that holds ``rf_ready`` low one cycle longer after
+reset (``build/scratch16/mbist_ready_late``) failed all twelve runs::
+
+   test=workload                          FAIL   0.03 s  bench no verdict, first difference at 106.656 ns, clk_core falling edge 16: rf_ready reference 1'h1, new 1'h0
 
 The mask
 --------
@@ -68,7 +102,7 @@ still be exactly the pair above at every masked edge.
 Stand-in copies
 ---------------
 
-Until ``eco/mbist.patch`` was committed, the check was judged on copies of
+Before ``eco/mbist.patch`` was committed, the check was judged on copies of
 release 1.5's ``build/low_power/src`` in ``build/scratch16``. The copy
 ``good`` changes only ``ahb_regs`` as release 1.6 will: ID 5AD0_0102 and a
 4-bit INT_ENABLE, whose bit 3 reaches no interrupt. Each other copy adds
@@ -121,6 +155,9 @@ Not checked
 * Release 1.5's testbench holds ``scan_en``, ``test_mode`` and ``scan_in``
   low, so the wrappers' ``A_BIST_EN`` gating by ``test_mode`` and the scan
   paths through the new flops are never compared.
+* ``make lockstep VARIANT=mbist`` on the committed patch. It fails at the
+  bench build until ``tb/sad_tb.f`` lists the two new files, and release
+  1.6 passed only in the copy that adds them.
 * Four states. Every run here was in two states, from zeros.
 * The lockstep does not judge release 1.6's registers against their
   specification. A new copy that never sets INT_ENABLE[3] reads as release

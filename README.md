@@ -104,7 +104,7 @@ module.
 - `make release`: `make signoff` under sign-off's release bars, then `make handoff`, the hand-off views of both levels with a manifest of hashes, read back by their own check.
 - `make power-breakdown`: sign-off's power of the lane and of the block by class, unit and register group from the variant's sign-off runs (`VARIANT=eco2` for release 1.4), failing unless it adds up to sign-off's power within 0.5% (`runs/power_1_4.rst`).
 - `make lockstep VARIANT=low_power`, `make lockstep-mutants VARIANT=low_power`, `make xreset-periods`, `make mutant-94-proof`: release 1.5's RTL in lockstep with 1.4's (records `lockstep_1`, `lockstep_2`), its listed mutants through the lockstep, the reset simulation of every release at its own period, and the proof of mutant 94, outside CI.
-- `make lockstep VARIANT=mbist`: release 1.6's RTL in lockstep with 1.5's under release 1.5's testbench, with the read data of ID and INT_ENABLE[3] masked (record `lockstep_3`), outside CI and among release 1.6's project checks.
+- `make lockstep VARIANT=mbist`: release 1.6's RTL in lockstep with 1.5's under release 1.5's testbench, with the read data of ID and INT_ENABLE[3] masked, the lane compares and the hold and gate checks (record `lockstep_3`), outside CI and among release 1.6's project checks.
 - `make ci`: the test command of CI (`.ci/run`), described below.
 
 | `VARIANT` | Release | Builds in | Its own stages |
