@@ -110,6 +110,7 @@ release_1_5 A          sad_lane  sign-off         +0.297    0         +0.106    
 release_1_5 B          sad_top   sign-off         +0.077    0         +0.028    1         0      307,777     14,547
 mutant_0_2             sad_lane  RTL (lane)
 clock_rounds_1         sad_top   routing          +0.053    0         +0.018              0      307,699
+lockstep_3             sad_top   RTL simulation
 =====================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======
 
 Records without a row judge the function, the project's checks or the
@@ -169,3 +170,7 @@ Row ``lockstep_2`` runs release 1.5's RTL through the lockstep with the
 compares inside the lanes and the checks of the gated groups, and the
 check on copies of release 1.5's RTL with one gate or marker changed. It
 reaches no layout either.
+
+Row ``lockstep_3`` runs release 1.6's RTL through the lockstep against
+release 1.5 with its read mask, and judges the check on stand-in copies of
+release 1.5's RTL. It reaches no layout.

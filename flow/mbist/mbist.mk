@@ -39,10 +39,12 @@ GRADE_TOP_START := low-power-frozen-start
 endif
 
 # PROJECT CHECKS
-# The memory test accesses every SRAM on every cycle, so each level's static
+# With its memory test never started, release 1.6 must behave as release 1.5
+# at every port, so its project checks add the lockstep of both RTLs. The
+# memory test accesses every SRAM on every cycle, so each level's static
 # drop is checked once more with that activity.
 ifeq ($(VARIANT),mbist)
-CHECK_EXTRA += mbist_ir
+CHECK_EXTRA := lockstep mbist_ir
 endif
 
 # FAULT TEST
