@@ -153,3 +153,23 @@ Not covered
 * Refused starts, resets during the test and ``test_mode``, which the
   project's testbench covers.
 * The fault model runs in two states only. Only the kit's model runs in four.
+
+The committed patch
+-------------------
+
+``make mbist-faults VARIANT=mbist`` ran again at ``22b95b5`` on the
+committed RTL part of ``eco/mbist.patch`` (commit ``9dbbb57``, the same
+RTL as the file above) and passed in 40 s from an empty folder::
+
+    CHECK mbist_faults PASS 147 of 147 runs: 8 fault classes on 18 macros, no fault on the fault model and on the kit's model
+
+Sign-off's mutant draw of release 1.6's lane left one survivor, mutant 12,
+``bist_fail <= 1'b1`` inverted in the 256x48 wrapper, so that a mismatch
+never sets the flag. No run of the project's testbench has a faulty macro,
+so the testbench cannot see it. The same target on a copy of the patched
+sources with that one line edited (``MBIST_FAULT_SRC`` naming the copy, not
+committed) kills it: every fault on a lane macro went unflagged, and the
+merger's runs and the clean runs passed::
+
+    mbist_faults: mask_u_lane3.g_bank[1].u_tracking (address 127 bit 47): 6175 cycles; fail 00000, expected 08000
+    CHECK mbist_faults FAIL 19 of 147 runs: 8 fault classes on 18 macros, no fault on the fault model and on the kit's model
