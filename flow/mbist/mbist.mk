@@ -42,10 +42,14 @@ endif
 # With its memory test never started, release 1.6 must behave as release 1.5
 # at every port, so its project checks add the lockstep of both RTLs. The
 # memory test accesses every SRAM on every cycle, so each level's static
-# drop is checked once more with that activity.
+# drop is checked once more with that activity, and the fault runs show
+# that each macro's flag catches its own faults.
 ifeq ($(VARIANT),mbist)
-CHECK_EXTRA := lockstep mbist_ir
+CHECK_EXTRA := lockstep mbist_ir mbist_faults
 endif
 
 # FAULT TEST
 -include flow/mbist/fault/fault.mk
+
+check-mbist_faults: mbist-faults
+.PHONY: check-mbist_faults
