@@ -70,12 +70,8 @@ reason = "the slave has no wait states and always answers OKAY, as the AHB-Lite 
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot",
-         "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
-         "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
-         "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]",
-         "ahb_hwdata[31]"]
-reason = "the register map uses only word addresses and the written bits of CTRL, SAD_LIMIT, INT_STATUS and INT_ENABLE, and the slave needs neither the burst type, the protection bits nor the sequential transfer type"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
+reason = "the register map uses only word addresses, and the slave needs neither the burst type, the protection bits nor the sequential transfer type; every write data bit is read, since the memory test's start key takes bits 31 to 16"
 
 # CROSSINGS
 [[crossing]]
@@ -102,5 +98,5 @@ reason = "acknowledge of a handshake, and the flag that the core holds a valid c
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config.held_data*", "u_status_mirror.u_handshake.held_data*", "u_mbist_start.held_data*"]
+from = ["u_config.held_data*", "u_status_mirror.u_handshake.held_data*"]
 reason = "held stable from the request until the acknowledge, and captured only once the synchronized request has arrived"

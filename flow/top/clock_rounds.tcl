@@ -455,6 +455,13 @@ foreach inst [$block getInsts] {
 remove_fill_cells
 global_route -start_incremental
 repair_hold clock $eco_hold_margin $hold_buffer_percent
+
+# The hold cells put in front of an SRAM's address pins slew more slowly than
+# the macro's Liberty allows, so in keep mode slew and load are repaired once
+# more before the changed cells are routed.
+if {$clock_round_keep} {
+  repair_design {*}$::env(PNR_REPAIR_DESIGN_ARGS)
+}
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -18,3 +18,9 @@ set clock_round_gain   0.001      ;# ns that a change must bring its branch near
 # which then drove 12 pins against the kit's limit of 8 and came late
 # itself. A gate moves up only to a net with room under the limit.
 set clock_rewire_fanout $cts_cluster_size
+
+# CLOCK BRANCH CELLS
+# A leaf sized down to buf_2 to slow its bank drove eight flops 160 um away
+# at 158 ps of slew at the typical corner, over sign-off's 150 ps, so the
+# branches of release 1.6 size between buf_4 and buf_16.
+set clock_branch_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
