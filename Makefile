@@ -194,6 +194,7 @@ $(LANE_BUILD)/5_place.def.stamp: $(LANE_BUILD)/5_place.odb $(LANE_FLOW)/write_de
 LANE_CORNER_FILES := $(LANE_FLOW)/corners.tcl $(LANE_FLOW)/hold.tcl flow/common/rc.tcl $(LANE_SETTINGS_FILES) $(LANE_SDC_ALL) $(LANE_VIEWS) \
                      $(KIT_FAST_LIB) $(LANE_SRAM_FAST_LIB) $(KIT_RC) $(PNR_AFTER_SDC) $(PNR_PROCS) flow/common/parasitics.tcl
 $(LANE_BUILD)/6_cts.stamp: $(LANE_BUILD)/5_place.odb $(LANE_FLOW)/cts.tcl $(LANE_FLOW)/clock_report.tcl $(LANE_FLOW)/sram_clock.tcl \
+                           flow/common/bist_clock.tcl \
                            $(LANE_FLOW)/report.tcl $(LANE_CORNER_FILES) FORCE
 	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
 $(LANE_BUILD)/7_route.stamp: $(LANE_BUILD)/6_cts.odb $(LANE_FLOW)/route.tcl flow/common/decap.tcl $(LANE_CORNER_FILES) FORCE

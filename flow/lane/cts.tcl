@@ -14,6 +14,10 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # most.
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers \
   {*}[clock_tree_limits $cts_max_skew]
+if {[info exists bist_clock_joined]} {
+  source flow/common/bist_clock.tcl
+  join_bist_clocks
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -10,3 +10,8 @@ set pin_groups {
   mbist   mbist_*
   scan    scan_*,test_mode
 }
+
+# SRAM BIST CLOCKS
+# Each macro's BIST clock pin is put back onto its functional clock pin's
+# net after the tree is built, so that both pins of a macro have one arrival.
+set bist_clock_joined 1

@@ -43,7 +43,7 @@ proc align_sram_clocks {insert update} {
       set y [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
       set y [expr {[$pin yMin] > $middle ? $y - 2 * $::sram_halo : $y + 2 * $::sram_halo}]
       set buffer [insert_buffer -buffer_cell [lindex $::sram_clock_cells 0] \
-        -load_pins [get_pins [$inst getName]/A_CLK] \
+        -load_pins [get_pins [expr {[info exists ::bist_clock_joined] ? [sram_clock_pins $inst] : "[$inst getName]/A_CLK"}]] \
         -location [list $x $y] -buffer_name sram_clock -net_name sram_clock]
     }
     if {$buffer eq ""} {

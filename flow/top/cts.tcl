@@ -151,6 +151,10 @@ foreach inst [$block getInsts] {
 }
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers \
   {*}[clock_tree_limits $cts_max_skew]
+if {[info exists bist_clock_joined]} {
+  source flow/common/bist_clock.tcl
+  join_bist_clocks
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -228,7 +232,8 @@ foreach side {west east} {
 # the lead.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
-  lappend delay {*}[delay_line [$inst getName]/A_CLK [list sram_lead [$inst getName]] clock_delay_sram]
+  set pins [expr {[info exists bist_clock_joined] ? [sram_clock_pins $inst] : "[$inst getName]/A_CLK"}]
+  lappend delay {*}[delay_line $pins [list sram_lead [$inst getName]] clock_delay_sram]
 }
 
 hold_trunk [concat $trunk $delay] [concat $trunk_nets [lmap cell $delay { output_net $cell }]]

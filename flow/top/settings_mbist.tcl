@@ -24,3 +24,8 @@ set clock_rewire_fanout $cts_cluster_size
 # at 158 ps of slew at the typical corner, over sign-off's 150 ps, so the
 # branches of release 1.6 size between buf_4 and buf_16.
 set clock_branch_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# SRAM BIST CLOCKS
+# Each macro's BIST clock pin is put back onto its functional clock pin's
+# net after the tree is built, so that both pins of a macro have one arrival.
+set bist_clock_joined 1

@@ -137,7 +137,7 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_place.stamp
 	$(call top_stage,place)
 
 # CLOCK TREE AND TIMING REPAIR
-$(TOP_BUILD)/6_cts.stamp: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl flow/common/parasitics.tcl flow/common/rc.tcl $(TOP_FLOW)/hold.tcl \
+$(TOP_BUILD)/6_cts.stamp: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl flow/common/bist_clock.tcl $(TOP_FLOW)/corners.tcl flow/common/parasitics.tcl flow/common/rc.tcl $(TOP_FLOW)/hold.tcl \
                           $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/domains.tcl $(TOP_FLOW)/report.tcl \
                           $(TOP_SETTINGS_FILES) $(TOP_SDC_ALL) $(PNR_AFTER_SDC) $(PNR_PROCS) $(TOP_LANE_FAST_LIB) $(TOP_SRAM_FAST_LIB) FORCE
 	$(call stamp,$(PNR_RUN) $(PNR_REPAIR_DESIGN_ARGS))
