@@ -1774,7 +1774,11 @@ Timing, clock and layout
   which grows from 87 to 93 pins of its 100 slots.
 * Clock: the 18 ``A_BIST_CLK`` pins are new clock sinks on the net of their
   macro's ``A_CLK``, so the clock report counts two pins a macro at one
-  arrival. About 150 new flops a lane and 120 in the top join the trees.
+  arrival. The tree builder clusters the two pins of a macro apart and gave
+  each BIST pin a leaf of its own, up to 0.19 ns off the top's mean in the
+  first layouts, so both levels put the BIST pin back onto its functional
+  pin's net after the tree is built, and the SRAM clock buffer (lane) or
+  delay line (top) drives both. About 150 new flops a lane and 120 in the top join the trees.
   The lane's trunk keeps its 1.6 ns latency.
 * Routing: each macro has 109 BIST pins (8 address, 48 data, 48 mask,
   ``MEN``, ``WEN``, ``REN``, ``EN``, ``CLK``) on its pin edge beside the
