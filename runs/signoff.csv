@@ -51,6 +51,21 @@ sad_lane_low_power,setup_slack_ns,0.297332
 sad_lane_low_power,synth_cells,18420
 sad_lane_low_power,timed_endpoints,14631
 sad_lane_low_power,wire_length_um,1.18972e+06
+sad_lane_mbist,bench_cycles_per_result,29
+sad_lane_mbist,bench_mbist_cycles,6175
+sad_lane_mbist,cell_area_um2,376940
+sad_lane_mbist,core_area_um2,1.05105e+06
+sad_lane_mbist,die_area_um2,1.07991e+06
+sad_lane_mbist,excepted_endpoints,4
+sad_lane_mbist,exceptions,4
+sad_lane_mbist,hold_slack_ns,0.101839
+sad_lane_mbist,max_delays_ns,6.441
+sad_lane_mbist,period_ns,6.666
+sad_lane_mbist,power_mw,28.7173
+sad_lane_mbist,setup_slack_ns,0.342057
+sad_lane_mbist,synth_cells,18986
+sad_lane_mbist,timed_endpoints,15995
+sad_lane_mbist,wire_length_um,1.2869e+06
 sad_top,bench_cycles_per_result,29
 sad_top,cell_area_um2,289807
 sad_top,core_area_um2,6.21673e+06
@@ -135,3 +150,18 @@ sad_top_low_power,setup_slack_ns,0.077029
 sad_top_low_power,synth_cells,7949
 sad_top_low_power,timed_endpoints,18827
 sad_top_low_power,wire_length_um,1.94806e+06
+sad_top_mbist,bench_cycles_per_result,29
+sad_top_mbist,bench_mbist_cycles,6175
+sad_top_mbist,cell_area_um2,324090
+sad_top_mbist,core_area_um2,5.45452e+06
+sad_top_mbist,die_area_um2,5.69994e+06
+sad_top_mbist,excepted_endpoints,5103
+sad_top_mbist,exceptions,12
+sad_top_mbist,hold_slack_ns,0.036374
+sad_top_mbist,max_delays_ns,13.107
+sad_top_mbist,period_ns,6.666
+sad_top_mbist,power_mw,135.959
+sad_top_mbist,setup_slack_ns,0.269565
+sad_top_mbist,synth_cells,8461
+sad_top_mbist,timed_endpoints,20228
+sad_top_mbist,wire_length_um,2.12976e+06
