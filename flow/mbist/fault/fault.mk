@@ -33,3 +33,19 @@ mbist-faults: $(MBIST_FAULT_SRC)/design.json
 	  --table $(MBIST_FAULT_TABLE) --jobs $(MBIST_FAULT_JOBS) --timeout $(MBIST_FAULT_TIMEOUT)
 
 .PHONY: mbist-faults
+
+# MUTANTS
+# Mutants of sign-off's lane draw that the fault runs must kill. Each is
+# made from a fresh copy of the patched sources by checked line edits, and
+# the target fails when a mutant's outcome or sign differs from its row.
+# An unedited copy runs first and must pass.
+MBIST_MUTANT_LIST  ?= flow/mbist/fault/mutants.csv
+MBIST_MUTANT_BUILD ?= build/mbist/fault_mutants
+MBIST_MUTANTS      ?=
+
+mbist-fault-mutants: $(MBIST_FAULT_SRC)/design.json
+	@test "$(VARIANT)" = mbist || { echo "CHECK mbist_fault_mutants FAIL needs VARIANT=mbist"; exit 1; }
+	$(PYTHON) flow/mbist/fault/mutants.py $(MBIST_MUTANT_LIST) --base $(MBIST_FAULT_SRC) \
+	  --build $(MBIST_MUTANT_BUILD) --make "$(MAKE)" --mutants "$(MBIST_MUTANTS)"
+
+.PHONY: mbist-fault-mutants
