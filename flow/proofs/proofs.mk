@@ -190,3 +190,117 @@ mutant-2-scan-enable: $(LANE_PROOF_COPY)
 
 .PHONY: lane-proof-variant mutant-0-proof mutant-0-proof-bad mutant-0-scan-enable
 .PHONY: mutant-2-proof mutant-2-proof-bad mutant-2-scan-enable
+
+# RELEASE 1.6 LANE MUTANTS
+# Mutants 20, 24 and 96 of sign-off's lane draw, against the copy with the
+# memory test patch, which only VARIANT=mbist builds.
+MBIST_PROOF_SRC  := build/mbist/src
+MBIST_PROOF_ROOT := build/mbist/proofs
+MBIST_PROOF_LANE := $(MBIST_PROOF_SRC)/rtl/lane/sad_lane.sv
+MBIST_PROOF_SRAM := $(MBIST_PROOF_SRC)/rtl/common/sram_256x48.sv
+MBIST_PROOF_COPY := $(if $(filter mbist,$(VARIANT)),$(MBIST_PROOF_SRC)/design.json,mbist-proof-variant)
+
+mbist-proof-variant:
+	@echo "release 1.6's mutants read the copy in $(MBIST_PROOF_SRC): run them with VARIANT=mbist"; exit 1
+
+# Mutant 20: A_REN held high. Mutant 24: A_BIST_REN held high during BIST
+# writes. Both take the wrapper header of mutant 2.
+MUTANT_20_EDIT := --line 45 --expect ".A_REN       (~write)," --old "(~write)" --new "(MUTANT ? 1'b1 : ~write)"
+MUTANT_24_EDIT := --line 55 --expect ".A_BIST_REN  (bist_access && !bist_write)," \
+                  --old "!bist_write" --new "(MUTANT ? 1'b1 : !bist_write)"
+
+# Failing inputs: each mutant with the read marker of its own port also set
+# on writes, so that the register takes the written word.
+MARKER_LINE := read_done <= (enable && !write) || (bist_access && !bist_write);
+FUNCTIONAL_MARKER_EDIT := --line 68 --expect "$(MARKER_LINE)" --old "(enable && !write)" \
+                          --new "(enable && (MUTANT ? 1'b1 : !write))"
+BIST_MARKER_EDIT       := --line 68 --expect "$(MARKER_LINE)" --old "(bist_access && !bist_write)" \
+                          --new "(bist_access && (MUTANT ? 1'b1 : !bist_write))"
+
+# Mutant 96: test_start loads mbist_start at every edge and has no reset.
+MUTANT_96_BLOCK := --line 469 --expect "always_ff @(posedge clk_core or negedge rst_core_n)" --old "always_ff" \
+                   --new "always_ff @(posedge clk_core) test_start <= mbist_start; always_ff"
+MUTANT_96_RESET := --line 471 --expect "test_start <= 1'b0;" --old "test_start <= 1'b0;" --new ";"
+MUTANT_96_LOAD  := --line 475 --expect "test_start <= mbist_start;" --old "test_start <= mbist_start;" --new ";"
+
+# $(1) work folder, $(2) edits of the wrapper copy after the header
+define bist_sram_mutant
+	$(PYTHON) $(PROOF_FLOW)/mutate.py $(MBIST_PROOF_SRAM) $(1)/sram_256x48_mutant.sv $(MUTANT_2_HEADER)
+	$(foreach edit,$(2),$(PYTHON) $(PROOF_FLOW)/mutate.py $(1)/sram_256x48_mutant.sv $(1)/sram_256x48_mutant.sv $($(edit))
+	)
+endef
+
+BIST_SRAM_FILES := $(MBIST_PROOF_SRAM) $(MBIST_PROOF_SRC)/rtl/common/clock_gate.sv \
+                   $(addprefix $(PROOF_FLOW)/,sram_bist.sby sram_bist_miter.sv mbist_models.sv initial_step.v)
+LANE_START_FILES := $(MBIST_PROOF_LANE) $(addprefix $(MBIST_PROOF_SRC)/rtl/,lane/lag_unit.sv lane/lane_compare.sv \
+                    common/sram_256x48.sv common/clock_gate.sv common/skid_buffer.sv common/mbist_controller.sv) \
+                    $(addprefix $(PROOF_FLOW)/,lane_start.sby lane_start_miter.sv mbist_models.sv initial_step.v reset_edge.v)
+
+# $(1) work folder, $(2) mutant edits, $(3) task of sram_bist.sby, $(4)
+# proved or counterexample
+define bist_sram_proof
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp $(BIST_SRAM_FILES) $(1)/
+	$(call bist_sram_mutant,$(1),$(2))
+	$(call lane_proof,$(1),sram_bist.sby,$(3),sram_bist_miter.sv,$(4))
+endef
+
+# Mutants 20 and 24 are proved at the wrapper's ports, read_data and
+# bist_fail, with test_enable and test_mode low and under the port rule of
+# the harness. A BIST access is made only with the BIST enable high, which
+# mutant-96-proof shows for the lane's controller, and a functional access
+# only with it low, which the top's start rule gives.
+mutant-20-proof: $(MBIST_PROOF_COPY)
+	$(call bist_sram_proof,$(MBIST_PROOF_ROOT)/mutant_20,MUTANT_20_EDIT,functional,proved)
+
+mutant-20-proof-bad: $(MBIST_PROOF_COPY)
+	$(call bist_sram_proof,$(MBIST_PROOF_ROOT)/functional_marker,MUTANT_20_EDIT FUNCTIONAL_MARKER_EDIT,functional,counterexample)
+
+mutant-24-proof: $(MBIST_PROOF_COPY)
+	$(call bist_sram_proof,$(MBIST_PROOF_ROOT)/mutant_24,MUTANT_24_EDIT,functional,proved)
+
+mutant-24-proof-bad: $(MBIST_PROOF_COPY)
+	$(call bist_sram_proof,$(MBIST_PROOF_ROOT)/bist_marker,MUTANT_24_EDIT BIST_MARKER_EDIT,functional,counterexample)
+
+# With test_enable free the register loads at every edge and the copies
+# part, and without the port rule a read marker of one port meets a write
+# on the other. Every run must end in a counterexample.
+mutant-20-scan-enable: $(MBIST_PROOF_COPY)
+	$(call bist_sram_proof,$(MBIST_PROOF_ROOT)/mutant_20_scan_enable,MUTANT_20_EDIT,scan_enable,counterexample)
+	$(call bist_sram_proof,$(MBIST_PROOF_ROOT)/mutant_20_any_port,MUTANT_20_EDIT,any_port,counterexample)
+
+mutant-24-scan-enable: $(MBIST_PROOF_COPY)
+	$(call bist_sram_proof,$(MBIST_PROOF_ROOT)/mutant_24_scan_enable,MUTANT_24_EDIT,scan_enable,counterexample)
+	$(call bist_sram_proof,$(MBIST_PROOF_ROOT)/mutant_24_any_port,MUTANT_24_EDIT,any_port,counterexample)
+
+# $(1) work folder
+define lane_start_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp $(LANE_START_FILES) $(1)/
+	$(PYTHON) $(PROOF_FLOW)/mutate.py $(MBIST_PROOF_LANE) $(1)/sad_lane_mutant.sv $(MUTANT_96_BLOCK) --module sad_lane sad_lane_mutant
+	$(PYTHON) $(PROOF_FLOW)/mutate.py $(1)/sad_lane_mutant.sv $(1)/sad_lane_mutant.sv $(MUTANT_96_RESET)
+	$(PYTHON) $(PROOF_FLOW)/mutate.py $(1)/sad_lane_mutant.sv $(1)/sad_lane_mutant.sv $(MUTANT_96_LOAD)
+endef
+
+# Mutant 96 is proved on the lane pair with scan_en and test_mode low,
+# every core reset spanning a rising clock edge and mbist_start low during
+# it. The same target proves the controller's half of the port rule and
+# must reach a BIST access under the same assumptions.
+mutant-96-proof: $(MBIST_PROOF_COPY)
+	$(call lane_start_copy,$(MBIST_PROOF_ROOT)/mutant_96)
+	$(call lane_proof,$(MBIST_PROOF_ROOT)/mutant_96,lane_start.sby,functional,lane_start_miter.sv,proved)
+	$(call lane_proof,$(MBIST_PROOF_ROOT)/mutant_96,lane_start.sby,port_rule,lane_start_miter.sv,proved)
+	$(call lane_proof,$(MBIST_PROOF_ROOT)/mutant_96,lane_start.sby,reach,lane_start_miter.sv,counterexample)
+
+# Either reset assumption dropped: a start at the reset's last edge, or a
+# reset with no edge, which leaves the power-up or last value in place, must
+# give a counterexample.
+mutant-96-proof-bad: $(MBIST_PROOF_COPY)
+	$(call lane_start_copy,$(MBIST_PROOF_ROOT)/mutant_96_bad)
+	$(call lane_proof,$(MBIST_PROOF_ROOT)/mutant_96_bad,lane_start.sby,start_in_reset,lane_start_miter.sv,counterexample)
+	$(call lane_proof,$(MBIST_PROOF_ROOT)/mutant_96_bad,lane_start.sby,no_edge,lane_start_miter.sv,counterexample)
+
+.PHONY: mbist-proof-variant mutant-20-proof mutant-20-proof-bad mutant-24-proof mutant-24-proof-bad
+.PHONY: mutant-20-scan-enable mutant-24-scan-enable mutant-96-proof mutant-96-proof-bad
