@@ -352,3 +352,40 @@ The top's run caught 30 of 30, two more proved equivalent, and 18
 of 20, with the survivors 90 and 94 of release 1.4's draw (section Release
 1.4), since the top's own RTL is release 1.4's.
 
+
+Release 1.6
+-----------
+
+Release 1.6's lane (``sad_lane_mbist``, run ``signoff_lane_full``,
+``VARIANT=mbist``) drew its mutants from the copy with the memory test
+patch. It caught 27 of 30 and 18 of 20, against bars of 85% and 70%, with
+the lane bank testbench counted. At a release, which leaves that testbench
+out, control is 17 of 20 (85%), because lane 92 is caught by it alone. The
+check proved mutants 15, 22 and 107 equivalent and set 0, 6, 103, 105 and
+109 aside by its rule. Mutants 9 and 29, and 101 and 111 in control, hung
+the ``resets`` run, which counts as caught.
+
+The five survivors are settled in run ``mutants_1_6``:
+
+======  ==========================================  ===============================  ==============================
+Mutant  Change                                      Run or target                    Verdict
+======  ==========================================  ===============================  ==============================
+12      ``bist_fail <= 1'b1`` inverted in bank 0's  ``make mbist-fault-mutants``     killed, 32 of 147 fault runs
+        reference wrapper                                                            fail
+20      ``A_REN`` held high during functional       ``make mutant-20-proof``         equivalent at the wrapper's
+        writes                                                                       ports, under the port rule
+24      ``A_BIST_REN`` held high during BIST        ``make mutant-24-proof``         equivalent at the wrapper's
+        writes                                                                       ports, under the port rule
+96      ``test_start`` without its reset            ``make mutant-96-proof``         equivalent on the lane pair,
+                                                                                     under the reset rule
+112     ``A_BIST_EN`` low in the setup cycle and    ``make mbist-fault-mutants``     killed by the wrappers'
+        rising with the first access                                                 ``A_BIST_EN`` check, 147 of 147
+======  ==========================================  ===============================  ==============================
+
+Every target needs ``VARIANT=mbist``. The port rule is that a BIST access
+is made only with the BIST enable high, which the lane's controller is
+proved to keep, and a functional access only with it low, which rests on
+the top's rule that a test starts only with the block idle. The reset rule
+is that every core reset spans a clock edge and holds ``mbist_start`` low,
+as the top's spine register does. Each target was seen to fail on a
+doctored input.

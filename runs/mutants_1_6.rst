@@ -1,0 +1,243 @@
+Mutants of release 1.6's lane
+=============================
+
+Release 1.6 gives each lane a memory test controller (``mbist_controller``)
+that drives the BIST ports of the lane's four SRAM wrappers with access
+codes. Each ``sram_256x48`` wrapper selects the macro's BIST port with
+``A_BIST_EN`` (the controller's enable unless ``test_mode`` is 1), loads its
+output register on the edge after a functional or a BIST read, and compares
+the register with the expected word two cycles after a BIST read. A
+mismatch sets the wrapper's ``bist_fail``, which holds until the next start
+or a core reset. The lane takes ``mbist_start`` into ``test_start``, a
+register next to its pin, and the controller reads nothing else of the lane.
+
+Sign-off's lane draw of release 1.6 (run ``signoff_lane_full``,
+``VARIANT=mbist``) left five survivors, three in the draw over all modules
+and two in control logic. This record settles each of them. The RTL is the
+copy that ``make build/mbist/src/design.json VARIANT=mbist`` builds, whose
+21 RTL files have the same SHA-256 as the inputs of sign-off's report.
+
+Survivors
+---------
+
+======  =======  =========================  ================================================
+Mutant  Draw     Line                       Change
+======  =======  =========================  ================================================
+12      all      ``sram_256x48`` 110        ``bist_fail <= 1'b1`` inverted in
+                                            ``g_bank[0].u_reference``, so a mismatch never
+                                            sets the flag
+20      all      ``sram_256x48`` 45         ``~write`` held at 1, so ``A_REN`` is high
+                                            during functional writes (write-through)
+24      all      ``sram_256x48`` 55         ``!bist_write`` held at 1, so ``A_BIST_REN`` is
+                                            high during BIST writes
+96      control  ``sad_lane`` 469           ``test_start`` without its reset
+112     control  ``mbist_controller`` 187   ``phase == PHASE_SETUP`` held at 0 in
+                                            ``bist_enable``, so ``A_BIST_EN`` falls after
+                                            the start cycle and rises again with the first
+                                            BIST access
+======  =======  =========================  ================================================
+
+Sign-off's mutant runs read the RTL without assertions, so the wrapper's
+check on ``A_BIST_EN`` could not stop 112 there. No run of the project's
+testbench has a faulty macro, so none can see 12.
+
+Fault runs
+----------
+
+``make mbist-fault-mutants VARIANT=mbist`` makes each mutant of
+``flow/mbist/fault/mutants.csv`` from a fresh copy of ``build/mbist/src``
+and runs the memory test fault runs (run ``mbist_faults_1``) on it, with
+assertions on. Every edit names its line as it must read, so a moved or
+changed line stops the run. As in the lockstep's list, a wrapper or
+controller copy takes a ``MUTANT`` parameter and the lane sets it in the
+instance that sign-off names, so mutant 12 acts on bank 0's reference
+wrapper of each lane and 112 on the lanes' controllers and not the top's.
+An unedited copy runs first and must pass 147 of 147.
+
+A mutant listed as killed must fail the fault runs, and at least one
+failing run must show the row's sign (``fail 00000, expected`` for 12, the
+wrapper's message for 112), so that a broken copy or bench cannot pass for
+a kill::
+
+   copy   listed lives  seen lives  as listed PASS 147 of 147 runs: 8 fault classes on 18 macros, no fault on the fault model and on the kit's model
+   12     listed killed seen killed as listed 32 of 147 runs failed, 32 with 'fail 00000, expected', first sa0_u_lane0.g_bank[0].u_reference
+   112    listed killed seen killed as listed 147 of 147 runs failed, 147 with 'A_BIST_EN changed next to an SRAM access', first sa0_u_lane0.g_bank[0].u_reference
+   CHECK mbist_fault_mutants PASS 3 of 3 as listed, the plain copy included
+
+Mutant 12 fails exactly the 32 runs whose fault sits in bank 0's reference
+macro of a lane (8 classes on 4 lanes), for example
+``fail 00000, expected 00001``. Mutant 112 fails every run, the clean ones
+too, at the first cycle of the test::
+
+   [377000] %Error: sram_256x48.sv:139: Assertion failed in fault_tb.dut.u_lane0.g_bank[0].u_reference: A_BIST_EN changed next to an SRAM access
+
+The four-state run of the kit's model went on to the end and still read
+``fail 00000``, so the assertion is the only thing that stops 112. The
+target took 110 s on 4 jobs for the three copies.
+
+With 12 listed as ``lives`` in a scratch copy of the list, the target failed
+as it must::
+
+   12     listed lives  seen killed MISSED    32 of 147 runs failed, 32 with 'fail 00000, expected', first sa0_u_lane0.g_bank[0].u_reference
+   CHECK mbist_fault_mutants FAIL 1 of 2 as listed, the plain copy included
+
+Mutants 20 and 24
+-----------------
+
+Both mutants change only a read enable of the macro, which the kit's model
+does not use to write the array. A write with the read enable high puts the
+written word, merged under the mask, on the macro output. The wrapper's
+register loads only on the edge after a read, and a read replaces the word
+on the output first, so the written word never reaches ``read_data``. This
+holds only while each read marker meets a read on the selected port. With
+the inputs free it does not. A BIST read while ``A_BIST_EN`` is low, or a
+functional read while it is high, loads the register with whatever the
+macro output holds, and the copies then part at ``read_data`` (the
+``any_port`` runs below).
+
+``flow/proofs/sram_bist_miter.sv`` holds the released wrapper beside the
+mutated copy on the same inputs and asserts that ``read_data`` and
+``bist_fail`` are equal in every step. The assumptions:
+
+=========================  ================================================
+Item                       Model or assumption
+=========================  ================================================
+SRAM macro                 the kit's port behaviour with both ports:
+                           ``A_BIST_EN`` selects the pins, a read loads the
+                           array's word, a write with the read enable high
+                           loads the written word merged under the mask,
+                           otherwise the output holds
+                           (``flow/proofs/mbist_models.sv``).
+SRAM array                 not modelled. A free word at each step stands for
+                           the array's word at the selected address, the same
+                           in both copies, since both write their arrays
+                           alike.
+Power-up                   both copies start alike at free values.
+``test_enable``            low (functional mode).
+``test_mode``              low. It is 1 only in the scan modes.
+Port rule                  a BIST access only with ``bist_enable`` high, and a
+                           functional access only with it low.
+The wrapper's own check    removed, not assumed.
+=========================  ================================================
+
+The first half of the port rule is a property of the lane's controller,
+proved by ``mutant-96-proof`` (below) in every step from reset, with
+``mbist_start`` free outside resets. The second half is not a property of the lane alone, which
+would let a start arrive while it processes a line. The top gives it,
+because it takes a start only with the block idle and holds ``rf_ready`` low
+until the test ends (the interface specification, section Memory test).
+The test itself needs the same rule, since a functional access during it
+would disturb the words under test.
+
+* **Mutant 20** (``make mutant-20-proof VARIANT=mbist``, 1 s): proved.
+* **Mutant 24** (``make mutant-24-proof VARIANT=mbist``, 2 s): proved.
+
+After Yosys drops what the assertions do not read, each AIG has 348
+inputs, 431 latches and 3,367 AND gates. ABC's pdr proved both, and z3
+replays counterexamples.
+
+With ``test_enable`` free the register loads at every edge and takes the
+written word, and without the port rule a read marker of one port meets a
+write on the other. ``make mutant-20-scan-enable`` and
+``make mutant-24-scan-enable`` run both and require counterexamples, which
+came at step 3 in all four runs. Neither input is functional, so no test
+was added.
+
+Mutant 96
+---------
+
+The released ``test_start`` is cleared by ``rst_core_n`` and otherwise takes
+``mbist_start`` at every edge. The mutant takes ``mbist_start`` at every
+edge, in reset too. Its only reader is the controller, which is itself
+held in reset, and whose gate is open in reset whatever ``start`` is. The
+two differ at the release only if the reset spanned no clock edge or
+``mbist_start`` was 1 at its last edge. In the top, ``mbist_start`` comes
+from a spine register that ``core_rst_n`` clears, the net that also resets
+the lanes, so it is 0 through every reset. A reset must last at least 4
+cycles with the clock running (the specification, section Resets).
+
+``flow/proofs/lane_start_miter.sv`` puts the released lane beside the
+mutated one, made by checked edits that move ``test_start`` into a block of
+its own without reset. It asserts that the controller's outputs and
+``mbist_busy`` are equal in every step. These are all that ``test_start``
+reaches. The assumptions are ``rst_core_n`` low in the first step,
+``scan_en`` and ``test_mode`` low, every core reset spanning at least one
+rising edge of ``clk_core`` (``flow/proofs/reset_edge.v``), and
+``mbist_start`` low while ``rst_core_n`` is low. Every other lane input is
+free.
+
+``make mutant-96-proof VARIANT=mbist`` proves the pair equal (9 s) and, on
+the released lane, that the controller makes a BIST access only with its
+enable high (1 s). Its third run must reach a BIST access under the same
+assumptions, which it did at step 10. The AIG of the pair has 393 inputs,
+174 latches and 1,971 AND gates. ``make mutant-96-proof-bad`` drops one
+reset assumption at a time, and both runs end in a counterexample: a start
+at the last edge of a reset (step 3), and a reset with no edge, which keeps
+the register's power-up value (step 2). We take 96 as equivalent for the
+lane in the top, under these two stated reset conditions.
+
+Failing runs
+------------
+
+Each proof target was also run once with a doctored edit in place of its
+mutant's, given on the make command line, and failed:
+
+=====================  ===========================================  ==========================
+Target                 Edit                                         Result
+=====================  ===========================================  ==========================
+``mutant-20-proof``    functional read marker also set on writes    ``CHECK mutant_20 FAIL``
+``mutant-24-proof``    BIST read marker also set on BIST writes     ``CHECK mutant_24 FAIL``
+``mutant-96-proof``    ``test_start`` loads ``mbist_start`` or the  ``CHECK mutant_96 FAIL``
+                       reset at every edge
+=====================  ===========================================  ==========================
+
+The targets ``mutant-20-proof-bad`` and ``mutant-24-proof-bad`` run each
+harness on the mutant with its port's read marker also set on writes,
+under the same assumptions, and both end in a counterexample at step 3::
+
+   functional_marker: step 3: assert (released_read_data == mutant_read_data);
+   CHECK functional_marker PASS counterexample at step 3
+   bist_marker: step 3: assert (released_read_data == mutant_read_data);
+   CHECK bist_marker PASS counterexample at step 3
+
+Runs
+----
+
+==============================  ====================================  ======
+Run                             Result                                Time
+==============================  ====================================  ======
+``mbist-fault-mutants``         12 and 112 killed, plain copy passes  110 s
+``mutant_20``                   proved (abc pdr)                      1 s
+``functional_marker``           counterexample, step 3                1 s
+``mutant_20_scan_enable``       counterexample, step 3                1 s
+``mutant_20_any_port``          counterexample, step 3                1 s
+``mutant_24``                   proved (abc pdr)                      2 s
+``bist_marker``                 counterexample, step 3                1 s
+``mutant_24_scan_enable``       counterexample, step 3                1 s
+``mutant_24_any_port``          counterexample, step 3                1 s
+``mutant_96`` pair              proved (abc pdr)                      9 s
+``mutant_96`` port rule         proved (abc pdr)                      1 s
+``mutant_96`` reach             BIST access reached, step 10          2 s
+``mutant_96_bad`` start         counterexample, step 3                1 s
+``mutant_96_bad`` no edge       counterexample, step 2                1 s
+==============================  ====================================  ======
+
+The model checker is SymbiYosys 0.68 on Yosys 0.69 with the built-in
+SystemVerilog reader, with ``multiclock on``. No proof came near its limit
+of 900 s.
+
+Not covered
+-----------
+
+* The functional half of the port rule in the lane. The proofs of 20 and
+  24 assume it, and it rests on the top's start rule, which no proof here
+  covers.
+* ``test_mode`` high and ``scan_en`` high, and any start from a state loaded
+  by the scan chains.
+* Mutant 96 on a lane whose ``mbist_start`` is high during a reset, or
+  whose reset spans no clock edge. The mutant then starts a test that the
+  lane does not.
+* The gate-level netlist and the macro's timing. The claims are about the
+  RTL.
+* Sign-off's draw was not run again. Its report still lists the five
+  survivors, since sign-off reads neither the fault runs nor the proofs.
