@@ -16,12 +16,27 @@ module merger_miter (
   input  logic [1:0][31:0] array_word,       // [buffer], the word at a read address
   input  logic [1:0][31:0] released_other,   // [buffer], any output after no read
   input  logic [1:0][31:0] mutant_other
+`ifdef MBIST_PORTS
+  ,
+  input  logic            test_mode,
+  input  logic            bist_enable,
+  input  logic            bist_access,
+  input  logic            bist_write,
+  input  logic [7:0]      bist_address,
+  input  logic [1:0]      bist_data_code,
+  input  logic [1:0]      bist_mask_code,
+  input  logic            bist_compare,
+  input  logic [1:0]      bist_expect_code,
+  input  logic            bist_clear
+`endif
 );
 
   logic [1:0][3:0] released_slot_free, mutant_slot_free;
   logic            released_out_valid, mutant_out_valid;
   logic [31:0]     released_out_data,  mutant_out_data;
   logic            released_out_last,  mutant_out_last;
+  logic [1:0]      released_bist_fail, mutant_bist_fail;
+  logic            released_empty,     mutant_empty;
 
   merger u_released (
     .clk, .rst_n, .test_enable,
@@ -32,6 +47,13 @@ module merger_miter (
     .out_ready,
     .out_data  (released_out_data),
     .out_last  (released_out_last)
+`ifdef MBIST_PORTS
+    ,
+    .test_mode, .bist_enable, .bist_access, .bist_write, .bist_address, .bist_data_code,
+    .bist_mask_code, .bist_compare, .bist_expect_code, .bist_clear,
+    .bist_fail (released_bist_fail),
+    .empty     (released_empty)
+`endif
   );
 
   merger_mutant u_mutant (
@@ -43,6 +65,13 @@ module merger_miter (
     .out_ready,
     .out_data  (mutant_out_data),
     .out_last  (mutant_out_last)
+`ifdef MBIST_PORTS
+    ,
+    .test_mode, .bist_enable, .bist_access, .bist_write, .bist_address, .bist_data_code,
+    .bist_mask_code, .bist_compare, .bist_expect_code, .bist_clear,
+    .bist_fail (mutant_bist_fail),
+    .empty     (mutant_empty)
+`endif
   );
 
   logic first;
@@ -123,6 +152,15 @@ module merger_miter (
     end
   end
 
+`ifdef MBIST_PORTS
+  for (genvar b = 0; b < 2; b++) begin : gen_start_compare
+    always_comb
+      if (first)
+        assume (`SAME(gen_buffer[b].u_sram.u_cg_compare.u_cell.state) && `SAME(gen_buffer[b].u_sram.expect_first)
+                && `SAME(gen_buffer[b].u_sram.expect_second));
+  end
+`endif
+
   for (genvar e = 0; e < 4; e++) begin : gen_start_entry
     always_comb
       if (first)
@@ -136,6 +174,14 @@ module merger_miter (
     assume (!test_enable);
 `endif
 
+  // MEMORY TEST IDLE
+  // The proof covers line traffic, so the BIST port stays off. test_mode is
+  // 1 only in the scan modes.
+`ifdef MBIST_PORTS
+  always_comb
+    assume (!test_mode && !bist_enable && !bist_access);
+`endif
+
   // PORTS
   always_comb begin
     assert (released_slot_free == mutant_slot_free);
@@ -143,6 +189,51 @@ module merger_miter (
     assert (released_out_data == mutant_out_data);
     assert (released_out_last == mutant_out_last);
   end
+
+`ifdef MBIST_PORTS
+  always_comb begin
+    assert (released_bist_fail == mutant_bist_fail);
+    assert (released_empty == mutant_empty);
+  end
+`endif
+
+  // LEMMAS
+  // Only the macros' outputs and the wrapper registers behind them may part,
+  // and only where no read of theirs is on its way to the FIFO. Asserting
+  // the rest equal lets the model checker close the induction sooner. They
+  // are checked, not assumed, so they cannot make the proof pass.
+`ifdef LEMMAS
+  always_comb begin
+    assert (`SAME(slot_used) && `SAME(slot_done) && `SAME(slot_count));
+    assert (`SAME(drain_buffer) && `SAME(drain_lane) && `SAME(drain_depth));
+    assert (`SAME(return1_valid) && `SAME(return1_buffer) && `SAME(return1_last));
+    assert (`SAME(return2_valid) && `SAME(return2_buffer) && `SAME(return2_last));
+    assert (`SAME(fifo_write) && `SAME(fifo_read) && `SAME(fifo_count) && `SAME(fifo_entry));
+    assert (`SAME(u_out_skid.out_valid) && `SAME(u_out_skid.spare_valid) && `SAME(u_out_skid.in_ready));
+    assert (`SAME(u_out_skid.spare_flags) && `SAME(u_out_skid.spare_payload));
+    assert (`SAME(u_out_skid.out_flags) && `SAME(u_out_skid.out_payload));
+    assert (`SAME(u_cg_drain.u_cell.state));
+    assert (`SAME(u_out_skid.u_cg_spare.u_cell.state) && `SAME(u_out_skid.u_cg_out.u_cell.state));
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : gen_lemma_buffer
+    always_comb begin
+      if (u_released.return1_valid && u_released.return1_buffer == 1'(b))
+        assert (`SAME(gen_buffer[b].u_sram.u_macro.word));
+      if (u_released.return2_valid && u_released.return2_buffer == 1'(b))
+        assert (`SAME(gen_buffer[b].u_sram.read_data));
+    end
+    for (genvar i = 0; i < 4; i++) begin : gen_lemma_lane
+      always_comb
+        assert (`SAME(gen_slot_buffer[b].gen_slot_lane[i].u_cg_count.u_cell.state));
+    end
+  end
+
+  for (genvar e = 0; e < 4; e++) begin : gen_lemma_entry
+    always_comb
+      assert (`SAME(gen_fifo[e].u_cg_entry.u_cell.state));
+  end
+`endif
 
   // MACRO WRITES
   // Both copies must write the same words, or their arrays would part.

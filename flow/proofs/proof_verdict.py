@@ -9,12 +9,14 @@ USAGE = "usage: proof_verdict.py NAME LOG HARNESS proved|counterexample"
 
 # Counterexample targets of each harness
 TARGETS = {
-    "merger_miter.sv": r"assert \(released_(slot_free|out_valid|out_data|out_last) == mutant_\1\);",
+    "merger_miter.sv": r"assert \(released_(slot_free|out_valid|out_data|out_last|bist_fail|empty) == mutant_\1\);",
     "lane_miter.sv": r"assert \(released_(ld_ready|res_valid|res_data|res_last|sts_busy|sts_error|scan_out) == mutant_\1\);",
     "sram_miter.sv": r"assert \(released_read_data == mutant_read_data\);",
     "sram_bist_miter.sv": r"assert \(released_(read_data|bist_fail) == mutant_\1\);",
     "lane_start_miter.sv": r"assert \((`CONTROLLER\(u_released\) == `CONTROLLER\(u_mutant\)|released_mbist_busy == "
                            r"mutant_mbist_busy|!u_released\.bist_access)\);",
+    "controller_miter.sv": r"assert \(released_(busy|bist_enable|access|write|address|data_code|mask_code|compare|"
+                           r"expect_code|clear) == mutant_\1\);",
     "lane_read_check.sv": r"assert \((u_lane\.last_read == \(u_lane\.read_count == 5'\(u_lane\.READS - 1\)\)|!u_lane\.last_read)\);",
 }
 

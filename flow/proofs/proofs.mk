@@ -302,5 +302,70 @@ mutant-96-proof-bad: $(MBIST_PROOF_COPY)
 	$(call lane_proof,$(MBIST_PROOF_ROOT)/mutant_96_bad,lane_start.sby,start_in_reset,lane_start_miter.sv,counterexample)
 	$(call lane_proof,$(MBIST_PROOF_ROOT)/mutant_96_bad,lane_start.sby,no_edge,lane_start_miter.sv,counterexample)
 
+# RELEASE 1.6 TOP MUTANTS
+# Mutant 95 is release 1.4's mutant 94 on the merger that gained the BIST
+# ports and the empty flag. The harness is merger_miter.sv with MBIST_PORTS,
+# which also compares bist_fail and empty and keeps the BIST port off.
+MBIST_PROOF_MERGER := $(MBIST_PROOF_SRC)/rtl/top/merger.sv
+MBIST_MERGER_FILES := $(addprefix $(MBIST_PROOF_SRC)/rtl/common/,sram_256x32.sv clock_gate.sv skid_buffer.sv) \
+                      $(addprefix $(PROOF_FLOW)/,merger_bist.sby merger_miter.sv merger_models.sv initial_step.v)
+
+MUTANT_95_EDIT := --line 145 --expect "assign take_read  = issue && drain_buffer == 1'(b);" \
+                  --old "issue && drain_buffer == 1'(b)" --new "issue && (b == 0 || drain_buffer == 1'(b))"
+MBIST_SELECT_INVERTED_EDIT := --line 238 --expect "fifo_entry[e] <= {return2_last, read_data[return2_buffer]};" \
+                              --old "read_data[return2_buffer]" --new "read_data[!return2_buffer]"
+
+# $(1) work folder, $(2) edit, $(3) task of merger_bist.sby, $(4) proved or
+# counterexample
+define mbist_merger_proof
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp $(MBIST_PROOF_MERGER) $(MBIST_MERGER_FILES) $(1)/
+	$(PYTHON) $(PROOF_FLOW)/mutate.py $(MBIST_PROOF_MERGER) $(1)/merger_mutant.sv $(2) --module merger merger_mutant
+	$(call lane_proof,$(1),merger_bist.sby,$(3),merger_miter.sv,$(4))
+endef
+
+mutant-95-proof: $(MBIST_PROOF_COPY)
+	$(call mbist_merger_proof,$(MBIST_PROOF_ROOT)/mutant_95,$(MUTANT_95_EDIT),lemmas,proved)
+
+mutant-95-proof-bad: $(MBIST_PROOF_COPY)
+	$(call mbist_merger_proof,$(MBIST_PROOF_ROOT)/select_inverted,$(MBIST_SELECT_INVERTED_EDIT),functional,counterexample)
+
+# With test_enable free the copies part, as for mutant 94.
+mutant-95-scan-enable: $(MBIST_PROOF_COPY)
+	$(call mbist_merger_proof,$(MBIST_PROOF_ROOT)/mutant_95_scan_enable,$(MUTANT_95_EDIT),scan_enable,counterexample)
+
+.PHONY: mutant-95-proof mutant-95-proof-bad mutant-95-scan-enable
+
+# Mutant 27 compares element with 7 where the controller decodes element 5
+# as a read. It is proved at the controller's ports for every input, so it
+# holds in every instance.
+MBIST_PROOF_CONTROLLER := $(MBIST_PROOF_SRC)/rtl/common/mbist_controller.sv
+CONTROLLER_FILES := $(MBIST_PROOF_CONTROLLER) $(MBIST_PROOF_SRC)/rtl/common/clock_gate.sv \
+                    $(addprefix $(PROOF_FLOW)/,controller.sby controller_miter.sv mbist_models.sv initial_step.v)
+
+MUTANT_27_EDIT := --line 71 --expect "else if (element == 3'd5)" --old "3'd5" --new "3'd7"
+
+# Failing input: element 0 decoded as a read.
+FIRST_ELEMENT_READ_EDIT := --line 70 --expect "operation_write = 1'b1;" --old "1'b1" --new "1'b0"
+
+# $(1) work folder, $(2) edit, $(3) proved or counterexample
+define controller_proof
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp $(CONTROLLER_FILES) $(1)/
+	$(PYTHON) $(PROOF_FLOW)/mutate.py $(MBIST_PROOF_CONTROLLER) $(1)/mbist_controller_mutant.sv $(2) \
+	  --module mbist_controller mbist_controller_mutant
+	$(call lane_proof,$(1),controller.sby,functional,controller_miter.sv,$(3))
+endef
+
+mutant-27-proof: $(MBIST_PROOF_COPY)
+	$(call controller_proof,$(MBIST_PROOF_ROOT)/mutant_27,$(MUTANT_27_EDIT),proved)
+
+mutant-27-proof-bad: $(MBIST_PROOF_COPY)
+	$(call controller_proof,$(MBIST_PROOF_ROOT)/first_element_read,$(FIRST_ELEMENT_READ_EDIT),counterexample)
+
+.PHONY: mutant-27-proof mutant-27-proof-bad
+
 .PHONY: mbist-proof-variant mutant-20-proof mutant-20-proof-bad mutant-24-proof mutant-24-proof-bad
 .PHONY: mutant-20-scan-enable mutant-24-scan-enable mutant-96-proof mutant-96-proof-bad
