@@ -49,3 +49,36 @@ mbist-fault-mutants: $(MBIST_FAULT_SRC)/design.json
 	  --build $(MBIST_MUTANT_BUILD) --make "$(MAKE)" --mutants "$(MBIST_MUTANTS)"
 
 .PHONY: mbist-fault-mutants
+
+# UNIT TEST MUTANTS
+# Mutant 103 of sign-off's top draw drops a memory test start that the
+# crossing did not take in its first cycle. Sign-off's runs leave out the
+# top's unit tests, whose AHB bench models the pending flag. The unedited
+# copy must pass them and the mutant must fail the AHB bench on mbist_send.
+MBIST_UNIT_BUILD ?= build/mbist/unit_mutants
+MUTANT_103_EDIT  := --line 95 --expect "assign mbist_pending_next = mbist_pending ? !mbist_start : mbist_write && !mbist_waiting;" \
+                    --old "!mbist_start" --new "!1'b1"
+
+mbist-unit-mutants: $(MBIST_FAULT_SRC)/design.json
+	@test "$(VARIANT)" = mbist || { echo "CHECK mbist_unit_mutants FAIL needs VARIANT=mbist"; exit 1; }
+	rm -rf $(MBIST_UNIT_BUILD)
+	mkdir -p $(MBIST_UNIT_BUILD)/copy $(MBIST_UNIT_BUILD)/103
+	cp -r $(MBIST_FAULT_SRC)/rtl $(MBIST_FAULT_SRC)/tb $(MBIST_UNIT_BUILD)/copy/
+	cp -r $(MBIST_FAULT_SRC)/rtl $(MBIST_FAULT_SRC)/tb $(MBIST_UNIT_BUILD)/103/
+	$(PYTHON) flow/proofs/mutate.py $(MBIST_UNIT_BUILD)/103/rtl/top/ahb_regs.sv $(MBIST_UNIT_BUILD)/103/rtl/top/ahb_regs.sv \
+	  $(MUTANT_103_EDIT)
+	BUILD=$(abspath $(MBIST_UNIT_BUILD))/copy/units sh $(MBIST_UNIT_BUILD)/copy/tb/top_units/run.sh \
+	  > $(MBIST_UNIT_BUILD)/copy.log 2>&1; echo "exit $$?" >> $(MBIST_UNIT_BUILD)/copy.log
+	BUILD=$(abspath $(MBIST_UNIT_BUILD))/103/units sh $(MBIST_UNIT_BUILD)/103/tb/top_units/run.sh \
+	  > $(MBIST_UNIT_BUILD)/103.log 2>&1; echo "exit $$?" >> $(MBIST_UNIT_BUILD)/103.log
+	@cat $(MBIST_UNIT_BUILD)/copy.log; grep "ERROR mbist_send" $(MBIST_UNIT_BUILD)/103/units/ahb.log | head -2; \
+	cat $(MBIST_UNIT_BUILD)/103.log
+	@faults=; \
+	grep -q '^exit 0$$' $(MBIST_UNIT_BUILD)/copy.log || faults="$$faults; the unedited copy fails its unit tests"; \
+	grep -q '^FAIL ahb, see' $(MBIST_UNIT_BUILD)/103.log || faults="$$faults; mutant 103 passes the AHB bench"; \
+	grep -q 'ERROR mbist_send' $(MBIST_UNIT_BUILD)/103/units/ahb.log || faults="$$faults; mutant 103 fails without the mbist_send sign"; \
+	for test in fit cdc ingress; do grep -q "^PASS $$test$$" $(MBIST_UNIT_BUILD)/103.log || faults="$$faults; mutant 103 fails $$test"; done; \
+	if [ -z "$$faults" ]; then echo "CHECK mbist_unit_mutants PASS 103 killed by the AHB bench, the unedited copy passes"; \
+	else echo "CHECK mbist_unit_mutants FAIL$${faults#;}"; exit 1; fi
+
+.PHONY: mbist-unit-mutants
