@@ -36,6 +36,7 @@ sad_top    a7488f2 (release 1.1)      30 of 30     19 of 20         90
 sad_top    1c38f18 (first ECO)        30 of 30     19 of 20         90
 sad_top    6d8ef32 (release 1.4)      30 of 30     18 of 20         90, 94 (94 proved, below)
 sad_top    1ea808f (release 1.5)      30 of 30     18 of 20         90, 94 (as release 1.4)
+sad_top    release 1.6, top draw      29 of 30     16 of 20         27, 90, 91, 95, 103 (settled below)
 sad_lane   f660b3c                    26 of 30     18 of 20         3, 4, 6, 13, 92, 110
 sad_lane   c78b4e3                    29 of 30     19 of 20         3, 92
 sad_lane   working tree at a18461f    29 of 30     20 of 20         3
@@ -380,6 +381,26 @@ Mutant  Change                                      Run or target               
                                                                                      under the reset rule
 112     ``A_BIST_EN`` low in the setup cycle and    ``make mbist-fault-mutants``     killed by the wrappers'
         rising with the first access                                                 ``A_BIST_EN`` check, 147 of 147
+======  ==========================================  ===============================  ==============================
+
+The top's draw (run ``signoff_top_full``) caught 29 of 30 and 16 of 20,
+with mutants 17 and 102 proved equivalent by the check. Its five survivors
+are settled in the same run:
+
+======  ==========================================  ===============================  ==============================
+Mutant  Change                                      Run or target                    Verdict
+======  ==========================================  ===============================  ==============================
+27      element 5 decoded by a compare with 7       ``make mutant-27-proof``         equivalent at the controller's
+                                                                                     ports, every input free
+90      ``result_out`` without its reset            none                             equivalent by reading, as in
+                                                                                     every release
+91      lane 0's controller ends after the solid    ``make mbist-fault-mutants``     killed, 6 of 147 fault runs
+        pass                                                                         fail
+95      buffer 0 also read while buffer 1 drains    ``make mutant-95-proof``         equivalent at the merger's
+        (release 1.4's 94)                                                           ports, ``test_enable`` low,
+                                                                                     BIST port off
+103     a start that the crossing cannot take at    ``make mbist-unit-mutants``      killed by the AHB unit bench,
+        once is dropped                                                              not by the top-level testbench
 ======  ==========================================  ===============================  ==============================
 
 Every target needs ``VARIANT=mbist``. The port rule is that a BIST access

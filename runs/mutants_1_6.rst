@@ -1,5 +1,5 @@
-Mutants of release 1.6's lane
-=============================
+Mutants of release 1.6
+======================
 
 Release 1.6 gives each lane a memory test controller (``mbist_controller``)
 that drives the BIST ports of the lane's four SRAM wrappers with access
@@ -226,6 +226,180 @@ The model checker is SymbiYosys 0.68 on Yosys 0.69 with the built-in
 SystemVerilog reader, with ``multiclock on``. No proof came near its limit
 of 900 s.
 
+The top
+-------
+
+Sign-off's top draw of release 1.6 (run ``signoff_top_full``,
+``VARIANT=mbist``) caught 29 of 30 over all modules and 16 of 20 in control
+logic, with one mutant of each proved equivalent. It left five survivors.
+Line numbers refer to the same copy in ``build/mbist/src``.
+
+======  =======  ==========================  ===============================================
+Mutant  Draw     Line                        Change
+======  =======  ==========================  ===============================================
+27      all      ``mbist_controller`` 71     ``element == 3'd5`` compared with 7, in
+                                             ``operation_write`` of ``u_lane0``'s controller
+90      control  ``sad_top`` 464             ``result_out`` without its reset
+91      control  ``mbist_controller`` 108    ``last_pass`` held at 1 in ``u_lane0``'s
+                                             controller
+95      control  ``merger`` 145              ``drain_buffer == 1'(b)`` held at 1 in buffer
+                                             0's ``take_read``
+103     control  ``ahb_regs`` 95             ``!mbist_start`` held at 0 in
+                                             ``mbist_pending_next``
+======  =======  ==========================  ===============================================
+
+Mutant 91
+~~~~~~~~~
+
+With ``last_pass`` at 1 the controller leaves for the drain after the
+solid pass, so lane 0 skips the mask and checkerboard passes while the other
+lanes and the merger run the whole test. The test still ends and the top
+still reports ``done``. The fault list now has 91 as killed. Its edits give
+``sad_lane`` a ``MUTANT`` parameter that it passes to its controller, and
+``sad_top`` sets it on ``u_lane0`` alone, the instance that sign-off names.
+``make mbist-fault-mutants VARIANT=mbist MBIST_MUTANTS="91 27"`` failed 6
+of 147 runs, all on lane 0's macros. These were the four mask faults, which
+only the mask pass finds, and the two idempotent coupling faults of bank 0,
+which the solid pass does not find at their places::
+
+   mask_u_lane0.g_bank[0].u_reference       FAIL   0.4 s  address 170 bit 0, 6175 cycles; fail 00000, expected 00001
+   cf_idem_u_lane0.g_bank[0].u_tracking     FAIL   0.3 s  address 170 bit 29 fall to 28 = 0, 6175 cycles; fail 00000, expected 00002
+   91     listed killed seen killed as listed 6 of 147 runs failed, 6 with 'fail [0-9a-f]{5}, expected', first cf_idem_u_lane0.g_bank[0].u_reference
+
+Mutant 27
+~~~~~~~~~
+
+The march elements run from 0 to 5 and the mask pass uses elements 0 and 1,
+so ``element`` never reaches 7. In the mutant, element 5 falls through to
+the last branch, where ``operation_write`` is ``second``. Element 5 holds a
+single operation, so ``last_operation`` is 1 in it, and ``second`` is cleared
+at the last operation of every element. ``second`` is therefore 0 all
+through element 5, and the read is decoded as before. The fault runs cannot
+tell the two apart. The list carries 27 as ``lives``, with the edit in every
+controller (the four lanes' and the top's), and it passed 147 of 147.
+
+``make mutant-27-proof VARIANT=mbist`` proves it instead.
+``flow/proofs/controller_miter.sv`` holds the released controller beside
+the mutated copy on the same inputs and asserts that all ten outputs are
+equal in every step. ``rst_n`` is low in the first step and free after it,
+and ``start`` and ``test_enable`` are free throughout. Every register has a
+reset, and only the gate latch starts free, alike in both copies. The proof
+holds at the module's ports for any input sequence, so it covers every
+instance. It took 44 s (abc pdr, AIG of 88 inputs, 168 latches and 1,943
+AND gates). ``make mutant-27-proof-bad`` decodes element 0 as a read and
+ends in a counterexample at step 6 on ``write`` and ``compare``.
+
+Mutant 95
+~~~~~~~~~
+
+This is release 1.4's mutant 94 (record Mutant 94 of release 1.4) in the
+merger of release 1.6, which gained the BIST ports of its two wrappers, the
+``bist_fail`` outputs and the ``empty`` flag. The reasoning is unchanged.
+Buffer 0 is also read while buffer 1 drains. Only buffer 0's macro output
+and the wrapper register behind it differ, and the FIFO takes that register
+only after a read of buffer 0, which both copies make alike.
+
+The merger harness takes ``MBIST_PORTS`` for this release. It connects the
+new ports, asserts ``bist_fail`` and ``empty`` equal as well, and holds
+``test_mode``, ``bist_enable`` and ``bist_access`` low, with the other BIST
+inputs free. The SRAM model, power-up rule and write checks are those of
+mutant 94, and the wrappers' ``A_BIST_EN`` checks are removed with the
+merger's own. Run on the plain harness with ``test_enable`` low, the model
+checker reached its 600 s limit with no answer, as mutant 94 needed 17
+minutes on release 1.4. We then asserted every other register and gate
+latch of the two copies equal, and each macro word and wrapper register
+equal while a read of its buffer is in the matching return stage. These
+lemmas are assertions, so they cannot make the proof pass, and with them
+it closed:
+
+==========================  ================================  ======
+Run                         Result                            Time
+==========================  ================================  ======
+``mutant_95``, plain        undecided, limit reached          600 s
+``mutant_95``, lemmas       proved, 37 assertions             194 s
+``select_inverted``         counterexample at ``out_data``,   19 s
+                            step 10
+``mutant_95_scan_enable``   counterexample at ``bist_fail``,  329 s
+                            step 28
+==========================  ================================  ======
+
+``make mutant-95-proof VARIANT=mbist`` runs the lemma task. Its AIG has
+1,236 inputs, 1,622 latches and 12,501 AND gates. ``make
+mutant-95-proof-bad`` runs the plain task on a copy whose FIFO takes the
+other buffer's word, and it fails as required. It runs without the lemmas,
+because a port difference breaks a FIFO lemma before it reaches a port, and
+it shows that the assumptions allow runs in which the ports part. With
+``test_enable`` free (``make mutant-95-scan-enable``) the copies part at
+``bist_fail``. The wrappers' compare gates are then open at every edge, so
+the compare stages load ``bist_compare`` outside a test and judge buffer 0's
+register, which in the mutant holds the word of its extra read.
+``test_enable`` is the top's ``scan_en``, so this is not a functional input.
+
+Mutant 103
+~~~~~~~~~~
+
+The AHB side holds ``mbist_pending`` until the crossing takes the request
+(``src_start``). The crossing can take it only while its acknowledge is
+seen low. The mutant clears the flag after one cycle, so a start written
+while that acknowledge is still high is lost. This happens when the key is
+written after the crossing has dropped the previous request and before the
+acknowledge's fall has passed back. The released block then delivers the
+start late, and the core refuses it if a test runs. The mutant sends
+nothing, and ``MBIST_CTRL`` reads 0 as soon as its one-cycle flag clears.
+
+The top's AHB unit bench models the pending flag and takes ``mbist_start``
+at random, but sign-off runs only the top-level testbench.
+``make mbist-unit-mutants VARIANT=mbist`` runs the top's unit tests on an
+unedited copy, which must pass, and on the mutant, which must fail the AHB
+bench on ``mbist_send`` and pass the other three::
+
+   3286000 ERROR mbist_send
+   FAIL ahb, see .../build/mbist/unit_mutants/103/units/ahb.log
+   CHECK mbist_unit_mutants PASS 103 killed by the AHB bench, the unedited copy passes
+
+The mutant logged 19 ``mbist_send`` errors. The target took 205 s. Given a
+harmless edit in place of the mutant's (``!(mbist_start)``), it failed as
+required after 275 s::
+
+   CHECK mbist_unit_mutants FAIL mutant 103 passes the AHB bench; mutant 103 fails without the mbist_send sign
+
+The top-level testbench still lacks a case that would kill 103, and it is
+frozen for this release. After release 1.6 it needs a second key write 1 to
+16 ``clk_ahb`` cycles after the first, which must read ``MBIST_CTRL`` as 1
+until the crossing takes the start and must end with ``refused`` 1 where
+the second start reached the core during the test.
+
+Mutant 90
+~~~~~~~~~
+
+The reason that release 1.4 and 1.5 gave still holds (Mutant runs, section
+Survivors left). The memory test patch moved the lines but did not change
+them. ``result_out`` still loads ``disp_valid && disp_ready`` at every edge.
+``disp_valid`` is the merger's output stage valid, cleared by
+``core_rst_n``, and the RESULTS counter that reads the flag sits in the
+status block on the same reset. The patch adds only a reader of
+``disp_valid`` (the start rule) and no reader of ``result_out``. The mutant
+shows only after a core reset that spans no clock edge, which is not a
+legal input. We list it as equivalent by that reading, not by a proof.
+
+Top runs
+~~~~~~~~
+
+======  ===================================  ====================================  ======
+Mutant  Target                               Verdict                               Time
+======  ===================================  ====================================  ======
+27      ``mutant-27-proof``                  equivalent at the controller's ports  44 s
+91      ``mbist-fault-mutants``              killed, 6 of 147 fault runs fail      211 s
+95      ``mutant-95-proof``                  equivalent at the merger's ports,     194 s
+                                             ``test_enable`` low, BIST port off
+103     ``mbist-unit-mutants``               killed by the AHB unit bench          205 s
+90      none                                 equivalent by reading, as in 1.4      \-
+======  ===================================  ====================================  ======
+
+Every target needs ``VARIANT=mbist``. The 211 s is for the plain copy, 91
+and 27 together on two jobs. Mutants 12 and 112 of the lane were not run
+again.
+
 Not covered
 -----------
 
@@ -239,5 +413,9 @@ Not covered
   lane does not.
 * The gate-level netlist and the macro's timing. The claims are about the
   RTL.
-* Sign-off's draw was not run again. Its report still lists the five
-  survivors, since sign-off reads neither the fault runs nor the proofs.
+* Mutant 95 with the BIST port in use, and with ``test_enable`` high,
+  where the copies part. Mutant 90, which has no proof.
+* Mutant 103 in the top-level testbench, which has no case for it.
+* Sign-off's draws were not run again. Their reports still list the five
+  survivors of each level, since sign-off reads neither the fault runs nor
+  the proofs nor the unit tests.
