@@ -64,7 +64,16 @@ if {$context eq "flat"} {
   }
   close $file
   set file [open $::env(HANDOFF_SDC)]
-  set lines [split [read $file] \n]
+  set lines {}
+  set command ""
+  foreach line [split [read $file] \n] {
+    if {[string index $line end] eq "\\"} {
+      append command [string range $line 0 end-1] " "
+      continue
+    }
+    lappend lines "$command$line"
+    set command ""
+  }
   close $file
   set translated {}
   foreach line $lines {
@@ -81,6 +90,11 @@ if {$context eq "flat"} {
         set value [expr {$value - ($max ? $early : $late)}]
       }
       set line [format "%s %.4f %s %s" $command $value $options $objects]
+    } elseif {[regexp {^set_max_delay\s.*-to\s+\[list \[get_pins } $line] && ![regexp {get_ports|-from} $line]} {
+      # A bound that ends on pins inside the block times no path between
+      # ports, and the model has no such pins, so the wrapper leaves it out.
+      puts "wrapper leaves out an internal bound: [string range $line 0 80]"
+      continue
     } elseif {[regexp {get_pins|get_cells|get_nets} $line]} {
       error "the wrapper can't take: $line"
     }
