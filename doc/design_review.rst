@@ -748,6 +748,11 @@ sign-off runs are recorded under ``runs/``.
        the start in the next AHB cycle, ``rf_valid`` held high, swept over
        the ``clk_core`` phase. An assertion in ``sad_top`` that no beat is
        accepted from the take edge to the end of the test.
+       Release 1.6: the testbench's ``regs`` run starts one AHB cycle after
+       clearing ``enable``, with a long and a one-beat line at both phases, and
+       aimed at the cycle in which the core's ``enable`` falls, with the
+       assertion in ``sad_top`` on (run ``release_1_6``).
+
    * - M2
      - The idle condition is incomplete and differs between the two
        documents. The plan's list leaves out the ingress head and spare
@@ -779,6 +784,11 @@ sign-off runs are recorded under ``runs/``.
        and with a line's last word between the merger's buffer and the
        east port, each at every cycle offset of the start from the beat or
        word.
+       Release 1.6: the ``regs`` run refuses starts with a one-beat line in
+       flight and with a line's last words leaving the merger, and the idle
+       list stands in the interface specification by stage (run
+       ``release_1_6``).
+
    * - M3
      - A start taken just before a core reset can be taken a second time
        after it. In release 1.5's ``cdc_handshake`` the acknowledge is a
@@ -806,6 +816,11 @@ sign-off runs are recorded under ``runs/``.
      - Bench run of ``rst_core_n`` one core cycle after the take, with the
        request's synchronizer forced to resolve one edge late and over the
        ``clk_core`` phase: no second take, no event, MBIST_STATUS 0.
+       Release 1.6: the ``resets`` run resets the core 0 to 14 cycles after the
+       key with no second test and no event, and ``tb_cdc`` sweeps the start
+       crossing over random phases. The synchronizer cannot be forced late from
+       the top's testbench (run ``release_1_6``).
+
    * - M4
      - The lockstep fails on release 1.5's own register run, which is
        not a case of a test never started. That run writes FFFF_FFFF to
@@ -827,6 +842,10 @@ sign-off runs are recorded under ``runs/``.
        INT_ENABLE.
      - Lockstep on every run of release 1.5's testbench, the register run
        included, with the mask stated in the plan.
+       Release 1.6: the key 4D42_0001 and the lockstep's mask of ID and
+       INT_ENABLE[3], 12 of 12 runs (records ``lockstep_3`` and
+       ``release_1_6``).
+
    * - M5
      - The two documents disagree on a refused start. A test ends with
        macro 5 failed, so MBIST_STATUS holds ``done`` 1 and ``fail[5]``
@@ -846,6 +865,11 @@ sign-off runs are recorded under ``runs/``.
        the result.
      - Bench run of a refused start after a test with an injected fault,
        and of a start refused while a test runs.
+       Release 1.6: the ``regs`` run refuses a start while a test runs and
+       after a clean test. No run refuses after a failing test, since the
+       testbench has no faulty macro. The fault runs cover the flags (record
+       ``mbist_faults_1``).
+
    * - M6
      - ``A_BIST_EN`` has no timing check in the Liberty, so no path to it
        is timed and nothing bounds when it settles, while the plan's
@@ -862,6 +886,10 @@ sign-off runs are recorded under ``runs/``.
        disabled while ``rst_core_n`` is low.
      - Sign-off timing of both levels, and the bench run of a core reset
        during the test.
+       Release 1.6: sign-off's slack at both levels with the BIST enables'
+       maximum delay, and the ``resets`` run with a core reset during the test
+       and the wrapper's assertion on (run ``release_1_6``).
+
    * - M7
      - The plan times only setup of the BIST pins and its area does not
        add up. The macros' Liberty gives ``A_BIST_DIN`` and
@@ -886,6 +914,10 @@ sign-off runs are recorded under ``runs/``.
        floorplan check then holds.
      - Synthesis of the lane with the change, sign-off's hold at both
        corners, hold-buffer share, floorplan check.
+       Release 1.6: the lane grew by 8,003 um\ :sup:`2` at synthesis (73 flops,
+       not 150), sign-off's hold at both corners passes, and the hold cells
+       stay within the limit (run ``release_1_6``).
+
    * - M8
      - Several of the section's facts are wrong. The interface lists
        ``mbist_start``, ``mbist_busy`` and ``mbist_fail`` in the Top
@@ -907,3 +939,7 @@ sign-off runs are recorded under ``runs/``.
      - Interface review, sign-off's frozen check of the top, the lane's
        port budgets and the project's IR-drop script with every macro
        accessed.
+       Release 1.6: the three lane ports stand in the Lane ports table with the
+       lanes' 4.333 ns, sign-off's frozen check of the top passes, and the
+       IR-drop check with every macro accessed reads lane 0.096% and top 0.343%
+       (record ``mbist_ir_1``, run ``release_1_6``).

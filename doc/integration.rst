@@ -868,3 +868,118 @@ What changes:
 The SoC fills release 1.5 as it fills release 1.4.
 
 .. include:: spare_groups_low_power.rst
+
+Memory test (release 1.6)
+-------------------------
+
+Release 1.6 is release 1.5 with a built-in self-test of its 18 SRAMs, a
+drop-in for release 1.5. Each lane tests its four macros and the top its two
+merger macros, all at once at the core clock, through the macros' BIST
+ports, and MBIST_STATUS gives one fail flag a macro. With the test never
+started the block behaves as release 1.5 at every port, cycle for cycle,
+and only the ID's value (5AD0_0102) differs. It is built with
+``VARIANT=mbist``, and ``make lane-views VARIANT=mbist`` followed by ``make
+handoff VARIANT=mbist`` writes its views into ``build/mbist/handoff/``
+under the same names as before.
+
+Running the test
+~~~~~~~~~~~~~~~~
+
+The SoC runs the test at production test, or at any time that the tracker
+may be idle, with this register sequence (the interface specification,
+section Memory test, gives every rule):
+
+1. Write CTRL with ``enable`` 0. Wait until STATUS reads ``config_pending``
+   0 and ``lane_busy`` 0 and the last result word has left the east port.
+2. Write 1 to ``INT_ENABLE[3]`` if ``irq`` is to signal the end, then write
+   4D42_0001 to MBIST_CTRL (028). Any other value written there is ignored.
+3. Wait for ``irq`` with ``INT_STATUS.mbist_done`` set, or poll
+   MBIST_STATUS (02C) until ``running`` is 0 and ``done`` or ``refused`` is
+   1.
+4. With ``done`` 1, macro k of lane i passed when ``fail`` bit 4i + k is 0
+   (k = 0 bank 0 reference, 1 bank 0 tracking, 2 bank 1 reference, 3 bank 1
+   tracking), and the merger's buffers 0 and 1 are bits 16 and 17. With
+   ``refused`` 1 the block was not idle, and step 1 must be repeated.
+5. Write 1 to ``INT_STATUS[3]`` to clear the event, and CTRL with
+   ``enable`` 1 to resume. Lines may follow at once.
+
+The test takes 6,175 ``clk_core`` cycles from the data phase of the
+MBIST_CTRL write to ``irq`` in the testbench (41.2 us at 6.666 ns), against 8,192
+allowed. ``rf_ready`` is low for all of it. A core reset abandons the test,
+and an AHB reset leaves it running. SRAM contents are undefined after the
+test, which the function never reads.
+
+What the test covers
+~~~~~~~~~~~~~~~~~~~~
+
+March C- runs with a solid and a checkerboard background, with a pass of
+masked writes between them, 24 accesses a word. It detects stuck-at and
+transition faults of every cell, the four kinds of address decoder fault,
+inversion, idempotent and state coupling between cells of different words,
+coupling between adjacent bits of a word, and a write mask bit that does
+not mask. It does not detect data retention faults, read disturb and
+deceptive read faults, stuck-open faults of the sense path, linked
+coupling, neighbourhood pattern sensitive faults, and faults of the macros'
+functional input port and port select, which scan reaches only up to the
+pins. The checkerboard is logical, since the kit's datasheet does not give
+the column interleave. The fault runs (record ``mbist_faults_1``) flag each
+of eight fault kinds on each of the 18 macros on that macro alone.
+
+Power and IR drop during the test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off reads the sustained workload with the test idle. During the test
+every macro is accessed on every cycle, which the project's own IR-drop
+check sets on the final layouts (record ``mbist_ir_1``, check
+``mbist_ir``). Its figures rest on the SRAMs' Liberty power at the typical
+corner and are estimates. The test's bound takes the rest of the logic at
+the workload's activity, and the figure with the logic idle holds it at
+rest, which is nearer what the test leaves running.
+
+===============================  ==========================  ==========================
+                                 Sustained workload          Memory test
+                                 (sign-off, test idle)       (bound / logic idle)
+===============================  ==========================  ==========================
+one lane (mW)                    28.72                       51.03 / 40.76
+the lane's four macros (mW)                                  29.96
+the top's own cells (mW)         21.09                       29.94 / 27.78
+the merger's two macros (mW)                                 9.87
+block (mW)                       135.96                      234.1 / 190.8
+static IR drop, lane (VDD)       0.096% (share 2.0%)         0.096%
+static IR drop, top (VDD)        0.249% (share 1.0%)         0.343%
+===============================  ==========================  ==========================
+
+The SoC's supply must carry about 100 mW more than on the workload for the
+41 us of the test.
+
+What changes from release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* the ID (5AD0_0102), MBIST_CTRL and MBIST_STATUS at 028 and 02C, which
+  release 1.5 left unmapped, and bit 3 of INT_STATUS and INT_ENABLE
+* every view of both levels, the lane's views with three more ports on its
+  spine-facing edge (``mbist_start`` in, ``mbist_busy`` and
+  ``mbist_fail[3:0]`` out), with the same 4.333 ns budget as every lane
+  signal port at the grade's period. The top's ports, pins, die and core
+  are release 1.3's (sign-off's frozen check).
+* each SRAM's BIST clock pin is a clock sink on its functional clock pin's
+  net, so the clock report counts two pins a macro. The lane's latency is
+  1.603 ns at the slow corner (release 1.5: 1.593 ns), and the lanes' means
+  lie within 0.002 ns of the top's (run release_1_6).
+* scan chain lengths:
+
+  ==========  =================  ===========  ===========
+  Chain       Domain             Release 1.5  Release 1.6
+  ==========  =================  ===========  ===========
+  0 to 15     lanes              688 or 689   706 or 707
+  16          ``clk_core``       978          1,023
+  17          ``clk_core``       978          1,023
+  18          ``clk_core``       979          1,024
+  19          ``clk_ahb``        247          275
+  ==========  =================  ===========  ===========
+
+* the spare groups, listed below
+
+The SoC fills release 1.6 as it fills release 1.5.
+
+.. include:: spare_groups_mbist.rst
