@@ -111,6 +111,8 @@ release_1_5 B          sad_top   sign-off         +0.077    0         +0.028    
 mutant_0_2             sad_lane  RTL (lane)
 clock_rounds_1         sad_top   routing          +0.053    0         +0.018              0      307,699
 lockstep_3             sad_top   RTL simulation
+release_1_6 A          sad_lane  sign-off         +0.342    0         +0.102    1         0      376,940     23,298
+release_1_6 B          sad_top   sign-off         +0.270    0         +0.036    79        0      324,090     15,152
 =====================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======
 
 Records without a row judge the function, the project's checks or the

@@ -42,7 +42,8 @@ clone of its commit with an empty build folder. The run rebuilds both levels
 from synthesis to GDS, with the release that an ECO changes built on the way,
 runs the full sign-off of both levels under sign-off's release bars and every
 project check and simulation, and then builds and reads back the hand-off
-views. Every release got SIGNOFF PASS at both levels. At 6d8ef32 releases
+views. Every release got SIGNOFF PASS at both levels, and release 1.6's
+hand-off model check still misses at one port (open items). At 6d8ef32 releases
 1.0 to 1.3 were signed off again beside 1.4 with every DEF and GDS byte for
 byte as released, and at 1ea808f releases 1.0 to 1.4 were rebuilt beside
 1.5 through their hand-off, every GDS, abstract and netlist as released
@@ -85,7 +86,7 @@ sign-off's, on the testbench's sustained workload at the typical corner
 | Testbench on RTL and netlists | every run passes | 12 of 12 at 6.666 ns, on the RTL and both netlists | 12 of 12 at 6.666 ns, on the RTL and both netlists | 12 of 12 at 7.5 ns, with the gate-level runs |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | lane 27 / 17, top 29 / 16 at the release bars; every survivor killed by the fault runs or the AHB unit test, or proved, but top 90 (records `mutants`, `mutants_1_6`) | lane 30 / 19, top 30 / 18 | lane 29 / 19, top 30 / 19 |
 | Coverage, lines / branches | 90% / 90% | lane 99.0% / 98.2%, top 99.3% / 98.6% | lane 99.2% / 98.2%, top 99.7% / 98.9% | lane 99.2% / 98.2%, top 99.7% / 98.9% |
-| Timing models against flat timing | no port over 10 ps optimistic | TMODEL | 6.2 ps at most | 0.2 ps at most |
+| Timing models against flat timing | no port over 10 ps optimistic | misses: 16.8 ps at the hold of `ahb_hwdata[0]` (the views are written) | 6.2 ps at most | 0.2 ps at most |
 | Power on the sustained workload, typical corner | releases 1.5 and 1.6: lane 33.0 mW, block 151.0 mW or less | lane 28.72 mW, block 135.96 mW | lane 28.36 mW, block 133.94 mW | lane 33.17 mW, block 150.23 mW (at 7.5 ns) |
 | Memory test, AHB write to `irq` | 8,192 core cycles or less | 6,175 | (no memory test) | (no memory test) |
 | Memory test, faults on each macro | every listed fault on its own macro alone | 147 of 147 runs, 8 fault kinds on 18 macros (check `mbist_faults`) | | |
@@ -173,11 +174,12 @@ The tools that run each step, with their versions, are listed in
 - The decap cells' benefit is not measured, and nothing reads the unused spare cells (317 of the top's 322 and all of the lanes'), so no check judges their function and their faults are untestable (record `release_1_4`, section Not checked).
 - The grade's top ECO moves a late clock gate's clock pin one level up its tree on estimated parasitics, and only the clock report judges the routed result (record `grade_1`, section Clock closure).
 - Mutant survivors: top 90 and lane 3 (equivalent), lane 92 at a release, where sign-off leaves the lane's own testbench out, and six of the patched top's seed 2 draw without a new test (records `mutants` and `eco1_rtl`).
-- In release 1.5's lane draw, sign-off set aside five mutants without a proof. The lockstep's gate check kills the three that open the new gates more often (`difference_load` of two lag units, a wrapper's read marker also on writes, `make lockstep-mutants`), and the other two (an SRAM's `A_REN` high during writes, one in the read sequencer as in release 1.4) are judged equivalent by reasoning only (records `mutants` and `lockstep_2`).
+- In release 1.5's lane draw, sign-off set aside five mutants without a proof. The lockstep's gate check kills three (`make lockstep-mutants`), and 0 and 2 are proved equivalent only with `scan_en` low; with it free they change the lane's outputs (`make mutant-0-proof`, `mutant-2-proof`, record `mutant_0_2`).
+- Release 1.6's hand-off model check fails at one port: the top's timing model reads the hold of `ahb_hwdata[0]` 16.8 ps more optimistic than flat timing with derates, against 10 ps, because the capturing CTRL register's gated clock arrives 0.05 ns after the port's reference register. The release run's hand-off step therefore failed after writing every view (record `release_1_6`, section Hand-off).
 - No bench run tells a SAD limit comparator on the AHB register from one on the core copy, and the crossing's bound behind a transfer in flight and the window for an event of the old limit are derived, not measured (records `eco1_rtl`, section Misses and weaknesses, and `release_1_2`, section Not checked).
 - Release 1.2's clocking costs margin without breaking a bound, with the held data bank's gate copy 0.224 ns off the AHB clock's mean (0.5 ns allowed) and a clock-pin slew of 118 ps (150 ps allowed), and its worst setup path is the new read of `ahb_hwdata[2]` (records `release_1_2`, section Figures, and `eco1_1`). Its top's hold margin is 40 ps at the fast corner, as in release 1.1, against 54 ps in 1.0 (run table).
 - Sign-off's DRC runs without the kit's density and extra rules. The block carries no fill, so the density deck fails and fill is left to the SoC, the full deck breaks only `metal1_pin_Offgrid` on the kit's SRAM pins, and the SRAMs are black boxes to DRC and LVS (records `release_1_5` and `release_1_4`, section The kit's decks, and `release_1_1`, section Not checked).
-- Global routing ended tracks over at every level (lane 3 in 1.0, 7 in the compact outline and 3 in the grade, top 2, 2 and 5), with no marker after detailed routing (run table).
+- Global routing ended tracks over at every level (lane 3 in 1.0, 7 in the compact outline and 3 in the grade, top 2, 2 and 5, and 79 at release 1.6's top), with no marker after detailed routing (run table).
 - The scan shift simulation covers shifting only, not capture cycles, and its slow corner takes sign-off's scaled nominal extraction (record `release_1_0`, section Not checked).
 - Outputs timed against a reference register read about 0.2 ns more optimistic at sign-off than in the flow, which keeps its own reading, and nothing fails under either (record `correlation_1`, section Where they part).
 - The timing models assume an SoC clock driver at least as strong as `sg13g2_buf_4`, and the typical model is not compared against flat timing (record `handoff_2`).
