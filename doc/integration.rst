@@ -964,8 +964,14 @@ What changes from release 1.5
   are release 1.3's (sign-off's frozen check).
 * each SRAM's BIST clock pin is a clock sink on its functional clock pin's
   net, so the clock report counts two pins a macro. The lane's latency is
-  1.603 ns at the slow corner (release 1.5: 1.593 ns), and the lanes' means
-  lie within 0.002 ns of the top's (run release_1_6).
+  1.599 ns at the slow corner (release 1.5: 1.593 ns), and over the four
+  placements the lanes' means lie 0.023 to 0.030 ns behind the top's (run
+  release_1_6).
+* the top's timing models. Their hold check of ``ahb_hwdata[0]`` reads
+  16.8 ps more optimistic than flat timing with the 5% derates, over the
+  10 ps that the hand-off's own check allows, so the SoC should time that
+  port's hold with 17 ps of margin until the model is corrected (run
+  release_1_6, section Hand-off).
 * scan chain lengths:
 
   ==========  =================  ===========  ===========
