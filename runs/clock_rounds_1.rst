@@ -98,3 +98,18 @@ Not checked
 * Release 1.6's own top, which is not laid out yet. Its rounds will start
   from another ECO result.
 * The scan shift and the hand-off on the new top.
+
+Release 1.6
+-----------
+
+The keep mode builds release 1.6's top. On the variant's first tops the
+rounds started from a worst sink 0.607 ns off the top's mean and ended at
+0.173 to 0.185 ns, with 60 and 58 changes kept in the first round: each
+SRAM's BIST clock pin had a leaf of its own, and the merger's BIST pin
+came 0.19 ns late, which no round could move. Once both levels put the BIST
+pin back on its functional clock net (the plan, section Memory test), the
+rounds of run ``release_1_6`` began at 0.178 ns, kept 3 changes and undid 5
+in the first round, reached 0.142 ns, and found no leaf over 0.150 ns in
+the second. The level offset step that follows them in keep mode brought
+the lanes from 0.070 to 0.012 ns off the top's mean. The clock report of
+the release reads 0.123 ns and 0.030 ns on sign-off's parasitics.

@@ -122,3 +122,15 @@ Not checked
   accessing at once. The decap was placed for the workload.
 * Current density (no electromigration figures were taken) and the slow
   and fast corners.
+
+Release 1.6
+-----------
+
+The check ran on release 1.6's own final layouts in run ``release_1_6``,
+among the project checks, with the lane's activity taken from that run's
+lane sign-off. The macros are now driven through their BIST port::
+
+   CHECK mbist_ir PASS lane 0.096% VDD (share 2%), top 0.343% VDD (share 1%), block 234.1 mW during the test (190.8 mW with the logic idle)
+
+A lane's four macros draw 29.96 mW during the test and the merger's two
+9.87 mW, estimates on the SRAMs' typical Liberty as above.
