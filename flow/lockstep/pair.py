@@ -456,9 +456,9 @@ def main():
         fail(f"the new copy's lanes {lane_sets['new']} differ from the reference's {lane_sets['ref']}")
     names, lags = lane_sets["ref"]
 
-    for helper in (CHECKER, MASK) if mask else (CHECKER,):
-        copy = build / helper.name
-        copy.write_text(helper.read_text())
+    for module_file in (CHECKER, MASK) if mask else (CHECKER,):
+        copy = build / module_file.name
+        copy.write_text(module_file.read_text())
         sources.append(copy)
     top = build / "sad_top_lockstep.sv"
     top.write_text(wrapper(ports["ref"], lane_checks(names, lags, args.hold, args.reference_name), mask))
