@@ -151,10 +151,15 @@ clone at that commit then failed on one port::
 The top's timing model reads the hold of ``ahb_hwdata[0]`` into
 ``u_ahb_regs.ctrl_value[0]`` 16.8 ps more optimistic than flat timing with
 the 5% derates, against 10 ps allowed (release 1.5: 6.2 ps at most). In
-flat timing that register's clock, behind the CTRL gate, arrives 0.05 ns
-after the port's reference register, and the derates act on that internal
-branch, which the model's hold check holds without them. The views are
-written, and the model check is the one item of the release left open.
+flat timing at the fast corner that register's clock, behind the CTRL gate,
+arrives at 0.515 ns, 0.05 ns after the port's reference register, and the
+path inside the block is only 0.19 ns (the port buffer and one gate). Flat
+timing derates the capture clock late and the data early. The model's hold
+check holds both inside the block without derates, and the SoC's derates
+reach only its arcs, so it reads about 5% of (0.515 - 0.19) ns, some
+16 ps, more optimistic. A longer internal path or an earlier capture clock
+would close the gap. The views are written, and the model check is the one
+item of the release left open.
 
 Other releases at the same commit
 ---------------------------------
