@@ -174,6 +174,16 @@ SPEF files, as at every rebuild since ``9d47e0d``: every GDS, abstract and
 netlist is byte for byte as released. The reset simulation of every
 release ran at its own period (record ``xreset_period_1``).
 
+CI
+--
+
+``.ci/run`` in fresh clones with an empty HOME passed 14 of 14 steps at
+``0836da0`` (18 minutes 51 seconds) and at ``91c25ec`` (16 minutes 30
+seconds), the new step ``mbist-ci`` (release 1.6's lane through placement
+with its checks and early sign-off, and the fault runs) in 79 s and 68 s.
+The commits after ``91c25ec`` change records, documents and one loop name
+in the lockstep's pairing script, which CI does not run.
+
 Not checked
 -----------
 
