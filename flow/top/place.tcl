@@ -98,10 +98,45 @@ foreach region_name $port_buffer_regions {
   puts "port buffers in region $region_name: [llength [lsort -unique $buffers]]"
 }
 
+# PORT NETS
+# The placer and setup repair leave many port buffers by their loads, up to
+# 450 um from the pin, and the top's timing model then lumps that wire onto
+# the SoC's driver. The buffer of each port that the list names goes next to
+# its pin and stays the one cell on its port's net.
+if {[info exists port_nets_kept]} {
+  set core [$block getCoreArea]
+  set port_buffers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    if {![llength [lmap pattern $port_nets_kept { expr {[string match $pattern [$bterm getName]] ? 1 : [continue]} }]]} continue
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    set master [$buffer getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $net setDoNotTouch 1
+    lappend port_buffers $buffer
+  }
+  puts "port buffers placed at their pins and kept: [llength $port_buffers]"
+}
+
 repair_design {*}$::env(PNR_REPAIR_DESIGN_ARGS)
 
 # DETAILED PLACEMENT
 detailed_placement
+
+# Setup repair and the second legalization would walk the kept port
+# buffers back towards their loads.
+if {[info exists port_buffers]} {
+  foreach buffer $port_buffers {
+    $buffer setPlacementStatus FIRM
+  }
+}
 
 # LONG WIRES
 # Lane scan ports and the lane port registers sit up to 2 mm from their top

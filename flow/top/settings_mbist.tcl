@@ -29,3 +29,10 @@ set clock_branch_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # Each macro's BIST clock pin is put back onto its functional clock pin's
 # net after the tree is built, so that both pins of a macro have one arrival.
 set bist_clock_joined 1
+
+# PORT NETS
+# The AHB pins sit at the north end of the channel between lanes 0 and 1,
+# some 800 um from the slave. In release 1.6's first top, setup repair had
+# moved the buffers of ahb_hwdata[0] and others 430 um down the channel,
+# and the timing model read that wire 16.8 ps optimistic at hold.
+set port_nets_kept {ahb_*}
