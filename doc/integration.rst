@@ -942,11 +942,11 @@ rest, which is nearer what the test leaves running.
 ===============================  ==========================  ==========================
 one lane (mW)                    28.72                       51.03 / 40.76
 the lane's four macros (mW)                                  29.96
-the top's own cells (mW)         21.09                       29.94 / 27.78
+the top's own cells (mW)         21.50                       30.35 / 28.48
 the merger's two macros (mW)                                 9.87
-block (mW)                       135.96                      234.1 / 190.8
+block (mW)                       136.37                      234.5 / 191.5
 static IR drop, lane (VDD)       0.096% (share 2.0%)         0.096%
-static IR drop, top (VDD)        0.249% (share 1.0%)         0.343%
+static IR drop, top (VDD)        0.192% (share 1.0%)         0.300%
 ===============================  ==========================  ==========================
 
 The SoC's supply must carry about 100 mW more than on the workload for the
@@ -965,13 +965,12 @@ What changes from release 1.5
 * each SRAM's BIST clock pin is a clock sink on its functional clock pin's
   net, so the clock report counts two pins a macro. The lane's latency is
   1.599 ns at the slow corner (release 1.5: 1.593 ns), and over the four
-  placements the lanes' means lie 0.023 to 0.030 ns behind the top's (run
+  placements the lanes' means lie 0.051 to 0.068 ns behind the top's (run
   release_1_6).
-* the top's timing models. Their hold check of ``ahb_hwdata[0]`` reads
-  16.8 ps more optimistic than flat timing with the 5% derates, over the
-  10 ps that the hand-off's own check allows, so the SoC should time that
-  port's hold with 17 ps of margin until the model is corrected (run
-  release_1_6, section Hand-off).
+* the AHB ports' input capacitance. Their buffers sit within 178 um of the
+  pins at the north end of the channel, and no AHB input carries more than
+  0.039 pF (record port_buffers_1). The top's timing models read every
+  port within 0.2 ps of flat timing.
 * scan chain lengths:
 
   ==========  =================  ===========  ===========

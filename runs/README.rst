@@ -113,6 +113,13 @@ clock_rounds_1         sad_top   routing          +0.053    0         +0.018    
 lockstep_3             sad_top   RTL simulation
 release_1_6 A          sad_lane  sign-off         +0.342    0         +0.102    1         0      376,940     23,298
 release_1_6 B          sad_top   sign-off         +0.270    0         +0.036    79        0      324,090     15,152
+port_buffers_1 A       sad_top   hand-off         +0.060    0         +0.054
+port_buffers_1 B       sad_top   hand-off         +0.026    0         +0.019
+port_buffers_1 C       sad_top   ECO              -0.135    -0.273    +0.005
+port_buffers_1 D       sad_top   hand-off         -0.136    -0.558    +0.074
+port_buffers_1 E       sad_top   hand-off         +0.152    0         +0.039
+release_1_6 C          sad_lane  sign-off         +0.342    0         +0.102    1         0      376,940     23,298
+release_1_6 D          sad_top   sign-off         +0.196    0         +0.053    78        0      327,652     15,668
 =====================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======
 
 Records without a row judge the function, the project's checks or the
@@ -176,3 +183,13 @@ reaches no layout either.
 Row ``lockstep_3`` runs release 1.6's RTL through the lockstep against
 release 1.5 with its read mask, and judges the check on stand-in copies of
 release 1.5's RTL. It reaches no layout.
+
+Rows ``port_buffers_1`` A to E are the five placements of release 1.6's
+top that the hand-off's model check judged, in the working build. Their
+slacks are the flow's own at the top's last stage on extracted wires (C at
+the final stage, since its ECO stopped), and they reached no sign-off.
+
+In ``release_1_6``, rows A and B are the first release run at ``827e88b``,
+which signed off both levels and stopped in the hand-off, and C and D the
+run at ``b57f652`` with the AHB port buffers at their pins. The lane of C
+is byte for byte A's.

@@ -67,28 +67,37 @@ as in every earlier release's settings, placement runs as before.
 Results
 -------
 
-Run 5 at commit ``7333778``, in the working build:
+Run 5 is commit ``7333778``. Its top, built again from a fresh clone in the
+second release run at ``b57f652`` (record ``release_1_6``), gave the same
+DEF and GDS (``8f893bda...``, ``750e6f76...``). Both release runs read the
+top with sign-off's parasitics:
 
-============================================  ==================  ==================
-Figure                                        First release run   Run 5
-============================================  ==================  ==================
+============================================  ==================  ===================
+Figure                                        First release run   Second release run
+============================================  ==================  ===================
 model minus flat, worst port (ps)             +16.8               +0.2
 AHB ports' first cell from the pin (um)       219.5 mean, 461.6   121.9 mean, 177.5
 largest AHB input capacitance (pF)            0.102               0.039
-top setup / hold, slow / fast (ns)            +0.219 / +0.038     +0.152 / +0.039
-flat setup / hold (ns)                        +0.271 / +0.019     +0.439 / +0.047
-skew over both levels, with derates (ns)      0.221, 0.515        0.285, 0.553
+top setup / hold, sign-off (ns)               +0.270 / +0.036     +0.196 / +0.053
+top shift setup, sign-off (ns)                +1.167              +0.450
+flat setup / hold (ns)                        +0.271 / +0.019     +0.197 / +0.053
+skew over both levels, with derates (ns)      0.221, 0.515        0.285, 0.561
 hold cells, top                               4.14%               4.07%
-============================================  ==================  ==================
+============================================  ==================  ===================
 
-The hand-off passed 17 of 17, and every project check on this top passed
-but ``mbist_ir``, which read the activity of the sign-off run of the old
-netlist (48,791 of 52,221 pins named) and failed, as it must. Sign-off of
-the new top (``signoff run --record``, 8 jobs, 12 minutes) then gave
-SIGNOFF PASS sad_top_mbist with setup +0.196 ns, hold +0.053 ns and
-136.37 mW for the block, and ``mbist_ir`` passed on its activity (top
-0.300%). The skew grew by 38 ps with derates and stays under the 0.6 ns
-target.
+In the working build, on the flow's own extraction, run 5 read flat
++0.439 / +0.047 ns, and the hand-off passed 17 of 17. Every project check
+passed there but ``mbist_ir``, which read the activity of the sign-off run
+of the old netlist (48,791 of 52,221 pins named) and failed, as it must.
+Sign-off of the new top (``signoff run --record``, 8 jobs, 12 minutes) then
+gave SIGNOFF PASS sad_top_mbist, and ``mbist_ir`` passed on its activity
+(top 0.300%). The skew grew by 46 ps with derates and stays under the
+0.6 ns target. The shift setup margin fell to +0.450 ns on the reset
+bypass (``rst_core_n`` through the ``test_mode`` mux to
+``u_merger.slot_done[6]``, 25 buffers against its 6.666 ns bound), which
+had +1.302 ns in the first run, where ``scan_en`` was the worst at
++1.167 ns. The repairs build that reset tree as a chain of small buffers
+in both tops, and its depth moves with the placement.
 
 Releases 1.0 to 1.5 were built again at ``7333778`` in their release
 builds (``make lane-views`` and ``make handoff`` with each ``VARIANT``).
