@@ -218,8 +218,10 @@ On the top GDS of this run (``750e6f76...``), which holds the lanes:
 
 * The stricter antenna deck: no marker (18 minutes 44 seconds).
 * The kit's full deck without density, extra rules included
-  (``run_drc.py --no_density --mp=4``), was still running when this
-  record was written.
+  (``run_drc.py --no_density --mp=4``, 78 minutes): no error in the maximal
+  rule set, and the only rule broken is ``metal1_pin_Offgrid``, with 12,800
+  markers on the Metal1 pin shapes of the kit's SRAM layouts, as on every
+  release.
 
 CI
 --

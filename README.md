@@ -179,7 +179,7 @@ The tools that run each step, with their versions, are listed in
 - In release 1.5's lane draw, sign-off set aside five mutants without a proof. The lockstep's gate check kills three (`make lockstep-mutants`), and 0 and 2 are proved equivalent only with `scan_en` low; with it free they change the lane's outputs (`make mutant-0-proof`, `mutant-2-proof`, record `mutant_0_2`).
 - No bench run tells a SAD limit comparator on the AHB register from one on the core copy, and the crossing's bound behind a transfer in flight and the window for an event of the old limit are derived, not measured (records `eco1_rtl`, section Misses and weaknesses, and `release_1_2`, section Not checked).
 - Release 1.2's clocking costs margin without breaking a bound, with the held data bank's gate copy 0.224 ns off the AHB clock's mean (0.5 ns allowed) and a clock-pin slew of 118 ps (150 ps allowed), and its worst setup path is the new read of `ahb_hwdata[2]` (records `release_1_2`, section Figures, and `eco1_1`). Its top's hold margin is 40 ps at the fast corner, as in release 1.1, against 54 ps in 1.0 (run table).
-- Sign-off's DRC runs without the kit's density and extra rules. The block carries no fill, so the density deck fails and fill is left to the SoC, the full deck breaks only `metal1_pin_Offgrid` on the kit's SRAM pins, and the SRAMs are black boxes to DRC and LVS (records `release_1_5` and `release_1_4`, section The kit's decks, and `release_1_1`, section Not checked).
+- Sign-off's DRC runs without the kit's density and extra rules. The block carries no fill, so the density deck fails and fill is left to the SoC, the full deck breaks only `metal1_pin_Offgrid` on the kit's SRAM pins, and the SRAMs are black boxes to DRC and LVS (records `release_1_6`, `release_1_5` and `release_1_4`, section The kit's decks, and `release_1_1`, section Not checked).
 - Global routing ended tracks over at every level (lane 3 in 1.0, 7 in the compact outline and 3 in the grade, top 2, 2 and 5, and 79 and 78 at release 1.6's first and second tops), with no marker after detailed routing (run table).
 - The scan shift simulation covers shifting only, not capture cycles, and its slow corner takes sign-off's scaled nominal extraction (record `release_1_0`, section Not checked).
 - Outputs timed against a reference register read about 0.2 ns more optimistic at sign-off than in the flow, which keeps its own reading, and nothing fails under either (record `correlation_1`, section Where they part).
