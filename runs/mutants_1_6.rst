@@ -363,11 +363,29 @@ required after 275 s::
 
    CHECK mbist_unit_mutants FAIL mutant 103 passes the AHB bench; mutant 103 fails without the mbist_send sign
 
-The top-level testbench still lacks a case that would kill 103, and it is
-frozen for this release. After release 1.6 it needs a second key write 1 to
-16 ``clk_ahb`` cycles after the first, which must read ``MBIST_CTRL`` as 1
-until the crossing takes the start and must end with ``refused`` 1 where
-the second start reached the core during the test.
+The top-level testbench still lacks a case that kills 103. Two cases were
+tried in a copy of the patched testbench (not committed), each on the
+unedited RTL and on the mutant, with the register run at 6.666 ns:
+
+* A second key 0 to 3 idle cycles after ``MBIST_CTRL`` was first read 0
+  behind a start that was taken. The reads run one after another, so the
+  key came too late for the window, and both copies refused it.
+* A second key 1 to 16 ``clk_ahb`` cycles after the first, with a read of
+  ``MBIST_CTRL`` in the cycle before it, each test ended by ``rst_core_n``.
+  The unedited RTL merged the key at gaps 1 to 4 and refused it from gap 5,
+  and the read before it gave 0 from gap 7. The mutant merged at gaps 1 to
+  6 and refused from gap 7::
+
+     second key 5 clk_ahb cycles after the first: MBIST_CTRL 00000001 before it, refused while the test runs
+     second key 5 clk_ahb cycles after the first: MBIST_CTRL 00000001 before it, merged with the first
+
+  The keys lost at gaps 5 and 6 fall in the two cycles after the crossing
+  drops the request, where the read one cycle earlier still returns the
+  state of its address phase, 1. The interface specification lets such a
+  key be merged, since it is written "while start reads 1" as far as any
+  read can show, so the case cannot fail the mutant without a rule that
+  ties the merge to the cycle of the write. It stays with the AHB unit
+  bench, and the specification's rule is the item to tighten first.
 
 Mutant 90
 ~~~~~~~~~
@@ -415,7 +433,8 @@ Not covered
   RTL.
 * Mutant 95 with the BIST port in use, and with ``test_enable`` high,
   where the copies part. Mutant 90, which has no proof.
-* Mutant 103 in the top-level testbench, which has no case for it.
+* Mutant 103 in the top-level testbench: the two cases tried could not
+  tell its lost key from a merge that the specification allows (above).
 * Sign-off's draws were not run again. Their reports still list the five
   survivors of each level, since sign-off reads neither the fault runs nor
   the proofs nor the unit tests.

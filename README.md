@@ -170,7 +170,7 @@ The tools that run each step, with their versions, are listed in
 - Release 1.5's top keeps thinner margins than release 1.4's: setup +0.077 ns (IQ bus) and hold +0.028 ns (`rf_data` into the ingress), flat +0.076 ns and +0.039 ns, core skew 0.532 ns with derates, and its worst sink 0.158 ns off the top's mean, reached by clock rounds fixed at three. Release 1.6's rounds keep only changes that bring a branch nearer the mean and converge (records `release_1_5`, `clock_rounds_1` and `release_1_6`).
 - Release 1.6's top has +0.450 ns of shift setup on the reset bypass from `rst_core_n`, whose tree the repairs build as a chain of 25 small buffers (+1.302 ns in the first run), and its skew with derates grew to 0.561 ns when the AHB port buffers moved (record `port_buffers_1`).
 - Release 1.6's memory test covers the fault classes that the plan lists (section Memory test), and not data retention, read disturb, linked or neighbourhood pattern faults, or the macros' functional port. Its power and IR drop during the test (block 190.8 to 234.1 mW, top 0.343%) rest on the SRAMs' Liberty at the typical corner and are estimates (record `mbist_ir_1`).
-- In release 1.6, mutant proofs 20 and 24 assume that the wrapper's two ports are never used at once, which rests on the top's start rule and is not proved; 90 is equivalent by reading; 95 is proved only with `scan_en` low and the BIST port off; the top's testbench does not catch 103 (only the AHB unit test does), nor a start taken with `CTRL.enable` 1, which `rf_ready` refuses anyway (records `mutants_1_6` and `release_1_6`).
+- In release 1.6, mutant proofs 20 and 24 assume that the wrapper's two ports are never used at once, which rests on the top's start rule and is not proved; 90 is equivalent by reading; 95 is proved only with `scan_en` low and the BIST port off; the top's testbench does not catch 103 (only the AHB unit test does, and two top-level cases tried could not tell its lost key from a merge that the interface specification allows), nor a start taken with `CTRL.enable` 1, which `rf_ready` refuses anyway (records `mutants_1_6` and `release_1_6`).
 - Release 1.6's test ends when every controller has been seen busy and then idle, with no time-out, and the lane's load capture register is not in the start's idle list, which a short line's last write clears by two cycles (the plan, section Memory test). Its patched testbench takes about 45 minutes to build with the simulator's default optimization.
 - Release 1.5's power is measured on one workload at the typical corner. The SRAMs' `A_REN` is still tied to the inverse of the write, which costs about 0.15 mW a lane while idle, and the spare flops stay clocked (the plan, section Low power).
 - The decap cells' benefit is not measured, and nothing reads the unused spare cells (317 of the top's 322 and all of the lanes'), so no check judges their function and their faults are untestable (record `release_1_4`, section Not checked).
