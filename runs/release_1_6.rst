@@ -230,7 +230,8 @@ CI
 of 14 steps in 17 minutes 52 seconds, ``mbist-ci`` in 73 s. A first try at
 the same commit had failed ``signoff-lane-function`` alone when the disk
 filled (``No space left on device`` while the bench compiled). The
-commits after ``b57f652`` change records and documents only.
+commits after ``b57f652`` change records and documents only, and CI passed
+14 of 14 again at ``dd85377`` in 12 minutes 11 seconds.
 
 Not checked
 -----------
