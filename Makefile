@@ -60,16 +60,22 @@ python-klayout:
 # simulations and hand-off in build/150mhz/eco2/.
 #
 # VARIANT=low_power is release 1.5, release 1.4 at lower power: the sources
-# with both ECO patches and eco/low_power.patch, which gates more of the
-# lane's clocks, synthesized in full and laid out afresh at both levels at
-# the grade's core period, in build/low_power/. Its constraints are the
-# grade's, and its settings source the grade's.
+# with eco/admission.patch, both ECO patches and eco/low_power.patch, which
+# gates more of the lane's clocks, synthesized in full and laid out afresh at
+# both levels at the grade's core period, in build/low_power/. Its
+# constraints are the grade's, and its settings source the grade's.
 #
 # VARIANT=mbist is release 1.6, release 1.5 with a built-in self-test of its
-# 18 SRAMs: the sources with the three released patches and eco/mbist.patch,
-# synthesized in full and laid out afresh at both levels at the grade's core
-# period, in build/mbist/. The top's constraints are the grade's, the lane's
-# add its memory test ports, and the settings source release 1.5's.
+# 18 SRAMs: the sources of release 1.5 and eco/mbist.patch, synthesized in
+# full and laid out afresh at both levels at the grade's core period, in
+# build/mbist/. The top's constraints are the grade's, the lane's add its
+# memory test ports, and the settings source release 1.5's.
+#
+# eco/admission.patch holds the RF admission of releases 1.5 and 1.6, which
+# takes a line's first beat only while its lane has a free bank. It is a
+# diff against the released RTL and goes first. The variants of releases
+# 1.0 to 1.4 build those releases as they were shipped, and release 1.3's
+# routed top is the frozen start of releases 1.5 and 1.6.
 VARIANT ?=
 ECO_BASE_eco1  := compact
 ECO_BASE_eco2  := 150mhz
@@ -110,13 +116,13 @@ LANE_HANDOFF   := $(addprefix $(LANE_BUILD)/sad_lane,.def .v .sdc .spef .lef .gd
 ifneq ($(GRADE),)
 ECO1_SRC := $(BUILD_ROOT)/src
 ifeq ($(VARIANT),low_power)
-ECO1_SRC_PATCHES  := eco/eco1.patch eco/eco2.patch eco/low_power.patch
-ECO1_SRC_RTL_ONLY := eco/low_power.patch
+ECO1_SRC_PATCHES  := eco/admission.patch eco/eco1.patch eco/eco2.patch eco/low_power.patch
+ECO1_SRC_RTL_ONLY := eco/admission.patch eco/low_power.patch
 TOP_FINAL          = $(TOP_BUILD)/10_clock
 endif
 ifeq ($(VARIANT),mbist)
-ECO1_SRC_PATCHES  := eco/eco1.patch eco/eco2.patch eco/low_power.patch eco/mbist.patch
-ECO1_SRC_RTL_ONLY := eco/low_power.patch
+ECO1_SRC_PATCHES  := eco/admission.patch eco/eco1.patch eco/eco2.patch eco/low_power.patch eco/mbist.patch
+ECO1_SRC_RTL_ONLY := eco/admission.patch eco/low_power.patch
 TOP_FINAL          = $(TOP_BUILD)/10_clock
 LANE_RTL          += rtl/common/mbist_controller.sv
 endif

@@ -66,3 +66,16 @@ patch from them. ``make eco2-source`` builds the copy in
 ``build/150mhz/eco2/src``, and ``make eco2-test`` runs on it the model's
 tests, every bench run with zero and with random initial values, the
 top-level unit tests and the four-state reset simulation of the RTL.
+
+RF admission
+------------
+
+``admission.patch`` changes ``sad_top`` alone, as a diff against the
+released RTL: a line's first beat is accepted only while the lane whose
+turn it is has a free bank, as the interface specification, section
+Streams, states. Make applies it first, ahead of the two ECO patches, to
+the copies of releases 1.5 and 1.6 (``build/low_power/src`` and
+``build/mbist/src``), so that release 1.6 with its memory test never
+started still behaves as release 1.5 from the same sources. The sources of
+releases 1.0 to 1.4 build those releases as they were shipped, and release
+1.3's routed top stays the frozen start of releases 1.5 and 1.6.

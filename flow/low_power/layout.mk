@@ -1,21 +1,22 @@
 # LOW POWER
 # eco/low_power.patch holds release 1.5's clock gating as one unified diff
 # against the sources with both ECO patches applied, and make applies it
-# after them to the variant's copy in build/low_power/src. The layouts of
+# after the admission and those to the variant's copy in build/low_power/src. The layouts of
 # both levels are the flow's own, at the grade's period.
 LOW_POWER_PATCH   := eco/low_power.patch
 LOW_POWER_SCRATCH ?= build/low_power_work
 GRADE_PERIOD_low_power := 6.666
 
 # EDITING THE PATCH
-# low-power-scratch lays out the sources with both ECO patches (a) and with
-# the low-power patch as well (b), and low-power-patch writes the patch again
-# from the two after b has been edited.
+# low-power-scratch lays out the sources with the admission and both ECO
+# patches (a) and the same with the low-power patch (b), and low-power-patch
+# writes the patch again from the two after b has been edited.
 low-power-scratch:
 	rm -rf $(LOW_POWER_SCRATCH)/a $(LOW_POWER_SCRATCH)/b
 	for side in a b; do \
 	  mkdir -p $(LOW_POWER_SCRATCH)/$$side/tests && cp -r rtl tb model design.json $(LOW_POWER_SCRATCH)/$$side/ && \
 	  cp -r tests/cases $(LOW_POWER_SCRATCH)/$$side/tests/ && rm -rf $(LOW_POWER_SCRATCH)/$$side/model/__pycache__ && \
+	  patch -p1 -s --no-backup-if-mismatch -d $(LOW_POWER_SCRATCH)/$$side < eco/admission.patch && \
 	  patch -p1 -s --no-backup-if-mismatch -d $(LOW_POWER_SCRATCH)/$$side < eco/eco1.patch && \
 	  patch -p1 -s --no-backup-if-mismatch -d $(LOW_POWER_SCRATCH)/$$side < eco/eco2.patch || exit 1; \
 	done

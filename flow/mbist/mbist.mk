@@ -1,7 +1,8 @@
 # MEMORY TEST
 # eco/mbist.patch holds release 1.6's memory test as one unified diff against
-# the sources with the three released patches applied, and make applies it
-# after them to the variant's copy in build/mbist/src. It may change the RTL,
+# the sources of release 1.5 (the admission, both ECO patches and the low-power
+# patch), and make applies it after them to the variant's copy in
+# build/mbist/src. It may change the RTL,
 # its file lists, the testbench, the model and the test cases. The layouts
 # of both levels are the flow's own, at the grade's period.
 MBIST_PATCH   := eco/mbist.patch
@@ -10,15 +11,15 @@ GRADE_PERIOD_mbist := 6.666
 MBIST_LANE_FILES   := rtl/common/mbist_controller.sv
 
 # EDITING THE PATCH
-# mbist-scratch lays out the sources with the three released patches (a) and
-# with the memory test patch as well (b), and mbist-patch writes the patch
-# again from the two after b has been edited.
+# mbist-scratch lays out the sources of release 1.5 (a) and the same with
+# the memory test patch (b), and mbist-patch writes the patch again from the
+# two after b has been edited.
 mbist-scratch:
 	rm -rf $(MBIST_SCRATCH)/a $(MBIST_SCRATCH)/b
 	for side in a b; do \
 	  mkdir -p $(MBIST_SCRATCH)/$$side/tests && cp -r rtl tb model design.json $(MBIST_SCRATCH)/$$side/ && \
 	  cp -r tests/cases $(MBIST_SCRATCH)/$$side/tests/ && rm -rf $(MBIST_SCRATCH)/$$side/model/__pycache__ && \
-	  for patch in eco/eco1.patch eco/eco2.patch eco/low_power.patch; do \
+	  for patch in eco/admission.patch eco/eco1.patch eco/eco2.patch eco/low_power.patch; do \
 	    patch -p1 -s --no-backup-if-mismatch -d $(MBIST_SCRATCH)/$$side < $$patch || exit 1; \
 	  done || exit 1; \
 	done
