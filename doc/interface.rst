@@ -176,6 +176,10 @@ Top ports
      - ``clk_ahb``
      - interrupt, active high level
 
+Either clock may run at any frequency up to its rated one, in any ratio to
+the other, and may stop while the other runs. Bounds in cycles count cycles
+of running clocks.
+
 The west edge takes the RF stream and ``iq_in``, the east edge the
 displacement stream and ``iq_out``, the north edge the AHB-Lite slave, and the
 south edge the clocks, resets, scan ports and ``irq``.
@@ -497,7 +501,11 @@ writes.
      - [3:0]
      - ``lane_busy``
      - 0
-     - bit i is ``sts_busy`` of ``u_lane<i>``
+     - bit i is ``sts_busy`` of ``u_lane<i>``. It reads 1 while the lane
+       loads or processes a line, from 8 ``clk_core`` cycles after the
+       line's first beat is accepted, and 0 once the lane holds no line:
+       4 cycles after the last word of its last line has left the east
+       port, or 10 cycles after the last beat of a short line.
    * - STATUS
      - [7:4]
      - ``lane_error``
@@ -533,7 +541,8 @@ writes.
      - [2:0]
      - ``enable``
      - 0
-     - enables of the INT_STATUS bits, [3:0] in release 1.6
+     - enables of the INT_STATUS bits, [1:0] in releases 1.0 and 1.1,
+       [3:0] in release 1.6
    * - SAD_LIMIT
      - [15:0]
      - ``sad_limit``
@@ -579,7 +588,9 @@ writes.
   most 32 ``clk_ahb`` cycles old while ``clk_core`` runs and ``rst_core_n``
   is high. They read 0 after ``rst_ahb_n`` until the first snapshot arrives.
   One snapshot holds all values of one ``clk_core`` cycle, but two reads may
-  see different snapshots.
+  see different snapshots. A snapshot taken at the second ``clk_core`` edge
+  after the edge that accepts a counted beat or word, or later, includes
+  it.
 * A core event sets its INT_STATUS bit within 32 ``clk_ahb`` cycles. Writing
   1 to a bit clears it, and writing 0 leaves it.
 * ``irq`` is ``|(INT_STATUS & INT_ENABLE)`` registered on ``clk_ahb``, so it
@@ -594,11 +605,15 @@ Status mirror latency
 The status mirror sends a snapshot of the core's status, counters and
 events to the AHB domain through a four-phase handshake, and starts the
 next snapshot as soon as the last one has been acknowledged. Below, E is
-the ``clk_core`` edge that registers a core event, S is the ``clk_ahb``
-edge at which INT_STATUS takes it, and Tc and Ta are the ``clk_core`` and
-``clk_ahb`` periods. A wait for the other clock's first edge lasts more
-than 0 and at most one period. A synchronizer that resolves late counts as
-a sample on the next edge, so the bounds hold for any phase of the clocks.
+the ``clk_core`` edge that registers a core event, which is the edge that
+accepts the event's beat or word (a short line's ``rf_last``, a long
+line's 256th beat, a word with ``disp_last``, the second word of a run),
+and for ``mbist_done`` the edge that ends the test or refuses the start.
+S is the ``clk_ahb`` edge at which INT_STATUS takes the event, and Tc and
+Ta are the ``clk_core`` and ``clk_ahb`` periods. A wait for the other
+clock's first edge lasts more than 0 and at most one period. A
+synchronizer that resolves late counts as a sample on the next edge, so
+the bounds hold for any phase of the clocks.
 
 * A snapshot taken at edge T carries every event registered before T.
   If the source is free to take one in the cycle after E, the event goes
@@ -670,7 +685,9 @@ mirror, like ``line_done``.
 The time from a write to the copy follows from the handshake:
 
 * The write takes effect at the end of its data phase. With no transfer in
-  flight, the next ``clk_ahb`` edge takes the word and raises the request.
+  flight (the write comes 3 ``clk_ahb`` and 3 ``clk_core`` cycles or more
+  after a read of STATUS.config_pending 0, with no other write or reset
+  since), the next ``clk_ahb`` edge takes the word and raises the request.
 * The request passes the two-flop synchronizer of the core domain, and the
   third ``clk_core`` edge after it rises loads the copy.
 * The copy therefore holds the new limit at most 1 ``clk_ahb`` cycle and 3
@@ -808,7 +825,7 @@ core is idle in the cycle that judges the start:
 * ``rf_ready`` is 0, so that no beat is accepted at the edge that takes the
   start
 * no line is in progress at the west port, and no beat is held in the
-  ingress or in a lane's load stage
+  ingress or in a load skid
 * every lane's ``sts_busy``, as registered in the core, is 0
 * no result word is held in a lane's result stage, the fit arbiter, the fit
   unit, the merger's slots, read stages or output queue, the merger's
@@ -851,7 +868,8 @@ Resets and test mode during the test:
 * ``rst_ahb_n`` leaves the test running. MBIST_CTRL and INT_STATUS take their
   reset values, and MBIST_STATUS reads 0 until the first snapshot after the
   release. The ``mbist_done`` event of a test that ends while ``rst_ahb_n``
-  is low may be lost, as any event in flight.
+  is low may be lost, as any event in flight. A start request that is
+  crossing when ``rst_ahb_n`` falls is either taken or lost.
 * With ``test_mode`` at 1 the macros' BIST enables are held low, so in scan
   shift and capture every macro works on its functional port as in release
   1.5.
@@ -911,8 +929,9 @@ Where requests meet
        until that one is acknowledged.
    * - a reset of one domain during a transfer between the domains
      - The transfer is abandoned and the configuration is resent after the
-       release. Events in flight in the status mirror may be lost. Counters
-       restart at 0 after a core reset.
+       release. Events in flight in the status mirror may be lost, and at
+       ``rst_ahb_n`` only those already taken into a snapshot when it
+       falls. Counters restart at 0 after a core reset.
    * - ``rst_ahb_n`` alone
      - Registers take their reset values and ``irq`` falls. The reset values
        of CTRL and SAD_LIMIT are sent to the core and apply like a write.
@@ -922,8 +941,9 @@ Where requests meet
        are cleared and results in flight are lost. ``rf_ready`` and
        ``disp_valid`` are low, and ``rf_ready`` stays low after the release
        until the current CTRL and SAD_LIMIT values have arrived. The AHB
-       registers keep their values, and STATUS.config_pending reads 1 until
-       those values are acknowledged.
+       registers keep their values. From the third ``clk_ahb`` edge after
+       ``rst_core_n`` falls, STATUS.config_pending reads 1 until those
+       values are acknowledged.
    * - both resets together
      - As for each alone, and the core runs on the reset values of CTRL and
        SAD_LIMIT.
@@ -948,8 +968,10 @@ Where requests meet
        period of crossing, with ``rf_valid`` high (release 1.6)
      - Either the start is refused, or the test runs and no beat is
        accepted from the edge that takes the start until the test ends. A
-       beat accepted before that edge keeps the block busy, so the start
-       is refused.
+       beat accepted before that edge keeps the block busy and the start
+       is refused, except the last beat of a short line that has passed
+       its load skid, which is discarded as any short line, and the test
+       runs.
    * - write of FFFF_FFFF or any value other than 4D42_0001 to MBIST_CTRL
        (release 1.6)
      - Ignored. No test starts.

@@ -100,8 +100,8 @@ Lines and steering
 ------------------
 
 A line pair of B beats has N = 4B samples. Lines of 32 to 256 beats are
-processed as they are. We number the processed lines n = 0, 1, 2 and so on,
-and line n goes to lane n mod 4 in strict order.
+processed as they are. We number the processed lines n = 0, 1, 2 and so on
+from the last core reset, and line n goes to lane n mod 4 in strict order.
 
 ``rf_ingress`` forwards every beat of a line to the lane whose turn it is, with
 ``ld_last`` on the last forwarded beat. It cannot tell a short line before its
