@@ -946,7 +946,7 @@ the top's own cells (mW)         21.50                       30.35 / 28.48
 the merger's two macros (mW)                                 9.87
 block (mW)                       136.37                      234.5 / 191.5
 static IR drop, lane (VDD)       0.096% (share 2.0%)         0.096%
-static IR drop, top (VDD)        0.192% (share 1.0%)         0.300%
+static IR drop, top (VDD)        0.215% (share 1.0%)         0.300%
 ===============================  ==========================  ==========================
 
 The SoC's supply must carry about 100 mW more than on the workload for the
