@@ -179,7 +179,25 @@ set ahb_x0 [expr {$sram_x0 + $sram_w + $sram_halo}]
 set ahb_x1 [expr {[lindex $sram_places 1 0] - $sram_halo}]
 set ahb_y1 [expr {$spine_y1 - $channel_mouth}]
 set height [expr {min($ahb_y1 - $spine_y0, $area / $guide_density / ($ahb_x1 - $ahb_x0))}]
-make_guide ahb [list [list $ahb_x0 [expr {$ahb_y1 - $height}] $ahb_x1 $ahb_y1]] $members
+set ahb_y0 [expr {$ahb_y1 - $height}]
+set ahb_boxes [list [list $ahb_x0 $ahb_y0 $ahb_x1 $ahb_y1]]
+
+# Grown to the spine's full height, the AHB region covers the reset region
+# at the south channel's mouth, and the legalizer then found no room for
+# the reset cells. Where the settings ask, the AHB region goes round it.
+if {[info exists ahb_clear_of_reset] && $ahb_clear_of_reset && [dict exists $guide_groups reset]} {
+  lassign [group_area [dict get $guide_groups reset]] reset_area
+  set side [expr {max($reset_guide_size, sqrt($reset_area / $guide_density))}]
+  set reset_x0 [expr {($channel_x0 + $channel_x1 - $side) / 2}]
+  set reset_y0 [expr {$spine_y0 + $channel_mouth}]
+  set reset_x1 [expr {$reset_x0 + $side}]
+  set reset_y1 [expr {$reset_y0 + $side}]
+  if {$ahb_y0 < $reset_y1} {
+    set ahb_boxes [list [list $ahb_x0 $ahb_y0 $reset_x0 $reset_y1] [list $reset_x1 $ahb_y0 $ahb_x1 $reset_y1] \
+                        [list $ahb_x0 $reset_y1 $ahb_x1 $ahb_y1]]
+  }
+}
+make_guide ahb $ahb_boxes $members
 
 # The fit unit and the merger fill a band under both SRAMs, beside the AHB
 # region, as deep as their area needs.

@@ -30,6 +30,11 @@ set clock_branch_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # net after the tree is built, so that both pins of a macro have one arrival.
 set bist_clock_joined 1
 
+# PLACEMENT GUIDES
+# With the memory test's registers the AHB region fills the spine's height,
+# over the reset region, and keeps clear of it.
+set ahb_clear_of_reset 1
+
 # PORT NETS
 # The AHB pins sit at the north end of the channel between lanes 0 and 1,
 # some 800 um from the slave. In release 1.6's first top, setup repair had
