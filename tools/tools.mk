@@ -60,6 +60,14 @@ lockstep_run_4   = $(SIM_RUN) -f $(1) --top sad_tb --seed 1 --threads $(LOCKSTEP
 lockstep_build   = $(lockstep_build_$(LOCKSTEP_STATES))
 lockstep_run     = $(lockstep_run_$(LOCKSTEP_STATES))
 
+# ADMISSION BENCH
+# Built as tb/run.sh builds the top-level bench, two states from zeros, with
+# assertions on. Each takes the file list and the folder that the flow gives.
+ADMISSION_THREADS ?= 4
+admission_build = verilator --binary --timing --assert -Wno-fatal -j $(ADMISSION_THREADS) -DFUNCTIONAL \
+                  --timescale 1ns/1ps --top-module admission_tb --Mdir $(2)/obj -o admission_tb -f $(1)
+admission_run   = $(2)/obj/admission_tb
+
 # EQUIVALENCE
 EQUIV         := eqcheck
 EQUIV_THREADS ?= 4
