@@ -375,3 +375,4 @@ lane-signoff: python-klayout $(LANE_HANDOFF)
 -include flow/power/power.mk
 -include flow/proofs/proofs.mk
 -include flow/lockstep/lockstep.mk
+-include flow/admission/admission.mk
