@@ -19,6 +19,13 @@ test-top-units:
 test-bench:
 	sh tb/run.sh
 
+# The admission bench on release 1.6's copy, which a make call of its own
+# builds, as the lockstep builds release 1.5's.
+test-admission:
+	unset LANE_BUILD TOP_BUILD TOP_LANE_VIEWS; \
+	$(MAKE) --no-print-directory VARIANT=mbist build/mbist/src/design.json
+	$(MAKE) --no-print-directory admission-bench ADMISSION_SRC=build/mbist/src
+
 signoff-top-function:
 	$(SIGNOFF) run signoff/sad_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_top_function
 
@@ -79,7 +86,7 @@ mbist-ci:
 	unset LANE_BUILD TOP_BUILD TOP_LANE_VIEWS; \
 	$(MAKE) --no-print-directory VARIANT=mbist mbist-faults
 
-TEST_STEPS := test-model test-lane-bench test-top-units test-bench
+TEST_STEPS := test-model test-lane-bench test-top-units test-bench test-admission
 # The top's sign-off configuration reads the supply sources that its power
 # grid stage writes, so the flows run ahead of the sign-off steps.
 CI_STEPS   := $(TEST_STEPS) lane-ci top-ci compact-ci eco1-ci grade-ci eco2-ci low-power-ci mbist-ci signoff-top-function signoff-lane-function
@@ -90,7 +97,7 @@ test:
 ci:
 	sh flow/ci/run_steps.sh $(CI_STEPS)
 
-.PHONY: compact-ci eco1-ci grade-ci eco2-ci low-power-ci mbist-ci test ci test-model test-lane-bench test-top-units test-bench signoff-top-function signoff-lane-function
+.PHONY: compact-ci eco1-ci grade-ci eco2-ci low-power-ci mbist-ci test ci test-model test-lane-bench test-top-units test-bench test-admission signoff-top-function signoff-lane-function
 
 # SIGN-OFF OF BOTH LEVELS
 # Rebuilds the lane and the top to GDS, ECOs included, runs the full
