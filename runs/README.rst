@@ -120,6 +120,7 @@ port_buffers_1 D       sad_top   hand-off         -0.136    -0.558    +0.074
 port_buffers_1 E       sad_top   hand-off         +0.152    0         +0.039
 release_1_6 C          sad_lane  sign-off         +0.342    0         +0.102    1         0      376,940     23,298
 release_1_6 D          sad_top   sign-off         +0.196    0         +0.053    78        0      327,652     15,668
+admission_1            sad_top   RTL simulation
 =====================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======
 
 Records without a row judge the function, the project's checks or the
@@ -183,6 +184,9 @@ reaches no layout either.
 Row ``lockstep_3`` runs release 1.6's RTL through the lockstep against
 release 1.5 with its read mask, and judges the check on stand-in copies of
 release 1.5's RTL. It reaches no layout.
+
+Row ``admission_1`` runs the RF admission bench on release 1.6's RTL with
+and without the admission, and reaches no layout.
 
 Rows ``port_buffers_1`` A to E are the five placements of release 1.6's
 top that the hand-off's model check judged, in the working build. Their
