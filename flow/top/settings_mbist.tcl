@@ -35,6 +35,14 @@ set bist_clock_joined 1
 # over the reset region, and keeps clear of it.
 set ahb_clear_of_reset 1
 
+# ECO MARGIN
+# The core reset's release runs from the synchronizer at the south channel's
+# mouth through about 25 repeaters to the clock gate of the east output
+# skid. The ECO's repair met it by 0.054 ns on estimated wires, the
+# extracted top read -0.117 ns and the clock rounds -0.192 ns, so the ECO
+# repairs setup with that gap as margin.
+set eco_setup_margin   0.30
+
 # PORT NETS
 # The AHB pins sit at the north end of the channel between lanes 0 and 1,
 # some 800 um from the slave. In release 1.6's first top, setup repair had
