@@ -2,7 +2,7 @@
 # `make test` runs the model and the testbenches. `make ci` adds the sign-off
 # groups that need only the sources (coverage since the RTL freeze), the early
 # constraint runs, and the flow of both levels through placement with its
-# equivalence proof.
+# equivalence proof, for releases 1.0 and 1.6.
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 CI_OUT       := $(RESULT_ROOT)/ci
@@ -32,6 +32,17 @@ signoff-top-function:
 signoff-lane-function:
 	$(SIGNOFF) run signoff/sad_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_lane_function
 
+# SCRIPT BENCH BUILDS
+# The benches of tb/run.sh and tb/top_units/run.sh are compiled without
+# optimization, because the -O0 in CXXFLAGS comes after Verilator's -Os.
+# Release 1.6's testbench compiles its initial block into one coroutine of
+# about 213,000 lines of C++, which takes more than half an hour at -Os and
+# two minutes at -O0, where its runs take about five times as long.
+test-top-units test-bench mbist-test-units mbist-test-bench: export CXXFLAGS := -O0
+
+# RELEASES 1.1 TO 1.5
+# These steps run by hand, outside CI, to keep CI near its 20 minutes.
+#
 # The compact outline's lane through placement with its floorplan and scan
 # check and sign-off's early run, and its top through placement with the
 # top's floorplan check. The netlists and their proofs are those of the
@@ -77,19 +88,54 @@ low-power-ci:
 	unset LANE_BUILD TOP_BUILD TOP_LANE_VIEWS; \
 	$(MAKE) --no-print-directory VARIANT=low_power lane lane-check lane-early
 
-# Release 1.6's lane from the copy with the memory test patch through
-# placement, spare cells included, with its floorplan and scan check and
-# sign-off's early run, then the memory test's fault runs.
+# RELEASE 1.6
+# The copy with the memory test patch: its top unit tests and testbench,
+# sign-off's lock, design and bench groups of both levels, and both levels
+# through placement with their floorplan and scan checks, proofs and
+# sign-off's early runs, followed by the memory test's fault runs.
+MBIST_CI_OUT := build/mbist/ci
+
+mbist-test-units:
+	unset LANE_BUILD TOP_BUILD TOP_LANE_VIEWS; \
+	$(MAKE) --no-print-directory VARIANT=mbist eco1-source
+	sh build/mbist/src/tb/top_units/run.sh
+
+mbist-test-bench:
+	unset LANE_BUILD TOP_BUILD TOP_LANE_VIEWS; \
+	$(MAKE) --no-print-directory VARIANT=mbist eco1-source
+	sh build/mbist/src/tb/run.sh
+
+# The top's configuration reads the supply sources of its power grid stage,
+# which mbist-ci writes.
+signoff-lane-mbist-function:
+	unset LANE_BUILD TOP_BUILD TOP_LANE_VIEWS; \
+	$(MAKE) --no-print-directory VARIANT=mbist grade-designs
+	$(SIGNOFF) run signoff/sad_lane_mbist.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  --out $(MBIST_CI_OUT)/signoff_lane_function
+
+signoff-top-mbist-function:
+	unset LANE_BUILD TOP_BUILD TOP_LANE_VIEWS; \
+	$(MAKE) --no-print-directory VARIANT=mbist grade-designs
+	$(SIGNOFF) run signoff/sad_top_mbist.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  --out $(MBIST_CI_OUT)/signoff_top_function
+
+.PHONY: mbist-test-units mbist-test-bench signoff-lane-mbist-function signoff-top-mbist-function
+
+# Each level's flow has a make call of its own, so that the top takes the
+# lane views that the lane's flow left on disk.
 mbist-ci:
 	unset LANE_BUILD TOP_BUILD TOP_LANE_VIEWS; \
-	$(MAKE) --no-print-directory VARIANT=mbist lane lane-check lane-early
+	$(MAKE) --no-print-directory VARIANT=mbist lane-ci
+	unset LANE_BUILD TOP_BUILD TOP_LANE_VIEWS; \
+	$(MAKE) --no-print-directory VARIANT=mbist top-ci
 	unset LANE_BUILD TOP_BUILD TOP_LANE_VIEWS; \
 	$(MAKE) --no-print-directory VARIANT=mbist mbist-faults
 
 TEST_STEPS := test-model test-lane-bench test-top-units test-bench test-admission
 # The top's sign-off configuration reads the supply sources that its power
 # grid stage writes, so the flows run ahead of the sign-off steps.
-CI_STEPS   := $(TEST_STEPS) lane-ci top-ci compact-ci eco1-ci grade-ci eco2-ci low-power-ci mbist-ci signoff-top-function signoff-lane-function
+CI_STEPS   := $(TEST_STEPS) lane-ci top-ci mbist-ci mbist-test-units mbist-test-bench signoff-top-function \
+              signoff-lane-function signoff-lane-mbist-function signoff-top-mbist-function
 
 test:
 	sh flow/ci/run_steps.sh $(TEST_STEPS)
