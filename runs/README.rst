@@ -126,7 +126,7 @@ admission_1            sad_top   RTL simulation
 Records without a row judge the function, the project's checks or the
 hand-off rather than a layout: ``checks``, ``mutants``, ``eco1_rtl``,
 ``antenna_1``, ``handoff_1``, ``handoff_2``, ``w1c_phase_1``,
-``mbist_faults_1``, ``xreset_period_1`` and ``mbist_ir_1``.
+``mbist_faults_1``, ``xreset_period_1``, ``mbist_ir_1`` and ``ci_1_6``.
 ``xreset_period_1`` reran the reset simulation of releases 1.0 to 1.5 at
 their own core periods, on their release builds' netlists, first with the
 testbench change as a patch and then with it applied. ``mbist_ir_1`` ran

@@ -114,6 +114,7 @@ module.
 - `make power-breakdown`: sign-off's power of the lane and of the block by class, unit and register group from the variant's sign-off runs (`VARIANT=eco2` for release 1.4), failing unless it adds up to sign-off's power within 0.5% (`runs/power_1_4.rst`).
 - `make lockstep VARIANT=low_power`, `make lockstep-mutants VARIANT=low_power`, `make xreset-periods`, `make mutant-94-proof`: release 1.5's RTL in lockstep with 1.4's (records `lockstep_1`, `lockstep_2`), its listed mutants through the lockstep, the reset simulation of every release at its own period, and the proof of mutant 94, outside CI.
 - `make lockstep VARIANT=mbist`: release 1.6's RTL in lockstep with 1.5's under release 1.5's testbench, with the read data of ID and INT_ENABLE[3] masked, the lane compares and the hold and gate checks (record `lockstep_3`), outside CI and among release 1.6's project checks.
+- `make mbist-test-units`, `make mbist-test-bench`: release 1.6's top unit tests and every run of its top-level testbench, on the memory test copy. These and the unit tests and testbench of `make test` are built without C++ optimization, since release 1.6's testbench takes more than half an hour to build at Verilator's default and about 2 minutes without (record `ci_1_6`).
 - `make ci`: the test command of CI (`.ci/run`), described below.
 
 | `VARIANT` | Release | Builds in | Its own stages |
@@ -126,21 +127,20 @@ module.
 | `low_power` | 1.5 | `build/low_power/` | `low-power-frozen-start` (release 1.3's routed top byte for byte, for the frozen check), the top's clock rounds `top-clock`, and the check `lockstep`; `low-power-scratch` and `low-power-patch` edit `eco/low_power.patch` |
 | `mbist` | 1.6 | `build/mbist/` | `low-power-frozen-start` as 1.5, `top-clock` with its keep mode, and the checks `lockstep` (against 1.5), `mbist_ir` and `mbist_faults`; `mbist-scratch` and `mbist-patch` edit `eco/mbist.patch`; `make mbist-faults`, `mbist-fault-mutants`, `mbist-unit-mutants` and the `mutant-*-proof` targets settle release 1.6's survivors |
 
-CI runs `make test`, then the flows through placement with their floorplan,
-scan and constraint checks and sign-off's early runs for both levels of
-release 1.0, the compact lane and top, the grade's lane, release 1.5's
-lane from its low-power copy and release 1.6's lane from its memory test
-copy with the memory test's fault runs, and the equivalence proofs of
-release 1.0's placed netlists. It adds sign-off's groups that need only the sources
-(lock, design, bench, coverage, mutants) at both levels, and the lock,
-design and bench groups of releases 1.2's and 1.4's tops on their patched
-sources, after release 1.3's top is built through its power grid. CI leaves out the compact top's early run, the proofs
-of the compact and grade netlists, release 1.3's top and its sign-off
-groups, the coverage, mutants and ECO stages of releases 1.2 and 1.4,
-release 1.5's top and its sign-off groups, the lockstep, the reset
-simulation's period runs, the mutant proof and the power breakdown, and
-every step after placement, which the release runs and their own make
-targets cover.
+CI runs `make test`, then both levels of releases 1.0 and 1.6 through
+placement with their floorplan, scan and constraint checks, sign-off's
+early runs and the equivalence proofs of the placed netlists, release 1.6's
+from its memory test copy and followed by the memory test's fault runs. On
+that copy it runs release 1.6's top unit tests and top-level testbench. It
+adds sign-off's groups that need only the sources, which are lock, design,
+bench, coverage and mutants at both levels of release 1.0 and lock, design
+and bench at both levels of release 1.6. CI leaves out the steps of
+releases 1.1 to 1.5, which `make compact-ci`, `eco1-ci`, `grade-ci`,
+`eco2-ci` and `low-power-ci` run by hand, the coverage and mutants groups
+of release 1.6, the lockstep, the reset simulation's period runs, the
+mutant proofs and the power breakdown, and every step after placement,
+which the release runs and their own make targets cover. CI misses its
+aim of 20 minutes (see the open items).
 
 ## Layout of the repository
 
@@ -171,7 +171,8 @@ The tools that run each step, with their versions, are listed in
 - Release 1.6's top has +0.450 ns of shift setup on the reset bypass from `rst_core_n`, whose tree the repairs build as a chain of 25 small buffers (+1.302 ns in the first run), and its skew with derates grew to 0.561 ns when the AHB port buffers moved (record `port_buffers_1`).
 - Release 1.6's memory test covers the fault classes that the plan lists (section Memory test), and not data retention, read disturb, linked or neighbourhood pattern faults, or the macros' functional port. Its power and IR drop during the test (block 190.8 to 234.1 mW, top 0.343%) rest on the SRAMs' Liberty at the typical corner and are estimates (record `mbist_ir_1`).
 - In release 1.6, mutant proofs 20 and 24 assume that the wrapper's two ports are never used at once, which rests on the top's start rule and is not proved; 90 is equivalent by reading; 95 is proved only with `scan_en` low and the BIST port off; the top's testbench does not catch 103 (only the AHB unit test does, and two top-level cases tried could not tell its lost key from a merge that the interface specification allows), nor a start taken with `CTRL.enable` 1, which `rf_ready` refuses anyway (records `mutants_1_6` and `release_1_6`).
-- Release 1.6's test ends when every controller has been seen busy and then idle, with no time-out, and the lane's load capture register is not in the start's idle list, which a short line's last write clears by two cycles (the plan, section Memory test). Its patched testbench takes about 45 minutes to build with the simulator's default optimization.
+- Release 1.6's test ends when every controller has been seen busy and then idle, with no time-out, and the lane's load capture register is not in the start's idle list, which a short line's last write clears by two cycles (the plan, section Memory test).
+- CI misses its 20-minute aim. `.ci/run` took 24 minutes 7 seconds in a fresh clone at d7a4b57 (run `ci_1_6`), on a machine shared with other runs, where CI as it stood at d861cea took 22 minutes against the 12 recorded at dd85377. To make room, the steps of releases 1.1 to 1.5 left CI, and release 1.6's coverage and mutants groups run only in its sign-off and release runs (`make signoff VARIANT=mbist`), since CI keeps those groups on release 1.0 (record `ci_1_6`).
 - Release 1.5's power is measured on one workload at the typical corner. The SRAMs' `A_REN` is still tied to the inverse of the write, which costs about 0.15 mW a lane while idle, and the spare flops stay clocked (the plan, section Low power).
 - The decap cells' benefit is not measured, and nothing reads the unused spare cells (317 of the top's 322 and all of the lanes'), so no check judges their function and their faults are untestable (record `release_1_4`, section Not checked).
 - The grade's top ECO moves a late clock gate's clock pin one level up its tree on estimated parasitics, and only the clock report judges the routed result (record `grade_1`, section Clock closure).
