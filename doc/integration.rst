@@ -876,11 +876,26 @@ Release 1.6 is release 1.5 with a built-in self-test of its 18 SRAMs, a
 drop-in for release 1.5. Each lane tests its four macros and the top its two
 merger macros, all at once at the core clock, through the macros' BIST
 ports, and MBIST_STATUS gives one fail flag a macro. With the test never
-started the block behaves as release 1.5 at every port, cycle for cycle,
-and only the ID's value (5AD0_0102) differs. It is built with
+started the block behaves at every port, cycle for cycle, as release 1.5
+with the RF admission below, and only the ID's value (5AD0_0102) differs. It is built with
 ``VARIANT=mbist``, and ``make lane-views VARIANT=mbist`` followed by ``make
 handoff VARIANT=mbist`` writes its views into ``build/mbist/handoff/``
 under the same names as before.
+
+RF admission
+~~~~~~~~~~~~
+
+Release 1.6 accepts a line's first beat only while the lane whose turn it
+is has a free bank (interface specification, section Streams). Releases
+1.0 to 1.5 took up to four beats of the next line into the ingress and a
+load skid while that lane held two lines, and the line then took the center
+limit that the core held when its first beat reached the lane, up to 1,700
+cycles later. Now a line takes the limit that the core copy holds just
+after its first beat is accepted, so firmware knows which lines a CTRL write
+reaches, and a short line sent to a full lane is not accepted until the
+lane has a free bank, so its STATUS.lane_error follows its line_error within
+the status mirror's bounds. In sustained traffic the stream waits between
+lines instead of within them, and the throughput is unchanged.
 
 Running the test
 ~~~~~~~~~~~~~~~~
@@ -957,6 +972,8 @@ What changes from release 1.5
 
 * the ID (5AD0_0102), MBIST_CTRL and MBIST_STATUS at 028 and 02C, which
   release 1.5 left unmapped, and bit 3 of INT_STATUS and INT_ENABLE
+* the RF admission above, which changes when ``rf_ready`` is high between
+  lines
 * every view of both levels, the lane's views with three more ports on its
   spine-facing edge (``mbist_start`` in, ``mbist_busy`` and
   ``mbist_fail[3:0]`` out), with the same 4.333 ns budget as every lane

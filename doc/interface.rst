@@ -353,7 +353,11 @@ rule.
 
 ``rf_ready`` is low during a core reset, until the core copy of CTRL is valid
 after it, while CTRL.enable is 0 between lines, and while the lane whose turn
-it is has no free bank. ``disp_valid`` is low during a core reset.
+it is has no free bank. The turn passes to the next lane with the
+``rf_last`` beat of every line of 32 beats or more. Once that lane frees a
+bank, its next line's first beat can be accepted at the third ``clk_core``
+edge after the edge that freed it, and no beat of a line then waits in the
+tracker for a bank. ``disp_valid`` is low during a core reset.
 
 A line pair ends at its ``rf_last`` beat. The first beat accepted after a core
 reset is the first beat of a new line, whatever the source was sending before.
@@ -501,16 +505,22 @@ writes.
      - [3:0]
      - ``lane_busy``
      - 0
-     - bit i is ``sts_busy`` of ``u_lane<i>``. It reads 1 while the lane
-       loads or processes a line, from 8 ``clk_core`` cycles after the
-       line's first beat is accepted, and 0 once the lane holds no line:
-       4 cycles after the last word of its last line has left the east
-       port, or 10 cycles after the last beat of a short line.
+     - bit i is the core's registered copy of ``sts_busy`` of
+       ``u_lane<i>``, 1 while the lane loads or processes a line. The copy
+       is set at the fifth ``clk_core`` edge after the edge that accepts the
+       first beat of a line of 32 beats or more, and cleared once the lane
+       holds no line and has handed its last result word to the top, which
+       is 14 ``clk_core`` cycles before that word leaves the east port when
+       ``disp_ready`` is high. A short line of one beat never sets it, and
+       one of 2 to 4 beats sets it for 1 to 3 cycles, which a snapshot can
+       miss.
    * - STATUS
      - [7:4]
      - ``lane_error``
      - 0
-     - bit 4+i is ``sts_error`` of ``u_lane<i>``
+     - bit 4+i is the core's registered copy of ``sts_error`` of
+       ``u_lane<i>``, set at the fourth ``clk_core`` edge after the edge
+       that accepts the last beat of a line that the lane discards
    * - STATUS
      - [8]
      - ``config_pending``
@@ -902,9 +912,15 @@ Where requests meet
    * - merger write and read on one buffer in one cycle
      - The write goes first and the read waits a cycle.
    * - CTRL write during a line
-     - The value applies from each lane's next line whose first beat reaches
-       the lane after the value has crossed. The line in progress and a line
-       already loaded keep their limit.
+     - A line takes the center limit that the core copy of CTRL holds just
+       after the ``clk_core`` edge that accepts its first beat, and keeps it
+       to its end. The copy takes a written value as section SAD limit
+       gives for SAD_LIMIT, at the earliest at the third ``clk_core`` edge
+       after the first ``clk_ahb`` edge that follows the write's data phase.
+       A write whose data phase ends after a line's first beat is accepted
+       therefore applies from that lane's next line, and a line whose first
+       beat is accepted after STATUS.config_pending has read 0 takes the
+       new value.
    * - CTRL.enable cleared during a line
      - The line is completed and no new line starts.
    * - SAD_LIMIT write during traffic

@@ -107,6 +107,15 @@ from the last core reset, and line n goes to lane n mod 4 in strict order.
 ``ld_last`` on the last forwarded beat. It cannot tell a short line before its
 ``rf_last``, so the lane does the discarding.
 
+A line's first beat is accepted only while the lane whose turn it is has a
+free bank. The ingress advances its turn when it forwards a line's last beat,
+a few cycles after the port, so the top counts the turns again at the west
+port, one for every line of 32 beats or more, and keeps a registered copy of
+each lane's ``ld_ready``. Between lines ``rf_ready`` stays low until the copy
+of the next lane shows a free bank. Every beat of an accepted line then goes
+on to its lane without waiting, and a full lane holds no beat in the ingress
+or its load skid.
+
 * A line of fewer than 32 beats is forwarded in full. The lane rewinds its
   write address, keeps the bank free and returns no result. ``rf_ingress``
   does not advance the lane turn and flags a line error.
@@ -348,9 +357,9 @@ whenever it is low and no transfer is in flight.
 
 * A write of ``center_limit`` above 119 stores 119.
 * A lane samples ``cfg_center_limit`` with the first load beat of each line
-  and keeps it with that bank. The line uses it for all its depths. A CTRL
-  write therefore applies from each lane's next line whose first beat reaches
-  the lane after the value has crossed.
+  and keeps it with that bank. The line uses it for all its depths. Since the
+  first beat goes on to the lane at once, the line takes the limit that the
+  core copy holds at the edge that accepts that beat at the west port.
 * ``rf_ingress`` samples ``enable`` at the first beat of a line. With enable
   at 0 no new line starts and ``rf_ready`` is low between lines. A line already
   started is completed.
