@@ -18,8 +18,9 @@ set block [ord::get_db_block]
 # as three NAND terms, one of them rst_core_n and q together, which keeps
 # the output steady while test_mode moves. In functional mode that term lets
 # the raw reset reach the core's reset tree past the synchronizer, where
-# case analysis on test_mode cannot close it, so the gates between the
-# synchronizer and the first net into a reset pin become one mux cell.
+# case analysis on test_mode cannot close it. Where the settings ask, the
+# gates between the synchronizer and the first net into a reset pin become
+# one mux cell.
 proc drives_reset {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "RESET_B"} { return 1 }
@@ -34,88 +35,90 @@ proc output_net {inst} {
   return NULL
 }
 
-set sync_q [[[$block findInst {u_reset_sync.u_release.q$_DFF_PN0_}] findITerm Q] getNet]
-set raw_reset [[$block findBTerm rst_core_n] getNet]
-set test_net [[$block findBTerm test_mode] getNet]
-set kept 0
-foreach iterm [$sync_q getITerms] {
-  if {![$iterm isInputSignal]} continue
-  set inst [$iterm getInst]
-  if {[string match sg13g2_mux2_* [[$inst getMaster] getName]] && [[$inst findITerm A1] getNet] eq $raw_reset \
-      && [[$inst findITerm S] getNet] eq $test_net} {
-    set kept 1
-  }
-}
-set bypass_out NULL
-set frontier [expr {$kept ? {} : [list $sync_q]}]
-while {[llength $frontier] && $bypass_out eq "NULL"} {
-  set net [lindex $frontier 0]
-  set frontier [lrange $frontier 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] eq "NULL"} continue
+if {[info exists reset_bypass_mux] && $reset_bypass_mux} {
+  set sync_q [[[$block findInst {u_reset_sync.u_release.q$_DFF_PN0_}] findITerm Q] getNet]
+  set raw_reset [[$block findBTerm rst_core_n] getNet]
+  set test_net [[$block findBTerm test_mode] getNet]
+  set kept 0
+  foreach iterm [$sync_q getITerms] {
+    if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
-    set out [output_net $inst]
-    if {$out eq "NULL"} continue
-    if {[drives_reset $out]} { set bypass_out $out; break }
-    lappend frontier $out
-  }
-}
-if {!$kept && $bypass_out eq "NULL"} { error "no net from the reset synchronizer into a reset pin" }
-
-set cone {}
-set pending [expr {$kept ? {} : [list $bypass_out]}]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  if {$net in [list $sync_q $raw_reset $test_net]} continue
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  if {$driver eq "NULL" || [[$driver getMaster] isSequential]} { error "reset bypass: [$net getName] is not built from the bypass's inputs" }
-  if {$driver in $cone} continue
-  lappend cone $driver
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
-  }
-}
-# The inverted reset that the last inverter takes may feed other logic too.
-# It is then driven from the mux through an inverter of its own.
-if {!$kept} {
-  set inverted NULL
-  foreach inst $cone {
-    set out [output_net $inst]
-    if {$out eq $bypass_out} continue
-    foreach iterm [$out getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getInst] in $cone} continue
-      set last NULL
-      foreach driver [$bypass_out getITerms] {
-        if {[$driver isOutputSignal]} { set last [$driver getInst] }
-      }
-      if {$last eq "NULL" || ![string match sg13g2_inv_* [[$last getMaster] getName]] || [[$last findITerm A] getNet] ne $out} {
-        error "reset bypass: [$out getName] leaves the bypass"
-      }
-      set inverted $out
+    if {[string match sg13g2_mux2_* [[$inst getMaster] getName]] && [[$inst findITerm A1] getNet] eq $raw_reset \
+        && [[$inst findITerm S] getNet] eq $test_net} {
+      set kept 1
     }
   }
-  set removed [lmap inst $cone { $inst getName }]
-  foreach inst $cone {
-    set out [output_net $inst]
-    odb::dbInst_destroy $inst
-    if {$out ne $bypass_out && $out ne $inverted && [llength [$out getITerms]] == 0} { odb::dbNet_destroy $out }
+  set bypass_out NULL
+  set frontier [expr {$kept ? {} : [list $sync_q]}]
+  while {[llength $frontier] && $bypass_out eq "NULL"} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] eq "NULL"} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+      set out [output_net $inst]
+      if {$out eq "NULL"} continue
+      if {[drives_reset $out]} { set bypass_out $out; break }
+      lappend frontier $out
+    }
   }
-  set mux [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_mux2_1] u_reset_sync.bypass]
-  [$mux findITerm A0] connect $sync_q
-  [$mux findITerm A1] connect $raw_reset
-  [$mux findITerm S] connect $test_net
-  [$mux findITerm X] connect $bypass_out
-  if {$inverted ne "NULL"} {
-    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_2] u_reset_sync.bypass_inverted]
-    [$inverter findITerm A] connect $bypass_out
-    [$inverter findITerm Y] connect $inverted
+  if {!$kept && $bypass_out eq "NULL"} { error "no net from the reset synchronizer into a reset pin" }
+
+  set cone {}
+  set pending [expr {$kept ? {} : [list $bypass_out]}]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net in [list $sync_q $raw_reset $test_net]} continue
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || [[$driver getMaster] isSequential]} { error "reset bypass: [$net getName] is not built from the bypass's inputs" }
+    if {$driver in $cone} continue
+    lappend cone $driver
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
+    }
   }
-  puts "reset bypass: [llength $removed] gates ($removed) replaced by one mux cell"
+  # The inverted reset that the last inverter takes may feed other logic too.
+  # It is then driven from the mux through an inverter of its own.
+  if {!$kept} {
+    set inverted NULL
+    foreach inst $cone {
+      set out [output_net $inst]
+      if {$out eq $bypass_out} continue
+      foreach iterm [$out getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] in $cone} continue
+        set last NULL
+        foreach driver [$bypass_out getITerms] {
+          if {[$driver isOutputSignal]} { set last [$driver getInst] }
+        }
+        if {$last eq "NULL" || ![string match sg13g2_inv_* [[$last getMaster] getName]] || [[$last findITerm A] getNet] ne $out} {
+          error "reset bypass: [$out getName] leaves the bypass"
+        }
+        set inverted $out
+      }
+    }
+    set removed [lmap inst $cone { $inst getName }]
+    foreach inst $cone {
+      set out [output_net $inst]
+      odb::dbInst_destroy $inst
+      if {$out ne $bypass_out && $out ne $inverted && [llength [$out getITerms]] == 0} { odb::dbNet_destroy $out }
+    }
+    set mux [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_mux2_1] u_reset_sync.bypass]
+    [$mux findITerm A0] connect $sync_q
+    [$mux findITerm A1] connect $raw_reset
+    [$mux findITerm S] connect $test_net
+    [$mux findITerm X] connect $bypass_out
+    if {$inverted ne "NULL"} {
+      set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_2] u_reset_sync.bypass_inverted]
+      [$inverter findITerm A] connect $bypass_out
+      [$inverter findITerm Y] connect $inverted
+    }
+    puts "reset bypass: [llength $removed] gates ($removed) replaced by one mux cell"
+  }
 }
 
 # DIE AND ROWS

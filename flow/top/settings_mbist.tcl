@@ -35,6 +35,12 @@ set bist_clock_joined 1
 # over the reset region, and keeps clear of it.
 set ahb_clear_of_reset 1
 
+# RESET BYPASS
+# Synthesis split release 1.6's bypass into three NAND terms, one of them the
+# raw reset, which the crossings check refused. The floorplan rebuilds it as
+# one mux cell.
+set reset_bypass_mux   1
+
 # ECO MARGIN
 # The core reset's release runs from the synchronizer at the south channel's
 # mouth through about 25 repeaters to the clock gate of the east output
