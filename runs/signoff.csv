@@ -152,16 +152,16 @@ sad_top_low_power,timed_endpoints,18827
 sad_top_low_power,wire_length_um,1.94806e+06
 sad_top_mbist,bench_cycles_per_result,29
 sad_top_mbist,bench_mbist_cycles,6175
-sad_top_mbist,cell_area_um2,327652
+sad_top_mbist,cell_area_um2,335954
 sad_top_mbist,core_area_um2,5.45452e+06
 sad_top_mbist,die_area_um2,5.69994e+06
-sad_top_mbist,excepted_endpoints,5103
+sad_top_mbist,excepted_endpoints,5136
 sad_top_mbist,exceptions,12
-sad_top_mbist,hold_slack_ns,0.052555
+sad_top_mbist,hold_slack_ns,0.016761
 sad_top_mbist,max_delays_ns,13.107
 sad_top_mbist,period_ns,6.666
-sad_top_mbist,power_mw,136.368
-sad_top_mbist,setup_slack_ns,0.196401
-sad_top_mbist,synth_cells,8461
-sad_top_mbist,timed_endpoints,20228
-sad_top_mbist,wire_length_um,2.14953e+06
+sad_top_mbist,power_mw,136.709
+sad_top_mbist,setup_slack_ns,0.38704
+sad_top_mbist,synth_cells,8524
+sad_top_mbist,timed_endpoints,20305
+sad_top_mbist,wire_length_um,2.17115e+06
