@@ -941,5 +941,5 @@ sign-off runs are recorded under ``runs/``.
        accessed.
        Release 1.6: the three lane ports stand in the Lane ports table with the
        lanes' 4.333 ns, sign-off's frozen check of the top passes, and the
-       IR-drop check with every macro accessed reads lane 0.096% and top 0.300%
+       IR-drop check with every macro accessed reads lane 0.096% and top 0.406%
        (record ``mbist_ir_1``, run ``release_1_6``).

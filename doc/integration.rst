@@ -201,15 +201,19 @@ take the SoC's registers to be clocked at the reference edge. The SoC
 must therefore:
 
 * Deliver ``clk_core`` to this block's pin ahead of its own interface
-  registers by the block's mean latency, 2.721 ns at slow and 1.169 ns at
-  fast, so that both see the same edge at every corner.
+  registers by the block's mean latency, so that both see the same edge at
+  every corner. In release 1.6 that is 2.868 ns at slow and 1.229 ns at
+  fast (run release_1_6, clock report), and in release 1.0 2.721 ns and
+  1.169 ns (the table above).
 * Hold the mean of those registers within 0.1 ns of the reference edge, and
   each of them within 0.175 ns of that mean.
 * Count any offset that remains into its own side of each budget. A late SoC
   register costs input setup and output hold, and an early one costs output
   setup and input hold.
-* Do the same for ``clk_ahb`` with its reference edge at 1.279 ns (slow) and
-  0.499 ns (fast), for the AHB ports, ``irq`` and chain 19.
+* Do the same for ``clk_ahb`` for the AHB ports, ``irq`` and chain 19. Its
+  reference edge is at 1.138 ns (slow) and 0.459 ns (fast) in release 1.6,
+  the arrival at its reference register with sign-off's parasitics (run
+  release_1_6), and at 1.279 ns and 0.499 ns in release 1.0.
 
 The bounds are those that the specification sets between the lanes and the
 top (section Clocking), with the SoC taken as one more level. An SoC register
@@ -957,11 +961,11 @@ rest, which is nearer what the test leaves running.
 ===============================  ==========================  ==========================
 one lane (mW)                    28.72                       51.03 / 40.76
 the lane's four macros (mW)                                  29.96
-the top's own cells (mW)         21.50                       30.35 / 28.48
+the top's own cells (mW)         21.84                       30.69 / 29.21
 the merger's two macros (mW)                                 9.87
-block (mW)                       136.37                      234.5 / 191.5
-static IR drop, lane (VDD)       0.096% (share 2.0%)         0.096%
-static IR drop, top (VDD)        0.215% (share 1.0%)         0.300%
+block (mW)                       136.71                      234.8 / 192.3
+static IR drop, lane             0.096% (share 2.0%)         0.096%
+static IR drop, top              0.315% (share 1.0%)         0.406% (VSS)
 ===============================  ==========================  ==========================
 
 The SoC's supply must carry about 100 mW more than on the workload for the
@@ -982,21 +986,21 @@ What changes from release 1.5
 * each SRAM's BIST clock pin is a clock sink on its functional clock pin's
   net, so the clock report counts two pins a macro. The lane's latency is
   1.599 ns at the slow corner (release 1.5: 1.593 ns), and over the four
-  placements the lanes' means lie 0.051 to 0.068 ns behind the top's (run
+  placements the lanes' means lie up to 0.062 ns behind the top's (run
   release_1_6).
-* the AHB ports' input capacitance. Their buffers sit within 178 um of the
-  pins at the north end of the channel, and no AHB input carries more than
-  0.039 pF (record port_buffers_1). The top's timing models read every
-  port within 0.2 ps of flat timing.
+* the AHB ports' input capacitance. Their buffers sit next to the pins at
+  the north end of the channel (in the build of record port_buffers_1
+  within 178 um, with no AHB input over 0.039 pF). The top's timing models
+  read every port within 1.8 ps of flat timing (run release_1_6).
 * scan chain lengths:
 
   ==========  =================  ===========  ===========
   Chain       Domain             Release 1.5  Release 1.6
   ==========  =================  ===========  ===========
   0 to 15     lanes              688 or 689   706 or 707
-  16          ``clk_core``       978          1,023
-  17          ``clk_core``       978          1,023
-  18          ``clk_core``       979          1,024
+  16          ``clk_core``       978          1,027
+  17          ``clk_core``       978          1,027
+  18          ``clk_core``       979          1,027
   19          ``clk_ahb``        247          275
   ==========  =================  ===========  ===========
 

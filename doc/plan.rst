@@ -1555,11 +1555,12 @@ merger macros. All of them run the same sequence at the same time on
 ``clk_core``, through the macros' BIST ports, which every earlier release
 ties off. Each macro has its own comparator and fail flag. Firmware starts
 the test with an AHB write and reads one fail flag a macro. With the test
-never started, release 1.6 behaves as release 1.5 at every port of
-``sad_top``, cycle for cycle, and only the ID differs (5AD0_0102). Ports,
-pins, outline and clock period are those of release 1.5, and the lane gains
-six ports. It builds with ``VARIANT=mbist`` in ``build/mbist/``, from
-``eco/mbist.patch`` applied after the three released patches.
+never started, release 1.6 behaves as release 1.5 with the same RF
+admission (section Lines and steering) at every port of ``sad_top``, cycle
+for cycle, and only the ID differs (5AD0_0102). Ports, pins, outline and
+clock period are those of release 1.5, and the lane gains six ports. It
+builds with ``VARIANT=mbist`` in ``build/mbist/``, from ``eco/mbist.patch``
+applied after the admission and the three released patches.
 
 Controllers
 ~~~~~~~~~~~
@@ -1708,8 +1709,8 @@ the test ends, ``rf_ready`` is held low whatever CTRL holds, and no result
 word can exist.
 
 With no write of the key to 028 and no write that sets ``INT_ENABLE[3]``,
-release 1.6 equals release 1.5 at every port, cycle for cycle, except the
-ID's value. Release 1.5's testbench writes FFFF_FFFF to INT_ENABLE and
+release 1.6 equals release 1.5 with the same admission at every port,
+cycle for cycle, except the ID's value. Release 1.5's testbench writes FFFF_FFFF to INT_ENABLE and
 reads it back, which gives F in release 1.6 and 7 in release 1.5, so the
 lockstep masks the read data of ID, and bit 3 of INT_ENABLE's read data
 after a write that sets it, and nothing else.

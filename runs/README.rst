@@ -120,6 +120,11 @@ port_buffers_1 D       sad_top   hand-off         -0.136    -0.558    +0.074
 port_buffers_1 E       sad_top   hand-off         +0.152    0         +0.039
 release_1_6 C          sad_lane  sign-off         +0.342    0         +0.102    1         0      376,940     23,298
 release_1_6 D          sad_top   sign-off         +0.196    0         +0.053    78        0      327,652     15,668
+release_1_6 E          sad_top   placement
+release_1_6 F          sad_top   sign-off         +0.044    0         +0.042              0      332,120
+release_1_6 G          sad_top   clock rounds     -0.192    -0.192    +0.032
+release_1_6 H          sad_lane  sign-off         +0.342    0         +0.102    1         0      376,940     23,298
+release_1_6 I          sad_top   sign-off         +0.387    0         +0.017    125       0      335,954     15,902
 admission_1            sad_top   RTL simulation
 =====================  ========  ===============  ========  ========  ========  ========  =====  ==========  ======
 
@@ -196,4 +201,10 @@ the final stage, since its ECO stopped), and they reached no sign-off.
 In ``release_1_6``, rows A and B are the first release run at ``827e88b``,
 which signed off both levels and stopped in the hand-off, and C and D the
 run at ``b57f652`` with the AHB port buffers at their pins. The lane of C
-is byte for byte A's.
+is byte for byte A's. Rows E to G are the
+working build's tops from the sources with the RF admission: E stopped in
+legalization (six reset synchronizer cells under the AHB region), F failed
+sign-off's crossings check alone (the reset bypass split into NAND terms),
+and G, with the bypass as one mux cell, read its setup from the flow on
+extracted wires after the clock rounds. H and I are the release run at
+``4de4a97``, whose lane is byte for byte C's.

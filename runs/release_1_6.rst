@@ -1,6 +1,127 @@
 Release 1.6
 ===========
 
+The release run of release 1.6 with the RF admission: one ``make release
+VARIANT=mbist`` in a fresh clone of commit ``4de4a97`` with an empty build
+folder, an empty home folder and no step by hand. It applied
+``eco/admission.patch``, both ECO patches, ``eco/low_power.patch`` and
+``eco/mbist.patch`` to a copy of the sources, synthesized and laid out both
+levels afresh, rebuilt release 1.3's routed top for the frozen check, ran
+the full sign-off of the lane and then of the top with sign-off's release
+bars, the project's checks and simulations on the same layouts, and then
+``make handoff``. It took 80 minutes 13 seconds on 4 layout threads and 8
+sign-off jobs, most of it in the top's clock rounds, which route each
+change on its own::
+
+   lane-signoff               PASS   932 s
+   top-signoff                PASS  2630 s
+   project-checks             PASS   546 s
+   check-scan_shift           PASS   531 s
+   check-xreset               PASS    23 s
+   handoff                    PASS   150 s
+   release_mbist: 6 passed, 0 failed
+
+This run is release 1.6. It supersedes the build of ``b57f652`` (section
+The build at b57f652), which took up to four beats of a line while the
+line's lane held two lines, so that the line could take a center limit
+written after it had started (record ``admission_1``).
+
+What changed
+------------
+
+* ``eco/admission.patch`` (``sad_top`` alone): the lane turn is counted
+  again at the west port, and between lines the ingress's enable takes a
+  registered copy of that lane's ``ld_ready``. The top's ports, the
+  search-center loop (9 cycles), the depth period (29 cycles) and the
+  throughput are unchanged. The lane's RTL is not touched, and its layout
+  is byte for byte the one of ``b57f652`` (DEF ``3d940505...``, GDS
+  ``1e2a5c44...``).
+* The first top from the new netlist failed to legalize six cells of the
+  reset synchronizer, which the full-height AHB region covered. Its region
+  now goes round the reset region (setting ``ahb_clear_of_reset``).
+* The next top failed sign-off's crossings check alone::
+
+     FAIL  crossings    8 of 9 items passed, 120 s
+             fail reset/rst_core_n: rst_core_n reaches gen_port[0].u_load_skid.u_cg_out.u_cell.GATE, which is no flip-flop, ... and 463 more
+
+  Synthesis had built the synchronizer's bypass ``test_mode ? rst_core_n :
+  q`` as three NAND terms, one of them ``rst_core_n`` and ``q`` together,
+  which case analysis on ``test_mode`` cannot close. Release 1.6's
+  floorplan now rebuilds those gates as one ``sg13g2_mux2_1`` (setting
+  ``reset_bypass_mux``). The netlist of ``b57f652`` had the mux.
+* With the mux, the core reset's release to the east output skid's clock
+  gate, about 25 repeaters from the synchronizer, met by 0.054 ns on the
+  ECO's estimated wires and read -0.192 ns extracted after the clock
+  rounds. The ECO of release 1.6 repairs setup with a margin of 0.30 ns,
+  after which the top met timing in the flow and at sign-off.
+
+Verdicts and checks
+-------------------
+
+::
+
+   SIGNOFF PASS sad_lane_mbist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS sad_top_mbist: 32 passed; not applicable: rebuilt, faults
+
+   PASS  goals        3 of 3 and 4 of 4              (lane 28.717 mW of 33; top 29 cycles a result, 136.71 mW of 151, bench_mbist_cycles 6175 of 8192)
+   PASS  frozen       4 of 4 items passed            (top: ports, pins, pin_order, outline against release 1.3's routed top)
+   PASS  crossings    9 of 9 items passed            (top)
+   PASS  record       17 of 17 and 17 of 17          (lane and top, against runs/signoff.csv)
+
+   CHECK flat_timing PASS setup +0.387 ns (func slow), hold +0.006 ns (func fast)
+   CHECK clock_report PASS slow: insertion 3.161 ns, skew 0.301 ns (0.587 ns with derates), sink off its level's mean 0.158 ns, lane mean off the top's 0.062 ns
+   CHECK hold_buffers PASS sad_lane 2.02%, sad_top 4.75%
+   CHECK iq_bus PASS 129 bits traced, 2 to 2 register stages a bit, 0 east pins off their west pins' heights
+   CHECK lockstep PASS 12 of 12 runs, every output of sad_top equal at every edge of both clocks but the masked reads of ID and INT_ENABLE[3], lane values equal where read, every gated group held and its clock shut where release 1.5 does not read it
+   CHECK mbist_ir PASS lane 0.096% VDD (share 2%), top 0.406% VSS (share 1%), block 234.8 mW during the test (192.3 mW with the logic idle)
+   CHECK mbist_faults PASS 147 of 147 runs: 8 fault classes on 18 macros, no fault on the fault model and on the kit's model
+   CHECK scan_shift PASS chains=20 lengths=706,707,...,706,707,1027,1027,1027,275 zero_delay=PASS fast=PASS slow=PASS
+   CHECK xreset PASS rtl=PASS netlist=PASS
+   handoff-check: 17 passed, 0 failed
+   192 rows; ... at one port at most +0.0018 ns (ahb_hwdata[5] hold, shift slow derates on); optimism over 0.010 ns fails; 0 rows failed
+
+The lockstep ran release 1.5's sources with the same admission
+(``build/low_power/src``) beside release 1.6's. The layouts are byte for
+byte those of the working build before the run (lane DEF ``3d940505...``,
+GDS ``1e2a5c44...``, as at ``b57f652``; top DEF ``67f1b236...``, GDS
+``193ea0fa...``), so ``doc/sad_top_mbist.png``, ``doc/spare_groups_mbist.rst``
+and ``runs/signoff.csv`` show this layout. The clock report, flat timing
+and manifest are in ``runs/release_1_6_clock.txt``,
+``runs/release_1_6_flat_timing.txt`` and ``runs/release_1_6_manifest.txt``.
+
+==========================================  =================  =================
+Figure                                      Build of b57f652   This run
+==========================================  =================  =================
+top setup / hold (ns)                       +0.196 / +0.053    +0.387 / +0.017
+top shift setup (ns)                        +0.450             +0.746
+flat setup / hold (ns)                      +0.197 / +0.053    +0.387 / +0.006
+insertion (ns)                              3.053              3.161
+skew over both levels, with derates (ns)    0.285, 0.561       0.301, 0.587
+worst sink off its level's mean (ns)        0.136              0.158
+lanes' means off the top's (ns)             0.068              0.062
+hold cells, top                             4.07%              4.75%
+static IR drop, top (workload / test)       0.215% / 0.300%    0.315% / 0.406%
+block power, workload (mW)                  136.37             136.71
+placed cells, top                           15,668             15,902
+global route overflow, top (tracks)         78                 125
+timing models against flat, at most (ps)    0.2                1.8
+top mutants caught, all / control           29 / 16            29 / 15
+top coverage, lines / branches              99.3% / 98.6%      98.8% / 98.0%
+==========================================  =================  =================
+
+The worst flat hold is at the fast corner on ``rf_data`` into the ingress,
+which the ECO's hold repair leaves with its margin of -0.001 ns, and the
+skew with derates sits 13 ps under its bound. Neither was widened, since
+both pass and a further top would need its own clock rounds and sign-off.
+The top's survivors are 27, 90, 91, 95, 99 and 103. Mutant 99 is new to the
+draw: it stops the ingress from loading its empty head when the lane's load
+skid is not ready, which the admission no longer lets happen, since a line
+enters only while its lane can take every beat. It is judged equivalent by
+that reasoning alone, with no proof.
+
+The build at b57f652
+--------------------
+
 The release run of release 1.5 with its memory test: one ``make release
 VARIANT=mbist`` in a fresh clone of commit ``b57f652`` with an empty build
 folder, an empty home folder and no step by hand. It applied both ECO
@@ -29,7 +150,7 @@ the top's sign-off (``No space left on device``), and was started again in
 a new clone with empty folders after old build folders were removed.
 
 Verdicts and checks
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -69,7 +190,7 @@ wrote to ``runs/signoff.csv`` at ``7333778``. The reset simulation ran at
 0.
 
 Power and the memory test
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ==================================  ===========  ===========  ======
 Figure                              Release 1.5  Release 1.6  Goal
@@ -89,7 +210,7 @@ the rest of the logic idle), with static drops of 0.096% in the lane and
 ``mbist_ir_1``).
 
 Timing, clocks and layout
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ================================================  =================  =================
 Figure                                            Release 1.5        Release 1.6
@@ -133,7 +254,7 @@ detailed routing. The clock report and flat timing are in
 and the hand-off's manifest in ``runs/release_1_6_manifest.txt``.
 
 Function
---------
+~~~~~~~~
 
 ======  =============  ===============  ===============  ================
 Level   Lines          Branches         Mutants, all     Mutants, control
@@ -151,7 +272,7 @@ ran release 1.5's RTL beside release 1.6's on all 12 runs of release 1.5's
 testbench.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff VARIANT=mbist`` wrote the 22 views with their manifest and
 read them back. The model check compares the top's timing models with flat
@@ -211,35 +332,41 @@ Release 1.1's differs only in the top's three timing models and release
 The reset simulation of every release ran at its own period (record
 ``xreset_period_1``).
 
+In this tree the admission, the floorplan's reset bypass and AHB region
+settings and the ECO margin apply to release 1.6 alone, and releases 1.0 to
+1.4 build from unchanged inputs. Release 1.3's routed top, which every run
+of this release rebuilds for its frozen check, came out byte for byte as
+released (``52bd4798...``). The other releases were not rebuilt at
+``4de4a97``.
+
 The kit's decks
 ---------------
 
-On the top GDS of this run (``750e6f76...``), which holds the lanes:
+On the top GDS of this run (``193ea0fa...``), which holds the lanes:
 
-* The stricter antenna deck: no marker (18 minutes 44 seconds).
-* The kit's full deck without density, extra rules included
-  (``run_drc.py --no_density --mp=4``, 78 minutes): no error in the maximal
-  rule set, and the only rule broken is ``metal1_pin_Offgrid``, with 12,800
-  markers on the Metal1 pin shapes of the kit's SRAM layouts, as on every
-  release.
+* The stricter antenna deck: no marker (19 minutes 20 seconds).
+
+On the top GDS of the build at ``b57f652`` (``750e6f76...``) the stricter
+antenna deck gave no marker, and the full deck with extra rules (78
+minutes) no error in the maximal rule set and 12,800 markers of
+``metal1_pin_Offgrid`` alone, on the Metal1 pin shapes of the kit's SRAM
+layouts, as on every release.
 
 CI
 --
 
-``.ci/run`` in a fresh clone of ``b57f652`` with an empty HOME passed 14
-of 14 steps in 17 minutes 52 seconds, ``mbist-ci`` in 73 s. A first try at
-the same commit had failed ``signoff-lane-function`` alone when the disk
-filled (``No space left on device`` while the bench compiled). The
-commits after ``b57f652`` change records and documents only, and CI passed
-14 of 14 again at ``dd85377`` in 12 minutes 11 seconds.
+For the build at ``b57f652``, ``.ci/run`` passed 14 of 14 steps in 17
+minutes 52 seconds, and again at ``dd85377`` in 12 minutes 11 seconds.
 
 Not checked
 -----------
 
 * The kit's density deck, since the block carries no fill.
 * Scan capture, as in every release.
-* The top's global route overflow of 78 tracks (release 1.5: 1), which
-  sits where the merger macros' BIST pins and their wrappers' cells meet
-  the spine's wires, was not traced further.
+* The top's global route overflow of 125 tracks, with no marker after
+  detailed routing, was not traced.
+* Mutant 99 is equivalent by reasoning alone, with no proof.
+* Releases 1.0 to 1.5 other than release 1.3's top were not rebuilt at this
+  commit.
 * The memory test on the netlists, other than sign-off's gate-level runs
   of the testbench, and the test at the slow and fast corners' delays.
