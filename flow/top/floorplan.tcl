@@ -28,6 +28,23 @@ proc drives_reset {net} {
   return 0
 }
 
+# Logic of the few cells that synthesis uses for the bypass, by input pins.
+proc cell_value {master pins} {
+  dict with pins {}
+  switch -glob $master {
+    sg13g2_nand2b_* { return [expr {!(!$A_N && $B)}] }
+    sg13g2_nand2_*  { return [expr {!($A && $B)}] }
+    sg13g2_nand3_*  { return [expr {!($A && $B && $C)}] }
+    sg13g2_and2_*   { return [expr {$A && $B}] }
+    sg13g2_and3_*   { return [expr {$A && $B && $C}] }
+    sg13g2_or2_*    { return [expr {$A || $B}] }
+    sg13g2_nor2_*   { return [expr {!($A || $B)}] }
+    sg13g2_a21oi_*  { return [expr {!(($A1 && $A2) || $B1)}] }
+    sg13g2_o21ai_*  { return [expr {!(($A1 || $A2) && $B1)}] }
+    default         { error "reset bypass: no logic known for $master" }
+  }
+}
+
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getNet] }
@@ -84,6 +101,7 @@ if {[info exists reset_bypass_mux] && $reset_bypass_mux} {
   }
   # The inverted reset that the last inverter takes may feed other logic too.
   # It is then driven from the mux through an inverter of its own.
+  set narrow 0
   if {!$kept} {
     set inverted NULL
     foreach inst $cone {
@@ -96,11 +114,14 @@ if {[info exists reset_bypass_mux] && $reset_bypass_mux} {
           if {[$driver isOutputSignal]} { set last [$driver getInst] }
         }
         if {$last eq "NULL" || ![string match sg13g2_inv_* [[$last getMaster] getName]] || [[$last findITerm A] getNet] ne $out} {
-          error "reset bypass: [$out getName] leaves the bypass"
+          set narrow 1
+        } else {
+          set inverted $out
         }
-        set inverted $out
       }
     }
+  }
+  if {!$kept && !$narrow} {
     set removed [lmap inst $cone { $inst getName }]
     foreach inst $cone {
       set out [output_net $inst]
@@ -116,6 +137,94 @@ if {[info exists reset_bypass_mux] && $reset_bypass_mux} {
       set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_2] u_reset_sync.bypass_inverted]
       [$inverter findITerm A] connect $bypass_out
       [$inverter findITerm Y] connect $inverted
+    }
+    puts "reset bypass: [llength $removed] gates ($removed) replaced by one mux cell"
+  }
+
+  # Where more of the reset tree hangs between the bypass and the reset pins,
+  # only the terms on the three inputs and the gate that joins them are
+  # replaced. The joined net takes the mux's value, or its inverse through an
+  # inverter, as the cells' logic gives it.
+  if {!$kept && $narrow} {
+    set inputs [list $sync_q $raw_reset $test_net]
+    set terms {}
+    foreach net $inputs {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {$inst in $terms || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+        set inside 1
+        set reads {}
+        foreach pin [$inst getITerms] {
+          if {![$pin isInputSignal]} continue
+          if {[$pin getNet] ni $inputs} { set inside 0 }
+          lappend reads [$pin getNet]
+        }
+        if {[llength $reads] < 2 || ($sync_q ni $reads && $raw_reset ni $reads)} { set inside 0 }
+        if {$inside && [output_net $inst] ne "NULL"} { lappend terms $inst }
+      }
+    }
+    set joins {}
+    foreach term $terms {
+      foreach iterm [[output_net $term] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set inside 1
+        foreach pin [$inst getITerms] {
+          if {[$pin isInputSignal] && [lsearch -exact [lmap t $terms { output_net $t }] [$pin getNet]] < 0} { set inside 0 }
+        }
+        if {$inside && $inst ni $joins} { lappend joins $inst }
+      }
+    }
+    if {[llength $joins] != 1} { error "reset bypass: [llength $joins] gates join the terms on the bypass's inputs" }
+    set join [lindex $joins 0]
+    foreach term $terms {
+      foreach iterm [[output_net $term] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $join} { error "reset bypass: [[output_net $term] getName] leaves the bypass" }
+      }
+    }
+    set joined [output_net $join]
+    set truth {}
+    foreach {q r t} {0 0 0 0 0 1 0 1 0 0 1 1 1 0 0 1 0 1 1 1 0 1 1 1} {
+      set value [dict create [$sync_q getName] $q [$raw_reset getName] $r [$test_net getName] $t]
+      foreach term $terms {
+        set pins {}
+        foreach pin [$term getITerms] {
+          if {[$pin isInputSignal]} { dict set pins [[$pin getMTerm] getName] [dict get $value [[$pin getNet] getName]] }
+        }
+        dict set value [[output_net $term] getName] [cell_value [[$term getMaster] getName] $pins]
+      }
+      set pins {}
+      foreach pin [$join getITerms] {
+        if {[$pin isInputSignal]} { dict set pins [[$pin getMTerm] getName] [dict get $value [[$pin getNet] getName]] }
+      }
+      lappend truth [expr {[cell_value [[$join getMaster] getName] $pins] == ($t ? $r : $q)}]
+    }
+    if {$truth eq {1 1 1 1 1 1 1 1}} {
+      set inverse 0
+    } elseif {$truth eq {0 0 0 0 0 0 0 0}} {
+      set inverse 1
+    } else {
+      error "reset bypass: [$joined getName] is not the bypass's choice"
+    }
+    set removed [lmap inst [concat $terms [list $join]] { $inst getName }]
+    foreach inst [concat $terms [list $join]] {
+      set out [output_net $inst]
+      odb::dbInst_destroy $inst
+      if {$out ne $joined && [llength [$out getITerms]] == 0} { odb::dbNet_destroy $out }
+    }
+    set mux [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_mux2_1] u_reset_sync.bypass]
+    [$mux findITerm A0] connect $sync_q
+    [$mux findITerm A1] connect $raw_reset
+    [$mux findITerm S] connect $test_net
+    if {$inverse} {
+      set chosen [odb::dbNet_create $block u_reset_sync.bypass_out]
+      [$mux findITerm X] connect $chosen
+      set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_2] u_reset_sync.bypass_inverted]
+      [$inverter findITerm A] connect $chosen
+      [$inverter findITerm Y] connect $joined
+    } else {
+      [$mux findITerm X] connect $joined
     }
     puts "reset bypass: [llength $removed] gates ($removed) replaced by one mux cell"
   }
