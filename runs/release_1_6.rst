@@ -48,7 +48,13 @@ What changed
   q`` as three NAND terms, one of them ``rst_core_n`` and ``q`` together,
   which case analysis on ``test_mode`` cannot close. Release 1.6's
   floorplan now rebuilds those gates as one ``sg13g2_mux2_1`` (setting
-  ``reset_bypass_mux``). The netlist of ``b57f652`` had the mux.
+  ``reset_bypass_mux``). The netlist of ``b57f652`` had the mux. After the
+  release run, CI's top, synthesized from the placed lane's views, put
+  inverters and buffers of the reset tree between the joined terms and the
+  reset pins, and its floorplan refused the cone. At ``97ce501`` only the
+  terms and the gate that joins them are replaced there, by the mux and an
+  inverter where the cells' logic gives the inverse; that top's proof
+  against the RTL passes, and the release's top rebuilds to the same DEF.
 * With the mux, the core reset's release to the east output skid's clock
   gate, about 25 repeaters from the synchronizer, met by 0.054 ns on the
   ECO's estimated wires and read -0.192 ns extracted after the clock
@@ -354,6 +360,28 @@ layouts, as on every release.
 
 CI
 --
+
+``.ci/run`` in a fresh clone of ``7a41b21`` with an empty HOME failed
+``mbist-ci`` alone, in the floorplan of CI's top (section What changed).
+In a fresh clone of ``97ce501`` it passed 14 of 14 steps in 26 minutes 14
+seconds, over CI's aim of 20 minutes, while the kit's full deck ran on
+three cores beside it::
+
+   test-model                 PASS     3 s
+   test-lane-bench            PASS    28 s
+   test-top-units             PASS    72 s
+   test-bench                 PASS    71 s
+   test-admission             PASS    41 s
+   lane-ci                    PASS    55 s
+   top-ci                     PASS    49 s
+   mbist-ci                   PASS   150 s
+   mbist-test-units           PASS    78 s
+   mbist-test-bench           PASS   214 s
+   signoff-top-function       PASS   323 s
+   signoff-lane-function      PASS   166 s
+   signoff-lane-mbist-function PASS   158 s
+   signoff-top-mbist-function PASS   162 s
+   ci: 14 passed, 0 failed
 
 For the build at ``b57f652``, ``.ci/run`` passed 14 of 14 steps in 17
 minutes 52 seconds, and again at ``dd85377`` in 12 minutes 11 seconds.

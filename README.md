@@ -177,7 +177,7 @@ The tools that run each step, with their versions, are listed in
 - Release 1.6's memory test covers the fault classes that the plan lists (section Memory test), and not data retention, read disturb, linked or neighbourhood pattern faults, or the macros' functional port. Its power and IR drop during the test (block 190.8 to 234.1 mW, top 0.343%) rest on the SRAMs' Liberty at the typical corner and are estimates (record `mbist_ir_1`).
 - In release 1.6, mutant proofs 20 and 24 assume that the wrapper's two ports are never used at once, which rests on the top's start rule and is not proved; 90 is equivalent by reading; 95 is proved only with `scan_en` low and the BIST port off; top mutant 99 (the ingress loads its head while empty only when the lane's load skid is ready) survives release 1.6's draw and is equivalent by reasoning alone, since with the RF admission a load skid is never full while the ingress's head is empty; the top's testbench does not catch 103 (only the AHB unit test does, and two top-level cases tried could not tell its lost key from a merge that the interface specification allows), nor a start taken with `CTRL.enable` 1, which `rf_ready` refuses anyway (records `mutants_1_6` and `release_1_6`).
 - Release 1.6's test ends when every controller has been seen busy and then idle, with no time-out, and the lane's load capture register is not in the start's idle list, which a short line's last write clears by two cycles (the plan, section Memory test).
-- CI misses its 20-minute aim. `.ci/run` took 24 minutes 7 seconds in a fresh clone at d7a4b57 (run `ci_1_6`), on a machine shared with other runs, where CI as it stood at d861cea took 22 minutes against the 12 recorded at dd85377. To make room, the steps of releases 1.1 to 1.5 left CI, and release 1.6's coverage and mutants groups run only in its sign-off and release runs (`make signoff VARIANT=mbist`), since CI keeps those groups on release 1.0 (record `ci_1_6`).
+- CI misses its 20-minute aim. `.ci/run` took 24 minutes 7 seconds in a fresh clone at d7a4b57 (run `ci_1_6`) and 26 minutes 14 seconds at 97ce501 (14 of 14 steps, record `release_1_6`), on a machine shared with other runs, where CI as it stood at d861cea took 22 minutes against the 12 recorded at dd85377. To make room, the steps of releases 1.1 to 1.5 left CI, and release 1.6's coverage and mutants groups run only in its sign-off and release runs (`make signoff VARIANT=mbist`), since CI keeps those groups on release 1.0 (record `ci_1_6`).
 - Release 1.5's power is measured on one workload at the typical corner. The SRAMs' `A_REN` is still tied to the inverse of the write, which costs about 0.15 mW a lane while idle, and the spare flops stay clocked (the plan, section Low power).
 - The decap cells' benefit is not measured, and nothing reads the unused spare cells (317 of the top's 322 and all of the lanes'), so no check judges their function and their faults are untestable (record `release_1_4`, section Not checked).
 - The grade's top ECO moves a late clock gate's clock pin one level up its tree on estimated parasitics, and only the clock report judges the routed result (record `grade_1`, section Clock closure).
