@@ -351,6 +351,11 @@ The kit's decks
 On the top GDS of this run (``193ea0fa...``), which holds the lanes:
 
 * The stricter antenna deck: no marker (19 minutes 20 seconds).
+* The kit's full deck without density, extra rules included
+  (``run_drc.py --no_density --mp=3``, 120 minutes beside other runs): no
+  error in the maximal rule set, and the only rule broken is
+  ``metal1_pin_Offgrid``, with 12,800 markers on the Metal1 pin shapes of
+  the kit's SRAM layouts, as on every release.
 
 On the top GDS of the build at ``b57f652`` (``750e6f76...``) the stricter
 antenna deck gave no marker, and the full deck with extra rules (78
