@@ -509,11 +509,11 @@ writes.
        ``u_lane<i>``, 1 while the lane loads or processes a line. The copy
        is set at the fifth ``clk_core`` edge after the edge that accepts the
        first beat of a line of 32 beats or more, and cleared once the lane
-       holds no line and has handed its last result word to the top, which
-       is 14 ``clk_core`` cycles before that word leaves the east port when
-       ``disp_ready`` is high. A short line of one beat never sets it, and
-       one of 2 to 4 beats sets it for 1 to 3 cycles, which a snapshot can
-       miss.
+       holds no line and has handed its last result word to the top, at
+       least 14 ``clk_core`` cycles before that word leaves the east port,
+       and more when the word waits for an older line or for
+       ``disp_ready``. A short line of one beat never sets it, and one of 2
+       to 4 beats sets it for 1 to 3 cycles, which a snapshot can miss.
    * - STATUS
      - [7:4]
      - ``lane_error``
