@@ -762,9 +762,10 @@ sign-off runs are recorded under ``runs/``.
        judged in cycle a to a+1 is taken. The lane writes the beat at edge
        a+3, one edge ahead of the edge after which ``A_BIST_EN`` rises, so
        only the count of registers on the two paths keeps the write out of
-       the cycle that the plan's rule keeps free. The plan also judges ``STATUS.lane_busy``, the AHB
-       register of the status mirror, up to 32 ``clk_ahb`` cycles old, not
-       the core's ``lane_busy``. Both documents list the merger's buffers
+       the cycle that the plan's rule keeps free. The plan also judges
+       ``STATUS.lane_busy``, the AHB register of the status mirror, up to
+       10 ``clk_ahb`` and 6 ``clk_core`` periods old, not the core's
+       ``lane_busy``. Both documents list the merger's buffers
        but not its read return stages, its output FIFO and its output
        skid. A line's last word issued from its slot at edge e clears
        ``slot_used`` at e and reaches ``u_disp_skid`` at about e+5. A start

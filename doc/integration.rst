@@ -230,8 +230,8 @@ synchronizer in the block, which ``test_mode`` bypasses. It is timed by a
 7.5 ns maximum delay from the pin, with no hold check. ``rst_ahb_n`` is the
 bus's HRESETn, and the SoC must release it synchronously to ``clk_ahb``,
 because it reaches the AHB flops with no synchronizer. It is timed as an AHB
-input. Each reset must be held for at least 4 cycles of its own clock with
-that clock running.
+input. Each reset must be held for at least 4 cycles of its own clock and 3
+cycles of the other clock, with both clocks running.
 
 Port budgets
 ------------

@@ -588,6 +588,8 @@ writes.
      - 0
      - the last start request was refused
 
+In the notes below, Ta and Tc are the ``clk_ahb`` and ``clk_core`` periods.
+
 * The counters are 32 bits and wrap. They live in the core domain, are reset
   by ``rst_core_n`` and are read through the status mirror. LINES_IN counts a
   line when its 32nd beat is accepted. LINES_OUT counts every accepted word
@@ -595,19 +597,21 @@ writes.
   line at its ``rf_last`` beat and a long line when its 256th beat is
   accepted without ``rf_last``.
 * STATUS[7:0] and the counters read the latest mirror snapshot, which is at
-  most 32 ``clk_ahb`` cycles old while ``clk_core`` runs and ``rst_core_n``
-  is high. They read 0 after ``rst_ahb_n`` until the first snapshot arrives.
+  most 10 Ta + 6 Tc old while ``clk_core`` runs and ``rst_core_n`` is high.
+  They read 0 after ``rst_ahb_n`` until the first snapshot arrives, which may
+  have been taken before the release; the bound holds again from 10 Ta + 6 Tc
+  after it.
   One snapshot holds all values of one ``clk_core`` cycle, but two reads may
   see different snapshots. A snapshot taken at the second ``clk_core`` edge
   after the edge that accepts a counted beat or word, or later, includes
   it.
-* A core event sets its INT_STATUS bit within 32 ``clk_ahb`` cycles. Writing
-  1 to a bit clears it, and writing 0 leaves it.
+* A core event sets its INT_STATUS bit within 10 Ta + 6 Tc (section Status
+  mirror latency). Writing 1 to a bit clears it, and writing 0 leaves it.
 * ``irq`` is ``|(INT_STATUS & INT_ENABLE)`` registered on ``clk_ahb``, so it
   follows a change one cycle later.
 * After a CTRL or SAD_LIMIT write, or after either reset releases,
-  STATUS.config_pending falls within 32 ``clk_ahb`` cycles while
-  ``clk_core`` runs and ``rst_core_n`` is high.
+  STATUS.config_pending falls within 9 Ta + 11 Tc while ``clk_core`` runs
+  and ``rst_core_n`` is high.
 
 Status mirror latency
 ---------------------

@@ -410,9 +410,13 @@ Resets
   flight in the status mirror may be lost.
 * The IQ bus has no reset and keeps running through both.
 
-Each reset must be held for at least 4 cycles of its own clock, with that
-clock running. Every control flop takes the reset asynchronously, and 4 cycles
-cover the two-flop release synchronizer twice over. No port accepts a transfer
+Each reset must be held for at least 4 cycles of its own clock and 3 cycles
+of the other clock, with both clocks running. At the rated clocks that is
+30 ns for ``rst_core_n`` and 40 ns for ``rst_ahb_n``. Every control flop takes
+the reset asynchronously, and 4 cycles cover the two-flop release synchronizer
+twice over. The 3 cycles of the other clock let the destination of every
+crossing capture or drop a request that the reset abandoned, and lower its
+acknowledge, before the source can take a new word. No port accepts a transfer
 while the logic behind it is in reset: ``rf_ready`` and ``disp_valid`` are low
 during a core reset, and the AHB protocol allows no transfer during HRESETn.
 

@@ -167,6 +167,7 @@ The tools that run each step, with their versions, are listed in
 ## Open items and weaknesses
 
 - Parts of the released testbench run at the nominal clock only (`tb/run.sh` at 7.5 ns, the crossing unit test from 6.25 ns up). The reset simulation ran at 8 ns in the release runs of 1.0 to 1.3. From commit 0f72250 on, its bench takes each release's own period, and every release passes at it on its RTL and netlists (record `xreset_period_1`); the records of 1.3 and of the W1C change carry a correction line.
+- No bench run sets the two clocks at a period ratio of 3.5 or more, where the reset length's term in the other clock (the plan, section Resets) and the `clk_core` terms of the status and configuration bounds (the interface specification, section Registers) decide. Those figures are derived from the crossings' handshake, not measured. The bench's shortest resets last 4 cycles of their own clock, which at release 1.6's 6.666 ns core period holds `rst_core_n` for 26.7 ns, shorter than the 30 ns that the plan asks, and release 1.6's bench passes with it.
 - Release 1.4's testbench tells the run rule from the single-word rule only in its directed runs, and its check around a limit write is slightly permissive (record `release_1_4`, section Weaknesses found on the way).
 - Mutant 94 of release 1.4's draw (buffer 0 of the merger read while buffer 1 drains) is proved equivalent at the merger's ports only with `test_enable`, the top's `scan_en`, held low. With it free the two copies differ, so the top's control mutants stay 18 of 20 in releases 1.4 and 1.5, whose top draws the same survivors 90 and 94 (`make mutant-94-proof`, record `mutant_94`).
 - The status mirror's derived upper bound is loose, so the W1C trials allow 10 to 11 `clk_ahb` edges of spread where at most one was seen (record `w1c_phase_1`, section The status mirror's spread).
